@@ -1,0 +1,869 @@
+===============================
+Captivator-PTR specification
+===============================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+Captivator-PTR is the receive analyzer of a transport network tester, one per
+chip. It takes four STM-16 lines, aligns them to one frame slot, and interprets
+the pointers of their 64 AU-4s and 4,032 TU-12s. It checks B1, B2, B3 and
+V5 BIP-2, reports pointer and line events as time-stamped records, and copies
+up to ``DEMAP_CHANNELS`` selected VC-12s to the pattern analyzer. It is one flat
+block, ``ptr_analyzer``, in ASAP7 at a core clock of 800 MHz, with about 50,000
+placed instances and ten SRAM macros. The ports and registers are specified in
+doc/interface.rst.
+
+1.2 Data flow
+-------------
+
+Each line word passes through its own lane: an elastic buffer that moves it
+from the line's recovered clock to ``core_clk``, a framer (alignment,
+descrambling, B1 and B2) and a deskew buffer. The deskew control releases the
+lanes so that they present the same frame position together, and measures each
+lane's differential delay to one word over a 6 us window. It issues one lane
+word (two bytes) per core cycle to the core pipeline. At full load the four
+lanes fill 7 of 9 core cycles (4 x 155.52 / 800 = 0.778).
+
+The core pipeline runs through the AU-4 interpreter, the TU-12 interpreter, and
+then the BIP-2 accumulator and the demapper side by side. Events go to the
+event queue and counts to the counters. The two bytes of a word always belong
+to two AU-4s of opposite parity, so every per-byte memory is split in two banks
+by AU-4 parity and each bank sees at most one byte per cycle.
+
+1.3 Size
+--------
+
+The planned cell count by unit is given below, at 64 demap channels.
+
+===========================================  =================
+Unit                                         Cells (estimate)
+===========================================  =================
+four lanes (elastic buffer, framer)          11,000
+deskew control                               2,000
+AU-4 interpreter                             6,000
+TU-12 interpreter and BIP-2                  6,000
+demapper (64 channels)                       13,000
+event queue and counters                     5,000
+register port                                2,000
+clock trees, hold and repair buffers, taps   5,000
+total placed                                 50,000
+===========================================  =================
+
+The demapper moves the area most. ``DEMAP_CHANNELS`` is 64 until the first
+synthesis measures the cell count, and is then set between 32 and 96 to bring
+the placed count nearest 50,000.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has six clock domains, given below. They are asynchronous to each
+other.
+
+==============  ==========  ====================================================
+Clock           Period      Domain contents
+==============  ==========  ====================================================
+``rx_clk0..3``  6.429 ns    lane N input registers, elastic buffer write side
+``core_clk``    1.25 ns     everything else, all ten SRAMs
+``mgmt_clk``    5.0 ns      register port handshake
+==============  ==========  ====================================================
+
+The rx period is that of 155.52 MHz at +100 ppm (1 / 155.5356 MHz =
+6.429 ns). Clock uncertainty is 38 ps for setup on ``core_clk``, 150 ps on the
+other clocks, and 8 ps for hold.
+
+2.2 Modes
+---------
+
+Two modes are signed off. In ``func`` all six clocks run at the periods above
+and ``scan_en`` is 0. In ``shift`` every clock port is driven at 100 MHz
+(10 ns) and ``scan_en`` is 1. Every scan chain stays inside one clock domain,
+so no lockup latch is needed.
+
+2.3 Resets
+----------
+
+Each domain has its own active-low reset port. It is asynchronous at the pin
+and passes through a two-flop ``reset_sync`` in its own domain, so both
+assertion and release take two clock edges. All flops use synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. A reset of one domain
+leaves the others running, and each clock runs while its domain is in reset.
+
+The elastic buffer of lane N is cleared by a handshake whenever
+``rx_rstN_n`` or ``core_rst_n`` is asserted. Each side holds its pointer and
+its pointer synchronizers clear until the other side acknowledges, and the core
+reset is stretched to at least three rx cycles before it crosses. A multi-bit
+pointer jump therefore never reaches a live synchronizer. The outcome of each
+reset at the ports is given in doc/interface.rst, section 10.
+
+2.4 Crossings
+-------------
+
+Every crossing goes through ``sync_2ff`` or carries data that is held stable
+and qualified by a synchronized signal. The crossings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Crossing
+     - Form
+     - Note
+   * - elastic buffer write and read pointers (per lane)
+     - 4-bit Gray, ``sync_2ff``
+     - spread and length limits in section 8
+   * - elastic buffer storage to core side
+     - held data
+     - read only after the write pointer has crossed
+   * - ``lineN_lock`` to ``core_clk``
+     - one bit, ``sync_2ff``
+     - lock-loss detection
+   * - core reset to rx side, handshake back
+     - one bit each way
+     - stretched to three rx cycles
+   * - register request and acknowledge
+     - held data, one sequence bit each way
+     - plus a synchronized core-idle level for the mgmt side
+
+3 Frame, overhead and pointer coding
+====================================
+
+The coding follows "Mecanismos de protección en redes digitales sincrónicas
+SDH", sections 1.1.2 to 1.1.7, and "Структура заголовков и указателей цикла
+передачи, часть 2". Bare section numbers below refer to the first of these.
+This section gives only what the design uses, with the numbering that the RTL
+and the testbench share.
+
+3.1 Frame and words
+-------------------
+
+A lane's frame has 9 rows (0 to 8) of 4,320 bytes. Byte c of a row belongs to
+STM-1 s = c mod 16 and to STM-1 column k = c div 16 (0 to 269). Word w
+(0 to 2,159) holds bytes 2w (upper byte) and 2w + 1. The upper byte therefore
+belongs to AU-4 s = 2 (w mod 8) and the lower byte to AU-4 2 (w mod 8) + 1,
+both at column k = w div 8. The global AU-4 number is 16 * lane + s.
+
+Row 0 holds A1 = 0xF6 at c = 0 to 47, A2 = 0x28 at c = 48 to 95, and J0/Z0
+at c = 96 to 143 (section 1.1.7.2).
+
+3.2 Scrambling, B1 and B2
+-------------------------
+
+The frame-synchronous scrambler has the polynomial 1 + x^6 + x^7. Its sequence
+is x_0 to x_6 = 1 and x_n = x_(n-6) XOR x_(n-7). Data bit n, counted from the
+first bit of row 0 byte 144, is XORed with x_n, to the last bit of row 8. Row 0
+bytes 0 to 143 are not scrambled. The sequence starts 0xFE, 0x04.
+
+B1 (row 1, c = 0) is the even BIP-8 over every byte of the previous frame as
+transmitted (scrambled). B2 (row 4, c = 16j + s, j = 0 to 2) carries, for
+STM-1 s, a BIP-24 over every descrambled byte of that STM-1 in the previous
+frame, except rows 0 to 2 at k = 0 to 8. The byte at column k goes into BIP-8
+number k mod 3, which is carried in B2 byte j = k mod 3. Both are placed
+before scrambling and checked on the descrambled value ("Структура заголовков
+и указателей цикла передачи, часть 2"). A B1 or B2 error count is the number of
+bits that differ.
+
+3.3 Framing
+-----------
+
+The framer searches all 16 bit offsets for the last three A1 and first three A2
+bytes (F6F6F6282828). It goes in frame after 2 consecutive frames with the
+pattern in the expected place. It goes out of frame (OOF) after 4 consecutive
+frames with an errored pattern, and at once on a gap flag. LOF is declared when
+OOF has lasted 24 frames (3 ms) and is cleared after 24 frames in frame.
+
+3.4 AU-4 pointer and VC-4
+-------------------------
+
+The AU-4 pointer is in row 3: H1 at k = 0, H2 at k = 3, H3 at k = 6 to 8.
+Columns k = 1, 2, 4 and 5 are ignored (section 1.1.2). H1H2 reads NNNN SS
+IDIDIDIDID from H1 bit 7 on. The value is H1H2[9:0] with range 0 to 782. Its I
+bits are the mask 0x2AA and its D bits 0x155. The NDF is enabled when NNNN
+matches 1001 in at least 3 of 4 bits and normal when it matches 0110 in at
+least 3 of 4 bits. SS is ignored. H1H2 = 0xFFFF is the AIS indication.
+
+Payload byte q of an AU-4 runs from row 3 k = 9 to 269 (q = 0 to 260)
+through rows 4 to 8, then rows 0 to 2 of the next frame, up to q = 2,348. This
+pointer frame runs from row 3 of frame F to row 2 of frame F + 1. For the
+active pointer p, VC-4 byte v = (q - 3p) mod 2,349, VC-4 row v div 261 and
+VC-4 column v mod 261.
+
+Justification is taken as follows (section 1.1.3):
+
+* Increment accepted in pointer frame F: bytes q = 0 to 2 of F are stuff, and
+  from q = 3 on the pointer is p + 1.
+* Decrement: the three H3 bytes of row 3 carry VC-4 bytes (as q = -3 to -1
+  with pointer p - 1), and from q = 0 on the pointer is p - 1.
+* NDF accepted: the new pointer applies from q = 0 of F.
+
+VC-4 column 0 is the POH (section 1.1.7.3): J1, B3, C2, G1, F2, H4, F3, K3, N1
+in rows 0 to 8. Columns 1 to 8 are fixed stuff and null pointer columns.
+Columns 9 to 260 are TU-12 columns (section 1.1.6): t = column - 9, TU-12
+number j = t mod 63 and column within the TU-12 u = t div 63. The byte's
+position in the TU-12's share of this VC-4 is b = 4 * row + u (0 to 35), and
+b = 0 is the V byte.
+
+B3 is the BIP-8 over all 2,349 bytes of the previous VC-4, POH included and
+justification stuff excluded. H4 bits [1:0] give the TU multiframe phase of the
+next VC-4 (0 to 3 for V1 to V4). The phase is known once one H4 has been
+received after the AU-4 entered NORMAL. An H4 that is not the previous one
+plus 1 is taken as it is.
+
+3.5 TU-12 pointer and V5
+------------------------
+
+A TU-12 multiframe spans 4 VC-4s with phase ph (section 1.1.4.2). A TU-12 byte
+at (ph, b > 0) has VC-12 offset o = (35 ph + b - 36) mod 140, so offset 0 is
+the byte right after V2. V5 is at the offset equal to the active TU-12
+pointer. V1 (ph 0, b 0) and V2 (ph 1, b 0) hold the pointer with the same
+coding as H1H2 and range 0 to 139. V3 (ph 2, b 0) is the negative
+justification byte, (ph 2, b 1) the positive one, and V4 is never data.
+
+TU-12 justification is decided at V2. On an increment, byte (ph 2, b 1) of the
+same multiframe is stuff and the pointer is p + 1 from there on. On a
+decrement, V3 of the same multiframe carries the VC-12 byte at offset
+o(ph 2, b 1) - 1 under the new pointer p - 1. An accepted NDF applies from
+(ph 1, b 1).
+
+V5 bits [7:6] are BIP-2 and bit [5] is REI. BIP-2 covers every byte of the
+previous VC-12 from V5 to the byte before the next V5, with V3 only when it
+carries data, without the positive stuff byte, and without V1, V2 and V4. BIP-2
+bit 1 (against ``data[7]``) is the XOR of bits 7, 5, 3 and 1 of those bytes,
+bit 2 (against ``data[6]``) the XOR of bits 6, 4, 2 and 0. The error count is
+the number of the two bits that differ.
+
+Each parity starts with one whole block: the first B1 and B2 after the framer
+goes in frame, the first B3 after the AU-4 enters NORMAL and the first V5
+after the TU-12 enters NORMAL are not checked. No parity or REI is counted for
+an AU-4 or TU-12 outside NORMAL.
+
+3.6 Pointer interpretation
+--------------------------
+
+AU-4 pointers are interpreted once per frame and TU-12 pointers once per
+multiframe, with the same rules. Each AU-4 or TU-12 has a state (NORMAL, AIS
+or LOP), an active pointer p, a candidate pointer and run counts. A run counts
+consecutive pointers of one kind, and a pointer of any other kind ends it. Each
+received pointer is taken by the first rule that matches:
+
+1. AIS indication (all ones). Three in a row enter AIS (event AIS).
+2. NDF enabled with a value in range. The state becomes NORMAL with p = value
+   (event NEW_DATA).
+3. In NORMAL, NDF normal with value = p. Nothing changes and every run ends.
+4. In NORMAL, NDF normal, and at least three pointers received since the last
+   change of p. If at least 8 of the 10 value bits equal those of p XOR 0x2AA,
+   p becomes p + 1 modulo 783 (140 for a TU-12) with event INCREMENT. If at
+   least 8 equal those of p XOR 0x155, p becomes p - 1 with event DECREMENT.
+5. NDF normal with a value in range that differs from p, or any value in range
+   in AIS or LOP. The value is a candidate. Three equal candidates in a row set NORMAL with p = value (event
+   NEW_POINTER). This is also the way out of AIS and LOP.
+6. Anything else (value out of range, NDF neither enabled nor normal, NDF
+   enabled with a value out of range) is invalid. Eight in a row enter LOP
+   (event LOP), unless already in LOP.
+
+A change of p counts as a justification, an NDF or a new pointer. Every event
+record carries the new p, or for AIS and LOP the old p. After a reset every
+AU-4 and TU-12 is in LOP with p = 0.
+
+A TU-12 is not interpreted (no context read, no event, no VC-12 byte) while
+its AU-4 is in AIS or LOP or the AU-4's multiframe phase is not known.
+
+4 Units and core pipeline
+=========================
+
+4.1 Units
+---------
+
+Each unit below is one module in one file. SRAMs, clock gates and
+synchronizers are reached only through the wrappers in rtl/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``line_elastic_buffer`` (x4)
+     - rx_clkN, core_clk
+     - 8-word dual-clock FIFO with Gray pointers, gap flag, lock
+       synchronizer, occupancy
+   * - ``line_framer`` (x4)
+     - core_clk
+     - 16-offset A1A2 search, OOF and LOF, descrambler, B1 and B2, frame
+       position of each word
+   * - ``deskew_control``
+     - core_clk
+     - packs 4 words per deskew entry, finds frame starts, sets release
+       depths, measures differential delay, stamps frames, issues one word per
+       cycle
+   * - ``au4_interpreter``
+     - core_clk
+     - AU-4 pointers of 64 AU-4s, B3, H4 phase, VC-4 column and TU-12 index
+       of every byte, sequential AU-4 context engine
+   * - ``tu12_interpreter``
+     - core_clk
+     - TU-12 pointers of 4,032 TU-12s, V5 location, justification bytes,
+       context write queues, memory sweep after reset
+   * - ``bip2_accumulator``
+     - core_clk
+     - one-cycle read-modify-write of the two BIP-2 banks with write-data
+       bypass, V5 compare and REI
+   * - ``demapper``
+     - core_clk
+     - channel match of every byte, 8-byte staging per channel, rings in the
+       demap buffer, valid/ready output
+   * - ``event_queue``
+     - core_clk
+     - 64-bit records, two pipeline records per cycle, FIFO with bypass,
+       loss count, valid/ready output
+   * - ``counters``
+     - core_clk
+     - saturating counters per lane, per AU-4 and per demap channel
+   * - ``register_port``
+     - mgmt_clk, core_clk
+     - four-phase handshake, request crossing, configuration registers, core
+       register bus
+
+4.2 Line side
+-------------
+
+The elastic buffer is written on ``rx_clkN`` when ``lineN_valid`` and
+``lineN_lock`` are both high, and read on ``core_clk`` whenever it is not
+empty. The first word written after lock returns, or after the write side
+leaves reset, carries a gap flag. The framer then goes out of frame at once, so
+a gap never shifts the frame position silently. The framer takes one word per
+cycle when a word is present, about one cycle in five.
+
+A lane that is enabled, locked and in frame is written into its deskew buffer,
+four words per entry, with entries aligned to the frame start (19,440 is a
+multiple of 4). A partly filled entry is read from the packing register. A
+frame position is released once every aligned lane holds it and at least one
+more word. The lane whose frame start is latest sets the pace, and each other
+lane holds D more words, where D is its differential delay. The release depth
+is updated every row.
+
+A lane joins alignment at its next frame start if that start lies within 933
+words (6 us) of the latest aligned lane's. A lane outside this window is out of
+range, is released alone at minimum depth, and rejoins at a later frame start.
+A lane whose buffer would overflow is taken out of alignment and realigned at
+its next frame start, and no other lane is disturbed.
+
+When ``lineN_lock`` falls, the deskew control reports the loss at once, takes
+the lane out of alignment and releases the words left in its buffer at the
+nominal line rate. An accumulator adds 1,944 every cycle modulo 10,000 and
+releases one word at each wrap (0.1944 words per cycle = 155.52 / 800).
+
+Word issue takes one lane word per cycle, never while the TU-12 interpreter
+holds it, and serves the lane with the least free space first (ties to the
+lowest lane number). A 32-bit free-running counter, ``core_time``, is latched
+as a lane's frame stamp when its frame start word is written into the deskew
+buffer. Each issued word carries the stamp frame stamp + ((i * 21070) >> 12)
+for its index i in the frame. The largest offset is (19,439 * 21,070) >> 12 =
+99,995 cycles, one frame of 125 us.
+
+4.3 Core pipeline and latency
+-----------------------------
+
+The pointer-byte-to-event latency must be at most 8 core cycles (switch timing
+assumes it). It is counted from cycle 0, the cycle in which the word is in the
+deskew control's issue register, and holds when no other record is ahead and
+``event_ready`` is high. Every stage has about 12 to 15 simple gates.
+
+=====  =========================================================================
+Cycle  Stage
+=====  =========================================================================
+0      issue register (``issue.valid``)
+1      position decode: row, column, AU-4, VC-4 column from the per-AU-4 pointer
+2      AU-4 decision from per-AU-4 flops (H1 bits, p, state, hold-off)
+3      AU-4 events and ``tu_bytes`` registered (``AU4_LATENCY`` = 3)
+4      TU-12 context read returns (read issued in cycle 3)
+5      TU-12 decision, V5 and justification bytes
+6      TU-12 events and VC-12 bytes registered, context write into the queue
+7      event FIFO bypass
+8      ``event_valid`` and ``event_record`` at the port
+=====  =========================================================================
+
+An AU-4 record thus reaches the port in cycle 3 + 2 = 5 and a TU-12 record in
+cycle 3 + 3 + 2 = 8, which meets the limit with no cycle to spare. The AU-4
+increment, decrement and NDF decisions use only per-AU-4 flops, never an SRAM
+read, so the AU-4 path has no stall in it. The candidate, AIS and invalid runs
+of an AU-4 are kept in the AU-4 context and served by a sequential engine
+(section 5.4). Its events (NEW_POINTER, AIS, LOP) are outside the 8-cycle
+limit.
+
+A per-AU-4 run-live flop marks a run as live. Any pointer that ends a run,
+including a normal pointer equal to p, clears it, and the engine takes the
+context counts as zero when it is clear. In AIS and LOP every received pointer
+goes to the context. Isolated invalid pointers therefore never add up to a
+false LOP.
+
+4.4 Event queue
+---------------
+
+The event queue takes two pipeline records per cycle plus the line events and
+the engine's records. Full queues never stall the core. A full event FIFO
+drops new records and counts them, and an ``EV_RECORDS_LOST`` record is sent
+as soon as space returns. A full demap ring drops the channel's new block and
+counts a loss for that channel. The event output stage has 65 flops (64 record
+bits and valid) and the demap output stage 41, and each ready input drives its
+stage's load enable through a small buffer tree.
+
+4.5 Register port
+-----------------
+
+The register port crosses each request from ``mgmt_clk`` to ``core_clk`` with
+a sequence bit that the acknowledge returns. The mgmt side takes only an
+acknowledge whose bit matches, and after a mgmt reset it issues nothing until a
+synchronized core-idle level shows. On the core side, ``register_port`` drives
+a request on the internal register bus and holds it until the owning unit
+acknowledges. Each owner decodes its own range and answers in a free memory
+slot, and ``register_port`` itself answers an unowned address after 4 cycles.
+
+5 Memories and access budget
+============================
+
+5.1 Macros
+----------
+
+The ten macros are the kit's fakeram views, used through the wrappers below.
+Their LEF and Liberty are used as they are. The kit's Verilog views are not
+usable (a write ORs into the old word, the register file view is single-port
+and the 64x28 view is empty), so each macro has its own behavioural model with
+the LEF pin names, overwrite on write, output held between reads and, for the
+register file, its write mask and old-word read during a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 7 28 25
+
+   * - Memory
+     - Macro (um)
+     - Count
+     - Content
+     - Access
+   * - deskew buffer (``sram_deskew``)
+     - fakeram_256x64 (16.72 x 42.0)
+     - 4
+     - 1,024 words of one lane (6.58 us)
+     - one write and one read per 4 words
+   * - TU-12 context (``sram_tu12_context``)
+     - fakeram7_2048x39 (20.33 x 166.6)
+     - 2
+     - 2,016 TU-12s of even or odd AU-4s, 39 bits each
+     - one read per TU-12 byte of its parity, writes on change
+   * - BIP-2 accumulator (``regfile_bip2``)
+     - fakeregfile_64x64 (8.36 x 28.0), two-port
+     - 2
+     - 2 bits for each of 2,016 TU-12s, 32 per word
+     - one read and one write per TU-12 byte of its parity
+   * - AU-4 context (``sram_au4_context``)
+     - fakeram7_64x28 (14.63 x 6.0)
+     - 1
+     - candidate pointer and run counts of 64 AU-4s
+     - sequential engine only
+   * - demap buffer (``sram_demap``)
+     - fakeram_256x64 (16.72 x 42.0)
+     - 1
+     - per-channel rings of 8-byte blocks
+     - about one write and one read per 360 cycles at 64 channels
+
+Every macro has only a typical timing view, so its paths carry a 10% derate
+and every SRAM timing figure in this document is an estimate. Clock to output
+is 0.218 ns and setup 0.050 ns before derate (0.240 ns and 0.055 ns after).
+Every pin of these macros is on M4 along the macro's west edge.
+
+5.2 TU-12 context bandwidth
+---------------------------
+
+TU-12 bytes are 16 x 252 = 4,032 of every 4,320 bytes of a row. At full load
+the core takes 4 x 155.52 / 800 = 0.7776 words per cycle, and each word has one
+byte for each bank, so each bank is read in
+
+   0.7776 x 4,032 / 4,320 = 0.726
+
+of all cycles. That leaves 27.4% of the cycles for queued writes and register
+accesses. The active pointer of every TU-12 is needed on every byte (V5 and
+justification bytes), so it lives in the context and is read per byte.
+
+5.3 Write queue
+---------------
+
+Context writes happen only when a TU-12's state changes. They wait in a queue
+per bank of 16 entries and drain in cycles without a read of that bank. Reads
+bypass the queue on an address match. Register writes enter the same queue.
+
+A word writes into the queue in cycle 6, so up to 6 words (cycles 0 to 5) are
+between the issue register and the queue, and each adds at most one write per
+bank. The deskew control issues a word only when
+
+   occupancy + words in flight + 1 <= 16
+
+so with a full pipeline word issue stops once 10 entries are in use. This
+leaves room for every write already on its way, and no context write can be
+dropped. Drains only lower the count.
+
+5.4 AU-4 context
+----------------
+
+The single-port 64x28 AU-4 context keeps the candidate pointer and run counts.
+Each AU-4 has a pending bit and its received H1 and H2 in flops, and a
+sequential engine serves the pending AU-4s one at a time (read, update, write).
+One service takes 2 to 3 cycles, so all 64 AU-4s entering AIS together are done
+in 128 to 192 cycles. The H2 of the aligned lanes sits at word 24 to 31 of row
+3 and their payload starts at word 72, 48 words or 48 x 5.144 = 247 cycles
+later, so the engine finishes before the payload that depends on it. Register
+accesses use cycles in which the engine is idle.
+
+5.5 BIP-2 accumulator
+---------------------
+
+The accumulator update is one cycle by construction: the register file's read
+data returns through the update logic to its write port. The path has
+1.25 - 0.038 - 0.240 - 0.055 = 0.92 ns for the bit select, XOR and merge
+(estimate). A read and a write of the same word on one edge return the old
+word, so the write data is bypassed to the next read of the same word. The
+pipeline writes only its own TU-12's two bits, through the write mask.
+
+5.6 Initialization
+------------------
+
+After a core reset the TU-12 interpreter writes every entry of both context
+banks with the reset context (LOP, p = 0, counts zero) in 2,048 cycles, and
+holds word issue meanwhile. The BIP-2 banks and the AU-4 context are cleared in
+64 cycles. A register access to a memory still being swept waits for the end
+of the sweep. The words that arrive meanwhile wait in the deskew buffers (at
+most 2,048 x 0.1944 = 398 words per lane).
+
+6 Sizes and margins
+===================
+
+6.1 Deskew depth
+----------------
+
+The deskew buffer of a lane holds 1,024 words. The worst case that the design
+covers is a change of every TU-12 in one frame (TU-AIS or a new pointer on all
+TU-12s), with all AU-4 pointers equal and three lanes 6 us ahead of the fourth.
+The V bytes of the 63 TU-12s of an AU-4 then fill 63 consecutive columns of one
+row, which is 63 x 8 = 504 words of every lane. In these words both banks need
+a read and a write for every byte, so the core passes 0.5 word per cycle.
+
+The deskew control serves the lane with the least free space first. The three
+deep lanes' bursts (3 x 504 = 1,512 words) take 1,512 / 0.5 = 3,024 cycles,
+during which each deep lane receives 3,024 x 0.1944 = 588 words. Each deep lane
+therefore grows by 588 - 504 = 84 words. The shallow lane's burst comes 6 us
+later and does not overlap.
+
+The depth a deep lane needs is given below.
+
+=================================================  ========
+Term                                               Words
+=================================================  ========
+differential delay, 6 us at 155.52 MHz +100 ppm    933
+burst growth                                       84
+minimum release depth                              1
+drift between release depth updates (one row)      0.5
+alignment resolution                               1
+total                                              1,019.5
+=================================================  ========
+
+The total rounds to 1,020 of 1,024 words, a margin of 4 words. The drift term
+comes from the largest rate difference, 200 ppm x 19,440 = 3.9 words per frame,
+or 0.43 words per row. A lane that would still overflow is realigned alone
+(section 4.2). A bench run of this case reports the peak depth of every lane.
+
+6.2 Known limit: offset pointers
+--------------------------------
+
+The case above is not the worst one. With even AU-4s at pointer 0 and odd ones
+at pointer 21 (63 columns later) and every TU-12 changing, the bursts of the
+two banks follow each other. One bank then needs a read and a write in every
+word for 1,008 words per lane, and the core still passes 0.5 word per cycle.
+The three deep lanes' 3,024 words take 6,048 cycles, each receives
+6,048 x 0.1944 = 1,176 words and grows by 1,176 - 1,008 = 168 words. A deep lane
+then needs
+
+   933 + 168 + 1 + 0.5 + 1 = 1,103.5, about 1,104 of 1,024 words.
+
+The design keeps the stall and the realignment: word issue stops while the
+write queue could fill, and a lane that would overflow is realigned alone with
+``EV_DESKEW_OVERFLOW``. This case is a known limit and stays open. A bench run
+drives it, and if it fails, it is listed as a miss.
+
+6.3 Elastic buffer
+------------------
+
+The elastic buffer holds 8 words. Its read side drains each word as soon as
+the write pointer has crossed, so its occupancy is set by synchronizer latency
+and never by the +-100 ppm offset. A word written at an rx edge reaches the
+first synchronizer within 1.0 ns (section 8), is captured within one core
+period, passes the second stage on the next edge and is read on the edge after
+that. That is at most
+1.0 + 3 x 1.25 = 4.75 ns, less than one rx period (6.43 ns), so the core side
+sees 0 or 1 word. The read pointer crosses back in at most 1.0 ns plus three rx
+edges (20.3 ns), so the write side counts at most 4 words read but not yet seen
+plus the one just written. The buffer then never holds more than 5 of its 8
+words, a margin of 3. At +-100 ppm the write interval changes by 0.6 ps, which
+the drain absorbs in every cycle.
+
+6.4 Port budgets
+----------------
+
+The port budgets and what they leave inside the block are given below. The
+internal time is the period less the external budget and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Ports
+     - External
+     - Internal
+     - Note
+   * - ``lineN_*`` inputs
+     - 2.9 ns after ``rx_clkN`` at the pin
+     - 3.38 ns
+     - timed against the pin edge because the SerDes forwards the clock. The
+       rx tree's insertion (at most 0.35 ns) adds to setup and is a hold cost
+       against the 2.9 ns.
+   * - ``demap_*`` outputs
+     - 0.55 ns
+     - 0.66 ns
+     - clock to output of the port register plus wire
+   * - ``event_*`` outputs
+     - 0.50 ns
+     - 0.71 ns
+     - as above
+   * - ``demap_ready``
+     - 0.70 ns
+     - 0.51 ns
+     - period less the neighbour's 0.55 ns output budget, into 41 load
+       enables
+   * - ``event_ready``
+     - 0.75 ns
+     - 0.46 ns
+     - period less the neighbour's 0.50 ns output budget, into 65 load
+       enables
+   * - ``reg_*``
+     - 2.5 ns each way
+     - 2.35 ns
+     - on ``mgmt_clk`` (5.0 ns)
+   * - ``scan_*``
+     - 4.0 ns each way (40% of 10 ns)
+     - 5.85 ns
+     - shift mode only
+
+The ready inputs drive the load enables directly. A ready that fed only a flop
+would let the stage send a record twice or halve the port's rate. Every input
+is driven by BUFx4_ASAP7_75t_R and every output drives 4 fF. All budgets other
+than the line inputs count from the mean clock arrival at the port registers.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle 1.3 times as tall as wide. Its area makes the cells
+and macros fill 52% of the core, with every flop counted at its scan twin's
+area (SDFHx1, 0.365 um2, against 0.292 um2 for DFFHQNx1). The cell area is
+taken from the first synthesis. With about 8,000 um2 of cells (estimate) and
+10,841 um2 of macros:
+
+   core area = (8,000 + 10,841) / 0.52 = 36,233 um2
+
+   width = sqrt(36,233 / 1.3) = 167 um, height = 1.3 x 167 = 217 um
+
+The macro area is 5 x 702.2 (256x64) + 2 x 3,387.0 (2048x39) + 2 x 234.1
+(64x64) + 87.8 (64x28) = 10,841 um2.
+
+7.2 Regions
+-----------
+
+The regions follow the data flow. Each is sized so that its own cells fill at
+most 60% of the area its macros leave. The table below uses an average of
+0.16 um2 per cell (8,000 um2 / 50,000) and is redone from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 44 18
+
+   * - Region
+     - x by y (um)
+     - Contents
+     - Cell density (estimate)
+   * - south-west
+     - 0-105 by 0-64
+     - lane logic in a strip above its pins, the four deskew buffers above
+       it, in mirrored pairs facing a channel of deskew control
+     - 13,000 cells, 2,080 / 3,911 = 53%
+   * - TU-12 banks
+     - 105-167 by 50-217
+     - bank 0 and bank 1, tops at the north edge, facing each other across a
+       channel of 21 um
+     - macros only
+   * - TU-12 channel
+     - between the banks
+     - TU-12 interpreter, write queues, the two BIP-2 register files
+     - 6,000 cells, 960 / 3,081 = 31%
+   * - south-east
+     - 105-167 by 0-48
+     - demap buffer, demap and event output stages next to their pins
+     - output stages only, below 10%
+   * - centre and west
+     - 0-105 by 64-217
+     - word issue, AU-4 interpreter and AU-4 context, demap match and staging
+       (beside bank 0, reaching the channel over it on M5 to M7), event FIFO,
+       counters, register port at the west edge
+     - 26,000 cells, 4,160 / 15,977 = 26%
+
+The south-west region ends at y = 64 and not lower, because a boundary at
+y = 59 would leave 3,386 um2 and a density of 61%. The clock tree, hold and
+repair cells (about 5,000) spread over all regions.
+
+7.3 Macros
+----------
+
+Macros are R0 or MY only, so their pins stay on a vertical edge. They sit on
+the placement grid, keep halos wide enough for the escape of their pin edge,
+and stay clear of the die edge except where a tap row fits. The placement of
+each macro is given below.
+
+=====================  ===========  ==========================================
+Macro                  Orientation  Place
+=====================  ===========  ==========================================
+deskew lane 0, lane 2  MY           south-west, west member of each pair
+deskew lane 1, lane 3  R0           south-west, east member of each pair
+TU-12 bank 0           MY           x = 105, top at the north edge, pins east
+TU-12 bank 1           R0           against the east edge, pins west
+BIP-2 bank 0           MY           channel, west side, pins to the channel
+BIP-2 bank 1           R0           channel, east side, pins to the channel
+AU-4 context           R0           centre region, beside the AU-4 interpreter
+demap buffer           R0           south-east, pins west
+=====================  ===========  ==========================================
+
+7.4 Pins
+--------
+
+The SerDes quad and the pattern analyzer abut the south edge, so the line,
+demap and event pins sit there in their neighbours' order. From west to east
+the south edge holds lane 0, lane 1, lane 2, lane 3, demap and event (187
+pins, about 0.9 um apart). The west edge holds, from south to north, the
+clocks and resets, the register port and scan (120 pins). Within a group the
+pins follow the port list of doc/interface.rst, with bus bits in ascending
+order. South pins are on M5 and west pins on M4.
+
+7.5 Routing layers and power grid
+---------------------------------
+
+Signals use M1 to M7. M8 and M9 carry only the power mesh, and the block's
+supply pins are on M9. Straps over every macro reach down to its M4 supply
+pins.
+
+The static drop limit is 2% per rail, 12.6 mV at 0.63 V, from the M9 pins. The
+chip grid above those pins is the integrator's share. The macro currents
+below set the strap count over each macro. The logic's share comes from the
+power analysis of the workload run.
+
+================================  =====  ===========  ============
+Load                              Count  Power each   Current
+================================  =====  ===========  ============
+fakeram7_2048x39                  2      3 mW         4.8 mA each
+other SRAMs and register files    8      2 mW         3.2 mA each
+all macros                        10     22 mW total  34.9 mA
+================================  =====  ===========  ============
+
+The bank's 4.8 mA enters through M4 pins spread along its 166.6 um edge, so its
+straps run the bank's full height.
+
+8 Clocking
+==========
+
+Each clock gets its own tree: one for ``core_clk``, one for ``mgmt_clk`` and one
+for each ``rx_clkN``. The ``core_clk`` tree also clocks the ten SRAM clock pins
+and keeps them within the skew limit of its registers, because the BIP-2
+update and every context read are register-to-SRAM paths at the full 800 MHz.
+Each tree has an insertion delay of at most 350 ps and a skew of at most 80 ps
+at the slow corner.
+
+The rx trees start at the south edge and cover only their lane's strip. Each
+lane has two Gray pointer buses (write pointer to ``core_clk``, read pointer to
+``rx_clkN``), eight buses in all. The bits of each bus must arrive within
+200 ps of each other and within 1.0 ns of their source flop at the first
+synchronizer flop. The spread limit keeps a sample to one code step, and the
+length limit sets the elastic buffer's latency (section 6.3). A per-bus report
+from the routed database gives both figures.
+
+9 Scan
+======
+
+After the floorplan every flop is swapped to its scan twin (DFFHQNx1 to
+SDFHx1). After the first global placement 16 chains are stitched by location,
+as the table below shows. Each chain starts and ends near the west scan pins.
+
+==============  ======  ============================================
+Domain          Chains  Pins
+==============  ======  ============================================
+``core_clk``    11      ``scan_in[10:0]``, ``scan_out[10:0]``
+``mgmt_clk``    1       ``scan_in[11]``, ``scan_out[11]``
+``rx_clk0..3``  4       ``scan_in[15:12]``, ``scan_out[15:12]``
+==============  ======  ============================================
+
+No chain ends on a synchronizer's first stage. That flop must drive only the
+second stage, to keep its settling time. ``scan_en`` gets its own buffer tree,
+which has 5.85 ns in shift mode and is held at 0 in ``func``.
+
+10 Synthesis
+============
+
+Synthesis uses the slow libraries with LVT first, so flops and clock buffers
+are LVT, and RVT and SLVT are allowed for repair. SLVT must stay at or below
+32% of cells. Flops map to DFFHQNx1. Long paths are fixed in the RTL until
+placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
+uncertainty in, is within about 5% of the period.
+
+11 Targets
+==========
+
+The targets are met at SS, 0.63 V, 100 C with OCV, and hold also at FF. They
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Target
+     - Limit
+     - Measured by
+   * - clock insertion delay, per domain
+     - at most 350 ps
+     - clock tree report of the routed database
+   * - clock skew, per domain
+     - at most 80 ps
+     - clock tree report of the routed database
+   * - Gray bus bit-to-bit arrival spread, per bus
+     - at most 200 ps
+     - per-bus report from the routed database
+   * - Gray bus source flop to first synchronizer
+     - at most 1.0 ns
+     - per-bus report from the routed database
+   * - elastic buffer overflow or underflow at +-100 ppm
+     - none
+     - sustained +-100 ppm bench run, occupancy extremes
+   * - pointer byte leaving the deskew buffer to its record at the port,
+       without contention
+     - at most 8 core cycles
+     - bench measurement, each entry position and both bytes of a word
+   * - SLVT share of cells
+     - at most 32%
+     - cell report of the final netlist
+   * - static IR drop, per rail
+     - at most 2%
+     - static IR analysis of the routed database
