@@ -1,0 +1,207 @@
+==============================
+Captivator-PTR design review
+==============================
+
+1 Review
+========
+
+The plan was reviewed against the statement of work by reading and
+calculation, in two rounds. Each fault was reported only with a failing case
+that shows it, worked step by step through the plan. The plan was then fixed,
+and the specification (doc/specification.rst) holds the fixed version. Rows 1
+to 10 come from the first round and rows 11 to 16 from the second. All faults
+are fixed except row 11, a known limit that stays open.
+
+2 Findings
+==========
+
+The findings are listed in the table below, with the test or run that covers
+each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 7 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+     - Covered by
+   * - 1
+     - Every TU-12 changes in one frame, all AU-4 pointers equal, three lanes
+       6 us ahead of the fourth. The deep lanes grow by 84 words, not 72, and
+       the budget left out the minimum release depth (3 words with whole-entry
+       reads), the drift of up to 3.9 words per frame and an AU-4 H2 stall of
+       about 96 cycles. Peak fill reached 1,024 of 1,024 words.
+     - blocker
+     - Budget restated as 933 + 84 + 1 + 0.5 + 1 = 1,020 words. Partly filled
+       entries are read from the packing register, the release depth is set
+       every row, AU-4 decisions come from flops, and a lane that would still
+       overflow is realigned alone with an event.
+     - fixed
+     - Bench run of this case, reporting the peak deskew depth of every lane.
+   * - 2
+     - Same burst. Issue stopped only when the TU-12 write queue was full, so
+       the four words already past issue added writes 17 to 20, which were
+       lost. Those TU-12s kept a stale pointer.
+     - blocker
+     - Issue stops while the queue occupancy plus the words in flight could
+       fill the queue.
+     - fixed
+     - Same bench run, with an assertion that no context write is dropped.
+   * - 3
+     - An increment in the fourth word of a deskew entry, counted from the
+       SRAM's read data, reached the port after 10 to 22 cycles against 8. An
+       H2 word also waited for a second AU-4 context read, and two events of
+       one word left one cycle apart.
+     - blocker
+     - Latency counted from the word's issue register. AU-4 increment,
+       decrement and NDF are decided from per-AU-4 flops. The event queue takes
+       two records per cycle.
+     - fixed
+     - Bench measurement of the pointer-to-event latency for a word in each of
+       the four entry positions and for both bytes of a word.
+   * - 4
+     - ``event_ready`` and ``demap_ready`` fed only a flop, so a record was
+       sent twice or valid dropped every other cycle. At half rate the
+       all-TU-12 burst needs about 2,000 records of buffering, which no macro
+       holds.
+     - serious
+     - Each ready drives its output stage's load enable through a small
+       buffer tree, with about 0.4 ns left after the 0.70 and 0.75 ns input
+       budgets.
+     - fixed
+     - Bench runs with ready toggling every cycle and held low for a long
+       time, checking that no record is lost or repeated. Sign-off timing of
+       the ready paths.
+   * - 5
+     - ``mgmt_rst_n`` pulsed while the core side waited for a free slot. The
+       next read was answered by the old write's acknowledge, with data that
+       was never read.
+     - serious
+     - Requests carry a sequence bit that the acknowledge returns. After a
+       mgmt reset nothing is issued until a synchronized core-idle level
+       shows.
+     - fixed
+     - Bench test of ``mgmt_rst_n`` alone during a stalled access, then an
+       access in the first cycle after the reset ends.
+   * - 6
+     - ``line2_lock`` low for 10 words, or ``rx_rst2_n`` alone. The framer
+       counted words, not time, so every later word was labelled 10 words
+       early. False B1, B2, B3 and BIP-2 errors and invalid pointers followed
+       for four frames.
+     - serious
+     - The first word after lock or reset returns carries a gap flag through
+       the elastic buffer. The framer goes out of frame at once and the lane
+       leaves alignment.
+     - fixed
+     - Bench tests of a lock drop and of ``rx_rstN_n`` alone in mid-traffic,
+       checking that no error count moves before the OOF.
+   * - 7
+     - The kit's Verilog views OR a write into the old word (a decrement from
+       70 stored 71, deskew data corrupt after one wrap). The register file
+       view is single-port and the 64x28 view is empty.
+     - serious
+     - LEF and Liberty are used as they are. Each wrapper has its own
+       behavioural model with the LEF pin names, overwrite on write, and the
+       register file's mask and read-during-write result stated.
+     - fixed
+     - Bench runs over a deskew wrap and a TU-12 pointer decrement. Sign-off's
+       check of LEF, Liberty and model pins.
+   * - 8
+     - The south-east region had about 3,500 um2 left after the demap buffer,
+       for the demapper (about 2,400 um2 with scan flops) and the event queue.
+       Local density came to about 80%.
+     - serious
+     - Every region is sized to at most 60% of its free area. Demap match and
+       staging move to the centre region beside bank 0, and only the output
+       stages stay in the south-east.
+     - fixed
+     - Floorplan check script (region densities) and the congestion map of
+       the first placement.
+   * - 9
+     - ``core_rst_n`` pulsed for 5 ns. The elastic read pointer cleared (two
+       Gray bits at once) while the rx side missed the pulse or sampled it
+       mid-change, so six words were read again or the buffer looked full.
+     - minor
+     - The elastic buffer is cleared by a handshake. Each side holds its
+       pointer and synchronizers clear until the other acknowledges, and the
+       core reset is stretched to three rx cycles before it crosses.
+     - fixed
+     - Bench tests of ``core_rst_n`` alone and ``rx_rstN_n`` alone in
+       mid-traffic, checking occupancy and that no word is repeated or lost.
+   * - 10
+     - The outline was sized from the netlist before the scan swap, so
+       placement would start at 54 to 55% instead of 52%.
+     - minor
+     - Utilization counts every flop at its scan twin's area.
+     - fixed
+     - Floorplan check script (utilization within a point of 52%).
+   * - 11
+     - Even AU-4s at pointer 0, odd ones at pointer 21 (63 columns later),
+       every TU-12 changing. One bank needs a read and a write in every word
+       for 1,008 words per lane, not 504, at 0.5 word per cycle. The deep
+       lanes grow by 168 words and need 933 + 168 + 2.5 = 1,104 of 1,024.
+     - serious
+     - None in the design. It keeps the stall and the realignment: issue stops
+       while the write queue could fill, and a lane that would overflow is
+       realigned alone with an event. A deeper buffer needs a larger macro in
+       all four lanes, for a case in which every TU-12 changes in the same
+       multiframe.
+     - open, known limit
+     - Bench run of this case, reporting peak depths and realignments. If it
+       fails it is listed as a miss.
+   * - 12
+     - ``lineN_lock`` low for 50 ms. No word reaches the framer, so no OOF is
+       reported, and the last 933 words stay in the deskew buffer until the
+       line recovers.
+     - serious
+     - Lock is synchronized to ``core_clk``. Its fall raises a lock-loss event
+       at once, and the words left in the lane's buffer are released at the
+       line rate.
+     - fixed
+     - Bench test of a long lock loss, checking the event's stamp and that the
+       pointer events of the last 6 us are still reported.
+   * - 13
+     - AU-4 run counts were not cleared by a good pointer, because the
+       context was touched only on anomalies. Isolated invalid pointers added
+       up to a false LOP, and an AIS exit to the old pointer was never
+       counted.
+     - serious
+     - A run-live flop per AU-4 is cleared by any pointer that ends a run. In
+       AIS and LOP every pointer goes to the context.
+     - fixed
+     - Bench tests of isolated invalid pointers between good ones (no LOP)
+       and of an AIS exit to the old pointer (``EV_AU4_NEW_POINTER``).
+   * - 14
+     - All four lines enter AU-AIS together. The single-port AU-4 context
+       needed 128 accesses in about 41 cycles.
+     - serious
+     - Each AU-4 keeps a pending bit and its received H1 and H2 in flops. A
+       sequential engine serves them one at a time, all 64 in about 128 to
+       192 cycles, before their payload starts.
+     - fixed
+     - Bench test of AIS on all 64 AU-4s in one frame, checking 64 AIS records
+       and no lost anomaly.
+   * - 15
+     - Lines at different rates. Stamps made of frame number and word
+       position drift apart by 3.9 words per frame, so they are not on one
+       timebase.
+     - serious
+     - A free-running ``core_clk`` counter is latched as each lane's frame
+       start enters the deskew buffer. Each event's stamp is derived from it
+       and the word position.
+     - fixed
+     - Bench test with lanes at +100 and -100 ppm, comparing the stamps of
+       events at the same line time across lanes.
+   * - 16
+     - No rule said what happens when the event FIFO or a demap ring is full.
+     - serious
+     - Full queues never stall the core. The event FIFO drops new records,
+       counts them and sends a loss record when space returns. A full demap
+       ring drops the block and counts a loss for its channel.
+     - fixed
+     - Bench runs with ``event_ready`` and ``demap_ready`` held low, checking
+       the loss record, ``EVENT_LOST`` and ``DEMAP_LOSS``, and that word issue
+       never stops.
