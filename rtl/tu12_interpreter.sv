@@ -1,0 +1,872 @@
+// ============================================================================
+// tu12_interpreter.sv
+// TU-12 pointer interpreter with context banks and write queues
+// ============================================================================
+
+module tu12_interpreter
+  import ptr_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  tu_byte_t      [1:0] tu_bytes,
+  input  logic         [31:0] tu_stamp,
+  output vc_byte_t      [1:0] vc_bytes,
+  output logic                hold,
+  output logic          [1:0] event_valid,
+  output event_record_t [1:0] event_record,
+  input  logic                rbus_req,
+  input  logic                rbus_write,
+  input  logic         [15:0] rbus_addr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic         [31:0] rbus_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic                rbus_ack,
+  output logic         [31:0] rbus_rdata
+);
+
+  // ==========================================================================
+  // Context word
+  // ==========================================================================
+
+  // Bits [38:31] of the bank word are unused and always written as zero
+  typedef struct packed {
+    logic [1:0] v1_class;
+    logic [1:0] v1_value;
+    logic [2:0] run_count;
+    logic [1:0] run_kind;
+    logic [7:0] candidate;
+    logic [1:0] holdoff;
+    logic [1:0] pending;
+    logic [1:0] state;
+    logic [7:0] pointer;
+  } context_t;
+
+  localparam int CONTEXT_BITS = 31;
+  localparam int BANK_WORDS   = 2048;
+
+  localparam logic [1:0] V1_INVALID     = 2'd0;
+  localparam logic [1:0] V1_NDF_NORMAL  = 2'd1;
+  localparam logic [1:0] V1_NDF_ENABLED = 2'd2;
+  localparam logic [1:0] V1_ALL_ONES    = 2'd3;
+
+  localparam logic [1:0] JUSTIFY_NONE      = 2'd0;
+  localparam logic [1:0] JUSTIFY_INCREMENT = 2'd1;
+  localparam logic [1:0] JUSTIFY_DECREMENT = 2'd2;
+
+  localparam logic [1:0] RUN_CANDIDATE = 2'd0;
+  localparam logic [1:0] RUN_AIS       = 2'd1;
+  localparam logic [1:0] RUN_INVALID   = 2'd2;
+
+  localparam logic [9:0] I_MASK      = 10'h2AA;
+  localparam logic [9:0] D_MASK      = 10'h155;
+  localparam logic [7:0] POINTER_MAX = 8'd139;
+
+  localparam context_t RESET_CONTEXT = '{
+    v1_class:  V1_INVALID,
+    v1_value:  2'd0,
+    run_count: 3'd0,
+    run_kind:  RUN_CANDIDATE,
+    candidate: 8'd0,
+    holdoff:   2'd0,
+    pending:   JUSTIFY_NONE,
+    state:     PTR_LOP,
+    pointer:   8'd0
+  };
+
+  // ==========================================================================
+  // Write queue sizing
+  // ==========================================================================
+
+  // Issue stops once occupancy, the visible writers and one more issued word
+  // reach HOLD_LEVEL, because the AU4_LATENCY words still ahead of the
+  // interpreter can each add a write.
+  localparam int QUEUE_DEPTH    = 16;
+  localparam int HOLD_LEVEL     = QUEUE_DEPTH - AU4_LATENCY;
+  localparam int REGISTER_LEVEL = HOLD_LEVEL - 3;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic three_of_four(input logic [3:0] bits);
+    three_of_four = (bits[0] & bits[1] & bits[2])
+                  | (bits[0] & bits[1] & bits[3])
+                  | (bits[0] & bits[2] & bits[3])
+                  | (bits[1] & bits[2] & bits[3]);
+  endfunction
+
+  // At most two of ten bits set, split as two groups of five
+  function automatic logic at_most_two(input logic [9:0] bits);
+    logic [2:0] low;
+    logic [2:0] high;
+    low  = {2'b00, bits[0]} + {2'b00, bits[1]} + {2'b00, bits[2]} + {2'b00, bits[3]} + {2'b00, bits[4]};
+    high = {2'b00, bits[5]} + {2'b00, bits[6]} + {2'b00, bits[7]} + {2'b00, bits[8]} + {2'b00, bits[9]};
+    at_most_two = ({1'b0, low} + {1'b0, high}) <= 4'd2;
+  endfunction
+
+  function automatic logic [7:0] pointer_plus(input logic [7:0] pointer);
+    pointer_plus = (pointer == POINTER_MAX) ? 8'd0 : pointer + 8'd1;
+  endfunction
+
+  function automatic logic [7:0] pointer_minus(input logic [7:0] pointer);
+    pointer_minus = (pointer == 8'd0) ? POINTER_MAX : pointer - 8'd1;
+  endfunction
+
+  // ==========================================================================
+  // Initialization sweep
+  // ==========================================================================
+
+  logic        sweeping;
+  logic [10:0] sweep_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweeping      <= 1'b1;
+      sweep_address <= '0;
+    end else if (sweeping) begin
+      sweep_address <= sweep_address + 11'd1;
+      if (sweep_address == 11'(BANK_WORDS - 1)) begin
+        sweeping <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register access decode
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    ACCESS_IDLE,
+    ACCESS_SPLIT,
+    ACCESS_MAP,
+    ACCESS_READ,
+    ACCESS_READ_WAIT,
+    ACCESS_WRITE,
+    ACCESS_EMPTY
+  } access_state_t;
+
+  access_state_t access_state;
+  logic          access_done;
+  logic [6:0]    access_sum;
+  logic          access_top;
+  logic [10:0]   register_address;
+  logic          register_bank;
+  logic [10:0]   register_entry;
+  logic [1:0]    register_read_pending;
+  logic [1:0]    register_read_issue;
+  logic [1:0]    register_write_inject;
+  logic [1:0]    register_read_return;
+  context_t      register_read_context;
+
+  assign register_bank  = rbus_addr[12];
+  assign register_entry = rbus_addr[11:1];
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      register_read_pending[bank] = (access_state == ACCESS_READ) && (register_bank == 1'(bank));
+    end
+  end
+
+  // ==========================================================================
+  // Per-bank pipeline
+  // ==========================================================================
+
+  // Stage 3 is the tu_bytes register of the AU-4 stage, stage 4 holds the
+  // bank read, stage 5 the context, stage 6 the next context and its push.
+  logic [1:0]       read_request;
+  logic [1:0][10:0] lookup_address;
+  logic [1:0]       stage3_writer;
+
+  logic [1:0]       stage4_valid;
+  logic [1:0]       stage4_read;
+  logic [1:0]       stage4_writer;
+  logic [1:0][10:0] stage4_address;
+  logic [1:0][5:0]  stage4_au4;
+  logic [1:0][5:0]  stage4_tu12;
+  logic [1:0][5:0]  stage4_position;
+  logic [1:0][1:0]  stage4_phase;
+  logic [1:0][7:0]  stage4_data;
+  logic [1:0]       stage4_hit;
+  logic [1:0][QUEUE_DEPTH-1:0] stage4_select;
+
+  logic [1:0]       stage5_valid;
+  logic [1:0]       stage5_read;
+  logic [1:0]       stage5_writer;
+  logic [1:0]       stage5_v1;
+  logic [1:0]       stage5_v2;
+  logic [1:0]       stage5_after_v2;
+  logic [1:0]       stage5_payload;
+  logic [1:0]       stage5_v3;
+  logic [1:0]       stage5_stuff;
+  logic [1:0][10:0] stage5_address;
+  logic [1:0][5:0]  stage5_au4;
+  logic [1:0][5:0]  stage5_tu12;
+  logic [1:0][6:0]  stage5_difference;
+  logic [1:0][7:0]  stage5_offset;
+  logic [1:0][7:0]  stage5_data;
+  logic [1:0][1:0]  stage5_v1_class;
+  logic [1:0]       stage5_in_range;
+  logic [1:0]       stage5_all_ones;
+  context_t [1:0]   stage5_context;
+
+  logic [1:0]       stage6_valid;
+  logic [1:0]       stage6_register;
+  logic [1:0]       stage6_v1;
+  logic [1:0][10:0] stage6_address;
+  context_t [1:0]   stage6_context;
+  logic [1:0][7:0]  stage6_data;
+  logic [1:0][3:0]  stage6_v1_code;
+  logic [1:0][7:0]  stage6_pointer;
+  logic [1:0]       stage6_pointer_change;
+  logic [1:0]       stage6_justify_increment;
+  logic [1:0]       stage6_justify_decrement;
+  logic [1:0]       stage6_enter_normal;
+  logic [1:0]       stage6_enter_ais;
+  logic [1:0]       stage6_enter_lop;
+  logic [1:0]       stage6_rule_ais;
+  logic [1:0]       stage6_rule_invalid;
+  logic [1:0]       stage6_rule_candidate;
+  logic [1:0]       stage6_run_continues;
+  context_t [1:0]   stage6_next;
+  logic [1:0]       push;
+
+  logic [1:0][4:0]  queue_count;
+  logic [1:0][2:0]  visible_writers;
+  logic [1:0]       queue_pressure;
+  logic [1:0]       register_room;
+
+  logic [1:0]       vc_valid;
+  logic [1:0]       vc_v5;
+  logic [1:0][11:0] vc_tu12;
+  logic [1:0][7:0]  vc_data;
+  logic [1:0][5:0]  event_code;
+  logic [1:0][5:0]  event_au4;
+  logic [1:0][5:0]  event_tu12;
+  logic [1:0][7:0]  event_pointer;
+
+  logic [31:0]      stamp_stage4;
+  logic [31:0]      stamp_stage5;
+  logic [31:0]      event_stamp;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+
+    // ------------------------------------------------------------------------
+    // Write queue, oldest entry in slot 0
+    // ------------------------------------------------------------------------
+
+    logic [10:0]            queue_address [QUEUE_DEPTH];
+    context_t               queue_data    [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0] queue_valid;
+    logic [QUEUE_DEPTH-1:0] queue_tail;
+    logic [QUEUE_DEPTH-1:0] queue_last;
+    logic                   pop;
+    logic [10:0]            push_address;
+    context_t               push_data;
+
+    always_comb begin
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        if (slot == 0) begin
+          queue_tail[slot] = !queue_valid[slot];
+        end else begin
+          queue_tail[slot] = queue_valid[slot-1] && !queue_valid[slot];
+        end
+        if (slot == QUEUE_DEPTH - 1) begin
+          queue_last[slot] = queue_valid[slot];
+        end else begin
+          queue_last[slot] = queue_valid[slot] && !queue_valid[slot+1];
+        end
+      end
+    end
+
+    assign push_address = stage6_address[bank];
+    assign push_data    = stage6_next[bank];
+
+    always_ff @(posedge clk) begin
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        if (pop) begin
+          if (push[bank] && queue_last[slot]) begin
+            queue_address[slot] <= push_address;
+            queue_data[slot]    <= push_data;
+          end else if (slot < QUEUE_DEPTH - 1) begin
+            queue_address[slot] <= queue_address[(slot + 1) % QUEUE_DEPTH];
+            queue_data[slot]    <= queue_data[(slot + 1) % QUEUE_DEPTH];
+          end
+        end else if (push[bank] && queue_tail[slot]) begin
+          queue_address[slot] <= push_address;
+          queue_data[slot]    <= push_data;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_valid        <= '0;
+        queue_count[bank]  <= '0;
+      end else if (pop && !push[bank]) begin
+        queue_valid        <= queue_valid >> 1;
+        queue_count[bank]  <= queue_count[bank] - 5'd1;
+      end else if (push[bank] && !pop) begin
+        queue_valid        <= queue_valid | queue_tail;
+        queue_count[bank]  <= queue_count[bank] + 5'd1;
+      end
+    end
+
+    // A lost context write leaves a TU-12 with a stale pointer
+    always_ff @(posedge clk) begin
+      if (rst_n && push[bank]) begin
+        assert (queue_count[bank] < 5'(QUEUE_DEPTH));
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Bank port
+    // ------------------------------------------------------------------------
+
+    logic        bank_enable;
+    logic        bank_write;
+    logic [10:0] bank_address;
+    logic [38:0] bank_write_data;
+    // verilator lint_off UNUSEDSIGNAL
+    logic [38:0] bank_read_data;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [10:0] idle_address;
+    logic        idle_write;
+    logic        idle_enable;
+    logic [10:0] pipe_address;
+
+    // The word address is {AU-4 pair, TU-12}, so the pipeline needs no
+    // multiplier. The register map's entry numbering is converted in the
+    // register access path instead.
+    assign pipe_address = {tu_bytes[bank].au4[5:1], tu_bytes[bank].tu12};
+
+    always_comb begin
+      read_request[bank] = tu_bytes[bank].valid;
+      if (sweeping) begin
+        idle_address = sweep_address;
+        idle_write   = 1'b1;
+        idle_enable  = 1'b1;
+      end else if (register_read_pending[bank]) begin
+        idle_address = register_address;
+        idle_write   = 1'b0;
+        idle_enable  = 1'b1;
+      end else begin
+        idle_address = queue_address[0];
+        idle_write   = queue_valid[0];
+        idle_enable  = queue_valid[0];
+      end
+      bank_address    = read_request[bank] ? pipe_address : idle_address;
+      bank_write      = !read_request[bank] && idle_write;
+      bank_enable     = read_request[bank] || idle_enable;
+      bank_write_data = sweeping ? {8'd0, RESET_CONTEXT} : {8'd0, queue_data[0]};
+      pop             = !read_request[bank] && !sweeping && !register_read_pending[bank] && queue_valid[0];
+      register_read_issue[bank] = !read_request[bank] && !sweeping && register_read_pending[bank];
+      lookup_address[bank]      = read_request[bank] ? pipe_address : register_address;
+      stage3_writer[bank]       = read_request[bank] && (tu_bytes[bank].position == 6'd0) && !tu_bytes[bank].phase[1];
+    end
+
+    sram_tu12_context u_bank (
+      .clk        (clk),
+      .enable     (bank_enable),
+      .write      (bank_write),
+      .address    (bank_address),
+      .write_data (bank_write_data),
+      .read_data  (bank_read_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Stage 3: queue lookup
+    // ------------------------------------------------------------------------
+
+    logic [QUEUE_DEPTH-1:0] match;
+    logic [QUEUE_DEPTH-1:0] newest;
+    logic                   register_match;
+
+    // A register write in stage 6 lands in the tail slot at this edge, and
+    // nothing pops in a cycle with a read, so the tail index stays valid.
+    assign register_match = stage6_valid[bank] && stage6_register[bank] && (stage6_address[bank] == lookup_address[bank]);
+
+    always_comb begin
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        match[slot] = queue_valid[slot] && (queue_address[slot] == lookup_address[bank]);
+      end
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        if (register_match) begin
+          newest[slot] = queue_tail[slot];
+        end else if (slot == QUEUE_DEPTH - 1) begin
+          newest[slot] = match[slot];
+        end else begin
+          newest[slot] = match[slot] && !(|(match >> (slot + 1)));
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage4_valid[bank]  <= 1'b0;
+        stage4_read[bank]   <= 1'b0;
+        stage4_writer[bank] <= 1'b0;
+      end else begin
+        stage4_valid[bank]  <= read_request[bank];
+        stage4_read[bank]   <= register_read_issue[bank];
+        stage4_writer[bank] <= stage3_writer[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage4_address[bank]  <= lookup_address[bank];
+      stage4_au4[bank]      <= tu_bytes[bank].au4;
+      stage4_tu12[bank]     <= tu_bytes[bank].tu12;
+      stage4_position[bank] <= tu_bytes[bank].position;
+      stage4_phase[bank]    <= tu_bytes[bank].phase;
+      stage4_data[bank]     <= tu_bytes[bank].data;
+      stage4_hit[bank]      <= register_match || (|match);
+      stage4_select[bank]   <= newest;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 4: bank data or queued word, byte decode
+    // ------------------------------------------------------------------------
+
+    context_t    queued_context;
+    context_t    read_context;
+    logic        position_zero;
+    logic [7:0]  offset_base;
+    logic [3:0]  ndf_bits;
+
+    always_comb begin
+      queued_context = '0;
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        queued_context = queued_context | (queue_data[slot] & {CONTEXT_BITS{stage4_select[bank][slot]}});
+      end
+      read_context = stage4_hit[bank] ? queued_context : context_t'(bank_read_data[CONTEXT_BITS-1:0]);
+    end
+
+    // VC-12 offset of a byte is base(phase) + position; V3 lands on 34
+    always_comb begin
+      position_zero = stage4_position[bank] == 6'd0;
+      case (stage4_phase[bank])
+        2'd0:    offset_base = 8'd104;
+        2'd1:    offset_base = 8'd255;
+        2'd2:    offset_base = 8'd34;
+        default: offset_base = 8'd69;
+      endcase
+      ndf_bits = stage4_data[bank][7:4];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage5_valid[bank]  <= 1'b0;
+        stage5_read[bank]   <= 1'b0;
+        stage5_writer[bank] <= 1'b0;
+      end else begin
+        stage5_valid[bank]  <= stage4_valid[bank];
+        stage5_read[bank]   <= stage4_read[bank];
+        stage5_writer[bank] <= stage4_valid[bank] && stage4_writer[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage5_context[bank]    <= read_context;
+      stage5_address[bank]    <= stage4_address[bank];
+      stage5_au4[bank]        <= stage4_au4[bank];
+      stage5_tu12[bank]       <= stage4_tu12[bank];
+      stage5_data[bank]       <= stage4_data[bank];
+      stage5_v1[bank]         <= position_zero && (stage4_phase[bank] == 2'd0);
+      stage5_v2[bank]         <= position_zero && (stage4_phase[bank] == 2'd1);
+      stage5_v3[bank]         <= position_zero && (stage4_phase[bank] == 2'd2);
+      stage5_after_v2[bank]   <= stage4_phase[bank] == 2'd1;
+      stage5_payload[bank]    <= !position_zero;
+      stage5_stuff[bank]      <= (stage4_position[bank] == 6'd1) && (stage4_phase[bank] == 2'd2);
+      stage5_offset[bank]     <= offset_base + {2'b00, stage4_position[bank]};
+      stage5_difference[bank] <= {1'b0, stage4_tu12[bank]} - {1'b0, stage4_au4[bank]};
+      stage5_in_range[bank]   <= stage4_data[bank] <= POINTER_MAX;
+      stage5_all_ones[bank]   <= &stage4_data[bank];
+      if (&stage4_data[bank]) begin
+        stage5_v1_class[bank] <= V1_ALL_ONES;
+      end else if (three_of_four(~(ndf_bits ^ 4'b1001))) begin
+        stage5_v1_class[bank] <= V1_NDF_ENABLED;
+      end else if (three_of_four(~(ndf_bits ^ 4'b0110))) begin
+        stage5_v1_class[bank] <= V1_NDF_NORMAL;
+      end else begin
+        stage5_v1_class[bank] <= V1_INVALID;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 5: pointer rules, VC-12 byte, event
+    // ------------------------------------------------------------------------
+
+    context_t    context_now;
+    logic [9:0]  received;
+    logic        value_valid;
+    logic        ais_indication;
+    logic        ndf_enabled;
+    logic        ndf_normal;
+    logic        in_normal;
+    logic        equal_pointer;
+    logic        increment_vote;
+    logic        decrement_vote;
+    logic        holdoff_passed;
+    logic        run_live;
+    logic        ais_run;
+    logic        invalid_run;
+    logic        candidate_run;
+    logic        rule_ais;
+    logic        rule_ndf;
+    logic        rule_keep;
+    logic        rule_increment;
+    logic        rule_decrement;
+    logic        rule_candidate;
+    logic        rule_invalid;
+    logic        new_pointer;
+    logic        enter_ais;
+    logic        enter_lop;
+    logic [7:0]  next_pointer;
+    logic [7:0]  pointer_up;
+    logic [7:0]  pointer_down;
+    logic [7:0]  pointer_in_force;
+    logic        payload;
+    logic        v5_match;
+    logic        report;
+    logic [5:0]  next_event;
+
+    always_comb begin
+      context_now    = stage5_context[bank];
+      received       = {context_now.v1_value, stage5_data[bank]};
+      value_valid    = (context_now.v1_value == 2'd0) && stage5_in_range[bank];
+      ais_indication = (context_now.v1_class == V1_ALL_ONES) && stage5_all_ones[bank];
+      ndf_enabled    = context_now.v1_class == V1_NDF_ENABLED;
+      ndf_normal     = context_now.v1_class == V1_NDF_NORMAL;
+      in_normal      = context_now.state == PTR_NORMAL;
+      equal_pointer  = (context_now.v1_value == 2'd0) && (stage5_data[bank] == context_now.pointer);
+      increment_vote = at_most_two(received ^ {2'b00, context_now.pointer} ^ I_MASK);
+      decrement_vote = at_most_two(received ^ {2'b00, context_now.pointer} ^ D_MASK);
+      holdoff_passed = context_now.holdoff == 2'd3;
+      pointer_up     = pointer_plus(context_now.pointer);
+      pointer_down   = pointer_minus(context_now.pointer);
+
+      // Runs
+      run_live      = context_now.run_count != 3'd0;
+      ais_run       = run_live && (context_now.run_kind == RUN_AIS);
+      invalid_run   = run_live && (context_now.run_kind == RUN_INVALID);
+      candidate_run = run_live && (context_now.run_kind == RUN_CANDIDATE) && (context_now.candidate == stage5_data[bank]);
+
+      // Rules in order; a pointer equal to the active one outside NORMAL
+      // counts as a candidate, so three of them leave AIS or LOP.
+      rule_ais       = ais_indication;
+      rule_ndf       = ndf_enabled && value_valid;
+      rule_keep      = ndf_normal && value_valid && equal_pointer && in_normal;
+      rule_increment = ndf_normal && in_normal && holdoff_passed && increment_vote;
+      rule_decrement = ndf_normal && in_normal && holdoff_passed && decrement_vote;
+      rule_candidate = ndf_normal && value_valid && !rule_keep && !rule_increment && !rule_decrement;
+      rule_invalid   = !rule_ais && !rule_ndf && !rule_keep && !rule_increment && !rule_decrement && !rule_candidate;
+
+      new_pointer = rule_candidate && candidate_run && (context_now.run_count >= 3'd2);
+      enter_ais   = rule_ais && ais_run && (context_now.run_count >= 3'd2) && (context_now.state != PTR_AIS);
+      enter_lop   = rule_invalid && invalid_run && (context_now.run_count == 3'd7) && (context_now.state != PTR_LOP);
+
+      if (rule_increment) begin
+        next_pointer = pointer_up;
+      end else if (rule_decrement) begin
+        next_pointer = pointer_down;
+      end else if (rule_ndf || new_pointer) begin
+        next_pointer = stage5_data[bank];
+      end else begin
+        next_pointer = context_now.pointer;
+      end
+
+      if (rule_ndf) begin
+        next_event = EV_TU12_NEW_DATA;
+      end else if (rule_increment) begin
+        next_event = EV_TU12_INCREMENT;
+      end else if (rule_decrement) begin
+        next_event = EV_TU12_DECREMENT;
+      end else if (new_pointer) begin
+        next_event = EV_TU12_NEW_POINTER;
+      end else if (enter_ais) begin
+        next_event = EV_TU12_AIS;
+      end else begin
+        next_event = EV_TU12_LOP;
+      end
+      report = stage5_valid[bank] && stage5_v2[bank]
+             && (rule_ndf || rule_increment || rule_decrement || new_pointer || enter_ais || enter_lop);
+
+      // The stored pointer moves at V2; until the justification point the
+      // bytes of that multiframe still use the old one.
+      if (stage5_after_v2[bank] && (context_now.pending == JUSTIFY_INCREMENT)) begin
+        pointer_in_force = pointer_down;
+      end else if (stage5_after_v2[bank] && (context_now.pending == JUSTIFY_DECREMENT)) begin
+        pointer_in_force = pointer_up;
+      end else begin
+        pointer_in_force = context_now.pointer;
+      end
+      payload = in_normal
+             && ((stage5_payload[bank] && !(stage5_stuff[bank] && (context_now.pending == JUSTIFY_INCREMENT)))
+              || (stage5_v3[bank] && (context_now.pending == JUSTIFY_DECREMENT)));
+      v5_match = stage5_offset[bank] == pointer_in_force;
+    end
+
+    // VC-12 byte, global TU-12 number = AU-4 * 63 + TU-12
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        vc_valid[bank]    <= 1'b0;
+        event_valid[bank] <= 1'b0;
+      end else begin
+        vc_valid[bank]    <= stage5_valid[bank] && payload;
+        event_valid[bank] <= report;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      vc_v5[bank]          <= v5_match;
+      vc_tu12[bank]        <= {stage5_au4[bank] - {5'd0, stage5_difference[bank][6]}, stage5_difference[bank][5:0]};
+      vc_data[bank]        <= stage5_data[bank];
+      event_code[bank]     <= next_event;
+      event_au4[bank]      <= stage5_au4[bank];
+      event_tu12[bank]     <= stage5_tu12[bank];
+      event_pointer[bank]  <= next_pointer;
+    end
+
+    always_comb begin
+      vc_bytes[bank].valid      = vc_valid[bank];
+      vc_bytes[bank].v5         = vc_v5[bank];
+      vc_bytes[bank].tu12       = vc_tu12[bank];
+      vc_bytes[bank].data       = vc_data[bank];
+      event_record[bank].code   = event_code[bank];
+      event_record[bank].lane   = event_au4[bank][5:4];
+      event_record[bank].au4    = event_au4[bank][3:0];
+      event_record[bank].tu12   = event_tu12[bank];
+      event_record[bank].info   = {6'd0, event_pointer[bank]};
+      event_record[bank].stamp  = event_stamp;
+    end
+
+    // Stage 6 takes writer bytes, or a register write into a free slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage6_valid[bank]    <= 1'b0;
+        stage6_register[bank] <= 1'b0;
+      end else begin
+        stage6_valid[bank]    <= stage5_writer[bank] || register_write_inject[bank];
+        stage6_register[bank] <= !stage5_writer[bank] && register_write_inject[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage5_writer[bank]) begin
+        stage6_address[bank] <= stage5_address[bank];
+        stage6_context[bank] <= context_now;
+      end else begin
+        stage6_address[bank] <= register_address;
+        stage6_context[bank] <= context_t'(rbus_wdata[CONTEXT_BITS-1:0]);
+      end
+      stage6_v1[bank]                <= stage5_v1[bank];
+      stage6_data[bank]              <= stage5_data[bank];
+      stage6_v1_code[bank]           <= {stage5_v1_class[bank], stage5_data[bank][1:0]};
+      stage6_pointer[bank]           <= next_pointer;
+      stage6_pointer_change[bank]    <= rule_ndf || rule_increment || rule_decrement || new_pointer;
+      stage6_justify_increment[bank] <= rule_increment;
+      stage6_justify_decrement[bank] <= rule_decrement;
+      stage6_enter_normal[bank]      <= rule_ndf || new_pointer;
+      stage6_enter_ais[bank]         <= enter_ais;
+      stage6_enter_lop[bank]         <= enter_lop;
+      stage6_rule_ais[bank]          <= rule_ais;
+      stage6_rule_invalid[bank]      <= rule_invalid;
+      stage6_rule_candidate[bank]    <= rule_candidate && !new_pointer;
+      stage6_run_continues[bank]     <= (rule_ais && ais_run) || (rule_invalid && invalid_run) || (rule_candidate && candidate_run);
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 6: next context, written only on change
+    // ------------------------------------------------------------------------
+
+    context_t   old_context;
+    context_t   next_context;
+    logic [2:0] run_next;
+
+    always_comb begin
+      old_context  = stage6_context[bank];
+      next_context = old_context;
+      if (!stage6_run_continues[bank]) begin
+        run_next = 3'd1;
+      end else if (old_context.run_count == 3'd7) begin
+        run_next = 3'd7;
+      end else begin
+        run_next = old_context.run_count + 3'd1;
+      end
+
+      if (stage6_register[bank]) begin
+        next_context = old_context;
+      end else if (stage6_v1[bank]) begin
+        next_context.v1_class = stage6_v1_code[bank][3:2];
+        next_context.v1_value = stage6_v1_code[bank][1:0];
+      end else begin
+        next_context.pointer = stage6_pointer[bank];
+        if (stage6_justify_increment[bank]) begin
+          next_context.pending = JUSTIFY_INCREMENT;
+        end else if (stage6_justify_decrement[bank]) begin
+          next_context.pending = JUSTIFY_DECREMENT;
+        end else begin
+          next_context.pending = JUSTIFY_NONE;
+        end
+        if (stage6_pointer_change[bank]) begin
+          next_context.holdoff = 2'd0;
+        end else if (old_context.holdoff != 2'd3) begin
+          next_context.holdoff = old_context.holdoff + 2'd1;
+        end
+        if (stage6_enter_normal[bank]) begin
+          next_context.state = PTR_NORMAL;
+        end else if (stage6_enter_ais[bank]) begin
+          next_context.state = PTR_AIS;
+        end else if (stage6_enter_lop[bank]) begin
+          next_context.state = PTR_LOP;
+        end
+        if (stage6_rule_ais[bank]) begin
+          next_context.run_kind  = RUN_AIS;
+          next_context.run_count = run_next;
+        end else if (stage6_rule_invalid[bank]) begin
+          next_context.run_kind  = RUN_INVALID;
+          next_context.run_count = run_next;
+        end else if (stage6_rule_candidate[bank]) begin
+          next_context.run_kind  = RUN_CANDIDATE;
+          next_context.run_count = run_next;
+          next_context.candidate = stage6_data[bank];
+        end else begin
+          next_context.run_count = 3'd0;
+        end
+      end
+      stage6_next[bank] = next_context;
+      push[bank] = stage6_valid[bank] && (stage6_register[bank] || (next_context != old_context));
+    end
+
+    // ------------------------------------------------------------------------
+    // Queue pressure
+    // ------------------------------------------------------------------------
+
+    logic [5:0] committed;
+
+    always_comb begin
+      visible_writers[bank] = {2'b00, stage3_writer[bank]}
+                            + {2'b00, stage4_valid[bank] && stage4_writer[bank]}
+                            + {2'b00, stage5_writer[bank]}
+                            + {2'b00, stage6_valid[bank]};
+      committed = {1'b0, queue_count[bank]} + {3'b000, visible_writers[bank]};
+      queue_pressure[bank] = ({1'b0, committed} + {6'd0, !hold}) >= 7'(HOLD_LEVEL);
+      register_room[bank]  = committed <= 6'(REGISTER_LEVEL);
+    end
+
+    // Register writes wait while a writer byte of the same TU-12 has read the
+    // old context and has not pushed yet.
+    always_comb begin
+      register_write_inject[bank] = (access_state == ACCESS_WRITE) && (register_bank == 1'(bank))
+                                 && register_room[bank] && !stage5_writer[bank]
+                                 && !(stage3_writer[bank] && (lookup_address[bank] == register_address))
+                                 && !(stage4_valid[bank] && stage4_writer[bank] && (stage4_address[bank] == register_address));
+      register_read_return[bank]  = stage5_read[bank];
+    end
+
+  end
+
+  // ==========================================================================
+  // Time stamp
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    stamp_stage4 <= tu_stamp;
+    stamp_stage5 <= stamp_stage4;
+    event_stamp  <= stamp_stage5;
+  end
+
+  // ==========================================================================
+  // Hold
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b1;
+    end else begin
+      hold <= sweeping || (|queue_pressure);
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  // Entry e maps to word {e / 63, e mod 63}; entries 2016 and up take the
+  // unused words {e - 2016, 63}.
+  assign register_read_context = register_bank ? stage5_context[1] : stage5_context[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_state <= ACCESS_IDLE;
+      access_done  <= 1'b0;
+      rbus_ack     <= 1'b0;
+      rbus_rdata   <= '0;
+    end else begin
+      rbus_ack   <= 1'b0;
+      rbus_rdata <= '0;
+      if (!rbus_req) begin
+        access_done <= 1'b0;
+      end
+      case (access_state)
+        ACCESS_IDLE: begin
+          if (rbus_req && !access_done && !sweeping && (rbus_addr[15:13] == 3'b001)) begin
+            access_state <= ACCESS_SPLIT;
+          end
+        end
+        ACCESS_SPLIT: begin
+          access_state <= ACCESS_MAP;
+        end
+        ACCESS_MAP: begin
+          if (rbus_addr[0]) begin
+            access_state <= ACCESS_EMPTY;
+          end else if (rbus_write) begin
+            access_state <= ACCESS_WRITE;
+          end else begin
+            access_state <= ACCESS_READ;
+          end
+        end
+        ACCESS_READ: begin
+          if (register_read_issue[register_bank]) begin
+            access_state <= ACCESS_READ_WAIT;
+          end
+        end
+        ACCESS_READ_WAIT: begin
+          if (register_read_return[register_bank]) begin
+            access_state <= ACCESS_IDLE;
+            access_done  <= 1'b1;
+            rbus_ack     <= 1'b1;
+            rbus_rdata   <= {1'b0, register_read_context};
+          end
+        end
+        ACCESS_WRITE: begin
+          if (register_write_inject[register_bank]) begin
+            access_state <= ACCESS_IDLE;
+            access_done  <= 1'b1;
+            rbus_ack     <= 1'b1;
+          end
+        end
+        default: begin
+          access_state <= ACCESS_IDLE;
+          access_done  <= 1'b1;
+          rbus_ack     <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_sum <= {1'b0, register_entry[5:0]} + {2'b00, register_entry[10:6]};
+    access_top <= &register_entry[10:5];
+    if (access_state == ACCESS_MAP) begin
+      if (access_top) begin
+        register_address <= {register_entry[4:0], 6'd63};
+      end else if (access_sum >= 7'd63) begin
+        register_address <= {register_entry[10:6] + 5'd1, access_sum[5:0] + 6'd1};
+      end else begin
+        register_address <= {register_entry[10:6], access_sum[5:0]};
+      end
+    end
+  end
+
+endmodule
