@@ -1,0 +1,146 @@
+# ============================================================================
+# Makefile
+# ptr_analyzer from RTL to detailed placement
+# ============================================================================
+
+include tools/tools.mk
+
+TOP            := ptr_analyzer
+DEMAP_CHANNELS ?= 64
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+MACROS         := fakeram_256x64 fakeram7_2048x39 fakeregfile_64x64 fakeram7_64x28
+MACRO_LIBS     := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+CELL_LIBS      := $(foreach vt,LVT RVT SLVT,\
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+RTL_DIR  ?= rtl
+RTL      := $(RTL_DIR)/ptr_pkg.sv $(filter-out $(RTL_DIR)/ptr_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+FUNC_SDC := constraints/func.sdc
+
+BUILD    := build
+SYNTH    := $(BUILD)/synth
+LAYOUT   := $(BUILD)/layout
+PICTURES := $(BUILD)/pictures
+EQUIV    := $(realpath $(BUILD))/equiv
+
+export PLATFORM_DIR MACROS THREADS DEMAP_CHANNELS
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place dplace pictures equiv check clean
+
+all: dplace pictures
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# stamp NAME, WORDS, FILES: $(BUILD)/NAME.sha is rewritten only when WORDS or
+# the content of FILES change. Stages depend on stamps, not on source dates,
+# so a fresh checkout with an old build folder redoes nothing that is current.
+stamp = $(shell mkdir -p $(dir $(BUILD)/$(1)) && \
+  { echo '$(2)'; cat $(3); } | sha256sum > $(BUILD)/$(1).sha.new && \
+  if cmp -s $(BUILD)/$(1).sha.new $(BUILD)/$(1).sha; then rm $(BUILD)/$(1).sha.new; \
+  else mv $(BUILD)/$(1).sha.new $(BUILD)/$(1).sha; fi)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(call stamp,synth/inputs,$(DEMAP_CHANNELS) $(THREADS) $(TOOL_VERSIONS),\
+  $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl flow/units.tcl)
+
+synth: $(SYNTH)/$(TOP).v
+
+$(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
+	rm -rf $(SYNTH)/stages
+	SYNTH_OUT=$(SYNTH) SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	  $(call run_synth,$(SYNTH_SCRIPT),$(SYNTH)/synth.log)
+	NETLIST=$@ UNITS_REPORT=$(SYNTH)/units.rpt \
+	  $(call run_pnr,flow/units.tcl,$(SYNTH)/units.log)
+	cat $(SYNTH)/units.rpt
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+# layout_stage NAME, PREVIOUS STAMP, INPUT, EXTRA FILES: one script of flow/
+# reads INPUT and writes $(LAYOUT)/NAME.odb and .def.
+define layout_stage
+$$(call stamp,layout/$(1),$$(THREADS) $$(PNR_VERSION),$(2) flow/settings.tcl flow/$(1).tcl $(4))
+
+$(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).sha | $(3)
+	STAGE_INPUT=$(3) STAGE_OUTPUT=$(LAYOUT)/$(1) NETLIST=$(3) \
+	  $$(call run_pnr,flow/$(1).tcl,$(LAYOUT)/$(1).log)
+endef
+
+$(eval $(call layout_stage,floorplan,$(SYNTH)/inputs.sha,$(SYNTH)/$(TOP).v))
+$(eval $(call layout_stage,macros,$(LAYOUT)/floorplan.sha,$(LAYOUT)/floorplan.odb))
+$(eval $(call layout_stage,pins,$(LAYOUT)/macros.sha,$(LAYOUT)/macros.odb))
+$(eval $(call layout_stage,grid,$(LAYOUT)/pins.sha,$(LAYOUT)/pins.odb))
+$(eval $(call layout_stage,scan_swap,$(LAYOUT)/grid.sha,$(LAYOUT)/grid.odb))
+$(eval $(call layout_stage,global_place,$(LAYOUT)/scan_swap.sha,$(LAYOUT)/scan_swap.odb,$(FUNC_SDC)))
+$(eval $(call layout_stage,scan_stitch,$(LAYOUT)/global_place.sha,$(LAYOUT)/global_place.odb))
+$(eval $(call layout_stage,detail_place,$(LAYOUT)/scan_stitch.sha,$(LAYOUT)/scan_stitch.odb,$(FUNC_SDC)))
+
+floorplan: $(LAYOUT)/scan_swap.odb
+place:     $(LAYOUT)/scan_stitch.odb
+dplace:    $(LAYOUT)/detail_place.odb
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Fails on an unconstrained endpoint, a constraint that matches nothing, a
+# misplaced or overlapping macro, or an unconnected supply.
+$(call stamp,check/inputs,$(PNR_VERSION),$(LAYOUT)/scan_stitch.sha flow/settings.tcl flow/checks.tcl $(FUNC_SDC))
+
+check: $(BUILD)/check/checks.rpt
+
+$(BUILD)/check/checks.rpt: $(BUILD)/check/inputs.sha | $(LAYOUT)/scan_stitch.odb
+	STAGE_INPUT=$(LAYOUT)/scan_stitch.odb CHECK_REPORT=$@.new \
+	  $(call run_pnr,flow/checks.tcl,$(BUILD)/check/checks.log) || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# OpenROAD draws from the DEF, as it cannot read the layout tool's database.
+$(call stamp,pictures/inputs,,$(LAYOUT)/detail_place.sha flow/picture.tcl)
+
+pictures: $(PICTURES)/layout.png
+
+$(PICTURES)/layout.png: $(PICTURES)/inputs.sha | $(LAYOUT)/detail_place.odb
+	PICTURE_DEF=$(LAYOUT)/detail_place.def PICTURE_LAYOUT=$@ \
+	  PICTURE_DENSITY=$(PICTURES)/density.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_init -threads $(THREADS) flow/picture.tcl > $(PICTURES)/picture.log 2>&1
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The stitched netlist against the RTL, scan_en held 0 and scan_out off both.
+$(call stamp,equiv/inputs,$(TOOL_VERSIONS),$(LAYOUT)/scan_stitch.sha $(SYNTH)/inputs.sha \
+  flow/equiv_netlist.tcl $(EQUIV_TEMPLATE))
+
+equiv: $(EQUIV)/equiv.pass
+
+$(EQUIV)/equiv.pass: $(EQUIV)/inputs.sha | $(LAYOUT)/scan_stitch.odb
+	rm -rf $(EQUIV)/in $@
+	mkdir -p $(EQUIV)/in
+	$(call run_reference,$(EQUIV)/in/reference.v,scan_out,$(RTL)) > $(EQUIV)/reference.log 2>&1
+	cp -r $(SYNTH)/stages $(EQUIV)/in/stages
+	STAGE_INPUT=$(LAYOUT)/scan_stitch.odb EQUIV_NETLIST=$(EQUIV)/in/netlist.v \
+	  $(call run_pnr,flow/equiv_netlist.tcl,$(EQUIV)/netlist.log)
+	sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBS@|$(foreach lib,$(CELL_LIBS),'$(lib)',)|" -e 's|,]|]|' \
+	  $(EQUIV_TEMPLATE) > $(EQUIV)/job.yaml
+	$(call run_equiv,$(EQUIV))
+	touch $@
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/check $(BUILD)/pictures $(EQUIV)

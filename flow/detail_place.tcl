@@ -1,0 +1,22 @@
+# ============================================================================
+# detail_place.tcl
+# Electrical repair and legal placement
+# ============================================================================
+
+source flow/settings.tcl
+open_stage
+read_timing
+set_layers
+
+estimate_parasitics -placement
+repair_design -max_wire_length 60
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing_summary detail_place
+report_design_area
+
+save_stage

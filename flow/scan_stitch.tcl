@@ -1,0 +1,323 @@
+# ============================================================================
+# scan_stitch.tcl
+# Scan chains by location and the scan enable tree
+# ============================================================================
+
+source flow/settings.tcl
+open_stage
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Flops by clock domain
+# ============================================================================
+
+# The port at the root of a clock net, followed back through buffers and
+# inverters.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal]} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_cell} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  dict lappend domains $port $inst
+}
+dict for {port flops} $domains {
+  puts "Scan: [llength $flops] flops on $port"
+}
+
+# ============================================================================
+# Chain order
+# ============================================================================
+
+# Chains run out from the scan pins and back, so each starts and ends near
+# them: the flops of a chain are split by their angle seen from the pins,
+# the first half is walked outwards and the second half inwards, both in
+# bands of distance taken alternately left and right.
+set origin_x 0
+set origin_y 0
+set scan_ports [lsearch -all -inline [lmap bterm [$block getBTerms] {$bterm getName}] scan_*]
+foreach name $scan_ports {
+  set box [[$block findBTerm $name] getBBox]
+  set origin_x [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $scan_ports]}]
+  set origin_y [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $scan_ports]}]
+}
+
+proc polar {inst} {
+  global origin_x origin_y
+  lassign [centre $inst] x y
+  list $inst [expr {atan2($y - $origin_y, $x - $origin_x)}] [expr {hypot($x - $origin_x, $y - $origin_y)}]
+}
+
+proc by_angle {flops} {
+  lmap entry [lsort -real -index 1 [lmap flop $flops {polar $flop}]] {lindex $entry 0}
+}
+
+proc walk {flops outwards} {
+  global dbu
+  set band [expr {8.0 * $dbu}]
+  set bands {}
+  foreach entry [lmap flop $flops {polar $flop}] {
+    dict lappend bands [expr {int([lindex $entry 2] / $band)}] $entry
+  }
+  set order {}
+  set turn 0
+  set keys [lsort -integer [dict keys $bands]]
+  if {!$outwards} {
+    set keys [lreverse $keys]
+  }
+  foreach key $keys {
+    set entries [lsort -real -index 1 [dict get $bands $key]]
+    if {$turn % 2} {
+      set entries [lreverse $entries]
+    }
+    lappend order {*}[lmap entry $entries {lindex $entry 0}]
+    incr turn
+  }
+  return $order
+}
+
+proc chain_order {flops} {
+  set sorted [by_angle $flops]
+  set half [expr {[llength $sorted] / 2}]
+  concat [walk [lrange $sorted 0 $half-1] 1] [walk [lrange $sorted $half end] 0]
+}
+
+# A chain must not end on the first stage of a synchronizer, so such a flop
+# trades places with the last flop of the chain that is none.
+proc safe_end {chain} {
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match *stage1* [[lindex $chain $index] getName]]} {
+      break
+    }
+  }
+  if {$index >= 0 && $index != $last} {
+    set keep [lindex $chain $index]
+    set chain [lreplace $chain $index $index [lindex $chain $last]]
+    set chain [lreplace $chain $last $last $keep]
+  }
+  return $chain
+}
+
+# ============================================================================
+# Chains per domain
+# ============================================================================
+
+# Chains 0 to 10 share the core_clk flops in wedges around the scan pins,
+# chain 11 takes mgmt_clk and chains 12 to 15 take rx_clk0 to rx_clk3.
+set core_chains 11
+set chains {}
+if {[dict exists $domains core_clk]} {
+  set sorted [by_angle [dict get $domains core_clk]]
+  set count  [llength $sorted]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last  [expr {($chain + 1) * $count / $core_chains - 1}]
+    dict set chains $chain [lrange $sorted $first $last]
+  }
+}
+if {[dict exists $domains mgmt_clk]} {
+  dict set chains 11 [dict get $domains mgmt_clk]
+}
+foreach lane {0 1 2 3} {
+  if {[dict exists $domains rx_clk$lane]} {
+    dict set chains [expr {12 + $lane}] [dict get $domains rx_clk$lane]
+  }
+}
+
+set stray [dict keys [dict remove $domains core_clk mgmt_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3]]
+if {[llength $stray]} {
+  error "Scan: flops on clocks outside the plan: $stray"
+}
+
+# ============================================================================
+# Stitching
+# ============================================================================
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Removes cells that drive nothing any more, back up their inputs.
+proc drop_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  set inputs {}
+  foreach inst [lsort -unique $drivers] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    drop_unloaded $input
+  }
+}
+
+set report [open $::env(STAGE_OUTPUT).chains.rpt w]
+puts $report [format "%-6s %-9s %6s  %-40s %s" chain clock flops first last]
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {![dict exists $chains $chain] || ![llength [dict get $chains $chain]]} {
+    puts "Scan: chain $chain has no flops"
+    continue
+  }
+  set order [safe_end [chain_order [dict get $chains $chain]]]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  set index 0
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [net_of [$flop findITerm QN] "scan_chain${chain}_$index"]
+    incr index
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  drop_unloaded $old
+
+  set clock [clock_port [[[lindex $order 0] findITerm CLK] getNet]]
+  puts $report [format "%-6d %-9s %6d  %-40s %s" $chain $clock [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $report
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+# The scan flops are split in halves across the longer side of their box
+# until each group has 24 or fewer, and a BUFx4 at the centre of each group
+# drives it. Upper levels of BUFx8 join up to 12 buffers each until one
+# level is small enough for a root buffer at the pin. The placer left
+# scan_en whole for this. The leaves stay as built; the upper levels are
+# left to repair, which puts repeaters on their long wires.
+proc split_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set entries [lmap iterm $iterms {concat $iterm [centre [$iterm getInst]]}]
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap entry [lsort -integer -index $axis $entries] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 $half-1] $limit] [split_groups [lrange $sorted $half end] $limit]
+}
+
+proc build_level {iterms limit master prefix} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set index 0
+  foreach group [split_groups $iterms $limit] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "${prefix}_$index"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {$master eq "BUFx4_ASAP7_75t_L"} {
+      $net setDoNotTouch 1
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  return $inputs
+}
+
+set loads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $scan_cell} {
+    lappend loads [$inst findITerm SE]
+  }
+}
+set root [[$block findBTerm scan_en] getNet]
+$root setDoNotTouch 0
+
+set level 0
+set inputs [build_level $loads 24 BUFx4_ASAP7_75t_L scan_en_leaf]
+while {[llength $inputs] > 8} {
+  incr level
+  set inputs [build_level $inputs 12 BUFx12f_ASAP7_75t_L scan_en_level$level]
+}
+
+# A root buffer at the pin drives the long wires of the top level.
+set port_box [[$block findBTerm scan_en] getBBox]
+set trunk [odb::dbNet_create $block scan_en_trunk]
+set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_root]
+[$buffer findITerm A] connect $root
+[$buffer findITerm Y] connect $trunk
+$buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
+$buffer setPlacementStatus PLACED
+foreach iterm $inputs {
+  $iterm connect $trunk
+}
+$root setDoNotTouch 0
+puts "Scan: scan_en drives [llength $loads] flops through [expr {$level + 2}] buffer levels"
+
+global_connect
+save_stage
