@@ -1,0 +1,1144 @@
+// ============================================================================
+// au4_interpreter.sv
+// AU-4 pointers, B3, H4 phase and TU-12 byte labels
+// ============================================================================
+
+module au4_interpreter
+  import ptr_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  issue_word_t         issue,
+  output tu_byte_t      [1:0] tu_bytes,
+  output logic         [31:0] tu_stamp,
+  output logic          [1:0] event_valid,
+  output event_record_t [1:0] event_record,
+  output logic                slow_valid,
+  output event_record_t       slow_record,
+  input  logic                slow_ready,
+  output au4_count_t    [1:0] count,
+  input  logic                rbus_req,
+  input  logic                rbus_write,
+  input  logic         [15:0] rbus_addr,
+  // Bits 31:28 are above every register this unit owns
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         [31:0] rbus_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                rbus_ack,
+  output logic         [31:0] rbus_rdata
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam logic [9:0] I_MASK         = 10'h2AA;
+  localparam logic [9:0] D_MASK         = 10'h155;
+  localparam logic [9:0] POINTER_LAST   = 10'd782;
+  localparam logic [3:0] ROW_LAST       = 4'd8;
+  localparam logic [6:0] REMAINDER_LAST = 7'd86;
+
+  // Hold-off after a pointer change. Codes 4 and 5 also mark the frame of an
+  // increment or a decrement, for its stuff bytes and its H3 data bytes.
+  localparam logic [2:0] HOLD_CLEAR     = 3'd0;
+  localparam logic [2:0] HOLD_LAST      = 3'd2;
+  localparam logic [2:0] HOLD_SET       = 3'd3;
+  localparam logic [2:0] HOLD_INCREMENT = 3'd4;
+  localparam logic [2:0] HOLD_DECREMENT = 3'd5;
+
+  // H1 classes
+  localparam logic [1:0] H1_INVALID     = 2'd0;
+  localparam logic [1:0] H1_NDF         = 2'd1;
+  localparam logic [1:0] H1_NORMAL      = 2'd2;
+  localparam logic [1:0] H1_ONES        = 2'd3;
+
+  // Context word
+  localparam logic [1:0] RUN_CANDIDATE  = 2'd1;
+  localparam logic [1:0] RUN_AIS        = 2'd2;
+  localparam logic [1:0] RUN_INVALID    = 2'd3;
+  localparam logic [3:0] COUNT_AIS      = 4'd3;
+  localparam logic [3:0] COUNT_POINTER  = 4'd3;
+  localparam logic [3:0] COUNT_INVALID  = 4'd8;
+  localparam logic [3:0] COUNT_LAST     = 4'd15;
+
+  // Register windows
+  localparam logic [9:0] STATE_WINDOW   = 10'h008;
+  localparam logic [9:0] CONTEXT_WINDOW = 10'h009;
+
+  // ==========================================================================
+  // Functions
+  // ==========================================================================
+
+  function automatic logic at_most_one(input logic [3:0] bits);
+    logic [2:0] ones;
+    ones = '0;
+    for (int i = 0; i < 4; i++) begin
+      ones = ones + {2'd0, bits[i]};
+    end
+    return ones <= 3'd1;
+  endfunction
+
+  function automatic logic at_most_two(input logic [9:0] bits);
+    logic [3:0] ones;
+    ones = '0;
+    for (int i = 0; i < 10; i++) begin
+      ones = ones + {3'd0, bits[i]};
+    end
+    return ones <= 4'd2;
+  endfunction
+
+  function automatic logic [3:0] bit_errors(input logic [7:0] bits);
+    logic [3:0] ones;
+    ones = '0;
+    for (int i = 0; i < 8; i++) begin
+      ones = ones + {3'd0, bits[i]};
+    end
+    return ones;
+  endfunction
+
+  function automatic logic [1:0] classify_h1(input logic [7:0] h1);
+    logic [1:0] class_code;
+    if (h1 == 8'hFF) begin
+      class_code = H1_ONES;
+    end else if (at_most_one(h1[7:4] ^ 4'b1001)) begin
+      class_code = H1_NDF;
+    end else if (at_most_one(h1[7:4] ^ 4'b0110)) begin
+      class_code = H1_NORMAL;
+    end else begin
+      class_code = H1_INVALID;
+    end
+    return class_code;
+  endfunction
+
+  // A pointer p is kept as p div 87 (the VC-4 row of 3p) and p mod 87
+  function automatic logic [9:0] row_base(input logic [3:0] row);
+    logic [9:0] base;
+    case (row)
+      4'd1:    base = 10'd87;
+      4'd2:    base = 10'd174;
+      4'd3:    base = 10'd261;
+      4'd4:    base = 10'd348;
+      4'd5:    base = 10'd435;
+      4'd6:    base = 10'd522;
+      4'd7:    base = 10'd609;
+      4'd8:    base = 10'd696;
+      default: base = 10'd0;
+    endcase
+    return base;
+  endfunction
+
+  function automatic logic [7:0] row_steps(input logic [9:0] value);
+    logic [7:0] steps;
+    for (int i = 1; i <= 8; i++) begin
+      steps[i-1] = value >= 10'(87 * i);
+    end
+    return steps;
+  endfunction
+
+  function automatic logic [3:0] steps_row(input logic [7:0] steps);
+    logic [3:0] row;
+    row = '0;
+    for (int i = 0; i < 8; i++) begin
+      row = row + {3'd0, steps[i]};
+    end
+    return row;
+  endfunction
+
+  // Only the low seven bits matter because the remainder is below 87
+  function automatic logic [6:0] steps_remainder(input logic [6:0] value,
+                                                 input logic [7:0] steps);
+    logic [6:0] base;
+    case (steps_row(steps))
+      4'd1:    base = 7'd87;
+      4'd2:    base = 7'd46;
+      4'd3:    base = 7'd5;
+      4'd4:    base = 7'd92;
+      4'd5:    base = 7'd51;
+      4'd6:    base = 7'd10;
+      4'd7:    base = 7'd97;
+      4'd8:    base = 7'd56;
+      default: base = 7'd0;
+    endcase
+    return value - base;
+  endfunction
+
+  // Stamp of H2 word 24 + d relative to word 24 of row 3
+  function automatic logic [5:0] h2_stamp_offset(input logic [2:0] pair);
+    logic [5:0] offset;
+    case (pair)
+      3'd1:    offset = 6'd5;
+      3'd2:    offset = 6'd11;
+      3'd3:    offset = 6'd16;
+      3'd4:    offset = 6'd21;
+      3'd5:    offset = 6'd26;
+      3'd6:    offset = 6'd31;
+      3'd7:    offset = 6'd36;
+      default: offset = 6'd0;
+    endcase
+    return offset;
+  endfunction
+
+  // ==========================================================================
+  // Per-AU-4 state
+  // ==========================================================================
+
+  logic [AU4_COUNT-1:0][3:0] pointer_row;
+  logic [AU4_COUNT-1:0][6:0] pointer_remainder;
+  logic [AU4_COUNT-1:0][1:0] pointer_state;
+  logic [AU4_COUNT-1:0][2:0] hold;
+  logic [AU4_COUNT-1:0][3:0] captured_h1;
+  logic [AU4_COUNT-1:0][7:0] captured_h2;
+  logic [AU4_COUNT-1:0]      pending;
+  logic [AU4_COUNT-1:0]      run_live;
+  logic [AU4_COUNT-1:0][1:0] phase;
+  logic [AU4_COUNT-1:0]      phase_known;
+  logic [AU4_COUNT-1:0][1:0] next_phase;
+  logic [AU4_COUNT-1:0]      next_known;
+  logic [AU4_COUNT-1:0][7:0] b3_sum;
+  logic [AU4_COUNT-1:0][7:0] b3_previous;
+  logic [AU4_COUNT-1:0][1:0] b3_stage;
+
+  // ==========================================================================
+  // Stage 1: position decode and state select
+  // ==========================================================================
+
+  logic [8:0] issue_k;
+  logic [4:0] issue_pair;
+  logic       issue_payload;
+  logic       issue_h1;
+  logic       issue_h2;
+  logic       issue_h3;
+  logic [3:0] issue_frame_row;
+  logic [8:0] issue_column;
+
+  assign issue_k    = issue.column[11:3];
+  assign issue_pair = {issue.lane, issue.column[2:0]};
+
+  always_comb begin
+    issue_payload = issue_k >= 9'd9;
+    issue_h1      = (issue.row == 4'd3) && (issue_k == 9'd0);
+    issue_h2      = (issue.row == 4'd3) && (issue_k == 9'd3);
+    issue_h3      = (issue.row == 4'd3) && (issue_k >= 9'd6) && (issue_k <= 9'd8);
+
+    if (issue.row >= 4'd3) begin
+      issue_frame_row = issue.row - 4'd3;
+    end else begin
+      issue_frame_row = issue.row + 4'd6;
+    end
+    issue_column = issue_k - 9'd9;
+
+    // H3 bytes stand for q = 2346..2348 of the previous pointer frame
+    if (issue_h3) begin
+      issue_frame_row = ROW_LAST;
+      issue_column    = issue_k + 9'd252;
+    end
+  end
+
+  logic        s1_valid;
+  logic [1:0]  s1_lane;
+  logic [4:0]  s1_pair;
+  logic [15:0] s1_data;
+  logic [31:0] s1_stamp;
+  logic        s1_payload;
+  logic        s1_h1;
+  logic        s1_h2;
+  logic        s1_h3;
+  logic [3:0]  s1_frame_row;
+  logic [8:0]  s1_column;
+
+  logic [1:0][3:0] s1_pointer_row;
+  logic [1:0][6:0] s1_pointer_remainder;
+  logic [1:0][1:0] s1_state;
+  logic [1:0][2:0] s1_hold;
+  logic [1:0][3:0] s1_captured_h1;
+  logic [1:0][1:0] s1_phase;
+  logic [1:0]      s1_phase_known;
+  logic [1:0][7:0] s1_b3_previous;
+  logic [1:0][1:0] s1_b3_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_lane      <= issue.lane;
+    s1_pair      <= issue_pair;
+    s1_data      <= issue.data;
+    s1_stamp     <= issue.stamp;
+    s1_payload   <= issue_payload;
+    s1_h1        <= issue_h1;
+    s1_h2        <= issue_h2;
+    s1_h3        <= issue_h3;
+    s1_frame_row <= issue_frame_row;
+    s1_column    <= issue_column;
+  end
+
+  // Byte lane 0 is the upper byte and the even AU-4 of the pair
+  for (genvar b = 0; b < 2; b++) begin : g_select
+    logic [5:0] index;
+
+    assign index = {issue_pair, 1'(b)};
+
+    always_ff @(posedge clk) begin
+      s1_pointer_row[b]       <= pointer_row[index];
+      s1_pointer_remainder[b] <= pointer_remainder[index];
+      s1_state[b]             <= pointer_state[index];
+      s1_hold[b]              <= hold[index];
+      s1_captured_h1[b]       <= captured_h1[index];
+      s1_phase[b]             <= phase[index];
+      s1_phase_known[b]       <= phase_known[index];
+      s1_b3_previous[b]       <= b3_previous[index];
+      s1_b3_stage[b]          <= b3_stage[index];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2: VC-4 row and column, pointer value
+  // ==========================================================================
+
+  logic        s2_valid;
+  logic [1:0]  s2_lane;
+  logic [4:0]  s2_pair;
+  logic [31:0] s2_stamp;
+  logic        s2_h1;
+
+  logic [1:0]      s2_vc4;
+  logic [1:0]      s2_h2;
+  logic [1:0][7:0] s2_byte;
+  logic [1:0][3:0] s2_vc4_row;
+  logic [1:0][8:0] s2_vc4_column;
+  logic [1:0][9:0] s2_pointer;
+  logic [1:0][3:0] s2_increment_row;
+  logic [1:0][6:0] s2_increment_remainder;
+  logic [1:0][3:0] s2_decrement_row;
+  logic [1:0][6:0] s2_decrement_remainder;
+  logic [1:0][1:0] s2_class;
+  logic [1:0][9:0] s2_value;
+  logic [1:0]      s2_value_valid;
+  logic [1:0][7:0] s2_value_steps;
+  logic [1:0][1:0] s2_h1_class;
+  logic [1:0][1:0] s2_state;
+  logic [1:0][2:0] s2_hold;
+  logic [1:0][1:0] s2_phase;
+  logic [1:0]      s2_phase_known;
+  logic [1:0][7:0] s2_b3_previous;
+  logic [1:0][1:0] s2_b3_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_lane  <= s1_lane;
+    s2_pair  <= s1_pair;
+    s2_stamp <= s1_stamp;
+    s2_h1    <= s1_h1;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_position
+    logic [7:0] lane_byte;
+    logic       stuff;
+    logic       data_h3;
+    logic [9:0] column_direct;
+    logic [8:0] column_wrapped;
+    logic [4:0] row_direct;
+    logic [4:0] row_borrow;
+    logic [3:0] row_direct_mod;
+    logic [3:0] row_borrow_mod;
+    logic [9:0] value;
+
+    assign lane_byte = (b == 0) ? s1_data[15:8] : s1_data[7:0];
+
+    // q = 0..2 are stuff in the frame of an increment
+    assign stuff   = (s1_frame_row == 4'd0) && (s1_column < 9'd3) && (s1_hold[b] == HOLD_INCREMENT);
+    assign data_h3 = s1_h3 && (s1_hold[b] == HOLD_DECREMENT);
+
+    // Column = (c - 3m) mod 261, row = (R - row of p - borrow) mod 9
+    assign column_direct  = {1'b0, s1_column} - {3'd0, s1_pointer_remainder[b]}
+                          - {2'd0, s1_pointer_remainder[b], 1'b0};
+    assign column_wrapped = s1_column + 9'd261 - {2'd0, s1_pointer_remainder[b]}
+                          - {1'd0, s1_pointer_remainder[b], 1'b0};
+    assign row_direct     = {1'b0, s1_frame_row} - {1'b0, s1_pointer_row[b]};
+    assign row_borrow     = {1'b0, s1_frame_row} - {1'b0, s1_pointer_row[b]} - 5'd1;
+    assign row_direct_mod = row_direct[4] ? (row_direct[3:0] + 4'd9) : row_direct[3:0];
+    assign row_borrow_mod = row_borrow[4] ? (row_borrow[3:0] + 4'd9) : row_borrow[3:0];
+
+    assign value = {s1_captured_h1[b][1:0], lane_byte};
+
+    always_ff @(posedge clk) begin
+      s2_vc4[b] <= s1_valid && ((s1_payload && !stuff) || data_h3);
+      s2_h2[b]  <= s1_valid && s1_h2;
+      s2_byte[b] <= lane_byte;
+
+      if (column_direct[9]) begin
+        s2_vc4_column[b] <= column_wrapped;
+        s2_vc4_row[b]    <= row_borrow_mod;
+      end else begin
+        s2_vc4_column[b] <= column_direct[8:0];
+        s2_vc4_row[b]    <= row_direct_mod;
+      end
+
+      s2_pointer[b]           <= row_base(s1_pointer_row[b]) + {3'd0, s1_pointer_remainder[b]};
+
+      if (s1_pointer_remainder[b] == REMAINDER_LAST) begin
+        s2_increment_row[b]       <= (s1_pointer_row[b] == ROW_LAST) ? 4'd0 : s1_pointer_row[b] + 4'd1;
+        s2_increment_remainder[b] <= 7'd0;
+      end else begin
+        s2_increment_row[b]       <= s1_pointer_row[b];
+        s2_increment_remainder[b] <= s1_pointer_remainder[b] + 7'd1;
+      end
+
+      if (s1_pointer_remainder[b] == 7'd0) begin
+        s2_decrement_row[b]       <= (s1_pointer_row[b] == 4'd0) ? ROW_LAST : s1_pointer_row[b] - 4'd1;
+        s2_decrement_remainder[b] <= REMAINDER_LAST;
+      end else begin
+        s2_decrement_row[b]       <= s1_pointer_row[b];
+        s2_decrement_remainder[b] <= s1_pointer_remainder[b] - 7'd1;
+      end
+
+      s2_class[b]       <= s1_captured_h1[b][3:2];
+      s2_value[b]       <= value;
+      s2_value_valid[b] <= value <= POINTER_LAST;
+      s2_value_steps[b] <= row_steps(value);
+      s2_h1_class[b]    <= classify_h1(lane_byte);
+
+      s2_state[b]       <= s1_state[b];
+      s2_hold[b]        <= s1_hold[b];
+      s2_phase[b]       <= s1_phase[b];
+      s2_phase_known[b] <= s1_phase_known[b];
+      s2_b3_previous[b] <= s1_b3_previous[b];
+      s2_b3_stage[b]    <= s1_b3_stage[b];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 3: TU-12 labels, pointer decisions, B3 and H4
+  // ==========================================================================
+
+  logic [4:0]      update_pair;
+  logic [1:0]      update_h1;
+  logic [1:0][3:0] update_h1_value;
+  logic [1:0]      update_h2;
+  logic [1:0]      update_anomaly;
+  logic [1:0][2:0] update_hold;
+  logic [1:0]      update_pointer;
+  logic [1:0][3:0] update_row;
+  logic [1:0][6:0] update_remainder;
+  logic [1:0]      update_new_data;
+  logic [1:0]      update_enter_normal;
+  logic [1:0]      update_vc4;
+  logic [1:0]      update_j1;
+  logic [1:0]      update_h4;
+  logic [1:0][1:0] update_b3_stage;
+  logic [1:0][7:0] update_byte;
+
+  always_ff @(posedge clk) begin
+    tu_stamp    <= s2_stamp;
+    update_pair <= s2_pair;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_decide
+    logic        normal;
+    logic        overhead;
+    logic        tu_column;
+    logic [1:0]  tu_column_group;
+    logic [5:0]  tu_number;
+    logic        j1;
+    logic        b3;
+    logic        h4;
+    logic [9:0]  difference;
+    logic        keep;
+    logic        increment;
+    logic        decrement;
+    logic        new_data;
+    logic        anomaly;
+    logic [9:0]  pointer_up;
+    logic [9:0]  pointer_down;
+    logic [2:0]  hold_next;
+    logic [3:0]  au4_in_lane;
+
+    assign normal   = s2_state[b] == PTR_NORMAL;
+    assign overhead = s2_vc4_column[b] == 9'd0;
+    assign j1       = s2_vc4[b] && overhead && (s2_vc4_row[b] == 4'd0);
+    assign b3       = s2_vc4[b] && overhead && (s2_vc4_row[b] == 4'd1);
+    assign h4       = s2_vc4[b] && overhead && (s2_vc4_row[b] == 4'd5);
+
+    // t = column - 9, TU-12 j = t mod 63, column group u = t div 63
+    assign tu_column = s2_vc4_column[b] >= 9'd9;
+
+    always_comb begin
+      if (s2_vc4_column[b] >= 9'd198) begin
+        tu_column_group = 2'd3;
+      end else if (s2_vc4_column[b] >= 9'd135) begin
+        tu_column_group = 2'd2;
+      end else if (s2_vc4_column[b] >= 9'd72) begin
+        tu_column_group = 2'd1;
+      end else begin
+        tu_column_group = 2'd0;
+      end
+    end
+
+    // j = column - 9 - 63u, taken modulo 64
+    assign tu_number = s2_vc4_column[b][5:0] + {4'd0, tu_column_group} + 6'd55;
+
+    // Pointer decisions
+    assign difference = s2_value[b] ^ s2_pointer[b];
+    assign keep       = (s2_class[b] == H1_NORMAL) && normal && (difference == 10'd0);
+    assign increment  = (s2_class[b] == H1_NORMAL) && normal && (s2_hold[b] == HOLD_CLEAR)
+                      && at_most_two(difference ^ I_MASK);
+    assign decrement  = (s2_class[b] == H1_NORMAL) && normal && (s2_hold[b] == HOLD_CLEAR)
+                      && at_most_two(difference ^ D_MASK);
+    assign new_data   = (s2_class[b] == H1_NDF) && s2_value_valid[b];
+    assign anomaly    = !(keep || increment || decrement || new_data);
+
+    assign pointer_up   = (s2_pointer[b] == POINTER_LAST) ? 10'd0 : s2_pointer[b] + 10'd1;
+    assign pointer_down = (s2_pointer[b] == 10'd0) ? POINTER_LAST : s2_pointer[b] - 10'd1;
+
+    always_comb begin
+      if (increment) begin
+        hold_next = HOLD_INCREMENT;
+      end else if (decrement) begin
+        hold_next = HOLD_DECREMENT;
+      end else if (new_data) begin
+        hold_next = HOLD_SET;
+      end else if (s2_hold[b] >= HOLD_SET) begin
+        hold_next = HOLD_LAST;
+      end else if (s2_hold[b] != HOLD_CLEAR) begin
+        hold_next = s2_hold[b] - 3'd1;
+      end else begin
+        hold_next = HOLD_CLEAR;
+      end
+    end
+
+    assign au4_in_lane = {s2_pair[2:0], 1'(b)};
+
+    // Outputs
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tu_bytes[b].valid <= 1'b0;
+        event_valid[b]    <= 1'b0;
+        count[b].valid    <= 1'b0;
+      end else begin
+        tu_bytes[b].valid <= s2_vc4[b] && tu_column && normal && s2_phase_known[b];
+        event_valid[b]    <= s2_h2[b] && (increment || decrement || new_data);
+        count[b].valid    <= (b3 && normal && (s2_b3_stage[b] == 2'd2))
+                          || (s2_h2[b] && (increment || decrement));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tu_bytes[b].au4      <= {s2_lane, au4_in_lane};
+      tu_bytes[b].tu12     <= tu_number;
+      tu_bytes[b].position <= {s2_vc4_row[b], tu_column_group};
+      tu_bytes[b].phase    <= s2_phase[b];
+      tu_bytes[b].data     <= s2_byte[b];
+
+      event_record[b].lane  <= s2_lane;
+      event_record[b].au4   <= au4_in_lane;
+      event_record[b].tu12  <= TU12_NONE;
+      event_record[b].stamp <= s2_stamp;
+      if (increment) begin
+        event_record[b].code <= EV_AU4_INCREMENT;
+        event_record[b].info <= {4'd0, pointer_up};
+      end else if (decrement) begin
+        event_record[b].code <= EV_AU4_DECREMENT;
+        event_record[b].info <= {4'd0, pointer_down};
+      end else begin
+        event_record[b].code <= EV_AU4_NEW_DATA;
+        event_record[b].info <= {4'd0, s2_value[b]};
+      end
+
+      count[b].au4       <= {s2_lane, au4_in_lane};
+      count[b].b3_errors <= b3 ? bit_errors(s2_b3_previous[b] ^ s2_byte[b]) : 4'd0;
+      count[b].increment <= s2_h2[b] && increment;
+      count[b].decrement <= s2_h2[b] && decrement;
+    end
+
+    // State updates, written back one cycle later
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        update_h1[b]           <= 1'b0;
+        update_h2[b]           <= 1'b0;
+        update_pointer[b]      <= 1'b0;
+        update_new_data[b]     <= 1'b0;
+        update_enter_normal[b] <= 1'b0;
+        update_vc4[b]          <= 1'b0;
+        update_j1[b]           <= 1'b0;
+        update_h4[b]           <= 1'b0;
+      end else begin
+        update_h1[b]           <= s2_valid && s2_h1;
+        update_h2[b]           <= s2_h2[b];
+        update_pointer[b]      <= s2_h2[b] && (increment || decrement || new_data);
+        update_new_data[b]     <= s2_h2[b] && new_data;
+        update_enter_normal[b] <= s2_h2[b] && new_data && !normal;
+        update_vc4[b]          <= s2_vc4[b];
+        update_j1[b]           <= j1;
+        update_h4[b]           <= h4 && normal;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      update_h1_value[b] <= {s2_h1_class[b], s2_byte[b][1:0]};
+      update_anomaly[b]  <= anomaly;
+      update_hold[b]     <= hold_next;
+      update_byte[b]     <= s2_byte[b];
+
+      if (increment) begin
+        update_row[b]       <= s2_increment_row[b];
+        update_remainder[b] <= s2_increment_remainder[b];
+      end else if (decrement) begin
+        update_row[b]       <= s2_decrement_row[b];
+        update_remainder[b] <= s2_decrement_remainder[b];
+      end else begin
+        update_row[b]       <= steps_row(s2_value_steps[b]);
+        update_remainder[b] <= steps_remainder(s2_value[b][6:0], s2_value_steps[b]);
+      end
+
+      if (!normal) begin
+        update_b3_stage[b] <= 2'd0;
+      end else if (s2_b3_stage[b] == 2'd2) begin
+        update_b3_stage[b] <= 2'd2;
+      end else begin
+        update_b3_stage[b] <= s2_b3_stage[b] + 2'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Context engine and register access
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    ENGINE_CLEAR,
+    ENGINE_SCAN,
+    ENGINE_FETCH,
+    ENGINE_APPLY,
+    ENGINE_ACCESS,
+    ENGINE_CONVERT
+  } engine_state_t;
+
+  engine_state_t engine_state;
+  logic [5:0]    engine_index;
+  logic          engine_abort;
+  logic [9:0]    engine_value;
+  logic [1:0]    engine_class;
+  logic [7:0]    engine_h2;
+  logic [1:0]    engine_pointer_state;
+  logic          engine_live;
+  logic [3:0]    engine_row;
+  logic [6:0]    engine_remainder;
+  logic [1:0]    engine_phase;
+  logic          engine_known;
+  logic          engine_context;
+  logic          engine_write;
+
+  logic          fetch_same;
+  logic [1:0]    fetch_kind;
+  logic [3:0]    fetch_count;
+  logic [11:0]   fetch_spare;
+  logic [3:0]    fetch_row;
+  logic [6:0]    fetch_remainder;
+  logic [9:0]    fetch_pointer;
+  logic [31:0]   fetch_stamp;
+
+  // Side writes into the per-AU-4 state, applied one cycle after the decision
+  logic [5:0]    side_index;
+  logic          side_pointer;
+  logic [3:0]    side_row;
+  logic [6:0]    side_remainder;
+  logic          side_state_write;
+  logic [1:0]    side_state;
+  logic          side_hold;
+  logic          side_clear_pending;
+  logic          side_live_write;
+  logic          side_live;
+  logic          side_phase_write;
+  logic [1:0]    side_phase;
+  logic          side_known;
+  logic          side_clear_b3;
+
+  logic [3:0][31:0] lane_h2_stamp;
+  logic             ack_previous;
+
+  logic          sram_enable;
+  logic          sram_write;
+  logic [5:0]    sram_address;
+  logic [27:0]   sram_write_data;
+  logic [27:0]   sram_read_data;
+
+  sram_au4_context u_context (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data (sram_write_data),
+    .read_data  (sram_read_data)
+  );
+
+  // H2 word 24 of each lane carries the base stamp of that lane's pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_h2_stamp <= '0;
+    end else if (s1_valid && s1_h2 && (s1_pair[2:0] == 3'd0)) begin
+      lane_h2_stamp[s1_lane] <= s1_stamp;
+    end
+  end
+
+  // Selected AU-4
+  logic       select_pending;
+  logic [3:0] select_h1;
+  logic [7:0] select_h2;
+
+  assign select_pending = pending[engine_index];
+  assign select_h1      = captured_h1[engine_index];
+  assign select_h2      = captured_h2[engine_index];
+
+  // A new H2 of the AU-4 under service makes the engine drop its result
+  logic pipe_h2_hit;
+
+  assign pipe_h2_hit = update_h2[engine_index[0]] && (update_pair == engine_index[5:1]);
+
+  // Register requests
+  logic register_request;
+  logic state_window;
+  logic context_window;
+
+  assign state_window     = rbus_addr[15:6] == STATE_WINDOW;
+  assign context_window   = rbus_addr[15:6] == CONTEXT_WINDOW;
+  assign register_request = rbus_req && (state_window || context_window) && !rbus_ack && !ack_previous;
+
+  // Engine decisions
+  logic [1:0]  engine_kind;
+  logic        run_same;
+  logic [3:0]  run_count;
+  logic        enter_ais;
+  logic        enter_lop;
+  logic        new_pointer;
+  logic        slow_free;
+
+  always_comb begin
+    if ((engine_class == H1_ONES) && (engine_h2 == 8'hFF)) begin
+      engine_kind = RUN_AIS;
+    end else if ((engine_class == H1_NORMAL) && (engine_value <= POINTER_LAST)) begin
+      engine_kind = RUN_CANDIDATE;
+    end else begin
+      engine_kind = RUN_INVALID;
+    end
+  end
+
+  assign run_same = engine_live
+                 && (sram_read_data[15:14] == engine_kind)
+                 && ((engine_kind != RUN_CANDIDATE) || (sram_read_data[9:0] == engine_value));
+
+  always_comb begin
+    if (!fetch_same) begin
+      run_count = 4'd1;
+    end else if (fetch_count == COUNT_LAST) begin
+      run_count = COUNT_LAST;
+    end else begin
+      run_count = fetch_count + 4'd1;
+    end
+  end
+
+  assign new_pointer = (fetch_kind == RUN_CANDIDATE) && (run_count >= COUNT_POINTER);
+  assign enter_ais   = (fetch_kind == RUN_AIS) && (run_count >= COUNT_AIS)
+                    && (engine_pointer_state != PTR_AIS);
+  assign enter_lop   = (fetch_kind == RUN_INVALID) && (run_count >= COUNT_INVALID)
+                    && (engine_pointer_state != PTR_LOP);
+  assign slow_free   = !slow_valid || slow_ready;
+
+  // Context memory port
+  always_comb begin
+    sram_enable     = 1'b0;
+    sram_write      = 1'b0;
+    sram_address    = engine_index;
+    sram_write_data = '0;
+    case (engine_state)
+      ENGINE_CLEAR: begin
+        sram_enable = 1'b1;
+        sram_write  = 1'b1;
+      end
+      ENGINE_SCAN: begin
+        sram_enable = select_pending && slow_free;
+      end
+      ENGINE_APPLY: begin
+        sram_enable     = !(engine_abort || pipe_h2_hit);
+        sram_write      = 1'b1;
+        sram_write_data = {fetch_spare, fetch_kind, run_count, engine_value};
+      end
+      ENGINE_ACCESS: begin
+        sram_enable     = engine_context;
+        sram_write      = engine_write;
+        sram_write_data = rbus_wdata[27:0];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Engine sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_state <= ENGINE_CLEAR;
+      engine_index <= '0;
+    end else begin
+      case (engine_state)
+        ENGINE_CLEAR: begin
+          engine_index <= engine_index + 6'd1;
+          if (engine_index == 6'd63) begin
+            engine_state <= ENGINE_SCAN;
+          end
+        end
+        ENGINE_SCAN: begin
+          if (select_pending && slow_free) begin
+            engine_state <= ENGINE_FETCH;
+          end else if (register_request) begin
+            engine_index <= rbus_addr[5:0];
+            engine_state <= ENGINE_ACCESS;
+          end else begin
+            engine_index <= engine_index + 6'd1;
+          end
+        end
+        ENGINE_FETCH: begin
+          engine_state <= ENGINE_APPLY;
+        end
+        ENGINE_APPLY: begin
+          engine_index <= engine_index + 6'd1;
+          engine_state <= ENGINE_SCAN;
+        end
+        ENGINE_ACCESS: begin
+          engine_state <= ENGINE_CONVERT;
+        end
+        default: begin
+          engine_state <= ENGINE_SCAN;
+        end
+      endcase
+    end
+  end
+
+  // Captured fields of the selected AU-4
+  always_ff @(posedge clk) begin
+    if ((engine_state == ENGINE_SCAN) || (engine_state == ENGINE_ACCESS)) begin
+      engine_class         <= select_h1[3:2];
+      engine_h2            <= select_h2;
+      engine_pointer_state <= pointer_state[engine_index];
+      engine_live          <= run_live[engine_index];
+      engine_row           <= pointer_row[engine_index];
+      engine_remainder     <= pointer_remainder[engine_index];
+      engine_phase         <= phase[engine_index];
+      engine_known         <= phase_known[engine_index];
+    end
+    if (engine_state == ENGINE_SCAN) begin
+      engine_value   <= {select_h1[1:0], select_h2};
+      engine_context <= context_window;
+      engine_write   <= rbus_write;
+    end else if (engine_state == ENGINE_ACCESS) begin
+      engine_value <= rbus_wdata[9:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_SCAN) begin
+      engine_abort <= pipe_h2_hit;
+    end else if (pipe_h2_hit) begin
+      engine_abort <= 1'b1;
+    end
+  end
+
+  // Pointer conversions of the captured fields
+  logic [7:0] value_steps;
+  logic [3:0] value_row;
+  logic [6:0] value_remainder;
+  logic [9:0] engine_pointer;
+
+  assign value_steps     = row_steps(engine_value);
+  assign value_row       = steps_row(value_steps);
+  assign value_remainder = steps_remainder(engine_value[6:0], value_steps);
+  assign engine_pointer  = row_base(engine_row) + {3'd0, engine_remainder};
+
+  always_ff @(posedge clk) begin
+    fetch_same      <= run_same;
+    fetch_kind      <= engine_kind;
+    fetch_count     <= sram_read_data[13:10];
+    fetch_spare     <= sram_read_data[27:16];
+    fetch_row       <= value_row;
+    fetch_remainder <= value_remainder;
+    fetch_pointer   <= engine_pointer;
+    fetch_stamp     <= lane_h2_stamp[engine_index[5:4]] + {26'd0, h2_stamp_offset(engine_index[3:1])};
+  end
+
+  // Side writes
+  logic apply;
+  logic state_reply;
+
+  assign apply       = (engine_state == ENGINE_APPLY) && !(engine_abort || pipe_h2_hit);
+  assign state_reply = (engine_state == ENGINE_CONVERT) && !engine_context && engine_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_pointer       <= 1'b0;
+      side_state_write   <= 1'b0;
+      side_hold          <= 1'b0;
+      side_clear_pending <= 1'b0;
+      side_live_write    <= 1'b0;
+      side_phase_write   <= 1'b0;
+      side_clear_b3      <= 1'b0;
+    end else begin
+      side_pointer       <= (apply && new_pointer) || (state_reply && (engine_value <= POINTER_LAST));
+      side_state_write   <= (apply && (new_pointer || enter_ais || enter_lop)) || state_reply;
+      side_hold          <= apply && new_pointer;
+      side_clear_pending <= apply;
+      side_live_write    <= apply;
+      side_phase_write   <= (apply && new_pointer && (engine_pointer_state != PTR_NORMAL)) || state_reply;
+      side_clear_b3      <= apply && new_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    side_index <= engine_index;
+    side_live  <= !new_pointer;
+    if (engine_state == ENGINE_CONVERT) begin
+      side_row       <= value_row;
+      side_remainder <= value_remainder;
+    end else begin
+      side_row       <= fetch_row;
+      side_remainder <= fetch_remainder;
+    end
+    if (state_reply) begin
+      side_state <= rbus_wdata[11:10];
+      side_phase <= rbus_wdata[13:12];
+      side_known <= rbus_wdata[14];
+    end else begin
+      side_phase <= engine_phase;
+      side_known <= 1'b0;
+      if (new_pointer) begin
+        side_state <= PTR_NORMAL;
+      end else if (enter_ais) begin
+        side_state <= PTR_AIS;
+      end else begin
+        side_state <= PTR_LOP;
+      end
+    end
+  end
+
+  // Slow events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slow_valid <= 1'b0;
+    end else if (apply && (new_pointer || enter_ais || enter_lop)) begin
+      slow_valid <= 1'b1;
+    end else if (slow_ready) begin
+      slow_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply) begin
+      slow_record.lane  <= engine_index[5:4];
+      slow_record.au4   <= engine_index[3:0];
+      slow_record.tu12  <= TU12_NONE;
+      slow_record.stamp <= fetch_stamp;
+      if (new_pointer) begin
+        slow_record.code <= EV_AU4_NEW_POINTER;
+        slow_record.info <= {4'd0, engine_value};
+      end else if (enter_ais) begin
+        slow_record.code <= EV_AU4_AIS;
+        slow_record.info <= {4'd0, fetch_pointer};
+      end else begin
+        slow_record.code <= EV_AU4_LOP;
+        slow_record.info <= {4'd0, fetch_pointer};
+      end
+    end
+  end
+
+  // Register replies
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rbus_ack     <= 1'b0;
+      ack_previous <= 1'b0;
+      rbus_rdata   <= '0;
+    end else begin
+      rbus_ack     <= engine_state == ENGINE_CONVERT;
+      ack_previous <= rbus_ack;
+      if (engine_state != ENGINE_CONVERT) begin
+        rbus_rdata <= '0;
+      end else if (engine_context) begin
+        rbus_rdata <= {4'd0, sram_read_data};
+      end else begin
+        rbus_rdata <= {17'd0, engine_known, engine_phase, engine_pointer_state, engine_pointer};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Per-AU-4 state updates
+  // ==========================================================================
+
+  logic [AU4_COUNT-1:0] pipe_hit;
+  logic [AU4_COUNT-1:0] side_hit;
+
+  always_comb begin
+    for (int a = 0; a < AU4_COUNT; a++) begin
+      pipe_hit[a] = update_pair == 5'(a >> 1);
+      side_hit[a] = side_index == 6'(a);
+    end
+  end
+
+  // Pointer, state and hold-off
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_row       <= '0;
+      pointer_remainder <= '0;
+      pointer_state     <= {AU4_COUNT{PTR_LOP}};
+      hold              <= '0;
+    end else begin
+      for (int a = 0; a < AU4_COUNT; a++) begin
+        if (pipe_hit[a] && update_pointer[a % 2]) begin
+          pointer_row[a]       <= update_row[a % 2];
+          pointer_remainder[a] <= update_remainder[a % 2];
+        end else if (side_hit[a] && side_pointer) begin
+          pointer_row[a]       <= side_row;
+          pointer_remainder[a] <= side_remainder;
+        end
+
+        if (pipe_hit[a] && update_new_data[a % 2]) begin
+          pointer_state[a] <= PTR_NORMAL;
+        end else if (side_hit[a] && side_state_write) begin
+          pointer_state[a] <= side_state;
+        end
+
+        if (pipe_hit[a] && update_h2[a % 2]) begin
+          hold[a] <= update_hold[a % 2];
+        end else if (side_hit[a] && side_hold) begin
+          hold[a] <= HOLD_SET;
+        end
+      end
+    end
+  end
+
+  // Captured pointer, pending request and run
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending  <= '0;
+      run_live <= '0;
+    end else begin
+      for (int a = 0; a < AU4_COUNT; a++) begin
+        if (pipe_hit[a] && update_h2[a % 2]) begin
+          pending[a] <= update_anomaly[a % 2];
+        end else if (side_hit[a] && side_clear_pending) begin
+          pending[a] <= 1'b0;
+        end
+
+        if (pipe_hit[a] && update_h2[a % 2] && !update_anomaly[a % 2]) begin
+          run_live[a] <= 1'b0;
+        end else if (side_hit[a] && side_live_write) begin
+          run_live[a] <= side_live;
+        end
+      end
+    end
+  end
+
+  // Only the class bits are reset, so an H2 without its H1 counts as invalid
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < AU4_COUNT; a++) begin
+      if (!rst_n) begin
+        captured_h1[a][3:2] <= H1_INVALID;
+      end else if (pipe_hit[a] && update_h1[a % 2]) begin
+        captured_h1[a][3:2] <= update_h1_value[a % 2][3:2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < AU4_COUNT; a++) begin
+      if (pipe_hit[a] && update_h1[a % 2]) begin
+        captured_h1[a][1:0] <= update_h1_value[a % 2][1:0];
+      end
+      if (pipe_hit[a] && update_h2[a % 2]) begin
+        captured_h2[a] <= update_byte[a % 2];
+      end
+    end
+  end
+
+  // Multiframe phase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_known <= '0;
+      next_known  <= '0;
+    end else begin
+      for (int a = 0; a < AU4_COUNT; a++) begin
+        if (pipe_hit[a] && update_j1[a % 2]) begin
+          phase_known[a] <= next_known[a];
+        end else if (pipe_hit[a] && update_enter_normal[a % 2]) begin
+          phase_known[a] <= 1'b0;
+        end else if (side_hit[a] && side_phase_write) begin
+          phase_known[a] <= side_known;
+        end
+
+        if (pipe_hit[a] && update_h4[a % 2]) begin
+          next_known[a] <= 1'b1;
+        end else if (pipe_hit[a] && update_enter_normal[a % 2]) begin
+          next_known[a] <= 1'b0;
+        end else if (side_hit[a] && side_phase_write) begin
+          next_known[a] <= side_known;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < AU4_COUNT; a++) begin
+      if (pipe_hit[a] && update_j1[a % 2]) begin
+        phase[a] <= next_phase[a];
+      end else if (side_hit[a] && side_phase_write) begin
+        phase[a] <= side_phase;
+      end
+
+      if (pipe_hit[a] && update_h4[a % 2]) begin
+        next_phase[a] <= update_byte[a % 2][1:0];
+      end else if (side_hit[a] && side_phase_write) begin
+        next_phase[a] <= side_phase;
+      end
+    end
+  end
+
+  // B3 running sums
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < AU4_COUNT; a++) begin
+      if (pipe_hit[a] && update_vc4[a % 2]) begin
+        if (update_j1[a % 2]) begin
+          b3_sum[a]      <= update_byte[a % 2];
+          b3_previous[a] <= b3_sum[a];
+        end else begin
+          b3_sum[a] <= b3_sum[a] ^ update_byte[a % 2];
+        end
+      end
+    end
+  end
+
+  // A B3 is checked only after a whole VC-4 was summed in NORMAL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b3_stage <= '0;
+    end else begin
+      for (int a = 0; a < AU4_COUNT; a++) begin
+        if (pipe_hit[a] && update_j1[a % 2]) begin
+          b3_stage[a] <= update_b3_stage[a % 2];
+        end else if (pipe_hit[a] && update_new_data[a % 2]) begin
+          b3_stage[a] <= 2'd0;
+        end else if (side_hit[a] && side_clear_b3) begin
+          b3_stage[a] <= 2'd0;
+        end
+      end
+    end
+  end
+
+endmodule
