@@ -67,10 +67,10 @@ module bip2_accumulator
   // Per-bank pipeline
   // ==========================================================================
 
-  // Stage 0 is the vc_bytes register, stage 3 reads the accumulator word and
-  // stage 4 updates it.
+  // Stage 0 is the vc_bytes register, stage 2 reads the accumulator word and
+  // stage 3 updates it.
+  logic [1:0] stage2_valid;
   logic [1:0] stage3_valid;
-  logic [1:0] stage4_valid;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
 
@@ -104,21 +104,33 @@ module bip2_accumulator
     end
 
     // ------------------------------------------------------------------------
-    // Stage 1: AU-4 and TU-12 number
+    // Stage 1: entry = (AU-4 >> 1) * 63 + TU-12
     // ------------------------------------------------------------------------
 
-    logic       stage2_valid;
-    logic       stage2_v5;
-    logic [1:0] stage2_parity;
-    logic [2:0] stage2_check;
-    logic [5:0] stage2_au4;
-    logic [5:0] stage2_tu12;
+    logic        wrap;
+    logic [5:0]  au4;
+    logic [5:0]  tu12;
+    logic [4:0]  pair;
+    logic [6:0]  difference;
+    logic        stage2_v5;
+    logic [1:0]  stage2_parity;
+    logic [2:0]  stage2_check;
+    logic [5:0]  stage2_au4;
+    logic [10:0] stage2_entry;
+
+    always_comb begin
+      wrap       = stage1_sum >= 7'd63;
+      au4        = stage1_quotient + {5'd0, wrap};
+      tu12       = stage1_sum[5:0] + {5'd0, wrap};
+      pair       = au4[5:1];
+      difference = {1'b0, tu12} - {2'b00, pair};
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        stage2_valid <= 1'b0;
+        stage2_valid[bank] <= 1'b0;
       end else begin
-        stage2_valid <= stage1_valid;
+        stage2_valid[bank] <= stage1_valid;
       end
     end
 
@@ -126,35 +138,32 @@ module bip2_accumulator
       stage2_v5     <= stage1_v5;
       stage2_parity <= stage1_parity;
       stage2_check  <= stage1_check;
-      if (stage1_sum >= 7'd63) begin
-        stage2_au4  <= stage1_quotient + 6'd1;
-        stage2_tu12 <= stage1_sum[5:0] + 6'd1;
-      end else begin
-        stage2_au4  <= stage1_quotient;
-        stage2_tu12 <= stage1_sum[5:0];
-      end
+      stage2_au4    <= au4;
+      stage2_entry  <= {pair - {4'd0, difference[6]}, difference[5:0]};
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: entry = (AU-4 >> 1) * 63 + TU-12
+    // Stage 2: accumulator read
     // ------------------------------------------------------------------------
 
-    logic [4:0]  pair;
-    logic [6:0]  difference;
+    logic        read_enable;
+    logic [5:0]  read_address;
     logic        stage3_v5;
     logic [1:0]  stage3_parity;
     logic [2:0]  stage3_check;
     logic [5:0]  stage3_au4;
-    logic [10:0] stage3_entry;
+    logic [5:0]  stage3_word;
+    logic [4:0]  stage3_index;
 
-    assign pair       = stage2_au4[5:1];
-    assign difference = {1'b0, stage2_tu12} - {2'b00, pair};
+    assign register_read_issue[bank] = (access_state == ACCESS_READ) && (register_bank == 1'(bank)) && !stage2_valid[bank];
+    assign read_enable  = stage2_valid[bank] || register_read_issue[bank];
+    assign read_address = stage2_valid[bank] ? stage2_entry[10:5] : register_word;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stage3_valid[bank] <= 1'b0;
       end else begin
-        stage3_valid[bank] <= stage2_valid;
+        stage3_valid[bank] <= stage2_valid[bank];
       end
     end
 
@@ -163,45 +172,12 @@ module bip2_accumulator
       stage3_parity <= stage2_parity;
       stage3_check  <= stage2_check;
       stage3_au4    <= stage2_au4;
-      stage3_entry  <= {pair - {4'd0, difference[6]}, difference[5:0]};
+      stage3_word   <= stage2_entry[10:5];
+      stage3_index  <= stage2_entry[4:0];
     end
 
     // ------------------------------------------------------------------------
-    // Stage 3: accumulator read
-    // ------------------------------------------------------------------------
-
-    logic        read_enable;
-    logic [5:0]  read_address;
-    logic        stage4_v5;
-    logic [1:0]  stage4_parity;
-    logic [2:0]  stage4_check;
-    logic [5:0]  stage4_au4;
-    logic [5:0]  stage4_word;
-    logic [4:0]  stage4_index;
-
-    assign register_read_issue[bank] = (access_state == ACCESS_READ) && (register_bank == 1'(bank)) && !stage3_valid[bank];
-    assign read_enable  = stage3_valid[bank] || register_read_issue[bank];
-    assign read_address = stage3_valid[bank] ? stage3_entry[10:5] : register_word;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stage4_valid[bank] <= 1'b0;
-      end else begin
-        stage4_valid[bank] <= stage3_valid[bank];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      stage4_v5     <= stage3_v5;
-      stage4_parity <= stage3_parity;
-      stage4_check  <= stage3_check;
-      stage4_au4    <= stage3_au4;
-      stage4_word   <= stage3_entry[10:5];
-      stage4_index  <= stage3_entry[4:0];
-    end
-
-    // ------------------------------------------------------------------------
-    // Stage 4: update, V5 check
+    // Stage 3: update, V5 check
     // ------------------------------------------------------------------------
 
     // Each update writes only its own two bits under the mask, so updates of
@@ -213,29 +189,29 @@ module bip2_accumulator
     logic        write_enable;
     logic [5:0]  write_address;
     logic [63:0] write_mask;
-    logic [63:0] write_data;
+    logic [31:0] write_word;
 
     always_comb begin
-      accumulated = bank_read_data[bank][{stage4_index, 1'b0} +: 2];
-      updated     = stage4_v5 ? stage4_parity : (accumulated ^ stage4_parity);
-      mismatch    = accumulated ^ stage4_check[2:1];
+      accumulated = bank_read_data[bank][{stage3_index, 1'b0} +: 2];
+      updated     = stage3_v5 ? stage3_parity : (accumulated ^ stage3_parity);
+      mismatch    = accumulated ^ stage3_check[2:1];
       register_write_issue[bank] = (access_state == ACCESS_WRITE) && (register_bank == 1'(bank))
-                                && !stage4_valid[bank] && !clearing;
+                                && !stage3_valid[bank] && !clearing;
       if (clearing) begin
         write_enable  = 1'b1;
         write_address = clear_address;
         write_mask    = '1;
-        write_data    = '0;
-      end else if (stage4_valid[bank]) begin
+        write_word    = '0;
+      end else if (stage3_valid[bank]) begin
         write_enable  = 1'b1;
-        write_address = stage4_word;
-        write_mask    = 64'd3 << {stage4_index, 1'b0};
-        write_data    = {32{updated}};
+        write_address = stage3_word;
+        write_mask    = 64'd3 << {stage3_index, 1'b0};
+        write_word    = {16{updated}};
       end else begin
         write_enable  = register_write_issue[bank];
         write_address = register_word;
         write_mask    = register_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-        write_data    = {rbus_wdata, rbus_wdata};
+        write_word    = rbus_wdata;
       end
     end
 
@@ -247,7 +223,7 @@ module bip2_accumulator
       .write_enable  (write_enable),
       .write_address (write_address),
       .write_mask    (write_mask),
-      .write_data    (write_data)
+      .write_data    ({write_word, write_word})
     );
 
     // ------------------------------------------------------------------------
@@ -263,14 +239,14 @@ module bip2_accumulator
       if (!rst_n) begin
         count_valid <= 1'b0;
       end else begin
-        count_valid <= stage4_valid[bank] && stage4_v5;
+        count_valid <= stage3_valid[bank] && stage3_v5;
       end
     end
 
     always_ff @(posedge clk) begin
-      count_au4    <= stage4_au4;
+      count_au4    <= stage3_au4;
       count_errors <= {1'b0, mismatch[1]} + {1'b0, mismatch[0]};
-      count_rei    <= stage4_check[0];
+      count_rei    <= stage3_check[0];
     end
 
     always_comb begin

@@ -77,9 +77,11 @@ module tu12_interpreter
   // Write queue sizing
   // ==========================================================================
 
-  // Issue stops once occupancy, the visible writers and one more issued word
-  // reach HOLD_LEVEL, because the AU4_LATENCY words still ahead of the
-  // interpreter can each add a write.
+  // Hold is registered and a word is issued only after a cycle with hold low.
+  // Hold rises when occupancy, the writers in stages 3 to 6 and the word that
+  // may still be issued reach HOLD_LEVEL, because the AU4_LATENCY words not
+  // yet visible can each add a write. A register write takes a queue place
+  // only at REGISTER_LEVEL, so that it and that next word still fit.
   localparam int QUEUE_DEPTH    = 16;
   localparam int HOLD_LEVEL     = QUEUE_DEPTH - AU4_LATENCY;
   localparam int REGISTER_LEVEL = HOLD_LEVEL - 3;
@@ -180,7 +182,6 @@ module tu12_interpreter
   logic [1:0]       stage4_valid;
   logic [1:0]       stage4_read;
   logic [1:0]       stage4_writer;
-  logic [1:0][10:0] stage4_address;
   logic [1:0][5:0]  stage4_au4;
   logic [1:0][5:0]  stage4_tu12;
   logic [1:0][5:0]  stage4_position;
@@ -198,10 +199,8 @@ module tu12_interpreter
   logic [1:0]       stage5_payload;
   logic [1:0]       stage5_v3;
   logic [1:0]       stage5_stuff;
-  logic [1:0][10:0] stage5_address;
   logic [1:0][5:0]  stage5_au4;
   logic [1:0][5:0]  stage5_tu12;
-  logic [1:0][6:0]  stage5_difference;
   logic [1:0][7:0]  stage5_offset;
   logic [1:0][7:0]  stage5_data;
   logic [1:0][1:0]  stage5_v1_class;
@@ -215,18 +214,18 @@ module tu12_interpreter
   logic [1:0][10:0] stage6_address;
   context_t [1:0]   stage6_context;
   logic [1:0][7:0]  stage6_data;
-  logic [1:0][3:0]  stage6_v1_code;
+  logic [1:0][1:0]  stage6_v1_class;
   logic [1:0][7:0]  stage6_pointer;
-  logic [1:0]       stage6_pointer_change;
-  logic [1:0]       stage6_justify_increment;
-  logic [1:0]       stage6_justify_decrement;
-  logic [1:0]       stage6_enter_normal;
+  logic [1:0]       stage6_increment;
+  logic [1:0]       stage6_decrement;
+  logic [1:0]       stage6_ndf;
+  logic [1:0]       stage6_ais;
+  logic [1:0]       stage6_candidate;
+  logic [1:0]       stage6_invalid;
+  logic [1:0]       stage6_third;
   logic [1:0]       stage6_enter_ais;
-  logic [1:0]       stage6_enter_lop;
-  logic [1:0]       stage6_rule_ais;
-  logic [1:0]       stage6_rule_invalid;
-  logic [1:0]       stage6_rule_candidate;
-  logic [1:0]       stage6_run_continues;
+  logic [1:0]       stage6_eighth;
+  logic [1:0]       stage6_continues;
   context_t [1:0]   stage6_next;
   logic [1:0]       push;
 
@@ -413,7 +412,6 @@ module tu12_interpreter
     end
 
     always_ff @(posedge clk) begin
-      stage4_address[bank]  <= lookup_address[bank];
       stage4_au4[bank]      <= tu_bytes[bank].au4;
       stage4_tu12[bank]     <= tu_bytes[bank].tu12;
       stage4_position[bank] <= tu_bytes[bank].position;
@@ -467,7 +465,6 @@ module tu12_interpreter
 
     always_ff @(posedge clk) begin
       stage5_context[bank]    <= read_context;
-      stage5_address[bank]    <= stage4_address[bank];
       stage5_au4[bank]        <= stage4_au4[bank];
       stage5_tu12[bank]       <= stage4_tu12[bank];
       stage5_data[bank]       <= stage4_data[bank];
@@ -478,7 +475,6 @@ module tu12_interpreter
       stage5_payload[bank]    <= !position_zero;
       stage5_stuff[bank]      <= (stage4_position[bank] == 6'd1) && (stage4_phase[bank] == 2'd2);
       stage5_offset[bank]     <= offset_base + {2'b00, stage4_position[bank]};
-      stage5_difference[bank] <= {1'b0, stage4_tu12[bank]} - {1'b0, stage4_au4[bank]};
       stage5_in_range[bank]   <= stage4_data[bank] <= POINTER_MAX;
       stage5_all_ones[bank]   <= &stage4_data[bank];
       if (&stage4_data[bank]) begin
@@ -496,6 +492,9 @@ module tu12_interpreter
     // Stage 5: pointer rules, VC-12 byte, event
     // ------------------------------------------------------------------------
 
+    // The increment and decrement votes are the deepest terms, so they enter
+    // only at the last select of the pointer and event code; the rules that
+    // exclude them are finished in stage 6.
     context_t    context_now;
     logic [9:0]  received;
     logic        value_valid;
@@ -504,31 +503,31 @@ module tu12_interpreter
     logic        ndf_normal;
     logic        in_normal;
     logic        equal_pointer;
-    logic        increment_vote;
-    logic        decrement_vote;
-    logic        holdoff_passed;
+    logic        adjust_allowed;
+    logic        increment;
+    logic        decrement;
     logic        run_live;
     logic        ais_run;
     logic        invalid_run;
     logic        candidate_run;
-    logic        rule_ais;
     logic        rule_ndf;
     logic        rule_keep;
-    logic        rule_increment;
-    logic        rule_decrement;
-    logic        rule_candidate;
-    logic        rule_invalid;
-    logic        new_pointer;
+    logic        candidate_valid;
+    logic        invalid_pointer;
+    logic        third_candidate;
     logic        enter_ais;
-    logic        enter_lop;
-    logic [7:0]  next_pointer;
+    logic        eighth_invalid;
     logic [7:0]  pointer_up;
     logic [7:0]  pointer_down;
+    logic [7:0]  settled_pointer;
+    logic [7:0]  next_pointer;
+    logic [5:0]  settled_event;
+    logic [5:0]  next_event;
+    logic        report;
     logic [7:0]  pointer_in_force;
     logic        payload;
     logic        v5_match;
-    logic        report;
-    logic [5:0]  next_event;
+    logic [6:0]  difference;
 
     always_comb begin
       context_now    = stage5_context[bank];
@@ -539,9 +538,9 @@ module tu12_interpreter
       ndf_normal     = context_now.v1_class == V1_NDF_NORMAL;
       in_normal      = context_now.state == PTR_NORMAL;
       equal_pointer  = (context_now.v1_value == 2'd0) && (stage5_data[bank] == context_now.pointer);
-      increment_vote = at_most_two(received ^ {2'b00, context_now.pointer} ^ I_MASK);
-      decrement_vote = at_most_two(received ^ {2'b00, context_now.pointer} ^ D_MASK);
-      holdoff_passed = context_now.holdoff == 2'd3;
+      adjust_allowed = stage5_valid[bank] && stage5_v2[bank] && ndf_normal && in_normal && (context_now.holdoff == 2'd3);
+      increment      = adjust_allowed && at_most_two(received ^ {2'b00, context_now.pointer} ^ I_MASK);
+      decrement      = adjust_allowed && at_most_two(received ^ {2'b00, context_now.pointer} ^ D_MASK);
       pointer_up     = pointer_plus(context_now.pointer);
       pointer_down   = pointer_minus(context_now.pointer);
 
@@ -551,45 +550,44 @@ module tu12_interpreter
       invalid_run   = run_live && (context_now.run_kind == RUN_INVALID);
       candidate_run = run_live && (context_now.run_kind == RUN_CANDIDATE) && (context_now.candidate == stage5_data[bank]);
 
-      // Rules in order; a pointer equal to the active one outside NORMAL
-      // counts as a candidate, so three of them leave AIS or LOP.
-      rule_ais       = ais_indication;
-      rule_ndf       = ndf_enabled && value_valid;
-      rule_keep      = ndf_normal && value_valid && equal_pointer && in_normal;
-      rule_increment = ndf_normal && in_normal && holdoff_passed && increment_vote;
-      rule_decrement = ndf_normal && in_normal && holdoff_passed && decrement_vote;
-      rule_candidate = ndf_normal && value_valid && !rule_keep && !rule_increment && !rule_decrement;
-      rule_invalid   = !rule_ais && !rule_ndf && !rule_keep && !rule_increment && !rule_decrement && !rule_candidate;
+      // Rules other than increment and decrement; a pointer equal to the
+      // active one outside NORMAL counts as a candidate, so three of them
+      // leave AIS or LOP.
+      rule_ndf        = !ais_indication && ndf_enabled && value_valid;
+      rule_keep       = ndf_normal && value_valid && equal_pointer && in_normal;
+      candidate_valid = ndf_normal && value_valid && !rule_keep;
+      invalid_pointer = !ais_indication && !rule_ndf && !rule_keep && !candidate_valid;
+      third_candidate = candidate_valid && candidate_run && (context_now.run_count >= 3'd2);
+      enter_ais       = ais_indication && ais_run && (context_now.run_count >= 3'd2) && (context_now.state != PTR_AIS);
+      eighth_invalid  = invalid_pointer && invalid_run && (context_now.run_count == 3'd7) && (context_now.state != PTR_LOP);
 
-      new_pointer = rule_candidate && candidate_run && (context_now.run_count >= 3'd2);
-      enter_ais   = rule_ais && ais_run && (context_now.run_count >= 3'd2) && (context_now.state != PTR_AIS);
-      enter_lop   = rule_invalid && invalid_run && (context_now.run_count == 3'd7) && (context_now.state != PTR_LOP);
-
-      if (rule_increment) begin
-        next_pointer = pointer_up;
-      end else if (rule_decrement) begin
-        next_pointer = pointer_down;
-      end else if (rule_ndf || new_pointer) begin
-        next_pointer = stage5_data[bank];
+      if (rule_ndf || third_candidate) begin
+        settled_pointer = stage5_data[bank];
       end else begin
-        next_pointer = context_now.pointer;
+        settled_pointer = context_now.pointer;
       end
-
       if (rule_ndf) begin
-        next_event = EV_TU12_NEW_DATA;
-      end else if (rule_increment) begin
-        next_event = EV_TU12_INCREMENT;
-      end else if (rule_decrement) begin
-        next_event = EV_TU12_DECREMENT;
-      end else if (new_pointer) begin
-        next_event = EV_TU12_NEW_POINTER;
+        settled_event = EV_TU12_NEW_DATA;
+      end else if (third_candidate) begin
+        settled_event = EV_TU12_NEW_POINTER;
       end else if (enter_ais) begin
-        next_event = EV_TU12_AIS;
+        settled_event = EV_TU12_AIS;
       end else begin
-        next_event = EV_TU12_LOP;
+        settled_event = EV_TU12_LOP;
       end
-      report = stage5_valid[bank] && stage5_v2[bank]
-             && (rule_ndf || rule_increment || rule_decrement || new_pointer || enter_ais || enter_lop);
+
+      if (increment) begin
+        next_pointer = pointer_up;
+        next_event   = EV_TU12_INCREMENT;
+      end else if (decrement) begin
+        next_pointer = pointer_down;
+        next_event   = EV_TU12_DECREMENT;
+      end else begin
+        next_pointer = settled_pointer;
+        next_event   = settled_event;
+      end
+      report = (stage5_valid[bank] && stage5_v2[bank] && (rule_ndf || third_candidate || enter_ais || eighth_invalid))
+            || increment || decrement;
 
       // The stored pointer moves at V2; until the justification point the
       // bytes of that multiframe still use the old one.
@@ -603,7 +601,8 @@ module tu12_interpreter
       payload = in_normal
              && ((stage5_payload[bank] && !(stage5_stuff[bank] && (context_now.pending == JUSTIFY_INCREMENT)))
               || (stage5_v3[bank] && (context_now.pending == JUSTIFY_DECREMENT)));
-      v5_match = stage5_offset[bank] == pointer_in_force;
+      v5_match   = stage5_offset[bank] == pointer_in_force;
+      difference = {1'b0, stage5_tu12[bank]} - {1'b0, stage5_au4[bank]};
     end
 
     // VC-12 byte, global TU-12 number = AU-4 * 63 + TU-12
@@ -618,26 +617,26 @@ module tu12_interpreter
     end
 
     always_ff @(posedge clk) begin
-      vc_v5[bank]          <= v5_match;
-      vc_tu12[bank]        <= {stage5_au4[bank] - {5'd0, stage5_difference[bank][6]}, stage5_difference[bank][5:0]};
-      vc_data[bank]        <= stage5_data[bank];
-      event_code[bank]     <= next_event;
-      event_au4[bank]      <= stage5_au4[bank];
-      event_tu12[bank]     <= stage5_tu12[bank];
-      event_pointer[bank]  <= next_pointer;
+      vc_v5[bank]         <= v5_match;
+      vc_tu12[bank]       <= {stage5_au4[bank] - {5'd0, difference[6]}, difference[5:0]};
+      vc_data[bank]       <= stage5_data[bank];
+      event_code[bank]    <= next_event;
+      event_au4[bank]     <= stage5_au4[bank];
+      event_tu12[bank]    <= stage5_tu12[bank];
+      event_pointer[bank] <= next_pointer;
     end
 
     always_comb begin
-      vc_bytes[bank].valid      = vc_valid[bank];
-      vc_bytes[bank].v5         = vc_v5[bank];
-      vc_bytes[bank].tu12       = vc_tu12[bank];
-      vc_bytes[bank].data       = vc_data[bank];
-      event_record[bank].code   = event_code[bank];
-      event_record[bank].lane   = event_au4[bank][5:4];
-      event_record[bank].au4    = event_au4[bank][3:0];
-      event_record[bank].tu12   = event_tu12[bank];
-      event_record[bank].info   = {6'd0, event_pointer[bank]};
-      event_record[bank].stamp  = event_stamp;
+      vc_bytes[bank].valid     = vc_valid[bank];
+      vc_bytes[bank].v5        = vc_v5[bank];
+      vc_bytes[bank].tu12      = vc_tu12[bank];
+      vc_bytes[bank].data      = vc_data[bank];
+      event_record[bank].code  = event_code[bank];
+      event_record[bank].lane  = event_au4[bank][5:4];
+      event_record[bank].au4   = event_au4[bank][3:0];
+      event_record[bank].tu12  = event_tu12[bank];
+      event_record[bank].info  = {6'd0, event_pointer[bank]};
+      event_record[bank].stamp = event_stamp;
     end
 
     // Stage 6 takes writer bytes, or a register write into a free slot
@@ -653,26 +652,26 @@ module tu12_interpreter
 
     always_ff @(posedge clk) begin
       if (stage5_writer[bank]) begin
-        stage6_address[bank] <= stage5_address[bank];
+        stage6_address[bank] <= {stage5_au4[bank][5:1], stage5_tu12[bank]};
         stage6_context[bank] <= context_now;
       end else begin
         stage6_address[bank] <= register_address;
         stage6_context[bank] <= context_t'(rbus_wdata[CONTEXT_BITS-1:0]);
       end
-      stage6_v1[bank]                <= stage5_v1[bank];
-      stage6_data[bank]              <= stage5_data[bank];
-      stage6_v1_code[bank]           <= {stage5_v1_class[bank], stage5_data[bank][1:0]};
-      stage6_pointer[bank]           <= next_pointer;
-      stage6_pointer_change[bank]    <= rule_ndf || rule_increment || rule_decrement || new_pointer;
-      stage6_justify_increment[bank] <= rule_increment;
-      stage6_justify_decrement[bank] <= rule_decrement;
-      stage6_enter_normal[bank]      <= rule_ndf || new_pointer;
-      stage6_enter_ais[bank]         <= enter_ais;
-      stage6_enter_lop[bank]         <= enter_lop;
-      stage6_rule_ais[bank]          <= rule_ais;
-      stage6_rule_invalid[bank]      <= rule_invalid;
-      stage6_rule_candidate[bank]    <= rule_candidate && !new_pointer;
-      stage6_run_continues[bank]     <= (rule_ais && ais_run) || (rule_invalid && invalid_run) || (rule_candidate && candidate_run);
+      stage6_v1[bank]         <= stage5_v1[bank];
+      stage6_data[bank]       <= stage5_data[bank];
+      stage6_v1_class[bank]   <= stage5_v1_class[bank];
+      stage6_pointer[bank]    <= next_pointer;
+      stage6_increment[bank]  <= increment;
+      stage6_decrement[bank]  <= decrement;
+      stage6_ndf[bank]        <= rule_ndf;
+      stage6_ais[bank]        <= ais_indication;
+      stage6_candidate[bank]  <= candidate_valid;
+      stage6_invalid[bank]    <= invalid_pointer;
+      stage6_third[bank]      <= third_candidate;
+      stage6_enter_ais[bank]  <= enter_ais;
+      stage6_eighth[bank]     <= eighth_invalid;
+      stage6_continues[bank]  <= (ais_indication && ais_run) || (invalid_pointer && invalid_run) || (candidate_valid && candidate_run);
     end
 
     // ------------------------------------------------------------------------
@@ -682,11 +681,13 @@ module tu12_interpreter
     context_t   old_context;
     context_t   next_context;
     logic [2:0] run_next;
+    logic       adjusted;
 
     always_comb begin
       old_context  = stage6_context[bank];
       next_context = old_context;
-      if (!stage6_run_continues[bank]) begin
+      adjusted     = stage6_increment[bank] || stage6_decrement[bank];
+      if (!stage6_continues[bank]) begin
         run_next = 3'd1;
       end else if (old_context.run_count == 3'd7) begin
         run_next = 3'd7;
@@ -697,36 +698,40 @@ module tu12_interpreter
       if (stage6_register[bank]) begin
         next_context = old_context;
       end else if (stage6_v1[bank]) begin
-        next_context.v1_class = stage6_v1_code[bank][3:2];
-        next_context.v1_value = stage6_v1_code[bank][1:0];
+        next_context.v1_class = stage6_v1_class[bank];
+        next_context.v1_value = stage6_data[bank][1:0];
       end else begin
         next_context.pointer = stage6_pointer[bank];
-        if (stage6_justify_increment[bank]) begin
+        if (stage6_increment[bank]) begin
           next_context.pending = JUSTIFY_INCREMENT;
-        end else if (stage6_justify_decrement[bank]) begin
+        end else if (stage6_decrement[bank]) begin
           next_context.pending = JUSTIFY_DECREMENT;
         end else begin
           next_context.pending = JUSTIFY_NONE;
         end
-        if (stage6_pointer_change[bank]) begin
+        if (adjusted || stage6_ndf[bank] || stage6_third[bank]) begin
           next_context.holdoff = 2'd0;
         end else if (old_context.holdoff != 2'd3) begin
           next_context.holdoff = old_context.holdoff + 2'd1;
         end
-        if (stage6_enter_normal[bank]) begin
+        if (adjusted) begin
+          next_context.state = old_context.state;
+        end else if (stage6_ndf[bank] || stage6_third[bank]) begin
           next_context.state = PTR_NORMAL;
         end else if (stage6_enter_ais[bank]) begin
           next_context.state = PTR_AIS;
-        end else if (stage6_enter_lop[bank]) begin
+        end else if (stage6_eighth[bank]) begin
           next_context.state = PTR_LOP;
         end
-        if (stage6_rule_ais[bank]) begin
+        if (adjusted || stage6_ndf[bank] || stage6_third[bank]) begin
+          next_context.run_count = 3'd0;
+        end else if (stage6_ais[bank]) begin
           next_context.run_kind  = RUN_AIS;
           next_context.run_count = run_next;
-        end else if (stage6_rule_invalid[bank]) begin
+        end else if (stage6_invalid[bank]) begin
           next_context.run_kind  = RUN_INVALID;
           next_context.run_count = run_next;
-        end else if (stage6_rule_candidate[bank]) begin
+        end else if (stage6_candidate[bank]) begin
           next_context.run_kind  = RUN_CANDIDATE;
           next_context.run_count = run_next;
           next_context.candidate = stage6_data[bank];
@@ -760,7 +765,7 @@ module tu12_interpreter
       register_write_inject[bank] = (access_state == ACCESS_WRITE) && (register_bank == 1'(bank))
                                  && register_room[bank] && !stage5_writer[bank]
                                  && !(stage3_writer[bank] && (lookup_address[bank] == register_address))
-                                 && !(stage4_valid[bank] && stage4_writer[bank] && (stage4_address[bank] == register_address));
+                                 && !(stage4_valid[bank] && stage4_writer[bank] && ({stage4_au4[bank][5:1], stage4_tu12[bank]} == register_address));
       register_read_return[bank]  = stage5_read[bank];
     end
 
@@ -792,8 +797,6 @@ module tu12_interpreter
   // Register access
   // ==========================================================================
 
-  // Entry e maps to word {e / 63, e mod 63}; entries 2016 and up take the
-  // unused words {e - 2016, 63}.
   assign register_read_context = register_bank ? stage5_context[1] : stage5_context[0];
 
   always_ff @(posedge clk) begin
@@ -855,6 +858,8 @@ module tu12_interpreter
     end
   end
 
+  // Entry e maps to word {e / 63, e mod 63}; entries 2016 and up take the
+  // unused words {e - 2016, 63}.
   always_ff @(posedge clk) begin
     access_sum <= {1'b0, register_entry[5:0]} + {2'b00, register_entry[10:6]};
     access_top <= &register_entry[10:5];
