@@ -42,6 +42,7 @@ module deskew_control
   localparam logic [13:0] RATE_STEP       = 14'd1944;
   localparam logic [13:0] RATE_WRAP       = 14'd8056;
   localparam logic [11:0] STAMP_FRACTION  = 12'd590;
+  localparam logic [11:0] FRACTION_CARRY  = 12'd3506;
   localparam logic [12:0] REGISTER_BLOCK  = 13'h0002;
 
   typedef enum logic [2:0] {
@@ -115,8 +116,13 @@ module deskew_control
   logic [3:0][3:0]         elastic_maximum;
   logic [3:0][9:0]         peak_depth;
   logic [3:0]              restart_extremes;
+  logic [3:0]              written_middle;
+  logic [3:0]              written_end_far;
+  logic [3:0]              written_end_near;
+  logic [3:0]              written_start_near;
 
   logic                    classify_any;
+  logic                    window_ok;
   logic                    group_release;
   logic                    group_empty;
   logic                    group_zero;
@@ -146,6 +152,19 @@ module deskew_control
   assign group_row_start = (group_column == 12'd0);
   assign group_release   = !classify_any && (|member) && (&(~member | ready));
 
+  // A frame start is in the window when the latest aligned lane has written
+  // the end of row 8 (the new lane leads) or at most 933 words of row 0
+  // (the new lane lags). Write positions are used because the release
+  // position stands still while a lagging lane catches up.
+  always_comb begin
+    logic [3:0] reference;
+    for (int l = 0; l < 4; l++) begin
+      reference[l] = (lane_state[l] == LANE_ALIGNED) || (lane_state[l] == LANE_LAG);
+    end
+    window_ok = !(|(reference & (written_middle | written_end_far))) &&
+                (|(reference & (written_end_near | written_start_near)));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_row    <= '0;
@@ -169,10 +188,7 @@ module deskew_control
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_buffer
 
-    // The word position is rebuilt from the pointers, so only the flags are read
-    /* verilator lint_off UNUSEDSIGNAL */
     lane_word_t  word;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic        lane_ok;
     lane_state_t state;
 
@@ -191,14 +207,14 @@ module deskew_control
     logic        frame_start_write;
 
     assign start             = (state == LANE_IDLE) && lane_ok && word.valid && word.frame_start;
-    assign write_word        = word.valid && lane_ok && (writing || start) && (depth[lane] != DEPTH_FULL);
+    assign write_word        = word.valid && word.in_frame && lane_ok && (writing || start) && (depth[lane] != DEPTH_FULL);
     assign write_drop        = word.valid && lane_ok && writing && (depth[lane] == DEPTH_FULL);
     assign entry_done        = write_word && (write_pointer[1:0] == 2'd3);
     assign frame_start_write = write_word && word.frame_start;
 
     // Counters and pointers
     logic [10:0] unreleased;
-    logic [10:0] released;
+    logic        released;
     logic [9:0]  release_pointer;
     logic [9:0]  fetch_pointer;
     logic [9:0]  frame_start_pointer;
@@ -234,7 +250,19 @@ module deskew_control
     logic [15:0] fetch_data;
     logic [1:0]  slot;
 
+    // Both neighbours of each count are ready before the late fetch and
+    // release decisions select one
+    logic [10:0] depth_up;
+    logic [10:0] depth_down;
+    logic [10:0] unreleased_up;
+    logic [10:0] unreleased_down;
+
+    assign depth_up        = depth[lane] + 11'd1;
+    assign depth_down      = depth[lane] - 11'd1;
+    assign unreleased_up   = unreleased + 11'd1;
+    assign unreleased_down = unreleased - 11'd1;
     assign at_least_two   = (unreleased[10:1] != 10'd0);
+    assign released       = (depth[lane] != unreleased);
     assign at_frame_start = frame_start_unreleased && (release_pointer == frame_start_pointer);
     assign lag_counting   = at_frame_start || !frame_start_unreleased;
     assign lag_done       = (state == LANE_LAG) && !frame_start_unreleased && (catchup == 12'd0);
@@ -269,7 +297,6 @@ module deskew_control
         fetch_pointer          <= '0;
         depth[lane]            <= '0;
         unreleased             <= '0;
-        released               <= '0;
         frame_start_unreleased <= 1'b0;
         frame_start_unfetched  <= 1'b0;
         classify_pending[lane] <= 1'b0;
@@ -291,19 +318,14 @@ module deskew_control
         end
 
         case ({write_word, fetch})
-          2'b10:   depth[lane] <= depth[lane] + 11'd1;
-          2'b01:   depth[lane] <= depth[lane] - 11'd1;
+          2'b10:   depth[lane] <= depth_up;
+          2'b01:   depth[lane] <= depth_down;
           default: depth[lane] <= depth[lane];
         endcase
         case ({write_word, release_word})
-          2'b10:   unreleased <= unreleased + 11'd1;
-          2'b01:   unreleased <= unreleased - 11'd1;
+          2'b10:   unreleased <= unreleased_up;
+          2'b01:   unreleased <= unreleased_down;
           default: unreleased <= unreleased;
-        endcase
-        case ({release_word, fetch})
-          2'b10:   released <= released + 11'd1;
-          2'b01:   released <= released - 11'd1;
-          default: released <= released;
         endcase
 
         if (frame_start_write) begin
@@ -333,6 +355,21 @@ module deskew_control
     always_ff @(posedge clk) begin
       if (write_word) begin
         pack[16*write_pointer[1:0] +: 16] <= word.data;
+      end
+    end
+
+    // Where the last written word lies, for the alignment window
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        written_middle[lane]     <= 1'b0;
+        written_end_far[lane]    <= 1'b0;
+        written_end_near[lane]   <= 1'b0;
+        written_start_near[lane] <= 1'b0;
+      end else if (write_word) begin
+        written_middle[lane]     <= (word.row != 4'd0) && (word.row != LAST_ROW);
+        written_end_far[lane]    <= (word.row == LAST_ROW) && (word.column < LEAD_COLUMN);
+        written_end_near[lane]   <= (word.row == LAST_ROW) && (word.column >= LEAD_COLUMN);
+        written_start_near[lane] <= (word.row == 4'd0) && (word.column <= LAG_WINDOW);
       end
     end
 
@@ -380,11 +417,11 @@ module deskew_control
             end
             default: begin
               if (classify_pending[lane]) begin
-                if (group_empty || group_zero) begin
+                if (group_empty) begin
                   state <= LANE_LEAD;
-                end else if ((group_row == LAST_ROW) && (group_column >= LEAD_COLUMN)) begin
+                end else if (window_ok && (group_zero || (group_row == LAST_ROW))) begin
                   state <= LANE_LEAD;
-                end else if ((group_row == 4'd0) && (group_column <= LAG_WINDOW)) begin
+                end else if (window_ok && (group_row == 4'd0)) begin
                   state   <= LANE_LAG;
                   catchup <= group_column;
                 end else begin
@@ -434,7 +471,7 @@ module deskew_control
     assign in_ram          = !in_pack;
     assign ram_hit         = tag_valid && (tag == fetch_pointer[9:2]);
     assign frame_start_hit = frame_start_unfetched && (fetch_pointer == frame_start_pointer);
-    assign fetch           = (!head_valid[lane] || grant[lane]) && (released != 11'd0) &&
+    assign fetch           = (!head_valid[lane] || grant[lane]) && released &&
                              (in_pack || ram_hit);
     assign fetch_data      = in_pack ? pack[16*slot +: 16] : ram_data[16*slot +: 16];
 
@@ -491,11 +528,14 @@ module deskew_control
 
     // Head word with its position and stamp
     logic [11:0] head_fraction;
-    logic [12:0] fraction_sum;
-    logic [31:0] stamp_step;
+    logic        fraction_carry;
+    logic [31:0] stamp_plus_five;
+    logic [31:0] stamp_plus_six;
 
-    assign fraction_sum = {1'b0, head_fraction} + {1'b0, STAMP_FRACTION};
-    assign stamp_step   = fraction_sum[12] ? 32'd6 : 32'd5;
+    // 21070 / 4096 = 5 + 590 / 4096: the fraction carries at 3506 and up
+    assign fraction_carry  = (head_fraction >= FRACTION_CARRY);
+    assign stamp_plus_five = head_stamp[lane] + 32'd5;
+    assign stamp_plus_six  = head_stamp[lane] + 32'd6;
 
     always_ff @(posedge clk) begin
       if (!rst_n || !lane_enable[lane]) begin
@@ -522,8 +562,8 @@ module deskew_control
           end else begin
             head_column[lane] <= head_column[lane] + 12'd1;
           end
-          head_stamp[lane] <= head_stamp[lane] + stamp_step;
-          head_fraction    <= fraction_sum[11:0];
+          head_stamp[lane] <= fraction_carry ? stamp_plus_six : stamp_plus_five;
+          head_fraction    <= head_fraction + STAMP_FRACTION;
         end
       end
     end
@@ -567,14 +607,19 @@ module deskew_control
   // Word issue
   // ==========================================================================
 
-  // Depth order is compared one cycle ahead to keep the arbiter shallow
+  // Depth order is compared one cycle ahead to keep the arbiter shallow.
+  // deeper[j][i] (j > i) says lane j holds more words than lane i.
   logic [3:0][3:0] deeper;
   logic [3:0]      winner;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        deeper[i][j] <= (depth[i] > depth[j]);
+        if (j > i) begin
+          deeper[j][i] <= (depth[j] > depth[i]);
+        end else begin
+          deeper[j][i] <= 1'b0;
+        end
       end
     end
   end
