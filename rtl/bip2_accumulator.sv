@@ -9,6 +9,7 @@ module bip2_accumulator
   input  logic            clk,
   input  logic            rst_n,
   input  vc_byte_t  [1:0] vc_bytes,
+  input  logic      [1:0] vc_first,
   output v5_count_t [1:0] count,
   input  logic            rbus_req,
   input  logic            rbus_write,
@@ -80,6 +81,7 @@ module bip2_accumulator
 
     logic       stage1_valid;
     logic       stage1_v5;
+    logic       stage1_first;
     logic [1:0] stage1_parity;
     logic [2:0] stage1_check;
     logic [5:0] stage1_quotient;
@@ -96,6 +98,7 @@ module bip2_accumulator
     // g = 64 q + r = 63 q + (q + r), and q + r stays below 126
     always_ff @(posedge clk) begin
       stage1_v5       <= vc_bytes[bank].v5;
+      stage1_first    <= vc_first[bank];
       stage1_parity   <= {^{vc_bytes[bank].data[7], vc_bytes[bank].data[5], vc_bytes[bank].data[3], vc_bytes[bank].data[1]},
                           ^{vc_bytes[bank].data[6], vc_bytes[bank].data[4], vc_bytes[bank].data[2], vc_bytes[bank].data[0]}};
       stage1_check    <= vc_bytes[bank].data[7:5];
@@ -113,6 +116,7 @@ module bip2_accumulator
     logic [4:0]  pair;
     logic [6:0]  difference;
     logic        stage2_v5;
+    logic        stage2_first;
     logic [1:0]  stage2_parity;
     logic [2:0]  stage2_check;
     logic [5:0]  stage2_au4;
@@ -136,6 +140,7 @@ module bip2_accumulator
 
     always_ff @(posedge clk) begin
       stage2_v5     <= stage1_v5;
+      stage2_first  <= stage1_first;
       stage2_parity <= stage1_parity;
       stage2_check  <= stage1_check;
       stage2_au4    <= au4;
@@ -149,6 +154,7 @@ module bip2_accumulator
     logic        read_enable;
     logic [5:0]  read_address;
     logic        stage3_v5;
+    logic        stage3_first;
     logic [1:0]  stage3_parity;
     logic [2:0]  stage3_check;
     logic [5:0]  stage3_au4;
@@ -169,6 +175,7 @@ module bip2_accumulator
 
     always_ff @(posedge clk) begin
       stage3_v5     <= stage2_v5;
+      stage3_first  <= stage2_first;
       stage3_parity <= stage2_parity;
       stage3_check  <= stage2_check;
       stage3_au4    <= stage2_au4;
@@ -230,6 +237,8 @@ module bip2_accumulator
     // V5 result
     // ------------------------------------------------------------------------
 
+    // The first V5 after the TU-12 enters NORMAL closes a partial VC-12, so
+    // its BIP-2 is not counted; its REI is.
     logic       count_valid;
     logic [5:0] count_au4;
     logic [1:0] count_errors;
@@ -245,7 +254,7 @@ module bip2_accumulator
 
     always_ff @(posedge clk) begin
       count_au4    <= stage3_au4;
-      count_errors <= {1'b0, mismatch[1]} + {1'b0, mismatch[0]};
+      count_errors <= stage3_first ? 2'd0 : ({1'b0, mismatch[1]} + {1'b0, mismatch[0]});
       count_rei    <= stage3_check[0];
     end
 

@@ -265,6 +265,7 @@ module ptr_analyzer
   // ==========================================================================
 
   vc_byte_t      [1:0] vc_bytes;
+  logic          [1:0] vc_first;
   logic          [1:0] tu12_event_valid;
   event_record_t [1:0] tu12_event;
 
@@ -274,6 +275,7 @@ module ptr_analyzer
     .tu_bytes      (tu_bytes),
     .tu_stamp      (tu_stamp),
     .vc_bytes      (vc_bytes),
+    .vc_first      (vc_first),
     .hold          (tu12_hold),
     .event_valid   (tu12_event_valid),
     .event_record  (tu12_event),
@@ -295,6 +297,7 @@ module ptr_analyzer
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
     .vc_bytes    (vc_bytes),
+    .vc_first    (vc_first),
     .count       (v5_count),
     .rbus_req    (rbus_req),
     .rbus_write  (rbus_write),

@@ -11,15 +11,14 @@ module tu12_interpreter
   input  tu_byte_t      [1:0] tu_bytes,
   input  logic         [31:0] tu_stamp,
   output vc_byte_t      [1:0] vc_bytes,
+  output logic          [1:0] vc_first,
   output logic                hold,
   output logic          [1:0] event_valid,
   output event_record_t [1:0] event_record,
   input  logic                rbus_req,
   input  logic                rbus_write,
   input  logic         [15:0] rbus_addr,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic         [31:0] rbus_wdata,
-  // verilator lint_on UNUSEDSIGNAL
   output logic                rbus_ack,
   output logic         [31:0] rbus_rdata
 );
@@ -28,7 +27,8 @@ module tu12_interpreter
   // Context word
   // ==========================================================================
 
-  // Bits [38:31] of the bank word are unused and always written as zero
+  // Bits [38:31] of the bank word keep what a register write put there until
+  // the pipeline next writes the entry, which clears them.
   typedef struct packed {
     logic [1:0] v1_class;
     logic [1:0] v1_value;
@@ -80,11 +80,9 @@ module tu12_interpreter
   // Hold is registered and a word is issued only after a cycle with hold low.
   // Hold rises when occupancy, the writers in stages 3 to 6 and the word that
   // may still be issued reach HOLD_LEVEL, because the AU4_LATENCY words not
-  // yet visible can each add a write. A register write takes a queue place
-  // only at REGISTER_LEVEL, so that it and that next word still fit.
-  localparam int QUEUE_DEPTH    = 16;
-  localparam int HOLD_LEVEL     = QUEUE_DEPTH - AU4_LATENCY;
-  localparam int REGISTER_LEVEL = HOLD_LEVEL - 3;
+  // yet visible can each add a write.
+  localparam int QUEUE_DEPTH = 16;
+  localparam int HOLD_LEVEL  = QUEUE_DEPTH - AU4_LATENCY;
 
   // ==========================================================================
   // Helpers
@@ -143,8 +141,7 @@ module tu12_interpreter
     ACCESS_MAP,
     ACCESS_READ,
     ACCESS_READ_WAIT,
-    ACCESS_WRITE,
-    ACCESS_EMPTY
+    ACCESS_WRITE
   } access_state_t;
 
   access_state_t access_state;
@@ -156,16 +153,24 @@ module tu12_interpreter
   logic [10:0]   register_entry;
   logic [1:0]    register_read_pending;
   logic [1:0]    register_read_issue;
-  logic [1:0]    register_write_inject;
+  logic [1:0]    register_write_pending;
+  logic [1:0]    register_write_done;
   logic [1:0]    register_read_return;
-  context_t      register_read_context;
+  logic          register_write_ready;
+  logic [1:0]    writer_conflict;
+  logic [1:0]    queue_empty;
+  logic [1:0][7:0] read_spare;
+  logic [7:0]    register_spare;
+  logic [38:0]   register_word;
+  logic [38:0]   returned_word;
 
   assign register_bank  = rbus_addr[12];
   assign register_entry = rbus_addr[11:1];
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      register_read_pending[bank] = (access_state == ACCESS_READ) && (register_bank == 1'(bank));
+      register_read_pending[bank]  = (access_state == ACCESS_READ) && (register_bank == 1'(bank));
+      register_write_pending[bank] = (access_state == ACCESS_WRITE) && (register_bank == 1'(bank)) && register_write_ready;
     end
   end
 
@@ -209,7 +214,6 @@ module tu12_interpreter
   context_t [1:0]   stage5_context;
 
   logic [1:0]       stage6_valid;
-  logic [1:0]       stage6_register;
   logic [1:0]       stage6_v1;
   logic [1:0][10:0] stage6_address;
   context_t [1:0]   stage6_context;
@@ -232,10 +236,10 @@ module tu12_interpreter
   logic [1:0][4:0]  queue_count;
   logic [1:0][2:0]  visible_writers;
   logic [1:0]       queue_pressure;
-  logic [1:0]       register_room;
 
   logic [1:0]       vc_valid;
   logic [1:0]       vc_v5;
+  logic [1:0]       vc_unchecked;
   logic [1:0][11:0] vc_tu12;
   logic [1:0][7:0]  vc_data;
   logic [1:0][5:0]  event_code;
@@ -325,9 +329,7 @@ module tu12_interpreter
     logic        bank_write;
     logic [10:0] bank_address;
     logic [38:0] bank_write_data;
-    // verilator lint_off UNUSEDSIGNAL
     logic [38:0] bank_read_data;
-    // verilator lint_on UNUSEDSIGNAL
     logic [10:0] idle_address;
     logic        idle_write;
     logic        idle_enable;
@@ -344,6 +346,10 @@ module tu12_interpreter
         idle_address = sweep_address;
         idle_write   = 1'b1;
         idle_enable  = 1'b1;
+      end else if (register_write_pending[bank]) begin
+        idle_address = register_address;
+        idle_write   = 1'b1;
+        idle_enable  = 1'b1;
       end else if (register_read_pending[bank]) begin
         idle_address = register_address;
         idle_write   = 1'b0;
@@ -356,9 +362,17 @@ module tu12_interpreter
       bank_address    = read_request[bank] ? pipe_address : idle_address;
       bank_write      = !read_request[bank] && idle_write;
       bank_enable     = read_request[bank] || idle_enable;
-      bank_write_data = sweeping ? {8'd0, RESET_CONTEXT} : {8'd0, queue_data[0]};
-      pop             = !read_request[bank] && !sweeping && !register_read_pending[bank] && queue_valid[0];
+      if (sweeping) begin
+        bank_write_data = {8'd0, RESET_CONTEXT};
+      end else if (register_write_pending[bank]) begin
+        bank_write_data = register_word;
+      end else begin
+        bank_write_data = {8'd0, queue_data[0]};
+      end
+      pop = !read_request[bank] && !sweeping && !register_write_pending[bank] && !register_read_pending[bank] && queue_valid[0];
       register_read_issue[bank] = !read_request[bank] && !sweeping && register_read_pending[bank];
+      register_write_done[bank] = !read_request[bank] && !sweeping && register_write_pending[bank];
+      queue_empty[bank]         = !queue_valid[0];
       lookup_address[bank]      = read_request[bank] ? pipe_address : register_address;
       stage3_writer[bank]       = read_request[bank] && (tu_bytes[bank].position == 6'd0) && !tu_bytes[bank].phase[1];
     end
@@ -376,22 +390,17 @@ module tu12_interpreter
     // Stage 3: queue lookup
     // ------------------------------------------------------------------------
 
+    // Nothing pops in a cycle with a read, so the selected slot still holds
+    // the same entry in stage 4.
     logic [QUEUE_DEPTH-1:0] match;
     logic [QUEUE_DEPTH-1:0] newest;
-    logic                   register_match;
-
-    // A register write in stage 6 lands in the tail slot at this edge, and
-    // nothing pops in a cycle with a read, so the tail index stays valid.
-    assign register_match = stage6_valid[bank] && stage6_register[bank] && (stage6_address[bank] == lookup_address[bank]);
 
     always_comb begin
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
         match[slot] = queue_valid[slot] && (queue_address[slot] == lookup_address[bank]);
       end
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-        if (register_match) begin
-          newest[slot] = queue_tail[slot];
-        end else if (slot == QUEUE_DEPTH - 1) begin
+        if (slot == QUEUE_DEPTH - 1) begin
           newest[slot] = match[slot];
         end else begin
           newest[slot] = match[slot] && !(|(match >> (slot + 1)));
@@ -417,7 +426,7 @@ module tu12_interpreter
       stage4_position[bank] <= tu_bytes[bank].position;
       stage4_phase[bank]    <= tu_bytes[bank].phase;
       stage4_data[bank]     <= tu_bytes[bank].data;
-      stage4_hit[bank]      <= register_match || (|match);
+      stage4_hit[bank]      <= |match;
       stage4_select[bank]   <= newest;
     end
 
@@ -437,6 +446,7 @@ module tu12_interpreter
         queued_context = queued_context | (queue_data[slot] & {CONTEXT_BITS{stage4_select[bank][slot]}});
       end
       read_context = stage4_hit[bank] ? queued_context : context_t'(bank_read_data[CONTEXT_BITS-1:0]);
+      read_spare[bank] = stage4_hit[bank] ? 8'd0 : bank_read_data[38:CONTEXT_BITS];
     end
 
     // VC-12 offset of a byte is base(phase) + position; V3 lands on 34
@@ -527,6 +537,7 @@ module tu12_interpreter
     logic [7:0]  pointer_in_force;
     logic        payload;
     logic        v5_match;
+    logic        first_v5;
     logic [6:0]  difference;
 
     always_comb begin
@@ -550,12 +561,11 @@ module tu12_interpreter
       invalid_run   = run_live && (context_now.run_kind == RUN_INVALID);
       candidate_run = run_live && (context_now.run_kind == RUN_CANDIDATE) && (context_now.candidate == stage5_data[bank]);
 
-      // Rules other than increment and decrement; a pointer equal to the
-      // active one outside NORMAL counts as a candidate, so three of them
-      // leave AIS or LOP.
+      // Rules other than increment and decrement. In AIS and LOP every value
+      // in range that is not an NDF is a candidate, the active one included.
       rule_ndf        = !ais_indication && ndf_enabled && value_valid;
       rule_keep       = ndf_normal && value_valid && equal_pointer && in_normal;
-      candidate_valid = ndf_normal && value_valid && !rule_keep;
+      candidate_valid = value_valid && !ndf_enabled && !rule_keep && (ndf_normal || !in_normal);
       invalid_pointer = !ais_indication && !rule_ndf && !rule_keep && !candidate_valid;
       third_candidate = candidate_valid && candidate_run && (context_now.run_count >= 3'd2);
       enter_ais       = ais_indication && ais_run && (context_now.run_count >= 3'd2) && (context_now.state != PTR_AIS);
@@ -602,6 +612,7 @@ module tu12_interpreter
              && ((stage5_payload[bank] && !(stage5_stuff[bank] && (context_now.pending == JUSTIFY_INCREMENT)))
               || (stage5_v3[bank] && (context_now.pending == JUSTIFY_DECREMENT)));
       v5_match   = stage5_offset[bank] == pointer_in_force;
+      first_v5   = (context_now.holdoff == 2'd0) && (context_now.pending == JUSTIFY_NONE);
       difference = {1'b0, stage5_tu12[bank]} - {1'b0, stage5_au4[bank]};
     end
 
@@ -618,6 +629,7 @@ module tu12_interpreter
 
     always_ff @(posedge clk) begin
       vc_v5[bank]         <= v5_match;
+      vc_unchecked[bank]  <= v5_match && first_v5;
       vc_tu12[bank]       <= {stage5_au4[bank] - {5'd0, difference[6]}, difference[5:0]};
       vc_data[bank]       <= stage5_data[bank];
       event_code[bank]    <= next_event;
@@ -631,6 +643,7 @@ module tu12_interpreter
       vc_bytes[bank].v5        = vc_v5[bank];
       vc_bytes[bank].tu12      = vc_tu12[bank];
       vc_bytes[bank].data      = vc_data[bank];
+      vc_first[bank]           = vc_unchecked[bank];
       event_record[bank].code  = event_code[bank];
       event_record[bank].lane  = event_au4[bank][5:4];
       event_record[bank].au4   = event_au4[bank][3:0];
@@ -639,25 +652,17 @@ module tu12_interpreter
       event_record[bank].stamp = event_stamp;
     end
 
-    // Stage 6 takes writer bytes, or a register write into a free slot
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        stage6_valid[bank]    <= 1'b0;
-        stage6_register[bank] <= 1'b0;
+        stage6_valid[bank] <= 1'b0;
       end else begin
-        stage6_valid[bank]    <= stage5_writer[bank] || register_write_inject[bank];
-        stage6_register[bank] <= !stage5_writer[bank] && register_write_inject[bank];
+        stage6_valid[bank] <= stage5_writer[bank];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (stage5_writer[bank]) begin
-        stage6_address[bank] <= {stage5_au4[bank][5:1], stage5_tu12[bank]};
-        stage6_context[bank] <= context_now;
-      end else begin
-        stage6_address[bank] <= register_address;
-        stage6_context[bank] <= context_t'(rbus_wdata[CONTEXT_BITS-1:0]);
-      end
+      stage6_address[bank]    <= {stage5_au4[bank][5:1], stage5_tu12[bank]};
+      stage6_context[bank]    <= context_now;
       stage6_v1[bank]         <= stage5_v1[bank];
       stage6_data[bank]       <= stage5_data[bank];
       stage6_v1_class[bank]   <= stage5_v1_class[bank];
@@ -695,9 +700,7 @@ module tu12_interpreter
         run_next = old_context.run_count + 3'd1;
       end
 
-      if (stage6_register[bank]) begin
-        next_context = old_context;
-      end else if (stage6_v1[bank]) begin
+      if (stage6_v1[bank]) begin
         next_context.v1_class = stage6_v1_class[bank];
         next_context.v1_value = stage6_data[bank][1:0];
       end else begin
@@ -740,33 +743,29 @@ module tu12_interpreter
         end
       end
       stage6_next[bank] = next_context;
-      push[bank] = stage6_valid[bank] && (stage6_register[bank] || (next_context != old_context));
+      push[bank] = stage6_valid[bank] && (next_context != old_context);
     end
 
     // ------------------------------------------------------------------------
     // Queue pressure
     // ------------------------------------------------------------------------
 
-    logic [5:0] committed;
-
     always_comb begin
       visible_writers[bank] = {2'b00, stage3_writer[bank]}
                             + {2'b00, stage4_valid[bank] && stage4_writer[bank]}
                             + {2'b00, stage5_writer[bank]}
                             + {2'b00, stage6_valid[bank]};
-      committed = {1'b0, queue_count[bank]} + {3'b000, visible_writers[bank]};
-      queue_pressure[bank] = ({1'b0, committed} + {6'd0, !hold}) >= 7'(HOLD_LEVEL);
-      register_room[bank]  = committed <= 6'(REGISTER_LEVEL);
+      queue_pressure[bank]  = ({2'b00, queue_count[bank]} + {4'd0, visible_writers[bank]} + {6'd0, !hold}) >= 7'(HOLD_LEVEL);
     end
 
-    // Register writes wait while a writer byte of the same TU-12 has read the
-    // old context and has not pushed yet.
+    // A writer byte of the same TU-12 that has read the old context and not
+    // yet pushed its update
     always_comb begin
-      register_write_inject[bank] = (access_state == ACCESS_WRITE) && (register_bank == 1'(bank))
-                                 && register_room[bank] && !stage5_writer[bank]
-                                 && !(stage3_writer[bank] && (lookup_address[bank] == register_address))
-                                 && !(stage4_valid[bank] && stage4_writer[bank] && ({stage4_au4[bank][5:1], stage4_tu12[bank]} == register_address));
-      register_read_return[bank]  = stage5_read[bank];
+      writer_conflict[bank] = (stage3_writer[bank] && (lookup_address[bank] == register_address))
+                           || (stage4_valid[bank] && stage4_writer[bank] && ({stage4_au4[bank][5:1], stage4_tu12[bank]} == register_address))
+                           || (stage5_writer[bank] && ({stage5_au4[bank][5:1], stage5_tu12[bank]} == register_address))
+                           || (stage6_valid[bank] && (stage6_address[bank] == register_address));
+      register_read_return[bank] = stage5_read[bank];
     end
 
   end
@@ -797,7 +796,36 @@ module tu12_interpreter
   // Register access
   // ==========================================================================
 
-  assign register_read_context = register_bank ? stage5_context[1] : stage5_context[0];
+  // A register write goes to the bank itself, in a free slot of a cycle that
+  // follows one with an empty queue and no writer byte of that TU-12 in
+  // flight, so it lands behind every queued write of the entry and ahead of
+  // any later read.
+  assign returned_word = {register_spare, register_bank ? stage5_context[1] : stage5_context[0]};
+
+  // The other half of a register write is taken from the word just read
+  always_ff @(posedge clk) begin
+    if (stage4_read[0]) begin
+      register_spare <= read_spare[0];
+    end else if (stage4_read[1]) begin
+      register_spare <= read_spare[1];
+    end
+    if ((access_state == ACCESS_READ_WAIT) && register_read_return[register_bank]) begin
+      if (rbus_addr[0]) begin
+        register_word <= {rbus_wdata[6:0], returned_word[31:0]};
+      end else begin
+        register_word <= {returned_word[38:32], rbus_wdata};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      register_write_ready <= 1'b0;
+    end else begin
+      register_write_ready <= (access_state == ACCESS_WRITE) && (register_write_done == 2'b00)
+                           && queue_empty[register_bank] && !writer_conflict[register_bank];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -821,13 +849,7 @@ module tu12_interpreter
           access_state <= ACCESS_MAP;
         end
         ACCESS_MAP: begin
-          if (rbus_addr[0]) begin
-            access_state <= ACCESS_EMPTY;
-          end else if (rbus_write) begin
-            access_state <= ACCESS_WRITE;
-          end else begin
-            access_state <= ACCESS_READ;
-          end
+          access_state <= ACCESS_READ;
         end
         ACCESS_READ: begin
           if (register_read_issue[register_bank]) begin
@@ -836,23 +858,22 @@ module tu12_interpreter
         end
         ACCESS_READ_WAIT: begin
           if (register_read_return[register_bank]) begin
-            access_state <= ACCESS_IDLE;
-            access_done  <= 1'b1;
-            rbus_ack     <= 1'b1;
-            rbus_rdata   <= {1'b0, register_read_context};
-          end
-        end
-        ACCESS_WRITE: begin
-          if (register_write_inject[register_bank]) begin
-            access_state <= ACCESS_IDLE;
-            access_done  <= 1'b1;
-            rbus_ack     <= 1'b1;
+            if (rbus_write) begin
+              access_state <= ACCESS_WRITE;
+            end else begin
+              access_state <= ACCESS_IDLE;
+              access_done  <= 1'b1;
+              rbus_ack     <= 1'b1;
+              rbus_rdata   <= rbus_addr[0] ? {25'd0, returned_word[38:32]} : returned_word[31:0];
+            end
           end
         end
         default: begin
-          access_state <= ACCESS_IDLE;
-          access_done  <= 1'b1;
-          rbus_ack     <= 1'b1;
+          if (register_write_done[register_bank]) begin
+            access_state <= ACCESS_IDLE;
+            access_done  <= 1'b1;
+            rbus_ack     <= 1'b1;
+          end
         end
       endcase
     end
