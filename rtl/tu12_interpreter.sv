@@ -284,17 +284,20 @@ module tu12_interpreter
     assign push_address = stage6_address[bank];
     assign push_data    = stage6_next[bank];
 
+    // The free slot behind the last entry takes the stage 6 word in every
+    // cycle and only the valid bits follow the push, which keeps the push
+    // decision off the load of the slots.
     always_ff @(posedge clk) begin
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
         if (pop) begin
-          if (push[bank] && queue_last[slot]) begin
+          if (queue_last[slot]) begin
             queue_address[slot] <= push_address;
             queue_data[slot]    <= push_data;
           end else if (slot < QUEUE_DEPTH - 1) begin
             queue_address[slot] <= queue_address[(slot + 1) % QUEUE_DEPTH];
             queue_data[slot]    <= queue_data[(slot + 1) % QUEUE_DEPTH];
           end
-        end else if (push[bank] && queue_tail[slot]) begin
+        end else if (queue_tail[slot]) begin
           queue_address[slot] <= push_address;
           queue_data[slot]    <= push_data;
         end
@@ -314,7 +317,7 @@ module tu12_interpreter
       end
     end
 
-    // A lost context write leaves a TU-12 with a stale pointer
+    // No context write is ever dropped
     always_ff @(posedge clk) begin
       if (rst_n && push[bank]) begin
         assert (queue_count[bank] < 5'(QUEUE_DEPTH));
