@@ -36,6 +36,11 @@ module counters
   // every cycle, with a single adder at the head. Increments wait in small
   // per-row pending counts until their row passes the head, at most one lap
   // (64 or CHANNELS cycles) later. A register read waits for its row too.
+  //
+  // Every ring stage inverts, because the library's flops only have a QN
+  // output; a row is written at the tail so that it arrives true at the head.
+  localparam logic        AU4_FLIP     = 1'b1;
+  localparam logic        CHANNEL_FLIP = (LAST_CHANNEL % 2) == 1;
 
   // ==========================================================================
   // Input registers
@@ -268,19 +273,25 @@ module counters
 
   assign au4_hit = au4_access && !au4_sweep && (rbus_addr[5:0] == au4_head);
 
+  logic [63:0] au4_tail;
+
+  always_comb begin
+    if (au4_sweep) begin
+      au4_tail = '0;
+    end else if (au4_hit && read_access && !rbus_addr[6]) begin
+      au4_tail = {au4_total[63:32], 32'd0};
+    end else if (au4_hit && read_access) begin
+      au4_tail = {32'd0, au4_total[31:0]};
+    end else begin
+      au4_tail = au4_total;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int row = 0; row < 63; row++) begin
-      au4_ring[row] <= au4_ring[row + 1];
+      au4_ring[row] <= ~au4_ring[row + 1];
     end
-    if (au4_sweep) begin
-      au4_ring[63] <= '0;
-    end else if (au4_hit && read_access && !rbus_addr[6]) begin
-      au4_ring[63] <= {au4_total[63:32], 32'd0};
-    end else if (au4_hit && read_access) begin
-      au4_ring[63] <= {32'd0, au4_total[31:0]};
-    end else begin
-      au4_ring[63] <= au4_total;
-    end
+    au4_ring[63] <= au4_tail ^ {64{AU4_FLIP}};
   end
 
   // Head position and the reset sweep, which zeroes one row per cycle
@@ -337,15 +348,15 @@ module counters
   assign channel_value = channel_total[16] ? 16'hffff : channel_total[15:0];
   assign channel_hit   = channel_access && !channel_sweep && (rbus_addr[7:0] == {1'b0, channel_head});
 
+  logic [15:0] channel_tail;
+
+  assign channel_tail = (channel_sweep || (channel_hit && read_access)) ? 16'd0 : channel_value;
+
   always_ff @(posedge clk) begin
     for (int row = 0; row < LAST_CHANNEL; row++) begin
-      channel_ring[row] <= channel_ring[row + 1];
+      channel_ring[row] <= ~channel_ring[row + 1];
     end
-    if (channel_sweep || (channel_hit && read_access)) begin
-      channel_ring[LAST_CHANNEL] <= '0;
-    end else begin
-      channel_ring[LAST_CHANNEL] <= channel_value;
-    end
+    channel_ring[LAST_CHANNEL] <= channel_tail ^ {16{CHANNEL_FLIP}};
   end
 
   always_ff @(posedge clk) begin

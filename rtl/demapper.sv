@@ -41,6 +41,11 @@ module demapper
   // every cycle. Element 0 always holds channel head_channel, so the SRAM
   // write, the ring read, a register access and the reset sweep are all done
   // on element 0 alone, and no wide multiplexer picks a channel.
+  //
+  // The table and pointer stages invert, because the library's flops only
+  // have a QN output. Odd elements hold the complement, and the tail writes
+  // its value so that it arrives true at element 0.
+  localparam logic FLIP = (LAST % 2) == 1;
 
   // ==========================================================================
   // Input registers
@@ -89,15 +94,19 @@ module demapper
   logic       sweep;
 
   // Byte match against each element's own table entry
-  logic [LAST:0] hit_upper;
-  logic [LAST:0] hit_lower;
+  logic [LAST:0]       entry_enable;
+  logic [LAST:0][11:0] entry_tu12;
+  logic [LAST:0]       hit_upper;
+  logic [LAST:0]       hit_lower;
 
   always_comb begin
     for (int element = 0; element < CHANNELS; element++) begin
-      hit_upper[element] = in_valid[0] && table_enable[element] &&
-                           (table_tu12[element] == in_tu12[element / 16][0]);
-      hit_lower[element] = in_valid[1] && table_enable[element] &&
-                           (table_tu12[element] == in_tu12[element / 16][1]);
+      entry_enable[element] = table_enable[element] ^ element[0];
+      entry_tu12[element]   = table_tu12[element] ^ {12{element[0]}};
+      hit_upper[element]    = in_valid[0] && entry_enable[element] &&
+                              (entry_tu12[element] == in_tu12[element / 16][0]);
+      hit_lower[element]    = in_valid[1] && entry_enable[element] &&
+                              (entry_tu12[element] == in_tu12[element / 16][1]);
     end
   end
 
@@ -162,12 +171,12 @@ module demapper
   // Ring advance
   always_ff @(posedge clk) begin
     for (int element = 0; element < LAST; element++) begin
-      table_enable[element]  <= table_enable[element + 1];
-      table_tu12[element]    <= table_tu12[element + 1];
+      table_enable[element]  <= ~table_enable[element + 1];
+      table_tu12[element]    <= ~table_tu12[element + 1];
       match_upper[element]   <= hit_upper[element + 1];
       match_lower[element]   <= hit_lower[element + 1];
-      write_pointer[element] <= write_pointer[element + 1];
-      read_pointer[element]  <= read_pointer[element + 1];
+      write_pointer[element] <= ~write_pointer[element + 1];
+      read_pointer[element]  <= ~read_pointer[element + 1];
       stage_count[element]   <= count_added[element + 1];
       if (append[element + 1]) begin
         stage_data[element] <= stage_shifted[element + 1];
@@ -178,17 +187,17 @@ module demapper
 
     // Head wraps to the tail, with the channel's own updates
     if (sweep) begin
-      table_enable[LAST] <= 1'b0;
+      table_enable[LAST] <= FLIP;
     end else if (table_write) begin
-      table_enable[LAST] <= rbus_wdata[31];
+      table_enable[LAST] <= rbus_wdata[31] ^ FLIP;
     end else begin
-      table_enable[LAST] <= table_enable[0];
+      table_enable[LAST] <= table_enable[0] ^ FLIP;
     end
 
     if (table_write) begin
-      table_tu12[LAST] <= rbus_wdata[11:0];
+      table_tu12[LAST] <= rbus_wdata[11:0] ^ {12{FLIP}};
     end else begin
-      table_tu12[LAST] <= table_tu12[0];
+      table_tu12[LAST] <= table_tu12[0] ^ {12{FLIP}};
     end
 
     // A match taken with the old entry is dropped with the flush
@@ -210,11 +219,11 @@ module demapper
     end
 
     if (sweep) begin
-      write_pointer[LAST] <= '0;
-      read_pointer[LAST]  <= '0;
+      write_pointer[LAST] <= {POINTER_BITS{FLIP}};
+      read_pointer[LAST]  <= {POINTER_BITS{FLIP}};
     end else begin
-      write_pointer[LAST] <= write_pointer[0] + POINTER_BITS'(ring_write);
-      read_pointer[LAST]  <= read_pointer[0] + POINTER_BITS'(ring_read);
+      write_pointer[LAST] <= (write_pointer[0] + POINTER_BITS'(ring_write)) ^ {POINTER_BITS{FLIP}};
+      read_pointer[LAST]  <= (read_pointer[0] + POINTER_BITS'(ring_read)) ^ {POINTER_BITS{FLIP}};
     end
   end
 
