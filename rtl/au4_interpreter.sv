@@ -162,6 +162,17 @@ module au4_interpreter
     return value - base;
   endfunction
 
+  function automatic logic [2:0] first_set(input logic [7:0] bits);
+    logic [2:0] position;
+    position = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        position = 3'(i);
+      end
+    end
+    return position;
+  endfunction
+
   // Stamp of H2 word 24 + d relative to word 24 of row 3
   function automatic logic [5:0] h2_stamp_offset(input logic [2:0] pair);
     logic [5:0] offset;
@@ -199,7 +210,7 @@ module au4_interpreter
   logic [AU4_COUNT-1:0][1:0] b3_stage;
 
   // ==========================================================================
-  // Stage 1: position decode and state select
+  // Stage 1: position decode, pointer select
   // ==========================================================================
 
   logic [8:0] issue_k;
@@ -235,7 +246,6 @@ module au4_interpreter
   end
 
   logic        s1_valid;
-  logic [1:0]  s1_lane;
   logic [4:0]  s1_pair;
   logic [15:0] s1_data;
   logic [31:0] s1_stamp;
@@ -248,9 +258,9 @@ module au4_interpreter
 
   logic [1:0][3:0] s1_pointer_row;
   logic [1:0][6:0] s1_pointer_remainder;
-  logic [1:0][1:0] s1_state;
   logic [1:0][2:0] s1_hold;
   logic [1:0][3:0] s1_captured_h1;
+  logic [1:0][1:0] s1_state;
   logic [1:0][1:0] s1_phase;
   logic [1:0]      s1_phase_known;
   logic [1:0][7:0] s1_b3_previous;
@@ -265,7 +275,6 @@ module au4_interpreter
   end
 
   always_ff @(posedge clk) begin
-    s1_lane      <= issue.lane;
     s1_pair      <= issue_pair;
     s1_data      <= issue.data;
     s1_stamp     <= issue.stamp;
@@ -277,7 +286,8 @@ module au4_interpreter
     s1_column    <= issue_column;
   end
 
-  // Byte lane 0 is the upper byte and the even AU-4 of the pair
+  // Byte lane 0 is the upper byte and the even AU-4 of the pair. Every field
+  // is taken in this one cycle, so a word never sees half of a state change.
   for (genvar b = 0; b < 2; b++) begin : g_select
     logic [5:0] index;
 
@@ -286,9 +296,9 @@ module au4_interpreter
     always_ff @(posedge clk) begin
       s1_pointer_row[b]       <= pointer_row[index];
       s1_pointer_remainder[b] <= pointer_remainder[index];
-      s1_state[b]             <= pointer_state[index];
       s1_hold[b]              <= hold[index];
       s1_captured_h1[b]       <= captured_h1[index];
+      s1_state[b]             <= pointer_state[index];
       s1_phase[b]             <= phase[index];
       s1_phase_known[b]       <= phase_known[index];
       s1_b3_previous[b]       <= b3_previous[index];
@@ -301,7 +311,6 @@ module au4_interpreter
   // ==========================================================================
 
   logic        s2_valid;
-  logic [1:0]  s2_lane;
   logic [4:0]  s2_pair;
   logic [31:0] s2_stamp;
   logic        s2_h1;
@@ -312,10 +321,8 @@ module au4_interpreter
   logic [1:0][3:0] s2_vc4_row;
   logic [1:0][8:0] s2_vc4_column;
   logic [1:0][9:0] s2_pointer;
-  logic [1:0][3:0] s2_increment_row;
-  logic [1:0][6:0] s2_increment_remainder;
-  logic [1:0][3:0] s2_decrement_row;
-  logic [1:0][6:0] s2_decrement_remainder;
+  logic [1:0][3:0] s2_pointer_row;
+  logic [1:0][6:0] s2_pointer_remainder;
   logic [1:0][1:0] s2_class;
   logic [1:0][9:0] s2_value;
   logic [1:0]      s2_value_valid;
@@ -337,7 +344,6 @@ module au4_interpreter
   end
 
   always_ff @(posedge clk) begin
-    s2_lane  <= s1_lane;
     s2_pair  <= s1_pair;
     s2_stamp <= s1_stamp;
     s2_h1    <= s1_h1;
@@ -374,8 +380,8 @@ module au4_interpreter
     assign value = {s1_captured_h1[b][1:0], lane_byte};
 
     always_ff @(posedge clk) begin
-      s2_vc4[b] <= s1_valid && ((s1_payload && !stuff) || data_h3);
-      s2_h2[b]  <= s1_valid && s1_h2;
+      s2_vc4[b]  <= s1_valid && ((s1_payload && !stuff) || data_h3);
+      s2_h2[b]   <= s1_valid && s1_h2;
       s2_byte[b] <= lane_byte;
 
       if (column_direct[9]) begin
@@ -387,31 +393,17 @@ module au4_interpreter
       end
 
       s2_pointer[b]           <= row_base(s1_pointer_row[b]) + {3'd0, s1_pointer_remainder[b]};
-
-      if (s1_pointer_remainder[b] == REMAINDER_LAST) begin
-        s2_increment_row[b]       <= (s1_pointer_row[b] == ROW_LAST) ? 4'd0 : s1_pointer_row[b] + 4'd1;
-        s2_increment_remainder[b] <= 7'd0;
-      end else begin
-        s2_increment_row[b]       <= s1_pointer_row[b];
-        s2_increment_remainder[b] <= s1_pointer_remainder[b] + 7'd1;
-      end
-
-      if (s1_pointer_remainder[b] == 7'd0) begin
-        s2_decrement_row[b]       <= (s1_pointer_row[b] == 4'd0) ? ROW_LAST : s1_pointer_row[b] - 4'd1;
-        s2_decrement_remainder[b] <= REMAINDER_LAST;
-      end else begin
-        s2_decrement_row[b]       <= s1_pointer_row[b];
-        s2_decrement_remainder[b] <= s1_pointer_remainder[b] - 7'd1;
-      end
+      s2_pointer_row[b]       <= s1_pointer_row[b];
+      s2_pointer_remainder[b] <= s1_pointer_remainder[b];
 
       s2_class[b]       <= s1_captured_h1[b][3:2];
       s2_value[b]       <= value;
       s2_value_valid[b] <= value <= POINTER_LAST;
       s2_value_steps[b] <= row_steps(value);
       s2_h1_class[b]    <= classify_h1(lane_byte);
+      s2_hold[b]        <= s1_hold[b];
 
       s2_state[b]       <= s1_state[b];
-      s2_hold[b]        <= s1_hold[b];
       s2_phase[b]       <= s1_phase[b];
       s2_phase_known[b] <= s1_phase_known[b];
       s2_b3_previous[b] <= s1_b3_previous[b];
@@ -423,6 +415,20 @@ module au4_interpreter
   // Stage 3: TU-12 labels, pointer decisions, B3 and H4
   // ==========================================================================
 
+  logic [4:0]  out_pair;
+  logic [31:0] out_stamp;
+
+  logic [1:0][1:0] event_kind;
+  logic [1:0][9:0] event_pointer;
+
+  always_ff @(posedge clk) begin
+    out_pair  <= s2_pair;
+    out_stamp <= s2_stamp;
+  end
+
+  assign tu_stamp = out_stamp;
+
+  logic            update_valid;
   logic [4:0]      update_pair;
   logic [1:0]      update_h1;
   logic [1:0][3:0] update_h1_value;
@@ -441,7 +447,14 @@ module au4_interpreter
   logic [1:0][7:0] update_byte;
 
   always_ff @(posedge clk) begin
-    tu_stamp    <= s2_stamp;
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     update_pair <= s2_pair;
   end
 
@@ -463,7 +476,6 @@ module au4_interpreter
     logic [9:0]  pointer_up;
     logic [9:0]  pointer_down;
     logic [2:0]  hold_next;
-    logic [3:0]  au4_in_lane;
 
     assign normal   = s2_state[b] == PTR_NORMAL;
     assign overhead = s2_vc4_column[b] == 9'd0;
@@ -518,8 +530,6 @@ module au4_interpreter
       end
     end
 
-    assign au4_in_lane = {s2_pair[2:0], 1'(b)};
-
     // Outputs
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -535,31 +545,41 @@ module au4_interpreter
     end
 
     always_ff @(posedge clk) begin
-      tu_bytes[b].au4      <= {s2_lane, au4_in_lane};
       tu_bytes[b].tu12     <= tu_number;
       tu_bytes[b].position <= {s2_vc4_row[b], tu_column_group};
       tu_bytes[b].phase    <= s2_phase[b];
       tu_bytes[b].data     <= s2_byte[b];
 
-      event_record[b].lane  <= s2_lane;
-      event_record[b].au4   <= au4_in_lane;
-      event_record[b].tu12  <= TU12_NONE;
-      event_record[b].stamp <= s2_stamp;
       if (increment) begin
-        event_record[b].code <= EV_AU4_INCREMENT;
-        event_record[b].info <= {4'd0, pointer_up};
+        event_kind[b]    <= 2'd0;
+        event_pointer[b] <= pointer_up;
       end else if (decrement) begin
-        event_record[b].code <= EV_AU4_DECREMENT;
-        event_record[b].info <= {4'd0, pointer_down};
+        event_kind[b]    <= 2'd1;
+        event_pointer[b] <= pointer_down;
       end else begin
-        event_record[b].code <= EV_AU4_NEW_DATA;
-        event_record[b].info <= {4'd0, s2_value[b]};
+        event_kind[b]    <= 2'd2;
+        event_pointer[b] <= s2_value[b];
       end
 
-      count[b].au4       <= {s2_lane, au4_in_lane};
       count[b].b3_errors <= b3 ? bit_errors(s2_b3_previous[b] ^ s2_byte[b]) : 4'd0;
       count[b].increment <= s2_h2[b] && increment;
       count[b].decrement <= s2_h2[b] && decrement;
+    end
+
+    assign tu_bytes[b].au4 = {out_pair, 1'(b)};
+    assign count[b].au4    = {out_pair, 1'(b)};
+
+    always_comb begin
+      case (event_kind[b])
+        2'd0:    event_record[b].code = EV_AU4_INCREMENT;
+        2'd1:    event_record[b].code = EV_AU4_DECREMENT;
+        default: event_record[b].code = EV_AU4_NEW_DATA;
+      endcase
+      event_record[b].lane  = out_pair[4:3];
+      event_record[b].au4   = {out_pair[2:0], 1'(b)};
+      event_record[b].tu12  = TU12_NONE;
+      event_record[b].info  = {4'd0, event_pointer[b]};
+      event_record[b].stamp = out_stamp;
     end
 
     // State updates, written back one cycle later
@@ -592,11 +612,21 @@ module au4_interpreter
       update_byte[b]     <= s2_byte[b];
 
       if (increment) begin
-        update_row[b]       <= s2_increment_row[b];
-        update_remainder[b] <= s2_increment_remainder[b];
+        if (s2_pointer_remainder[b] != REMAINDER_LAST) begin
+          update_row[b]       <= s2_pointer_row[b];
+          update_remainder[b] <= s2_pointer_remainder[b] + 7'd1;
+        end else begin
+          update_row[b]       <= (s2_pointer_row[b] == ROW_LAST) ? 4'd0 : s2_pointer_row[b] + 4'd1;
+          update_remainder[b] <= 7'd0;
+        end
       end else if (decrement) begin
-        update_row[b]       <= s2_decrement_row[b];
-        update_remainder[b] <= s2_decrement_remainder[b];
+        if (s2_pointer_remainder[b] != 7'd0) begin
+          update_row[b]       <= s2_pointer_row[b];
+          update_remainder[b] <= s2_pointer_remainder[b] - 7'd1;
+        end else begin
+          update_row[b]       <= (s2_pointer_row[b] == 4'd0) ? ROW_LAST : s2_pointer_row[b] - 4'd1;
+          update_remainder[b] <= REMAINDER_LAST;
+        end
       end else begin
         update_row[b]       <= steps_row(s2_value_steps[b]);
         update_remainder[b] <= steps_remainder(s2_value[b][6:0], s2_value_steps[b]);
@@ -622,7 +652,7 @@ module au4_interpreter
     ENGINE_FETCH,
     ENGINE_APPLY,
     ENGINE_ACCESS,
-    ENGINE_CONVERT
+    ENGINE_REPLY
   } engine_state_t;
 
   engine_state_t engine_state;
@@ -637,19 +667,20 @@ module au4_interpreter
   logic [6:0]    engine_remainder;
   logic [1:0]    engine_phase;
   logic          engine_known;
-  logic          engine_context;
-  logic          engine_write;
+  logic          register_context_window;
+  logic          register_write;
 
-  logic          fetch_same;
-  logic [1:0]    fetch_kind;
-  logic [3:0]    fetch_count;
-  logic [11:0]   fetch_spare;
-  logic [3:0]    fetch_row;
-  logic [6:0]    fetch_remainder;
-  logic [9:0]    fetch_pointer;
-  logic [31:0]   fetch_stamp;
+  logic          decide_same;
+  logic [1:0]    decide_kind;
+  logic [3:0]    decide_count;
+  logic [3:0]    decide_row;
+  logic [6:0]    decide_remainder;
+  logic [9:0]    decide_pointer;
+  logic [31:0]   decide_stamp;
 
-  // Side writes into the per-AU-4 state, applied one cycle after the decision
+  // Side writes into the per-AU-4 state, held until no word of the pair is in flight
+  logic          side_valid;
+  logic          side_engine;
   logic [5:0]    side_index;
   logic          side_pointer;
   logic [3:0]    side_row;
@@ -670,7 +701,6 @@ module au4_interpreter
 
   logic          sram_enable;
   logic          sram_write;
-  logic [5:0]    sram_address;
   logic [27:0]   sram_write_data;
   logic [27:0]   sram_read_data;
 
@@ -678,7 +708,7 @@ module au4_interpreter
     .clk        (clk),
     .enable     (sram_enable),
     .write      (sram_write),
-    .address    (sram_address),
+    .address    (engine_index),
     .write_data (sram_write_data),
     .read_data  (sram_read_data)
   );
@@ -688,18 +718,9 @@ module au4_interpreter
     if (!rst_n) begin
       lane_h2_stamp <= '0;
     end else if (s1_valid && s1_h2 && (s1_pair[2:0] == 3'd0)) begin
-      lane_h2_stamp[s1_lane] <= s1_stamp;
+      lane_h2_stamp[s1_pair[4:3]] <= s1_stamp;
     end
   end
-
-  // Selected AU-4
-  logic       select_pending;
-  logic [3:0] select_h1;
-  logic [7:0] select_h2;
-
-  assign select_pending = pending[engine_index];
-  assign select_h1      = captured_h1[engine_index];
-  assign select_h2      = captured_h2[engine_index];
 
   // A new H2 of the AU-4 under service makes the engine drop its result
   logic pipe_h2_hit;
@@ -716,13 +737,35 @@ module au4_interpreter
   assign register_request = rbus_req && (state_window || context_window) && !rbus_ack && !ack_previous;
 
   // Engine decisions
+  logic        slow_free;
+  logic        service;
   logic [1:0]  engine_kind;
   logic        run_same;
   logic [3:0]  run_count;
   logic        enter_ais;
   logic        enter_lop;
   logic        new_pointer;
-  logic        slow_free;
+  logic        apply;
+  logic        state_reply;
+
+  assign slow_free = !slow_valid || slow_ready;
+  assign service   = pending[engine_index] && !side_valid;
+
+  // Scan jumps to the next pending AU-4 of the group of eight, or to the next group
+  logic [7:0] pending_group;
+  logic [7:0] pending_after;
+  logic [5:0] scan_next;
+
+  assign pending_group = pending[{engine_index[5:3], 3'b000} +: 8];
+  assign pending_after = pending_group & ~((8'd2 << engine_index[2:0]) - 8'd1);
+
+  always_comb begin
+    if (pending_after != 8'd0) begin
+      scan_next = {engine_index[5:3], first_set(pending_after)};
+    end else begin
+      scan_next = {engine_index[5:3] + 3'd1, 3'd0};
+    end
+  end
 
   always_comb begin
     if ((engine_class == H1_ONES) && (engine_h2 == 8'hFF)) begin
@@ -739,27 +782,33 @@ module au4_interpreter
                  && ((engine_kind != RUN_CANDIDATE) || (sram_read_data[9:0] == engine_value));
 
   always_comb begin
-    if (!fetch_same) begin
+    if (!decide_same) begin
       run_count = 4'd1;
-    end else if (fetch_count == COUNT_LAST) begin
+    end else if (decide_count == COUNT_LAST) begin
       run_count = COUNT_LAST;
     end else begin
-      run_count = fetch_count + 4'd1;
+      run_count = decide_count + 4'd1;
     end
   end
 
-  assign new_pointer = (fetch_kind == RUN_CANDIDATE) && (run_count >= COUNT_POINTER);
-  assign enter_ais   = (fetch_kind == RUN_AIS) && (run_count >= COUNT_AIS)
+  assign new_pointer = (decide_kind == RUN_CANDIDATE) && (run_count >= COUNT_POINTER);
+  assign enter_ais   = (decide_kind == RUN_AIS) && (run_count >= COUNT_AIS)
                     && (engine_pointer_state != PTR_AIS);
-  assign enter_lop   = (fetch_kind == RUN_INVALID) && (run_count >= COUNT_INVALID)
+  assign enter_lop   = (decide_kind == RUN_INVALID) && (run_count >= COUNT_INVALID)
                     && (engine_pointer_state != PTR_LOP);
-  assign slow_free   = !slow_valid || slow_ready;
+  // Only a decision with an event waits for the slow output
+  logic engine_event;
+  logic apply_wait;
+
+  assign engine_event = new_pointer || enter_ais || enter_lop;
+  assign apply_wait   = engine_event && !slow_free;
+  assign apply        = (engine_state == ENGINE_APPLY) && !(engine_abort || pipe_h2_hit) && !apply_wait;
+  assign state_reply = (engine_state == ENGINE_REPLY) && !register_context_window && register_write;
 
   // Context memory port
   always_comb begin
     sram_enable     = 1'b0;
     sram_write      = 1'b0;
-    sram_address    = engine_index;
     sram_write_data = '0;
     case (engine_state)
       ENGINE_CLEAR: begin
@@ -767,16 +816,16 @@ module au4_interpreter
         sram_write  = 1'b1;
       end
       ENGINE_SCAN: begin
-        sram_enable = select_pending && slow_free;
+        sram_enable = service;
       end
       ENGINE_APPLY: begin
-        sram_enable     = !(engine_abort || pipe_h2_hit);
+        sram_enable     = apply;
         sram_write      = 1'b1;
-        sram_write_data = {fetch_spare, fetch_kind, run_count, engine_value};
+        sram_write_data = {12'd0, decide_kind, run_count, engine_value};
       end
       ENGINE_ACCESS: begin
-        sram_enable     = engine_context;
-        sram_write      = engine_write;
+        sram_enable     = register_context_window;
+        sram_write      = register_write;
         sram_write_data = rbus_wdata[27:0];
       end
       default: begin
@@ -798,24 +847,28 @@ module au4_interpreter
           end
         end
         ENGINE_SCAN: begin
-          if (select_pending && slow_free) begin
+          if (side_valid) begin
+            engine_state <= ENGINE_SCAN;
+          end else if (service) begin
             engine_state <= ENGINE_FETCH;
           end else if (register_request) begin
             engine_index <= rbus_addr[5:0];
             engine_state <= ENGINE_ACCESS;
-          end else begin
-            engine_index <= engine_index + 6'd1;
+          end else if (!pending[engine_index]) begin
+            engine_index <= scan_next;
           end
         end
         ENGINE_FETCH: begin
           engine_state <= ENGINE_APPLY;
         end
         ENGINE_APPLY: begin
-          engine_index <= engine_index + 6'd1;
-          engine_state <= ENGINE_SCAN;
+          if (apply || engine_abort || pipe_h2_hit) begin
+            engine_index <= engine_index + 6'd1;
+            engine_state <= ENGINE_SCAN;
+          end
         end
         ENGINE_ACCESS: begin
-          engine_state <= ENGINE_CONVERT;
+          engine_state <= ENGINE_REPLY;
         end
         default: begin
           engine_state <= ENGINE_SCAN;
@@ -824,22 +877,22 @@ module au4_interpreter
     end
   end
 
-  // Captured fields of the selected AU-4
+  // Fields of the selected AU-4
   always_ff @(posedge clk) begin
     if ((engine_state == ENGINE_SCAN) || (engine_state == ENGINE_ACCESS)) begin
-      engine_class         <= select_h1[3:2];
-      engine_h2            <= select_h2;
-      engine_pointer_state <= pointer_state[engine_index];
+      engine_class         <= captured_h1[engine_index][3:2];
+      engine_h2            <= captured_h2[engine_index];
       engine_live          <= run_live[engine_index];
       engine_row           <= pointer_row[engine_index];
       engine_remainder     <= pointer_remainder[engine_index];
+      engine_pointer_state <= pointer_state[engine_index];
       engine_phase         <= phase[engine_index];
       engine_known         <= phase_known[engine_index];
     end
     if (engine_state == ENGINE_SCAN) begin
-      engine_value   <= {select_h1[1:0], select_h2};
-      engine_context <= context_window;
-      engine_write   <= rbus_write;
+      engine_value            <= {captured_h1[engine_index][1:0], captured_h2[engine_index]};
+      register_context_window <= context_window;
+      register_write          <= rbus_write;
     end else if (engine_state == ENGINE_ACCESS) begin
       engine_value <= rbus_wdata[9:0];
     end
@@ -865,60 +918,64 @@ module au4_interpreter
   assign engine_pointer  = row_base(engine_row) + {3'd0, engine_remainder};
 
   always_ff @(posedge clk) begin
-    fetch_same      <= run_same;
-    fetch_kind      <= engine_kind;
-    fetch_count     <= sram_read_data[13:10];
-    fetch_spare     <= sram_read_data[27:16];
-    fetch_row       <= value_row;
-    fetch_remainder <= value_remainder;
-    fetch_pointer   <= engine_pointer;
-    fetch_stamp     <= lane_h2_stamp[engine_index[5:4]] + {26'd0, h2_stamp_offset(engine_index[3:1])};
+    decide_same      <= run_same;
+    decide_kind      <= engine_kind;
+    decide_count     <= sram_read_data[13:10];
+    decide_row       <= value_row;
+    decide_remainder <= value_remainder;
+    decide_pointer   <= engine_pointer;
+    decide_stamp     <= lane_h2_stamp[engine_index[5:4]] + {26'd0, h2_stamp_offset(engine_index[3:1])};
   end
 
-  // Side writes
-  logic apply;
-  logic state_reply;
+  // Side writes wait while a word of the same pair is between its select and
+  // its write-back, and for a cycle in which the pipeline writes no H2, J1 or
+  // H4 result, so the two never share a write port.
+  logic side_conflict;
+  logic side_drop;
+  logic side_go;
 
-  assign apply       = (engine_state == ENGINE_APPLY) && !(engine_abort || pipe_h2_hit);
-  assign state_reply = (engine_state == ENGINE_CONVERT) && !engine_context && engine_write;
+  assign side_conflict = (issue.valid && (issue_pair == side_index[5:1]))
+                      || (s1_valid && (s1_pair == side_index[5:1]))
+                      || (s2_valid && (s2_pair == side_index[5:1]))
+                      || (update_valid && (update_pair == side_index[5:1]));
+  assign side_drop     = side_engine && update_h2[side_index[0]] && (update_pair == side_index[5:1]);
+  assign side_go       = side_valid && !side_conflict && (update_h2 == 2'd0) && (update_j1 == 2'd0)
+                      && (update_h4 == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      side_pointer       <= 1'b0;
-      side_state_write   <= 1'b0;
-      side_hold          <= 1'b0;
-      side_clear_pending <= 1'b0;
-      side_live_write    <= 1'b0;
-      side_phase_write   <= 1'b0;
-      side_clear_b3      <= 1'b0;
-    end else begin
-      side_pointer       <= (apply && new_pointer) || (state_reply && (engine_value <= POINTER_LAST));
-      side_state_write   <= (apply && (new_pointer || enter_ais || enter_lop)) || state_reply;
-      side_hold          <= apply && new_pointer;
-      side_clear_pending <= apply;
-      side_live_write    <= apply;
-      side_phase_write   <= (apply && new_pointer && (engine_pointer_state != PTR_NORMAL)) || state_reply;
-      side_clear_b3      <= apply && new_pointer;
+      side_valid <= 1'b0;
+    end else if (apply || state_reply) begin
+      side_valid <= 1'b1;
+    end else if (side_go || side_drop) begin
+      side_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    side_index <= engine_index;
-    side_live  <= !new_pointer;
-    if (engine_state == ENGINE_CONVERT) begin
-      side_row       <= value_row;
-      side_remainder <= value_remainder;
-    end else begin
-      side_row       <= fetch_row;
-      side_remainder <= fetch_remainder;
+    if (apply || state_reply) begin
+      side_engine        <= apply;
+      side_index         <= engine_index;
+      side_pointer       <= (apply && new_pointer) || (state_reply && (engine_value <= POINTER_LAST));
+      side_state_write   <= (apply && engine_event) || state_reply;
+      side_hold          <= apply && new_pointer;
+      side_clear_pending <= apply;
+      side_live_write    <= apply;
+      side_live          <= !new_pointer;
+      side_phase_write   <= (apply && new_pointer && (engine_pointer_state != PTR_NORMAL)) || state_reply;
+      side_clear_b3      <= apply && new_pointer;
     end
     if (state_reply) begin
-      side_state <= rbus_wdata[11:10];
-      side_phase <= rbus_wdata[13:12];
-      side_known <= rbus_wdata[14];
-    end else begin
-      side_phase <= engine_phase;
-      side_known <= 1'b0;
+      side_row       <= value_row;
+      side_remainder <= value_remainder;
+      side_state     <= rbus_wdata[11:10];
+      side_phase     <= rbus_wdata[13:12];
+      side_known     <= rbus_wdata[14];
+    end else if (apply) begin
+      side_row       <= decide_row;
+      side_remainder <= decide_remainder;
+      side_phase     <= engine_phase;
+      side_known     <= 1'b0;
       if (new_pointer) begin
         side_state <= PTR_NORMAL;
       end else if (enter_ais) begin
@@ -930,10 +987,15 @@ module au4_interpreter
   end
 
   // Slow events
+  logic [1:0] slow_kind;
+  logic [5:0] slow_index;
+  logic [9:0] slow_pointer;
+  logic [31:0] slow_stamp;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slow_valid <= 1'b0;
-    end else if (apply && (new_pointer || enter_ais || enter_lop)) begin
+    end else if (apply && engine_event) begin
       slow_valid <= 1'b1;
     end else if (slow_ready) begin
       slow_valid <= 1'b0;
@@ -942,21 +1004,32 @@ module au4_interpreter
 
   always_ff @(posedge clk) begin
     if (apply) begin
-      slow_record.lane  <= engine_index[5:4];
-      slow_record.au4   <= engine_index[3:0];
-      slow_record.tu12  <= TU12_NONE;
-      slow_record.stamp <= fetch_stamp;
+      slow_index <= engine_index;
+      slow_stamp <= decide_stamp;
       if (new_pointer) begin
-        slow_record.code <= EV_AU4_NEW_POINTER;
-        slow_record.info <= {4'd0, engine_value};
+        slow_kind    <= 2'd0;
+        slow_pointer <= engine_value;
       end else if (enter_ais) begin
-        slow_record.code <= EV_AU4_AIS;
-        slow_record.info <= {4'd0, fetch_pointer};
+        slow_kind    <= 2'd1;
+        slow_pointer <= decide_pointer;
       end else begin
-        slow_record.code <= EV_AU4_LOP;
-        slow_record.info <= {4'd0, fetch_pointer};
+        slow_kind    <= 2'd2;
+        slow_pointer <= decide_pointer;
       end
     end
+  end
+
+  always_comb begin
+    case (slow_kind)
+      2'd0:    slow_record.code = EV_AU4_NEW_POINTER;
+      2'd1:    slow_record.code = EV_AU4_AIS;
+      default: slow_record.code = EV_AU4_LOP;
+    endcase
+    slow_record.lane  = slow_index[5:4];
+    slow_record.au4   = slow_index[3:0];
+    slow_record.tu12  = TU12_NONE;
+    slow_record.info  = {4'd0, slow_pointer};
+    slow_record.stamp = slow_stamp;
   end
 
   // Register replies
@@ -966,11 +1039,11 @@ module au4_interpreter
       ack_previous <= 1'b0;
       rbus_rdata   <= '0;
     end else begin
-      rbus_ack     <= engine_state == ENGINE_CONVERT;
+      rbus_ack     <= engine_state == ENGINE_REPLY;
       ack_previous <= rbus_ack;
-      if (engine_state != ENGINE_CONVERT) begin
+      if (engine_state != ENGINE_REPLY) begin
         rbus_rdata <= '0;
-      end else if (engine_context) begin
+      end else if (register_context_window) begin
         rbus_rdata <= {4'd0, sram_read_data};
       end else begin
         rbus_rdata <= {17'd0, engine_known, engine_phase, engine_pointer_state, engine_pointer};
@@ -988,65 +1061,117 @@ module au4_interpreter
   always_comb begin
     for (int a = 0; a < AU4_COUNT; a++) begin
       pipe_hit[a] = update_pair == 5'(a >> 1);
-      side_hit[a] = side_index == 6'(a);
+      side_hit[a] = side_go && (side_index == 6'(a));
+    end
+  end
+
+  // One write port per field and parity. A side write never shares a cycle
+  // with a pipeline write to the same fields, so the data needs no priority.
+  logic [1:0][3:0] write_row;
+  logic [1:0][6:0] write_remainder;
+  logic [1:0][1:0] write_state;
+  logic [1:0][2:0] write_hold;
+  logic [1:0]      write_pending;
+  logic [1:0]      write_live;
+  logic [1:0][1:0] write_next_phase;
+  logic [1:0]      write_next_known;
+  logic [1:0][1:0] write_b3_stage;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (side_go) begin
+        write_row[b]        = side_row;
+        write_remainder[b]  = side_remainder;
+        write_state[b]      = side_state;
+        write_hold[b]       = HOLD_SET;
+        write_pending[b]    = 1'b0;
+        write_live[b]       = side_live;
+        write_next_phase[b] = side_phase;
+        write_next_known[b] = side_known;
+        write_b3_stage[b]   = 2'd0;
+      end else begin
+        write_row[b]        = update_row[b];
+        write_remainder[b]  = update_remainder[b];
+        write_state[b]      = PTR_NORMAL;
+        write_hold[b]       = update_hold[b];
+        write_pending[b]    = update_anomaly[b];
+        write_live[b]       = 1'b0;
+        write_next_phase[b] = update_byte[b][1:0];
+        write_next_known[b] = update_h4[b];
+        write_b3_stage[b]   = update_j1[b] ? update_b3_stage[b] : 2'd0;
+      end
+    end
+  end
+
+  logic [AU4_COUNT-1:0] pointer_write;
+  logic [AU4_COUNT-1:0] state_write;
+  logic [AU4_COUNT-1:0] hold_write;
+  logic [AU4_COUNT-1:0] pending_write;
+  logic [AU4_COUNT-1:0] live_write;
+  logic [AU4_COUNT-1:0] next_phase_write;
+  logic [AU4_COUNT-1:0] next_known_write;
+  logic [AU4_COUNT-1:0] b3_stage_write;
+
+  always_comb begin
+    for (int a = 0; a < AU4_COUNT; a++) begin
+      pointer_write[a]    = (pipe_hit[a] && update_pointer[a % 2]) || (side_hit[a] && side_pointer);
+      state_write[a]      = (pipe_hit[a] && update_new_data[a % 2]) || (side_hit[a] && side_state_write);
+      hold_write[a]       = (pipe_hit[a] && update_h2[a % 2]) || (side_hit[a] && side_hold);
+      pending_write[a]    = (pipe_hit[a] && update_h2[a % 2]) || (side_hit[a] && side_clear_pending);
+      live_write[a]       = (pipe_hit[a] && update_h2[a % 2] && !update_anomaly[a % 2])
+                         || (side_hit[a] && side_live_write);
+      next_phase_write[a] = (pipe_hit[a] && update_h4[a % 2]) || (side_hit[a] && side_phase_write);
+      next_known_write[a] = (pipe_hit[a] && (update_h4[a % 2] || update_enter_normal[a % 2]))
+                         || (side_hit[a] && side_phase_write);
+      b3_stage_write[a]   = (pipe_hit[a] && (update_j1[a % 2] || update_new_data[a % 2]))
+                         || (side_hit[a] && side_clear_b3);
     end
   end
 
   // Pointer, state and hold-off
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pointer_row       <= '0;
-      pointer_remainder <= '0;
-      pointer_state     <= {AU4_COUNT{PTR_LOP}};
-      hold              <= '0;
-    end else begin
-      for (int a = 0; a < AU4_COUNT; a++) begin
-        if (pipe_hit[a] && update_pointer[a % 2]) begin
-          pointer_row[a]       <= update_row[a % 2];
-          pointer_remainder[a] <= update_remainder[a % 2];
-        end else if (side_hit[a] && side_pointer) begin
-          pointer_row[a]       <= side_row;
-          pointer_remainder[a] <= side_remainder;
-        end
+    for (int a = 0; a < AU4_COUNT; a++) begin
+      if (!rst_n) begin
+        pointer_row[a]       <= '0;
+        pointer_remainder[a] <= '0;
+      end else if (pointer_write[a]) begin
+        pointer_row[a]       <= write_row[a % 2];
+        pointer_remainder[a] <= write_remainder[a % 2];
+      end
 
-        if (pipe_hit[a] && update_new_data[a % 2]) begin
-          pointer_state[a] <= PTR_NORMAL;
-        end else if (side_hit[a] && side_state_write) begin
-          pointer_state[a] <= side_state;
-        end
+      if (!rst_n) begin
+        pointer_state[a] <= PTR_LOP;
+      end else if (state_write[a]) begin
+        pointer_state[a] <= write_state[a % 2];
+      end
 
-        if (pipe_hit[a] && update_h2[a % 2]) begin
-          hold[a] <= update_hold[a % 2];
-        end else if (side_hit[a] && side_hold) begin
-          hold[a] <= HOLD_SET;
-        end
+      if (!rst_n) begin
+        hold[a] <= HOLD_CLEAR;
+      end else if (hold_write[a]) begin
+        hold[a] <= write_hold[a % 2];
       end
     end
   end
 
-  // Captured pointer, pending request and run
+  // Pending request and run
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending  <= '0;
-      run_live <= '0;
-    end else begin
-      for (int a = 0; a < AU4_COUNT; a++) begin
-        if (pipe_hit[a] && update_h2[a % 2]) begin
-          pending[a] <= update_anomaly[a % 2];
-        end else if (side_hit[a] && side_clear_pending) begin
-          pending[a] <= 1'b0;
-        end
+    for (int a = 0; a < AU4_COUNT; a++) begin
+      if (!rst_n) begin
+        pending[a] <= 1'b0;
+      end else if (pending_write[a]) begin
+        pending[a] <= write_pending[a % 2];
+      end
 
-        if (pipe_hit[a] && update_h2[a % 2] && !update_anomaly[a % 2]) begin
-          run_live[a] <= 1'b0;
-        end else if (side_hit[a] && side_live_write) begin
-          run_live[a] <= side_live;
-        end
+      if (!rst_n) begin
+        run_live[a] <= 1'b0;
+      end else if (live_write[a]) begin
+        run_live[a] <= write_live[a % 2];
       end
     end
   end
 
-  // Only the class bits are reset, so an H2 without its H1 counts as invalid
+  // Captured pointer bytes. Only the class bits are reset, so an H2 without
+  // its H1 counts as invalid.
   always_ff @(posedge clk) begin
     for (int a = 0; a < AU4_COUNT; a++) begin
       if (!rst_n) begin
@@ -1070,26 +1195,21 @@ module au4_interpreter
 
   // Multiframe phase
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase_known <= '0;
-      next_known  <= '0;
-    end else begin
-      for (int a = 0; a < AU4_COUNT; a++) begin
-        if (pipe_hit[a] && update_j1[a % 2]) begin
-          phase_known[a] <= next_known[a];
-        end else if (pipe_hit[a] && update_enter_normal[a % 2]) begin
-          phase_known[a] <= 1'b0;
-        end else if (side_hit[a] && side_phase_write) begin
-          phase_known[a] <= side_known;
-        end
+    for (int a = 0; a < AU4_COUNT; a++) begin
+      if (!rst_n) begin
+        phase_known[a] <= 1'b0;
+      end else if (pipe_hit[a] && update_j1[a % 2]) begin
+        phase_known[a] <= next_known[a];
+      end else if (pipe_hit[a] && update_enter_normal[a % 2]) begin
+        phase_known[a] <= 1'b0;
+      end else if (side_hit[a] && side_phase_write) begin
+        phase_known[a] <= side_known;
+      end
 
-        if (pipe_hit[a] && update_h4[a % 2]) begin
-          next_known[a] <= 1'b1;
-        end else if (pipe_hit[a] && update_enter_normal[a % 2]) begin
-          next_known[a] <= 1'b0;
-        end else if (side_hit[a] && side_phase_write) begin
-          next_known[a] <= side_known;
-        end
+      if (!rst_n) begin
+        next_known[a] <= 1'b0;
+      end else if (next_known_write[a]) begin
+        next_known[a] <= write_next_known[a % 2];
       end
     end
   end
@@ -1102,10 +1222,8 @@ module au4_interpreter
         phase[a] <= side_phase;
       end
 
-      if (pipe_hit[a] && update_h4[a % 2]) begin
-        next_phase[a] <= update_byte[a % 2][1:0];
-      end else if (side_hit[a] && side_phase_write) begin
-        next_phase[a] <= side_phase;
+      if (next_phase_write[a]) begin
+        next_phase[a] <= write_next_phase[a % 2];
       end
     end
   end
@@ -1126,17 +1244,11 @@ module au4_interpreter
 
   // A B3 is checked only after a whole VC-4 was summed in NORMAL
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      b3_stage <= '0;
-    end else begin
-      for (int a = 0; a < AU4_COUNT; a++) begin
-        if (pipe_hit[a] && update_j1[a % 2]) begin
-          b3_stage[a] <= update_b3_stage[a % 2];
-        end else if (pipe_hit[a] && update_new_data[a % 2]) begin
-          b3_stage[a] <= 2'd0;
-        end else if (side_hit[a] && side_clear_b3) begin
-          b3_stage[a] <= 2'd0;
-        end
+    for (int a = 0; a < AU4_COUNT; a++) begin
+      if (!rst_n) begin
+        b3_stage[a] <= 2'd0;
+      end else if (b3_stage_write[a]) begin
+        b3_stage[a] <= write_b3_stage[a % 2];
       end
     end
   end
