@@ -95,13 +95,14 @@ dplace:    $(LAYOUT)/detail_place.odb
 # ============================================================================
 
 # Fails on an unconstrained endpoint, a constraint that matches nothing, a
-# misplaced or overlapping macro, or an unconnected supply.
-$(call stamp,check/inputs,$(PNR_VERSION),$(LAYOUT)/scan_stitch.sha flow/settings.tcl flow/checks.tcl $(FUNC_SDC))
+# misplaced or overlapping macro, or an unconnected supply. It reads the
+# legalized placement, since the grid reaches only cells on rows.
+$(call stamp,check/inputs,$(PNR_VERSION),$(LAYOUT)/detail_place.sha flow/settings.tcl flow/checks.tcl $(FUNC_SDC))
 
 check: $(BUILD)/check/checks.rpt
 
-$(BUILD)/check/checks.rpt: $(BUILD)/check/inputs.sha | $(LAYOUT)/scan_stitch.odb
-	STAGE_INPUT=$(LAYOUT)/scan_stitch.odb CHECK_REPORT=$@.new \
+$(BUILD)/check/checks.rpt: $(BUILD)/check/inputs.sha | $(LAYOUT)/detail_place.odb
+	STAGE_INPUT=$(LAYOUT)/detail_place.odb CHECK_REPORT=$@.new \
 	  $(call run_pnr,flow/checks.tcl,$(BUILD)/check/checks.log) || { cat $@.new; exit 1; }
 	mv $@.new $@
 
@@ -115,9 +116,11 @@ $(call stamp,pictures/inputs,,$(LAYOUT)/detail_place.sha flow/picture.tcl)
 pictures: $(PICTURES)/layout.png
 
 $(PICTURES)/layout.png: $(PICTURES)/inputs.sha | $(LAYOUT)/detail_place.odb
-	PICTURE_DEF=$(LAYOUT)/detail_place.def PICTURE_LAYOUT=$@ \
-	  PICTURE_DENSITY=$(PICTURES)/density.png QT_QPA_PLATFORM=offscreen \
+	rm -f $@ $(PICTURES)/density.png
+	PICTURE_DEF=$(LAYOUT)/detail_place.def PICTURE_LAYOUT=$(abspath $@) \
+	  PICTURE_DENSITY=$(abspath $(PICTURES)/density.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -no_init -threads $(THREADS) flow/picture.tcl > $(PICTURES)/picture.log 2>&1
+	test -s $@ && test -s $(PICTURES)/density.png
 
 # ============================================================================
 # Equivalence
@@ -137,7 +140,7 @@ $(EQUIV)/equiv.pass: $(EQUIV)/inputs.sha | $(LAYOUT)/scan_stitch.odb
 	STAGE_INPUT=$(LAYOUT)/scan_stitch.odb EQUIV_NETLIST=$(EQUIV)/in/netlist.v \
 	  $(call run_pnr,flow/equiv_netlist.tcl,$(EQUIV)/netlist.log)
 	sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' \
-	  -e "s|@LIBS@|$(foreach lib,$(CELL_LIBS),'$(lib)',)|" -e 's|,]|]|' \
+	  -e "s|@LIBS@|$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)',)|" -e 's|,]|]|' \
 	  $(EQUIV_TEMPLATE) > $(EQUIV)/job.yaml
 	$(call run_equiv,$(EQUIV))
 	touch $@

@@ -7,11 +7,14 @@ source flow/settings.tcl
 read_physical_libraries
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Pins/*" visible true
-save_image -resolution 0.25 $::env(PICTURE_LAYOUT)
+# The supply nets are hidden, so the cells and macros show.
+save_image -width 600 \
+  -display_option [list Nets/Power false] \
+  -display_option [list Nets/Ground false] \
+  $::env(PICTURE_LAYOUT)
 
-gui::set_display_controls "Heat Maps/Placement Density" visible true
-save_image -resolution 0.25 $::env(PICTURE_DENSITY)
+save_image -width 600 \
+  -display_option [list Layers/* false] \
+  -display_option [list Nets/* false] \
+  -display_option [list "Heat Maps/Placement Density" true] \
+  $::env(PICTURE_DENSITY)
