@@ -52,7 +52,8 @@ module au4_interpreter
   localparam logic [1:0] H1_NORMAL      = 2'd2;
   localparam logic [1:0] H1_ONES        = 2'd3;
 
-  // Context word
+  // Context word: [9:0] last pointer value, [13:10] run length, [15:14] run
+  // kind, [27:16] zero
   localparam logic [1:0] RUN_CANDIDATE  = 2'd1;
   localparam logic [1:0] RUN_AIS        = 2'd2;
   localparam logic [1:0] RUN_INVALID    = 2'd3;
@@ -144,7 +145,8 @@ module au4_interpreter
     return row;
   endfunction
 
-  // Only the low seven bits matter because the remainder is below 87
+  // The table holds 87 * row modulo 128. Seven bits are enough because the
+  // remainder is below 87.
   function automatic logic [6:0] steps_remainder(input logic [6:0] value,
                                                  input logic [7:0] steps);
     logic [6:0] base;
@@ -173,7 +175,8 @@ module au4_interpreter
     return position;
   endfunction
 
-  // Stamp of H2 word 24 + d relative to word 24 of row 3
+  // Stamp step from word 24 to word 24 + d of row 3. The issue stamp grows by
+  // (word index * 21070) >> 12 within a frame, and word 24 of row 3 is index 6504.
   function automatic logic [5:0] h2_stamp_offset(input logic [2:0] pair);
     logic [5:0] offset;
     case (pair)
@@ -677,6 +680,7 @@ module au4_interpreter
   logic [6:0]    decide_remainder;
   logic [9:0]    decide_pointer;
   logic [31:0]   decide_stamp;
+  logic [5:0]    decide_offset;
 
   // Side writes into the per-AU-4 state, held until no word of the pair is in flight
   logic          side_valid;
@@ -847,11 +851,9 @@ module au4_interpreter
           end
         end
         ENGINE_SCAN: begin
-          if (side_valid) begin
-            engine_state <= ENGINE_SCAN;
-          end else if (service) begin
+          if (service) begin
             engine_state <= ENGINE_FETCH;
-          end else if (register_request) begin
+          end else if (register_request && !side_valid) begin
             engine_index <= rbus_addr[5:0];
             engine_state <= ENGINE_ACCESS;
           end else if (!pending[engine_index]) begin
@@ -924,7 +926,8 @@ module au4_interpreter
     decide_row       <= value_row;
     decide_remainder <= value_remainder;
     decide_pointer   <= engine_pointer;
-    decide_stamp     <= lane_h2_stamp[engine_index[5:4]] + {26'd0, h2_stamp_offset(engine_index[3:1])};
+    decide_stamp     <= lane_h2_stamp[engine_index[5:4]];
+    decide_offset    <= h2_stamp_offset(engine_index[3:1]);
   end
 
   // Side writes wait while a word of the same pair is between its select and
@@ -1005,7 +1008,7 @@ module au4_interpreter
   always_ff @(posedge clk) begin
     if (apply) begin
       slow_index <= engine_index;
-      slow_stamp <= decide_stamp;
+      slow_stamp <= decide_stamp + {26'd0, decide_offset};
       if (new_pointer) begin
         slow_kind    <= 2'd0;
         slow_pointer <= engine_value;
