@@ -1180,15 +1180,7 @@ module au4_interpreter
       if (!rst_n) begin
         captured_h1[a][3:2] <= H1_INVALID;
       end else if (pipe_hit[a] && update_h1[a % 2]) begin
-        captured_h1[a][3:2] <= update_h1_value[a % 2][3:2];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < AU4_COUNT; a++) begin
-      if (pipe_hit[a] && update_h1[a % 2]) begin
-        captured_h1[a][1:0] <= update_h1_value[a % 2][1:0];
+        captured_h1[a] <= update_h1_value[a % 2];
       end
       if (pipe_hit[a] && update_h2[a % 2]) begin
         captured_h2[a] <= update_byte[a % 2];
