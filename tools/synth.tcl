@@ -59,9 +59,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Cells are grouped by module across borders that logic still crosses, so
-# the flat netlist names every cell after its unit.
-set_keep_hierarchy -all -across
+# The netlist for layout is built flat, since its constraints name flat
+# cells. A second build for the unit report keeps modules, with logic still
+# optimised across their borders, so that every cell is named after its unit.
+set by_unit [info exists ::env(SYNTH_BY_UNIT)]
+if {$by_unit} {
+  set_keep_hierarchy -all -across
+}
 
 # ============================================================================
 # Design
@@ -70,13 +74,19 @@ set_keep_hierarchy -all -across
 read_rtl -top $top -parameter DEMAP_CHANNELS=$::env(DEMAP_CHANNELS) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
-
 # ============================================================================
 # Results
 # ============================================================================
 
-write_netlist -flat -paths $out/$top.v
+if {$by_unit} {
+  synthesize
+  write_netlist -flat -paths $out/by_unit.v
+  report_results > $out/by_unit_results.txt
+  exit 0
+}
+
+synthesize -stages $out/stages
+write_netlist $out/$top.v
 write_register_record $out/registers.tsv
 
 report_results                     > $out/results.txt
