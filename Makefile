@@ -59,7 +59,9 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 	rm -rf $(SYNTH)/stages
 	SYNTH_OUT=$(SYNTH) SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
 	  $(call run_synth,$(SYNTH_SCRIPT),$(SYNTH)/synth.log)
-	NETLIST=$@ UNITS_REPORT=$(SYNTH)/units.rpt \
+	SYNTH_OUT=$(SYNTH) SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_BY_UNIT=1 \
+	  $(call run_synth,$(SYNTH_SCRIPT),$(SYNTH)/by_unit.log)
+	NETLIST=$(SYNTH)/by_unit.v UNITS_REPORT=$(SYNTH)/units.rpt \
 	  $(call run_pnr,flow/units.tcl,$(SYNTH)/units.log)
 	cat $(SYNTH)/units.rpt
 
