@@ -1044,7 +1044,7 @@ module au4_interpreter
     end else begin
       rbus_ack     <= engine_state == ENGINE_REPLY;
       ack_previous <= rbus_ack;
-      if (engine_state != ENGINE_REPLY) begin
+      if ((engine_state != ENGINE_REPLY) || register_write) begin
         rbus_rdata <= '0;
       end else if (register_context_window) begin
         rbus_rdata <= {4'd0, sram_read_data};
