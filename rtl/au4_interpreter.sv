@@ -933,17 +933,19 @@ module au4_interpreter
   // Side writes wait while a word of the same pair is between its select and
   // its write-back, and for a cycle in which the pipeline writes no H2, J1 or
   // H4 result, so the two never share a write port.
-  logic side_conflict;
+  logic side_ready;
+  logic side_blocked;
   logic side_drop;
   logic side_go;
 
-  assign side_conflict = (issue.valid && (issue_pair == side_index[5:1]))
-                      || (s1_valid && (s1_pair == side_index[5:1]))
-                      || (s2_valid && (s2_pair == side_index[5:1]))
-                      || (update_valid && (update_pair == side_index[5:1]));
-  assign side_drop     = side_engine && update_h2[side_index[0]] && (update_pair == side_index[5:1]);
-  assign side_go       = side_valid && !side_conflict && (update_h2 == 2'd0) && (update_j1 == 2'd0)
-                      && (update_h4 == 2'd0);
+  assign side_ready   = side_valid
+                     && !(s1_valid && (s1_pair == side_index[5:1]))
+                     && !(s2_valid && (s2_pair == side_index[5:1]))
+                     && !(update_valid && (update_pair == side_index[5:1]))
+                     && (update_h2 == 2'd0) && (update_j1 == 2'd0) && (update_h4 == 2'd0);
+  assign side_blocked = issue.valid && (issue_pair == side_index[5:1]);
+  assign side_drop    = side_engine && update_h2[side_index[0]] && (update_pair == side_index[5:1]);
+  assign side_go      = side_ready && !side_blocked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1058,13 +1060,16 @@ module au4_interpreter
   // Per-AU-4 state updates
   // ==========================================================================
 
+  // The word in the issue register only gates its own pair, so it reaches
+  // the enables through a decode rather than through side_go.
   logic [AU4_COUNT-1:0] pipe_hit;
   logic [AU4_COUNT-1:0] side_hit;
 
   always_comb begin
     for (int a = 0; a < AU4_COUNT; a++) begin
       pipe_hit[a] = update_pair == 5'(a >> 1);
-      side_hit[a] = side_go && (side_index == 6'(a));
+      side_hit[a] = side_ready && (side_index == 6'(a))
+                 && !(issue.valid && (issue_pair == 5'(a >> 1)));
     end
   end
 
@@ -1082,7 +1087,7 @@ module au4_interpreter
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      if (side_go) begin
+      if (side_ready) begin
         write_row[b]        = side_row;
         write_remainder[b]  = side_remainder;
         write_state[b]      = side_state;
