@@ -1,0 +1,37 @@
+..
+   ============================================================================
+   runs.rst
+   Table of implementation runs of ptr_analyzer
+   ============================================================================
+
+====
+Runs
+====
+
+1. Runs
+=======
+
+Each run below decided something in the flow or the RTL, and has its own
+record. Slack is setup slack in ps at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV, 10% on the SRAMs, the clock uncertainty, scan flops and ideal clocks;
+the SRAM figures rest on typical-only models and are estimates. The hold
+column is the worst hold slack with ideal clocks, before any hold repair.
+Overflow is the global placer's final density overflow. No run has been
+routed yet, so no DRC count exists. Area is the standard cell area after
+detailed placement, without macros.
+
+======================= ========== ============= ============== ========== ========= ========== ======= ==============
+Run                     RTL        Stage reached core_clk WNS  core_clk   Bounded   Hold (ps)  Overflow Cell area
+                                                 (ps)           TNS (ps)   crossings                     (um2)
+                                                                           WNS (ps)
+======================= ========== ============= ============== ========== ========= ========== ======= ==============
+``synth_stubs``         834d0e0    synthesis     no timed path  0          none      not run    not run 11 (synthesis)
+``place_crossings``     work tree  global place  -41.8          -596.4     not run   +20.0      0.099   not measured
+``place_scan_enable``   work tree  detail place  -18.9          -167.3     -48.9     -8.1       0.099   not measured
+``synth_kept_modules``  87c6141    detail place  -97.8          -4133.3    +10.9     -7.1       0.099   17,780
+``synth_flat``          87c6141    detail place  -17.4          -30.7      -58.1     -8.2       0.100   17,766
+======================= ========== ============= ============== ========== ========= ========== ======= ==============
+
+"work tree" marks runs on RTL copied from the working tree while the units
+were being written, before they were committed. The last run is the figure
+of record for this stage.
