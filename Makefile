@@ -30,7 +30,7 @@ EQUIV    := $(realpath $(BUILD))/equiv
 export PLATFORM_DIR MACROS THREADS DEMAP_CHANNELS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place dplace pictures equiv check clean
+.PHONY: all synth floorplan place dplace pictures equiv check floorplan_check ci clean
 
 all: dplace pictures
 
@@ -146,6 +146,24 @@ $(EQUIV)/equiv.pass: $(EQUIV)/inputs.sha | $(LAYOUT)/scan_stitch.odb
 	  $(EQUIV_TEMPLATE) > $(EQUIV)/job.yaml
 	$(call run_equiv,$(EQUIV))
 	touch $@
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+floorplan_check: | $(LAYOUT)/detail_place.odb
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT)/scan_swap.def \
+	  --placed $(LAYOUT)/detail_place.def --settings flow/settings.tcl --lef $(LEFS)
+
+# The fast sign-off checks, the flow through placement with its own checks,
+# the equivalence proof, and the early sign-off on the placed DEF.
+ci: check floorplan_check equiv
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --early $(LAYOUT)/detail_place.def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/check $(BUILD)/pictures $(EQUIV)
