@@ -132,16 +132,17 @@ set_false_path -hold -from [get_ports scan_en] \
 # Reset inputs
 # ============================================================================
 
-# Each reset pin is asynchronous to its domain and feeds only the first stage
-# of that domain's reset synchronizer, so it is bounded and has no hold check.
-# The zero input delay on the domain's clock only gives the path a start.
+# The zero input delay on the domain's own clock only gives each reset path a
+# start, so that the bound below counts as a constraint.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock mgmt_clk [get_ports mgmt_rst_n]
 foreach lane {0 1 2 3} {
   set_input_delay 0 -clock rx_clk$lane [get_ports rx_rst${lane}_n]
 }
-
 set reset_ports [get_ports {core_rst_n mgmt_rst_n rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n}]
+
+# Each reset pin is asynchronous to its domain and feeds only the first stage
+# of that domain's reset synchronizer, so it is bounded and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
