@@ -5,11 +5,11 @@
 
 module ptr_analyzer_tb;
 
-  import ptr_pkg::*;
-  import ptr_model_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import ptr_pkg::*;
+  import ptr_model_pkg::*;
 
   // ==========================================================================
   // Bench settings
@@ -368,6 +368,7 @@ module ptr_analyzer_tb;
       check_counter_field(value, CNT_DEMAP + c, 0, 16, $sformatf("demap channel %0d losses", c), report);
     end
     reg_read_word(16'h0600, value);
+    event_lost_total += int'(value[15:0]);
     check_counter_field(value, CNT_EVENTS, 0, 16, "EVENT_LOST", report);
   endtask
 
@@ -391,6 +392,7 @@ module ptr_analyzer_tb;
   int          events_seen;
   int          pointer_events_seen;
   int          records_lost_reported;
+  int          event_lost_total;
   int          records_lost_records;
   bit          allow_event_loss;
   int          events_skipped;
@@ -447,6 +449,10 @@ module ptr_analyzer_tb;
     end
   endfunction
 
+  bit  latency_probe;
+  real lane_latency_ns [LANES];
+  real au4_latency [AU4_COUNT];
+
   // Events of a disturbed lane, or in the cycles around a core reset, are
   // taken when they match and tolerated otherwise
   real tolerate_until_ns;
@@ -485,6 +491,10 @@ module ptr_analyzer_tb;
       return;
     end
     check_stamp(e, x);
+    lane_latency_ns[e.lane] = e.time_ns - x.time_ns;
+    if (latency_probe && (e.code == int'(EV_AU4_INCREMENT) || e.code == int'(EV_AU4_DECREMENT))) begin
+      au4_latency[e.lane * AU4_PER_LANE + e.au4] = e.time_ns - x.time_ns;
+    end
     begin
       real latency;
       latency = e.time_ns - x.time_ns;
@@ -569,14 +579,15 @@ module ptr_analyzer_tb;
       while (expected_events[key].size() > 0 && expected_events[key][0].time_ns < before_ns) begin
         expected_event_t x;
         x = expected_events[key].pop_front();
+        if (x.time_ns >= loose_after_ns[x.lane]) continue;
         if (allow_event_loss) begin
           events_skipped++;
           continue;
         end
         missing++;
         if (missing <= 8) begin
-          fail($sformatf("missing event code 0x%02h lane %0d AU-4 %0d TU-12 %0d info %0d (frame %0d word %0d)",
-                         x.code, x.lane, x.au4, x.tu12, x.info, x.frame, x.word));
+          fail($sformatf("missing event code 0x%02h lane %0d AU-4 %0d TU-12 %0d info %0d (frame %0d word %0d, line time %0.1f ns)",
+                         x.code, x.lane, x.au4, x.tu12, x.info, x.frame, x.word, x.time_ns));
         end
       end
     end
@@ -657,7 +668,9 @@ module ptr_analyzer_tb;
       missing = 0;
       if (!channel_enabled[c]) continue;
       while (expected_blocks[c].size() > 0 && expected_blocks[c][0].time_ns < before_ns) begin
-        void'(expected_blocks[c].pop_front());
+        expected_block_t x;
+        x = expected_blocks[c].pop_front();
+        if (x.time_ns >= loose_after_ns[(channel_tu12[c] / TU12_PER_AU4) / AU4_PER_LANE]) continue;
         if (allow_demap_loss) blocks_skipped[c]++;
         else missing++;
       end
@@ -856,7 +869,7 @@ module ptr_analyzer_tb;
         fail($sformatf("AU4_STATE %0d reads pointer %0d state %0d, expected pointer %0d state %0d",
                        a, value[9:0], value[11:10], au4_rx[a].ptr.pointer, au4_rx[a].ptr.state));
       end
-      if (au4_rx[a].ptr.state == PTR_NORMAL && value[14] !== 1'b1) begin
+      if (au4_rx[a].ptr.state == PTR_NORMAL && au4_rx[a].phase_known && value[14] !== 1'b1) begin
         fail($sformatf("AU4_STATE %0d reads phase unknown (0x%08h)", a, value));
       end
     end
@@ -993,13 +1006,574 @@ module ptr_analyzer_tb;
   endtask
 
   // ==========================================================================
+  // Helpers of the later runs
+  // ==========================================================================
+
+  // Line time of the first event of that code and lane after since_ns, or -1
+  function automatic real first_line_event(int code, int lane, real since_ns);
+    foreach (line_log[i]) begin
+      if (line_log[i].code == code && line_log[i].lane == lane && line_log[i].time_ns >= since_ns) begin
+        return line_log[i].time_ns;
+      end
+    end
+    return -1.0;
+  endfunction
+
+  task automatic wait_line_event(input int code, input int lane, input real since_ns, input real timeout_ns,
+                                 output real seen_ns);
+    real start_ns;
+    start_ns = $realtime;
+    seen_ns  = first_line_event(code, lane, since_ns);
+    while (seen_ns < 0.0 && $realtime - start_ns < timeout_ns) begin
+      #500;
+      seen_ns = first_line_event(code, lane, since_ns);
+    end
+    if (seen_ns < 0.0) begin
+      fail($sformatf("no line event 0x%02h on lane %0d within %0.0f us", code, lane, timeout_ns / 1000.0));
+    end
+  endtask
+
+  // Posts a register access and returns while it runs
+  task automatic post_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata);
+    wait (!reg_busy);
+    reg_busy      = 1'b1;
+    request_write = write;
+    request_addr  = addr;
+    request_wdata = wdata;
+    request_done  = 1'b0;
+    request_valid = 1'b1;
+  endtask
+
+  task automatic finish_access(output logic [31:0] rdata, output bit aborted);
+    wait (request_done);
+    request_valid = 1'b0;
+    rdata    = request_rdata;
+    aborted  = request_aborted;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic clear_stamps();
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      for (int f = 0; f < MAX_FRAMES; f++) frame_stamped[lane][f] = 1'b0;
+    end
+    stamp_offset_set = 1'b0;
+  endtask
+
+  function automatic logic [15:0] tu12_context_address(int t, int half);
+    int a;
+    a = t / TU12_PER_AU4;
+    return 16'(16'h2000 + 16'h1000 * (a % 2) + 2 * ((a / 2) * TU12_PER_AU4 + t % TU12_PER_AU4) + half);
+  endfunction
+
+  // Reads a counter register and takes its window out of the model unchecked
+  task automatic clear_counter(input logic [15:0] addr, input int id);
+    logic [31:0] value;
+    int low;
+    int high;
+    reg_read_word(addr, value);
+    count_window(id, reg_request_ns - LATENCY_MAX_NS, reg_ack_ns, low, high);
+  endtask
+
+  // Lane reset or lock loss: the event is immediate and nothing is counted
+  // from a wrong frame position
+  task automatic check_lane_failure(input int lane, input real fall_ns);
+    real seen_ns;
+    logic [31:0] value;
+    wait_line_event(int'(EV_LOCK_LOST), lane, fall_ns - 10.0, 2000.0, seen_ns);
+    if (seen_ns >= 0.0 && seen_ns - fall_ns > 40.0) begin
+      fail($sformatf("lane %0d lock loss reported %0.1f ns after the line failed", lane, seen_ns - fall_ns));
+    end
+    if (seen_ns >= 0.0) note($sformatf("lane %0d lock loss at the port %0.1f ns after the pin", lane, seen_ns - fall_ns));
+    wait_line_event(int'(EV_OOF), lane, fall_ns, 20000.0, seen_ns);
+    #(LATENCY_MAX_NS);
+    for (int n = 0; n < n_b2 - 1; n++) begin
+      reg_read_word(16'h0100 + 16'(8 * lane + n), value);
+      check_counter_field(value, CNT_LANE + 8 * lane + n, 0, 16,
+                          $sformatf("lane %0d %s errors up to OOF", lane, n == 0 ? "B1" : "B2"), 1'b1);
+    end
+    for (int s = 0; s < n_au4_lane; s++) begin
+      reg_read_word(16'h0300 + 16'(lane * AU4_PER_LANE + s), value);
+      check_counter_field(value, CNT_B3 + lane * AU4_PER_LANE + s, 0, 16,
+                          $sformatf("AU-4 %0d B3 errors up to OOF", lane * AU4_PER_LANE + s), 1'b1);
+      check_counter_field(value, CNT_BIP2 + lane * AU4_PER_LANE + s, 16, 16,
+                          $sformatf("AU-4 %0d BIP-2 errors up to OOF", lane * AU4_PER_LANE + s), 1'b1);
+    end
+    reg_read_word(16'h0100 + 16'(8 * lane + 4), value);
+    if (value[15:0] !== 16'd1) fail($sformatf("lane %0d lock losses read %0d, expected 1", lane, value[15:0]));
+    reg_read_word(16'h0100 + 16'(8 * lane + 2), value);
+    if (value[15:0] !== 16'd1) fail($sformatf("lane %0d OOF count read %0d, expected 1", lane, value[15:0]));
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  task automatic run_resets();
+    logic [31:0] value;
+    bit          aborted;
+    real         since_ns;
+    real         fall_ns;
+    real         seen_ns;
+
+    // mgmt reset during an access held by the memory sweep after core reset
+    reset_all();
+    repeat (2) @(posedge mgmt_clk);
+    reg_write_word(16'h0002, 32'h5A5A_0F0F);
+    post_access(1'b0, tu12_context_address(100, 0), 32'h0);
+    repeat (20) @(posedge mgmt_clk);
+    if (reg_ack === 1'b1) fail("TU-12 context read answered during the memory sweep");
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b0;
+    repeat (4) @(posedge mgmt_clk);
+    if (reg_ack !== 1'b0) fail("reg_ack high during mgmt reset");
+    finish_access(value, aborted);
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+    repeat (2) @(posedge mgmt_clk);
+    reg_expect(16'h0002, 32'h5A5A_0F0F, 32'hFFFF_FFFF);
+    reg_read_word(tu12_context_address(100, 0), value);
+    note($sformatf("TU-12 reset context reads 0x%08h in half 0", value));
+
+    // Traffic up to TU-12 acquisition
+    since_ns = $realtime;
+    start_lanes(0.0, 900.0, 1800.0, 2700.0);
+    wait_aligned(4'hF, since_ns, 6.0 * FRAME_NS);
+    enable_spread_channels(8);
+    acquire(4'hF);
+    wait_frames(3);
+    check_au4_states(4'hF);
+    for (int n = 0; n < n_b2 + n_b2; n++) clear_counter(16'h0100 + 16'(n), CNT_LANE + n);
+
+    // rx reset of lane 0 alone, with an access in the first cycle after it
+    @(negedge rx_clk[0]);
+    fall_ns = $realtime;
+    loose_after_ns[0] = fall_ns - 30.0;
+    rx_rst_n[0] = 1'b0;
+    repeat (6) @(posedge rx_clk[0]);
+    @(negedge rx_clk[0]);
+    rx_rst_n[0] = 1'b1;
+    repeat (2) @(posedge rx_clk[0]);
+    reg_expect(16'h0010, 32'h0000_0001, 32'h0000_0009);
+    wait_line_event(int'(EV_LOCK_RESTORED), 0, fall_ns, 2000.0, seen_ns);
+    check_lane_failure(0, fall_ns);
+
+    // mgmt reset alone in traffic
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b0;
+    repeat (4) @(posedge mgmt_clk);
+    @(negedge mgmt_clk);
+    mgmt_rst_n = 1'b1;
+    repeat (2) @(posedge mgmt_clk);
+    reg_expect(16'h0002, 32'h5A5A_0F0F, 32'hFFFF_FFFF);
+    check_au4_states(4'hE);
+
+    // Lane 0 finds its frame and alignment again
+    wait_line_event(int'(EV_DESKEW_ALIGNED), 0, fall_ns, 5.0 * FRAME_NS, seen_ns);
+
+    // core reset alone in traffic: everything on core_clk starts again
+    @(negedge core_clk);
+    fall_ns = $realtime;
+    tolerate_until_ns = fall_ns + 20.0;
+    core_rst_n = 1'b0;
+    model_core_reset();
+    for (int lane = 0; lane < n_lanes; lane++) loose_after_ns[lane] = 1.0e18;
+    repeat (8) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_zero_ns = $realtime + 2.5 * core_period_ns;
+    clear_stamps();
+    repeat (2) @(posedge mgmt_clk);
+    reg_expect(16'h0002, 32'h0000_0000, 32'hFFFF_FFFF);
+    reg_expect(16'h0001, 32'h0000_000F, 32'hFFFF_FFFF);
+    reg_expect(16'h0000, 32'h5054_5201, 32'hFFFF_FFFF);
+    reg_expect(16'h0400, 32'h0000_0000, 32'hFFFF_FFFF);
+    reg_expect(16'h0200, 32'h0000_0800, 32'h0000_4FFF);
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      wait_line_event(int'(EV_LOCK_RESTORED), lane, fall_ns, 2000.0, seen_ns);
+    end
+    wait_aligned(4'hF, fall_ns, 5.0 * FRAME_NS);
+    acquire(4'hF);
+    wait_frames(3);
+    check_au4_states(4'hF);
+  endtask
+
+  // Waits until lead_ns before the line time of the next expected event of
+  // that code for the TU-12, plus the lane's deskew and pipeline delay as
+  // seen on earlier events
+  task automatic aim_at_event(input int key, input int code, input real lead_ns);
+    real target_ns;
+    target_ns = -1.0;
+    while (target_ns < 0.0) begin
+      foreach (expected_events[key][i]) begin
+        if (expected_events[key][i].code == code) begin
+          target_ns = expected_events[key][i].time_ns;
+          break;
+        end
+      end
+      if (target_ns < 0.0) #1000;
+    end
+    target_ns += lane_latency_ns[(key / TU12_PER_AU4) / AU4_PER_LANE] - lead_ns;
+    if (target_ns > $realtime) #(target_ns - $realtime);
+  endtask
+
+  // ==========================================================================
+  // Run: collisions
+  // ==========================================================================
+
+  task automatic run_collisions();
+    real         acquired_ns;
+    logic [31:0] value;
+    logic [31:0] context_low;
+    logic [31:0] context_high;
+    logic [31:0] reset_low;
+    logic [31:0] reset_high;
+    logic [31:0] words [$];
+    int          t_context;
+    int          t_queue;
+    int          a_quiet;
+    int          bank;
+    int          word;
+    int          flipped;
+    int          low;
+    int          high;
+    int          rei_total;
+
+    // Two AU-4s whose first 32 TU-12 entries share BIP-2 word 0 of bank 0
+    // carry quiet payload with one pointer, so their parities move only at V5
+    a_quiet = 0;
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      tu12_plan_pointer[j] = 2;
+      tu12_tx[j].quiet     = 1'b1;
+    end
+    bring_up(0.0, 600.0, 1500.0, 2100.0);
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      tu12_tx[j].quiet   = 1'b1;
+      tu12_tx[j].pointer = 2;
+    end
+    reg_read_word(tu12_context_address(300, 0), reset_low);
+    reg_read_word(tu12_context_address(300, 1), reset_high);
+    settle(4, acquired_ns);
+
+    // Read of a counter as it increments: REI on every V5 of 63 TU-12s of AU-4 9
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      tu12_tx[9 * TU12_PER_AU4 + j].rei        = 1'b1;
+      tu12_tx[9 * TU12_PER_AU4 + j].rei_repeat = 1;
+    end
+    rei_total = 0;
+    repeat (60) begin
+      reg_read_word(16'h0349, value);
+      rei_total += int'(value[15:0]);
+      check_counter_field(value, CNT_REI + 9, 0, 16, "AU-4 9 REI count read during increments", 1'b1);
+      #(FRAME_NS / 10.0);
+    end
+    note($sformatf("AU-4 9 REI counted %0d over 60 reads", rei_total));
+    if (rei_total == 0) fail("no REI counted while AU-4 9 sent it");
+
+    // BIP-2 word 0 of bank 0 holds entries 0 to 31, TU-12s 0 to 31 of AU-4 0.
+    // Their V5s are at offset 2, so the word is stable from phase 1 on and a
+    // read-modify-write by the port is exact except for the TU-12 that the
+    // pipeline updates in the same cycle.
+    wait (au4_rx[0].phase_known && au4_rx[0].phase == 2);
+    reg_read_word(16'h4000, context_low);
+    flipped = 0;
+    reg_write_word(16'h4000, context_low ^ 32'h0000_0F0F);
+    count_add(CNT_BIP2 + 0, $realtime, 6, 2);
+    note("BIP-2 word 0 written with the bits of four TU-12s inverted");
+    wait_frames(5);
+    reg_read_word(16'h0300, value);
+    check_counter_field(value, CNT_BIP2 + 0, 16, 16, "AU-4 0 BIP-2 errors after the accumulator write", 1'b1);
+
+    // Write to a TU-12 context as its V2 goes by (a new pointer, so the V
+    // byte writes too). The order is free: the entry ends as the pipeline
+    // wrote it or as one of the words written here.
+    t_context = tu12_number(2, 5, 20);
+    reg_read_word(tu12_context_address(t_context, 0), context_low);
+    tu12_command(t_context, ACT_NEW_DATA, wrap(tu12_plan_pointer[t_context] + 20, TU12_RANGE), 1);
+    aim_at_event(t_context, int'(EV_TU12_NEW_DATA), 600.0);
+    repeat (30) begin
+      reg_write_word(tu12_context_address(t_context, 0), reset_low);
+      reg_write_word(tu12_context_address(t_context, 0), context_low);
+    end
+    reg_read_word(tu12_context_address(t_context, 0), value);
+    note($sformatf("TU-12 %0d context reads 0x%08h after the colliding writes (old 0x%08h, reset 0x%08h)",
+                   t_context, value, context_low, reset_low));
+    loose_after_ns[2] = $realtime;
+
+    // Reads of a context while the pipeline's write of it waits in the queue:
+    // every read returns the old word until the first new one, then the new one
+    t_queue = tu12_number(1, 6, 33);
+    reg_read_word(tu12_context_address(t_queue, 0), context_low);
+    tu12_command(t_queue, ACT_NEW_DATA, wrap(tu12_plan_pointer[t_queue] + 40, TU12_RANGE), 1);
+    aim_at_event(t_queue, int'(EV_TU12_NEW_DATA), 600.0);
+    words = {};
+    repeat (200) begin
+      reg_read_word(tu12_context_address(t_queue, 0), value);
+      if (words.size() == 0 || words[words.size() - 1] !== value) words.push_back(value);
+      if (words.size() > 1 && value === words[0]) begin
+        fail($sformatf("TU-12 %0d context went back to its old word 0x%08h", t_queue, value));
+        break;
+      end
+    end
+    note($sformatf("TU-12 %0d context took %0d values while its new pointer was written", t_queue, words.size()));
+    if (words.size() < 2) fail($sformatf("TU-12 %0d context never changed", t_queue));
+
+    check_missing_events($realtime - 20000.0);
+  endtask
+
+  // ==========================================================================
+  // Run: ready patterns and full queues
+  // ==========================================================================
+
+  task automatic run_ready();
+    real         acquired_ns;
+    logic [31:0] value;
+    int          lost_register;
+    int          demap_lost;
+    int          skipped_blocks;
+
+    allow_event_loss = 1'b1;
+    allow_demap_loss = 1'b1;
+    event_ready_mode = 1;
+    demap_ready_mode = 1;
+    bring_up(0.0, 700.0, 1400.0, 2100.0);
+    settle(16, acquired_ns);
+
+    // Random ready, then both held low through a new pointer on every TU-12
+    event_ready_mode = 3;
+    demap_ready_mode = 3;
+    wait_frames(1);
+    event_ready_mode = 2;
+    demap_ready_mode = 2;
+    for (int t = 0; t < n_tu12; t++) tu12_command(t, ACT_NEW_DATA, wrap(tu12_plan_pointer[t] + 70, TU12_RANGE), 1);
+    wait_frames(5);
+    event_ready_mode = 0;
+    demap_ready_mode = 1;
+    wait_frames(1);
+
+    reg_read_word(16'h0600, value);
+    lost_register = event_lost_total + int'(value[15:0]);
+    note($sformatf("events: %0d lost by the register, %0d in EV_RECORDS_LOST records (%0d records), %0d missing at the port",
+                   lost_register, records_lost_reported, records_lost_records, events_skipped));
+    check_missing_events($realtime - 20000.0);
+    if (records_lost_records == 0) fail("the held event output lost no record");
+    if (lost_register != records_lost_reported) fail("EVENT_LOST and the EV_RECORDS_LOST records disagree");
+    if (events_skipped != records_lost_reported) begin
+      fail($sformatf("%0d records missing at the port, %0d reported lost", events_skipped, records_lost_reported));
+    end
+    check_missing_blocks($realtime - 20000.0);
+    demap_lost = 0;
+    skipped_blocks = 0;
+    for (int c = 0; c < n_channels; c++) begin
+      reg_read_word(16'h0500 + 16'(c), value);
+      demap_lost += int'(value[15:0]);
+      skipped_blocks += blocks_skipped[c];
+      if (int'(value[15:0]) != blocks_skipped[c]) begin
+        fail($sformatf("demap channel %0d: %0d blocks missing, DEMAP_LOSS reads %0d", c, blocks_skipped[c], value[15:0]));
+      end
+    end
+    note($sformatf("demap: %0d blocks lost and counted", demap_lost));
+    if (demap_lost == 0) fail("the held demap output lost no block");
+  endtask
+
+  // ==========================================================================
+  // Run: all-TU-12 burst with three early lanes
+  // ==========================================================================
+
+  task automatic run_burst(input int style);
+    logic [31:0] value;
+    real         acquired_ns;
+    int          peak;
+    allow_event_loss = 1'b1;
+    plan_pointers(style);
+    bring_up(0.0, 0.0, 0.0, 5950.0);
+    enable_spread_channels(8);
+    for (int lane = 0; lane < n_lanes; lane++) reg_read_word(16'h0014 + 16'(lane), value);
+    acquire(4'hF);
+    acquired_ns = $realtime;
+    wait_frames(4);
+    peak = 0;
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      reg_read_word(16'h0014 + 16'(lane), value);
+      $display("FIGURE deskew_depth_peak_lane%0d %0d", lane, value[25:16]);
+      if (int'(value[25:16]) > peak) peak = int'(value[25:16]);
+    end
+    $display("FIGURE deskew_depth_peak %0d", peak);
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      reg_read_word(16'h0010 + 16'(lane), value);
+      note($sformatf("lane %0d status 0x%08h, differential delay %0d words", lane, value, value[25:16]));
+    end
+    if (line_events_any(-1, acquired_ns, $realtime) != 0) begin
+      fail("line events during the burst (deskew overflow or realignment)");
+      report_line_events(acquired_ns);
+    end
+    reg_read_word(16'h0600, value);
+    value[15:0] = 16'(event_lost_total + int'(value[15:0]));
+    check_missing_events($realtime - 20000.0);
+    note($sformatf("events: %0d lost by the register, %0d reported lost, %0d missing at the port",
+                   value[15:0], records_lost_reported, events_skipped));
+    if (int'(value[15:0]) != records_lost_reported || events_skipped != records_lost_reported) begin
+      fail("event losses disagree between the port, the records and EVENT_LOST");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: event latency by deskew entry position and byte
+  // ==========================================================================
+
+  // H2 of AU-4 s is word 6504 + s / 2, so AU-4s 0, 2, 4 and 6 put it in
+  // entry positions 0 to 3 in the upper byte, and 9, 11, 13 and 15 in the
+  // lower byte of positions 0 to 3. AU-4s 0 and 1 of lane 1 share a word.
+  task automatic run_latency();
+    real         acquired_ns;
+    real         low;
+    real         high;
+    bring_up(0.0, 1000.0, 2000.0, 3000.0);
+    acquire(4'hF);
+    wait_frames(5);
+    latency_min_ns = 1.0e12;
+    latency_max_ns = 0.0;
+    foreach (au4_latency[a]) au4_latency[a] = -1.0;
+    latency_probe = 1'b1;
+    for (int s = 0; s < 8; s += 2) au4_command(s, ACT_INCREMENT, 0, 1);
+    wait_frames(1);
+    for (int s = 9; s < 16; s += 2) au4_command(s, ACT_DECREMENT, 0, 1);
+    au4_command(16, ACT_INCREMENT, 0, 1);
+    au4_command(17, ACT_DECREMENT, 0, 1);
+    wait_frames(2);
+    latency_probe = 1'b0;
+    low = 1.0e12;
+    high = 0.0;
+    for (int s = 0; s < n_au4_lane; s++) begin
+      if ((s % 2 == 1 && s < 9) || (s % 2 == 0 && s >= 8)) continue;
+      if (au4_latency[s] < 0.0) begin
+        fail($sformatf("no latency measured for AU-4 %0d", s));
+        continue;
+      end
+      note($sformatf("AU-4 %0d (%s byte, entry position %0d): pin to event_valid %0.2f ns",
+                     s, s % 2 == 0 ? "upper" : "lower", (s / 2) % 4, au4_latency[s]));
+      if (au4_latency[s] < low) low = au4_latency[s];
+      if (au4_latency[s] > high) high = au4_latency[s];
+    end
+    note($sformatf("lane 1 AU-4 0 and 1 (one word): %0.2f and %0.2f ns", au4_latency[16], au4_latency[17]));
+    $display("FIGURE event_latency_spread_ns %0.2f", high - low);
+    $display("FIGURE event_latency_spread_cycles %0.1f", (high - low) / core_period_ns);
+    if (au4_latency[17] - au4_latency[16] > 2.0 * core_period_ns + 0.1 ||
+        au4_latency[16] - au4_latency[17] > 2.0 * core_period_ns + 0.1) begin
+      fail("the two records of one word left more than one cycle apart");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: lock loss for ten words and rx reset alone
+  // ==========================================================================
+
+  task automatic run_lockloss();
+    real acquired_ns;
+    real fall_ns;
+    real seen_ns;
+    bring_up(0.0, 1300.0, 2600.0, 3900.0);
+    enable_spread_channels(8);
+    acquire(4'hF);
+    wait_frames(3);
+    for (int n = 0; n < n_b2 + n_b2; n++) begin
+      clear_counter(16'h0100 + 16'(16 + n), CNT_LANE + 16 + n);
+      clear_counter(16'h0100 + 16'(8 + n), CNT_LANE + 8 + n);
+    end
+    for (int s = 0; s < n_au4_lane; s++) begin
+      clear_counter(16'h0300 + 16'(2 * AU4_PER_LANE + s), CNT_B3 + 2 * AU4_PER_LANE + s);
+      clear_counter(16'h0300 + 16'(AU4_PER_LANE + s), CNT_B3 + AU4_PER_LANE + s);
+    end
+
+    // Lane 2 loses lock for ten words in mid-frame
+    @(posedge rx_clk[2]);
+    fall_ns = $realtime + lane_period_ns[2];
+    loose_after_ns[2] = fall_ns - 30.0;
+    lock_hold[2] = 10;
+    check_lane_failure(2, fall_ns);
+    wait_line_event(int'(EV_LOCK_RESTORED), 2, fall_ns, 1000.0, seen_ns);
+
+    // rx reset of lane 1 alone
+    @(negedge rx_clk[1]);
+    fall_ns = $realtime;
+    loose_after_ns[1] = fall_ns - 30.0;
+    rx_rst_n[1] = 1'b0;
+    repeat (5) @(posedge rx_clk[1]);
+    @(negedge rx_clk[1]);
+    rx_rst_n[1] = 1'b1;
+    check_lane_failure(1, fall_ns);
+    wait_line_event(int'(EV_DESKEW_ALIGNED), 2, fall_ns - 200000.0, 4.0 * FRAME_NS, seen_ns);
+    wait_line_event(int'(EV_DESKEW_ALIGNED), 1, fall_ns, 4.0 * FRAME_NS, seen_ns);
+  endtask
+
+  // ==========================================================================
+  // Run: AU-4 cases of the second review
+  // ==========================================================================
+
+  task automatic run_au4_cases();
+    real acquired_ns;
+    logic [31:0] value;
+    bring_up(0.0, 500.0, 1000.0, 1500.0);
+    enable_spread_channels(4);
+    acquire(4'hF);
+    wait_frames(3);
+
+    // Lane 0: eight invalid pointers, each followed by a normal one, and
+    // lane 1 AU-4 20: AIS and back to the old pointer
+    au4_command(20, ACT_AIS, 0, 3);
+    for (int i = 0; i < 8; i++) begin
+      for (int s = 0; s < n_au4_lane; s++) au4_command(s, ACT_WORD, int'(INVALID_WORD), 1);
+      wait_frames(2);
+    end
+    check_au4_states(4'hF);
+    reg_read_word(16'h0354, value);
+    check_counter_field(value, CNT_INC + 20, 16, 8, "AU-4 20 increments", 1'b1);
+
+    // All 64 AU-4s enter AIS in one frame
+    for (int a = 0; a < n_au4; a++) au4_command(a, ACT_AIS, 0, 3);
+    wait_frames(4);
+    check_au4_states(4'hF);
+  endtask
+
+  // ==========================================================================
+  // Run: lanes at +100 and -100 ppm on one timebase
+  // ==========================================================================
+
+  task automatic run_timebase();
+    real ppm [LANES];
+    ppm = '{100.0, -100.0, 100.0, -100.0};
+    for (int lane = 0; lane < n_lanes; lane++) lane_period_ns[lane] = NOMINAL_WORD_NS / (1.0 + ppm[lane] * 1.0e-6);
+    bring_up(0.0, 3000.0, 1500.0, 4500.0);
+    enable_spread_channels(4);
+    acquire(4'hF);
+    wait_frames(5);
+    for (int round = 0; round < 5; round++) begin
+      for (int lane = 0; lane < n_lanes; lane++) begin
+        au4_command(lane * AU4_PER_LANE + round, round % 2 == 0 ? ACT_INCREMENT : ACT_DECREMENT, 0, 1);
+        au4_command(lane * AU4_PER_LANE + 15 - round, round % 2 == 0 ? ACT_DECREMENT : ACT_INCREMENT, 0, 1);
+      end
+      wait_frames(1);
+    end
+    wait_frames(1);
+    check_all_counters(1'b1);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
   task automatic run_test(input string name);
     case (name)
-      "traffic":  run_traffic();
-      "workload": run_workload();
+      "traffic":      run_traffic();
+      "workload":     run_workload();
+      "resets":       run_resets();
+      "collisions":   run_collisions();
+      "ready":        run_ready();
+      "burst":        run_burst(1);
+      "burst_offset": run_burst(2);
+      "latency":      run_latency();
+      "lockloss":     run_lockloss();
+      "au4_cases":    run_au4_cases();
+      "timebase":     run_timebase();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
