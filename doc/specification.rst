@@ -13,8 +13,9 @@ chip. It takes four STM-16 lines, aligns them to one frame slot, and interprets
 the pointers of their 64 AU-4s and 4,032 TU-12s. It checks B1, B2, B3 and
 V5 BIP-2, reports pointer and line events as time-stamped records, and copies
 up to ``DEMAP_CHANNELS`` selected VC-12s to the pattern analyzer. It is one flat
-block, ``ptr_analyzer``, in ASAP7 at a core clock of 800 MHz, with about 50,000
-placed instances and ten SRAM macros. The ports and registers are specified in
+block, ``ptr_analyzer``, in ASAP7 at a core clock of 800 MHz, with ten SRAM
+macros. The plan allowed about 50,000 placed instances, and the design is
+larger (section 1.3). The ports and registers are specified in
 doc/interface.rst.
 
 1.2 Data flow
@@ -37,25 +38,35 @@ by AU-4 parity and each bank sees at most one byte per cycle.
 1.3 Size
 --------
 
-The planned cell count by unit is given below, at 64 demap channels.
+The first synthesis of the complete RTL, at 64 demap channels, measured the
+cells, flip-flops and standard cell area (macros excluded) given below,
+against the plan's estimate.
 
-===========================================  =================
-Unit                                         Cells (estimate)
-===========================================  =================
-four lanes (elastic buffer, framer)          11,000
-deskew control                               2,000
-AU-4 interpreter                             6,000
-TU-12 interpreter and BIP-2                  6,000
-demapper (64 channels)                       13,000
-event queue and counters                     5,000
-register port                                2,000
-clock trees, hold and repair buffers, taps   5,000
-total placed                                 50,000
-===========================================  =================
+===========================================  ========  ========  ======  =======
+Unit                                         Plan      Cells     Flops   um2
+===========================================  ========  ========  ======  =======
+four lanes (elastic buffer, framer)          11,000    15,323    4,996   2,522.7
+deskew control                               2,000     7,374     1,456   985.8
+AU-4 interpreter                             6,000     18,272    4,359   2,619.6
+TU-12 interpreter and BIP-2                  6,000     10,075    2,288   1,423.3
+demapper (64 channels)                       13,000    14,391    5,925   2,723.4
+event queue and counters                     5,000     26,090    9,407   4,424.6
+register port                                2,000     728       251     121.0
+top and reset synchronizers                  -         536       12      31.8
+total synthesized                            45,000    92,789    28,694  14,852.4
+===========================================  ========  ========  ======  =======
 
-The demapper moves the area most. ``DEMAP_CHANNELS`` is 64 until the first
-synthesis measures the cell count, and is then set between 32 and 96 to bring
-the placed count nearest 50,000.
+The design is therefore about twice the planned 50,000 placed instances,
+before clock trees, hold and repair buffers and taps (planned at 5,000) are
+added. Most of the excess is state held in flip-flops: the per-AU-4 pointer,
+phase and B3 state of the AU-4 interpreter, the B2 parity rings of the
+framers (768 flops per lane), and the lane, AU-4 and channel counters (6,971
+flops), with the 32-record event FIFO beside them.
+
+``DEMAP_CHANNELS`` is set to 32, the value in the allowed range of 32 to 96
+that brings the count nearest 50,000. A synthesis at 32 channels gave 85,004
+cells, 25,292 flip-flops and 13,362 um2. A channel costs about 240 cells, so
+the design stays well above the planned size at any allowed channel count.
 
 2 Clocks, resets and modes
 ==========================
@@ -176,7 +187,10 @@ The framer searches all 16 bit offsets for the last three A1 and first three A2
 bytes (F6F6F6282828). It goes in frame after 2 consecutive frames with the
 pattern in the expected place. It goes out of frame (OOF) after 4 consecutive
 frames with an errored pattern, and at once on a gap flag. LOF is declared when
-OOF has lasted 24 frames (3 ms) and is cleared after 24 frames in frame.
+OOF has lasted 24 frames and is cleared after 24 frames in frame. The LOF timer
+counts frames of received words (19,440 words, 125 us at the line rate), so no
+LOF is declared while no words arrive. A loss of lock is reported by its own
+event instead (section 4.2).
 
 3.4 AU-4 pointer and VC-4
 -------------------------
@@ -212,8 +226,9 @@ b = 0 is the V byte.
 B3 is the BIP-8 over all 2,349 bytes of the previous VC-4, POH included and
 justification stuff excluded. H4 bits [1:0] give the TU multiframe phase of the
 next VC-4 (0 to 3 for V1 to V4). The phase is known once one H4 has been
-received after the AU-4 entered NORMAL. An H4 that is not the previous one
-plus 1 is taken as it is.
+received after the AU-4 entered NORMAL, and it applies from the next J1. An NDF
+or a new pointer accepted while the AU-4 is already in NORMAL keeps the phase
+known. An H4 that is not the previous one plus 1 is taken as it is.
 
 3.5 TU-12 pointer and V5
 ------------------------
@@ -238,10 +253,13 @@ bit 1 (against ``data[7]``) is the XOR of bits 7, 5, 3 and 1 of those bytes,
 bit 2 (against ``data[6]``) the XOR of bits 6, 4, 2 and 0. The error count is
 the number of the two bits that differ.
 
-Each parity starts with one whole block: the first B1 and B2 after the framer
-goes in frame, the first B3 after the AU-4 enters NORMAL and the first V5
-after the TU-12 enters NORMAL are not checked. No parity or REI is counted for
-an AU-4 or TU-12 outside NORMAL.
+Each parity starts with one whole block. The first B1 and B2 after the framer
+goes in frame are not checked. A B3 is checked only when the whole VC-4 that
+it covers was summed in NORMAL, so the first B3 after the AU-4 enters NORMAL
+or accepts an NDF or a new pointer is not checked. The BIP-2 of the first V5
+after a TU-12 enters NORMAL or accepts an NDF or a new pointer is not checked,
+and the REI of that V5 is counted. No parity or REI is counted for an AU-4 or
+TU-12 outside NORMAL.
 
 3.6 Pointer interpretation
 --------------------------
@@ -252,24 +270,33 @@ or LOP), an active pointer p, a candidate pointer and run counts. A run counts
 consecutive pointers of one kind, and a pointer of any other kind ends it. Each
 received pointer is taken by the first rule that matches:
 
-1. AIS indication (all ones). Three in a row enter AIS (event AIS).
-2. NDF enabled with a value in range. The state becomes NORMAL with p = value
-   (event NEW_DATA).
+1. AIS indication (all ones). Three in a row enter AIS (event AIS), unless
+   already in AIS.
+2. NDF enabled with a value in range, in any state. The state becomes NORMAL
+   with p = value (event NEW_DATA).
 3. In NORMAL, NDF normal with value = p. Nothing changes and every run ends.
-4. In NORMAL, NDF normal, and at least three pointers received since the last
-   change of p. If at least 8 of the 10 value bits equal those of p XOR 0x2AA,
-   p becomes p + 1 modulo 783 (140 for a TU-12) with event INCREMENT. If at
-   least 8 equal those of p XOR 0x155, p becomes p - 1 with event DECREMENT.
-5. NDF normal with a value in range that differs from p, or any value in range
-   in AIS or LOP. The value is a candidate. Three equal candidates in a row set NORMAL with p = value (event
-   NEW_POINTER). This is also the way out of AIS and LOP.
-6. Anything else (value out of range, NDF neither enabled nor normal, NDF
-   enabled with a value out of range) is invalid. Eight in a row enter LOP
-   (event LOP), unless already in LOP.
+4. In NORMAL, NDF normal, from the fourth pointer after the last change of p
+   on. If at least 8 of the 10 value bits equal those of p XOR 0x2AA, p becomes
+   p + 1 modulo 783 (140 for a TU-12) with event INCREMENT. If at least 8
+   equal those of p XOR 0x155, p becomes p - 1 with event DECREMENT.
+5. In NORMAL, NDF normal with a value in range that differs from p. In AIS or
+   LOP, any value in range that is not NDF enabled, p included. The value is a
+   candidate, and a candidate of another value starts a new run. Three equal
+   candidates in a row set NORMAL with p = value (event NEW_POINTER). This is
+   also the way out of AIS and LOP.
+6. Anything else (value out of range, NDF neither enabled nor normal in
+   NORMAL, NDF enabled with a value out of range) is invalid. Eight in a row
+   enter LOP (event LOP), unless already in LOP.
 
-A change of p counts as a justification, an NDF or a new pointer. Every event
-record carries the new p, or for AIS and LOP the old p. After a reset every
-AU-4 and TU-12 is in LOP with p = 0.
+A change of p counts as a justification, an NDF or a new pointer. No other
+rule applies, so a run of NDFs never leads to LOP. Every event record carries
+the new p, or for AIS and LOP the old p. After a reset every AU-4 and TU-12 is
+in LOP with p = 0.
+
+An AU-4's INCREMENT, DECREMENT and NEW_DATA take effect at its H2. Its
+NEW_POINTER, AIS and LOP take effect when the AU-4 context engine has served
+it (section 5.4), normally a few cycles after the H2. A TU-12's decisions take
+effect at its V2.
 
 A TU-12 is not interpreted (no context read, no event, no VC-12 byte) while
 its AU-4 is in AIS or LOP or the AU-4's multiframe phase is not known.
@@ -313,16 +340,16 @@ synchronizers are reached only through the wrappers in rtl/.
        context write queues, memory sweep after reset
    * - ``bip2_accumulator``
      - core_clk
-     - one-cycle read-modify-write of the two BIP-2 banks with write-data
-       bypass, V5 compare and REI
+     - one-cycle read-modify-write of the two BIP-2 banks under a write
+       mask, V5 compare and REI
    * - ``demapper``
      - core_clk
      - channel match of every byte, 8-byte staging per channel, rings in the
        demap buffer, valid/ready output
    * - ``event_queue``
      - core_clk
-     - 64-bit records, two pipeline records per cycle, FIFO with bypass,
-       loss count, valid/ready output
+     - 64-bit records, up to four pipeline records and one other record per
+       cycle, 32-record FIFO, loss count, valid/ready output
    * - ``counters``
      - core_clk
      - saturating counters per lane, per AU-4 and per demap channel
@@ -336,34 +363,43 @@ synchronizers are reached only through the wrappers in rtl/.
 
 The elastic buffer is written on ``rx_clkN`` when ``lineN_valid`` and
 ``lineN_lock`` are both high, and read on ``core_clk`` whenever it is not
-empty. The first word written after lock returns, or after the write side
-leaves reset, carries a gap flag. The framer then goes out of frame at once, so
-a gap never shifts the frame position silently. The framer takes one word per
-cycle when a word is present, about one cycle in five.
+empty. A word that finds the buffer full is dropped and reported. The first
+word written after lock returns, after the write side leaves reset, or after a
+dropped word carries a gap flag. The framer then goes out of frame at once, so
+a gap never shifts the frame position silently. The occupancy figure is taken
+at each read, the word read included, and holds its value between reads. The
+framer takes one word per cycle when a word is present, about one cycle in
+five.
 
 A lane that is enabled, locked and in frame is written into its deskew buffer,
 four words per entry, with entries aligned to the frame start (19,440 is a
 multiple of 4). A partly filled entry is read from the packing register. A
 frame position is released once every aligned lane holds it and at least one
 more word. The lane whose frame start is latest sets the pace, and each other
-lane holds D more words, where D is its differential delay. The release depth
-is updated every row.
+lane holds D more words, where D is its differential delay. D is read at the
+release of each row start, so it may move by one word from row to row.
 
 A lane joins alignment at its next frame start if that start lies within 933
-words (6 us) of the latest aligned lane's. A lane outside this window is out of
-range, is released alone at minimum depth, and rejoins at a later frame start.
-A lane whose buffer would overflow is taken out of alignment and realigned at
-its next frame start, and no other lane is disturbed.
+words (6 us), ahead or behind, of the write position of the latest aligned or
+joining lane. A lane outside this window is out of range, is released alone at
+minimum depth, and rejoins at a later frame start. An aligned lane whose D
+exceeds 933 words at a row start, which a later lane joining can cause, leaves
+alignment as out of range in the same way. A lane whose deskew buffer reaches
+1,021 words leaves alignment with ``EV_DESKEW_OVERFLOW``, is released alone at
+minimum depth and realigns at a later frame start. No other lane is disturbed.
 
-When ``lineN_lock`` falls, the deskew control reports the loss at once, takes
-the lane out of alignment and releases the words left in its buffer at the
-nominal line rate. An accumulator adds 1,944 every cycle modulo 10,000 and
-releases one word at each wrap (0.1944 words per cycle = 155.52 / 800).
+When the synchronized ``lineN_lock`` falls, ``EV_LOCK_LOST`` is raised one
+cycle later, and the lane leaves alignment. The words left in its buffer are
+released at the nominal line rate. An accumulator adds 1,944 every cycle
+modulo 10,000 and releases one word at each wrap (0.1944 words per cycle =
+155.52 / 800). A lane that goes out of frame is drained in the same way, and
+so is a lane whose full deskew buffer drops a word. A drained lane starts again
+at a later frame start. Disabling a lane flushes its deskew buffer at once.
 
 Word issue takes one lane word per cycle, never while the TU-12 interpreter
-holds it, and serves the lane with the least free space first (ties to the
-lowest lane number). A 32-bit free-running counter, ``core_time``, is latched
-as a lane's frame stamp when its frame start word is written into the deskew
+holds it, and serves the lane with the most words first (ties to the lowest
+lane number). A 32-bit free-running counter, ``core_time``, is latched as a
+lane's frame stamp when its frame start word is written into the deskew
 buffer. Each issued word carries the stamp frame stamp + ((i * 21070) >> 12)
 for its index i in the frame. The largest offset is (19,439 * 21,070) >> 12 =
 99,995 cycles, one frame of 125 us.
@@ -386,7 +422,7 @@ Cycle  Stage
 4      TU-12 context read returns (read issued in cycle 3)
 5      TU-12 decision, V5 and justification bytes
 6      TU-12 events and VC-12 bytes registered, context write into the queue
-7      event FIFO bypass
+7      record in the event FIFO, offered to the output register
 8      ``event_valid`` and ``event_record`` at the port
 =====  =========================================================================
 
@@ -407,13 +443,30 @@ false LOP.
 4.4 Event queue
 ---------------
 
-The event queue takes two pipeline records per cycle plus the line events and
-the engine's records. Full queues never stall the core. A full event FIFO
-drops new records and counts them, and an ``EV_RECORDS_LOST`` record is sent
-as soon as space returns. A full demap ring drops the channel's new block and
-counts a loss for that channel. The event output stage has 65 flops (64 record
-bits and valid) and the demap output stage 41, and each ready input drives its
-stage's load enable through a small buffer tree.
+The event FIFO holds 32 records. It takes up to four pipeline records in one
+cycle (two AU-4 and two TU-12) and, in the same cycle, one other record if the
+pipeline's records leave an entry free. That record is the loss record if one
+is due, else the AU-4 context engine's record, else a line record. Full queues
+never stall the core. A pipeline record that finds the FIFO full is dropped
+and counted. Line and engine records wait for a free entry.
+
+Each line event (a lane and a code) sets its own pending bit, and one line
+record is formed at a time from the pending bits. The record is stamped with
+``core_time`` when it is formed, which is the cycle of detection when nothing
+waits and later when the line path is busy. An event that repeats while its
+pending bit is still set is dropped and counted like a pipeline record.
+
+Whenever the loss count is not zero, an ``EV_RECORDS_LOST`` record is due. It
+carries the count in its info field (saturating at 16,383), lane 0, AU-4 0 and
+TU-12 63, and is stamped with ``core_time`` in the cycle it enters the FIFO.
+The count then restarts, so below saturation the info fields of all loss
+records add up to the records dropped.
+
+A full demap ring drops the channel's new block and counts a loss for that
+channel. The event output register has 65 flops (64 record bits and valid)
+and the demap output register 40. Each ready input drives only the load
+enables of its output register and one flop that retires the transferred word
+from the FIFO or ring a cycle later, through a small buffer tree.
 
 4.5 Register port
 -----------------
@@ -423,8 +476,9 @@ a sequence bit that the acknowledge returns. The mgmt side takes only an
 acknowledge whose bit matches, and after a mgmt reset it issues nothing until a
 synchronized core-idle level shows. On the core side, ``register_port`` drives
 a request on the internal register bus and holds it until the owning unit
-acknowledges. Each owner decodes its own range and answers in a free memory
-slot, and ``register_port`` itself answers an unowned address after 4 cycles.
+acknowledges. Each owner decodes its own block and answers in a free memory
+slot, and ``register_port`` itself answers an address outside every block
+after 4 cycles. The blocks are listed in doc/interface.rst, section 6.2.
 
 5 Memories and access budget
 ============================
@@ -495,19 +549,25 @@ justification bytes), so it lives in the context and is read per byte.
 5.3 Write queue
 ---------------
 
-Context writes happen only when a TU-12's state changes. They wait in a queue
-per bank of 16 entries and drain in cycles without a read of that bank. Reads
-bypass the queue on an address match. Register writes enter the same queue.
+Context writes come only from V1 and V2 bytes, and only when the TU-12's
+context changes. They wait in a queue per bank of 16 entries and drain in
+cycles without a read of that bank. Reads bypass the queue on an address
+match. A register write does not enter the queue. It is written to the bank
+once the queue of that bank is empty and no V1 or V2 byte of its TU-12 is in
+flight (doc/interface.rst, section 7).
 
-A word writes into the queue in cycle 6, so up to 6 words (cycles 0 to 5) are
-between the issue register and the queue, and each adds at most one write per
-bank. The deskew control issues a word only when
+Each word carries at most one byte per bank, so it adds at most one write to
+each queue. A V1 or V2 byte is seen by the stall logic from cycle 3, when it
+leaves the AU-4 interpreter, until it enters the queue in cycle 6. The words in
+cycles 0 to 2 (``AU4_LATENCY`` = 3) are not yet seen, and the stall is
+registered, so one more word can be issued in the cycle in which it is
+computed. The TU-12 interpreter therefore holds word issue from the cycle after
 
-   occupancy + words in flight + 1 <= 16
+   occupancy + V1 and V2 bytes in cycles 3 to 6 + 1 >= 16 - 3 = 13
 
-so with a full pipeline word issue stops once 10 entries are in use. This
-leaves room for every write already on its way, and no context write can be
-dropped. Drains only lower the count.
+With the sum at most 12, the writes that can still reach a queue are at most
+12 + 3 = 15, one entry short of the depth, so no context write can be dropped.
+Drains only lower the count.
 
 5.4 AU-4 context
 ----------------
@@ -528,8 +588,9 @@ The accumulator update is one cycle by construction: the register file's read
 data returns through the update logic to its write port. The path has
 1.25 - 0.038 - 0.240 - 0.055 = 0.92 ns for the bit select, XOR and merge
 (estimate). A read and a write of the same word on one edge return the old
-word, so the write data is bypassed to the next read of the same word. The
-pipeline writes only its own TU-12's two bits, through the write mask.
+word. No write-data bypass is needed, because the pipeline writes only its own
+TU-12's two bits through the write mask, and the same TU-12 returns no sooner
+than 504 cycles later (63 columns of 8 words of its lane).
 
 5.6 Initialization
 ------------------
@@ -644,13 +705,13 @@ uncertainty.
    * - ``demap_ready``
      - 0.70 ns
      - 0.51 ns
-     - period less the neighbour's 0.55 ns output budget, into 41 load
-       enables
+     - period less the neighbour's 0.55 ns output budget, into 40 load
+       enables and one retire flop
    * - ``event_ready``
      - 0.75 ns
      - 0.46 ns
      - period less the neighbour's 0.50 ns output budget, into 65 load
-       enables
+       enables and one retire flop
    * - ``reg_*``
      - 2.5 ns each way
      - 2.35 ns
@@ -661,7 +722,8 @@ uncertainty.
      - shift mode only
 
 The ready inputs drive the load enables directly. A ready that fed only a flop
-would let the stage send a record twice or halve the port's rate. Every input
+would let the stage send a record twice or halve the port's rate. The retire
+flop only tells the FIFO or ring, one cycle later, that a word was taken. Every input
 is driven by BUFx4_ASAP7_75t_R and every output drives 4 fF. All budgets other
 than the line inputs count from the mean clock arrival at the port registers.
 
