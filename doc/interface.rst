@@ -9,8 +9,8 @@ Captivator-PTR (top module ``ptr_analyzer``) receives four STM-16 lines, aligns
 them to one frame slot and interprets the pointers of their 64 AU-4s and
 4,032 TU-12s. It reports what it finds as 64-bit event records, counts errors
 and events in registers, and copies the bytes of up to ``DEMAP_CHANNELS``
-selected VC-12s to the pattern analyzer. ``DEMAP_CHANNELS`` is 64 until the
-first synthesis sets it (32 to 96 are allowed).
+selected VC-12s to the pattern analyzer. ``DEMAP_CHANNELS`` is 32, set from
+the first synthesis (32 to 96 are allowed).
 
 Every port, register and outcome that a testbench can observe is given here.
 The frame, overhead and pointer coding and the pointer interpretation rules are
@@ -94,14 +94,16 @@ offsets for the frame alignment word, so the line may start at any bit.
 
 A cycle with ``lineN_valid`` low and ``lineN_lock`` high carries no word and is
 not flagged. A word that the line drops in this way shifts the frame, which
-shows up as framing errors. A cycle with ``lineN_lock`` low is a loss of lock
-(section 9.1).
+shows up as framing errors. A word dropped by a full elastic buffer is flagged,
+and the framer goes out of frame at once. A cycle with ``lineN_lock`` low is a
+loss of lock (section 9.1).
 
 ``CONTROL`` bit N enables lane N. A lane whose bit is 0 is ignored by the
 framer and the deskew control: its words are dropped after the elastic buffer,
-it is not in frame and it takes no part in alignment. The elastic buffer keeps
-running, so the bit can be changed at any time. Setting it again starts a new
-frame search.
+it is not in frame, it takes no part in alignment and it reports no lock
+events. Clearing the bit flushes the lane's deskew buffer at once. The elastic
+buffer keeps running, so the bit can be changed at any time. Setting it again
+starts a new frame search.
 
 4 Event output
 ==============
@@ -141,8 +143,8 @@ pointer events are in the specification, section 3.6. Unused info bits are 0.
 ========  ============================  ==========================================
 Code      Name                          Raised when, and info
 ========  ============================  ==========================================
-0x01      ``EV_LOCK_LOST``              ``lineN_lock`` falls (info 0)
-0x02      ``EV_LOCK_RESTORED``          ``lineN_lock`` rises again (info 0)
+0x01      ``EV_LOCK_LOST``              synchronized ``lineN_lock`` falls (info 0)
+0x02      ``EV_LOCK_RESTORED``          synchronized ``lineN_lock`` rises (info 0)
 0x03      ``EV_OOF``                    the framer goes out of frame (info 0)
 0x04      ``EV_IN_FRAME``               the framer goes in frame (info 0)
 0x05      ``EV_LOF``                    loss of frame is declared (info 0)
@@ -151,8 +153,8 @@ Code      Name                          Raised when, and info
 0x07      ``EV_DESKEW_ALIGNED``         the lane joins alignment (info 0)
 0x08      ``EV_DESKEW_OUT_OF_RANGE``    the lane's frame start is outside the
                                         alignment window (info 0)
-0x09      ``EV_DESKEW_OVERFLOW``        the lane's deskew buffer would overflow and
-                                        the lane is realigned (info 0)
+0x09      ``EV_DESKEW_OVERFLOW``        the lane's deskew buffer reaches 1,021
+                                        words, or drops a word when full (info 0)
 0x10      ``EV_AU4_INCREMENT``          AU-4 positive justification (info[9:0] new
                                         pointer)
 0x11      ``EV_AU4_DECREMENT``          AU-4 negative justification (new pointer)
@@ -171,9 +173,9 @@ Code      Name                          Raised when, and info
                                         pointer)
 0x24      ``EV_TU12_AIS``               TU-12 enters AIS (old pointer)
 0x25      ``EV_TU12_LOP``               TU-12 enters LOP (old pointer)
-0x3F      ``EV_RECORDS_LOST``           first record after the FIFO was full
-                                        (info = records dropped, saturating at
-                                        16,383)
+0x3F      ``EV_RECORDS_LOST``           records were dropped (info = records
+                                        dropped since the previous one,
+                                        saturating at 16,383)
 ========  ============================  ==========================================
 
 Lane events (codes 0x01 to 0x09) carry AU-4 0 and TU-12 63. AU-4 events carry
@@ -187,8 +189,11 @@ Every stamp counts ``core_clk`` cycles on one timebase, ``core_time``, a 32-bit
 counter that starts at 0 when the core domain leaves reset and wraps after
 2^32 cycles (5.37 s).
 
-A line event is stamped with ``core_time`` in the cycle it is detected. AU-4
-and TU-12 events are stamped with the time at which the line delivered the word
+A line event is stamped with ``core_time`` when its record is formed. With no
+other line record waiting, that is the cycle in which the event is raised
+(``EV_LOCK_LOST`` one cycle after the synchronized lock falls). While line
+records wait for a free FIFO entry, later ones are stamped later. AU-4 and
+TU-12 events are stamped with the time at which the line delivered the word
 that decided them. The deskew control latches ``core_time`` as each lane's
 frame stamp when the lane's frame start word (row 0, word 0) is written into
 its deskew buffer. A word at index i = 2160 * row + w in that frame then has
@@ -337,6 +342,27 @@ RC marks a register that a read clears. The value read is replaced by the
 increments of the read's own cycle, so no count is lost or counted twice.
 Every counter saturates at its largest value.
 
+Each block below is answered by the unit that holds it. An address outside
+these blocks is acknowledged after 4 core cycles, reads 0 and ignores writes.
+Inside a block, an address without a register (lane counters 6 and 7, a
+channel at or above ``DEMAP_CHANNELS``) is acknowledged by its unit and reads
+0.
+
+================  ================================================
+Block             Registers
+================  ================================================
+0x0000 to 0x0002  ``ID``, ``CONTROL``, ``SCRATCH``
+0x0010 to 0x0017  ``LANE_STATUS``, ``LANE_OCCUPANCY``
+0x0100 to 0x011F  lane counters
+0x0200 to 0x027F  ``AU4_STATE``, ``AU4_CONTEXT``
+0x0300 to 0x037F  ``AU4_COUNTERS1``, ``AU4_COUNTERS2``
+0x0400 to 0x04FF  ``DEMAP_CHANNEL``
+0x0500 to 0x05FF  ``DEMAP_LOSS``
+0x0600            ``EVENT_LOST``
+0x2000 to 0x3FFF  TU-12 context
+0x4000 to 0x40FF  BIP-2 accumulator
+================  ================================================
+
 6.3 Fields
 ----------
 
@@ -353,22 +379,31 @@ Register            Bits     Field
 ``LANE_STATUS``     2        LOF
 ``LANE_STATUS``     3        aligned
 ``LANE_STATUS``     4        out of range
-``LANE_STATUS``     25:16    differential delay in words (0 when not aligned)
-``LANE_OCCUPANCY``  3:0      elastic buffer minimum occupancy, words
-``LANE_OCCUPANCY``  7:4      elastic buffer maximum occupancy, words
+``LANE_STATUS``     25:16    differential delay in words, taken at each row
+                             start (0 when not aligned)
+``LANE_OCCUPANCY``  3:0      elastic buffer occupancy, minimum, words
+``LANE_OCCUPANCY``  7:4      elastic buffer occupancy, maximum, words
 ``LANE_OCCUPANCY``  25:16    deskew buffer peak depth, words (saturates at
                              1,023)
-``AU4_STATE``       9:0      active pointer
+``AU4_STATE``       9:0      active pointer (a write above 782 leaves it
+                             unchanged)
 ``AU4_STATE``       11:10    state: 0 NORMAL, 1 AIS, 2 LOP (3 is not used)
-``AU4_STATE``       13:12    TU multiframe phase of the next VC-4
+``AU4_STATE``       13:12    TU multiframe phase of the current VC-4
 ``AU4_STATE``       14       multiframe phase known
 ``DEMAP_CHANNEL``   31       enable
 ``DEMAP_CHANNEL``   11:0     TU-12 number, 63 * a + j
 ==================  =======  ===================================================
 
-The occupancies in ``LANE_OCCUPANCY`` are extremes since the last read of the
-register (or the reset). A read restarts both elastic extremes and the peak
-depth from the occupancy of that moment.
+The elastic buffer occupancy is the number of words that the core side sees
+in the buffer at each of its reads, the word read included. It holds its value
+between reads. The occupancies in ``LANE_OCCUPANCY`` are extremes since the
+last read of the register (or the reset). A read restarts both elastic
+extremes and the peak depth from the values of the read's own cycle. The
+differential delay may move by one word from row to row.
+
+While ``AU4_STATE`` bit 14 is 0, bits [13:12] hold the phase last taken from
+an H4 or written, and are undefined after a core reset until then. A testbench
+must ignore them while bit 14 is 0.
 
 The counter registers are given below. All are read-only and cleared by a
 read.
@@ -439,14 +474,15 @@ either outcome.
 
    * - Requests
      - Outcome
-   * - Register write to a TU-12 context while its V byte is processed
-     - Register writes enter the bank's write queue behind the pipeline's
-       writes, and every write is a whole 39-bit word. The order is free. If
-       the register write enters the queue before the V byte's context read,
-       the V byte is interpreted from the written word. If it enters between
-       that read and the V byte's own write, the V byte's write replaces it.
-       If the V byte writes nothing, the written word stands. A half write
-       carries the other half as it was when the write was made.
+   * - Register write to a TU-12 context while its V1 or V2 byte is
+       processed
+     - A register write reads the 39-bit word, replaces the addressed half
+       and writes the whole word to the bank once that bank's write queue is
+       empty and no V1 or V2 byte of the TU-12 is in flight. The register
+       write and the pipeline's update take effect in either order, and the
+       order is free. The pipeline's decision and its event record are never
+       lost. A half write carries the other half as it was read by the
+       write.
    * - Register write to a BIP-2 accumulator word between the pipeline's read
        and write of it
      - The pipeline writes only the two bits of its own TU-12 (write mask).
@@ -472,11 +508,12 @@ either outcome.
      - The read returns the extremes up to the cycle before. The new extremes
        start from the occupancy of the read's cycle.
    * - Several event records in one cycle
-     - All are kept unless the FIFO is full. Their order is free (section
+     - Pipeline records are kept unless the FIFO is full. A line, engine or
+       loss record waits for a free entry. Their order is free (section
        4.6).
    * - Several lanes ready to issue a word
-     - The lane with the least free deskew space goes first, ties to the
-       lowest lane number. This sets no order visible at the ports beyond the
+     - The lane with the most words in its deskew buffer goes first, ties to
+       the lowest lane number. This sets no order visible at the ports beyond the
        time stamps, which do not depend on it.
 
 8 Full queues
@@ -485,14 +522,18 @@ either outcome.
 Full queues never stall the core. Each one drops what does not fit, counts it
 and reports it.
 
-When the event FIFO is full, every new record is dropped and counted, both in
-``EVENT_LOST`` and in the FIFO's own loss count. As soon as an entry is free
-again, an ``EV_RECORDS_LOST`` record with the loss count in its info field
-(saturating at 16,383) takes that entry, ahead of any record that arrives in
-the same cycle, and the loss count restarts from zero. The depth of the FIFO is
-a parameter of ``event_queue`` and does not change this behaviour. Holding
+The event FIFO holds 32 records. When it is full, every new pipeline record
+(AU-4 increment, decrement and new data, every TU-12 event) is dropped and
+counted, both in ``EVENT_LOST`` and in the FIFO's own loss count. A line event
+that repeats while its earlier record has not yet been formed is dropped and
+counted in the same way. While the loss count is not zero, an
+``EV_RECORDS_LOST`` record with the count in its info field (saturating at
+16,383) takes the first entry that the pipeline records of a cycle leave free,
+behind those records, and the count restarts. Below saturation the info
+fields of all ``EV_RECORDS_LOST`` records add up to the records dropped.
+Holding
 ``event_ready`` low during the all-TU-12 burst of the specification (section
-6.1) fills it in every configuration.
+6.1) fills the FIFO.
 
 When a channel's block finds its ring full, the block is dropped and
 ``DEMAP_LOSS`` of that channel counts it. Other channels are not affected.
@@ -507,13 +548,15 @@ every cycle.
 9.1 Loss of lock
 ----------------
 
-``lineN_lock`` is synchronized to ``core_clk``. When it falls, the lane
-reports ``EV_LOCK_LOST`` at once (stamped with ``core_time``), counts a lock
-loss, clears ``LANE_STATUS`` bits 0 and 3 and leaves alignment. No word is
-written while lock is low. The words still in the lane's deskew buffer are
-released to the core at the nominal line rate (1,944 words every 10,000
-cycles), so the pointer events of the last 6 us before the failure are still
-reported, each with its own stamp.
+``lineN_lock`` is synchronized to ``core_clk``. One cycle after the
+synchronized lock falls, an enabled lane raises ``EV_LOCK_LOST`` (stamped as
+in section 4.4), counts a lock loss, clears ``LANE_STATUS`` bits 0 and 3 and
+leaves alignment. No word is written while lock is low. The words still in the
+lane's deskew buffer are released to the core at the nominal line rate (1,944
+words every 10,000 cycles), so the pointer events of the last 6 us before the
+failure are still reported, each with its own stamp. Because no word reaches
+the framer, the lane stays in frame and no LOF is declared while lock is low.
+A lane that goes out of frame is drained in the same way.
 
 When ``lineN_lock`` rises again, the lane reports ``EV_LOCK_RESTORED``. The
 first word written after that carries a gap flag through the elastic buffer,
@@ -525,10 +568,13 @@ after the gap, no error is counted from a wrong frame position.
 9.2 Deskew overflow
 -------------------
 
-A lane whose deskew buffer would overflow (1,024 words) is taken out of
-alignment with ``EV_DESKEW_OVERFLOW`` and realigned at its next frame start.
-Other lanes are not disturbed. The specification (section 6.2) describes the
-one known case that can cause this.
+A lane whose deskew buffer reaches 1,021 of its 1,024 words is taken out of
+alignment with ``EV_DESKEW_OVERFLOW``, released alone at minimum depth and
+realigned at a later frame start. If its buffer still fills, the word that
+finds it full is dropped with a second ``EV_DESKEW_OVERFLOW``, the lane is
+drained as in section 9.1 and starts again at a later frame start. Each event
+counts a deskew overflow. Other lanes are not disturbed. The specification
+(section 6.2) describes the one known case that can cause this.
 
 10 Resets
 =========
