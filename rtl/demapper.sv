@@ -194,7 +194,9 @@ module demapper
       table_enable[LAST] <= table_enable[0] ^ FLIP;
     end
 
-    if (table_write) begin
+    if (sweep) begin
+      table_tu12[LAST] <= {12{FLIP}};
+    end else if (table_write) begin
       table_tu12[LAST] <= rbus_wdata[11:0] ^ {12{FLIP}};
     end else begin
       table_tu12[LAST] <= table_tu12[0] ^ {12{FLIP}};
