@@ -9,7 +9,7 @@ read_timing
 set_layers
 
 estimate_parasitics -placement
-repair_design -max_wire_length 60
+repair_design
 
 detailed_placement
 optimize_mirroring

@@ -242,7 +242,7 @@ close $report
 # drives it. Upper levels of BUFx8 join up to 12 buffers each until one
 # level is small enough for a root buffer at the pin. The placer left
 # scan_en whole for this. The leaves stay as built; the upper levels are
-# left to repair, which puts repeaters on their long wires.
+# left to repair, which sizes them and buffers their long wires.
 proc split_groups {iterms limit} {
   if {[llength $iterms] <= $limit} {
     return [list $iterms]
