@@ -30,8 +30,9 @@ Run                     RTL        Stage reached core_clk WNS  core_clk   Bounde
 ``place_scan_enable``   work tree  detail place  -18.9          -167.3     -48.9     -8.1       0.099   not measured
 ``synth_kept_modules``  87c6141    detail place  -97.8          -4133.3    +10.9     -7.1       0.099   17,780
 ``synth_flat``          87c6141    detail place  -17.4          -30.7      -58.1     -8.2       0.100   17,766
+``repair_wire_length``  758af6e    detail place  -48.4          -1393.6    -56.0     -8.3       0.100   17,704
 ======================= ========== ============= ============== ========== ========= ========== ======= ==============
 
 "work tree" marks runs on RTL copied from the working tree while the units
 were being written, before they were committed. The last run is the figure
-of record for this stage.
+of record for this stage; the goal there is core_clk no worse than -62 ps.

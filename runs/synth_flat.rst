@@ -107,9 +107,11 @@ total                92,789   28,694   14,852.4
 ==================== ======== ======== ==========
 
 The design is close to twice the planned 50,000 placed instances, with
-28,694 flops against a plan that counted about 8,000 um2 of cells. Even at 32
-demap channels the demapper and its counters would not bring it near the plan,
-so DEMAP_CHANNELS alone cannot set the size.
+28,694 flops against a plan that counted about 8,000 um2 of cells. A
+synthesis of the same RTL at 32 demap channels gave 84,371 cells and
+13,328 um2 (the demapper 7,459 cells, the counters 16,731), so each channel
+costs about 260 cells, and DEMAP_CHANNELS alone cannot bring the design near
+the planned size.
 
 7. Not checked
 ==============
