@@ -66,6 +66,11 @@ module au4_interpreter
   localparam logic [9:0] STATE_WINDOW   = 10'h008;
   localparam logic [9:0] CONTEXT_WINDOW = 10'h009;
 
+  // A V2 with no V1 since the last V2 has no pointer to complete. Its byte
+  // leaves with this position, which no TU-12 byte has, so the TU-12 unit
+  // takes it without its pointer rules.
+  localparam logic [5:0] POSITION_LONE_V2 = 6'd63;
+
   // ==========================================================================
   // Functions
   // ==========================================================================
@@ -208,6 +213,8 @@ module au4_interpreter
   logic [AU4_COUNT-1:0]      phase_known;
   logic [AU4_COUNT-1:0][1:0] next_phase;
   logic [AU4_COUNT-1:0]      next_known;
+  logic [AU4_COUNT-1:0]      v1_armed;
+  logic [AU4_COUNT-1:0]      v2_open;
   logic [AU4_COUNT-1:0][7:0] b3_sum;
   logic [AU4_COUNT-1:0][7:0] b3_previous;
   logic [AU4_COUNT-1:0][1:0] b3_stage;
@@ -266,6 +273,7 @@ module au4_interpreter
   logic [1:0][1:0] s1_state;
   logic [1:0][1:0] s1_phase;
   logic [1:0]      s1_phase_known;
+  logic [1:0]      s1_v2_open;
   logic [1:0][7:0] s1_b3_previous;
   logic [1:0][1:0] s1_b3_stage;
 
@@ -304,6 +312,7 @@ module au4_interpreter
       s1_state[b]             <= pointer_state[index];
       s1_phase[b]             <= phase[index];
       s1_phase_known[b]       <= phase_known[index];
+      s1_v2_open[b]           <= v2_open[index];
       s1_b3_previous[b]       <= b3_previous[index];
       s1_b3_stage[b]          <= b3_stage[index];
     end
@@ -335,6 +344,7 @@ module au4_interpreter
   logic [1:0][2:0] s2_hold;
   logic [1:0][1:0] s2_phase;
   logic [1:0]      s2_phase_known;
+  logic [1:0]      s2_v2_open;
   logic [1:0][7:0] s2_b3_previous;
   logic [1:0][1:0] s2_b3_stage;
 
@@ -409,6 +419,7 @@ module au4_interpreter
       s2_state[b]       <= s1_state[b];
       s2_phase[b]       <= s1_phase[b];
       s2_phase_known[b] <= s1_phase_known[b];
+      s2_v2_open[b]     <= s1_v2_open[b];
       s2_b3_previous[b] <= s1_b3_previous[b];
       s2_b3_stage[b]    <= s1_b3_stage[b];
     end
@@ -470,6 +481,7 @@ module au4_interpreter
     logic        j1;
     logic        b3;
     logic        h4;
+    logic        lone_v2;
     logic [9:0]  difference;
     logic        keep;
     logic        increment;
@@ -503,6 +515,9 @@ module au4_interpreter
 
     // j = column - 9 - 63u, taken modulo 64
     assign tu_number = s2_vc4_column[b][5:0] + {4'd0, tu_column_group} + 6'd55;
+
+    assign lone_v2 = (s2_vc4_row[b] == 4'd0) && (tu_column_group == 2'd0)
+                  && (s2_phase[b] == 2'd1) && !s2_v2_open[b];
 
     // Pointer decisions
     assign difference = s2_value[b] ^ s2_pointer[b];
@@ -549,7 +564,7 @@ module au4_interpreter
 
     always_ff @(posedge clk) begin
       tu_bytes[b].tu12     <= tu_number;
-      tu_bytes[b].position <= {s2_vc4_row[b], tu_column_group};
+      tu_bytes[b].position <= lone_v2 ? POSITION_LONE_V2 : {s2_vc4_row[b], tu_column_group};
       tu_bytes[b].phase    <= s2_phase[b];
       tu_bytes[b].data     <= s2_byte[b];
 
@@ -1224,6 +1239,27 @@ module au4_interpreter
 
       if (next_phase_write[a]) begin
         next_phase[a] <= write_next_phase[a % 2];
+      end
+    end
+  end
+
+  // A V1 multiframe arms the next V2 multiframe. Every change of state
+  // disarms it, because the TU-12s start again from their own V1.
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < AU4_COUNT; a++) begin
+      if (!rst_n) begin
+        v1_armed[a] <= 1'b0;
+        v2_open[a]  <= 1'b0;
+      end else if (state_write[a]) begin
+        v1_armed[a] <= 1'b0;
+        v2_open[a]  <= 1'b0;
+      end else if (pipe_hit[a] && update_j1[a % 2] && next_known[a]) begin
+        v2_open[a] <= v1_armed[a] && (next_phase[a] == 2'd1);
+        if (next_phase[a] == 2'd0) begin
+          v1_armed[a] <= 1'b1;
+        end else if (next_phase[a] == 2'd1) begin
+          v1_armed[a] <= 1'b0;
+        end
       end
     end
   end

@@ -57,6 +57,10 @@ module tu12_interpreter
   localparam logic [1:0] RUN_AIS       = 2'd1;
   localparam logic [1:0] RUN_INVALID   = 2'd2;
 
+  // The AU-4 unit labels a V2 that has no V1 since the last V2 with this
+  // position. It carries no pointer and only ends a pending justification.
+  localparam logic [5:0] POSITION_LONE_V2 = 6'd63;
+
   localparam logic [9:0] I_MASK      = 10'h2AA;
   localparam logic [9:0] D_MASK      = 10'h155;
   localparam logic [7:0] POINTER_MAX = 8'd139;
@@ -203,6 +207,7 @@ module tu12_interpreter
   logic [1:0]       stage5_after_v2;
   logic [1:0]       stage5_payload;
   logic [1:0]       stage5_v3;
+  logic [1:0]       stage5_lone_v2;
   logic [1:0]       stage5_stuff;
   logic [1:0][5:0]  stage5_au4;
   logic [1:0][5:0]  stage5_tu12;
@@ -215,6 +220,7 @@ module tu12_interpreter
 
   logic [1:0]       stage6_valid;
   logic [1:0]       stage6_v1;
+  logic [1:0]       stage6_lone_v2;
   logic [1:0][10:0] stage6_address;
   context_t [1:0]   stage6_context;
   logic [1:0][7:0]  stage6_data;
@@ -377,7 +383,9 @@ module tu12_interpreter
       register_write_done[bank] = !read_request[bank] && !sweeping && register_write_pending[bank];
       queue_empty[bank]         = !queue_valid[0];
       lookup_address[bank]      = read_request[bank] ? pipe_address : register_address;
-      stage3_writer[bank]       = read_request[bank] && (tu_bytes[bank].position == 6'd0) && !tu_bytes[bank].phase[1];
+      stage3_writer[bank]       = read_request[bank]
+                                && (((tu_bytes[bank].position == 6'd0) && !tu_bytes[bank].phase[1])
+                                 || (tu_bytes[bank].position == POSITION_LONE_V2));
     end
 
     sram_tu12_context u_bank (
@@ -440,6 +448,7 @@ module tu12_interpreter
     context_t    queued_context;
     context_t    read_context;
     logic        position_zero;
+    logic        lone_v2;
     logic [7:0]  offset_base;
     logic [3:0]  ndf_bits;
 
@@ -455,6 +464,7 @@ module tu12_interpreter
     // VC-12 offset of a byte is base(phase) + position; V3 lands on 34
     always_comb begin
       position_zero = stage4_position[bank] == 6'd0;
+      lone_v2       = stage4_position[bank] == POSITION_LONE_V2;
       case (stage4_phase[bank])
         2'd0:    offset_base = 8'd104;
         2'd1:    offset_base = 8'd255;
@@ -484,8 +494,9 @@ module tu12_interpreter
       stage5_v1[bank]         <= position_zero && (stage4_phase[bank] == 2'd0);
       stage5_v2[bank]         <= position_zero && (stage4_phase[bank] == 2'd1);
       stage5_v3[bank]         <= position_zero && (stage4_phase[bank] == 2'd2);
+      stage5_lone_v2[bank]    <= lone_v2;
       stage5_after_v2[bank]   <= stage4_phase[bank] == 2'd1;
-      stage5_payload[bank]    <= !position_zero;
+      stage5_payload[bank]    <= !position_zero && !lone_v2;
       stage5_stuff[bank]      <= (stage4_position[bank] == 6'd1) && (stage4_phase[bank] == 2'd2);
       stage5_offset[bank]     <= offset_base + {2'b00, stage4_position[bank]};
       stage5_in_range[bank]   <= stage4_data[bank] <= POINTER_MAX;
@@ -667,6 +678,7 @@ module tu12_interpreter
       stage6_address[bank]    <= {stage5_au4[bank][5:1], stage5_tu12[bank]};
       stage6_context[bank]    <= context_now;
       stage6_v1[bank]         <= stage5_v1[bank];
+      stage6_lone_v2[bank]    <= stage5_lone_v2[bank];
       stage6_data[bank]       <= stage5_data[bank];
       stage6_v1_class[bank]   <= stage5_v1_class[bank];
       stage6_pointer[bank]    <= next_pointer;
@@ -706,6 +718,8 @@ module tu12_interpreter
       if (stage6_v1[bank]) begin
         next_context.v1_class = stage6_v1_class[bank];
         next_context.v1_value = stage6_data[bank][1:0];
+      end else if (stage6_lone_v2[bank]) begin
+        next_context.pending = JUSTIFY_NONE;
       end else begin
         next_context.pointer = stage6_pointer[bank];
         if (stage6_increment[bank]) begin
