@@ -167,6 +167,9 @@ module tu12_interpreter
   logic [7:0]    register_spare;
   logic [38:0]   register_word;
   logic [38:0]   returned_word;
+  logic [38:0]   written_word;
+  logic          register_push_hit;
+  logic          register_stale;
 
   assign register_bank  = rbus_addr[12];
   assign register_entry = rbus_addr[11:1];
@@ -819,6 +822,31 @@ module tu12_interpreter
   // any later read.
   assign returned_word = {register_spare, register_bank ? stage5_context[1] : stage5_context[0]};
 
+  // The received V1 byte is line data, not pointer state. A register write
+  // keeps the V1 fields of the word just read, so the next V2 still pairs
+  // with its own V1 and makes its own decision and record.
+  localparam context_t V1_FIELDS = '{v1_class: 2'b11, v1_value: 2'b11, default: '0};
+
+  always_comb begin
+    written_word = {returned_word[38:32], rbus_wdata};
+    written_word[CONTEXT_BITS-1:0] = (rbus_wdata[CONTEXT_BITS-1:0] & ~V1_FIELDS)
+                                   | (returned_word[CONTEXT_BITS-1:0] & V1_FIELDS);
+  end
+
+  // A pipeline write of the entry at or after the register read makes the
+  // word just read stale, and the access reads the entry again.
+  assign register_push_hit = push[register_bank] && (stage6_address[register_bank] == register_address);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      register_stale <= 1'b0;
+    end else if (access_state == ACCESS_READ) begin
+      register_stale <= register_read_issue[register_bank] && register_push_hit;
+    end else if (register_push_hit) begin
+      register_stale <= 1'b1;
+    end
+  end
+
   // The other half of a register write is taken from the word just read
   always_ff @(posedge clk) begin
     if (stage4_read[0]) begin
@@ -830,7 +858,7 @@ module tu12_interpreter
       if (rbus_addr[0]) begin
         register_word <= {rbus_wdata[6:0], returned_word[31:0]};
       end else begin
-        register_word <= {returned_word[38:32], rbus_wdata};
+        register_word <= written_word;
       end
     end
   end
@@ -839,7 +867,7 @@ module tu12_interpreter
     if (!rst_n) begin
       register_write_ready <= 1'b0;
     end else begin
-      register_write_ready <= (access_state == ACCESS_WRITE) && (register_write_done == 2'b00)
+      register_write_ready <= (access_state == ACCESS_WRITE) && (register_write_done == 2'b00) && !register_stale
                            && queue_empty[register_bank] && !writer_conflict[register_bank];
     end
   end
@@ -890,6 +918,8 @@ module tu12_interpreter
             access_state <= ACCESS_IDLE;
             access_done  <= 1'b1;
             rbus_ack     <= 1'b1;
+          end else if (register_stale) begin
+            access_state <= ACCESS_READ;
           end
         end
       endcase
