@@ -30,17 +30,13 @@ module counters
   output logic [31:0]      rbus_rdata
 );
 
+  // The AU-4 and channel counts are flip-flop arrays, each with one
+  // read-modify-write pipeline. Stage 1 reads the row, stage 2 adds and
+  // writes it back, and stage 1 takes the row from stage 2 when both hold
+  // the same one. A register read takes a stage 1 slot that no update
+  // uses, so it waits while its bank is busy.
   localparam int LAST_CHANNEL = CHANNELS - 1;
-
-  // The AU-4 and channel counters are kept in rings that advance by one row
-  // every cycle, with a single adder at the head. Increments wait in small
-  // per-row pending counts until their row passes the head, at most one lap
-  // (64 or CHANNELS cycles) later. A register read waits for its row too.
-  //
-  // Every ring stage inverts, because the library's flops only have a QN
-  // output; a row is written at the tail so that it arrives true at the head.
-  localparam logic        AU4_FLIP     = 1'b1;
-  localparam logic        CHANNEL_FLIP = (LAST_CHANNEL % 2) == 1;
+  localparam int CHANNEL_BITS = $clog2(CHANNELS);
 
   // ==========================================================================
   // Input registers
@@ -52,10 +48,6 @@ module counters
   logic [3:0]       elastic_in;
   logic [3:0]       lock_in;
   logic [3:0]       deskew_in;
-  au4_count_t [1:0] au4_in;
-  v5_count_t  [1:0] v5_in;
-  logic             loss_in;
-  logic [6:0]       loss_channel_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,9 +57,6 @@ module counters
       elastic_in <= '0;
       lock_in    <= '0;
       deskew_in  <= '0;
-      au4_in     <= '0;
-      v5_in      <= '0;
-      loss_in    <= 1'b0;
     end else begin
       b1_in      <= b1_errors;
       b2_in      <= b2_errors;
@@ -75,14 +64,7 @@ module counters
       elastic_in <= elastic_overflow;
       lock_in    <= lock_lost;
       deskew_in  <= deskew_overflow;
-      au4_in     <= au4_count;
-      v5_in      <= v5_count;
-      loss_in    <= demap_loss;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    loss_channel_in <= demap_loss_channel;
   end
 
   // ==========================================================================
@@ -90,11 +72,11 @@ module counters
   // ==========================================================================
 
   logic       access;
+  logic       read_access;
   logic       lane_access;
   logic       au4_access;
   logic       channel_access;
   logic       channel_hole;
-  logic       read_access;
 
   assign access         = rbus_req && !rbus_ack;
   assign read_access    = !rbus_write;
@@ -102,6 +84,27 @@ module counters
   assign au4_access     = access && (rbus_addr[15:7] == 9'h006);
   assign channel_access = access && (rbus_addr[15:8] == 8'h05);
   assign channel_hole   = channel_access && (rbus_addr[7:0] > 8'(LAST_CHANNEL));
+
+  // ==========================================================================
+  // Reset sweep
+  // ==========================================================================
+
+  // Zeroes one row of every array per cycle through the write ports. The
+  // AU-4 banks have 32 rows and take the low bits of the channel row.
+  logic       sweep;
+  logic [6:0] sweep_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep     <= 1'b1;
+      sweep_row <= '0;
+    end else if (sweep) begin
+      sweep_row <= sweep_row + 7'd1;
+      if (sweep_row == 7'(LAST_CHANNEL)) begin
+        sweep <= 1'b0;
+      end
+    end
+  end
 
   // ==========================================================================
   // Lane counters
@@ -146,234 +149,321 @@ module counters
   end
 
   // ==========================================================================
-  // AU-4 pending increments
+  // AU-4 counter banks
   // ==========================================================================
 
-  logic [63:0][4:0] pending_b3;
-  logic [63:0][4:0] pending_bip2;
-  logic [63:0][3:0] pending_rei;
-  logic [63:0][1:0] pending_increment;
-  logic [63:0][1:0] pending_decrement;
+  // Bank b holds the AU-4s with a[0] = b, which only byte lane b carries.
+  // A register read of AU-4 a clears the fields of its word: the lower
+  // halves of both rows for AU4_COUNTERS1, the upper halves for
+  // AU4_COUNTERS2.
+  logic       au4_read_request;
+  logic       au4_read_busy;
+  logic       au4_read_bank;
+  logic [4:0] au4_read_row;
+  logic       au4_read_upper;
+  logic [1:0] au4_read_issue;
+  logic [1:0] au4_read_answer;
+  logic [1:0][31:0] au4_read_word;
 
-  logic [5:0] au4_head;
-  logic [5:0] au4_next;
-  logic       au4_sweep;
+  assign au4_read_request = au4_access && read_access && !au4_read_busy && !sweep;
+  assign au4_read_bank    = rbus_addr[0];
+  assign au4_read_row     = rbus_addr[5:1];
+  assign au4_read_upper   = rbus_addr[6];
 
-  // Increments of this cycle, per AU-4
-  logic [63:0][4:0] delta_b3;
-  logic [63:0][2:0] delta_bip2;
-  logic [63:0][1:0] delta_rei;
-  logic [63:0][1:0] delta_increment;
-  logic [63:0][1:0] delta_decrement;
-
-  always_comb begin
-    for (int au4 = 0; au4 < 64; au4++) begin
-      delta_b3[au4]        = '0;
-      delta_bip2[au4]      = '0;
-      delta_rei[au4]       = '0;
-      delta_increment[au4] = '0;
-      delta_decrement[au4] = '0;
-      for (int lane = 0; lane < 2; lane++) begin
-        if (au4_in[lane].valid && (au4_in[lane].au4 == 6'(au4))) begin
-          delta_b3[au4]        = delta_b3[au4] + {1'b0, au4_in[lane].b3_errors};
-          delta_increment[au4] = delta_increment[au4] + {1'b0, au4_in[lane].increment};
-          delta_decrement[au4] = delta_decrement[au4] + {1'b0, au4_in[lane].decrement};
-        end
-        if (v5_in[lane].valid && (v5_in[lane].au4 == 6'(au4))) begin
-          delta_bip2[au4] = delta_bip2[au4] + {1'b0, v5_in[lane].bip2_errors};
-          delta_rei[au4]  = delta_rei[au4] + {1'b0, v5_in[lane].rei};
-        end
-      end
-    end
-  end
-
-  // Saturating pending counts; the row taken to the head restarts from the
-  // increments of its own cycle
-  always_ff @(posedge clk) begin
-    for (int au4 = 0; au4 < 64; au4++) begin
-      logic [5:0] sum_b3;
-      logic [5:0] sum_bip2;
-      logic [4:0] sum_rei;
-      logic [2:0] sum_increment;
-      logic [2:0] sum_decrement;
-
-      sum_b3        = {1'b0, pending_b3[au4]} + {1'b0, delta_b3[au4]};
-      sum_bip2      = {1'b0, pending_bip2[au4]} + {3'd0, delta_bip2[au4]};
-      sum_rei       = {1'b0, pending_rei[au4]} + {3'd0, delta_rei[au4]};
-      sum_increment = {1'b0, pending_increment[au4]} + {1'b0, delta_increment[au4]};
-      sum_decrement = {1'b0, pending_decrement[au4]} + {1'b0, delta_decrement[au4]};
-
-      if (au4_next == 6'(au4)) begin
-        pending_b3[au4]        <= delta_b3[au4];
-        pending_bip2[au4]      <= {2'd0, delta_bip2[au4]};
-        pending_rei[au4]       <= {2'd0, delta_rei[au4]};
-        pending_increment[au4] <= delta_increment[au4];
-        pending_decrement[au4] <= delta_decrement[au4];
-      end else begin
-        pending_b3[au4]        <= (sum_b3 > 6'd31) ? 5'h1f : sum_b3[4:0];
-        pending_bip2[au4]      <= (sum_bip2 > 6'd31) ? 5'h1f : sum_bip2[4:0];
-        pending_rei[au4]       <= (sum_rei > 5'd15) ? 4'hf : sum_rei[3:0];
-        pending_increment[au4] <= (sum_increment > 3'd3) ? 2'd3 : sum_increment[1:0];
-        pending_decrement[au4] <= (sum_decrement > 3'd3) ? 2'd3 : sum_decrement[1:0];
-      end
-    end
-  end
-
-  // Pending counts of the next head row, taken one cycle ahead
-  logic [4:0] head_b3;
-  logic [4:0] head_bip2;
-  logic [3:0] head_rei;
-  logic [1:0] head_increment;
-  logic [1:0] head_decrement;
-
-  always_ff @(posedge clk) begin
-    if (au4_sweep) begin
-      head_b3        <= '0;
-      head_bip2      <= '0;
-      head_rei       <= '0;
-      head_increment <= '0;
-      head_decrement <= '0;
-    end else begin
-      head_b3        <= pending_b3[au4_next];
-      head_bip2      <= pending_bip2[au4_next];
-      head_rei       <= pending_rei[au4_next];
-      head_increment <= pending_increment[au4_next];
-      head_decrement <= pending_decrement[au4_next];
-    end
-  end
-
-  // ==========================================================================
-  // AU-4 counter ring
-  // ==========================================================================
-
-  // Row fields: [15:0] B3, [31:16] BIP-2, [47:32] REI, [55:48] increments,
-  // [63:56] decrements, so that the two register words are the two halves.
-  logic [63:0][63:0] au4_ring;
-  logic [63:0]       au4_total;
-  logic [16:0]       total_b3;
-  logic [16:0]       total_bip2;
-  logic [16:0]       total_rei;
-  logic [8:0]        total_increment;
-  logic [8:0]        total_decrement;
-  logic              au4_hit;
-
-  always_comb begin
-    total_b3        = {1'b0, au4_ring[0][15:0]} + {12'd0, head_b3};
-    total_bip2      = {1'b0, au4_ring[0][31:16]} + {12'd0, head_bip2};
-    total_rei       = {1'b0, au4_ring[0][47:32]} + {13'd0, head_rei};
-    total_increment = {1'b0, au4_ring[0][55:48]} + {7'd0, head_increment};
-    total_decrement = {1'b0, au4_ring[0][63:56]} + {7'd0, head_decrement};
-
-    au4_total[15:0]  = total_b3[16] ? 16'hffff : total_b3[15:0];
-    au4_total[31:16] = total_bip2[16] ? 16'hffff : total_bip2[15:0];
-    au4_total[47:32] = total_rei[16] ? 16'hffff : total_rei[15:0];
-    au4_total[55:48] = total_increment[8] ? 8'hff : total_increment[7:0];
-    au4_total[63:56] = total_decrement[8] ? 8'hff : total_decrement[7:0];
-  end
-
-  assign au4_hit = au4_access && !au4_sweep && (rbus_addr[5:0] == au4_head);
-
-  logic [63:0] au4_tail;
-
-  always_comb begin
-    if (au4_sweep) begin
-      au4_tail = '0;
-    end else if (au4_hit && read_access && !rbus_addr[6]) begin
-      au4_tail = {au4_total[63:32], 32'd0};
-    end else if (au4_hit && read_access) begin
-      au4_tail = {32'd0, au4_total[31:0]};
-    end else begin
-      au4_tail = au4_total;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < 63; row++) begin
-      au4_ring[row] <= ~au4_ring[row + 1];
-    end
-    au4_ring[63] <= au4_tail ^ {64{AU4_FLIP}};
-  end
-
-  // Head position and the reset sweep, which zeroes one row per cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      au4_head  <= 6'd0;
-      au4_next  <= 6'd1;
-      au4_sweep <= 1'b1;
-    end else begin
-      au4_head <= au4_next;
-      au4_next <= au4_next + 6'd1;
-      if (au4_head == 6'd63) begin
-        au4_sweep <= 1'b0;
+      au4_read_busy <= 1'b0;
+    end else if (|au4_read_issue) begin
+      au4_read_busy <= 1'b1;
+    end else if (|au4_read_answer) begin
+      au4_read_busy <= 1'b0;
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+
+    // ------------------------------------------------------------------------
+    // Stage 1: updates that change a count, row read
+    // ------------------------------------------------------------------------
+
+    // Pointer row: [15:0] B3, [23:16] increments, [31:24] decrements.
+    // V5 row: [15:0] BIP-2, [31:16] REI.
+    logic [31:0] pointer_rows [32];
+    logic [31:0] v5_rows      [32];
+
+    logic        pointer_valid;
+    logic [4:0]  pointer_row;
+    logic [3:0]  pointer_b3;
+    logic        pointer_increment;
+    logic        pointer_decrement;
+    logic        v5_valid;
+    logic [4:0]  v5_row;
+    logic [1:0]  v5_bip2;
+    logic        v5_rei;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer_valid <= 1'b0;
+        v5_valid      <= 1'b0;
+      end else begin
+        pointer_valid <= au4_count[bank].valid &&
+                         ((au4_count[bank].b3_errors != 4'd0) ||
+                          au4_count[bank].increment || au4_count[bank].decrement);
+        v5_valid      <= v5_count[bank].valid &&
+                         ((v5_count[bank].bip2_errors != 2'd0) || v5_count[bank].rei);
       end
     end
+
+    always_ff @(posedge clk) begin
+      pointer_row       <= au4_count[bank].au4[5:1];
+      pointer_b3        <= au4_count[bank].b3_errors;
+      pointer_increment <= au4_count[bank].increment;
+      pointer_decrement <= au4_count[bank].decrement;
+      v5_row            <= v5_count[bank].au4[5:1];
+      v5_bip2           <= v5_count[bank].bip2_errors;
+      v5_rei            <= v5_count[bank].rei;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && au4_count[bank].valid) begin
+        assert (au4_count[bank].au4[0] == 1'(bank));
+      end
+      if (rst_n && v5_count[bank].valid) begin
+        assert (v5_count[bank].au4[0] == 1'(bank));
+      end
+    end
+
+    assign au4_read_issue[bank] = au4_read_request && (au4_read_bank == 1'(bank)) &&
+                                  !pointer_valid && !v5_valid;
+
+    // Row read, bypassed from the stage 2 write
+    logic [4:0]  pointer_index;
+    logic [4:0]  v5_index;
+    logic [31:0] pointer_current;
+    logic [31:0] v5_current;
+    logic        pointer_write;
+    logic [4:0]  pointer_write_row;
+    logic [31:0] pointer_write_data;
+    logic        v5_write;
+    logic [4:0]  v5_write_row;
+    logic [31:0] v5_write_data;
+
+    assign pointer_index = pointer_valid ? pointer_row : au4_read_row;
+    assign v5_index      = v5_valid ? v5_row : au4_read_row;
+
+    always_comb begin
+      if (pointer_write && (pointer_write_row == pointer_index)) begin
+        pointer_current = pointer_write_data;
+      end else begin
+        pointer_current = pointer_rows[pointer_index];
+      end
+      if (v5_write && (v5_write_row == v5_index)) begin
+        v5_current = v5_write_data;
+      end else begin
+        v5_current = v5_rows[v5_index];
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: saturating add, or clear after a register read, and row write
+    // ------------------------------------------------------------------------
+
+    logic        pointer_update;
+    logic        v5_update;
+    logic        read_stage;
+    logic [4:0]  pointer_target;
+    logic [4:0]  v5_target;
+    logic [31:0] pointer_base;
+    logic [31:0] v5_base;
+    logic [3:0]  pointer_add_b3;
+    logic        pointer_add_increment;
+    logic        pointer_add_decrement;
+    logic [1:0]  v5_add_bip2;
+    logic        v5_add_rei;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer_update <= 1'b0;
+        v5_update      <= 1'b0;
+        read_stage     <= 1'b0;
+      end else begin
+        pointer_update <= pointer_valid;
+        v5_update      <= v5_valid;
+        read_stage     <= au4_read_issue[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pointer_target        <= pointer_index;
+      v5_target             <= v5_index;
+      pointer_base          <= pointer_current;
+      v5_base               <= v5_current;
+      pointer_add_b3        <= pointer_b3;
+      pointer_add_increment <= pointer_increment;
+      pointer_add_decrement <= pointer_decrement;
+      v5_add_bip2           <= v5_bip2;
+      v5_add_rei            <= v5_rei;
+    end
+
+    logic [16:0] sum_b3;
+    logic [8:0]  sum_increment;
+    logic [8:0]  sum_decrement;
+    logic [16:0] sum_bip2;
+    logic [16:0] sum_rei;
+    logic [31:0] pointer_sum;
+    logic [31:0] v5_sum;
+
+    always_comb begin
+      sum_b3        = {1'b0, pointer_base[15:0]} + {13'd0, pointer_add_b3};
+      sum_increment = {1'b0, pointer_base[23:16]} + {8'd0, pointer_add_increment};
+      sum_decrement = {1'b0, pointer_base[31:24]} + {8'd0, pointer_add_decrement};
+      sum_bip2      = {1'b0, v5_base[15:0]} + {15'd0, v5_add_bip2};
+      sum_rei       = {1'b0, v5_base[31:16]} + {16'd0, v5_add_rei};
+
+      pointer_sum[15:0]  = sum_b3[16] ? 16'hffff : sum_b3[15:0];
+      pointer_sum[23:16] = sum_increment[8] ? 8'hff : sum_increment[7:0];
+      pointer_sum[31:24] = sum_decrement[8] ? 8'hff : sum_decrement[7:0];
+      v5_sum[15:0]       = sum_bip2[16] ? 16'hffff : sum_bip2[15:0];
+      v5_sum[31:16]      = sum_rei[16] ? 16'hffff : sum_rei[15:0];
+    end
+
+    // The sweep zeroes the rows after reset, when no update can arrive
+    always_comb begin
+      if (sweep) begin
+        pointer_write      = 1'b1;
+        pointer_write_row  = sweep_row[4:0];
+        pointer_write_data = '0;
+      end else if (pointer_update) begin
+        pointer_write      = 1'b1;
+        pointer_write_row  = pointer_target;
+        pointer_write_data = pointer_sum;
+      end else begin
+        pointer_write      = read_stage;
+        pointer_write_row  = pointer_target;
+        pointer_write_data = au4_read_upper ? {16'd0, pointer_base[15:0]} : {pointer_base[31:16], 16'd0};
+      end
+
+      if (sweep) begin
+        v5_write      = 1'b1;
+        v5_write_row  = sweep_row[4:0];
+        v5_write_data = '0;
+      end else if (v5_update) begin
+        v5_write      = 1'b1;
+        v5_write_row  = v5_target;
+        v5_write_data = v5_sum;
+      end else begin
+        v5_write      = read_stage;
+        v5_write_row  = v5_target;
+        v5_write_data = au4_read_upper ? {16'd0, v5_base[15:0]} : {v5_base[31:16], 16'd0};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pointer_write) begin
+        pointer_rows[pointer_write_row] <= pointer_write_data;
+      end
+      if (v5_write) begin
+        v5_rows[v5_write_row] <= v5_write_data;
+      end
+    end
+
+    // Register word before the clear
+    assign au4_read_answer[bank] = read_stage;
+    assign au4_read_word[bank]   = au4_read_upper ? {pointer_base[31:16], v5_base[31:16]}
+                                                  : {v5_base[15:0], pointer_base[15:0]};
+
   end
 
   // ==========================================================================
   // Channel counters
   // ==========================================================================
 
-  logic [LAST_CHANNEL:0][1:0]  pending_loss;
-  logic [LAST_CHANNEL:0][15:0] channel_ring;
-  logic [6:0]                  channel_head;
-  logic [6:0]                  channel_next;
-  logic                        channel_sweep;
-  logic [1:0]                  head_loss;
-  logic [16:0]                 channel_total;
-  logic [15:0]                 channel_value;
-  logic                        channel_hit;
+  logic [15:0] channel_rows [CHANNELS];
 
-  always_ff @(posedge clk) begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      logic add;
+  logic        channel_read_request;
+  logic        channel_read_busy;
+  logic        channel_read_issue;
 
-      add = loss_in && (loss_channel_in == 7'(channel));
-      if (channel_next == 7'(channel)) begin
-        pending_loss[channel] <= {1'b0, add};
-      end else if (add && (pending_loss[channel] != 2'd3)) begin
-        pending_loss[channel] <= pending_loss[channel] + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (channel_sweep) begin
-      head_loss <= '0;
-    end else begin
-      head_loss <= pending_loss[channel_next];
-    end
-  end
-
-  assign channel_total = {1'b0, channel_ring[0]} + {15'd0, head_loss};
-  assign channel_value = channel_total[16] ? 16'hffff : channel_total[15:0];
-  assign channel_hit   = channel_access && !channel_sweep && (rbus_addr[7:0] == {1'b0, channel_head});
-
-  logic [15:0] channel_tail;
-
-  assign channel_tail = (channel_sweep || (channel_hit && read_access)) ? 16'd0 : channel_value;
-
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < LAST_CHANNEL; row++) begin
-      channel_ring[row] <= ~channel_ring[row + 1];
-    end
-    channel_ring[LAST_CHANNEL] <= channel_tail ^ {16{CHANNEL_FLIP}};
-  end
+  // Stage 1: loss or register read, row read
+  logic        loss_valid;
+  logic [6:0]  loss_row;
+  logic [6:0]  channel_index;
+  logic [15:0] channel_current;
+  logic        channel_write;
+  logic [6:0]  channel_write_row;
+  logic [15:0] channel_write_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      channel_head  <= 7'd0;
-      channel_next  <= 7'd1;
-      channel_sweep <= 1'b1;
+      loss_valid <= 1'b0;
     end else begin
-      channel_head <= channel_next;
-      if (channel_next == 7'(LAST_CHANNEL)) begin
-        channel_next <= 7'd0;
-      end else begin
-        channel_next <= channel_next + 7'd1;
+      loss_valid <= demap_loss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    loss_row <= demap_loss_channel;
+  end
+
+  assign channel_read_request = channel_access && !channel_hole && read_access && !channel_read_busy && !sweep;
+  assign channel_read_issue   = channel_read_request && !loss_valid;
+  assign channel_index        = loss_valid ? loss_row : rbus_addr[6:0];
+
+  always_comb begin
+    if (channel_write && (channel_write_row == channel_index)) begin
+      channel_current = channel_write_data;
+    end else begin
+      channel_current = channel_rows[CHANNEL_BITS'(channel_index)];
+    end
+  end
+
+  // Stage 2: saturating increment, or clear after a register read, and row
+  // write
+  logic        channel_update;
+  logic [6:0]  channel_target;
+  logic        channel_read_stage;
+  logic [15:0] channel_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_update     <= 1'b0;
+      channel_read_stage <= 1'b0;
+      channel_read_busy  <= 1'b0;
+    end else begin
+      channel_update     <= loss_valid;
+      channel_read_stage <= channel_read_issue;
+      if (channel_read_issue) begin
+        channel_read_busy <= 1'b1;
+      end else if (channel_read_stage) begin
+        channel_read_busy <= 1'b0;
       end
-      if (channel_head == 7'(LAST_CHANNEL)) begin
-        channel_sweep <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    channel_target <= channel_index;
+    channel_base   <= channel_current;
+  end
+
+  always_comb begin
+    if (sweep) begin
+      channel_write      = 1'b1;
+      channel_write_row  = sweep_row;
+      channel_write_data = '0;
+    end else if (channel_update) begin
+      channel_write      = 1'b1;
+      channel_write_row  = channel_target;
+      channel_write_data = (channel_base == 16'hffff) ? 16'hffff : channel_base + 16'd1;
+    end else begin
+      channel_write      = channel_read_stage;
+      channel_write_row  = channel_target;
+      channel_write_data = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (channel_write) begin
+      channel_rows[CHANNEL_BITS'(channel_write_row)] <= channel_write_data;
     end
   end
 
@@ -381,26 +471,28 @@ module counters
   // Register answer
   // ==========================================================================
 
+  // Lane counters and writes answer in the cycle after the access, AU-4 and
+  // channel reads two cycles after their slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rbus_ack   <= 1'b0;
       rbus_rdata <= '0;
     end else begin
-      rbus_ack   <= lane_access || au4_hit || channel_hit || channel_hole;
+      rbus_ack <= lane_access || channel_hole ||
+                  ((au4_access || channel_access) && rbus_write) ||
+                  (|au4_read_answer) || channel_read_stage;
       rbus_rdata <= '0;
-      if (read_access) begin
-        if (lane_access && !lane_hole) begin
-          rbus_rdata[15:0] <= lane_counter[lane_select];
-        end
-        if (au4_hit && !rbus_addr[6]) begin
-          rbus_rdata <= au4_total[31:0];
-        end
-        if (au4_hit && rbus_addr[6]) begin
-          rbus_rdata <= au4_total[63:32];
-        end
-        if (channel_hit) begin
-          rbus_rdata[15:0] <= channel_value;
-        end
+      if (lane_access && read_access && !lane_hole) begin
+        rbus_rdata[15:0] <= lane_counter[lane_select];
+      end
+      if (au4_read_answer[0]) begin
+        rbus_rdata <= au4_read_word[0];
+      end
+      if (au4_read_answer[1]) begin
+        rbus_rdata <= au4_read_word[1];
+      end
+      if (channel_read_stage) begin
+        rbus_rdata[15:0] <= channel_base;
       end
     end
   end
