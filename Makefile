@@ -25,7 +25,7 @@ BUILD    := build
 SYNTH    := $(BUILD)/synth
 LAYOUT   := $(BUILD)/layout
 PICTURES := $(BUILD)/pictures
-EQUIV    := $(realpath $(BUILD))/equiv
+EQUIV    := $(shell mkdir -p $(BUILD)/ && cd $(BUILD)/ && pwd -P)/equiv
 
 export PLATFORM_DIR MACROS THREADS DEMAP_CHANNELS
 
