@@ -6,7 +6,7 @@
 include tools/tools.mk
 
 TOP            := ptr_analyzer
-DEMAP_CHANNELS ?= 64
+DEMAP_CHANNELS ?= 32
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 MACROS         := fakeram_256x64 fakeram7_2048x39 fakeregfile_64x64 fakeram7_64x28
 MACRO_LIBS     := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)

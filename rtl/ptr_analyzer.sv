@@ -6,7 +6,7 @@
 module ptr_analyzer
   import ptr_pkg::*;
 #(
-  parameter int DEMAP_CHANNELS = 64
+  parameter int DEMAP_CHANNELS = 32
 ) (
   // Lane 0
   input  logic        rx_clk0,

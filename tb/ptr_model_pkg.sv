@@ -18,7 +18,7 @@ package ptr_model_pkg;
   localparam int VC12_BYTES     = 140;
   localparam int AU4_RANGE      = 783;
   localparam int TU12_RANGE     = 140;
-  localparam int CHANNELS       = 64;
+  localparam int CHANNELS       = 32;
   localparam int MAX_FRAMES     = 512;
 
   localparam logic [9:0]  I_MASK       = 10'h2AA;
