@@ -57,8 +57,8 @@ proc read_timing {} {
   read_sdc $sdc_func
   source $platform/setRC.tcl
 
-  # Repair may size flops only within LVT DFFHQNx1 and SDFHx1, the cells
-  # that synthesis and the scan swap chose.
+  # Repair keeps every flop an LVT SDFHx1, the scan twin that the swap put
+  # in, and the platform's fractional sizes stay barred.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* SDFL* SDFHx2* SDFHx3* SDFHx4*
     SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_SL}
 }
@@ -71,7 +71,6 @@ set site         asap7sc7p5t
 set tap_cell     TAPCELL_ASAP7_75t_L
 set flop_cell    DFFHQNx1_ASAP7_75t_L
 set scan_cell    SDFHx1_ASAP7_75t_L
-set buffer_cell  BUFx4_ASAP7_75t_L
 
 proc set_layers {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
