@@ -214,7 +214,6 @@ module au4_interpreter
   logic [AU4_COUNT-1:0][1:0] next_phase;
   logic [AU4_COUNT-1:0]      next_known;
   logic [AU4_COUNT-1:0]      v1_armed;
-  logic [AU4_COUNT-1:0]      v2_open;
   logic [AU4_COUNT-1:0][7:0] b3_sum;
   logic [AU4_COUNT-1:0][7:0] b3_previous;
   logic [AU4_COUNT-1:0][1:0] b3_stage;
@@ -273,7 +272,7 @@ module au4_interpreter
   logic [1:0][1:0] s1_state;
   logic [1:0][1:0] s1_phase;
   logic [1:0]      s1_phase_known;
-  logic [1:0]      s1_v2_open;
+  logic [1:0]      s1_v1_armed;
   logic [1:0][7:0] s1_b3_previous;
   logic [1:0][1:0] s1_b3_stage;
 
@@ -312,7 +311,7 @@ module au4_interpreter
       s1_state[b]             <= pointer_state[index];
       s1_phase[b]             <= phase[index];
       s1_phase_known[b]       <= phase_known[index];
-      s1_v2_open[b]           <= v2_open[index];
+      s1_v1_armed[b]          <= v1_armed[index];
       s1_b3_previous[b]       <= b3_previous[index];
       s1_b3_stage[b]          <= b3_stage[index];
     end
@@ -344,7 +343,7 @@ module au4_interpreter
   logic [1:0][2:0] s2_hold;
   logic [1:0][1:0] s2_phase;
   logic [1:0]      s2_phase_known;
-  logic [1:0]      s2_v2_open;
+  logic [1:0]      s2_v1_armed;
   logic [1:0][7:0] s2_b3_previous;
   logic [1:0][1:0] s2_b3_stage;
 
@@ -419,7 +418,7 @@ module au4_interpreter
       s2_state[b]       <= s1_state[b];
       s2_phase[b]       <= s1_phase[b];
       s2_phase_known[b] <= s1_phase_known[b];
-      s2_v2_open[b]     <= s1_v2_open[b];
+      s2_v1_armed[b]    <= s1_v1_armed[b];
       s2_b3_previous[b] <= s1_b3_previous[b];
       s2_b3_stage[b]    <= s1_b3_stage[b];
     end
@@ -517,7 +516,7 @@ module au4_interpreter
     assign tu_number = s2_vc4_column[b][5:0] + {4'd0, tu_column_group} + 6'd55;
 
     assign lone_v2 = (s2_vc4_row[b] == 4'd0) && (tu_column_group == 2'd0)
-                  && (s2_phase[b] == 2'd1) && !s2_v2_open[b];
+                  && (s2_phase[b] == 2'd1) && !s2_v1_armed[b];
 
     // Pointer decisions
     assign difference = s2_value[b] ^ s2_pointer[b];
@@ -1243,21 +1242,19 @@ module au4_interpreter
     end
   end
 
-  // A V1 multiframe arms the next V2 multiframe. Every change of state
-  // disarms it, because the TU-12s start again from their own V1.
+  // A V1 multiframe arms the V2 multiframe that follows it, and the VC-4
+  // after that V2 multiframe disarms it. Every change of state disarms it,
+  // because the TU-12s start again from their own V1.
   always_ff @(posedge clk) begin
     for (int a = 0; a < AU4_COUNT; a++) begin
       if (!rst_n) begin
         v1_armed[a] <= 1'b0;
-        v2_open[a]  <= 1'b0;
       end else if (state_write[a]) begin
         v1_armed[a] <= 1'b0;
-        v2_open[a]  <= 1'b0;
       end else if (pipe_hit[a] && update_j1[a % 2] && next_known[a]) begin
-        v2_open[a] <= v1_armed[a] && (next_phase[a] == 2'd1);
         if (next_phase[a] == 2'd0) begin
           v1_armed[a] <= 1'b1;
-        end else if (next_phase[a] == 2'd1) begin
+        end else if (phase[a] == 2'd1) begin
           v1_armed[a] <= 1'b0;
         end
       end
