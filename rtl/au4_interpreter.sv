@@ -275,6 +275,9 @@ module au4_interpreter
   logic [1:0]      s1_v1_armed;
   logic [1:0][7:0] s1_b3_previous;
   logic [1:0][1:0] s1_b3_stage;
+  logic [1:0][1:0] s1_next_phase;
+  logic [1:0]      s1_next_known;
+  logic [1:0][7:0] s1_b3_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -314,6 +317,9 @@ module au4_interpreter
       s1_v1_armed[b]          <= v1_armed[index];
       s1_b3_previous[b]       <= b3_previous[index];
       s1_b3_stage[b]          <= b3_stage[index];
+      s1_next_phase[b]        <= next_phase[index];
+      s1_next_known[b]        <= next_known[index];
+      s1_b3_sum[b]            <= b3_sum[index];
     end
   end
 
@@ -346,6 +352,9 @@ module au4_interpreter
   logic [1:0]      s2_v1_armed;
   logic [1:0][7:0] s2_b3_previous;
   logic [1:0][1:0] s2_b3_stage;
+  logic [1:0][1:0] s2_next_phase;
+  logic [1:0]      s2_next_known;
+  logic [1:0][7:0] s2_b3_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -421,6 +430,9 @@ module au4_interpreter
       s2_v1_armed[b]    <= s1_v1_armed[b];
       s2_b3_previous[b] <= s1_b3_previous[b];
       s2_b3_stage[b]    <= s1_b3_stage[b];
+      s2_next_phase[b]  <= s1_next_phase[b];
+      s2_next_known[b]  <= s1_next_known[b];
+      s2_b3_sum[b]      <= s1_b3_sum[b];
     end
   end
 
@@ -457,6 +469,10 @@ module au4_interpreter
   logic [1:0]      update_j1;
   logic [1:0]      update_h4;
   logic [1:0][1:0] update_b3_stage;
+  logic [1:0][1:0] update_phase;
+  logic [1:0][1:0] update_next_phase;
+  logic [1:0]      update_next_known;
+  logic [1:0][7:0] update_b3_sum;
   logic [1:0][7:0] update_byte;
 
   always_ff @(posedge clk) begin
@@ -623,10 +639,14 @@ module au4_interpreter
     end
 
     always_ff @(posedge clk) begin
-      update_h1_value[b] <= {s2_h1_class[b], s2_byte[b][1:0]};
-      update_anomaly[b]  <= anomaly;
-      update_hold[b]     <= hold_next;
-      update_byte[b]     <= s2_byte[b];
+      update_h1_value[b]   <= {s2_h1_class[b], s2_byte[b][1:0]};
+      update_anomaly[b]    <= anomaly;
+      update_hold[b]       <= hold_next;
+      update_byte[b]       <= s2_byte[b];
+      update_phase[b]      <= s2_phase[b];
+      update_next_phase[b] <= s2_next_phase[b];
+      update_next_known[b] <= s2_next_known[b];
+      update_b3_sum[b]     <= s2_b3_sum[b];
 
       if (increment) begin
         if (s2_pointer_remainder[b] != REMAINDER_LAST) begin
@@ -1074,120 +1094,72 @@ module au4_interpreter
   // Per-AU-4 state updates
   // ==========================================================================
 
-  // The word in the issue register only gates its own pair, so it reaches
-  // the enables through a decode rather than through side_go.
-  logic [AU4_COUNT-1:0] pipe_hit;
-  logic [AU4_COUNT-1:0] side_hit;
+  // Every field has three write ports: the two bytes of the word in the
+  // update stage, at AU-4s {update_pair, b}, and the side write at
+  // side_index. A side write never shares a cycle with a pipeline write of
+  // the same field, so the order of the ports below is only a tie-break.
+  // A write that builds on the old value (phase, B3 sum) takes it from the
+  // copy selected in stage 1, which is exact because nothing else writes
+  // the pair while its word is in flight.
+  logic [1:0][5:0] update_index;
 
-  always_comb begin
-    for (int a = 0; a < AU4_COUNT; a++) begin
-      pipe_hit[a] = update_pair == 5'(a >> 1);
-      side_hit[a] = side_ready && (side_index == 6'(a))
-                 && !(issue.valid && (issue_pair == 5'(a >> 1)));
-    end
-  end
-
-  // One write port per field and parity. A side write never shares a cycle
-  // with a pipeline write to the same fields, so the data needs no priority.
-  logic [1:0][3:0] write_row;
-  logic [1:0][6:0] write_remainder;
-  logic [1:0][1:0] write_state;
-  logic [1:0][2:0] write_hold;
-  logic [1:0]      write_pending;
-  logic [1:0]      write_live;
-  logic [1:0][1:0] write_next_phase;
-  logic [1:0]      write_next_known;
-  logic [1:0][1:0] write_b3_stage;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      if (side_ready) begin
-        write_row[b]        = side_row;
-        write_remainder[b]  = side_remainder;
-        write_state[b]      = side_state;
-        write_hold[b]       = HOLD_SET;
-        write_pending[b]    = 1'b0;
-        write_live[b]       = side_live;
-        write_next_phase[b] = side_phase;
-        write_next_known[b] = side_known;
-        write_b3_stage[b]   = 2'd0;
-      end else begin
-        write_row[b]        = update_row[b];
-        write_remainder[b]  = update_remainder[b];
-        write_state[b]      = PTR_NORMAL;
-        write_hold[b]       = update_hold[b];
-        write_pending[b]    = update_anomaly[b];
-        write_live[b]       = 1'b0;
-        write_next_phase[b] = update_byte[b][1:0];
-        write_next_known[b] = update_h4[b];
-        write_b3_stage[b]   = update_j1[b] ? update_b3_stage[b] : 2'd0;
-      end
-    end
-  end
-
-  logic [AU4_COUNT-1:0] pointer_write;
-  logic [AU4_COUNT-1:0] state_write;
-  logic [AU4_COUNT-1:0] hold_write;
-  logic [AU4_COUNT-1:0] pending_write;
-  logic [AU4_COUNT-1:0] live_write;
-  logic [AU4_COUNT-1:0] next_phase_write;
-  logic [AU4_COUNT-1:0] next_known_write;
-  logic [AU4_COUNT-1:0] b3_stage_write;
-
-  always_comb begin
-    for (int a = 0; a < AU4_COUNT; a++) begin
-      pointer_write[a]    = (pipe_hit[a] && update_pointer[a % 2]) || (side_hit[a] && side_pointer);
-      state_write[a]      = (pipe_hit[a] && update_new_data[a % 2]) || (side_hit[a] && side_state_write);
-      hold_write[a]       = (pipe_hit[a] && update_h2[a % 2]) || (side_hit[a] && side_hold);
-      pending_write[a]    = (pipe_hit[a] && update_h2[a % 2]) || (side_hit[a] && side_clear_pending);
-      live_write[a]       = (pipe_hit[a] && update_h2[a % 2] && !update_anomaly[a % 2])
-                         || (side_hit[a] && side_live_write);
-      next_phase_write[a] = (pipe_hit[a] && update_h4[a % 2]) || (side_hit[a] && side_phase_write);
-      next_known_write[a] = (pipe_hit[a] && (update_h4[a % 2] || update_enter_normal[a % 2]))
-                         || (side_hit[a] && side_phase_write);
-      b3_stage_write[a]   = (pipe_hit[a] && (update_j1[a % 2] || update_new_data[a % 2]))
-                         || (side_hit[a] && side_clear_b3);
-    end
-  end
+  assign update_index[0] = {update_pair, 1'b0};
+  assign update_index[1] = {update_pair, 1'b1};
 
   // Pointer, state and hold-off
   always_ff @(posedge clk) begin
-    for (int a = 0; a < AU4_COUNT; a++) begin
-      if (!rst_n) begin
-        pointer_row[a]       <= '0;
-        pointer_remainder[a] <= '0;
-      end else if (pointer_write[a]) begin
-        pointer_row[a]       <= write_row[a % 2];
-        pointer_remainder[a] <= write_remainder[a % 2];
+    if (!rst_n) begin
+      pointer_row       <= '0;
+      pointer_remainder <= '0;
+      pointer_state     <= {AU4_COUNT{PTR_LOP}};
+      hold              <= {AU4_COUNT{HOLD_CLEAR}};
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (update_pointer[b]) begin
+          pointer_row[update_index[b]]       <= update_row[b];
+          pointer_remainder[update_index[b]] <= update_remainder[b];
+        end
+        if (update_new_data[b]) begin
+          pointer_state[update_index[b]] <= PTR_NORMAL;
+        end
+        if (update_h2[b]) begin
+          hold[update_index[b]] <= update_hold[b];
+        end
       end
 
-      if (!rst_n) begin
-        pointer_state[a] <= PTR_LOP;
-      end else if (state_write[a]) begin
-        pointer_state[a] <= write_state[a % 2];
+      if (side_go && side_pointer) begin
+        pointer_row[side_index]       <= side_row;
+        pointer_remainder[side_index] <= side_remainder;
       end
-
-      if (!rst_n) begin
-        hold[a] <= HOLD_CLEAR;
-      end else if (hold_write[a]) begin
-        hold[a] <= write_hold[a % 2];
+      if (side_go && side_state_write) begin
+        pointer_state[side_index] <= side_state;
+      end
+      if (side_go && side_hold) begin
+        hold[side_index] <= HOLD_SET;
       end
     end
   end
 
   // Pending request and run
   always_ff @(posedge clk) begin
-    for (int a = 0; a < AU4_COUNT; a++) begin
-      if (!rst_n) begin
-        pending[a] <= 1'b0;
-      end else if (pending_write[a]) begin
-        pending[a] <= write_pending[a % 2];
+    if (!rst_n) begin
+      pending  <= '0;
+      run_live <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (update_h2[b]) begin
+          pending[update_index[b]] <= update_anomaly[b];
+        end
+        if (update_h2[b] && !update_anomaly[b]) begin
+          run_live[update_index[b]] <= 1'b0;
+        end
       end
 
-      if (!rst_n) begin
-        run_live[a] <= 1'b0;
-      end else if (live_write[a]) begin
-        run_live[a] <= write_live[a % 2];
+      if (side_go && side_clear_pending) begin
+        pending[side_index] <= 1'b0;
+      end
+      if (side_go && side_live_write) begin
+        run_live[side_index] <= side_live;
       end
     end
   end
@@ -1195,50 +1167,67 @@ module au4_interpreter
   // Captured pointer bytes. Only the class bits are reset, so an H2 without
   // its H1 counts as invalid.
   always_ff @(posedge clk) begin
-    for (int a = 0; a < AU4_COUNT; a++) begin
-      if (!rst_n) begin
+    if (!rst_n) begin
+      for (int a = 0; a < AU4_COUNT; a++) begin
         captured_h1[a][3:2] <= H1_INVALID;
-      end else if (pipe_hit[a] && update_h1[a % 2]) begin
-        captured_h1[a] <= update_h1_value[a % 2];
       end
-      if (pipe_hit[a] && update_h2[a % 2]) begin
-        captured_h2[a] <= update_byte[a % 2];
-      end
-    end
-  end
-
-  // Multiframe phase
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < AU4_COUNT; a++) begin
-      if (!rst_n) begin
-        phase_known[a] <= 1'b0;
-      end else if (pipe_hit[a] && update_j1[a % 2]) begin
-        phase_known[a] <= next_known[a];
-      end else if (pipe_hit[a] && update_enter_normal[a % 2]) begin
-        phase_known[a] <= 1'b0;
-      end else if (side_hit[a] && side_phase_write) begin
-        phase_known[a] <= side_known;
-      end
-
-      if (!rst_n) begin
-        next_known[a] <= 1'b0;
-      end else if (next_known_write[a]) begin
-        next_known[a] <= write_next_known[a % 2];
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (update_h1[b]) begin
+          captured_h1[update_index[b]] <= update_h1_value[b];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int a = 0; a < AU4_COUNT; a++) begin
-      if (pipe_hit[a] && update_j1[a % 2]) begin
-        phase[a] <= next_phase[a];
-      end else if (side_hit[a] && side_phase_write) begin
-        phase[a] <= side_phase;
+    for (int b = 0; b < 2; b++) begin
+      if (update_h2[b]) begin
+        captured_h2[update_index[b]] <= update_byte[b];
       end
+    end
+  end
 
-      if (next_phase_write[a]) begin
-        next_phase[a] <= write_next_phase[a % 2];
+  // Multiframe phase. Here the pipeline ports come last, as a J1 or an entry
+  // into NORMAL outranks a side write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_known <= '0;
+      next_known  <= '0;
+    end else begin
+      if (side_go && side_phase_write) begin
+        phase_known[side_index] <= side_known;
       end
+      for (int b = 0; b < 2; b++) begin
+        if (update_j1[b]) begin
+          phase_known[update_index[b]] <= update_next_known[b];
+        end else if (update_enter_normal[b]) begin
+          phase_known[update_index[b]] <= 1'b0;
+        end
+        if (update_h4[b] || update_enter_normal[b]) begin
+          next_known[update_index[b]] <= update_h4[b];
+        end
+      end
+      if (side_go && side_phase_write) begin
+        next_known[side_index] <= side_known;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_go && side_phase_write) begin
+      phase[side_index] <= side_phase;
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (update_j1[b]) begin
+        phase[update_index[b]] <= update_next_phase[b];
+      end
+      if (update_h4[b]) begin
+        next_phase[update_index[b]] <= update_byte[b][1:0];
+      end
+    end
+    if (side_go && side_phase_write) begin
+      next_phase[side_index] <= side_phase;
     end
   end
 
@@ -1246,42 +1235,52 @@ module au4_interpreter
   // after that V2 multiframe disarms it. Every change of state disarms it,
   // because the TU-12s start again from their own V1.
   always_ff @(posedge clk) begin
-    for (int a = 0; a < AU4_COUNT; a++) begin
-      if (!rst_n) begin
-        v1_armed[a] <= 1'b0;
-      end else if (state_write[a]) begin
-        v1_armed[a] <= 1'b0;
-      end else if (pipe_hit[a] && update_j1[a % 2] && next_known[a]) begin
-        if (next_phase[a] == 2'd0) begin
-          v1_armed[a] <= 1'b1;
-        end else if (phase[a] == 2'd1) begin
-          v1_armed[a] <= 1'b0;
+    if (!rst_n) begin
+      v1_armed <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (update_new_data[b]) begin
+          v1_armed[update_index[b]] <= 1'b0;
+        end else if (update_j1[b] && update_next_known[b]) begin
+          if (update_next_phase[b] == 2'd0) begin
+            v1_armed[update_index[b]] <= 1'b1;
+          end else if (update_phase[b] == 2'd1) begin
+            v1_armed[update_index[b]] <= 1'b0;
+          end
         end
+      end
+      if (side_go && side_state_write) begin
+        v1_armed[side_index] <= 1'b0;
       end
     end
   end
 
   // B3 running sums
   always_ff @(posedge clk) begin
-    for (int a = 0; a < AU4_COUNT; a++) begin
-      if (pipe_hit[a] && update_vc4[a % 2]) begin
-        if (update_j1[a % 2]) begin
-          b3_sum[a]      <= update_byte[a % 2];
-          b3_previous[a] <= b3_sum[a];
-        end else begin
-          b3_sum[a] <= b3_sum[a] ^ update_byte[a % 2];
-        end
+    for (int b = 0; b < 2; b++) begin
+      if (update_vc4[b] && update_j1[b]) begin
+        b3_sum[update_index[b]]      <= update_byte[b];
+        b3_previous[update_index[b]] <= update_b3_sum[b];
+      end else if (update_vc4[b]) begin
+        b3_sum[update_index[b]] <= update_b3_sum[b] ^ update_byte[b];
       end
     end
   end
 
   // A B3 is checked only after a whole VC-4 was summed in NORMAL
   always_ff @(posedge clk) begin
-    for (int a = 0; a < AU4_COUNT; a++) begin
-      if (!rst_n) begin
-        b3_stage[a] <= 2'd0;
-      end else if (b3_stage_write[a]) begin
-        b3_stage[a] <= write_b3_stage[a % 2];
+    if (!rst_n) begin
+      b3_stage <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (update_j1[b]) begin
+          b3_stage[update_index[b]] <= update_b3_stage[b];
+        end else if (update_new_data[b]) begin
+          b3_stage[update_index[b]] <= 2'd0;
+        end
+      end
+      if (side_go && side_clear_b3) begin
+        b3_stage[side_index] <= 2'd0;
       end
     end
   end
