@@ -37,7 +37,8 @@ module event_queue
   localparam int DEPTH   = 32;
   localparam int BANKS   = 4;
   localparam int ENTRIES = DEPTH / BANKS;
-  localparam int SOURCES = 36;
+  localparam int SOURCES = 5;
+  localparam int LINE_SOURCES = 36;
 
   localparam logic [13:0] LOST_LIMIT  = 14'h3fff;
   localparam logic [15:0] COUNT_LIMIT = 16'hffff;
@@ -48,10 +49,10 @@ module event_queue
 
   // Source index is lane * 9 + bit of line_events_t, so that the event code
   // is 9 minus the bit (lock_lost is bit 8 and code 1).
-  logic [SOURCES-1:0] line_pulse;
-  logic [SOURCES-1:0] line_pending;
-  logic [SOURCES-1:0] line_taken;
-  logic [SOURCES-1:0] line_merged;
+  logic [LINE_SOURCES-1:0] line_pulse;
+  logic [LINE_SOURCES-1:0] line_pending;
+  logic [LINE_SOURCES-1:0] line_taken;
+  logic [LINE_SOURCES-1:0] line_merged;
   logic [31:0]        previous_time;
 
   always_comb begin
@@ -67,7 +68,7 @@ module event_queue
   always_comb begin
     line_found  = 1'b0;
     line_source = '0;
-    for (int source = SOURCES - 1; source >= 0; source--) begin
+    for (int source = LINE_SOURCES - 1; source >= 0; source--) begin
       if (line_pending[source]) begin
         line_found  = 1'b1;
         line_source = 6'(source);
@@ -140,21 +141,20 @@ module event_queue
   // The four pipeline records come first and are never stalled. The lost
   // record, the slow record and a line record share one further source that
   // takes a slot only when the pipeline left one free.
-  logic                          inner_valid;
-  event_record_t                 inner_record;
-  logic [4:0]                    source_valid;
-  event_record_t [4:0]           source_record;
-  logic [4:0][2:0]               source_rank;
-  logic [2:0]                    slots;
-  logic [4:0]                    source_written;
-  logic [2:0]                    write_count;
-  logic [2:0]                    drop_count;
+  logic                            inner_valid;
+  event_record_t                   inner_record;
+  logic [SOURCES-1:0]              source_valid;
+  event_record_t [SOURCES-1:0]     source_record;
+  logic [SOURCES-1:0][SOURCES-1:0] source_rank;
+  logic [2:0]                      lower_count;
+  logic [SOURCES-1:0]              source_written;
+  logic [3:0]                      drop_flags;
 
-  logic [5:0]                    count;
-  logic [5:0]                    count_kept;
-  logic [4:0]                    write_pointer;
-  logic [4:0]                    read_pointer;
-  logic                          output_taken;
+  logic [5:0]                      count;
+  logic [5:0]                      count_kept;
+  logic [3:0]                      room;
+  logic [4:0]                      write_pointer;
+  logic                            output_taken;
 
   always_comb begin
     inner_valid = lost_pending || slow_held || line_held;
@@ -169,33 +169,51 @@ module event_queue
     source_valid  = {inner_valid, tu12_valid, au4_valid};
     source_record = {inner_record, tu12_record, au4_record};
 
-    source_rank[0] = 3'd0;
-    source_rank[1] = {2'd0, source_valid[0]};
-    source_rank[2] = source_rank[1] + {2'd0, source_valid[1]};
-    source_rank[3] = source_rank[2] + {2'd0, source_valid[2]};
-    source_rank[4] = source_rank[3] + {2'd0, source_valid[3]};
+    // One-hot rank among the valid sources
+    for (int source = 0; source < SOURCES; source++) begin
+      lower_count = '0;
+      for (int other = 0; other < source; other++) begin
+        lower_count = lower_count + {2'd0, source_valid[other]};
+      end
+      source_rank[source] = SOURCES'(1) << lower_count;
+    end
 
-    // Free entries after the word taken last cycle is retired
+    // Room for ranks 0 to 3, taken from the registers alone
     count_kept = count - {5'd0, output_taken};
-    if (count_kept > 6'(DEPTH - 4)) begin
-      slots = 3'(6'(DEPTH) - count_kept);
-    end else begin
-      slots = 3'd4;
+    for (int rank = 0; rank < 4; rank++) begin
+      room[rank] = (count_kept <= 6'(DEPTH - 1 - rank));
     end
 
-    for (int source = 0; source < 5; source++) begin
-      source_written[source] = source_valid[source] && (source_rank[source] < slots);
-    end
-
-    write_count = '0;
-    drop_count  = '0;
-    for (int source = 0; source < 5; source++) begin
-      write_count = write_count + {2'd0, source_written[source]};
-    end
-    for (int source = 0; source < 4; source++) begin
-      drop_count = drop_count + {2'd0, source_valid[source] && !source_written[source]};
+    for (int source = 0; source < SOURCES; source++) begin
+      source_written[source] = source_valid[source] && ((source_rank[source][3:0] & room) != '0);
     end
   end
+
+  // The sums for each write count come from registers alone, and the count
+  // only picks one of them.
+  logic [3:0] rank_used;
+  logic [5:0] count_next;
+  logic [4:0] write_pointer_next;
+
+  always_comb begin
+    for (int rank = 0; rank < 4; rank++) begin
+      rank_used[rank] = 1'b0;
+      for (int source = 0; source < SOURCES; source++) begin
+        rank_used[rank] = rank_used[rank] || (source_valid[source] && source_rank[source][rank]);
+      end
+    end
+    count_next         = count_kept;
+    write_pointer_next = write_pointer;
+    for (int rank = 0; rank < 4; rank++) begin
+      if (rank_used[rank] && room[rank]) begin
+        count_next         = count_kept + 6'(rank + 1);
+        write_pointer_next = write_pointer + 5'(rank + 1);
+      end
+    end
+  end
+
+  // Pipeline records without a slot
+  assign drop_flags = source_valid[3:0] & ~source_written[3:0];
 
   logic inner_written;
   logic lost_written;
@@ -252,46 +270,146 @@ module event_queue
   // ==========================================================================
 
   // Entry n of the FIFO is in bank n mod 4, so the up to four records of one
-  // cycle land in four different banks.
+  // cycle land in four different banks. A bank takes the source whose rank
+  // matches its distance from the write pointer. The write is registered
+  // first and reaches the bank a cycle later.
   logic [BANKS-1:0][ENTRIES-1:0][63:0] memory;
+  logic [BANKS-1:0]                    stage_write;
+  logic [BANKS-1:0][2:0]               stage_entry;
+  logic [BANKS-1:0][63:0]              stage_data;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic [1:0]  offset;
-    logic [2:0]  entry;
-    logic        bank_write;
-    logic [63:0] bank_data;
+    logic [1:0]         offset;
+    logic [SOURCES-1:0] bank_select;
+    logic [63:0]        bank_data;
 
     always_comb begin
-      offset     = 2'(bank) - write_pointer[1:0];
-      entry      = 3'((write_pointer + {3'd0, offset}) >> 2);
-      bank_write = 1'b0;
-      bank_data  = source_record[4];
-      for (int source = 0; source < 5; source++) begin
-        if (source_written[source] && (source_rank[source] == {1'b0, offset})) begin
-          bank_write = 1'b1;
-          bank_data  = source_record[source];
-        end
+      offset = 2'(bank) - write_pointer[1:0];
+      for (int source = 0; source < SOURCES; source++) begin
+        bank_select[source] = source_valid[source] && source_rank[source][{1'b0, offset}];
+      end
+      bank_data = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        bank_data = bank_data | ({64{bank_select[source]}} & source_record[source]);
       end
     end
 
     always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_write[bank] <= 1'b0;
+      end else begin
+        stage_write[bank] <= (bank_select != '0) && room[offset];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      stage_entry[bank] <= 3'((write_pointer + {3'd0, offset}) >> 2);
+      stage_data[bank]  <= bank_data;
+    end
+
+    always_ff @(posedge clk) begin
       for (int slot = 0; slot < ENTRIES; slot++) begin
-        if (bank_write && (entry == 3'(slot))) begin
-          memory[bank][slot] <= bank_data;
+        if (stage_write[bank] && (stage_entry[bank] == 3'(slot))) begin
+          memory[bank][slot] <= stage_data[bank];
         end
       end
     end
   end
 
+  // fetch_pointer runs two entries ahead of the head
+  logic [4:0] fetch_pointer;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count         <= '0;
       write_pointer <= '0;
-      read_pointer  <= '0;
+      fetch_pointer <= 5'd2;
     end else begin
-      count         <= count_kept + {3'd0, write_count};
-      write_pointer <= write_pointer + {2'd0, write_count};
-      read_pointer  <= read_pointer + {4'd0, output_taken};
+      count         <= count_next;
+      write_pointer <= write_pointer_next;
+      fetch_pointer <= fetch_pointer + {4'd0, output_taken};
+    end
+  end
+
+  // ==========================================================================
+  // Next records
+  // ==========================================================================
+
+  // next_record holds copies of the first two FIFO entries after the word
+  // taken last cycle is retired. A record written into an empty FIFO is
+  // copied at once, so it is at event_valid two edges after it arrived.
+  logic [1:0][63:0] next_record;
+  logic [1:0]       next_valid;
+  logic [63:0]      first_record;
+  logic [63:0]      second_record;
+  logic             any_valid;
+  logic             two_valid;
+  logic             kept_none;
+  logic             kept_one;
+  logic             kept_more;
+
+  // An entry written last cycle is still in the bank write stage
+  logic [1:0]  fetch_bank;
+  logic [2:0]  fetch_entry;
+  logic [63:0] fetch_record;
+
+  assign fetch_bank  = fetch_pointer[1:0];
+  assign fetch_entry = fetch_pointer[4:2];
+
+  logic [BANKS-1:0][63:0] fetch_read;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (stage_write[bank] && (stage_entry[bank] == fetch_entry)) begin
+        fetch_read[bank] = stage_data[bank];
+      end else begin
+        fetch_read[bank] = memory[bank][fetch_entry];
+      end
+    end
+    fetch_record = fetch_read[fetch_bank];
+  end
+
+  always_comb begin
+    first_record  = '0;
+    second_record = '0;
+    any_valid     = 1'b0;
+    two_valid     = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (source_valid[source] && source_rank[source][0]) begin
+        first_record = first_record | source_record[source];
+        any_valid    = 1'b1;
+      end
+      if (source_valid[source] && source_rank[source][1]) begin
+        second_record = second_record | source_record[source];
+        two_valid     = 1'b1;
+      end
+    end
+    kept_none = (count_kept == 6'd0);
+    kept_one  = (count_kept == 6'd1);
+    kept_more = !kept_none && !kept_one;
+  end
+
+  always_ff @(posedge clk) begin
+    if (kept_none) begin
+      next_record[0] <= first_record;
+    end else if (output_taken) begin
+      next_record[0] <= next_record[1];
+    end
+    if (kept_none) begin
+      next_record[1] <= second_record;
+    end else if (kept_one) begin
+      next_record[1] <= first_record;
+    end else if (output_taken) begin
+      next_record[1] <= fetch_record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= '0;
+    end else begin
+      next_valid[0] <= !kept_none || any_valid;
+      next_valid[1] <= kept_more || (kept_one && any_valid) || (kept_none && two_valid);
     end
   end
 
@@ -299,19 +417,16 @@ module event_queue
   // Output
   // ==========================================================================
 
-  // output_taken marks a record loaded into the output register at the last
-  // edge. The FIFO retires it one cycle late, so event_ready drives nothing
-  // but the output register's enables. With an empty FIFO a record written
-  // at edge n + 1 is offered at once and is at event_valid after edge n + 2.
-  logic [4:0]  offer_pointer;
+  // event_ready drives only the output register's enables and output_taken.
+  // The word loaded at an edge is retired one cycle later, and until then
+  // the second next record is the one offered.
   logic        offer_valid;
   logic [63:0] offer_record;
   logic        output_load;
 
-  assign offer_pointer = read_pointer + {4'd0, output_taken};
-  assign offer_valid   = (count_kept != '0);
-  assign offer_record  = memory[offer_pointer[1:0]][offer_pointer[4:2]];
-  assign output_load   = !event_valid || event_ready;
+  assign offer_valid  = output_taken ? next_valid[1] : next_valid[0];
+  assign offer_record = output_taken ? next_record[1] : next_record[0];
+  assign output_load  = !event_valid || event_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,9 +435,7 @@ module event_queue
       output_taken <= 1'b0;
     end else begin
       if (output_load) begin
-        event_valid <= offer_valid;
-      end
-      if (output_load && offer_valid) begin
+        event_valid  <= offer_valid;
         event_record <= offer_record;
       end
       output_taken <= output_load && offer_valid;
@@ -333,16 +446,20 @@ module event_queue
   // Drop counts
   // ==========================================================================
 
-  // Drops are summed over two registered stages before they reach the lost
-  // count and EVENT_LOST, to keep the 36-source sum out of the grant path.
-  logic [2:0]         drop_fast;
-  logic [SOURCES-1:0] drop_merged;
-  logic [5:0]         drop_total;
-  logic [5:0]         drop_sum;
+  // Drops are registered as flags and summed a cycle later, before they
+  // reach the lost count and EVENT_LOST, to keep every sum out of the grant
+  // path.
+  logic [3:0]            drop_fast;
+  logic [LINE_SOURCES-1:0] drop_merged;
+  logic [5:0]            drop_total;
+  logic [5:0]            drop_sum;
 
   always_comb begin
-    drop_sum = {3'd0, drop_fast};
-    for (int source = 0; source < SOURCES; source++) begin
+    drop_sum = '0;
+    for (int source = 0; source < 4; source++) begin
+      drop_sum = drop_sum + {5'd0, drop_fast[source]};
+    end
+    for (int source = 0; source < LINE_SOURCES; source++) begin
       drop_sum = drop_sum + {5'd0, drop_merged[source]};
     end
   end
@@ -353,7 +470,7 @@ module event_queue
       drop_merged <= '0;
       drop_total  <= '0;
     end else begin
-      drop_fast   <= drop_count;
+      drop_fast   <= drop_flags;
       drop_merged <= line_merged;
       drop_total  <= drop_sum;
     end
