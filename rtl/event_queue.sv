@@ -111,10 +111,17 @@ module event_queue
   // Slow source
   // ==========================================================================
 
+  // The AU-4 context engine is never held. A record that finds the holding
+  // register still waiting for a slot is dropped and counted.
   logic          slow_held;
   event_record_t slow_hold;
+  logic          slow_written;
+  logic          slow_take;
+  logic          slow_dropped;
 
-  assign slow_ready = !slow_held;
+  assign slow_ready   = 1'b1;
+  assign slow_take    = slow_valid && (!slow_held || slow_written);
+  assign slow_dropped = slow_valid && slow_held && !slow_written;
 
   // ==========================================================================
   // Lost record
@@ -148,7 +155,7 @@ module event_queue
   logic [SOURCES-1:0][SOURCES-1:0] source_rank;
   logic [2:0]                      lower_count;
   logic [SOURCES-1:0]              source_written;
-  logic [3:0]                      drop_flags;
+  logic [4:0]                      drop_flags;
 
   logic [5:0]                      count;
   logic [5:0]                      count_kept;
@@ -212,12 +219,11 @@ module event_queue
     end
   end
 
-  // Pipeline records without a slot
-  assign drop_flags = source_valid[3:0] & ~source_written[3:0];
+  // Pipeline records without a slot and a slow record without a place
+  assign drop_flags = {slow_dropped, source_valid[3:0] & ~source_written[3:0]};
 
   logic inner_written;
   logic lost_written;
-  logic slow_written;
   logic line_written;
 
   assign inner_written = source_written[4];
@@ -232,7 +238,7 @@ module event_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slow_held <= 1'b0;
-    end else if (slow_valid && !slow_held) begin
+    end else if (slow_take) begin
       slow_held <= 1'b1;
     end else if (slow_written) begin
       slow_held <= 1'b0;
@@ -240,7 +246,7 @@ module event_queue
   end
 
   always_ff @(posedge clk) begin
-    if (slow_valid && !slow_held) begin
+    if (slow_take) begin
       slow_hold <= slow_record;
     end
   end
@@ -449,14 +455,14 @@ module event_queue
   // Drops are registered as flags and summed a cycle later, before they
   // reach the lost count and EVENT_LOST, to keep every sum out of the grant
   // path.
-  logic [3:0]            drop_fast;
+  logic [4:0]            drop_fast;
   logic [LINE_SOURCES-1:0] drop_merged;
   logic [5:0]            drop_total;
   logic [5:0]            drop_sum;
 
   always_comb begin
     drop_sum = '0;
-    for (int source = 0; source < 4; source++) begin
+    for (int source = 0; source < 5; source++) begin
       drop_sum = drop_sum + {5'd0, drop_fast[source]};
     end
     for (int source = 0; source < LINE_SOURCES; source++) begin
