@@ -38,7 +38,8 @@ module event_queue
   localparam int BANKS   = 4;
   localparam int ENTRIES = DEPTH / BANKS;
   localparam int SOURCES = 5;
-  localparam int LINE_SOURCES = 36;
+  localparam int CODES   = 9;
+  localparam int PAIRS   = CODES * (CODES - 1) / 2;
 
   localparam logic [13:0] LOST_LIMIT  = 14'h3fff;
   localparam logic [15:0] COUNT_LIMIT = 16'hffff;
@@ -47,31 +48,68 @@ module event_queue
   // Line events
   // ==========================================================================
 
-  // Source index is lane * 9 + bit of line_events_t, so that the event code
-  // is 9 minus the bit (lock_lost is bit 8 and code 1).
-  logic [LINE_SOURCES-1:0] line_pulse;
-  logic [LINE_SOURCES-1:0] line_pending;
-  logic [LINE_SOURCES-1:0] line_taken;
-  logic [LINE_SOURCES-1:0] line_merged;
-  logic [31:0]        previous_time;
+  // Bit b of a lane's line_events_t carries code 9 - b (lock_lost is bit 8
+  // and code 1). Each lane keeps one age bit per pair of its codes, set when
+  // the lower bit became pending first, so that its records are formed in
+  // the order of their events.
+  function automatic int pair_index(int first, int second);
+    return first * CODES - (first * (first + 1)) / 2 + second - first - 1;
+  endfunction
+
+  logic [3:0][CODES-1:0] line_pulse;
+  logic [3:0][CODES-1:0] line_pending;
+  logic [3:0][PAIRS-1:0] line_age;
+  logic [3:0][CODES-1:0] line_oldest;
+  logic [3:0][CODES-1:0] line_taken;
+  logic [3:0][CODES-1:0] line_staying;
+  logic [3:0][CODES-1:0] line_fresh;
+  logic [3:0][CODES-1:0] line_merged;
+  logic [31:0]           previous_time;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      line_pulse[lane * 9 +: 9] = line_events[lane];
+      line_pulse[lane] = line_events[lane];
     end
   end
 
-  // First pending source
+  // Oldest pending code of each lane
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int code = 0; code < CODES; code++) begin
+        line_oldest[lane][code] = line_pending[lane][code];
+        for (int other = 0; other < CODES; other++) begin
+          if (other < code) begin
+            if (line_pending[lane][other] && line_age[lane][pair_index(other, code)]) begin
+              line_oldest[lane][code] = 1'b0;
+            end
+          end else if (other > code) begin
+            if (line_pending[lane][other] && !line_age[lane][pair_index(code, other)]) begin
+              line_oldest[lane][code] = 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Lowest lane with a pending code
   logic       line_found;
-  logic [5:0] line_source;
+  logic [1:0] line_lane;
+  logic [3:0] line_bit;
 
   always_comb begin
-    line_found  = 1'b0;
-    line_source = '0;
-    for (int source = LINE_SOURCES - 1; source >= 0; source--) begin
-      if (line_pending[source]) begin
-        line_found  = 1'b1;
-        line_source = 6'(source);
+    line_found = 1'b0;
+    line_lane  = '0;
+    for (int lane = 3; lane >= 0; lane--) begin
+      if (line_pending[lane] != '0) begin
+        line_found = 1'b1;
+        line_lane  = 2'(lane);
+      end
+    end
+    line_bit = '0;
+    for (int code = 0; code < CODES; code++) begin
+      if (line_oldest[line_lane][code]) begin
+        line_bit = 4'(code);
       end
     end
   end
@@ -80,26 +118,36 @@ module event_queue
   logic          line_held;
   event_record_t line_record;
   logic          line_load;
-  logic [1:0]    line_lane;
-  logic [3:0]    line_bit;
 
   assign line_load = !line_held && line_found;
 
   always_comb begin
     line_taken = '0;
     if (line_load) begin
-      line_taken[line_source] = 1'b1;
+      line_taken[line_lane][line_bit] = 1'b1;
     end
-    line_merged = line_pulse & line_pending & ~line_taken;
-    line_lane   = 2'(line_source / 9);
-    line_bit    = 4'(line_source % 9);
+    line_staying = line_pending & ~line_taken;
+    line_merged  = line_pulse & line_staying;
+    line_fresh   = line_pulse & ~line_staying;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_pending <= '0;
     end else begin
-      line_pending <= (line_pending & ~line_taken) | line_pulse;
+      line_pending <= line_staying | line_pulse;
+    end
+  end
+
+  // Events of one cycle count the higher bit, the lower code, as older
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int first = 0; first < CODES - 1; first++) begin
+        for (int second = first + 1; second < CODES; second++) begin
+          line_age[lane][pair_index(first, second)] <= !line_fresh[lane][first]
+            && (line_age[lane][pair_index(first, second)] || line_fresh[lane][second]);
+        end
+      end
     end
   end
 
@@ -456,7 +504,7 @@ module event_queue
   // reach the lost count and EVENT_LOST, to keep every sum out of the grant
   // path.
   logic [4:0]            drop_fast;
-  logic [LINE_SOURCES-1:0] drop_merged;
+  logic [3:0][CODES-1:0] drop_merged;
   logic [5:0]            drop_total;
   logic [5:0]            drop_sum;
 
@@ -465,8 +513,10 @@ module event_queue
     for (int source = 0; source < 5; source++) begin
       drop_sum = drop_sum + {5'd0, drop_fast[source]};
     end
-    for (int source = 0; source < LINE_SOURCES; source++) begin
-      drop_sum = drop_sum + {5'd0, drop_merged[source]};
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int code = 0; code < CODES; code++) begin
+        drop_sum = drop_sum + {5'd0, drop_merged[lane][code]};
+      end
     end
   end
 
