@@ -36,3 +36,5 @@ Run                     RTL        Stage reached core_clk WNS  core_clk   Bounde
 "work tree" marks runs on RTL copied from the working tree while the units
 were being written, before they were committed. The last run is the figure
 of record for this stage; the goal there is core_clk no worse than -62 ps.
+The equivalence of the stitched netlist has not been proven yet; the record
+``equivalence`` lists the attempts.
