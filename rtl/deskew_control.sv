@@ -269,13 +269,19 @@ module deskew_control
     assign drained        = (state == LANE_DRAIN) && (depth[lane] == 11'd0);
 
     // Release rules by lane state
+    logic lane_member;
+    logic lane_ready;
+
+    assign member[lane] = lane_member;
+    assign ready[lane]  = lane_ready;
+
     always_comb begin
-      member[lane] = (state == LANE_ALIGNED) || (state == LANE_LAG) ||
-                     ((state == LANE_LEAD) && group_zero);
+      lane_member = (state == LANE_ALIGNED) || (state == LANE_LAG) ||
+                    ((state == LANE_LEAD) && group_zero);
       case (state)
-        LANE_ALIGNED: ready[lane] = at_least_two;
-        LANE_LEAD:    ready[lane] = at_frame_start && at_least_two;
-        default:      ready[lane] = 1'b0;
+        LANE_ALIGNED: lane_ready = at_least_two;
+        LANE_LEAD:    lane_ready = at_frame_start && at_least_two;
+        default:      lane_ready = 1'b0;
       endcase
       case (state)
         LANE_SOLO: solo_release = at_least_two;
@@ -354,7 +360,12 @@ module deskew_control
     // Pack four words per entry
     always_ff @(posedge clk) begin
       if (write_word) begin
-        pack[16*write_pointer[1:0] +: 16] <= word.data;
+        case (write_pointer[1:0])
+          2'd0:    pack[15:0]  <= word.data;
+          2'd1:    pack[31:16] <= word.data;
+          2'd2:    pack[47:32] <= word.data;
+          default: pack[63:48] <= word.data;
+        endcase
       end
     end
 
@@ -473,7 +484,18 @@ module deskew_control
     assign frame_start_hit = frame_start_unfetched && (fetch_pointer == frame_start_pointer);
     assign fetch           = (!head_valid[lane] || grant[lane]) && released &&
                              (in_pack || ram_hit);
-    assign fetch_data      = in_pack ? pack[16*slot +: 16] : ram_data[16*slot +: 16];
+    logic [63:0] fetch_entry;
+
+    assign fetch_entry = in_pack ? pack : ram_data;
+
+    always_comb begin
+      case (slot)
+        2'd0:    fetch_data = fetch_entry[15:0];
+        2'd1:    fetch_data = fetch_entry[31:16];
+        2'd2:    fetch_data = fetch_entry[47:32];
+        default: fetch_data = fetch_entry[63:48];
+      endcase
+    end
 
     // A read fetches the entry at the fetch pointer, or the next one while
     // the last word of the current entry leaves the cache.
