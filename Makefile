@@ -30,7 +30,7 @@ EQUIV    := $(shell mkdir -p $(BUILD)/ && cd $(BUILD)/ && pwd -P)/equiv
 export PLATFORM_DIR MACROS THREADS DEMAP_CHANNELS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place dplace pictures equiv check floorplan_check ci clean
+.PHONY: all synth floorplan place dplace pictures equiv check check-floorplan ci clean
 
 all: dplace pictures
 
@@ -155,15 +155,19 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-floorplan_check: | $(LAYOUT)/detail_place.odb
-	python3 scripts/check_floorplan.py --floorplan $(LAYOUT)/scan_swap.def \
-	  --placed $(LAYOUT)/detail_place.def --settings flow/settings.tcl --lef $(LEFS)
+PLACED_DEF ?= $(LAYOUT)/detail_place.def
 
-# The fast sign-off checks, the flow through placement with its own checks,
-# the equivalence proof, and the early sign-off on the placed DEF.
-ci: check floorplan_check equiv
-	signoff run signoff/$(TOP).toml --only lock,design,bench
-	signoff run signoff/$(TOP).toml --early $(LAYOUT)/detail_place.def
+check-floorplan: | $(LAYOUT)/detail_place.odb
+	mkdir -p $(BUILD)/check
+	python3 scripts/check_floorplan.py --floorplan $(LAYOUT)/scan_swap.def \
+	  --placed $(PLACED_DEF) --settings flow/settings.tcl --lef $(LEFS) \
+	  > $(BUILD)/check/floorplan.rpt; status=$$?; cat $(BUILD)/check/floorplan.rpt; exit $$status
+
+# The landing checks: the sign-off command's lock, design and bench checks,
+# the flow through placement with its own checks, the equivalence proof, the
+# early sign-off on the placed DEF, and the floorplan and scan check.
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/check $(BUILD)/pictures $(EQUIV)

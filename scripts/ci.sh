@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Landing checks: bench, placement, equivalence, floorplan
+# ============================================================================
+set -u
+
+config=signoff/ptr_analyzer.toml
+passed=0
+failed=0
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - started)) s)"
+    tail -n 40 "build/ci/$name.log"
+  fi
+  grep -E "^(SIGNOFF|FAIL|FIGURE)|^\s+(FAIL|OPEN)" "build/ci/$name.log" | head -n 40
+}
+
+# A damaged copy of the placed design must fail the floorplan check
+floorplan_rejects_damage() {
+  local placed=build/layout/detail_place.def
+  local damaged=build/ci/damaged.def
+  sed -e '/u_tu12\.g_bank\\\[1\\\]\.u_bank\.u_macro fakeram7_2048x39/s/ N ;/ S ;/' \
+      -e '/^    - scan_out\[0\] /,/;/s/FIXED ( [0-9]* \([0-9]*\) )/FIXED ( 100000 \1 )/' \
+      "$placed" > "$damaged"
+  if make --no-print-directory check-floorplan PLACED_DEF="$damaged"; then
+    echo "the damaged layout passed"
+    return 1
+  fi
+  grep -q "FAIL macro_legal/u_tu12" build/check/floorplan.rpt
+}
+
+step bench         signoff run "$config" --only lock,design,bench -j 8 --out build/signoff/ci_bench
+step place         make --no-print-directory dplace check
+step equiv         make --no-print-directory equiv
+step early         signoff run "$config" --early build/layout/detail_place.def -j 8
+step floorplan     make --no-print-directory check-floorplan
+step floorplan_bad floorplan_rejects_damage
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
