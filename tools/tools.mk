@@ -44,6 +44,10 @@ run_pnr = laypnr -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1) > 
 
 run_sim = poppy sim --seed $(2) -f $(1)
 
+# run_compiled TOP FOLDER SOURCES: a compiled two-state model of the bench.
+run_compiled = poppy verilate --binary --timing -j $(THREADS) --top-module $(1) \
+  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Mdir $(2) -o simulation $(3)
+
 # ============================================================================
 # Equivalence
 # ============================================================================
