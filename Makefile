@@ -30,7 +30,7 @@ EQUIV    := $(shell mkdir -p $(BUILD)/ && cd $(BUILD)/ && pwd -P)/equiv
 export PLATFORM_DIR MACROS THREADS DEMAP_CHANNELS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place dplace pictures equiv check check-floorplan ci clean
+.PHONY: all synth floorplan place dplace pictures equiv check check-floorplan latency ci clean
 
 all: dplace pictures
 
@@ -91,6 +91,36 @@ $(eval $(call layout_stage,detail_place,$(LAYOUT)/scan_stitch.sha,$(LAYOUT)/scan
 floorplan: $(LAYOUT)/scan_swap.odb
 place:     $(LAYOUT)/scan_stitch.odb
 dplace:    $(LAYOUT)/detail_place.odb
+
+# ============================================================================
+# Clock trees, repair and routing
+# ============================================================================
+
+CLOSING := $(FUNC_SDC) flow/closing.tcl tools/pnr_options.tcl
+
+$(eval $(call layout_stage,clock_tree,$(LAYOUT)/detail_place.sha,$(LAYOUT)/detail_place.odb,$(CLOSING)))
+$(eval $(call layout_stage,repair,$(LAYOUT)/clock_tree.sha,$(LAYOUT)/clock_tree.odb,$(CLOSING)))
+$(eval $(call layout_stage,global_route,$(LAYOUT)/repair.sha,$(LAYOUT)/repair.odb,$(CLOSING)))
+$(eval $(call layout_stage,detail_route,$(LAYOUT)/global_route.sha,$(LAYOUT)/global_route.odb,$(CLOSING)))
+
+.PHONY: cts repair groute droute clock_check
+
+cts:    $(LAYOUT)/clock_tree.odb
+repair: $(LAYOUT)/repair.odb
+groute: $(LAYOUT)/global_route.odb
+droute: $(LAYOUT)/detail_route.odb
+
+# Insertion delay and skew per clock, SRAM clock pins included, and the
+# spread of each Gray pointer bus, as the stage measured them at the slow
+# corner. The limits can be given on the command line.
+CLOCK_STAGE      ?= global_route
+MAX_INSERTION_PS ?= 350
+MAX_SKEW_PS      ?= 80
+MAX_GRAY_PS      ?= 200
+
+clock_check: | $(LAYOUT)/$(CLOCK_STAGE).odb
+	python3 scripts/check_clock_tree.py $(LAYOUT)/$(CLOCK_STAGE).clock.rpt \
+	  --max-insertion $(MAX_INSERTION_PS) --max-skew $(MAX_SKEW_PS) --max-gray-spread $(MAX_GRAY_PS)
 
 # ============================================================================
 # Checks
@@ -154,6 +184,28 @@ $(EQUIV)/equiv.pass: $(EQUIV)/inputs.sha | $(LAYOUT)/scan_stitch.odb
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# ============================================================================
+# Pointer-to-event latency
+# ============================================================================
+
+# The bench's latency run with a probe on the issue register and the event
+# port; LATENCY_LIMIT below 8 shows the check failing.
+LATENCY_LIMIT ?= 8
+BENCH_FILES   := tb/ptr_model_pkg.sv tb/ptr_analyzer_tb.sv
+MODEL_FILES   := $(sort $(wildcard $(RTL_DIR)/macro_models/*.sv))
+
+$(call stamp,latency/inputs,$(SIM_VERSION),$(RTL) $(MODEL_FILES) $(BENCH_FILES) tests/latency/latency_probe.sv)
+
+$(BUILD)/latency/simulation: $(BUILD)/latency/inputs.sha
+	$(call run_compiled,latency_probe,$(BUILD)/latency,$(RTL) $(MODEL_FILES) $(BENCH_FILES) \
+	  tests/latency/latency_probe.sv) > $(BUILD)/latency/build.log 2>&1
+
+latency: $(BUILD)/latency/simulation
+	$(BUILD)/latency/simulation +test=latency +limit=$(LATENCY_LIMIT) +period_ns=1.25 \
+	  > $(BUILD)/latency/latency.log 2>&1 || true
+	grep -E "^(PASS|FAIL) pointer_event_latency|^LATENCY" $(BUILD)/latency/latency.log
+	grep -q "^PASS pointer_event_latency" $(BUILD)/latency/latency.log
 
 PLACED_DEF ?= $(LAYOUT)/detail_place.def
 

@@ -40,12 +40,23 @@ floorplan_rejects_damage() {
   grep -q "FAIL macro_legal/u_tu12" build/check/floorplan.rpt
 }
 
+# A limit below the measured latency must fail the latency check
+latency_rejects_low_limit() {
+  if make --no-print-directory latency LATENCY_LIMIT=7; then
+    echo "the latency check passed under a limit of 7 cycles"
+    return 1
+  fi
+  grep -q "^FAIL pointer_event_latency" build/latency/latency.log
+}
+
 step bench         signoff run "$config" --only lock,design,bench -j 8 --out build/signoff/ci_bench
 step place         make --no-print-directory dplace check
 step equiv         make --no-print-directory equiv
 step early         signoff run "$config" --early build/layout/detail_place.def -j 8
 step floorplan     make --no-print-directory check-floorplan
 step floorplan_bad floorplan_rejects_damage
+step latency       make --no-print-directory latency
+step latency_bad   latency_rejects_low_limit
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
