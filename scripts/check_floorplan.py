@@ -23,6 +23,7 @@ PIN_KEEPOUT_UM = 4.0
 SIDE_KEEPOUT_UM = 1.0
 EDGE_REACH_UM = 6.0
 TOP_SIGNAL_LAYER = 7
+SLVT_LIMIT = 32.0
 # A lane's chain holds only that lane's flops, which sit above its own pins,
 # so lane 3 ends about half way across the south edge.
 CHAIN_END_REACH = 0.6
@@ -383,6 +384,14 @@ def check_chains(design):
           f"{len(stitched)} of {len(scan_flops)} scan flops on a chain")
 
 
+def check_threshold_mix(design, classes):
+    cells = [master for master, _ in design["components"].values()
+             if classes.get(master) == "CORE" and not master.startswith("TAPCELL")]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = 100.0 * slvt / max(len(cells), 1)
+    check("slvt_share", share <= SLVT_LIMIT, f"{share:.1f}% of {len(cells)} cells")
+
+
 def check_layers(settings_text):
     match = re.search(r"set_routing_layers\s+-signal\s+M(\d)-M(\d)(?:\s+-clock\s+M(\d)-M(\d))?", settings_text)
     if not match:
@@ -423,6 +432,7 @@ def main():
     check_region_density(placed, sizes, classes, boxes)
     check_pins(placed)
     check_chains(placed)
+    check_threshold_mix(placed, classes)
     check_layers(settings_text)
 
     for name, passed, figure in results:
