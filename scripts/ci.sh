@@ -8,7 +8,15 @@ set -u
 config=signoff/ptr_analyzer.toml
 passed=0
 failed=0
+open=0
 mkdir -p build/ci
+
+# A step listed in signoff/pending under a key without a colon is a known
+# miss: its failure is printed as open, and its passing fails, so the list
+# stays true.
+listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
 
 step() {
   local name=$1
@@ -16,14 +24,23 @@ step() {
   local started=$SECONDS
   echo "=== $name"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - started)) s)"
+    if listed "$name"; then
+      failed=$((failed + 1))
+      echo "FAIL $name passes but is still listed in signoff/pending ($((SECONDS - started)) s)"
+    else
+      passed=$((passed + 1))
+      echo "PASS $name ($((SECONDS - started)) s)"
+    fi
+  elif listed "$name"; then
+    open=$((open + 1))
+    echo "OPEN $name fails as listed in signoff/pending ($((SECONDS - started)) s)"
+    tail -n 20 "build/ci/$name.log"
   else
     failed=$((failed + 1))
     echo "FAIL $name ($((SECONDS - started)) s)"
     tail -n 40 "build/ci/$name.log"
   fi
-  grep -E "^(SIGNOFF|FAIL|FIGURE)|^\s+(FAIL|OPEN)" "build/ci/$name.log" | head -n 40
+  grep -E "^(SIGNOFF|FAIL|FIGURE|PASS|OPEN)|^\s+(FAIL|OPEN)" "build/ci/$name.log" | head -n 40
 }
 
 # A damaged copy of the placed design must fail the floorplan check
@@ -58,5 +75,6 @@ step floorplan_bad floorplan_rejects_damage
 step latency       make --no-print-directory latency
 step latency_bad   latency_rejects_low_limit
 
+echo "$open open, as listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
