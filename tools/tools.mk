@@ -52,7 +52,13 @@ run_compiled = poppy verilate --binary --timing -j $(THREADS) --top-module $(1) 
 # Equivalence
 # ============================================================================
 
-EQUIV_TEMPLATE := tools/equiv.yaml.in
+# equiv_job NAME FOLDER: the job file FOLDER/NAME.yaml from its template.
+equiv_job = sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' \
+  -e "s|@LIBS@|$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)',)|" -e 's|,]|]|' \
+  tools/equiv_$(1).yaml.in > $(2)/$(1).yaml
 
-# run_equiv FOLDER: the job file lies in FOLDER and its inputs one folder below.
-run_equiv = cd $(1) && eqcheck --config job.yaml > equiv.log 2>&1
+# run_equiv NAME FOLDER: the job lies in FOLDER and its inputs one folder
+# below. Only exit 0 passes, since a fault can also end without an answer.
+run_equiv = $(call equiv_job,$(1),$(2)) && \
+  { cd $(2) && eqcheck --config $(1).yaml > $(1).log 2>&1; } || \
+  { grep -h Verdict $(2)/$(1).log; exit 1; }
