@@ -158,23 +158,34 @@ $(PICTURES)/layout.png: $(PICTURES)/inputs.sha | $(LAYOUT)/detail_place.odb
 # Equivalence
 # ============================================================================
 
-# The stitched netlist against the RTL, scan_en held 0 and scan_out off both.
-$(call stamp,equiv/inputs,$(TOOL_VERSIONS),$(LAYOUT)/scan_stitch.sha $(SYNTH)/inputs.sha \
-  flow/equiv_netlist.tcl $(EQUIV_TEMPLATE))
+# Two proofs that chain: the RTL against the synthesized netlist, matched
+# through the synthesis stages, then that netlist against the stitched one,
+# flop by flop with scan_en held 0. Both leave scan_out out.
+$(call stamp,equiv/synth,$(TOOL_VERSIONS),$(SYNTH)/inputs.sha flow/settings.tcl \
+  flow/equiv_netlist.tcl tools/equiv_synth.yaml.in)
+$(call stamp,equiv/layout,$(TOOL_VERSIONS),$(LAYOUT)/scan_stitch.sha flow/settings.tcl \
+  flow/equiv_netlist.tcl tools/equiv_layout.yaml.in)
 
-equiv: $(EQUIV)/equiv.pass
+equiv: $(EQUIV)/synth.pass $(EQUIV)/layout.pass
 
-$(EQUIV)/equiv.pass: $(EQUIV)/inputs.sha | $(LAYOUT)/scan_stitch.odb
-	rm -rf $(EQUIV)/in $@
-	mkdir -p $(EQUIV)/in
-	$(call run_reference,$(EQUIV)/in/reference.v,scan_out,$(RTL)) > $(EQUIV)/reference.log 2>&1
-	cp -r $(SYNTH)/stages $(EQUIV)/in/stages
-	STAGE_INPUT=$(LAYOUT)/scan_stitch.odb EQUIV_NETLIST=$(EQUIV)/in/netlist.v \
-	  $(call run_pnr,flow/equiv_netlist.tcl,$(EQUIV)/netlist.log)
-	sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' \
-	  -e "s|@LIBS@|$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(lib)',)|" -e 's|,]|]|' \
-	  $(EQUIV_TEMPLATE) > $(EQUIV)/job.yaml
-	$(call run_equiv,$(EQUIV))
+$(EQUIV)/synth.pass: $(EQUIV)/synth.sha | $(SYNTH)/$(TOP).v
+	rm -rf $(EQUIV)/synth $@
+	mkdir -p $(EQUIV)/synth/in
+	$(call run_reference,$(EQUIV)/synth/in/reference.v,scan_out,$(RTL)) > $(EQUIV)/synth/reference.log 2>&1
+	cp -r $(SYNTH)/stages $(EQUIV)/synth/in/stages
+	STAGE_INPUT=$(SYNTH)/$(TOP).v EQUIV_NETLIST=$(EQUIV)/synth/in/netlist.v \
+	  $(call run_pnr,flow/equiv_netlist.tcl,$(EQUIV)/synth/netlist.log)
+	$(call run_equiv,synth,$(EQUIV)/synth)
+	touch $@
+
+$(EQUIV)/layout.pass: $(EQUIV)/layout.sha | $(LAYOUT)/scan_stitch.odb
+	rm -rf $(EQUIV)/layout $@
+	mkdir -p $(EQUIV)/layout/in
+	STAGE_INPUT=$(SYNTH)/$(TOP).v EQUIV_NETLIST=$(EQUIV)/layout/in/synth.v \
+	  $(call run_pnr,flow/equiv_netlist.tcl,$(EQUIV)/layout/synth.log)
+	STAGE_INPUT=$(LAYOUT)/scan_stitch.odb EQUIV_NETLIST=$(EQUIV)/layout/in/stitched.v \
+	  $(call run_pnr,flow/equiv_netlist.tcl,$(EQUIV)/layout/stitched.log)
+	$(call run_equiv,layout,$(EQUIV)/layout)
 	touch $@
 
 # ============================================================================

@@ -1,14 +1,22 @@
 # ============================================================================
 # equiv_netlist.tcl
-# Stitched netlist without scan outputs, for equivalence
+# Netlist without scan outputs, for equivalence
 # ============================================================================
 
 source flow/settings.tcl
-read_slow_libraries
-read_db $::env(STAGE_INPUT)
 
-# The RTL ties scan_out low and the chains drive it here, so both sides leave
-# these outputs out of the comparison.
+# Synthesized netlist or layout database
+read_slow_libraries
+if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_physical_libraries
+  read_verilog $::env(STAGE_INPUT)
+  link_design $top
+}
+
+# Synthesis ties scan_out low and the chains drive it after stitching, so
+# both netlists of the layout proof leave these outputs out.
 set block [ord::get_db_block]
 for {set chain 0} {$chain < 16} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
