@@ -1,0 +1,28 @@
+# ============================================================================
+# detail_route.tcl
+# Detailed routing, extraction and routed timing
+# ============================================================================
+
+source flow/closing.tcl
+open_corner_stage
+read_tree_timing
+set_layers
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1 {*}$route_options
+
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+check_placement -verbose
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_closing detail_route
+measure_clock_trees $::env(STAGE_OUTPUT).clock.rpt
+
+save_stage
