@@ -66,11 +66,6 @@ module au4_interpreter
   localparam logic [9:0] STATE_WINDOW   = 10'h008;
   localparam logic [9:0] CONTEXT_WINDOW = 10'h009;
 
-  // A V2 with no V1 since the last V2 has no pointer to complete. Its byte
-  // leaves with this position, which no TU-12 byte has, so the TU-12 unit
-  // takes it without its pointer rules.
-  localparam logic [5:0] POSITION_LONE_V2 = 6'd63;
-
   // ==========================================================================
   // Functions
   // ==========================================================================

@@ -47,6 +47,10 @@ package ptr_pkg;
     logic [7:0]  data;
   } tu_byte_t;
 
+  // Position of a V2 with no V1 since the last V2. No TU-12 byte has it.
+  // Such a V2 carries no pointer and only ends a pending justification.
+  localparam logic [5:0] POSITION_LONE_V2 = 6'd63;
+
   // One VC-12 byte leaving the TU-12 stage
   typedef struct packed {
     logic        valid;

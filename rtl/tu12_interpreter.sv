@@ -57,10 +57,6 @@ module tu12_interpreter
   localparam logic [1:0] RUN_AIS       = 2'd1;
   localparam logic [1:0] RUN_INVALID   = 2'd2;
 
-  // The AU-4 unit labels a V2 that has no V1 since the last V2 with this
-  // position. It carries no pointer and only ends a pending justification.
-  localparam logic [5:0] POSITION_LONE_V2 = 6'd63;
-
   localparam logic [9:0] I_MASK      = 10'h2AA;
   localparam logic [9:0] D_MASK      = 10'h155;
   localparam logic [7:0] POINTER_MAX = 8'd139;
