@@ -574,11 +574,12 @@ module tu12_interpreter
       invalid_run   = run_live && (context_now.run_kind == RUN_INVALID);
       candidate_run = run_live && (context_now.run_kind == RUN_CANDIDATE) && (context_now.candidate == stage5_data[bank]);
 
-      // Rules other than increment and decrement. In AIS and LOP every value
-      // in range that is not an NDF is a candidate, the active one included.
+      // Rules other than increment and decrement. A candidate carries a
+      // normal NDF in every state, and in AIS and LOP the active value is
+      // one too.
       rule_ndf        = !ais_indication && ndf_enabled && value_valid;
       rule_keep       = ndf_normal && value_valid && equal_pointer && in_normal;
-      candidate_valid = value_valid && !ndf_enabled && !rule_keep && (ndf_normal || !in_normal);
+      candidate_valid = ndf_normal && value_valid && !rule_keep;
       invalid_pointer = !ais_indication && !rule_ndf && !rule_keep && !candidate_valid;
       third_candidate = candidate_valid && candidate_run && (context_now.run_count >= 3'd2);
       enter_ais       = ais_indication && ais_run && (context_now.run_count >= 3'd2) && (context_now.state != PTR_AIS);
