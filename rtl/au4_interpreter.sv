@@ -1209,20 +1209,27 @@ module au4_interpreter
     end
   end
 
+  // The phase is reset as well, so AU4_STATE reads a known value before the
+  // first H4 and a J1 never copies an unset next phase.
   always_ff @(posedge clk) begin
-    if (side_go && side_phase_write) begin
-      phase[side_index] <= side_phase;
-    end
-    for (int b = 0; b < 2; b++) begin
-      if (update_j1[b]) begin
-        phase[update_index[b]] <= update_next_phase[b];
+    if (!rst_n) begin
+      phase      <= '0;
+      next_phase <= '0;
+    end else begin
+      if (side_go && side_phase_write) begin
+        phase[side_index] <= side_phase;
       end
-      if (update_h4[b]) begin
-        next_phase[update_index[b]] <= update_byte[b][1:0];
+      for (int b = 0; b < 2; b++) begin
+        if (update_j1[b]) begin
+          phase[update_index[b]] <= update_next_phase[b];
+        end
+        if (update_h4[b]) begin
+          next_phase[update_index[b]] <= update_byte[b][1:0];
+        end
       end
-    end
-    if (side_go && side_phase_write) begin
-      next_phase[side_index] <= side_phase;
+      if (side_go && side_phase_write) begin
+        next_phase[side_index] <= side_phase;
+      end
     end
   end
 
