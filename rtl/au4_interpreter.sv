@@ -678,38 +678,38 @@ module au4_interpreter
   // Context engine and register access
   // ==========================================================================
 
-  typedef enum logic [2:0] {
+  // An AU-4 is served in two stages. The select cycle reads its context word
+  // and its flops, and the next cycle decides and writes the word back. A new
+  // AU-4 is selected in every cycle without a write, so the single port
+  // alternates between reads and writes and a service starts every two cycles.
+  typedef enum logic [1:0] {
     ENGINE_CLEAR,
-    ENGINE_SCAN,
-    ENGINE_FETCH,
-    ENGINE_APPLY,
+    ENGINE_RUN,
     ENGINE_ACCESS,
     ENGINE_REPLY
   } engine_state_t;
 
   engine_state_t engine_state;
   logic [5:0]    engine_index;
-  logic          engine_abort;
-  logic [9:0]    engine_value;
-  logic [1:0]    engine_class;
-  logic [7:0]    engine_h2;
-  logic [1:0]    engine_pointer_state;
-  logic          engine_live;
-  logic [3:0]    engine_row;
-  logic [6:0]    engine_remainder;
-  logic [1:0]    engine_phase;
-  logic          engine_known;
   logic          register_context_window;
   logic          register_write;
 
-  logic          decide_same;
-  logic [1:0]    decide_kind;
-  logic [3:0]    decide_count;
-  logic [3:0]    decide_row;
-  logic [6:0]    decide_remainder;
-  logic [9:0]    decide_pointer;
-  logic [31:0]   decide_stamp;
-  logic [5:0]    decide_offset;
+  // Fields of the AU-4 under service, or of the register AU-4
+  logic          fetch_valid;
+  logic          fetch_abort;
+  logic [5:0]    fetch_index;
+  logic [9:0]    fetch_value;
+  logic [1:0]    fetch_class;
+  logic [7:0]    fetch_h2;
+  logic [1:0]    fetch_state;
+  logic          fetch_live;
+  logic [3:0]    fetch_row;
+  logic [6:0]    fetch_remainder;
+  logic [1:0]    fetch_phase;
+  logic          fetch_known;
+  logic [25:0]   fetch_stamp_high;
+  logic          fetch_stamp_ones;
+  logic [6:0]    fetch_stamp_low;
 
   // Side writes into the per-AU-4 state, held until no word of the pair is in flight
   logic          side_valid;
@@ -721,7 +721,6 @@ module au4_interpreter
   logic          side_state_write;
   logic [1:0]    side_state;
   logic          side_hold;
-  logic          side_clear_pending;
   logic          side_live_write;
   logic          side_live;
   logic          side_phase_write;
@@ -734,6 +733,7 @@ module au4_interpreter
 
   logic          sram_enable;
   logic          sram_write;
+  logic [5:0]    sram_address;
   logic [27:0]   sram_write_data;
   logic [27:0]   sram_read_data;
 
@@ -741,7 +741,7 @@ module au4_interpreter
     .clk        (clk),
     .enable     (sram_enable),
     .write      (sram_write),
-    .address    (engine_index),
+    .address    (sram_address),
     .write_data (sram_write_data),
     .read_data  (sram_read_data)
   );
@@ -756,9 +756,11 @@ module au4_interpreter
   end
 
   // A new H2 of the AU-4 under service makes the engine drop its result
-  logic pipe_h2_hit;
+  logic select_hit;
+  logic fetch_hit;
 
-  assign pipe_h2_hit = update_h2[engine_index[0]] && (update_pair == engine_index[5:1]);
+  assign select_hit = update_h2[engine_index[0]] && (update_pair == engine_index[5:1]);
+  assign fetch_hit  = update_h2[fetch_index[0]] && (update_pair == fetch_index[5:1]);
 
   // Register requests
   logic register_request;
@@ -769,101 +771,37 @@ module au4_interpreter
   assign context_window   = rbus_addr[15:6] == CONTEXT_WINDOW;
   assign register_request = rbus_req && (state_window || context_window) && !rbus_ack && !ack_previous;
 
-  // Engine decisions
-  logic        slow_free;
-  logic        service;
-  logic [1:0]  engine_kind;
-  logic        run_same;
-  logic [3:0]  run_count;
-  logic        enter_ais;
-  logic        enter_lop;
-  logic        new_pointer;
-  logic        apply;
-  logic        state_reply;
+  // Select
+  logic start;
+  logic apply_wait;
+  logic apply;
+  logic fetch_leave;
+  logic state_reply;
 
-  assign slow_free = !slow_valid || slow_ready;
-  assign service   = pending[engine_index] && !side_valid;
+  assign start       = (engine_state == ENGINE_RUN) && pending[engine_index] && !fetch_valid;
+  assign apply_wait  = side_valid || (slow_valid && !slow_ready);
+  assign apply       = fetch_valid && !fetch_abort && !fetch_hit && !apply_wait;
+  assign fetch_leave = !apply_wait || fetch_abort || fetch_hit;
+  assign state_reply = (engine_state == ENGINE_REPLY) && !register_context_window && register_write;
 
   // Scan jumps to the next pending AU-4 of the group of eight, or to the next group
-  logic [7:0] pending_group;
-  logic [7:0] pending_after;
-  logic [5:0] scan_next;
+  logic [7:0][7:0] pending_groups;
+  logic [7:0]      pending_group;
+  logic [7:0]      pending_after;
+  logic [5:0]      scan_next;
 
-  assign pending_group = pending[{engine_index[5:3], 3'b000} +: 8];
-  assign pending_after = pending_group & ~((8'd2 << engine_index[2:0]) - 8'd1);
+  assign pending_groups = pending;
+  assign pending_group  = pending_groups[engine_index[5:3]];
 
   always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      pending_after[i] = pending_group[i] && (3'(i) > engine_index[2:0]);
+    end
     if (pending_after != 8'd0) begin
       scan_next = {engine_index[5:3], first_set(pending_after)};
     end else begin
       scan_next = {engine_index[5:3] + 3'd1, 3'd0};
     end
-  end
-
-  always_comb begin
-    if ((engine_class == H1_ONES) && (engine_h2 == 8'hFF)) begin
-      engine_kind = RUN_AIS;
-    end else if ((engine_class == H1_NORMAL) && (engine_value <= POINTER_LAST)) begin
-      engine_kind = RUN_CANDIDATE;
-    end else begin
-      engine_kind = RUN_INVALID;
-    end
-  end
-
-  assign run_same = engine_live
-                 && (sram_read_data[15:14] == engine_kind)
-                 && ((engine_kind != RUN_CANDIDATE) || (sram_read_data[9:0] == engine_value));
-
-  always_comb begin
-    if (!decide_same) begin
-      run_count = 4'd1;
-    end else if (decide_count == COUNT_LAST) begin
-      run_count = COUNT_LAST;
-    end else begin
-      run_count = decide_count + 4'd1;
-    end
-  end
-
-  assign new_pointer = (decide_kind == RUN_CANDIDATE) && (run_count >= COUNT_POINTER);
-  assign enter_ais   = (decide_kind == RUN_AIS) && (run_count >= COUNT_AIS)
-                    && (engine_pointer_state != PTR_AIS);
-  assign enter_lop   = (decide_kind == RUN_INVALID) && (run_count >= COUNT_INVALID)
-                    && (engine_pointer_state != PTR_LOP);
-  // Only a decision with an event waits for the slow output
-  logic engine_event;
-  logic apply_wait;
-
-  assign engine_event = new_pointer || enter_ais || enter_lop;
-  assign apply_wait   = engine_event && !slow_free;
-  assign apply        = (engine_state == ENGINE_APPLY) && !(engine_abort || pipe_h2_hit) && !apply_wait;
-  assign state_reply = (engine_state == ENGINE_REPLY) && !register_context_window && register_write;
-
-  // Context memory port
-  always_comb begin
-    sram_enable     = 1'b0;
-    sram_write      = 1'b0;
-    sram_write_data = '0;
-    case (engine_state)
-      ENGINE_CLEAR: begin
-        sram_enable = 1'b1;
-        sram_write  = 1'b1;
-      end
-      ENGINE_SCAN: begin
-        sram_enable = service;
-      end
-      ENGINE_APPLY: begin
-        sram_enable     = apply;
-        sram_write      = 1'b1;
-        sram_write_data = {12'd0, decide_kind, run_count, engine_value};
-      end
-      ENGINE_ACCESS: begin
-        sram_enable     = register_context_window;
-        sram_write      = register_write;
-        sram_write_data = rbus_wdata[27:0];
-      end
-      default: begin
-      end
-    endcase
   end
 
   // Engine sequence
@@ -876,92 +814,185 @@ module au4_interpreter
         ENGINE_CLEAR: begin
           engine_index <= engine_index + 6'd1;
           if (engine_index == 6'd63) begin
-            engine_state <= ENGINE_SCAN;
+            engine_state <= ENGINE_RUN;
           end
         end
-        ENGINE_SCAN: begin
-          if (service) begin
-            engine_state <= ENGINE_FETCH;
-          end else if (register_request && !side_valid) begin
+        ENGINE_RUN: begin
+          if (start) begin
+            engine_index <= scan_next;
+          end else if (register_request && !fetch_valid && !side_valid) begin
             engine_index <= rbus_addr[5:0];
             engine_state <= ENGINE_ACCESS;
           end else if (!pending[engine_index]) begin
             engine_index <= scan_next;
           end
         end
-        ENGINE_FETCH: begin
-          engine_state <= ENGINE_APPLY;
-        end
-        ENGINE_APPLY: begin
-          if (apply || engine_abort || pipe_h2_hit) begin
-            engine_index <= engine_index + 6'd1;
-            engine_state <= ENGINE_SCAN;
-          end
-        end
         ENGINE_ACCESS: begin
           engine_state <= ENGINE_REPLY;
         end
         default: begin
-          engine_state <= ENGINE_SCAN;
+          engine_state <= ENGINE_RUN;
         end
       endcase
     end
   end
 
-  // Fields of the selected AU-4
   always_ff @(posedge clk) begin
-    if ((engine_state == ENGINE_SCAN) || (engine_state == ENGINE_ACCESS)) begin
-      engine_class         <= captured_h1[engine_index][3:2];
-      engine_h2            <= captured_h2[engine_index];
-      engine_live          <= run_live[engine_index];
-      engine_row           <= pointer_row[engine_index];
-      engine_remainder     <= pointer_remainder[engine_index];
-      engine_pointer_state <= pointer_state[engine_index];
-      engine_phase         <= phase[engine_index];
-      engine_known         <= phase_known[engine_index];
-    end
-    if (engine_state == ENGINE_SCAN) begin
-      engine_value            <= {captured_h1[engine_index][1:0], captured_h2[engine_index]};
+    if (engine_state == ENGINE_RUN) begin
       register_context_window <= context_window;
       register_write          <= rbus_write;
-    end else if (engine_state == ENGINE_ACCESS) begin
-      engine_value <= rbus_wdata[9:0];
     end
   end
+
+  // Fields of the selected AU-4
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+    end else if (start) begin
+      fetch_valid <= 1'b1;
+    end else if (fetch_leave) begin
+      fetch_valid <= 1'b0;
+    end
+  end
+
+  // The fields are taken in every cycle without a service in flight, so the
+  // start decision drives no load enables.
+  logic fetch_load;
+
+  assign fetch_load = ((engine_state == ENGINE_RUN) && !fetch_valid) || (engine_state == ENGINE_ACCESS);
 
   always_ff @(posedge clk) begin
-    if (engine_state == ENGINE_SCAN) begin
-      engine_abort <= pipe_h2_hit;
-    end else if (pipe_h2_hit) begin
-      engine_abort <= 1'b1;
+    if (fetch_load) begin
+      fetch_abort <= select_hit;
+    end else if (fetch_hit) begin
+      fetch_abort <= 1'b1;
     end
   end
 
-  // Pointer conversions of the captured fields
+  // The stamp offset (at most 36) is added to the low six bits here. Its
+  // carry goes into the upper bits in the apply cycle as two 13-bit
+  // increments, the upper one gated by the ones of bits [18:6] found here, so
+  // that no 26-bit carry chain is left in that cycle.
+  always_ff @(posedge clk) begin
+    if (fetch_load) begin
+      fetch_index        <= engine_index;
+      fetch_class        <= captured_h1[engine_index][3:2];
+      fetch_h2           <= captured_h2[engine_index];
+      fetch_live         <= run_live[engine_index];
+      fetch_row          <= pointer_row[engine_index];
+      fetch_remainder    <= pointer_remainder[engine_index];
+      fetch_state        <= pointer_state[engine_index];
+      fetch_phase        <= phase[engine_index];
+      fetch_known        <= phase_known[engine_index];
+      fetch_stamp_high   <= lane_h2_stamp[engine_index[5:4]][31:6];
+      fetch_stamp_ones   <= &lane_h2_stamp[engine_index[5:4]][18:6];
+      fetch_stamp_low    <= {1'b0, lane_h2_stamp[engine_index[5:4]][5:0]}
+                            + {1'b0, h2_stamp_offset(engine_index[3:1])};
+    end
+    if (engine_state == ENGINE_ACCESS) begin
+      fetch_value <= rbus_wdata[9:0];
+    end else if (fetch_load) begin
+      fetch_value <= {captured_h1[engine_index][1:0], captured_h2[engine_index]};
+    end
+  end
+
+  // Decision on the returned context word. The word stays on the macro's
+  // output while the decision waits for the side write, because no read is
+  // issued until the AU-4 leaves.
+  logic       received_ais;
+  logic       received_candidate;
+  logic       received_invalid;
+  logic [1:0] received_kind;
+  logic       run_same;
+  logic       pointer_due;
+  logic       ais_due;
+  logic       lop_due;
+  logic [3:0] run_count;
+  logic       new_pointer;
+  logic       enter_ais;
+  logic       enter_lop;
+  logic       engine_event;
+
+  assign received_ais       = (fetch_class == H1_ONES) && (fetch_h2 == 8'hFF);
+  assign received_candidate = (fetch_class == H1_NORMAL) && (fetch_value <= POINTER_LAST);
+  assign received_invalid   = !received_ais && !received_candidate;
+
+  always_comb begin
+    if (received_ais) begin
+      received_kind = RUN_AIS;
+    end else if (received_candidate) begin
+      received_kind = RUN_CANDIDATE;
+    end else begin
+      received_kind = RUN_INVALID;
+    end
+  end
+
+  assign run_same = fetch_live
+                 && ((received_ais && (sram_read_data[15:14] == RUN_AIS))
+                  || (received_invalid && (sram_read_data[15:14] == RUN_INVALID))
+                  || (received_candidate && (sram_read_data[15:14] == RUN_CANDIDATE)
+                      && (sram_read_data[9:0] == fetch_value)));
+
+  always_comb begin
+    if (!run_same) begin
+      run_count = 4'd1;
+    end else if (sram_read_data[13:10] == COUNT_LAST) begin
+      run_count = COUNT_LAST;
+    end else begin
+      run_count = sram_read_data[13:10] + 4'd1;
+    end
+  end
+
+  // Thresholds taken on the stored count, before its increment
+  assign pointer_due = run_same && (sram_read_data[13:10] >= (COUNT_POINTER - 4'd1));
+  assign ais_due     = run_same && (sram_read_data[13:10] >= (COUNT_AIS - 4'd1));
+  assign lop_due     = run_same && (sram_read_data[13:10] >= (COUNT_INVALID - 4'd1));
+
+  assign new_pointer  = received_candidate && pointer_due;
+  assign enter_ais    = received_ais && ais_due && (fetch_state != PTR_AIS);
+  assign enter_lop    = received_invalid && lop_due && (fetch_state != PTR_LOP);
+  assign engine_event = new_pointer || enter_ais || enter_lop;
+
+  // Pointer conversions of the fetched fields
   logic [7:0] value_steps;
   logic [3:0] value_row;
   logic [6:0] value_remainder;
-  logic [9:0] engine_pointer;
+  logic [9:0] fetch_pointer;
 
-  assign value_steps     = row_steps(engine_value);
+  assign value_steps     = row_steps(fetch_value);
   assign value_row       = steps_row(value_steps);
-  assign value_remainder = steps_remainder(engine_value[6:0], value_steps);
-  assign engine_pointer  = row_base(engine_row) + {3'd0, engine_remainder};
+  assign value_remainder = steps_remainder(fetch_value[6:0], value_steps);
+  assign fetch_pointer   = row_base(fetch_row) + {3'd0, fetch_remainder};
 
-  always_ff @(posedge clk) begin
-    decide_same      <= run_same;
-    decide_kind      <= engine_kind;
-    decide_count     <= sram_read_data[13:10];
-    decide_row       <= value_row;
-    decide_remainder <= value_remainder;
-    decide_pointer   <= engine_pointer;
-    decide_stamp     <= lane_h2_stamp[engine_index[5:4]];
-    decide_offset    <= h2_stamp_offset(engine_index[3:1]);
+  // Context memory port
+  always_comb begin
+    sram_enable     = 1'b0;
+    sram_write      = 1'b0;
+    sram_address    = fetch_valid ? fetch_index : engine_index;
+    sram_write_data = {12'd0, received_kind, run_count, fetch_value};
+    case (engine_state)
+      ENGINE_CLEAR: begin
+        sram_enable     = 1'b1;
+        sram_write      = 1'b1;
+        sram_write_data = '0;
+      end
+      ENGINE_RUN: begin
+        sram_enable = start || apply;
+        sram_write  = fetch_valid;
+      end
+      ENGINE_ACCESS: begin
+        sram_enable     = register_context_window;
+        sram_write      = register_write;
+        sram_write_data = rbus_wdata[27:0];
+      end
+      default: begin
+      end
+    endcase
   end
 
   // Side writes wait while a word of the same pair is between its select and
-  // its write-back, and for a cycle in which the pipeline writes no H2, J1 or
-  // H4 result, so the two never share a write port.
+  // its write-back. The pipeline writes only the pair in its update stage, so
+  // the two never meet on one AU-4.
   logic side_ready;
   logic side_blocked;
   logic side_drop;
@@ -970,8 +1001,7 @@ module au4_interpreter
   assign side_ready   = side_valid
                      && !(s1_valid && (s1_pair == side_index[5:1]))
                      && !(s2_valid && (s2_pair == side_index[5:1]))
-                     && !(update_valid && (update_pair == side_index[5:1]))
-                     && (update_h2 == 2'd0) && (update_j1 == 2'd0) && (update_h4 == 2'd0);
+                     && !(update_valid && (update_pair == side_index[5:1]));
   assign side_blocked = issue.valid && (issue_pair == side_index[5:1]);
   assign side_drop    = side_engine && update_h2[side_index[0]] && (update_pair == side_index[5:1]);
   assign side_go      = side_ready && !side_blocked;
@@ -988,28 +1018,25 @@ module au4_interpreter
 
   always_ff @(posedge clk) begin
     if (apply || state_reply) begin
-      side_engine        <= apply;
-      side_index         <= engine_index;
-      side_pointer       <= (apply && new_pointer) || (state_reply && (engine_value <= POINTER_LAST));
-      side_state_write   <= (apply && engine_event) || state_reply;
-      side_hold          <= apply && new_pointer;
-      side_clear_pending <= apply;
-      side_live_write    <= apply;
-      side_live          <= !new_pointer;
-      side_phase_write   <= (apply && new_pointer && (engine_pointer_state != PTR_NORMAL)) || state_reply;
-      side_clear_b3      <= apply && new_pointer;
+      side_engine      <= apply;
+      side_index       <= fetch_index;
+      side_pointer     <= (apply && new_pointer) || (state_reply && (fetch_value <= POINTER_LAST));
+      side_state_write <= (apply && engine_event) || state_reply;
+      side_hold        <= apply && new_pointer;
+      side_live_write  <= apply;
+      side_live        <= !new_pointer;
+      side_phase_write <= (apply && new_pointer && (fetch_state != PTR_NORMAL)) || state_reply;
+      side_clear_b3    <= apply && new_pointer;
+      side_row         <= value_row;
+      side_remainder   <= value_remainder;
     end
     if (state_reply) begin
-      side_row       <= value_row;
-      side_remainder <= value_remainder;
-      side_state     <= rbus_wdata[11:10];
-      side_phase     <= rbus_wdata[13:12];
-      side_known     <= rbus_wdata[14];
+      side_state <= rbus_wdata[11:10];
+      side_phase <= rbus_wdata[13:12];
+      side_known <= rbus_wdata[14];
     end else if (apply) begin
-      side_row       <= decide_row;
-      side_remainder <= decide_remainder;
-      side_phase     <= engine_phase;
-      side_known     <= 1'b0;
+      side_phase <= fetch_phase;
+      side_known <= 1'b0;
       if (new_pointer) begin
         side_state <= PTR_NORMAL;
       end else if (enter_ais) begin
@@ -1021,9 +1048,9 @@ module au4_interpreter
   end
 
   // Slow events
-  logic [1:0] slow_kind;
-  logic [5:0] slow_index;
-  logic [9:0] slow_pointer;
+  logic [1:0]  slow_kind;
+  logic [5:0]  slow_index;
+  logic [9:0]  slow_pointer;
   logic [31:0] slow_stamp;
 
   always_ff @(posedge clk) begin
@@ -1038,17 +1065,19 @@ module au4_interpreter
 
   always_ff @(posedge clk) begin
     if (apply) begin
-      slow_index <= engine_index;
-      slow_stamp <= decide_stamp + {26'd0, decide_offset};
+      slow_index <= fetch_index;
+      slow_stamp <= {fetch_stamp_high[25:13] + {12'd0, fetch_stamp_low[6] && fetch_stamp_ones},
+                     fetch_stamp_high[12:0] + {12'd0, fetch_stamp_low[6]},
+                     fetch_stamp_low[5:0]};
       if (new_pointer) begin
         slow_kind    <= 2'd0;
-        slow_pointer <= engine_value;
+        slow_pointer <= fetch_value;
       end else if (enter_ais) begin
         slow_kind    <= 2'd1;
-        slow_pointer <= decide_pointer;
+        slow_pointer <= fetch_pointer;
       end else begin
         slow_kind    <= 2'd2;
-        slow_pointer <= decide_pointer;
+        slow_pointer <= fetch_pointer;
       end
     end
   end
@@ -1080,7 +1109,7 @@ module au4_interpreter
       end else if (register_context_window) begin
         rbus_rdata <= {4'd0, sram_read_data};
       end else begin
-        rbus_rdata <= {17'd0, engine_known, engine_phase, engine_pointer_state, engine_pointer};
+        rbus_rdata <= {17'd0, fetch_known, fetch_phase, fetch_state, fetch_pointer};
       end
     end
   end
@@ -1091,8 +1120,8 @@ module au4_interpreter
 
   // Every field has three write ports: the two bytes of the word in the
   // update stage, at AU-4s {update_pair, b}, and the side write at
-  // side_index. A side write never shares a cycle with a pipeline write of
-  // the same field, so the order of the ports below is only a tie-break.
+  // side_index. A side write never meets a pipeline write of the same
+  // AU-4, so the order of the ports below is only a tie-break.
   // A write that builds on the old value (phase, B3 sum) takes it from the
   // copy selected in stage 1, which is exact because nothing else writes
   // the pair while its word is in flight.
@@ -1135,12 +1164,17 @@ module au4_interpreter
     end
   end
 
-  // Pending request and run
+  // Pending request and run. The request of the AU-4 under service is
+  // cleared in its apply cycle, unless an H2 has come since its select, which
+  // sets the request again and makes the engine drop that service.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending  <= '0;
       run_live <= '0;
     end else begin
+      if (fetch_valid && !fetch_abort) begin
+        pending[fetch_index] <= 1'b0;
+      end
       for (int b = 0; b < 2; b++) begin
         if (update_h2[b]) begin
           pending[update_index[b]] <= update_anomaly[b];
@@ -1150,9 +1184,6 @@ module au4_interpreter
         end
       end
 
-      if (side_go && side_clear_pending) begin
-        pending[side_index] <= 1'b0;
-      end
       if (side_go && side_live_write) begin
         run_live[side_index] <= side_live;
       end
