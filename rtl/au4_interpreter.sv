@@ -38,6 +38,10 @@ module au4_interpreter
   localparam logic [3:0] ROW_LAST       = 4'd8;
   localparam logic [6:0] REMAINDER_LAST = 7'd86;
 
+  // Rows 1 to 8 of 87 * row modulo 128. Seven bits are enough because the
+  // remainder is below 87.
+  localparam logic [7:0][6:0] REMAINDER_BASE = {7'd56, 7'd97, 7'd10, 7'd51, 7'd92, 7'd5, 7'd46, 7'd87};
+
   // Hold-off after a pointer change. Codes 4 and 5 also mark the frame of an
   // increment or a decrement, for its stuff bytes and its H3 data bytes.
   localparam logic [2:0] HOLD_CLEAR     = 3'd0;
@@ -136,31 +140,28 @@ module au4_interpreter
     return steps;
   endfunction
 
+  // Steps form a thermometer code, so the row is the place of its last one
+  // and is taken from that one-hot position rather than from a count.
   function automatic logic [3:0] steps_row(input logic [7:0] steps);
+    logic [7:0] last;
     logic [3:0] row;
-    row = '0;
+    last = steps & ~(steps >> 1);
+    row  = '0;
     for (int i = 0; i < 8; i++) begin
-      row = row + {3'd0, steps[i]};
+      row = row | (last[i] ? 4'(i + 1) : 4'd0);
     end
     return row;
   endfunction
 
-  // The table holds 87 * row modulo 128. Seven bits are enough because the
-  // remainder is below 87.
   function automatic logic [6:0] steps_remainder(input logic [6:0] value,
                                                  input logic [7:0] steps);
+    logic [7:0] last;
     logic [6:0] base;
-    case (steps_row(steps))
-      4'd1:    base = 7'd87;
-      4'd2:    base = 7'd46;
-      4'd3:    base = 7'd5;
-      4'd4:    base = 7'd92;
-      4'd5:    base = 7'd51;
-      4'd6:    base = 7'd10;
-      4'd7:    base = 7'd97;
-      4'd8:    base = 7'd56;
-      default: base = 7'd0;
-    endcase
+    last = steps & ~(steps >> 1);
+    base = '0;
+    for (int i = 0; i < 8; i++) begin
+      base = base | (last[i] ? REMAINDER_BASE[i] : 7'd0);
+    end
     return value - base;
   endfunction
 
