@@ -246,6 +246,13 @@ decrement, V3 of the same multiframe carries the VC-12 byte at offset
 o(ph 2, b 1) - 1 under the new pointer p - 1. An accepted NDF applies from
 (ph 1, b 1).
 
+A V2 carries a pointer only when its AU-4 has had a V1 multiframe (ph 0)
+since the last V2 multiframe. After a jump of the multiframe phase, or after
+the AU-4 accepts an NDF or a new pointer, the next V2 can arrive without one.
+Such a lone V2 (``tu_bytes`` position 63, ``POSITION_LONE_V2``) makes no
+decision, raises no event and carries no VC-12 byte. It only ends a
+justification still pending from the previous V2.
+
 V5 bits [7:6] are BIP-2 and bit [5] is REI. BIP-2 covers every byte of the
 previous VC-12 from V5 to the byte before the next V5, with V3 only when it
 carries data, without the positive stuff byte, and without V1, V2 and V4. BIP-2
@@ -279,14 +286,14 @@ received pointer is taken by the first rule that matches:
    on. If at least 8 of the 10 value bits equal those of p XOR 0x2AA, p becomes
    p + 1 modulo 783 (140 for a TU-12) with event INCREMENT. If at least 8
    equal those of p XOR 0x155, p becomes p - 1 with event DECREMENT.
-5. In NORMAL, NDF normal with a value in range that differs from p. In AIS or
-   LOP, any value in range that is not NDF enabled, p included. The value is a
+5. NDF normal with a value in range, in NORMAL only when the value differs
+   from p, and in AIS or LOP for any value, p included. The value is a
    candidate, and a candidate of another value starts a new run. Three equal
    candidates in a row set NORMAL with p = value (event NEW_POINTER). This is
    also the way out of AIS and LOP.
-6. Anything else (value out of range, NDF neither enabled nor normal in
-   NORMAL, NDF enabled with a value out of range) is invalid. Eight in a row
-   enter LOP (event LOP), unless already in LOP.
+6. Anything else (value out of range, NDF neither enabled nor normal, NDF
+   enabled with a value out of range) is invalid, in every state. Eight in a
+   row enter LOP (event LOP), unless already in LOP.
 
 A change of p counts as a justification, an NDF or a new pointer. No other
 rule applies, so a run of NDFs never leads to LOP. Every event record carries
@@ -295,8 +302,8 @@ in LOP with p = 0.
 
 An AU-4's INCREMENT, DECREMENT and NEW_DATA take effect at its H2. Its
 NEW_POINTER, AIS and LOP take effect when the AU-4 context engine has served
-it (section 5.4), normally a few cycles after the H2. A TU-12's decisions take
-effect at its V2.
+it (section 5.4), which is well before the AU-4's payload starts even when
+all 64 AU-4s are pending at once. A TU-12's decisions take effect at its V2.
 
 A TU-12 is not interpreted (no context read, no event, no VC-12 byte) while
 its AU-4 is in AIS or LOP or the AU-4's multiframe phase is not known.
@@ -333,7 +340,7 @@ synchronizers are reached only through the wrappers in rtl/.
    * - ``au4_interpreter``
      - core_clk
      - AU-4 pointers of 64 AU-4s, B3, H4 phase, VC-4 column and TU-12 index
-       of every byte, sequential AU-4 context engine
+       of every byte, two-stage AU-4 context engine
    * - ``tu12_interpreter``
      - core_clk
      - TU-12 pointers of 4,032 TU-12s, V5 location, justification bytes,
@@ -349,10 +356,11 @@ synchronizers are reached only through the wrappers in rtl/.
    * - ``event_queue``
      - core_clk
      - 64-bit records, up to four pipeline records and one other record per
-       cycle, 32-record FIFO, loss count, valid/ready output
+       cycle, 32-record FIFO in four banks, loss count, valid/ready output
    * - ``counters``
      - core_clk
-     - saturating counters per lane, per AU-4 and per demap channel
+     - saturating counters per lane, per AU-4 and per demap channel, the
+       last two in flip-flop arrays with shared adders
    * - ``register_port``
      - mgmt_clk, core_clk
      - four-phase handshake, request crossing, configuration registers, core
@@ -427,12 +435,20 @@ Cycle  Stage
 =====  =========================================================================
 
 An AU-4 record thus reaches the port in cycle 3 + 2 = 5 and a TU-12 record in
-cycle 3 + 3 + 2 = 8, which meets the limit with no cycle to spare. The AU-4
-increment, decrement and NDF decisions use only per-AU-4 flops, never an SRAM
-read, so the AU-4 path has no stall in it. The candidate, AIS and invalid runs
-of an AU-4 are kept in the AU-4 context and served by a sequential engine
-(section 5.4). Its events (NEW_POINTER, AIS, LOP) are outside the 8-cycle
-limit.
+cycle 3 + 3 + 2 = 8, which meets the limit with no cycle to spare.
+
+The latency check (``make latency``) measures this on the RTL. A probe takes
+the cycle in which each word is in the issue register and the first cycle in
+which each AU-4 or TU-12 increment, decrement or NDF record shows at an idle
+event port, matched by lane and stamp. Over the testbench's latency run at RTL
+28c8912 the worst of 1,440 records took 8 cycles (a TU-12 NDF record), and the
+AU-4 records took 5, as derived above. A limit of 7 cycles fails.
+
+The AU-4 increment, decrement and NDF decisions use only per-AU-4 flops,
+never an SRAM read, so the AU-4 path has no stall in it. The candidate, AIS
+and invalid runs of an AU-4 are kept in the AU-4 context and served by a
+separate engine (section 5.4). Its events (NEW_POINTER, AIS, LOP) are outside
+the 8-cycle limit.
 
 A per-AU-4 run-live flop marks a run as live. Any pointer that ends a run,
 including a normal pointer equal to p, clears it, and the engine takes the
@@ -443,18 +459,28 @@ false LOP.
 4.4 Event queue
 ---------------
 
-The event FIFO holds 32 records. It takes up to four pipeline records in one
-cycle (two AU-4 and two TU-12) and, in the same cycle, one other record if the
-pipeline's records leave an entry free. That record is the loss record if one
-is due, else the AU-4 context engine's record, else a line record. Full queues
-never stall the core. A pipeline record that finds the FIFO full is dropped
-and counted. Line and engine records wait for a free entry.
+The event FIFO holds 32 records in four banks, with entry n in bank n mod 4,
+so the records of one cycle land in different banks. It takes up to four
+pipeline records in one cycle (two AU-4 and two TU-12) and, in the same cycle,
+one other record if the pipeline's records leave an entry free. That record
+is the loss record if one is due, else the AU-4 context engine's record, else
+a line record. Full queues never stall the core. A pipeline record that finds
+the FIFO full is dropped and counted.
+
+The engine's record waits for its entry in a holding register of one record.
+The engine is never held by the event output (its ready is tied to 1). An
+engine record that finds the holding register still occupied, as while the
+FIFO stays full, is dropped and counted like a pipeline record.
 
 Each line event (a lane and a code) sets its own pending bit, and one line
-record is formed at a time from the pending bits. The record is stamped with
-``core_time`` when it is formed, which is the cycle of detection when nothing
-waits and later when the line path is busy. An event that repeats while its
-pending bit is still set is dropped and counted like a pipeline record.
+record is formed at a time from the pending bits. The lowest lane with a
+pending bit is served first, and within a lane the oldest pending code, so
+the line records of one lane leave in the order of their events. Codes raised
+in the same cycle go lower code first. The record is stamped with
+``core_time`` of the cycle in which its event was raised when nothing waits,
+and later when the line path is busy. An event that repeats while its pending
+bit is still set is dropped and counted like a pipeline record. Line records
+wait for a free entry.
 
 Whenever the loss count is not zero, an ``EV_RECORDS_LOST`` record is due. It
 carries the count in its info field (saturating at 16,383), lane 0, AU-4 0 and
@@ -462,13 +488,35 @@ TU-12 63, and is stamped with ``core_time`` in the cycle it enters the FIFO.
 The count then restarts, so below saturation the info fields of all loss
 records add up to the records dropped.
 
-A full demap ring drops the channel's new block and counts a loss for that
-channel. The event output register has 65 flops (64 record bits and valid)
+A record presented to an empty queue is at ``event_valid`` two cycles later.
+At the first edge it is written into its bank and copied into a register of
+the next two records, and at the second edge it is loaded into the output
+register. The event output register has 65 flops (64 record bits and valid)
 and the demap output register 40. Each ready input drives only the load
 enables of its output register and one flop that retires the transferred word
-from the FIFO or ring a cycle later, through a small buffer tree.
+from the FIFO or ring a cycle later, through a small buffer tree. A full demap
+ring drops the channel's new block and counts a loss for that channel.
 
-4.5 Register port
+4.5 Counters
+------------
+
+The 24 lane counters are registers with their own adders. The per-AU-4 counts
+(B3, BIP-2, REI, increments and decrements) sit in flip-flop arrays of 32 rows
+per AU-4 parity bank, and the per-channel demap losses in one array of
+``DEMAP_CHANNELS`` rows. Each array has its own read-modify-write pipeline
+and shares its adders between rows. Stage 1 reads the row, bypassed from the
+write of stage 2, and stage 2 adds with saturation and writes the row back.
+Only updates that change a count enter the pipeline.
+
+A clear-on-read register read of an AU-4 counter takes a stage 1 slot in which
+no update of its parity bank arrives, and a read of a channel counter one
+without a demap loss. It returns the row as read and writes back the cleared
+fields, so no count is lost or counted twice. During a burst of V5 bytes with
+BIP-2 errors or REI, with such a V5 of the bank in every issued word, the read
+can wait up to about 500 cycles. Lane counter reads are answered in the next
+cycle.
+
+4.6 Register port
 -----------------
 
 The register port crosses each request from ``mgmt_clk`` to ``core_clk`` with
@@ -526,7 +574,7 @@ register file, its write mask and old-word read during a write.
      - fakeram_256x64 (16.72 x 42.0)
      - 1
      - per-channel rings of 8-byte blocks
-     - about one write and one read per 360 cycles at 64 channels
+     - about one write and one read per 710 cycles at 32 channels
 
 Every macro has only a typical timing view, so its paths carry a 10% derate
 and every SRAM timing figure in this document is an estimate. Clock to output
@@ -552,9 +600,13 @@ justification bytes), so it lives in the context and is read per byte.
 Context writes come only from V1 and V2 bytes, and only when the TU-12's
 context changes. They wait in a queue per bank of 16 entries and drain in
 cycles without a read of that bank. Reads bypass the queue on an address
-match. A register write does not enter the queue. It is written to the bank
-once the queue of that bank is empty and no V1 or V2 byte of its TU-12 is in
-flight (doc/interface.rst, section 7).
+match. A register write does not enter the queue. It reads the entry first
+and is written to the bank once the queue of that bank is empty and no V1 or
+V2 byte of its TU-12 is in flight. The written word keeps the received V1
+fields (bits [30:27]) of the entry as read, so the next V2 still pairs with
+its own V1. If the pipeline writes the entry at or after the register read,
+the access reads the entry again before it writes (doc/interface.rst,
+section 7).
 
 Each word carries at most one byte per bank, so it adds at most one write to
 each queue. A V1 or V2 byte is seen by the stall logic from cycle 3, when it
@@ -573,13 +625,28 @@ Drains only lower the count.
 ----------------
 
 The single-port 64x28 AU-4 context keeps the candidate pointer and run counts.
-Each AU-4 has a pending bit and its received H1 and H2 in flops, and a
-sequential engine serves the pending AU-4s one at a time (read, update, write).
-One service takes 2 to 3 cycles, so all 64 AU-4s entering AIS together are done
-in 128 to 192 cycles. The H2 of the aligned lanes sits at word 24 to 31 of row
-3 and their payload starts at word 72, 48 words or 48 x 5.144 = 247 cycles
-later, so the engine finishes before the payload that depends on it. Register
-accesses use cycles in which the engine is idle.
+Each AU-4 has a pending bit and its received H1 and H2 in flops. The context
+engine serves the pending AU-4s in two stages. In the select cycle it reads
+the AU-4's context word and takes its flops, and in the next cycle it decides,
+writes the word back and forms the event record. A new AU-4 is selected in
+every cycle without a write, so the port alternates between reads and writes
+and a service starts every two cycles. The scan moves to the next pending
+AU-4 of its group of eight, or to the next group.
+
+The decision reaches the per-AU-4 flops through a state write, which waits
+while a word of the same pair of AU-4s is between the issue register and the
+update stage. A new H2 of the AU-4 under service makes the engine drop its
+result, and the new pointer is served in its place. A register access to
+``AU4_STATE`` or ``AU4_CONTEXT`` is taken in a cycle in which the engine
+starts no service and has none in flight.
+
+A probe on the testbench's AU-4 case run (``au4_cases``) at RTL 7c1320c, with
+all 64 AU-4s pending together, measured 2.25 cycles per AU-4. The 64 were
+served within 142 cycles of the first state write, and the longest wait from
+an AU-4's H2 to its state write was 114 to 118 cycles. The H2 of AU-4 pair d
+of a lane is at word 24 + d of row 3 and its payload starts at word 72 + d,
+48 words or 48 x 5.144 = 247 cycles later, so the engine finishes well before
+the payload that depends on it.
 
 5.5 BIP-2 accumulator
 ---------------------
@@ -598,9 +665,12 @@ than 504 cycles later (63 columns of 8 words of its lane).
 After a core reset the TU-12 interpreter writes every entry of both context
 banks with the reset context (LOP, p = 0, counts zero) in 2,048 cycles, and
 holds word issue meanwhile. The BIP-2 banks and the AU-4 context are cleared in
-64 cycles. A register access to a memory still being swept waits for the end
-of the sweep. The words that arrive meanwhile wait in the deskew buffers (at
-most 2,048 x 0.1944 = 398 words per lane).
+64 cycles. The demapper clears the enable and TU-12 number of every channel,
+so ``DEMAP_CHANNEL`` reads 0, and the counter arrays are cleared one row per
+cycle. The AU-4 multiframe phase flops reset to 0. A register access to a
+memory still being swept waits for the end of the sweep. The words that
+arrive meanwhile wait in the deskew buffers (at most 2,048 x 0.1944 = 398
+words per lane).
 
 6 Sizes and margins
 ===================
