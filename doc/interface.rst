@@ -224,8 +224,10 @@ high. A record that shares its cycle with another one leaves one cycle later.
 ---------
 
 Records leave in the order in which they reach the event FIFO. The order of
-records that reach it in the same cycle is free. The records of one lane, one
-AU-4 or one TU-12 leave in the order of their events.
+records that reach it in the same cycle is free. The records of one AU-4 or
+one TU-12 leave in the order of their events. The line records of one lane
+(codes 0x01 to 0x09) leave in the order of their events, and codes raised in
+the same cycle leave lower code first.
 
 5 Demap output
 ==============
@@ -306,7 +308,10 @@ while the domain that holds the addressed register is in reset.
 Every register lives on ``core_clk``, so each access crosses to the core and
 back. Accesses to the core memories wait for a cycle that the pipeline leaves
 free, and an access to an unused address is acknowledged after 4 core cycles.
-No upper bound is given for the wait. An access to a memory that is still
+No upper bound is given for the wait. A read of ``AU4_COUNTERS1``,
+``AU4_COUNTERS2`` or ``DEMAP_LOSS`` waits for a cycle in which its counter
+array takes no update, which can take about 500 core cycles during a burst of
+V5 bytes with BIP-2 errors or REI. An access to a memory that is still
 being initialized after a core reset waits until the sweep ends (section 10.1).
 
 6.2 Address map
@@ -327,7 +332,7 @@ Address             Name                  Access   Reset
 0x0014 + lane       ``LANE_OCCUPANCY``    R, RC    0
 0x0100 + 8*lane+n   lane counters         R, RC    0
 0x0200 + a          ``AU4_STATE``         RW       state LOP, pointer 0, phase
-                                                   unknown
+                                                   0 and unknown
 0x0240 + a          ``AU4_CONTEXT``       RW       0
 0x0300 + a          ``AU4_COUNTERS1``     R, RC    0
 0x0340 + a          ``AU4_COUNTERS2``     R, RC    0
@@ -339,8 +344,9 @@ Address             Name                  Access   Reset
 ==================  ====================  =======  ==============================
 
 RC marks a register that a read clears. The value read is replaced by the
-increments of the read's own cycle, so no count is lost or counted twice.
-Every counter saturates at its largest value.
+increments of the read's own cycle, so no count is lost or counted twice. A
+read of an AU-4 or channel counter is made in a cycle without an update of it,
+so that counter restarts at 0. Every counter saturates at its largest value.
 
 Each block below is answered by the unit that holds it. An address outside
 these blocks is acknowledged after 4 core cycles, reads 0 and ignores writes.
@@ -402,8 +408,7 @@ extremes and the peak depth from the values of the read's own cycle. The
 differential delay may move by one word from row to row.
 
 While ``AU4_STATE`` bit 14 is 0, bits [13:12] hold the phase last taken from
-an H4 or written, and are undefined after a core reset until then. A testbench
-must ignore them while bit 14 is 0.
+an H4 or written, and 0 after a core reset until then.
 
 The counter registers are given below. All are read-only and cleared by a
 read.
@@ -456,10 +461,18 @@ written unless the pipeline has updated it since. Every TU-12 context entry
 reads the same reset word after a core reset, which encodes state LOP, pointer
 0 and all counts zero.
 
+TU-12 context bits [30:27] hold the V1 byte last received (two bits that
+classify its NDF, and pointer bits 9 and 8). A register write keeps these four
+bits of the entry as it stands just before the write and ignores the written
+ones, so that the next V2 still pairs with its own V1. A read-back can
+therefore differ from the written word in bits [30:27], even when the pipeline
+does not touch the TU-12.
+
 A write to any state (``AU4_STATE``, ``AU4_CONTEXT``, a TU-12 context or a
-BIP-2 accumulator) is exact when the pipeline does not touch that state: when
-the lane is disabled, or for a TU-12 while its AU-4 suspends TU-12
-interpretation. Section 7 gives the outcome otherwise.
+BIP-2 accumulator) is exact when the pipeline does not touch that state, apart
+from TU-12 context bits [30:27]. The pipeline does not touch it when the lane
+is disabled, or for a TU-12 while its AU-4 suspends TU-12 interpretation.
+Section 7 gives the outcome otherwise.
 
 7 Requests that meet
 ====================
@@ -478,11 +491,12 @@ either outcome.
        processed
      - A register write reads the 39-bit word, replaces the addressed half
        and writes the whole word to the bank once that bank's write queue is
-       empty and no V1 or V2 byte of the TU-12 is in flight. The register
-       write and the pipeline's update take effect in either order, and the
-       order is free. The pipeline's decision and its event record are never
-       lost. A half write carries the other half as it was read by the
-       write.
+       empty and no V1 or V2 byte of the TU-12 is in flight. If the pipeline
+       writes the entry at or after the read, the access reads it again
+       before it writes. The written word carries the other half and bits
+       [30:27] as they stand just before the write. The register write and
+       the pipeline's update take effect in either order, and the order is
+       free. The pipeline's decision and its event record are never lost.
    * - Register write to a BIP-2 accumulator word between the pipeline's read
        and write of it
      - The pipeline writes only the two bits of its own TU-12 (write mask).
@@ -490,8 +504,11 @@ either outcome.
        bits of the pipeline's TU-12 the pipeline's update of the old value
        wins.
    * - Register read of a counter in a cycle in which it increments
-     - The read returns the count before that cycle's increment. The counter
-       then holds that increment alone (clear on read), so no count is lost.
+     - For a lane counter the read returns the count before that cycle's
+       increment, and the counter then holds that increment alone (clear on
+       read), so no count is lost. A read of an AU-4 or channel counter waits
+       for a cycle without an update of its array (section 6.1), returns the
+       count up to that cycle and restarts it at 0.
    * - Register read of a TU-12 context entry while a write of it waits in the
        write queue
      - The read returns the queued word (read bypass on address match), which
@@ -508,9 +525,11 @@ either outcome.
      - The read returns the extremes up to the cycle before. The new extremes
        start from the occupancy of the read's cycle.
    * - Several event records in one cycle
-     - Pipeline records are kept unless the FIFO is full. A line, engine or
-       loss record waits for a free entry. Their order is free (section
-       4.6).
+     - Pipeline records are kept unless the FIFO is full. A line or loss
+       record waits for a free entry. An AU-4 ``EV_AU4_NEW_POINTER``,
+       ``EV_AU4_AIS`` or ``EV_AU4_LOP`` record waits in a holding register of
+       one record, and is dropped and counted if it finds that register
+       still occupied. Their order is free (section 4.6).
    * - Several lanes ready to issue a word
      - The lane with the most words in its deskew buffer goes first, ties to
        the lowest lane number. This sets no order visible at the ports beyond the
@@ -526,14 +545,14 @@ The event FIFO holds 32 records. When it is full, every new pipeline record
 (AU-4 increment, decrement and new data, every TU-12 event) is dropped and
 counted, both in ``EVENT_LOST`` and in the FIFO's own loss count. A line event
 that repeats while its earlier record has not yet been formed is dropped and
-counted in the same way. While the loss count is not zero, an
-``EV_RECORDS_LOST`` record with the count in its info field (saturating at
-16,383) takes the first entry that the pipeline records of a cycle leave free,
-behind those records, and the count restarts. Below saturation the info
-fields of all ``EV_RECORDS_LOST`` records add up to the records dropped.
-Holding
-``event_ready`` low during the all-TU-12 burst of the specification (section
-6.1) fills the FIFO.
+counted in the same way, and so is an ``EV_AU4_NEW_POINTER``, ``EV_AU4_AIS`` or
+``EV_AU4_LOP`` record that finds the previous one of these still waiting for an
+entry. While the loss count is not zero, an ``EV_RECORDS_LOST`` record with the
+count in its info field (saturating at 16,383) takes the first entry that the
+pipeline records of a cycle leave free, behind those records, and the count
+restarts. Below saturation the info fields of all ``EV_RECORDS_LOST`` records
+add up to the records dropped. Holding ``event_ready`` low during the all-TU-12
+burst of the specification (section 6.1) fills the FIFO.
 
 When a channel's block finds its ring full, the block is dropped and
 ``DEMAP_LOSS`` of that channel counts it. Other channels are not affected.
@@ -610,17 +629,17 @@ the first access after it sees.
    * - ``core_rst_n``
      - Every unit on ``core_clk`` is reset: framers, deskew, the pipeline,
        counters, registers, the event FIFO, the demap rings and the channel
-       table (all disabled). ``CONTROL`` returns to 0xF and ``core_time`` to
-       0. All four elastic buffers are cleared on both sides by a handshake.
-       Line words are dropped, ``demap_valid`` and ``event_valid`` are low and
-       ``reg_ack`` stays low. The pipeline then sweeps its memories for 2,048
-       cycles and issues no word meanwhile.
+       table (every channel disabled, TU-12 number 0). ``CONTROL`` returns to
+       0xF and ``core_time`` to 0. All four elastic buffers are cleared on both
+       sides by a handshake. Line words are dropped, ``demap_valid`` and
+       ``event_valid`` are low and ``reg_ack`` stays low. The pipeline then
+       sweeps its memories for 2,048 cycles and issues no word meanwhile.
      - Registers show their reset values. An access to a TU-12 context, BIP-2
        accumulator or AU-4 context waits until the sweep ends and then reads
-       the reset word. Every AU-4 is in LOP with pointer 0 and phase unknown,
-       no run is live, and every TU-12 context holds the reset context. The
-       lanes start a new frame search, and each lane whose ``lineN_lock`` is
-       high reports ``EV_LOCK_RESTORED``. ``demap_valid`` and
+       the reset word. Every AU-4 is in LOP with pointer 0 and phase 0 (not
+       known), no run is live, and every TU-12 context holds the reset context.
+       The lanes start a new frame search, and each lane whose ``lineN_lock``
+       is high reports ``EV_LOCK_RESTORED``. ``demap_valid`` and
        ``event_valid`` stay low until the first block or record.
    * - ``mgmt_rst_n``
      - Only the register port handshake is reset. Registers, counters and
