@@ -58,10 +58,13 @@ each one.
      - blocker
      - Latency counted from the word's issue register. AU-4 increment,
        decrement and NDF are decided from per-AU-4 flops. The event queue takes
-       two records per cycle.
+       up to four pipeline records per cycle.
      - fixed
      - Bench measurement of the pointer-to-event latency for a word in each of
-       the four entry positions and for both bytes of a word.
+       the four entry positions and for both bytes of a word. The latency
+       check (``make latency``) probes the issue register and the event port
+       during the bench's latency run. At RTL 28c8912 the worst of 1,440
+       records took 8 cycles (AU-4 records 5, TU-12 NDF records 8).
    * - 4
      - ``event_ready`` and ``demap_ready`` fed only a flop, so a record was
        sent twice or valid dropped every other cycle. At half rate the
@@ -179,11 +182,15 @@ each one.
        needed 128 accesses in about 41 cycles.
      - serious
      - Each AU-4 keeps a pending bit and its received H1 and H2 in flops. A
-       sequential engine serves them one at a time, all 64 in about 128 to
-       192 cycles, before their payload starts.
+       two-stage engine starts one AU-4 every two cycles, the single port
+       alternating between read and write. Measured 2.25 cycles per AU-4:
+       all 64 served within 142 cycles of the first state write, and the
+       longest wait from H2 to state write 114 to 118 cycles, before the
+       payload starts about 247 cycles after H2.
      - fixed
      - Bench test of AIS on all 64 AU-4s in one frame, checking 64 AIS records
-       and no lost anomaly.
+       and no lost anomaly. Probe on the bench's AU-4 case run at RTL 7c1320c
+       for the service figures.
    * - 15
      - Lines at different rates. Stamps made of frame number and word
        position drift apart by 3.9 words per frame, so they are not on one
@@ -199,8 +206,10 @@ each one.
      - No rule said what happens when the event FIFO or a demap ring is full.
      - serious
      - Full queues never stall the core. The event FIFO drops new records,
-       counts them and sends a loss record when space returns. A full demap
-       ring drops the block and counts a loss for its channel.
+       counts them and sends a loss record when space returns. The AU-4
+       context engine never waits on the event output, and its record is
+       dropped and counted when the previous one still waits for an entry. A
+       full demap ring drops the block and counts a loss for its channel.
      - fixed
      - Bench runs with ``event_ready`` and ``demap_ready`` held low, checking
        the loss record, ``EVENT_LOST`` and ``DEMAP_LOSS``, and that word issue
