@@ -36,5 +36,6 @@ Run                     RTL        Stage reached core_clk WNS  core_clk   Bounde
 "work tree" marks runs on RTL copied from the working tree while the units
 were being written, before they were committed. The last run is the figure
 of record for this stage; the goal there is core_clk no worse than -62 ps.
-The equivalence of the stitched netlist has not been proven yet; the record
-``equivalence`` lists the attempts.
+The stitched netlist is proven equal to the RTL (commit e2eee8c) in two
+proofs that chain through the synthesized netlist, in 50 s for both. The
+record ``equivalence`` gives the figures and the earlier attempts.
