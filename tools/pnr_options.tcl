@@ -18,4 +18,6 @@ set cts_options {-max_skew 60}
 # Detailed routing
 # ============================================================================
 
-set route_options {}
+# Routing stops after 90 minutes with what violations are left, so that a
+# run that does not converge still leaves a database to read.
+set route_options {-droute_time_limit 5400}
