@@ -113,6 +113,9 @@ runs are kept with the job files in ``tools/``.
 Glitches on clocks and resets and the clock domain crossings are not
 checked, because the design has six clocks. Scan shift (scan_en at 1) and
 the scan_out ports are not compared. The macros are compared at their pins
-only. The proofs stop at the stitched netlist, so the repair of detailed
-placement and later layout stages are not covered. The runs used six
-threads, while the flow's own setting is eight.
+only. ``make equiv`` stops at the stitched netlist, so the repair of
+detailed placement and later layout stages are not covered there. The
+second proof run once by hand on the detailed placement's database passed in
+8.6 s with the same 24,916 flops paired, so a later stage can be covered by
+the same job. The runs used six threads, while the flow's own setting is
+eight.
