@@ -7,10 +7,12 @@ source flow/settings.tcl
 read_physical_libraries
 read_def $::env(PICTURE_DEF)
 
-# The supply nets are hidden, so the cells and macros show.
+# The supply nets are hidden, so the cells and macros show, and the detailed
+# view draws standard cells that are too small to show at this scale.
 save_image -width 600 \
   -display_option [list Nets/Power false] \
   -display_option [list Nets/Ground false] \
+  -display_option [list "Misc/Detailed view" true] \
   $::env(PICTURE_LAYOUT)
 
 save_image -width 600 \
