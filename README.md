@@ -1,0 +1,85 @@
+# Captivator-PTR
+
+Captivator-PTR (`ptr_analyzer`) is the receive analyzer of a transport network
+tester. It takes four STM-16 lines of 16-bit words at 155.52 MHz, frames and
+descrambles them, aligns them to one frame slot, interprets the pointers of
+their 64 AU-4s and 4,032 TU-12s with B1, B2, B3 and V5 BIP-2 checks, copies up
+to 32 selected VC-12s to the pattern analyzer and reports 64-bit event records
+and counters. It is one flat block in the ASAP7 kit with a core clock of
+800 MHz and ten SRAM macros. The design is **not signed off**: the state of
+every target is in the table below and the open items are in `signoff/pending`
+and `tb/pending`.
+
+![Placed layout at 7c1320c: deskew buffers south-west, TU-12 banks north-east, demap buffer south-east](runs/placed_layout.png)
+
+## Targets
+
+The table gives each target of the specification against the latest measured
+figure and the run that measured it.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at placement (slow corner, scan flops, 5% OCV, uncertainty, ideal clocks) | worst setup slack no worse than -62 ps | +27.9 ps after detailed placement | `runs/cts_sram_clock.rst` (RTL e9522ed) |
+| Throughput, workload run at +-100 ppm | at least 621.9 line words per us | 622.08 | sign-off bench, workload run (7b0792c) |
+| Elastic buffer at +-100 ppm | no overflow or underflow | occupancy 1 to 1 word of 8, no overflow | sign-off bench, workload run (7b0792c) |
+| Pointer byte to event record | at most 8 core cycles | 8 cycles, worst of 1,440 records | `make latency` (28c8912) |
+| Insertion delay per domain (SS, OCV) | at most 350 ps | core_clk 271.7 ps at the clock tree stage, before routing | `runs/cts_sram_clock.rst` |
+| Skew per domain, SRAM pins included | at most 80 ps | core_clk 19.7 ps at the clock tree stage, before routing | `runs/cts_sram_clock.rst` |
+| Gray pointer buses | spread at most 200 ps, at most 1.0 ns to the first synchronizer | not measured: no routed database yet | |
+| SLVT share of cells | at most 32% | 1.5% | `runs/cts_sram_clock.rst` |
+| Static IR drop per rail | at most 2% | not run | |
+| Starting utilization, outline | 52%, 1.3 times as tall as wide | 52.3%, 1.300 | `make check-floorplan` (first placement) |
+| Sign-off | SIGNOFF PASS at every level | not run in full; lock, design and bench give SIGNOFF PARTIAL with one listed miss | `make ci` |
+
+## Open items
+
+The open items below are also listed, with their figures, in
+`signoff/pending`.
+
+- The bench run with the even and odd AU-4 pointers 21 apart fails: the
+  deep lanes reach 1,023 of 1,024 words and overflow, a known limit of the
+  specification (design review, second review case 1). Each TU-12 context bank
+  is single-ported and split by AU-4 parity, so this burst needs more bank
+  bandwidth or a deeper deskew buffer than the memory list provides.
+- Mutants cannot run while that run fails, and the eleven bench runs take
+  about 1,100 s of simulation against an aim of 40 s.
+- The design is larger than planned: about 85,000 cells after synthesis at
+  32 demap channels against 50,000 placed instances (specification, section 1.3).
+- Clock trees, routing, GDS and the full sign-off run are not complete, so
+  the insertion delay and skew above are clock tree estimates before routing.
+- A register write to a TU-12 context keeps the received V1 bits [30:27] of
+  the entry, and V5 RDI is not reported.
+- The bench does not reach a TU-12 justification, an AU-4 state write that
+  comes after its payload starts, or an in-range TU-12 pointer with an invalid
+  NDF in AIS or LOP.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | the specification: data flow, coding, pipeline, memories, derived sizes, floorplan, clocking |
+| `doc/interface.rst` | ports, registers, event records, reset and collision outcomes |
+| `doc/design_review.rst` | the plan's review findings, their fixes and covering runs |
+| `runs/runs.rst` | the table of implementation runs, with a record of each run that decided something |
+| `tools/README.rst` | the tools of the flow, their versions and the tool that runs each step |
+
+## Building
+
+The flow needs the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, the
+tools listed in `tools/README.rst`, Verilator, OpenROAD for the pictures, and
+the sign-off command `signoff`, which judges every result. The build folder
+`build/` is created on first use.
+
+| Command | Result |
+|---|---|
+| `make synth` | synthesized netlist and per-unit cell report |
+| `make place` | floorplan, macros, pins, power grid, scan swap, global placement, chain stitching |
+| `make dplace pictures` | detailed placement and its pictures |
+| `make equiv` | equivalence of the stitched netlist with the RTL |
+| `make ci` | the landing checks (the test command, run by `.ci/run`) |
+
+`make ci` runs the sign-off command's lock, design and bench checks, the flow
+through placement with its own checks (unconstrained endpoints, constraints
+that match nothing, macro legality, supplies), the equivalence check, the
+early sign-off on the placed DEF, and the floorplan and scan check with its
+test on a damaged layout. It ends with a line `N passed, N failed`.
