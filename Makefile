@@ -103,7 +103,7 @@ $(eval $(call layout_stage,repair,$(LAYOUT)/clock_tree.sha,$(LAYOUT)/clock_tree.
 $(eval $(call layout_stage,global_route,$(LAYOUT)/repair.sha,$(LAYOUT)/repair.odb,$(CLOSING)))
 $(eval $(call layout_stage,detail_route,$(LAYOUT)/global_route.sha,$(LAYOUT)/global_route.odb,$(CLOSING)))
 
-.PHONY: cts repair groute droute clock_check
+.PHONY: cts repair groute droute clock_check route_pictures
 
 cts:    $(LAYOUT)/clock_tree.odb
 repair: $(LAYOUT)/repair.odb
@@ -121,6 +121,20 @@ MAX_GRAY_PS      ?= 200
 clock_check: | $(LAYOUT)/$(CLOCK_STAGE).odb
 	python3 scripts/check_clock_tree.py $(LAYOUT)/$(CLOCK_STAGE).clock.rpt \
 	  --max-insertion $(MAX_INSERTION_PS) --max-skew $(MAX_SKEW_PS) --max-gray-spread $(MAX_GRAY_PS)
+
+# The layout of a routed stage, and the density of the global router's
+# guides against the tracks of each gcell.
+ROUTE_STAGE ?= detail_route
+
+route_pictures: | $(LAYOUT)/$(ROUTE_STAGE).odb
+	mkdir -p $(PICTURES)
+	python3 scripts/congestion_map.py --def $(LAYOUT)/global_route.def \
+	  --guides $(LAYOUT)/global_route.guides --out $(PICTURES)/congestion.png \
+	  --lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+	PICTURE_DEF=$(LAYOUT)/$(ROUTE_STAGE).def PICTURE_LAYOUT=$(abspath $(PICTURES)/$(ROUTE_STAGE).png) \
+	  PICTURE_DENSITY=$(abspath $(PICTURES)/$(ROUTE_STAGE)_density.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -no_init -threads $(THREADS) flow/picture.tcl > $(PICTURES)/$(ROUTE_STAGE).log 2>&1
+	test -s $(PICTURES)/$(ROUTE_STAGE).png
 
 # ============================================================================
 # Checks
