@@ -24,9 +24,9 @@ SIDE_KEEPOUT_UM = 1.0
 EDGE_REACH_UM = 6.0
 TOP_SIGNAL_LAYER = 7
 SLVT_LIMIT = 32.0
-# A lane's chain holds only that lane's flops, which sit above its own pins,
-# so lane 3 ends about half way across the south edge.
-CHAIN_END_REACH = 0.6
+# A lane's chain holds only that lane's flops, which sit above the lane's own
+# pins, so each chain is held to start and end at its own westmost flops.
+CHAIN_END_REACH = 0.1
 CHAINS_BY_CLOCK = {"core_clk": 11, "mgmt_clk": 1, "rx_clk0": 1, "rx_clk1": 1,
                    "rx_clk2": 1, "rx_clk3": 1}
 
@@ -363,11 +363,15 @@ def check_chains(design):
         chains[index] = (flops, clocks, ends_at_port, last)
         one_clock = len(clocks) == 1
         safe_end = not re.search(r"sync\w*\.stage1|_reset\.stage1", last)
-        reach = max(west_fraction(design, flop) for flop in (flops[0], last)) if flops else 1.0
+        if flops:
+            westmost = min(west_fraction(design, flop) for flop in flops)
+            reach = max(west_fraction(design, flop) for flop in (flops[0], last)) - westmost
+        else:
+            reach = 1.0
         check(f"chain/{index}", bool(flops) and ends_at_port and one_clock and safe_end
               and reach <= CHAIN_END_REACH,
               f"{len(flops)} flops, clock {','.join(sorted(str(c) for c in clocks))}, "
-              f"ends within {100 * reach:.0f}% of the width from the west edge, last {last}")
+              f"ends within {100 * reach:.0f}% of the width of its westmost flop, last {last}")
 
     per_clock = {}
     for flops, clocks, _, _ in chains.values():
