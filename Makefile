@@ -234,11 +234,13 @@ latency: $(BUILD)/latency/simulation
 
 PLACED_DEF ?= $(LAYOUT)/detail_place.def
 
+FLOORPLAN_REPORT ?= $(BUILD)/check/floorplan.rpt
+
 check-floorplan: | $(LAYOUT)/detail_place.odb
-	mkdir -p $(BUILD)/check
+	mkdir -p $(dir $(FLOORPLAN_REPORT))
 	python3 scripts/check_floorplan.py --floorplan $(LAYOUT)/scan_swap.def \
 	  --placed $(PLACED_DEF) --settings flow/settings.tcl --lef $(LEFS) \
-	  > $(BUILD)/check/floorplan.rpt; status=$$?; cat $(BUILD)/check/floorplan.rpt; exit $$status
+	  > $(FLOORPLAN_REPORT); status=$$?; cat $(FLOORPLAN_REPORT); exit $$status
 
 # The landing checks: the sign-off command's lock, design and bench checks,
 # the flow through placement with its own checks, the equivalence proof, the

@@ -50,7 +50,8 @@ floorplan_rejects_damage() {
   sed -e '/u_tu12\.g_bank\\\[1\\\]\.u_bank\.u_macro fakeram7_2048x39/s/ N ;/ S ;/' \
       -e '/^    - scan_out\[0\] /,/;/s/FIXED ( [0-9]* \([0-9]*\) )/FIXED ( 100000 \1 )/' \
       "$placed" > "$damaged"
-  if make --no-print-directory check-floorplan PLACED_DEF="$damaged" > build/ci/damaged.rpt; then
+  if make --no-print-directory check-floorplan PLACED_DEF="$damaged" \
+      FLOORPLAN_REPORT=build/ci/damaged.rpt > /dev/null; then
     echo "the damaged layout passed"
     return 1
   fi
