@@ -39,3 +39,31 @@ of record for this stage; the goal there is core_clk no worse than -62 ps.
 The stitched netlist is proven equal to the RTL (commit e2eee8c) in two
 proofs that chain through the synthesized netlist, in 50 s for both. The
 record ``equivalence`` gives the figures and the earlier attempts.
+
+2. Runs after placement
+=======================
+
+From the clock trees on, both corners are loaded and the SDC is read with
+the trees built, so port budgets count from the mean clock arrival. Setup
+slack is given at the slow corner and hold slack at the slow and fast
+corners, after hold repair. Bounded paths are the crossings and port bounds
+of ``set_max_delay``. Overflow is the global router's final overflow, and
+the DRC count is the detailed router's final violation count. Cell area
+counts standard cells without taps and macros. Every run below starts from
+the RTL at e9522ed (DEMAP_CHANNELS 32), placed with core_clk at +27.9 ps,
+bounded paths at -69.3 ps and a global placement overflow of 0.0988.
+
+================== ============= ========= ========= ========= =============== ======== ===== ========= =====
+Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        Overflow DRC   Cell area SLVT
+                                 WNS (ps)  TNS (ps)  WNS (ps)  slow/fast (ps)                 (um2)
+================== ============= ========= ========= ========= =============== ======== ===== ========= =====
+``cts_sram_clock`` clock tree    see note  see note  -65.6     before repair   not run  none  16,283    1.5 %
+``groute_closing`` repair        +67.3     0.0       -81.6     +26.2 / +10.0   not run  none  16,464    2.1 %
+``groute_closing`` global route  +105.7    0.0       -9.7      +31.3 / +10.0   0        none  16,559    2.1 %
+================== ============= ========= ========= ========= =============== ======== ===== ========= =====
+
+The clock tree stage keeps the port delays of ideal clocks, so its port paths
+are not comparable with the later rows; its clock figures are in its record.
+The bounded paths that miss all start at scan_en, whose bound the SDC counts
+from the core_clk mean arrival once the tree stands (record
+``groute_closing``).
