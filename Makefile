@@ -30,7 +30,7 @@ EQUIV    := $(shell mkdir -p $(BUILD)/ && cd $(BUILD)/ && pwd -P)/equiv
 export PLATFORM_DIR MACROS THREADS DEMAP_CHANNELS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place dplace pictures equiv check check-floorplan latency ci clean
+.PHONY: all synth floorplan place dplace pictures equiv check check-floorplan latency xcheck ci clean
 
 all: dplace pictures
 
@@ -231,6 +231,23 @@ latency: $(BUILD)/latency/simulation
 	  > $(BUILD)/latency/latency.log 2>&1 || true
 	grep -E "^(PASS|FAIL) pointer_event_latency|^LATENCY" $(BUILD)/latency/latency.log
 	grep -q "^PASS pointer_event_latency" $(BUILD)/latency/latency.log
+
+# ============================================================================
+# Control outputs after reset
+# ============================================================================
+
+# A four-state run with the line idle: demap_valid, event_valid, reg_ack and
+# scan_out must be known from 64 core cycles after the resets end.
+# XCHECK_ARGS=+skip_core_reset shows the check failing.
+XCHECK_ARGS ?=
+
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	printf '%s\n' $(RTL) $(MODEL_FILES) tests/xcheck/xcheck_tb.sv > $(BUILD)/xcheck/files.f
+	$(call run_sim,$(BUILD)/xcheck/files.f,1) --top xcheck_tb $(XCHECK_ARGS) \
+	  > $(BUILD)/xcheck/xcheck.log 2>&1 || true
+	grep -E "^(PASS|FAIL) control_outputs_known|^X at" $(BUILD)/xcheck/xcheck.log | head -n 6
+	grep -q "^PASS control_outputs_known" $(BUILD)/xcheck/xcheck.log
 
 PLACED_DEF ?= $(LAYOUT)/detail_place.def
 

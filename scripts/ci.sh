@@ -67,6 +67,15 @@ latency_rejects_low_limit() {
   grep -q "^FAIL pointer_event_latency" build/latency/latency.log
 }
 
+# Skipping the core reset must leave control outputs unknown
+xcheck_rejects_no_reset() {
+  if make --no-print-directory xcheck XCHECK_ARGS=+skip_core_reset; then
+    echo "the four-state check passed without a core reset"
+    return 1
+  fi
+  grep -q "^FAIL control_outputs_known" build/xcheck/xcheck.log
+}
+
 step bench         signoff run "$config" --only lock,design,bench -j 8 --out build/signoff/ci_bench
 step place         make --no-print-directory dplace check
 step equiv         make --no-print-directory equiv
@@ -75,6 +84,8 @@ step floorplan     make --no-print-directory check-floorplan
 step floorplan_bad floorplan_rejects_damage
 step latency       make --no-print-directory latency
 step latency_bad   latency_rejects_low_limit
+step xcheck        make --no-print-directory xcheck
+step xcheck_bad    xcheck_rejects_no_reset
 
 echo "$open open, as listed in signoff/pending"
 echo "$passed passed, $failed failed"
