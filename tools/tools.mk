@@ -44,6 +44,10 @@ run_pnr = laypnr -exit -no_splash -no_init -threads $(THREADS) -log $(2) $(1) > 
 
 run_sim = poppy sim --seed $(2) -f $(1)
 
+# run_netlist_sim TOP FILELIST THREADS: a four-state run of a gate netlist
+# on the kit's cell models, with their timing paths and checks left out.
+run_netlist_sim = poppy sim --top $(1) --seed 1 --threads $(3) -nospecify -f $(2)
+
 # run_compiled TOP FOLDER SOURCES: a compiled two-state model of the bench.
 run_compiled = poppy verilate --binary --timing -j $(THREADS) --top-module $(1) \
   -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -Mdir $(2) -o simulation $(3)
