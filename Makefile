@@ -233,6 +233,44 @@ latency: $(BUILD)/latency/simulation
 	grep -q "^PASS pointer_event_latency" $(BUILD)/latency/latency.log
 
 # ============================================================================
+# Scan shift
+# ============================================================================
+
+# The stitched netlist in shift mode, every chain checked at scan_out against
+# its traced length. SCAN_BREAK="CHAIN LINK" swaps the scan inputs of flops
+# LINK and LINK+1 of one chain in the simulated copy, and make scan then
+# fails on that chain. scan-broken passes only when the check catches the
+# break of SCAN_BROKEN_LINK on exactly that chain.
+.PHONY: scan scan-broken
+
+SCAN             := $(BUILD)/scan
+SCAN_BREAK       ?=
+SCAN_BROKEN_LINK ?= 5 1000
+SCAN_THREADS     ?= 4
+
+# scan_shift FOLDER BREAK: netlist, chain table and run log in FOLDER.
+define scan_shift
+	mkdir -p $(1)
+	STAGE_INPUT=$(LAYOUT)/scan_stitch.odb SCAN_CHAINS_REPORT=$(LAYOUT)/scan_stitch.chains.rpt \
+	  SCAN_TABLE=$(1)/chains.txt SCAN_NETLIST=$(1)/stitched.v SCAN_BREAK="$(2)" \
+	  $(call run_pnr,tests/scan/scan_netlist.tcl,$(1)/netlist.log)
+	python3 tests/scan/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(1)/cells.v
+	printf '%s\n' $(1)/cells.v $(MODEL_FILES) $(1)/stitched.v tests/scan/scan_shift_tb.sv > $(1)/files.f
+	$(call run_netlist_sim,scan_shift_tb,$(1)/files.f,$(SCAN_THREADS)) +chains=$(1)/chains.txt \
+	  > $(1)/shift.log 2>&1 || true
+	grep -E "^Scan:|^(PASS|FAIL) chain|^SCAN|passed," $(1)/netlist.log $(1)/shift.log --no-filename
+endef
+
+scan: | $(LAYOUT)/scan_stitch.odb
+	$(call scan_shift,$(SCAN)/$(if $(strip $(SCAN_BREAK)),broken,intact),$(SCAN_BREAK))
+	grep -q "^16 passed, 0 failed" $(SCAN)/$(if $(strip $(SCAN_BREAK)),broken,intact)/shift.log
+
+scan-broken: | $(LAYOUT)/scan_stitch.odb
+	$(call scan_shift,$(SCAN)/broken,$(SCAN_BROKEN_LINK))
+	grep -q "^15 passed, 1 failed" $(SCAN)/broken/shift.log
+	grep -q "^FAIL chain $(word 1,$(SCAN_BROKEN_LINK)) " $(SCAN)/broken/shift.log
+
+# ============================================================================
 # Control outputs after reset
 # ============================================================================
 
