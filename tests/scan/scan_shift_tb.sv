@@ -194,13 +194,14 @@ module scan_shift_tb;
   // run of RUN_LIMIT known bits, and its delay past the flush is the length
   // found. Each SDFHx1 passes QN to the next, so an odd length inverts.
   function automatic bit check_chain(int chain);
-    int   expected;
-    int   found;
-    int   run;
-    int   mismatches;
-    int   first_mismatch;
-    logic invert;
-    logic want;
+    int    expected;
+    int    found;
+    int    run;
+    int    mismatches;
+    int    first_mismatch;
+    logic  invert;
+    logic  want;
+    string polarity;
 
     expected = length_of[chain];
     found = -1;
@@ -235,8 +236,12 @@ module scan_shift_tb;
     end
 
     if (found == expected && mismatches == 0) begin
-      $display("PASS chain %0d length %0d %s on %s, %0d bits checked", chain, found,
-               invert ? "inverting" : "in phase", clock_of[chain], cycles - expected);
+      polarity = "in phase";
+      if (invert) begin
+        polarity = "inverting";
+      end
+      $display("PASS chain %0d length %0d %s on %s, %0d bits checked", chain, found, polarity,
+               clock_of[chain], cycles - expected);
       return 1'b1;
     end
     if (found <= 0) begin
