@@ -85,6 +85,8 @@ step floorplan_bad floorplan_rejects_damage
 step latency       make --no-print-directory latency
 step latency_bad   latency_rejects_low_limit
 step xcheck        make --no-print-directory xcheck
+step scan          make --no-print-directory scan
+step scan_bad      make --no-print-directory scan-broken
 step xcheck_bad    xcheck_rejects_no_reset
 
 echo "$open open, as listed in signoff/pending"
