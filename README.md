@@ -23,10 +23,11 @@ figure and the run that measured it.
 | Throughput, workload run at +-100 ppm | at least 621.9 line words per us | 622.08 | sign-off bench, workload run (7b0792c) |
 | Elastic buffer at +-100 ppm | no overflow or underflow | occupancy 1 to 1 word of 8, no overflow | sign-off bench, workload run (7b0792c) |
 | Pointer byte to event record | at most 8 core cycles | 8 cycles, worst of 1,440 records | `make latency` (28c8912) |
-| Insertion delay per domain (SS, OCV) | at most 350 ps | core_clk 271.7 ps at the clock tree stage, before routing | `runs/cts_sram_clock.rst` |
-| Skew per domain, SRAM pins included | at most 80 ps | core_clk 19.7 ps at the clock tree stage, before routing | `runs/cts_sram_clock.rst` |
-| Gray pointer buses | spread at most 200 ps, at most 1.0 ns to the first synchronizer | not measured: no routed database yet | |
-| SLVT share of cells | at most 32% | 1.5% | `runs/cts_sram_clock.rst` |
+| Setup and hold after global routing (SS and FF, OCV) | no negative slack | core_clk setup +105.7 ps, hold +31.3 ps (SS) and +10.0 ps (FF), no overflow | `runs/groute_closing.rst` (RTL e9522ed) |
+| Insertion delay per domain (SS, OCV) | at most 350 ps | core_clk 275.3 ps, the other clocks under 140 ps, at global routing | `runs/groute_closing.rst` |
+| Skew per domain, SRAM pins included | at most 80 ps | core_clk 27.7 ps, the other clocks under 3 ps, at global routing | `runs/groute_closing.rst` |
+| Gray pointer buses | spread at most 200 ps, at most 1.0 ns to the first synchronizer | spread at most 22.9 ps; the bounded crossing paths miss their bound by up to 9.7 ps, at global routing | `runs/groute_closing.rst` |
+| SLVT share of cells | at most 32% | 2.1% | `runs/groute_closing.rst` |
 | Static IR drop per rail | at most 2% | not run | |
 | Starting utilization, outline | 52%, 1.3 times as tall as wide | 52.3%, 1.300 | `make check-floorplan` (first placement) |
 | Sign-off | SIGNOFF PASS at every level | not run in full; lock, design and bench give SIGNOFF PARTIAL with one listed miss | `make ci` |
@@ -45,8 +46,9 @@ The open items below are also listed, with their figures, in
   about 1,100 s of simulation against an aim of 40 s.
 - The design is larger than planned: about 85,000 cells after synthesis at
   32 demap channels against 50,000 placed instances (specification, section 1.3).
-- Clock trees, routing, GDS and the full sign-off run are not complete, so
-  the insertion delay and skew above are clock tree estimates before routing.
+- Detailed routing, GDS and the full sign-off run are not complete, so the
+  clock and crossing figures above come from global routing, not from a
+  routed and extracted database.
 - A register write to a TU-12 context keeps the received V1 bits [30:27] of
   the entry, and V5 RDI is not reported.
 - The bench does not reach a TU-12 justification, an AU-4 state write that
