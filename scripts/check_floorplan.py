@@ -25,7 +25,8 @@ EDGE_REACH_UM = 6.0
 TOP_SIGNAL_LAYER = 7
 SLVT_LIMIT = 32.0
 # A lane's chain holds only that lane's flops, which sit above the lane's own
-# pins, so each chain is held to start and end at its own westmost flops.
+# pins, so each chain is held to start and end within this share of the die
+# width of its own flop nearest the scan pins.
 CHAIN_END_REACH = 0.1
 CHAINS_BY_CLOCK = {"core_clk": 11, "mgmt_clk": 1, "rx_clk0": 1, "rx_clk1": 1,
                    "rx_clk2": 1, "rx_clk3": 1}
@@ -301,10 +302,16 @@ def check_pins(design):
     group_order(west, WEST_ORDER, "west")
 
 
-def west_fraction(design, instance):
+def scan_pin_distance(design, instance):
+    pins = [place for name, place in design["pins"].items()
+            if place and name.startswith("scan_")]
+    origin_x = sum(place[0] for place in pins) / max(len(pins), 1)
+    origin_y = sum(place[1] for place in pins) / max(len(pins), 1)
     x0, _, x1, _ = core_box(design)
     location = design["components"][instance][1]
-    return (location[0] - x0) / (x1 - x0) if location else 1.0
+    if not location:
+        return 1.0
+    return ((location[0] - origin_x) ** 2 + (location[1] - origin_y) ** 2) ** 0.5 / (x1 - x0)
 
 
 def check_chains(design):
@@ -364,14 +371,14 @@ def check_chains(design):
         one_clock = len(clocks) == 1
         safe_end = not re.search(r"sync\w*\.stage1|_reset\.stage1", last)
         if flops:
-            westmost = min(west_fraction(design, flop) for flop in flops)
-            reach = max(west_fraction(design, flop) for flop in (flops[0], last)) - westmost
+            nearest = min(scan_pin_distance(design, flop) for flop in flops)
+            reach = max(scan_pin_distance(design, flop) for flop in (flops[0], last)) - nearest
         else:
             reach = 1.0
         check(f"chain/{index}", bool(flops) and ends_at_port and one_clock and safe_end
               and reach <= CHAIN_END_REACH,
               f"{len(flops)} flops, clock {','.join(sorted(str(c) for c in clocks))}, "
-              f"ends within {100 * reach:.0f}% of the width of its westmost flop, last {last}")
+              f"ends within {100 * reach:.0f}% of the width of its flop nearest the scan pins, last {last}")
 
     per_clock = {}
     for flops, clocks, _, _ in chains.values():
