@@ -14,7 +14,9 @@ set_layers
 
 detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1 {*}$route_options
 
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Each threshold voltage takes fillers of its own implant.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 # ============================================================================
