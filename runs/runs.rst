@@ -60,10 +60,21 @@ Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        O
 ``cts_sram_clock`` clock tree    see note  see note  -65.6     before repair   not run  none  16,283    1.5 %
 ``groute_closing`` repair        +67.3     0.0       -81.6     +26.2 / +10.0   not run  none  16,464    2.1 %
 ``groute_closing`` global route  +105.7    0.0       -9.7      +31.3 / +10.0   0        none  16,559    2.1 %
+``droute_macro_…`` global route  +105.7    0.0       -9.7      +31.3 / +10.0   0        none  16,559    2.1 %
+                   (routing
+                   stopped)
+``droute_macro_…`` detail route  +132.3    0.0       +27.3     +28.4 / +7.4    0        0     16,556    1.9 %
+                   (trial)
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 The clock tree stage keeps the port delays of ideal clocks, so its port paths
 are not comparable with the later rows; its clock figures are in its record.
+``droute_macro_…`` stands for ``droute_macro_tracks``. Its detailed routing
+stopped before the first pass (DRT-0073), because the macro pins lie off the
+M4 tracks. Its trial row ran the same flow with the macros placed on a 2.16 um
+grid in y by a copy of the macro stage outside the repository, and is routed
+and extracted.
+
 The bounded paths that miss all start at scan_en, whose bound the SDC counts
 from the core_clk mean arrival once the tree stands (record
 ``groute_closing``).
