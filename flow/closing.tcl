@@ -70,6 +70,10 @@ proc macro_clock_pins {} {
   return $pins
 }
 
+# One line per clock: late arrivals at the slow corner over its register and
+# macro clock pins, the largest being the insertion delay and the spread the
+# skew. One line per Gray pointer bus: the spread of its bits' late arrival at
+# the first synchronizer stage.
 proc measure_clock_trees {report} {
   set lines [list [format "%-5s %-40s %6s %6s %8s %8s %9s %10s %10s" \
     kind name sinks macros min_ps max_ps spread_ps macro_min macro_max]]
