@@ -34,7 +34,10 @@ proc macros_of {master {pattern *}} {
 proc put_macro {name x y orientation} {
   global core_x0 core_y0 site_width row_height
   set x [expr {$core_x0 + floor($x / $site_width + 1e-6) * $site_width}]
-  set y [expr {$core_y0 + floor($y / $row_height + 1e-6) * $row_height}]
+  # The macro pins sit on a 48 nm pitch from the macro origin, so the origin
+  # goes on a multiple of eight rows (2.16 um, 45 M4 tracks) to keep every pin
+  # on an M4 track, or the router finds no access point to it.
+  set y [expr {$core_y0 + floor($y / (8 * $row_height) + 1e-6) * 8 * $row_height}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
   puts [format "Macro %-40s %-2s at %8.3f %8.3f" $name $orientation $x $y]
