@@ -42,8 +42,9 @@ The open items below are also listed, with their figures, in
   specification (design review, second review case 1). Each TU-12 context bank
   is single-ported and split by AU-4 parity, so this burst needs more bank
   bandwidth or a deeper deskew buffer than the memory list provides.
-- Mutants cannot run while that run fails, and the eleven bench runs take
-  about 1,100 s of simulation against an aim of 40 s.
+- Mutants, coverage and the gate-level runs cannot run while that run fails,
+  and the eleven bench runs take about 1,100 s of simulation against an aim
+  of 40 s.
 - The design is larger than planned: about 85,000 cells after synthesis at
   32 demap channels against 50,000 placed instances (specification, section 1.3).
 - Detailed routing, GDS and the full sign-off run are not complete, so the
