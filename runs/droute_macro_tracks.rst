@@ -90,7 +90,10 @@ SLVT share of cells                2.0 %           1.9 %           1.9 %
 
 On the extracted wires mgmt_clk has 140.3 ps of insertion and 2.9 ps of
 skew, rx_clk0 102.1 and 2.4 ps, rx_clk1 to rx_clk3 at most 82.3 and 3.1 ps,
-and every Gray pointer bus spreads by 0.6 ps or less. The bounded scan_en
+and every Gray pointer bus spreads by 0.6 ps or less. The Gray pointer paths
+meet their 1.0 ns bound from source flop to first synchronizer stage by
+825.4 ps or more (lane 2 write pointer); lane 0's write pointer, for example,
+arrives 144.5 ps after its source clock edge. The bounded scan_en
 paths meet on extracted wires, by 27.3 ps, with the margin that the global
 routes' estimate did not show. Cells and area count no taps and no fillers.
 
