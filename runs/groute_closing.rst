@@ -105,8 +105,8 @@ SLVT share of cells                2.1 %           2.1 %
 
 The other clocks stay under 140 ps of insertion and 3 ps of skew, and every
 Gray pointer bus spreads by at most 22.9 ps at its first synchronizer stage
-(``g_lane[2]`` read pointer, from a hold buffer on one bit). The three stages
-after detailed placement took 1, 5 and 6 minutes on eight threads. Most of
+(``g_lane[2]`` read pointer, one bit of which repair made slower). The three
+stages after detailed placement took 1, 5 and 6 minutes on eight threads. Most of
 the last two is spent reading the SDC, whose mean-arrival helper times every
 register once for each port group.
 
