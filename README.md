@@ -19,7 +19,7 @@ figure and the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at placement (slow corner, scan flops, 5% OCV, uncertainty, ideal clocks) | worst setup slack no worse than -62 ps | +27.9 ps after detailed placement | `runs/cts_sram_clock.rst` (RTL e9522ed) |
+| Core clock at placement (slow corner, scan flops, 5% OCV, uncertainty, ideal clocks) | worst setup slack no worse than -62 ps | -33.6 ps after detailed placement | `make ci` trial at 131a589 (`build/layout/detail_place.timing.rpt`) |
 | Throughput, workload run at +-100 ppm | at least 621.9 line words per us | 622.08 | sign-off bench, workload run (7b0792c) |
 | Elastic buffer at +-100 ppm | no overflow or underflow | occupancy 1 to 1 word of 8, no overflow | sign-off bench, workload run (7b0792c) |
 | Pointer byte to event record | at most 8 core cycles | 8 cycles, worst of 1,440 records | `make latency` (28c8912) |
