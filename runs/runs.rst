@@ -31,6 +31,7 @@ Run                     RTL        Stage reached core_clk WNS  core_clk   Bounde
 ``synth_kept_modules``  87c6141    detail place  -97.8          -4133.3    +10.9     -7.1       0.099   17,780
 ``synth_flat``          87c6141    detail place  -17.4          -30.7      -58.1     -8.2       0.100   17,766
 ``repair_wire_length``  758af6e    detail place  -48.4          -1393.6    -56.0     -8.3       0.100   17,704
+``ci_macro_grid``       131a589    detail place  -33.6          -60.4      -71.4     -6.3       0.099   16,139
 ======================= ========== ============= ============== ========== ========= ========== ======= ==============
 
 "work tree" marks runs on RTL copied from the working tree while the units
