@@ -20,19 +20,19 @@ Overflow is the global placer's final density overflow. No run has been
 routed yet, so no DRC count exists. Area is the standard cell area after
 detailed placement, without macros.
 
-======================= ========== ============= ============== ========== ========= ========== ======= ==============
-Run                     RTL        Stage reached core_clk WNS  core_clk   Bounded   Hold (ps)  Overflow Cell area
+======================= ========== ============= ============== ========== ========= ========== ======== ==============
+Run                     RTL        Stage reached core_clk WNS   core_clk   Bounded   Hold (ps)  Overflow Cell area
                                                  (ps)           TNS (ps)   crossings                     (um2)
                                                                            WNS (ps)
-======================= ========== ============= ============== ========== ========= ========== ======= ==============
-``synth_stubs``         834d0e0    synthesis     no timed path  0          none      not run    not run 11 (synthesis)
-``place_crossings``     work tree  global place  -41.8          -596.4     not run   +20.0      0.099   not measured
-``place_scan_enable``   work tree  detail place  -18.9          -167.3     -48.9     -8.1       0.099   not measured
-``synth_kept_modules``  87c6141    detail place  -97.8          -4133.3    +10.9     -7.1       0.099   17,780
-``synth_flat``          87c6141    detail place  -17.4          -30.7      -58.1     -8.2       0.100   17,766
-``repair_wire_length``  758af6e    detail place  -48.4          -1393.6    -56.0     -8.3       0.100   17,704
-``ci_macro_grid``       131a589    detail place  -33.6          -60.4      -71.4     -6.3       0.099   16,139
-======================= ========== ============= ============== ========== ========= ========== ======= ==============
+======================= ========== ============= ============== ========== ========= ========== ======== ==============
+``synth_stubs``         834d0e0    synthesis     no timed path  0          none      not run    not run  11 (synthesis)
+``place_crossings``     work tree  global place  -41.8          -596.4     not run   +20.0      0.099    not measured
+``place_scan_enable``   work tree  detail place  -18.9          -167.3     -48.9     -8.1       0.099    not measured
+``synth_kept_modules``  87c6141    detail place  -97.8          -4133.3    +10.9     -7.1       0.099    17,780
+``synth_flat``          87c6141    detail place  -17.4          -30.7      -58.1     -8.2       0.100    17,766
+``repair_wire_length``  758af6e    detail place  -48.4          -1393.6    -56.0     -8.3       0.100    17,704
+``ci_macro_grid``       131a589    detail place  -33.6          -60.4      -71.4     -6.3       0.099    16,139
+======================= ========== ============= ============== ========== ========= ========== ======== ==============
 
 "work tree" marks runs on RTL copied from the working tree while the units
 were being written, before they were committed. The last run is the figure
@@ -50,9 +50,11 @@ slack is given at the slow corner and hold slack at the slow and fast
 corners, after hold repair. Bounded paths are the crossings and port bounds
 of ``set_max_delay``. Overflow is the global router's final overflow, and
 the DRC count is the detailed router's final violation count. Cell area
-counts standard cells without taps and macros. Every run below starts from
-the RTL at e9522ed (DEMAP_CHANNELS 32), placed with core_clk at +27.9 ps,
-bounded paths at -69.3 ps and a global placement overflow of 0.0988.
+counts standard cells without taps, fillers and macros. Every run below but
+the last starts from the RTL at e9522ed (DEMAP_CHANNELS 32), placed with
+core_clk at +27.9 ps, bounded paths at -69.3 ps and a global placement
+overflow of 0.0988. The last, ``routed_flow``, is ``make droute`` on the RTL
+and scripts at 6954eae, and is the figure of record for the routed design.
 
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        Overflow DRC   Cell area SLVT
@@ -66,6 +68,7 @@ Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        O
                    stopped)
 ``droute_macro_…`` detail route  +132.3    0.0       +27.3     +28.4 / +7.4    0        0     16,556    1.9 %
                    (trial)
+``routed_flow``    detail route  +142.4    0.0       +27.6     +28.1 / +6.0    0        0     16,601    1.9 %
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 The clock tree stage keeps the port delays of ideal clocks, so its port paths
