@@ -113,7 +113,7 @@ droute: $(LAYOUT)/detail_route.odb
 # Insertion delay and skew per clock, SRAM clock pins included, and the
 # spread of each Gray pointer bus, as the stage measured them at the slow
 # corner. The limits can be given on the command line.
-CLOCK_STAGE      ?= global_route
+CLOCK_STAGE      ?= detail_route
 MAX_INSERTION_PS ?= 350
 MAX_SKEW_PS      ?= 80
 MAX_GRAY_PS      ?= 200
