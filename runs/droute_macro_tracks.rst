@@ -55,9 +55,9 @@ from the core origin, for example in its ``put_macro``:
    set y [expr {$core_y0 + floor($y / (8 * $row_height) + 1e-6) * 8 * $row_height}]
 
 This moves the macros down by at most 1.89 um, so the TU-12 banks end 1.62 um
-below the north edge of the core. The macro stage is not part of this work
-and is left as it is. The trial below ran the whole flow from the floorplan
-with that one line changed in a copy of the script, outside the repository.
+below the north edge of the core. The trial below ran the whole flow from the
+floorplan with that one line changed in a copy of the script, outside the
+repository. The macro stage has since taken the same line (131a589).
 
 5. Trial with the macros on the track grid
 ==========================================
@@ -102,9 +102,8 @@ routes' estimate did not show. Cells and area count no taps and no fillers.
 6. Not checked
 ==============
 
-The trial's macro positions are not yet those of the committed flow, so
-``make`` does not reproduce its database until the macro stage takes the
-change, and ``make droute`` stops with DRT-0073 until then. The sign-off
+The trial ran before the macro stage took the change, so its database was
+built by hand, stage by stage, with the committed scripts. The sign-off
 command was not run on the routed trial, so its extraction, clock slew and
 port skew checks are still to come. The figures of the routed trial rest on
 the flow's own extraction. There is no ECO stage yet. Shift-mode timing was
