@@ -10,7 +10,7 @@ and counters. It is one flat block in the ASAP7 kit with a core clock of
 every target is in the table below and the open items are in `signoff/pending`
 and `tb/pending`.
 
-![Placed layout at 7c1320c: deskew buffers south-west, TU-12 banks north-east, demap buffer south-east](runs/placed_layout.png)
+![Routed layout at 6954eae: deskew buffers south-west, TU-12 banks north-east, demap buffer south-east](runs/routed_layout.png)
 
 ## Targets
 
@@ -23,11 +23,12 @@ figure and the run that measured it.
 | Throughput, workload run at +-100 ppm | at least 621.9 line words per us | 622.08 | sign-off bench, workload run (7b0792c) |
 | Elastic buffer at +-100 ppm | no overflow or underflow | occupancy 1 to 1 word of 8, no overflow | sign-off bench, workload run (7b0792c) |
 | Pointer byte to event record | at most 8 core cycles | 8 cycles, worst of 1,440 records | `make latency` (28c8912) |
-| Setup and hold after global routing (SS and FF, OCV) | no negative slack | core_clk setup +105.7 ps, hold +31.3 ps (SS) and +10.0 ps (FF), no overflow | `runs/groute_closing.rst` (RTL e9522ed) |
-| Insertion delay per domain (SS, OCV) | at most 350 ps | core_clk 275.3 ps, the other clocks under 140 ps, at global routing | `runs/groute_closing.rst` |
-| Skew per domain, SRAM pins included | at most 80 ps | core_clk 27.7 ps, the other clocks under 3 ps, at global routing | `runs/groute_closing.rst` |
-| Gray pointer buses | spread at most 200 ps, at most 1.0 ns to the first synchronizer | spread at most 22.9 ps; the bounded crossing paths miss their bound by up to 9.7 ps, at global routing | `runs/groute_closing.rst` |
-| SLVT share of cells | at most 32% | 2.1% | `runs/groute_closing.rst` |
+| Setup and hold after detailed routing (SS and FF, OCV, the flow's own extraction) | no negative slack | core_clk setup +142.4 ps (SS) and +188.3 ps (FF), bounded paths +27.6 ps, hold +28.1 ps (SS) and +6.0 ps (FF) | `runs/routed_flow.rst` (RTL 6954eae) |
+| Routing | no violation, signals on M1 to M7 | 0 violations, no global-route overflow | `runs/routed_flow.rst` |
+| Insertion delay per domain (SS, OCV) | at most 350 ps | core_clk 257.0 ps (SRAM clock pins included), mgmt_clk 102.2 ps, rx clocks 69.6 to 96.4 ps | `runs/routed_flow.rst`, `make clock_check` |
+| Skew per domain, SRAM pins included | at most 80 ps | core_clk 21.2 ps, the other clocks 1.5 to 3.2 ps | `runs/routed_flow.rst`, `make clock_check` |
+| Gray pointer buses | spread at most 200 ps, at most 1.0 ns to the first synchronizer | spread at most 2.0 ps (6954eae); source to first synchronizer met with 825 ps or more to spare on the routed run at e9522ed | `runs/routed_flow.rst`, `runs/droute_macro_tracks.rst` |
+| SLVT share of cells | at most 32% | 1.9% of 100,809 cells | `runs/routed_flow.rst` |
 | Static IR drop per rail | at most 2% | not run | |
 | Starting utilization, outline | 52%, 1.3 times as tall as wide | 52.3%, 1.300 | `make check-floorplan` (first placement) |
 | Sign-off | SIGNOFF PASS at every level | not run in full; lock, design and bench give SIGNOFF PARTIAL with one listed miss | `make ci` |
@@ -47,9 +48,15 @@ The open items below are also listed, with their figures, in
   of 40 s.
 - The design is larger than planned: about 85,000 cells after synthesis at
   32 demap channels against 50,000 placed instances (specification, section 1.3).
-- Detailed routing, GDS and the full sign-off run are not complete, so the
-  clock and crossing figures above come from global routing, not from a
-  routed and extracted database.
+- The routed figures above come from the flow's own extraction. The GDS,
+  the ECO stage and the full sign-off run on the routed database are not
+  done, and static IR drop has not been run.
+- The clock trees use SLVT buffers where the plan names LVT, because LVT
+  trees missed the 350 ps insertion target once the SRAM clock pins joined
+  the core_clk tree (run cts_sram_clock).
+- The scan_en bound in the functional constraints counts from the core_clk
+  mean arrival once the trees stand, which adds about 275 ps of latency to a
+  bound meant to ignore it (run groute_closing).
 - A register write to a TU-12 context keeps the received V1 bits [30:27] of
   the entry, and V5 RDI is not reported.
 - The bench does not reach a TU-12 justification, an AU-4 state write that
