@@ -8,8 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/ptr_analyzer.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "build/layout/detail_route.def"
+gds   = "build/layout/final.gds"
 
 # Kit macros, each with its own behavioural model
 [[macro]]
