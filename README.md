@@ -85,6 +85,9 @@ the sign-off command `signoff`, which judges every result. The build folder
 | `make synth` | synthesized netlist and per-unit cell report |
 | `make place` | floorplan, macros, pins, power grid, scan swap, global placement, chain stitching |
 | `make dplace pictures` | detailed placement and its pictures |
+| `make cts repair groute droute` | clock trees, timing repair at SS and FF, global and detailed routing |
+| `make clock_check` | insertion delay, skew and Gray bus spread of the routed stage |
+| `make latency`, `make xcheck`, `make scan` | pointer-to-event latency, control outputs known after reset, scan shift through every chain |
 | `make equiv` | equivalence of the stitched netlist with the RTL |
 | `make ci` | the landing checks (the test command, run by `.ci/run`) |
 
