@@ -19,6 +19,9 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
+# Extraction drops the router's patches, so the database is written first.
+save_stage
+
 # ============================================================================
 # Extracted timing
 # ============================================================================
@@ -26,5 +29,3 @@ check_placement -verbose
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_closing detail_route
 measure_clock_trees $::env(STAGE_OUTPUT).clock.rpt
-
-save_stage

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_clock_tree.py
-# Insertion delay, skew and Gray bus spread against limits
+# Insertion delay, skew and Gray bus timing against limits
 # ============================================================================
 
 import argparse
@@ -25,6 +25,14 @@ def read_report(path):
     return rows
 
 
+# The Gray report has a last column, the source flop, that may be missing
+# where nothing was measured.
+def read_table(path):
+    with open(path) as report:
+        header = report.readline().split()
+        return [dict(zip(header, line.split())) for line in report if line.strip()]
+
+
 def number(text):
     try:
         return float(text)
@@ -38,13 +46,16 @@ def main():
     parser.add_argument("report", help="clock report of a layout stage")
     parser.add_argument("--max-insertion", type=float, default=350.0, help="ps")
     parser.add_argument("--max-skew", type=float, default=80.0, help="ps")
+    parser.add_argument("--gray", required=True, help="Gray bus report of the same stage")
     parser.add_argument("--max-gray-spread", type=float, default=200.0, help="ps")
+    parser.add_argument("--max-gray-delay", type=float, default=1000.0, help="ps")
     args = parser.parse_args()
 
     try:
         rows = read_report(args.report)
-    except OSError as error:
-        print(f"FAIL cannot read {args.report}: {error}")
+        buses = {row["bus"]: row for row in read_table(args.gray)}
+    except (OSError, KeyError) as error:
+        print(f"FAIL cannot read {args.report} or {args.gray}: {error}")
         return 1
 
     failures = 0
@@ -76,11 +87,10 @@ def main():
                   f"{row['macro_min']} to {row['macro_max']} ps, counted in the figures above")
 
     for bus in BUSES:
-        row = rows.get(("bus", bus), {})
-        sinks = row.get("sinks", "0")
-        measured = row and int(sinks) > 0
-        judge("bus", bus, sinks, "spread",
-              number(row["spread_ps"]) if measured else None, args.max_gray_spread)
+        row = buses.get(bus, {})
+        bits = row.get("bits", "0")
+        judge("bus", bus, bits, "spread", number(row.get("spread_ps", "-")), args.max_gray_spread)
+        judge("bus", bus, bits, "delay", number(row.get("delay_max_ps", "-")), args.max_gray_delay)
 
     if failures:
         print(f"FAIL {failures} figures over their limits or not measured")

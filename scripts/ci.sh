@@ -6,42 +6,8 @@
 set -u
 
 config=signoff/ptr_analyzer.toml
-passed=0
-failed=0
-open=0
-mkdir -p build/ci
-
-# A step listed in signoff/pending under a key without a colon is a known
-# miss: its failure is printed as open, and its passing fails, so the list
-# stays true.
-listed() {
-  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
-}
-
-step() {
-  local name=$1
-  shift
-  local started=$SECONDS
-  echo "=== $name"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    if listed "$name"; then
-      failed=$((failed + 1))
-      echo "FAIL $name passes but is still listed in signoff/pending ($((SECONDS - started)) s)"
-    else
-      passed=$((passed + 1))
-      echo "PASS $name ($((SECONDS - started)) s)"
-    fi
-  elif listed "$name"; then
-    open=$((open + 1))
-    echo "OPEN $name fails as listed in signoff/pending ($((SECONDS - started)) s)"
-    tail -n 20 "build/ci/$name.log"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - started)) s)"
-    tail -n 40 "build/ci/$name.log"
-  fi
-  grep -E "^(SIGNOFF|FAIL|FIGURE|PASS|OPEN)|^\s+(FAIL|OPEN)" "build/ci/$name.log" | head -n 40
-}
+step_logs=build/ci
+source scripts/steps.sh
 
 # A damaged copy of the placed design must fail the floorplan check
 floorplan_rejects_damage() {
@@ -79,7 +45,7 @@ xcheck_rejects_no_reset() {
 step bench         signoff run "$config" --only lock,design,bench -j 8 --out build/signoff/ci_bench
 step place         make --no-print-directory dplace check
 step equiv         make --no-print-directory equiv
-step early         signoff run "$config" --early build/layout/detail_place.def -j 8
+step early         signoff run "$config" --early build/layout/detail_place.def -j 8 --out build/signoff/ci_early
 step floorplan     make --no-print-directory check-floorplan
 step floorplan_bad floorplan_rejects_damage
 step latency       make --no-print-directory latency

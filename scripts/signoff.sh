@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh
+# Full build to GDS, sign-off run and own checks
+# ============================================================================
+set -u
+
+config=signoff/ptr_analyzer.toml
+step_logs=build/signoff_steps
+source scripts/steps.sh
+
+# ============================================================================
+# Failing cases of the own checks
+# ============================================================================
+
+# A skew limit of 1 ps must fail the clock check
+clock_rejects_low_limit() {
+  if make --no-print-directory clock_check MAX_SKEW_PS=1; then
+    echo "the clock check passed under a skew limit of 1 ps"
+    return 1
+  fi
+}
+
+# A minimum occupancy of 2 words must fail the elastic buffer check
+elastic_rejects_high_minimum() {
+  if make --no-print-directory elastic ELASTIC_MIN=2; then
+    echo "the elastic buffer check passed under a minimum of 2 words"
+    return 1
+  fi
+}
+
+# ============================================================================
+# Build, sign-off and own checks
+# ============================================================================
+
+step layout        make --no-print-directory final gds views
+step signoff       signoff run "$config" -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
+step clock         make --no-print-directory clock_check
+step clock_bad     clock_rejects_low_limit
+step floorplan     make --no-print-directory check-floorplan
+step scan          make --no-print-directory scan SCAN_STAGE=final
+step scan_bad      make --no-print-directory scan-broken SCAN_STAGE=final
+step latency       make --no-print-directory latency
+step xcheck        make --no-print-directory xcheck
+step elastic       make --no-print-directory elastic
+step elastic_bad   elastic_rejects_high_minimum
+
+echo "$open open, as listed in signoff/pending"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
