@@ -102,25 +102,32 @@ $(eval $(call layout_stage,clock_tree,$(LAYOUT)/detail_place.sha,$(LAYOUT)/detai
 $(eval $(call layout_stage,repair,$(LAYOUT)/clock_tree.sha,$(LAYOUT)/clock_tree.odb,$(CLOSING)))
 $(eval $(call layout_stage,global_route,$(LAYOUT)/repair.sha,$(LAYOUT)/repair.odb,$(CLOSING)))
 $(eval $(call layout_stage,detail_route,$(LAYOUT)/global_route.sha,$(LAYOUT)/global_route.odb,$(CLOSING)))
+$(eval $(call layout_stage,eco,$(LAYOUT)/detail_route.sha,$(LAYOUT)/detail_route.odb,$(CLOSING)))
+$(eval $(call layout_stage,final,$(LAYOUT)/eco.sha,$(LAYOUT)/eco.odb,$(CLOSING)))
 
-.PHONY: cts repair groute droute clock_check route_pictures
+.PHONY: cts repair groute droute eco final clock_check route_pictures
 
 cts:    $(LAYOUT)/clock_tree.odb
 repair: $(LAYOUT)/repair.odb
 groute: $(LAYOUT)/global_route.odb
 droute: $(LAYOUT)/detail_route.odb
+eco:    $(LAYOUT)/eco.odb
+final:  $(LAYOUT)/final.odb
 
 # Insertion delay and skew per clock, SRAM clock pins included, and the
-# spread of each Gray pointer bus, as the stage measured them at the slow
-# corner. The limits can be given on the command line.
-CLOCK_STAGE      ?= detail_route
-MAX_INSERTION_PS ?= 350
-MAX_SKEW_PS      ?= 80
-MAX_GRAY_PS      ?= 200
+# spread and source delay of each Gray pointer bus, as the final stage
+# measured them at the slow corner. The limits can be given on the command
+# line.
+CLOCK_STAGE        ?= final
+MAX_INSERTION_PS   ?= 350
+MAX_SKEW_PS        ?= 80
+MAX_GRAY_PS        ?= 200
+MAX_GRAY_DELAY_PS  ?= 1000
 
 clock_check: | $(LAYOUT)/$(CLOCK_STAGE).odb
 	python3 scripts/check_clock_tree.py $(LAYOUT)/$(CLOCK_STAGE).clock.rpt \
-	  --max-insertion $(MAX_INSERTION_PS) --max-skew $(MAX_SKEW_PS) --max-gray-spread $(MAX_GRAY_PS)
+	  --gray $(LAYOUT)/$(CLOCK_STAGE).gray.rpt --max-insertion $(MAX_INSERTION_PS) \
+	  --max-skew $(MAX_SKEW_PS) --max-gray-spread $(MAX_GRAY_PS) --max-gray-delay $(MAX_GRAY_DELAY_PS)
 
 # The layout of a routed stage, and the density of the global router's
 # guides against the tracks of each gcell.
@@ -236,36 +243,41 @@ latency: $(BUILD)/latency/simulation
 # Scan shift
 # ============================================================================
 
-# The stitched netlist in shift mode, every chain checked at scan_out against
-# its traced length. SCAN_BREAK="CHAIN LINK" swaps the scan inputs of flops
+# The netlist of a layout stage in shift mode, every chain checked at
+# scan_out against its traced length. SCAN_STAGE names the stage, and each
+# stage has a folder of its own. The tracer passes the buffers and inverters
+# that later stages add between flops, and the netlist leaves out fillers,
+# taps and decaps. SCAN_BREAK="CHAIN LINK" swaps the scan inputs of flops
 # LINK and LINK+1 of one chain in the simulated copy, and make scan then
 # fails on that chain. scan-broken passes only when the check catches the
 # break of SCAN_BROKEN_LINK on exactly that chain.
 .PHONY: scan scan-broken
 
-SCAN             := $(BUILD)/scan
+SCAN_STAGE       ?= scan_stitch
+SCAN             := $(BUILD)/scan/$(SCAN_STAGE)
 SCAN_BREAK       ?=
 SCAN_BROKEN_LINK ?= 5 1000
 SCAN_THREADS     ?= 4
 
-# scan_shift FOLDER BREAK: netlist, chain table and run log in FOLDER.
+# scan_shift FOLDER BREAK: netlist, chain table and run log in FOLDER. The
+# stitching report gives the chains of every later stage too.
 define scan_shift
 	mkdir -p $(1)
-	STAGE_INPUT=$(LAYOUT)/scan_stitch.odb SCAN_CHAINS_REPORT=$(LAYOUT)/scan_stitch.chains.rpt \
-	  SCAN_TABLE=$(1)/chains.txt SCAN_NETLIST=$(1)/stitched.v SCAN_BREAK="$(2)" \
-	  $(call run_pnr,tests/scan/scan_netlist.tcl,$(1)/netlist.log)
+	STAGE_INPUT=$(LAYOUT)/$(SCAN_STAGE).odb SCAN_CHAINS_REPORT=$(LAYOUT)/scan_stitch.chains.rpt \
+	  SCAN_TABLE=$(1)/chains.txt SCAN_NETLIST=$(1)/netlist.v SCAN_BREAK="$(2)" \
+	  $(call run_pnr,tests/scan/scan_netlist.tcl,$(1)/netlist.log) || { grep -h "Error" $(1)/netlist.log; exit 1; }
 	python3 tests/scan/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(1)/cells.v
-	printf '%s\n' $(1)/cells.v $(MODEL_FILES) $(1)/stitched.v tests/scan/scan_shift_tb.sv > $(1)/files.f
+	printf '%s\n' $(1)/cells.v $(MODEL_FILES) $(1)/netlist.v tests/scan/scan_shift_tb.sv > $(1)/files.f
 	$(call run_netlist_sim,scan_shift_tb,$(1)/files.f,$(SCAN_THREADS)) +chains=$(1)/chains.txt \
 	  > $(1)/shift.log 2>&1 || true
 	grep -E "^Scan:|^(PASS|FAIL) chain|^SCAN|passed," $(1)/netlist.log $(1)/shift.log --no-filename
 endef
 
-scan: | $(LAYOUT)/scan_stitch.odb
+scan: | $(LAYOUT)/$(SCAN_STAGE).odb
 	$(call scan_shift,$(SCAN)/$(if $(strip $(SCAN_BREAK)),broken,intact),$(SCAN_BREAK))
 	grep -q "^16 passed, 0 failed" $(SCAN)/$(if $(strip $(SCAN_BREAK)),broken,intact)/shift.log
 
-scan-broken: | $(LAYOUT)/scan_stitch.odb
+scan-broken: | $(LAYOUT)/$(SCAN_STAGE).odb
 	$(call scan_shift,$(SCAN)/broken,$(SCAN_BROKEN_LINK))
 	grep -q "^15 passed, 1 failed" $(SCAN)/broken/shift.log
 	grep -q "^FAIL chain $(word 1,$(SCAN_BROKEN_LINK)) " $(SCAN)/broken/shift.log
@@ -303,5 +315,39 @@ check-floorplan: | $(LAYOUT)/detail_place.odb
 ci:
 	bash scripts/ci.sh
 
+# Every stage to GDS and the hand-off views, the whole sign-off run, and the
+# own checks with their failing cases. It runs outside CI. SIGNOFF_ARGS
+# passes options to the sign-off command, such as --record.
+.PHONY: signoff
+
+signoff:
+	bash scripts/signoff.sh
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/check $(BUILD)/pictures $(EQUIV)
+
+# ============================================================================
+# Elastic buffer occupancy
+# ============================================================================
+
+# The bench's workload run holds the lanes at +100, +35, -45 and -100 ppm for
+# a sustained window and reads the occupancy extremes of each lane's 8-word
+# buffer. A lane at 0 read no word, and one at 8 was full. ELASTIC_MIN=2
+# shows the check failing.
+.PHONY: elastic
+
+ELASTIC_MIN     ?= 1
+ELASTIC_MAX     ?= 7
+ELASTIC_THREADS ?= 4
+
+$(call stamp,elastic/inputs,$(SIM_VERSION),$(RTL) $(MODEL_FILES) $(BENCH_FILES))
+
+$(BUILD)/elastic/simulation: THREADS := $(ELASTIC_THREADS)
+$(BUILD)/elastic/simulation: $(BUILD)/elastic/inputs.sha
+	$(call run_compiled,ptr_analyzer_tb,$(BUILD)/elastic,$(RTL) $(MODEL_FILES) $(BENCH_FILES)) \
+	  > $(BUILD)/elastic/build.log 2>&1
+
+elastic: $(BUILD)/elastic/simulation
+	$(BUILD)/elastic/simulation +test=workload +period_ns=1.25 > $(BUILD)/elastic/workload.log 2>&1; \
+	  python3 scripts/check_elastic.py $(BUILD)/elastic/workload.log --status $$? \
+	  --min $(ELASTIC_MIN) --max $(ELASTIC_MAX)

@@ -74,13 +74,15 @@ module scan_shift_tb;
   // Chain table
   // ==========================================================================
 
-  string clock_of  [CHAINS];
-  int    length_of [CHAINS];
+  string clock_of     [CHAINS];
+  int    length_of    [CHAINS];
+  bit    inverting_of [CHAINS];
 
   task automatic read_table(string path);
     int    file;
     int    chain;
     int    length;
+    int    inverting;
     string clock;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -89,9 +91,10 @@ module scan_shift_tb;
     foreach (length_of[index]) begin
       length_of[index] = 0;
     end
-    while ($fscanf(file, "%d %s %d\n", chain, clock, length) == 3) begin
-      clock_of[chain]  = clock;
-      length_of[chain] = length;
+    while ($fscanf(file, "%d %s %d %d\n", chain, clock, length, inverting) == 4) begin
+      clock_of[chain]     = clock;
+      length_of[chain]    = length;
+      inverting_of[chain] = inverting[0];
     end
     $fclose(file);
     foreach (length_of[index]) begin
@@ -192,7 +195,8 @@ module scan_shift_tb;
 
   // The marker leaves scan_out at the first change that follows a steady
   // run of RUN_LIMIT known bits, and its delay past the flush is the length
-  // found. Each SDFHx1 passes QN to the next, so an odd length inverts.
+  // found. The table gives each chain's polarity, as every SDFHx1 passes QN
+  // on and inverters may sit between flops.
   function automatic bit check_chain(int chain);
     int    expected;
     int    found;
@@ -222,7 +226,7 @@ module scan_shift_tb;
     end
 
     // Every bit after the netlist's length, against its polarity
-    invert = expected % 2;
+    invert = inverting_of[chain];
     mismatches = 0;
     first_mismatch = -1;
     for (int cycle = expected; cycle < cycles; cycle++) begin
