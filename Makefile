@@ -129,6 +129,14 @@ clock_check: | $(LAYOUT)/$(CLOCK_STAGE).odb
 	  --gray $(LAYOUT)/$(CLOCK_STAGE).gray.rpt --max-insertion $(MAX_INSERTION_PS) \
 	  --max-skew $(MAX_SKEW_PS) --max-gray-spread $(MAX_GRAY_PS) --max-gray-delay $(MAX_GRAY_DELAY_PS)
 
+# The SLVT share of the final stage's cells. MAX_SLVT_PCT=1 shows it failing.
+MAX_SLVT_PCT ?= 32
+
+.PHONY: cell_check
+
+cell_check: | $(LAYOUT)/$(CLOCK_STAGE).odb
+	python3 scripts/check_cells.py $(LAYOUT)/$(CLOCK_STAGE).timing.rpt --max-slvt $(MAX_SLVT_PCT)
+
 # The layout of a routed stage, and the density of the global router's
 # guides against the tracks of each gcell.
 ROUTE_STAGE ?= detail_route

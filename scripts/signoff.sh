@@ -21,6 +21,14 @@ clock_rejects_low_limit() {
   fi
 }
 
+# An SLVT limit of 1% must fail the cell check
+cells_reject_low_limit() {
+  if make --no-print-directory cell_check MAX_SLVT_PCT=1; then
+    echo "the cell check passed under an SLVT limit of 1%"
+    return 1
+  fi
+}
+
 # A minimum occupancy of 2 words must fail the elastic buffer check
 elastic_rejects_high_minimum() {
   if make --no-print-directory elastic ELASTIC_MIN=2; then
@@ -37,6 +45,8 @@ step layout        make --no-print-directory final gds views
 step signoff       signoff run "$config" -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
 step clock         make --no-print-directory clock_check
 step clock_bad     clock_rejects_low_limit
+step cells         make --no-print-directory cell_check
+step cells_bad     cells_reject_low_limit
 step floorplan     make --no-print-directory check-floorplan
 step scan          make --no-print-directory scan SCAN_STAGE=final
 step scan_bad      make --no-print-directory scan-broken SCAN_STAGE=final
