@@ -12,6 +12,16 @@ if {![info exists ::clock_tree_built]} {
 
 source /opt/signoff/sdc.tcl
 
+# Each mean-arrival search times the whole design, so every clock's reference
+# is found once per reading of this file and shared by its ports.
+array unset ::clock_references
+proc clock_reference {clock} {
+  if {![info exists ::clock_references($clock)]} {
+    set ::clock_references($clock) [at_mean_arrival $clock]
+  }
+  return $::clock_references($clock)
+}
+
 # ============================================================================
 # Clocks
 # ============================================================================
@@ -68,20 +78,20 @@ foreach lane {0 1 2 3} {
 # ============================================================================
 
 set demap_outputs [get_ports {demap_valid demap_channel* demap_data*}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 550 $demap_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0   $demap_outputs
-set_input_delay  {*}[at_mean_arrival core_clk] -max 700 [get_ports demap_ready]
-set_input_delay  {*}[at_mean_arrival core_clk] -min 0   [get_ports demap_ready]
+set_output_delay {*}[clock_reference core_clk] -max 550 $demap_outputs
+set_output_delay {*}[clock_reference core_clk] -min 0   $demap_outputs
+set_input_delay  {*}[clock_reference core_clk] -max 700 [get_ports demap_ready]
+set_input_delay  {*}[clock_reference core_clk] -min 0   [get_ports demap_ready]
 
 # ============================================================================
 # Event output, core_clk
 # ============================================================================
 
 set event_outputs [get_ports {event_valid event_record*}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 500 $event_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0   $event_outputs
-set_input_delay  {*}[at_mean_arrival core_clk] -max 750 [get_ports event_ready]
-set_input_delay  {*}[at_mean_arrival core_clk] -min 0   [get_ports event_ready]
+set_output_delay {*}[clock_reference core_clk] -max 500 $event_outputs
+set_output_delay {*}[clock_reference core_clk] -min 0   $event_outputs
+set_input_delay  {*}[clock_reference core_clk] -max 750 [get_ports event_ready]
+set_input_delay  {*}[clock_reference core_clk] -min 0   [get_ports event_ready]
 
 # ============================================================================
 # Register port, mgmt_clk
@@ -89,10 +99,10 @@ set_input_delay  {*}[at_mean_arrival core_clk] -min 0   [get_ports event_ready]
 
 set reg_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set reg_outputs [get_ports {reg_ack reg_rdata*}]
-set_input_delay  {*}[at_mean_arrival mgmt_clk] -max 2500 $reg_inputs
-set_input_delay  {*}[at_mean_arrival mgmt_clk] -min 0    $reg_inputs
-set_output_delay {*}[at_mean_arrival mgmt_clk] -max 2500 $reg_outputs
-set_output_delay {*}[at_mean_arrival mgmt_clk] -min 0    $reg_outputs
+set_input_delay  {*}[clock_reference mgmt_clk] -max 2500 $reg_inputs
+set_input_delay  {*}[clock_reference mgmt_clk] -min 0    $reg_inputs
+set_output_delay {*}[clock_reference mgmt_clk] -max 2500 $reg_outputs
+set_output_delay {*}[clock_reference mgmt_clk] -min 0    $reg_outputs
 
 # ============================================================================
 # Scan ports in functional mode
@@ -111,14 +121,14 @@ foreach lane {0 1 2 3} {
 
 foreach {chain clock period} $scan_clocks {
   set budget [expr {0.4 * $period}]
-  set_input_delay  {*}[at_mean_arrival $clock] -max $budget [get_ports "scan_in\[$chain\]"]
-  set_input_delay  {*}[at_mean_arrival $clock] -min 0       [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}[at_mean_arrival $clock] -max $budget [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}[at_mean_arrival $clock] -min 0       [get_ports "scan_out\[$chain\]"]
+  set_input_delay  {*}[clock_reference $clock] -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}[clock_reference $clock] -min 0       [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}[clock_reference $clock] -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}[clock_reference $clock] -min 0       [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.4 * $core_period}] [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[clock_reference core_clk] -max [expr {0.4 * $core_period}] [get_ports scan_en]
+set_input_delay {*}[clock_reference core_clk] -min 0 [get_ports scan_en]
 
 # scan_en is timed on core_clk. It also reaches the scan flops of the other
 # domains, where it only changes with their clocks stopped, so those paths are

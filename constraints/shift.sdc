@@ -12,6 +12,16 @@ if {![info exists ::clock_tree_built]} {
 
 source /opt/signoff/sdc.tcl
 
+# Each mean-arrival search times the whole design, so every clock's reference
+# is found once per reading of this file and shared by its ports.
+array unset ::clock_references
+proc clock_reference {clock} {
+  if {![info exists ::clock_references($clock)]} {
+    set ::clock_references($clock) [at_mean_arrival $clock]
+  }
+  return $::clock_references($clock)
+}
+
 # ============================================================================
 # Clocks
 # ============================================================================
@@ -65,12 +75,12 @@ set budget [expr {0.4 * $shift_period}]
 proc port_budget {clock inputs outputs} {
   global budget
   if {[llength $inputs]} {
-    set_input_delay  {*}[at_mean_arrival $clock] -max $budget $inputs
-    set_input_delay  {*}[at_mean_arrival $clock] -min 0       $inputs
+    set_input_delay  {*}[clock_reference $clock] -max $budget $inputs
+    set_input_delay  {*}[clock_reference $clock] -min 0       $inputs
   }
   if {[llength $outputs]} {
-    set_output_delay {*}[at_mean_arrival $clock] -max $budget $outputs
-    set_output_delay {*}[at_mean_arrival $clock] -min 0       $outputs
+    set_output_delay {*}[clock_reference $clock] -max $budget $outputs
+    set_output_delay {*}[clock_reference $clock] -min 0       $outputs
   }
 }
 
