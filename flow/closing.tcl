@@ -72,8 +72,7 @@ proc macro_clock_pins {} {
 
 # One line per clock: late arrivals at the slow corner over its register and
 # macro clock pins, the largest being the insertion delay and the spread the
-# skew. One line per Gray pointer bus: the spread of its bits' late arrival at
-# the first synchronizer stage.
+# skew. The final stage adds the Gray pointer buses.
 proc measure_clock_trees {report} {
   set lines [list [format "%-5s %-40s %6s %6s %8s %8s %9s %10s %10s" \
     kind name sinks macros min_ps max_ps spread_ps macro_min macro_max]]
@@ -113,24 +112,6 @@ proc measure_clock_trees {report} {
     lappend lines [format "%-5s %-40s %6d %6d %8.1f %8.1f %9.1f %10s %10s" clock $clock \
       [llength $arrivals] [llength $macro_arrivals] $low $high [expr {$high - $low}] \
       $macro_low $macro_high]
-  }
-
-  foreach lane {0 1 2 3} {
-    foreach sync {u_write_gray_sync u_read_gray_sync} {
-      set name "g_lane\[$lane\].u_elastic.$sync"
-      set arrivals {}
-      foreach pin [get_pins -quiet "$name.stage1*/D"] {
-        lappend arrivals [get_property $pin arrival_max]
-      }
-      if {![llength $arrivals]} {
-        lappend lines [format "%-5s %-40s %6d %6d %8s %8s %9s %10s %10s" bus $name 0 0 - - - - -]
-        continue
-      }
-      set low  [tcl::mathfunc::min {*}$arrivals]
-      set high [tcl::mathfunc::max {*}$arrivals]
-      lappend lines [format "%-5s %-40s %6d %6d %8.1f %8.1f %9.1f %10s %10s" bus $name \
-        [llength $arrivals] 0 $low $high [expr {$high - $low}] - -]
-    }
   }
 
   set text [join $lines \n]

@@ -270,9 +270,11 @@ proc build_level {iterms limit master prefix} {
       incr sum_x $x
       incr sum_y $y
     }
+    # A net that shares its buffer's name is misread from SPEF as that
+    # buffer's pins, so the two names differ.
     set name "${prefix}_$index"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach iterm $group {
       $iterm disconnect
