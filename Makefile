@@ -129,6 +129,35 @@ clock_check: | $(LAYOUT)/$(CLOCK_STAGE).odb
 	  --gray $(LAYOUT)/$(CLOCK_STAGE).gray.rpt --max-insertion $(MAX_INSERTION_PS) \
 	  --max-skew $(MAX_SKEW_PS) --max-gray-spread $(MAX_GRAY_PS) --max-gray-delay $(MAX_GRAY_DELAY_PS)
 
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The routed block as a top level reads it. One session writes the abstract,
+# both netlists and the SDC, and one session a corner writes that corner's
+# SPEF and Liberty model, since with both corners loaded the fast model would
+# take the slow clock-to-output delays.
+VIEWS      := $(BUILD)/views
+VIEW_STAGE ?= final
+
+$(call stamp,views/abstract,$(THREADS) $(PNR_VERSION),$(LAYOUT)/$(VIEW_STAGE).sha \
+  flow/settings.tcl flow/abstract.tcl $(CLOSING))
+$(call stamp,views/timing,$(THREADS) $(PNR_VERSION),$(LAYOUT)/$(VIEW_STAGE).sha \
+  flow/settings.tcl flow/timing_view.tcl $(CLOSING))
+
+.PHONY: views
+
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v $(VIEWS)/$(TOP).sdc &: \
+    $(VIEWS)/abstract.sha | $(LAYOUT)/$(VIEW_STAGE).odb
+	STAGE_INPUT=$(LAYOUT)/$(VIEW_STAGE).odb VIEW_OUTPUT=$(VIEWS) \
+	  $(call run_pnr,flow/abstract.tcl,$(VIEWS)/abstract.log)
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/timing.sha | $(LAYOUT)/$(VIEW_STAGE).odb
+	STAGE_INPUT=$(LAYOUT)/$(VIEW_STAGE).odb VIEW_OUTPUT=$(VIEWS) VIEW_CORNER=$* \
+	  $(call run_pnr,flow/timing_view.tcl,$(VIEWS)/timing_$*.log)
+
 # The SLVT share of the final stage's cells. MAX_SLVT_PCT=1 shows it failing.
 MAX_SLVT_PCT ?= 32
 
@@ -224,6 +253,27 @@ $(EQUIV)/layout.pass: $(EQUIV)/layout.sha | $(LAYOUT)/scan_stitch.odb
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The kit's cell layouts merged under the routed DEF, cells kept as
+# instances. The SRAM macros have no layout in the kit and stay black boxes
+# with their LEF pins. The merge fails on any other cell without a layout and
+# on any difference in cells, vias, wires, pins or labels from the DEF.
+GDS_STAGE ?= final
+CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: gds
+
+gds: $(LAYOUT)/$(GDS_STAGE).gds
+
+$(LAYOUT)/$(GDS_STAGE).gds: $(LAYOUT)/$(GDS_STAGE).odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $(LAYOUT)/$(GDS_STAGE).def --out $@ --top $(TOP) \
+	  --lef $(LEFS) --gds $(CELL_GDS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --black-box '$(subst $(eval) ,|,$(MACROS))' \
+	  > $(LAYOUT)/$(GDS_STAGE).gds.log 2>&1 || { cat $(LAYOUT)/$(GDS_STAGE).gds.log; exit 1; }
 
 # ============================================================================
 # Pointer-to-event latency

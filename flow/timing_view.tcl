@@ -1,0 +1,74 @@
+# ============================================================================
+# timing_view.tcl
+# Parasitics and Liberty model of the block, one corner
+# ============================================================================
+
+source flow/closing.tcl
+
+set corner $::env(VIEW_CORNER)
+set output $::env(VIEW_OUTPUT)
+file mkdir $output
+
+# ============================================================================
+# One corner's libraries
+# ============================================================================
+
+# Each corner is written in a session of its own. With both corners loaded,
+# the model takes the slow clock-to-output at every corner.
+set suffix [dict get {slow SS fast FF} $corner]
+define_corners $corner
+foreach vt {LVT RVT SLVT} {
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
+}
+foreach macro $macros {
+  read_liberty -corner $corner $lib_dir/$macro.lib
+}
+
+read_db $::env(STAGE_INPUT)
+
+# ============================================================================
+# Constraints without input drivers
+# ============================================================================
+
+# The model counts an input's driving cell into every arc of that input, the
+# clock ports included, so the SDC is read from a copy without the
+# set_driving_cell line, made here at run time.
+set file [open $sdc_func]
+set lines [split [read $file] \n]
+close $file
+
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+if {[llength $kept] == [llength $lines]} {
+  error "no set_driving_cell line in $sdc_func"
+}
+
+set sdc_func $output/func_$corner.sdc
+set file [open $sdc_func w]
+puts -nonewline $file [join $kept \n]
+close $file
+
+read_tree_timing
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# The model is timed on the SPEF as handed over. ASAP7 has one set of
+# extraction rules, and both corners' files hold the same values.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output/${top}_$corner.spef
+read_spef -corner $corner $output/${top}_$corner.spef
+
+# ============================================================================
+# Liberty model
+# ============================================================================
+
+# Slack as modelled
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_timing_model -corner $corner -library_name ${top}_$corner $output/${top}_$corner.lib
