@@ -6,10 +6,15 @@
 include = "signoff/ptr_analyzer.limits.toml"
 design  = "design.json"
 
+# The layout judged; another can be given with -D layout=FOLDER -D stage=NAME
+[vars]
+layout = "build/layout"
+stage  = "final"
+
 [files]
 synth = "build/synth/ptr_analyzer.v"
-def   = "build/layout/detail_route.def"
-gds   = "build/layout/final.gds"
+def   = "$layout/$stage.def"
+gds   = "$layout/$stage.gds"
 
 # Kit macros, each with its own behavioural model
 [[macro]]
@@ -36,3 +41,84 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_en", "scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to SDFHx1 after the floorplan and stitched into 16 chains after global placement, which rewires the scan_out ports that the RTL ties low"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n", "mgmt_rst_n", "rx_rst*_n"]
+to     = ["u_core_reset.stage1", "u_mgmt_reset.stage1", "g_lane[*].u_rx_reset.stage1"]
+reason = "each reset pin is asynchronous and feeds only the first stage of the reset_sync in its own domain"
+
+# Elastic buffer pointers and flags
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["g_lane[*].u_elastic.write_gray"]
+to       = ["g_lane[*].u_elastic.u_write_gray_sync.stage1"]
+gated_by = ["g_lane[*].u_elastic.core_request", "g_lane[*].u_elastic.core_done"]
+reason   = "Gray write pointer into sync_2ff on core_clk, cleared by the core side of the clear handshake"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["g_lane[*].u_elastic.read_gray"]
+to       = ["g_lane[*].u_elastic.u_read_gray_sync.stage1"]
+gated_by = ["g_lane[*].u_rx_reset.stage2", "g_lane[*].u_elastic.rx_request", "g_lane[*].u_elastic.rx_acknowledge", "g_lane[*].u_elastic.u_core_request_sync.stage2"]
+reason   = "Gray read pointer into sync_2ff on rx_clkN, cleared by the line side of the clear handshake"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["g_lane[*].u_elastic.overflow_toggle"]
+to       = ["g_lane[*].u_elastic.u_overflow_sync.stage1"]
+gated_by = ["g_lane[*].u_elastic.core_request", "g_lane[*].u_elastic.core_done"]
+reason   = "overflow toggle level into sync_2ff on core_clk, cleared with the write pointer synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane[*].u_elastic.core_request", "g_lane[*].u_elastic.rx_request", "g_lane[*].u_elastic.rx_acknowledge"]
+to     = ["g_lane[*].u_elastic.u_core_request_sync.stage1", "g_lane[*].u_elastic.u_rx_handshake_sync.stage1"]
+reason = "clear handshake levels, one bit each way through sync_2ff, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_lane[*].u_elastic.line_lock_q"]
+to     = ["g_lane[*].u_elastic.u_lock_sync.stage1"]
+reason = "registered lineN_lock level into sync_2ff on core_clk for lock-loss detection"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane[*].u_elastic.storage"]
+to     = ["g_lane[*].u_elastic.word_data", "g_lane[*].u_elastic.word_gap"]
+reason = "FIFO words, read on core_clk only once the synchronized write pointer shows them written, and not rewritten until the read pointer has crossed back"
+
+# Register port
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.request", "u_registers.answer", "u_registers.core_idle"]
+to     = ["u_registers.u_to_core.stage1", "u_registers.u_to_mgmt.stage1"]
+reason = "four-phase request and answer levels and the core idle level, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.request_write", "u_registers.request_addr", "u_registers.request_wdata", "u_registers.request_sequence"]
+to     = ["u_registers.rbus_write", "u_registers.rbus_addr", "u_registers.rbus_wdata", "u_registers.bus_unowned", "u_registers.answer_sequence"]
+reason = "request fields held on mgmt_clk from before the request level rises until the answer is taken, loaded on core_clk only when the synchronized request is seen in the idle state"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.answer_rdata", "u_registers.answer_sequence"]
+to     = ["u_registers.reg_rdata", "u_registers.reg_ack", "u_registers.host_state", "u_registers.request"]
+reason = "answer data and sequence bit held on core_clk while the answer level is high, used on mgmt_clk only once the synchronized answer is seen"
