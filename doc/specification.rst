@@ -68,6 +68,17 @@ that brings the count nearest 50,000. A synthesis at 32 channels gave 85,004
 cells, 25,292 flip-flops and 13,362 um2. A channel costs about 240 cells, so
 the design stays well above the planned size at any allowed channel count.
 
+1.4 RTL freeze
+--------------
+
+The RTL froze at commit 7c1320c, the last change to ``rtl/``. Synthesis, the
+layout and the sign-off runs since then use it unchanged. A later change to
+the RTL needs a reason from a report, a review finding or a failing run, and
+is recorded with the run that shows it. The bench's line and branch coverage
+has not been measured, because the sign-off command measures it only when
+every bench run passes, and the run with offset pointers fails at the known
+limit of section 6.2.
+
 2 Clocks, resets and modes
 ==========================
 

@@ -54,7 +54,7 @@ counts standard cells without taps, fillers and macros. Every run below but
 the last starts from the RTL at e9522ed (DEMAP_CHANNELS 32), placed with
 core_clk at +27.9 ps, bounded paths at -69.3 ps and a global placement
 overflow of 0.0988. The last, ``routed_flow``, is ``make droute`` on the RTL
-and scripts at 6954eae, and is the figure of record for the routed design.
+and scripts at 6954eae.
 
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        Overflow DRC   Cell area SLVT
@@ -69,6 +69,7 @@ Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        O
 ``droute_macro_…`` detail route  +132.3    0.0       +27.3     +28.4 / +7.4    0        0     16,556    1.9 %
                    (trial)
 ``routed_flow``    detail route  +142.4    0.0       +27.6     +28.1 / +6.0    0        0     16,601    1.9 %
+``final_flow``     final (ECO)   +142.3    0.0       +27.6     +36.7 / +13.1   0        0     16,768    1.9 %
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 The clock tree stage keeps the port delays of ideal clocks, so its port paths
@@ -78,6 +79,11 @@ stopped before the first pass (DRT-0073), because the macro pins lie off the
 M4 tracks. Its trial row ran the same flow with the macros placed on a 2.16 um
 grid in y by a copy of the macro stage outside the repository, and is routed
 and extracted.
+
+``final_flow`` is ``make final gds views`` on the RTL at 7c1320c and the
+scripts at 698d71e: the ECO stage on the routed database, the final stage,
+the GDS and the hand-off views. It is the figure of record for the routed
+design, and record ``signoff_full`` gives the sign-off command's run on it.
 
 The bounded paths that miss all start at scan_en, whose bound the SDC counts
 from the core_clk mean arrival once the tree stands (record
