@@ -51,9 +51,9 @@ corners, after hold repair. Bounded paths are the crossings and port bounds
 of ``set_max_delay``. Overflow is the global router's final overflow, and
 the DRC count is the detailed router's final violation count. Cell area
 counts standard cells without taps, fillers and macros. Every run below but
-the last starts from the RTL at e9522ed (DEMAP_CHANNELS 32), placed with
+the last two starts from the RTL at e9522ed (DEMAP_CHANNELS 32), placed with
 core_clk at +27.9 ps, bounded paths at -69.3 ps and a global placement
-overflow of 0.0988. The last, ``routed_flow``, is ``make droute`` on the RTL
+overflow of 0.0988. ``routed_flow`` is ``make droute`` on the RTL
 and scripts at 6954eae.
 
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====

@@ -86,13 +86,19 @@ the sign-off command `signoff`, which judges every result. The build folder
 | `make place` | floorplan, macros, pins, power grid, scan swap, global placement, chain stitching |
 | `make dplace pictures` | detailed placement and its pictures |
 | `make cts repair groute droute` | clock trees, timing repair at SS and FF, global and detailed routing |
-| `make clock_check` | insertion delay, skew and Gray bus spread of the routed stage |
-| `make latency`, `make xcheck`, `make scan` | pointer-to-event latency, control outputs known after reset, scan shift through every chain |
+| `make eco final` | timing ECO on the routed database, and the final database with its reports |
+| `make gds views` | GDS of the final stage, and the hand-off views: abstract LEF, netlists, SDC, SPEF and Liberty per corner |
+| `make clock_check`, `make cell_check` | insertion delay, skew, Gray bus spread and delay, and SLVT share of the final stage |
+| `make latency`, `make elastic`, `make xcheck` | pointer-to-event latency, elastic buffer occupancy at +-100 ppm, control outputs known after reset |
+| `make scan` | scan shift through every chain, on the stitched netlist or on any later stage (`SCAN_STAGE=final`) |
 | `make equiv` | equivalence of the stitched netlist with the RTL |
 | `make ci` | the landing checks (the test command, run by `.ci/run`) |
+| `make signoff` | every stage to GDS and the views, the whole sign-off run, and the own checks with their failing cases; it runs outside CI |
 
 `make ci` runs the sign-off command's lock, design and bench checks, the flow
 through placement with its own checks (unconstrained endpoints, constraints
 that match nothing, macro legality, supplies), the equivalence check, the
 early sign-off on the placed DEF, and the floorplan and scan check with its
-test on a damaged layout. It ends with a line `N passed, N failed`.
+test on a damaged layout. It ends with a line `N passed, N failed`. `make
+signoff` ends the same way; a step listed in `signoff/pending` under a key
+without a colon is counted as open.
