@@ -926,6 +926,26 @@ all macros                        10     22 mW total  34.9 mA
 The bank's 4.8 mA enters through M4 pins spread along its 166.6 um edge, so its
 straps run the bank's full height.
 
+The table below gives the straps of the grid. The M5 straps of the macro
+grids cross every M4 supply pin of the macros. The AU-4 context (6 um tall)
+and the BIP-2 regfiles (8.4 um wide) are small, so a single M6 strap of the
+core grid used to carry each one's whole current up to M7. The static
+analysis of the first full sign-off run found 2.83% of drop on VDD and 2.18%
+on VSS at the AU-4 context. Their macro grid now has M6 straps of its own,
+and M7, M8 and M9 have half their first pitch (run ir_macro_grid).
+
+================  =========  ==========  ================================
+Layer             Width um   Pitch um    Grid
+================  =========  ==========  ================================
+M1, M2            0.018      0.27 rows   core, on the cell rails
+M5                0.12       5.4         core
+M6                0.288      5.4         core
+M7                0.544      5.4         core
+M8, M9            1.6        10.8        core, M9 straps are the pins
+M5                0.12       2.16        every macro
+M6                0.288      2.16        AU-4 context, BIP-2 regfiles
+================  =========  ==========  ================================
+
 8 Clocking
 ==========
 
