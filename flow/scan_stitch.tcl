@@ -221,11 +221,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
     incr index
   }
 
+  # The port gets a buffer beside its pin, as every other output got one
+  # before the stitching.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
   drop_unloaded $old
+  set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  $scan_out connect $port_net
+  set port_box [$scan_out getBBox]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_output$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
 
   set clock [clock_port [[[lindex $order 0] findITerm CLK] getNet]]
   puts $report [format "%-6d %-9s %6d  %-40s %s" $chain $clock [llength $order] \
