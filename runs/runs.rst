@@ -70,6 +70,7 @@ Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        O
                    (trial)
 ``routed_flow``    detail route  +142.4    0.0       +27.6     +28.1 / +6.0    0        0     16,601    1.9 %
 ``final_flow``     final (ECO)   +142.3    0.0       +27.6     +36.7 / +13.1   0        0     16,768    1.9 %
+``ir_macro_grid``  final (ECO)   +128.6    0.0       +10.1     +36.9 / +13.1   0        0     16,775    1.9 %
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 The clock tree stage keeps the port delays of ideal clocks, so its port paths
@@ -82,8 +83,11 @@ and extracted.
 
 ``final_flow`` is ``make final gds views`` on the RTL at 7c1320c and the
 scripts at 698d71e: the ECO stage on the routed database, the final stage,
-the GDS and the hand-off views. It is the figure of record for the routed
-design, and record ``signoff_full`` gives the sign-off command's run on it.
+the GDS and the hand-off views. Record ``signoff_full`` gives the first
+whole sign-off run on it: SIGNOFF FAIL, with 22 checks passed, setup
++22.6 ps and hold +12.8 ps on the command's own extraction, and the static
+drop and the scan_out port buffers failed. ``ir_macro_grid`` is the same flow
+with the denser upper power grid that cleared the drop (1.04% and 0.88%).
 
 The bounded paths that miss all start at scan_en, whose bound the SDC counts
 from the core_clk mean arrival once the tree stands (record
