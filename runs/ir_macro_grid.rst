@@ -88,10 +88,48 @@ The timing rows are the flow's own extraction at the final stage. Power is
 rest on the 2 mW and 3 mW that the specification gives each SRAM and on
 typical-only SRAM models, so they are estimates.
 
-5. Not checked
+5. With the scan_out buffers
+============================
+
+The committed flow at 2f5bfcb adds a buffer beside each scan_out pin (record
+``signoff_full``, section 3) to this grid. ``make final gds views`` rebuilt it
+from an empty build folder, and the sign-off command judged the result with
+``--only timing,routing,grid,structure,lvs``:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 110 s
+   PASS  grid         7 of 7 items passed, 861 s
+   PASS  lvs          7 of 7 items passed, 880 s
+   PASS  electrical   13 of 13 items passed, 1239 s
+   PASS  slack        36 of 36 items passed, 1252 s
+
+The table gives the committed flow's figures. Slack is the sign-off
+command's, on its own extraction. The clock and Gray bus figures are the
+final stage's (``make clock_check``).
+
+==================================== ========================================
+Figure                               Value
+==================================== ========================================
+Setup WNS, func SS / TT / FF (ps)    +27.7 / +139.7 / +195.2
+Hold WNS, func SS / TT / FF (ps)     +35.3 / +20.4 / +11.8
+Setup WNS, shift SS (ps)             +492.8
+core_clk insertion, skew (ps)        254.0, 41.5
+Other clocks, insertion, skew (ps)   68.1 to 103.0, 2.2 to 17.1
+Gray buses, spread, delay (ps)       4.8 to 14.8, 135.9 to 147.2
+Cells, SLVT share                    103,612, 1.99 %
+Router violations                    0
+==================================== ========================================
+
+The core_clk skew doubled from 21.2 ps, since the clock tree is routed on M4
+to M7 and the M7 straps now take twice the tracks. It stays within the
+80 ps limit. ``make scan SCAN_STAGE=final`` passes 16 of 16 chains on this
+netlist.
+
+6. Not checked
 ==============
 
-The whole sign-off run was not repeated on this layout in this run; its
-timing, routing and deck checks were run on it separately (record
-``signoff_full``). Current density is not judged by the sign-off command and
-was not checked.
+The whole sign-off run was not repeated on this layout. Its power and drop
+were judged on the layout without the scan_out buffers (section 4), and its
+DRC on that layout too. Current density is not judged by the sign-off
+command and was not checked.

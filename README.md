@@ -7,31 +7,48 @@ their 64 AU-4s and 4,032 TU-12s with B1, B2, B3 and V5 BIP-2 checks, copies up
 to 32 selected VC-12s to the pattern analyzer and reports 64-bit event records
 and counters. It is one flat block in the ASAP7 kit with a core clock of
 800 MHz and ten SRAM macros. The design is **not signed off**: the state of
-every target is in the table below and the open items are in `signoff/pending`
-and `tb/pending`.
+every target is in the table below, and the open items are listed with their
+figures in `signoff/pending`. The RTL froze at 7c1320c.
 
-![Routed layout at 6954eae: deskew buffers south-west, TU-12 banks north-east, demap buffer south-east](runs/routed_layout.png)
+![Routed layout, final stage: deskew buffers south-west, TU-12 banks east, demap buffer south-east](runs/routed_layout.png)
 
 ## Targets
 
 The table gives each target of the specification against the latest measured
-figure and the run that measured it.
+figure and the run that measured it. `signoff_full` is the first whole run
+of the sign-off command, on the layout of run `final_flow` (scripts at
+29b2644). `ir_macro_grid` is the power grid change and the scan_out port
+buffers that followed it; section 5 of its record is the committed flow at
+2f5bfcb, judged by the sign-off command's timing, routing, grid, structure
+and LVS checks alone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at placement (slow corner, scan flops, 5% OCV, uncertainty, ideal clocks) | worst setup slack no worse than -62 ps | -33.6 ps after detailed placement | `make ci` trial at 131a589 (`build/layout/detail_place.timing.rpt`) |
-| Throughput, workload run at +-100 ppm | at least 621.9 line words per us | 622.08 | sign-off bench, workload run (7b0792c) |
-| Elastic buffer at +-100 ppm | no overflow or underflow | occupancy 1 to 1 word of 8, no overflow | sign-off bench, workload run (7b0792c) |
-| Pointer byte to event record | at most 8 core cycles | 8 cycles, worst of 1,440 records | `make latency` (28c8912) |
-| Setup and hold after detailed routing (SS and FF, OCV, the flow's own extraction) | no negative slack | core_clk setup +142.4 ps (SS) and +188.3 ps (FF), bounded paths +27.6 ps, hold +28.1 ps (SS) and +6.0 ps (FF) | `runs/routed_flow.rst` (RTL 6954eae) |
-| Routing | no violation, signals on M1 to M7 | 0 violations, no global-route overflow | `runs/routed_flow.rst` |
-| Insertion delay per domain (SS, OCV) | at most 350 ps | core_clk 257.0 ps (SRAM clock pins included), mgmt_clk 102.2 ps, rx clocks 69.6 to 96.4 ps | `runs/routed_flow.rst`, `make clock_check` |
-| Skew per domain, SRAM pins included | at most 80 ps | core_clk 21.2 ps, the other clocks 1.5 to 3.2 ps | `runs/routed_flow.rst`, `make clock_check` |
-| Gray pointer buses | spread at most 200 ps, at most 1.0 ns to the first synchronizer | spread at most 2.0 ps (6954eae); source to first synchronizer met with 825 ps or more to spare on the routed run at e9522ed | `runs/routed_flow.rst`, `runs/droute_macro_tracks.rst` |
-| SLVT share of cells | at most 32% | 1.9% of 100,809 cells | `runs/routed_flow.rst` |
-| Static IR drop per rail | at most 2% | not run | |
-| Starting utilization, outline | 52%, 1.3 times as tall as wide | 52.3%, 1.300 | `make check-floorplan` (first placement) |
-| Sign-off | SIGNOFF PASS at every level | not run in full; lock, design and bench give SIGNOFF PARTIAL with one listed miss | `make ci` |
+| Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | 36 of 36 items pass; worst setup +27.7 ps (SS, bounded scan_en path), worst hold +11.8 ps (FF) | `ir_macro_grid` (section 5); +22.6 and +12.8 ps in `signoff_full` |
+| Routing, antennas | no violation, no open or short, signals on M1 to M7 | 6 of 6 items pass; the kit has no antenna rules | `signoff_full` |
+| DRC and LVS of the GDS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3 items (0 judged markers on 114 windows), LVS 7 of 7 | `signoff_full` |
+| Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings 12 of 12, equiv 6 of 6, rtl 7 of 7 | `signoff_full` |
+| Insertion delay per domain (SS, OCV) | at most 350 ps | core_clk 254.0 ps with the SRAM clock pins, other clocks 68.1 to 103.0 ps | `ir_macro_grid` (section 5), `make clock_check` |
+| Skew per domain, SRAM pins included | at most 80 ps | core_clk 41.5 ps, other clocks 2.2 to 17.1 ps | `ir_macro_grid` (section 5), `make clock_check` |
+| Gray pointer buses | spread at most 200 ps, at most 1.0 ns from source flop to first synchronizer | spread 4.8 to 14.8 ps, delay 135.9 to 147.2 ps | `ir_macro_grid` (section 5), `make clock_check` |
+| SLVT share of cells | at most 32% | 1.99% of 103,612 cells | `ir_macro_grid` (section 5), `make cell_check` |
+| Static IR drop per rail | at most 2% | 2.83% VDD and 2.18% VSS in `signoff_full` (fail); 1.04% and 0.88% after the grid change | `signoff_full`, `ir_macro_grid` |
+| Throughput, workload run at +-100 ppm | at least 621.9 line words per us | 622.08 | `signoff_full` (bench) |
+| Elastic buffer at +-100 ppm | no overflow or underflow | occupancy 1 to 1 word of 8 on every lane, no overflow | `make elastic` (workload run) |
+| Pointer byte to event record | at most 8 core cycles | 8 cycles, worst of 1,440 records | `make latency` |
+| Starting utilization, outline | 52%, 1.3 times as tall as wide | 52.3%, 1.300 | `make check-floorplan` |
+| Scan | 16 chains shift on the final netlist, a buffer at every port | 16 of 16 chains, a swapped link fails its chain; electrical 13 of 13 items | `make scan SCAN_STAGE=final`, `ir_macro_grid` (section 5) |
+| Control outputs after reset | never unknown | known for 2,240 cycles after reset | `make xcheck` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, gatesim, ir and electrical fail, bench, coverage and mutants open | `signoff_full` |
+
+The whole sign-off run `signoff_full` ended `SIGNOFF FAIL` with 22 checks
+passed. Bench, coverage and mutants are open on the listed bench run at the
+specification's known limit, which also fails gatesim on both netlists. The
+static drop failed at the AU-4 context SRAM (fixed by `ir_macro_grid`), and
+the electrical check found 11 scan_out ports without a port buffer (fixed in
+the stitching stage, electrical 13 of 13 items on the committed flow).
+Neither fix has had a whole run yet; `runs/signoff.csv` holds the figures of
+`signoff_full`.
 
 ## Open items
 
@@ -43,14 +60,14 @@ The open items below are also listed, with their figures, in
   specification (design review, second review case 1). Each TU-12 context bank
   is single-ported and split by AU-4 parity, so this burst needs more bank
   bandwidth or a deeper deskew buffer than the memory list provides.
-- Mutants, coverage and the gate-level runs cannot run while that run fails,
-  and the eleven bench runs take about 1,100 s of simulation against an aim
-  of 40 s.
+- Mutants, coverage and the gate-level runs of that run cannot pass while it
+  fails. The eleven bench runs take 383 s of simulation on six jobs against
+  an aim of 40 s, and the gate-level runs about 400 s each, so a whole
+  sign-off run takes about three hours.
 - The design is larger than planned: about 85,000 cells after synthesis at
   32 demap channels against 50,000 placed instances (specification, section 1.3).
-- The routed figures above come from the flow's own extraction. The GDS,
-  the ECO stage and the full sign-off run on the routed database are not
-  done, and static IR drop has not been run.
+- The power grid change of run `ir_macro_grid` was judged by the grid, power,
+  IR, timing, routing and deck checks, not by a whole sign-off run.
 - The clock trees use SLVT buffers where the plan names LVT, because LVT
   trees missed the 350 ps insertion target once the SRAM clock pins joined
   the core_clk tree (run cts_sram_clock).
