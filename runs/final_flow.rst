@@ -90,6 +90,8 @@ lane 3, read pointer to rx_clk3         6.8        143.5          PASS
 The limits are 200 ps of spread and 1,000 ps of delay. A limit of 100 ps on
 the delay fails all eight buses.
 
+.. image:: final_layout.png
+
 4. GDS and views
 ================
 

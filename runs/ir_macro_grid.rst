@@ -126,6 +126,8 @@ to M7 and the M7 straps now take twice the tracks. It stays within the
 80 ps limit. ``make scan SCAN_STAGE=final`` passes 16 of 16 chains on this
 netlist.
 
+.. image:: final_grid_layout.png
+
 6. Not checked
 ==============
 
