@@ -25,7 +25,7 @@ and LVS checks alone.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | 36 of 36 items pass; worst setup +27.7 ps (SS, bounded scan_en path), worst hold +11.8 ps (FF) | `ir_macro_grid` (section 5); +22.6 and +12.8 ps in `signoff_full` |
-| Routing, antennas | no violation, no open or short, signals on M1 to M7 | 6 of 6 items pass; the kit has no antenna rules | `signoff_full` |
+| Routing, antennas | no violation, no open or short, signals on M1 to M7 | 6 of 6 items pass (708 mm of wire); the kit has no antenna rules | `signoff_full`, `ir_macro_grid` (section 5) |
 | DRC and LVS of the GDS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3 items (0 judged markers on 114 windows), LVS 7 of 7 | `signoff_full` |
 | Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings 12 of 12, equiv 6 of 6, rtl 7 of 7 | `signoff_full` |
 | Insertion delay per domain (SS, OCV) | at most 350 ps | core_clk 254.0 ps with the SRAM clock pins, other clocks 68.1 to 103.0 ps | `ir_macro_grid` (section 5), `make clock_check` |
@@ -52,8 +52,8 @@ Neither fix has had a whole run yet; `runs/signoff.csv` holds the figures of
 
 ## Open items
 
-The open items below are also listed, with their figures, in
-`signoff/pending`.
+The items below are open. Those that a check fails are also listed, with
+their figures, in `signoff/pending`.
 
 - The bench run with the even and odd AU-4 pointers 21 apart fails: the
   deep lanes reach 1,023 of 1,024 words and overflow, a known limit of the
@@ -66,8 +66,10 @@ The open items below are also listed, with their figures, in
   sign-off run takes about three hours.
 - The design is larger than planned: about 85,000 cells after synthesis at
   32 demap channels against 50,000 placed instances (specification, section 1.3).
-- The power grid change of run `ir_macro_grid` was judged by the grid, power,
-  IR, timing, routing and deck checks, not by a whole sign-off run.
+- The power grid change and the scan_out port buffers of run `ir_macro_grid`
+  were judged by partial runs of the sign-off command, not by a whole run.
+- Line and branch coverage has not been measured (see above), so the RTL
+  froze at 7c1320c without it.
 - The clock trees use SLVT buffers where the plan names LVT, because LVT
   trees missed the 350 ps insertion target once the SRAM clock pins joined
   the core_clk tree (run cts_sram_clock).
