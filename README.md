@@ -70,6 +70,10 @@ their figures, in `signoff/pending`.
   were judged by partial runs of the sign-off command, not by a whole run.
 - Line and branch coverage has not been measured (see above), so the RTL
   froze at 7c1320c without it.
+- `make signoff` has not run end to end in one call. Each of its steps was
+  run on its own: the flow and the whole sign-off run in records
+  `final_flow` and `signoff_full`, the own checks and their failing cases by
+  their make targets.
 - The clock trees use SLVT buffers where the plan names LVT, because LVT
   trees missed the 350 ps insertion target once the SRAM clock pins joined
   the core_clk tree (run cts_sram_clock).
