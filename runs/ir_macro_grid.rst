@@ -94,7 +94,8 @@ typical-only SRAM models, so they are estimates.
 The committed flow at 2f5bfcb adds a buffer beside each scan_out pin (record
 ``signoff_full``, section 3) to this grid. ``make final gds views`` rebuilt it
 from an empty build folder, and the sign-off command judged the result with
-``--only timing,routing,grid,structure,lvs``:
+``--only timing,routing,grid,structure,lvs`` (12 checks passed, SIGNOFF
+PARTIAL):
 
 .. code-block:: text
 
@@ -103,6 +104,14 @@ from an empty build folder, and the sign-off command judged the result with
    PASS  lvs          7 of 7 items passed, 880 s
    PASS  electrical   13 of 13 items passed, 1239 s
    PASS  slack        36 of 36 items passed, 1252 s
+   PASS  routing      6 of 6 items passed, 1814 s
+   PASS  clocks       40 of 40 items passed, 2397 s
+   PASS  sdc          27 of 27 items passed, 2398 s
+
+The grid's layout of section 4, without the port buffers, also passed drc
+(3 of 3 items, on 114 windows), lvs, placement, macros, routing and slack in
+a run of its own (``--only timing,placement,macros,routing,drc,lvs``); its
+electrical check failed on the 11 unbuffered ports, as in ``signoff_full``.
 
 The table gives the committed flow's figures. Slack is the sign-off
 command's, on its own extraction. The clock and Gray bus figures are the
@@ -131,7 +140,7 @@ netlist.
 6. Not checked
 ==============
 
-The whole sign-off run was not repeated on this layout. Its power and drop
-were judged on the layout without the scan_out buffers (section 4), and its
-DRC on that layout too. Current density is not judged by the sign-off
+The whole sign-off run was not repeated on this layout. Its power, drop and
+DRC were judged on the layout without the scan_out buffers (section 4), and
+its equivalence and crossings only in ``signoff_full``. Current density is not judged by the sign-off
 command and was not checked.

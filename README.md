@@ -26,7 +26,7 @@ and LVS checks alone.
 |---|---|---|---|
 | Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV | no negative slack | 36 of 36 items pass; worst setup +27.7 ps (SS, bounded scan_en path), worst hold +11.8 ps (FF) | `ir_macro_grid` (section 5); +22.6 and +12.8 ps in `signoff_full` |
 | Routing, antennas | no violation, no open or short, signals on M1 to M7 | 6 of 6 items pass (708 mm of wire); the kit has no antenna rules | `signoff_full`, `ir_macro_grid` (section 5) |
-| DRC and LVS of the GDS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3 items (0 judged markers on 114 windows), LVS 7 of 7 | `signoff_full` |
+| DRC and LVS of the GDS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3 items (0 judged markers on 114 windows), LVS 7 of 7, also on the new grid | `signoff_full`, `ir_macro_grid` |
 | Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings 12 of 12, equiv 6 of 6, rtl 7 of 7 | `signoff_full` |
 | Insertion delay per domain (SS, OCV) | at most 350 ps | core_clk 254.0 ps with the SRAM clock pins, other clocks 68.1 to 103.0 ps | `ir_macro_grid` (section 5), `make clock_check` |
 | Skew per domain, SRAM pins included | at most 80 ps | core_clk 41.5 ps, other clocks 2.2 to 17.1 ps | `ir_macro_grid` (section 5), `make clock_check` |
