@@ -1,7 +1,7 @@
 # Captivator-PTR sign-off limits, from the statement of work
 kind = "block"
 kit = "asap7"
-cells = 100000                  # twice the planned 50,000 placed instances
+cells = 180000                  # twice the planned 90,000 synthesized cells (first synthesis, 32 demap channels)
 
 [limits]
 ir_drop_pct = 2                 # static drop per rail
@@ -94,3 +94,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_core_words_per_us"
 min = 621.9
+
+# Outline fixed at RTL freeze: 52% starting utilization, 1.3 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 52813
