@@ -1383,9 +1383,14 @@ module ptr_analyzer_tb;
     logic [31:0] value;
     real         acquired_ns;
     int          peak;
+    real         skew_ns;
+
+    // Probe runs outside the bench change the lead of lanes 0 to 2
+    skew_ns = 5950.0;
+    void'($value$plusargs("burst_skew_ns=%f", skew_ns));
     allow_event_loss = 1'b1;
     plan_pointers(style);
-    bring_up(0.0, 0.0, 0.0, 5950.0);
+    bring_up(0.0, 0.0, 0.0, skew_ns);
     enable_spread_channels(8);
     for (int lane = 0; lane < n_lanes; lane++) reg_read_word(16'h0014 + 16'(lane), value);
     acquire(4'hF);
