@@ -14,8 +14,9 @@ import sys
 # Targets
 # ============================================================================
 
-UTILIZATION_TARGET = 52.0
-UTILIZATION_TOLERANCE = 1.0
+DIE_AREA_UM2 = 52812.5
+DIE_AREA_TOLERANCE = 0.5
+UTILIZATION_LIMIT = 60.0
 ASPECT_TARGET = 1.3
 ASPECT_TOLERANCE = 0.03
 REGION_DENSITY_LIMIT = 60.0
@@ -159,10 +160,16 @@ def check_outline(design, sizes, classes):
     aspect = height / width
     check("aspect", abs(aspect - ASPECT_TARGET) <= ASPECT_TOLERANCE,
           f"{aspect:.3f} (core {width:.1f} x {height:.1f} um)")
+    die = design["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+    check("die area", abs(die_area - DIE_AREA_UM2) <= DIE_AREA_TOLERANCE,
+          f"{die_area:.1f} um2 (fixed outline {DIE_AREA_UM2} um2)")
+
+    # Reported inside the fixed outline, bounded by the regions' density limit
     cells = component_area(design, sizes, classes, {"CORE"})
     macros = component_area(design, sizes, classes, {"BLOCK"})
     utilization = 100.0 * (cells + macros) / (width * height)
-    check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+    check("utilization", utilization <= UTILIZATION_LIMIT,
           f"{utilization:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2)")
 
 
