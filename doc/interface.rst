@@ -249,8 +249,10 @@ section 3.6).
 
 The bytes are packed eight to a block. The first block after the channel is
 enabled starts with the first byte that arrives after the write, which need
-not be V5. Disabling a channel drops its partly filled block. Blocks already in
-its ring are still sent.
+not be V5. Every write to a channel's ``DEMAP_CHANNEL`` register drops the
+channel's partly filled block, whether or not it changes the setting, and a
+disabled channel fills no block. A block already complete or in its ring is
+still sent.
 
 5.2 Transfers
 -------------
@@ -312,7 +314,7 @@ No upper bound is given for the wait. A read of ``AU4_COUNTERS1``,
 ``AU4_COUNTERS2`` or ``DEMAP_LOSS`` waits for a cycle in which its counter
 array takes no update, which can take about 500 core cycles during a burst of
 V5 bytes with BIP-2 errors or REI. An access to a memory that is still
-being initialized after a core reset waits until the sweep ends (section 10.1).
+being initialized after a core reset waits until the sweep ends (section 10.2).
 
 6.2 Address map
 ---------------
@@ -403,9 +405,17 @@ Register            Bits     Field
 The elastic buffer occupancy is the number of words that the core side sees
 in the buffer at each of its reads, the word read included. It holds its value
 between reads. The occupancies in ``LANE_OCCUPANCY`` are extremes since the
-last read of the register (or the reset). A read restarts both elastic
-extremes and the peak depth from the values of the read's own cycle. The
-differential delay may move by one word from row to row.
+last read of the register (or the reset). Let cycle t be the cycle in which
+the deskew control takes a read of the register. The read returns the
+extremes up to cycle t - 1, and both elastic extremes and the peak depth
+restart from the values of cycle t + 1. The values of cycle t itself are in
+neither read, so the next peak depth can be one word lower than the true
+peak. The differential delay may move by one word from row to row.
+
+The peak depth field is 10 bits wide and saturates at 1,023. A lane that
+holds all 1,024 words therefore reads 1,023, the same as a lane one word
+short of full. A full lane is marked by the ``EV_DESKEW_OVERFLOW`` raised when
+the next word finds it full and is dropped (section 9.2).
 
 While ``AU4_STATE`` bit 14 is 0, bits [13:12] hold the phase last taken from
 an H4 or written, and 0 after a core reset until then.
@@ -487,43 +497,77 @@ either outcome.
 
    * - Requests
      - Outcome
-   * - Register write to a TU-12 context while its V1 or V2 byte is
-       processed
-     - A register write reads the 39-bit word, replaces the addressed half
+   * - Register write to a TU-12 context while a V1 or V2 byte of the TU-12
+       is processed
+     - The register write reads the 39-bit word, replaces the addressed half
        and writes the whole word to the bank once that bank's write queue is
-       empty and no V1 or V2 byte of the TU-12 is in flight. If the pipeline
-       writes the entry at or after the read, the access reads it again
-       before it writes. The written word carries the other half and bits
-       [30:27] as they stand just before the write. The register write and
-       the pipeline's update take effect in either order, and the order is
-       free. The pipeline's decision and its event record are never lost.
-   * - Register write to a BIP-2 accumulator word between the pipeline's read
-       and write of it
-     - The pipeline writes only the two bits of its own TU-12 (write mask).
-       The register write's bits of the other 31 TU-12s stand. In the two
-       bits of the pipeline's TU-12 the pipeline's update of the old value
-       wins.
-   * - Register read of a counter in a cycle in which it increments
-     - For a lane counter the read returns the count before that cycle's
-       increment, and the counter then holds that increment alone (clear on
-       read), so no count is lost. A read of an AU-4 or channel counter waits
-       for a cycle without an update of its array (section 6.1), returns the
-       count up to that cycle and restarts it at 0.
+       empty and no V1 or V2 byte of the TU-12 is between its context read
+       and its queue entry. If the pipeline writes the entry at or after the
+       register read, the access reads it again before it writes. The
+       register write and the pipeline's update therefore take effect one
+       after the other, in a free order. If the register write comes second,
+       it replaces the update apart from bits [30:27], which keep the update's
+       value. The pipeline's event record is sent in either order.
    * - Register read of a TU-12 context entry while a write of it waits in the
        write queue
      - The read returns the queued word (read bypass on address match), which
-       is the newest value of the entry.
-   * - Register write to ``AU4_STATE`` or ``AU4_CONTEXT`` while the pipeline
-       updates the same AU-4
-     - The order is free. Each field ends with the value of one of the two,
-       never a mix of bits.
+       is the newest value of the entry. Bits [38:31] of a queued word read 0.
+   * - Register read of a TU-12 context entry while a V1 or V2 decision of
+       the TU-12 is between its context read and the write queue
+     - The read returns the entry as it stands before that decision. The order
+       is free.
+   * - Pipeline write of a TU-12 context entry after a register write
+     - The pipeline writes the 31 bits of its own state and clears bits
+       [38:31], so a read-back shows 0 there from then on.
+   * - Register write to a BIP-2 accumulator word between the pipeline's read
+       and write of it
+     - The register write covers one half of the word (16 TU-12s). The
+       pipeline writes only the two bits of its own TU-12 (write mask). The
+       register write's bits of the other 15 TU-12s of its half stand, and the
+       other half is not touched. In the two bits of the pipeline's TU-12 the
+       pipeline's update of the old value wins.
+   * - Register read of a BIP-2 accumulator word in the cycle in which the
+       pipeline writes it
+     - The read returns the word before that write. The order is free.
+   * - Register write to ``AU4_STATE`` while the pipeline updates the same
+       AU-4
+     - The write is applied to the AU-4's flops once no word of its pair of
+       AU-4s is between the issue register and the update stage, after the
+       acknowledge. The order against a pointer byte of the AU-4 is free.
+       Each field ends with the value of one of the two, never a mix of bits.
+       A pointer value above 782 leaves the pointer as it was. The write also
+       makes the TU-12s of the AU-4 wait for a V1 multiframe before their next
+       V2 decision, as after any change of state.
+   * - Register access to ``AU4_STATE`` or ``AU4_CONTEXT`` while the AU-4
+       context engine serves AU-4s
+     - The access is taken in a cycle in which the engine starts no service
+       and has none in flight, so it never meets an engine decision on one
+       AU-4. An access can wait while AU-4s are pending. A pointer that is
+       pending when ``AU4_CONTEXT`` is written is judged against the written
+       word. The order between the access and a later H2 is free.
    * - Register write to ``DEMAP_CHANNEL`` c while bytes of its TU-12 arrive
-     - The new setting applies from a byte boundary. A change of TU-12 number
-       without disabling first may leave one block with bytes of both
-       TU-12s.
+     - The write is taken when channel c comes round in the channel table,
+       within ``DEMAP_CHANNELS`` cycles. Bytes that arrive up to that cycle are
+       matched against the old setting, and later bytes against the new one.
+       The partly filled block is dropped, so no block holds bytes of both
+       settings. A block completed before the write is still sent.
+   * - Register read of a lane counter in a cycle in which it increments
+     - The read returns the count before that cycle's increment, and the
+       counter then holds that increment alone (clear on read), so no count is
+       lost.
+   * - Register read of ``AU4_COUNTERS1``, ``AU4_COUNTERS2`` or
+       ``DEMAP_LOSS`` while its array is updated
+     - The read waits for a cycle without an update of its array (section
+       6.1), returns the count up to that cycle and restarts the fields that
+       it reads at 0. The other fields of the AU-4 keep counting. An update in
+       the next cycle adds to the cleared fields, so no count is lost.
+   * - Register read of ``EVENT_LOST`` in a cycle in which records are dropped
+     - The read returns the count before that cycle's drops, and the register
+       then holds those drops alone.
    * - Read of ``LANE_OCCUPANCY`` as the occupancy changes
-     - The read returns the extremes up to the cycle before. The new extremes
-       start from the occupancy of the read's cycle.
+     - The read returns the extremes up to the cycle before the deskew
+       control takes it. The new extremes start one cycle after that cycle
+       (section 6.3).
    * - Several event records in one cycle
      - Pipeline records are kept unless the FIFO is full. A line or loss
        record waits for a free entry. An AU-4 ``EV_AU4_NEW_POINTER``,
@@ -534,6 +578,13 @@ either outcome.
      - The lane with the most words in its deskew buffer goes first, ties to
        the lowest lane number. This sets no order visible at the ports beyond the
        time stamps, which do not depend on it.
+   * - Register access to a memory or counter array during its sweep after a
+       core reset
+     - The access waits until the sweep ends and then sees the reset value
+       (section 10.2). Writes to the counter arrays are acknowledged at once
+       and ignored, as at any time.
+   * - A full event FIFO, a full demap ring, a full deskew buffer
+     - Sections 8 and 9.2.
 
 8 Full queues
 =============
@@ -592,8 +643,9 @@ alignment with ``EV_DESKEW_OVERFLOW``, released alone at minimum depth and
 realigned at a later frame start. If its buffer still fills, the word that
 finds it full is dropped with a second ``EV_DESKEW_OVERFLOW``, the lane is
 drained as in section 9.1 and starts again at a later frame start. Each event
-counts a deskew overflow. Other lanes are not disturbed. The specification
-(section 6.2) describes the one known case that can cause this.
+counts a deskew overflow. Other lanes are not disturbed. ``LANE_OCCUPANCY``
+shows a full lane as 1,023 words (section 6.3). The specification (section
+6.2) describes the one known case that can cause this.
 
 10 Resets
 =========
@@ -621,11 +673,14 @@ the first access after it sees.
      - Lane N's input registers and the write side of its elastic buffer are
        reset, and the elastic buffer is cleared on both sides by a handshake.
        The lane's words are dropped. The lane is treated as unlocked, with the
-       loss-of-lock outcome of section 9.1. Registers, counters and the other
-       lanes are not touched.
-     - ``EV_LOCK_RESTORED`` is reported if ``lineN_lock`` is high. The first
-       word with ``lineN_valid`` and ``lineN_lock`` high is accepted, carries
-       the gap flag, and the lane goes out of frame at once.
+       loss-of-lock outcome of section 9.1, which counts a lock loss.
+       Registers and counters are not reset, and the other lanes are not
+       touched.
+     - ``EV_LOCK_RESTORED`` is reported if ``lineN_lock`` is high. Words are
+       dropped, without an event, until the clear handshake ends a few
+       ``rx_clkN`` cycles later. The first word written after that carries
+       the gap flag, and the lane goes out of frame at once. The register
+       port is not affected.
    * - ``core_rst_n``
      - Every unit on ``core_clk`` is reset: framers, deskew, the pipeline,
        counters, registers, the event FIFO, the demap rings and the channel
@@ -634,9 +689,9 @@ the first access after it sees.
        sides by a handshake. Line words are dropped, ``demap_valid`` and
        ``event_valid`` are low and ``reg_ack`` stays low. The pipeline then
        sweeps its memories for 2,048 cycles and issues no word meanwhile.
-     - Registers show their reset values. An access to a TU-12 context, BIP-2
-       accumulator or AU-4 context waits until the sweep ends and then reads
-       the reset word. Every AU-4 is in LOP with pointer 0 and phase 0 (not
+     - Registers show their reset values. An access to a memory or counter
+       array waits until its sweep ends (section 10.2) and then reads the
+       reset word. Every AU-4 is in LOP with pointer 0 and phase 0 (not
        known), no run is live, and every TU-12 context holds the reset context.
        The lanes start a new frame search, and each lane whose ``lineN_lock``
        is high reports ``EV_LOCK_RESTORED``. ``demap_valid`` and
@@ -651,9 +706,53 @@ the first access after it sees.
        older access. It is then served normally and never receives the older
        access's acknowledge or data.
 
-10.2 Register access across a core reset
+10.2 First access after a core reset
+------------------------------------
+
+After a core reset each memory and counter array is swept before the
+register port reaches it. The table below gives the wait of the first access
+to each block, counted in core cycles from the first cycle after the core
+domain leaves reset, and what it reads. The crossing of the request from
+``mgmt_clk`` comes on top, and the mgmt side takes a new request only once
+the synchronized core-idle level shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Block
+     - Wait
+     - First read
+   * - ``ID``, ``CONTROL``, ``SCRATCH``, ``LANE_STATUS``,
+       ``LANE_OCCUPANCY``, lane counters, ``EVENT_LOST``
+     - none
+     - the reset values of section 6.2
+   * - ``AU4_STATE``, ``AU4_CONTEXT``
+     - 64 cycles (AU-4 context cleared)
+     - LOP, pointer 0, phase 0 and unknown, context 0
+   * - ``AU4_COUNTERS1``, ``AU4_COUNTERS2``, ``DEMAP_LOSS`` (reads)
+     - ``DEMAP_CHANNELS`` cycles (one row per cycle)
+     - 0
+   * - ``DEMAP_CHANNEL``
+     - ``DEMAP_CHANNELS`` cycles, then until the channel comes round
+     - 0 (disabled, TU-12 number 0)
+   * - BIP-2 accumulator
+     - 64 cycles
+     - 0
+   * - TU-12 context
+     - 2,048 cycles
+     - the reset context
+   * - an address outside every block
+     - 4 cycles after the access starts
+     - 0
+
+10.3 Register access across a core reset
 ----------------------------------------
 
 A register access that is pending or in progress when the core domain enters
-reset is acknowledged after the core reset ends. A write may have been lost.
-A read returns a value from before or after the reset.
+reset is acknowledged after the core reset ends. The mgmt side holds the
+request until an acknowledge with its own sequence bit returns, so the core
+side performs the access again after the reset whenever that acknowledge had
+not yet crossed. A write can therefore be applied before the reset and lost
+with it, or applied to the reset state after it. A read returns a value from
+before or after the reset.

@@ -1,0 +1,616 @@
+=================================
+Captivator-PTR chip integration
+=================================
+
+1 Design
+========
+
+Captivator-PTR (``ptr_analyzer``) is one flat hard block in ASAP7. It takes
+four STM-16 lines from the SerDes quad, sends selected VC-12s to the pattern
+analyzer, reports events and counts, and is managed through a register port.
+It has six clock domains, ten SRAM macros, 307 signal pins on the south and
+west edges, and its supplies on M9 straps. The ports, registers and outcomes
+are specified in doc/interface.rst, and the derivation of the sizes below in
+doc/specification.rst.
+
+The block is **not signed off**. Section 10 lists what is still open.
+
+Every figure below names the run or build that measured it. "Committed build"
+is the layout build of the flow at 2f5bfcb (record ``ir_macro_grid``, section
+5), which is the one in the build folder today. ``signoff_full`` is the whole
+sign-off run on the layout of run ``final_flow``, before the grid change.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is a rectangle 1.3 times as tall as wide, fixed at the RTL
+freeze. It was derived once for a starting utilization of 52%, with every
+flop counted at its scan twin's area (specification, section 7.1). The core
+sits 2.16 um inside the die edge on every side, which leaves the pins room
+outside the rows. The sizes are given below.
+
+==========================  ======================  =====================
+Figure                      Value                   Source
+==========================  ======================  =====================
+die (block outline)         202.068 x 261.360 um    committed build
+die area                    52,812.5 um2            ``signoff_full``
+core                        197.748 x 257.040 um    committed build
+core area                   50,829.1 um2            committed build
+core offset from die edge   2.16 um                 ``flow/floorplan.tcl``
+starting utilization        52.0%                   committed build
+cells, SLVT share           103,612, 1.99%          committed build
+==========================  ======================  =====================
+
+The abstract view uses the die as its outline, with its origin at the lower
+left corner.
+
+2.2 Pin sides and neighbours
+----------------------------
+
+The SerDes quad and the pattern analyzer abut the south edge, so the lane,
+demap and event pins sit there in their neighbours' order. The west edge
+holds the clocks and resets, the register port and scan. The north and east
+edges have no pins. Signal pins are 0.084 um long at the die edge, on M5 on
+the south edge and on M4 on the west edge, each on a track of its layer. The
+groups are given below, from west to east on the south edge and from south to
+north on the west edge, as the committed build placed them.
+
+=======  ====================  =====  =====  ========================  ===========
+Edge     Group                 Pins   Layer  Span (um)                 Neighbour
+=======  ====================  =====  =====  ========================  ===========
+south    lane 0                20     M5     x = 4.716 to 32.604       SerDes quad
+south    lane 1                20     M5     x = 36.060 to 63.900      SerDes quad
+south    lane 2                20     M5     x = 67.356 to 95.244      SerDes quad
+south    lane 3                20     M5     x = 98.700 to 126.540     SerDes quad
+south    demap                 41     M5     x = 129.660 to 156.108    pattern
+                                                                       analyzer
+south    event                 66     M5     x = 156.780 to 199.740    pattern
+                                                                       analyzer side
+west     clocks and resets     4      M4     y = 79.404 to 85.260      chip clock
+                                                                       and reset
+west     register port         83     M4     y = 94.668 to 192.828     management
+west     scan                  33     M4     y = 204.588 to 250.188    test access
+=======  ====================  =====  =====  ========================  ===========
+
+Within each group the pins follow the order below, and bus bits run in
+ascending order (bit 0 first).
+
+=================  =============================================================
+Group              Order
+=================  =============================================================
+lane N             ``rx_clkN``, ``rx_rstN_n``, ``lineN_valid``, ``lineN_lock``,
+                   ``lineN_data[0]`` to ``lineN_data[15]``
+demap              ``demap_valid``, ``demap_ready``, ``demap_channel[0]`` to
+                   ``[6]``, ``demap_data[0]`` to ``[31]``
+event              ``event_valid``, ``event_ready``, ``event_record[0]`` to
+                   ``[63]``
+clocks and resets  ``core_clk``, ``core_rst_n``, ``mgmt_clk``, ``mgmt_rst_n``
+register port      ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``[15]``,
+                   ``reg_wdata[0]`` to ``[31]``, ``reg_ack``, ``reg_rdata[0]``
+                   to ``[31]``
+scan               ``scan_en``, then ``scan_in[n]`` and ``scan_out[n]`` for
+                   each chain n from 0 to 15
+=================  =============================================================
+
+Note that ``rx_clkN`` enters with its lane's data at the south edge, while
+``core_clk`` and ``mgmt_clk`` enter at the west edge. The pin positions are
+set by the script from the die size, so a new outline moves them.
+
+3 Power grid and layers
+=======================
+
+3.1 Layers
+----------
+
+Signals, the clock trees included, are routed on M1 to M7. M8 and M9 carry
+only the power mesh, and the block's supply pins are its M9 straps. The
+abstract view obstructs M1 to M9 over the whole outline, so no chip wire
+crosses the block below the Pad layer. The chip reaches the supply pins from
+above.
+
+3.2 Straps
+----------
+
+The block's grid is given below (``flow/grid.tcl``, specification section 7.5).
+The core grid covers the rows, and each macro has a grid of its own that
+reaches its M4 supply pins. The macro grids end at each macro's halo of
+0.54 um.
+
+=======  ==========  ===========  ==========  =========  ==================================
+Layer    Direction   Width (um)   Pitch (um)  Offset     Grid
+=======  ==========  ===========  ==========  =========  ==================================
+M1, M2   horizontal  0.018        0.27        rails      core, on the cell rails
+M5       vertical    0.12         5.4         0.300      core
+M6       horizontal  0.288        5.4         0.513      core
+M7       vertical    0.544        5.4         2.0        core
+M8       horizontal  1.6          10.8        4.0        core
+M9       vertical    1.6          10.8        4.0        core, the supply pins
+M5       vertical    0.12         2.16        1.0        every macro
+M6       horizontal  0.288        2.16        0.5        AU-4 context and BIP-2 regfiles
+=======  ==========  ===========  ==========  =========  ==================================
+
+The pitch is that of one VDD and VSS pair. On M8 and M9 the two straps of a
+pair are 1.6 um apart, edge to edge, and on M7 0.544 um. The M6 straps of the small macros connect to every
+M7 strap that crosses them, which brought the static drop at the AU-4 context
+under the limit (record ``ir_macro_grid``).
+
+3.3 Supply pins
+---------------
+
+The block has 18 M9 straps per rail, each 1.6 um wide and running from
+y = 2.151 to 259.209 um. The strap centres of the committed build are given
+below, in block coordinates.
+
+=====  =================================================  ===========
+Rail   Strap centres, x (um)                              Straps
+=====  =================================================  ===========
+VDD    9.36 + 10.8 k, k = 0 to 17 (9.36 to 192.96)         18
+VSS    6.16 + 10.8 k, k = 0 to 17 (6.16 to 189.76)         18
+=====  =================================================  ===========
+
+The chip grid above these pins is the chip's share. It can drop V9 onto the
+straps from horizontal straps on the Pad layer, or carry M9 straps on the
+same x positions up to the outline. The static drop of section 8 is counted
+from the M9 pins at their nominal voltage, so the chip's own drop down to
+them adds to it.
+
+4 Clocks
+========
+
+4.1 Clock inputs
+----------------
+
+Each clock has its own tree, built inside the block from its pin. The
+``core_clk`` tree also clocks the twelve SRAM clock pins (two on each BIP-2
+regfile). The clocks and their limits are given below.
+
+==============  ==========  ====================  =========================
+Clock           Period      Pin                   Limit (slow corner, OCV)
+==============  ==========  ====================  =========================
+``core_clk``    1.25 ns     west, M4              insertion 350 ps, skew 80 ps
+``mgmt_clk``    5.0 ns      west, M4              insertion 350 ps, skew 80 ps
+``rx_clk0..3``  6.429 ns    south, M5, per lane   insertion 350 ps, skew 80 ps
+==============  ==========  ====================  =========================
+
+Every clock must run while its domain is in reset. In shift mode every clock
+pin is driven at 100 MHz.
+
+4.2 Insertion delay
+-------------------
+
+The table below gives the insertion delay of each domain for balancing at the
+top. The latest, earliest and skew columns are the late arrivals at the slow
+corner (SS, 0.63 V, 100 C, 5% OCV) over every register and SRAM clock pin,
+from the final clock report of the committed build
+(``build/layout/final.clock.rpt``, ``make clock_check``). The shortest column
+is the smallest rising network latency over both corners, from the clock
+latency section of the final timing report of the same build
+(``build/layout/final.timing.rpt``).
+
+==============  ======  ==========  ==========  =========  ===========  ==============
+Clock           Sinks   Earliest    Latest      Skew       SRAM pins    Shortest, both
+                        (ps)        (ps)        (ps)       (ps)         corners (ps)
+==============  ======  ==========  ==========  =========  ===========  ==============
+``core_clk``    24,097  212.5       254.0       41.5       230.7 to     121.7
+                                                           254.0
+``mgmt_clk``    92      100.8       103.0       2.2        none         57.8
+``rx_clk0``     178     63.1        68.1        5.0        none         33.5
+``rx_clk1``     178     92.3        98.5        6.2        none         48.7
+``rx_clk2``     178     73.9        91.0        17.1       none         38.6
+``rx_clk3``     178     67.1        75.1        7.9        none         36.0
+==============  ======  ==========  ==========  =========  ===========  ==============
+
+The ``core_clk`` figures of ``signoff_full`` (before the grid change) were
+257.0 ps of insertion and 21.2 ps of skew. The skew doubled with the denser
+M7 straps and stays within its limit (record ``ir_macro_grid``, section 5).
+
+The line inputs are timed against the ``rx_clkN`` edge at the pin, because the
+SerDes forwards each clock with its data. The rx insertion (at most 98.5 ps
+above) therefore adds to their setup time and counts against their hold
+margin. All other port budgets count from the mean clock arrival at the port
+registers (section 5), which the timing models of section 11 carry.
+
+5 Port budgets
+==============
+
+5.1 Functional mode
+-------------------
+
+The budgets of ``constraints/func.sdc`` are given below. The external delay is
+the part of the period that the chip may use outside the block, counted from
+the mean clock arrival at the port registers unless the note says otherwise.
+Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 34
+
+   * - Ports
+     - Clock
+     - External
+     - Note
+   * - ``lineN_valid``, ``lineN_lock``, ``lineN_data``
+     - ``rx_clkN``
+     - 2.9 ns in
+     - from the clock edge at the pin
+   * - ``demap_valid``, ``demap_channel``, ``demap_data``
+     - ``core_clk``
+     - 0.55 ns out
+     - 
+   * - ``demap_ready``
+     - ``core_clk``
+     - 0.70 ns in
+     - drives the output register's load enables
+   * - ``event_valid``, ``event_record``
+     - ``core_clk``
+     - 0.50 ns out
+     - 
+   * - ``event_ready``
+     - ``core_clk``
+     - 0.75 ns in
+     - drives the output register's load enables
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``mgmt_clk``
+     - 2.5 ns in
+     - 
+   * - ``reg_ack``, ``reg_rdata``
+     - ``mgmt_clk``
+     - 2.5 ns out
+     - 
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``core_clk``
+     - 0.5 ns each way
+     - 40% of the period
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``mgmt_clk``
+     - 2.0 ns each way
+     - 40% of the period
+   * - ``scan_in[12 + N]``, ``scan_out[12 + N]``
+     - ``rx_clkN``
+     - 2.572 ns each way
+     - 40% of the period
+   * - ``scan_en``
+     - ``core_clk``
+     - 0.5 ns in
+     - held at 0 by the chip. The layout flow times it as a core_clk input
+       and bounds it to 1.0 ns into the other domains, without clock latency
+       and without a hold check
+   * - ``core_rst_n``, ``mgmt_rst_n``, ``rx_rstN_n``
+     - own domain
+     - none
+     - bounded to 1.0 ns to the first synchronizer stage, without a hold check
+
+``scan_en`` must be held at 0 in functional mode. Every input is timed as
+driven by BUFx4_ASAP7_75t_R and every output with a load of 4 fF, in both
+modes.
+
+5.2 Shift mode
+--------------
+
+In ``constraints/shift.sdc`` every clock runs at 10 ns and ``scan_en`` is held
+at 1. Every port then has 4.0 ns (40% of the shift period) each way on the
+clock of the logic behind it, as given below. The reset bounds are those of
+the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Ports
+     - Clock
+   * - ``lineN_valid``, ``lineN_lock``, ``lineN_data``, ``scan_in[12 + N]``,
+       ``scan_out[12 + N]``
+     - ``rx_clkN``
+   * - ``demap_*``, ``event_*``, ``scan_in[10:0]``, ``scan_out[10:0]``
+     - ``core_clk``
+   * - ``reg_*``, ``scan_in[11]``, ``scan_out[11]``
+     - ``mgmt_clk``
+
+5.3 Timing met
+--------------
+
+The slack of the committed build, on the sign-off command's own extraction,
+is given below (record ``ir_macro_grid``, section 5).
+
+=================================  =============================================
+Figure                             Value
+=================================  =============================================
+setup, func, SS / TT / FF          +27.7 / +139.7 / +195.2 ps
+hold, func, SS / TT / FF           +35.3 / +20.4 / +11.8 ps
+setup, shift, SS                   +492.8 ps
+worst path                         bounded ``scan_en`` path (SS)
+=================================  =============================================
+
+6 Resets
+========
+
+Each domain has its own active-low reset pin, asynchronous at the pin and
+synchronized by two flops in its own domain. Assertion and release each take
+two edges of the domain's clock, and the pin must stay low for at least three
+of them. No order between the six resets is required. Every clock must run
+while its domain is in reset, and the elastic buffer of lane N is cleared by a
+handshake that needs both ``rx_clkN`` and ``core_clk`` running. At power-up
+the six resets can therefore be released together or in any order once all
+clocks run.
+
+The effect of each reset alone is given below, and doc/interface.rst
+(section 10) gives the full outcome at the ports.
+
+==================  ============================================================
+Reset               Effect alone
+==================  ============================================================
+``rx_rstN_n``       lane N's input registers and elastic buffer write side are
+                    reset and the buffer is cleared on both sides. The lane
+                    behaves as a loss of lock (``EV_LOCK_LOST``), and reframes
+                    after the reset. Registers and other lanes keep running.
+``core_rst_n``      every unit on ``core_clk`` is reset, the elastic buffers
+                    are cleared, and the TU-12 context is swept for 2,048
+                    cycles (2.56 us) before the first word is issued. No
+                    record or block leaves meanwhile, and register accesses
+                    to a memory wait for its sweep.
+``mgmt_rst_n``      only the register port handshake is reset. ``reg_ack``
+                    falls, and an access in progress is not acknowledged.
+==================  ============================================================
+
+7 Scan
+======
+
+Every flop is a scan flop (SDFHx1), stitched by location into 16 chains that
+start and end near the west scan pins. Each chain stays in one clock domain,
+so no lockup latch is needed. Each ``scan_out`` pin is driven by its own
+BUFx2 beside the pin, and ``scan_en`` by a buffer tree with a BUFx16f root at
+its pin. The chains of the committed build are given below
+(``build/layout/scan_stitch.chains.rpt``).
+
+=========  ==============  =====================  =======================  ========
+Chains     Clock           Scan in                Scan out                 Flops
+                                                                           each
+=========  ==============  =====================  =======================  ========
+0 to 10    ``core_clk``    ``scan_in[10:0]``      ``scan_out[10:0]``       2,189 or
+                                                                           2,190
+11         ``mgmt_clk``    ``scan_in[11]``        ``scan_out[11]``         92
+12 to 15   ``rx_clk0..3``  ``scan_in[15:12]``     ``scan_out[15:12]``      178
+=========  ==============  =====================  =======================  ========
+
+The 16 chains hold 24,889 flops. A load of the longest chain takes 2,190
+shift cycles, 21.9 us at 100 MHz. ``make scan SCAN_STAGE=final`` passes all
+16 chains on the final netlist of the committed build, and the electrical
+check passes 13 of 13 items with the port buffers in (record
+``ir_macro_grid``, section 5).
+
+8 Power and static drop
+=======================
+
+The power of the block is given below. Only the functional mode has been
+analysed, on the bench's workload run (four lines at full load). The shift
+mode and an idle block have not been analysed.
+
+=========================  ==============  ===================================
+Mode                       Power           Source
+=========================  ==============  ===================================
+func, workload run         88.8 mW, of it  ``signoff_full``
+                           49.2 mW SRAMs
+func, workload run         88.8 mW         ``ir_macro_grid``, section 4 (new
+                                           grid, before the scan_out buffers)
+shift                      not analysed
+=========================  ==============  ===================================
+
+The static drop limit is 2% per rail, counted from the M9 pins. The figures
+are given below. The SRAM power in both rests on the 2 mW and 3 mW per macro
+of the specification (section 7.5) and on typical-only SRAM models, so the
+drop figures are estimates.
+
+=======  ==============================  ==========================  ======
+Rail     ``signoff_full`` (old grid)     ``ir_macro_grid`` (new      Limit
+                                         grid), section 4
+=======  ==============================  ==========================  ======
+VDD      2.83% (19.8 mV), fail, at the   1.04%, at the AU-4 context   2%
+         AU-4 context
+VSS      2.18% (15.2 mV), fail, at the   0.88%, at BIP-2 regfile 1    2%
+         AU-4 context
+=======  ==============================  ==========================  ======
+
+The drop of the committed build (new grid with the scan_out buffers) has not
+been analysed. Current density is not judged by the sign-off command and has
+not been checked.
+
+9 Macros
+========
+
+The block holds ten macros of the kit's fakeram set, placed as given below
+(committed build, lower left corner in block coordinates). Every pin of them
+is on M4 along one vertical edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 16 12 20
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Orientation
+     - Lower left (um)
+   * - ``u_deskew.g_buffer[0].u_sram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - MY
+     - 4.158, 15.120
+   * - ``u_deskew.g_buffer[1].u_sram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - R0
+     - 32.832, 15.120
+   * - ``u_deskew.g_buffer[2].u_sram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - MY
+     - 53.568, 15.120
+   * - ``u_deskew.g_buffer[3].u_sram``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - R0
+     - 82.296, 15.120
+   * - ``u_demap.u_buffer``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - R0
+     - 183.168, 2.160
+   * - ``u_tu12.g_bank[0].u_bank``
+     - fakeram7_2048x39
+     - 20.33 x 166.6
+     - MY
+     - 137.214, 90.720
+   * - ``u_tu12.g_bank[1].u_bank``
+     - fakeram7_2048x39
+     - 20.33 x 166.6
+     - R0
+     - 179.550, 90.720
+   * - ``u_bip2.g_bank[0].u_bank``
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - R0
+     - 166.212, 92.880
+   * - ``u_bip2.g_bank[1].u_bank``
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - MY
+     - 162.540, 127.440
+   * - ``u_au4.u_context``
+     - fakeram7_64x28
+     - 14.63 x 6.0
+     - R0
+     - 62.370, 142.560
+
+Each macro has only a typical timing view. Its paths carry a 10% derate in
+both modes, and every SRAM timing figure, the SRAM power and the drop at the
+macros are estimates. The kit has no layout for these macros, so they are
+black boxes in the GDS and in LVS, and the chip must merge their layouts
+before tape-out.
+
+10 Known misses
+===============
+
+The block has not passed a whole sign-off run. The items below are open, and
+those that a check fails are also listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Item
+     - State
+     - Source
+   * - sign-off verdict
+     - SIGNOFF FAIL: 22 checks pass, gatesim, ir and electrical fail, bench,
+       coverage and mutants open
+     - ``signoff_full``
+   * - static drop and scan_out port buffers
+     - fixed, but judged only by partial runs of the sign-off command
+     - ``ir_macro_grid``
+   * - bench run ``burst_offset`` (even and odd AU-4 pointers 21 apart)
+     - fails at a known limit of the specification (section 6.2). Lanes 0 to 2
+       reach 1,023 of 1,024 words and overflow, and their demap blocks break
+     - ``signoff_full``
+   * - gate-level runs
+     - ``burst_offset`` fails on both netlists as it does on the RTL
+     - ``signoff_full``
+   * - coverage and mutants
+     - cannot run while ``burst_offset`` fails
+     - ``signoff_full``
+   * - size
+     - about 85,000 cells after synthesis against 50,000 planned placed
+       instances
+     - specification, section 1.3
+   * - clock tree cells
+     - SLVT buffers where the plan names LVT
+     - ``cts_sram_clock``
+   * - ``scan_en`` bound
+     - counts from the core_clk mean arrival, which adds about 275 ps of
+       latency
+     - ``groute_closing``
+   * - TU-12 context write
+     - keeps the received V1 bits [30:27] of the entry
+     - doc/interface.rst, section 6.4
+   * - V5 RDI
+     - not reported
+     - README
+   * - bench reach
+     - no TU-12 justification, no AU-4 state write after its payload starts, no
+       in-range TU-12 pointer with an invalid NDF in AIS or LOP
+     - README
+
+11 Hand-off views
+=================
+
+The views are built from the final stage of a layout build and are not
+committed. ``make gds`` writes the GDS and ``make views`` the rest, each from
+the database of ``VIEW_STAGE`` and ``GDS_STAGE`` (both ``final``). The files of
+the committed build are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 12 12
+
+   * - File
+     - Content
+     - Command
+     - Run
+   * - ``build/layout/final.gds``
+     - layout, the kit's cells merged under the final DEF, SRAMs as black boxes
+     - ``make gds``
+     - committed build
+   * - ``build/views/ptr_analyzer.lef``
+     - abstract: outline, 307 signal pins on M4 and M5, VDD and VSS on the M9
+       straps, M1 to M9 obstructed
+     - ``make views``
+     - committed build
+   * - ``build/views/ptr_analyzer.v``
+     - netlist without physical cells (taps and fillers left out)
+     - ``make views``
+     - committed build
+   * - ``build/views/ptr_analyzer_physical.v``
+     - netlist with the physical cells and supply connections
+     - ``make views``
+     - committed build
+   * - ``build/views/ptr_analyzer.sdc``
+     - functional constraints as the block was closed, with propagated clocks
+       and the port budgets referred to internal clock pins
+     - ``make views``
+     - committed build
+   * - ``build/views/ptr_analyzer_slow.lib``
+     - timing model, SS, 0.63 V, 100 C
+     - ``make views``
+     - committed build
+   * - ``build/views/ptr_analyzer_fast.lib``
+     - timing model, FF, 0.77 V, 0 C
+     - ``make views``
+     - committed build
+   * - ``build/views/ptr_analyzer_slow.spef``
+     - parasitics, slow corner
+     - ``make views``
+     - committed build
+   * - ``build/views/ptr_analyzer_fast.spef``
+     - parasitics, fast corner
+     - ``make views``
+     - committed build
+
+The two SPEF files hold the same values, because ASAP7 has one set of
+extraction rules. The timing models are of the functional mode only. Their
+generator leaves out the path exceptions that end inside the block, so a
+model may be tighter than the block itself. The models were read back in the
+static timer only on the detailed routing stage of run ``final_flow``, where
+the clock-to-output of ``event_valid`` was 502.8 ps slow and 292.1 ps fast.
+
+The views folder also holds ``func_slow.sdc`` and ``func_fast.sdc``. They are
+copies of ``constraints/func.sdc`` without its driving cell, read only while
+the models are written, and are not views.
+
+The following views are not built today:
+
+* constraints of the shift mode (only the functional SDC is written),
+* a timing model and parasitics of the typical corner, which the sign-off
+  command judges,
+* layouts of the SRAM macros, which the kit does not provide.
