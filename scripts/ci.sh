@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # ci.sh
-# Landing checks: bench, placement, equivalence, floorplan
+# Landing checks: bench, coverage, placement, equivalence, floorplan
 # ============================================================================
 set -u
 
@@ -42,7 +42,7 @@ xcheck_rejects_no_reset() {
   grep -q "^FAIL control_outputs_known" build/xcheck/xcheck.log
 }
 
-step bench         signoff run "$config" --only lock,design,bench -j 8 --out build/signoff/ci_bench
+step bench         signoff run "$config" --only lock,design,bench,coverage -j 8 --out build/signoff/ci_bench
 step place         make --no-print-directory dplace check
 step equiv         make --no-print-directory equiv
 step early         signoff run "$config" --early build/layout/detail_place.def -j 8 --out build/signoff/ci_early
