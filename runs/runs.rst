@@ -61,6 +61,7 @@ Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        O
                                  WNS (ps)  TNS (ps)  WNS (ps)  slow/fast (ps)                 (um2)
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 ``cts_sram_clock`` clock tree    see note  see note  -65.6     before repair   not run  none  16,283    1.5 %
+``cts_buffer_vt``  clock tree    -57.3     -115.7    -67.5     before repair   not run  none  not meas. n/m
 ``groute_closing`` repair        +67.3     0.0       -81.6     +26.2 / +10.0   not run  none  16,464    2.1 %
 ``groute_closing`` global route  +105.7    0.0       -9.7      +31.3 / +10.0   0        none  16,559    2.1 %
 ``droute_macro_…`` global route  +105.7    0.0       -9.7      +31.3 / +10.0   0        none  16,559    2.1 %
@@ -73,6 +74,8 @@ Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        O
 ``ir_macro_grid``  final (ECO)   +128.6    0.0       +10.1     +36.9 / +13.1   0        0     16,775    1.9 %
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
+``cts_buffer_vt`` gives the SLVT tree of the committed flow; the LVT tree built
+beside it is in its record (n/m: not measured).
 The clock tree stage keeps the port delays of ideal clocks, so its port paths
 are not comparable with the later rows; its clock figures are in its record.
 ``droute_macro_…`` stands for ``droute_macro_tracks``. Its detailed routing
