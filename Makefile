@@ -114,29 +114,52 @@ droute: $(LAYOUT)/detail_route.odb
 eco:    $(LAYOUT)/eco.odb
 final:  $(LAYOUT)/final.odb
 
-# Insertion delay and skew per clock, SRAM clock pins included, and the
-# spread and source delay of each Gray pointer bus, as the final stage
-# measured them at the slow corner. The limits can be given on the command
-# line.
+# Insertion delay and skew per clock, SRAM clock pins included, as the final
+# stage measured them at the slow corner. The limits can be given on the
+# command line.
 CLOCK_STAGE        ?= final
 MAX_INSERTION_PS   ?= 350
 MAX_SKEW_PS        ?= 80
-MAX_GRAY_PS        ?= 200
-MAX_GRAY_DELAY_PS  ?= 1000
 
 clock_check: | $(LAYOUT)/$(CLOCK_STAGE).odb
 	python3 scripts/check_clock_tree.py $(LAYOUT)/$(CLOCK_STAGE).clock.rpt \
-	  --gray $(LAYOUT)/$(CLOCK_STAGE).gray.rpt --max-insertion $(MAX_INSERTION_PS) \
-	  --max-skew $(MAX_SKEW_PS) --max-gray-spread $(MAX_GRAY_PS) --max-gray-delay $(MAX_GRAY_DELAY_PS)
+	  --max-insertion $(MAX_INSERTION_PS) --max-skew $(MAX_SKEW_PS)
+
+# ============================================================================
+# Gray pointer buses
+# ============================================================================
+
+# Every bit of the eight Gray pointer buses, from its source flop to the
+# first synchronizer stage, on a routed stage's extracted parasitics at the
+# slow corner. The report gives verdicts at the limits it was written with,
+# and the check judges its figures again at the limits of the command line,
+# so a new limit needs no new session. MAX_GRAY_PS=1 shows the check failing.
+GRAY_STAGE         ?= final
+GRAY               := $(BUILD)/gray
+MAX_GRAY_PS        ?= 200
+MAX_GRAY_DELAY_PS  ?= 1000
+
+$(call stamp,gray/$(GRAY_STAGE),$(THREADS) $(PNR_VERSION),$(LAYOUT)/$(GRAY_STAGE).sha \
+  flow/settings.tcl flow/gray_report.tcl $(CLOSING))
+
+.PHONY: gray
+
+gray: $(GRAY)/$(GRAY_STAGE).gray.rpt
+	python3 scripts/check_gray.py $< --max-spread $(MAX_GRAY_PS) --max-delay $(MAX_GRAY_DELAY_PS)
+
+$(GRAY)/$(GRAY_STAGE).gray.rpt: $(GRAY)/$(GRAY_STAGE).sha | $(LAYOUT)/$(GRAY_STAGE).odb
+	STAGE_INPUT=$(LAYOUT)/$(GRAY_STAGE).odb STAGE_OUTPUT=$(GRAY)/$(GRAY_STAGE) \
+	  GRAY_MAX_SPREAD_PS=$(MAX_GRAY_PS) GRAY_MAX_DELAY_PS=$(MAX_GRAY_DELAY_PS) \
+	  $(call run_pnr,flow/gray_report.tcl,$(GRAY)/$(GRAY_STAGE).log)
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
 # The routed block as a top level reads it. One session writes the abstract,
-# both netlists and the SDC, and one session a corner writes that corner's
-# SPEF and Liberty model, since with both corners loaded the fast model would
-# take the slow clock-to-output delays.
+# both netlists and the func SDC, one the shift SDC, and one session a corner
+# writes that corner's SPEF and Liberty model, since with both corners loaded
+# the fast model would take the slow clock-to-output delays.
 VIEWS      := $(BUILD)/views
 VIEW_STAGE ?= final
 

@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_clock_tree.py
-# Insertion delay, skew and Gray bus timing against limits
+# Insertion delay and skew against limits
 # ============================================================================
 
 import argparse
 import sys
 
 CLOCKS = ["core_clk", "mgmt_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3"]
-BUSES = [f"g_lane[{lane}].u_elastic.{sync}"
-         for lane in range(4) for sync in ("u_write_gray_sync", "u_read_gray_sync")]
 
 
 def read_report(path):
@@ -25,14 +23,6 @@ def read_report(path):
     return rows
 
 
-# The Gray report has a last column, the source flop, that may be missing
-# where nothing was measured.
-def read_table(path):
-    with open(path) as report:
-        header = report.readline().split()
-        return [dict(zip(header, line.split())) for line in report if line.strip()]
-
-
 def number(text):
     try:
         return float(text)
@@ -46,16 +36,12 @@ def main():
     parser.add_argument("report", help="clock report of a layout stage")
     parser.add_argument("--max-insertion", type=float, default=350.0, help="ps")
     parser.add_argument("--max-skew", type=float, default=80.0, help="ps")
-    parser.add_argument("--gray", required=True, help="Gray bus report of the same stage")
-    parser.add_argument("--max-gray-spread", type=float, default=200.0, help="ps")
-    parser.add_argument("--max-gray-delay", type=float, default=1000.0, help="ps")
     args = parser.parse_args()
 
     try:
         rows = read_report(args.report)
-        buses = {row["bus"]: row for row in read_table(args.gray)}
     except (OSError, KeyError) as error:
-        print(f"FAIL cannot read {args.report} or {args.gray}: {error}")
+        print(f"FAIL cannot read {args.report}: {error}")
         return 1
 
     failures = 0
@@ -86,16 +72,10 @@ def main():
             print(f"{'':5} {'':40} {row['macros']:>6} {'srams':>10} "
                   f"{row['macro_min']} to {row['macro_max']} ps, counted in the figures above")
 
-    for bus in BUSES:
-        row = buses.get(bus, {})
-        bits = row.get("bits", "0")
-        judge("bus", bus, bits, "spread", number(row.get("spread_ps", "-")), args.max_gray_spread)
-        judge("bus", bus, bits, "delay", number(row.get("delay_max_ps", "-")), args.max_gray_delay)
-
     if failures:
         print(f"FAIL {failures} figures over their limits or not measured")
         return 1
-    print("PASS every clock and Gray bus within its limits")
+    print("PASS every clock within its limits")
     return 0
 
 

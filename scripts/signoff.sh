@@ -21,6 +21,22 @@ clock_rejects_low_limit() {
   fi
 }
 
+# A spread limit of 1 ps must fail the Gray bus check on its spread
+gray_rejects_low_limit() {
+  local output
+  output=$(make --no-print-directory gray MAX_GRAY_PS=1 2>&1)
+  local status=$?
+  echo "$output"
+  if [ "$status" -eq 0 ]; then
+    echo "the Gray bus check passed under a spread limit of 1 ps"
+    return 1
+  fi
+  if ! grep -q "spread over 1.0 ps" <<< "$output"; then
+    echo "the Gray bus check failed without judging the spread"
+    return 1
+  fi
+}
+
 # An SLVT limit of 1% must fail the cell check
 cells_reject_low_limit() {
   if make --no-print-directory cell_check MAX_SLVT_PCT=1; then
@@ -45,6 +61,8 @@ step layout        make --no-print-directory final gds views
 step signoff       signoff run "$config" -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
 step clock         make --no-print-directory clock_check
 step clock_bad     clock_rejects_low_limit
+step gray          make --no-print-directory gray
+step gray_bad      gray_rejects_low_limit
 step cells         make --no-print-directory cell_check
 step cells_bad     cells_reject_low_limit
 step floorplan     make --no-print-directory check-floorplan
