@@ -167,15 +167,21 @@ $(call stamp,views/abstract,$(THREADS) $(PNR_VERSION),$(LAYOUT)/$(VIEW_STAGE).sh
   flow/settings.tcl flow/abstract.tcl $(CLOSING))
 $(call stamp,views/timing,$(THREADS) $(PNR_VERSION),$(LAYOUT)/$(VIEW_STAGE).sha \
   flow/settings.tcl flow/timing_view.tcl $(CLOSING))
+$(call stamp,views/shift,$(THREADS) $(PNR_VERSION),$(LAYOUT)/$(VIEW_STAGE).sha \
+  flow/settings.tcl flow/shift_view.tcl constraints/shift.sdc $(CLOSING))
 
 .PHONY: views
 
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_shift.sdc
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v $(VIEWS)/$(TOP).sdc &: \
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v $(VIEWS)/$(TOP)_func.sdc &: \
     $(VIEWS)/abstract.sha | $(LAYOUT)/$(VIEW_STAGE).odb
 	STAGE_INPUT=$(LAYOUT)/$(VIEW_STAGE).odb VIEW_OUTPUT=$(VIEWS) \
 	  $(call run_pnr,flow/abstract.tcl,$(VIEWS)/abstract.log)
+
+$(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/shift.sha | $(LAYOUT)/$(VIEW_STAGE).odb
+	STAGE_INPUT=$(LAYOUT)/$(VIEW_STAGE).odb VIEW_OUTPUT=$(VIEWS) \
+	  $(call run_pnr,flow/shift_view.tcl,$(VIEWS)/shift.log)
 
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/timing.sha | $(LAYOUT)/$(VIEW_STAGE).odb
 	STAGE_INPUT=$(LAYOUT)/$(VIEW_STAGE).odb VIEW_OUTPUT=$(VIEWS) VIEW_CORNER=$* \

@@ -127,16 +127,22 @@ foreach {chain clock period} $scan_clocks {
   set_output_delay {*}[clock_reference $clock] -min 0       [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay {*}[clock_reference core_clk] -max [expr {0.4 * $core_period}] [get_ports scan_en]
-set_input_delay {*}[clock_reference core_clk] -min 0 [get_ports scan_en]
-
-# scan_en is timed on core_clk. It also reaches the scan flops of the other
-# domains, where it only changes with their clocks stopped, so those paths are
-# bounded and carry no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] \
-  -to [get_clocks {mgmt_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
-set_false_path -hold -from [get_ports scan_en] \
-  -to [get_clocks {mgmt_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+# The chip holds scan_en low in functional operation and changes it only with
+# the clocks stopped, so this mode holds it at 0. The layout flow sets
+# ::scan_enable_timed and times it as a core_clk input instead, so that repair
+# sees the shift paths beside the functional ones and the enable's tree gets a
+# bound. Towards the other domains that bound carries no hold check, since
+# there scan_en only changes with their clocks stopped.
+if {[info exists ::scan_enable_timed] && $::scan_enable_timed} {
+  set_input_delay {*}[clock_reference core_clk] -max [expr {0.4 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}[clock_reference core_clk] -min 0 [get_ports scan_en]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] \
+    -to [get_clocks {mgmt_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+  set_false_path -hold -from [get_ports scan_en] \
+    -to [get_clocks {mgmt_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ============================================================================
 # Reset inputs

@@ -575,9 +575,14 @@ the committed build are given below.
      - netlist with the physical cells and supply connections
      - ``make views``
      - committed build
-   * - ``build/views/ptr_analyzer.sdc``
-     - functional constraints as the block was closed, with propagated clocks
-       and the port budgets referred to internal clock pins
+   * - ``build/views/ptr_analyzer_func.sdc``
+     - mode func as sign-off reads it (``scan_en`` held at 0), with propagated
+       clocks and the port budgets referred to internal clock pins
+     - ``make views``
+     - committed build
+   * - ``build/views/ptr_analyzer_shift.sdc``
+     - mode shift (every clock at 10 ns, ``scan_en`` held at 1), with
+       propagated clocks
      - ``make views``
      - committed build
    * - ``build/views/ptr_analyzer_slow.lib``
@@ -598,7 +603,9 @@ the committed build are given below.
      - committed build
 
 The two SPEF files hold the same values, because ASAP7 has one set of
-extraction rules. The timing models are of the functional mode only. Their
+extraction rules. The timing models are of mode func only, and each carries a
+comment that its SRAM timing rests on typical-only macro views and is an
+estimate. Their
 generator leaves out the path exceptions that end inside the block, so a
 model may be tighter than the block itself. The models were read back in the
 static timer only on the detailed routing stage of run ``final_flow``, where
@@ -610,7 +617,6 @@ the models are written, and are not views.
 
 The following views are not built today:
 
-* constraints of the shift mode (only the functional SDC is written),
 * a timing model and parasitics of the typical corner, which the sign-off
   command judges,
 * layouts of the SRAM macros, which the kit does not provide.

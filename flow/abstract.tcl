@@ -5,7 +5,7 @@
 
 source flow/closing.tcl
 open_corner_stage
-read_tree_timing
+read_tree_timing func
 
 set output $::env(VIEW_OUTPUT)
 file mkdir $output
@@ -16,8 +16,8 @@ file mkdir $output
 
 # Both corners are loaded and the SDC is read before any parasitics, as in
 # the routed stages, for the port budgets to take the reference pins that the
-# block was closed against.
-write_sdc -digits 6 $output/$top.sdc
+# block was closed against. Mode shift is written in a session of its own.
+write_sdc -digits 6 $output/${top}_func.sdc
 
 # ============================================================================
 # Abstract

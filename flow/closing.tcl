@@ -36,9 +36,9 @@ proc open_corner_stage {} {
 
 # The port budgets of the SDC count from the mean arrival at the port
 # registers once the tree stands, so the SDC is read with the flag set.
-proc read_tree_timing {} {
+proc read_tree_timing {{mode flow}} {
   set ::clock_tree_built 1
-  read_timing
+  read_timing $mode
   set_clock_wires
 }
 
@@ -72,7 +72,7 @@ proc macro_clock_pins {} {
 
 # One line per clock: late arrivals at the slow corner over its register and
 # macro clock pins, the largest being the insertion delay and the spread the
-# skew. The final stage adds the Gray pointer buses.
+# skew.
 proc measure_clock_trees {report} {
   set lines [list [format "%-5s %-40s %6s %6s %8s %8s %9s %10s %10s" \
     kind name sinks macros min_ps max_ps spread_ps macro_min macro_max]]

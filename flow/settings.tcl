@@ -8,6 +8,7 @@ set platform  $::env(PLATFORM_DIR)
 set lib_dir   $platform/lib/NLDM
 set macros    $::env(MACROS)
 set sdc_func  constraints/func.sdc
+set sdc_shift constraints/shift.sdc
 
 # ============================================================================
 # Slow corner libraries
@@ -52,9 +53,23 @@ proc save_stage {} {
   write_def $::env(STAGE_OUTPUT).def
 }
 
-proc read_timing {} {
-  global platform sdc_func
-  read_sdc $sdc_func
+# The flow reads mode func with scan_en timed, so that repair also sees the
+# shift paths; the hand-off views read each mode as sign-off does.
+proc read_timing {{mode flow}} {
+  global platform sdc_func sdc_shift
+  switch $mode {
+    flow  {
+      set ::scan_enable_timed 1
+      read_sdc $sdc_func
+    }
+    func  {
+      set ::scan_enable_timed 0
+      read_sdc $sdc_func
+    }
+    shift {
+      read_sdc $sdc_shift
+    }
+  }
   source $platform/setRC.tcl
 
   # Repair keeps every flop an LVT SDFHx1, the scan twin that the swap put

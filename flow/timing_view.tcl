@@ -51,7 +51,7 @@ set file [open $sdc_func w]
 puts -nonewline $file [join $kept \n]
 close $file
 
-read_tree_timing
+read_tree_timing func
 
 # ============================================================================
 # Parasitics
@@ -72,3 +72,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 write_timing_model -corner $corner -library_name ${top}_$corner $output/${top}_$corner.lib
+
+# The SRAM arcs inside the model come from typical-only macro views.
+set file [open $output/${top}_$corner.lib]
+set text [read $file]
+close $file
+set note "comment : \"Mode func, $corner corner. SRAM timing rests on typical-only macro views and is an estimate.\" ;"
+if {![regsub {comment : "";} $text $note text]} {
+  set text [regsub {(library\s*\([^)]*\)\s*\{)} $text "\\1\n  $note"]
+}
+if {[string first "typical-only" $text] < 0} {
+  error "no library group in ${top}_$corner.lib"
+}
+set file [open $output/${top}_$corner.lib w]
+puts -nonewline $file $text
+close $file
