@@ -417,24 +417,29 @@ clean:
 # Elastic buffer occupancy
 # ============================================================================
 
-# The bench's workload run holds the lanes at +100, +35, -45 and -100 ppm for
-# a sustained window and reads the occupancy extremes of each lane's 8-word
-# buffer. A lane at 0 read no word, and one at 8 was full. ELASTIC_MIN=2
-# shows the check failing.
+# The bench's workload run, lanes at +100, +35, -45 and -100 ppm at full
+# load, with a probe on each lane's buffer. The probe takes the write side at
+# every rx_clkN edge and the read side at every core_clk edge, and the check
+# holds both to ELASTIC_MAX words, each read to at least ELASTIC_MIN, and
+# LANE_OCCUPANCY to the probe. ELASTIC_MIN=2 shows the check failing.
+# ELASTIC_BENCH can name a copy of the bench files.
 .PHONY: elastic
 
-ELASTIC_MIN     ?= 1
-ELASTIC_MAX     ?= 7
-ELASTIC_THREADS ?= 4
+ELASTIC_MIN       ?= 1
+ELASTIC_MAX       ?= 5
+ELASTIC_WINDOW_US ?= 322
+ELASTIC_THREADS   ?= 4
+ELASTIC_BENCH     ?= $(BENCH_FILES)
+ELASTIC_SOURCES   := $(RTL) $(MODEL_FILES) $(ELASTIC_BENCH) tests/elastic/elastic_probe.sv
 
-$(call stamp,elastic/inputs,$(SIM_VERSION),$(RTL) $(MODEL_FILES) $(BENCH_FILES))
+$(call stamp,elastic/inputs,$(SIM_VERSION),$(ELASTIC_SOURCES))
 
 $(BUILD)/elastic/simulation: THREADS := $(ELASTIC_THREADS)
 $(BUILD)/elastic/simulation: $(BUILD)/elastic/inputs.sha
-	$(call run_compiled,ptr_analyzer_tb,$(BUILD)/elastic,$(RTL) $(MODEL_FILES) $(BENCH_FILES)) \
+	$(call run_compiled,elastic_probe,$(BUILD)/elastic,$(ELASTIC_SOURCES)) \
 	  > $(BUILD)/elastic/build.log 2>&1
 
 elastic: $(BUILD)/elastic/simulation
 	$(BUILD)/elastic/simulation +test=workload +period_ns=1.25 > $(BUILD)/elastic/workload.log 2>&1; \
 	  python3 scripts/check_elastic.py $(BUILD)/elastic/workload.log --status $$? \
-	  --min $(ELASTIC_MIN) --max $(ELASTIC_MAX)
+	  --min $(ELASTIC_MIN) --max $(ELASTIC_MAX) --window-us $(ELASTIC_WINDOW_US)
