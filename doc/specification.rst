@@ -56,17 +56,20 @@ top and reset synchronizers                  -         536       12      31.8
 total synthesized                            45,000    92,789    28,694  14,852.4
 ===========================================  ========  ========  ======  =======
 
-The design is therefore about twice the planned 50,000 placed instances,
-before clock trees, hold and repair buffers and taps (planned at 5,000) are
-added. Most of the excess is state held in flip-flops: the per-AU-4 pointer,
-phase and B3 state of the AU-4 interpreter, the B2 parity rings of the
-framers (768 flops per lane), and the lane, AU-4 and channel counters (6,971
-flops), with the 32-record event FIFO beside them.
+The plan's first estimate of 45,000 synthesized cells and 50,000 placed
+instances left out most of the state that the function needs: the per-AU-4
+pointer, phase, pending and B3 state of the AU-4 interpreter (64 AU-4s), the
+B2 parity rings of the framers (768 flops per lane), and the lane, AU-4 and
+channel counters (6,971 flops), with the 32-record event FIFO beside them.
+Nothing is padded or removed to meet either figure.
 
 ``DEMAP_CHANNELS`` is set to 32, the value in the allowed range of 32 to 96
-that brings the count nearest 50,000. A synthesis at 32 channels gave 85,004
-cells, 25,292 flip-flops and 13,362 um2. A channel costs about 240 cells, so
-the design stays well above the planned size at any allowed channel count.
+nearest the first estimate. A synthesis at 32 channels gave 85,004 cells,
+25,292 flip-flops and 13,362 um2, and a channel costs about 240 cells. The
+planned size is therefore restated as about 90,000 synthesized cells and about
+100,000 placed instances at 32 channels, once clock trees, hold and repair
+buffers and taps are added. The sign-off limit on cells is twice the
+synthesized figure (180,000).
 
 1.4 RTL freeze
 --------------
@@ -746,13 +749,47 @@ the write pointer has crossed, so its occupancy is set by synchronizer latency
 and never by the +-100 ppm offset. A word written at an rx edge reaches the
 first synchronizer within 1.0 ns (section 8), is captured within one core
 period, passes the second stage on the next edge and is read on the edge after
-that. That is at most
-1.0 + 3 x 1.25 = 4.75 ns, less than one rx period (6.43 ns), so the core side
+that. That is at most 1.0 + 3 x 1.25 = 4.75 ns, less than one rx period (6.43 ns), so the core side
 sees 0 or 1 word. The read pointer crosses back in at most 1.0 ns plus three rx
 edges (20.3 ns), so the write side counts at most 4 words read but not yet seen
 plus the one just written. The buffer then never holds more than 5 of its 8
 words, a margin of 3. At +-100 ppm the write interval changes by 0.6 ps, which
 the drain absorbs in every cycle.
+
+Each side counts the buffer from its own pointer and the other side's
+synchronized pointer. The write side's occupancy is the write pointer less the
+synchronized read pointer, taken at every ``rx_clkN`` edge, and the read
+side's is the synchronized write pointer less the read pointer, taken at every
+``core_clk`` edge. Both are taken as the edge finds them, before it moves
+either pointer. Neither may exceed 5 words. No word may be dropped at a full
+buffer (the elastic overflow counter and event) and no read may find the
+buffer empty, for which the design has no flag. ``LANE_OCCUPANCY`` shows only
+the read side at the edges that read a word, so it never shows 0 and never
+shows the write side.
+
+Every phase of each rx clock against ``core_clk`` and against the other lanes
+must occur at the simulator's resolution of 1 ps. Counted edge by edge from
+the testbench's clock settings, that takes a sustained window of at least
+322 us. The lanes at +35 and -45 ppm slip by 0.514 ps a word against each
+other and need four slips of 80.4 us to reach every picosecond, and every
+phase against ``core_clk`` occurs within 210 us. The run
+``elastic_ppm`` (``make elastic``) probed the workload run of the testbench,
+with the core at full load, over a window of 492.5 us. The table below gives
+its extremes in words. No word was dropped and no read found the buffer empty.
+
+======  =======  ==========  =========  ===========================
+Lane    Offset   Write side  Read side  Read side at reads and
+        (ppm)                           ``LANE_OCCUPANCY``
+======  =======  ==========  =========  ===========================
+0       +100     2 to 2      0 to 1     1 to 1
+1       +35      2 to 2      0 to 1     1 to 1
+2       -45      2 to 2      0 to 1     1 to 1
+3       -100     2 to 2      0 to 1     1 to 1
+======  =======  ==========  =========  ===========================
+
+The write side stays at 2 words because each read comes within the rx period
+that wrote the word, so the read pointer returns after two rx edges. The
+largest count is therefore 2 of the 5 allowed.
 
 6.4 Port budgets
 ----------------
@@ -814,15 +851,23 @@ than the line inputs count from the mean clock arrival at the port registers.
 7.1 Outline
 -----------
 
-The outline is a rectangle 1.3 times as tall as wide. Its area makes the cells
-and macros fill 52% of the core, with every flop counted at its scan twin's
-area (SDFHx1, 0.365 um2, against 0.292 um2 for DFFHQNx1). The cell area is
-taken from the first synthesis. With about 8,000 um2 of cells (estimate) and
-10,841 um2 of macros:
+The outline is a rectangle 1.3 times as tall as wide, fixed at the RTL freeze
+(section 1.4). It was derived once from the synthesized netlist of the frozen
+RTL, so that cells and macros filled 52% of the core, with every flop counted
+at its scan twin's area (SDFHx1, 0.365 um2, against 0.292 um2 for DFFHQNx1).
+The cells of that netlist took 15,584 um2 and the macros 10,841 um2:
 
-   core area = (8,000 + 10,841) / 0.52 = 36,233 um2
+   core area = (15,584 + 10,841) / 0.52 = 50,818 um2
 
-   width = sqrt(36,233 / 1.3) = 167 um, height = 1.3 x 167 = 217 um
+   width = sqrt(50,818 / 1.3) = 197.7 um, height = 1.3 x 197.7 = 257.0 um
+
+Snapped to whole sites (0.054 um) and rows (0.270 um), the core is
+197.748 x 257.040 um (50,829 um2). A margin of 2.16 um on every side holds the
+pins, so the die is 202.068 x 261.360 um (52,812.5 um2). The floorplan script
+sets these dimensions directly, and a later RTL fits inside them at whatever
+utilization it gives. The floorplan stage and ``make check-floorplan`` report
+that utilization, and the check fails above the regions' density limit of
+60%.
 
 The macro area is 5 x 702.2 (256x64) + 2 x 3,387.0 (2048x39) + 2 x 234.1
 (64x64) + 87.8 (64x28) = 10,841 um2.
@@ -956,6 +1001,26 @@ update and every context read are register-to-SRAM paths at the full 800 MHz.
 Each tree has an insertion delay of at most 350 ps and a skew of at most 80 ps
 at the slow corner.
 
+The trees are built of SLVT buffers (BUFx12), while the flops are LVT. An LVT
+and an SLVT tree were built from the same placed database, and the table
+below gives their figures at the clock tree stage (run ``cts_buffer_vt``).
+
+=================================  ==============  ==============
+Figure at the clock tree stage     LVT BUFx12      SLVT BUFx12
+=================================  ==============  ==============
+``core_clk`` insertion delay       332.1 ps        269.5 ps
+``core_clk`` skew, all sinks       23.2 ps         38.5 ps
+SRAM clock pins                    315.8-332.1 ps  248.7-269.5 ps
+worst ``core_clk`` setup slack     -71.8 ps        -57.3 ps
+``core_clk`` setup TNS             -359.4 ps       -115.7 ps
+=================================  ==============  ==============
+
+The LVT tree comes within 18 ps of the 350 ps limit before routing, while the
+tree builder itself allows about 21 ps for the routed wires of a tree of this
+size. It also clocks the SRAMs 63 ps later, which the register-to-SRAM paths
+pay for at 800 MHz. The SLVT tree keeps 80 ps of margin at a cost of about
+750 SLVT cells (under 1% of the cells, section 10).
+
 The rx trees start at the south edge and cover only their lane's strip. Each
 lane has two Gray pointer buses (write pointer to ``core_clk``, read pointer to
 ``rx_clkN``), eight buses in all. The bits of each bus must arrive within
@@ -986,8 +1051,8 @@ which has 5.85 ns in shift mode and is held at 0 in ``func``.
 10 Synthesis
 ============
 
-Synthesis uses the slow libraries with LVT first, so flops and clock buffers
-are LVT, and RVT and SLVT are allowed for repair. SLVT must stay at or below
+Synthesis uses the slow libraries with LVT first, so flops are LVT, and RVT
+and SLVT are allowed for repair. The clock trees use SLVT buffers (section 8). SLVT must stay at or below
 32% of cells. Flops map to DFFHQNx1. Long paths are fixed in the RTL until
 placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty in, is within about 5% of the period.
