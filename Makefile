@@ -443,3 +443,36 @@ elastic: $(BUILD)/elastic/simulation
 	$(BUILD)/elastic/simulation +test=workload +period_ns=1.25 > $(BUILD)/elastic/workload.log 2>&1; \
 	  python3 scripts/check_elastic.py $(BUILD)/elastic/workload.log --status $$? \
 	  --min $(ELASTIC_MIN) --max $(ELASTIC_MAX) --window-us $(ELASTIC_WINDOW_US)
+
+# ============================================================================
+# Burst deskew depth
+# ============================================================================
+
+# The bench's offset-pointer burst at each offset of lanes 0 to 2 ahead of
+# lane 3 in BURST_DELAYS (ns), tabled with the peak deskew depth of every
+# lane and the verdict. BURST_RESOLUTION (words) above 0 narrows the step
+# between the largest passing and the smallest failing offset down to that
+# size. BURST_BENCH_DIR can point the build at a copy of the bench, and
+# BURST_ARGS adds plusargs to every run: BURST_ARGS=+watchdog_us=100000 ends
+# the runs before their figures and shows the probe failing.
+.PHONY: burst_probe
+
+BURST_BENCH_DIR  ?= tb
+BURST_BENCH      := $(BURST_BENCH_DIR)/ptr_model_pkg.sv $(BURST_BENCH_DIR)/ptr_analyzer_tb.sv
+BURST_PROBE      := $(BUILD)/burst_probe
+BURST_DELAYS     ?= 3000 3500 4000 4500 5000 5500 5950
+BURST_RESOLUTION ?= 0
+BURST_ARGS       ?=
+BURST_JOBS       := 4
+
+$(call stamp,burst_probe/inputs,$(SIM_VERSION),$(RTL) $(MODEL_FILES) $(BURST_BENCH))
+
+$(BURST_PROBE)/simulation: THREADS := $(BURST_JOBS)
+$(BURST_PROBE)/simulation: $(BURST_PROBE)/inputs.sha
+	$(call run_compiled,ptr_analyzer_tb,$(BURST_PROBE),$(RTL) $(MODEL_FILES) $(BURST_BENCH)) \
+	  > $(BURST_PROBE)/build.log 2>&1
+
+burst_probe: $(BURST_PROBE)/simulation
+	python3 scripts/burst_probe.py $(BURST_PROBE)/simulation --out $(BURST_PROBE)/runs \
+	  --delays $(BURST_DELAYS) --resolution $(BURST_RESOLUTION) --jobs $(BURST_JOBS) \
+	  --period-ns 1.25 $(if $(strip $(BURST_ARGS)),--args="$(BURST_ARGS)")
