@@ -9,8 +9,12 @@ The plan was reviewed against the statement of work by reading and
 calculation, in two rounds. Each fault was reported only with a failing case
 that shows it, worked step by step through the plan. The plan was then fixed,
 and the specification (doc/specification.rst) holds the fixed version. Rows 1
-to 10 come from the first round and rows 11 to 16 from the second. All faults
-are fixed except row 11, a known limit that stays open.
+to 10 come from the first round and rows 11 to 16 from the second. A third
+round read the change that the first full pass of the layout brought (a
+shared deskew pool for the offset-pointer burst, since dropped, and the fixed
+outline), and rows 17 and 18 are its findings that apply to the design as
+built. All faults are fixed except rows 11 and 17, the known limit of the
+specification's section 6.2, which stays open.
 
 2 Findings
 ==========
@@ -214,3 +218,28 @@ each one.
      - Bench runs with ``event_ready`` and ``demap_ready`` held low, checking
        the loss record, ``EVENT_LOST`` and ``DEMAP_LOSS``, and that word issue
        never stops.
+   * - 17
+     - Lanes 0 to 2 933 words ahead of lane 3, even and odd AU-4 pointers 63
+       columns apart, every TU-12 changing. With one shared pool of 4,096
+       words, aligned lanes release their spans together, so 4,032 span words
+       arrive in 5,185 cycles while the core passes 2,593. The pool then holds
+       2,807 + 4,032 - 2,593 = 4,246 words in any order of issue.
+     - blocker
+     - The pool was dropped and the per-lane buffers kept. The case is a known
+       limit of the memory list (specification, section 6.2, with every
+       design tried). Its best figure is a lead of 5,252 ns (816 words), where
+       every lane peaks at 1,020 words.
+     - open
+     - Bench run ``burst_offset``, kept as written and listed as a miss.
+       Record ``burst_offset_probe`` for the largest lead that passes.
+   * - 18
+     - The peak depth field of ``LANE_OCCUPANCY`` saturates at 1,023 words,
+       so a full lane of 1,024 words cannot be told from one just below.
+     - minor
+     - The interface states the saturation (section 6.3 of
+       doc/interface.rst). The full lane is marked by ``EV_DESKEW_OVERFLOW``,
+       raised when the next word finds it full.
+     - fixed
+     - Bench run ``burst_offset`` reads the field and the event (1,023 on
+       lanes 0 to 2 with the event); record ``burst_offset_probe`` reads the
+       field on every lane up to the limit.

@@ -77,10 +77,10 @@ synthesized figure (180,000).
 The RTL froze at commit 7c1320c, the last change to ``rtl/``. Synthesis, the
 layout and the sign-off runs since then use it unchanged. A later change to
 the RTL needs a reason from a report, a review finding or a failing run, and
-is recorded with the run that shows it. The bench's line and branch coverage
-has not been measured, because the sign-off command measures it only when
-every bench run passes, and the run with offset pointers fails at the known
-limit of section 6.2.
+is recorded with the run that shows it. The coverage check runs on every landing
+from the freeze on, but gives no figure while the run with offset pointers
+fails at the known limit of section 6.2, because the sign-off command
+measures line and branch coverage only when every bench run passes.
 
 2 Clocks, resets and modes
 ==========================
@@ -727,19 +727,61 @@ or 0.43 words per row. A lane that would still overflow is realigned alone
 --------------------------------
 
 The case above is not the worst one. With even AU-4s at pointer 0 and odd ones
-at pointer 21 (63 columns later) and every TU-12 changing, the bursts of the
-two banks follow each other. One bank then needs a read and a write in every
-word for 1,008 words per lane, and the core still passes 0.5 word per cycle.
-The three deep lanes' 3,024 words take 6,048 cycles, each receives
-6,048 x 0.1944 = 1,176 words and grows by 1,176 - 1,008 = 168 words. A deep lane
-then needs
+at pointer 21 (63 columns later) and every TU-12 changing, the V bytes of the
+two banks fall in two spans, one after the other. In each span one bank needs
+a read and a write for every word, so the core passes 0.5 word per cycle for
+1,008 words of every lane instead of 504. The three deep lanes' 3,024 words
+take 6,048 cycles, each receives 6,048 x 0.1944 = 1,176 words and grows by
+1,176 - 1,008 = 168 words. A deep lane then needs
 
    933 + 168 + 1 + 0.5 + 1 = 1,103.5, about 1,104 of 1,024 words.
 
-The design keeps the stall and the realignment: word issue stops while the
-write queue could fill, and a lane that would overflow is realigned alone with
-``EV_DESKEW_OVERFLOW``. This case is a known limit and stays open. A bench run
-drives it, and if it fails, it is listed as a miss.
+This case cannot be met with the memory list of the design. Each way tried,
+and the case that defeats it, is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Design
+     - Case that defeats it
+   * - Per-lane deskew buffers, word issue stopped while the write queue could
+       fill (as built)
+     - The three deep lanes reach 1,023 words and overflow. The bench run
+       ``burst_offset`` reports ``EV_DESKEW_OVERFLOW`` on lanes 0 to 2.
+   * - A split of the TU-12 context banks other than by AU-4 parity (by TU-12
+       parity, or by AU-4 and TU-12 parity together)
+     - Each context read serves the two bytes of one line word, one from each
+       bank. Under any other split, two AU-4s whose pointers differ by an odd
+       number of columns put both bytes of a word in one bank, and ordinary
+       traffic with no pointer change at all falls to 0.5 word per cycle.
+   * - One pool of 4,096 words shared by the four lanes in pages
+     - Aligned lanes release their spans together. Lanes 0 to 2 hold 2,807
+       words before the spans, the four lanes' 4,032 span words arrive in
+       5,185 cycles, and the core passes 2,593 of them, so the pool would hold
+       2,807 + 4,032 - 2,593 = 4,246 words, more than 4,096 in any order of
+       issue.
+   * - Writing the V bytes without reading their entry, and interpreting them
+       later
+     - The 2048x39 macro has no write mask, so one byte of an entry cannot be
+       written without reading the entry first.
+   * - A deeper write queue
+     - About 1,400 pending writes of 50 bits each would be needed, 70,000
+       bits of flops with no macro of the list to hold them.
+
+The per-lane buffers are therefore kept. Word issue stops while the write
+queue could fill, and a lane that would overflow is realigned alone with
+``EV_DESKEW_OVERFLOW``. The bench run ``burst_offset`` drives this case as
+written and fails, and is listed as a known miss.
+
+The largest lead at which the same burst passes was measured by probe runs
+outside the bench (``make burst_probe``, record ``burst_offset_probe``). The
+burst passes with lanes 0 to 2 up to 5,252 ns (816 words) ahead of lane 3,
+where every lane peaks at 1,020 words, and fails from 5,256 ns. This is the
+block's limit for this case, against the 6 us that section 6.1 covers for
+equal pointers. The growth above the lead is 204 words rather than 168. The
+lane with the least free space is served first, so the shallow lane waits
+until it is as deep as the others, and all four lanes peak together.
 
 6.3 Elastic buffer
 ------------------
