@@ -72,6 +72,7 @@ Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        O
 ``routed_flow``    detail route  +142.4    0.0       +27.6     +28.1 / +6.0    0        0     16,601    1.9 %
 ``final_flow``     final (ECO)   +142.3    0.0       +27.6     +36.7 / +13.1   0        0     16,768    1.9 %
 ``ir_macro_grid``  final (ECO)   +128.6    0.0       +10.1     +36.9 / +13.1   0        0     16,775    1.9 %
+``scan_en_case``   final (ECO)   +129.0    0.0       met       +35.3 / +11.8   0        0     16,775    1.9 %
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 ``cts_buffer_vt`` gives the SLVT tree of the committed flow; the LVT tree built
@@ -91,6 +92,10 @@ whole sign-off run on it: SIGNOFF FAIL, with 22 checks passed, setup
 +22.6 ps and hold +12.8 ps on the command's own extraction, and the static
 drop and the scan_out port buffers failed. ``ir_macro_grid`` is the same flow
 with the denser upper power grid that cleared the drop (1.04% and 0.88%).
+
+``scan_en_case`` is ``ir_macro_grid`` judged with mode func holding scan_en
+at 0; its setup figure is the sign-off command's worst at SS, and the
+bounded paths of mode func are then only the crossings and resets, all met.
 
 The bounded paths that miss all start at scan_en, whose bound the SDC counts
 from the core_clk mean arrival once the tree stands (record
