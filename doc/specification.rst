@@ -111,6 +111,14 @@ and ``scan_en`` is 0. In ``shift`` every clock port is driven at 100 MHz
 (10 ns) and ``scan_en`` is 1. Every scan chain stays inside one clock domain,
 so no lockup latch is needed.
 
+In both modes ``scan_en`` is a constant, held by case analysis, because the
+chip changes it only with the clocks stopped between shift and capture. It is
+therefore no timed input of either mode and has no port budget. The layout
+flow alone times it as a core_clk input with 40% of the period (0.5 ns), and
+bounds it to 1.0 ns into the other domains without a hold check. That keeps
+its buffer tree within a bound and lets repair see the shift paths beside the
+functional ones (run ``scan_en_case``).
+
 2.3 Resets
 ----------
 
