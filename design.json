@@ -94,19 +94,15 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 1100,
+    "seconds": 500,
     "plusargs": [
-      "+test=traffic",
       "+test=workload",
       "+test=resets",
       "+test=collisions",
       "+test=ready",
       "+test=burst",
       "+test=burst_offset",
-      "+test=latency",
-      "+test=lockloss",
-      "+test=au4_cases",
-      "+test=timebase"
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,29 +45,42 @@ module ptr_analyzer_tb;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // Every edge costs a time step of the whole model, so mgmt_clk edges fall
+  // on core_clk edges (four core periods) and each rx falling edge is moved
+  // to the nearest core edge. No flop uses a falling rx edge. Both wait for
+  // the core period, which is read at time 0.
   initial begin
     mgmt_clk = 1'b0;
-    #1.1;
-    forever #2.5 mgmt_clk = ~mgmt_clk;
+    #0.1;
+    #(0.1 + core_period_ns);
+    forever #(2.0 * core_period_ns) mgmt_clk = ~mgmt_clk;
   end
 
-  // Each lane clock steps on whole picoseconds and carries the remainder, so
-  // an offset of a few ppm keeps its exact mean period.
+  // Rising edges step on whole picoseconds and carry the remainder, so an
+  // offset of a few ppm keeps its exact mean period
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_clock
     initial begin
       longint edge_fs;
       longint now_ps;
-      longint next_ps;
+      longint rise_ps;
+      longint fall_ps;
+      longint grid_ps;
       rx_clk[lane] = 1'b0;
       now_ps  = longint'(lane_phase_ns[lane] * 1000.0);
       edge_fs = now_ps * 1000;
       #(lane_phase_ns[lane]);
+      grid_ps = longint'(core_period_ns * 500.0);
       forever begin
         edge_fs += longint'(lane_period_ns[lane] * 500000.0);
-        next_ps  = (edge_fs + 500) / 1000;
-        #((next_ps - now_ps) / 1000.0);
-        now_ps = next_ps;
-        rx_clk[lane] = ~rx_clk[lane];
+        rise_ps  = (edge_fs + 500) / 1000;
+        #((rise_ps - now_ps) / 1000.0);
+        rx_clk[lane] = 1'b1;
+        edge_fs += longint'(lane_period_ns[lane] * 500000.0);
+        fall_ps  = (edge_fs + 500) / 1000 - 200;
+        fall_ps  = 200 + ((fall_ps + grid_ps / 2) / grid_ps) * grid_ps;
+        #((fall_ps - rise_ps) / 1000.0);
+        rx_clk[lane] = 1'b0;
+        now_ps = fall_ps;
       end
     end
   end
@@ -169,6 +182,10 @@ module ptr_analyzer_tb;
   int        acquire_frame    [LANES];
   int        lock_hold        [LANES];
 
+  // Fired at every lane's frame start; waits on frame counts loop on it, so
+  // that they share one trigger
+  event frame_tick;
+
   function automatic void lane_frame_start(int lane);
     int a;
     if (acquire_request[lane]) begin
@@ -185,6 +202,7 @@ module ptr_analyzer_tb;
     tx_build_frame(lane);
     rx_process_frame(lane, $realtime + lane_period_ns[lane] * (lane_shift[lane] > 0 ? 2.0 : 1.0),
                      lane_period_ns[lane]);
+    -> frame_tick;
   endfunction
 
   // One process serves every lane, so the model has a single call site
@@ -450,6 +468,8 @@ module ptr_analyzer_tb;
   endfunction
 
   bit  latency_probe;
+  int  event_tally [int];
+  int  au4_ais_records [AU4_COUNT];
   real lane_latency_ns [LANES];
   real au4_latency [AU4_COUNT];
 
@@ -459,6 +479,14 @@ module ptr_analyzer_tb;
 
   function automatic bit tolerated(int lane);
     return $realtime >= loose_after_ns[lane] || $realtime < tolerate_until_ns;
+  endfunction
+
+  // One TU-12 whose state a register write may have replaced
+  int  loose_key = -1;
+  real loose_key_after_ns;
+
+  function automatic bit tolerated_key(int lane, int key);
+    return tolerated(lane) || (key == loose_key && $realtime >= loose_key_after_ns);
   endfunction
 
   function automatic void take_pointer_event(seen_event_t e);
@@ -475,7 +503,7 @@ module ptr_analyzer_tb;
         found = 1'b1;
         break;
       end
-      if (tolerated(e.lane)) begin
+      if (tolerated_key(e.lane, key)) begin
         expected_events[key].push_front(x);
         return;
       end
@@ -487,10 +515,11 @@ module ptr_analyzer_tb;
       events_skipped++;
     end
     if (!found) begin
-      if (!tolerated(e.lane)) fail($sformatf("unexpected event %s", event_text(e)));
+      if (!tolerated_key(e.lane, key)) fail($sformatf("unexpected event %s", event_text(e)));
       return;
     end
     check_stamp(e, x);
+    event_tally[key * 64 + e.code]++;
     lane_latency_ns[e.lane] = e.time_ns - x.time_ns;
     if (latency_probe && (e.code == int'(EV_AU4_INCREMENT) || e.code == int'(EV_AU4_DECREMENT))) begin
       au4_latency[e.lane * AU4_PER_LANE + e.au4] = e.time_ns - x.time_ns;
@@ -513,6 +542,7 @@ module ptr_analyzer_tb;
     e.stamp   = int'(record[31:0]);
     e.time_ns = $realtime;
     events_seen++;
+    if (e.code == int'(EV_AU4_AIS)) au4_ais_records[e.lane * AU4_PER_LANE + e.au4]++;
     if (e.code >= 1 && e.code <= 9) begin
       if (e.au4 != 0 || e.tu12 != 63 || e.info != 0) fail($sformatf("lane event fields %s", event_text(e)));
       line_log.push_back(e);
@@ -580,6 +610,7 @@ module ptr_analyzer_tb;
         expected_event_t x;
         x = expected_events[key].pop_front();
         if (x.time_ns >= loose_after_ns[x.lane]) continue;
+        if (key == loose_key && x.time_ns >= loose_key_after_ns) continue;
         if (allow_event_loss) begin
           events_skipped++;
           continue;
@@ -781,14 +812,21 @@ module ptr_analyzer_tb;
   // the model's receiver starts on that frame
   task automatic acquire(input logic [3:0] lanes_mask);
     for (int lane = 0; lane < n_lanes; lane++) if (lanes_mask[lane]) acquire_request[lane] = 1'b1;
-    wait (acquire_request == 4'b0000);
+    while (acquire_request != 4'b0000) @(frame_tick);
   endtask
 
   // Waits for the given number of frame starts of lane 0
   task automatic wait_frames(input int count);
     int target;
     target = tx_frame_number[0] + count;
-    wait (tx_frame_number[0] >= target);
+    while (tx_frame_number[0] < target) @(frame_tick);
+  endtask
+
+  // Waits for the next frame start of one lane
+  task automatic wait_lane_frame(input int lane);
+    int target;
+    target = tx_frame_number[lane] + 1;
+    while (tx_frame_number[lane] < target) @(frame_tick);
   endtask
 
   task automatic bring_up(input real skew0, input real skew1, input real skew2, input real skew3);
@@ -889,88 +927,42 @@ module ptr_analyzer_tb;
     enable_spread_channels(channels);
     acquire(4'hF);
     acquired_ns = $realtime;
-    wait_frames(3);
+    wait_tu12_acquired(6);
     check_au4_states(4'hF);
-    wait_frames(4);
     check_all_counters(1'b0);
   endtask
 
-  // ==========================================================================
-  // Run: traffic
-  // ==========================================================================
+  // TU-12s left out of acquisition on purpose
+  bit tu12_held [TU12_COUNT] = '{default: 1'b0};
 
-  task automatic run_traffic();
-    real acquired_ns;
-    int  t_increment;
-    int  t_decrement;
-    lane_shift = '{0, 5, 8, 13};
-    bring_up(0.0, 1210.0, 2530.0, 3790.0);
-    settle(8, acquired_ns);
-
-    // Line bit errors, V5 and B3 errors, and one of each justification
-    for (int i = 0; i < n_b2 + n_b2; i++) begin
-      inject_line_error(i % 2 == 0 ? 0 : 2, 4 * WORDS_PER_ROW + 300 + 2311 * i, 16'h0001 << (i * 3));
+  // The model takes a whole frame at its start, so it knows that every TU-12
+  // is in NORMAL about a frame before the design does
+  task automatic wait_tu12_acquired(input int frame_limit);
+    int frames;
+    for (frames = 0; frames < frame_limit; frames++) begin
+      int waiting;
+      waiting = 0;
+      for (int t = 0; t < n_tu12; t++) begin
+        if (!tu12_held[t] && tu12_rx[t].ptr.state != PTR_NORMAL) waiting++;
+      end
+      if (waiting == 0) break;
+      wait_frames(1);
     end
-    tu12_tx[tu12_number(1, 2, 7)].bip_flip = 2'b11;
-    tu12_tx[tu12_number(3, 9, 40)].bip_flip = 2'b01;
-    tu12_tx[tu12_number(2, 4, 12)].rei = 1'b1;
-    au4_tx[37].b3_flip = 8'h83;
-    au4_command(5, ACT_INCREMENT, 0, 1);
-    au4_command(22, ACT_DECREMENT, 0, 1);
-    au4_command(47, ACT_DECREMENT, 0, 1);
-    au4_command(60, ACT_INCREMENT, 0, 1);
-    t_increment = channel_tu12[0];
-    t_decrement = channel_tu12[1];
-    tu12_command(t_increment, ACT_INCREMENT, 0, 1);
-    tu12_command(t_decrement, ACT_DECREMENT, 0, 1);
-    tu12_command(tu12_number(2, 11, 50), ACT_INCREMENT, 0, 1);
-    tu12_command(tu12_number(3, 0, 0), ACT_DECREMENT, 0, 1);
-    wait_frames(6);
-
-    check_all_counters(1'b1);
-    check_au4_states(4'hF);
-    for (int lane = 0; lane < n_lanes; lane++) check_lane_status(lane, 5'b01011);
-    if (line_events_any(-1, acquired_ns, $realtime) != 0) begin
-      fail("line events after acquisition");
-      report_line_events(acquired_ns);
-    end
+    if (frames == frame_limit) fail($sformatf("TU-12s not acquired within %0d frames", frame_limit));
   endtask
 
   // ==========================================================================
   // Run: workload
   // ==========================================================================
 
-  task automatic run_workload();
-    real    acquired_ns;
-    real    window_start_ns;
+  task automatic check_window(input real ppm [LANES], input real window_start_ns, input longint taken_start [LANES]);
     real    window_ns;
-    longint taken_start [LANES];
     longint taken;
     int     occupancy_min;
     int     occupancy_max;
     int     deskew_peak;
     int     overflow_words;
     logic [31:0] value;
-    real ppm [LANES];
-    ppm = '{100.0, 35.0, -45.0, -100.0};
-    for (int lane = 0; lane < n_lanes; lane++) lane_period_ns[lane] = NOMINAL_WORD_NS / (1.0 + ppm[lane] * 1.0e-6);
-    bring_up(0.0, 2100.0, 700.0, 4400.0);
-    settle(16, acquired_ns);
-
-    // Sustained window with justifications spread over the AU-4s and TU-12s
-    for (int lane = 0; lane < n_lanes; lane++) reg_read_word(16'h0014 + 16'(lane), value);
-    window_start_ns = $realtime;
-    for (int lane = 0; lane < n_lanes; lane++) taken_start[lane] = lane_words_taken[lane];
-    for (int round = 0; round < 2; round++) begin
-      for (int i = 0; i < n_au4 / 8; i++) begin
-        au4_command(8 * i + round, (i + round) % 2 == 0 ? ACT_INCREMENT : ACT_DECREMENT, 0, 1);
-      end
-      // TU-12s are still inside their hold-off, so they move by new data flags
-      for (int t = round; t < n_tu12; t += 11) begin
-        tu12_command(t, ACT_NEW_DATA, wrap(tu12_plan_pointer[t] + 3 * round + 1, TU12_RANGE), 1);
-      end
-      wait_frames(2);
-    end
     window_ns = $realtime - window_start_ns;
     taken = 0;
     for (int lane = 0; lane < n_lanes; lane++) taken += lane_words_taken[lane] - taken_start[lane];
@@ -996,9 +988,76 @@ module ptr_analyzer_tb;
     $display("FIGURE elastic_occupancy_max %0d", occupancy_max);
     $display("FIGURE deskew_depth_peak %0d", deskew_peak);
     if (occupancy_max >= 8) fail("elastic buffer reached its full occupancy");
+  endtask
 
+  task automatic run_workload();
+    real    acquired_ns;
+    real    window_start_ns;
+    longint taken_start [LANES];
+    logic [31:0] value;
+    int     justified;
+    real ppm [LANES];
+    ppm = '{100.0, 35.0, -45.0, -100.0};
+    for (int lane = 0; lane < n_lanes; lane++) lane_period_ns[lane] = NOMINAL_WORD_NS / (1.0 + ppm[lane] * 1.0e-6);
+    lane_shift = '{0, 5, 8, 13};
+    bring_up(0.0, 2100.0, 700.0, 4400.0);
+    settle(16, acquired_ns);
+
+    // AU-4 justifications count from the fourth pointer after the NDF
+    wait_frames(1);
+
+    // Line bit errors, V5 and B3 errors
+    for (int i = 0; i < n_b2 + n_b2; i++) begin
+      inject_line_error(i % 2 == 0 ? 0 : 2, 4 * WORDS_PER_ROW + 300 + 2311 * i, 16'h0001 << (i * 3));
+    end
+    tu12_tx[tu12_number(1, 2, 7)].bip_flip = 2'b11;
+    tu12_tx[tu12_number(3, 9, 40)].bip_flip = 2'b01;
+    tu12_tx[tu12_number(2, 4, 12)].rei = 1'b1;
+    au4_tx[37].b3_flip = 8'h83;
+
+    // TU-12 justifications inside the hold-off after the NDF are new candidates
+    tu12_command(channel_tu12[0], ACT_INCREMENT, 0, 1);
+    tu12_command(channel_tu12[1], ACT_DECREMENT, 0, 1);
+    tu12_command(tu12_number(2, 11, 50), ACT_INCREMENT, 0, 1);
+    tu12_command(tu12_number(3, 0, 0), ACT_DECREMENT, 0, 1);
+
+    // Sustained window of four frames with justifications spread over the
+    // AU-4s and TU-12s. Beside it, AU-4 justifications in every lane, frame
+    // after frame, so that events of lanes at +100 and -100 ppm meet on one
+    // timebase.
+    for (int lane = 0; lane < n_lanes; lane++) reg_read_word(16'h0014 + 16'(lane), value);
+    window_start_ns = $realtime;
+    for (int lane = 0; lane < n_lanes; lane++) taken_start[lane] = lane_words_taken[lane];
+    for (int frame = 0; frame < 6; frame++) begin
+      if (frame == 0 || frame == 2) begin
+        for (int i = 0; i < n_au4 / 8; i++) begin
+          au4_command(8 * i + frame / 2, (i + frame / 2) % 2 == 0 ? ACT_INCREMENT : ACT_DECREMENT, 0, 1);
+        end
+        // TU-12s are still inside their hold-off, so they move by new data flags
+        for (int t = frame / 2; t < n_tu12; t += 11) begin
+          tu12_command(t, ACT_NEW_DATA, wrap(tu12_plan_pointer[t] + 3 * (frame / 2) + 1, TU12_RANGE), 1);
+        end
+      end
+      if (frame < 5) begin
+        for (int lane = 0; lane < n_lanes; lane++) begin
+          au4_command(lane * AU4_PER_LANE + 2 + frame, frame % 2 == 0 ? ACT_INCREMENT : ACT_DECREMENT, 0, 1);
+          au4_command(lane * AU4_PER_LANE + 15 - frame, frame % 2 == 0 ? ACT_DECREMENT : ACT_INCREMENT, 0, 1);
+        end
+      end
+      wait_frames(1);
+      if (frame == 3) check_window(ppm, window_start_ns, taken_start);
+    end
+
+    // 16 justifications in the window and 40 beside it
+    justified = 0;
+    for (int a = 0; a < n_au4; a++) begin
+      justified += event_tally[(KEY_AU4 + a) * 64 + int'(EV_AU4_INCREMENT)];
+      justified += event_tally[(KEY_AU4 + a) * 64 + int'(EV_AU4_DECREMENT)];
+    end
+    if (justified != 56) fail($sformatf("%0d AU-4 justification records, expected 56", justified));
     check_all_counters(1'b1);
     check_au4_states(4'hF);
+    for (int lane = 0; lane < n_lanes; lane++) check_lane_status(lane, 5'b01011);
     if (line_events_any(-1, acquired_ns, $realtime) != 0) begin
       fail("line events after acquisition");
       report_line_events(acquired_ns);
@@ -1114,6 +1173,7 @@ module ptr_analyzer_tb;
     real         since_ns;
     real         fall_ns;
     real         seen_ns;
+    real         lane_reset_ns [LANES];
 
     // mgmt reset during an access held by the memory sweep after core reset
     reset_all();
@@ -1142,20 +1202,7 @@ module ptr_analyzer_tb;
     acquire(4'hF);
     wait_frames(3);
     check_au4_states(4'hF);
-    for (int n = 0; n < n_b2 + n_b2; n++) clear_counter(16'h0100 + 16'(n), CNT_LANE + n);
-
-    // rx reset of lane 0 alone, with an access in the first cycle after it
-    @(negedge rx_clk[0]);
-    fall_ns = $realtime;
-    loose_after_ns[0] = fall_ns - 30.0;
-    rx_rst_n[0] = 1'b0;
-    repeat (6) @(posedge rx_clk[0]);
-    @(negedge rx_clk[0]);
-    rx_rst_n[0] = 1'b1;
-    repeat (2) @(posedge rx_clk[0]);
-    reg_expect(16'h0010, 32'h0000_0001, 32'h0000_0009);
-    wait_line_event(int'(EV_LOCK_RESTORED), 0, fall_ns, 2000.0, seen_ns);
-    check_lane_failure(0, fall_ns);
+    for (int n = 0; n < n_lanes * 8; n++) clear_counter(16'h0100 + 16'(n), CNT_LANE + n);
 
     // mgmt reset alone in traffic
     @(negedge mgmt_clk);
@@ -1165,10 +1212,29 @@ module ptr_analyzer_tb;
     mgmt_rst_n = 1'b1;
     repeat (2) @(posedge mgmt_clk);
     reg_expect(16'h0002, 32'h5A5A_0F0F, 32'hFFFF_FFFF);
-    check_au4_states(4'hE);
+    check_au4_states(4'hF);
 
-    // Lane 0 finds its frame and alignment again
-    wait_line_event(int'(EV_DESKEW_ALIGNED), 0, fall_ns, 5.0 * FRAME_NS, seen_ns);
+    // rx reset of each lane alone, with an access in the first cycle after it
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      @(negedge rx_clk[lane]);
+      fall_ns = $realtime;
+      loose_after_ns[lane] = fall_ns - 30.0;
+      rx_rst_n[lane] = 1'b0;
+      repeat (6) @(posedge rx_clk[lane]);
+      @(negedge rx_clk[lane]);
+      rx_rst_n[lane] = 1'b1;
+      repeat (2) @(posedge rx_clk[lane]);
+      reg_expect(16'h0010 + 16'(lane), 32'h0000_0000, 32'h0000_0008);
+      wait_line_event(int'(EV_LOCK_RESTORED), lane, fall_ns, 2000.0, seen_ns);
+      reg_expect(16'h0010 + 16'(lane), 32'h0000_0001, 32'h0000_0009);
+      check_lane_failure(lane, fall_ns);
+      lane_reset_ns[lane] = fall_ns;
+    end
+
+    // Every lane finds its frame and alignment again
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      wait_line_event(int'(EV_DESKEW_ALIGNED), lane, lane_reset_ns[lane], 5.0 * FRAME_NS, seen_ns);
+    end
 
     // core reset alone in traffic: everything on core_clk starts again
     @(negedge core_clk);
@@ -1182,7 +1248,7 @@ module ptr_analyzer_tb;
     core_rst_n = 1'b1;
     core_zero_ns = $realtime + 2.5 * core_period_ns;
     clear_stamps();
-    repeat (2) @(posedge mgmt_clk);
+    repeat (2) @(posedge core_clk);
     reg_expect(16'h0002, 32'h0000_0000, 32'hFFFF_FFFF);
     reg_expect(16'h0001, 32'h0000_000F, 32'hFFFF_FFFF);
     reg_expect(16'h0000, 32'h5054_5201, 32'hFFFF_FFFF);
@@ -1193,7 +1259,7 @@ module ptr_analyzer_tb;
     end
     wait_aligned(4'hF, fall_ns, 5.0 * FRAME_NS);
     acquire(4'hF);
-    wait_frames(3);
+    wait_frames(2);
     check_au4_states(4'hF);
   endtask
 
@@ -1252,7 +1318,13 @@ module ptr_analyzer_tb;
     end
     reg_read_word(tu12_context_address(300, 0), reset_low);
     reg_read_word(tu12_context_address(300, 1), reset_high);
+    hold_tu12_cases();
+    fork
+      run_tu12_cases();
+      run_au4_rounds();
+    join_none
     settle(4, acquired_ns);
+    au4_state_write_case(AU4_PER_LANE * 3 + 12);
 
     // Read of a counter as it increments: REI on every V5 of 63 TU-12s of AU-4 9
     for (int j = 0; j < n_tu12_au4; j++) begin
@@ -1260,20 +1332,20 @@ module ptr_analyzer_tb;
       tu12_tx[9 * TU12_PER_AU4 + j].rei_repeat = 1;
     end
     rei_total = 0;
-    repeat (60) begin
+    repeat (20) begin
       reg_read_word(16'h0349, value);
       rei_total += int'(value[15:0]);
       check_counter_field(value, CNT_REI + 9, 0, 16, "AU-4 9 REI count read during increments", 1'b1);
       #(FRAME_NS / 10.0);
     end
-    note($sformatf("AU-4 9 REI counted %0d over 60 reads", rei_total));
+    note($sformatf("AU-4 9 REI counted %0d over 20 reads", rei_total));
     if (rei_total == 0) fail("no REI counted while AU-4 9 sent it");
 
     // BIP-2 word 0 of bank 0 holds entries 0 to 31, TU-12s 0 to 31 of AU-4 0.
     // Their V5s are at offset 2, so the word is stable from phase 1 on and a
     // read-modify-write by the port is exact except for the TU-12 that the
     // pipeline updates in the same cycle.
-    wait (au4_rx[0].phase_known && au4_rx[0].phase == 2);
+    while (!(au4_rx[0].phase_known && au4_rx[0].phase == 2)) @(frame_tick);
     reg_read_word(16'h4000, context_low);
     flipped = 0;
     reg_write_word(16'h4000, context_low ^ 32'h0000_0F0F);
@@ -1297,7 +1369,8 @@ module ptr_analyzer_tb;
     reg_read_word(tu12_context_address(t_context, 0), value);
     note($sformatf("TU-12 %0d context reads 0x%08h after the colliding writes (old 0x%08h, reset 0x%08h)",
                    t_context, value, context_low, reset_low));
-    loose_after_ns[2] = $realtime;
+    loose_key          = t_context;
+    loose_key_after_ns = $realtime;
 
     // Reads of a context while the pipeline's write of it waits in the queue:
     // every read returns the old word until the first new one, then the new one
@@ -1317,11 +1390,181 @@ module ptr_analyzer_tb;
     note($sformatf("TU-12 %0d context took %0d values while its new pointer was written", t_queue, words.size()));
     if (words.size() < 2) fail($sformatf("TU-12 %0d context never changed", t_queue));
 
+    while (!(tu12_cases_done && au4_rounds_done)) @(frame_tick);
+    check_au4_states(4'hF);
+    reg_read_word(16'h0354, value);
+    check_counter_field(value, CNT_INC + 20, 16, 8, "AU-4 20 increments", 1'b1);
+    if (event_tally[(KEY_AU4 + au4_written) * 64 + int'(EV_AU4_NEW_POINTER)] != 1) begin
+      fail($sformatf("AU-4 %0d: no NEW_POINTER after its state was written to AIS", au4_written));
+    end
+    if (event_tally[(KEY_AU4 + 6) * 64 + int'(EV_AU4_DECREMENT)] != 1) fail("AU-4 6: no decrement on its invalid pointer");
+
+    // All 64 AU-4s enter AIS in one frame. AIS fills the TU-12 bytes from its
+    // first frame on, so it starts after the last TU-12 pointer case.
+    foreach (au4_ais_records[a]) au4_ais_records[a] = 0;
+    for (int a = 0; a < n_au4; a++) au4_command(a, ACT_AIS, 0, 3);
+    wait_frames(4);
+    check_tu12_cases();
+    check_au4_states(4'hF);
+    for (int a = 0; a < n_au4; a++) begin
+      if (au4_ais_records[a] != 1) fail($sformatf("AU-4 %0d: %0d AIS records after AIS on all AU-4s", a, au4_ais_records[a]));
+    end
     check_missing_events($realtime - 20000.0);
+    check_missing_blocks($realtime - 20000.0);
+  endtask
+
+  // Lane 2: eight invalid pointers, each followed by a normal one. Lane 1
+  // AU-4 20: AIS and back to the old pointer. Lane 0 AU-4 6: one invalid
+  // pointer whose value holds 8 bits of 648 XOR 0x155, a decrement.
+  bit au4_rounds_done;
+
+  task automatic run_au4_rounds();
+    au4_rounds_done = 1'b0;
+    while (!(rx_enabled[0] && acquire_request == 4'b0000)) @(frame_tick);
+    for (int i = 0; i < 8; i++) begin
+      for (int s = 0; s < n_au4_lane; s++) au4_command(2 * AU4_PER_LANE + s, ACT_WORD, int'(INVALID_WORD), 1);
+
+      // After the TU-12s are acquired and the AU-4 hold-off has passed
+      if (i == 4) begin
+        au4_command(20, ACT_AIS, 0, 3);
+        au4_command(6, ACT_WORD, int'(INVALID_WORD), 1);
+      end
+      wait_frames(2);
+    end
+    wait_frames(1);
+    au4_rounds_done = 1'b1;
   endtask
 
   // ==========================================================================
-  // Run: ready patterns and full queues
+  // Pointer cases of the collision run
+  // ==========================================================================
+
+  // TU-12 justifications on demap channels 0 and 1 (lanes 0 and 1), an AIS
+  // and a LOP TU-12 taking in-range pointers with an invalid NDF (lane 3)
+  int t_increment;
+  int t_decrement;
+  int t_ais;
+  int t_lop;
+  bit tu12_cases_done;
+
+  function automatic logic [15:0] invalid_ndf_word(int value);
+    return pointer_word(4'b1100, value);
+  endfunction
+
+  // Before acquisition: the two NDF cases never send an NDF
+  task automatic hold_tu12_cases();
+    t_ais = tu12_number(3, 5, 10);
+    t_lop = tu12_number(3, 5, 11);
+    foreach (tu12_held[t]) tu12_held[t] = 1'b0;
+    tu12_held[t_ais] = 1'b1;
+    tu12_held[t_lop] = 1'b1;
+    tu12_tx[t_ais].live = 1'b1;
+    tu12_tx[t_lop].live = 1'b1;
+    tu12_command(t_ais, ACT_AIS, 0, 3);
+    tu12_command(t_lop, ACT_WORD, int'(invalid_ndf_word(tu12_plan_pointer[t_lop])), 2);
+    tu12_cases_done = 1'b0;
+  endtask
+
+  // Justifications wait for the fourth pointer after the NDF. The AIS TU-12
+  // then takes one invalid NDF with its own pointer value and normal pointers
+  // after it: taken as an NDF it would give NEW_DATA at once, taken as a
+  // normal pointer it would give NEW_POINTER one multiframe early.
+  task automatic run_tu12_cases();
+    bit increment_sent;
+    bit decrement_sent;
+    bit invalid_sent;
+    increment_sent = 1'b0;
+    decrement_sent = 1'b0;
+    invalid_sent   = 1'b0;
+    while (!channel_enabled[1]) @(frame_tick);
+    t_increment = channel_tu12[0];
+    t_decrement = channel_tu12[1];
+    while (!(increment_sent && decrement_sent && invalid_sent)) begin
+      @(frame_tick);
+      if (!increment_sent && tu12_rx[t_increment].ptr.state == PTR_NORMAL &&
+          tu12_rx[t_increment].ptr.since_change >= 3) begin
+        tu12_command(t_increment, ACT_INCREMENT, 0, 1);
+        increment_sent = 1'b1;
+      end
+      if (!decrement_sent && tu12_rx[t_decrement].ptr.state == PTR_NORMAL &&
+          tu12_rx[t_decrement].ptr.since_change >= 3) begin
+        tu12_command(t_decrement, ACT_DECREMENT, 0, 1);
+        decrement_sent = 1'b1;
+      end
+      if (!invalid_sent && tu12_command_count[t_ais] == 0) begin
+        tu12_command(t_ais, ACT_WORD, int'(invalid_ndf_word(tu12_plan_pointer[t_ais])), 1);
+        invalid_sent = 1'b1;
+      end
+    end
+
+    // Up to the second normal pointer after the invalid one, and the V5
+    // after both justifications
+    while (!(tu12_rx[t_ais].ptr.candidate_count >= 2 && tu12_command_count[t_increment] == 0 &&
+             tu12_command_count[t_decrement] == 0)) @(frame_tick);
+    if (tu12_rx[t_ais].ptr.state != PTR_AIS) fail($sformatf("TU-12 %0d left AIS before its third normal pointer", t_ais));
+    tu12_cases_done = 1'b1;
+  endtask
+
+  task automatic check_tu12_cases();
+    logic [31:0] value;
+    int a;
+    if (event_tally[t_increment * 64 + int'(EV_TU12_INCREMENT)] != 1) begin
+      fail($sformatf("TU-12 %0d: %0d increment records", t_increment, event_tally[t_increment * 64 + int'(EV_TU12_INCREMENT)]));
+    end
+    if (event_tally[t_decrement * 64 + int'(EV_TU12_DECREMENT)] != 1) begin
+      fail($sformatf("TU-12 %0d: %0d decrement records", t_decrement, event_tally[t_decrement * 64 + int'(EV_TU12_DECREMENT)]));
+    end
+    if (event_tally[t_ais * 64 + int'(EV_TU12_AIS)] != 1) fail($sformatf("TU-12 %0d never entered AIS", t_ais));
+    if (event_tally[t_lop * 64 + int'(EV_TU12_NEW_POINTER)] != 1) begin
+      fail($sformatf("TU-12 %0d: no NEW_POINTER after its invalid NDFs in LOP", t_lop));
+    end
+    foreach (event_tally[key]) begin
+      if ((key / 64 == t_ais || key / 64 == t_lop) && key % 64 == int'(EV_TU12_NEW_DATA)) begin
+        fail($sformatf("TU-12 %0d took an invalid NDF as a new data flag", key / 64));
+      end
+    end
+
+    // BIP-2 of the justified TU-12s: the stuff byte and the V3 byte each
+    // carry both parities
+    for (int i = 0; i < 2; i++) begin
+      a = (i == 0 ? t_increment : t_decrement) / TU12_PER_AU4;
+      reg_read_word(16'h0300 + 16'(a), value);
+      check_counter_field(value, CNT_BIP2 + a, 16, 16, $sformatf("AU-4 %0d BIP-2 errors after a TU-12 justification", a), 1'b1);
+    end
+    note($sformatf("TU-12 %0d incremented, %0d decremented, %0d AIS with an invalid NDF, %0d LOP with invalid NDFs",
+                   t_increment, t_decrement, t_ais, t_lop));
+  endtask
+
+  int au4_written;
+
+  // AU4_STATE written to AIS well after the AU-4's payload started and
+  // before its next H2. The normal pointers after it give NEW_POINTER on
+  // the third.
+  task automatic au4_state_write_case(input int a);
+    logic [31:0] value;
+    int lane;
+    lane = a / AU4_PER_LANE;
+    wait_lane_frame(lane);
+    #(80000.0);
+    reg_read_word(16'h0200 + 16'(a), value);
+    if (int'(value[9:0]) != au4_rx[a].ptr.pointer || value[11:10] != PTR_NORMAL) begin
+      fail($sformatf("AU4_STATE %0d reads 0x%08h before the write, expected pointer %0d in NORMAL",
+                     a, value, au4_rx[a].ptr.pointer));
+    end
+    reg_write_word(16'h0200 + 16'(a), {18'b0, 2'b00, PTR_AIS, 10'(au4_rx[a].ptr.pointer)});
+    au4_state_write(a, PTR_AIS, au4_rx[a].ptr.pointer);
+    reg_read_word(16'h0200 + 16'(a), value);
+    if (int'(value[9:0]) != au4_rx[a].ptr.pointer || value[11:10] != PTR_AIS || value[14] !== 1'b0) begin
+      fail($sformatf("AU4_STATE %0d reads 0x%08h after the write, expected pointer %0d in AIS, phase unknown",
+                     a, value, au4_rx[a].ptr.pointer));
+    end
+    note($sformatf("AU4_STATE %0d written to AIS at %0.1f us of its lane's frame", a,
+                   ($realtime - frame_start_ns[lane][tx_frame_number[lane] - 1]) / 1000.0));
+    au4_written = a;
+  endtask
+
+  // ==========================================================================
+  // Run: ready patterns, full queues and a lock loss
   // ==========================================================================
 
   task automatic run_ready();
@@ -1342,10 +1585,13 @@ module ptr_analyzer_tb;
     event_ready_mode = 3;
     demap_ready_mode = 3;
     wait_frames(1);
+
+    // Held from the frame before the next V1, which carries the new pointers
+    while ((au4_tx[0].number & 3) != 3) wait_frames(1);
     event_ready_mode = 2;
     demap_ready_mode = 2;
     for (int t = 0; t < n_tu12; t++) tu12_command(t, ACT_NEW_DATA, wrap(tu12_plan_pointer[t] + 70, TU12_RANGE), 1);
-    wait_frames(5);
+    wait_frames(3);
     event_ready_mode = 0;
     demap_ready_mode = 1;
     wait_frames(1);
@@ -1373,6 +1619,28 @@ module ptr_analyzer_tb;
     end
     note($sformatf("demap: %0d blocks lost and counted", demap_lost));
     if (demap_lost == 0) fail("the held demap output lost no block");
+
+    lock_loss_case(2);
+  endtask
+
+  // A lane loses lock for ten words in mid-frame
+  task automatic lock_loss_case(input int lane);
+    real fall_ns;
+    real seen_ns;
+    for (int n = 0; n < n_b2 + n_b2; n++) clear_counter(16'h0100 + 16'(8 * lane + n), CNT_LANE + 8 * lane + n);
+    for (int s = 0; s < n_au4_lane; s++) begin
+      int low;
+      int high;
+      clear_counter(16'h0300 + 16'(lane * AU4_PER_LANE + s), CNT_B3 + lane * AU4_PER_LANE + s);
+      count_window(CNT_BIP2 + lane * AU4_PER_LANE + s, reg_request_ns - LATENCY_MAX_NS, reg_ack_ns, low, high);
+    end
+    @(posedge rx_clk[lane]);
+    fall_ns = $realtime + lane_period_ns[lane];
+    loose_after_ns[lane] = fall_ns - 30.0;
+    lock_hold[lane] = 10;
+    check_lane_failure(lane, fall_ns);
+    wait_line_event(int'(EV_LOCK_RESTORED), lane, fall_ns, 1000.0, seen_ns);
+    wait_line_event(int'(EV_DESKEW_ALIGNED), lane, fall_ns, 4.0 * FRAME_NS, seen_ns);
   endtask
 
   // ==========================================================================
@@ -1434,7 +1702,7 @@ module ptr_analyzer_tb;
     real         high;
     bring_up(0.0, 1000.0, 2000.0, 3000.0);
     acquire(4'hF);
-    wait_frames(5);
+    wait_frames(3);
     latency_min_ns = 1.0e12;
     latency_max_ns = 0.0;
     foreach (au4_latency[a]) au4_latency[a] = -1.0;
@@ -1469,106 +1737,11 @@ module ptr_analyzer_tb;
   endtask
 
   // ==========================================================================
-  // Run: lock loss for ten words and rx reset alone
-  // ==========================================================================
-
-  task automatic run_lockloss();
-    real acquired_ns;
-    real fall_ns;
-    real seen_ns;
-    bring_up(0.0, 1300.0, 2600.0, 3900.0);
-    enable_spread_channels(8);
-    acquire(4'hF);
-    wait_frames(3);
-    for (int n = 0; n < n_b2 + n_b2; n++) begin
-      clear_counter(16'h0100 + 16'(16 + n), CNT_LANE + 16 + n);
-      clear_counter(16'h0100 + 16'(8 + n), CNT_LANE + 8 + n);
-    end
-    for (int s = 0; s < n_au4_lane; s++) begin
-      clear_counter(16'h0300 + 16'(2 * AU4_PER_LANE + s), CNT_B3 + 2 * AU4_PER_LANE + s);
-      clear_counter(16'h0300 + 16'(AU4_PER_LANE + s), CNT_B3 + AU4_PER_LANE + s);
-    end
-
-    // Lane 2 loses lock for ten words in mid-frame
-    @(posedge rx_clk[2]);
-    fall_ns = $realtime + lane_period_ns[2];
-    loose_after_ns[2] = fall_ns - 30.0;
-    lock_hold[2] = 10;
-    check_lane_failure(2, fall_ns);
-    wait_line_event(int'(EV_LOCK_RESTORED), 2, fall_ns, 1000.0, seen_ns);
-
-    // rx reset of lane 1 alone
-    @(negedge rx_clk[1]);
-    fall_ns = $realtime;
-    loose_after_ns[1] = fall_ns - 30.0;
-    rx_rst_n[1] = 1'b0;
-    repeat (5) @(posedge rx_clk[1]);
-    @(negedge rx_clk[1]);
-    rx_rst_n[1] = 1'b1;
-    check_lane_failure(1, fall_ns);
-    wait_line_event(int'(EV_DESKEW_ALIGNED), 2, fall_ns - 200000.0, 4.0 * FRAME_NS, seen_ns);
-    wait_line_event(int'(EV_DESKEW_ALIGNED), 1, fall_ns, 4.0 * FRAME_NS, seen_ns);
-  endtask
-
-  // ==========================================================================
-  // Run: AU-4 cases of the second review
-  // ==========================================================================
-
-  task automatic run_au4_cases();
-    real acquired_ns;
-    logic [31:0] value;
-    bring_up(0.0, 500.0, 1000.0, 1500.0);
-    enable_spread_channels(4);
-    acquire(4'hF);
-    wait_frames(3);
-
-    // Lane 0: eight invalid pointers, each followed by a normal one, and
-    // lane 1 AU-4 20: AIS and back to the old pointer
-    au4_command(20, ACT_AIS, 0, 3);
-    for (int i = 0; i < 8; i++) begin
-      for (int s = 0; s < n_au4_lane; s++) au4_command(s, ACT_WORD, int'(INVALID_WORD), 1);
-      wait_frames(2);
-    end
-    check_au4_states(4'hF);
-    reg_read_word(16'h0354, value);
-    check_counter_field(value, CNT_INC + 20, 16, 8, "AU-4 20 increments", 1'b1);
-
-    // All 64 AU-4s enter AIS in one frame
-    for (int a = 0; a < n_au4; a++) au4_command(a, ACT_AIS, 0, 3);
-    wait_frames(4);
-    check_au4_states(4'hF);
-  endtask
-
-  // ==========================================================================
-  // Run: lanes at +100 and -100 ppm on one timebase
-  // ==========================================================================
-
-  task automatic run_timebase();
-    real ppm [LANES];
-    ppm = '{100.0, -100.0, 100.0, -100.0};
-    for (int lane = 0; lane < n_lanes; lane++) lane_period_ns[lane] = NOMINAL_WORD_NS / (1.0 + ppm[lane] * 1.0e-6);
-    bring_up(0.0, 3000.0, 1500.0, 4500.0);
-    enable_spread_channels(4);
-    acquire(4'hF);
-    wait_frames(5);
-    for (int round = 0; round < 5; round++) begin
-      for (int lane = 0; lane < n_lanes; lane++) begin
-        au4_command(lane * AU4_PER_LANE + round, round % 2 == 0 ? ACT_INCREMENT : ACT_DECREMENT, 0, 1);
-        au4_command(lane * AU4_PER_LANE + 15 - round, round % 2 == 0 ? ACT_DECREMENT : ACT_INCREMENT, 0, 1);
-      end
-      wait_frames(1);
-    end
-    wait_frames(1);
-    check_all_counters(1'b1);
-  endtask
-
-  // ==========================================================================
   // Run selection
   // ==========================================================================
 
   task automatic run_test(input string name);
     case (name)
-      "traffic":      run_traffic();
       "workload":     run_workload();
       "resets":       run_resets();
       "collisions":   run_collisions();
@@ -1576,9 +1749,6 @@ module ptr_analyzer_tb;
       "burst":        run_burst(1);
       "burst_offset": run_burst(2);
       "latency":      run_latency();
-      "lockloss":     run_lockloss();
-      "au4_cases":    run_au4_cases();
-      "timebase":     run_timebase();
       default: fail($sformatf("no run named %s", name));
     endcase
   endtask
@@ -1593,7 +1763,7 @@ module ptr_analyzer_tb;
     demap_ready_mode = 0;
     latency_min_ns = 1.0e12;
     latency_max_ns = 0.0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "traffic";
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     note($sformatf("run %s, core_clk period %0.3f ns", test_name, core_period_ns));
     plan_pointers(0);
     run_test(test_name);

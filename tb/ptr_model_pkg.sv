@@ -25,6 +25,7 @@ package ptr_model_pkg;
   localparam logic [9:0]  D_MASK       = 10'h155;
   localparam logic [15:0] INVALID_WORD = 16'h6BFF;
   localparam logic [15:0] AIS_WORD     = 16'hFFFF;
+  localparam logic [7:0]  STUFF_BYTE   = 8'hC0;
 
   // Transmitter actions, one per pointer frame or multiframe
   localparam int ACT_NONE      = 0;
@@ -296,7 +297,7 @@ package ptr_model_pkg;
   // Next VC-12 byte for offset o; the serial jumps forward whenever the
   // pointer and the slot disagree, so justification keeps it continuous and
   // a new pointer or a pause restarts it at the right index.
-  function automatic logic [7:0] tu12_tx_data(uint_t t, uint_t offset);
+  function automatic logic [7:0] tu12_tx_data(uint_t t, uint_t offset, bit odd = 1'b0);
     uint_t      index;
     uint_t      skip;
     logic [7:0] value;
@@ -314,6 +315,8 @@ package ptr_model_pkg;
       // A quiet TU-12 sends bytes of even parity in both BIP-2 groups, so its
       // accumulator changes only at V5
       if (tu12_tx[t].quiet) value = value ^ {6'b0, bip2_of(value)};
+      // Both parities of a V3 data byte are set, so BIP-2 shows a V3 left out
+      if (odd) value = value ^ {6'b0, bip2_of(value) ^ 2'b11};
       tu12_tx[t].bip_acc ^= bip2_of(value);
     end
     tu12_tx[t].serial++;
@@ -334,16 +337,17 @@ package ptr_model_pkg;
         2: begin
           if (tu12_tx[t].justify == ACT_DECREMENT) begin
             tu12_tx[t].pointer = wrap(tu12_tx[t].pointer - 1, TU12_RANGE);
-            return tu12_tx_data(t, 34);
+            return tu12_tx_data(t, 34, 1'b1);
           end
           return 8'h00;
         end
         default: return 8'h00;
       endcase
     end
+    // The stuff byte has both parities set, so BIP-2 shows one that is counted
     if (phase == 2 && position == 1 && tu12_tx[t].justify == ACT_INCREMENT) begin
       tu12_tx[t].pointer = wrap(tu12_tx[t].pointer + 1, TU12_RANGE);
-      return 8'h00;
+      return STUFF_BYTE;
     end
     return tu12_tx_data(t, tu12_offset[phase][position]);
   endfunction
@@ -1011,6 +1015,17 @@ package ptr_model_pkg;
     if (v >= VC4_BYTES) v -= VC4_BYTES;
     if (v >= VC4_BYTES) v -= VC4_BYTES;
     vc4_rx_byte(a, lane, v, value, time_ns);
+  endfunction
+
+  // AU4_STATE written through the register port between two H2s
+  function automatic void au4_state_write(int a, logic [1:0] state, int pointer);
+    au4_rx[a].ptr.state           = state;
+    au4_rx[a].ptr.pointer         = pointer;
+    au4_rx[a].ptr.ais_count       = 0;
+    au4_rx[a].ptr.invalid_count   = 0;
+    au4_rx[a].ptr.candidate_count = 0;
+    au4_rx[a].justify             = ACT_NONE;
+    if (state != PTR_NORMAL) au4_leave_normal(a);
   endfunction
 
   // ==========================================================================
