@@ -662,8 +662,8 @@ result, and the new pointer is served in its place. A register access to
 ``AU4_STATE`` or ``AU4_CONTEXT`` is taken in a cycle in which the engine
 starts no service and has none in flight.
 
-A probe on the testbench's AU-4 case run (``au4_cases``) at RTL 7c1320c, with
-all 64 AU-4s pending together, measured 2.25 cycles per AU-4. The 64 were
+A probe on the testbench's AU-4 case run (``au4_cases``, since folded into
+``collisions``) at RTL 7c1320c, with all 64 AU-4s pending together, measured 2.25 cycles per AU-4. The 64 were
 served within 142 cycles of the first state write, and the longest wait from
 an AU-4's H2 to its state write was 114 to 118 cycles. The H2 of AU-4 pair d
 of a lane is at word 24 + d of row 3 and its payload starts at word 72 + d,
