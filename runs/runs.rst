@@ -100,3 +100,22 @@ bounded paths of mode func are then only the crossings and resets, all met.
 The bounded paths that miss all start at scan_en, whose bound the SDC counts
 from the core_clk mean arrival once the tree stands (record
 ``groute_closing``).
+
+3. Verification runs
+====================
+
+The table lists runs of the testbench and its probes, each with its record.
+
+======================== ============= ====================================================
+Run                      Bench         Result
+======================== ============= ====================================================
+``bench_speed``          26a9c51       seven runs, 9.7 M core cycles and 165 s of
+                                       simulation (from eleven runs, 16.8 M and 382 s);
+                                       only ``burst_offset`` fails, as listed
+``burst_offset_probe``   868c4fc       the offset-pointer burst passes up to 5,252 ns of
+                                       lead (816 words, every lane peaking at 1,020) and
+                                       fails from 5,256 ns
+``elastic_ppm``          868c4fc       at +-100 ppm the write side holds 2 and the read
+                                       side 0 to 1 of 8 words on every lane, no overflow
+                                       and no underflow; ``LANE_OCCUPANCY`` agrees
+======================== ============= ====================================================
