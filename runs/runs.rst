@@ -73,6 +73,7 @@ Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        O
 ``final_flow``     final (ECO)   +142.3    0.0       +27.6     +36.7 / +13.1   0        0     16,768    1.9 %
 ``ir_macro_grid``  final (ECO)   +128.6    0.0       +10.1     +36.9 / +13.1   0        0     16,775    1.9 %
 ``scan_en_case``   final (ECO)   +129.0    0.0       met       +35.3 / +11.8   0        0     16,775    1.9 %
+``release_1_0``    final (ECO)   +129.0    0.0       met       +35.3 / +11.8   0        0     16,775    2.0 %
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 ``cts_buffer_vt`` gives the SLVT tree of the committed flow; the LVT tree built
@@ -92,6 +93,12 @@ whole sign-off run on it: SIGNOFF FAIL, with 22 checks passed, setup
 +22.6 ps and hold +12.8 ps on the command's own extraction, and the static
 drop and the scan_out port buffers failed. ``ir_macro_grid`` is the same flow
 with the denser upper power grid that cleared the drop (1.04% and 0.88%).
+
+``release_1_0`` is ``make signoff`` in one call from a clean clone of
+e72e721, release 1.0: the same layout rebuilt from empty, byte for byte, and
+the whole sign-off run with ``--record`` (SIGNOFF OPEN, 24 checks passed,
+only the listed bench run at the known limit open). Its slack figures are
+the sign-off command's.
 
 ``scan_en_case`` is ``ir_macro_grid`` judged with mode func holding scan_en
 at 0; its setup figure is the sign-off command's worst at SS, and the

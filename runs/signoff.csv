@@ -1,7 +1,7 @@
 name,figure,value
-ptr_analyzer,bench_core_words_per_us,622.078
-ptr_analyzer,bench_cycles,1.40823e+06
-ptr_analyzer,bench_deskew_depth_peak,740
+ptr_analyzer,bench_core_words_per_us,622.077
+ptr_analyzer,bench_cycles,1.4081e+06
+ptr_analyzer,bench_deskew_depth_peak,734
 ptr_analyzer,bench_deskew_depth_peak_lane0,1011
 ptr_analyzer,bench_deskew_depth_peak_lane1,1011
 ptr_analyzer,bench_deskew_depth_peak_lane2,1011
@@ -9,17 +9,17 @@ ptr_analyzer,bench_deskew_depth_peak_lane3,704
 ptr_analyzer,bench_elastic_occupancy_max,1
 ptr_analyzer,bench_elastic_occupancy_min,1
 ptr_analyzer,bench_event_latency_spread_cycles,0.9
-ptr_analyzer,bench_event_latency_spread_ns,1.07
-ptr_analyzer,cell_area_um2,16767.7
+ptr_analyzer,bench_event_latency_spread_ns,1.13
+ptr_analyzer,cell_area_um2,16853.1
 ptr_analyzer,core_area_um2,50829.1
 ptr_analyzer,die_area_um2,52812.5
-ptr_analyzer,excepted_endpoints,2472
-ptr_analyzer,exceptions,51
-ptr_analyzer,hold_slack_ns,0.012849
+ptr_analyzer,excepted_endpoints,864
+ptr_analyzer,exceptions,50
+ptr_analyzer,hold_slack_ns,0.01179
 ptr_analyzer,max_delays_ns,1
 ptr_analyzer,period_ns,1.25
-ptr_analyzer,power_mw,88.8072
-ptr_analyzer,setup_slack_ns,0.022594
+ptr_analyzer,power_mw,90.1041
+ptr_analyzer,setup_slack_ns,0.129018
 ptr_analyzer,synth_cells,90101
-ptr_analyzer,timed_endpoints,126219
-ptr_analyzer,wire_length_um,707986
+ptr_analyzer,timed_endpoints,101330
+ptr_analyzer,wire_length_um,712153
