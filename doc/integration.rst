@@ -13,12 +13,16 @@ west edges, and its supplies on M9 straps. The ports, registers and outcomes
 are specified in doc/interface.rst, and the derivation of the sizes below in
 doc/specification.rst.
 
-The block is **not signed off**. Section 10 lists what is still open.
+The block is **not signed off**. Its whole sign-off run ends
+``SIGNOFF OPEN`` on one bench run at a known limit of the specification, and
+section 10 lists what is still open.
 
-Every figure below names the run or build that measured it. "Committed build"
-is the layout build of the flow at 2f5bfcb (record ``ir_macro_grid``, section
-5), which is the one in the build folder today. ``signoff_full`` is the whole
-sign-off run on the layout of run ``final_flow``, before the grid change.
+Every figure below names the run or build that measured it. ``release_1_0``
+is ``make signoff`` in one call from a clean clone of release 1.0 (commit
+e72e721), whose layout equals, byte for byte, the earlier build of the same
+flow in record ``ir_macro_grid`` (section 5). "Release build" names the
+database of that run. ``signoff_full`` is the first whole sign-off run, on
+the layout of run ``final_flow``, before the grid change.
 
 2 Outline and pins
 ==================
@@ -35,13 +39,13 @@ outside the rows. The sizes are given below.
 ==========================  ======================  =====================
 Figure                      Value                   Source
 ==========================  ======================  =====================
-die (block outline)         202.068 x 261.360 um    committed build
+die (block outline)         202.068 x 261.360 um    release build
 die area                    52,812.5 um2            ``signoff_full``
-core                        197.748 x 257.040 um    committed build
-core area                   50,829.1 um2            committed build
+core                        197.748 x 257.040 um    release build
+core area                   50,829.1 um2            release build
 core offset from die edge   2.16 um                 ``flow/floorplan.tcl``
-starting utilization        52.0%                   committed build
-cells, SLVT share           103,612, 1.99%          committed build
+starting utilization        52.0%                   release build
+cells, SLVT share           103,612, 1.99%          release build
 ==========================  ======================  =====================
 
 The abstract view uses the die as its outline, with its origin at the lower
@@ -56,7 +60,7 @@ holds the clocks and resets, the register port and scan. The north and east
 edges have no pins. Signal pins are 0.084 um long at the die edge, on M5 on
 the south edge and on M4 on the west edge, each on a track of its layer. The
 groups are given below, from west to east on the south edge and from south to
-north on the west edge, as the committed build placed them.
+north on the west edge, as the release build placed them.
 
 =======  ====================  =====  =====  ========================  ===========
 Edge     Group                 Pins   Layer  Span (um)                 Neighbour
@@ -141,7 +145,7 @@ under the limit (record ``ir_macro_grid``).
 ---------------
 
 The block has 18 M9 straps per rail, each 1.6 um wide and running from
-y = 2.151 to 259.209 um. The strap centres of the committed build are given
+y = 2.151 to 259.209 um. The strap centres of the release build are given
 below, in block coordinates.
 
 =====  =================================================  ===========
@@ -184,7 +188,7 @@ pin is driven at 100 MHz.
 The table below gives the insertion delay of each domain for balancing at the
 top. The latest, earliest and skew columns are the late arrivals at the slow
 corner (SS, 0.63 V, 100 C, 5% OCV) over every register and SRAM clock pin,
-from the final clock report of the committed build
+from the final clock report of the release build
 (``build/layout/final.clock.rpt``, ``make clock_check``). The shortest column
 is the smallest rising network latency over both corners, from the clock
 latency section of the final timing report of the same build
@@ -273,11 +277,11 @@ Every minimum delay is 0.
      - 2.572 ns each way
      - 40% of the period
    * - ``scan_en``
-     - ``core_clk``
-     - 0.5 ns in
-     - held at 0 by the chip. The layout flow times it as a core_clk input
-       and bounds it to 1.0 ns into the other domains, without clock latency
-       and without a hold check
+     - none
+     - none
+     - held at 0 by case analysis, as the chip holds it. Only the layout
+       flow times it, as a core_clk input of 0.5 ns bounded to 1.0 ns into
+       the other domains, to bound its buffer tree
    * - ``core_rst_n``, ``mgmt_rst_n``, ``rx_rstN_n``
      - own domain
      - none
@@ -312,16 +316,17 @@ the functional mode.
 5.3 Timing met
 --------------
 
-The slack of the committed build, on the sign-off command's own extraction,
-is given below (record ``ir_macro_grid``, section 5).
+The slack of the release build, on the sign-off command's own extraction,
+is given below (run ``release_1_0``).
 
 =================================  =============================================
 Figure                             Value
 =================================  =============================================
-setup, func, SS / TT / FF          +27.7 / +139.7 / +195.2 ps
+setup, func, SS / TT / FF          +129.0 / +222.1 / +266.8 ps
 hold, func, SS / TT / FF           +35.3 / +20.4 / +11.8 ps
-setup, shift, SS                   +492.8 ps
-worst path                         bounded ``scan_en`` path (SS)
+setup, shift, SS / TT / FF         +492.8 / +659.3 / +751.2 ps
+worst setup path                   ``u_au4.s2_pointer`` to ``u_au4.event_pointer``
+                                   (func SS)
 =================================  =============================================
 
 6 Resets
@@ -362,7 +367,7 @@ Every flop is a scan flop (SDFHx1), stitched by location into 16 chains that
 start and end near the west scan pins. Each chain stays in one clock domain,
 so no lockup latch is needed. Each ``scan_out`` pin is driven by its own
 BUFx2 beside the pin, and ``scan_en`` by a buffer tree with a BUFx16f root at
-its pin. The chains of the committed build are given below
+its pin. The chains of the release build are given below
 (``build/layout/scan_stitch.chains.rpt``).
 
 =========  ==============  =====================  =======================  ========
@@ -377,7 +382,7 @@ Chains     Clock           Scan in                Scan out                 Flops
 
 The 16 chains hold 24,889 flops. A load of the longest chain takes 2,190
 shift cycles, 21.9 us at 100 MHz. ``make scan SCAN_STAGE=final`` passes all
-16 chains on the final netlist of the committed build, and the electrical
+16 chains on the final netlist of the release build, and the electrical
 check passes 13 of 13 items with the port buffers in (record
 ``ir_macro_grid``, section 5).
 
@@ -391,10 +396,13 @@ mode and an idle block have not been analysed.
 =========================  ==============  ===================================
 Mode                       Power           Source
 =========================  ==============  ===================================
-func, workload run         88.8 mW, of it  ``signoff_full``
+func, workload run         90.1 mW, of it  ``release_1_0``
                            49.2 mW SRAMs
-func, workload run         88.8 mW         ``ir_macro_grid``, section 4 (new
-                                           grid, before the scan_out buffers)
+                           and 12.3 mW
+                           clock
+func, workload run         88.8 mW         ``signoff_full`` (old grid, the
+                                           workload run before the bench's
+                                           change)
 shift                      not analysed
 =========================  ==============  ===================================
 
@@ -404,24 +412,22 @@ of the specification (section 7.5) and on typical-only SRAM models, so the
 drop figures are estimates.
 
 =======  ==============================  ==========================  ======
-Rail     ``signoff_full`` (old grid)     ``ir_macro_grid`` (new      Limit
-                                         grid), section 4
+Rail     ``signoff_full`` (old grid)     ``release_1_0``             Limit
 =======  ==============================  ==========================  ======
-VDD      2.83% (19.8 mV), fail, at the   1.04%, at the AU-4 context   2%
-         AU-4 context
-VSS      2.18% (15.2 mV), fail, at the   0.88%, at BIP-2 regfile 1    2%
-         AU-4 context
+VDD      2.83% (19.8 mV), fail, at the   1.04% (7.31 mV), at the      2%
+         AU-4 context                    AU-4 context
+VSS      2.18% (15.2 mV), fail, at the   0.88% (6.16 mV), at BIP-2    2%
+         AU-4 context                    regfile 1
 =======  ==============================  ==========================  ======
 
-The drop of the committed build (new grid with the scan_out buffers) has not
-been analysed. Current density is not judged by the sign-off command and has
+Current density is not judged by the sign-off command and has
 not been checked.
 
 9 Macros
 ========
 
 The block holds ten macros of the kit's fakeram set, placed as given below
-(committed build, lower left corner in block coordinates). Every pin of them
+(release build, lower left corner in block coordinates). Every pin of them
 is on M4 along one vertical edge.
 
 .. list-table::
@@ -493,8 +499,10 @@ before tape-out.
 10 Known misses
 ===============
 
-The block has not passed a whole sign-off run. The items below are open, and
-those that a check fails are also listed in ``signoff/pending``.
+The whole sign-off run of release 1.0 passes every check but the four that
+the one bench run at the specification's known limit keeps open. The items
+below are open, and those that a check fails are also listed in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -504,43 +512,38 @@ those that a check fails are also listed in ``signoff/pending``.
      - State
      - Source
    * - sign-off verdict
-     - SIGNOFF FAIL: 22 checks pass, gatesim, ir and electrical fail, bench,
-       coverage and mutants open
-     - ``signoff_full``
-   * - static drop and scan_out port buffers
-     - fixed, but judged only by partial runs of the sign-off command
-     - ``ir_macro_grid``
-   * - bench run ``burst_offset`` (even and odd AU-4 pointers 21 apart)
-     - fails at a known limit of the specification (section 6.2). Lanes 0 to 2
-       reach 1,023 of 1,024 words and overflow, and their demap blocks break
-     - ``signoff_full``
+     - SIGNOFF OPEN: 24 checks pass; bench, coverage, mutants and gatesim
+       are open on the listed run
+     - ``release_1_0``
+   * - bench run ``burst_offset`` (even and odd AU-4 pointers 21 apart,
+       lanes 0 to 2 5,950 ns ahead)
+     - fails at a known limit of the specification (section 6.2). The deep
+       lanes fill, overflow and are realigned. The same burst passes up to a
+       lead of 5,252 ns (816 words)
+     - ``release_1_0``, ``burst_offset_probe``
    * - gate-level runs
-     - ``burst_offset`` fails on both netlists as it does on the RTL
-     - ``signoff_full``
+     - ``burst_offset`` fails on both netlists as it does on the RTL, and
+       the six other runs pass from all four starts
+     - ``release_1_0``
    * - coverage and mutants
-     - cannot run while ``burst_offset`` fails
-     - ``signoff_full``
-   * - size
-     - about 85,000 cells after synthesis against 50,000 planned placed
-       instances
-     - specification, section 1.3
-   * - clock tree cells
-     - SLVT buffers where the plan names LVT
-     - ``cts_sram_clock``
-   * - ``scan_en`` bound
-     - counts from the core_clk mean arrival, which adds about 275 ps of
-       latency
-     - ``groute_closing``
+     - give no figure while ``burst_offset`` fails
+     - ``release_1_0``
+   * - bench time
+     - 160 s of simulation against the aim of 40 s
+     - ``bench_speed``
    * - TU-12 context write
      - keeps the received V1 bits [30:27] of the entry
      - doc/interface.rst, section 6.4
    * - V5 RDI
      - not reported
      - README
-   * - bench reach
-     - no TU-12 justification, no AU-4 state write after its payload starts, no
-       in-range TU-12 pointer with an invalid NDF in AIS or LOP
-     - README
+   * - SRAM timing
+     - rests on typical-only views, so every SRAM path is an estimate
+     - specification, section 5.1
+
+The clock trees use SLVT buffers (specification, section 8, record
+``cts_buffer_vt``), and ``scan_en`` is held by case analysis in both modes
+(specification, section 2.2, record ``scan_en_case``).
 
 11 Hand-off views
 =================
@@ -548,7 +551,7 @@ those that a check fails are also listed in ``signoff/pending``.
 The views are built from the final stage of a layout build and are not
 committed. ``make gds`` writes the GDS and ``make views`` the rest, each from
 the database of ``VIEW_STAGE`` and ``GDS_STAGE`` (both ``final``). The files of
-the committed build are given below.
+the release build are given below.
 
 .. list-table::
    :header-rows: 1
@@ -561,46 +564,46 @@ the committed build are given below.
    * - ``build/layout/final.gds``
      - layout, the kit's cells merged under the final DEF, SRAMs as black boxes
      - ``make gds``
-     - committed build
+     - release build
    * - ``build/views/ptr_analyzer.lef``
      - abstract: outline, 307 signal pins on M4 and M5, VDD and VSS on the M9
        straps, M1 to M9 obstructed
      - ``make views``
-     - committed build
+     - release build
    * - ``build/views/ptr_analyzer.v``
      - netlist without physical cells (taps and fillers left out)
      - ``make views``
-     - committed build
+     - release build
    * - ``build/views/ptr_analyzer_physical.v``
      - netlist with the physical cells and supply connections
      - ``make views``
-     - committed build
+     - release build
    * - ``build/views/ptr_analyzer_func.sdc``
      - mode func as sign-off reads it (``scan_en`` held at 0), with propagated
        clocks and the port budgets referred to internal clock pins
      - ``make views``
-     - committed build
+     - release build
    * - ``build/views/ptr_analyzer_shift.sdc``
      - mode shift (every clock at 10 ns, ``scan_en`` held at 1), with
        propagated clocks
      - ``make views``
-     - committed build
+     - release build
    * - ``build/views/ptr_analyzer_slow.lib``
      - timing model, SS, 0.63 V, 100 C
      - ``make views``
-     - committed build
+     - release build
    * - ``build/views/ptr_analyzer_fast.lib``
      - timing model, FF, 0.77 V, 0 C
      - ``make views``
-     - committed build
+     - release build
    * - ``build/views/ptr_analyzer_slow.spef``
      - parasitics, slow corner
      - ``make views``
-     - committed build
+     - release build
    * - ``build/views/ptr_analyzer_fast.spef``
      - parasitics, fast corner
      - ``make views``
-     - committed build
+     - release build
 
 The two SPEF files hold the same values, because ASAP7 has one set of
 extraction rules. The timing models are of mode func only, and each carries a
