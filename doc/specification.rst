@@ -822,10 +822,11 @@ must occur at the simulator's resolution of 1 ps. Counted edge by edge from
 the testbench's clock settings, that takes a sustained window of at least
 322 us. The lanes at +35 and -45 ppm slip by 0.514 ps a word against each
 other and need four slips of 80.4 us to reach every picosecond, and every
-phase against ``core_clk`` occurs within 210 us. The run
-``elastic_ppm`` (``make elastic``) probed the workload run of the testbench,
-with the core at full load, over a window of 492.5 us. The table below gives
-its extremes in words. No word was dropped and no read found the buffer empty.
+phase against ``core_clk`` occurs within 210 us. In run ``release_1_0``
+``make elastic`` probed the workload run of the testbench, with the core at
+full load, over a window of 500 us (run ``elastic_ppm`` gave the same figures
+over 492.5 us before the testbench's change). The table below gives its
+extremes in words. No word was dropped and no read found the buffer empty.
 
 ======  =======  ==========  =========  ===========================
 Lane    Offset   Write side  Read side  Read side at reads and
