@@ -34,8 +34,8 @@ Source                      Version
 RTL (``rtl/``)              868c4fc, unchanged in the work tree
 ``tb/ptr_analyzer_tb.sv``   copy of 868c4fc (``git show HEAD:...``)
 ``tb/ptr_model_pkg.sv``     copy of 868c4fc, last changed in 5d1ceec
-probe, check, Makefile      work tree on 868c4fc, not yet committed
-simulator                   poppy 2026-12-14 3b6340a265dc, compiled two-state
+probe, check, Makefile      as committed in c99a07b
+simulator                   compiled two-state model, version in tools/README.rst
 =========================== ===================================================
 
 2. Sampling
