@@ -101,6 +101,15 @@ Overflow events                 10              0
 Verdict                         FAIL (21)       PASS
 ==============================  ==============  ==============
 
+The probe was repeated on the testbench of release 1.0 (26a9c51, with its
+new clock edges and waits) at 5,200, 5,248, 5,252, 5,256, 5,260, 5,300 and
+5,950 ns. It gave the same limit and the same peak depths:
+
+.. code-block:: text
+
+   largest passing delay: 5252 ns (816.8 words), smallest failing above it 5256 ns (817.4 words)
+   PASS burst_probe 7 runs, largest passing delay 5252 ns
+
 3. Cause
 ========
 
