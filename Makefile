@@ -312,7 +312,10 @@ $(LAYOUT)/$(GDS_STAGE).gds: $(LAYOUT)/$(GDS_STAGE).odb scripts/gds_merge.py
 # port; LATENCY_LIMIT below 8 shows the check failing.
 LATENCY_LIMIT ?= 8
 BENCH_FILES   := tb/ptr_model_pkg.sv tb/ptr_analyzer_tb.sv
-MODEL_FILES   := $(sort $(wildcard $(RTL_DIR)/macro_models/*.sv))
+MACRO_MODELS  := $(sort $(wildcard $(RTL_DIR)/macro_models/*.sv))
+# The RTL instantiates the kit's clock gate, so runs of the RTL take a model
+# of it; netlist runs take the kit's own cell models instead.
+MODEL_FILES   := $(MACRO_MODELS) tests/models/clock_gate_cell.sv
 
 $(call stamp,latency/inputs,$(SIM_VERSION),$(RTL) $(MODEL_FILES) $(BENCH_FILES) tests/latency/latency_probe.sv)
 
@@ -354,7 +357,7 @@ define scan_shift
 	  SCAN_TABLE=$(1)/chains.txt SCAN_NETLIST=$(1)/netlist.v SCAN_BREAK="$(2)" \
 	  $(call run_pnr,tests/scan/scan_netlist.tcl,$(1)/netlist.log) || { grep -h "Error" $(1)/netlist.log; exit 1; }
 	python3 tests/scan/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(1)/cells.v
-	printf '%s\n' $(1)/cells.v $(MODEL_FILES) $(1)/netlist.v tests/scan/scan_shift_tb.sv > $(1)/files.f
+	printf '%s\n' $(1)/cells.v $(MACRO_MODELS) $(1)/netlist.v tests/scan/scan_shift_tb.sv > $(1)/files.f
 	$(call run_netlist_sim,scan_shift_tb,$(1)/files.f,$(SCAN_THREADS)) +chains=$(1)/chains.txt \
 	  > $(1)/shift.log 2>&1 || true
 	grep -E "^Scan:|^(PASS|FAIL) chain|^SCAN|passed," $(1)/netlist.log $(1)/shift.log --no-filename

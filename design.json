@@ -4,6 +4,7 @@
     "rtl/ptr_pkg.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_2ff.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_deskew.sv",
     "rtl/sram_tu12_context.sv",
     "rtl/sram_au4_context.sv",

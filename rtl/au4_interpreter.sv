@@ -8,6 +8,7 @@ module au4_interpreter
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  issue_word_t         issue,
   output tu_byte_t      [1:0] tu_bytes,
   output logic         [31:0] tu_stamp,

@@ -10,6 +10,7 @@ module counters
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0][3:0]  b1_errors,
   input  logic [3:0][4:0]  b2_errors,
   input  logic [3:0]       oof,

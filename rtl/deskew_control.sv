@@ -8,6 +8,7 @@ module deskew_control
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       lane_enable,
   input  lane_word_t [3:0] lane_word,
   input  logic [3:0]       lane_in_frame,

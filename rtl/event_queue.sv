@@ -8,6 +8,7 @@ module event_queue
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic         [31:0] core_time,
   input  line_events_t  [3:0] line_events,
   input  logic          [1:0] au4_valid,

@@ -8,6 +8,7 @@ module line_framer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        word_valid,
   input  logic [15:0] word_data,

@@ -153,6 +153,7 @@ module ptr_analyzer
     line_framer u_framer (
       .clk            (core_clk),
       .rst_n          (core_rst_sync_n),
+      .scan_en        (scan_en),
       .enable         (lane_enable[lane]),
       .word_valid     (elastic_valid[lane]),
       .word_data      (elastic_data[lane]),
@@ -205,6 +206,7 @@ module ptr_analyzer
   deskew_control u_deskew (
     .clk                 (core_clk),
     .rst_n               (core_rst_sync_n),
+    .scan_en             (scan_en),
     .lane_enable         (lane_enable),
     .lane_word           (lane_word),
     .lane_in_frame       (lane_in_frame),
@@ -243,6 +245,7 @@ module ptr_analyzer
   au4_interpreter u_au4 (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .issue           (issue),
     .tu_bytes        (tu_bytes),
     .tu_stamp        (tu_stamp),
@@ -272,6 +275,7 @@ module ptr_analyzer
   tu12_interpreter u_tu12 (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .tu_bytes      (tu_bytes),
     .tu_stamp      (tu_stamp),
     .vc_bytes      (vc_bytes),
@@ -341,6 +345,7 @@ module ptr_analyzer
   event_queue u_events (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .core_time        (core_time),
     .line_events      (line_events),
     .au4_valid        (au4_event_valid),
@@ -370,6 +375,7 @@ module ptr_analyzer
   ) u_counters (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .b1_errors         (b1_errors),
     .b2_errors         (b2_errors),
     .oof               (framer_oof),
@@ -399,6 +405,7 @@ module ptr_analyzer
     .mgmt_rst_n  (mgmt_rst_sync_n),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_sync_n),
+    .scan_en     (scan_en),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),

@@ -10,6 +10,7 @@ module register_port #(
   input  logic                    mgmt_rst_n,
   input  logic                    core_clk,
   input  logic                    core_rst_n,
+  input  logic                    scan_en,
   input  logic                    reg_req,
   input  logic                    reg_write,
   input  logic [15:0]             reg_addr,

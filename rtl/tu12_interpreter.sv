@@ -8,6 +8,7 @@ module tu12_interpreter
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  tu_byte_t      [1:0] tu_bytes,
   input  logic         [31:0] tu_stamp,
   output vc_byte_t      [1:0] vc_bytes,
