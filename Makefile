@@ -479,3 +479,24 @@ burst_probe: $(BURST_PROBE)/simulation
 	python3 scripts/burst_probe.py $(BURST_PROBE)/simulation --out $(BURST_PROBE)/runs \
 	  --delays $(BURST_DELAYS) --resolution $(BURST_RESOLUTION) --jobs $(BURST_JOBS) \
 	  --period-ns 1.25 $(if $(strip $(BURST_ARGS)),--args="$(BURST_ARGS)")
+
+# ============================================================================
+# Shift mode power
+# ============================================================================
+
+# A vectorless estimate at the typical corner: every clock at the shift
+# period, every gate open, and each flop's data toggling in half the cycles,
+# as random scan data does.
+SHIFT_POWER := $(BUILD)/power/shift.rpt
+
+$(call stamp,power/shift,$(THREADS) $(PNR_VERSION),$(LAYOUT)/final.sha flow/settings.tcl flow/shift_power.tcl)
+
+.PHONY: shift_power
+
+shift_power: $(SHIFT_POWER)
+	cat $<
+
+$(SHIFT_POWER): $(BUILD)/power/shift.sha | $(LAYOUT)/final.odb
+	STAGE_INPUT=$(LAYOUT)/final.odb POWER_REPORT=$@.new \
+	  $(call run_pnr,flow/shift_power.tcl,$(BUILD)/power/shift.log)
+	mv $@.new $@

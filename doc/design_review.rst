@@ -14,7 +14,10 @@ round read the change that the first full pass of the layout brought (a
 shared deskew pool for the offset-pointer burst, since dropped, and the fixed
 outline), and rows 17 and 18 are its findings that apply to the design as
 built. All faults are fixed except rows 11 and 17, the known limit of the
-specification's section 6.2, which stays open.
+specification's section 6.2, which stays open. The clock gating of release 1.1
+(specification, section 8.2) had the same review: rows 19 and 20 were found
+while the change was planned, and rows 21 to 23 by one more reading of the
+written plan against the statement of work alone.
 
 2 Findings
 ==========
@@ -243,3 +246,35 @@ each one.
      - Bench run ``burst_offset`` reads the field and the event (1,023 on
        lanes 0 to 2 with the event); record ``burst_offset_probe`` reads the
        field on every lane up to the limit.
+   * - 19
+     - A pipeline stage that has no RTL enable, gated by its own valid. A
+       host reads TU-12 entry E in a free slot while ``stage4_valid`` is 0, so
+       TU-12 stage 5 keeps the last pipeline byte's context. The host gets
+       another TU-12's word, and the write-back merges that word's V1 fields
+       into E. A counter read-to-clear in a free slot likewise returns row
+       Q's stale count as row R's and clears half of Q.
+     - blocker
+     - Stages without an RTL enable stay ungated, TU-12 stage 5 and counter
+       stage 2 among them (specification, section 8.2). No gate of the
+       design sits on such a stage, so no gate can drop a free-slot access.
+     - fixed
+     - No directed test is needed while no such stage is gated. The bench's
+       ``collisions`` run, on the gated RTL, writes and reads back the
+       contexts of TU-12s of an even and an odd AU-4 (both banks) as their
+       V bytes pass, and reads the REI counter of AU-4 9 twenty times while it
+       counts, each compared with the model.
+   * - 20
+     - The plan put the framers (4,092 flip-flops) on ``rx_clkN`` and counted
+       the demap's 3,093 flip-flops as arrays. The framers run on
+       ``core_clk`` and load on ``word_accept``, and the demap ring shifts
+       every cycle, so the saving was estimated on 7,185 misplaced
+       flip-flops.
+     - major
+     - The table of section 8.2 was rebuilt from the netlist of release 1.0:
+       framers gated on ``word_accept`` in ``core_clk``, the demap ring not
+       gated, and the goal of 81 mW checked again against the flip-flops that
+       load under an enable.
+     - fixed
+     - Power of the workload run by group before and after, in run
+       ``release_1_1``.
+

@@ -77,7 +77,9 @@ synthesized figure (180,000).
 The RTL froze at commit 7c1320c, the last change to ``rtl/``. Synthesis, the
 layout and the sign-off runs since then use it unchanged. A later change to
 the RTL needs a reason from a report, a review finding or a failing run, and
-is recorded with the run that shows it. The coverage check runs on every landing
+is recorded with the run that shows it. Release 1.1 changes the RTL once
+more, for clock gating (section 8.2), on the power report of run
+``release_1_0``. The coverage check runs on every landing
 from the freeze on, but gives no figure while the run with offset pointers
 fails at the known limit of section 6.2, because the sign-off command
 measures line and branch coverage only when every bench run passes.
@@ -110,6 +112,9 @@ Two modes are signed off. In ``func`` all six clocks run at the periods above
 and ``scan_en`` is 0. In ``shift`` every clock port is driven at 100 MHz
 (10 ns) and ``scan_en`` is 1. Every scan chain stays inside one clock domain,
 so no lockup latch is needed.
+
+``scan_en`` is also the test enable of every clock gate (section 8.2), so in
+``shift`` every gate is open and every flip-flop shifts on each clock edge.
 
 In both modes ``scan_en`` is a constant, held by case analysis, because the
 chip changes it only with the clocks stopped between shift and capture. It is
@@ -337,7 +342,8 @@ its AU-4 is in AIS or LOP or the AU-4's multiframe phase is not known.
 ---------
 
 Each unit below is one module in one file. SRAMs, clock gates and
-synchronizers are reached only through the wrappers in rtl/.
+synchronizers are reached only through the wrappers in rtl/. The clock gates
+of each unit are listed in section 8.2.
 
 .. list-table::
    :header-rows: 1
@@ -1045,6 +1051,9 @@ M6                0.288      2.16        AU-4 context, BIP-2 regfiles
 8 Clocking
 ==========
 
+8.1 Clock trees
+---------------
+
 Each clock gets its own tree: one for ``core_clk``, one for ``mgmt_clk`` and one
 for each ``rx_clkN``. The ``core_clk`` tree also clocks the ten SRAM clock pins
 and keeps them within the skew limit of its registers, because the BIP-2
@@ -1080,6 +1089,106 @@ synchronizer flop. The spread limit keeps a sample to one code step, and the
 length limit sets the elastic buffer's latency (section 6.3). A per-bus report
 from the routed database gives both figures.
 
+8.2 Clock gating
+----------------
+
+Release 1.0 clocks all of its 24,889 flip-flops in every cycle, and each
+enable is a multiplexer that feeds the register back to itself. On the
+workload run at TT its 90.1 mW divide into the groups given below (run
+``release_1_0``). Internal, switching and leakage power are kinds of power
+within these groups, not further groups: 56.8 mW, 9.9 mW and 1.4 mW of the
+cells, to which the macros' stated 22.0 mW is added.
+
+=========================  =========
+Group of the power report  Power
+=========================  =========
+macros                     49.2 mW
+sequential                 25.4 mW
+clock network              12.3 mW
+combinational              3.2 mW
+total                      90.1 mW
+=========================  =========
+
+A flip-flop that holds its value still draws about 1.0 uW at 800 MHz, nearly
+all of it internal power of its clock pin, and the 897 SLVT BUFx12 buffers of
+the trees draw 12.3 mW. Release 1.1 therefore puts groups of flip-flops that
+load together behind integrated clock gates, so that their clock pins and the
+tree below each gate toggle only in the cycles in which they load.
+
+The wrapper ``clock_gate`` instantiates the kit's gate ICGx1_ASAP7_75t_L. The
+cell latches its enable while the clock is low and passes the rising edge
+only when the latched enable or the test enable is 1. The test enable of every
+gate is ``scan_en``, which is 0 in ``func`` and 1 in ``shift``. The cell is
+instantiated rather than written as a latch, so that every simulation and the
+netlist see the same behaviour.
+
+The rules below decide what is gated.
+
+* Each group of at least eight flip-flops that load under one RTL enable gets
+  one gate: an array row, a FIFO row, or a register set loaded on one
+  condition. Registers with the same load condition share one gate.
+* The gate's enable is the existing load condition, with the synchronous
+  reset added where the reset also loads the group. No register changes the
+  cycle in which it loads or the value it loads, so the pointer-to-event path
+  keeps its 8 cycles (section 4.3).
+* A pipeline stage that has no enable in the RTL loads every cycle and stays
+  ungated. TU-12 stage 5 and counter stage 2 are such stages, and the register
+  port reads and writes through them in cycles in which the pipeline's valid
+  is 0. Gating them by that valid alone would return another TU-12's context
+  or another row's count to the host and corrupt the write-back.
+* Not gated: the demap channel ring, which shifts every cycle; synchronizer
+  stages, Gray pointers and every register that feeds a crossing; reset
+  synchronizers; the elastic buffers' pointers and storage; the registers on
+  the scan ports; the output stages whose load enable is ``demap_ready`` or
+  ``event_ready``, because their input budget leaves no time for the earlier
+  enable of a gate; and the SRAM clock pins, since the macros have their own
+  enables.
+
+The table below gives the flip-flops of release 1.0 that load under an
+enable, by unit, with the share that the rules gate and the power that those
+flip-flops drew in run ``release_1_0``.
+
+==========================  =========  ===========  =============  ========================================
+Unit                        Flip-flops With enable  Their power    Groups gated
+==========================  =========  ===========  =============  ========================================
+``line_framer`` (x4)        4,092      3,972        4.10 mW        registers loaded on ``word_accept`` and
+                                                                   on the frame position
+``counters``                5,334      4,746        4.77 mW        counter rows, one written at a time
+``au4_interpreter``         4,476      3,818        3.67 mW        per-AU-4 state and B3 rows
+``event_queue``             2,984      2,376        2.28 mW        FIFO rows, one or two written a cycle
+``tu12_interpreter``        2,088      1,461        1.49 mW        write queue rows
+``deskew_control``          1,456      1,343        1.34 mW        packing and read registers per lane
+``register_port``           251        211          0.14 mW        configuration registers
+``demapper``                3,093      48           0.05 mW        none (ring and output stage)
+others                      1,115      718          0.27 mW        none (crossings, elastic buffers)
+==========================  =========  ===========  =============  ========================================
+
+Most gated groups load in a small share of cycles: a framer register in one
+cycle of five, an array row in about one of 64. With about 17,000 flip-flops
+gated and their clock pins toggling in a tenth of the cycles or less, about
+15 mW of the sequential power goes. Each gate costs about as much clock-pin
+power as two or three flip-flops, so some 1,000 gates take back 2 to 3 mW,
+and the leaf buffers below the gates save a part of the 12.3 mW of the clock
+network. The expected total is therefore 76 to 80 mW, against the goal of at
+most 81 mW (10% below release 1.0). The figures of release 1.1 are given
+with the release run.
+
+A gate's enable must be stable before the rising edge at the gate, which
+comes earlier than at its flip-flops by the latency of the tree below the
+gate. An enable path therefore has the period less the uncertainty (38 ps),
+the gate's setup and that latency, about 60 to 90 ps less than a path to a
+flip-flop of the group. Enables are built from registered signals with short
+decodes (a row compare and a valid), and their checks are timed at the slow
+corner with OCV like every other path. The tree builder treats each gate as a
+node of the tree, places it near its flip-flops and builds a subtree below
+it, and insertion delay and skew are measured at every flip-flop and SRAM
+clock pin behind the gates.
+
+Gating a group changes only when its flip-flops are clocked. The gated RTL is
+proved equal to the RTL of release 1.0 with the gates read as enables and
+``scan_en`` at 0, and the bench, the gate-level runs, the scan shift and the
+own checks run on the gated design.
+
 9 Scan
 ======
 
@@ -1097,7 +1206,9 @@ Domain          Chains  Pins
 
 No chain ends on a synchronizer's first stage. That flop must drive only the
 second stage, to keep its settling time. ``scan_en`` gets its own buffer tree,
-which has 5.85 ns in shift mode and is held at 0 in ``func``.
+which has 5.85 ns in shift mode and is held at 0 in ``func``. It also reaches
+the test enable of every clock gate, so a chain may hold gated and ungated
+flip-flops of one domain.
 
 10 Synthesis
 ============

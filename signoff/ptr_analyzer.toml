@@ -122,3 +122,13 @@ scheme = "qualified"
 from   = ["u_registers.answer_rdata", "u_registers.answer_sequence"]
 to     = ["u_registers.reg_rdata", "u_registers.reg_ack", "u_registers.host_state", "u_registers.request"]
 reason = "answer data and sequence bit held on core_clk while the answer level is high, used on mgmt_clk only once the synchronized answer is seen"
+
+# ============================================================================
+# Goals of the project
+# ============================================================================
+
+# Release 1.1: total power on the workload run 10% below release 1.0's
+# 90.1 mW (specification, section 8.2)
+[[goal]]
+figure = "power_mw"
+max    = 81.0
