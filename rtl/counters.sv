@@ -94,12 +94,23 @@ module counters
   // AU-4 banks have 32 rows and take the low bits of the channel row.
   logic       sweep;
   logic [6:0] sweep_row;
+  logic       sweep_enable;
+  logic       sweep_clk;
 
-  always_ff @(posedge clk) begin
+  assign sweep_enable = !rst_n || sweep;
+
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
     if (!rst_n) begin
       sweep     <= 1'b1;
       sweep_row <= '0;
-    end else if (sweep) begin
+    end else begin
       sweep_row <= sweep_row + 7'd1;
       if (sweep_row == 7'(LAST_CHANNEL)) begin
         sweep <= 1'b0;
@@ -359,12 +370,36 @@ module counters
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pointer_write) begin
-        pointer_rows[pointer_write_row] <= pointer_write_data;
+    // Row write, each row on its own gated clock
+    for (genvar row = 0; row < 32; row++) begin : g_row
+      logic pointer_enable;
+      logic pointer_clk;
+      logic v5_enable;
+      logic v5_clk;
+
+      assign pointer_enable = pointer_write && (pointer_write_row == 5'(row));
+      assign v5_enable      = v5_write && (v5_write_row == 5'(row));
+
+      clock_gate u_pointer_gate (
+        .clk         (clk),
+        .enable      (pointer_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+      );
+
+      clock_gate u_v5_gate (
+        .clk         (clk),
+        .enable      (v5_enable),
+        .test_enable (scan_en),
+        .gated_clk   (v5_clk)
+      );
+
+      always_ff @(posedge pointer_clk) begin
+        pointer_rows[row] <= pointer_write_data;
       end
-      if (v5_write) begin
-        v5_rows[v5_write_row] <= v5_write_data;
+
+      always_ff @(posedge v5_clk) begin
+        v5_rows[row] <= v5_write_data;
       end
     end
 
@@ -462,9 +497,23 @@ module counters
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (channel_write) begin
-      channel_rows[CHANNEL_BITS'(channel_write_row)] <= channel_write_data;
+  // The row number keeps only the low bits of the write row, as the array
+  // index did.
+  for (genvar row = 0; row < CHANNELS; row++) begin : g_channel
+    logic row_enable;
+    logic row_clk;
+
+    assign row_enable = channel_write && (CHANNEL_BITS'(channel_write_row) == CHANNEL_BITS'(row));
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_enable),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      channel_rows[row] <= channel_write_data;
     end
   end
 
