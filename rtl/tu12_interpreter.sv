@@ -119,12 +119,23 @@ module tu12_interpreter
 
   logic        sweeping;
   logic [10:0] sweep_address;
+  logic        sweep_enable;
+  logic        sweep_clk;
 
-  always_ff @(posedge clk) begin
+  assign sweep_enable = !rst_n || sweeping;
+
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
     if (!rst_n) begin
       sweeping      <= 1'b1;
       sweep_address <= '0;
-    end else if (sweeping) begin
+    end else begin
       sweep_address <= sweep_address + 11'd1;
       if (sweep_address == 11'(BANK_WORDS - 1)) begin
         sweeping <= 1'b0;
@@ -292,32 +303,63 @@ module tu12_interpreter
 
     // The free slot behind the last entry takes the stage 6 word in every
     // cycle and only the valid bits follow the push, which keeps the push
-    // decision off the load of the slots.
-    always_ff @(posedge clk) begin
-      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-        if (pop) begin
-          if (queue_last[slot]) begin
+    // decision off the load of the slots. A slot is clocked on a pop and
+    // while it is that free slot.
+    for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+      logic slot_enable;
+      logic slot_clk;
+
+      if (slot < QUEUE_DEPTH - 1) begin : g_shift
+        assign slot_enable = pop || queue_tail[slot];
+
+        always_ff @(posedge slot_clk) begin
+          if (pop && !queue_last[slot]) begin
+            queue_address[slot] <= queue_address[slot + 1];
+            queue_data[slot]    <= queue_data[slot + 1];
+          end else begin
             queue_address[slot] <= push_address;
             queue_data[slot]    <= push_data;
-          end else if (slot < QUEUE_DEPTH - 1) begin
-            queue_address[slot] <= queue_address[(slot + 1) % QUEUE_DEPTH];
-            queue_data[slot]    <= queue_data[(slot + 1) % QUEUE_DEPTH];
           end
-        end else if (queue_tail[slot]) begin
+        end
+      end else begin : g_end
+        assign slot_enable = (pop && queue_last[slot]) || (!pop && queue_tail[slot]);
+
+        always_ff @(posedge slot_clk) begin
           queue_address[slot] <= push_address;
           queue_data[slot]    <= push_data;
         end
       end
+
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_enable),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
     end
 
-    always_ff @(posedge clk) begin
+    // The push term passes through the 31-bit change compare of stage 6, so
+    // this enable settles later than the others of the unit.
+    logic queue_enable;
+    logic queue_clk;
+
+    assign queue_enable = !rst_n || (pop && !push[bank]) || (push[bank] && !pop);
+
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_enable),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
       if (!rst_n) begin
         queue_valid        <= '0;
         queue_count[bank]  <= '0;
       end else if (pop && !push[bank]) begin
         queue_valid        <= queue_valid >> 1;
         queue_count[bank]  <= queue_count[bank] - 5'd1;
-      end else if (push[bank] && !pop) begin
+      end else begin
         queue_valid        <= queue_valid | queue_tail;
         queue_count[bank]  <= queue_count[bank] + 5'd1;
       end
@@ -846,18 +888,41 @@ module tu12_interpreter
   end
 
   // The other half of a register write is taken from the word just read
-  always_ff @(posedge clk) begin
+  logic spare_enable;
+  logic spare_clk;
+  logic word_enable;
+  logic word_clk;
+
+  assign spare_enable = stage4_read[0] || stage4_read[1];
+  assign word_enable  = (access_state == ACCESS_READ_WAIT) && register_read_return[register_bank];
+
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_enable),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
     if (stage4_read[0]) begin
       register_spare <= read_spare[0];
-    end else if (stage4_read[1]) begin
+    end else begin
       register_spare <= read_spare[1];
     end
-    if ((access_state == ACCESS_READ_WAIT) && register_read_return[register_bank]) begin
-      if (rbus_addr[0]) begin
-        register_word <= {rbus_wdata[6:0], returned_word[31:0]};
-      end else begin
-        register_word <= written_word;
-      end
+  end
+
+  always_ff @(posedge word_clk) begin
+    if (rbus_addr[0]) begin
+      register_word <= {rbus_wdata[6:0], returned_word[31:0]};
+    end else begin
+      register_word <= written_word;
     end
   end
 
@@ -926,17 +991,30 @@ module tu12_interpreter
 
   // Entry e maps to word {e / 63, e mod 63}; entries 2016 and up take the
   // unused words {e - 2016, 63}.
+  logic address_enable;
+  logic address_clk;
+
+  assign address_enable = access_state == ACCESS_MAP;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
   always_ff @(posedge clk) begin
     access_sum <= {1'b0, register_entry[5:0]} + {2'b00, register_entry[10:6]};
     access_top <= &register_entry[10:5];
-    if (access_state == ACCESS_MAP) begin
-      if (access_top) begin
-        register_address <= {register_entry[4:0], 6'd63};
-      end else if (access_sum >= 7'd63) begin
-        register_address <= {register_entry[10:6] + 5'd1, access_sum[5:0] + 6'd1};
-      end else begin
-        register_address <= {register_entry[10:6], access_sum[5:0]};
-      end
+  end
+
+  always_ff @(posedge address_clk) begin
+    if (access_top) begin
+      register_address <= {register_entry[4:0], 6'd63};
+    end else if (access_sum >= 7'd63) begin
+      register_address <= {register_entry[10:6] + 5'd1, access_sum[5:0] + 6'd1};
+    end else begin
+      register_address <= {register_entry[10:6], access_sum[5:0]};
     end
   end
 
