@@ -749,11 +749,25 @@ module au4_interpreter
   );
 
   // H2 word 24 of each lane carries the base stamp of that lane's pointers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_h2_stamp <= '0;
-    end else if (s1_valid && s1_h2 && (s1_pair[2:0] == 3'd0)) begin
-      lane_h2_stamp[s1_pair[4:3]] <= s1_stamp;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_stamp
+    logic stamp_enable;
+    logic stamp_clk;
+
+    assign stamp_enable = !rst_n || (s1_valid && s1_h2 && (s1_pair == {2'(lane), 3'd0}));
+
+    clock_gate u_stamp_gate (
+      .clk         (clk),
+      .enable      (stamp_enable),
+      .test_enable (scan_en),
+      .gated_clk   (stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk) begin
+      if (!rst_n) begin
+        lane_h2_stamp[lane] <= '0;
+      end else begin
+        lane_h2_stamp[lane] <= s1_stamp;
+      end
     end
   end
 
@@ -875,25 +889,32 @@ module au4_interpreter
   // carry goes into the upper bits in the apply cycle as two 13-bit
   // increments, the upper one gated by the ones of bits [18:6] found here, so
   // that no 26-bit carry chain is left in that cycle.
-  always_ff @(posedge clk) begin
-    if (fetch_load) begin
-      fetch_index        <= engine_index;
-      fetch_class        <= captured_h1[engine_index][3:2];
-      fetch_h2           <= captured_h2[engine_index];
-      fetch_live         <= run_live[engine_index];
-      fetch_row          <= pointer_row[engine_index];
-      fetch_remainder    <= pointer_remainder[engine_index];
-      fetch_state        <= pointer_state[engine_index];
-      fetch_phase        <= phase[engine_index];
-      fetch_known        <= phase_known[engine_index];
-      fetch_stamp_high   <= lane_h2_stamp[engine_index[5:4]][31:6];
-      fetch_stamp_ones   <= &lane_h2_stamp[engine_index[5:4]][18:6];
-      fetch_stamp_low    <= {1'b0, lane_h2_stamp[engine_index[5:4]][5:0]}
-                            + {1'b0, h2_stamp_offset(engine_index[3:1])};
-    end
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_load),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_index        <= engine_index;
+    fetch_class        <= captured_h1[engine_index][3:2];
+    fetch_h2           <= captured_h2[engine_index];
+    fetch_live         <= run_live[engine_index];
+    fetch_row          <= pointer_row[engine_index];
+    fetch_remainder    <= pointer_remainder[engine_index];
+    fetch_state        <= pointer_state[engine_index];
+    fetch_phase        <= phase[engine_index];
+    fetch_known        <= phase_known[engine_index];
+    fetch_stamp_high   <= lane_h2_stamp[engine_index[5:4]][31:6];
+    fetch_stamp_ones   <= &lane_h2_stamp[engine_index[5:4]][18:6];
+    fetch_stamp_low    <= {1'b0, lane_h2_stamp[engine_index[5:4]][5:0]}
+                          + {1'b0, h2_stamp_offset(engine_index[3:1])};
     if (engine_state == ENGINE_ACCESS) begin
       fetch_value <= rbus_wdata[9:0];
-    end else if (fetch_load) begin
+    end else begin
       fetch_value <= {captured_h1[engine_index][1:0], captured_h2[engine_index]};
     end
   end
@@ -1018,25 +1039,35 @@ module au4_interpreter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (apply || state_reply) begin
-      side_engine      <= apply;
-      side_index       <= fetch_index;
-      side_pointer     <= (apply && new_pointer) || (state_reply && (fetch_value <= POINTER_LAST));
-      side_state_write <= (apply && engine_event) || state_reply;
-      side_hold        <= apply && new_pointer;
-      side_live_write  <= apply;
-      side_live        <= !new_pointer;
-      side_phase_write <= (apply && new_pointer && (fetch_state != PTR_NORMAL)) || state_reply;
-      side_clear_b3    <= apply && new_pointer;
-      side_row         <= value_row;
-      side_remainder   <= value_remainder;
-    end
+  logic side_enable;
+  logic side_clk;
+
+  assign side_enable = apply || state_reply;
+
+  clock_gate u_side_gate (
+    .clk         (clk),
+    .enable      (side_enable),
+    .test_enable (scan_en),
+    .gated_clk   (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    side_engine      <= apply;
+    side_index       <= fetch_index;
+    side_pointer     <= (apply && new_pointer) || (state_reply && (fetch_value <= POINTER_LAST));
+    side_state_write <= (apply && engine_event) || state_reply;
+    side_hold        <= apply && new_pointer;
+    side_live_write  <= apply;
+    side_live        <= !new_pointer;
+    side_phase_write <= (apply && new_pointer && (fetch_state != PTR_NORMAL)) || state_reply;
+    side_clear_b3    <= apply && new_pointer;
+    side_row         <= value_row;
+    side_remainder   <= value_remainder;
     if (state_reply) begin
       side_state <= rbus_wdata[11:10];
       side_phase <= rbus_wdata[13:12];
       side_known <= rbus_wdata[14];
-    end else if (apply) begin
+    end else begin
       side_phase <= fetch_phase;
       side_known <= 1'b0;
       if (new_pointer) begin
@@ -1065,22 +1096,29 @@ module au4_interpreter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (apply) begin
-      slow_index <= fetch_index;
-      slow_stamp <= {fetch_stamp_high[25:13] + {12'd0, fetch_stamp_low[6] && fetch_stamp_ones},
-                     fetch_stamp_high[12:0] + {12'd0, fetch_stamp_low[6]},
-                     fetch_stamp_low[5:0]};
-      if (new_pointer) begin
-        slow_kind    <= 2'd0;
-        slow_pointer <= fetch_value;
-      end else if (enter_ais) begin
-        slow_kind    <= 2'd1;
-        slow_pointer <= fetch_pointer;
-      end else begin
-        slow_kind    <= 2'd2;
-        slow_pointer <= fetch_pointer;
-      end
+  logic slow_clk;
+
+  clock_gate u_slow_gate (
+    .clk         (clk),
+    .enable      (apply),
+    .test_enable (scan_en),
+    .gated_clk   (slow_clk)
+  );
+
+  always_ff @(posedge slow_clk) begin
+    slow_index <= fetch_index;
+    slow_stamp <= {fetch_stamp_high[25:13] + {12'd0, fetch_stamp_low[6] && fetch_stamp_ones},
+                   fetch_stamp_high[12:0] + {12'd0, fetch_stamp_low[6]},
+                   fetch_stamp_low[5:0]};
+    if (new_pointer) begin
+      slow_kind    <= 2'd0;
+      slow_pointer <= fetch_value;
+    end else if (enter_ais) begin
+      slow_kind    <= 2'd1;
+      slow_pointer <= fetch_pointer;
+    end else begin
+      slow_kind    <= 2'd2;
+      slow_pointer <= fetch_pointer;
     end
   end
 
@@ -1122,200 +1160,219 @@ module au4_interpreter
 
   // Every field has three write ports: the two bytes of the word in the
   // update stage, at AU-4s {update_pair, b}, and the side write at
-  // side_index. A side write never meets a pipeline write of the same
-  // AU-4, so the order of the ports below is only a tie-break.
+  // side_index. Only byte lane a[0] reaches AU-4 a, so each row sees one
+  // pipeline port beside the side write. A side write never meets a
+  // pipeline write of the same AU-4, so the order of the ports below is only
+  // a tie-break.
   // A write that builds on the old value (phase, B3 sum) takes it from the
   // copy selected in stage 1, which is exact because nothing else writes
   // the pair while its word is in flight.
-  logic [1:0][5:0] update_index;
+  logic side_write;
+  logic service_done;
 
-  assign update_index[0] = {update_pair, 1'b0};
-  assign update_index[1] = {update_pair, 1'b1};
+  assign side_write   = side_go && (side_pointer || side_state_write || side_hold || side_live_write
+                                    || side_phase_write || side_clear_b3);
+  assign service_done = fetch_valid && !fetch_abort;
 
-  // Pointer, state and hold-off
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pointer_row       <= '0;
-      pointer_remainder <= '0;
-      pointer_state     <= {AU4_COUNT{PTR_LOP}};
-      hold              <= {AU4_COUNT{HOLD_CLEAR}};
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (update_pointer[b]) begin
-          pointer_row[update_index[b]]       <= update_row[b];
-          pointer_remainder[update_index[b]] <= update_remainder[b];
-        end
-        if (update_new_data[b]) begin
-          pointer_state[update_index[b]] <= PTR_NORMAL;
-        end
-        if (update_h2[b]) begin
-          hold[update_index[b]] <= update_hold[b];
-        end
-      end
+  for (genvar a = 0; a < AU4_COUNT; a++) begin : g_row
+    localparam int BYTE_LANE = a % 2;
 
-      if (side_go && side_pointer) begin
-        pointer_row[side_index]       <= side_row;
-        pointer_remainder[side_index] <= side_remainder;
-      end
-      if (side_go && side_state_write) begin
-        pointer_state[side_index] <= side_state;
-      end
-      if (side_go && side_hold) begin
-        hold[side_index] <= HOLD_SET;
+    logic update_match;
+    logic side_match;
+    logic row_enable;
+    logic row_clk;
+    logic b3_enable;
+    logic b3_clk;
+
+    assign update_match = update_pair == 5'(a / 2);
+    assign side_match   = side_go && (side_index == 6'(a));
+
+    // The pointer, NDF and NORMAL entry flags are set only with update_h2,
+    // so four pipeline flags cover every write of the row.
+    assign row_enable = !rst_n
+                     || (side_write && (side_index == 6'(a)))
+                     || (service_done && (fetch_index == 6'(a)))
+                     || (update_match && (update_h1[BYTE_LANE] || update_h2[BYTE_LANE]
+                                          || update_j1[BYTE_LANE] || update_h4[BYTE_LANE]));
+    assign b3_enable  = update_match && update_vc4[BYTE_LANE];
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_enable),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    clock_gate u_b3_gate (
+      .clk         (clk),
+      .enable      (b3_enable),
+      .test_enable (scan_en),
+      .gated_clk   (b3_clk)
+    );
+
+    // Pointer, state and hold-off
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        pointer_row[a]       <= '0;
+        pointer_remainder[a] <= '0;
+        pointer_state[a]     <= PTR_LOP;
+        hold[a]              <= HOLD_CLEAR;
+      end else begin
+        if (update_match && update_pointer[BYTE_LANE]) begin
+          pointer_row[a]       <= update_row[BYTE_LANE];
+          pointer_remainder[a] <= update_remainder[BYTE_LANE];
+        end
+        if (update_match && update_new_data[BYTE_LANE]) begin
+          pointer_state[a] <= PTR_NORMAL;
+        end
+        if (update_match && update_h2[BYTE_LANE]) begin
+          hold[a] <= update_hold[BYTE_LANE];
+        end
+
+        if (side_match && side_pointer) begin
+          pointer_row[a]       <= side_row;
+          pointer_remainder[a] <= side_remainder;
+        end
+        if (side_match && side_state_write) begin
+          pointer_state[a] <= side_state;
+        end
+        if (side_match && side_hold) begin
+          hold[a] <= HOLD_SET;
+        end
       end
     end
-  end
 
-  // Pending request and run. The request of the AU-4 under service is
-  // cleared in its apply cycle, unless an H2 has come since its select, which
-  // sets the request again and makes the engine drop that service.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending  <= '0;
-      run_live <= '0;
-    end else begin
-      if (fetch_valid && !fetch_abort) begin
-        pending[fetch_index] <= 1'b0;
-      end
-      for (int b = 0; b < 2; b++) begin
-        if (update_h2[b]) begin
-          pending[update_index[b]] <= update_anomaly[b];
+    // Pending request and run. The request of the AU-4 under service is
+    // cleared in its apply cycle, unless an H2 has come since its select,
+    // which sets the request again and makes the engine drop that service.
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        pending[a]  <= 1'b0;
+        run_live[a] <= 1'b0;
+      end else begin
+        if (service_done && (fetch_index == 6'(a))) begin
+          pending[a] <= 1'b0;
         end
-        if (update_h2[b] && !update_anomaly[b]) begin
-          run_live[update_index[b]] <= 1'b0;
+        if (update_match && update_h2[BYTE_LANE]) begin
+          pending[a] <= update_anomaly[BYTE_LANE];
         end
-      end
+        if (update_match && update_h2[BYTE_LANE] && !update_anomaly[BYTE_LANE]) begin
+          run_live[a] <= 1'b0;
+        end
 
-      if (side_go && side_live_write) begin
-        run_live[side_index] <= side_live;
+        if (side_match && side_live_write) begin
+          run_live[a] <= side_live;
+        end
       end
     end
-  end
 
-  // Captured pointer bytes. Only the class bits are reset, so an H2 without
-  // its H1 counts as invalid.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int a = 0; a < AU4_COUNT; a++) begin
+    // Captured pointer bytes. Only the class bits are reset, so an H2
+    // without its H1 counts as invalid.
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
         captured_h1[a][3:2] <= H1_INVALID;
+      end else if (update_match && update_h1[BYTE_LANE]) begin
+        captured_h1[a] <= update_h1_value[BYTE_LANE];
       end
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (update_h1[b]) begin
-          captured_h1[update_index[b]] <= update_h1_value[b];
+    end
+
+    always_ff @(posedge row_clk) begin
+      if (update_match && update_h2[BYTE_LANE]) begin
+        captured_h2[a] <= update_byte[BYTE_LANE];
+      end
+    end
+
+    // Multiframe phase. Here the pipeline port comes last, as a J1 or an
+    // entry into NORMAL outranks a side write.
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        phase_known[a] <= 1'b0;
+        next_known[a]  <= 1'b0;
+      end else begin
+        if (side_match && side_phase_write) begin
+          phase_known[a] <= side_known;
+        end
+        if (update_match && update_j1[BYTE_LANE]) begin
+          phase_known[a] <= update_next_known[BYTE_LANE];
+        end else if (update_match && update_enter_normal[BYTE_LANE]) begin
+          phase_known[a] <= 1'b0;
+        end
+        if (update_match && (update_h4[BYTE_LANE] || update_enter_normal[BYTE_LANE])) begin
+          next_known[a] <= update_h4[BYTE_LANE];
+        end
+        if (side_match && side_phase_write) begin
+          next_known[a] <= side_known;
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (update_h2[b]) begin
-        captured_h2[update_index[b]] <= update_byte[b];
+    // The phase is reset as well, so AU4_STATE reads a known value before
+    // the first H4 and a J1 never copies an unset next phase.
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        phase[a]      <= '0;
+        next_phase[a] <= '0;
+      end else begin
+        if (side_match && side_phase_write) begin
+          phase[a] <= side_phase;
+        end
+        if (update_match && update_j1[BYTE_LANE]) begin
+          phase[a] <= update_next_phase[BYTE_LANE];
+        end
+        if (update_match && update_h4[BYTE_LANE]) begin
+          next_phase[a] <= update_byte[BYTE_LANE][1:0];
+        end
+        if (side_match && side_phase_write) begin
+          next_phase[a] <= side_phase;
+        end
       end
     end
-  end
 
-  // Multiframe phase. Here the pipeline ports come last, as a J1 or an entry
-  // into NORMAL outranks a side write.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase_known <= '0;
-      next_known  <= '0;
-    end else begin
-      if (side_go && side_phase_write) begin
-        phase_known[side_index] <= side_known;
-      end
-      for (int b = 0; b < 2; b++) begin
-        if (update_j1[b]) begin
-          phase_known[update_index[b]] <= update_next_known[b];
-        end else if (update_enter_normal[b]) begin
-          phase_known[update_index[b]] <= 1'b0;
-        end
-        if (update_h4[b] || update_enter_normal[b]) begin
-          next_known[update_index[b]] <= update_h4[b];
-        end
-      end
-      if (side_go && side_phase_write) begin
-        next_known[side_index] <= side_known;
-      end
-    end
-  end
-
-  // The phase is reset as well, so AU4_STATE reads a known value before the
-  // first H4 and a J1 never copies an unset next phase.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase      <= '0;
-      next_phase <= '0;
-    end else begin
-      if (side_go && side_phase_write) begin
-        phase[side_index] <= side_phase;
-      end
-      for (int b = 0; b < 2; b++) begin
-        if (update_j1[b]) begin
-          phase[update_index[b]] <= update_next_phase[b];
-        end
-        if (update_h4[b]) begin
-          next_phase[update_index[b]] <= update_byte[b][1:0];
-        end
-      end
-      if (side_go && side_phase_write) begin
-        next_phase[side_index] <= side_phase;
-      end
-    end
-  end
-
-  // A V1 multiframe arms the V2 multiframe that follows it, and the VC-4
-  // after that V2 multiframe disarms it. Every change of state disarms it,
-  // because the TU-12s start again from their own V1.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      v1_armed <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (update_new_data[b]) begin
-          v1_armed[update_index[b]] <= 1'b0;
-        end else if (update_j1[b] && update_next_known[b]) begin
-          if (update_next_phase[b] == 2'd0) begin
-            v1_armed[update_index[b]] <= 1'b1;
-          end else if (update_phase[b] == 2'd1) begin
-            v1_armed[update_index[b]] <= 1'b0;
+    // A V1 multiframe arms the V2 multiframe that follows it, and the VC-4
+    // after that V2 multiframe disarms it. Every change of state disarms it,
+    // because the TU-12s start again from their own V1.
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        v1_armed[a] <= 1'b0;
+      end else begin
+        if (update_match && update_new_data[BYTE_LANE]) begin
+          v1_armed[a] <= 1'b0;
+        end else if (update_match && update_j1[BYTE_LANE] && update_next_known[BYTE_LANE]) begin
+          if (update_next_phase[BYTE_LANE] == 2'd0) begin
+            v1_armed[a] <= 1'b1;
+          end else if (update_phase[BYTE_LANE] == 2'd1) begin
+            v1_armed[a] <= 1'b0;
           end
         end
-      end
-      if (side_go && side_state_write) begin
-        v1_armed[side_index] <= 1'b0;
-      end
-    end
-  end
-
-  // B3 running sums
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (update_vc4[b] && update_j1[b]) begin
-        b3_sum[update_index[b]]      <= update_byte[b];
-        b3_previous[update_index[b]] <= update_b3_sum[b];
-      end else if (update_vc4[b]) begin
-        b3_sum[update_index[b]] <= update_b3_sum[b] ^ update_byte[b];
-      end
-    end
-  end
-
-  // A B3 is checked only after a whole VC-4 was summed in NORMAL
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      b3_stage <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (update_j1[b]) begin
-          b3_stage[update_index[b]] <= update_b3_stage[b];
-        end else if (update_new_data[b]) begin
-          b3_stage[update_index[b]] <= 2'd0;
+        if (side_match && side_state_write) begin
+          v1_armed[a] <= 1'b0;
         end
       end
-      if (side_go && side_clear_b3) begin
-        b3_stage[side_index] <= 2'd0;
+    end
+
+    // B3 running sums, loaded on every VC-4 byte of the AU-4
+    always_ff @(posedge b3_clk) begin
+      if (update_j1[BYTE_LANE]) begin
+        b3_sum[a]      <= update_byte[BYTE_LANE];
+        b3_previous[a] <= update_b3_sum[BYTE_LANE];
+      end else begin
+        b3_sum[a] <= update_b3_sum[BYTE_LANE] ^ update_byte[BYTE_LANE];
+      end
+    end
+
+    // A B3 is checked only after a whole VC-4 was summed in NORMAL
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        b3_stage[a] <= '0;
+      end else begin
+        if (update_match && update_j1[BYTE_LANE]) begin
+          b3_stage[a] <= update_b3_stage[BYTE_LANE];
+        end else if (update_match && update_new_data[BYTE_LANE]) begin
+          b3_stage[a] <= 2'd0;
+        end
+        if (side_match && side_clear_b3) begin
+          b3_stage[a] <= 2'd0;
+        end
       end
     end
   end
