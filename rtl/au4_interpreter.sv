@@ -198,6 +198,8 @@ module au4_interpreter
   // Per-AU-4 state
   // ==========================================================================
 
+  // Each row is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [AU4_COUNT-1:0][3:0] pointer_row;
   logic [AU4_COUNT-1:0][6:0] pointer_remainder;
   logic [AU4_COUNT-1:0][1:0] pointer_state;
@@ -214,6 +216,7 @@ module au4_interpreter
   logic [AU4_COUNT-1:0][7:0] b3_sum;
   logic [AU4_COUNT-1:0][7:0] b3_previous;
   logic [AU4_COUNT-1:0][1:0] b3_stage;
+  /* verilator lint_on MULTIDRIVEN */
 
   // ==========================================================================
   // Stage 1: position decode, pointer select
@@ -730,7 +733,9 @@ module au4_interpreter
   logic          side_known;
   logic          side_clear_b3;
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][31:0] lane_h2_stamp;
+  /* verilator lint_on MULTIDRIVEN */
   logic             ack_previous;
 
   logic          sram_enable;

@@ -200,8 +200,11 @@ module counters
 
     // Pointer row: [15:0] B3, [23:16] increments, [31:24] decrements.
     // V5 row: [15:0] BIP-2, [31:16] REI.
+    // Each row is written on its own gated clock
+    // verilator lint_off MULTIDRIVEN
     logic [31:0] pointer_rows [32];
     logic [31:0] v5_rows      [32];
+    // verilator lint_on MULTIDRIVEN
 
     logic        pointer_valid;
     logic [4:0]  pointer_row;
@@ -414,7 +417,9 @@ module counters
   // Channel counters
   // ==========================================================================
 
+  // verilator lint_off MULTIDRIVEN
   logic [15:0] channel_rows [CHANNELS];
+  // verilator lint_on MULTIDRIVEN
 
   logic        channel_read_request;
   logic        channel_read_busy;

@@ -274,8 +274,11 @@ module tu12_interpreter
     // Write queue, oldest entry in slot 0
     // ------------------------------------------------------------------------
 
+    // Each slot is written on its own gated clock
+    /* verilator lint_off MULTIDRIVEN */
     logic [10:0]            queue_address [QUEUE_DEPTH];
     context_t               queue_data    [QUEUE_DEPTH];
+    /* verilator lint_on MULTIDRIVEN */
     logic [QUEUE_DEPTH-1:0] queue_valid;
     logic [QUEUE_DEPTH-1:0] queue_tail;
     logic [QUEUE_DEPTH-1:0] queue_last;
