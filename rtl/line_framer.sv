@@ -58,6 +58,24 @@ module line_framer
   assign word_accept = enable && word_valid;
   assign pair_in     = {word_pair[15:0], word_data};
 
+  // Clocks of the search registers
+  logic search_clk;
+  logic pair_clk;
+
+  clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (!rst_n || !enable || word_accept),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (word_accept),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
   // Offset o takes the word that starts o bits before the newest word
   always_comb begin
     for (int o = 0; o < 16; o++) begin
@@ -69,24 +87,22 @@ module line_framer
   end
 
   // Words k to k+3 of the candidate alignment hold F6, F6F6, 2828, 28
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     if (!rst_n || !enable) begin
       chain_one   <= '0;
       chain_two   <= '0;
       chain_three <= '0;
       s1_match    <= '0;
-    end else if (word_accept) begin
-      if (word_gap) begin
-        chain_one   <= '0;
-        chain_two   <= '0;
-        chain_three <= '0;
-        s1_match    <= '0;
-      end else begin
-        chain_one   <= low_a1;
-        chain_two   <= chain_one & both_a1;
-        chain_three <= chain_two & both_a2;
-        s1_match    <= chain_three & high_a2;
-      end
+    end else if (word_gap) begin
+      chain_one   <= '0;
+      chain_two   <= '0;
+      chain_three <= '0;
+      s1_match    <= '0;
+    end else begin
+      chain_one   <= low_a1;
+      chain_two   <= chain_one & both_a1;
+      chain_three <= chain_two & both_a2;
+      s1_match    <= chain_three & high_a2;
     end
   end
 
@@ -100,10 +116,8 @@ module line_framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_accept) begin
-      word_pair <= pair_in;
-    end
+  always_ff @(posedge pair_clk) begin
+    word_pair <= pair_in;
   end
 
   // ==========================================================================
@@ -195,21 +209,28 @@ module line_framer
     end
   end
 
+  logic position_clk;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (!rst_n || !enable || s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
   // Position of the next word; a detection makes this word column 25 of row 0
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (!rst_n || !enable) begin
       row    <= '0;
       column <= '0;
     end else if (detect) begin
       row    <= '0;
       column <= PATTERN_COLUMN + 12'd1;
-    end else if (s1_valid) begin
-      if (last_column) begin
-        column <= '0;
-        row    <= last_row ? 4'd0 : row + 4'd1;
-      end else begin
-        column <= column + 12'd1;
-      end
+    end else if (last_column) begin
+      column <= '0;
+      row    <= last_row ? 4'd0 : row + 4'd1;
+    end else begin
+      column <= column + 12'd1;
     end
   end
 
@@ -285,20 +306,27 @@ module line_framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_aligned        <= word_pair[{1'b0, offset} +: 16];
-      s2_row            <= row;
-      s2_column         <= column;
-      s2_frame_start    <= (row == 4'd0) && (column == 12'd0);
-      s2_frame_end      <= last_row && last_column;
-      s2_scramble_start <= (row == 4'd0) && (column == SOH_COLUMNS);
-      s2_unscrambled    <= (row == 4'd0) && soh_column;
-      s2_b1_check       <= parity_ready && in_frame_next && (row == 4'd1) && (column == 12'd0);
-      s2_b2_check       <= parity_ready && in_frame_next && (row == 4'd4) && (column < 12'd24);
-      s2_b2_skip        <= (row < 4'd3) && soh_column;
-      s2_b2_restart     <= (row == 4'd0) && (column < 12'd24);
-    end
+  logic stage2_clk;
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    s2_aligned        <= word_pair[{1'b0, offset} +: 16];
+    s2_row            <= row;
+    s2_column         <= column;
+    s2_frame_start    <= (row == 4'd0) && (column == 12'd0);
+    s2_frame_end      <= last_row && last_column;
+    s2_scramble_start <= (row == 4'd0) && (column == SOH_COLUMNS);
+    s2_unscrambled    <= (row == 4'd0) && soh_column;
+    s2_b1_check       <= parity_ready && in_frame_next && (row == 4'd1) && (column == 12'd0);
+    s2_b2_check       <= parity_ready && in_frame_next && (row == 4'd4) && (column < 12'd24);
+    s2_b2_skip        <= (row < 4'd3) && soh_column;
+    s2_b2_restart     <= (row == 4'd0) && (column < 12'd24);
   end
 
   // ==========================================================================
@@ -339,14 +367,31 @@ module line_framer
 
   assign b1_word = b1_running ^ s2_aligned[15:8] ^ s2_aligned[7:0];
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      scramble_state <= scramble_sequence[22:16];
-      b1_running     <= s2_frame_end ? 8'h00 : b1_word;
-      if (s2_frame_end) begin
-        b1_expected <= b1_word;
-      end
-    end
+  // Clocks of stage 3 and of the B1 value
+  logic stage3_clk;
+  logic b1_clk;
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  clock_gate u_b1_gate (
+    .clk         (clk),
+    .enable      (s2_valid && s2_frame_end),
+    .test_enable (scan_en),
+    .gated_clk   (b1_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    scramble_state <= scramble_sequence[22:16];
+    b1_running     <= s2_frame_end ? 8'h00 : b1_word;
+  end
+
+  always_ff @(posedge b1_clk) begin
+    b1_expected <= b1_word;
   end
 
   always_ff @(posedge clk) begin
@@ -359,17 +404,15 @@ module line_framer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_data        <= s2_unscrambled ? s2_aligned : s2_aligned ^ scramble_mask;
-      s3_row         <= s2_row;
-      s3_column      <= s2_column;
-      s3_frame_start <= s2_frame_start;
-      s3_b1_check    <= s2_b1_check;
-      s3_b2_check    <= s2_b2_check;
-      s3_b2_skip     <= s2_b2_skip;
-      s3_b2_restart  <= s2_b2_restart;
-    end
+  always_ff @(posedge stage3_clk) begin
+    s3_data        <= s2_unscrambled ? s2_aligned : s2_aligned ^ scramble_mask;
+    s3_row         <= s2_row;
+    s3_column      <= s2_column;
+    s3_frame_start <= s2_frame_start;
+    s3_b1_check    <= s2_b1_check;
+    s3_b2_check    <= s2_b2_check;
+    s3_b2_skip     <= s2_b2_skip;
+    s3_b2_restart  <= s2_b2_restart;
   end
 
   always_comb begin
@@ -405,15 +448,22 @@ module line_framer
   assign b2_difference   = ring_expected[0] ^ s3_data;
   assign b1_difference   = b1_expected ^ s3_data[15:8];
 
-  always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      for (int i = 0; i < 23; i++) begin
-        ring_accumulate[i] <= ring_accumulate[i+1];
-        ring_expected[i]   <= ring_expected[i+1];
-      end
-      ring_accumulate[23] <= accumulate_tail;
-      ring_expected[23]   <= expected_tail;
+  logic ring_clk;
+
+  clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    for (int i = 0; i < 23; i++) begin
+      ring_accumulate[i] <= ring_accumulate[i+1];
+      ring_expected[i]   <= ring_expected[i+1];
     end
+    ring_accumulate[23] <= accumulate_tail;
+    ring_expected[23]   <= expected_tail;
   end
 
   function automatic logic [3:0] ones8(input logic [7:0] bits);
