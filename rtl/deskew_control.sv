@@ -62,19 +62,31 @@ module deskew_control
   logic [15:0] time_low;
   logic [15:0] time_high;
   logic        time_carry;
+  logic        time_high_clk;
 
-  // The upper half steps on a carry registered one cycle ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       time_low   <= '0;
-      time_high  <= '0;
       time_carry <= 1'b0;
     end else begin
       time_low   <= time_low + 16'd1;
       time_carry <= (time_low == 16'hfffe);
-      if (time_carry) begin
-        time_high <= time_high + 16'd1;
-      end
+    end
+  end
+
+  clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (!rst_n || time_carry),
+    .test_enable (scan_en),
+    .gated_clk   (time_high_clk)
+  );
+
+  // The upper half steps on a carry registered one cycle ahead
+  always_ff @(posedge time_high_clk) begin
+    if (!rst_n) begin
+      time_high <= '0;
+    end else begin
+      time_high <= time_high + 16'd1;
     end
   end
 
@@ -166,7 +178,16 @@ module deskew_control
                 (|(reference & (written_end_near | written_start_near)));
   end
 
-  always_ff @(posedge clk) begin
+  logic group_clk;
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (!rst_n || group_release || group_empty),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       group_row    <= '0;
       group_column <= '0;
@@ -177,7 +198,7 @@ module deskew_control
       end else begin
         group_column <= group_column + 12'd1;
       end
-    end else if (group_empty) begin
+    end else begin
       group_row    <= '0;
       group_column <= '0;
     end
@@ -232,6 +253,7 @@ module deskew_control
     logic        solo_release;
     logic        drain_release;
     logic        drained;
+    logic        lane_clear;
     logic        ram_enable;
     logic        ram_write;
     logic [7:0]  ram_address;
@@ -295,15 +317,11 @@ module deskew_control
     assign drain_release = (state == LANE_DRAIN) && drain_tick && (unreleased != 11'd0);
     assign release_word  = !classify_any &&
                            (solo_release || drain_release || (member[lane] && group_release));
+    assign lane_clear    = !rst_n || !lane_enable[lane] || drained;
 
     always_ff @(posedge clk) begin
-      if (!rst_n || !lane_enable[lane] || drained) begin
+      if (lane_clear) begin
         writing                <= 1'b0;
-        write_pointer          <= '0;
-        release_pointer        <= '0;
-        fetch_pointer          <= '0;
-        depth[lane]            <= '0;
-        unreleased             <= '0;
         frame_start_unreleased <= 1'b0;
         frame_start_unfetched  <= 1'b0;
         classify_pending[lane] <= 1'b0;
@@ -314,29 +332,7 @@ module deskew_control
           writing <= 1'b0;
         end
 
-        if (write_word) begin
-          write_pointer <= write_pointer + 10'd1;
-        end
-        if (release_word) begin
-          release_pointer <= release_pointer + 10'd1;
-        end
-        if (fetch) begin
-          fetch_pointer <= fetch_pointer + 10'd1;
-        end
-
-        case ({write_word, fetch})
-          2'b10:   depth[lane] <= depth_up;
-          2'b01:   depth[lane] <= depth_down;
-          default: depth[lane] <= depth[lane];
-        endcase
-        case ({write_word, release_word})
-          2'b10:   unreleased <= unreleased_up;
-          2'b01:   unreleased <= unreleased_down;
-          default: unreleased <= unreleased;
-        endcase
-
         if (frame_start_write) begin
-          frame_start_pointer    <= write_pointer;
           frame_start_unreleased <= 1'b1;
           frame_start_unfetched  <= 1'b1;
         end else begin
@@ -352,21 +348,129 @@ module deskew_control
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (frame_start_write) begin
-        frame_stamp <= core_time;
+    // Pointers and counts
+    logic write_clk;
+    logic release_clk;
+    logic fetch_clk;
+    logic depth_clk;
+    logic unreleased_clk;
+    logic frame_start_clk;
+    logic stamp_clk;
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (lane_clear || write_word),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    clock_gate u_release_gate (
+      .clk         (clk),
+      .enable      (lane_clear || release_word),
+      .test_enable (scan_en),
+      .gated_clk   (release_clk)
+    );
+
+    clock_gate u_fetch_gate (
+      .clk         (clk),
+      .enable      (lane_clear || fetch),
+      .test_enable (scan_en),
+      .gated_clk   (fetch_clk)
+    );
+
+    clock_gate u_depth_gate (
+      .clk         (clk),
+      .enable      (lane_clear || (write_word != fetch)),
+      .test_enable (scan_en),
+      .gated_clk   (depth_clk)
+    );
+
+    clock_gate u_unreleased_gate (
+      .clk         (clk),
+      .enable      (lane_clear || (write_word != release_word)),
+      .test_enable (scan_en),
+      .gated_clk   (unreleased_clk)
+    );
+
+    clock_gate u_frame_start_gate (
+      .clk         (clk),
+      .enable      (frame_start_write && !lane_clear),
+      .test_enable (scan_en),
+      .gated_clk   (frame_start_clk)
+    );
+
+    clock_gate u_stamp_gate (
+      .clk         (clk),
+      .enable      (frame_start_write),
+      .test_enable (scan_en),
+      .gated_clk   (stamp_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (lane_clear) begin
+        write_pointer <= '0;
+      end else begin
+        write_pointer <= write_pointer + 10'd1;
       end
     end
 
+    always_ff @(posedge release_clk) begin
+      if (lane_clear) begin
+        release_pointer <= '0;
+      end else begin
+        release_pointer <= release_pointer + 10'd1;
+      end
+    end
+
+    always_ff @(posedge fetch_clk) begin
+      if (lane_clear) begin
+        fetch_pointer <= '0;
+      end else begin
+        fetch_pointer <= fetch_pointer + 10'd1;
+      end
+    end
+
+    always_ff @(posedge depth_clk) begin
+      if (lane_clear) begin
+        depth[lane] <= '0;
+      end else if (write_word) begin
+        depth[lane] <= depth_up;
+      end else begin
+        depth[lane] <= depth_down;
+      end
+    end
+
+    always_ff @(posedge unreleased_clk) begin
+      if (lane_clear) begin
+        unreleased <= '0;
+      end else if (write_word) begin
+        unreleased <= unreleased_up;
+      end else begin
+        unreleased <= unreleased_down;
+      end
+    end
+
+    always_ff @(posedge frame_start_clk) begin
+      frame_start_pointer <= write_pointer;
+    end
+
+    always_ff @(posedge stamp_clk) begin
+      frame_stamp <= core_time;
+    end
+
     // Pack four words per entry
-    always_ff @(posedge clk) begin
-      if (write_word) begin
-        case (write_pointer[1:0])
-          2'd0:    pack[15:0]  <= word.data;
-          2'd1:    pack[31:16] <= word.data;
-          2'd2:    pack[47:32] <= word.data;
-          default: pack[63:48] <= word.data;
-        endcase
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_pack
+      logic pack_clk;
+
+      clock_gate u_pack_gate (
+        .clk         (clk),
+        .enable      (write_word && (write_pointer[1:0] == 2'(quarter))),
+        .test_enable (scan_en),
+        .gated_clk   (pack_clk)
+      );
+
+      always_ff @(posedge pack_clk) begin
+        pack[16*quarter +: 16] <= word.data;
       end
     end
 
@@ -399,7 +503,6 @@ module deskew_control
       if (!rst_n || !lane_enable[lane]) begin
         state               <= LANE_IDLE;
         out_of_range[lane]  <= 1'b0;
-        catchup             <= '0;
         lane_aligned_event  <= 1'b0;
         lane_range_event    <= 1'b0;
         lane_overflow_event <= 1'b0;
@@ -407,10 +510,6 @@ module deskew_control
         lane_aligned_event  <= 1'b0;
         lane_range_event    <= 1'b0;
         lane_overflow_event <= write_drop;
-
-        if (release_word && (state == LANE_LAG) && lag_counting) begin
-          catchup <= catchup - 12'd1;
-        end
 
         if (writing && (!lane_ok || write_drop)) begin
           state <= LANE_DRAIN;
@@ -434,8 +533,7 @@ module deskew_control
                 end else if (window_ok && (group_zero || (group_row == LAST_ROW))) begin
                   state <= LANE_LEAD;
                 end else if (window_ok && (group_row == 4'd0)) begin
-                  state   <= LANE_LAG;
-                  catchup <= group_column;
+                  state <= LANE_LAG;
                 end else begin
                   state              <= LANE_SOLO;
                   out_of_range[lane] <= 1'b1;
@@ -467,11 +565,49 @@ module deskew_control
     assign out_of_range_event[lane] = lane_range_event;
     assign overflow_event[lane]     = lane_overflow_event;
 
+    // Words that a lagging lane releases alone. The join is the state
+    // machine's own branch into LANE_LAG, taken apart from it so that the
+    // count has its own clock.
+    logic lag_join;
+    logic lag_step;
+    logic catchup_clk;
+
+    assign lag_join = classify_pending[lane] && !(writing && (!lane_ok || write_drop)) &&
+                      (state != LANE_IDLE) && (state != LANE_DRAIN) && !group_empty &&
+                      window_ok && (group_row == 4'd0) && !group_zero;
+    assign lag_step = release_word && (state == LANE_LAG) && lag_counting;
+
+    clock_gate u_catchup_gate (
+      .clk         (clk),
+      .enable      (!rst_n || !lane_enable[lane] || lag_join || lag_step),
+      .test_enable (scan_en),
+      .gated_clk   (catchup_clk)
+    );
+
+    always_ff @(posedge catchup_clk) begin
+      if (!rst_n || !lane_enable[lane]) begin
+        catchup <= '0;
+      end else if (lag_join) begin
+        catchup <= group_column;
+      end else begin
+        catchup <= catchup - 12'd1;
+      end
+    end
+
     // Differential delay, taken at the start of every row
-    always_ff @(posedge clk) begin
+    logic delay_clk;
+
+    clock_gate u_delay_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (state != LANE_ALIGNED) || (group_release && group_row_start)),
+      .test_enable (scan_en),
+      .gated_clk   (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
       if (!rst_n || (state != LANE_ALIGNED)) begin
         differential_delay[lane] <= '0;
-      end else if (group_release && group_row_start) begin
+      end else begin
         differential_delay[lane] <= unreleased[9:0] - 10'd2;
       end
     end
@@ -515,29 +651,61 @@ module deskew_control
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic address_clk;
+    logic pending_clk;
+    logic tag_clk;
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (entry_done || read_go),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (read_go),
+      .test_enable (scan_en),
+      .gated_clk   (pending_clk)
+    );
+
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (read_pending && !lane_clear),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       if (entry_done) begin
         ram_address <= write_pointer[9:2];
-      end else if (read_go) begin
-        ram_address   <= read_entry;
-        pending_entry <= read_entry;
+      end else begin
+        ram_address <= read_entry;
       end
     end
 
+    // read_go already excludes a cycle with entry_done
+    always_ff @(posedge pending_clk) begin
+      pending_entry <= read_entry;
+    end
+
     always_ff @(posedge clk) begin
-      if (!rst_n || !lane_enable[lane] || drained) begin
+      if (lane_clear) begin
         read_pending <= 1'b0;
         tag_valid    <= 1'b0;
       end else begin
         read_pending <= read_go;
         if (read_pending) begin
-          tag       <= pending_entry;
           tag_valid <= 1'b1;
         end
         if (entry_done && (tag == write_pointer[9:2])) begin
           tag_valid <= 1'b0;
         end
       end
+    end
+
+    always_ff @(posedge tag_clk) begin
+      tag <= pending_entry;
     end
 
     sram_deskew u_sram (
@@ -570,24 +738,31 @@ module deskew_control
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (fetch) begin
-        head_data[lane] <= fetch_data;
-        if (frame_start_hit) begin
-          head_row[lane]    <= '0;
+    logic head_clk;
+
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (fetch),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_data[lane] <= fetch_data;
+      if (frame_start_hit) begin
+        head_row[lane]    <= '0;
+        head_column[lane] <= '0;
+        head_stamp[lane]  <= frame_stamp;
+        head_fraction     <= '0;
+      end else begin
+        if (head_column[lane] == LAST_COLUMN) begin
           head_column[lane] <= '0;
-          head_stamp[lane]  <= frame_stamp;
-          head_fraction     <= '0;
+          head_row[lane]    <= (head_row[lane] == LAST_ROW) ? 4'd0 : head_row[lane] + 4'd1;
         end else begin
-          if (head_column[lane] == LAST_COLUMN) begin
-            head_column[lane] <= '0;
-            head_row[lane]    <= (head_row[lane] == LAST_ROW) ? 4'd0 : head_row[lane] + 4'd1;
-          end else begin
-            head_column[lane] <= head_column[lane] + 12'd1;
-          end
-          head_stamp[lane] <= fraction_carry ? stamp_plus_six : stamp_plus_five;
-          head_fraction    <= head_fraction + STAMP_FRACTION;
+          head_column[lane] <= head_column[lane] + 12'd1;
         end
+        head_stamp[lane] <= fraction_carry ? stamp_plus_six : stamp_plus_five;
+        head_fraction    <= head_fraction + STAMP_FRACTION;
       end
     end
 
@@ -604,7 +779,6 @@ module deskew_control
         elastic_seen          <= 1'b0;
         elastic_minimum[lane] <= '0;
         elastic_maximum[lane] <= '0;
-        peak_depth[lane]      <= '0;
       end else begin
         if (restart_extremes[lane] || (!elastic_seen && (occupancy_now != 4'd0))) begin
           elastic_seen          <= (occupancy_now != 4'd0);
@@ -618,9 +792,23 @@ module deskew_control
             elastic_maximum[lane] <= occupancy_now;
           end
         end
-        if (restart_extremes[lane] || (depth_now > peak_depth[lane])) begin
-          peak_depth[lane] <= depth_now;
-        end
+      end
+    end
+
+    logic peak_clk;
+
+    clock_gate u_peak_gate (
+      .clk         (clk),
+      .enable      (!rst_n || restart_extremes[lane] || (depth_now > peak_depth[lane])),
+      .test_enable (scan_en),
+      .gated_clk   (peak_clk)
+    );
+
+    always_ff @(posedge peak_clk) begin
+      if (!rst_n) begin
+        peak_depth[lane] <= '0;
+      end else begin
+        peak_depth[lane] <= depth_now;
       end
     end
 
@@ -669,6 +857,7 @@ module deskew_control
   logic [3:0]  issue_row;
   logic [11:0] issue_column;
   logic [31:0] issue_stamp;
+  logic        issue_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -678,7 +867,14 @@ module deskew_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (|grant),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     for (int l = 0; l < 4; l++) begin
       if (grant[l]) begin
         issue_lane   <= l[1:0];
