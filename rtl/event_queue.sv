@@ -294,10 +294,17 @@ module event_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slow_take) begin
-      slow_hold <= slow_record;
-    end
+  logic slow_clk;
+
+  clock_gate u_slow_gate (
+    .clk         (clk),
+    .enable      (slow_take),
+    .test_enable (scan_en),
+    .gated_clk   (slow_clk)
+  );
+
+  always_ff @(posedge slow_clk) begin
+    slow_hold <= slow_record;
   end
 
   always_ff @(posedge clk) begin
@@ -310,14 +317,21 @@ module event_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (line_load) begin
-      line_record       <= '0;
-      line_record.code  <= 6'd9 - {2'd0, line_bit};
-      line_record.lane  <= line_lane;
-      line_record.tu12  <= TU12_NONE;
-      line_record.stamp <= previous_time;
-    end
+  logic line_clk;
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_record       <= '0;
+    line_record.code  <= 6'd9 - {2'd0, line_bit};
+    line_record.lane  <= line_lane;
+    line_record.tu12  <= TU12_NONE;
+    line_record.stamp <= previous_time;
   end
 
   // ==========================================================================
@@ -362,11 +376,18 @@ module event_queue
       stage_data[bank]  <= bank_data;
     end
 
-    always_ff @(posedge clk) begin
-      for (int slot = 0; slot < ENTRIES; slot++) begin
-        if (stage_write[bank] && (stage_entry[bank] == 3'(slot))) begin
-          memory[bank][slot] <= stage_data[bank];
-        end
+    for (genvar row = 0; row < ENTRIES; row++) begin : g_row
+      logic row_clk;
+
+      clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (stage_write[bank] && (stage_entry[bank] == 3'(row))),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        memory[bank][row] <= stage_data[bank];
       end
     end
   end
@@ -444,17 +465,37 @@ module event_queue
     kept_more = !kept_none && !kept_one;
   end
 
-  always_ff @(posedge clk) begin
+  logic first_clk;
+  logic second_clk;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (kept_none || output_taken),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (kept_none || kept_one || output_taken),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (kept_none) begin
       next_record[0] <= first_record;
-    end else if (output_taken) begin
+    end else begin
       next_record[0] <= next_record[1];
     end
+  end
+
+  always_ff @(posedge second_clk) begin
     if (kept_none) begin
       next_record[1] <= second_record;
     end else if (kept_one) begin
       next_record[1] <= first_record;
-    end else if (output_taken) begin
+    end else begin
       next_record[1] <= fetch_record;
     end
   end
