@@ -216,14 +216,31 @@ module register_port #(
   // ==========================================================================
 
   logic        local_access;
+  logic        scratch_write;
+  logic        scratch_clk;
   logic [31:0] scratch;
 
-  assign local_access = rbus_req && (rbus_addr[15:2] == 14'h0000) && (rbus_addr[1:0] != 2'b11);
+  assign local_access  = rbus_req && (rbus_addr[15:2] == 14'h0000) && (rbus_addr[1:0] != 2'b11);
+  assign scratch_write = local_access && rbus_write && (rbus_addr[1:0] == 2'd2);
+
+  clock_gate u_scratch_gate (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || scratch_write),
+    .test_enable (scan_en),
+    .gated_clk   (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk) begin
+    if (!core_rst_n) begin
+      scratch <= '0;
+    end else begin
+      scratch <= rbus_wdata;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       lane_enable <= 4'hf;
-      scratch     <= '0;
       self_ack    <= 1'b0;
       self_rdata  <= '0;
     end else begin
@@ -233,9 +250,6 @@ module register_port #(
         self_ack <= 1'b1;
         if (rbus_write && (rbus_addr[1:0] == 2'd1)) begin
           lane_enable <= rbus_wdata[3:0];
-        end
-        if (rbus_write && (rbus_addr[1:0] == 2'd2)) begin
-          scratch <= rbus_wdata;
         end
         if (!rbus_write && (rbus_addr[1:0] == 2'd0)) begin
           self_rdata <= DEVICE_ID;
