@@ -66,3 +66,24 @@ equiv_job = sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' \
 run_equiv = $(call equiv_job,$(1),$(2)) && \
   { cd $(2) && eqcheck --config $(1).yaml > $(1).log 2>&1; } || \
   { grep -h Verdict $(2)/$(1).log; exit 1; }
+
+# ============================================================================
+# Equivalence with release 1.0
+# ============================================================================
+
+# run_gated_reference OUT SOURCES: as run_reference, with the kit's clock gate
+# read from its Liberty model, so that the gate stays a cell the checker can
+# take for an enable. Both RTLs tie scan_out low, so no port is removed.
+CLOCK_GATE_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+run_gated_reference = gatesyn ref --top $(TOP) --threads $(THREADS) \
+  --lib $(CLOCK_GATE_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+  -G DEMAP_CHANNELS=$(DEMAP_CHANNELS) -o $(1) $(2)
+
+# equiv_verdict NAME FOLDER: the verdict line of a finished job.
+equiv_verdict = grep -h Verdict $(2)/$(1).log
+
+# equiv_unproved NAME FOLDER: true when the job found a difference or ended
+# without an answer, as a wrong enable in sequential logic often does. A job
+# that refused its inputs or could not run does not count.
+equiv_unproved = grep -E -q 'Verdict: (NOT-EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))' $(2)/$(1).log
