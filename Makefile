@@ -276,6 +276,71 @@ $(EQUIV)/layout.pass: $(EQUIV)/layout.sha | $(LAYOUT)/scan_stitch.odb
 	touch $@
 
 # ============================================================================
+# Equivalence with release 1.0
+# ============================================================================
+
+# The current RTL against that of release 1.0, with scan_en held at 0. The
+# checker takes only a gate netlist as its second design, so both RTLs are
+# proved against one synthesis of the current RTL: the current RTL with the
+# clock gates compared as cells, and the release RTL with each gate read as
+# the enable of its flops. The release RTL is taken from git into the build
+# folder. equiv-release-broken passes only when the release proof fails, by
+# a difference or without an answer, on a copy of the RTL that RELEASE_FAULT
+# edits in RELEASE_FAULT_FILE, by default a gate enable without its
+# word_valid term.
+.PHONY: equiv-release equiv-release-broken
+
+RELEASE_COMMIT     ?= e72e721
+RELEASE_THREADS    ?= 4
+RELEASE_FAULT_FILE ?= line_framer.sv
+RELEASE_FAULT      ?= s/^( *\.enable *)\(word_accept\)/\1(enable)/
+
+$(call stamp,equiv/release,$(RELEASE_COMMIT) $(DEMAP_CHANNELS) $(TOOL_VERSIONS),\
+  $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/equiv_release.yaml.in tools/equiv_release_gated.yaml.in)
+
+# release_designs FOLDER SOURCES: both references, and the netlist with its
+# synthesis stages, below FOLDER/in; then the proof of the netlist against
+# SOURCES.
+define release_designs
+	rm -rf $(1)
+	mkdir -p $(1)/release $(1)/in/synth
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(1)/release
+	$(call run_gated_reference,$(1)/in/release.v,$(1)/release/rtl/ptr_pkg.sv \
+	  $$(ls $(1)/release/rtl/*.sv | grep -v /ptr_pkg.sv)) > $(1)/release_reference.log 2>&1
+	$(call run_gated_reference,$(1)/in/current.v,$(2)) > $(1)/current_reference.log 2>&1
+
+	SYNTH_OUT=$(1)/in/synth SYNTH_TOP=$(TOP) SYNTH_RTL="$(2)" SYNTH_SDC=$(FUNC_SDC) \
+	  $(call run_synth,$(SYNTH_SCRIPT),$(1)/synth.log)
+
+	$(call run_equiv,release_gated,$(1))
+endef
+
+$(EQUIV)/release.pass: THREADS := $(RELEASE_THREADS)
+$(EQUIV)/release.pass: $(EQUIV)/release.sha
+	rm -f $@
+	$(call release_designs,$(EQUIV)/release,$(RTL))
+	$(call run_equiv,release,$(EQUIV)/release)
+	touch $@
+
+equiv-release: $(EQUIV)/release.pass
+	@$(call equiv_verdict,release_gated,$(EQUIV)/release)
+	@$(call equiv_verdict,release,$(EQUIV)/release)
+
+RELEASE_BROKEN := $(EQUIV)/release_broken
+
+equiv-release-broken: THREADS := $(RELEASE_THREADS)
+equiv-release-broken:
+	rm -rf $(RELEASE_BROKEN)/rtl
+	mkdir -p $(RELEASE_BROKEN)/rtl
+	cp $(RTL) $(RELEASE_BROKEN)/rtl/
+	sed -i -E '$(RELEASE_FAULT)' $(RELEASE_BROKEN)/rtl/$(RELEASE_FAULT_FILE)
+	! cmp -s $(RTL_DIR)/$(RELEASE_FAULT_FILE) $(RELEASE_BROKEN)/rtl/$(RELEASE_FAULT_FILE)
+	diff $(RTL_DIR)/$(RELEASE_FAULT_FILE) $(RELEASE_BROKEN)/rtl/$(RELEASE_FAULT_FILE) || true
+	$(call release_designs,$(RELEASE_BROKEN)/proof,$(patsubst $(RTL_DIR)/%,$(RELEASE_BROKEN)/rtl/%,$(RTL)))
+	! ( $(call run_equiv,release,$(RELEASE_BROKEN)/proof) )
+	$(call equiv_unproved,release,$(RELEASE_BROKEN)/proof)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
