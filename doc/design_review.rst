@@ -277,4 +277,49 @@ each one.
      - fixed
      - Power of the workload run by group before and after, in run
        ``release_1_1``.
+   * - 21
+     - Gate enables are timed before the tree with ideal clocks, so the gate
+       and its flip-flops see one edge and the 60 to 90 ps that the gate's
+       earlier clock costs do not show. An enable accepted at the 5% bar of
+       placed timing (-62.5 ps) would end near -120 to -150 ps after the
+       tree. The event FIFO's row enable was feared to be long (ranking five
+       records, adding to the write pointer, decoding 32 rows), and
+       registering it would move the TU-12 record to cycle 9.
+     - serious
+     - Every enable is built from registers with a short decode. The event
+       FIFO's row enable is the registered ``stage_write`` and
+       ``stage_entry`` compared with the row, so the ranking lies a cycle
+       earlier. The layout flow's repair sees the gates' enable checks as
+       timing checks like any other, and each stage reports the worst
+       enable and test enable check with its path.
+     - fixed
+     - Sign-off slack at every corner, gating checks included, and the
+       gating report of the final stage in run ``release_1_1``; ``make
+       latency`` (8 cycles) on the gated RTL.
+   * - 22
+     - The gate adds a stage to every gated clock path. With the SLVT tree
+       of release 1.0 at 269.5 ps and 38.5 ps of skew before routing, a gate
+       delay over 41.5 ps fails the skew limit if the gated sinks are left
+       late, and one over 59.5 ps fails the insertion limit if every other
+       sink is delayed to match. The plan gave no delay for the gate and no
+       trial of the tree.
+     - serious
+     - The gated netlist was built through the tree before release. The
+       tree builder first hung each gate on a root buffer over two to four
+       leaves and delayed the rest of ``core_clk`` to match. Sink clusters
+       of up to 64 pins within 100 um now put the flip-flops of a gate on one
+       leaf buffer, and the gate takes the place of a leaf level.
+     - fixed
+     - ``make clock_check`` on the final stage, every flip-flop and SRAM
+       clock pin behind the gates counted, in run ``release_1_1``.
+   * - 23
+     - The table of release 1.0's power listed internal, switching and
+       leakage power beside the groups, so its rows summed to 101.4 mW, and
+       10% off that sum would have set the goal at 91.3 mW.
+     - minor
+     - The table gives the four groups (macros, sequential, clock network,
+       combinational), which sum to 90.1 mW, and names the kinds of power
+       apart.
+     - fixed
+     - Power by group before and after in run ``release_1_1``.
 
