@@ -6,6 +6,10 @@
 include = "signoff/ptr_analyzer.limits.toml"
 design  = "design.json"
 
+# The gated clocks slow the netlist runs of the bench: the workload run on
+# the final netlist took over the 40 minutes allowed by default.
+patience = 3
+
 # The layout judged; another can be given with -D layout=FOLDER -D stage=NAME
 [vars]
 layout = "build/layout"
