@@ -74,6 +74,16 @@ if {$by_unit} {
 read_rtl -top $top -parameter DEMAP_CHANNELS=$::env(DEMAP_CHANNELS) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Clock gates of the RTL are instances of the kit cell. gatesyn keeps them
+# but drops a gate that is always open, so each is set dont_touch to keep
+# every gate as written. ICG* stays barred above, so no gate is inferred
+# or resized, and OUT-012 names the kept ones.
+set clock_gates [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}]
+if {[llength $clock_gates]} {
+  set_dont_touch $clock_gates
+}
+puts "Clock gates of the RTL: [llength $clock_gates]"
+
 # ============================================================================
 # Results
 # ============================================================================
