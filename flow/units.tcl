@@ -16,6 +16,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set counts {}
 set areas  {}
 set flops  {}
+set gates  {}
 set macro_count 0
 set macro_area  0.0
 foreach inst [$block getInsts] {
@@ -34,7 +35,7 @@ foreach inst [$block getInsts] {
   } else {
     set unit [lindex $parts 0]
   }
-  foreach table {counts flops} {
+  foreach table {counts flops gates} {
     if {![dict exists [set $table] $unit]} {
       dict set $table $unit 0
     }
@@ -46,21 +47,26 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq $flop_cell} {
     dict incr flops $unit
   }
+  if {[string match ICG* [$master getName]]} {
+    dict incr gates $unit
+  }
   dict set areas $unit [expr {[dict get $areas $unit] + $area}]
 }
 
 set file [open $::env(UNITS_REPORT) w]
-puts $file [format "%-28s %8s %8s %12s" unit cells flops area_um2]
+puts $file [format "%-28s %8s %8s %8s %12s" unit cells flops gates area_um2]
 set total_cells 0
 set total_flops 0
+set total_gates 0
 set total_area  0.0
 foreach unit [lsort -dictionary [dict keys $counts]] {
-  puts $file [format "%-28s %8d %8d %12.1f" $unit [dict get $counts $unit] [dict get $flops $unit] \
-    [dict get $areas $unit]]
+  puts $file [format "%-28s %8d %8d %8d %12.1f" $unit [dict get $counts $unit] [dict get $flops $unit] \
+    [dict get $gates $unit] [dict get $areas $unit]]
   incr total_cells [dict get $counts $unit]
   incr total_flops [dict get $flops $unit]
+  incr total_gates [dict get $gates $unit]
   set total_area [expr {$total_area + [dict get $areas $unit]}]
 }
-puts $file [format "%-28s %8d %8d %12.1f" "total cells" $total_cells $total_flops $total_area]
-puts $file [format "%-28s %8d %8s %12.1f" macros $macro_count - $macro_area]
+puts $file [format "%-28s %8d %8d %8d %12.1f" "total cells" $total_cells $total_flops $total_gates $total_area]
+puts $file [format "%-28s %8d %8s %8s %12.1f" macros $macro_count - - $macro_area]
 close $file
