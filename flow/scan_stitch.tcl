@@ -14,27 +14,52 @@ set dbu   [$block getDbUnitsPerMicron]
 # Flops by clock domain
 # ============================================================================
 
-# The port at the root of a clock net, followed back through buffers and
-# inverters.
+# The input that a clock passes through: the clock pin of a clock gate
+# (never its enable or test enable), else the only input of a buffer or
+# inverter.
+proc clock_input {inst} {
+  set first NULL
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+    if {$first eq "NULL"} {
+      set first $iterm
+    }
+  }
+  return $first
+}
+
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# The port at the root of a clock net, followed back through buffers,
+# inverters and clock gates, and the number of gates passed on the way.
 proc clock_port {net} {
+  set gates 0
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gates]
     }
     set next NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal]} {
-            set next [$input getNet]
-            break
-          }
+        set inst [$iterm getInst]
+        set input [clock_input $inst]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
         }
+        incr gates [is_clock_gate $inst]
+        break
       }
     }
     set net $next
   }
-  return ""
+  return [list "" $gates]
 }
 
 proc centre {inst} {
@@ -42,16 +67,20 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Every clock gate opens while scan_en is high, so a flop behind a gate
+# belongs to the domain of the gate's clock and shares its chains.
 set domains {}
+set gated {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_cell} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  lassign [clock_port [[$inst findITerm CLK] getNet]] port gates
   dict lappend domains $port $inst
+  dict incr gated $port [expr {$gates > 0}]
 }
 dict for {port flops} $domains {
-  puts "Scan: [llength $flops] flops on $port"
+  puts "Scan: [llength $flops] flops on $port, [dict get $gated $port] behind clock gates"
 }
 
 # ============================================================================
@@ -236,7 +265,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
   $buffer setPlacementStatus PLACED
 
-  set clock [clock_port [[[lindex $order 0] findITerm CLK] getNet]]
+  set clock [lindex [clock_port [[[lindex $order 0] findITerm CLK] getNet]] 0]
   puts $report [format "%-6d %-9s %6d  %-40s %s" $chain $clock [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
@@ -300,14 +329,45 @@ proc build_level {iterms limit master prefix} {
   return $inputs
 }
 
-set loads {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_cell} {
-    lappend loads [$inst findITerm SE]
-  }
+# The loads are the scan flops and the test enables of the clock gates.
+# Synthesis may have buffered the gates' share of the net, so its buffers
+# are passed and removed, and the tree below is built over every load.
+proc is_buffer {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  expr {[llength $cell] == 1 && [get_property $cell is_buffer]}
 }
+
 set root [[$block findBTerm scan_en] getNet]
 $root setDoNotTouch 0
+set loads {}
+set old_buffers {}
+set queue [list $root]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend old_buffers $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+set gate_pins 0
+foreach iterm $loads {
+  incr gate_pins [is_clock_gate [$iterm getInst]]
+}
 
 set level 0
 set inputs [build_level $loads 24 BUFx4_ASAP7_75t_L scan_en_leaf]
@@ -328,7 +388,8 @@ foreach iterm $inputs {
   $iterm connect $trunk
 }
 $root setDoNotTouch 0
-puts "Scan: scan_en drives [llength $loads] flops through [expr {$level + 2}] buffer levels"
+puts "Scan: scan_en drives [llength $loads] pins ($gate_pins clock gates) through\
+  [expr {$level + 2}] buffer levels, [llength $old_buffers] buffers of synthesis removed"
 
 global_connect
 save_stage
