@@ -340,14 +340,25 @@ latency: $(BUILD)/latency/simulation
 # taps and decaps. SCAN_BREAK="CHAIN LINK" swaps the scan inputs of flops
 # LINK and LINK+1 of one chain in the simulated copy, and make scan then
 # fails on that chain. scan-broken passes only when the check catches the
-# break of SCAN_BROKEN_LINK on exactly that chain.
-.PHONY: scan scan-broken
+# break of SCAN_BROKEN_LINK on exactly that chain. Before the shift, the
+# kit's clock gate is run alone in each flavour of the cell models: closed,
+# opened by SE and by ENA, and without a glitch when ENA moves while the
+# clock is high. scan-gate-broken runs it on models whose LVT gate ignores
+# SE and passes only when the check fails on that gate.
+.PHONY: scan scan-broken scan-gate-broken
 
 SCAN_STAGE       ?= scan_stitch
 SCAN             := $(BUILD)/scan/$(SCAN_STAGE)
 SCAN_BREAK       ?=
 SCAN_BROKEN_LINK ?= 5 1000
 SCAN_THREADS     ?= 4
+
+# gate_model MODELS FOLDER: the clock gate test on a file of cell models.
+define gate_model
+	printf '%s\n' $(1) tests/scan/clock_gate_tb.sv > $(2)/gate.f
+	$(call run_netlist_sim,clock_gate_tb,$(2)/gate.f,1) > $(2)/gate.log 2>&1 || true
+	grep -E "^(PASS|FAIL) clock_gate" $(2)/gate.log
+endef
 
 # scan_shift FOLDER BREAK: netlist, chain table and run log in FOLDER. The
 # stitching report gives the chains of every later stage too.
@@ -357,6 +368,8 @@ define scan_shift
 	  SCAN_TABLE=$(1)/chains.txt SCAN_NETLIST=$(1)/netlist.v SCAN_BREAK="$(2)" \
 	  $(call run_pnr,tests/scan/scan_netlist.tcl,$(1)/netlist.log) || { grep -h "Error" $(1)/netlist.log; exit 1; }
 	python3 tests/scan/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(1)/cells.v
+	$(call gate_model,$(1)/cells.v,$(1))
+	grep -q "^PASS clock_gate" $(1)/gate.log
 	printf '%s\n' $(1)/cells.v $(MACRO_MODELS) $(1)/netlist.v tests/scan/scan_shift_tb.sv > $(1)/files.f
 	$(call run_netlist_sim,scan_shift_tb,$(1)/files.f,$(SCAN_THREADS)) +chains=$(1)/chains.txt \
 	  > $(1)/shift.log 2>&1 || true
@@ -371,6 +384,15 @@ scan-broken: | $(LAYOUT)/$(SCAN_STAGE).odb
 	$(call scan_shift,$(SCAN)/broken,$(SCAN_BROKEN_LINK))
 	grep -q "^15 passed, 1 failed" $(SCAN)/broken/shift.log
 	grep -q "^FAIL chain $(word 1,$(SCAN_BROKEN_LINK)) " $(SCAN)/broken/shift.log
+
+scan-gate-broken:
+	mkdir -p $(BUILD)/scan/gate_broken
+	python3 tests/scan/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(BUILD)/scan/gate_broken/cells.v
+	sed -i '/^module ICGx1_ASAP7_75t_L /,/^endmodule/ s/or (int_fwire_test, delayed_ENA, delayed_SE);/buf (int_fwire_test, delayed_ENA);/' \
+	  $(BUILD)/scan/gate_broken/cells.v
+	$(call gate_model,$(BUILD)/scan/gate_broken/cells.v,$(BUILD)/scan/gate_broken)
+	! grep -q "^PASS clock_gate" $(BUILD)/scan/gate_broken/gate.log
+	grep -q "^FAIL clock_gate test enable on ICGx1_ASAP7_75t_L:" $(BUILD)/scan/gate_broken/gate.log
 
 # ============================================================================
 # Control outputs after reset

@@ -124,6 +124,31 @@ proc trace_chain {chain} {
   error "Scan: chain $chain stops at an unconnected QN after [llength $flops] flops"
 }
 
+# Whether a flop's clock passes a clock gate on its way from the port.
+proc behind_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL" && ![llength [$net getBTerms]]} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          set next [$input getNet]
+        }
+      }
+      break
+    }
+    set net $next
+  }
+  return 0
+}
+
 set chains {}
 set total_buffers 0
 set total_inverters 0
@@ -151,6 +176,7 @@ while {[gets $report line] >= 0} {
 close $report
 
 set table [open $::env(SCAN_TABLE) w]
+set total_gated 0
 dict for {chain entry} $chains {
   lassign $entry flops buffers inverters
   if {![dict exists $reported $chain]} {
@@ -169,12 +195,17 @@ dict for {chain entry} $chains {
   # together are odd.
   set inverting [expr {($length + $inverters) % 2}]
   puts $table [format "%2d %-9s %5d %d" $chain $clock $length $inverting]
-  puts [format "Scan: chain %2d %-9s %5d flops, %4d buffers, %3d inverters" \
-    $chain $clock $length $buffers $inverters]
+  set gated 0
+  foreach flop $flops {
+    incr gated [behind_gate $flop]
+  }
+  incr total_gated $gated
+  puts [format "Scan: chain %2d %-9s %5d flops, %4d behind clock gates, %4d buffers, %3d inverters" \
+    $chain $clock $length $gated $buffers $inverters]
 }
 close $table
 puts "Scan: 16 chains traced through $total_buffers buffers and $total_inverters inverters,\
-  lengths agree with the stitching report"
+  $total_gated flops behind clock gates, lengths agree with the stitching report"
 
 # ============================================================================
 # Broken link
