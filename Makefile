@@ -248,8 +248,12 @@ $(PICTURES)/layout.png: $(PICTURES)/inputs.sha | $(LAYOUT)/detail_place.odb
 # Two proofs that chain: the RTL against the synthesized netlist, matched
 # through the synthesis stages, then that netlist against the stitched one,
 # flop by flop with scan_en held 0. Both leave scan_out out.
+# The RTL instantiates the kit's clock gate, so the reference reads the
+# model of it that the RTL runs take.
+EQUIV_MODELS := tests/models/clock_gate_cell.sv
+
 $(call stamp,equiv/synth,$(TOOL_VERSIONS),$(SYNTH)/inputs.sha flow/settings.tcl \
-  flow/equiv_netlist.tcl tools/equiv_synth.yaml.in)
+  flow/equiv_netlist.tcl tools/equiv_synth.yaml.in $(EQUIV_MODELS))
 $(call stamp,equiv/layout,$(TOOL_VERSIONS),$(LAYOUT)/scan_stitch.sha flow/settings.tcl \
   flow/equiv_netlist.tcl tools/equiv_layout.yaml.in)
 
@@ -258,7 +262,7 @@ equiv: $(EQUIV)/synth.pass $(EQUIV)/layout.pass
 $(EQUIV)/synth.pass: $(EQUIV)/synth.sha | $(SYNTH)/$(TOP).v
 	rm -rf $(EQUIV)/synth $@
 	mkdir -p $(EQUIV)/synth/in
-	$(call run_reference,$(EQUIV)/synth/in/reference.v,scan_out,$(RTL)) > $(EQUIV)/synth/reference.log 2>&1
+	$(call run_reference,$(EQUIV)/synth/in/reference.v,scan_out,$(RTL) $(EQUIV_MODELS)) > $(EQUIV)/synth/reference.log 2>&1
 	cp -r $(SYNTH)/stages $(EQUIV)/synth/in/stages
 	STAGE_INPUT=$(SYNTH)/$(TOP).v EQUIV_NETLIST=$(EQUIV)/synth/in/netlist.v \
 	  $(call run_pnr,flow/equiv_netlist.tcl,$(EQUIV)/synth/netlist.log)
