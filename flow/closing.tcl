@@ -49,7 +49,7 @@ proc set_clock_wires {} {
 }
 
 # ============================================================================
-# Clock arrivals
+# Macros and clock gates on the clocks
 # ============================================================================
 
 # Clock pins of the macros, which the timer does not always count among the
@@ -70,48 +70,140 @@ proc macro_clock_pins {} {
   return $pins
 }
 
-# One line per clock: late arrivals at the slow corner over its register and
-# macro clock pins, the largest being the insertion delay and the spread the
-# skew.
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_gate $inst]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# Ids of the nets behind every clock gate, through the tree's buffers and
+# inverters below it.
+proc gated_nets {} {
+  set seen {}
+  set queue {}
+  foreach gate [clock_gates] {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend queue $net
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $seen
+}
+
+# ============================================================================
+# Clock arrivals
+# ============================================================================
+
+# One line per clock: late arrivals at the slow corner over its flop and
+# macro clock pins, gated ones included, the largest being the insertion
+# delay and the spread the skew. A gate's own clock pin is no sink: it is
+# clocked ahead of its flops by design, so its arrivals are listed apart and
+# count in neither figure. A sink that the clock does not reach is counted
+# as unmeasured, as happens to gated flops when a gate is held open.
 proc measure_clock_trees {report} {
-  set lines [list [format "%-5s %-40s %6s %6s %8s %8s %9s %10s %10s" \
-    kind name sinks macros min_ps max_ps spread_ps macro_min macro_max]]
+  set columns {kind name sinks macros gated min_ps max_ps spread_ps macro_min macro_max
+    gated_min gated_max gates gate_min gate_max unmeasured}
+  set layout "%-5s %-40s %6s %6s %6s %8s %8s %9s %10s %10s %10s %10s %6s %9s %9s %10s"
+  set lines [list [format $layout {*}$columns]]
 
   set macro_pins [lmap iterm [macro_clock_pins] {sta::db_to_sta_pin $iterm}]
+  set behind_gates [gated_nets]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    set arrivals {}
-    set macro_arrivals {}
-    set pins [all_registers -clock $clock -clock_pins]
+    set pins {}
+    set gate_pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[is_clock_gate [[sta::sta_to_db_pin $pin] getInst]]} {
+        lappend gate_pins $pin
+      } else {
+        lappend pins $pin
+      }
+    }
     foreach pin $macro_pins {
       if {$clock in [lmap found [get_property $pin clocks] {get_name $found}] && $pin ni $pins} {
         lappend pins $pin
       }
     }
+    foreach gate [clock_gates] {
+      set pin [sta::db_to_sta_pin [$gate findITerm CLK]]
+      if {$pin ni $gate_pins && $clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+        lappend gate_pins $pin
+      }
+    }
+
+    set arrivals {}
+    set macro_arrivals {}
+    set gated_arrivals {}
+    set unmeasured 0
     foreach pin $pins {
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        incr unmeasured
         continue
       }
       lappend arrivals $arrival
-      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
         lappend macro_arrivals $arrival
       }
+      if {[dict exists $behind_gates [[$iterm getNet] getId]]} {
+        lappend gated_arrivals $arrival
+      }
     }
-    if {![llength $arrivals]} {
-      lappend lines [format "%-5s %-40s %6d %6d %8s %8s %9s %10s %10s" clock $clock 0 0 - - - - -]
-      continue
+    set gate_arrivals {}
+    foreach pin $gate_pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+        lappend gate_arrivals $arrival
+      }
     }
-    set low  [tcl::mathfunc::min {*}$arrivals]
-    set high [tcl::mathfunc::max {*}$arrivals]
-    set macro_low  -
-    set macro_high -
-    if {[llength $macro_arrivals]} {
-      set macro_low  [format %.1f [tcl::mathfunc::min {*}$macro_arrivals]]
-      set macro_high [format %.1f [tcl::mathfunc::max {*}$macro_arrivals]]
+
+    set figures {}
+    foreach list {arrivals macro_arrivals gated_arrivals gate_arrivals} {
+      if {[llength [set $list]]} {
+        lappend figures [format %.1f [tcl::mathfunc::min {*}[set $list]]] \
+          [format %.1f [tcl::mathfunc::max {*}[set $list]]]
+      } else {
+        lappend figures - -
+      }
     }
-    lappend lines [format "%-5s %-40s %6d %6d %8.1f %8.1f %9.1f %10s %10s" clock $clock \
-      [llength $arrivals] [llength $macro_arrivals] $low $high [expr {$high - $low}] \
-      $macro_low $macro_high]
+    lassign $figures low high macro_low macro_high gated_low gated_high gate_low gate_high
+    set spread -
+    if {[llength $arrivals]} {
+      set spread [format %.1f [expr {$high - $low}]]
+    }
+    lappend lines [format $layout clock $clock [llength $arrivals] [llength $macro_arrivals] \
+      [llength $gated_arrivals] $low $high $spread $macro_low $macro_high $gated_low $gated_high \
+      [llength $gate_pins] $gate_low $gate_high $unmeasured]
   }
 
   set text [join $lines \n]
@@ -174,6 +266,7 @@ proc report_closing {stage} {
   }
   lappend lines "" [format "cells %d, cell area %.1f um2, SLVT %d (%.1f %%)" \
     $cells $area $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+  lappend lines [format "clock gates %d" [llength [clock_gates]]]
 
   set text [join $lines \n]
   puts "Timing after $stage\n$text"

@@ -60,6 +60,9 @@ def main():
         shown = "-" if value is None else f"{value:.1f}"
         print(f"{kind:5} {name:40} {sinks:>6} {figure:>10} {shown:>9} {limit:>9.1f}  {verdict}")
 
+    # Flops behind clock gates count in both figures. A gate's own clock pin
+    # is no sink and is shown apart. A sink that the clock does not reach
+    # (a gate held open by a constant, for one) fails the clock.
     for clock in CLOCKS:
         row = rows.get(("clock", clock), {})
         sinks = row.get("sinks", "0")
@@ -68,9 +71,17 @@ def main():
               number(row["max_ps"]) if measured else None, args.max_insertion)
         judge("clock", clock, sinks, "skew",
               number(row["spread_ps"]) if measured else None, args.max_skew)
+        unmeasured = number(row.get("unmeasured", "")) if row else None
+        judge("clock", clock, sinks, "unreached", unmeasured, 0.0)
         if measured and row["macros"] != "0":
             print(f"{'':5} {'':40} {row['macros']:>6} {'srams':>10} "
                   f"{row['macro_min']} to {row['macro_max']} ps, counted in the figures above")
+        if measured and row.get("gated", "0") != "0":
+            print(f"{'':5} {'':40} {row['gated']:>6} {'gated':>10} "
+                  f"{row['gated_min']} to {row['gated_max']} ps, counted in the figures above")
+        if row and row.get("gates", "0") != "0":
+            print(f"{'':5} {'':40} {row['gates']:>6} {'gates':>10} "
+                  f"{row['gate_min']} to {row['gate_max']} ps at their clock pins, not counted")
 
     if failures:
         print(f"FAIL {failures} figures over their limits or not measured")
