@@ -41,7 +41,9 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}$cts_opt
 # ============================================================================
 
 # Nets below ROOT that drive register clock pins, found through the tree's
-# buffers and any cell that is no register.
+# buffers and any cell that is no register. The search stops at clock gates,
+# since an SRAM hung behind one would be clocked only while that gate is
+# open, and a net that drives gates alone is no leaf.
 proc leaf_nets {root} {
   set leaves {}
   set queue [list $root]
@@ -50,7 +52,7 @@ proc leaf_nets {root} {
     set queue [lassign $queue net]
     set leaf 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      if {![$iterm isInputSignal] || [is_clock_gate [$iterm getInst]]} {
         continue
       }
       if {[get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
@@ -133,6 +135,14 @@ foreach entry $sram_pins {
   puts [format "Clock tree: %s driven from %s, beside %s" $pin_name [$parent getName] \
     [[$best getInst] getName]]
   incr index
+}
+
+set behind_gates [gated_nets]
+foreach entry $sram_pins {
+  set iterm [lindex $entry 0]
+  if {[dict exists $behind_gates [[$iterm getNet] getId]]} {
+    error "Clock tree: [[$iterm getInst] getName] is clocked behind a clock gate"
+  }
 }
 
 detailed_placement
