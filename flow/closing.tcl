@@ -214,6 +214,57 @@ proc measure_clock_trees {report} {
 }
 
 # ============================================================================
+# Clock gating checks
+# ============================================================================
+
+# The setup and hold checks of every gate's enable (ENA) and test enable
+# (SE) against its clock pin, which the libraries give as ordinary timing
+# checks: the worst of each with its start point, and the full path of each.
+proc report_gating_checks {stage} {
+  set gates [clock_gates]
+  set layout "%-10s %-5s %-6s %10s  %-50s %s"
+  set lines [list "Clock gating checks after $stage, [llength $gates] gates" \
+    [format $layout pin check corner slack_ps gate start]]
+  set worst {}
+  foreach pin_name {ENA SE} {
+    set pins [get_pins -quiet [lmap gate $gates {format "%s/%s" [$gate getName] $pin_name}]]
+    foreach {check delay corners} {setup max slow hold min {slow fast}} {
+      foreach corner $corners {
+        set found [find_timing_paths -to $pins -path_delay $delay -corner $corner \
+          -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $pins] || ![llength $found]} {
+          lappend lines [format $layout $pin_name $check $corner - - -]
+          continue
+        }
+        set path [lindex $found 0]
+        foreach candidate $found {
+          if {[$candidate slack] < [$path slack]} {
+            set path $candidate
+          }
+        }
+        set endpoint [get_full_name [get_property $path endpoint]]
+        lappend lines [format $layout $pin_name $check $corner \
+          [format %.1f [sta::time_sta_ui [$path slack]]] \
+          [file dirname $endpoint] [get_full_name [get_property $path startpoint]]]
+        lappend worst [list $endpoint $delay $corner]
+      }
+    }
+  }
+
+  set text [join $lines \n]
+  puts $text
+  set report $::env(STAGE_OUTPUT).gating.rpt
+  set file [open $report w]
+  puts $file $text
+  close $file
+  foreach entry $worst {
+    lassign $entry endpoint delay corner
+    report_checks -to [get_pins $endpoint] -path_delay $delay -corner $corner \
+      -fields {fanout cap slew} -digits 1 >> $report
+  }
+}
+
+# ============================================================================
 # Timing, cells and area
 # ============================================================================
 
@@ -280,4 +331,5 @@ proc report_closing {stage} {
   report_checks -path_delay min -group_path_count 2 -fields {fanout cap slew} -digits 1 >> $report
   report_clock_skew >> $report
   report_clock_latency >> $report
+  report_gating_checks $stage
 }
