@@ -34,7 +34,13 @@ estimate_parasitics -placement
 # SLVT buffers keep the insertion delay of core_clk, which spans the whole
 # core, under its limit with room for routing.
 set clock_buffer BUFx12_ASAP7_75t_SL
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}$cts_options
+
+# A gate's flops (32 in the median gate, within 21 um) fit one leaf of up
+# to 64 pins, so that the subtree below a gate is one buffer deep. With the
+# default clusters each gate got a root buffer over two to four leaves, and
+# the rest of the tree was delayed to match.
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+  -sink_clustering_size 64 -sink_clustering_max_diameter 100 {*}$cts_options
 
 # ============================================================================
 # SRAM clock pins beside the nearest leaf
