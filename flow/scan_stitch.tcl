@@ -277,7 +277,7 @@ close $report
 
 # The scan flops are split in halves across the longer side of their box
 # until each group has 24 or fewer, and a BUFx4 at the centre of each group
-# drives it. Upper levels of BUFx8 join up to 12 buffers each until one
+# drives it. Upper levels of BUFx12f join up to 12 buffers each until one
 # level is small enough for a root buffer at the pin. The placer left
 # scan_en whole for this. The leaves stay as built; the upper levels are
 # left to repair, which sizes them and buffers their long wires.
