@@ -217,6 +217,75 @@ proc measure_clock_trees {report} {
 # Clock gating checks
 # ============================================================================
 
+# Each gate against the flops behind it: their count, the buffers of its
+# subtree, and how far the gate stands from their centre and from the
+# farthest of them.
+proc gate_placement_lines {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set rows {}
+  set buffers 0
+  foreach gate [clock_gates] {
+    lassign [lrange [[$gate findITerm CLK] getAvgXY] 1 2] gate_x gate_y
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    set flops {}
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+          lappend flops [lrange [$iterm getAvgXY] 1 2]
+        } elseif {![is_clock_gate $inst]} {
+          incr buffers
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend queue [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if {![llength $flops]} {
+      lappend rows [list [$gate getName] 0 0.0 0.0]
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set far 0.0
+    foreach point $flops {
+      lassign $point x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set far [expr {max($far, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu))}]
+    }
+    set count [llength $flops]
+    set centre [expr {(abs($sum_x / $count - $gate_x) + abs($sum_y / $count - $gate_y)) / double($dbu)}]
+    lappend rows [list [$gate getName] $count $centre $far]
+  }
+  if {![llength $rows]} {
+    return {}
+  }
+
+  set counts [lsort -integer [lmap row $rows {lindex $row 1}]]
+  set by_centre [lsort -real -index 2 $rows]
+  set by_far [lsort -real -index 3 $rows]
+  set middle [expr {[llength $rows] / 2}]
+  set empty [llength [lsearch -all -exact $counts 0]]
+  return [list \
+    [format "flops behind gates %d, per gate %d to %d (median %d), gates without flops %d,\
+      buffers below gates %d" [::tcl::mathop::+ {*}$counts] [lindex $counts 0] [lindex $counts end] \
+      [lindex $counts $middle] $empty $buffers] \
+    [format "gate to the centre of its flops: median %.1f um, worst %.1f um (%s)" \
+      [lindex $by_centre $middle 2] [lindex $by_centre end 2] [lindex $by_centre end 0]] \
+    [format "gate to its farthest flop: median %.1f um, worst %.1f um (%s)" \
+      [lindex $by_far $middle 3] [lindex $by_far end 3] [lindex $by_far end 0]]]
+}
+
 # The setup and hold checks of every gate's enable (ENA) and test enable
 # (SE) against its clock pin, which the libraries give as ordinary timing
 # checks: the worst of each with its start point, and the full path of each.
@@ -251,6 +320,7 @@ proc report_gating_checks {stage} {
     }
   }
 
+  lappend lines "" {*}[gate_placement_lines] ""
   set text [join $lines \n]
   puts $text
   set report $::env(STAGE_OUTPUT).gating.rpt
