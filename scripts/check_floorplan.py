@@ -326,7 +326,7 @@ def check_chains(design):
     loads = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
-            if pin in ("QN", "Q", "Y"):
+            if pin in ("QN", "Q", "Y", "GCLK"):
                 drivers[net] = (instance, pin)
             loads.setdefault(net, []).append((instance, pin))
     pin_net = {}
@@ -335,6 +335,8 @@ def check_chains(design):
             pin_net[(instance, pin)] = net
     masters = {name: master for name, (master, _) in design["components"].items()}
 
+    # A clock is followed back through buffers and through the clock pin of
+    # each clock gate, so gated flops count in their gate's domain.
     def clock_of(instance):
         net = pin_net.get((instance, "CLK"))
         seen = 0
@@ -345,7 +347,7 @@ def check_chains(design):
             driver = drivers.get(net)
             if not driver:
                 return net
-            net = pin_net.get((driver[0], "A"))
+            net = pin_net.get((driver[0], "CLK" if driver[1] == "GCLK" else "A"))
         return None
 
     chains = {}
