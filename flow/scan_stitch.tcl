@@ -140,21 +140,22 @@ proc chain_order {flops} {
   concat [walk [lrange $sorted 0 $half-1] 1] [walk [lrange $sorted $half end] 0]
 }
 
-# A chain must not end on the first stage of a synchronizer, so such a flop
-# trades places with the last flop of the chain that is none.
-proc safe_end {chain} {
-  set last [expr {[llength $chain] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match *stage1* [[lindex $chain $index] getName]]} {
+# The walk can leave a chain's ends anywhere along the arc of its innermost
+# band, so the flop nearest the scan pins is taken to the start and the
+# nearest one that is no synchronizer's first stage to the end. A first
+# stage must drive only its second stage, so no chain ends on one.
+proc near_ends {chain} {
+  set ranked [lmap entry [lsort -real -index 2 [lmap flop $chain {polar $flop}]] {lindex $entry 0}]
+  set last {}
+  foreach flop $ranked {
+    if {![string match *stage1* [$flop getName]]} {
+      set last $flop
       break
     }
   }
-  if {$index >= 0 && $index != $last} {
-    set keep [lindex $chain $index]
-    set chain [lreplace $chain $index $index [lindex $chain $last]]
-    set chain [lreplace $chain $last $last $keep]
-  }
-  return $chain
+  set first [lindex [lsearch -all -inline -not -exact $ranked $last] 0]
+  set middle [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $chain $last] $first]
+  concat [list $first] $middle [list $last]
 }
 
 # ============================================================================
@@ -235,7 +236,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     puts "Scan: chain $chain has no flops"
     continue
   }
-  set order [safe_end [chain_order [dict get $chains $chain]]]
+  set order [near_ends [chain_order [dict get $chains $chain]]]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
