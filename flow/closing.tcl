@@ -286,6 +286,40 @@ proc gate_placement_lines {} {
       [lindex $by_far $middle 3] [lindex $by_far end 3] [lindex $by_far end 0]]]
 }
 
+# Gates whose test enable scan_en reaches through buffers and inverters.
+proc gates_on_scan_enable {} {
+  set block [ord::get_db_block]
+  set reached 0
+  set seen {}
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_gate $inst]} {
+        incr reached [expr {[[$iterm getMTerm] getName] eq "SE"}]
+        continue
+      }
+      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $reached
+}
+
 # The setup and hold checks of every gate's enable (ENA) and test enable
 # (SE) against its clock pin, which the libraries give as ordinary timing
 # checks: the worst of each with its start point, and the full path of each.
@@ -320,7 +354,8 @@ proc report_gating_checks {stage} {
     }
   }
 
-  lappend lines "" {*}[gate_placement_lines] ""
+  lappend lines "" [format "test enables reached from scan_en through buffers and inverters: %d of %d" \
+    [gates_on_scan_enable] [llength $gates]] {*}[gate_placement_lines] ""
   set text [join $lines \n]
   puts $text
   set report $::env(STAGE_OUTPUT).gating.rpt
