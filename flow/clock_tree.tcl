@@ -32,14 +32,19 @@ puts "Clock tree: [llength $sram_pins] SRAM clock pins taken off their clocks"
 estimate_parasitics -placement
 
 # SLVT buffers keep the insertion delay of core_clk, which spans the whole
-# core, under its limit with room for routing.
+# core, under its limit with room for routing. The leaves are BUFx12, and
+# the levels above them BUFx16f: a gated branch is a gate and a leaf deeper
+# than a free one, and the rest of the tree is delayed to match it, so the
+# long wires of the upper levels need the stronger buffer to keep core_clk
+# near the latency of release 1.0.
 set clock_buffer BUFx12_ASAP7_75t_SL
+set tree_buffer  BUFx16f_ASAP7_75t_SL
 
 # A gate's flops (32 in the median gate, within 21 um) fit one leaf of up
 # to 64 pins, so that the subtree below a gate is one buffer deep. With the
-# default clusters each gate got a root buffer over two to four leaves, and
-# the rest of the tree was delayed to match.
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
+# default clusters each gate got a root buffer over two to four leaves.
+clock_tree_synthesis -buf_list [list $clock_buffer $tree_buffer] -root_buf $tree_buffer \
+  -tree_buf $tree_buffer -sink_clustering_buffer $clock_buffer \
   -sink_clustering_size 64 -sink_clustering_max_diameter 100 {*}$cts_options
 
 # ============================================================================
