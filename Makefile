@@ -247,9 +247,9 @@ $(PICTURES)/layout.png: $(PICTURES)/inputs.sha | $(LAYOUT)/detail_place.odb
 
 # Two proofs that chain: the RTL against the synthesized netlist, matched
 # through the synthesis stages, then that netlist against the stitched one,
-# flop by flop with scan_en held 0. Both leave scan_out out.
-# The RTL instantiates the kit's clock gate, so the reference reads the
-# model of it that the RTL runs take.
+# flop by flop with scan_en held 0. Both leave scan_out out. The RTL
+# instantiates the kit's clock gate, so the reference reads the model of it
+# that the RTL runs take.
 EQUIV_MODELS := tests/models/clock_gate_cell.sv
 
 $(call stamp,equiv/synth,$(TOOL_VERSIONS),$(SYNTH)/inputs.sha flow/settings.tcl \
