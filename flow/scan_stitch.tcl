@@ -100,21 +100,51 @@ foreach name $scan_ports {
   set origin_y [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $scan_ports]}]
 }
 
-proc polar {inst} {
+# Flops behind one clock gate stay together in a chain, so that neighbours
+# mostly share a leaf of the tree. On the gated RTL a link between the flops
+# of two gates took nearly one hold buffer on average, a link within a leaf
+# none. A unit is the flops of one gated clock net, or a single flop on the
+# clock port's own net.
+proc units_of {flops} {
+  set units {}
+  set gated {}
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    if {[llength [$net getBTerms]]} {
+      lappend units [list $flop]
+    } else {
+      dict lappend gated [$net getName] $flop
+    }
+  }
+  concat $units [dict values $gated]
+}
+
+# A unit with its angle and distance from the scan pins, at its centre.
+proc polar {unit} {
   global origin_x origin_y
-  lassign [centre $inst] x y
-  list $inst [expr {atan2($y - $origin_y, $x - $origin_x)}] [expr {hypot($x - $origin_x, $y - $origin_y)}]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $unit {
+    lassign [centre $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $unit]}]
+  set y [expr {$sum_y / [llength $unit]}]
+  list $unit [expr {atan2($y - $origin_y, $x - $origin_x)}] [expr {hypot($x - $origin_x, $y - $origin_y)}]
 }
 
-proc by_angle {flops} {
-  lmap entry [lsort -real -index 1 [lmap flop $flops {polar $flop}]] {lindex $entry 0}
+proc by_angle {units} {
+  lmap entry [lsort -real -index 1 [lmap unit $units {polar $unit}]] {lindex $entry 0}
 }
 
-proc walk {flops outwards} {
+# The flops of UNITS in walking order. A unit of several flops is walked
+# the same way, each of its flops a unit of one.
+proc walk {units outwards} {
   global dbu
   set band [expr {8.0 * $dbu}]
   set bands {}
-  foreach entry [lmap flop $flops {polar $flop}] {
+  foreach entry [lmap unit $units {polar $unit}] {
     dict lappend bands [expr {int([lindex $entry 2] / $band)}] $entry
   }
   set order {}
@@ -128,16 +158,27 @@ proc walk {flops outwards} {
     if {$turn % 2} {
       set entries [lreverse $entries]
     }
-    lappend order {*}[lmap entry $entries {lindex $entry 0}]
+    foreach entry $entries {
+      set unit [lindex $entry 0]
+      if {[llength $unit] == 1} {
+        lappend order [lindex $unit 0]
+      } else {
+        lappend order {*}[walk $unit $outwards]
+      }
+    }
     incr turn
   }
   return $order
 }
 
 proc chain_order {flops} {
-  set sorted [by_angle $flops]
-  set half [expr {[llength $sorted] / 2}]
-  concat [walk [lrange $sorted 0 $half-1] 1] [walk [lrange $sorted $half end] 0]
+  set sorted [by_angle [units_of $flops]]
+  set half [expr {[llength $flops] / 2}]
+  set count 0
+  for {set split 0} {$split < [llength $sorted] && $count < $half} {incr split} {
+    incr count [llength [lindex $sorted $split]]
+  }
+  concat [walk [lrange $sorted 0 $split-1] 1] [walk [lrange $sorted $split end] 0]
 }
 
 # The walk can leave a chain's ends anywhere along the arc of its innermost
@@ -167,8 +208,11 @@ proc near_ends {chain} {
 set core_chains 11
 set chains {}
 if {[dict exists $domains core_clk]} {
-  set sorted [by_angle [dict get $domains core_clk]]
-  set count  [llength $sorted]
+  set sorted {}
+  foreach unit [by_angle [units_of [dict get $domains core_clk]]] {
+    lappend sorted {*}$unit
+  }
+  set count [llength $sorted]
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $count / $core_chains}]
     set last  [expr {($chain + 1) * $count / $core_chains - 1}]
@@ -389,6 +433,7 @@ foreach iterm $inputs {
   $iterm connect $trunk
 }
 $root setDoNotTouch 0
+
 puts "Scan: scan_en drives [llength $loads] pins ($gate_pins clock gates) through\
   [expr {$level + 2}] buffer levels, [llength $old_buffers] buffers of synthesis removed"
 
