@@ -21,3 +21,14 @@ set cts_options {-max_skew 60}
 # Routing stops after 90 minutes with what violations are left, so that a
 # run that does not converge still leaves a database to read.
 set route_options {-droute_time_limit 5400}
+
+# ============================================================================
+# Layers of single nets
+# ============================================================================
+
+# set_net_routing holds nets to a range of layers in the estimates, repairs
+# and both routers, and buffers added on them take it over. With another
+# tool the procedure does nothing.
+proc keep_on_layers {layers nets} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
