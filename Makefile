@@ -85,7 +85,7 @@ $(eval $(call layout_stage,pins,$(LAYOUT)/macros.sha,$(LAYOUT)/macros.odb))
 $(eval $(call layout_stage,grid,$(LAYOUT)/pins.sha,$(LAYOUT)/pins.odb))
 $(eval $(call layout_stage,scan_swap,$(LAYOUT)/grid.sha,$(LAYOUT)/grid.odb))
 $(eval $(call layout_stage,global_place,$(LAYOUT)/scan_swap.sha,$(LAYOUT)/scan_swap.odb,$(FUNC_SDC)))
-$(eval $(call layout_stage,scan_stitch,$(LAYOUT)/global_place.sha,$(LAYOUT)/global_place.odb))
+$(eval $(call layout_stage,scan_stitch,$(LAYOUT)/global_place.sha,$(LAYOUT)/global_place.odb,tools/pnr_options.tcl))
 $(eval $(call layout_stage,detail_place,$(LAYOUT)/scan_stitch.sha,$(LAYOUT)/scan_stitch.odb,$(FUNC_SDC)))
 
 floorplan: $(LAYOUT)/scan_swap.odb

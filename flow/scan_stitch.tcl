@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source tools/pnr_options.tcl
 open_stage
 
 set db    [ord::get_db]
@@ -409,33 +410,65 @@ foreach inst $old_buffers {
     odb::dbNet_destroy $net
   }
 }
+# The flow bounds scan_en into the domains other than core_clk to 1.0 ns
+# from an input delay that counts from core_clk's mean clock arrival, which
+# the gated branches of the tree have raised. The flops and gates of those
+# domains (the lanes at the south edge and the register port) therefore get
+# a tree of their own from a second root, which goes to them directly, while
+# the core_clk loads have the whole period.
+proc build_tree {loads prefix} {
+  global block db dbu
+  set level 0
+  set inputs [build_level $loads 24 BUFx4_ASAP7_75t_L ${prefix}_leaf]
+  while {[llength $inputs] > 8} {
+    incr level
+    set inputs [build_level $inputs 12 BUFx12f_ASAP7_75t_L ${prefix}_level$level]
+  }
+
+  # A root buffer at the pin drives the long wires of the top level.
+  set port_box [[$block findBTerm scan_en] getBBox]
+  set trunk [odb::dbNet_create $block ${prefix}_trunk]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] ${prefix}_root]
+  [$buffer findITerm A] connect [[$block findBTerm scan_en] getNet]
+  [$buffer findITerm Y] connect $trunk
+  $buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $inputs {
+    $iterm connect $trunk
+  }
+  return [expr {$level + 2}]
+}
+
+set core_loads {}
+set other_loads {}
 set gate_pins 0
 foreach iterm $loads {
-  incr gate_pins [is_clock_gate [$iterm getInst]]
+  set inst [$iterm getInst]
+  set clock core_clk
+  if {[[$inst getMaster] getName] eq $scan_cell || [is_clock_gate $inst]} {
+    set clock [lindex [clock_port [[$inst findITerm CLK] getNet]] 0]
+  }
+  if {$clock eq "core_clk"} {
+    lappend core_loads $iterm
+  } else {
+    lappend other_loads $iterm
+  }
+  incr gate_pins [is_clock_gate $inst]
 }
-
-set level 0
-set inputs [build_level $loads 24 BUFx4_ASAP7_75t_L scan_en_leaf]
-while {[llength $inputs] > 8} {
-  incr level
-  set inputs [build_level $inputs 12 BUFx12f_ASAP7_75t_L scan_en_level$level]
-}
-
-# A root buffer at the pin drives the long wires of the top level.
-set port_box [[$block findBTerm scan_en] getBBox]
-set trunk [odb::dbNet_create $block scan_en_trunk]
-set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_root]
-[$buffer findITerm A] connect $root
-[$buffer findITerm Y] connect $trunk
-$buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
-$buffer setPlacementStatus PLACED
-foreach iterm $inputs {
-  $iterm connect $trunk
-}
+set core_levels [build_tree $core_loads scan_en]
+set other_levels [build_tree $other_loads scan_en_other]
 $root setDoNotTouch 0
 
-puts "Scan: scan_en drives [llength $loads] pins ($gate_pins clock gates) through\
-  [expr {$level + 2}] buffer levels, [llength $old_buffers] buffers of synthesis removed"
+# The upper levels run from the west pin across the die. On M2 to M4 repair
+# strung ten inverters 35 um apart down the west side to the lanes and the
+# bound missed, so these nets and the buffers that repair adds on them are
+# kept to M6 and M7.
+set upper_nets [lsearch -all -inline -regexp [lmap net [$block getNets] {$net getName}] \
+  {^scan_en(_other)?_(level\d+_\d+_net|trunk)$}]
+keep_on_layers M6-M7 [concat scan_en $upper_nets]
+puts "Scan: scan_en drives [llength $loads] pins ($gate_pins clock gates), [llength $core_loads]\
+  of core_clk through $core_levels buffer levels and [llength $other_loads] of the other clocks\
+  through $other_levels, [llength $old_buffers] buffers of synthesis removed"
 
 global_connect
 save_stage
