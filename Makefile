@@ -85,7 +85,7 @@ $(eval $(call layout_stage,pins,$(LAYOUT)/macros.sha,$(LAYOUT)/macros.odb))
 $(eval $(call layout_stage,grid,$(LAYOUT)/pins.sha,$(LAYOUT)/pins.odb))
 $(eval $(call layout_stage,scan_swap,$(LAYOUT)/grid.sha,$(LAYOUT)/grid.odb))
 $(eval $(call layout_stage,global_place,$(LAYOUT)/scan_swap.sha,$(LAYOUT)/scan_swap.odb,$(FUNC_SDC)))
-$(eval $(call layout_stage,scan_stitch,$(LAYOUT)/global_place.sha,$(LAYOUT)/global_place.odb))
+$(eval $(call layout_stage,scan_stitch,$(LAYOUT)/global_place.sha,$(LAYOUT)/global_place.odb,tools/pnr_options.tcl))
 $(eval $(call layout_stage,detail_place,$(LAYOUT)/scan_stitch.sha,$(LAYOUT)/scan_stitch.odb,$(FUNC_SDC)))
 
 floorplan: $(LAYOUT)/scan_swap.odb
@@ -247,9 +247,13 @@ $(PICTURES)/layout.png: $(PICTURES)/inputs.sha | $(LAYOUT)/detail_place.odb
 
 # Two proofs that chain: the RTL against the synthesized netlist, matched
 # through the synthesis stages, then that netlist against the stitched one,
-# flop by flop with scan_en held 0. Both leave scan_out out.
+# flop by flop with scan_en held 0. Both leave scan_out out. The RTL
+# instantiates the kit's clock gate, so the reference reads the model of it
+# that the RTL runs take.
+EQUIV_MODELS := tests/models/clock_gate_cell.sv
+
 $(call stamp,equiv/synth,$(TOOL_VERSIONS),$(SYNTH)/inputs.sha flow/settings.tcl \
-  flow/equiv_netlist.tcl tools/equiv_synth.yaml.in)
+  flow/equiv_netlist.tcl tools/equiv_synth.yaml.in $(EQUIV_MODELS))
 $(call stamp,equiv/layout,$(TOOL_VERSIONS),$(LAYOUT)/scan_stitch.sha flow/settings.tcl \
   flow/equiv_netlist.tcl tools/equiv_layout.yaml.in)
 
@@ -258,7 +262,7 @@ equiv: $(EQUIV)/synth.pass $(EQUIV)/layout.pass
 $(EQUIV)/synth.pass: $(EQUIV)/synth.sha | $(SYNTH)/$(TOP).v
 	rm -rf $(EQUIV)/synth $@
 	mkdir -p $(EQUIV)/synth/in
-	$(call run_reference,$(EQUIV)/synth/in/reference.v,scan_out,$(RTL)) > $(EQUIV)/synth/reference.log 2>&1
+	$(call run_reference,$(EQUIV)/synth/in/reference.v,scan_out,$(RTL) $(EQUIV_MODELS)) > $(EQUIV)/synth/reference.log 2>&1
 	cp -r $(SYNTH)/stages $(EQUIV)/synth/in/stages
 	STAGE_INPUT=$(SYNTH)/$(TOP).v EQUIV_NETLIST=$(EQUIV)/synth/in/netlist.v \
 	  $(call run_pnr,flow/equiv_netlist.tcl,$(EQUIV)/synth/netlist.log)
@@ -405,14 +409,25 @@ latency: $(BUILD)/latency/simulation
 # taps and decaps. SCAN_BREAK="CHAIN LINK" swaps the scan inputs of flops
 # LINK and LINK+1 of one chain in the simulated copy, and make scan then
 # fails on that chain. scan-broken passes only when the check catches the
-# break of SCAN_BROKEN_LINK on exactly that chain.
-.PHONY: scan scan-broken
+# break of SCAN_BROKEN_LINK on exactly that chain. Before the shift, the
+# kit's clock gate is run alone in each flavour of the cell models: closed,
+# opened by SE and by ENA, and without a glitch when ENA moves while the
+# clock is high. scan-gate-broken runs it on models whose LVT gate ignores
+# SE and passes only when the check fails on that gate.
+.PHONY: scan scan-broken scan-gate-broken
 
 SCAN_STAGE       ?= scan_stitch
 SCAN             := $(BUILD)/scan/$(SCAN_STAGE)
 SCAN_BREAK       ?=
 SCAN_BROKEN_LINK ?= 5 1000
 SCAN_THREADS     ?= 4
+
+# gate_model MODELS FOLDER: the clock gate test on a file of cell models.
+define gate_model
+	printf '%s\n' $(1) tests/scan/clock_gate_tb.sv > $(2)/gate.f
+	$(call run_netlist_sim,clock_gate_tb,$(2)/gate.f,1) > $(2)/gate.log 2>&1 || true
+	grep -E "^(PASS|FAIL) clock_gate" $(2)/gate.log
+endef
 
 # scan_shift FOLDER BREAK: netlist, chain table and run log in FOLDER. The
 # stitching report gives the chains of every later stage too.
@@ -422,6 +437,8 @@ define scan_shift
 	  SCAN_TABLE=$(1)/chains.txt SCAN_NETLIST=$(1)/netlist.v SCAN_BREAK="$(2)" \
 	  $(call run_pnr,tests/scan/scan_netlist.tcl,$(1)/netlist.log) || { grep -h "Error" $(1)/netlist.log; exit 1; }
 	python3 tests/scan/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(1)/cells.v
+	$(call gate_model,$(1)/cells.v,$(1))
+	grep -q "^PASS clock_gate" $(1)/gate.log
 	printf '%s\n' $(1)/cells.v $(MACRO_MODELS) $(1)/netlist.v tests/scan/scan_shift_tb.sv > $(1)/files.f
 	$(call run_netlist_sim,scan_shift_tb,$(1)/files.f,$(SCAN_THREADS)) +chains=$(1)/chains.txt \
 	  > $(1)/shift.log 2>&1 || true
@@ -436,6 +453,15 @@ scan-broken: | $(LAYOUT)/$(SCAN_STAGE).odb
 	$(call scan_shift,$(SCAN)/broken,$(SCAN_BROKEN_LINK))
 	grep -q "^15 passed, 1 failed" $(SCAN)/broken/shift.log
 	grep -q "^FAIL chain $(word 1,$(SCAN_BROKEN_LINK)) " $(SCAN)/broken/shift.log
+
+scan-gate-broken:
+	mkdir -p $(BUILD)/scan/gate_broken
+	python3 tests/scan/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --out $(BUILD)/scan/gate_broken/cells.v
+	sed -i '/^module ICGx1_ASAP7_75t_L /,/^endmodule/ s/or (int_fwire_test, delayed_ENA, delayed_SE);/buf (int_fwire_test, delayed_ENA);/' \
+	  $(BUILD)/scan/gate_broken/cells.v
+	$(call gate_model,$(BUILD)/scan/gate_broken/cells.v,$(BUILD)/scan/gate_broken)
+	! grep -q "^PASS clock_gate" $(BUILD)/scan/gate_broken/gate.log
+	grep -q "^FAIL clock_gate test enable on ICGx1_ASAP7_75t_L:" $(BUILD)/scan/gate_broken/gate.log
 
 # ============================================================================
 # Control outputs after reset

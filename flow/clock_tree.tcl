@@ -32,16 +32,29 @@ puts "Clock tree: [llength $sram_pins] SRAM clock pins taken off their clocks"
 estimate_parasitics -placement
 
 # SLVT buffers keep the insertion delay of core_clk, which spans the whole
-# core, under its limit with room for routing.
+# core, under its limit with room for routing. The leaves are BUFx12, and
+# the levels above them BUFx16f: a gated branch is a gate and a leaf deeper
+# than a free one, and the rest of the tree is delayed to match it, so the
+# long wires of the upper levels need the stronger buffer to keep core_clk
+# near the latency of release 1.0.
 set clock_buffer BUFx12_ASAP7_75t_SL
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}$cts_options
+set tree_buffer  BUFx16f_ASAP7_75t_SL
+
+# A gate's flops (32 in the median gate, within 21 um) fit one leaf of up
+# to 64 pins, so that the subtree below a gate is one buffer deep. With the
+# default clusters each gate got a root buffer over two to four leaves.
+clock_tree_synthesis -buf_list [list $clock_buffer $tree_buffer] -root_buf $tree_buffer \
+  -tree_buf $tree_buffer -sink_clustering_buffer $clock_buffer \
+  -sink_clustering_size 64 -sink_clustering_max_diameter 100 {*}$cts_options
 
 # ============================================================================
 # SRAM clock pins beside the nearest leaf
 # ============================================================================
 
 # Nets below ROOT that drive register clock pins, found through the tree's
-# buffers and any cell that is no register.
+# buffers and any cell that is no register. The search stops at clock gates,
+# since an SRAM hung behind one would be clocked only while that gate is
+# open, and a net that drives gates alone is no leaf.
 proc leaf_nets {root} {
   set leaves {}
   set queue [list $root]
@@ -50,7 +63,7 @@ proc leaf_nets {root} {
     set queue [lassign $queue net]
     set leaf 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      if {![$iterm isInputSignal] || [is_clock_gate [$iterm getInst]]} {
         continue
       }
       if {[get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
@@ -133,6 +146,14 @@ foreach entry $sram_pins {
   puts [format "Clock tree: %s driven from %s, beside %s" $pin_name [$parent getName] \
     [[$best getInst] getName]]
   incr index
+}
+
+set behind_gates [gated_nets]
+foreach entry $sram_pins {
+  set iterm [lindex $entry 0]
+  if {[dict exists $behind_gates [[$iterm getNet] getId]]} {
+    error "Clock tree: [[$iterm getInst] getName] is clocked behind a clock gate"
+  }
 }
 
 detailed_placement

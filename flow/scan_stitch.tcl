@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source tools/pnr_options.tcl
 open_stage
 
 set db    [ord::get_db]
@@ -14,27 +15,52 @@ set dbu   [$block getDbUnitsPerMicron]
 # Flops by clock domain
 # ============================================================================
 
-# The port at the root of a clock net, followed back through buffers and
-# inverters.
+# The input that a clock passes through: the clock pin of a clock gate
+# (never its enable or test enable), else the only input of a buffer or
+# inverter.
+proc clock_input {inst} {
+  set first NULL
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+    if {$first eq "NULL"} {
+      set first $iterm
+    }
+  }
+  return $first
+}
+
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# The port at the root of a clock net, followed back through buffers,
+# inverters and clock gates, and the number of gates passed on the way.
 proc clock_port {net} {
+  set gates 0
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gates]
     }
     set next NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal]} {
-            set next [$input getNet]
-            break
-          }
+        set inst [$iterm getInst]
+        set input [clock_input $inst]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
         }
+        incr gates [is_clock_gate $inst]
+        break
       }
     }
     set net $next
   }
-  return ""
+  return [list "" $gates]
 }
 
 proc centre {inst} {
@@ -42,16 +68,20 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Every clock gate opens while scan_en is high, so a flop behind a gate
+# belongs to the domain of the gate's clock and shares its chains.
 set domains {}
+set gated {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_cell} {
     continue
   }
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  lassign [clock_port [[$inst findITerm CLK] getNet]] port gates
   dict lappend domains $port $inst
+  dict incr gated $port [expr {$gates > 0}]
 }
 dict for {port flops} $domains {
-  puts "Scan: [llength $flops] flops on $port"
+  puts "Scan: [llength $flops] flops on $port, [dict get $gated $port] behind clock gates"
 }
 
 # ============================================================================
@@ -71,21 +101,51 @@ foreach name $scan_ports {
   set origin_y [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $scan_ports]}]
 }
 
-proc polar {inst} {
+# Flops behind one clock gate stay together in a chain, so that neighbours
+# mostly share a leaf of the tree. On the gated RTL a link between the flops
+# of two gates took nearly one hold buffer on average, a link within a leaf
+# none. A unit is the flops of one gated clock net, or a single flop on the
+# clock port's own net.
+proc units_of {flops} {
+  set units {}
+  set gated {}
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    if {[llength [$net getBTerms]]} {
+      lappend units [list $flop]
+    } else {
+      dict lappend gated [$net getName] $flop
+    }
+  }
+  concat $units [dict values $gated]
+}
+
+# A unit with its angle and distance from the scan pins, at its centre.
+proc polar {unit} {
   global origin_x origin_y
-  lassign [centre $inst] x y
-  list $inst [expr {atan2($y - $origin_y, $x - $origin_x)}] [expr {hypot($x - $origin_x, $y - $origin_y)}]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $unit {
+    lassign [centre $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $unit]}]
+  set y [expr {$sum_y / [llength $unit]}]
+  list $unit [expr {atan2($y - $origin_y, $x - $origin_x)}] [expr {hypot($x - $origin_x, $y - $origin_y)}]
 }
 
-proc by_angle {flops} {
-  lmap entry [lsort -real -index 1 [lmap flop $flops {polar $flop}]] {lindex $entry 0}
+proc by_angle {units} {
+  lmap entry [lsort -real -index 1 [lmap unit $units {polar $unit}]] {lindex $entry 0}
 }
 
-proc walk {flops outwards} {
+# The flops of UNITS in walking order. A unit of several flops is walked
+# the same way, each of its flops a unit of one.
+proc walk {units outwards} {
   global dbu
   set band [expr {8.0 * $dbu}]
   set bands {}
-  foreach entry [lmap flop $flops {polar $flop}] {
+  foreach entry [lmap unit $units {polar $unit}] {
     dict lappend bands [expr {int([lindex $entry 2] / $band)}] $entry
   }
   set order {}
@@ -99,33 +159,45 @@ proc walk {flops outwards} {
     if {$turn % 2} {
       set entries [lreverse $entries]
     }
-    lappend order {*}[lmap entry $entries {lindex $entry 0}]
+    foreach entry $entries {
+      set unit [lindex $entry 0]
+      if {[llength $unit] == 1} {
+        lappend order [lindex $unit 0]
+      } else {
+        lappend order {*}[walk $unit $outwards]
+      }
+    }
     incr turn
   }
   return $order
 }
 
 proc chain_order {flops} {
-  set sorted [by_angle $flops]
-  set half [expr {[llength $sorted] / 2}]
-  concat [walk [lrange $sorted 0 $half-1] 1] [walk [lrange $sorted $half end] 0]
+  set sorted [by_angle [units_of $flops]]
+  set half [expr {[llength $flops] / 2}]
+  set count 0
+  for {set split 0} {$split < [llength $sorted] && $count < $half} {incr split} {
+    incr count [llength [lindex $sorted $split]]
+  }
+  concat [walk [lrange $sorted 0 $split-1] 1] [walk [lrange $sorted $split end] 0]
 }
 
-# A chain must not end on the first stage of a synchronizer, so such a flop
-# trades places with the last flop of the chain that is none.
-proc safe_end {chain} {
-  set last [expr {[llength $chain] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match *stage1* [[lindex $chain $index] getName]]} {
+# The walk can leave a chain's ends anywhere along the arc of its innermost
+# band, so the flop nearest the scan pins is taken to the start and the
+# nearest one that is no synchronizer's first stage to the end. A first
+# stage must drive only its second stage, so no chain ends on one.
+proc near_ends {chain} {
+  set ranked [lmap entry [lsort -real -index 2 [lmap flop $chain {polar $flop}]] {lindex $entry 0}]
+  set last {}
+  foreach flop $ranked {
+    if {![string match *stage1* [$flop getName]]} {
+      set last $flop
       break
     }
   }
-  if {$index >= 0 && $index != $last} {
-    set keep [lindex $chain $index]
-    set chain [lreplace $chain $index $index [lindex $chain $last]]
-    set chain [lreplace $chain $last $last $keep]
-  }
-  return $chain
+  set first [lindex [lsearch -all -inline -not -exact $ranked $last] 0]
+  set middle [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $chain $last] $first]
+  concat [list $first] $middle [list $last]
 }
 
 # ============================================================================
@@ -137,8 +209,11 @@ proc safe_end {chain} {
 set core_chains 11
 set chains {}
 if {[dict exists $domains core_clk]} {
-  set sorted [by_angle [dict get $domains core_clk]]
-  set count  [llength $sorted]
+  set sorted {}
+  foreach unit [by_angle [units_of [dict get $domains core_clk]]] {
+    lappend sorted {*}$unit
+  }
+  set count [llength $sorted]
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $count / $core_chains}]
     set last  [expr {($chain + 1) * $count / $core_chains - 1}]
@@ -206,7 +281,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     puts "Scan: chain $chain has no flops"
     continue
   }
-  set order [safe_end [chain_order [dict get $chains $chain]]]
+  set order [near_ends [chain_order [dict get $chains $chain]]]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
@@ -236,7 +311,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
   $buffer setPlacementStatus PLACED
 
-  set clock [clock_port [[[lindex $order 0] findITerm CLK] getNet]]
+  set clock [lindex [clock_port [[[lindex $order 0] findITerm CLK] getNet]] 0]
   puts $report [format "%-6d %-9s %6d  %-40s %s" $chain $clock [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
@@ -248,7 +323,7 @@ close $report
 
 # The scan flops are split in halves across the longer side of their box
 # until each group has 24 or fewer, and a BUFx4 at the centre of each group
-# drives it. Upper levels of BUFx8 join up to 12 buffers each until one
+# drives it. Upper levels of BUFx12f join up to 12 buffers each until one
 # level is small enough for a root buffer at the pin. The placer left
 # scan_en whole for this. The leaves stay as built; the upper levels are
 # left to repair, which sizes them and buffers their long wires.
@@ -300,35 +375,100 @@ proc build_level {iterms limit master prefix} {
   return $inputs
 }
 
-set loads {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_cell} {
-    lappend loads [$inst findITerm SE]
-  }
+# The loads are the scan flops and the test enables of the clock gates.
+# Synthesis may have buffered the gates' share of the net, so its buffers
+# are passed and removed, and the tree below is built over every load.
+proc is_buffer {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  expr {[llength $cell] == 1 && [get_property $cell is_buffer]}
 }
+
 set root [[$block findBTerm scan_en] getNet]
 $root setDoNotTouch 0
+set loads {}
+set old_buffers {}
+set queue [list $root]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend old_buffers $inst
+      lappend queue [[$inst findITerm Y] getNet]
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+# The flow bounds scan_en into the domains other than core_clk to 1.0 ns
+# from an input delay that counts from core_clk's mean clock arrival, which
+# the gated branches of the tree have raised. The flops and gates of those
+# domains (the lanes at the south edge and the register port) therefore get
+# a tree of their own from a second root, which goes to them directly, while
+# the core_clk loads have the whole period.
+proc build_tree {loads prefix} {
+  global block db dbu
+  set level 0
+  set inputs [build_level $loads 24 BUFx4_ASAP7_75t_L ${prefix}_leaf]
+  while {[llength $inputs] > 8} {
+    incr level
+    set inputs [build_level $inputs 12 BUFx12f_ASAP7_75t_L ${prefix}_level$level]
+  }
 
-set level 0
-set inputs [build_level $loads 24 BUFx4_ASAP7_75t_L scan_en_leaf]
-while {[llength $inputs] > 8} {
-  incr level
-  set inputs [build_level $inputs 12 BUFx12f_ASAP7_75t_L scan_en_level$level]
+  # A root buffer at the pin drives the long wires of the top level.
+  set port_box [[$block findBTerm scan_en] getBBox]
+  set trunk [odb::dbNet_create $block ${prefix}_trunk]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] ${prefix}_root]
+  [$buffer findITerm A] connect [[$block findBTerm scan_en] getNet]
+  [$buffer findITerm Y] connect $trunk
+  $buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $inputs {
+    $iterm connect $trunk
+  }
+  return [expr {$level + 2}]
 }
 
-# A root buffer at the pin drives the long wires of the top level.
-set port_box [[$block findBTerm scan_en] getBBox]
-set trunk [odb::dbNet_create $block scan_en_trunk]
-set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] scan_en_root]
-[$buffer findITerm A] connect $root
-[$buffer findITerm Y] connect $trunk
-$buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [$port_box yMin]
-$buffer setPlacementStatus PLACED
-foreach iterm $inputs {
-  $iterm connect $trunk
+set core_loads {}
+set other_loads {}
+set gate_pins 0
+foreach iterm $loads {
+  set inst [$iterm getInst]
+  set clock core_clk
+  if {[[$inst getMaster] getName] eq $scan_cell || [is_clock_gate $inst]} {
+    set clock [lindex [clock_port [[$inst findITerm CLK] getNet]] 0]
+  }
+  if {$clock eq "core_clk"} {
+    lappend core_loads $iterm
+  } else {
+    lappend other_loads $iterm
+  }
+  incr gate_pins [is_clock_gate $inst]
 }
+set core_levels [build_tree $core_loads scan_en]
+set other_levels [build_tree $other_loads scan_en_other]
 $root setDoNotTouch 0
-puts "Scan: scan_en drives [llength $loads] flops through [expr {$level + 2}] buffer levels"
+
+# The upper levels run from the west pin across the die. On M2 to M4 repair
+# strung ten inverters 35 um apart down the west side to the lanes and the
+# bound missed, so these nets and the buffers that repair adds on them are
+# kept to M6 and M7.
+set upper_nets [lsearch -all -inline -regexp [lmap net [$block getNets] {$net getName}] \
+  {^scan_en(_other)?_(level\d+_\d+_net|trunk)$}]
+keep_on_layers M6-M7 [concat scan_en $upper_nets]
+puts "Scan: scan_en drives [llength $loads] pins ($gate_pins clock gates), [llength $core_loads]\
+  of core_clk through $core_levels buffer levels and [llength $other_loads] of the other clocks\
+  through $other_levels, [llength $old_buffers] buffers of synthesis removed"
 
 global_connect
 save_stage
