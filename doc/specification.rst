@@ -1081,6 +1081,18 @@ size. It also clocks the SRAMs 63 ps later, which the register-to-SRAM paths
 pay for at 800 MHz. The SLVT tree keeps 80 ps of margin at a cost of about
 750 SLVT cells (under 1% of the cells, section 10).
 
+With the clock gates of release 1.1 a gated branch is one gate and one leaf
+deeper than an ungated one, and the tree builder delays the ungated sinks to
+match it. Two settings keep that delay small. The flip-flops of a gate (32
+in the median) are clustered under one BUFx12 leaf, in clusters of up to 64
+pins within 100 um, so the gate takes the place of a leaf level rather than
+driving a buffer of its own over two to four leaves. The levels above the
+leaves are BUFx16f, which drive the longer upper wires faster. With the
+default clusters the 474 gates brought the ``core_clk`` tree to 1,655
+buffers and its mean arrival to 316 ps. With the settings above it has 955
+buffers. The figures of the release run are given at the end of section
+8.2.
+
 The rx trees start at the south edge and cover only their lane's strip. Each
 lane has two Gray pointer buses (write pointer to ``core_clk``, read pointer to
 ``rx_clkN``), eight buses in all. The bits of each bus must arrive within

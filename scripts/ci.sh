@@ -53,6 +53,7 @@ step latency_bad   latency_rejects_low_limit
 step xcheck        make --no-print-directory xcheck
 step scan          make --no-print-directory scan
 step scan_bad      make --no-print-directory scan-broken
+step scan_gate_bad make --no-print-directory scan-gate-broken
 step xcheck_bad    xcheck_rejects_no_reset
 
 echo "$open open, as listed in signoff/pending"

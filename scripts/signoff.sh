@@ -68,6 +68,7 @@ step cells_bad     cells_reject_low_limit
 step floorplan     make --no-print-directory check-floorplan
 step scan          make --no-print-directory scan SCAN_STAGE=final
 step scan_bad      make --no-print-directory scan-broken SCAN_STAGE=final
+step scan_gate_bad make --no-print-directory scan-gate-broken
 step latency       make --no-print-directory latency
 step xcheck        make --no-print-directory xcheck
 step elastic       make --no-print-directory elastic
