@@ -283,11 +283,11 @@ $(EQUIV)/layout.pass: $(EQUIV)/layout.sha | $(LAYOUT)/scan_stitch.odb
 # checker takes only a gate netlist as its second design, so both RTLs are
 # proved against one synthesis of the current RTL: the current RTL with the
 # clock gates compared as cells, and the release RTL with each gate read as
-# the enable of its flops. The release RTL is taken from git into the build
-# folder. equiv-release-broken passes only when the release proof fails, by
-# a difference or without an answer, on a copy of the RTL that RELEASE_FAULT
-# edits in RELEASE_FAULT_FILE, by default a gate enable without its
-# word_valid term.
+# the enable of its flops after a reset of all six domains. The release RTL
+# is taken from git into the build folder. equiv-release-broken passes only
+# when the release proof fails, by a difference or without an answer, on a
+# copy of the RTL that RELEASE_FAULT edits in RELEASE_FAULT_FILE, by default
+# a gate enable without its word_valid term.
 .PHONY: equiv-release equiv-release-broken
 
 RELEASE_COMMIT     ?= e72e721
