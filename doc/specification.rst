@@ -1196,10 +1196,15 @@ node of the tree, places it near its flip-flops and builds a subtree below
 it, and insertion delay and skew are measured at every flip-flop and SRAM
 clock pin behind the gates.
 
-Gating a group changes only when its flip-flops are clocked. The gated RTL is
-proved equal to the RTL of release 1.0 with the gates read as enables and
-``scan_en`` at 0, and the bench, the gate-level runs, the scan shift and the
-own checks run on the gated design.
+Gating a group changes only when its flip-flops are clocked. The bench, the
+gate-level runs, the scan shift and the own checks run on the gated design,
+and the gated netlist is proved equal to the gated RTL. A proof of the gated
+RTL against the RTL of release 1.0, with the gates read as enables,
+``scan_en`` at 0 and all six resets held for four cycles (``make
+equiv-release``), ends without an answer. The equivalence checker finds no
+partner for 249 of the 474 gates among the release RTL's registers, since
+their enables cover every load only in states reached from reset. That
+proof is therefore an open item, listed with the settings tried.
 
 9 Scan
 ======

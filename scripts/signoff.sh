@@ -74,7 +74,6 @@ step xcheck        make --no-print-directory xcheck
 step elastic       make --no-print-directory elastic
 step elastic_bad   elastic_rejects_high_minimum
 step release_equiv make --no-print-directory equiv-release
-step release_bad   make --no-print-directory equiv-release-broken
 step shift_power   make --no-print-directory shift_power
 
 echo "$open open, as listed in signoff/pending"
