@@ -1175,6 +1175,110 @@ Unit                        Flip-flops With enable  Their power    Groups gated
 others                      1,115      718          0.27 mW        none (crossings, elastic buffers)
 ==========================  =========  ===========  =============  ========================================
 
+The gates of the RTL are listed below by unit. Each row gives the gate
+instances (a ``*`` stands for a lane, bank, row or slot), the load condition
+that is the gate's enable, and the flip-flops behind each gate. "Reset"
+means the unit's synchronous reset, which also opens the gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 8 16
+
+   * - Gates
+     - Enable
+     - Gates
+     - Flip-flops
+   * - ``g_lane[*].u_framer.u_search_gate``
+     - reset, lane disabled or a word accepted
+     - 4
+     - 64 each
+   * - ``g_lane[*].u_framer.u_pair_gate``
+     - ``word_accept``
+     - 4
+     - 32 each
+   * - ``g_lane[*].u_framer.u_position_gate``
+     - reset, lane disabled or ``s1_valid``
+     - 4
+     - 16 each
+   * - ``g_lane[*].u_framer.u_stage2_gate``, ``u_stage3_gate``
+     - ``s1_valid``, ``s2_valid``
+     - 8
+     - 40, 52 each
+   * - ``g_lane[*].u_framer.u_b1_gate``
+     - ``s2_valid`` at the frame end
+     - 4
+     - 8 each
+   * - ``g_lane[*].u_framer.u_ring_gate``
+     - ``s3_valid`` (B2 rings)
+     - 4
+     - 768 each
+   * - ``u_deskew.u_time_gate``, ``u_group_gate``, ``u_issue_gate``
+     - time carry, group release or empty, any grant
+     - 3
+     - 16, 16, 66
+   * - ``u_deskew.g_buffer[*]``: write, release, fetch, depth,
+       unreleased, frame start, stamp, catch-up, delay, address,
+       pending, tag, head and peak gates
+     - each register set's own load condition, with the lane's clear
+     - 56
+     - 8 to 76 each, 904 in all
+   * - ``u_deskew.g_buffer[*].g_pack[*].u_pack_gate``
+     - a word written into that quarter of the packing register
+     - 16
+     - 16 each
+   * - ``u_au4.g_row[*].u_row_gate``
+     - reset, or this AU-4's H1, H2, J1 or H4 in the update stage, a side
+       write to it, or the end of its service
+     - 64
+     - 39 each
+   * - ``u_au4.g_row[*].u_b3_gate``
+     - a VC-4 byte of this AU-4 in the update stage
+     - 64
+     - 16 each
+   * - ``u_au4.g_lane_stamp[*].u_stamp_gate``, ``u_fetch_gate``,
+       ``u_side_gate``, ``u_slow_gate``
+     - reset or the lane's H2 word 24, ``fetch_load``, ``apply`` or
+       ``state_reply``, ``apply``
+     - 7
+     - 32 each, 77, 30, 50
+   * - ``u_tu12.g_bank[*].g_slot[*].u_slot_gate``
+     - a pop, or the slot is the free one behind the last entry
+     - 32
+     - 42 each
+   * - ``u_tu12.g_bank[*].u_queue_gate``, ``u_sweep_gate``,
+       ``u_spare_gate``, ``u_word_gate``, ``u_address_gate``
+     - a push or a pop, the sweep, a stage 4 read, a register read
+       return, a register address map
+     - 6
+     - 21 each, 12, 8, 39, 11
+   * - ``u_counters.g_bank[*].g_row[*].u_pointer_gate``, ``u_v5_gate``
+     - the array's write strobe and this row
+     - 128
+     - 32 each
+   * - ``u_counters.g_channel[*].u_row_gate``, ``u_sweep_gate``
+     - the channel array's write strobe and this row, reset or the sweep
+     - 33
+     - 16 each, 8
+   * - ``u_events.g_bank[*].g_row[*].u_row_gate``
+     - the registered stage write of the bank and this row
+     - 32
+     - 64 each
+   * - ``u_events.u_first_gate``, ``u_second_gate``, ``u_slow_gate``,
+       ``u_line_gate``
+     - the next-record loads, a slow record taken, a line record loaded
+     - 4
+     - 64 each
+   * - ``u_registers.u_scratch_gate``
+     - reset or a write to the scratch register
+     - 1
+     - 32
+
+In all, 474 gates hold 17,383 of the 24,889 flip-flops, every one on
+``core_clk``. Of the 7,506 flip-flops left on the free clock, most load in
+every cycle (pipeline stages, the demap ring, lane counters, the time base,
+output stages). The rest are crossings, elastic buffers, synchronizers, the
+``mgmt_clk`` and rx domains, and groups of fewer than eight.
+
 Most gated groups load in a small share of cycles: a framer register in one
 cycle of five, an array row in about one of 64. With about 17,000 flip-flops
 gated and their clock pins toggling in a tenth of the cycles or less, about
