@@ -189,30 +189,33 @@ The table below gives the insertion delay of each domain for balancing at the
 top. The latest, earliest and skew columns are the late arrivals at the slow
 corner (SS, 0.63 V, 100 C, 5% OCV) over every register and SRAM clock pin,
 from the final clock report of the release build
-(``build/layout/final.clock.rpt``, ``make clock_check``). The shortest column
-is the smallest rising network latency over both corners, from the clock
-latency section of the final timing report of the same build
-(``build/layout/final.timing.rpt``).
+(``build/layout/final.clock.rpt``, ``make clock_check``). In ``core_clk``
+they include the 17,383 flip-flops behind the 474 clock gates. The gates' own
+clock pins (106.1 to 188.2 ps) see an earlier clock by design and are not
+counted. The shortest column is the smallest rising network latency over
+both corners, from the clock latency section of the final timing report of
+the same build (``build/layout/final.timing.rpt``).
 
 ==============  ======  ==========  ==========  =========  ===========  ==============
 Clock           Sinks   Earliest    Latest      Skew       SRAM pins    Shortest, both
                         (ps)        (ps)        (ps)       (ps)         corners (ps)
 ==============  ======  ==========  ==========  =========  ===========  ==============
-``core_clk``    24,097  212.5       254.0       41.5       230.7 to     121.7
-                                                           254.0
-``mgmt_clk``    92      100.8       103.0       2.2        none         57.8
-``rx_clk0``     178     63.1        68.1        5.0        none         33.5
-``rx_clk1``     178     92.3        98.5        6.2        none         48.7
-``rx_clk2``     178     73.9        91.0        17.1       none         38.6
-``rx_clk3``     178     67.1        75.1        7.9        none         36.0
+``core_clk``    24,097  217.7       247.7       30.0       221.2 to     117.4
+                                                           237.9
+``mgmt_clk``    92      90.5        94.8        4.3        none         52.2
+``rx_clk0``     178     86.0        90.5        4.5        none         46.0
+``rx_clk1``     178     90.6        92.9        2.3        none         47.8
+``rx_clk2``     178     84.8        87.7        2.9        none         44.6
+``rx_clk3``     178     64.5        66.7        2.2        none         33.8
 ==============  ======  ==========  ==========  =========  ===========  ==============
 
-The ``core_clk`` figures of ``signoff_full`` (before the grid change) were
-257.0 ps of insertion and 21.2 ps of skew. The skew doubled with the denser
-M7 straps and stays within its limit (record ``ir_macro_grid``, section 5).
+Release 1.0, without clock gates, had 254.0 ps of ``core_clk`` insertion and
+41.5 ps of skew. The gated branches are one gate and one leaf deeper than
+the free ones, and the tree now clusters each gate's flip-flops under one
+leaf and drives the upper levels with BUFx16f (specification, section 8.1).
 
 The line inputs are timed against the ``rx_clkN`` edge at the pin, because the
-SerDes forwards each clock with its data. The rx insertion (at most 98.5 ps
+SerDes forwards each clock with its data. The rx insertion (at most 92.9 ps
 above) therefore adds to their setup time and counts against their hold
 margin. All other port budgets count from the mean clock arrival at the port
 registers (section 5), which the timing models of section 11 carry.
@@ -365,9 +368,14 @@ Reset               Effect alone
 
 Every flop is a scan flop (SDFHx1), stitched by location into 16 chains that
 start and end near the west scan pins. Each chain stays in one clock domain,
-so no lockup latch is needed. Each ``scan_out`` pin is driven by its own
-BUFx2 beside the pin, and ``scan_en`` by a buffer tree with a BUFx16f root at
-its pin. The chains of the release build are given below
+so no lockup latch is needed, and the flops behind one clock gate stay
+together in a chain. Each ``scan_out`` pin is driven by its own BUFx2 beside
+the pin. ``scan_en`` is also the test enable of the 474 clock gates, so every
+gate is open while ``scan_en`` is 1 and the chip must change ``scan_en`` only
+with the clocks stopped. It drives 25,363 pins through two buffer trees from
+its pin: one of five levels to the 24,559 loads in ``core_clk``, the gates
+included, and one of three levels to the 804 loads of the other clocks
+(``build/layout/scan_stitch.log`` of the release build). The chains of the release build are given below
 (``build/layout/scan_stitch.chains.rpt``).
 
 =========  ==============  =====================  =======================  ========

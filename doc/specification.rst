@@ -1336,7 +1336,8 @@ flip-flops of one domain.
 
 Synthesis uses the slow libraries with LVT first, so flops are LVT, and RVT
 and SLVT are allowed for repair. The clock trees use SLVT buffers (section 8). SLVT must stay at or below
-32% of cells. Flops map to DFFHQNx1. Long paths are fixed in the RTL until
+32% of cells. Flops map to DFFHQNx1. The clock gates of the RTL are kept as
+instantiated, at their size, and synthesis infers none of its own. Long paths are fixed in the RTL until
 placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
 uncertainty in, is within about 5% of the period.
 
