@@ -276,7 +276,8 @@ each one.
        load under an enable.
      - fixed
      - Power of the workload run by group before and after, in run
-       ``release_1_1``.
+       ``release_1_1`` (sequential 25.4 to 10.1 mW, clock network 12.3 to
+       4.9 mW).
    * - 21
      - Gate enables are timed before the tree with ideal clocks, so the gate
        and its flip-flops see one edge and the 60 to 90 ps that the gate's
@@ -294,8 +295,9 @@ each one.
        enable and test enable check with its path.
      - fixed
      - Sign-off slack at every corner, gating checks included, and the
-       gating report of the final stage in run ``release_1_1``; ``make
-       latency`` (8 cycles) on the gated RTL.
+       gating report of the final stage in run ``release_1_1`` (worst
+       enable setup +214.8 ps at SS, hold +54.5 ps at FF); ``make latency``
+       (8 cycles) on the gated RTL.
    * - 22
      - The gate adds a stage to every gated clock path. With the SLVT tree
        of release 1.0 at 269.5 ps and 38.5 ps of skew before routing, a gate
@@ -311,7 +313,8 @@ each one.
        leaf buffer, and the gate takes the place of a leaf level.
      - fixed
      - ``make clock_check`` on the final stage, every flip-flop and SRAM
-       clock pin behind the gates counted, in run ``release_1_1``.
+       clock pin behind the gates counted, in run ``release_1_1``
+       (``core_clk`` 247.7 ps of insertion and 30.0 ps of skew).
    * - 23
      - The table of release 1.0's power listed internal, switching and
        leakage power beside the groups, so its rows summed to 101.4 mW, and
@@ -321,5 +324,6 @@ each one.
        combinational), which sum to 90.1 mW, and names the kinds of power
        apart.
      - fixed
-     - Power by group before and after in run ``release_1_1``.
+     - Power by group before and after in run ``release_1_1`` (90.1 mW to
+       66.6 mW).
 

@@ -1160,20 +1160,20 @@ The table below gives the flip-flops of release 1.0 that load under an
 enable, by unit, with the share that the rules gate and the power that those
 flip-flops drew in run ``release_1_0``.
 
-==========================  =========  ===========  =============  ========================================
-Unit                        Flip-flops With enable  Their power    Groups gated
-==========================  =========  ===========  =============  ========================================
-``line_framer`` (x4)        4,092      3,972        4.10 mW        registers loaded on ``word_accept`` and
-                                                                   on the frame position
-``counters``                5,334      4,746        4.77 mW        counter rows, one written at a time
-``au4_interpreter``         4,476      3,818        3.67 mW        per-AU-4 state and B3 rows
-``event_queue``             2,984      2,376        2.28 mW        FIFO rows, one or two written a cycle
-``tu12_interpreter``        2,088      1,461        1.49 mW        write queue rows
-``deskew_control``          1,456      1,343        1.34 mW        packing and read registers per lane
-``register_port``           251        211          0.14 mW        configuration registers
-``demapper``                3,093      48           0.05 mW        none (ring and output stage)
-others                      1,115      718          0.27 mW        none (crossings, elastic buffers)
-==========================  =========  ===========  =============  ========================================
+==========================  ==========  ===========  =============  ========================================
+Unit                        Flip-flops  With enable  Their power    Groups gated
+==========================  ==========  ===========  =============  ========================================
+``line_framer`` (x4)        4,092       3,972        4.10 mW        registers loaded on ``word_accept`` and
+                                                                    on the frame position
+``counters``                5,334       4,746        4.77 mW        counter rows, one written at a time
+``au4_interpreter``         4,476       3,818        3.67 mW        per-AU-4 state and B3 rows
+``event_queue``             2,984       2,376        2.28 mW        FIFO rows, one or two written a cycle
+``tu12_interpreter``        2,088       1,461        1.49 mW        write queue rows
+``deskew_control``          1,456       1,343        1.34 mW        packing and read registers per lane
+``register_port``           251         211          0.14 mW        configuration registers
+``demapper``                3,093       48           0.05 mW        none (ring and output stage)
+others                      1,115       718          0.27 mW        none (crossings, elastic buffers)
+==========================  ==========  ===========  =============  ========================================
 
 The gates of the RTL are listed below by unit. Each row gives the gate
 instances (a ``*`` stands for a lane, bank, row or slot), the load condition
@@ -1309,6 +1309,31 @@ equiv-release``), ends without an answer. The equivalence checker finds no
 partner for 249 of the 474 gates among the release RTL's registers, since
 their enables cover every load only in states reached from reset. That
 proof is therefore an open item, listed with the settings tried.
+
+
+The table below gives the figures of the gated design in its whole run
+(``release_1_1``) beside those of release 1.0 (``release_1_0``). Power is
+the sign-off command's, on the workload run at TT.
+
+=================================  ===============  ===============
+Figure                             ``release_1_0``  ``release_1_1``
+=================================  ===============  ===============
+total power                        90.1 mW          66.6 mW
+sequential power                   25.4 mW          10.1 mW
+clock network power                12.3 mW          4.9 mW
+combinational power                3.2 mW           2.4 mW
+macro power                        49.2 mW          49.2 mW
+``core_clk`` insertion delay       254.0 ps         247.7 ps
+``core_clk`` skew                  41.5 ps          30.0 ps
+worst enable setup, SS             none             +214.8 ps
+worst enable hold, FF              none             +54.5 ps
+placed cells                       103,612          82,948
+=================================  ===============  ===============
+
+The saving is larger than the estimate above, for two reasons. The gate
+cell draws far less than two flip-flops' clock power (474 gates, 0.22 mW in
+all), and most leaf buffers now sit below a gate, so the clock network fell
+by 7.3 mW.
 
 9 Scan
 ======

@@ -74,6 +74,8 @@ Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        O
 ``ir_macro_grid``  final (ECO)   +128.6    0.0       +10.1     +36.9 / +13.1   0        0     16,775    1.9 %
 ``scan_en_case``   final (ECO)   +129.0    0.0       met       +35.3 / +11.8   0        0     16,775    1.9 %
 ``release_1_0``    final (ECO)   +129.0    0.0       met       +35.3 / +11.8   0        0     16,775    2.0 %
+``cts_gate_clu…``  final (ECO)   +60.1     0.0       +47.1     +34.6 / +13.1   0        0     14,867    1.8 %
+``release_1_1``    final (ECO)   +54.1     0.0       met       +33.4 / +12.8   0        0     14,867    1.8 %
 ================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 ``cts_buffer_vt`` gives the SLVT tree of the committed flow; the LVT tree built
@@ -100,6 +102,14 @@ the whole sign-off run with ``--record`` (SIGNOFF OPEN, 24 checks passed,
 only the listed bench run at the known limit open). Its slack figures are
 the sign-off command's.
 
+``cts_gate_clu…`` stands for ``cts_gate_clusters``: the committed flow on the
+gated RTL (474 clock gates) at 964395c, with the flow's own slack figures at
+its final stage. ``release_1_1`` is ``make signoff`` in one call from a clean
+clone of 0ff16f4: the same layout rebuilt from empty, byte for byte, with
+the sign-off command's slack figures. It ended SIGNOFF FAIL on the rtl
+check, which could not read the RTL's arrays on separate gated clocks, so
+it is not a release (record ``release_1_1``).
+
 ``scan_en_case`` is ``ir_macro_grid`` judged with mode func holding scan_en
 at 0; its setup figure is the sign-off command's worst at SS, and the
 bounded paths of mode func are then only the crossings and resets, all met.
@@ -125,4 +135,7 @@ Run                      Bench         Result
 ``elastic_ppm``          868c4fc       at +-100 ppm the write side holds 2 and the read
                                        side 0 to 1 of 8 words on every lane, no overflow
                                        and no underflow; ``LANE_OCCUPANCY`` agrees
+``equiv_release``        964395c (RTL) the gated RTL against release 1.0's, gates read as
+                                       enables: no answer in any setting tried; the
+                                       gated netlist against the gated RTL: proved
 ======================== ============= ====================================================
