@@ -200,10 +200,12 @@ module counters
 
     // Pointer row: [15:0] B3, [23:16] increments, [31:24] decrements.
     // V5 row: [15:0] BIP-2, [31:16] REI.
-    // Each row is written on its own gated clock
+    // Each row is written on its own gated clock. The arrays are packed,
+    // so that a reader takes them as registers and not as a memory with a
+    // write port on every gated clock.
     // verilator lint_off MULTIDRIVEN
-    logic [31:0] pointer_rows [32];
-    logic [31:0] v5_rows      [32];
+    logic [31:0][31:0] pointer_rows;
+    logic [31:0][31:0] v5_rows;
     // verilator lint_on MULTIDRIVEN
 
     logic        pointer_valid;
@@ -417,8 +419,9 @@ module counters
   // Channel counters
   // ==========================================================================
 
+  // Packed for the same reason as the bank rows
   // verilator lint_off MULTIDRIVEN
-  logic [15:0] channel_rows [CHANNELS];
+  logic [CHANNELS-1:0][15:0] channel_rows;
   // verilator lint_on MULTIDRIVEN
 
   logic        channel_read_request;

@@ -274,10 +274,12 @@ module tu12_interpreter
     // Write queue, oldest entry in slot 0
     // ------------------------------------------------------------------------
 
-    // Each slot is written on its own gated clock
+    // Each slot is written on its own gated clock. The arrays are packed,
+    // so that a reader takes them as registers and not as a memory with a
+    // write port on every gated clock.
     /* verilator lint_off MULTIDRIVEN */
-    logic [10:0]            queue_address [QUEUE_DEPTH];
-    context_t               queue_data    [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0][10:0] queue_address;
+    context_t [QUEUE_DEPTH-1:0]   queue_data;
     /* verilator lint_on MULTIDRIVEN */
     logic [QUEUE_DEPTH-1:0] queue_valid;
     logic [QUEUE_DEPTH-1:0] queue_tail;
