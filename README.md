@@ -70,7 +70,7 @@ its test enable) and fails, in `make signoff` or in CI, as the record shows.
 The whole call took 3 h 13 min on this machine and ended `16 passed, 1
 failed`: the failed step is the sign-off command, and `release_equiv` is
 open as listed. CI (`.ci/run` with an empty
-HOME, at af00a3e, beside the release run) took 25 min 37 s and ended
+HOME, at a7db5e9, with the fixed RTL) took 24 min 36 s and ended
 `13 passed, 0 failed`, with the bench and coverage open as listed.
 
 Release 1.0 had setup +129.0 ps, hold +11.8 ps, 254.0 ps of core_clk
