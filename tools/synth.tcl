@@ -71,7 +71,17 @@ if {$by_unit} {
 # Design
 # ============================================================================
 
-read_rtl -top $top -parameter DEMAP_CHANNELS=$::env(DEMAP_CHANNELS) {*}$::env(SYNTH_RTL)
+# A unit built alone for the proof against release 1.0 takes its own
+# parameters from SYNTH_PARAMETERS, as NAME=VALUE words.
+set parameters DEMAP_CHANNELS=$::env(DEMAP_CHANNELS)
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  set parameters $::env(SYNTH_PARAMETERS)
+}
+set parameter_options {}
+foreach parameter $parameters {
+  lappend parameter_options -parameter $parameter
+}
+read_rtl -top $top {*}$parameter_options {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Clock gates of the RTL are instances of the kit cell. gatesyn keeps them

@@ -87,3 +87,20 @@ equiv_verdict = grep -h Verdict $(2)/$(1).log
 # without an answer, as a wrong enable in sequential logic often does. A job
 # that refused its inputs or could not run does not count.
 equiv_unproved = grep -E -q 'Verdict: (NOT-EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))' $(2)/$(1).log
+
+# run_unit_reference OUT UNIT SOURCES: as run_gated_reference, for one unit
+# with its own parameters.
+run_unit_reference = gatesyn ref --top $(2) --threads $(THREADS) \
+  --lib $(CLOCK_GATE_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+  $(foreach parameter,$(UNIT_PARAMETERS_$(2)),-G $(parameter)) -o $(1) $(3)
+
+# run_unit_equiv NAME FOLDER UNIT: as run_equiv, with the unit as top and
+# its clocks and reset in the job.
+run_unit_equiv = $(call equiv_job,$(1),$(2)) && \
+  sed -i -e 's|@UNIT@|$(3)|' -e 's|@CLOCKS@|$(call unit_clocks,$(3))|' \
+    -e 's|@RESET@|$(call unit_reset,$(3))|' $(2)/$(1).yaml && \
+  { cd $(2) && eqcheck --config $(1).yaml > $(1).log 2>&1; } || \
+  { grep -h Verdict $(2)/$(1).log; exit 1; }
+
+# equiv_different NAME FOLDER: true when the job found a difference.
+equiv_different = grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(2)/$(1).log
