@@ -345,6 +345,109 @@ equiv-release-broken:
 	$(call equiv_unproved,release,$(RELEASE_BROKEN)/proof)
 
 # ============================================================================
+# Equivalence with release 1.0, unit by unit
+# ============================================================================
+
+# Each unit that holds clock gates, synthesized alone from the current RTL,
+# is proved against the same unit of release 1.0 (job release_unit) and
+# against its own RTL (job unit_gated). The release unit gets an unused
+# scan_en input, since the checker compares ports by name and holds scan_en
+# at 0 in both designs. Every job must end equivalent. The top and the units
+# without gates must equal release 1.0 but for the scan_en connections,
+# which release-wiring checks as text. equiv-release-units-broken passes only
+# when the unit that UNIT_FAULT edits ends not equivalent, by default the
+# framer with its stage 3 gate opened by the lane enable alone.
+.PHONY: equiv-release-units equiv-release-units-broken release-wiring release-wiring-broken
+
+RELEASE_UNITS := line_framer au4_interpreter tu12_interpreter counters \
+                 event_queue deskew_control register_port
+
+UNIT_PARAMETERS_counters      := CHANNELS=$(DEMAP_CHANNELS)
+UNIT_PARAMETERS_register_port := OWNERS=7
+UNIT_CLOCKS_register_port     := mgmt_clk, core_clk
+UNIT_RESET_register_port      := mgmt_rst_n: 0, core_rst_n: 0
+
+unit_clocks = $(or $(UNIT_CLOCKS_$(1)),clk)
+unit_reset  = $(or $(UNIT_RESET_$(1)),rst_n: 0)
+
+UNIT_FAULT_UNIT ?= line_framer
+UNIT_FAULT      ?= $(RELEASE_FAULT)
+
+$(call stamp,equiv/units,$(RELEASE_COMMIT) $(DEMAP_CHANNELS) $(TOOL_VERSIONS),\
+  $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/equiv_release_unit.yaml.in tools/equiv_unit_gated.yaml.in)
+
+# release_unit_inputs FOLDER UNIT SOURCES: the release unit with its scan_en
+# input, the current unit's reference and synthesis, and the proof of that
+# synthesis against the current unit.
+define release_unit_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/release $(1)/in/synth
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(1)/release
+	sed -i -E '0,/^( *)input( +)logic( +)(rst_n|core_rst_n) *,/s//&\n\1input\2logic\3scan_en,/' \
+	  $(1)/release/rtl/$(2).sv
+	grep -q -E '^ *input +logic +scan_en,' $(1)/release/rtl/$(2).sv
+	$(call run_unit_reference,$(1)/in/release.v,$(2),$(1)/release/rtl/ptr_pkg.sv \
+	  $$(ls $(1)/release/rtl/*.sv | grep -v /ptr_pkg.sv)) > $(1)/release_reference.log 2>&1
+	$(call run_unit_reference,$(1)/in/current.v,$(2),$(3)) > $(1)/current_reference.log 2>&1
+
+	SYNTH_OUT=$(1)/in/synth SYNTH_TOP=$(2) SYNTH_PARAMETERS="$(UNIT_PARAMETERS_$(2))" \
+	  SYNTH_RTL="$(3)" SYNTH_SDC=$(FUNC_SDC) $(call run_synth,$(SYNTH_SCRIPT),$(1)/synth.log)
+
+	$(call run_unit_equiv,unit_gated,$(1),$(2))
+endef
+
+$(EQUIV)/units/%.pass: THREADS := $(RELEASE_THREADS)
+$(EQUIV)/units/%.pass: $(EQUIV)/units.sha
+	rm -f $@
+	$(call release_unit_inputs,$(EQUIV)/units/$*,$*,$(RTL))
+	$(call run_unit_equiv,release_unit,$(EQUIV)/units/$*,$*)
+	touch $@
+
+equiv-release-units: release-wiring $(foreach unit,$(RELEASE_UNITS),$(EQUIV)/units/$(unit).pass)
+	@$(foreach unit,$(RELEASE_UNITS),echo "$(unit)" && \
+	  $(call equiv_verdict,unit_gated,$(EQUIV)/units/$(unit)) | cut -c 1-160 && \
+	  $(call equiv_verdict,release_unit,$(EQUIV)/units/$(unit)) | cut -c 1-160 &&) true
+
+UNITS_BROKEN := $(EQUIV)/units_broken
+
+equiv-release-units-broken: THREADS := $(RELEASE_THREADS)
+equiv-release-units-broken:
+	rm -rf $(UNITS_BROKEN)/rtl
+	mkdir -p $(UNITS_BROKEN)/rtl
+	cp $(RTL) $(UNITS_BROKEN)/rtl/
+	sed -i -E '$(UNIT_FAULT)' $(UNITS_BROKEN)/rtl/$(UNIT_FAULT_UNIT).sv
+	! cmp -s $(RTL_DIR)/$(UNIT_FAULT_UNIT).sv $(UNITS_BROKEN)/rtl/$(UNIT_FAULT_UNIT).sv
+	diff $(RTL_DIR)/$(UNIT_FAULT_UNIT).sv $(UNITS_BROKEN)/rtl/$(UNIT_FAULT_UNIT).sv || true
+	$(call release_unit_inputs,$(UNITS_BROKEN)/proof,$(UNIT_FAULT_UNIT),\
+	  $(patsubst $(RTL_DIR)/%,$(UNITS_BROKEN)/rtl/%,$(RTL)))
+	! ( $(call run_unit_equiv,release_unit,$(UNITS_BROKEN)/proof,$(UNIT_FAULT_UNIT)) )
+	$(call equiv_different,release_unit,$(UNITS_BROKEN)/proof)
+
+# The top and every file other than the gated units and the gate itself, as
+# in release 1.0 but for the scan_en connections. WIRING_FAULT edits a copy
+# of the top for the failing case, by default the framers' reset taken from
+# the management domain.
+WIRING        := $(BUILD)/release_wiring
+WIRING_BROKEN := $(BUILD)/release_wiring_broken
+WIRING_FAULT  ?= 0,/\.rst_n( +)\(core_rst_sync_n\),/s//.rst_n\1(mgmt_rst_sync_n),/
+
+release-wiring:
+	rm -rf $(WIRING)
+	mkdir -p $(WIRING)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(WIRING)
+	python3 scripts/release_wiring.py $(WIRING)/rtl $(RTL_DIR) --changed $(RELEASE_UNITS) clock_gate
+
+release-wiring-broken:
+	rm -rf $(WIRING_BROKEN)
+	mkdir -p $(WIRING_BROKEN)/current
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(WIRING_BROKEN)
+	cp -r $(RTL_DIR)/. $(WIRING_BROKEN)/current
+	sed -i -E '$(WIRING_FAULT)' $(WIRING_BROKEN)/current/$(TOP).sv
+	! cmp -s $(RTL_DIR)/$(TOP).sv $(WIRING_BROKEN)/current/$(TOP).sv
+	! python3 scripts/release_wiring.py $(WIRING_BROKEN)/rtl $(WIRING_BROKEN)/current \
+	  --changed $(RELEASE_UNITS) clock_gate
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
