@@ -403,10 +403,16 @@ $(EQUIV)/units/%.pass: $(EQUIV)/units.sha
 	$(call run_unit_equiv,release_unit,$(EQUIV)/units/$*,$*)
 	touch $@
 
-equiv-release-units: release-wiring $(foreach unit,$(RELEASE_UNITS),$(EQUIV)/units/$(unit).pass)
-	@$(foreach unit,$(RELEASE_UNITS),echo "$(unit)" && \
-	  $(call equiv_verdict,unit_gated,$(EQUIV)/units/$(unit)) | cut -c 1-160 && \
-	  $(call equiv_verdict,release_unit,$(EQUIV)/units/$(unit)) | cut -c 1-160 &&) true
+# Every unit is tried, whatever an earlier one ended with, and the target
+# fails unless all of them passed.
+UNIT_PASSES := $(foreach unit,$(RELEASE_UNITS),$(EQUIV)/units/$(unit).pass)
+
+equiv-release-units: release-wiring
+	-$(MAKE) --no-print-directory -k $(UNIT_PASSES)
+	@$(foreach unit,$(RELEASE_UNITS),echo "$(unit)"; \
+	  $(call equiv_verdict,unit_gated,$(EQUIV)/units/$(unit)) | cut -c 1-160; \
+	  $(call equiv_verdict,release_unit,$(EQUIV)/units/$(unit)) | cut -c 1-160;) true
+	ls $(UNIT_PASSES)
 
 UNITS_BROKEN := $(EQUIV)/units_broken
 

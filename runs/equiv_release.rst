@@ -56,14 +56,91 @@ finds no relation, and one from reset did not finish. A setting that lets
 the release RTL take any register value after reset would be looser than
 the design allows and was not kept.
 
-3. Consequence
+3. Unit by unit
+===============
+
+``make equiv-release-units`` repeats the proof for each of the seven units
+that hold clock gates. Each unit is synthesized alone from the current RTL by
+the flow's own synthesis script, and the netlist is proved twice: against
+the unit's current RTL with the gates compared as cells (job
+``unit_gated``), and against the same unit of release 1.0 (e72e721) with
+the settings of the whole-design job (job ``release_unit``). These are
+gates read as enables, ``scan_en`` held at 0, the unit's reset held low for
+four ticks, free registers in mode replace and 1,800 s of search. The
+jobs ran on three threads, the AU-4 interpreter's on four. The release unit is given an unused ``scan_en`` input first, since
+the checker compares ports by name. ``counters`` is built with 32 channels
+and ``register_port`` with seven owners, as the top sets them. The line
+framer is built as one lane.
+
+The table gives each unit's verdict and search time (the checker's own wall
+time) in run ``equiv_units``, on the RTL of 4aaf967. The search time is
+that of ``release_unit``.
+
+====================  =====  =========  ==============  ================  =======
+Unit                  Gates  Registers  ``unit_gated``  ``release_unit``  Search
+====================  =====  =========  ==============  ================  =======
+``line_framer``       7      1,023      EQUIVALENT      EQUIVALENT        6 s
+``au4_interpreter``   135    4,476      EQUIVALENT      INCONCLUSIVE      1,397 s
+``tu12_interpreter``  38     2,088      EQUIVALENT      EQUIVALENT        160 s
+``counters``          161    5,334      EQUIVALENT      EQUIVALENT        218 s
+``event_queue``       36     2,984      EQUIVALENT      EQUIVALENT        20 s
+``deskew_control``    75     1,456      EQUIVALENT      EQUIVALENT        16 s
+``register_port``     1      251        EQUIVALENT      EQUIVALENT        3 s
+====================  =====  =========  ==============  ================  =======
+
+Gates are per unit instance (the specification, section 8.2, lists them) and
+registers are those of the unit's own synthesis. Every ``unit_gated`` job
+took 10 s or less. ``register_port`` has two clocks whose resets clear its
+registers asynchronously, so the checker counts no reset tick there.
+
+The AU-4 interpreter ends without an answer. The checker names 135 gates
+without a partner, 1,152 differing points on the row registers
+(``pointer_row`` first) and OR and AO cells of the row enables as suspects,
+and finds no run on which the designs part. A second try, with registers
+that no reset sets chosen after the reset (``unset_registers:
+chosen_after_reset``) and 2,400 s on two threads, also ended without an
+answer, at 1,697 s.
+
+The row enable covers every write of the row only because three flags of
+the update stage (``update_pointer``, ``update_new_data``,
+``update_enter_normal``) are never set without ``update_h2``. All four are
+reset and loaded together from ``s2_h2`` in every cycle, so this holds in
+every state reached from reset, but the checker's search does not find that
+relation. On a copy of the RTL in the build folder with those three flags
+added to the row enable, the same job ended EQUIVALENT in 35 s (three
+threads), which confirms the cause. That copy is not the design, so the
+unit stays open. Adding the three flags to the enable does not change the
+design's behaviour, because they are never set without ``update_h2``. It
+would let the proof close, and it is left to the next RTL change.
+
+The failing case, ``make equiv-release-units-broken``, takes the framer with
+its stage 3 gate opened by the lane enable alone, dropping ``word_accept``.
+Its ``release_unit`` job ends NOT EQUIVALENT (exit 1) in about 4 s and names
+the framer's pair gate as the suspect. Only that verdict passes, not an
+answer-less end. The job and its failing case are steps of ``make signoff``
+(``release_units``, ``units_bad``).
+
+The unit proofs cover the top only by argument. ``make release-wiring``
+compares the RTL files with those of release 1.0. All 16 files other than
+the seven units and the gate wrapper are unchanged, and the top differs only
+by seven added ``scan_en`` connections. Its failing case
+(``make release-wiring-broken``, one framer reset taken from the management
+domain) fails. Six of the seven units are proved, so the whole design is
+not covered while the AU-4 interpreter is open. Were it proved, the
+composition would still be an argument: unchanged wiring between units
+that each act as their release counterpart from reset, with ``scan_en`` at
+0. The checker does not prove the top with the units together.
+
+4. Consequence
 ==============
 
-The proof against release 1.0 is listed as open in ``signoff/pending``
-(``release_equiv``), with ``make signoff`` running it as a listed step. Its
-failing case (``make equiv-release-broken``) cannot tell a fault from the
-good RTL while the proof has no answer, and is not run. The gated netlist
+The proof against release 1.0 stays open in ``signoff/pending``. Two keys
+list it. ``release_equiv`` is the whole-design job, without an answer as
+above. ``release_units`` is the unit job, open on the AU-4 interpreter
+alone. ``make signoff`` runs both as listed steps. The failing case of the
+whole-design job (``make equiv-release-broken``) cannot tell a fault from
+the good RTL while that proof has no answer, and is not run. The failing
+cases of the unit job and of the wiring check are run. The gated netlist
 is proved equal to the gated RTL by ``release_gated``, by ``make equiv``
 (the RTL against the synthesized netlist, that against the stitched one)
-and by the sign-off checks equiv and rtl. A proof unit by unit has not been
-tried.
+and by the sign-off checks equiv and rtl.

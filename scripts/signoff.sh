@@ -74,6 +74,9 @@ step xcheck        make --no-print-directory xcheck
 step elastic       make --no-print-directory elastic
 step elastic_bad   elastic_rejects_high_minimum
 step release_equiv make --no-print-directory equiv-release
+step release_units make --no-print-directory equiv-release-units
+step units_bad     make --no-print-directory equiv-release-units-broken
+step wiring_bad    make --no-print-directory release-wiring-broken
 step shift_power   make --no-print-directory shift_power
 
 echo "$open open, as listed in signoff/pending"
