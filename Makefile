@@ -356,7 +356,7 @@ equiv-release-broken:
 # without gates must equal release 1.0 but for the scan_en connections,
 # which release-wiring checks as text. equiv-release-units-broken passes only
 # when the unit that UNIT_FAULT edits ends not equivalent, by default the
-# framer with its stage 3 gate opened by the lane enable alone.
+# framer with its pair gate opened by the lane enable alone.
 .PHONY: equiv-release-units equiv-release-units-broken release-wiring release-wiring-broken
 
 RELEASE_UNITS := line_framer au4_interpreter tu12_interpreter counters \

@@ -114,7 +114,7 @@ design's behaviour, because they are never set without ``update_h2``. It
 would let the proof close, and it is left to the next RTL change.
 
 The failing case, ``make equiv-release-units-broken``, takes the framer with
-its stage 3 gate opened by the lane enable alone, dropping ``word_accept``.
+its pair gate opened by the lane enable alone instead of ``word_accept``.
 Its ``release_unit`` job ends NOT EQUIVALENT (exit 1) in about 4 s and names
 the framer's pair gate as the suspect. Only that verdict passes, not an
 answer-less end. The job and its failing case are steps of ``make signoff``
