@@ -700,3 +700,52 @@ $(SHIFT_POWER): $(BUILD)/power/shift.sha | $(LAYOUT)/final.odb
 	STAGE_INPUT=$(LAYOUT)/final.odb POWER_REPORT=$@.new \
 	  $(call run_pnr,flow/shift_power.tcl,$(BUILD)/power/shift.log)
 	mv $@.new $@
+
+# ============================================================================
+# Bench speed with the clock gates
+# ============================================================================
+
+# One window of the workload run on the bench built around the current RTL
+# and around that of release 1.0, one run after the other, with the wall time
+# of each. The window ends at the bench's watchdog, whose plusarg is read in
+# ns despite its name, so both runs end BENCH FAIL (watchdog) and pass here
+# only when the watchdog was their one error. PROFILE_ARGS=+test=none shows
+# the target failing.
+.PHONY: sim_profile
+
+PROFILE         := $(BUILD)/sim_profile
+PROFILE_THREADS ?= 2
+PROFILE_WINDOW  ?= 250000
+PROFILE_ARGS    ?= +test=workload +watchdog_us=$(PROFILE_WINDOW)
+PROFILE_RELEASE := $(PROFILE)/release
+
+$(call stamp,sim_profile/gated,$(SIM_VERSION),$(RTL) $(MODEL_FILES) $(BENCH_FILES))
+$(call stamp,sim_profile/release,$(SIM_VERSION) $(RELEASE_COMMIT),tests/models/clock_gate_cell.sv $(BENCH_FILES))
+
+$(PROFILE)/gated/simulation: THREADS := $(PROFILE_THREADS)
+$(PROFILE)/gated/simulation: $(PROFILE)/gated.sha
+	mkdir -p $(PROFILE)/gated
+	$(call run_compiled,ptr_analyzer_tb,$(PROFILE)/gated,$(RTL) $(MODEL_FILES) $(BENCH_FILES)) \
+	  > $(PROFILE)/gated.build.log 2>&1
+
+$(PROFILE_RELEASE)/simulation: THREADS := $(PROFILE_THREADS)
+$(PROFILE_RELEASE)/simulation: $(PROFILE)/release.sha
+	rm -rf $(PROFILE_RELEASE)
+	mkdir -p $(PROFILE_RELEASE)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(PROFILE_RELEASE)
+	$(call run_compiled,ptr_analyzer_tb,$(PROFILE_RELEASE),$(PROFILE_RELEASE)/rtl/ptr_pkg.sv \
+	  $$(ls $(PROFILE_RELEASE)/rtl/*.sv | grep -v /ptr_pkg.sv) $(PROFILE_RELEASE)/rtl/macro_models/*.sv \
+	  tests/models/clock_gate_cell.sv $(BENCH_FILES)) > $(PROFILE)/release.build.log 2>&1
+
+sim_profile: $(PROFILE_RELEASE)/simulation $(PROFILE)/gated/simulation
+	for design in release gated; do \
+	  start=$$(date +%s.%N); \
+	  $(PROFILE)/$$design/simulation $(PROFILE_ARGS) +period_ns=1.25 > $(PROFILE)/$$design.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  echo "$$design $$start $$end" | awk '{printf "%-8s %.2f s wall\n", $$1, $$3 - $$2}'; \
+	  grep -E "^(ERROR|BENCH)" $(PROFILE)/$$design.log | head -n 4; \
+	done
+	for design in release gated; do \
+	  test "$$(grep -c '^ERROR' $(PROFILE)/$$design.log)" = 1 && \
+	    grep -q "^ERROR .*watchdog expired" $(PROFILE)/$$design.log || exit 1; \
+	done
