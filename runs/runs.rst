@@ -138,4 +138,10 @@ Run                      Bench         Result
 ``equiv_release``        964395c (RTL) the gated RTL against release 1.0's, gates read as
                                        enables: no answer in any setting tried; the
                                        gated netlist against the gated RTL: proved
+``sim_profile_gates``    4aaf967 (RTL) the workload run 2.2 times slower than on release
+                                       1.0 (a 250 us window in 21.7 s against 9.9 s, the
+                                       whole run in 224 s against 101 s). 46% of the gated
+                                       time goes to the 474 gate models, evaluated 1,905
+                                       times a core_clk edge. No gate model or build
+                                       option tried saves time
 ======================== ============= ====================================================
