@@ -705,12 +705,13 @@ $(SHIFT_POWER): $(BUILD)/power/shift.sha | $(LAYOUT)/final.odb
 # Bench speed with the clock gates
 # ============================================================================
 
-# One window of the workload run on the bench built around the current RTL
-# and around that of release 1.0, one run after the other, with the wall time
-# of each. The window ends at the bench's watchdog, whose plusarg is read in
-# ns despite its name, so both runs end BENCH FAIL (watchdog) and pass here
-# only when the watchdog was their one error. PROFILE_ARGS=+test=none shows
-# the target failing.
+# One window of the workload run on the bench built around the current RTL,
+# around that of release 1.0, and around a copy of the current RTL in which
+# every gated block runs on its unit clock and tests the gate's enable. The
+# runs go one after the other, each with its wall time. The window ends at
+# the bench's watchdog, whose plusarg is read in ns despite its name, so
+# every run ends BENCH FAIL (watchdog) and passes here only when the watchdog
+# was its one error. PROFILE_ARGS=+test=none shows the target failing.
 .PHONY: sim_profile
 
 PROFILE         := $(BUILD)/sim_profile
@@ -737,15 +738,24 @@ $(PROFILE_RELEASE)/simulation: $(PROFILE)/release.sha
 	  $$(ls $(PROFILE_RELEASE)/rtl/*.sv | grep -v /ptr_pkg.sv) $(PROFILE_RELEASE)/rtl/macro_models/*.sv \
 	  tests/models/clock_gate_cell.sv $(BENCH_FILES)) > $(PROFILE)/release.build.log 2>&1
 
-sim_profile: $(PROFILE_RELEASE)/simulation $(PROFILE)/gated/simulation
-	for design in release gated; do \
+$(call stamp,sim_profile/enables,$(SIM_VERSION),$(RTL) $(MODEL_FILES) $(BENCH_FILES) scripts/gates_as_enables.py)
+
+$(PROFILE)/enables/simulation: THREADS := $(PROFILE_THREADS)
+$(PROFILE)/enables/simulation: $(PROFILE)/enables.sha
+	rm -rf $(PROFILE)/enables
+	python3 scripts/gates_as_enables.py $(RTL_DIR) $(PROFILE)/enables/rtl
+	$(call run_compiled,ptr_analyzer_tb,$(PROFILE)/enables,$(patsubst $(RTL_DIR)/%,$(PROFILE)/enables/rtl/%,$(RTL)) \
+	  $(MODEL_FILES) $(BENCH_FILES)) > $(PROFILE)/enables.build.log 2>&1
+
+sim_profile: $(PROFILE_RELEASE)/simulation $(PROFILE)/gated/simulation $(PROFILE)/enables/simulation
+	for design in release gated enables; do \
 	  start=$$(date +%s.%N); \
 	  $(PROFILE)/$$design/simulation $(PROFILE_ARGS) +period_ns=1.25 > $(PROFILE)/$$design.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  echo "$$design $$start $$end" | awk '{printf "%-8s %.2f s wall\n", $$1, $$3 - $$2}'; \
 	  grep -E "^(ERROR|BENCH)" $(PROFILE)/$$design.log | head -n 4; \
 	done
-	for design in release gated; do \
+	for design in release gated enables; do \
 	  test "$$(grep -c '^ERROR' $(PROFILE)/$$design.log)" = 1 && \
 	    grep -q "^ERROR .*watchdog expired" $(PROFILE)/$$design.log || exit 1; \
 	done

@@ -148,7 +148,7 @@ sign-off command `signoff`, which judges every result. The build folder
 | `make clock_check`, `make gray`, `make cell_check` | insertion delay and skew, the per-bit Gray bus report, and the SLVT share of the final stage |
 | `make latency`, `make elastic`, `make xcheck` | pointer-to-event latency, elastic buffer occupancy on both sides at +-100 ppm, control outputs known after reset |
 | `make burst_probe` | the offset-pointer burst at a list of leads, outside the bench |
-| `make sim_profile` | one 250 us window of the workload run on the current RTL and on that of release 1.0, with the wall time of each (record `sim_profile_gates`) |
+| `make sim_profile` | one 250 us window of the workload run on the current RTL, on that of release 1.0 and on a copy of the current RTL with the gates read as enables, with the wall time of each (record `sim_profile_gates`) |
 | `make scan` | scan shift through every chain, on the stitched netlist or on any later stage (`SCAN_STAGE=final`), after a run of the clock gate cell model alone |
 | `make equiv` | equivalence of the stitched netlist with the RTL |
 | `make equiv-release` | the proof of the current RTL against the RTL of release 1.0, with the clock gates read as enables |
