@@ -138,10 +138,11 @@ Run                      Bench         Result
 ``equiv_release``        964395c (RTL) the gated RTL against release 1.0's, gates read as
                                        enables: no answer in any setting tried; the
                                        gated netlist against the gated RTL: proved
-``sim_profile_gates``    4aaf967 (RTL) the workload run 2.2 times slower than on release
-                                       1.0 (a 250 us window in 21.7 s against 9.9 s, the
-                                       whole run in 224 s against 101 s). 46% of the gated
-                                       time goes to the 474 gate models, evaluated 1,905
-                                       times a core_clk edge. No gate model or build
-                                       option tried saves time
+``sim_profile_gates``    4aaf967 (RTL) the workload run 3.4 times slower than on release
+                                       1.0 in Verilator (53.4 s against 15.7 s) and 2.2
+                                       times in the project's flow (224 s against 101 s).
+                                       78% of the added Verilator time computes and
+                                       dispatches the triggers of the 474 gated clocks,
+                                       and gated flops written as enables save 58%. No
+                                       gate model or build option saves time
 ======================== ============= ====================================================
