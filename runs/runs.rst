@@ -138,6 +138,10 @@ Run                      Bench         Result
 ``equiv_release``        964395c (RTL) the gated RTL against release 1.0's, gates read as
                                        enables: no answer in any setting tried; the
                                        gated netlist against the gated RTL: proved
+``equiv_units``          4aaf967 (RTL) unit by unit against release 1.0 (record
+                                       ``equiv_release``, section 3): six of the seven
+                                       gated units proved; the AU-4 interpreter without
+                                       an answer at 1,397 s
 ``sim_profile_gates``    4aaf967 (RTL) the workload run 3.4 times slower than on release
                                        1.0 in Verilator (53.4 s against 15.7 s) and 2.2
                                        times in the project's flow (224 s against 101 s).
