@@ -93,7 +93,9 @@ registers are those of the unit's own synthesis. Every ``unit_gated`` job
 took 10 s or less. ``register_port`` has two clocks whose resets clear its
 registers asynchronously, so the checker counts no reset tick there.
 
-The AU-4 interpreter ends without an answer. The checker names 135 gates
+The AU-4 interpreter ends without an answer, at 1,397 s, and again at
+1,321 s when the whole ``make equiv-release-units`` repeated it (the search
+time varies from run to run). The checker names 135 gates
 without a partner, 1,152 differing points on the row registers
 (``pointer_row`` first) and OR and AO cells of the row enables as suspects,
 and finds no run on which the designs part. A second try, with registers
