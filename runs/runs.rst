@@ -56,27 +56,28 @@ core_clk at +27.9 ps, bounded paths at -69.3 ps and a global placement
 overflow of 0.0988. ``routed_flow`` is ``make droute`` on the RTL
 and scripts at 6954eae.
 
-================== ============= ========= ========= ========= =============== ======== ===== ========= =====
-Run                Stage reached core_clk  core_clk  Bounded   Hold WNS        Overflow DRC   Cell area SLVT
-                                 WNS (ps)  TNS (ps)  WNS (ps)  slow/fast (ps)                 (um2)
-================== ============= ========= ========= ========= =============== ======== ===== ========= =====
-``cts_sram_clock`` clock tree    see note  see note  -65.6     before repair   not run  none  16,283    1.5 %
-``cts_buffer_vt``  clock tree    -57.3     -115.7    -67.5     before repair   not run  none  not meas. n/m
-``groute_closing`` repair        +67.3     0.0       -81.6     +26.2 / +10.0   not run  none  16,464    2.1 %
-``groute_closing`` global route  +105.7    0.0       -9.7      +31.3 / +10.0   0        none  16,559    2.1 %
-``droute_macro_…`` global route  +105.7    0.0       -9.7      +31.3 / +10.0   0        none  16,559    2.1 %
-                   (routing
-                   stopped)
-``droute_macro_…`` detail route  +132.3    0.0       +27.3     +28.4 / +7.4    0        0     16,556    1.9 %
-                   (trial)
-``routed_flow``    detail route  +142.4    0.0       +27.6     +28.1 / +6.0    0        0     16,601    1.9 %
-``final_flow``     final (ECO)   +142.3    0.0       +27.6     +36.7 / +13.1   0        0     16,768    1.9 %
-``ir_macro_grid``  final (ECO)   +128.6    0.0       +10.1     +36.9 / +13.1   0        0     16,775    1.9 %
-``scan_en_case``   final (ECO)   +129.0    0.0       met       +35.3 / +11.8   0        0     16,775    1.9 %
-``release_1_0``    final (ECO)   +129.0    0.0       met       +35.3 / +11.8   0        0     16,775    2.0 %
-``cts_gate_clu…``  final (ECO)   +60.1     0.0       +47.1     +34.6 / +13.1   0        0     14,867    1.8 %
-``release_1_1``    final (ECO)   +54.1     0.0       met       +33.4 / +12.8   0        0     14,867    1.8 %
-================== ============= ========= ========= ========= =============== ======== ===== ========= =====
+==================== ============= ========= ========= ========= =============== ======== ===== ========= =====
+Run                  Stage reached core_clk  core_clk  Bounded   Hold WNS        Overflow DRC   Cell area SLVT
+                                   WNS (ps)  TNS (ps)  WNS (ps)  slow/fast (ps)                 (um2)
+==================== ============= ========= ========= ========= =============== ======== ===== ========= =====
+``cts_sram_clock``   clock tree    see note  see note  -65.6     before repair   not run  none  16,283    1.5 %
+``cts_buffer_vt``    clock tree    -57.3     -115.7    -67.5     before repair   not run  none  not meas. n/m
+``groute_closing``   repair        +67.3     0.0       -81.6     +26.2 / +10.0   not run  none  16,464    2.1 %
+``groute_closing``   global route  +105.7    0.0       -9.7      +31.3 / +10.0   0        none  16,559    2.1 %
+``droute_macro_…``   global route  +105.7    0.0       -9.7      +31.3 / +10.0   0        none  16,559    2.1 %
+                     (routing
+                     stopped)
+``droute_macro_…``   detail route  +132.3    0.0       +27.3     +28.4 / +7.4    0        0     16,556    1.9 %
+                     (trial)
+``routed_flow``      detail route  +142.4    0.0       +27.6     +28.1 / +6.0    0        0     16,601    1.9 %
+``final_flow``       final (ECO)   +142.3    0.0       +27.6     +36.7 / +13.1   0        0     16,768    1.9 %
+``ir_macro_grid``    final (ECO)   +128.6    0.0       +10.1     +36.9 / +13.1   0        0     16,775    1.9 %
+``scan_en_case``     final (ECO)   +129.0    0.0       met       +35.3 / +11.8   0        0     16,775    1.9 %
+``release_1_0``      final (ECO)   +129.0    0.0       met       +35.3 / +11.8   0        0     16,775    2.0 %
+``cts_gate_clu…``    final (ECO)   +60.1     0.0       +47.1     +34.6 / +13.1   0        0     14,867    1.8 %
+``release_1_1``      final (ECO)   +54.1     0.0       met       +33.4 / +12.8   0        0     14,867    1.8 %
+``release_1_1_run2`` final (ECO)   +110.9    0.0       met       +36.8 / +12.8   0        0     14,972    2.5 %
+==================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 ``cts_buffer_vt`` gives the SLVT tree of the committed flow; the LVT tree built
 beside it is in its record (n/m: not measured).
@@ -108,7 +109,11 @@ its final stage. ``release_1_1`` is ``make signoff`` in one call from a clean
 clone of 0ff16f4: the same layout rebuilt from empty, byte for byte, with
 the sign-off command's slack figures. It ended SIGNOFF FAIL on the rtl
 check, which could not read the RTL's arrays on separate gated clocks, so
-it is not a release (record ``release_1_1``).
+it is not a release (record ``release_1_1``). ``release_1_1_run2`` is
+``make signoff`` in one call from a clean clone of 4aaf967, with the nine
+arrays declared as packed vectors: SIGNOFF OPEN, 24 checks passed, only the
+listed bench run at the known limit open, with the sign-off command's slack
+figures. It is release 1.1 (record ``release_1_1_run2``).
 
 ``scan_en_case`` is ``ir_macro_grid`` judged with mode func holding scan_en
 at 0; its setup figure is the sign-off command's worst at SS, and the
