@@ -22,11 +22,10 @@ section 8.2). They change no port, pin, budget or outline. They change the
 clock insertion delay (section 4.2), the scan enable's load (section 7) and
 the power (section 8).
 
-Every figure below names the run or build that measured it. ``release_1_1``
-is ``make signoff`` in one call from a clean clone of release 1.1 (commit
-0ff16f4), whose layout equals, byte for byte, the earlier build of the same
-flow in record ``cts_gate_clusters``. "Release build" names the database of
-that run. ``release_1_0`` is the same call at release 1.0 (commit e72e721),
+Every figure below names the run or build that measured it.
+``release_1_1_run2`` is ``make signoff`` in one call from a clean clone of
+release 1.1 (commit 4aaf967). "Release build" names the database of that
+run. ``release_1_0`` is the same call at release 1.0 (commit e72e721),
 without clock gates, and ``signoff_full`` is the first whole sign-off run, on
 the layout of run ``final_flow``, before the grid change.
 
@@ -50,8 +49,8 @@ die area                    52,812.5 um2            ``signoff_full``
 core                        197.748 x 257.040 um    release build
 core area                   50,829.1 um2            release build
 core offset from die edge   2.16 um                 ``flow/floorplan.tcl``
-starting utilization        52.0%                   release build
-cells, SLVT share           103,612, 1.99%          release build
+starting utilization        48.4%                   release build
+cells, SLVT share           83,166, 2.49%           release build
 ==========================  ======================  =====================
 
 The abstract view uses the die as its outline, with its origin at the lower
@@ -197,7 +196,7 @@ corner (SS, 0.63 V, 100 C, 5% OCV) over every register and SRAM clock pin,
 from the final clock report of the release build
 (``build/layout/final.clock.rpt``, ``make clock_check``). In ``core_clk``
 they include the 17,383 flip-flops behind the 474 clock gates. The gates' own
-clock pins (106.1 to 188.2 ps) see an earlier clock by design and are not
+clock pins (134.4 to 202.0 ps) see an earlier clock by design and are not
 counted. The shortest column is the smallest rising network latency over
 both corners, from the clock latency section of the final timing report of
 the same build (``build/layout/final.timing.rpt``).
@@ -206,13 +205,13 @@ the same build (``build/layout/final.timing.rpt``).
 Clock           Sinks   Earliest    Latest      Skew       SRAM pins    Shortest, both
                         (ps)        (ps)        (ps)       (ps)         corners (ps)
 ==============  ======  ==========  ==========  =========  ===========  ==============
-``core_clk``    24,097  217.7       247.7       30.0       221.2 to     117.4
-                                                           237.9
-``mgmt_clk``    92      90.5        94.8        4.3        none         52.2
-``rx_clk0``     178     86.0        90.5        4.5        none         46.0
-``rx_clk1``     178     90.6        92.9        2.3        none         47.8
-``rx_clk2``     178     84.8        87.7        2.9        none         44.6
-``rx_clk3``     178     64.5        66.7        2.2        none         33.8
+``core_clk``    24,097  218.1       258.7       40.6       228.0 to     122.2
+                                                           240.7
+``mgmt_clk``    92      92.4        94.9        2.5        none         53.2
+``rx_clk0``     178     89.8        95.2        5.4        none         48.1
+``rx_clk1``     178     88.8        97.1        8.3        none         46.3
+``rx_clk2``     178     61.7        64.3        2.6        none         32.3
+``rx_clk3``     178     70.2        72.9        2.7        none         37.0
 ==============  ======  ==========  ==========  =========  ===========  ==============
 
 Release 1.0, without clock gates, had 254.0 ps of ``core_clk`` insertion and
@@ -326,20 +325,20 @@ the functional mode.
 --------------
 
 The slack of the release build, on the sign-off command's own extraction,
-is given below (run ``release_1_1``, release 1.0's in brackets).
+is given below (run ``release_1_1_run2``, release 1.0's in brackets).
 
 =================================  =============================================
 Figure                             Value
 =================================  =============================================
-setup, func, SS / TT / FF          +54.1 / +189.2 / +249.2 ps
+setup, func, SS / TT / FF          +110.9 / +214.5 / +263.1 ps
                                    (+129.0 / +222.1 / +266.8 ps)
-hold, func, SS / TT / FF           +33.4 / +21.6 / +12.8 ps
+hold, func, SS / TT / FF           +36.8 / +21.9 / +12.8 ps
                                    (+35.3 / +20.4 / +11.8 ps)
-setup, shift, SS / TT / FF         +451.5 / +632.7 / +732.9 ps
+setup, shift, SS / TT / FF         +469.4 / +642.0 / +736.2 ps
                                    (+492.8 / +659.3 / +751.2 ps)
-worst setup path                   ``demap_ready`` to ``u_demap.demap_data[29]``
+worst setup path                   ``event_ready`` to ``u_events.event_record[0]``
                                    (func SS)
-clock gate enables                 setup +214.8 ps (func SS), hold +54.5 ps
+clock gate enables                 setup +206.3 ps (func SS), hold +59.7 ps
                                    (func FF)
 =================================  =============================================
 
@@ -423,17 +422,17 @@ at the shift rate. An idle block has not been analysed.
 =========================  ==============  ===================================
 Mode                       Power           Source
 =========================  ==============  ===================================
-func, workload run         66.6 mW, of it  ``release_1_1``
+func, workload run         66.7 mW, of it  ``release_1_1_run2``
                            49.2 mW SRAMs
-                           and 4.9 mW
+                           and 5.0 mW
                            clock
 func, workload run,        90.1 mW, of it  ``release_1_0``
 no clock gates             49.2 mW SRAMs
                            and 12.3 mW
                            clock
-shift, estimate            16.1 mW, of it  ``make shift_power``, release
-                           6.1 mW flops,   build
-                           2.2 mW clock
+shift, estimate            16.4 mW, of it  ``make shift_power``, release
+                           6.2 mW flops,   build
+                           2.5 mW clock
                            and 4.6 mW
                            macros
 =========================  ==============  ===================================
@@ -444,7 +443,7 @@ of the specification (section 7.5) and on typical-only SRAM models, so the
 drop figures are estimates.
 
 =======  ==============================  ==========================  ======
-Rail     ``signoff_full`` (old grid)     ``release_1_1``             Limit
+Rail     ``signoff_full`` (old grid)     ``release_1_1_run2``        Limit
 =======  ==============================  ==========================  ======
 VDD      2.83% (19.8 mV), fail, at the   1.04% (7.31 mV), at the      2%
          AU-4 context                    AU-4 context
@@ -548,32 +547,32 @@ below are open, and those that a check fails are also listed in
      - State
      - Source
    * - sign-off verdict
-     - SIGNOFF FAIL: 23 checks pass; rtl could not read nine arrays
-       written on separate gated clocks (declared packed since, not yet
-       rerun); bench, coverage, mutants and gatesim are open on the listed
-       run
-     - ``release_1_1``
+     - SIGNOFF OPEN: 24 checks pass; bench, coverage, mutants and gatesim
+       are open on the listed run
+     - ``release_1_1_run2``
    * - bench run ``burst_offset`` (even and odd AU-4 pointers 21 apart,
        lanes 0 to 2 5,950 ns ahead)
      - fails at a known limit of the specification (section 6.2). The deep
        lanes fill, overflow and are realigned. The same burst passes up to a
        lead of 5,252 ns (816 words)
-     - ``release_1_1``, ``burst_offset_probe``
+     - ``release_1_1_run2``, ``burst_offset_probe``
    * - gate-level runs
      - ``burst_offset`` fails on both netlists as it does on the RTL, and
        the six other runs pass from all four starts
-     - ``release_1_1``
+     - ``release_1_1_run2``
    * - coverage and mutants
      - give no figure while ``burst_offset`` fails
-     - ``release_1_1``
+     - ``release_1_1_run2``
    * - equivalence with release 1.0
      - the proof of the gated RTL against release 1.0's, gates read as
-       enables, ends without an answer on 249 of the 474 gates
-     - ``equiv_release``
+       enables, ends without an answer for the whole design; unit by unit,
+       six of the seven gated units are proved and the AU-4 interpreter
+       ends without an answer
+     - ``release_1_1_run2``, ``equiv_units``
    * - bench time
-     - 674 s of simulation against the aim of 40 s (160 s before the
-       clock gates)
-     - ``release_1_1``, ``bench_speed``
+     - 641 s of simulation against the aim of 40 s (160 s before the
+       clock gates, run ``release_1_0``)
+     - ``release_1_1_run2``, ``bench_speed``, ``sim_profile_gates``
    * - TU-12 context write
      - keeps the received V1 bits [30:27] of the entry
      - doc/interface.rst, section 6.4

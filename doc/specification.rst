@@ -1307,28 +1307,35 @@ RTL against the RTL of release 1.0, with the gates read as enables,
 ``scan_en`` at 0 and all six resets held for four cycles (``make
 equiv-release``), ends without an answer. The equivalence checker finds no
 partner for 249 of the 474 gates among the release RTL's registers, since
-their enables cover every load only in states reached from reset. That
-proof is therefore an open item, listed with the settings tried.
+their enables cover every load only in states reached from reset. Unit by
+unit (``make equiv-release-units``) six of the seven gated units are proved
+against their release 1.0 counterparts. The AU-4 interpreter ends without
+an answer, because its row enables cover the pointer, NDF and NORMAL entry
+writes only through ``update_h2``, which is always set with those flags,
+and the checker does not find that relation.
+The top differs from release 1.0 only by the ``scan_en`` connections. The
+proof against release 1.0 is therefore an open item, listed with the
+settings tried.
 
 
-The table below gives the figures of the gated design in its whole run
-(``release_1_1``) beside those of release 1.0 (``release_1_0``). Power is
-the sign-off command's, on the workload run at TT.
+The table below gives the figures of the gated design in its release run
+(``release_1_1_run2``) beside those of release 1.0 (``release_1_0``). Power
+is the sign-off command's, on the workload run at TT.
 
-=================================  ===============  ===============
-Figure                             ``release_1_0``  ``release_1_1``
-=================================  ===============  ===============
-total power                        90.1 mW          66.6 mW
+=================================  ===============  ====================
+Figure                             ``release_1_0``  ``release_1_1_run2``
+=================================  ===============  ====================
+total power                        90.1 mW          66.7 mW
 sequential power                   25.4 mW          10.1 mW
-clock network power                12.3 mW          4.9 mW
-combinational power                3.2 mW           2.4 mW
+clock network power                12.3 mW          5.0 mW
+combinational power                3.2 mW           2.3 mW
 macro power                        49.2 mW          49.2 mW
-``core_clk`` insertion delay       254.0 ps         247.7 ps
-``core_clk`` skew                  41.5 ps          30.0 ps
-worst enable setup, SS             none             +214.8 ps
-worst enable hold, FF              none             +54.5 ps
-placed cells                       103,612          82,948
-=================================  ===============  ===============
+``core_clk`` insertion delay       254.0 ps         258.7 ps
+``core_clk`` skew                  41.5 ps          40.6 ps
+worst enable setup, SS             none             +206.3 ps
+worst enable hold, FF              none             +59.7 ps
+placed cells                       103,612          83,166
+=================================  ===============  ====================
 
 The saving is larger than the estimate above, for two reasons. The gate
 cell draws far less than two flip-flops' clock power (474 gates, 0.22 mW in

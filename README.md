@@ -9,18 +9,14 @@ and counters. It is one flat block in the ASAP7 kit with a core clock of
 800 MHz and ten SRAM macros. Release 1.1 puts 17,383 of its 24,889
 flip-flops behind 474 integrated clock gates (specification, section 8.2).
 
-The current release is still 1.0, commit e72e721. The clock-gated design of
-release 1.1 was built and judged in one whole run at commit 0ff16f4 (run
-`release_1_1`), which ended `SIGNOFF FAIL`: the sign-off command's rtl check
-could not read nine arrays whose rows are written on separate gated clocks.
-Those arrays are now declared as packed vectors (commit ddb20f5), and the
-release run of the fixed commit is the next step. Every other check ended
-as in release 1.0: passed, or open on the one bench run that drives a known
-limit of the specification (section 6.2), as listed in `signoff/pending`. The block is
-**not signed off**. The figures below are those of run `release_1_1`. Power
-on the workload run fell from 90.1 mW to 66.6 mW.
+The current release is 1.1, commit 4aaf967, judged in one whole run from a
+clean clone (run `release_1_1_run2`): `SIGNOFF OPEN`, with every check passed
+but those that the one bench run at a known limit of the specification
+(section 6.2) keeps open, as listed in `signoff/pending`. The block is
+**not signed off**. Power on the workload run fell from 90.1 mW in release
+1.0 to 66.7 mW. The figures below are those of run `release_1_1_run2`.
 
-![Routed layout of run release_1_1: deskew buffers south, TU-12 banks east, demap buffer south-east](runs/release_1_1_layout.png)
+![Routed layout of run release_1_1_run2: deskew buffers south, TU-12 banks east, demap buffer south-east](runs/release_1_1_run2_layout.png)
 
 ## Releases
 
@@ -31,47 +27,50 @@ the listed known-limit run open, or `SIGNOFF PASS`.
 | Release | Commit | Sign-off run | Verdict | What changed |
 |---|---|---|---|---|
 | 1.0 | e72e721 | `release_1_0` | SIGNOFF OPEN, only the listed `burst_offset` run open | the first full pass: RTL, layout to GDS, hand-off views |
-| 1.1, not released | 0ff16f4 | `release_1_1` | SIGNOFF FAIL on rtl; the rest as in 1.0 | 474 clock gates; power 66.6 mW against 90.1 mW |
+| not released | 0ff16f4 | `release_1_1` | SIGNOFF FAIL on rtl; the rest as in 1.0 | 474 clock gates; the rtl check could not read nine arrays written on separate gated clocks |
+| 1.1 | 4aaf967 | `release_1_1_run2` | SIGNOFF OPEN, only the listed `burst_offset` run open | 474 clock gates, the nine arrays declared as packed vectors (ddb20f5); power 66.7 mW against 90.1 mW |
 
 ## Targets
 
 The table gives each target of the specification against its figure in run
-`release_1_1`, which is `make signoff` in one call from a clean clone of
-0ff16f4 (record `runs/release_1_1.rst`, figures in `runs/signoff.csv`).
+`release_1_1_run2`, which is `make signoff` in one call from a clean clone
+of 4aaf967 (record `runs/release_1_1_run2.rst`, figures in
+`runs/signoff.csv`). The proof unit by unit against release 1.0 was run
+apart from it (run `equiv_units`).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV, clock gate enables included | no negative slack | 36 of 36 items; worst setup +54.1 ps (func SS), worst hold +12.8 ps (func FF); gate enables +214.8 ps setup (func SS), +54.5 ps hold (func FF) | slack |
+| Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV, clock gate enables included | no negative slack | 36 of 36 items; worst setup +110.9 ps (func SS), worst hold +12.8 ps (func FF); gate enables +206.3 ps setup (func SS), +59.7 ps hold (func FF) | slack |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 items | electrical |
-| Routing | no violation, open or short, signals on M1 to M7 | 6 of 6 items, 609 mm of wire; the kit has no antenna rules | routing |
+| Routing | no violation, open or short, signals on M1 to M7 | 6 of 6 items, 641 mm of wire; the kit has no antenna rules | routing |
 | DRC and LVS of the GDS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3 items, LVS 7 of 7 | drc, lvs |
 | Static IR drop per rail | at most 2% | VDD 1.04% (7.31 mV), VSS 0.88% (6.16 mV) | ir |
-| Power, workload run | at most 81.0 mW (the project's goal, 10% below release 1.0) | 66.6 mW (TT, mode func), from 90.1 mW in release 1.0 | power, goals |
-| Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings 12 of 12 (739 crossings), equiv 6 of 6; rtl failed to read the RTL; with the fix of ddb20f5 it passes 7 of 7 against the same layout, outside the run | crossings, equiv, rtl |
-| Size | 180,000 cells (locked limit) | 72,035 cells after synthesis, 82,948 placed | size |
+| Power, workload run | at most 81.0 mW (the project's goal, 10% below release 1.0) | 66.7 mW (TT, mode func), from 90.1 mW in release 1.0 (run `release_1_0`) | power, goals |
+| Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings 12 of 12 (739 crossings), equiv 6 of 6, rtl 7 of 7 (6 of 75,618 compare points on random cycles) | crossings, equiv, rtl |
+| Size | 180,000 cells (locked limit) | 72,035 cells after synthesis, 83,166 placed | size |
 | Outline | die at most 52,813 um2, 1.3 times as tall as wide | 52,812.5 um2, 1.300, utilization 48.7% | goals, `make check-floorplan` |
 | Throughput, workload run at +-100 ppm | at least 621.9 line words per us | 622.08 | goals |
-| Insertion delay per domain (SS, OCV), every flip-flop behind the gates counted | at most 350 ps | core_clk 247.7 ps with the SRAM clock pins, other clocks 66.7 to 94.8 ps | `make clock_check` |
-| Skew per domain, SRAM pins included | at most 80 ps | core_clk 30.0 ps, other clocks 2.2 to 4.5 ps | `make clock_check` |
-| Gray pointer buses, per bit | spread at most 200 ps, at most 1.0 ns from source flop to first synchronizer | 8 buses pass, spread 5.0 to 12.8 ps, delay 141.0 to 146.4 ps | `make gray` |
+| Insertion delay per domain (SS, OCV), every flip-flop behind the gates counted | at most 350 ps | core_clk 258.7 ps with the SRAM clock pins, other clocks 64.3 to 97.1 ps | `make clock_check` |
+| Skew per domain, SRAM pins included | at most 80 ps | core_clk 40.6 ps, other clocks 2.5 to 8.3 ps | `make clock_check` |
+| Gray pointer buses, per bit | spread at most 200 ps, at most 1.0 ns from source flop to first synchronizer | 8 buses pass, spread 4.2 to 24.3 ps, delay 138.8 to 151.2 ps | `make gray` |
 | Elastic buffer at +-100 ppm | at most 5 of 8 words on either side, no overflow or underflow | write side 2, read side 0 to 1 word on every lane, no drop, no empty read | `make elastic` |
 | Pointer byte to event record | at most 8 core cycles | 8 cycles, worst of 1,440 records | `make latency` |
-| SLVT share of cells | at most 32% | 1.84% of 82,948 cells | `make cell_check` |
+| SLVT share of cells | at most 32% | 2.49% of 83,166 cells | `make cell_check` |
 | Scan | every chain shifts on the final netlist | 16 of 16 chains, every clock gate open | `make scan SCAN_STAGE=final` |
 | Control outputs after reset | never unknown | known for 2,240 cycles after reset | `make xcheck` |
 | Bench on RTL and both netlists | every run passes | 6 of 7 runs; `burst_offset` fails at the known limit (open, listed) | bench, gatesim |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no figure while `burst_offset` fails (open, listed) | coverage, mutants |
-| Equivalence with release 1.0 | the gated RTL proved equal to the RTL of release 1.0 | no answer within 900 s (open, listed) | `make equiv-release` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, rtl failed, and bench, coverage, mutants and gatesim are open on the listed run | `make signoff` |
+| Equivalence with release 1.0 | the gated RTL proved equal to the RTL of release 1.0 | whole design: no answer within 900 s; unit by unit (run `equiv_units`): six of the seven gated units proved, the AU-4 interpreter without an answer (open, listed) | `make equiv-release`, `make equiv-release-units` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, and bench, coverage, mutants and gatesim are open on the listed run | `make signoff` |
 
 Each own check is also run once on a bad input (a limit below its figure, a
 damaged layout or netlist, a missing reset, a clock gate model that ignores
 its test enable) and fails, in `make signoff` or in CI, as the record shows.
-The whole call took 3 h 13 min on this machine and ended `16 passed, 1
-failed`: the failed step is the sign-off command, and `release_equiv` is
-open as listed. CI (`.ci/run` with an empty
-HOME, at a7db5e9, with the fixed RTL) took 24 min 36 s and ended
-`13 passed, 0 failed`, with the bench and coverage open as listed.
+The whole call of run `release_1_1_run2` took 2 h 50 min on this machine
+and ended `17 passed, 0 failed`, with `release_equiv` open as listed. The
+steps of the unit-by-unit proof (`release_units`, open as listed on the AU-4
+interpreter, and the failing cases `units_bad` and `wiring_bad`) were added
+to `make signoff` after 4aaf967 and ran apart (run `equiv_units`). CI_LINE
 
 Release 1.0 had setup +129.0 ps, hold +11.8 ps, 254.0 ps of core_clk
 insertion with 41.5 ps of skew, and 90.1 mW (run `release_1_0`).
@@ -90,26 +89,38 @@ their figures, in `signoff/pending`.
 - Because of that run, the gate-level check is open on both netlists (the
   other six runs pass), and coverage and mutants give no figure.
 - The proof of the gated RTL against the RTL of release 1.0, with the clock
-  gates read as enables, ends without an answer: the equivalence checker
-  finds no partner for 249 of the 474 gates (record `equiv_release`). The
-  gated netlist is proved equal to the gated RTL.
-- The bench's seven runs take 674 s of simulation against the aim of
-  40 s, 1.6 times release 1.0's 160 s, because each gated clock is a clock
-  of its own in the simulator. A TU-12 justification is accepted only four
-  multiframes after acquisition, so the collisions run needs about 29 frames
-  (record `bench_speed`). The gate-level runs of the sign-off command slowed
-  in step, and the configuration raises its time-outs threefold.
+  gates read as enables, ends without an answer for the whole design: the
+  equivalence checker finds no partner for 249 of the 474 gates. Unit by
+  unit, six of the seven gated units are proved, and the AU-4 interpreter
+  ends without an answer. Its row enables cover every write only through a
+  relation between update-stage flags that the checker does not find, and a
+  copy with those flags added to the enable is proved in 35 s (record
+  `equiv_release`, run `equiv_units`). The top differs from release 1.0
+  only by the `scan_en` connections, so the unit proofs would cover the
+  design by argument, not by one proof. The gated netlist is proved equal
+  to the gated RTL.
+- The bench's seven runs take 641 s of simulation against the aim of
+  40 s (run `release_1_1_run2`), four times release 1.0's 160 s (run
+  `release_1_0`), because each gated clock is a clock of its own in the
+  simulator. In the sign-off command's simulator 78% of the added time goes
+  to the triggers of the 474 gated clocks, and gated flip-flops written as
+  enables would save about 57% (record `sim_profile_gates`). A TU-12
+  justification is accepted only four multiframes after acquisition, so the
+  collisions run needs about 29 frames (record `bench_speed`). The
+  gate-level runs of the sign-off command slowed in step, and the
+  configuration raises its time-outs threefold.
 - The locked size limit is written as twice the planned 90,000 synthesized
   cells, while the sign-off command reads it as the planned count and allows
-  1.5 times it. The design's 72,035 cells meet either reading.
+  1.5 times it. The design's 72,035 cells (run `release_1_1_run2`) meet
+  either reading.
 - A register write to a TU-12 context keeps the received V1 bits [30:27] of
   the entry, and V5 RDI is not reported.
 - SRAM timing rests on typical-only views and is an estimate, in the sign-off
   timing and in the hand-off Liberty models. SRAM power rests on the stated
   2 and 3 mW per macro.
-- Shift mode power is a vectorless estimate (16.1 mW at TT, the macros'
-  stated power aside), not a sign-off figure (doc/integration.rst, section
-  8).
+- Shift mode power is a vectorless estimate (16.4 mW at TT in run
+  `release_1_1_run2`, the macros' stated power aside), not a sign-off
+  figure (doc/integration.rst, section 8).
 
 Two choices that differ from the plan are settled with their figures: the
 clock trees use SLVT buffers, since an LVT tree reaches 332.1 ps of the
@@ -152,6 +163,7 @@ sign-off command `signoff`, which judges every result. The build folder
 | `make scan` | scan shift through every chain, on the stitched netlist or on any later stage (`SCAN_STAGE=final`), after a run of the clock gate cell model alone |
 | `make equiv` | equivalence of the stitched netlist with the RTL |
 | `make equiv-release` | the proof of the current RTL against the RTL of release 1.0, with the clock gates read as enables |
+| `make equiv-release-units` | the same proof unit by unit for the seven gated units, after a check that the top and the other files are as in release 1.0 but for `scan_en` |
 | `make shift_power` | a vectorless estimate of shift mode power on the final stage |
 | `make ci` | the landing checks (the test command, run by `.ci/run`) |
 | `make signoff` | every stage to GDS and the views, the whole sign-off run, and the own checks with their failing cases; it runs outside CI |
