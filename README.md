@@ -70,7 +70,9 @@ The whole call of run `release_1_1_run2` took 2 h 50 min on this machine
 and ended `17 passed, 0 failed`, with `release_equiv` open as listed. The
 steps of the unit-by-unit proof (`release_units`, open as listed on the AU-4
 interpreter, and the failing cases `units_bad` and `wiring_bad`) were added
-to `make signoff` after 4aaf967 and ran apart (run `equiv_units`). CI_LINE
+to `make signoff` after 4aaf967 and ran apart (run `equiv_units`). CI (`.ci/run` with an empty HOME, at
+97a4b8f) took 24 min 54 s and ended `13 passed, 0 failed`, with the bench
+and coverage open as listed.
 
 Release 1.0 had setup +129.0 ps, hold +11.8 ps, 254.0 ps of core_clk
 insertion with 41.5 ps of skew, and 90.1 mW (run `release_1_0`).
