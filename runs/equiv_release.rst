@@ -122,6 +122,11 @@ the framer's pair gate as the suspect. Only that verdict passes, not an
 answer-less end. The job and its failing case are steps of ``make signoff``
 (``release_units``, ``units_bad``).
 
+The three steps also ran through the step runner of ``make signoff``, on
+their own, at 97a4b8f. ``release_units`` was open as listed (1,566 s, the
+AU-4 interpreter again without an answer, at 1,208 s), and ``units_bad``
+and ``wiring_bad`` passed.
+
 The unit proofs cover the top only by argument. ``make release-wiring``
 compares the RTL files with those of release 1.0. All 16 files other than
 the seven units and the gate wrapper are unchanged, and the top differs only
