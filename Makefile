@@ -759,3 +759,27 @@ sim_profile: $(PROFILE_RELEASE)/simulation $(PROFILE)/gated/simulation $(PROFILE
 	  test "$$(grep -c '^ERROR' $(PROFILE)/$$design.log)" = 1 && \
 	    grep -q "^ERROR .*watchdog expired" $(PROFILE)/$$design.log || exit 1; \
 	done
+
+# ============================================================================
+# Coverage and mutants over the passing bench runs
+# ============================================================================
+
+# The sign-off command's coverage and mutants checks need every bench run to
+# pass, and the run at the specification's known limit fails. This target
+# judges both over the other runs, from a copy of the sign-off configuration
+# that leaves PASSING_LEAVE_OUT out of the bench. Leaving a run out can only
+# lower both figures, so they are lower bounds of the whole bench's. It runs
+# outside CI. PASSING_LEAVE_OUT=test=none shows the copy failing.
+.PHONY: coverage-passing
+
+PASSING           := $(BUILD)/coverage_passing
+PASSING_LEAVE_OUT ?= test=burst_offset
+PASSING_JOBS      ?= 8
+PASSING_ARGS      ?=
+
+coverage-passing:
+	rm -rf $(PASSING)/config
+	python3 scripts/passing_config.py signoff/ptr_analyzer.toml --leave-out $(PASSING_LEAVE_OUT) \
+	  --name ptr_analyzer_passing --out $(PASSING)/config
+	signoff run $(PASSING)/config/ptr_analyzer_passing.toml --only coverage,mutants \
+	  -j $(PASSING_JOBS) --out $(PASSING)/signoff $(PASSING_ARGS)
