@@ -17,7 +17,10 @@ built. All faults are fixed except rows 11 and 17, the known limit of the
 specification's section 6.2, which stays open. The clock gating of release 1.1
 (specification, section 8.2) had the same review: rows 19 and 20 were found
 while the change was planned, and rows 21 to 23 by one more reading of the
-written plan against the statement of work alone.
+written plan against the statement of work alone. Row 24 came from the unit
+proof against release 1.0 (record ``equiv_release``, section 3), in which a
+row enable that was right in every state reached from reset kept the proof
+open.
 
 2 Findings
 ==========
@@ -326,4 +329,21 @@ each one.
      - fixed
      - Power by group before and after in run ``release_1_1`` (90.1 mW to
        66.6 mW).
-
+   * - 24
+     - The AU-4 interpreter proved against its release 1.0 unit, gates read
+       as enables, from a reset of four ticks. Each row enable named
+       ``update_h1``, ``update_h2``, ``update_j1`` and ``update_h4`` alone,
+       and covered the writes of ``update_pointer``, ``update_new_data`` and
+       ``update_enter_normal`` only because these are never set without
+       ``update_h2``. The checker did not find that relation and ended
+       without an answer at 1,397 s of 1,800 s (run ``equiv_units``), so
+       the proof against release 1.0 could not close on that unit.
+     - minor
+     - The row enable names the three flags as well, so it lists every
+       update stage flag that writes the row. No load changes, since the
+       three flags are never set without ``update_h2``.
+     - fixed
+     - Run ``equiv_units_1_2``: the AU-4 interpreter is proved equivalent
+       to its release 1.0 unit in 31 s, and the six other units and the
+       wiring check pass. In the same run the sign-off bench passes its six
+       runs on the changed RTL, and ``burst_offset`` fails as listed.

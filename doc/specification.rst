@@ -1227,8 +1227,9 @@ means the unit's synchronous reset, which also opens the gate.
      - 16
      - 16 each
    * - ``u_au4.g_row[*].u_row_gate``
-     - reset, or this AU-4's H1, H2, J1 or H4 in the update stage, a side
-       write to it, or the end of its service
+     - reset, any update stage flag of this AU-4 that writes the row (H1,
+       H2, J1, H4, pointer, NDF, NORMAL entry), a side write to it, or the
+       end of its service
      - 64
      - 39 each
    * - ``u_au4.g_row[*].u_b3_gate``
@@ -1305,17 +1306,22 @@ gate-level runs, the scan shift and the own checks run on the gated design,
 and the gated netlist is proved equal to the gated RTL. A proof of the gated
 RTL against the RTL of release 1.0, with the gates read as enables,
 ``scan_en`` at 0 and all six resets held for four cycles (``make
-equiv-release``), ends without an answer. The equivalence checker finds no
-partner for 249 of the 474 gates among the release RTL's registers, since
-their enables cover every load only in states reached from reset. Unit by
-unit (``make equiv-release-units``) six of the seven gated units are proved
-against their release 1.0 counterparts. The AU-4 interpreter ends without
-an answer, because its row enables cover the pointer, NDF and NORMAL entry
-writes only through ``update_h2``, which is always set with those flags,
-and the checker does not find that relation.
-The top differs from release 1.0 only by the ``scan_en`` connections. The
-proof against release 1.0 is therefore an open item, listed with the
-settings tried.
+equiv-release``), ends without an answer when its 900 s run out (run
+``equiv_units_1_2``). In run ``equiv_release`` the equivalence checker
+found no partner for 249 of the 474 gates among the release RTL's
+registers, since their enables cover every load only in states reached
+from reset.
+
+Unit by unit (``make equiv-release-units``) all seven gated units are
+proved against their release 1.0 counterparts, and the top differs from
+release 1.0 only by the ``scan_en`` connections (run ``equiv_units_1_2``).
+The row enable of an AU-4 names every update stage flag that writes the
+row. The pointer, NDF and NORMAL entry flags are never set without
+``update_h2``, so naming them changes no load. The checker does not find
+that relation, and with the four other flags alone the AU-4 interpreter
+gave no answer. The unit proofs and the wiring check cover the design by
+argument. No single proof of the whole design has been reached, and that
+item stays open, listed with the settings tried.
 
 
 The table below gives the figures of the gated design in its release run

@@ -1192,13 +1192,20 @@ module au4_interpreter
     assign update_match = update_pair == 5'(a / 2);
     assign side_match   = side_go && (side_index == 6'(a));
 
-    // The pointer, NDF and NORMAL entry flags are set only with update_h2,
-    // so four pipeline flags cover every write of the row.
+    // The pointer, NDF and NORMAL entry flags are named although they are
+    // never set without update_h2. The equivalence checker does not find
+    // that relation, and without them the proof against release 1.0 gives
+    // no answer.
     assign row_enable = !rst_n
                      || (side_write && (side_index == 6'(a)))
                      || (service_done && (fetch_index == 6'(a)))
-                     || (update_match && (update_h1[BYTE_LANE] || update_h2[BYTE_LANE]
-                                          || update_j1[BYTE_LANE] || update_h4[BYTE_LANE]));
+                     || (update_match && (update_h1[BYTE_LANE]
+                                          || update_h2[BYTE_LANE]
+                                          || update_pointer[BYTE_LANE]
+                                          || update_new_data[BYTE_LANE]
+                                          || update_enter_normal[BYTE_LANE]
+                                          || update_j1[BYTE_LANE]
+                                          || update_h4[BYTE_LANE]));
     assign b3_enable  = update_match && update_vc4[BYTE_LANE];
 
     clock_gate u_row_gate (
