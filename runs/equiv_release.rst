@@ -151,3 +151,103 @@ cases of the unit job and of the wiring check are run. The gated netlist
 is proved equal to the gated RTL by ``release_gated``, by ``make equiv``
 (the RTL against the synthesized netlist, that against the stitched one)
 and by the sign-off checks equiv and rtl.
+
+5. Run equiv_units_1_2
+======================
+
+Commit ea7b650 adds ``update_pointer``, ``update_new_data`` and
+``update_enter_normal`` to the row enable of every AU-4, so that the enable
+names each update stage flag that writes the row. The three flags are never
+set without ``update_h2``, so no load of the row changes. Run
+``equiv_units_1_2`` repeated the proofs against release 1.0 (e72e721) on
+that RTL, one after another from the work tree's root, each with its own
+log. Another job held seven of the machine's 15 cores throughout.
+
+=====================================  =======  =======  ==============
+Command                                Threads  Budget   Result
+=====================================  =======  =======  ==============
+``make equiv-release-units``           4        1,800 s  passed, 409 s
+``make equiv-release-units-broken``    4        1,800 s  passed, 7 s
+``make release-wiring-broken``         1        none     passed, 1 s
+``make equiv-release``                 4        900 s    failed, 953 s
+=====================================  =======  =======  ==============
+
+``make equiv-release-units`` ran ``release-wiring`` first, which passed:
+
+.. code-block:: text
+
+   16 files compared, 7 scan_en connections added to the top
+   PASS every other file as in the release
+
+All seven units then ended EQUIVALENT in both jobs. The table below gives
+each unit's search time in the ``release_unit`` job (the checker's own wall
+time), before and after the change. The column ``equiv_units`` is the run of
+section 3 on the RTL of 4aaf967, in which the jobs ran on three threads and
+the AU-4 interpreter's on four. Every job of ``equiv_units_1_2`` ran on
+four threads. The last column is the whole step of the unit (both
+references, its synthesis and both jobs).
+
+====================  ==============  ================  ===================  =======================  ======
+Unit                  ``unit_gated``  ``release_unit``  ``equiv_units``      ``equiv_units_1_2``      Step
+====================  ==============  ================  ===================  =======================  ======
+``line_framer``       EQUIVALENT      EQUIVALENT        6 s                  5.5 s                    11 s
+``au4_interpreter``   EQUIVALENT      EQUIVALENT        1,397 s, no answer   31.4 s                   46 s
+``tu12_interpreter``  EQUIVALENT      EQUIVALENT        160 s                108.6 s                  114 s
+``counters``          EQUIVALENT      EQUIVALENT        218 s                180.2 s                  191 s
+``event_queue``       EQUIVALENT      EQUIVALENT        20 s                 18.3 s                   25 s
+``deskew_control``    EQUIVALENT      EQUIVALENT        16 s                 11.4 s                   17 s
+``register_port``     EQUIVALENT      EQUIVALENT        3 s                  2.2 s                    5 s
+====================  ==============  ================  ===================  =======================  ======
+
+Every ``unit_gated`` job took 8 s or less. The AU-4 interpreter is closed by
+the change alone, in about the time of the build copy of section 3 (35 s).
+The other units' RTL did not change, and their shorter searches are most
+likely due to the fourth thread.
+
+Both failing cases failed as they should. In ``make
+equiv-release-units-broken`` the framer with its pair gate opened by the
+lane enable alone ended NOT EQUIVALENT (exit 1) in 3.6 s, with the pair
+gate named as the suspect. ``make release-wiring-broken`` took one framer
+reset from the management domain, and the wiring check rejected it:
+
+.. code-block:: text
+
+   FAIL ptr_analyzer.sv: -      .rst_n          (core_rst_sync_n),
+   FAIL ptr_analyzer.sv: +      .rst_n          (mgmt_rst_sync_n),
+
+``make equiv-release`` ran once with the job of section 2, unchanged. The
+job ``release_gated`` proved the synthesized netlist equal to the current
+RTL in 31 s. The job ``release`` against the RTL of release 1.0 ended
+INCONCLUSIVE (exit 2) when its 900 s of search ran out, with 101,044
+compare points undecided, so the target failed. No setting was changed to
+make it pass.
+
+The sign-off bench (``signoff run --only bench -j 4``) ran on the same RTL.
+It ended ``SIGNOFF PARTIAL``, with 14 of its 15 items passed and only
+``run/test=burst_offset`` failing as listed (BENCH FAIL, 21 errors, first
+at 774204.6 ns, as in run ``release_1_1_run2``). The report gives 708 s of
+simulation for the seven runs, against 641 s in run ``release_1_1_run2``.
+The run logs give each run's time below.
+
+================  ==========  ============
+Run               Verdict     Simulation
+================  ==========  ============
+``workload``      pass        102.3 s
+``resets``        pass        115.6 s
+``collisions``    pass        212.8 s
+``ready``         pass        106.8 s
+``burst``         pass        53.8 s
+``burst_offset``  fail        51.1 s
+``latency``       pass        67.9 s
+================  ==========  ============
+
+The change closes the proof unit by unit. The seven units each act as their
+release 1.0 counterpart from reset with ``scan_en`` at 0, and the wiring
+between them is that of release 1.0, so the design is covered by that
+argument. The checker still does not prove the top with the units together,
+and no single proof of the whole design was reached.
+
+Not run: ``make equiv-release-broken``, whose fault cannot be told from the
+good RTL while the whole-design proof has no answer; the steps of ``make
+signoff``; and every sign-off check other than the bench, gate-level runs,
+coverage and mutants among them.
