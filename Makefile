@@ -158,8 +158,9 @@ $(GRAY)/$(GRAY_STAGE).gray.rpt: $(GRAY)/$(GRAY_STAGE).sha | $(LAYOUT)/$(GRAY_STA
 
 # The routed block as a top level reads it. One session writes the abstract,
 # both netlists and the func SDC, one the shift SDC, and one session a corner
-# writes that corner's SPEF and Liberty model, since with both corners loaded
-# the fast model would take the slow clock-to-output delays.
+# (slow, typical, fast) writes that corner's SPEF and Liberty model, since
+# with several corners loaded a faster model would take the slow
+# clock-to-output delays.
 VIEWS      := $(BUILD)/views
 VIEW_STAGE ?= final
 
@@ -172,7 +173,8 @@ $(call stamp,views/shift,$(THREADS) $(PNR_VERSION),$(LAYOUT)/$(VIEW_STAGE).sha \
 
 .PHONY: views
 
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_fast.lib $(VIEWS)/$(TOP)_shift.sdc
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/$(TOP)_typical.lib $(VIEWS)/$(TOP)_fast.lib \
+  $(VIEWS)/$(TOP)_shift.sdc
 
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v $(VIEWS)/$(TOP)_func.sdc &: \
     $(VIEWS)/abstract.sha | $(LAYOUT)/$(VIEW_STAGE).odb

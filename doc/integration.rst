@@ -634,6 +634,10 @@ the release build are given below.
      - timing model, SS, 0.63 V, 100 C
      - ``make views``
      - release build
+   * - ``build/views/ptr_analyzer_typical.lib``
+     - timing model, TT, 0.70 V, 25 C, the corner of chip power analysis
+     - ``make views``
+     - release build
    * - ``build/views/ptr_analyzer_fast.lib``
      - timing model, FF, 0.77 V, 0 C
      - ``make views``
@@ -642,26 +646,26 @@ the release build are given below.
      - parasitics, slow corner
      - ``make views``
      - release build
+   * - ``build/views/ptr_analyzer_typical.spef``
+     - parasitics, typical corner
+     - ``make views``
+     - release build
    * - ``build/views/ptr_analyzer_fast.spef``
      - parasitics, fast corner
      - ``make views``
      - release build
 
-The two SPEF files hold the same values, because ASAP7 has one set of
+The three SPEF files hold the same values, because ASAP7 has one set of
 extraction rules. The timing models are of mode func only, and each carries a
 comment that its SRAM timing rests on typical-only macro views and is an
-estimate. Their
-generator leaves out the path exceptions that end inside the block, so a
+estimate. Their generator leaves out the path exceptions that end inside the block, so a
 model may be tighter than the block itself. The models were read back in the
 static timer only on the detailed routing stage of run ``final_flow``, where
 the clock-to-output of ``event_valid`` was 502.8 ps slow and 292.1 ps fast.
 
-The views folder also holds ``func_slow.sdc`` and ``func_fast.sdc``. They are
-copies of ``constraints/func.sdc`` without its driving cell, read only while
-the models are written, and are not views.
+The views folder also holds ``func_slow.sdc``, ``func_typical.sdc`` and
+``func_fast.sdc``. They are copies of ``constraints/func.sdc`` without its
+driving cell, read only while the models are written, and are not views.
 
-The following views are not built today:
-
-* a timing model and parasitics of the typical corner, which the sign-off
-  command judges,
-* layouts of the SRAM macros, which the kit does not provide.
+The layouts of the SRAM macros are not among the views, because the kit does
+not provide them.

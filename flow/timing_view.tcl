@@ -13,9 +13,9 @@ file mkdir $output
 # One corner's libraries
 # ============================================================================
 
-# Each corner is written in a session of its own. With both corners loaded,
-# the model takes the slow clock-to-output at every corner.
-set suffix [dict get {slow SS fast FF} $corner]
+# Each corner is written in a session of its own. With several corners
+# loaded, the model takes the slow clock-to-output at every corner.
+set suffix [dict get {slow SS typical TT fast FF} $corner]
 define_corners $corner
 foreach vt {LVT RVT SLVT} {
   read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
@@ -58,7 +58,7 @@ read_tree_timing func
 # ============================================================================
 
 # The model is timed on the SPEF as handed over. ASAP7 has one set of
-# extraction rules, and both corners' files hold the same values.
+# extraction rules, and every corner's file holds the same values.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $output/${top}_$corner.spef
 read_spef -corner $corner $output/${top}_$corner.spef
