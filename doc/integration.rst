@@ -565,10 +565,11 @@ below are open, and those that a check fails are also listed in
      - ``release_1_1_run2``
    * - equivalence with release 1.0
      - the proof of the gated RTL against release 1.0's, gates read as
-       enables, ends without an answer for the whole design; unit by unit,
-       six of the seven gated units are proved and the AU-4 interpreter
-       ends without an answer
-     - ``release_1_1_run2``, ``equiv_units``
+       enables, ends without an answer for the whole design. Unit by unit,
+       all seven gated units are proved since the AU-4 row enables name
+       every flag that writes a row (ea7b650), and the top differs from
+       release 1.0 only by the ``scan_en`` connections
+     - ``release_1_1_run2``, ``equiv_units_1_2``
    * - bench time
      - 641 s of simulation against the aim of 40 s (160 s before the
        clock gates, run ``release_1_0``)

@@ -147,6 +147,12 @@ Run                      Bench         Result
                                        ``equiv_release``, section 3): six of the seven
                                        gated units proved; the AU-4 interpreter without
                                        an answer at 1,397 s
+``equiv_units_1_2``      ea7b650 (RTL) unit by unit against release 1.0 (record
+                                       ``equiv_release``, section 5): all seven gated
+                                       units proved, the AU-4 interpreter in 31 s with
+                                       its row enables naming every flag that writes the
+                                       row; the whole design still without an answer at
+                                       900 s
 ``sim_profile_gates``    4aaf967 (RTL) the workload run 3.4 times slower than on release
                                        1.0 in Verilator (53.4 s against 15.7 s) and 2.2
                                        times in the project's flow (224 s against 101 s).

@@ -36,7 +36,7 @@ The table gives each target of the specification against its figure in run
 `release_1_1_run2`, which is `make signoff` in one call from a clean clone
 of 4aaf967 (record `runs/release_1_1_run2.rst`, figures in
 `runs/signoff.csv`). The proof unit by unit against release 1.0 was run
-apart from it (run `equiv_units`).
+apart from it, on the RTL of ea7b650 (run `equiv_units_1_2`).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -60,7 +60,7 @@ apart from it (run `equiv_units`).
 | Control outputs after reset | never unknown | known for 2,240 cycles after reset | `make xcheck` |
 | Bench on RTL and both netlists | every run passes | 6 of 7 runs; `burst_offset` fails at the known limit (open, listed) | bench, gatesim |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no figure while `burst_offset` fails (open, listed) | coverage, mutants |
-| Equivalence with release 1.0 | the gated RTL proved equal to the RTL of release 1.0 | whole design: no answer within 900 s; unit by unit (run `equiv_units`): six of the seven gated units proved, the AU-4 interpreter without an answer (open, listed) | `make equiv-release`, `make equiv-release-units` |
+| Equivalence with release 1.0 | the gated RTL proved equal to the RTL of release 1.0 | whole design: no answer within 900 s (open, listed); unit by unit (run `equiv_units_1_2`, ea7b650): all seven gated units proved, and the top differs only by the `scan_en` connections | `make equiv-release`, `make equiv-release-units` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, and bench, coverage, mutants and gatesim are open on the listed run | `make signoff` |
 
 Each own check is also run once on a bad input (a limit below its figure, a
@@ -68,10 +68,10 @@ damaged layout or netlist, a missing reset, a clock gate model that ignores
 its test enable) and fails, in `make signoff` or in CI, as the record shows.
 The whole call of run `release_1_1_run2` took 2 h 50 min on this machine
 and ended `17 passed, 0 failed`, with `release_equiv` open as listed. The
-steps of the unit-by-unit proof (`release_units`, open as listed on the AU-4
-interpreter, and the failing cases `units_bad` and `wiring_bad`) were added
-to `make signoff` after 4aaf967 and ran apart (run `equiv_units`). CI (`.ci/run` with an empty HOME, at
-97a4b8f) took 24 min 54 s and ended `13 passed, 0 failed`, with the bench
+steps of the unit-by-unit proof (`release_units` and the failing cases
+`units_bad` and `wiring_bad`) were added to `make signoff` after 4aaf967.
+Their commands ran apart and passed on the RTL of ea7b650 (run
+`equiv_units_1_2`). CI (`.ci/run` with an empty HOME, at 97a4b8f) took 24 min 54 s and ended `13 passed, 0 failed`, with the bench
 and coverage open as listed.
 
 Release 1.0 had setup +129.0 ps, hold +11.8 ps, 254.0 ps of core_clk
@@ -91,16 +91,13 @@ their figures, in `signoff/pending`.
 - Because of that run, the gate-level check is open on both netlists (the
   other six runs pass), and coverage and mutants give no figure.
 - The proof of the gated RTL against the RTL of release 1.0, with the clock
-  gates read as enables, ends without an answer for the whole design: the
-  equivalence checker finds no partner for 249 of the 474 gates. Unit by
-  unit, six of the seven gated units are proved, and the AU-4 interpreter
-  ends without an answer. Its row enables cover every write only through a
-  relation between update-stage flags that the checker does not find, and a
-  copy with those flags added to the enable is proved in 35 s (record
-  `equiv_release`, run `equiv_units`). The top differs from release 1.0
-  only by the `scan_en` connections, so the unit proofs would cover the
-  design by argument, not by one proof. The gated netlist is proved equal
-  to the gated RTL.
+  gates read as enables, ends without an answer for the whole design (run
+  `equiv_units_1_2`, 900 s). Unit by unit, all seven gated units are proved
+  since the AU-4 row enables name every flag that writes a row (ea7b650,
+  record `equiv_release`, section 5), and the top differs from release 1.0
+  only by the `scan_en` connections. The unit proofs cover the design by
+  that argument, not by one proof. The gated netlist is proved equal to the
+  gated RTL.
 - The bench's seven runs take 641 s of simulation against the aim of
   40 s (run `release_1_1_run2`), four times release 1.0's 160 s (run
   `release_1_0`), because each gated clock is a clock of its own in the
