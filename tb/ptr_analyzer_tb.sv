@@ -181,10 +181,14 @@ module ptr_analyzer_tb;
   bit  [3:0] acquire_request;
   int        acquire_frame    [LANES];
   int        lock_hold        [LANES];
+  int        lane_gap         [LANES];
 
   // Fired at every lane's frame start; waits on frame counts loop on it, so
   // that they share one trigger
   event frame_tick;
+
+  // AU-4s left out of acquisition on purpose
+  bit au4_held [AU4_COUNT] = '{default: 1'b0};
 
   function automatic void lane_frame_start(int lane);
     int a;
@@ -193,6 +197,7 @@ module ptr_analyzer_tb;
       acquire_frame[lane]   = tx_frame_number[lane];
       for (int s = 0; s < n_au4_lane; s++) begin
         a = lane * AU4_PER_LANE + s;
+        if (au4_held[a]) continue;
         au4_command_action[a] = ACT_NEW_DATA;
         au4_command_value[a]  = au4_plan_pointer[a];
         au4_command_count[a]  = 1;
@@ -222,6 +227,11 @@ module ptr_analyzer_tb;
     if (!lane_run[lane]) begin
       line_valid[lane] <= 1'b0;
       line_data[lane]  <= 16'h0000;
+      return;
+    end
+    if (lane_gap[lane] > 0) begin
+      lane_gap[lane]--;
+      line_valid[lane] <= 1'b0;
       return;
     end
     if (lane_word[lane] == 0) lane_frame_start(lane);
@@ -719,6 +729,7 @@ module ptr_analyzer_tb;
       case (style)
         1:       au4_plan_pointer[a] = 100;
         2:       au4_plan_pointer[a] = (a % 2 == 0) ? 100 : 121;
+        3:       au4_plan_pointer[a] = wrap(174 + 21 * (a % AU4_PER_LANE) + 5 * (a / AU4_PER_LANE), AU4_RANGE);
         default: au4_plan_pointer[a] = wrap(522 + 21 * (a % AU4_PER_LANE) + 5 * (a / AU4_PER_LANE), AU4_RANGE);
       endcase
     end
@@ -743,6 +754,7 @@ module ptr_analyzer_tb;
       lane_words_taken[lane] = 0;
       lane_previous[lane]    = 16'h0;
       lock_hold[lane]        = 0;
+      lane_gap[lane]         = 0;
       acquire_frame[lane]    = -1;
     end
     model_reset();
@@ -1029,6 +1041,12 @@ module ptr_analyzer_tb;
     window_start_ns = $realtime;
     for (int lane = 0; lane < n_lanes; lane++) taken_start[lane] = lane_words_taken[lane];
     for (int frame = 0; frame < 6; frame++) begin
+      // Errored A1A2 in three frames of lane 0, one short of OOF
+      if (frame >= 1 && frame <= 3) inject_line_error(0, 23, 16'h0010);
+
+      // Cycles without a word, after the window
+      if (frame == 4) lane_gap = '{1, 2, 3, 4};
+
       if (frame == 0 || frame == 2) begin
         for (int i = 0; i < n_au4 / 8; i++) begin
           au4_command(8 * i + frame / 2, (i + frame / 2) % 2 == 0 ? ACT_INCREMENT : ACT_DECREMENT, 0, 1);
@@ -1167,6 +1185,78 @@ module ptr_analyzer_tb;
   // Run: resets
   // ==========================================================================
 
+  // Address map with no traffic, so every write is exact and every other
+  // register still holds its reset value
+  task automatic register_map_case(input logic [31:0] reset_low, input logic [31:0] reset_high);
+    logic [15:0] holes [6] = '{16'h0003, 16'h0018, 16'h0601, 16'h1000, 16'h4100, 16'h8000};
+    logic [15:0] fixed [8] = '{16'h0000, 16'h0100, 16'h0106, 16'h0107, 16'h0300, 16'h0420, 16'h0520, 16'h0600};
+    int          entries [6] = '{37, 63, 1953, 2015, 2016, 2047};
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [15:0] address;
+
+    // Outside every block, and read-only registers
+    foreach (holes[i]) begin
+      reg_write_word(holes[i], 32'hFFFF_FFFF);
+      reg_expect(holes[i], 32'h0, 32'hFFFF_FFFF);
+    end
+    foreach (fixed[i]) reg_write_word(fixed[i], 32'hFFFF_FFFF);
+    reg_expect(16'h0000, 32'h5054_5201, 32'hFFFF_FFFF);
+    for (int i = 1; i < 8; i++) reg_expect(fixed[i], 32'h0, 32'hFFFF_FFFF);
+    reg_expect(16'h0002, 32'h5A5A_0F0F, 32'hFFFF_FFFF);
+    reg_read_word(16'h0011, status);
+    reg_write_word(16'h0011, 32'hFFFF_FFFF);
+    reg_expect(16'h0011, status, 32'hFFFF_FFFE);
+
+    // CONTROL
+    reg_write_word(16'h0001, 32'hFFFF_FFF5);
+    reg_expect(16'h0001, 32'h0000_0005, 32'hFFFF_FFFF);
+    reg_write_word(16'h0001, 32'h0000_000A);
+    reg_expect(16'h0001, 32'h0000_000A, 32'hFFFF_FFFF);
+    reg_write_word(16'h0001, 32'h0000_000F);
+    reg_expect(16'h0001, 32'h0000_000F, 32'hFFFF_FFFF);
+
+    // AU4_STATE: a pointer above 782 keeps the old one
+    reg_write_word(16'h0205, {18'b0, 2'b11, PTR_NORMAL, 10'd800});
+    reg_expect(16'h0205, {18'b0, 2'b11, PTR_NORMAL, 10'd0}, 32'hFFFF_FFFF);
+    reg_write_word(16'h0205, {18'b0, 2'b01, PTR_AIS, 10'd782});
+    reg_expect(16'h0205, {18'b0, 2'b01, PTR_AIS, 10'd782}, 32'hFFFF_FFFF);
+    reg_write_word(16'h0205, {18'b0, 2'b00, PTR_LOP, 10'd0});
+    reg_expect(16'h0205, {18'b0, 2'b00, PTR_LOP, 10'd0}, 32'hFFFF_FFFF);
+
+    // AU4_CONTEXT words read back as written
+    for (int a = 0; a < n_au4; a += 21) begin
+      reg_write_word(16'h0240 + 16'(a), 32'hF000_0000 | (32'h0A5C_3E1 * 32'(a + 1)));
+    end
+    for (int a = 0; a < n_au4; a += 21) begin
+      reg_expect(16'h0240 + 16'(a), 32'h0FFF_FFFF & (32'h0A5C_3E1 * 32'(a + 1)), 32'hFFFF_FFFF);
+      reg_write_word(16'h0240 + 16'(a), 32'h0);
+    end
+
+    // TU-12 context entries on both sides of the entry mapping's wrap, and
+    // the reserved ones, each with its own word. A write keeps bits [30:27].
+    for (int bank = 0; bank < 2; bank++) begin
+      foreach (entries[i]) begin
+        address = 16'(16'h2000 + 16'h1000 * bank + 2 * entries[i]);
+        reg_write_word(address + 16'd1, 32'(entries[i] * 3 + bank));
+        reg_write_word(address, {8'(entries[i]), 8'(bank), 16'(entries[i] * 7)} ^ 32'h8765_4321);
+      end
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      foreach (entries[i]) begin
+        address = 16'(16'h2000 + 16'h1000 * bank + 2 * entries[i]);
+        low = {8'(entries[i]), 8'(bank), 16'(entries[i] * 7)} ^ 32'h8765_4321;
+        reg_expect(address, (low & 32'h87FF_FFFF) | (reset_low & 32'h7800_0000), 32'hFFFF_FFFF);
+        reg_expect(address + 16'd1, 32'(entries[i] * 3 + bank) & 32'h7F, 32'hFFFF_FFFF);
+        reg_write_word(address, reset_low);
+        reg_write_word(address + 16'd1, reset_high);
+        reg_read_word(address, value);
+        if (value !== reset_low) fail($sformatf("TU-12 context 0x%04h not restored: 0x%08h", address, value));
+      end
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     bit          aborted;
@@ -1174,6 +1264,7 @@ module ptr_analyzer_tb;
     real         fall_ns;
     real         seen_ns;
     real         lane_reset_ns [LANES];
+    logic [31:0] high;
 
     // mgmt reset during an access held by the memory sweep after core reset
     reset_all();
@@ -1193,6 +1284,8 @@ module ptr_analyzer_tb;
     reg_expect(16'h0002, 32'h5A5A_0F0F, 32'hFFFF_FFFF);
     reg_read_word(tu12_context_address(100, 0), value);
     note($sformatf("TU-12 reset context reads 0x%08h in half 0", value));
+    reg_read_word(tu12_context_address(100, 1), high);
+    register_map_case(value, high);
 
     // Traffic up to TU-12 acquisition
     since_ns = $realtime;
@@ -1303,6 +1396,11 @@ module ptr_analyzer_tb;
     int          low;
     int          high;
     int          rei_total;
+    int          a_held;
+
+    // Lane 3 AU-4 11 takes invalid pointers in LOP to the end of the run,
+    // far more than 15 in a row
+    a_held = AU4_PER_LANE * 3 + 11;
 
     // Two AU-4s whose first 32 TU-12 entries share BIP-2 word 0 of bank 0
     // carry quiet payload with one pointer, so their parities move only at V5
@@ -1319,11 +1417,13 @@ module ptr_analyzer_tb;
     reg_read_word(tu12_context_address(300, 0), reset_low);
     reg_read_word(tu12_context_address(300, 1), reset_high);
     hold_tu12_cases();
+    hold_au4(a_held);
     fork
       run_tu12_cases();
       run_au4_rounds();
     join_none
     settle(4, acquired_ns);
+    untouched_state_case(a_held, 27);
     au4_state_write_case(AU4_PER_LANE * 3 + 12);
 
     // Read of a counter as it increments: REI on every V5 of 63 TU-12s of AU-4 9
@@ -1411,6 +1511,39 @@ module ptr_analyzer_tb;
     end
     check_missing_events($realtime - 20000.0);
     check_missing_blocks($realtime - 20000.0);
+  endtask
+
+  task automatic hold_au4(input int a);
+    au4_held[a] = 1'b1;
+    for (int j = 0; j < n_tu12_au4; j++) tu12_held[a * TU12_PER_AU4 + j] = 1'b1;
+  endtask
+
+  // Writes that no pipeline update can meet: the TU-12 contexts of an AU-4
+  // in LOP, on both sides of the entry mapping's wrap, and the AU-4 context
+  // of an AU-4 whose pointer stays put
+  task automatic untouched_state_case(input int a_lop, input int a_quiet);
+    int          tu12s [4] = '{0, 28, 29, 62};
+    logic [31:0] saved [4];
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [15:0] address;
+    foreach (tu12s[i]) begin
+      address = tu12_context_address(a_lop * TU12_PER_AU4 + tu12s[i], 0);
+      reg_read_word(address, saved[i]);
+      reg_write_word(address, saved[i] ^ (32'h8123_4567 + 32'(tu12s[i])));
+    end
+    foreach (tu12s[i]) begin
+      address = tu12_context_address(a_lop * TU12_PER_AU4 + tu12s[i], 0);
+      reg_expect(address, saved[i] ^ ((32'h8123_4567 + 32'(tu12s[i])) & 32'h87FF_FFFF), 32'hFFFF_FFFF);
+      reg_write_word(address, saved[i]);
+      reg_expect(address, saved[i], 32'hFFFF_FFFF);
+    end
+    reg_read_word(16'h0240 + 16'(a_quiet), word);
+    reg_write_word(16'h0240 + 16'(a_quiet), ~word);
+    reg_expect(16'h0240 + 16'(a_quiet), ~word & 32'h0FFF_FFFF, 32'hFFFF_FFFF);
+    reg_write_word(16'h0240 + 16'(a_quiet), word);
+    reg_read_word(16'h0240 + 16'(a_quiet), value);
+    if (value !== word) fail($sformatf("AU4_CONTEXT %0d not restored: 0x%08h, was 0x%08h", a_quiet, value, word));
   endtask
 
   // Lane 2: eight invalid pointers, each followed by a normal one. Lane 1
@@ -1700,6 +1833,11 @@ module ptr_analyzer_tb;
     real         acquired_ns;
     real         low;
     real         high;
+
+    // Pointers in VC-4 rows 2 to 5, and justifications across the wrap
+    plan_pointers(3);
+    au4_plan_pointer[0] = AU4_RANGE - 1;
+    au4_plan_pointer[9] = 0;
     bring_up(0.0, 1000.0, 2000.0, 3000.0);
     acquire(4'hF);
     wait_frames(3);
