@@ -1754,6 +1754,53 @@ module ptr_analyzer_tb;
     if (demap_lost == 0) fail("the held demap output lost no block");
 
     lock_loss_case(2);
+    range_case();
+  endtask
+
+  // Lane 3, the last lane, stops for 650 words. Lane 0 would then hold more
+  // than 933 words over it and leaves alignment out of range, while lanes 1
+  // and 2 stay. After 150 words of pause lane 0 rejoins at a frame start. No
+  // word of any lane is lost, so every event and block is still expected.
+  task automatic range_case();
+    logic [31:0] value;
+    int          delay [LANES];
+    real         since_ns;
+    real         seen_ns;
+
+    // Delays are taken at row starts, and lane 2 has just rejoined
+    #(15000.0);
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      reg_read_word(16'h0010 + 16'(lane), value);
+      delay[lane] = int'(value[25:16]);
+    end
+    since_ns = $realtime;
+    lane_gap[3] = 650;
+    wait_line_event(int'(EV_DESKEW_OUT_OF_RANGE), 0, since_ns, 40000.0, seen_ns);
+    check_lane_status(0, 5'b10011);
+    for (int lane = 1; lane < n_lanes; lane++) begin
+      check_lane_status(lane, 5'b01011);
+      reg_read_word(16'h0010 + 16'(lane), value);
+      if (lane < 3 && (int'(value[25:16]) < delay[lane] + 648 || int'(value[25:16]) > delay[lane] + 652)) begin
+        fail($sformatf("lane %0d delay %0d words after lane 3 stopped for 650, was %0d", lane, value[25:16], delay[lane]));
+      end
+    end
+
+    // Its next frame start is still out of range
+    wait_lane_frame(0);
+    #(20000.0);
+    check_lane_status(0, 5'b10011);
+    lane_gap[0] = 150;
+    wait_line_event(int'(EV_DESKEW_ALIGNED), 0, since_ns, 2.0 * FRAME_NS, seen_ns);
+    #(15000.0);
+    for (int lane = 0; lane < n_lanes; lane++) check_lane_status(lane, 5'b01011);
+    reg_read_word(16'h0010, value);
+    if (int'(value[25:16]) < delay[0] + 498 || int'(value[25:16]) > delay[0] + 502) begin
+      fail($sformatf("lane 0 delay %0d words after rejoining, was %0d", value[25:16], delay[0]));
+    end
+    if (line_events_any(-1, since_ns, $realtime) != 2) begin
+      fail("line events other than lane 0 leaving and rejoining alignment");
+      report_line_events(since_ns);
+    end
   endtask
 
   // A lane loses lock for ten words in mid-frame
