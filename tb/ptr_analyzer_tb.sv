@@ -987,6 +987,8 @@ module ptr_analyzer_tb;
       reg_read_word(16'h0014 + 16'(lane), value);
       note($sformatf("lane %0d at %0.0f ppm: elastic occupancy %0d to %0d, deskew peak %0d words",
                      lane, ppm[lane], value[3:0], value[7:4], value[25:16]));
+      // The read side sees the word it reads and no other (specification, 6.3)
+      if (value[7:0] !== 8'h11) fail($sformatf("LANE_OCCUPANCY %0d reads 0x%08h, expected 1 to 1", lane, value));
       if (int'(value[3:0]) < occupancy_min) occupancy_min = int'(value[3:0]);
       if (int'(value[7:4]) > occupancy_max) occupancy_max = int'(value[7:4]);
       if (int'(value[25:16]) > deskew_peak) deskew_peak = int'(value[25:16]);
@@ -1022,6 +1024,8 @@ module ptr_analyzer_tb;
     for (int i = 0; i < n_b2 + n_b2; i++) begin
       inject_line_error(i % 2 == 0 ? 0 : 2, 4 * WORDS_PER_ROW + 300 + 2311 * i, 16'h0001 << (i * 3));
     end
+    inject_line_error(1, 6 * WORDS_PER_ROW + 777, 16'h0900);
+    inject_line_error(3, 7 * WORDS_PER_ROW + 1555, 16'h0042);
     tu12_tx[tu12_number(1, 2, 7)].bip_flip = 2'b11;
     tu12_tx[tu12_number(3, 9, 40)].bip_flip = 2'b01;
     tu12_tx[tu12_number(2, 4, 12)].rei = 1'b1;
@@ -1074,6 +1078,12 @@ module ptr_analyzer_tb;
     end
     if (justified != 56) fail($sformatf("%0d AU-4 justification records, expected 56", justified));
     check_all_counters(1'b1);
+
+    // Read again, the lane counters hold only what came since
+    for (int n = 0; n < n_lanes * 8; n++) begin
+      reg_read_word(16'h0100 + 16'(n), value);
+      if (n % 8 < 6) check_counter_field(value, CNT_LANE + n, 0, 16, $sformatf("lane counter 0x%03h read again", n), 1'b1);
+    end
     check_au4_states(4'hF);
     for (int lane = 0; lane < n_lanes; lane++) check_lane_status(lane, 5'b01011);
     if (line_events_any(-1, acquired_ns, $realtime) != 0) begin
