@@ -1106,6 +1106,15 @@ module ptr_analyzer_tb;
     return -1.0;
   endfunction
 
+  // A lane failure raises lock, framing and alignment events and no other
+  function automatic void check_failure_events(int lane, real since_ns);
+    foreach (line_log[i]) begin
+      if (line_log[i].lane == lane && line_log[i].time_ns >= since_ns && !(line_log[i].code inside {1, 2, 3, 4, 7})) begin
+        fail($sformatf("line event of lane %0d after its failure: %s", lane, event_text(line_log[i])));
+      end
+    end
+  endfunction
+
   task automatic wait_line_event(input int code, input int lane, input real since_ns, input real timeout_ns,
                                  output real seen_ns);
     real start_ns;
@@ -1201,10 +1210,17 @@ module ptr_analyzer_tb;
     logic [15:0] holes [6] = '{16'h0003, 16'h0018, 16'h0601, 16'h1000, 16'h4100, 16'h8000};
     logic [15:0] fixed [8] = '{16'h0000, 16'h0100, 16'h0106, 16'h0107, 16'h0300, 16'h0420, 16'h0520, 16'h0600};
     int          entries [6] = '{37, 63, 1953, 2015, 2016, 2047};
+    logic [15:0] swept [6] = '{16'h2000, 16'h203E, 16'h2FFE, 16'h3000, 16'h303E, 16'h3FFE};
     logic [31:0] value;
     logic [31:0] status;
     logic [31:0] low;
     logic [15:0] address;
+
+    // The first and last entries of both banks hold the reset word
+    foreach (swept[i]) begin
+      reg_expect(swept[i], reset_low, 32'hFFFF_FFFF);
+      reg_expect(swept[i] + 16'd1, reset_high, 32'hFFFF_FFFF);
+    end
 
     // Outside every block, and read-only registers
     foreach (holes[i]) begin
@@ -1332,12 +1348,16 @@ module ptr_analyzer_tb;
       reg_expect(16'h0010 + 16'(lane), 32'h0000_0001, 32'h0000_0009);
       check_lane_failure(lane, fall_ns);
       lane_reset_ns[lane] = fall_ns;
+
+      // Read again, both counts were cleared by the first read
+      for (int n = 2; n < 5; n += 2) reg_expect(16'h0100 + 16'(8 * lane + n), 32'h0, 32'hFFFF_FFFF);
     end
 
     // Every lane finds its frame and alignment again
     for (int lane = 0; lane < n_lanes; lane++) begin
       wait_line_event(int'(EV_DESKEW_ALIGNED), lane, lane_reset_ns[lane], 5.0 * FRAME_NS, seen_ns);
     end
+    for (int lane = 0; lane < n_lanes; lane++) check_failure_events(lane, lane_reset_ns[lane]);
 
     // core reset alone in traffic: everything on core_clk starts again
     @(negedge core_clk);
