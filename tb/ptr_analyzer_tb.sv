@@ -1783,7 +1783,11 @@ module ptr_analyzer_tb;
     note($sformatf("demap: %0d blocks lost and counted", demap_lost));
     if (demap_lost == 0) fail("the held demap output lost no block");
 
-    lock_loss_case(2);
+    // Lane 1, ahead of the last lane, loses lock beside lane 2
+    fork
+      lock_loss_case(2);
+      lock_loss_case(1);
+    join
     range_case();
   endtask
 
@@ -1851,6 +1855,7 @@ module ptr_analyzer_tb;
     check_lane_failure(lane, fall_ns);
     wait_line_event(int'(EV_LOCK_RESTORED), lane, fall_ns, 1000.0, seen_ns);
     wait_line_event(int'(EV_DESKEW_ALIGNED), lane, fall_ns, 4.0 * FRAME_NS, seen_ns);
+    check_failure_events(lane, fall_ns);
   endtask
 
   // ==========================================================================
