@@ -1432,15 +1432,16 @@ module ptr_analyzer_tb;
     // far more than 15 in a row
     a_held = AU4_PER_LANE * 3 + 11;
 
-    // Two AU-4s whose first 32 TU-12 entries share BIP-2 word 0 of bank 0
-    // carry quiet payload with one pointer, so their parities move only at V5
+    // AU-4s 0 and 1, whose first 32 TU-12 entries fill BIP-2 word 0 of
+    // banks 0 and 1, carry quiet payload with one pointer, so their parities
+    // move only at V5
     a_quiet = 0;
-    for (int j = 0; j < n_tu12_au4; j++) begin
+    for (int j = 0; j < 2 * n_tu12_au4; j++) begin
       tu12_plan_pointer[j] = 2;
       tu12_tx[j].quiet     = 1'b1;
     end
     bring_up(0.0, 600.0, 1500.0, 2100.0);
-    for (int j = 0; j < n_tu12_au4; j++) begin
+    for (int j = 0; j < 2 * n_tu12_au4; j++) begin
       tu12_tx[j].quiet   = 1'b1;
       tu12_tx[j].pointer = 2;
     end
@@ -1471,11 +1472,32 @@ module ptr_analyzer_tb;
     note($sformatf("AU-4 9 REI counted %0d over 20 reads", rei_total));
     if (rei_total == 0) fail("no REI counted while AU-4 9 sent it");
 
+    // Then REI in four V5s of each, read once at the end of the run
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      tu12_tx[9 * TU12_PER_AU4 + j].rei        = 1'b1;
+      tu12_tx[9 * TU12_PER_AU4 + j].rei_repeat = 4;
+    end
+
     // BIP-2 word 0 of bank 0 holds entries 0 to 31, TU-12s 0 to 31 of AU-4 0.
     // Their V5s are at offset 2, so the word is stable from phase 1 on and a
     // read-modify-write by the port is exact except for the TU-12 that the
     // pipeline updates in the same cycle.
     while (!(au4_rx[0].phase_known && au4_rx[0].phase == 2)) @(frame_tick);
+
+    // Both words hold the parity of each TU-12's last V5 at any time
+    repeat (3) begin
+      for (int half = 0; half < 4; half++) begin
+        logic [31:0] expected;
+        for (int k = 0; k < 16; k++) begin
+          expected[2 * k +: 2] = tu12_rx[(half / 2) * TU12_PER_AU4 + 16 * (half % 2) + k].bip_acc;
+        end
+        reg_read_word(16'h4000 + 16'h0080 * 16'(half / 2) + 16'(half % 2), value);
+        if (value !== expected) begin
+          fail($sformatf("BIP-2 word 0 of bank %0d half %0d reads 0x%08h, expected 0x%08h", half / 2, half % 2, value, expected));
+        end
+      end
+      #(5000.0);
+    end
     reg_read_word(16'h4000, context_low);
     flipped = 0;
     reg_write_word(16'h4000, context_low ^ 32'h0000_0F0F);
@@ -1524,6 +1546,23 @@ module ptr_analyzer_tb;
     check_au4_states(4'hF);
     reg_read_word(16'h0354, value);
     check_counter_field(value, CNT_INC + 20, 16, 8, "AU-4 20 increments", 1'b1);
+    foreach (event_tally[key]) begin
+      if ((key / 64 == KEY_AU4 + 20 || key / 64 == KEY_AU4 + a_renewed) &&
+          (key % 64 == int'(EV_AU4_INCREMENT) || key % 64 == int'(EV_AU4_DECREMENT))) begin
+        fail($sformatf("AU-4 %0d justified inside the hold-off after NEW_POINTER", key / 64 - KEY_AU4));
+      end
+    end
+
+    // The first B3 after a new pointer or a new data flag is not counted
+    for (int i = 0; i < 4; i++) begin
+      int a;
+      a = (i == 0) ? 20 : (i == 1 ? a_renewed : (i == 2 ? a_ndf : 6));
+      reg_read_word(16'h0300 + 16'(a), value);
+      check_counter_field(value, CNT_B3 + a, 0, 16, $sformatf("AU-4 %0d B3 errors after its pointer change", a), 1'b1);
+    end
+    reg_read_word(16'h0349, value);
+    check_counter_field(value, CNT_REI + 9, 0, 16, "AU-4 9 REI count over four multiframes", 1'b1);
+    note($sformatf("AU-4 9 REI counted %0d over four multiframes", value[15:0]));
     if (event_tally[(KEY_AU4 + au4_written) * 64 + int'(EV_AU4_NEW_POINTER)] != 1) begin
       fail($sformatf("AU-4 %0d: no NEW_POINTER after its state was written to AIS", au4_written));
     end
@@ -1576,6 +1615,32 @@ module ptr_analyzer_tb;
     if (value !== word) fail($sformatf("AU4_CONTEXT %0d not restored: 0x%08h, was 0x%08h", a_quiet, value, word));
   endtask
 
+  // AU-4s that take a new pointer in NORMAL and leave AIS by a new data flag
+  int a_renewed = AU4_PER_LANE * 3 + 15;
+  int a_ndf     = 13;
+
+  // Two frames of a new value, then the payload moves with the third. The
+  // first B3 after the move is not checked, so it is sent wrong.
+  task automatic move_pointer(input int a, input int value);
+    au4_command(a, ACT_WORD, int'(pointer_word(4'b0110, value)), 2);
+    repeat (2) wait_lane_frame(a / AU4_PER_LANE);
+    au4_tx[a].b3_flip_moved = 8'h5A;
+    au4_command(a, ACT_MOVE, value, 1);
+  endtask
+
+  // The second and third pointers after a NEW_POINTER carry justification
+  // patterns, which the hold-off refuses: each is a candidate of its own and
+  // the active pointer stays.
+  task automatic holdoff_probe(input int a);
+    int lane;
+    lane = a / AU4_PER_LANE;
+    do wait_lane_frame(lane); while (!(au4_rx[a].ptr.state == PTR_NORMAL && au4_rx[a].ptr.since_change == 0));
+    wait_lane_frame(lane);
+    au4_command(a, ACT_WORD, int'(pointer_word(4'b0110, au4_tx[a].pointer) ^ {6'b0, I_MASK}), 1);
+    wait_lane_frame(lane);
+    au4_command(a, ACT_WORD, int'(pointer_word(4'b0110, au4_tx[a].pointer) ^ {6'b0, D_MASK}), 1);
+  endtask
+
   // Lane 2: eight invalid pointers, each followed by a normal one. Lane 1
   // AU-4 20: AIS and back to the old pointer. Lane 0 AU-4 6: one invalid
   // pointer whose value holds 8 bits of 648 XOR 0x155, a decrement.
@@ -1591,6 +1656,24 @@ module ptr_analyzer_tb;
       if (i == 4) begin
         au4_command(20, ACT_AIS, 0, 3);
         au4_command(6, ACT_WORD, int'(INVALID_WORD), 1);
+        fork
+          holdoff_probe(20);
+          begin
+            move_pointer(a_renewed, wrap(au4_tx[a_renewed].pointer - 2, AU4_RANGE));
+            holdoff_probe(a_renewed);
+          end
+          begin
+            au4_command(a_ndf, ACT_AIS, 0, 3);
+            repeat (3) wait_lane_frame(a_ndf / AU4_PER_LANE);
+            au4_command(a_ndf, ACT_NEW_DATA, au4_tx[a_ndf].pointer, 1);
+          end
+        join_none
+      end
+
+      // A new data flag in NORMAL, four frames after AU-4 6's decrement
+      if (i == 6) begin
+        au4_tx[6].b3_flip_moved = 8'hC3;
+        au4_command(6, ACT_NEW_DATA, wrap(au4_tx[6].pointer - 2, AU4_RANGE), 1);
       end
       wait_frames(2);
     end
@@ -1632,18 +1715,31 @@ module ptr_analyzer_tb;
   // then takes one invalid NDF with its own pointer value and normal pointers
   // after it: taken as an NDF it would give NEW_DATA at once, taken as a
   // normal pointer it would give NEW_POINTER one multiframe early.
+  // Four more justified TU-12s, both ways in both banks
+  int t_justified [4] = '{135, 151, 198, 214};
+  int justified_action [4] = '{ACT_DECREMENT, ACT_INCREMENT, ACT_INCREMENT, ACT_DECREMENT};
+
   task automatic run_tu12_cases();
     bit increment_sent;
     bit decrement_sent;
     bit invalid_sent;
+    bit justified_sent [4];
     increment_sent = 1'b0;
     decrement_sent = 1'b0;
     invalid_sent   = 1'b0;
+    justified_sent = '{default: 1'b0};
     while (!channel_enabled[1]) @(frame_tick);
     t_increment = channel_tu12[0];
     t_decrement = channel_tu12[1];
-    while (!(increment_sent && decrement_sent && invalid_sent)) begin
+    while (!(increment_sent && decrement_sent && invalid_sent && justified_sent.and())) begin
       @(frame_tick);
+      foreach (t_justified[i]) begin
+        if (!justified_sent[i] && tu12_rx[t_justified[i]].ptr.state == PTR_NORMAL &&
+            tu12_rx[t_justified[i]].ptr.since_change >= 3) begin
+          tu12_command(t_justified[i], justified_action[i], 0, 1);
+          justified_sent[i] = 1'b1;
+        end
+      end
       if (!increment_sent && tu12_rx[t_increment].ptr.state == PTR_NORMAL &&
           tu12_rx[t_increment].ptr.since_change >= 3) begin
         tu12_command(t_increment, ACT_INCREMENT, 0, 1);
@@ -1663,7 +1759,9 @@ module ptr_analyzer_tb;
     // Up to the second normal pointer after the invalid one, and the V5
     // after both justifications
     while (!(tu12_rx[t_ais].ptr.candidate_count >= 2 && tu12_command_count[t_increment] == 0 &&
-             tu12_command_count[t_decrement] == 0)) @(frame_tick);
+             tu12_command_count[t_decrement] == 0 && tu12_command_count[t_justified[0]] == 0 &&
+             tu12_command_count[t_justified[1]] == 0 && tu12_command_count[t_justified[2]] == 0 &&
+             tu12_command_count[t_justified[3]] == 0)) @(frame_tick);
     if (tu12_rx[t_ais].ptr.state != PTR_AIS) fail($sformatf("TU-12 %0d left AIS before its third normal pointer", t_ais));
     tu12_cases_done = 1'b1;
   endtask
@@ -1671,6 +1769,7 @@ module ptr_analyzer_tb;
   task automatic check_tu12_cases();
     logic [31:0] value;
     int a;
+    int code;
     if (event_tally[t_increment * 64 + int'(EV_TU12_INCREMENT)] != 1) begin
       fail($sformatf("TU-12 %0d: %0d increment records", t_increment, event_tally[t_increment * 64 + int'(EV_TU12_INCREMENT)]));
     end
@@ -1687,11 +1786,17 @@ module ptr_analyzer_tb;
       end
     end
 
+    foreach (t_justified[i]) begin
+      code = justified_action[i] == ACT_INCREMENT ? int'(EV_TU12_INCREMENT) : int'(EV_TU12_DECREMENT);
+      if (event_tally[t_justified[i] * 64 + code] != 1) fail($sformatf("TU-12 %0d: no justification record", t_justified[i]));
+    end
+
     // BIP-2 of the justified TU-12s: the stuff byte and the V3 byte each
     // carry both parities
-    for (int i = 0; i < 2; i++) begin
-      a = (i == 0 ? t_increment : t_decrement) / TU12_PER_AU4;
+    for (int i = 0; i < 3; i++) begin
+      a = (i == 0 ? t_increment : (i == 1 ? t_decrement : t_justified[0])) / TU12_PER_AU4;
       reg_read_word(16'h0300 + 16'(a), value);
+      note($sformatf("AU-4 %0d BIP-2 errors read %0d after its TU-12 justifications", a, value[31:16]));
       check_counter_field(value, CNT_BIP2 + a, 16, 16, $sformatf("AU-4 %0d BIP-2 errors after a TU-12 justification", a), 1'b1);
     end
     note($sformatf("TU-12 %0d incremented, %0d decremented, %0d AIS with an invalid NDF, %0d LOP with invalid NDFs",

@@ -34,6 +34,7 @@ package ptr_model_pkg;
   localparam int ACT_NEW_DATA  = 3;
   localparam int ACT_AIS       = 4;
   localparam int ACT_WORD      = 5;
+  localparam int ACT_MOVE      = 6;
 
   // Receiver outcomes of one pointer
   localparam int OUT_NONE        = 0;
@@ -202,6 +203,8 @@ package ptr_model_pkg;
     logic [7:0]  b3_acc;
     logic [7:0]  b3_last;
     logic [7:0]  b3_flip;
+    logic [7:0]  b3_flip_moved;
+    logic [7:0]  b3_flip_armed;
   } au4_tx_t;
 
   typedef struct {
@@ -367,7 +370,7 @@ package ptr_model_pkg;
       au4_command_count[a]--;
     end
     au4_tx[a].justify = ACT_NONE;
-    if (!au4_tx[a].live && action != ACT_NEW_DATA && action != ACT_AIS) begin
+    if (!au4_tx[a].live && action != ACT_NEW_DATA && action != ACT_AIS && action != ACT_MOVE) begin
       action = ACT_WORD;
       value  = int'(INVALID_WORD);
     end
@@ -377,6 +380,12 @@ package ptr_model_pkg;
       au4_tx[a].force_number = 1;
     end
     au4_tx[a].ais = 1'b0;
+
+    // B3 bits to invert in the first VC-4 that starts after a pointer change
+    if (au4_tx[a].live && (action == ACT_NEW_DATA || action == ACT_MOVE)) begin
+      au4_tx[a].b3_flip_armed = au4_tx[a].b3_flip_moved;
+      au4_tx[a].b3_flip_moved = 8'h00;
+    end
     case (action)
       ACT_INCREMENT: begin
         au4_tx[a].word    = pointer_word(4'b0110, au4_tx[a].pointer) ^ {6'b0, I_MASK};
@@ -404,6 +413,17 @@ package ptr_model_pkg;
         au4_tx[a].ais  = 1'b1;
       end
       ACT_WORD: au4_tx[a].word = 16'(value);
+      // New pointer without a new data flag, payload moved from this frame on
+      ACT_MOVE: begin
+        au4_tx[a].word    = pointer_word(4'b0110, value);
+        au4_tx[a].pointer = value;
+        if (!au4_tx[a].live) begin
+          au4_tx[a].live         = 1'b1;
+          au4_tx[a].number       = 2;
+          au4_tx[a].force_number = 3;
+          au4_tx[a].last_v       = -1;
+        end
+      end
       default:  au4_tx[a].word = pointer_word(4'b0110, au4_tx[a].pointer);
     endcase
   endfunction
@@ -413,9 +433,11 @@ package ptr_model_pkg;
     if (au4_tx[a].last_v >= 0 && v <= uint_t'(au4_tx[a].last_v)) begin
       if (au4_tx[a].force_number >= 0) au4_tx[a].number = au4_tx[a].force_number;
       else au4_tx[a].number = au4_tx[a].number + 1;
-      au4_tx[a].force_number = -1;
-      au4_tx[a].b3_last      = au4_tx[a].b3_acc;
-      au4_tx[a].b3_acc       = 8'h00;
+      au4_tx[a].force_number  = -1;
+      au4_tx[a].b3_last       = au4_tx[a].b3_acc;
+      au4_tx[a].b3_acc        = 8'h00;
+      au4_tx[a].b3_flip      ^= au4_tx[a].b3_flip_armed;
+      au4_tx[a].b3_flip_armed = 8'h00;
     end else if (au4_tx[a].last_v < 0 && v == 0) begin
       if (au4_tx[a].force_number >= 0) au4_tx[a].number = au4_tx[a].force_number;
       au4_tx[a].force_number = -1;
@@ -947,6 +969,8 @@ package ptr_model_pkg;
     int           outcome;
     int           info;
     interpreter_t next;
+    bit           was_normal;
+    was_normal = au4_rx[a].ptr.state == PTR_NORMAL;
     au4_rx[a].justify = ACT_NONE;
     outcome = interpret(au4_rx[a].ptr, next, {au4_rx[a].h1, h2}, AU4_RANGE, info);
     au4_rx[a].ptr = next;
@@ -962,8 +986,14 @@ package ptr_model_pkg;
         au4_rx[a].justify = ACT_DECREMENT;
         count_add(CNT_DEC + a, time_ns, 1, 0);
       end
+      // In NORMAL the multiframe phase stays known (specification, 3.4)
       OUT_NEW_DATA, OUT_NEW_POINTER: begin
-        au4_leave_normal(a);
+        if (was_normal) begin
+          au4_rx[a].b3_started = 1'b0;
+          au4_rx[a].b3_valid   = 1'b0;
+        end else begin
+          au4_leave_normal(a);
+        end
         au4_rx[a].last_v = -1;
         for (int j = 0; j < n_tu12_au4; j++) tu12_resync(a * TU12_PER_AU4 + j);
       end
@@ -1147,6 +1177,8 @@ package ptr_model_pkg;
       au4_tx[a].b3_acc       = 8'h00;
       au4_tx[a].b3_last      = 8'h00;
       au4_tx[a].b3_flip      = 8'h00;
+      au4_tx[a].b3_flip_moved = 8'h00;
+      au4_tx[a].b3_flip_armed = 8'h00;
       au4_command_count[a]   = 0;
     end
     for (int t = 0; t < n_tu12; t++) begin
