@@ -2026,6 +2026,15 @@ module ptr_analyzer_tb;
     au4_plan_pointer[0] = AU4_RANGE - 1;
     au4_plan_pointer[9] = 0;
     bring_up(0.0, 1000.0, 2000.0, 3000.0);
+
+    // Lane 2 AU-4 9 is acquired by three normal pointers instead, and takes
+    // justification patterns inside the hold-off after them
+    hold_au4(AU4_PER_LANE * 2 + 9);
+    au4_command(AU4_PER_LANE * 2 + 9, ACT_MOVE, au4_plan_pointer[AU4_PER_LANE * 2 + 9], 1);
+    fork
+      holdoff_probe(AU4_PER_LANE * 2 + 9);
+      renewal_case(AU4_PER_LANE * 2, 17);
+    join_none
     acquire(4'hF);
     wait_frames(3);
     latency_min_ns = 1.0e12;
@@ -2039,6 +2048,7 @@ module ptr_analyzer_tb;
     au4_command(17, ACT_DECREMENT, 0, 1);
     wait_frames(2);
     latency_probe = 1'b0;
+    while (!renewal_done) @(frame_tick);
     low = 1.0e12;
     high = 0.0;
     for (int s = 0; s < n_au4_lane; s++) begin
@@ -2059,6 +2069,30 @@ module ptr_analyzer_tb;
         au4_latency[16] - au4_latency[17] > 2.0 * core_period_ns + 0.1) begin
       fail("the two records of one word left more than one cycle apart");
     end
+  endtask
+
+  // An AU-4 takes a new data flag with its own pointer in the VC-4 of
+  // multiframe phase 0, after its V1 bytes, while one of its TU-12s sends a
+  // new data flag in that multiframe. The next V2 belongs to no V1
+  // multiframe of the new state, so that TU-12 makes no decision on it.
+  bit renewal_done;
+
+  task automatic renewal_case(input int a, input int j);
+    int t;
+    int lane;
+    t    = a * TU12_PER_AU4 + j;
+    lane = a / AU4_PER_LANE;
+    renewal_done = 1'b0;
+    do wait_lane_frame(lane); while (!(au4_rx[a].phase_known && au4_rx[a].phase == 3));
+    tu12_command(t, ACT_NEW_DATA, wrap(tu12_tx[t].pointer + 9, TU12_RANGE), 1);
+    wait_lane_frame(lane);
+    au4_command(a, ACT_NEW_DATA, au4_tx[a].pointer, 1);
+    repeat (2) wait_lane_frame(lane);
+    if (event_tally[(KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_DATA)] != 2) begin
+      fail($sformatf("AU-4 %0d: no NEW_DATA for its own pointer", a));
+    end
+    if (event_tally[t * 64 + int'(EV_TU12_NEW_DATA)] != 1) fail($sformatf("TU-12 %0d took a new data flag after its AU-4 changed", t));
+    renewal_done = 1'b1;
   endtask
 
   // ==========================================================================
