@@ -1940,6 +1940,35 @@ module ptr_analyzer_tb;
       fail("line events other than lane 0 leaving and rejoining alignment");
       report_line_events(since_ns);
     end
+    overflow_case(delay[2] + 650);
+  endtask
+
+  // Lanes 0, 1 and 3 stop together for 300 words, so lane 2 alone passes
+  // 1,021 words and leaves alignment with a deskew overflow, before its
+  // buffer is full. It stops for 300 words of its own and rejoins at its
+  // next frame start.
+  task automatic overflow_case(input int delay_two);
+    logic [31:0] value;
+    real         since_ns;
+    real         seen_ns;
+    reg_read_word(16'h0115, value);
+    since_ns = $realtime;
+    lane_gap = '{300, 300, 0, 300};
+    wait_line_event(int'(EV_DESKEW_OVERFLOW), 2, since_ns, 40000.0, seen_ns);
+    lane_gap[2] = 300;
+    wait_line_event(int'(EV_DESKEW_ALIGNED), 2, since_ns, 2.0 * FRAME_NS, seen_ns);
+    #(15000.0);
+    for (int lane = 0; lane < n_lanes; lane++) check_lane_status(lane, 5'b01011);
+    reg_read_word(16'h0012, value);
+    if (int'(value[25:16]) < delay_two - 2 || int'(value[25:16]) > delay_two + 2) begin
+      fail($sformatf("lane 2 delay %0d words after rejoining, was %0d", value[25:16], delay_two));
+    end
+    reg_expect(16'h0115, 32'h1, 32'hFFFF_FFFF);
+    reg_expect(16'h0115, 32'h0, 32'hFFFF_FFFF);
+    if (line_events_any(-1, since_ns, $realtime) != 2) begin
+      fail("line events other than lane 2 leaving alignment full and rejoining");
+      report_line_events(since_ns);
+    end
   endtask
 
   // A lane loses lock for ten words in mid-frame
