@@ -128,6 +128,15 @@ to     = ["u_registers.reg_rdata", "u_registers.reg_ack", "u_registers.host_stat
 reason = "answer data and sequence bit held on core_clk while the answer level is high, used on mgmt_clk only once the synchronized answer is seen"
 
 # ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "deskew_control"
+text   = ["(head_row[lane] == LAST_ROW) ? 4'd0"]
+reason = "the head reaches the end of row 8 only on the last word of a frame, and the next word it fetches is always the next frame start, because writing starts only at a frame start and stops at any loss of frame, and a frame is longer than the 1,024-word buffer"
+
+# ============================================================================
 # Goals of the project
 # ============================================================================
 
