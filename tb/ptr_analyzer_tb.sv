@@ -181,10 +181,14 @@ module ptr_analyzer_tb;
   bit  [3:0] acquire_request;
   int        acquire_frame    [LANES];
   int        lock_hold        [LANES];
+  int        lane_gap         [LANES];
 
   // Fired at every lane's frame start; waits on frame counts loop on it, so
   // that they share one trigger
   event frame_tick;
+
+  // AU-4s left out of acquisition on purpose
+  bit au4_held [AU4_COUNT] = '{default: 1'b0};
 
   function automatic void lane_frame_start(int lane);
     int a;
@@ -193,6 +197,7 @@ module ptr_analyzer_tb;
       acquire_frame[lane]   = tx_frame_number[lane];
       for (int s = 0; s < n_au4_lane; s++) begin
         a = lane * AU4_PER_LANE + s;
+        if (au4_held[a]) continue;
         au4_command_action[a] = ACT_NEW_DATA;
         au4_command_value[a]  = au4_plan_pointer[a];
         au4_command_count[a]  = 1;
@@ -222,6 +227,11 @@ module ptr_analyzer_tb;
     if (!lane_run[lane]) begin
       line_valid[lane] <= 1'b0;
       line_data[lane]  <= 16'h0000;
+      return;
+    end
+    if (lane_gap[lane] > 0) begin
+      lane_gap[lane]--;
+      line_valid[lane] <= 1'b0;
       return;
     end
     if (lane_word[lane] == 0) lane_frame_start(lane);
@@ -719,6 +729,7 @@ module ptr_analyzer_tb;
       case (style)
         1:       au4_plan_pointer[a] = 100;
         2:       au4_plan_pointer[a] = (a % 2 == 0) ? 100 : 121;
+        3:       au4_plan_pointer[a] = wrap(174 + 21 * (a % AU4_PER_LANE) + 5 * (a / AU4_PER_LANE), AU4_RANGE);
         default: au4_plan_pointer[a] = wrap(522 + 21 * (a % AU4_PER_LANE) + 5 * (a / AU4_PER_LANE), AU4_RANGE);
       endcase
     end
@@ -743,6 +754,7 @@ module ptr_analyzer_tb;
       lane_words_taken[lane] = 0;
       lane_previous[lane]    = 16'h0;
       lock_hold[lane]        = 0;
+      lane_gap[lane]         = 0;
       acquire_frame[lane]    = -1;
     end
     model_reset();
@@ -975,6 +987,8 @@ module ptr_analyzer_tb;
       reg_read_word(16'h0014 + 16'(lane), value);
       note($sformatf("lane %0d at %0.0f ppm: elastic occupancy %0d to %0d, deskew peak %0d words",
                      lane, ppm[lane], value[3:0], value[7:4], value[25:16]));
+      // The read side sees the word it reads and no other (specification, 6.3)
+      if (value[7:0] !== 8'h11) fail($sformatf("LANE_OCCUPANCY %0d reads 0x%08h, expected 1 to 1", lane, value));
       if (int'(value[3:0]) < occupancy_min) occupancy_min = int'(value[3:0]);
       if (int'(value[7:4]) > occupancy_max) occupancy_max = int'(value[7:4]);
       if (int'(value[25:16]) > deskew_peak) deskew_peak = int'(value[25:16]);
@@ -1010,6 +1024,8 @@ module ptr_analyzer_tb;
     for (int i = 0; i < n_b2 + n_b2; i++) begin
       inject_line_error(i % 2 == 0 ? 0 : 2, 4 * WORDS_PER_ROW + 300 + 2311 * i, 16'h0001 << (i * 3));
     end
+    inject_line_error(1, 6 * WORDS_PER_ROW + 777, 16'h0900);
+    inject_line_error(3, 7 * WORDS_PER_ROW + 1555, 16'h0042);
     tu12_tx[tu12_number(1, 2, 7)].bip_flip = 2'b11;
     tu12_tx[tu12_number(3, 9, 40)].bip_flip = 2'b01;
     tu12_tx[tu12_number(2, 4, 12)].rei = 1'b1;
@@ -1029,6 +1045,12 @@ module ptr_analyzer_tb;
     window_start_ns = $realtime;
     for (int lane = 0; lane < n_lanes; lane++) taken_start[lane] = lane_words_taken[lane];
     for (int frame = 0; frame < 6; frame++) begin
+      // Errored A1A2 in three frames of lane 0, one short of OOF
+      if (frame >= 1 && frame <= 3) inject_line_error(0, 23, 16'h0010);
+
+      // Cycles without a word, after the window
+      if (frame == 4) lane_gap = '{1, 2, 3, 4};
+
       if (frame == 0 || frame == 2) begin
         for (int i = 0; i < n_au4 / 8; i++) begin
           au4_command(8 * i + frame / 2, (i + frame / 2) % 2 == 0 ? ACT_INCREMENT : ACT_DECREMENT, 0, 1);
@@ -1056,6 +1078,12 @@ module ptr_analyzer_tb;
     end
     if (justified != 56) fail($sformatf("%0d AU-4 justification records, expected 56", justified));
     check_all_counters(1'b1);
+
+    // Read again, the lane counters hold only what came since
+    for (int n = 0; n < n_lanes * 8; n++) begin
+      reg_read_word(16'h0100 + 16'(n), value);
+      if (n % 8 < 6) check_counter_field(value, CNT_LANE + n, 0, 16, $sformatf("lane counter 0x%03h read again", n), 1'b1);
+    end
     check_au4_states(4'hF);
     for (int lane = 0; lane < n_lanes; lane++) check_lane_status(lane, 5'b01011);
     if (line_events_any(-1, acquired_ns, $realtime) != 0) begin
@@ -1076,6 +1104,15 @@ module ptr_analyzer_tb;
       end
     end
     return -1.0;
+  endfunction
+
+  // A lane failure raises lock, framing and alignment events and no other
+  function automatic void check_failure_events(int lane, real since_ns);
+    foreach (line_log[i]) begin
+      if (line_log[i].lane == lane && line_log[i].time_ns >= since_ns && !(line_log[i].code inside {1, 2, 3, 4, 7})) begin
+        fail($sformatf("line event of lane %0d after its failure: %s", lane, event_text(line_log[i])));
+      end
+    end
   endfunction
 
   task automatic wait_line_event(input int code, input int lane, input real since_ns, input real timeout_ns,
@@ -1167,6 +1204,85 @@ module ptr_analyzer_tb;
   // Run: resets
   // ==========================================================================
 
+  // Address map with no traffic, so every write is exact and every other
+  // register still holds its reset value
+  task automatic register_map_case(input logic [31:0] reset_low, input logic [31:0] reset_high);
+    logic [15:0] holes [6] = '{16'h0003, 16'h0018, 16'h0601, 16'h1000, 16'h4100, 16'h8000};
+    logic [15:0] fixed [8] = '{16'h0000, 16'h0100, 16'h0106, 16'h0107, 16'h0300, 16'h0420, 16'h0520, 16'h0600};
+    int          entries [6] = '{37, 63, 1953, 2015, 2016, 2047};
+    logic [15:0] swept [6] = '{16'h2000, 16'h203E, 16'h2FFE, 16'h3000, 16'h303E, 16'h3FFE};
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [15:0] address;
+
+    // The first and last entries of both banks hold the reset word
+    foreach (swept[i]) begin
+      reg_expect(swept[i], reset_low, 32'hFFFF_FFFF);
+      reg_expect(swept[i] + 16'd1, reset_high, 32'hFFFF_FFFF);
+    end
+
+    // Outside every block, and read-only registers
+    foreach (holes[i]) begin
+      reg_write_word(holes[i], 32'hFFFF_FFFF);
+      reg_expect(holes[i], 32'h0, 32'hFFFF_FFFF);
+    end
+    foreach (fixed[i]) reg_write_word(fixed[i], 32'hFFFF_FFFF);
+    reg_expect(16'h0000, 32'h5054_5201, 32'hFFFF_FFFF);
+    for (int i = 1; i < 8; i++) reg_expect(fixed[i], 32'h0, 32'hFFFF_FFFF);
+    reg_expect(16'h0002, 32'h5A5A_0F0F, 32'hFFFF_FFFF);
+    reg_read_word(16'h0011, status);
+    reg_write_word(16'h0011, 32'hFFFF_FFFF);
+    reg_expect(16'h0011, status, 32'hFFFF_FFFE);
+
+    // CONTROL
+    reg_write_word(16'h0001, 32'hFFFF_FFF5);
+    reg_expect(16'h0001, 32'h0000_0005, 32'hFFFF_FFFF);
+    reg_write_word(16'h0001, 32'h0000_000A);
+    reg_expect(16'h0001, 32'h0000_000A, 32'hFFFF_FFFF);
+    reg_write_word(16'h0001, 32'h0000_000F);
+    reg_expect(16'h0001, 32'h0000_000F, 32'hFFFF_FFFF);
+
+    // AU4_STATE: a pointer above 782 keeps the old one
+    reg_write_word(16'h0205, {18'b0, 2'b11, PTR_NORMAL, 10'd800});
+    reg_expect(16'h0205, {18'b0, 2'b11, PTR_NORMAL, 10'd0}, 32'hFFFF_FFFF);
+    reg_write_word(16'h0205, {18'b0, 2'b01, PTR_AIS, 10'd782});
+    reg_expect(16'h0205, {18'b0, 2'b01, PTR_AIS, 10'd782}, 32'hFFFF_FFFF);
+    reg_write_word(16'h0205, {18'b0, 2'b00, PTR_LOP, 10'd0});
+    reg_expect(16'h0205, {18'b0, 2'b00, PTR_LOP, 10'd0}, 32'hFFFF_FFFF);
+
+    // AU4_CONTEXT words read back as written
+    for (int a = 0; a < n_au4; a += 21) begin
+      reg_write_word(16'h0240 + 16'(a), 32'hF000_0000 | (32'h0A5C_3E1 * 32'(a + 1)));
+    end
+    for (int a = 0; a < n_au4; a += 21) begin
+      reg_expect(16'h0240 + 16'(a), 32'h0FFF_FFFF & (32'h0A5C_3E1 * 32'(a + 1)), 32'hFFFF_FFFF);
+      reg_write_word(16'h0240 + 16'(a), 32'h0);
+    end
+
+    // TU-12 context entries on both sides of the entry mapping's wrap, and
+    // the reserved ones, each with its own word. A write keeps bits [30:27].
+    for (int bank = 0; bank < 2; bank++) begin
+      foreach (entries[i]) begin
+        address = 16'(16'h2000 + 16'h1000 * bank + 2 * entries[i]);
+        reg_write_word(address + 16'd1, 32'(entries[i] * 3 + bank));
+        reg_write_word(address, {8'(entries[i]), 8'(bank), 16'(entries[i] * 7)} ^ 32'h8765_4321);
+      end
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      foreach (entries[i]) begin
+        address = 16'(16'h2000 + 16'h1000 * bank + 2 * entries[i]);
+        low = {8'(entries[i]), 8'(bank), 16'(entries[i] * 7)} ^ 32'h8765_4321;
+        reg_expect(address, (low & 32'h87FF_FFFF) | (reset_low & 32'h7800_0000), 32'hFFFF_FFFF);
+        reg_expect(address + 16'd1, 32'(entries[i] * 3 + bank) & 32'h7F, 32'hFFFF_FFFF);
+        reg_write_word(address, reset_low);
+        reg_write_word(address + 16'd1, reset_high);
+        reg_read_word(address, value);
+        if (value !== reset_low) fail($sformatf("TU-12 context 0x%04h not restored: 0x%08h", address, value));
+      end
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     bit          aborted;
@@ -1174,6 +1290,7 @@ module ptr_analyzer_tb;
     real         fall_ns;
     real         seen_ns;
     real         lane_reset_ns [LANES];
+    logic [31:0] high;
 
     // mgmt reset during an access held by the memory sweep after core reset
     reset_all();
@@ -1193,6 +1310,8 @@ module ptr_analyzer_tb;
     reg_expect(16'h0002, 32'h5A5A_0F0F, 32'hFFFF_FFFF);
     reg_read_word(tu12_context_address(100, 0), value);
     note($sformatf("TU-12 reset context reads 0x%08h in half 0", value));
+    reg_read_word(tu12_context_address(100, 1), high);
+    register_map_case(value, high);
 
     // Traffic up to TU-12 acquisition
     since_ns = $realtime;
@@ -1229,12 +1348,16 @@ module ptr_analyzer_tb;
       reg_expect(16'h0010 + 16'(lane), 32'h0000_0001, 32'h0000_0009);
       check_lane_failure(lane, fall_ns);
       lane_reset_ns[lane] = fall_ns;
+
+      // Read again, both counts were cleared by the first read
+      for (int n = 2; n < 5; n += 2) reg_expect(16'h0100 + 16'(8 * lane + n), 32'h0, 32'hFFFF_FFFF);
     end
 
     // Every lane finds its frame and alignment again
     for (int lane = 0; lane < n_lanes; lane++) begin
       wait_line_event(int'(EV_DESKEW_ALIGNED), lane, lane_reset_ns[lane], 5.0 * FRAME_NS, seen_ns);
     end
+    for (int lane = 0; lane < n_lanes; lane++) check_failure_events(lane, lane_reset_ns[lane]);
 
     // core reset alone in traffic: everything on core_clk starts again
     @(negedge core_clk);
@@ -1303,27 +1426,35 @@ module ptr_analyzer_tb;
     int          low;
     int          high;
     int          rei_total;
+    int          a_held;
 
-    // Two AU-4s whose first 32 TU-12 entries share BIP-2 word 0 of bank 0
-    // carry quiet payload with one pointer, so their parities move only at V5
+    // Lane 3 AU-4 11 takes invalid pointers in LOP to the end of the run,
+    // far more than 15 in a row
+    a_held = AU4_PER_LANE * 3 + 11;
+
+    // AU-4s 0 and 1, whose first 32 TU-12 entries fill BIP-2 word 0 of
+    // banks 0 and 1, carry quiet payload with one pointer, so their parities
+    // move only at V5
     a_quiet = 0;
-    for (int j = 0; j < n_tu12_au4; j++) begin
+    for (int j = 0; j < 2 * n_tu12_au4; j++) begin
       tu12_plan_pointer[j] = 2;
       tu12_tx[j].quiet     = 1'b1;
     end
     bring_up(0.0, 600.0, 1500.0, 2100.0);
-    for (int j = 0; j < n_tu12_au4; j++) begin
+    for (int j = 0; j < 2 * n_tu12_au4; j++) begin
       tu12_tx[j].quiet   = 1'b1;
       tu12_tx[j].pointer = 2;
     end
     reg_read_word(tu12_context_address(300, 0), reset_low);
     reg_read_word(tu12_context_address(300, 1), reset_high);
     hold_tu12_cases();
+    hold_au4(a_held);
     fork
       run_tu12_cases();
       run_au4_rounds();
     join_none
     settle(4, acquired_ns);
+    untouched_state_case(a_held, 27);
     au4_state_write_case(AU4_PER_LANE * 3 + 12);
 
     // Read of a counter as it increments: REI on every V5 of 63 TU-12s of AU-4 9
@@ -1341,11 +1472,32 @@ module ptr_analyzer_tb;
     note($sformatf("AU-4 9 REI counted %0d over 20 reads", rei_total));
     if (rei_total == 0) fail("no REI counted while AU-4 9 sent it");
 
+    // Then REI in four V5s of each, read once at the end of the run
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      tu12_tx[9 * TU12_PER_AU4 + j].rei        = 1'b1;
+      tu12_tx[9 * TU12_PER_AU4 + j].rei_repeat = 4;
+    end
+
     // BIP-2 word 0 of bank 0 holds entries 0 to 31, TU-12s 0 to 31 of AU-4 0.
     // Their V5s are at offset 2, so the word is stable from phase 1 on and a
     // read-modify-write by the port is exact except for the TU-12 that the
     // pipeline updates in the same cycle.
     while (!(au4_rx[0].phase_known && au4_rx[0].phase == 2)) @(frame_tick);
+
+    // Both words hold the parity of each TU-12's last V5 at any time
+    repeat (3) begin
+      for (int half = 0; half < 4; half++) begin
+        logic [31:0] expected;
+        for (int k = 0; k < 16; k++) begin
+          expected[2 * k +: 2] = tu12_rx[(half / 2) * TU12_PER_AU4 + 16 * (half % 2) + k].bip_acc;
+        end
+        reg_read_word(16'h4000 + 16'h0080 * 16'(half / 2) + 16'(half % 2), value);
+        if (value !== expected) begin
+          fail($sformatf("BIP-2 word 0 of bank %0d half %0d reads 0x%08h, expected 0x%08h", half / 2, half % 2, value, expected));
+        end
+      end
+      #(5000.0);
+    end
     reg_read_word(16'h4000, context_low);
     flipped = 0;
     reg_write_word(16'h4000, context_low ^ 32'h0000_0F0F);
@@ -1394,6 +1546,23 @@ module ptr_analyzer_tb;
     check_au4_states(4'hF);
     reg_read_word(16'h0354, value);
     check_counter_field(value, CNT_INC + 20, 16, 8, "AU-4 20 increments", 1'b1);
+    foreach (event_tally[key]) begin
+      if ((key / 64 == KEY_AU4 + 20 || key / 64 == KEY_AU4 + a_renewed) &&
+          (key % 64 == int'(EV_AU4_INCREMENT) || key % 64 == int'(EV_AU4_DECREMENT))) begin
+        fail($sformatf("AU-4 %0d justified inside the hold-off after NEW_POINTER", key / 64 - KEY_AU4));
+      end
+    end
+
+    // The first B3 after a new pointer or a new data flag is not counted
+    for (int i = 0; i < 4; i++) begin
+      int a;
+      a = (i == 0) ? 20 : (i == 1 ? a_renewed : (i == 2 ? a_ndf : 6));
+      reg_read_word(16'h0300 + 16'(a), value);
+      check_counter_field(value, CNT_B3 + a, 0, 16, $sformatf("AU-4 %0d B3 errors after its pointer change", a), 1'b1);
+    end
+    reg_read_word(16'h0349, value);
+    check_counter_field(value, CNT_REI + 9, 0, 16, "AU-4 9 REI count over four multiframes", 1'b1);
+    note($sformatf("AU-4 9 REI counted %0d over four multiframes", value[15:0]));
     if (event_tally[(KEY_AU4 + au4_written) * 64 + int'(EV_AU4_NEW_POINTER)] != 1) begin
       fail($sformatf("AU-4 %0d: no NEW_POINTER after its state was written to AIS", au4_written));
     end
@@ -1413,6 +1582,65 @@ module ptr_analyzer_tb;
     check_missing_blocks($realtime - 20000.0);
   endtask
 
+  task automatic hold_au4(input int a);
+    au4_held[a] = 1'b1;
+    for (int j = 0; j < n_tu12_au4; j++) tu12_held[a * TU12_PER_AU4 + j] = 1'b1;
+  endtask
+
+  // Writes that no pipeline update can meet: the TU-12 contexts of an AU-4
+  // in LOP, on both sides of the entry mapping's wrap, and the AU-4 context
+  // of an AU-4 whose pointer stays put
+  task automatic untouched_state_case(input int a_lop, input int a_quiet);
+    int          tu12s [4] = '{0, 28, 29, 62};
+    logic [31:0] saved [4];
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [15:0] address;
+    foreach (tu12s[i]) begin
+      address = tu12_context_address(a_lop * TU12_PER_AU4 + tu12s[i], 0);
+      reg_read_word(address, saved[i]);
+      reg_write_word(address, saved[i] ^ (32'h8123_4567 + 32'(tu12s[i])));
+    end
+    foreach (tu12s[i]) begin
+      address = tu12_context_address(a_lop * TU12_PER_AU4 + tu12s[i], 0);
+      reg_expect(address, saved[i] ^ ((32'h8123_4567 + 32'(tu12s[i])) & 32'h87FF_FFFF), 32'hFFFF_FFFF);
+      reg_write_word(address, saved[i]);
+      reg_expect(address, saved[i], 32'hFFFF_FFFF);
+    end
+    reg_read_word(16'h0240 + 16'(a_quiet), word);
+    reg_write_word(16'h0240 + 16'(a_quiet), ~word);
+    reg_expect(16'h0240 + 16'(a_quiet), ~word & 32'h0FFF_FFFF, 32'hFFFF_FFFF);
+    reg_write_word(16'h0240 + 16'(a_quiet), word);
+    reg_read_word(16'h0240 + 16'(a_quiet), value);
+    if (value !== word) fail($sformatf("AU4_CONTEXT %0d not restored: 0x%08h, was 0x%08h", a_quiet, value, word));
+  endtask
+
+  // AU-4s that take a new pointer in NORMAL and leave AIS by a new data flag
+  int a_renewed = AU4_PER_LANE * 3 + 15;
+  int a_ndf     = 13;
+
+  // Two frames of a new value, then the payload moves with the third. The
+  // first B3 after the move is not checked, so it is sent wrong.
+  task automatic move_pointer(input int a, input int value);
+    au4_command(a, ACT_WORD, int'(pointer_word(4'b0110, value)), 2);
+    repeat (2) wait_lane_frame(a / AU4_PER_LANE);
+    au4_tx[a].b3_flip_moved = 8'h5A;
+    au4_command(a, ACT_MOVE, value, 1);
+  endtask
+
+  // The second and third pointers after a NEW_POINTER carry justification
+  // patterns, which the hold-off refuses: each is a candidate of its own and
+  // the active pointer stays.
+  task automatic holdoff_probe(input int a);
+    int lane;
+    lane = a / AU4_PER_LANE;
+    do wait_lane_frame(lane); while (!(au4_rx[a].ptr.state == PTR_NORMAL && au4_rx[a].ptr.since_change == 0));
+    wait_lane_frame(lane);
+    au4_command(a, ACT_WORD, int'(pointer_word(4'b0110, au4_tx[a].pointer) ^ {6'b0, I_MASK}), 1);
+    wait_lane_frame(lane);
+    au4_command(a, ACT_WORD, int'(pointer_word(4'b0110, au4_tx[a].pointer) ^ {6'b0, D_MASK}), 1);
+  endtask
+
   // Lane 2: eight invalid pointers, each followed by a normal one. Lane 1
   // AU-4 20: AIS and back to the old pointer. Lane 0 AU-4 6: one invalid
   // pointer whose value holds 8 bits of 648 XOR 0x155, a decrement.
@@ -1428,6 +1656,24 @@ module ptr_analyzer_tb;
       if (i == 4) begin
         au4_command(20, ACT_AIS, 0, 3);
         au4_command(6, ACT_WORD, int'(INVALID_WORD), 1);
+        fork
+          holdoff_probe(20);
+          begin
+            move_pointer(a_renewed, wrap(au4_tx[a_renewed].pointer - 2, AU4_RANGE));
+            holdoff_probe(a_renewed);
+          end
+          begin
+            au4_command(a_ndf, ACT_AIS, 0, 3);
+            repeat (3) wait_lane_frame(a_ndf / AU4_PER_LANE);
+            au4_command(a_ndf, ACT_NEW_DATA, au4_tx[a_ndf].pointer, 1);
+          end
+        join_none
+      end
+
+      // A new data flag in NORMAL, four frames after AU-4 6's decrement
+      if (i == 6) begin
+        au4_tx[6].b3_flip_moved = 8'hC3;
+        au4_command(6, ACT_NEW_DATA, wrap(au4_tx[6].pointer - 2, AU4_RANGE), 1);
       end
       wait_frames(2);
     end
@@ -1469,18 +1715,31 @@ module ptr_analyzer_tb;
   // then takes one invalid NDF with its own pointer value and normal pointers
   // after it: taken as an NDF it would give NEW_DATA at once, taken as a
   // normal pointer it would give NEW_POINTER one multiframe early.
+  // Four more justified TU-12s, both ways in both banks
+  int t_justified [4] = '{135, 151, 198, 214};
+  int justified_action [4] = '{ACT_DECREMENT, ACT_INCREMENT, ACT_INCREMENT, ACT_DECREMENT};
+
   task automatic run_tu12_cases();
     bit increment_sent;
     bit decrement_sent;
     bit invalid_sent;
+    bit justified_sent [4];
     increment_sent = 1'b0;
     decrement_sent = 1'b0;
     invalid_sent   = 1'b0;
+    justified_sent = '{default: 1'b0};
     while (!channel_enabled[1]) @(frame_tick);
     t_increment = channel_tu12[0];
     t_decrement = channel_tu12[1];
-    while (!(increment_sent && decrement_sent && invalid_sent)) begin
+    while (!(increment_sent && decrement_sent && invalid_sent && justified_sent.and())) begin
       @(frame_tick);
+      foreach (t_justified[i]) begin
+        if (!justified_sent[i] && tu12_rx[t_justified[i]].ptr.state == PTR_NORMAL &&
+            tu12_rx[t_justified[i]].ptr.since_change >= 3) begin
+          tu12_command(t_justified[i], justified_action[i], 0, 1);
+          justified_sent[i] = 1'b1;
+        end
+      end
       if (!increment_sent && tu12_rx[t_increment].ptr.state == PTR_NORMAL &&
           tu12_rx[t_increment].ptr.since_change >= 3) begin
         tu12_command(t_increment, ACT_INCREMENT, 0, 1);
@@ -1500,7 +1759,9 @@ module ptr_analyzer_tb;
     // Up to the second normal pointer after the invalid one, and the V5
     // after both justifications
     while (!(tu12_rx[t_ais].ptr.candidate_count >= 2 && tu12_command_count[t_increment] == 0 &&
-             tu12_command_count[t_decrement] == 0)) @(frame_tick);
+             tu12_command_count[t_decrement] == 0 && tu12_command_count[t_justified[0]] == 0 &&
+             tu12_command_count[t_justified[1]] == 0 && tu12_command_count[t_justified[2]] == 0 &&
+             tu12_command_count[t_justified[3]] == 0)) @(frame_tick);
     if (tu12_rx[t_ais].ptr.state != PTR_AIS) fail($sformatf("TU-12 %0d left AIS before its third normal pointer", t_ais));
     tu12_cases_done = 1'b1;
   endtask
@@ -1508,6 +1769,7 @@ module ptr_analyzer_tb;
   task automatic check_tu12_cases();
     logic [31:0] value;
     int a;
+    int code;
     if (event_tally[t_increment * 64 + int'(EV_TU12_INCREMENT)] != 1) begin
       fail($sformatf("TU-12 %0d: %0d increment records", t_increment, event_tally[t_increment * 64 + int'(EV_TU12_INCREMENT)]));
     end
@@ -1524,11 +1786,17 @@ module ptr_analyzer_tb;
       end
     end
 
+    foreach (t_justified[i]) begin
+      code = justified_action[i] == ACT_INCREMENT ? int'(EV_TU12_INCREMENT) : int'(EV_TU12_DECREMENT);
+      if (event_tally[t_justified[i] * 64 + code] != 1) fail($sformatf("TU-12 %0d: no justification record", t_justified[i]));
+    end
+
     // BIP-2 of the justified TU-12s: the stuff byte and the V3 byte each
     // carry both parities
-    for (int i = 0; i < 2; i++) begin
-      a = (i == 0 ? t_increment : t_decrement) / TU12_PER_AU4;
+    for (int i = 0; i < 3; i++) begin
+      a = (i == 0 ? t_increment : (i == 1 ? t_decrement : t_justified[0])) / TU12_PER_AU4;
       reg_read_word(16'h0300 + 16'(a), value);
+      note($sformatf("AU-4 %0d BIP-2 errors read %0d after its TU-12 justifications", a, value[31:16]));
       check_counter_field(value, CNT_BIP2 + a, 16, 16, $sformatf("AU-4 %0d BIP-2 errors after a TU-12 justification", a), 1'b1);
     end
     note($sformatf("TU-12 %0d incremented, %0d decremented, %0d AIS with an invalid NDF, %0d LOP with invalid NDFs",
@@ -1620,7 +1888,87 @@ module ptr_analyzer_tb;
     note($sformatf("demap: %0d blocks lost and counted", demap_lost));
     if (demap_lost == 0) fail("the held demap output lost no block");
 
-    lock_loss_case(2);
+    // Lane 1, ahead of the last lane, loses lock beside lane 2
+    fork
+      lock_loss_case(2);
+      lock_loss_case(1);
+    join
+    range_case();
+  endtask
+
+  // Lane 3, the last lane, stops for 650 words. Lane 0 would then hold more
+  // than 933 words over it and leaves alignment out of range, while lanes 1
+  // and 2 stay. After 150 words of pause lane 0 rejoins at a frame start. No
+  // word of any lane is lost, so every event and block is still expected.
+  task automatic range_case();
+    logic [31:0] value;
+    int          delay [LANES];
+    real         since_ns;
+    real         seen_ns;
+
+    // Delays are taken at row starts, and lane 2 has just rejoined
+    #(15000.0);
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      reg_read_word(16'h0010 + 16'(lane), value);
+      delay[lane] = int'(value[25:16]);
+    end
+    since_ns = $realtime;
+    lane_gap[3] = 650;
+    wait_line_event(int'(EV_DESKEW_OUT_OF_RANGE), 0, since_ns, 40000.0, seen_ns);
+    check_lane_status(0, 5'b10011);
+    for (int lane = 1; lane < n_lanes; lane++) begin
+      check_lane_status(lane, 5'b01011);
+      reg_read_word(16'h0010 + 16'(lane), value);
+      if (lane < 3 && (int'(value[25:16]) < delay[lane] + 648 || int'(value[25:16]) > delay[lane] + 652)) begin
+        fail($sformatf("lane %0d delay %0d words after lane 3 stopped for 650, was %0d", lane, value[25:16], delay[lane]));
+      end
+    end
+
+    // Its next frame start is still out of range
+    wait_lane_frame(0);
+    #(20000.0);
+    check_lane_status(0, 5'b10011);
+    lane_gap[0] = 150;
+    wait_line_event(int'(EV_DESKEW_ALIGNED), 0, since_ns, 2.0 * FRAME_NS, seen_ns);
+    #(15000.0);
+    for (int lane = 0; lane < n_lanes; lane++) check_lane_status(lane, 5'b01011);
+    reg_read_word(16'h0010, value);
+    if (int'(value[25:16]) < delay[0] + 498 || int'(value[25:16]) > delay[0] + 502) begin
+      fail($sformatf("lane 0 delay %0d words after rejoining, was %0d", value[25:16], delay[0]));
+    end
+    if (line_events_any(-1, since_ns, $realtime) != 2) begin
+      fail("line events other than lane 0 leaving and rejoining alignment");
+      report_line_events(since_ns);
+    end
+    overflow_case(delay[2] + 650);
+  endtask
+
+  // Lanes 0, 1 and 3 stop together for 300 words, so lane 2 alone passes
+  // 1,021 words and leaves alignment with a deskew overflow, before its
+  // buffer is full. It stops for 300 words of its own and rejoins at its
+  // next frame start.
+  task automatic overflow_case(input int delay_two);
+    logic [31:0] value;
+    real         since_ns;
+    real         seen_ns;
+    reg_read_word(16'h0115, value);
+    since_ns = $realtime;
+    lane_gap = '{300, 300, 0, 300};
+    wait_line_event(int'(EV_DESKEW_OVERFLOW), 2, since_ns, 40000.0, seen_ns);
+    lane_gap[2] = 300;
+    wait_line_event(int'(EV_DESKEW_ALIGNED), 2, since_ns, 2.0 * FRAME_NS, seen_ns);
+    #(15000.0);
+    for (int lane = 0; lane < n_lanes; lane++) check_lane_status(lane, 5'b01011);
+    reg_read_word(16'h0012, value);
+    if (int'(value[25:16]) < delay_two - 2 || int'(value[25:16]) > delay_two + 2) begin
+      fail($sformatf("lane 2 delay %0d words after rejoining, was %0d", value[25:16], delay_two));
+    end
+    reg_expect(16'h0115, 32'h1, 32'hFFFF_FFFF);
+    reg_expect(16'h0115, 32'h0, 32'hFFFF_FFFF);
+    if (line_events_any(-1, since_ns, $realtime) != 2) begin
+      fail("line events other than lane 2 leaving alignment full and rejoining");
+      report_line_events(since_ns);
+    end
   endtask
 
   // A lane loses lock for ten words in mid-frame
@@ -1641,6 +1989,7 @@ module ptr_analyzer_tb;
     check_lane_failure(lane, fall_ns);
     wait_line_event(int'(EV_LOCK_RESTORED), lane, fall_ns, 1000.0, seen_ns);
     wait_line_event(int'(EV_DESKEW_ALIGNED), lane, fall_ns, 4.0 * FRAME_NS, seen_ns);
+    check_failure_events(lane, fall_ns);
   endtask
 
   // ==========================================================================
@@ -1700,7 +2049,21 @@ module ptr_analyzer_tb;
     real         acquired_ns;
     real         low;
     real         high;
+
+    // Pointers in VC-4 rows 2 to 5, and justifications across the wrap
+    plan_pointers(3);
+    au4_plan_pointer[0] = AU4_RANGE - 1;
+    au4_plan_pointer[9] = 0;
     bring_up(0.0, 1000.0, 2000.0, 3000.0);
+
+    // Lane 2 AU-4 9 is acquired by three normal pointers instead, and takes
+    // justification patterns inside the hold-off after them
+    hold_au4(AU4_PER_LANE * 2 + 9);
+    au4_command(AU4_PER_LANE * 2 + 9, ACT_MOVE, au4_plan_pointer[AU4_PER_LANE * 2 + 9], 1);
+    fork
+      holdoff_probe(AU4_PER_LANE * 2 + 9);
+      renewal_case(AU4_PER_LANE * 2, 17);
+    join_none
     acquire(4'hF);
     wait_frames(3);
     latency_min_ns = 1.0e12;
@@ -1714,6 +2077,7 @@ module ptr_analyzer_tb;
     au4_command(17, ACT_DECREMENT, 0, 1);
     wait_frames(2);
     latency_probe = 1'b0;
+    while (!renewal_done) @(frame_tick);
     low = 1.0e12;
     high = 0.0;
     for (int s = 0; s < n_au4_lane; s++) begin
@@ -1734,6 +2098,30 @@ module ptr_analyzer_tb;
         au4_latency[16] - au4_latency[17] > 2.0 * core_period_ns + 0.1) begin
       fail("the two records of one word left more than one cycle apart");
     end
+  endtask
+
+  // An AU-4 takes a new data flag with its own pointer in the VC-4 of
+  // multiframe phase 0, after its V1 bytes, while one of its TU-12s sends a
+  // new data flag in that multiframe. The next V2 belongs to no V1
+  // multiframe of the new state, so that TU-12 makes no decision on it.
+  bit renewal_done;
+
+  task automatic renewal_case(input int a, input int j);
+    int t;
+    int lane;
+    t    = a * TU12_PER_AU4 + j;
+    lane = a / AU4_PER_LANE;
+    renewal_done = 1'b0;
+    do wait_lane_frame(lane); while (!(au4_rx[a].phase_known && au4_rx[a].phase == 3));
+    tu12_command(t, ACT_NEW_DATA, wrap(tu12_tx[t].pointer + 9, TU12_RANGE), 1);
+    wait_lane_frame(lane);
+    au4_command(a, ACT_NEW_DATA, au4_tx[a].pointer, 1);
+    repeat (2) wait_lane_frame(lane);
+    if (event_tally[(KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_DATA)] != 2) begin
+      fail($sformatf("AU-4 %0d: no NEW_DATA for its own pointer", a));
+    end
+    if (event_tally[t * 64 + int'(EV_TU12_NEW_DATA)] != 1) fail($sformatf("TU-12 %0d took a new data flag after its AU-4 changed", t));
+    renewal_done = 1'b1;
   endtask
 
   // ==========================================================================
