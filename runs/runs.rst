@@ -128,36 +128,44 @@ from the core_clk mean arrival once the tree stands (record
 
 The table lists runs of the testbench and its probes, each with its record.
 
-======================== ============= ====================================================
-Run                      Bench         Result
-======================== ============= ====================================================
-``bench_speed``          26a9c51       seven runs, 9.7 M core cycles and 165 s of
-                                       simulation (from eleven runs, 16.8 M and 382 s);
-                                       only ``burst_offset`` fails, as listed
-``burst_offset_probe``   868c4fc       the offset-pointer burst passes up to 5,252 ns of
-                                       lead (816 words, every lane peaking at 1,020) and
-                                       fails from 5,256 ns
-``elastic_ppm``          868c4fc       at +-100 ppm the write side holds 2 and the read
-                                       side 0 to 1 of 8 words on every lane, no overflow
-                                       and no underflow; ``LANE_OCCUPANCY`` agrees
-``equiv_release``        964395c (RTL) the gated RTL against release 1.0's, gates read as
-                                       enables: no answer in any setting tried; the
-                                       gated netlist against the gated RTL: proved
-``equiv_units``          4aaf967 (RTL) unit by unit against release 1.0 (record
-                                       ``equiv_release``, section 3): six of the seven
-                                       gated units proved; the AU-4 interpreter without
-                                       an answer at 1,397 s
-``equiv_units_1_2``      ea7b650 (RTL) unit by unit against release 1.0 (record
-                                       ``equiv_release``, section 5): all seven gated
-                                       units proved, the AU-4 interpreter in 31 s with
-                                       its row enables naming every flag that writes the
-                                       row; the whole design still without an answer at
-                                       900 s
-``sim_profile_gates``    4aaf967 (RTL) the workload run 3.4 times slower than on release
-                                       1.0 in Verilator (53.4 s against 15.7 s) and 2.2
-                                       times in the project's flow (224 s against 101 s).
-                                       78% of the added Verilator time computes and
-                                       dispatches the triggers of the 474 gated clocks,
-                                       and gated flops written as enables save 58%. No
-                                       gate model or build option saves time
-======================== ============= ====================================================
+========================== ============= ====================================================
+Run                        Bench         Result
+========================== ============= ====================================================
+``bench_speed``            26a9c51       seven runs, 9.7 M core cycles and 165 s of
+                                         simulation (from eleven runs, 16.8 M and 382 s);
+                                         only ``burst_offset`` fails, as listed
+``burst_offset_probe``     868c4fc       the offset-pointer burst passes up to 5,252 ns of
+                                         lead (816 words, every lane peaking at 1,020) and
+                                         fails from 5,256 ns
+``elastic_ppm``            868c4fc       at +-100 ppm the write side holds 2 and the read
+                                         side 0 to 1 of 8 words on every lane, no overflow
+                                         and no underflow; ``LANE_OCCUPANCY`` agrees
+``equiv_release``          964395c (RTL) the gated RTL against release 1.0's, gates read as
+                                         enables: no answer in any setting tried; the
+                                         gated netlist against the gated RTL: proved
+``equiv_units``            4aaf967 (RTL) unit by unit against release 1.0 (record
+                                         ``equiv_release``, section 3): six of the seven
+                                         gated units proved; the AU-4 interpreter without
+                                         an answer at 1,397 s
+``coverage_passing_base``  c33032f       coverage and mutants over the six passing runs
+                                         (lower bounds): lines 97.65%, branches 95.20%,
+                                         21 of 30 and 12 of 20 mutants caught, both
+                                         mutant bars missed
+``coverage_passing_tests`` 3b05207       the same after the new tests: lines 98.66%,
+                                         branches 97.19%, 27 of 30 and 17 of 20 caught,
+                                         every bar met; five survivors listed with their
+                                         arguments (record ``coverage_passing``)
+``equiv_units_1_2``        ea7b650 (RTL) unit by unit against release 1.0 (record
+                                         ``equiv_release``, section 5): all seven gated
+                                         units proved, the AU-4 interpreter in 31 s with
+                                         its row enables naming every flag that writes the
+                                         row; the whole design still without an answer at
+                                         900 s
+``sim_profile_gates``      4aaf967 (RTL) the workload run 3.4 times slower than on release
+                                         1.0 in Verilator (53.4 s against 15.7 s) and 2.2
+                                         times in the project's flow (224 s against 101 s).
+                                         78% of the added Verilator time computes and
+                                         dispatches the triggers of the 474 gated clocks,
+                                         and gated flops written as enables save 58%. No
+                                         gate model or build option saves time
+========================== ============= ====================================================

@@ -59,7 +59,7 @@ apart from it, on the RTL of ea7b650 (run `equiv_units_1_2`).
 | Scan | every chain shifts on the final netlist | 16 of 16 chains, every clock gate open | `make scan SCAN_STAGE=final` |
 | Control outputs after reset | never unknown | known for 2,240 cycles after reset | `make xcheck` |
 | Bench on RTL and both netlists | every run passes | 6 of 7 runs; `burst_offset` fails at the known limit (open, listed) | bench, gatesim |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no figure while `burst_offset` fails (open, listed) | coverage, mutants |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no sign-off figure while `burst_offset` fails (open, listed); over the six passing runs, lower bounds of the whole bench's: lines 98.66%, branches 97.19%, 27 of 30 and 17 of 20 mutants caught (run `coverage_passing_tests` at 3b05207, on the bench with the new tests and the RTL before the AU-4 row enable change) | coverage, mutants, `make coverage-passing` |
 | Equivalence with release 1.0 | the gated RTL proved equal to the RTL of release 1.0 | whole design: no answer within 900 s (open, listed); unit by unit (run `equiv_units_1_2`, ea7b650): all seven gated units proved, and the top differs only by the `scan_en` connections | `make equiv-release`, `make equiv-release-units` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, and bench, coverage, mutants and gatesim are open on the listed run | `make signoff` |
 
@@ -89,7 +89,12 @@ their figures, in `signoff/pending`.
   each one tried. The same burst passes up to a lead of 5,252 ns (816 words)
   and fails from 5,256 ns (record `burst_offset_probe`).
 - Because of that run, the gate-level check is open on both netlists (the
-  other six runs pass), and coverage and mutants give no figure.
+  other six runs pass), and coverage and mutants give no sign-off figure.
+  `make coverage-passing` runs both checks over the six passing runs, from a
+  copy of the sign-off configuration that leaves that run out; its figures
+  are lower bounds of the whole bench's (record `coverage_passing`). Five
+  mutants survive there, each listed with the argument that bounds it, and
+  22 points stay uncovered by stimulus, each with its cause.
 - The proof of the gated RTL against the RTL of release 1.0, with the clock
   gates read as enables, ends without an answer for the whole design (run
   `equiv_units_1_2`, 900 s). Unit by unit, all seven gated units are proved
