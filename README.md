@@ -71,7 +71,9 @@ and ended `17 passed, 0 failed`, with `release_equiv` open as listed. The
 steps of the unit-by-unit proof (`release_units` and the failing cases
 `units_bad` and `wiring_bad`) were added to `make signoff` after 4aaf967.
 Their commands ran apart and passed on the RTL of ea7b650 (run
-`equiv_units_1_2`). CI (`.ci/run` with an empty HOME, at 97a4b8f) took 24 min 54 s and ended `13 passed, 0 failed`, with the bench
+`equiv_units_1_2`). CI (`.ci/run` with an empty HOME) at 01ac732, with the
+AU-4 row enable change and the bench's new tests, took 31 min 57 s beside
+another run on the machine and ended `13 passed, 0 failed`, with the bench
 and coverage open as listed.
 
 Release 1.0 had setup +129.0 ps, hold +11.8 ps, 254.0 ps of core_clk
