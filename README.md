@@ -161,7 +161,7 @@ sign-off command `signoff`, which judges every result. The build folder
 | `make dplace pictures` | detailed placement and its pictures |
 | `make cts repair groute droute` | clock trees, timing repair at SS and FF, global and detailed routing |
 | `make eco final` | timing ECO on the routed database, and the final database with its reports |
-| `make gds views` | GDS of the final stage, and the hand-off views: abstract LEF, netlists with and without physical cells, SDC of modes func and shift, SPEF and Liberty for the slow and fast corners (doc/integration.rst, section 11) |
+| `make gds views` | GDS of the final stage, and the hand-off views: abstract LEF, netlists with and without physical cells, SDC of modes func and shift, SPEF and Liberty for the slow, typical and fast corners (doc/integration.rst, section 11) |
 | `make clock_check`, `make gray`, `make cell_check` | insertion delay and skew, the per-bit Gray bus report, and the SLVT share of the final stage |
 | `make latency`, `make elastic`, `make xcheck` | pointer-to-event latency, elastic buffer occupancy on both sides at +-100 ppm, control outputs known after reset |
 | `make burst_probe` | the offset-pointer burst at a list of leads, outside the bench |
@@ -171,6 +171,7 @@ sign-off command `signoff`, which judges every result. The build folder
 | `make equiv-release` | the proof of the current RTL against the RTL of release 1.0, with the clock gates read as enables |
 | `make equiv-release-units` | the same proof unit by unit for the seven gated units, after a check that the top and the other files are as in release 1.0 but for `scan_en` |
 | `make shift_power` | a vectorless estimate of shift mode power on the final stage |
+| `make coverage-passing` | the sign-off command's coverage and mutants checks over the bench runs that pass, from a copy of the sign-off configuration without the known-limit run; lower bounds, outside CI (record `coverage_passing`) |
 | `make ci` | the landing checks (the test command, run by `.ci/run`) |
 | `make signoff` | every stage to GDS and the views, the whole sign-off run, and the own checks with their failing cases; it runs outside CI |
 
