@@ -32,6 +32,18 @@ Run                          Commit   Command
 The bars are 90% of lines and of branches, 26 of 30 mutants drawn over all
 modules and 14 of 20 in control logic.
 
+``scripts/passing_config.py`` writes the copy and its design description
+into the build folder at every call, so the two cannot drift apart. It fails
+on a run name that the bench does not have, before the sign-off command is
+called. At 4e62f49 ``make coverage-passing PASSING_LEAVE_OUT=test=none``
+stopped with:
+
+.. code-block:: text
+
+   FAIL no bench run named test=none; the runs are test=workload, test=resets,
+     test=collisions, test=ready, test=burst, test=burst_offset, test=latency
+   make: *** [Makefile:784: coverage-passing] Error 1
+
 2. Base run
 ===========
 
