@@ -115,6 +115,12 @@ arrays declared as packed vectors: SIGNOFF OPEN, 24 checks passed, only the
 listed bench run at the known limit open, with the sign-off command's slack
 figures. It is release 1.1 (record ``release_1_1_run2``).
 
+``trial_1_2`` is ``make signoff`` on a clean clone of 63e6eb6 ahead of
+release 1.2, beside other work: SIGNOFF FAIL on the port buffer of
+``event_ready``, which setup repair had removed, and on a gate-level
+time-out. The repair stage now holds the port buffers (record
+``trial_1_2``).
+
 ``scan_en_case`` is ``ir_macro_grid`` judged with mode func holding scan_en
 at 0; its setup figure is the sign-off command's worst at SS, and the
 bounded paths of mode func are then only the crossings and resets, all met.
