@@ -7,8 +7,11 @@ include = "signoff/ptr_analyzer.limits.toml"
 design  = "design.json"
 
 # The gated clocks slow the netlist runs of the bench: the workload run on
-# the final netlist took over the 40 minutes allowed by default.
-patience = 3
+# the final netlist took over the 40 minutes allowed by default. With three,
+# the collision run on the final netlist (3.75 ms of bench time at 1.03 to
+# 1.10 us a second, 3,544 s from one start) ran into its 60 minutes from
+# another start; five leaves it at about 60% of its time.
+patience = 5
 
 # The layout judged; another can be given with -D layout=FOLDER -D stage=NAME
 [vars]
