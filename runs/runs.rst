@@ -77,6 +77,7 @@ Run                  Stage reached core_clk  core_clk  Bounded   Hold WNS       
 ``cts_gate_clu…``    final (ECO)   +60.1     0.0       +47.1     +34.6 / +13.1   0        0     14,867    1.8 %
 ``release_1_1``      final (ECO)   +54.1     0.0       met       +33.4 / +12.8   0        0     14,867    1.8 %
 ``release_1_1_run2`` final (ECO)   +110.9    0.0       met       +36.8 / +12.8   0        0     14,972    2.5 %
+``release_1_2``      final (ECO)   +115.7    0.0       met       +37.2 / +12.5   0        0     14,870    2.0 %
 ==================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 ``cts_buffer_vt`` gives the SLVT tree of the committed flow; the LVT tree built
@@ -121,6 +122,13 @@ release 1.2, beside other work: SIGNOFF FAIL on the port buffer of
 time-out. The repair stage now holds the port buffers (record
 ``trial_1_2``).
 
+``release_1_2`` is ``make signoff`` in one call from a clean clone of
+df409a6, with the AU-4 row enables, the bench's new tests, the port buffer
+hold and a patience of five for the gate-level runs: SIGNOFF OPEN, 24 checks
+passed, only the listed bench run at the known limit open, with the sign-off
+command's slack figures, and the own checks 20 passed and 0 failed. It is
+release 1.2 (record ``release_1_2``).
+
 ``scan_en_case`` is ``ir_macro_grid`` judged with mode func holding scan_en
 at 0; its setup figure is the sign-off command's worst at SS, and the
 bounded paths of mode func are then only the crossings and resets, all met.
@@ -161,6 +169,11 @@ Run                        Bench         Result
                                          branches 97.19%, 27 of 30 and 17 of 20 caught,
                                          every bar met; five survivors listed with their
                                          arguments (record ``coverage_passing``)
+``coverage_passing_1_2``   df409a6       the same on the release 1.2 commit, beside the
+                                         release run: lines 98.785%, branches 97.421%,
+                                         27 of 30 and 18 of 20 caught, every bar met; the
+                                         five listed survivors (record ``release_1_2``,
+                                         section 5)
 ``equiv_units_1_2``        ea7b650 (RTL) unit by unit against release 1.0 (record
                                          ``equiv_release``, section 5): all seven gated
                                          units proved, the AU-4 interpreter in 31 s with
