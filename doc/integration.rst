@@ -22,10 +22,15 @@ section 8.2). They change no port, pin, budget or outline. They change the
 clock insertion delay (section 4.2), the scan enable's load (section 7) and
 the power (section 8).
 
+Release 1.2 changes no port, pin, budget or outline either. It widens the
+AU-4 row enables (specification, section 8.2), holds the port buffers in
+timing repair and adds the typical-corner views (section 11).
+
 Every figure below names the run or build that measured it.
-``release_1_1_run2`` is ``make signoff`` in one call from a clean clone of
-release 1.1 (commit 4aaf967). "Release build" names the database of that
-run. ``release_1_0`` is the same call at release 1.0 (commit e72e721),
+``release_1_2`` is ``make signoff`` in one call from a clean clone of
+release 1.2 (commit df409a6). "Release build" names the database of that
+run. ``release_1_1_run2`` is the same call at release 1.1 (commit 4aaf967)
+and ``release_1_0`` at release 1.0 (commit e72e721),
 without clock gates, and ``signoff_full`` is the first whole sign-off run, on
 the layout of run ``final_flow``, before the grid change.
 
@@ -50,7 +55,7 @@ core                        197.748 x 257.040 um    release build
 core area                   50,829.1 um2            release build
 core offset from die edge   2.16 um                 ``flow/floorplan.tcl``
 starting utilization        48.4%                   release build
-cells, SLVT share           83,166, 2.49%           release build
+cells, SLVT share           83,174, 2.00%           release build
 ==========================  ======================  =====================
 
 The abstract view uses the die as its outline, with its origin at the lower
@@ -196,7 +201,7 @@ corner (SS, 0.63 V, 100 C, 5% OCV) over every register and SRAM clock pin,
 from the final clock report of the release build
 (``build/layout/final.clock.rpt``, ``make clock_check``). In ``core_clk``
 they include the 17,383 flip-flops behind the 474 clock gates. The gates' own
-clock pins (134.4 to 202.0 ps) see an earlier clock by design and are not
+clock pins (142.4 to 205.4 ps) see an earlier clock by design and are not
 counted. The shortest column is the smallest rising network latency over
 both corners, from the clock latency section of the final timing report of
 the same build (``build/layout/final.timing.rpt``).
@@ -205,22 +210,22 @@ the same build (``build/layout/final.timing.rpt``).
 Clock           Sinks   Earliest    Latest      Skew       SRAM pins    Shortest, both
                         (ps)        (ps)        (ps)       (ps)         corners (ps)
 ==============  ======  ==========  ==========  =========  ===========  ==============
-``core_clk``    24,097  218.1       258.7       40.6       228.0 to     122.2
-                                                           240.7
-``mgmt_clk``    92      92.4        94.9        2.5        none         53.2
-``rx_clk0``     178     89.8        95.2        5.4        none         48.1
-``rx_clk1``     178     88.8        97.1        8.3        none         46.3
-``rx_clk2``     178     61.7        64.3        2.6        none         32.3
-``rx_clk3``     178     70.2        72.9        2.7        none         37.0
+``core_clk``    24,097  223.1       263.6       40.5       228.0 to     124.4
+                                                           242.8
+``mgmt_clk``    92      98.0        100.0       2.0        none         57.6
+``rx_clk0``     178     84.5        88.4        3.9        none         44.4
+``rx_clk1``     178     87.3        92.6        5.3        none         45.6
+``rx_clk2``     178     61.7        63.7        2.0        none         32.5
+``rx_clk3``     178     68.3        70.4        2.1        none         35.6
 ==============  ======  ==========  ==========  =========  ===========  ==============
 
-Release 1.0, without clock gates, had 254.0 ps of ``core_clk`` insertion and
-41.5 ps of skew. The gated branches are one gate and one leaf deeper than
+Release 1.1 had 258.7 ps of ``core_clk`` insertion and 40.6 ps of skew,
+and release 1.0, without clock gates, 254.0 ps and 41.5 ps. The gated branches are one gate and one leaf deeper than
 the free ones, and the tree now clusters each gate's flip-flops under one
 leaf and drives the upper levels with BUFx16f (specification, section 8.1).
 
 The line inputs are timed against the ``rx_clkN`` edge at the pin, because the
-SerDes forwards each clock with its data. The rx insertion (at most 92.9 ps
+SerDes forwards each clock with its data. The rx insertion (at most 92.6 ps
 above) therefore adds to their setup time and counts against their hold
 margin. All other port budgets count from the mean clock arrival at the port
 registers (section 5), which the timing models of section 11 carry.
@@ -325,20 +330,20 @@ the functional mode.
 --------------
 
 The slack of the release build, on the sign-off command's own extraction,
-is given below (run ``release_1_1_run2``, release 1.0's in brackets).
+is given below (run ``release_1_2``, release 1.1's in brackets).
 
 =================================  =============================================
 Figure                             Value
 =================================  =============================================
-setup, func, SS / TT / FF          +110.9 / +214.5 / +263.1 ps
-                                   (+129.0 / +222.1 / +266.8 ps)
-hold, func, SS / TT / FF           +36.8 / +21.9 / +12.8 ps
-                                   (+35.3 / +20.4 / +11.8 ps)
-setup, shift, SS / TT / FF         +469.4 / +642.0 / +736.2 ps
-                                   (+492.8 / +659.3 / +751.2 ps)
+setup, func, SS / TT / FF          +115.7 / +222.0 / +273.5 ps
+                                   (+110.9 / +214.5 / +263.1 ps)
+hold, func, SS / TT / FF           +37.2 / +22.0 / +12.5 ps
+                                   (+36.8 / +21.9 / +12.8 ps)
+setup, shift, SS / TT / FF         +488.4 / +656.6 / +749.9 ps
+                                   (+469.4 / +642.0 / +736.2 ps)
 worst setup path                   ``event_ready`` to ``u_events.event_record[0]``
                                    (func SS)
-clock gate enables                 setup +206.3 ps (func SS), hold +59.7 ps
+clock gate enables                 setup +230.2 ps (func SS), hold +50.2 ps
                                    (func FF)
 =================================  =============================================
 
@@ -422,7 +427,7 @@ at the shift rate. An idle block has not been analysed.
 =========================  ==============  ===================================
 Mode                       Power           Source
 =========================  ==============  ===================================
-func, workload run         66.7 mW, of it  ``release_1_1_run2``
+func, workload run         66.6 mW, of it  ``release_1_2``
                            49.2 mW SRAMs
                            and 5.0 mW
                            clock
@@ -430,9 +435,9 @@ func, workload run,        90.1 mW, of it  ``release_1_0``
 no clock gates             49.2 mW SRAMs
                            and 12.3 mW
                            clock
-shift, estimate            16.4 mW, of it  ``make shift_power``, release
-                           6.2 mW flops,   build
-                           2.5 mW clock
+shift, estimate            16.1 mW, of it  ``make shift_power``, release
+                           6.1 mW flops,   build
+                           2.2 mW clock
                            and 4.6 mW
                            macros
 =========================  ==============  ===================================
@@ -443,15 +448,15 @@ of the specification (section 7.5) and on typical-only SRAM models, so the
 drop figures are estimates.
 
 =======  ==============================  ==========================  ======
-Rail     ``signoff_full`` (old grid)     ``release_1_1_run2``        Limit
+Rail     ``signoff_full`` (old grid)     ``release_1_2``             Limit
 =======  ==============================  ==========================  ======
-VDD      2.83% (19.8 mV), fail, at the   1.04% (7.31 mV), at the      2%
+VDD      2.83% (19.8 mV), fail, at the   1.05% (7.32 mV), at the      2%
          AU-4 context                    AU-4 context
 VSS      2.18% (15.2 mV), fail, at the   0.88% (6.16 mV), at BIP-2    2%
          AU-4 context                    regfile 1
 =======  ==============================  ==========================  ======
 
-The drop of release 1.1 equals release 1.0's to the tenth of a millivolt,
+The drop of release 1.2 is within a hundredth of a millivolt of release 1.0's,
 because the SRAMs' stated power, which the gates do not change, dominates
 it.
 
@@ -534,7 +539,7 @@ before tape-out.
 10 Known misses
 ===============
 
-The whole sign-off run of release 1.1 passes every check but the four that
+The whole sign-off run of release 1.2 passes every check but the four that
 the one bench run at the specification's known limit keeps open. The items
 below are open, and those that a check fails are also listed in
 ``signoff/pending``.
@@ -549,31 +554,34 @@ below are open, and those that a check fails are also listed in
    * - sign-off verdict
      - SIGNOFF OPEN: 24 checks pass; bench, coverage, mutants and gatesim
        are open on the listed run
-     - ``release_1_1_run2``
+     - ``release_1_2``
    * - bench run ``burst_offset`` (even and odd AU-4 pointers 21 apart,
        lanes 0 to 2 5,950 ns ahead)
      - fails at a known limit of the specification (section 6.2). The deep
        lanes fill, overflow and are realigned. The same burst passes up to a
        lead of 5,252 ns (816 words)
-     - ``release_1_1_run2``, ``burst_offset_probe``
+     - ``release_1_2``, ``burst_offset_probe``
    * - gate-level runs
      - ``burst_offset`` fails on both netlists as it does on the RTL, and
        the six other runs pass from all four starts
-     - ``release_1_1_run2``
+     - ``release_1_2``
    * - coverage and mutants
-     - give no figure while ``burst_offset`` fails
-     - ``release_1_1_run2``
+     - give no sign-off figure while ``burst_offset`` fails. Over the six
+       passing runs, as lower bounds: lines 98.785%, branches 97.421%, 27 of
+       30 and 18 of 20 mutants caught, five survivors listed with their
+       arguments
+     - ``release_1_2``, ``coverage_passing_1_2``
    * - equivalence with release 1.0
      - the proof of the gated RTL against release 1.0's, gates read as
        enables, ends without an answer for the whole design. Unit by unit,
        all seven gated units are proved since the AU-4 row enables name
        every flag that writes a row (ea7b650), and the top differs from
        release 1.0 only by the ``scan_en`` connections
-     - ``release_1_1_run2``, ``equiv_units_1_2``
+     - ``release_1_2``, ``equiv_units_1_2``
    * - bench time
-     - 641 s of simulation against the aim of 40 s (160 s before the
-       clock gates, run ``release_1_0``)
-     - ``release_1_1_run2``, ``bench_speed``, ``sim_profile_gates``
+     - 755 s of simulation against the aim of 40 s (661 s alone, run
+       ``bench_tb``; 160 s before the clock gates, run ``release_1_0``)
+     - ``release_1_2``, ``bench_speed``, ``sim_profile_gates``
    * - TU-12 context write
      - keeps the received V1 bits [30:27] of the entry
      - doc/interface.rst, section 6.4
@@ -594,7 +602,8 @@ The clock trees use SLVT buffers (specification, section 8.1, record
 The views are built from the final stage of a layout build and are not
 committed. ``make gds`` writes the GDS and ``make views`` the rest, each from
 the database of ``VIEW_STAGE`` and ``GDS_STAGE`` (both ``final``). The files of
-the release build are given below.
+the release build, written by ``make signoff`` in run ``release_1_2``
+(commit df409a6), are given below.
 
 .. list-table::
    :header-rows: 1

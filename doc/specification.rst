@@ -1324,24 +1324,25 @@ argument. No single proof of the whole design has been reached, and that
 item stays open, listed with the settings tried.
 
 
-The table below gives the figures of the gated design in its release run
-(``release_1_1_run2``) beside those of release 1.0 (``release_1_0``). Power
-is the sign-off command's, on the workload run at TT.
+The table below gives the figures of the gated design in its release runs
+(``release_1_1_run2`` and ``release_1_2``, with the AU-4 row enables above)
+beside those of release 1.0 (``release_1_0``). Power is the sign-off
+command's, on the workload run at TT.
 
-=================================  ===============  ====================
-Figure                             ``release_1_0``  ``release_1_1_run2``
-=================================  ===============  ====================
-total power                        90.1 mW          66.7 mW
-sequential power                   25.4 mW          10.1 mW
-clock network power                12.3 mW          5.0 mW
-combinational power                3.2 mW           2.3 mW
-macro power                        49.2 mW          49.2 mW
-``core_clk`` insertion delay       254.0 ps         258.7 ps
-``core_clk`` skew                  41.5 ps          40.6 ps
-worst enable setup, SS             none             +206.3 ps
-worst enable hold, FF              none             +59.7 ps
-placed cells                       103,612          83,166
-=================================  ===============  ====================
+=================================  ===============  ====================  ===============
+Figure                             ``release_1_0``  ``release_1_1_run2``  ``release_1_2``
+=================================  ===============  ====================  ===============
+total power                        90.1 mW          66.7 mW               66.6 mW
+sequential power                   25.4 mW          10.1 mW               10.1 mW
+clock network power                12.3 mW          5.0 mW                5.0 mW
+combinational power                3.2 mW           2.3 mW                2.3 mW
+macro power                        49.2 mW          49.2 mW               49.2 mW
+``core_clk`` insertion delay       254.0 ps         258.7 ps              263.6 ps
+``core_clk`` skew                  41.5 ps          40.6 ps               40.5 ps
+worst enable setup, SS             none             +206.3 ps             +230.2 ps
+worst enable hold, FF              none             +59.7 ps              +50.2 ps
+placed cells                       103,612          83,166                83,174
+=================================  ===============  ====================  ===============
 
 The saving is larger than the estimate above, for two reasons. The gate
 cell draws far less than two flip-flops' clock power (474 gates, 0.22 mW in

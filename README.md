@@ -9,14 +9,16 @@ and counters. It is one flat block in the ASAP7 kit with a core clock of
 800 MHz and ten SRAM macros. Release 1.1 puts 17,383 of its 24,889
 flip-flops behind 474 integrated clock gates (specification, section 8.2).
 
-The current release is 1.1, commit 4aaf967, judged in one whole run from a
-clean clone (run `release_1_1_run2`): `SIGNOFF OPEN`, with every check passed
+The current release is 1.2, commit df409a6, judged in one whole run from a
+clean clone (run `release_1_2`): `SIGNOFF OPEN`, with every check passed
 but those that the one bench run at a known limit of the specification
 (section 6.2) keeps open, as listed in `signoff/pending`. The block is
-**not signed off**. Power on the workload run fell from 90.1 mW in release
-1.0 to 66.7 mW. The figures below are those of run `release_1_1_run2`.
+**not signed off**. Power on the workload run is 66.6 mW, against 90.1 mW in
+release 1.0. Release 1.2 proves each gated unit equal to release 1.0,
+measures the bench's coverage and mutants over the runs that pass, and adds
+typical-corner views. The figures below are those of run `release_1_2`.
 
-![Routed layout of run release_1_1_run2: deskew buffers south, TU-12 banks east, demap buffer south-east](runs/release_1_1_run2_layout.png)
+![Routed layout of run release_1_2: deskew buffers south, TU-12 banks east, demap buffer south-east](runs/release_1_2_layout.png)
 
 ## Releases
 
@@ -29,55 +31,55 @@ the listed known-limit run open, or `SIGNOFF PASS`.
 | 1.0 | e72e721 | `release_1_0` | SIGNOFF OPEN, only the listed `burst_offset` run open | the first full pass: RTL, layout to GDS, hand-off views |
 | not released | 0ff16f4 | `release_1_1` | SIGNOFF FAIL on rtl; the rest as in 1.0 | 474 clock gates; the rtl check could not read nine arrays written on separate gated clocks |
 | 1.1 | 4aaf967 | `release_1_1_run2` | SIGNOFF OPEN, only the listed `burst_offset` run open | 474 clock gates, the nine arrays declared as packed vectors (ddb20f5); power 66.7 mW against 90.1 mW |
+| 1.2 | df409a6 | `release_1_2` | SIGNOFF OPEN, only the listed `burst_offset` run open | AU-4 row enables that close the unit proofs against release 1.0; new bench checks, with coverage and mutants over the passing runs (`coverage_passing_1_2`); port buffers held in repair; typical-corner views; gate-level time-outs five times the default; power 66.6 mW |
 
 ## Targets
 
 The table gives each target of the specification against its figure in run
-`release_1_1_run2`, which is `make signoff` in one call from a clean clone
-of 4aaf967 (record `runs/release_1_1_run2.rst`, figures in
-`runs/signoff.csv`). The proof unit by unit against release 1.0 was run
-apart from it, on the RTL of ea7b650 (run `equiv_units_1_2`).
+`release_1_2`, which is `make signoff` in one call from a clean clone of
+df409a6 (record `runs/release_1_2.rst`, figures in `runs/signoff.csv`).
+The coverage and mutant figures over the passing runs come from run
+`coverage_passing_1_2`, `make coverage-passing` on the same commit.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV, clock gate enables included | no negative slack | 36 of 36 items; worst setup +110.9 ps (func SS), worst hold +12.8 ps (func FF); gate enables +206.3 ps setup (func SS), +59.7 ps hold (func FF) | slack |
+| Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV, clock gate enables included | no negative slack | 36 of 36 items; worst setup +115.7 ps (func SS), worst hold +12.5 ps (func FF); gate enables +230.2 ps setup (func SS), +50.2 ps hold (func FF) | slack |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 items | electrical |
-| Routing | no violation, open or short, signals on M1 to M7 | 6 of 6 items, 641 mm of wire; the kit has no antenna rules | routing |
+| Routing | no violation, open or short, signals on M1 to M7 | 6 of 6 items, 607 mm of wire; the kit has no antenna rules | routing |
 | DRC and LVS of the GDS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3 items, LVS 7 of 7 | drc, lvs |
-| Static IR drop per rail | at most 2% | VDD 1.04% (7.31 mV), VSS 0.88% (6.16 mV) | ir |
-| Power, workload run | at most 81.0 mW (the project's goal, 10% below release 1.0) | 66.7 mW (TT, mode func), from 90.1 mW in release 1.0 (run `release_1_0`) | power, goals |
+| Static IR drop per rail | at most 2% | VDD 1.05% (7.32 mV), VSS 0.88% (6.16 mV) | ir |
+| Power, workload run | at most 81.0 mW (the project's goal, 10% below release 1.0) | 66.6 mW (TT, mode func), from 90.1 mW in release 1.0 (run `release_1_0`) | power, goals |
 | Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings 12 of 12 (739 crossings), equiv 6 of 6, rtl 7 of 7 (6 of 75,618 compare points on random cycles) | crossings, equiv, rtl |
-| Size | 180,000 cells (locked limit) | 72,035 cells after synthesis, 83,166 placed | size |
-| Outline | die at most 52,813 um2, 1.3 times as tall as wide | 52,812.5 um2, 1.300, utilization 48.7% | goals, `make check-floorplan` |
+| Size | 180,000 cells (locked limit) | 72,426 cells after synthesis, 83,174 placed | size |
+| Outline | die at most 52,813 um2, 1.3 times as tall as wide | 52,812.5 um2, 1.300, utilization 48.8% | goals, `make check-floorplan` |
 | Throughput, workload run at +-100 ppm | at least 621.9 line words per us | 622.08 | goals |
-| Insertion delay per domain (SS, OCV), every flip-flop behind the gates counted | at most 350 ps | core_clk 258.7 ps with the SRAM clock pins, other clocks 64.3 to 97.1 ps | `make clock_check` |
-| Skew per domain, SRAM pins included | at most 80 ps | core_clk 40.6 ps, other clocks 2.5 to 8.3 ps | `make clock_check` |
-| Gray pointer buses, per bit | spread at most 200 ps, at most 1.0 ns from source flop to first synchronizer | 8 buses pass, spread 4.2 to 24.3 ps, delay 138.8 to 151.2 ps | `make gray` |
-| Elastic buffer at +-100 ppm | at most 5 of 8 words on either side, no overflow or underflow | write side 2, read side 0 to 1 word on every lane, no drop, no empty read | `make elastic` |
-| Pointer byte to event record | at most 8 core cycles | 8 cycles, worst of 1,440 records | `make latency` |
-| SLVT share of cells | at most 32% | 2.49% of 83,166 cells | `make cell_check` |
+| Insertion delay per domain (SS, OCV), every flip-flop behind the gates counted | at most 350 ps | core_clk 263.6 ps with the SRAM clock pins, other clocks 63.7 to 100.0 ps | `make clock_check` |
+| Skew per domain, SRAM pins included | at most 80 ps | core_clk 40.5 ps, other clocks 2.0 to 5.3 ps | `make clock_check` |
+| Gray pointer buses, per bit | spread at most 200 ps, at most 1.0 ns from source flop to first synchronizer | 8 buses pass, spread 4.7 to 16.3 ps, delay 138.5 to 147.8 ps | `make gray` |
+| Elastic buffer at +-100 ppm | at most 5 of 8 words on either side, no overflow or underflow | at most 2 of 8 words on either side on every lane, every read finds at least 1, no drop, no empty read | `make elastic` |
+| Pointer byte to event record | at most 8 core cycles | 8 cycles, worst of 1,537 records | `make latency` |
+| SLVT share of cells | at most 32% | 2.00% of 83,174 cells | `make cell_check` |
 | Scan | every chain shifts on the final netlist | 16 of 16 chains, every clock gate open | `make scan SCAN_STAGE=final` |
 | Control outputs after reset | never unknown | known for 2,240 cycles after reset | `make xcheck` |
 | Bench on RTL and both netlists | every run passes | 6 of 7 runs; `burst_offset` fails at the known limit (open, listed) | bench, gatesim |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no sign-off figure while `burst_offset` fails (open, listed); over the six passing runs, lower bounds of the whole bench's: lines 98.66%, branches 97.19%, 27 of 30 and 17 of 20 mutants caught (run `coverage_passing_tests` at 3b05207, on the bench with the new tests and the RTL before the AU-4 row enable change) | coverage, mutants, `make coverage-passing` |
-| Equivalence with release 1.0 | the gated RTL proved equal to the RTL of release 1.0 | whole design: no answer within 900 s (open, listed); unit by unit (run `equiv_units_1_2`, ea7b650): all seven gated units proved, and the top differs only by the `scan_en` connections | `make equiv-release`, `make equiv-release-units` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no sign-off figure while `burst_offset` fails (open, listed); over the six passing runs, lower bounds of the whole bench's: lines 98.785%, branches 97.421%, 27 of 30 and 18 of 20 mutants caught, five survivors listed with their arguments (run `coverage_passing_1_2` at df409a6) | coverage, mutants, `make coverage-passing` |
+| Equivalence with release 1.0 | the gated RTL proved equal to the RTL of release 1.0 | whole design: no answer within 900 s (open, listed); unit by unit: all seven gated units proved, and the top differs only by the `scan_en` connections | `make equiv-release`, `make equiv-release-units` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, and bench, coverage, mutants and gatesim are open on the listed run | `make signoff` |
 
 Each own check is also run once on a bad input (a limit below its figure, a
 damaged layout or netlist, a missing reset, a clock gate model that ignores
 its test enable) and fails, in `make signoff` or in CI, as the record shows.
-The whole call of run `release_1_1_run2` took 2 h 50 min on this machine
-and ended `17 passed, 0 failed`, with `release_equiv` open as listed. The
-steps of the unit-by-unit proof (`release_units` and the failing cases
-`units_bad` and `wiring_bad`) were added to `make signoff` after 4aaf967.
-Their commands ran apart and passed on the RTL of ea7b650 (run
-`equiv_units_1_2`). CI (`.ci/run` with an empty HOME) at 01ac732, with the
-AU-4 row enable change and the bench's new tests, took 31 min 57 s beside
-another run on the machine and ended `13 passed, 0 failed`, with the bench
-and coverage open as listed.
+The whole call of run `release_1_2` took 2 h 58 min on this machine, with
+`make coverage-passing` beside it at the lowest priority, and ended
+`20 passed, 0 failed`, with `release_equiv` open as listed; the unit proofs
+(`release_units`) and their failing cases (`units_bad`, `wiring_bad`) ran in
+it. Run `coverage_passing_1_2` took 102 min 45 s on twelve jobs.
 
+Release 1.1 had setup +110.9 ps, hold +12.8 ps, 258.7 ps of core_clk
+insertion with 40.6 ps of skew, and 66.7 mW (run `release_1_1_run2`).
 Release 1.0 had setup +129.0 ps, hold +11.8 ps, 254.0 ps of core_clk
-insertion with 41.5 ps of skew, and 90.1 mW (run `release_1_0`).
+insertion with 41.5 ps of skew, and 90.1 mW (run `release_1_0`). Every
+target of release 1.1 is held in release 1.2.
 
 ## Open items
 
@@ -94,38 +96,44 @@ their figures, in `signoff/pending`.
   other six runs pass), and coverage and mutants give no sign-off figure.
   `make coverage-passing` runs both checks over the six passing runs, from a
   copy of the sign-off configuration that leaves that run out; its figures
-  are lower bounds of the whole bench's (record `coverage_passing`). Five
-  mutants survive there, each listed with the argument that bounds it, and
-  22 points stay uncovered by stimulus, each with its cause.
+  are lower bounds of the whole bench's (records `coverage_passing` and
+  `release_1_2`). Five mutants survive there, each listed with the argument
+  that bounds it; one of them (lane 3's prefetch) is a weakness of the
+  bench, which does not measure when words reach the issue register. 23
+  points stay uncovered over the six passing runs (one of them is reached by `burst_offset`), each with its
+  cause.
 - The proof of the gated RTL against the RTL of release 1.0, with the clock
   gates read as enables, ends without an answer for the whole design (run
-  `equiv_units_1_2`, 900 s). Unit by unit, all seven gated units are proved
+  `release_1_2`, 900 s). Unit by unit, all seven gated units are proved
   since the AU-4 row enables name every flag that writes a row (ea7b650,
-  record `equiv_release`, section 5), and the top differs from release 1.0
+  record `equiv_release`, section 5; run `release_1_2`), and the top differs from release 1.0
   only by the `scan_en` connections. The unit proofs cover the design by
   that argument, not by one proof. The gated netlist is proved equal to the
   gated RTL.
-- The bench's seven runs take 641 s of simulation against the aim of
-  40 s (run `release_1_1_run2`), four times release 1.0's 160 s (run
+- The bench's seven runs take 755 s of simulation against the aim of
+  40 s (run `release_1_2`, with other work at the lowest priority beside
+  it; 661 s alone, run `bench_tb`), against release 1.0's 160 s (run
   `release_1_0`), because each gated clock is a clock of its own in the
   simulator. In the sign-off command's simulator 78% of the added time goes
   to the triggers of the 474 gated clocks, and gated flip-flops written as
   enables would save about 57% (record `sim_profile_gates`). A TU-12
   justification is accepted only four multiframes after acquisition, so the
   collisions run needs about 29 frames (record `bench_speed`). The
-  gate-level runs of the sign-off command slowed in step, and the
-  configuration raises its time-outs threefold.
+  gate-level runs of the sign-off command slowed in step: on the final
+  netlist the collision run took 3,413 to 3,434 s, and over 3,600 s from
+  one start of a stopped run, so the configuration raises the command's
+  time-outs fivefold (record `release_1_2`, section 1).
 - The locked size limit is written as twice the planned 90,000 synthesized
   cells, while the sign-off command reads it as the planned count and allows
-  1.5 times it. The design's 72,035 cells (run `release_1_1_run2`) meet
+  1.5 times it. The design's 72,426 cells (run `release_1_2`) meet
   either reading.
 - A register write to a TU-12 context keeps the received V1 bits [30:27] of
   the entry, and V5 RDI is not reported.
 - SRAM timing rests on typical-only views and is an estimate, in the sign-off
   timing and in the hand-off Liberty models. SRAM power rests on the stated
   2 and 3 mW per macro.
-- Shift mode power is a vectorless estimate (16.4 mW at TT in run
-  `release_1_1_run2`, the macros' stated power aside), not a sign-off
+- Shift mode power is a vectorless estimate (16.1 mW at TT in run
+  `release_1_2`, the macros' stated power aside), not a sign-off
   figure (doc/integration.rst, section 8).
 
 Two choices that differ from the plan are settled with their figures: the
