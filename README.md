@@ -73,7 +73,10 @@ The whole call of run `release_1_2` took 2 h 58 min on this machine, with
 `make coverage-passing` beside it at the lowest priority, and ended
 `20 passed, 0 failed`, with `release_equiv` open as listed; the unit proofs
 (`release_units`) and their failing cases (`units_bad`, `wiring_bad`) ran in
-it. Run `coverage_passing_1_2` took 102 min 45 s on twelve jobs.
+it. Run `coverage_passing_1_2` took 102 min 45 s on twelve jobs. The
+commits after df409a6 change only records and documents. CI (`.ci/run` with
+an empty HOME) at 0f3281b took 23 min 4 s and ended `13 passed, 0 failed`,
+with the bench and coverage open as listed.
 
 Release 1.1 had setup +110.9 ps, hold +12.8 ps, 258.7 ps of core_clk
 insertion with 40.6 ps of skew, and 66.7 mW (run `release_1_1_run2`).
