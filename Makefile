@@ -785,3 +785,52 @@ coverage-passing:
 	  --name ptr_analyzer_passing --out $(PASSING)/config
 	signoff run $(PASSING)/config/ptr_analyzer_passing.toml --only coverage,mutants \
 	  -j $(PASSING_JOBS) --out $(PASSING)/signoff $(PASSING_ARGS)
+
+# ============================================================================
+# Release 1.3: patched copy of the frozen sources
+# ============================================================================
+
+# rtl/ and tb/ stay as released in 1.2. The patches of eco/ are applied to a
+# copy of both in the build folder, with no fuzz, and the copy is not made
+# when any hunk fails. ECO_PATCHES can name another set, such as the bench
+# patches alone on the frozen RTL.
+ECO                 := $(BUILD)/eco
+ECO_SOURCE          := $(ECO)/source
+ECO_RTL_PATCHES     := eco/context_write_rtl.patch
+ECO_BENCH_PATCHES   := $(wildcard eco/context_write_bench.patch)
+ECO_PATCHES         ?= $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)
+ECO_RTL             := $(patsubst $(RTL_DIR)/%,$(ECO_SOURCE)/rtl/%,$(RTL))
+
+.PHONY: eco-sources
+
+$(call stamp,eco/source,$(ECO_PATCHES),$(RTL) $(MACRO_MODELS) $(BENCH_FILES) $(ECO_PATCHES))
+
+eco-sources: $(ECO_SOURCE)/applied
+
+$(ECO_SOURCE)/applied: $(ECO)/source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(RTL_DIR) $(ECO_SOURCE)/rtl
+	cp -r tb $(ECO_SOURCE)/tb
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	test -z "$$(find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig')"
+	touch $@
+
+# The patched RTL synthesized as the frozen RTL was, for the gate-level patch
+# and as the reference of the equivalence checks.
+ECO_SYNTH := $(ECO)/synth
+
+$(call stamp,eco/synth,$(DEMAP_CHANNELS) $(THREADS) $(TOOL_VERSIONS),\
+  $(ECO)/source.sha $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl)
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH)/$(TOP).v
+
+$(ECO_SYNTH)/$(TOP).v: $(ECO)/synth.sha $(ECO_SOURCE)/applied
+	rm -rf $(ECO_SYNTH)/stages
+	SYNTH_OUT=$(ECO_SYNTH) SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	  $(call run_synth,$(SYNTH_SCRIPT),$(ECO_SYNTH)/synth.log)
