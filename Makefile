@@ -27,6 +27,28 @@ LAYOUT   := $(BUILD)/layout
 PICTURES := $(BUILD)/pictures
 EQUIV    := $(shell mkdir -p $(BUILD)/ && cd $(BUILD)/ && pwd -P)/equiv
 
+# ============================================================================
+# Release
+# ============================================================================
+
+# Release 1.3 is the functional ECO on the frozen layout of release 1.2. Its
+# hand-off stage is the ECO stage, and its RTL and bench runs take the
+# patched copy of the sources. RELEASE=1.2 builds, checks and signs off the
+# frozen design alone.
+RELEASE    ?= 1.3
+ECO        := $(BUILD)/eco
+ECO_SOURCE := $(ECO)/source
+
+ifeq ($(RELEASE),1.2)
+HANDOFF_STAGE := final
+SIM_SOURCE    :=
+else
+HANDOFF_STAGE := context_write
+SIM_SOURCE    := $(ECO_SOURCE)/applied
+endif
+
+export RELEASE HANDOFF_STAGE
+
 export PLATFORM_DIR MACROS THREADS DEMAP_CHANNELS
 
 .DELETE_ON_ERROR:
@@ -114,10 +136,10 @@ droute: $(LAYOUT)/detail_route.odb
 eco:    $(LAYOUT)/eco.odb
 final:  $(LAYOUT)/final.odb
 
-# Insertion delay and skew per clock, SRAM clock pins included, as the final
-# stage measured them at the slow corner. The limits can be given on the
+# Insertion delay and skew per clock, SRAM clock pins included, as the
+# hand-off stage measured them at the slow corner. The limits can be given on the
 # command line.
-CLOCK_STAGE        ?= final
+CLOCK_STAGE        ?= $(HANDOFF_STAGE)
 MAX_INSERTION_PS   ?= 350
 MAX_SKEW_PS        ?= 80
 
@@ -134,7 +156,7 @@ clock_check: | $(LAYOUT)/$(CLOCK_STAGE).odb
 # slow corner. The report gives verdicts at the limits it was written with,
 # and the check judges its figures again at the limits of the command line,
 # so a new limit needs no new session. MAX_GRAY_PS=1 shows the check failing.
-GRAY_STAGE         ?= final
+GRAY_STAGE         ?= $(HANDOFF_STAGE)
 GRAY               := $(BUILD)/gray
 MAX_GRAY_PS        ?= 200
 MAX_GRAY_DELAY_PS  ?= 1000
@@ -162,7 +184,7 @@ $(GRAY)/$(GRAY_STAGE).gray.rpt: $(GRAY)/$(GRAY_STAGE).sha | $(LAYOUT)/$(GRAY_STA
 # with several corners loaded a faster model would take the slow
 # clock-to-output delays.
 VIEWS      := $(BUILD)/views
-VIEW_STAGE ?= final
+VIEW_STAGE ?= $(HANDOFF_STAGE)
 
 $(call stamp,views/abstract,$(THREADS) $(PNR_VERSION),$(LAYOUT)/$(VIEW_STAGE).sha \
   flow/settings.tcl flow/abstract.tcl $(CLOSING))
@@ -189,7 +211,7 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/timing.sha | $(LAYOUT)/$(
 	STAGE_INPUT=$(LAYOUT)/$(VIEW_STAGE).odb VIEW_OUTPUT=$(VIEWS) VIEW_CORNER=$* \
 	  $(call run_pnr,flow/timing_view.tcl,$(VIEWS)/timing_$*.log)
 
-# The SLVT share of the final stage's cells. MAX_SLVT_PCT=1 shows it failing.
+# The SLVT share of the hand-off stage's cells. MAX_SLVT_PCT=1 shows it failing.
 MAX_SLVT_PCT ?= 32
 
 .PHONY: cell_check
@@ -471,7 +493,7 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # instances. The SRAM macros have no layout in the kit and stay black boxes
 # with their LEF pins. The merge fails on any other cell without a layout and
 # on any difference in cells, vias, wires, pins or labels from the DEF.
-GDS_STAGE ?= final
+GDS_STAGE ?= $(HANDOFF_STAGE)
 CELL_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: gds
@@ -489,18 +511,23 @@ $(LAYOUT)/$(GDS_STAGE).gds: $(LAYOUT)/$(GDS_STAGE).odb scripts/gds_merge.py
 # ============================================================================
 
 # The bench's latency run with a probe on the issue register and the event
-# port; LATENCY_LIMIT below 8 shows the check failing.
+# port; LATENCY_LIMIT below 8 shows the check failing. The latency, four-state
+# and elastic buffer runs take the RTL of SIM_RTL_DIR and the bench of
+# BENCH_DIR, which can name the patched copy of release 1.3.
 LATENCY_LIMIT ?= 8
-BENCH_FILES   := tb/ptr_model_pkg.sv tb/ptr_analyzer_tb.sv
+SIM_RTL_DIR   ?= $(if $(SIM_SOURCE),$(ECO_SOURCE)/rtl,$(RTL_DIR))
+SIM_RTL       := $(patsubst $(RTL_DIR)/%,$(SIM_RTL_DIR)/%,$(RTL))
+BENCH_DIR     ?= $(if $(SIM_SOURCE),$(ECO_SOURCE)/tb,tb)
+BENCH_FILES   := $(BENCH_DIR)/ptr_model_pkg.sv $(BENCH_DIR)/ptr_analyzer_tb.sv
 MACRO_MODELS  := $(sort $(wildcard $(RTL_DIR)/macro_models/*.sv))
 # The RTL instantiates the kit's clock gate, so runs of the RTL take a model
 # of it; netlist runs take the kit's own cell models instead.
 MODEL_FILES   := $(MACRO_MODELS) tests/models/clock_gate_cell.sv
 
-$(call stamp,latency/inputs,$(SIM_VERSION),$(RTL) $(MODEL_FILES) $(BENCH_FILES) tests/latency/latency_probe.sv)
+$(call stamp,latency/inputs,$(SIM_VERSION),$(SIM_RTL) $(MODEL_FILES) $(BENCH_FILES) tests/latency/latency_probe.sv)
 
-$(BUILD)/latency/simulation: $(BUILD)/latency/inputs.sha
-	$(call run_compiled,latency_probe,$(BUILD)/latency,$(RTL) $(MODEL_FILES) $(BENCH_FILES) \
+$(BUILD)/latency/simulation: $(BUILD)/latency/inputs.sha $(SIM_SOURCE)
+	$(call run_compiled,latency_probe,$(BUILD)/latency,$(SIM_RTL) $(MODEL_FILES) $(BENCH_FILES) \
 	  tests/latency/latency_probe.sv) > $(BUILD)/latency/build.log 2>&1
 
 latency: $(BUILD)/latency/simulation
@@ -583,9 +610,9 @@ scan-gate-broken:
 # XCHECK_ARGS=+skip_core_reset shows the check failing.
 XCHECK_ARGS ?=
 
-xcheck:
+xcheck: $(SIM_SOURCE)
 	mkdir -p $(BUILD)/xcheck
-	printf '%s\n' $(RTL) $(MODEL_FILES) tests/xcheck/xcheck_tb.sv > $(BUILD)/xcheck/files.f
+	printf '%s\n' $(SIM_RTL) $(MODEL_FILES) tests/xcheck/xcheck_tb.sv > $(BUILD)/xcheck/files.f
 	$(call run_sim,$(BUILD)/xcheck/files.f,1) --top xcheck_tb $(XCHECK_ARGS) \
 	  > $(BUILD)/xcheck/xcheck.log 2>&1 || true
 	grep -E "^(PASS|FAIL) control_outputs_known|^X at" $(BUILD)/xcheck/xcheck.log | head -n 6
@@ -635,12 +662,12 @@ ELASTIC_MAX       ?= 5
 ELASTIC_WINDOW_US ?= 322
 ELASTIC_THREADS   ?= 4
 ELASTIC_BENCH     ?= $(BENCH_FILES)
-ELASTIC_SOURCES   := $(RTL) $(MODEL_FILES) $(ELASTIC_BENCH) tests/elastic/elastic_probe.sv
+ELASTIC_SOURCES   := $(SIM_RTL) $(MODEL_FILES) $(ELASTIC_BENCH) tests/elastic/elastic_probe.sv
 
 $(call stamp,elastic/inputs,$(SIM_VERSION),$(ELASTIC_SOURCES))
 
 $(BUILD)/elastic/simulation: THREADS := $(ELASTIC_THREADS)
-$(BUILD)/elastic/simulation: $(BUILD)/elastic/inputs.sha
+$(BUILD)/elastic/simulation: $(BUILD)/elastic/inputs.sha $(SIM_SOURCE)
 	$(call run_compiled,elastic_probe,$(BUILD)/elastic,$(ELASTIC_SOURCES)) \
 	  > $(BUILD)/elastic/build.log 2>&1
 
@@ -691,15 +718,17 @@ burst_probe: $(BURST_PROBE)/simulation
 # as random scan data does.
 SHIFT_POWER := $(BUILD)/power/shift.rpt
 
-$(call stamp,power/shift,$(THREADS) $(PNR_VERSION),$(LAYOUT)/final.sha flow/settings.tcl flow/shift_power.tcl)
+SHIFT_STAGE ?= $(HANDOFF_STAGE)
+
+$(call stamp,power/shift,$(THREADS) $(PNR_VERSION),$(LAYOUT)/$(SHIFT_STAGE).sha flow/settings.tcl flow/shift_power.tcl)
 
 .PHONY: shift_power
 
 shift_power: $(SHIFT_POWER)
 	cat $<
 
-$(SHIFT_POWER): $(BUILD)/power/shift.sha | $(LAYOUT)/final.odb
-	STAGE_INPUT=$(LAYOUT)/final.odb POWER_REPORT=$@.new \
+$(SHIFT_POWER): $(BUILD)/power/shift.sha | $(LAYOUT)/$(SHIFT_STAGE).odb
+	STAGE_INPUT=$(LAYOUT)/$(SHIFT_STAGE).odb POWER_REPORT=$@.new \
 	  $(call run_pnr,flow/shift_power.tcl,$(BUILD)/power/shift.log)
 	mv $@.new $@
 
@@ -793,9 +822,7 @@ coverage-passing:
 # rtl/ and tb/ stay as released in 1.2. The patches of eco/ are applied to a
 # copy of both in the build folder, with no fuzz, and the copy is not made
 # when any hunk fails. ECO_PATCHES can name another set, such as the bench
-# patches alone on the frozen RTL.
-ECO                 := $(BUILD)/eco
-ECO_SOURCE          := $(ECO)/source
+# patches alone on the frozen RTL, and ECO_SOURCE another folder.
 ECO_RTL_PATCHES     := eco/context_write_rtl.patch
 ECO_BENCH_PATCHES   := $(wildcard eco/context_write_bench.patch)
 ECO_PATCHES         ?= $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)
@@ -803,11 +830,11 @@ ECO_RTL             := $(patsubst $(RTL_DIR)/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 
 .PHONY: eco-sources
 
-$(call stamp,eco/source,$(ECO_PATCHES),$(RTL) $(MACRO_MODELS) $(BENCH_FILES) $(ECO_PATCHES))
+$(call stamp,$(ECO_SOURCE:$(BUILD)/%=%),$(ECO_PATCHES),$(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv) $(ECO_PATCHES))
 
 eco-sources: $(ECO_SOURCE)/applied
 
-$(ECO_SOURCE)/applied: $(ECO)/source.sha
+$(ECO_SOURCE)/applied: $(ECO_SOURCE).sha
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(RTL_DIR) $(ECO_SOURCE)/rtl
@@ -824,7 +851,7 @@ $(ECO_SOURCE)/applied: $(ECO)/source.sha
 ECO_SYNTH := $(ECO)/synth
 
 $(call stamp,eco/synth,$(DEMAP_CHANNELS) $(THREADS) $(TOOL_VERSIONS),\
-  $(ECO)/source.sha $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl)
+  $(ECO_SOURCE).sha $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl)
 
 .PHONY: eco-synth
 
@@ -832,5 +859,65 @@ eco-synth: $(ECO_SYNTH)/$(TOP).v
 
 $(ECO_SYNTH)/$(TOP).v: $(ECO)/synth.sha $(ECO_SOURCE)/applied
 	rm -rf $(ECO_SYNTH)/stages
+	mkdir -p $(ECO_SYNTH)
 	SYNTH_OUT=$(ECO_SYNTH) SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(FUNC_SDC) \
 	  $(call run_synth,$(SYNTH_SCRIPT),$(ECO_SYNTH)/synth.log)
+
+# ============================================================================
+# Release 1.3: the frozen base
+# ============================================================================
+
+# The synthesized netlist and final DEF of release 1.2, as hashes of the
+# files that run release_1_2 built from a clean clone of df409a6. base-check
+# passes only when this build folder holds the same files, so the ECO starts
+# from the released layout. BASE_FILES can name other files, such as a
+# damaged copy, to see it fail. base-hashes rewrites the list from a build
+# of release 1.2.
+BASE_HASHES := eco/release_1_2.sha256
+BASE_FILES  ?= $(SYNTH)/$(TOP).v $(LAYOUT)/final.def
+
+.PHONY: base-check base-hashes
+
+base-check: | $(LAYOUT)/final.odb
+	grep -v '^#' $(BASE_HASHES) | awk '{print $$1}' > $(BUILD)/base.expected
+	sha256sum $(BASE_FILES) | awk '{print $$1}' > $(BUILD)/base.found
+	paste $(BUILD)/base.expected $(BUILD)/base.found
+	cmp $(BUILD)/base.expected $(BUILD)/base.found
+
+base-hashes: | $(LAYOUT)/final.odb
+	{ printf '%s\n' '# Synthesized netlist and final DEF of run release_1_2' \
+	  '# (clean clone of df409a6), written by make base-hashes'; \
+	  sha256sum $(BASE_FILES); } > $(BASE_HASHES)
+
+# ============================================================================
+# Release 1.3: the ECO stage
+# ============================================================================
+
+# The gate-level patch on the final database of release 1.2: new cells in
+# filler space next to their flops, only the changed nets routed again,
+# fill, extraction and timing. It writes the database, DEF, netlist and SPEF
+# of stage context_write, which the GDS, the views and the own checks take
+# with GDS_STAGE, VIEW_STAGE, CLOCK_STAGE, GRAY_STAGE and SCAN_STAGE.
+ECO_STAGE := context_write
+
+$(call stamp,layout/$(ECO_STAGE),$(THREADS) $(PNR_VERSION),$(LAYOUT)/final.sha \
+  flow/settings.tcl eco/$(ECO_STAGE).tcl $(CLOSING))
+
+.PHONY: eco-layout
+
+eco-layout: $(LAYOUT)/$(ECO_STAGE).odb
+
+$(LAYOUT)/$(ECO_STAGE).odb: $(LAYOUT)/$(ECO_STAGE).sha | $(LAYOUT)/final.odb
+	STAGE_INPUT=$(LAYOUT)/final.odb STAGE_OUTPUT=$(LAYOUT)/$(ECO_STAGE) \
+	  $(call run_pnr,eco/$(ECO_STAGE).tcl,$(LAYOUT)/$(ECO_STAGE).log)
+
+# The area around the new cells, with only the rerouted nets drawn
+.PHONY: eco-picture
+
+eco-picture: | $(LAYOUT)/$(ECO_STAGE).odb
+	mkdir -p $(PICTURES)
+	PICTURE_DEF=$(LAYOUT)/$(ECO_STAGE).def PICTURE_CHANGES=$(LAYOUT)/$(ECO_STAGE).changes.rpt \
+	  PICTURE_CELLS='u_tu12.context_write_select_*' PICTURE_LAYOUT=$(abspath $(PICTURES)/$(ECO_STAGE).png) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS) eco/picture.tcl \
+	  > $(PICTURES)/$(ECO_STAGE).log 2>&1
+	test -s $(PICTURES)/$(ECO_STAGE).png

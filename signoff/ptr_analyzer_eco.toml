@@ -17,3 +17,15 @@ stage  = "context_write"
 synth = "build/eco/synth/ptr_analyzer.v"
 def   = "$layout/$stage.def"
 gds   = "$layout/$stage.gds"
+
+# ============================================================================
+# Frozen layout
+# ============================================================================
+
+# The ECO starts from the final database of release 1.2, which make rebuilds
+# unchanged from the frozen sources (make base-check).
+[frozen]
+start  = "$layout/final.def"
+keep   = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "the four new select cells take filler sites beside their flops, so the fillers that they cover are removed; every other cell keeps its place"
