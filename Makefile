@@ -822,7 +822,7 @@ coverage-passing:
 # rtl/ and tb/ stay as released in 1.2. The patches of eco/ are applied to a
 # copy of both in the build folder, with no fuzz, and the copy is not made
 # when any hunk fails. ECO_PATCHES can name another set, such as the bench
-# patches alone on the frozen RTL, and ECO_SOURCE another folder.
+# patches alone on the frozen RTL.
 ECO_RTL_PATCHES     := eco/context_write_rtl.patch
 ECO_BENCH_PATCHES   := $(wildcard eco/context_write_bench.patch)
 ECO_PATCHES         ?= $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)
@@ -830,28 +830,42 @@ ECO_RTL             := $(patsubst $(RTL_DIR)/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 
 .PHONY: eco-sources
 
-$(call stamp,$(ECO_SOURCE:$(BUILD)/%=%),$(ECO_PATCHES),$(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv) $(ECO_PATCHES))
+$(call stamp,eco/source,$(ECO_PATCHES),$(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv) $(ECO_PATCHES))
 
 eco-sources: $(ECO_SOURCE)/applied
 
-$(ECO_SOURCE)/applied: $(ECO_SOURCE).sha
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(RTL_DIR) $(ECO_SOURCE)/rtl
-	cp -r tb $(ECO_SOURCE)/tb
-	for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
-	done
-	test -z "$$(find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig')"
-	touch $@
+# apply_patches FOLDER PATCHES: a copy of the frozen sources in FOLDER with
+# PATCHES applied, marked by FOLDER/applied.
+apply_patches = rm -rf $(1) && mkdir -p $(1) && cp -r $(RTL_DIR) $(1)/rtl && cp -r tb $(1)/tb && \
+  for patch in $(2); do \
+    echo "applying $$patch"; \
+    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+  done && \
+  test -z "$$(find $(1) -name '*.rej' -o -name '*.orig')" && touch $(1)/applied
+
+$(ECO_SOURCE)/applied: $(ECO)/source.sha
+	$(call apply_patches,$(ECO_SOURCE),$(ECO_PATCHES))
+
+# eco-sources-broken passes only when the patch of the RTL, with one context
+# line changed, does not apply and leaves no copy.
+ECO_BROKEN := $(ECO)/patch_broken
+
+.PHONY: eco-sources-broken
+
+eco-sources-broken:
+	rm -rf $(ECO_BROKEN)
+	mkdir -p $(ECO_BROKEN)
+	sed '0,/^ \(.*\)assign returned_word/s//  \1assign returned_value/' $(ECO_RTL_PATCHES) > $(ECO_BROKEN)/damaged.patch
+	! cmp -s $(ECO_RTL_PATCHES) $(ECO_BROKEN)/damaged.patch
+	! ( $(call apply_patches,$(ECO_BROKEN)/source,$(ECO_BROKEN)/damaged.patch) )
+	test ! -e $(ECO_BROKEN)/source/applied
 
 # The patched RTL synthesized as the frozen RTL was, for the gate-level patch
 # and as the reference of the equivalence checks.
 ECO_SYNTH := $(ECO)/synth
 
 $(call stamp,eco/synth,$(DEMAP_CHANNELS) $(THREADS) $(TOOL_VERSIONS),\
-  $(ECO_SOURCE).sha $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl)
+  $(ECO)/source.sha $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl)
 
 .PHONY: eco-synth
 
