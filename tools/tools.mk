@@ -104,3 +104,28 @@ run_unit_equiv = $(call equiv_job,$(1),$(2)) && \
 
 # equiv_different NAME FOLDER: true when the job found a difference.
 equiv_different = grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(2)/$(1).log
+
+# ============================================================================
+# Patched unit against the frozen RTL
+# ============================================================================
+
+# run_unit_equiv_kept NAME FOLDER UNIT: as run_unit_equiv, with the exit code
+# kept in FOLDER/NAME.status instead of judged, since this job is meant to
+# find differences.
+run_unit_equiv_kept = $(call equiv_job,$(1),$(2)) && \
+  sed -i -e 's|@UNIT@|$(3)|' -e 's|@CLOCKS@|$(call unit_clocks,$(3))|' \
+    -e 's|@RESET@|$(call unit_reset,$(3))|' $(2)/$(1).yaml && \
+  { cd $(2) && { eqcheck --config $(1).yaml > $(1).log 2>&1; echo $$? > $(1).status; }; }
+
+# equiv_points NAME FOLDER EXPECTED: the points that differ, read from the
+# job's report and named after the registers of the reference
+# FOLDER/in/frozen.v, written to FOLDER/points.txt. It passes only on a
+# difference found at exactly the register bits EXPECTED, and exits 3 when
+# the list is complete but other points differ.
+equiv_points = python3 tools/equiv_points.py --name $(1) --report $(2)/$(1).json \
+  --status $(2)/$(1).status --reference $(2)/in/frozen.v --expect '$(3)' --out $(2)/points.txt
+
+# equiv_extra_points NAME FOLDER EXPECTED: true only when equiv_points fails
+# on points beyond EXPECTED, not on a missing answer.
+equiv_extra_points = { $(call equiv_points,$(1),$(2),$(3)); test $$? -eq 3; } && \
+  ! grep -q '^extra: *none' $(2)/points.txt
