@@ -456,6 +456,58 @@ release-wiring-broken:
 	  --changed $(RELEASE_UNITS) clock_gate
 
 # ============================================================================
+# Release 1.3 against release 1.2, unit by unit
+# ============================================================================
+
+# The patched tu12_interpreter, synthesized alone, against the frozen RTL of
+# the unit, with scan_en held at 0 after the unit's reset. The checker must
+# find a difference, and the target passes only when the points that differ
+# are exactly the next states of ECO_UNIT_POINTS, the V1 fields of
+# register_word that the patch takes from the write data on a half-0 write.
+# Any other verdict, or a missing report or a list cut short, fails.
+# equiv-eco-unit-broken passes only when the same check fails on an extra
+# point, in a copy of the patched RTL that ECO_UNIT_FAULT edits, by default
+# with register_word[31] also taken from the write data on a half-1 write.
+.PHONY: equiv-eco-unit equiv-eco-unit-broken
+
+ECO_UNIT        := tu12_interpreter
+ECO_UNIT_POINTS := register_word[27] register_word[28] register_word[29] register_word[30]
+ECO_UNIT_FAULT  ?= s/^( *register_word <= \{rbus_wdata\[6:0\], )returned_word\[31:0\]/\1rbus_wdata[31], returned_word[30:0]/
+ECO_UNIT_PROOF  := $(EQUIV)/eco_unit
+ECO_UNIT_BROKEN := $(EQUIV)/eco_unit_broken
+
+# eco_unit_proof FOLDER SOURCES: the frozen unit's reference, the unit
+# synthesized from SOURCES, and the proof of that synthesis against the
+# frozen unit, whose exit code is kept for the judgement.
+define eco_unit_proof
+	rm -rf $(1)
+	mkdir -p $(1)/in/synth
+	$(call run_unit_reference,$(1)/in/frozen.v,$(ECO_UNIT),$(RTL)) > $(1)/frozen_reference.log 2>&1
+
+	SYNTH_OUT=$(1)/in/synth SYNTH_TOP=$(ECO_UNIT) SYNTH_PARAMETERS="$(UNIT_PARAMETERS_$(ECO_UNIT))" \
+	  SYNTH_RTL="$(2)" SYNTH_SDC=$(FUNC_SDC) $(call run_synth,$(SYNTH_SCRIPT),$(1)/synth.log)
+
+	$(call run_unit_equiv_kept,eco_unit,$(1),$(ECO_UNIT))
+endef
+
+equiv-eco-unit: THREADS := $(RELEASE_THREADS)
+equiv-eco-unit: eco-sources
+	$(call eco_unit_proof,$(ECO_UNIT_PROOF),$(ECO_RTL))
+	$(call equiv_points,eco_unit,$(ECO_UNIT_PROOF),$(ECO_UNIT_POINTS))
+
+equiv-eco-unit-broken: THREADS := $(RELEASE_THREADS)
+equiv-eco-unit-broken: eco-sources
+	rm -rf $(ECO_UNIT_BROKEN)/rtl
+	mkdir -p $(ECO_UNIT_BROKEN)/rtl
+	cp $(ECO_RTL) $(ECO_UNIT_BROKEN)/rtl/
+	sed -i -E '$(ECO_UNIT_FAULT)' $(ECO_UNIT_BROKEN)/rtl/$(ECO_UNIT).sv
+	! cmp -s $(ECO_SOURCE)/rtl/$(ECO_UNIT).sv $(ECO_UNIT_BROKEN)/rtl/$(ECO_UNIT).sv
+	diff $(ECO_SOURCE)/rtl/$(ECO_UNIT).sv $(ECO_UNIT_BROKEN)/rtl/$(ECO_UNIT).sv || true
+	$(call eco_unit_proof,$(ECO_UNIT_BROKEN)/proof,\
+	  $(patsubst $(ECO_SOURCE)/rtl/%,$(ECO_UNIT_BROKEN)/rtl/%,$(ECO_RTL)))
+	$(call equiv_extra_points,eco_unit,$(ECO_UNIT_BROKEN)/proof,$(ECO_UNIT_POINTS))
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
