@@ -471,18 +471,17 @@ written unless the pipeline has updated it since. Every TU-12 context entry
 reads the same reset word after a core reset, which encodes state LOP, pointer
 0 and all counts zero.
 
-TU-12 context bits [30:27] hold the V1 byte last received (two bits that
-classify its NDF, and pointer bits 9 and 8). A register write keeps these four
-bits of the entry as it stands just before the write and ignores the written
-ones, so that the next V2 still pairs with its own V1. A read-back can
-therefore differ from the written word in bits [30:27], even when the pipeline
-does not touch the TU-12.
+A TU-12 context write sets the addressed half from ``reg_wdata`` and leaves
+the other half as it stood just before the write. Bits [30:27] hold the V1
+byte last received (two bits that classify its NDF, and pointer bits 9 and 8),
+from which the next V2 is decided. A half-0 write sets them with the rest of
+bits [31:0], and a half-1 write leaves them unchanged.
 
 A write to any state (``AU4_STATE``, ``AU4_CONTEXT``, a TU-12 context or a
-BIP-2 accumulator) is exact when the pipeline does not touch that state, apart
-from TU-12 context bits [30:27]. The pipeline does not touch it when the lane
-is disabled, or for a TU-12 while its AU-4 suspends TU-12 interpretation.
-Section 7 gives the outcome otherwise.
+BIP-2 accumulator) is exact when the pipeline does not touch that state, and
+for a TU-12 context that holds in all 39 bits. The pipeline does not touch it
+when the lane is disabled, or for a TU-12 while its AU-4 suspends TU-12
+interpretation. Section 7 gives the outcome otherwise.
 
 7 Requests that meet
 ====================
@@ -506,8 +505,18 @@ either outcome.
        register read, the access reads it again before it writes. The
        register write and the pipeline's update therefore take effect one
        after the other, in a free order. If the register write comes second,
-       it replaces the update apart from bits [30:27], which keep the update's
-       value. The pipeline's event record is sent in either order.
+       its half replaces the update's value of that half, so a half-0 write
+       replaces the update whole.
+
+       A half-0 write that lands between a V1 and its V2 decides that V2
+       from the written word, V1 fields (bits [30:27]) included. The V2's
+       event record can then differ from the one that the received V1 would
+       give, or not be sent at all. From the first write between the V1 and
+       the V2 on, a testbench must accept any record of that V2, or none.
+       The V1 fields of a write at any other time are replaced by the next
+       V1 before a V2 reads them. After an ``AU4_STATE`` write, a V2 of the
+       AU-4 that comes before the next V1 is lone (specification, section
+       3.5) and reads no V1 fields either.
    * - Register read of a TU-12 context entry while a write of it waits in the
        write queue
      - The read returns the queued word (read bypass on address match), which

@@ -79,7 +79,9 @@ layout and the sign-off runs since then use it unchanged. A later change to
 the RTL needs a reason from a report, a review finding or a failing run, and
 is recorded with the run that shows it. Release 1.1 changes the RTL once
 more, for clock gating (section 8.2), on the power report of run
-``release_1_0``. The coverage check runs on every landing
+``release_1_0``. Release 1.3 changes it for exact TU-12 context writes, as
+an ECO on the layout of release 1.2 (section 12), and leaves ``rtl/`` as
+released in 1.2. The coverage check runs on every landing
 from the freeze on, but gives no figure while the run with offset pointers
 fails at the known limit of section 6.2, because the sign-off command
 measures line and branch coverage only when every bench run passes.
@@ -630,11 +632,13 @@ context changes. They wait in a queue per bank of 16 entries and drain in
 cycles without a read of that bank. Reads bypass the queue on an address
 match. A register write does not enter the queue. It reads the entry first
 and is written to the bank once the queue of that bank is empty and no V1 or
-V2 byte of its TU-12 is in flight. The written word keeps the received V1
-fields (bits [30:27]) of the entry as read, so the next V2 still pairs with
-its own V1. If the pipeline writes the entry at or after the register read,
-the access reads the entry again before it writes (doc/interface.rst,
-section 7).
+V2 byte of its TU-12 is in flight (``writer_conflict``). The written word
+takes the addressed half from the port and the other half from the entry as
+read. A half-0 write therefore sets every bit of [31:0], the received V1
+fields (bits [30:27]) included, and a half-1 write leaves [31:0] as read. If
+the pipeline writes the entry at or after the register read, the access reads
+the entry again before it writes. A write that lands between a V1 and its V2
+decides that V2 from the written V1 fields (port interface, section 7).
 
 Each word carries at most one byte per bank, so it adds at most one write to
 each queue. A V1 or V2 byte is seen by the stall logic from cycle 3, when it
@@ -1418,3 +1422,102 @@ are listed below.
    * - static IR drop, per rail
      - at most 2%
      - static IR analysis of the routed database
+
+12 Release 1.3
+==============
+
+12.1 Change
+-----------
+
+In release 1.2 a register write to a TU-12 context keeps bits [30:27] of the
+entry (the two NDF class bits and pointer bits 9 and 8 of the V1 byte last
+received) and ignores the written ones. A saved word that is written back is
+therefore not restored in those bits, and a read-back differs from the
+written word even while the pipeline leaves the TU-12 alone. The chip
+integration notes list this among the known misses of release 1.2 (section
+10).
+
+Release 1.3 makes the write exact in all 39 bits. In ``tu12_interpreter``,
+bits [30:27] of ``register_word`` become a select on ``rbus_addr[0]`` between
+``rbus_wdata`` and the word just read, as bits [26:0] are already. A half-0
+write then takes bits [31:0] from the port, and a half-1 write still leaves
+them as read (section 5.3). Nothing else in the access changes. It still
+waits for an empty write queue and for no V1 or V2 byte of the TU-12 between
+its context read and its queue entry (``writer_conflict``), and it still
+reads the entry again after a push hit. A write that lands between a V1 and
+its V2 now decides that V2 from the written V1 fields, so the V2's record
+can change or not be sent (port interface, sections 6.4 and 7).
+
+No flip-flop is added and the scan chains keep their order. The outline,
+macros, pins, power grid, clock trees, modes, constraints and port budgets
+are those of release 1.2.
+
+12.2 Build
+----------
+
+Release 1.3 is made as an ECO on the routed layout of release 1.2 (commit
+df409a6, run ``release_1_2``). The sources of that release stay frozen:
+``rtl/``, ``tb/``, ``constraints/``, ``flow/`` and ``design.json``. A change
+in ``rtl/`` itself would change the synthesis stamp, so a clean build would
+synthesize and lay out the block again, and the ECO would no longer start
+from the released layout (design review, row 26).
+
+The inputs of release 1.3 are given below.
+
+=================================  ==============================================
+Input                              Release 1.3
+=================================  ==============================================
+RTL, testbench and model           a copy of the frozen ``rtl/`` and ``tb/``
+                                   with the patches of ``eco/`` applied without
+                                   fuzz (``make eco-sources``)
+reference netlist                  the patched copy synthesized as the frozen
+                                   RTL was (``make eco-synth``)
+base layout                        the final database of a clean build of the
+                                   frozen sources
+ECO stage                          ``context_write``, written as
+                                   ``build/layout/context_write.odb``, ``.def``
+                                   and ``.gds``
+hand-off views                     written from ``context_write`` under the
+                                   file names of release 1.2
+sign-off configuration             ``signoff/ptr_analyzer_eco.toml``
+=================================  ==============================================
+
+The base layout must match run ``release_1_2`` in cells, wire length and
+slack before the ECO stage is run on it. The stage is a script on that
+database. It places the few new cells of the select in filler space and
+routes only the nets that change, and every other cell and wire stays where
+release 1.2 put it.
+
+12.3 Sign-off
+-------------
+
+Release 1.3 is judged by its own sign-off configuration, which takes the
+limits and common settings of release 1.2. It names the patched copy as the
+design, the synthesis of the patched RTL as the netlist that the layout is
+proved against, and the DEF and GDS of the ECO stage as the layout.
+``make signoff`` passes the ECO stage to the views, the GDS and the
+project's own checks. The configuration of release 1.2 cannot serve, because
+its netlist differs from the patched RTL at ``register_word[30:27]`` and its
+other checks would judge the layout of release 1.2 (design review, row 27).
+
+A frozen-layout check compares the ECO stage with a table taken from the
+final database of release 1.2. Outline, macros, pins, power grid, clock
+trees, flip-flops and scan chains must be unchanged.
+
+The unit proofs against release 1.0 (section 8.2) stay on the frozen RTL.
+One more proof compares the patched TU-12 interpreter with the frozen one
+(``make equiv-eco-unit``). It passes only when the compare points that
+differ are the next states of ``register_word[30:27]`` and no others.
+
+The testbench follows section 7 of the port interface. The collisions run
+must take the record of a V2 as free from the first write between its V1 and
+the V2 (design review, row 25). A half-0 write whose bits [30:27] differ from
+the entry must read back exactly, with the lane disabled and while the AU-4
+suspends TU-12 interpretation. A half-1 write alone, on both banks, with port
+bits [30:27] not zero and different from the entry, must leave half 0
+unchanged. The last check fails an ECO that wires ``register_word[30:27]``
+straight to the port data, which the other checks of the plan would pass
+(design review, row 29). The bench runs on the RTL of the patched copy and on both
+netlists.
+
+The figures of release 1.3 are given with its release run.
