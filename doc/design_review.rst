@@ -20,7 +20,8 @@ while the change was planned, and rows 21 to 23 by one more reading of the
 written plan against the statement of work alone. Row 24 came from the unit
 proof against release 1.0 (record ``equiv_release``, section 3), in which a
 row enable that was right in every state reached from reset kept the proof
-open.
+open. The plan of release 1.3 was reviewed in the same way, and its findings
+are given in section 3.
 
 2 Findings
 ==========
@@ -347,3 +348,91 @@ each one.
        to its release 1.0 unit in 31 s, and the six other units and the
        wiring check pass. In the same run the sign-off bench passes its six
        runs on the changed RTL, and ``burst_offset`` fails as listed.
+
+3 Release 1.3
+=============
+
+Release 1.3 makes a register write to a TU-12 context exact in all 39 bits,
+as an ECO on the layout of release 1.2 (specification, section 12). Its plan
+was checked with failing cases against the frozen release and its sign-off,
+and the findings are listed in the table below, numbered on from section 2.
+Each fix is part of that plan and is closed by the test or run in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 7 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Status
+     - Covered by
+   * - 25
+     - Collisions run, TU-12 20 of AU-4 37. A V1 stores class NDF enabled,
+       and the bench then writes the entry with bits [30:27] at 0000 and
+       0100 in turn, inside the frame before the V2. With exact writes the
+       V2 sees class invalid or normal and sends no ``EV_TU12_NEW_DATA``
+       record. The run fails on the RTL and both netlists, and the
+       statement of the port interface (section 7) that the record is sent
+       in either order no longer holds.
+     - serious
+     - Section 7 of the port interface is restated. A write between a V1
+       and its V2 decides that V2 from the written fields, and its record
+       can change or not be sent. The bench takes the records of that
+       TU-12 as free from its first write in that window.
+     - planned
+     - The collisions run on the patched copy, before and after the bench
+       patch.
+   * - 26
+     - A change made in ``rtl/`` itself changes the synthesis stamp. A
+       clean make then synthesizes and lays out the block again, the base is
+       no longer release 1.2, and the ECO stage finds the select already in
+       the netlist.
+     - blocker
+     - ``rtl/``, ``tb/``, ``constraints/``, ``flow/`` and ``design.json``
+       stay frozen as at df409a6. The RTL and bench changes are patches in
+       ``eco/``, applied to a copy.
+     - planned
+     - The sign-off lock on those files. A ``make final`` from a clean clone
+       that matches run ``release_1_2`` in cells, wire length and slack.
+   * - 27
+     - With the configuration of release 1.2, the reference netlist
+       (``files.synth``) is that of release 1.2 and the stage judged is
+       ``final``. Equivalence fails at ``register_word[30:27]``, the
+       gate-level runs test the old netlist, and DRC, LVS, power, views and
+       GDS judge or ship the layout of release 1.2.
+     - blocker
+     - An ECO configuration of its own, with the patched copy as the
+       design, a synthesis of the patched RTL as ``files.synth``, the ECO
+       stage as the layout, a frozen-layout table from the final database
+       of release 1.2 and goals of its own. ``make signoff`` passes the ECO
+       stage to the views, the GDS and the project's own checks.
+     - planned
+     - The report of the release run, which must name the ECO stage's
+       netlist and DEF. The frozen-layout check.
+   * - 28
+     - The unit proofs against release 1.0 read the current
+       ``tu12_interpreter``, which differs at ``register_word[30:27]``
+       after the change, so the ``release_units`` step of ``make signoff``
+       fails.
+     - serious
+     - Those proofs stay on the frozen RTL. One more proof compares the
+       patched unit with the frozen one and lists the compare points that
+       differ.
+     - planned
+     - ``make equiv-release-units``. The new unit proof (``make
+       equiv-eco-unit``), whose differing points must be
+       ``register_word[30:27]`` alone.
+   * - 29
+     - A wrong ECO that wires ``register_word[30:27]`` straight to the port
+       data passes every planned check, because the bench's half-1 writes
+       carry zeros in port bits [30:27]. A half-1 write during a restore
+       would then clear the V1 fields.
+     - serious
+     - A new check writes half 1 alone on both banks, with port bits
+       [30:27] not zero and different from the entry, after which half 0
+       must read back unchanged.
+     - planned
+     - The new check on the RTL and both netlists.

@@ -26,6 +26,12 @@ Release 1.2 changes no port, pin, budget or outline either. It widens the
 AU-4 row enables (specification, section 8.2), holds the port buffers in
 timing repair and adds the typical-corner views (section 11).
 
+Release 1.3 makes a register write to a TU-12 context exact in all 39 bits
+(section 12). It is made as an ECO on the routed layout of release 1.2
+(specification, section 12), so the outline, pins, macros, power grid, clock
+trees, scan chains and port budgets stay as they are. The figures below are
+those of release 1.2 until the release run of release 1.3 gives its own.
+
 Every figure below names the run or build that measured it.
 ``release_1_2`` is ``make signoff`` in one call from a clean clone of
 release 1.2 (commit df409a6). "Release build" names the database of that
@@ -583,8 +589,9 @@ below are open, and those that a check fails are also listed in
        ``bench_tb``; 160 s before the clock gates, run ``release_1_0``)
      - ``release_1_2``, ``bench_speed``, ``sim_profile_gates``
    * - TU-12 context write
-     - keeps the received V1 bits [30:27] of the entry
-     - doc/interface.rst, section 6.4
+     - keeps the received V1 bits [30:27] of the entry in release 1.2.
+       Release 1.3 writes all 39 bits (section 12)
+     - port interface, section 6.4
    * - V5 RDI
      - not reported
      - README
@@ -673,9 +680,56 @@ model may be tighter than the block itself. The models were read back in the
 static timer only on the detailed routing stage of run ``final_flow``, where
 the clock-to-output of ``event_valid`` was 502.8 ps slow and 292.1 ps fast.
 
+Release 1.3 writes the same files from its ECO stage, ``context_write``
+(specification, section 12), with ``make views VIEW_STAGE=context_write``
+and ``make gds GDS_STAGE=context_write``. Every view keeps its file name in
+``build/views/``. The GDS is ``build/layout/context_write.gds`` in place of
+``build/layout/final.gds``.
+
 The views folder also holds ``func_slow.sdc``, ``func_typical.sdc`` and
 ``func_fast.sdc``. They are copies of ``constraints/func.sdc`` without its
 driving cell, read only while the models are written, and are not views.
 
 The layouts of the SRAM macros are not among the views, because the kit does
 not provide them.
+
+12 Register software in release 1.3
+===================================
+
+Release 1.3 changes only what software sees of a TU-12 context write. A
+word written while the pipeline leaves the TU-12 alone (its lane disabled,
+or its AU-4 suspending TU-12 interpretation) reads back exactly in all 39
+bits. A saved word written back therefore restores the entry whole, the V1
+fields in bits [30:27] included. Release 1.2 kept the entry's bits [30:27]
+and ignored the written ones, so a read-back could differ there (port
+interface, section 6.4).
+
+The changes are given below, against release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Release 1.2
+     - Release 1.3
+   * - half-0 write, pipeline leaves the TU-12 alone
+     - bits [30:27] keep the entry's value
+     - every bit of [31:0] is written
+   * - half-1 write
+     - bits [31:0] stay as read
+     - bits [31:0] stay as read
+   * - write that comes after the pipeline's update of the entry
+     - replaces the update apart from bits [30:27]
+     - its half replaces the update, so a half-0 write replaces it whole
+   * - half-0 write between a V1 and its V2
+     - the V2 is decided from the received V1, and its record is sent in
+       either order
+     - the V2 is decided from the written V1 fields, so its record can
+       change or not be sent
+
+The outcome with traffic is the row of the port interface (section 7) for a
+register write to a TU-12 context while a V1 or V2 byte of the TU-12 is
+processed. A write at any other time meets no V2 with its V1 fields, because
+the next V1 replaces them first. No port, register address, field or timing
+changes.
