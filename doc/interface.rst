@@ -473,9 +473,20 @@ reads the same reset word after a core reset, which encodes state LOP, pointer
 
 A TU-12 context write sets the addressed half from ``reg_wdata`` and leaves
 the other half as it stood just before the write. Bits [30:27] hold the V1
-byte last received (two bits that classify its NDF, and pointer bits 9 and 8),
-from which the next V2 is decided. A half-0 write sets them with the rest of
-bits [31:0], and a half-1 write leaves them unchanged.
+byte last received, from which the next V2 is decided. A half-0 write sets
+them with the rest of bits [31:0], and a half-1 write leaves them unchanged.
+Unlike the rest of the word, these four bits have a fixed meaning, given in
+the table below, so that software and a testbench can write a V1 of their
+choice.
+
+=======  ==========  =========================================================
+Bits     Field       Value
+=======  ==========  =========================================================
+30:29    V1 class    0: NDF invalid, 1: NDF normal (at least three of the four
+                     NDF bits, the first four of the byte, match 0110), 2: NDF enabled (at least three
+                     match 1001), 3: the byte was all ones
+28:27    V1 value    pointer bits 9 and 8, the last two bits of the V1 byte
+=======  ==========  =========================================================
 
 A write to any state (``AU4_STATE``, ``AU4_CONTEXT``, a TU-12 context or a
 BIP-2 accumulator) is exact when the pipeline does not touch that state, and
