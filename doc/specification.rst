@@ -1482,11 +1482,21 @@ hand-off views                     written from ``context_write`` under the
 sign-off configuration             ``signoff/ptr_analyzer_eco.toml``
 =================================  ==============================================
 
-The base layout must match run ``release_1_2`` in cells, wire length and
-slack before the ECO stage is run on it. The stage is a script on that
-database. It places the few new cells of the select in filler space and
-routes only the nets that change, and every other cell and wire stays where
-release 1.2 put it.
+The base layout must be that of run ``release_1_2``. A clean build of the
+frozen sources gives the same synthesized netlist and final DEF byte for
+byte, and ``make base-check`` holds both to hashes of the files of that run.
+
+The ECO stage (``make eco-layout``, ``eco/context_write.tcl``) is a script on
+the base database. For each bit of ``register_word[30:27]`` it puts one
+AND-OR cell (AO22x1, RVT) in front of the flop, which selects the word just
+read while ``rbus_addr[0]`` is high and the port data while it is low. The
+inputs are taken from the nets of the port registers that already run in
+that area, in both polarities, so no inverter is added. The new cells are
+placed in filler space beside their flops with every other cell locked, the
+fillers that they cover are removed, and only the 14 nets whose connections
+change are routed again. The release 1.2 layout holds no spare cell, so the
+change adds cells in all layers. A metal-only form would have needed four
+spare two-way selects within a few microns of the flops.
 
 12.3 Sign-off
 -------------
@@ -1500,9 +1510,12 @@ project's own checks. The configuration of release 1.2 cannot serve, because
 its netlist differs from the patched RTL at ``register_word[30:27]`` and its
 other checks would judge the layout of release 1.2 (design review, row 27).
 
-A frozen-layout check compares the ECO stage with a table taken from the
-final database of release 1.2. Outline, macros, pins, power grid, clock
-trees, flip-flops and scan chains must be unchanged.
+A frozen-layout check compares the ECO stage with the final DEF of release
+1.2. No cell of release 1.2 may move or go (fillers are not judged), and the
+clock trees, ports, pins, pin order and outline must be unchanged. Goals of
+the configuration bound the change at four cells added, none removed, moved
+or resized, and at most 16 nets rerouted (the 14 that change and up to two
+neighbours that the router may rewire).
 
 The unit proofs against release 1.0 (section 8.2) stay on the frozen RTL.
 One more proof compares the patched TU-12 interpreter with the frozen one
@@ -1517,7 +1530,9 @@ suspends TU-12 interpretation. A half-1 write alone, on both banks, with port
 bits [30:27] not zero and different from the entry, must leave half 0
 unchanged. The last check fails an ECO that wires ``register_word[30:27]``
 straight to the port data, which the other checks of the plan would pass
-(design review, row 29). The bench runs on the RTL of the patched copy and on both
-netlists.
+(design review, row 29). In traffic, one TU-12 of each bank is written between
+its V1 and its V2, and its V2 must give the record, or no record, that the
+model predicts from the written fields. The bench runs on the RTL of the
+patched copy and on both netlists.
 
 The figures of release 1.3 are given with its release run.
