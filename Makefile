@@ -234,6 +234,49 @@ route_pictures: | $(LAYOUT)/$(ROUTE_STAGE).odb
 	test -s $(PICTURES)/$(ROUTE_STAGE).png
 
 # ============================================================================
+# Hand-off views in the static timer
+# ============================================================================
+
+# Each corner of a views folder is read back in OpenSTA, in one session the
+# netlist with that corner's SPEF and the func SDC, and in a second the
+# corner's Liberty model inside a wrapper with the same ports. The netlist's
+# worst setup and hold slack must match the layout tool's own figures in
+# timing_CORNER.log, and the model's port-path slack that of the netlist. A
+# missing or unparsed figure, an unreadable view, or an error or warning of
+# a session fails the check as well. The folder is read as it stands and
+# nothing is built.
+#
+# VIEWS_TOLERANCE_PS is 5 ps, about twice the largest difference on the
+# views of release 1.2 (2.4 ps, slow hold). That difference comes from the
+# layout session, which picks the reference pin of its port budgets at one
+# corner, while the handed-off SDC names the pin picked over both closing
+# corners.
+.PHONY: views-check
+
+VIEWS_DIR          ?= $(VIEWS)
+VIEWS_CHECK        ?= $(BUILD)/views_check
+VIEWS_CORNERS      ?= slow typical fast
+VIEWS_TOLERANCE_PS ?= 5
+VIEWS_THREADS      ?= 1
+
+# views_timing CORNER PART: one timer session, its figures in its log
+views_timing = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(1) VIEWS_PART=$(2) VIEWS_OUTPUT=$(VIEWS_CHECK)/$(1) \
+  sta -no_splash -exit -threads $(VIEWS_THREADS) scripts/views_timing.tcl > $(VIEWS_CHECK)/$(1)_$(2).log 2>&1
+
+# The corners run side by side, and the comparison runs whatever they ended
+# with.
+views-check:
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	-$(MAKE) --no-print-directory -j $(words $(VIEWS_CORNERS)) $(addprefix views-corner-,$(VIEWS_CORNERS))
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --sessions $(VIEWS_CHECK) --corners $(VIEWS_CORNERS) \
+	  --tolerance $(VIEWS_TOLERANCE_PS) --report $(VIEWS_CHECK)/views_check.rpt
+
+views-corner-%:
+	$(call views_timing,$*,netlist)
+	$(call views_timing,$*,model)
+
+# ============================================================================
 # Checks
 # ============================================================================
 
