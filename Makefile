@@ -250,14 +250,21 @@ route_pictures: | $(LAYOUT)/$(ROUTE_STAGE).odb
 # views of release 1.2 (2.4 ps, slow hold). That difference comes from the
 # layout session, which picks the reference pin of its port budgets at one
 # corner, while the handed-off SDC names the pin picked over both closing
-# corners.
-.PHONY: views-check
+# corners. views-check-broken passes only when the check fails over
+# tolerance on the slow netlist setup figure of a copy of the folder whose
+# slow SPEF has the capacitances of net VIEWS_BROKEN_NET scaled up. That
+# input port starts the worst setup path of release 1.2 at the slow corner,
+# and it is driven ideally, so only a large factor moves its slack.
+.PHONY: views-check views-check-broken
 
 VIEWS_DIR          ?= $(VIEWS)
 VIEWS_CHECK        ?= $(BUILD)/views_check
 VIEWS_CORNERS      ?= slow typical fast
 VIEWS_TOLERANCE_PS ?= 5
 VIEWS_THREADS      ?= 1
+VIEWS_BROKEN       := $(BUILD)/views_check_broken
+VIEWS_BROKEN_NET   ?= event_ready
+VIEWS_BROKEN_SCALE ?= 1000
 
 # views_timing CORNER PART: one timer session, its figures in its log
 views_timing = VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$(1) VIEWS_PART=$(2) VIEWS_OUTPUT=$(VIEWS_CHECK)/$(1) \
@@ -275,6 +282,24 @@ views-check:
 views-corner-%:
 	$(call views_timing,$*,netlist)
 	$(call views_timing,$*,model)
+
+views-check-broken:
+	rm -rf $(VIEWS_BROKEN)
+	mkdir -p $(VIEWS_BROKEN)/views
+	ln -s $(abspath $(wildcard $(VIEWS_DIR)/*)) $(VIEWS_BROKEN)/views/
+	rm $(VIEWS_BROKEN)/views/$(TOP)_slow.spef
+	awk -v net='$(VIEWS_BROKEN_NET)' -v scale=$(VIEWS_BROKEN_SCALE) ' \
+	  $$1 == "*NAME_MAP" { in_map = 1 } \
+	  in_map && $$2 == net { id = $$1 } \
+	  $$1 == "*D_NET" { in_map = 0; inside = ($$2 == net || $$2 == id); if (inside) { $$3 *= scale; found++ } } \
+	  inside && /^\*(CAP|RES|CONN|END)/ { section = $$1 } \
+	  inside && section == "*CAP" && $$1 ~ /^[0-9]+$$/ { $$NF *= scale } \
+	  { print } \
+	  END { exit found != 1 }' $(VIEWS_DIR)/$(TOP)_slow.spef > $(VIEWS_BROKEN)/views/$(TOP)_slow.spef
+	! $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_BROKEN)/views VIEWS_CHECK=$(VIEWS_BROKEN)/check \
+	  VIEWS_CORNERS=slow
+	grep -q -E "^slow +netlist setup .*FAIL \(over tolerance\)$$" $(VIEWS_BROKEN)/check/views_check.rpt
+	! grep -q -E "FAIL \(missing\)|^FAIL " $(VIEWS_BROKEN)/check/views_check.rpt
 
 # ============================================================================
 # Checks
