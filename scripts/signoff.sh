@@ -104,6 +104,8 @@ if [ "$release" != 1.2 ]; then
   step eco_unit    make --no-print-directory equiv-eco-unit
   step eco_unit_bad make --no-print-directory equiv-eco-unit-broken
 fi
+step views_check   make --no-print-directory views-check
+step views_bad     make --no-print-directory views-check-broken
 step shift_power   make --no-print-directory shift_power
 
 echo "$open open, as listed in signoff/pending"

@@ -18,6 +18,16 @@ release 1.0. Release 1.2 proves each gated unit equal to release 1.0,
 measures the bench's coverage and mutants over the runs that pass, and adds
 typical-corner views. The figures below are those of run `release_1_2`.
 
+Release 1.3 makes a register write to a TU-12 context exact in all 39 bits
+(port interface, sections 6.4 and 7). It is built as an ECO on the frozen
+layout of release 1.2: `rtl/`, `tb/`, `constraints/`, `flow/` and
+`design.json` stay as in df409a6, the RTL and bench changes are patches in
+`eco/` that make applies to a copy, and a scripted stage adds four cells to
+the released database (specification, section 12). From this commit on,
+`make signoff` builds and signs off release 1.3 with its own configuration,
+`signoff/ptr_analyzer_eco.toml`. Its release run has not been made yet, so
+release 1.2 stays current.
+
 ![Routed layout of run release_1_2: deskew buffers south, TU-12 banks east, demap buffer south-east](runs/release_1_2_layout.png)
 
 ## Releases
@@ -32,6 +42,7 @@ the listed known-limit run open, or `SIGNOFF PASS`.
 | not released | 0ff16f4 | `release_1_1` | SIGNOFF FAIL on rtl; the rest as in 1.0 | 474 clock gates; the rtl check could not read nine arrays written on separate gated clocks |
 | 1.1 | 4aaf967 | `release_1_1_run2` | SIGNOFF OPEN, only the listed `burst_offset` run open | 474 clock gates, the nine arrays declared as packed vectors (ddb20f5); power 66.7 mW against 90.1 mW |
 | 1.2 | df409a6 | `release_1_2` | SIGNOFF OPEN, only the listed `burst_offset` run open | AU-4 row enables that close the unit proofs against release 1.0; new bench checks, with coverage and mutants over the passing runs (`coverage_passing_1_2`); port buffers held in repair; typical-corner views; gate-level time-outs five times the default; power 66.6 mW |
+| 1.3 | not released | no release run yet | | functional ECO of 1.2: TU-12 context writes exact in all 39 bits; four AO22 cells in filler space of the release 1.2 layout, 14 nets rerouted (run `eco_context_write`); its own sign-off configuration with a frozen-layout check |
 
 ## Targets
 
@@ -130,8 +141,9 @@ their figures, in `signoff/pending`.
   cells, while the sign-off command reads it as the planned count and allows
   1.5 times it. The design's 72,426 cells (run `release_1_2`) meet
   either reading.
-- A register write to a TU-12 context keeps the received V1 bits [30:27] of
-  the entry, and V5 RDI is not reported.
+- In release 1.2 a register write to a TU-12 context keeps the received V1
+  bits [30:27] of the entry. Release 1.3 writes all 39 bits, and is not
+  released yet. V5 RDI is not reported.
 - SRAM timing rests on typical-only views and is an estimate, in the sign-off
   timing and in the hand-off Liberty models. SRAM power rests on the stated
   2 and 3 mW per macro.
@@ -156,6 +168,7 @@ timed only inside the layout flow (specification, section 2.2, record
 | `doc/integration.rst` | the block as chip integration sees it: outline, pins, grid, clocks, budgets, resets, scan, power, views |
 | `runs/runs.rst` | the table of implementation runs, with a record of each run that decided something |
 | `tools/README.rst` | the tools of the flow, their versions and the tool that runs each step |
+| `eco/` | release 1.3: the RTL and bench patches, the ECO stage and its picture, the hashes of the release 1.2 base |
 
 ## Building
 
@@ -183,10 +196,21 @@ sign-off command `signoff`, which judges every result. The build folder
 | `make equiv-release-units` | the same proof unit by unit for the seven gated units, after a check that the top and the other files are as in release 1.0 but for `scan_en` |
 | `make shift_power` | a vectorless estimate of shift mode power on the final stage |
 | `make coverage-passing` | the sign-off command's coverage and mutants checks over the bench runs that pass, from a copy of the sign-off configuration without the known-limit run; lower bounds, outside CI (record `coverage_passing`) |
+| `make base-check` | the synthesized netlist and final DEF of this build held to those of run `release_1_2` (release 1.3's base) |
+| `make eco-sources eco-synth` | the copy of `rtl/` and `tb/` with the patches of `eco/` applied, and its synthesis, the reference of release 1.3's equivalence checks |
+| `make eco-layout eco-picture` | the ECO stage `context_write` on the final database, and a picture of the changed area (record `eco_context_write`) |
+| `make equiv-eco-unit` | the patched TU-12 interpreter against the frozen one; passes only when the compare points that differ are `register_word[30:27]` alone |
+| `make views-check` | the hand-off views read back in the static timer, corner by corner, against the layout tool's slack |
 | `make ci` | the landing checks (the test command, run by `.ci/run`) |
-| `make signoff` | every stage to GDS and the views, the whole sign-off run, and the own checks with their failing cases; it runs outside CI |
+| `make signoff` | every stage to GDS and the views, the whole sign-off run, and the own checks with their failing cases; it runs outside CI. It builds release 1.3 (the frozen base, its check, the ECO and the ECO configuration); `make signoff RELEASE=1.2` builds and signs off the frozen design alone |
 
-`make ci` runs the sign-off command's lock, design, bench and coverage checks, the flow
+With `RELEASE=1.3`, the default, the GDS, the views, the clock, Gray bus,
+cell and scan checks take the ECO stage, and the latency, elastic buffer and
+four-state runs take the patched copy of the sources.
+
+`make ci` applies the patches of `eco/` (and shows a damaged patch refused),
+runs the sign-off command's lock, design, bench and coverage checks on the
+release 1.3 configuration, the flow
 through placement with its own checks (unconstrained endpoints, constraints
 that match nothing, macro legality, supplies), the equivalence check, the
 early sign-off on the placed DEF, and the floorplan and scan check with its
