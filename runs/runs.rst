@@ -78,6 +78,7 @@ Run                  Stage reached core_clk  core_clk  Bounded   Hold WNS       
 ``release_1_1``      final (ECO)   +54.1     0.0       met       +33.4 / +12.8   0        0     14,867    1.8 %
 ``release_1_1_run2`` final (ECO)   +110.9    0.0       met       +36.8 / +12.8   0        0     14,972    2.5 %
 ``release_1_2``      final (ECO)   +115.7    0.0       met       +37.2 / +12.5   0        0     14,870    2.0 %
+``eco_context_wr…``  context_write +109.7    0.0       +27.9     +38.1 / +13.0   n/a      0     14,871    2.0 %
 ==================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 ``cts_buffer_vt`` gives the SLVT tree of the committed flow; the LVT tree built
@@ -128,6 +129,13 @@ hold and a patience of five for the gate-level runs: SIGNOFF OPEN, 24 checks
 passed, only the listed bench run at the known limit open, with the sign-off
 command's slack figures, and the own checks 20 passed and 0 failed. It is
 release 1.2 (record ``release_1_2``).
+
+``eco_context_wr…`` stands for ``eco_context_write``: the release 1.3 ECO
+stage on the final database of release 1.2, rebuilt byte for byte from the
+frozen sources, with the flow's own figures (flow mode, scan_en timed, as in
+the final stage of that build, whose figures it keeps to the tenth of a
+picosecond). Four AO22 cells were added and 14 nets rerouted, with no global
+route of the whole block (record ``eco_context_write``).
 
 ``scan_en_case`` is ``ir_macro_grid`` judged with mode func holding scan_en
 at 0; its setup figure is the sign-off command's worst at SS, and the
@@ -187,4 +195,13 @@ Run                        Bench         Result
                                          dispatches the triggers of the 474 gated clocks,
                                          and gated flops written as enables save 58%. No
                                          gate model or build option saves time
+``bench_eco_on_1_2``       cbcce7d on    the release 1.3 bench patch on the frozen RTL:
+                           df409a6 RTL   resets fails (12 errors) and collisions fails (8),
+                                         each on a ``context write`` check, as they should;
+                                         ``burst_offset`` fails as listed (record
+                                         ``bench_eco``)
+``bench_eco``              cbcce7d       the patched copy: six runs pass, ``burst_offset``
+                                         fails as listed with release 1.2's 21 error lines,
+                                         584 s of simulation at four jobs (record
+                                         ``bench_eco``)
 ========================== ============= ====================================================
