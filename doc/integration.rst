@@ -681,10 +681,29 @@ static timer only on the detailed routing stage of run ``final_flow``, where
 the clock-to-output of ``event_valid`` was 502.8 ps slow and 292.1 ps fast.
 
 Release 1.3 writes the same files from its ECO stage, ``context_write``
-(specification, section 12), with ``make views VIEW_STAGE=context_write``
-and ``make gds GDS_STAGE=context_write``. Every view keeps its file name in
-``build/views/``. The GDS is ``build/layout/context_write.gds`` in place of
-``build/layout/final.gds``.
+(specification, section 12). ``make views`` and ``make gds`` take that stage
+by default, and take ``final`` with ``RELEASE=1.2``. Every view keeps its
+file name in ``build/views/``. The GDS is ``build/layout/context_write.gds``
+in place of ``build/layout/final.gds``.
+
+``make views-check`` reads the views back in the static timer, one corner at
+a time. It times the netlist with each corner's SPEF under the func SDC and
+compares the worst setup and hold slack with the layout tool's own figures,
+then times the Liberty model in a wrapper with the same ports and compares
+its port paths with the netlist's. Differences above 5 ps fail. On the
+views of the release 1.2 build every difference was within 2.4 ps (slow
+hold), which comes from the reference pin of the port budgets, chosen at one
+corner in the layout tool and over both closing corners in the SDC.
+
+The models do not hold the 1,000 ps bound on the reset inputs
+(``set_max_delay -ignore_clock_latency`` in the SDC), because their setup
+arcs subtract the internal clock latency. Port by port at the slow corner,
+the model's reset slack was optimistic against the netlist's by 189.2 ps on
+``core_rst_n``, 77.4 ps on ``mgmt_rst_n`` and 42 to 53 ps on
+``rx_rst0_n`` to ``rx_rst3_n`` (views of the release 1.2 build). The other
+588 port and check pairs agreed within 0.7 ps. A top level must bound the
+reset inputs itself. The models have no arcs for ``scan_en`` and no shift
+mode.
 
 The views folder also holds ``func_slow.sdc``, ``func_typical.sdc`` and
 ``func_fast.sdc``. They are copies of ``constraints/func.sdc`` without its
