@@ -920,7 +920,8 @@ sim_profile: $(PROFILE_RELEASE)/simulation $(PROFILE)/gated/simulation $(PROFILE
 # judges both over the other runs, from a copy of the sign-off configuration
 # that leaves PASSING_LEAVE_OUT out of the bench. Leaving a run out can only
 # lower both figures, so they are lower bounds of the whole bench's. It runs
-# outside CI. PASSING_LEAVE_OUT=test=none shows the copy failing.
+# outside CI. PASSING_LEAVE_OUT=test=none shows the copy failing. Release
+# 1.3 takes the ECO configuration and the patched copy.
 .PHONY: coverage-passing
 
 PASSING           := $(BUILD)/coverage_passing
@@ -928,11 +929,13 @@ PASSING_LEAVE_OUT ?= test=burst_offset
 PASSING_JOBS      ?= 8
 PASSING_ARGS      ?=
 
-coverage-passing:
+PASSING_CONFIG    := $(if $(SIM_SOURCE),ptr_analyzer_eco,ptr_analyzer)
+
+coverage-passing: $(SIM_SOURCE)
 	rm -rf $(PASSING)/config
-	python3 scripts/passing_config.py signoff/ptr_analyzer.toml --leave-out $(PASSING_LEAVE_OUT) \
-	  --name ptr_analyzer_passing --out $(PASSING)/config
-	signoff run $(PASSING)/config/ptr_analyzer_passing.toml --only coverage,mutants \
+	python3 scripts/passing_config.py signoff/$(PASSING_CONFIG).toml --leave-out $(PASSING_LEAVE_OUT) \
+	  --name $(PASSING_CONFIG)_passing --out $(PASSING)/config
+	signoff run $(PASSING)/config/$(PASSING_CONFIG)_passing.toml --only coverage,mutants \
 	  -j $(PASSING_JOBS) --out $(PASSING)/signoff $(PASSING_ARGS)
 
 # ============================================================================
