@@ -382,9 +382,10 @@ column.
        and its V2 decides that V2 from the written fields, and its record
        can change or not be sent. The bench takes the records of that
        TU-12 as free from its first write in that window.
-     - planned
+     - fixed
      - The collisions run on the patched copy, before and after the bench
-       patch.
+       patch (runs ``bench_eco`` and ``bench_eco_on_1_2``, and both
+       netlists in run ``trial_1_3``).
    * - 26
      - A change made in ``rtl/`` itself changes the synthesis stamp. A
        clean make then synthesizes and lays out the block again, the base is
@@ -394,9 +395,11 @@ column.
      - ``rtl/``, ``tb/``, ``constraints/``, ``flow/`` and ``design.json``
        stay frozen as at df409a6. The RTL and bench changes are patches in
        ``eco/``, applied to a copy.
-     - planned
+     - fixed
      - The sign-off lock on those files. A ``make final`` from a clean clone
-       that matches run ``release_1_2`` in cells, wire length and slack.
+       that matches run ``release_1_2`` in cells, wire length and slack
+       (``make base-check``: byte for byte, runs ``eco_context_write`` and
+       ``trial_1_3``).
    * - 27
      - With the configuration of release 1.2, the reference netlist
        (``files.synth``) is that of release 1.2 and the stage judged is
@@ -409,9 +412,9 @@ column.
        stage as the layout, a frozen-layout table from the final database
        of release 1.2 and goals of its own. ``make signoff`` passes the ECO
        stage to the views, the GDS and the project's own checks.
-     - planned
+     - fixed
      - The report of the release run, which must name the ECO stage's
-       netlist and DEF. The frozen-layout check.
+       netlist and DEF. The frozen-layout check (both in run ``trial_1_3``).
    * - 28
      - The unit proofs against release 1.0 read the current
        ``tu12_interpreter``, which differs at ``register_word[30:27]``
@@ -421,10 +424,10 @@ column.
      - Those proofs stay on the frozen RTL. One more proof compares the
        patched unit with the frozen one and lists the compare points that
        differ.
-     - planned
+     - fixed
      - ``make equiv-release-units``. The new unit proof (``make
        equiv-eco-unit``), whose differing points must be
-       ``register_word[30:27]`` alone.
+       ``register_word[30:27]`` alone (run ``equiv_eco_unit``).
    * - 29
      - A wrong ECO that wires ``register_word[30:27]`` straight to the port
        data passes every planned check, because the bench's half-1 writes
@@ -434,5 +437,6 @@ column.
      - A new check writes half 1 alone on both banks, with port bits
        [30:27] not zero and different from the entry, after which half 0
        must read back unchanged.
-     - planned
-     - The new check on the RTL and both netlists.
+     - fixed
+     - The new check on the RTL and both netlists (runs ``bench_eco`` and
+       ``trial_1_3``).
