@@ -105,7 +105,28 @@ latency       1,253.0 us  1,253.0 us  53.1 s             61.6 s
 total                                 629 s              584 s
 ============= =========== =========== ================== ==============
 
-4. Not covered
+4. Gate-level runs
+==================
+
+The new checks were also run on the netlists of both releases by the
+sign-off command's gate-level check, from three random starts and from all
+ones. On release 1.2 a one-off configuration in the build folder (not kept)
+took the frozen configuration with the bench patch and the resets run alone
+(run ``gatesim_bench_on_1_2``, 2,026 s on eight jobs):
+
+.. code-block:: text
+
+   fail synth/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL (12 errors), after:
+        ERROR 6813.9 ns: context write, lane disabled, half 0 write: 0x204a reads 0x6f_82654222, expected 0x6f_a2654222
+   fail final/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL (12 errors), after:
+        ERROR 6813.9 ns: context write, lane disabled, half 0 write: 0x204a reads 0x6f_82654222, expected 0x6f_a2654222
+
+On release 1.3, in run ``trial_1_3``, the resets and collisions runs passed
+on the synthesized netlist of the patched RTL and on the ECO stage's netlist
+from all four starts, each with the five ``context write`` verdicts of
+section 3. The collisions run on the final netlist took 3,334 to 3,485 s.
+
+5. Not covered
 ==============
 
 * The lane-disabled case runs before any lane carries traffic, so its
@@ -118,5 +139,5 @@ total                                 629 s              584 s
   no V1 in lane 1 frame N" rather than passing.
 * No run writes ``AU4_STATE`` to NORMAL in traffic, so the lone V2 after
   such a write is tested only through the write to AIS.
-* These runs are on the RTL. The gate-level runs of the new checks come with
-  ``make signoff``, and no coverage or mutant run was made.
+* The collisions run's checks were not run on the release 1.2 netlists, only
+  the resets run's. No coverage or mutant run was made on the patched copy.

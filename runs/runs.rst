@@ -79,6 +79,7 @@ Run                  Stage reached core_clk  core_clk  Bounded   Hold WNS       
 ``release_1_1_run2`` final (ECO)   +110.9    0.0       met       +36.8 / +12.8   0        0     14,972    2.5 %
 ``release_1_2``      final (ECO)   +115.7    0.0       met       +37.2 / +12.5   0        0     14,870    2.0 %
 ``eco_context_wr…``  context_write +109.7    0.0       +27.9     +38.1 / +13.0   n/a      0     14,871    2.0 %
+``trial_1_3``        context_write +115.7    0.0       met       +37.2 / +12.7   n/a      0     14,871    2.0 %
 ==================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 ``cts_buffer_vt`` gives the SLVT tree of the committed flow; the LVT tree built
@@ -136,6 +137,12 @@ frozen sources, with the flow's own figures (flow mode, scan_en timed, as in
 the final stage of that build, whose figures it keeps to the tenth of a
 picosecond). Four AO22 cells were added and 14 nets rerouted, with no global
 route of the whole block (record ``eco_context_write``).
+
+``trial_1_3`` is ``make signoff`` of release 1.3 on a clean clone of
+dac55b1, without ``--record``: SIGNOFF FAIL on the record check alone, which
+needs a recorded run, with the frozen check and the goals of the ECO passed,
+the listed bench run at the known limit open, and the sign-off command's
+slack figures (record ``trial_1_3``).
 
 ``scan_en_case`` is ``ir_macro_grid`` judged with mode func holding scan_en
 at 0; its setup figure is the sign-off command's worst at SS, and the
@@ -204,4 +211,14 @@ Run                        Bench         Result
                                          fails as listed with release 1.2's 21 error lines,
                                          584 s of simulation at four jobs (record
                                          ``bench_eco``)
+``gatesim_bench_on_1_2``   cbcce7d on    the resets run with the new checks on both release
+                           df409a6       1.2 netlists: fails from all four starts, 12
+                                         errors, as it should (record ``bench_eco``)
+``equiv_eco_unit``         7857f94 (RTL) the patched TU-12 interpreter against the frozen
+                                         one: exactly ``register_word[30:27]`` differ, the
+                                         failing case rejected on ``register_word[31]``
+                                         (record ``equiv_eco_unit``)
+``views_check_1_3``        ECO stage     the views read back in the static timer, within
+                                         2.4 ps of the layout tool at every corner (record
+                                         ``views_check``)
 ========================== ============= ====================================================
