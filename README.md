@@ -26,7 +26,11 @@ layout of release 1.2: `rtl/`, `tb/`, `constraints/`, `flow/` and
 the released database (specification, section 12). From this commit on,
 `make signoff` builds and signs off release 1.3 with its own configuration,
 `signoff/ptr_analyzer_eco.toml`. Its release run has not been made yet, so
-release 1.2 stays current.
+release 1.2 stays current. A whole `make signoff` of release 1.3 without
+`--record` (run `trial_1_3`, clean clone of dac55b1) failed only the record
+check, which needs a recorded run, with the frozen-layout check and the
+ECO's goals passed and the figures of release 1.2 held: setup +115.7 ps,
+hold +12.7 ps, 66.6 mW.
 
 ![Routed layout of run release_1_2: deskew buffers south, TU-12 banks east, demap buffer south-east](runs/release_1_2_layout.png)
 
@@ -42,7 +46,7 @@ the listed known-limit run open, or `SIGNOFF PASS`.
 | not released | 0ff16f4 | `release_1_1` | SIGNOFF FAIL on rtl; the rest as in 1.0 | 474 clock gates; the rtl check could not read nine arrays written on separate gated clocks |
 | 1.1 | 4aaf967 | `release_1_1_run2` | SIGNOFF OPEN, only the listed `burst_offset` run open | 474 clock gates, the nine arrays declared as packed vectors (ddb20f5); power 66.7 mW against 90.1 mW |
 | 1.2 | df409a6 | `release_1_2` | SIGNOFF OPEN, only the listed `burst_offset` run open | AU-4 row enables that close the unit proofs against release 1.0; new bench checks, with coverage and mutants over the passing runs (`coverage_passing_1_2`); port buffers held in repair; typical-corner views; gate-level time-outs five times the default; power 66.6 mW |
-| 1.3 | not released | no release run yet | | functional ECO of 1.2: TU-12 context writes exact in all 39 bits; four AO22 cells in filler space of the release 1.2 layout, 14 nets rerouted (run `eco_context_write`); its own sign-off configuration with a frozen-layout check |
+| 1.3 | not released | no release run yet (trial `trial_1_3`: SIGNOFF FAIL on the record check alone) | | functional ECO of 1.2: TU-12 context writes exact in all 39 bits; four AO22 cells in filler space of the release 1.2 layout, 14 nets rerouted (run `eco_context_write`); its own sign-off configuration with a frozen-layout check |
 
 ## Targets
 
