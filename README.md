@@ -91,7 +91,12 @@ The whole call of run `release_1_2` took 2 h 58 min on this machine, with
 it. Run `coverage_passing_1_2` took 102 min 45 s on twelve jobs. The
 commits after df409a6 change only records and documents. CI (`.ci/run` with
 an empty HOME) at 0f3281b took 23 min 4 s and ended `13 passed, 0 failed`,
-with the bench and coverage open as listed.
+with the bench and coverage open as listed. With release 1.3 it applies the
+patches of `eco/` and runs the bench on the ECO configuration: at 4eec73d
+it took 26 min 23 s and ended `15 passed, 0 failed`, the bench and coverage
+open as listed (the commits after it change only records and documents). A
+first run beside the trial run, at a load of 20 to 25 on 15 cores, took
+48 min and failed its equivalence step, whose proof ran out of its 600 s.
 
 Release 1.1 had setup +110.9 ps, hold +12.8 ps, 258.7 ps of core_clk
 insertion with 40.6 ps of skew, and 66.7 mW (run `release_1_1_run2`).
