@@ -28,26 +28,14 @@ PICTURES := $(BUILD)/pictures
 EQUIV    := $(shell mkdir -p $(BUILD)/ && cd $(BUILD)/ && pwd -P)/equiv
 
 # ============================================================================
-# Release
+# Hand-off
 # ============================================================================
 
-# Release 1.3 is the functional ECO on the frozen layout of release 1.2. Its
-# hand-off stage is the ECO stage, and its RTL and bench runs take the
-# patched copy of the sources. RELEASE=1.2 builds, checks and signs off the
-# frozen design alone.
-RELEASE    ?= 1.3
-ECO        := $(BUILD)/eco
-ECO_SOURCE := $(ECO)/source
-
-ifeq ($(RELEASE),1.2)
+# The hand-off stage: the final layout, which the GDS, the views and the own
+# checks take unless a make variable names another stage.
 HANDOFF_STAGE := final
-SIM_SOURCE    :=
-else
-HANDOFF_STAGE := context_write
-SIM_SOURCE    := $(ECO_SOURCE)/applied
-endif
 
-export RELEASE HANDOFF_STAGE
+export HANDOFF_STAGE
 
 export PLATFORM_DIR MACROS THREADS DEMAP_CHANNELS
 
@@ -546,58 +534,6 @@ release-wiring-broken:
 	  --changed $(RELEASE_UNITS) clock_gate
 
 # ============================================================================
-# Release 1.3 against release 1.2, unit by unit
-# ============================================================================
-
-# The patched tu12_interpreter, synthesized alone, against the frozen RTL of
-# the unit, with scan_en held at 0 after the unit's reset. The checker must
-# find a difference, and the target passes only when the points that differ
-# are exactly the next states of ECO_UNIT_POINTS, the V1 fields of
-# register_word that the patch takes from the write data on a half-0 write.
-# Any other verdict, or a missing report or a list cut short, fails.
-# equiv-eco-unit-broken passes only when the same check fails on an extra
-# point, in a copy of the patched RTL that ECO_UNIT_FAULT edits, by default
-# with register_word[31] also taken from the write data on a half-1 write.
-.PHONY: equiv-eco-unit equiv-eco-unit-broken
-
-ECO_UNIT        := tu12_interpreter
-ECO_UNIT_POINTS := register_word[27] register_word[28] register_word[29] register_word[30]
-ECO_UNIT_FAULT  ?= s/^( *register_word <= \{rbus_wdata\[6:0\], )returned_word\[31:0\]/\1rbus_wdata[31], returned_word[30:0]/
-ECO_UNIT_PROOF  := $(EQUIV)/eco_unit
-ECO_UNIT_BROKEN := $(EQUIV)/eco_unit_broken
-
-# eco_unit_proof FOLDER SOURCES: the frozen unit's reference, the unit
-# synthesized from SOURCES, and the proof of that synthesis against the
-# frozen unit, whose exit code is kept for the judgement.
-define eco_unit_proof
-	rm -rf $(1)
-	mkdir -p $(1)/in/synth
-	$(call run_unit_reference,$(1)/in/frozen.v,$(ECO_UNIT),$(RTL)) > $(1)/frozen_reference.log 2>&1
-
-	SYNTH_OUT=$(1)/in/synth SYNTH_TOP=$(ECO_UNIT) SYNTH_PARAMETERS="$(UNIT_PARAMETERS_$(ECO_UNIT))" \
-	  SYNTH_RTL="$(2)" SYNTH_SDC=$(FUNC_SDC) $(call run_synth,$(SYNTH_SCRIPT),$(1)/synth.log)
-
-	$(call run_unit_equiv_kept,eco_unit,$(1),$(ECO_UNIT))
-endef
-
-equiv-eco-unit: THREADS := $(RELEASE_THREADS)
-equiv-eco-unit: eco-sources
-	$(call eco_unit_proof,$(ECO_UNIT_PROOF),$(ECO_RTL))
-	$(call equiv_points,eco_unit,$(ECO_UNIT_PROOF),$(ECO_UNIT_POINTS))
-
-equiv-eco-unit-broken: THREADS := $(RELEASE_THREADS)
-equiv-eco-unit-broken: eco-sources
-	rm -rf $(ECO_UNIT_BROKEN)/rtl
-	mkdir -p $(ECO_UNIT_BROKEN)/rtl
-	cp $(ECO_RTL) $(ECO_UNIT_BROKEN)/rtl/
-	sed -i -E '$(ECO_UNIT_FAULT)' $(ECO_UNIT_BROKEN)/rtl/$(ECO_UNIT).sv
-	! cmp -s $(ECO_SOURCE)/rtl/$(ECO_UNIT).sv $(ECO_UNIT_BROKEN)/rtl/$(ECO_UNIT).sv
-	diff $(ECO_SOURCE)/rtl/$(ECO_UNIT).sv $(ECO_UNIT_BROKEN)/rtl/$(ECO_UNIT).sv || true
-	$(call eco_unit_proof,$(ECO_UNIT_BROKEN)/proof,\
-	  $(patsubst $(ECO_SOURCE)/rtl/%,$(ECO_UNIT_BROKEN)/rtl/%,$(ECO_RTL)))
-	$(call equiv_extra_points,eco_unit,$(ECO_UNIT_BROKEN)/proof,$(ECO_UNIT_POINTS))
-
-# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -633,11 +569,11 @@ $(LAYOUT)/$(GDS_STAGE).gds: $(LAYOUT)/$(GDS_STAGE).odb scripts/gds_merge.py
 # The bench's latency run with a probe on the issue register and the event
 # port; LATENCY_LIMIT below 8 shows the check failing. The latency, four-state
 # and elastic buffer runs take the RTL of SIM_RTL_DIR and the bench of
-# BENCH_DIR, which can name the patched copy of release 1.3.
+# BENCH_DIR, which can name another copy of the sources.
 LATENCY_LIMIT ?= 8
-SIM_RTL_DIR   ?= $(if $(SIM_SOURCE),$(ECO_SOURCE)/rtl,$(RTL_DIR))
+SIM_RTL_DIR   ?= $(RTL_DIR)
 SIM_RTL       := $(patsubst $(RTL_DIR)/%,$(SIM_RTL_DIR)/%,$(RTL))
-BENCH_DIR     ?= $(if $(SIM_SOURCE),$(ECO_SOURCE)/tb,tb)
+BENCH_DIR     ?= tb
 BENCH_FILES   := $(BENCH_DIR)/ptr_model_pkg.sv $(BENCH_DIR)/ptr_analyzer_tb.sv
 MACRO_MODELS  := $(sort $(wildcard $(RTL_DIR)/macro_models/*.sv))
 # The RTL instantiates the kit's clock gate, so runs of the RTL take a model
@@ -646,7 +582,7 @@ MODEL_FILES   := $(MACRO_MODELS) tests/models/clock_gate_cell.sv
 
 $(call stamp,latency/inputs,$(SIM_VERSION),$(SIM_RTL) $(MODEL_FILES) $(BENCH_FILES) tests/latency/latency_probe.sv)
 
-$(BUILD)/latency/simulation: $(BUILD)/latency/inputs.sha $(SIM_SOURCE)
+$(BUILD)/latency/simulation: $(BUILD)/latency/inputs.sha
 	$(call run_compiled,latency_probe,$(BUILD)/latency,$(SIM_RTL) $(MODEL_FILES) $(BENCH_FILES) \
 	  tests/latency/latency_probe.sv) > $(BUILD)/latency/build.log 2>&1
 
@@ -730,7 +666,7 @@ scan-gate-broken:
 # XCHECK_ARGS=+skip_core_reset shows the check failing.
 XCHECK_ARGS ?=
 
-xcheck: $(SIM_SOURCE)
+xcheck:
 	mkdir -p $(BUILD)/xcheck
 	printf '%s\n' $(SIM_RTL) $(MODEL_FILES) tests/xcheck/xcheck_tb.sv > $(BUILD)/xcheck/files.f
 	$(call run_sim,$(BUILD)/xcheck/files.f,1) --top xcheck_tb $(XCHECK_ARGS) \
@@ -787,7 +723,7 @@ ELASTIC_SOURCES   := $(SIM_RTL) $(MODEL_FILES) $(ELASTIC_BENCH) tests/elastic/el
 $(call stamp,elastic/inputs,$(SIM_VERSION),$(ELASTIC_SOURCES))
 
 $(BUILD)/elastic/simulation: THREADS := $(ELASTIC_THREADS)
-$(BUILD)/elastic/simulation: $(BUILD)/elastic/inputs.sha $(SIM_SOURCE)
+$(BUILD)/elastic/simulation: $(BUILD)/elastic/inputs.sha
 	$(call run_compiled,elastic_probe,$(BUILD)/elastic,$(ELASTIC_SOURCES)) \
 	  > $(BUILD)/elastic/build.log 2>&1
 
@@ -920,8 +856,7 @@ sim_profile: $(PROFILE_RELEASE)/simulation $(PROFILE)/gated/simulation $(PROFILE
 # judges both over the other runs, from a copy of the sign-off configuration
 # that leaves PASSING_LEAVE_OUT out of the bench. Leaving a run out can only
 # lower both figures, so they are lower bounds of the whole bench's. It runs
-# outside CI. PASSING_LEAVE_OUT=test=none shows the copy failing. Release
-# 1.3 takes the ECO configuration and the patched copy.
+# outside CI. PASSING_LEAVE_OUT=test=none shows the copy failing.
 .PHONY: coverage-passing
 
 PASSING           := $(BUILD)/coverage_passing
@@ -929,132 +864,11 @@ PASSING_LEAVE_OUT ?= test=burst_offset
 PASSING_JOBS      ?= 8
 PASSING_ARGS      ?=
 
-PASSING_CONFIG    := $(if $(SIM_SOURCE),ptr_analyzer_eco,ptr_analyzer)
+PASSING_CONFIG    := ptr_analyzer
 
-coverage-passing: $(SIM_SOURCE)
+coverage-passing:
 	rm -rf $(PASSING)/config
 	python3 scripts/passing_config.py signoff/$(PASSING_CONFIG).toml --leave-out $(PASSING_LEAVE_OUT) \
 	  --name $(PASSING_CONFIG)_passing --out $(PASSING)/config
 	signoff run $(PASSING)/config/$(PASSING_CONFIG)_passing.toml --only coverage,mutants \
 	  -j $(PASSING_JOBS) --out $(PASSING)/signoff $(PASSING_ARGS)
-
-# ============================================================================
-# Release 1.3: patched copy of the frozen sources
-# ============================================================================
-
-# rtl/ and tb/ stay as released in 1.2. The patches of eco/ are applied to a
-# copy of both in the build folder, with no fuzz, and the copy is not made
-# when any hunk fails. ECO_PATCHES can name another set, such as the bench
-# patches alone on the frozen RTL.
-ECO_RTL_PATCHES     := eco/context_write_rtl.patch
-ECO_BENCH_PATCHES   := $(wildcard eco/context_write_bench.patch)
-ECO_PATCHES         ?= $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)
-ECO_RTL             := $(patsubst $(RTL_DIR)/%,$(ECO_SOURCE)/rtl/%,$(RTL))
-
-.PHONY: eco-sources
-
-$(call stamp,eco/source,$(ECO_PATCHES),$(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv) $(ECO_PATCHES))
-
-eco-sources: $(ECO_SOURCE)/applied
-
-# apply_patches FOLDER PATCHES: a copy of the frozen sources in FOLDER with
-# PATCHES applied, marked by FOLDER/applied.
-apply_patches = rm -rf $(1) && mkdir -p $(1) && cp -r $(RTL_DIR) $(1)/rtl && cp -r tb $(1)/tb && \
-  for patch in $(2); do \
-    echo "applying $$patch"; \
-    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
-  done && \
-  test -z "$$(find $(1) -name '*.rej' -o -name '*.orig')" && touch $(1)/applied
-
-$(ECO_SOURCE)/applied: $(ECO)/source.sha
-	$(call apply_patches,$(ECO_SOURCE),$(ECO_PATCHES))
-
-# eco-sources-broken passes only when the patch of the RTL, with one context
-# line changed, does not apply and leaves no copy.
-ECO_BROKEN := $(ECO)/patch_broken
-
-.PHONY: eco-sources-broken
-
-eco-sources-broken:
-	rm -rf $(ECO_BROKEN)
-	mkdir -p $(ECO_BROKEN)
-	sed '0,/^ \(.*\)assign returned_word/s//  \1assign returned_value/' $(ECO_RTL_PATCHES) > $(ECO_BROKEN)/damaged.patch
-	! cmp -s $(ECO_RTL_PATCHES) $(ECO_BROKEN)/damaged.patch
-	! ( $(call apply_patches,$(ECO_BROKEN)/source,$(ECO_BROKEN)/damaged.patch) )
-	test ! -e $(ECO_BROKEN)/source/applied
-
-# The patched RTL synthesized as the frozen RTL was, for the gate-level patch
-# and as the reference of the equivalence checks.
-ECO_SYNTH := $(ECO)/synth
-
-$(call stamp,eco/synth,$(DEMAP_CHANNELS) $(THREADS) $(TOOL_VERSIONS),\
-  $(ECO)/source.sha $(FUNC_SDC) $(SYNTH_SCRIPT) flow/settings.tcl)
-
-.PHONY: eco-synth
-
-eco-synth: $(ECO_SYNTH)/$(TOP).v
-
-$(ECO_SYNTH)/$(TOP).v: $(ECO)/synth.sha $(ECO_SOURCE)/applied
-	rm -rf $(ECO_SYNTH)/stages
-	mkdir -p $(ECO_SYNTH)
-	SYNTH_OUT=$(ECO_SYNTH) SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=$(FUNC_SDC) \
-	  $(call run_synth,$(SYNTH_SCRIPT),$(ECO_SYNTH)/synth.log)
-
-# ============================================================================
-# Release 1.3: the frozen base
-# ============================================================================
-
-# The synthesized netlist and final DEF of release 1.2, as hashes of the
-# files that run release_1_2 built from a clean clone of df409a6. base-check
-# passes only when this build folder holds the same files, so the ECO starts
-# from the released layout. BASE_FILES can name other files, such as a
-# damaged copy, to see it fail. base-hashes rewrites the list from a build
-# of release 1.2.
-BASE_HASHES := eco/release_1_2.sha256
-BASE_FILES  ?= $(SYNTH)/$(TOP).v $(LAYOUT)/final.def
-
-.PHONY: base-check base-hashes
-
-base-check: | $(LAYOUT)/final.odb
-	grep -v '^#' $(BASE_HASHES) | awk '{print $$1}' > $(BUILD)/base.expected
-	sha256sum $(BASE_FILES) | awk '{print $$1}' > $(BUILD)/base.found
-	paste $(BUILD)/base.expected $(BUILD)/base.found
-	cmp $(BUILD)/base.expected $(BUILD)/base.found
-
-base-hashes: | $(LAYOUT)/final.odb
-	{ printf '%s\n' '# Synthesized netlist and final DEF of run release_1_2' \
-	  '# (clean clone of df409a6), written by make base-hashes'; \
-	  sha256sum $(BASE_FILES); } > $(BASE_HASHES)
-
-# ============================================================================
-# Release 1.3: the ECO stage
-# ============================================================================
-
-# The gate-level patch on the final database of release 1.2: new cells in
-# filler space next to their flops, only the changed nets routed again,
-# fill, extraction and timing. It writes the database, DEF, netlist and SPEF
-# of stage context_write, which the GDS, the views and the own checks take
-# with GDS_STAGE, VIEW_STAGE, CLOCK_STAGE, GRAY_STAGE and SCAN_STAGE.
-ECO_STAGE := context_write
-
-$(call stamp,layout/$(ECO_STAGE),$(THREADS) $(PNR_VERSION),$(LAYOUT)/final.sha \
-  flow/settings.tcl eco/$(ECO_STAGE).tcl $(CLOSING))
-
-.PHONY: eco-layout
-
-eco-layout: $(LAYOUT)/$(ECO_STAGE).odb
-
-$(LAYOUT)/$(ECO_STAGE).odb: $(LAYOUT)/$(ECO_STAGE).sha | $(LAYOUT)/final.odb
-	STAGE_INPUT=$(LAYOUT)/final.odb STAGE_OUTPUT=$(LAYOUT)/$(ECO_STAGE) \
-	  $(call run_pnr,eco/$(ECO_STAGE).tcl,$(LAYOUT)/$(ECO_STAGE).log)
-
-# The area around the new cells, with only the rerouted nets drawn
-.PHONY: eco-picture
-
-eco-picture: | $(LAYOUT)/$(ECO_STAGE).odb
-	mkdir -p $(PICTURES)
-	PICTURE_DEF=$(LAYOUT)/$(ECO_STAGE).def PICTURE_CHANGES=$(LAYOUT)/$(ECO_STAGE).changes.rpt \
-	  PICTURE_CELLS='u_tu12.context_write_select_*' PICTURE_LAYOUT=$(abspath $(PICTURES)/$(ECO_STAGE).png) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS) eco/picture.tcl \
-	  > $(PICTURES)/$(ECO_STAGE).log 2>&1
-	test -s $(PICTURES)/$(ECO_STAGE).png

@@ -5,7 +5,7 @@
 # ============================================================================
 set -u
 
-config=signoff/ptr_analyzer_eco.toml
+config=signoff/ptr_analyzer.toml
 step_logs=build/ci
 source scripts/steps.sh
 
@@ -42,8 +42,6 @@ xcheck_rejects_no_reset() {
   grep -q "^FAIL control_outputs_known" build/xcheck/xcheck.log
 }
 
-step sources       make --no-print-directory eco-sources
-step patch_bad     make --no-print-directory eco-sources-broken
 step bench         signoff run "$config" --only lock,design,bench,coverage -j 8 --out build/signoff/ci_bench
 step place         make --no-print-directory dplace check
 step equiv         make --no-print-directory equiv

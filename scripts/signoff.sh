@@ -5,17 +5,10 @@
 # ============================================================================
 set -u
 
-# Release 1.3 by default, the ECO on the frozen release 1.2; RELEASE=1.2
-# runs the frozen design alone. make exports RELEASE and HANDOFF_STAGE.
-release=${RELEASE:-1.3}
-stage=${HANDOFF_STAGE:-context_write}
-if [ "$release" = 1.2 ]; then
-  config=signoff/ptr_analyzer.toml
-  layout_targets="final gds views"
-else
-  config=signoff/ptr_analyzer_eco.toml
-  layout_targets="final eco-sources eco-synth eco-layout gds views eco-picture"
-fi
+# The hand-off stage comes from make, which exports HANDOFF_STAGE.
+config=signoff/ptr_analyzer.toml
+stage=${HANDOFF_STAGE:-final}
+layout_targets="final gds views"
 step_logs=build/signoff_steps
 source scripts/steps.sh
 
@@ -63,24 +56,11 @@ elastic_rejects_high_minimum() {
   fi
 }
 
-# A routed DEF other than release 1.2's must fail the base check
-base_rejects_other_layout() {
-  if make --no-print-directory base-check BASE_FILES="build/synth/ptr_analyzer.v build/layout/detail_route.def"; then
-    echo "the base check passed on the detailed route stage"
-    return 1
-  fi
-}
-
 # ============================================================================
 # Build, sign-off and own checks
 # ============================================================================
 
 step layout        make --no-print-directory $layout_targets
-if [ "$release" != 1.2 ]; then
-  step base        make --no-print-directory base-check
-  step base_bad    base_rejects_other_layout
-  step patch_bad   make --no-print-directory eco-sources-broken
-fi
 step signoff       signoff run "$config" -j "${SIGNOFF_JOBS:-8}" ${SIGNOFF_ARGS:-}
 step clock         make --no-print-directory clock_check
 step clock_bad     clock_rejects_low_limit
@@ -100,10 +80,6 @@ step release_equiv make --no-print-directory equiv-release
 step release_units make --no-print-directory equiv-release-units
 step units_bad     make --no-print-directory equiv-release-units-broken
 step wiring_bad    make --no-print-directory release-wiring-broken
-if [ "$release" != 1.2 ]; then
-  step eco_unit    make --no-print-directory equiv-eco-unit
-  step eco_unit_bad make --no-print-directory equiv-eco-unit-broken
-fi
 step views_check   make --no-print-directory views-check
 step views_bad     make --no-print-directory views-check-broken
 step shift_power   make --no-print-directory shift_power

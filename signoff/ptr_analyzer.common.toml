@@ -1,6 +1,7 @@
 # ============================================================================
 # ptr_analyzer.common.toml
-# Sign-off settings shared by releases 1.2 and 1.3
+# Sign-off settings shared by the block's configuration and that of the
+# release 1.3 ECO (eco/ptr_analyzer_eco.toml)
 # ============================================================================
 
 # The gated clocks slow the netlist runs of the bench: the workload run on

@@ -1,6 +1,6 @@
 # ============================================================================
 # ptr_analyzer.toml
-# Sign-off configuration of release 1.2, the frozen design
+# Sign-off configuration of the block
 # ============================================================================
 
 include = ["signoff/ptr_analyzer.limits.toml", "signoff/ptr_analyzer.common.toml"]

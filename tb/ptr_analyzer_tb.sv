@@ -491,13 +491,19 @@ module ptr_analyzer_tb;
     return $realtime >= loose_after_ns[lane] || $realtime < tolerate_until_ns;
   endfunction
 
-  // One TU-12 whose state a register write may have replaced
+  // One TU-12 whose state a register write may have replaced, from the
+  // first write on. An expected record is compared in line time, so it is
+  // free when it can reach the port after that write.
   int  loose_key = -1;
   real loose_key_after_ns;
 
   function automatic bit tolerated_key(int lane, int key);
     return tolerated(lane) || (key == loose_key && $realtime >= loose_key_after_ns);
   endfunction
+
+  // Every pointer record by key and code, matched or not
+  int record_count [int];
+  int record_info  [int];
 
   function automatic void take_pointer_event(seen_event_t e);
     int key;
@@ -506,6 +512,8 @@ module ptr_analyzer_tb;
     key = (e.tu12 == 63) ? KEY_AU4 + e.lane * AU4_PER_LANE + e.au4
                          : (e.lane * AU4_PER_LANE + e.au4) * TU12_PER_AU4 + e.tu12;
     pointer_events_seen++;
+    record_count[key * 64 + e.code]++;
+    record_info[key] = e.info;
     found = 1'b0;
     while (expected_events[key].size() > 0) begin
       x = expected_events[key].pop_front();
@@ -620,7 +628,7 @@ module ptr_analyzer_tb;
         expected_event_t x;
         x = expected_events[key].pop_front();
         if (x.time_ns >= loose_after_ns[x.lane]) continue;
-        if (key == loose_key && x.time_ns >= loose_key_after_ns) continue;
+        if (key == loose_key && x.time_ns + LATENCY_MAX_NS >= loose_key_after_ns) continue;
         if (allow_event_loss) begin
           events_skipped++;
           continue;
@@ -1161,6 +1169,67 @@ module ptr_analyzer_tb;
     return 16'(16'h2000 + 16'h1000 * (a % 2) + 2 * ((a / 2) * TU12_PER_AU4 + t % TU12_PER_AU4) + half);
   endfunction
 
+  // ==========================================================================
+  // TU-12 context writes
+  // ==========================================================================
+
+  // Non-zero V1 fields unlike the given ones
+  function automatic logic [3:0] other_fields(logic [3:0] fields);
+    return (fields == 4'hF) ? 4'h6 : ~fields;
+  endfunction
+
+  // Both halves of a context entry against the words written
+  task automatic context_expect(input logic [15:0] address, input string step,
+                                input logic [31:0] low, input logic [31:0] high,
+                                output logic [31:0] value_low);
+    logic [31:0] value_high;
+    reg_read_word(address, value_low);
+    reg_read_word(address + 16'd1, value_high);
+    if (value_low !== low || value_high !== (high & 32'h7F)) begin
+      fail($sformatf("context write, %s: 0x%04h reads 0x%02h_%08h, expected 0x%02h_%08h",
+                     step, address, value_high, value_low, high & 32'h7F, low));
+    end
+  endtask
+
+  // A half-1 write whose unused port bits [30:27] are set and unlike the
+  // entry's must leave half 0 as it reads before the write
+  task automatic half_one_case(input logic [15:0] address, input string condition,
+                               input logic [31:0] low, input logic [6:0] high);
+    logic [31:0] port_high;
+    logic [31:0] value;
+    port_high = {1'b1, other_fields(low[30:27]), 20'hA_5A5A, high};
+    reg_write_word(address + 16'd1, port_high);
+    context_expect(address, {condition, ", half 1 write"}, low, port_high, value);
+  endtask
+
+  // A half-0 write that changes the V1 fields and every other bit of the
+  // entry, a half-1 write as above, and the entry restored. The pipeline
+  // must leave the entry alone meanwhile.
+  task automatic exact_context_case(input logic [15:0] address, input string condition);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] written_low;
+    logic [31:0] written_high;
+    logic [31:0] value;
+    int          errors_before;
+    errors_before = errors;
+    reg_read_word(address, low);
+    reg_read_word(address + 16'd1, high);
+
+    written_low  = ~low;
+    written_high = {25'd0, ~high[6:0]};
+    reg_write_word(address + 16'd1, written_high);
+    reg_write_word(address, written_low);
+    context_expect(address, {condition, ", half 0 write"}, written_low, written_high, value);
+    half_one_case(address, condition, value, high[6:0]);
+
+    reg_write_word(address + 16'd1, high);
+    reg_write_word(address, low);
+    context_expect(address, {condition, ", restore"}, low, high, value);
+    if (errors == errors_before) note($sformatf("context write, %s: 0x%04h exact in both halves", condition, address));
+    else note($sformatf("context write, %s: 0x%04h not exact", condition, address));
+  endtask
+
   // Reads a counter register and takes its window out of the model unchecked
   task automatic clear_counter(input logic [15:0] addr, input int id);
     logic [31:0] value;
@@ -1215,6 +1284,7 @@ module ptr_analyzer_tb;
     logic [31:0] status;
     logic [31:0] low;
     logic [15:0] address;
+    int          errors_before;
 
     // The first and last entries of both banks hold the reset word
     foreach (swept[i]) begin
@@ -1261,7 +1331,11 @@ module ptr_analyzer_tb;
     end
 
     // TU-12 context entries on both sides of the entry mapping's wrap, and
-    // the reserved ones, each with its own word. A write keeps bits [30:27].
+    // the reserved ones, each with its own word, whose bits [30:27] differ
+    // from the reset word's. Lanes 0 and 3 hold the AU-4s of the first four
+    // entries and are disabled.
+    reg_write_word(16'h0001, 32'h0000_0006);
+    errors_before = errors;
     for (int bank = 0; bank < 2; bank++) begin
       foreach (entries[i]) begin
         address = 16'(16'h2000 + 16'h1000 * bank + 2 * entries[i]);
@@ -1273,14 +1347,17 @@ module ptr_analyzer_tb;
       foreach (entries[i]) begin
         address = 16'(16'h2000 + 16'h1000 * bank + 2 * entries[i]);
         low = {8'(entries[i]), 8'(bank), 16'(entries[i] * 7)} ^ 32'h8765_4321;
-        reg_expect(address, (low & 32'h87FF_FFFF) | (reset_low & 32'h7800_0000), 32'hFFFF_FFFF);
-        reg_expect(address + 16'd1, 32'(entries[i] * 3 + bank) & 32'h7F, 32'hFFFF_FFFF);
+        context_expect(address, "lane disabled, half 0 write", low, 32'(entries[i] * 3 + bank), value);
+        half_one_case(address, "lane disabled", value, 7'(entries[i] * 3 + bank));
         reg_write_word(address, reset_low);
         reg_write_word(address + 16'd1, reset_high);
-        reg_read_word(address, value);
-        if (value !== reset_low) fail($sformatf("TU-12 context 0x%04h not restored: 0x%08h", address, value));
+        context_expect(address, "lane disabled, restore", reset_low, reset_high, value);
       end
     end
+    if (errors == errors_before) note("context write, lane disabled: 12 entries of both banks exact in both halves");
+    else note("context write, lane disabled: 12 entries of both banks not exact");
+    reg_write_word(16'h0001, 32'h0000_000F);
+    reg_expect(16'h0001, 32'h0000_000F, 32'hFFFF_FFFF);
   endtask
 
   task automatic run_resets();
@@ -1427,6 +1504,7 @@ module ptr_analyzer_tb;
     int          high;
     int          rei_total;
     int          a_held;
+    int          frame;
 
     // Lane 3 AU-4 11 takes invalid pointers in LOP to the end of the run,
     // far more than 15 in a row
@@ -1455,7 +1533,11 @@ module ptr_analyzer_tb;
     join_none
     settle(4, acquired_ns);
     untouched_state_case(a_held, 27);
+    exact_context_case(tu12_context_address(a_held * TU12_PER_AU4 + 7, 0),
+                       $sformatf("AU-4 %0d in LOP", a_held));
     au4_state_write_case(AU4_PER_LANE * 3 + 12);
+    exact_context_case(tu12_context_address((AU4_PER_LANE * 3 + 12) * TU12_PER_AU4 + 30, 0),
+                       $sformatf("AU-4 %0d in AIS", AU4_PER_LANE * 3 + 12));
 
     // Read of a counter as it increments: REI on every V5 of 63 TU-12s of AU-4 9
     for (int j = 0; j < n_tu12_au4; j++) begin
@@ -1503,17 +1585,23 @@ module ptr_analyzer_tb;
     reg_write_word(16'h4000, context_low ^ 32'h0000_0F0F);
     count_add(CNT_BIP2 + 0, $realtime, 6, 2);
     note("BIP-2 word 0 written with the bits of four TU-12s inverted");
-    wait_frames(5);
+    frame = tx_frame_number[0] + 5;
+    v2_window_case();
+    while (tx_frame_number[0] < frame) @(frame_tick);
     reg_read_word(16'h0300, value);
     check_counter_field(value, CNT_BIP2 + 0, 16, 16, "AU-4 0 BIP-2 errors after the accumulator write", 1'b1);
 
     // Write to a TU-12 context as its V2 goes by (a new pointer, so the V
     // byte writes too). The order is free: the entry ends as the pipeline
-    // wrote it or as one of the words written here.
+    // wrote it or as one of the words written here. A write that lands
+    // between the V1 and the V2 decides the V2 from its own V1 fields, so
+    // the TU-12's records are free from the first write on.
     t_context = tu12_number(2, 5, 20);
     reg_read_word(tu12_context_address(t_context, 0), context_low);
     tu12_command(t_context, ACT_NEW_DATA, wrap(tu12_plan_pointer[t_context] + 20, TU12_RANGE), 1);
     aim_at_event(t_context, int'(EV_TU12_NEW_DATA), 600.0);
+    loose_key          = t_context;
+    loose_key_after_ns = $realtime;
     repeat (30) begin
       reg_write_word(tu12_context_address(t_context, 0), reset_low);
       reg_write_word(tu12_context_address(t_context, 0), context_low);
@@ -1521,8 +1609,6 @@ module ptr_analyzer_tb;
     reg_read_word(tu12_context_address(t_context, 0), value);
     note($sformatf("TU-12 %0d context reads 0x%08h after the colliding writes (old 0x%08h, reset 0x%08h)",
                    t_context, value, context_low, reset_low));
-    loose_key          = t_context;
-    loose_key_after_ns = $realtime;
 
     // Reads of a context while the pipeline's write of it waits in the queue:
     // every read returns the old word until the first new one, then the new one
@@ -1829,6 +1915,125 @@ module ptr_analyzer_tb;
     note($sformatf("AU4_STATE %0d written to AIS at %0.1f us of its lane's frame", a,
                    ($realtime - frame_start_ns[lane][tx_frame_number[lane] - 1]) / 1000.0));
     au4_written = a;
+  endtask
+
+  // ==========================================================================
+  // Context writes between a V1 and its V2
+  // ==========================================================================
+
+  function automatic int v2_prediction(int t, logic [7:0] v1, output int info);
+    interpreter_t next;
+    int           outcome;
+    outcome = interpret(tu12_rx[t].ptr, next, {v1, tu12_tx[t].word[7:0]}, TU12_RANGE, info);
+    return outcome == OUT_NONE ? 0 : tu12_code(outcome);
+  endfunction
+
+  function automatic string record_text(int code, int info);
+    return code == 0 ? "no record" : $sformatf("code 0x%02h info %0d", code, info);
+  endfunction
+
+  // Lane 1 AU-4s 10 and 11 share their multiframe phase, so a TU-12 of each
+  // bank has its V1 in the same frame. The even one receives a normal NDF
+  // and is written NDF enabled, which gives NEW_DATA at its V2. The odd one
+  // receives an enabled NDF with its own pointer and is written NDF normal,
+  // which gives no record. The writes wait until the V1 has passed the
+  // pipeline, and must end before the model takes the frame of the V2.
+  task automatic v2_window_case();
+    int          lane;
+    int          t [2];
+    logic [3:0]  fields [2];
+    logic [31:0] low [2];
+    logic [31:0] written [2];
+    logic [31:0] value;
+    int          given [2];
+    int          given_info [2];
+    int          info;
+    int          counts [2][6];
+    int          frame;
+    int          waited;
+    real         start_ns;
+    string       label;
+
+    lane      = 1;
+    t[0]      = tu12_number(lane, 10, 40);
+    t[1]      = tu12_number(lane, 11, 41);
+    fields[0] = {V1_NDF_ENABLED, 2'b00};
+    fields[1] = {V1_NDF_NORMAL, 2'b00};
+    tu12_command(t[1], ACT_NEW_DATA, tu12_tx[t[1]].pointer, 1);
+    waited = 0;
+    do begin
+      wait_lane_frame(lane);
+      waited++;
+    end while (waited < 6 && !(tu12_rx[t[1]].v1_seen && v1_fields(tu12_rx[t[1]].v1) == {V1_NDF_ENABLED, 2'b00}));
+    frame = tx_frame_number[lane];
+    foreach (t[i]) begin
+      if (!tu12_rx[t[i]].v1_seen || tu12_rx[t[i]].v1_ns < frame_start_ns[lane][frame - 1]) begin
+        fail($sformatf("context write, V2 window: TU-12 %0d has no V1 in lane %0d frame %0d", t[i], lane, frame - 1));
+        return;
+      end
+    end
+    start_ns = tu12_rx[t[0]].v1_ns > tu12_rx[t[1]].v1_ns ? tu12_rx[t[0]].v1_ns : tu12_rx[t[1]].v1_ns;
+    start_ns += LATENCY_MAX_NS;
+    if (start_ns > $realtime) #(start_ns - $realtime);
+
+    // Fields of the received V1, and the decision they would give
+    foreach (t[i]) begin
+      reg_read_word(tu12_context_address(t[i], 0), low[i]);
+      if (low[i][30:27] !== v1_fields(tu12_rx[t[i]].v1)) begin
+        fail($sformatf("context write, V2 window: TU-12 %0d holds V1 fields %b, its V1 0x%02h gives %b",
+                       t[i], low[i][30:27], tu12_rx[t[i]].v1, v1_fields(tu12_rx[t[i]].v1)));
+      end
+      written[i] = {low[i][31], fields[i], low[i][26:0]};
+      given[i]   = v2_prediction(t[i], tu12_rx[t[i]].v1, given_info[i]);
+      if (v2_prediction(t[i], v1_byte(fields[i]), info) == given[i]) begin
+        fail($sformatf("context write, V2 window: TU-12 %0d V1 fields %b give the same V2 decision", t[i], fields[i]));
+      end
+      for (int c = 0; c < 6; c++) counts[i][c] = record_count[t[i] * 64 + int'(EV_TU12_INCREMENT) + c];
+    end
+    foreach (t[i]) begin
+      reg_write_word(tu12_context_address(t[i], 0), written[i]);
+      tu12_context_write(t[i], written[i]);
+    end
+    foreach (t[i]) begin
+      reg_read_word(tu12_context_address(t[i], 0), value);
+      if (value !== written[i]) begin
+        fail($sformatf("context write, V2 window: TU-12 %0d reads 0x%08h after the write of 0x%08h", t[i], value, written[i]));
+      end
+    end
+    if (tx_frame_number[lane] != frame) fail("context write, V2 window: the writes ended after the V2's frame was taken");
+
+    // Records against the model's V2 decisions
+    wait_lane_frame(lane);
+    start_ns = tu12_rx[t[0]].v2_ns > tu12_rx[t[1]].v2_ns ? tu12_rx[t[0]].v2_ns : tu12_rx[t[1]].v2_ns;
+    start_ns += LATENCY_MAX_NS;
+    if (start_ns > $realtime) #(start_ns - $realtime);
+    foreach (t[i]) begin
+      int    seen;
+      int    code;
+      bit    differs;
+      string seen_text;
+      seen    = 0;
+      code    = 0;
+      differs = 1'b0;
+      for (int c = 0; c < 6; c++) begin
+        int count;
+        count = record_count[t[i] * 64 + int'(EV_TU12_INCREMENT) + c] - counts[i][c];
+        seen += count;
+        if (count > 0) code = int'(EV_TU12_INCREMENT) + c;
+        if (count != (int'(EV_TU12_INCREMENT) + c == tu12_rx[t[i]].v2_code ? 1 : 0)) differs = 1'b1;
+      end
+      if (seen == 1 && tu12_rx[t[i]].v2_code != 0 && record_info[t[i]] != tu12_rx[t[i]].v2_info) differs = 1'b1;
+      seen_text = seen > 1 ? $sformatf("%0d records", seen) : record_text(code, record_info[t[i]]);
+      label = $sformatf("context write, V2 window: TU-12 %0d (bank %0d) written with V1 fields %b over %b",
+                        t[i], (t[i] / TU12_PER_AU4) % 2, fields[i], low[i][30:27]);
+      if (differs) begin
+        fail($sformatf("%s: V2 gave %s, predicted %s", label, seen_text,
+                       record_text(tu12_rx[t[i]].v2_code, tu12_rx[t[i]].v2_info)));
+      end else begin
+        note($sformatf("%s: V2 gave %s as predicted (%s from its own V1)", label, seen_text,
+                       record_text(given[i], given_info[i])));
+      end
+    end
   endtask
 
   // ==========================================================================

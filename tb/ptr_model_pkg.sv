@@ -835,6 +835,10 @@ package ptr_model_pkg;
     interpreter_t ptr;
     logic [7:0]   v1;
     bit           v1_seen;
+    real          v1_ns;
+    int           v2_code;
+    int           v2_info;
+    real          v2_ns;
     int           justify;
     logic [1:0]   bip_acc;
     bit           bip_valid;
@@ -892,6 +896,17 @@ package ptr_model_pkg;
     if (tu12_channel[t] >= 0 && time_ns < loose_after_ns[lane]) demap_byte(int'(t), value, time_ns);
   endfunction
 
+  function automatic int tu12_code(int outcome);
+    case (outcome)
+      OUT_INCREMENT:   return int'(EV_TU12_INCREMENT);
+      OUT_DECREMENT:   return int'(EV_TU12_DECREMENT);
+      OUT_NEW_DATA:    return int'(EV_TU12_NEW_DATA);
+      OUT_NEW_POINTER: return int'(EV_TU12_NEW_POINTER);
+      OUT_AIS:         return int'(EV_TU12_AIS);
+      default:         return int'(EV_TU12_LOP);
+    endcase
+  endfunction
+
   function automatic void tu12_rx_byte(uint_t t, int lane, uint_t phase, uint_t position,
                                        logic [7:0] value, real time_ns);
     int           outcome;
@@ -902,13 +917,20 @@ package ptr_model_pkg;
         0: begin
           tu12_rx[t].v1      = value;
           tu12_rx[t].v1_seen = 1'b1;
+          tu12_rx[t].v1_ns   = time_ns;
         end
         1: begin
           tu12_rx[t].justify = ACT_NONE;
+          tu12_rx[t].v2_code = 0;
+          tu12_rx[t].v2_ns   = time_ns;
           if (!tu12_rx[t].v1_seen) return;
           tu12_rx[t].v1_seen = 1'b0;
           outcome = interpret(tu12_rx[t].ptr, next, {tu12_rx[t].v1, value}, TU12_RANGE, info);
           tu12_rx[t].ptr = next;
+          if (outcome != OUT_NONE) begin
+            tu12_rx[t].v2_code = tu12_code(outcome);
+            tu12_rx[t].v2_info = info;
+          end
           case (outcome)
             OUT_INCREMENT: begin
               tu12_rx[t].justify     = ACT_INCREMENT;
@@ -925,12 +947,8 @@ package ptr_model_pkg;
             end
             OUT_NONE: ;
             default: begin
-              int code;
-              code = (outcome == OUT_NEW_DATA)    ? int'(EV_TU12_NEW_DATA) :
-                     (outcome == OUT_NEW_POINTER) ? int'(EV_TU12_NEW_POINTER) :
-                     (outcome == OUT_AIS)         ? int'(EV_TU12_AIS) : int'(EV_TU12_LOP);
               if (outcome == OUT_NEW_DATA || outcome == OUT_NEW_POINTER) tu12_rx[t].bip_valid = 1'b0;
-              expect_event(code, lane, int'((t / TU12_PER_AU4) % AU4_PER_LANE),
+              expect_event(tu12_code(outcome), lane, int'((t / TU12_PER_AU4) % AU4_PER_LANE),
                            int'(t % TU12_PER_AU4), info, rx_frame[lane], rx_word_index, time_ns);
             end
           endcase
@@ -952,6 +970,45 @@ package ptr_model_pkg;
     end
     tu12_rx_data(t, lane, sub_mod(tu12_offset[phase][position], uint_t'(tu12_rx[t].ptr.pointer), VC12_BYTES),
                  value, time_ns);
+  endfunction
+
+  // ==========================================================================
+  // Receiver: TU-12 context writes
+  // ==========================================================================
+
+  // V1 fields of a context word, bits [30:27]: NDF class, pointer bits 9 and 8
+  localparam logic [1:0] V1_INVALID     = 2'd0;
+  localparam logic [1:0] V1_NDF_NORMAL  = 2'd1;
+  localparam logic [1:0] V1_NDF_ENABLED = 2'd2;
+  localparam logic [1:0] V1_ALL_ONES    = 2'd3;
+
+  function automatic logic [3:0] v1_fields(logic [7:0] v1);
+    logic [1:0] kind;
+    if (v1 == 8'hFF) kind = V1_ALL_ONES;
+    else if (flag_match(v1[7:4], 4'b1001) >= 3) kind = V1_NDF_ENABLED;
+    else if (flag_match(v1[7:4], 4'b0110) >= 3) kind = V1_NDF_NORMAL;
+    else kind = V1_INVALID;
+    return {kind, v1[1:0]};
+  endfunction
+
+  // A V1 byte of the class and value bits given. The value bits of an all-ones
+  // V1 are lost, which the interpreter allows, since such a V1 can only
+  // start an AIS indication.
+  function automatic logic [7:0] v1_byte(logic [3:0] fields);
+    case (fields[3:2])
+      V1_ALL_ONES:    return 8'hFF;
+      V1_NDF_ENABLED: return {4'b1001, 2'b10, fields[1:0]};
+      V1_NDF_NORMAL:  return {4'b0110, 2'b10, fields[1:0]};
+      default:        return {4'b0000, 2'b10, fields[1:0]};
+    endcase
+  endfunction
+
+  // A register write of half 0 that lands between the TU-12's V1 and its V2,
+  // called before the frame of that V2 is taken. The V2 pairs with the
+  // written V1 fields. A write outside that window needs no call, because
+  // the next V1 replaces its fields before a V2 reads them.
+  function automatic void tu12_context_write(int t, logic [31:0] low);
+    tu12_rx[t].v1 = v1_byte(low[30:27]);
   endfunction
 
   // ==========================================================================
@@ -1056,6 +1113,9 @@ package ptr_model_pkg;
     au4_rx[a].ptr.candidate_count = 0;
     au4_rx[a].justify             = ACT_NONE;
     if (state != PTR_NORMAL) au4_leave_normal(a);
+
+    // The first V2 after the write is lone
+    for (int j = 0; j < n_tu12_au4; j++) tu12_rx[a * TU12_PER_AU4 + j].v1_seen = 1'b0;
   endfunction
 
   // ==========================================================================
