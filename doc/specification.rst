@@ -275,12 +275,12 @@ decrement, V3 of the same multiframe carries the VC-12 byte at offset
 o(ph 2, b 1) - 1 under the new pointer p - 1. An accepted NDF applies from
 (ph 1, b 1).
 
-A V2 carries a pointer only when its AU-4 has had a V1 multiframe (ph 0)
-since the last V2 multiframe. After a jump of the multiframe phase, or after
-the AU-4 accepts an NDF or a new pointer, the next V2 can arrive without one.
-Such a lone V2 (``tu_bytes`` position 63, ``POSITION_LONE_V2``) makes no
-decision, raises no event and carries no VC-12 byte. It only ends a
-justification still pending from the previous V2.
+A V2 carries a pointer exactly when its AU-4 has had a V1 multiframe (ph 0)
+since its last V2 multiframe, its last NEW_DATA, NEW_POINTER, AIS or LOP event
+and its last ``AU4_STATE`` write. A jump of the multiframe phase clears
+nothing. Any other V2 is lone. Such a lone V2 (``tu_bytes`` position 63,
+``POSITION_LONE_V2``) makes no decision, raises no event and carries no VC-12
+byte. It only ends a justification still pending from the previous V2.
 
 V5 bits [7:6] are BIP-2 and bit [5] is REI. BIP-2 covers every byte of the
 previous VC-12 from V5 to the byte before the next V5, with V3 only when it
