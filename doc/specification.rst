@@ -272,8 +272,10 @@ justification byte, (ph 2, b 1) the positive one, and V4 is never data.
 TU-12 justification is decided at V2. On an increment, byte (ph 2, b 1) of the
 same multiframe is stuff and the pointer is p + 1 from there on. On a
 decrement, V3 of the same multiframe carries the VC-12 byte at offset
-o(ph 2, b 1) - 1 under the new pointer p - 1. An accepted NDF applies from
-(ph 1, b 1).
+o(ph 2, b 1) - 1 under the new pointer p - 1. The old pointer stays in force
+for the rest of the V2's own VC-4 (ph 1) and the new one from the next VC-4
+on, whatever its phase, so a jump that skips ph 2 skips the justification
+byte. An accepted NDF applies from (ph 1, b 1).
 
 A V2 carries a pointer exactly when its AU-4 has had a V1 multiframe (ph 0)
 since its last V2 multiframe, its last NEW_DATA, NEW_POINTER, AIS or LOP event
