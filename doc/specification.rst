@@ -296,8 +296,10 @@ goes in frame are not checked. A B3 is checked only when the whole VC-4 that
 it covers was summed in NORMAL, so the first B3 after the AU-4 enters NORMAL
 or accepts an NDF or a new pointer is not checked. The BIP-2 of the first V5
 after a TU-12 enters NORMAL or accepts an NDF or a new pointer is not checked,
-and the REI of that V5 is counted. No parity or REI is counted for an AU-4 or
-TU-12 outside NORMAL.
+nor that of any later V5 before the TU-12's next V2 that carries a pointer.
+The REI of these V5s is counted. After a jump of the multiframe phase, later
+V5s are checked against what was summed. No parity or REI is counted for an
+AU-4 or TU-12 outside NORMAL.
 
 3.6 Pointer interpretation
 --------------------------
