@@ -328,8 +328,8 @@ received pointer is taken by the first rule that matches:
    enabled with a value out of range) is invalid, in every state. Eight in a
    row enter LOP (event LOP), unless already in LOP.
 
-A change of p counts as a justification, an NDF or a new pointer. No other
-rule applies, so a run of NDFs never leads to LOP. Every event record carries
+Every justification, NDF and new pointer counts as a change of p, even one
+that keeps its value. No other rule applies, so a run of NDFs never leads to LOP. Every event record carries
 the new p, or for AIS and LOP the old p. After a reset every AU-4 and TU-12 is
 in LOP with p = 0.
 
