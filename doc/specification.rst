@@ -215,11 +215,13 @@ bits that differ.
 The framer searches all 16 bit offsets for the last three A1 and first three A2
 bytes (F6F6F6282828). It goes in frame after 2 consecutive frames with the
 pattern in the expected place. It goes out of frame (OOF) after 4 consecutive
-frames with an errored pattern, and at once on a gap flag. LOF is declared when
-OOF has lasted 24 frames and is cleared after 24 frames in frame. The LOF timer
-counts frames of received words (19,440 words, 125 us at the line rate), so no
-LOF is declared while no words arrive. A loss of lock is reported by its own
-event instead (section 4.2).
+frames with an errored pattern, and at once on a gap flag. The search runs on
+every word, in frame too, and only a gap flag clears it, so after an OOF on
+errored patterns a pattern that began before the OOF is found. LOF is declared
+when OOF has lasted 24 frames and is cleared after 24 frames in frame. The LOF
+timer counts frames of received words (19,440 words, 125 us at the line rate),
+so no LOF is declared while no words arrive. A loss of lock is reported by its
+own event instead (section 4.2).
 
 3.4 AU-4 pointer and VC-4
 -------------------------
