@@ -100,8 +100,9 @@ loss of lock (section 9.1).
 
 ``CONTROL`` bit N enables lane N. A lane whose bit is 0 is ignored by the
 framer and the deskew control: its words are dropped after the elastic buffer,
-it is not in frame, it takes no part in alignment and it reports no lock
-events. Clearing the bit flushes the lane's deskew buffer at once. The elastic
+it is not in frame, it takes no part in alignment, it reports no lock events
+and it counts no lock loss. ``LANE_STATUS`` bit 0 still shows the synchronized
+``lineN_lock``. Clearing the bit flushes the lane's deskew buffer at once. The elastic
 buffer keeps running, so the bit can be changed at any time. Setting it again
 starts a new frame search.
 
