@@ -78,6 +78,10 @@ Clock         Frequency               Period      Logic it clocks
 ``mgmt_clk``  200 MHz                 5.0 ns      register port handshake
 ============  ======================  ==========  ================================
 
+Each ``rx_clkN`` must run within +-100 ppm at all times, also while
+``lineN_lock`` is low. The lock input is sampled on ``rx_clkN``, so a stopped
+clock would hide a loss of lock.
+
 In shift mode every clock port is driven at 100 MHz and ``scan_en`` is 1.
 
 3 Line inputs
