@@ -542,8 +542,11 @@ either outcome.
      - The read returns the entry as it stands before that decision. The order
        is free.
    * - Pipeline write of a TU-12 context entry after a register write
-     - The pipeline writes the 31 bits of its own state and clears bits
-       [38:31], so a read-back shows 0 there from then on.
+     - The pipeline writes the entry at every V1 or V2 of the TU-12 that
+       changes any of the 31 bits of its own state, the hold-off count and
+       the V1 fields included. That write clears bits [38:31], so bits
+       [38:31] written by the port read back as written only until then, and
+       as 0 from then on.
    * - Register write to a BIP-2 accumulator word between the pipeline's read
        and write of it
      - The register write covers one half of the word (16 TU-12s). The
