@@ -213,6 +213,17 @@ and V2 for a TU-12 event. Because every lane's stamp is taken as its frame
 enters the deskew buffer, events of different lanes compare directly even when
 the lanes run at different rates.
 
+``EV_DESKEW_OUT_OF_RANGE`` is raised two cycles after the frame start of a lane
+that is not aligned is written into its deskew buffer outside the alignment
+window, or, for an aligned lane, one cycle after the release of the row start
+at which its differential delay exceeds 933 words. It is not raised again
+while ``LANE_STATUS`` bit 4 stays set. ``EV_DESKEW_ALIGNED`` is raised when the
+lane joins the release of the aligned lanes. A lane that joins ahead of them
+waits at its frame start and joins up to its differential delay after that
+frame start was written. A lane that joins behind them first releases its own
+words alone until it reaches their position, and joins up to 933 words after
+its frame start was written.
+
 ``EV_RECORDS_LOST`` is stamped with ``core_time`` in the cycle it enters the
 FIFO.
 
