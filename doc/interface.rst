@@ -236,6 +236,13 @@ the deskew control's issue register (``u_deskew.issue.valid`` high, cycle 0).
 The bound holds when no other record is ahead of it and ``event_ready`` is
 high. A record that shares its cycle with another one leaves one cycle later.
 
+Measured at the ports, from the time in a record's stamp field (section 4.4)
+to the cycle in which the record is at ``event_valid``, such a record takes at
+most {AU4_PORT_LATENCY} core cycles for an AU-4 and {TU12_PORT_LATENCY} core
+cycles for a TU-12. These figures hold for the lane that sets the pace (the
+aligned lane whose frame start is latest) at the nominal line rate, with no
+other record ahead and ``event_ready`` high.
+
 4.6 Order
 ---------
 
