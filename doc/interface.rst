@@ -78,6 +78,10 @@ Clock         Frequency               Period      Logic it clocks
 ``mgmt_clk``  200 MHz                 5.0 ns      register port handshake
 ============  ======================  ==========  ================================
 
+Each ``rx_clkN`` must run within +-100 ppm at all times, also while
+``lineN_lock`` is low. The lock input is sampled on ``rx_clkN``, so a stopped
+clock would hide a loss of lock.
+
 In shift mode every clock port is driven at 100 MHz and ``scan_en`` is 1.
 
 3 Line inputs
@@ -100,8 +104,9 @@ loss of lock (section 9.1).
 
 ``CONTROL`` bit N enables lane N. A lane whose bit is 0 is ignored by the
 framer and the deskew control: its words are dropped after the elastic buffer,
-it is not in frame, it takes no part in alignment and it reports no lock
-events. Clearing the bit flushes the lane's deskew buffer at once. The elastic
+it is not in frame, it takes no part in alignment, it reports no lock events
+and it counts no lock loss. ``LANE_STATUS`` bit 0 still shows the synchronized
+``lineN_lock``. Clearing the bit flushes the lane's deskew buffer at once. The elastic
 buffer keeps running, so the bit can be changed at any time. Setting it again
 starts a new frame search.
 
@@ -208,6 +213,17 @@ and V2 for a TU-12 event. Because every lane's stamp is taken as its frame
 enters the deskew buffer, events of different lanes compare directly even when
 the lanes run at different rates.
 
+``EV_DESKEW_OUT_OF_RANGE`` is raised two cycles after the frame start of a lane
+that is not aligned is written into its deskew buffer outside the alignment
+window, or, for an aligned lane, one cycle after the release of the row start
+at which its differential delay exceeds 933 words. It is not raised again
+while ``LANE_STATUS`` bit 4 stays set. ``EV_DESKEW_ALIGNED`` is raised when the
+lane joins the release of the aligned lanes. A lane that joins ahead of them
+waits at its frame start and joins up to its differential delay after that
+frame start was written. A lane that joins behind them first releases its own
+words alone until it reaches their position, and joins up to 933 words after
+its frame start was written.
+
 ``EV_RECORDS_LOST`` is stamped with ``core_time`` in the cycle it enters the
 FIFO.
 
@@ -219,6 +235,13 @@ The record of an AU-4 or TU-12 increment, decrement or new data flag is at
 the deskew control's issue register (``u_deskew.issue.valid`` high, cycle 0).
 The bound holds when no other record is ahead of it and ``event_ready`` is
 high. A record that shares its cycle with another one leaves one cycle later.
+
+Measured at the ports, from the time in a record's stamp field (section 4.4)
+to the cycle in which the record is at ``event_valid``, such a record takes at
+most {AU4_PORT_LATENCY} core cycles for an AU-4 and {TU12_PORT_LATENCY} core
+cycles for a TU-12. These figures hold for the lane that sets the pace (the
+aligned lane whose frame start is latest) at the nominal line rate, with no
+other record ahead and ``event_ready`` high.
 
 4.6 Order
 ---------
@@ -537,8 +560,11 @@ either outcome.
      - The read returns the entry as it stands before that decision. The order
        is free.
    * - Pipeline write of a TU-12 context entry after a register write
-     - The pipeline writes the 31 bits of its own state and clears bits
-       [38:31], so a read-back shows 0 there from then on.
+     - The pipeline writes the entry at every V1 or V2 of the TU-12 that
+       changes any of the 31 bits of its own state, the hold-off count and
+       the V1 fields included. That write clears bits [38:31], so bits
+       [38:31] written by the port read back as written only until then, and
+       as 0 from then on.
    * - Register write to a BIP-2 accumulator word between the pipeline's read
        and write of it
      - The register write covers one half of the word (16 TU-12s). The

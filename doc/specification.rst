@@ -215,11 +215,13 @@ bits that differ.
 The framer searches all 16 bit offsets for the last three A1 and first three A2
 bytes (F6F6F6282828). It goes in frame after 2 consecutive frames with the
 pattern in the expected place. It goes out of frame (OOF) after 4 consecutive
-frames with an errored pattern, and at once on a gap flag. LOF is declared when
-OOF has lasted 24 frames and is cleared after 24 frames in frame. The LOF timer
-counts frames of received words (19,440 words, 125 us at the line rate), so no
-LOF is declared while no words arrive. A loss of lock is reported by its own
-event instead (section 4.2).
+frames with an errored pattern, and at once on a gap flag. The search runs on
+every word, in frame too, and only a gap flag clears it, so after an OOF on
+errored patterns a pattern that began before the OOF is found. LOF is declared
+when OOF has lasted 24 frames and is cleared after 24 frames in frame. The LOF
+timer counts frames of received words (19,440 words, 125 us at the line rate),
+so no LOF is declared while no words arrive. A loss of lock is reported by its
+own event instead (section 4.2).
 
 3.4 AU-4 pointer and VC-4
 -------------------------
@@ -272,15 +274,17 @@ justification byte, (ph 2, b 1) the positive one, and V4 is never data.
 TU-12 justification is decided at V2. On an increment, byte (ph 2, b 1) of the
 same multiframe is stuff and the pointer is p + 1 from there on. On a
 decrement, V3 of the same multiframe carries the VC-12 byte at offset
-o(ph 2, b 1) - 1 under the new pointer p - 1. An accepted NDF applies from
-(ph 1, b 1).
+o(ph 2, b 1) - 1 under the new pointer p - 1. The old pointer stays in force
+for the rest of the V2's own VC-4 (ph 1) and the new one from the next VC-4
+on, whatever its phase, so a jump that skips ph 2 skips the justification
+byte. An accepted NDF applies from (ph 1, b 1).
 
-A V2 carries a pointer only when its AU-4 has had a V1 multiframe (ph 0)
-since the last V2 multiframe. After a jump of the multiframe phase, or after
-the AU-4 accepts an NDF or a new pointer, the next V2 can arrive without one.
-Such a lone V2 (``tu_bytes`` position 63, ``POSITION_LONE_V2``) makes no
-decision, raises no event and carries no VC-12 byte. It only ends a
-justification still pending from the previous V2.
+A V2 carries a pointer exactly when its AU-4 has had a V1 multiframe (ph 0)
+since its last V2 multiframe, its last NEW_DATA, NEW_POINTER, AIS or LOP event
+and its last ``AU4_STATE`` write. A jump of the multiframe phase clears
+nothing. Any other V2 is lone. Such a lone V2 (``tu_bytes`` position 63,
+``POSITION_LONE_V2``) makes no decision, raises no event and carries no VC-12
+byte. It only ends a justification still pending from the previous V2.
 
 V5 bits [7:6] are BIP-2 and bit [5] is REI. BIP-2 covers every byte of the
 previous VC-12 from V5 to the byte before the next V5, with V3 only when it
@@ -294,8 +298,10 @@ goes in frame are not checked. A B3 is checked only when the whole VC-4 that
 it covers was summed in NORMAL, so the first B3 after the AU-4 enters NORMAL
 or accepts an NDF or a new pointer is not checked. The BIP-2 of the first V5
 after a TU-12 enters NORMAL or accepts an NDF or a new pointer is not checked,
-and the REI of that V5 is counted. No parity or REI is counted for an AU-4 or
-TU-12 outside NORMAL.
+nor that of any later V5 before the TU-12's next V2 that carries a pointer.
+The REI of these V5s is counted. After a jump of the multiframe phase, later
+V5s are checked against what was summed. No parity or REI is counted for an
+AU-4 or TU-12 outside NORMAL.
 
 3.6 Pointer interpretation
 --------------------------
@@ -324,8 +330,8 @@ received pointer is taken by the first rule that matches:
    enabled with a value out of range) is invalid, in every state. Eight in a
    row enter LOP (event LOP), unless already in LOP.
 
-A change of p counts as a justification, an NDF or a new pointer. No other
-rule applies, so a run of NDFs never leads to LOP. Every event record carries
+Every justification, NDF and new pointer counts as a change of p, even one
+that keeps its value. No other rule applies, so a run of NDFs never leads to LOP. Every event record carries
 the new p, or for AIS and LOP the old p. After a reset every AU-4 and TU-12 is
 in LOP with p = 0.
 
