@@ -363,15 +363,34 @@ $(EQUIV)/layout.pass: $(EQUIV)/layout.sha | $(LAYOUT)/scan_stitch.odb
 # Equivalence with release 1.0
 # ============================================================================
 
-# The current RTL against that of release 1.0, with scan_en held at 0. The
-# checker takes only a gate netlist as its second design, so both RTLs are
-# proved against one synthesis of the current RTL: the current RTL with the
-# clock gates compared as cells, and the release RTL with each gate read as
-# the enable of its flops after a reset of all six domains. The release RTL
-# is taken from git into the build folder. equiv-release-broken passes only
-# when the release proof fails, by a difference or without an answer, on a
-# copy of the RTL that RELEASE_FAULT edits in RELEASE_FAULT_FILE, by default
-# a gate enable without its word_valid term.
+# The gated RTL of GATED_COMMIT against the RTL of release 1.0, with scan_en
+# held at 0. GATED_COMMIT is release 1.2, the last RTL whose function is that
+# of release 1.0. The RTL since then differs in function by the exact TU-12
+# context write and the repairs of release 1.4, so these proofs judge the
+# clock gating as it stands in both, not the current RTL. Both RTLs are taken
+# from git into the build folder. The checker takes only a gate netlist as
+# its second design, so both are proved against one synthesis of the gated
+# RTL: the gated RTL with the clock gates compared as cells, and the release
+# RTL with each gate read as the enable of its flops after a reset of all six
+# domains. equiv-release-broken passes only when the release proof fails, by
+# a difference or without an answer, on a copy of the gated RTL that
+# RELEASE_FAULT edits in RELEASE_FAULT_FILE, by default a gate enable without
+# its word_valid term.
+GATED_COMMIT := df409a6
+GATED_SOURCE := $(BUILD)/gated_source
+GATED_FILES  := $(shell git ls-tree --name-only $(GATED_COMMIT) rtl/ 2>/dev/null | grep '\.sv$$')
+GATED_RTL    := $(GATED_SOURCE)/rtl/ptr_pkg.sv \
+  $(patsubst rtl/%,$(GATED_SOURCE)/rtl/%,$(filter-out rtl/ptr_pkg.sv,$(GATED_FILES)))
+
+$(call stamp,gated_source,$(GATED_COMMIT),/dev/null)
+
+$(GATED_SOURCE)/extracted: $(BUILD)/gated_source.sha
+	test -n "$(GATED_FILES)"
+	rm -rf $(GATED_SOURCE)
+	mkdir -p $(GATED_SOURCE)
+	git archive $(GATED_COMMIT) rtl | tar -x -C $(GATED_SOURCE)
+	touch $@
+
 .PHONY: equiv-release equiv-release-broken
 
 RELEASE_COMMIT     ?= e72e721
@@ -379,8 +398,8 @@ RELEASE_THREADS    ?= 4
 RELEASE_FAULT_FILE ?= line_framer.sv
 RELEASE_FAULT      ?= s/^( *\.enable *)\(word_accept\)/\1(enable)/
 
-$(call stamp,equiv/release,$(RELEASE_COMMIT) $(DEMAP_CHANNELS) $(TOOL_VERSIONS),\
-  $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/equiv_release.yaml.in tools/equiv_release_gated.yaml.in)
+$(call stamp,equiv/release,$(RELEASE_COMMIT) $(GATED_COMMIT) $(DEMAP_CHANNELS) $(TOOL_VERSIONS),\
+  $(FUNC_SDC) $(SYNTH_SCRIPT) tools/equiv_release.yaml.in tools/equiv_release_gated.yaml.in)
 
 # release_designs FOLDER SOURCES: both references, and the netlist with its
 # synthesis stages, below FOLDER/in; then the proof of the netlist against
@@ -400,9 +419,9 @@ define release_designs
 endef
 
 $(EQUIV)/release.pass: THREADS := $(RELEASE_THREADS)
-$(EQUIV)/release.pass: $(EQUIV)/release.sha
+$(EQUIV)/release.pass: $(EQUIV)/release.sha $(GATED_SOURCE)/extracted
 	rm -f $@
-	$(call release_designs,$(EQUIV)/release,$(RTL))
+	$(call release_designs,$(EQUIV)/release,$(GATED_RTL))
 	$(call run_equiv,release,$(EQUIV)/release)
 	touch $@
 
@@ -413,14 +432,14 @@ equiv-release: $(EQUIV)/release.pass
 RELEASE_BROKEN := $(EQUIV)/release_broken
 
 equiv-release-broken: THREADS := $(RELEASE_THREADS)
-equiv-release-broken:
+equiv-release-broken: $(GATED_SOURCE)/extracted
 	rm -rf $(RELEASE_BROKEN)/rtl
 	mkdir -p $(RELEASE_BROKEN)/rtl
-	cp $(RTL) $(RELEASE_BROKEN)/rtl/
+	cp $(GATED_RTL) $(RELEASE_BROKEN)/rtl/
 	sed -i -E '$(RELEASE_FAULT)' $(RELEASE_BROKEN)/rtl/$(RELEASE_FAULT_FILE)
-	! cmp -s $(RTL_DIR)/$(RELEASE_FAULT_FILE) $(RELEASE_BROKEN)/rtl/$(RELEASE_FAULT_FILE)
-	diff $(RTL_DIR)/$(RELEASE_FAULT_FILE) $(RELEASE_BROKEN)/rtl/$(RELEASE_FAULT_FILE) || true
-	$(call release_designs,$(RELEASE_BROKEN)/proof,$(patsubst $(RTL_DIR)/%,$(RELEASE_BROKEN)/rtl/%,$(RTL)))
+	! cmp -s $(GATED_SOURCE)/rtl/$(RELEASE_FAULT_FILE) $(RELEASE_BROKEN)/rtl/$(RELEASE_FAULT_FILE)
+	diff $(GATED_SOURCE)/rtl/$(RELEASE_FAULT_FILE) $(RELEASE_BROKEN)/rtl/$(RELEASE_FAULT_FILE) || true
+	$(call release_designs,$(RELEASE_BROKEN)/proof,$(patsubst $(GATED_SOURCE)/rtl/%,$(RELEASE_BROKEN)/rtl/%,$(GATED_RTL)))
 	! ( $(call run_equiv,release,$(RELEASE_BROKEN)/proof) )
 	$(call equiv_unproved,release,$(RELEASE_BROKEN)/proof)
 
@@ -428,7 +447,7 @@ equiv-release-broken:
 # Equivalence with release 1.0, unit by unit
 # ============================================================================
 
-# Each unit that holds clock gates, synthesized alone from the current RTL,
+# Each unit that holds clock gates, synthesized alone from the gated RTL,
 # is proved against the same unit of release 1.0 (job release_unit) and
 # against its own RTL (job unit_gated). The release unit gets an unused
 # scan_en input, since the checker compares ports by name and holds scan_en
@@ -453,8 +472,8 @@ unit_reset  = $(or $(UNIT_RESET_$(1)),rst_n: 0)
 UNIT_FAULT_UNIT ?= line_framer
 UNIT_FAULT      ?= $(RELEASE_FAULT)
 
-$(call stamp,equiv/units,$(RELEASE_COMMIT) $(DEMAP_CHANNELS) $(TOOL_VERSIONS),\
-  $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/equiv_release_unit.yaml.in tools/equiv_unit_gated.yaml.in)
+$(call stamp,equiv/units,$(RELEASE_COMMIT) $(GATED_COMMIT) $(DEMAP_CHANNELS) $(TOOL_VERSIONS),\
+  $(FUNC_SDC) $(SYNTH_SCRIPT) tools/equiv_release_unit.yaml.in tools/equiv_unit_gated.yaml.in)
 
 # release_unit_inputs FOLDER UNIT SOURCES: the release unit with its scan_en
 # input, the current unit's reference and synthesis, and the proof of that
@@ -477,9 +496,9 @@ define release_unit_inputs
 endef
 
 $(EQUIV)/units/%.pass: THREADS := $(RELEASE_THREADS)
-$(EQUIV)/units/%.pass: $(EQUIV)/units.sha
+$(EQUIV)/units/%.pass: $(EQUIV)/units.sha $(GATED_SOURCE)/extracted
 	rm -f $@
-	$(call release_unit_inputs,$(EQUIV)/units/$*,$*,$(RTL))
+	$(call release_unit_inputs,$(EQUIV)/units/$*,$*,$(GATED_RTL))
 	$(call run_unit_equiv,release_unit,$(EQUIV)/units/$*,$*)
 	touch $@
 
@@ -497,39 +516,39 @@ equiv-release-units: release-wiring
 UNITS_BROKEN := $(EQUIV)/units_broken
 
 equiv-release-units-broken: THREADS := $(RELEASE_THREADS)
-equiv-release-units-broken:
+equiv-release-units-broken: $(GATED_SOURCE)/extracted
 	rm -rf $(UNITS_BROKEN)/rtl
 	mkdir -p $(UNITS_BROKEN)/rtl
-	cp $(RTL) $(UNITS_BROKEN)/rtl/
+	cp $(GATED_RTL) $(UNITS_BROKEN)/rtl/
 	sed -i -E '$(UNIT_FAULT)' $(UNITS_BROKEN)/rtl/$(UNIT_FAULT_UNIT).sv
-	! cmp -s $(RTL_DIR)/$(UNIT_FAULT_UNIT).sv $(UNITS_BROKEN)/rtl/$(UNIT_FAULT_UNIT).sv
-	diff $(RTL_DIR)/$(UNIT_FAULT_UNIT).sv $(UNITS_BROKEN)/rtl/$(UNIT_FAULT_UNIT).sv || true
+	! cmp -s $(GATED_SOURCE)/rtl/$(UNIT_FAULT_UNIT).sv $(UNITS_BROKEN)/rtl/$(UNIT_FAULT_UNIT).sv
+	diff $(GATED_SOURCE)/rtl/$(UNIT_FAULT_UNIT).sv $(UNITS_BROKEN)/rtl/$(UNIT_FAULT_UNIT).sv || true
 	$(call release_unit_inputs,$(UNITS_BROKEN)/proof,$(UNIT_FAULT_UNIT),\
-	  $(patsubst $(RTL_DIR)/%,$(UNITS_BROKEN)/rtl/%,$(RTL)))
+	  $(patsubst $(GATED_SOURCE)/rtl/%,$(UNITS_BROKEN)/rtl/%,$(GATED_RTL)))
 	! ( $(call run_unit_equiv,release_unit,$(UNITS_BROKEN)/proof,$(UNIT_FAULT_UNIT)) )
 	$(call equiv_different,release_unit,$(UNITS_BROKEN)/proof)
 
-# The top and every file other than the gated units and the gate itself, as
-# in release 1.0 but for the scan_en connections. WIRING_FAULT edits a copy
+# The top and every file of the gated RTL other than the gated units and the
+# gate itself, as in release 1.0 but for the scan_en connections. WIRING_FAULT edits a copy
 # of the top for the failing case, by default the framers' reset taken from
 # the management domain.
 WIRING        := $(BUILD)/release_wiring
 WIRING_BROKEN := $(BUILD)/release_wiring_broken
 WIRING_FAULT  ?= 0,/\.rst_n( +)\(core_rst_sync_n\),/s//.rst_n\1(mgmt_rst_sync_n),/
 
-release-wiring:
+release-wiring: $(GATED_SOURCE)/extracted
 	rm -rf $(WIRING)
 	mkdir -p $(WIRING)
 	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(WIRING)
-	python3 scripts/release_wiring.py $(WIRING)/rtl $(RTL_DIR) --changed $(RELEASE_UNITS) clock_gate
+	python3 scripts/release_wiring.py $(WIRING)/rtl $(GATED_SOURCE)/rtl --changed $(RELEASE_UNITS) clock_gate
 
-release-wiring-broken:
+release-wiring-broken: $(GATED_SOURCE)/extracted
 	rm -rf $(WIRING_BROKEN)
 	mkdir -p $(WIRING_BROKEN)/current
 	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(WIRING_BROKEN)
-	cp -r $(RTL_DIR)/. $(WIRING_BROKEN)/current
+	cp -r $(GATED_SOURCE)/rtl/. $(WIRING_BROKEN)/current
 	sed -i -E '$(WIRING_FAULT)' $(WIRING_BROKEN)/current/$(TOP).sv
-	! cmp -s $(RTL_DIR)/$(TOP).sv $(WIRING_BROKEN)/current/$(TOP).sv
+	! cmp -s $(GATED_SOURCE)/rtl/$(TOP).sv $(WIRING_BROKEN)/current/$(TOP).sv
 	! python3 scripts/release_wiring.py $(WIRING_BROKEN)/rtl $(WIRING_BROKEN)/current \
 	  --changed $(RELEASE_UNITS) clock_gate
 
