@@ -566,10 +566,11 @@ $(LAYOUT)/$(GDS_STAGE).gds: $(LAYOUT)/$(GDS_STAGE).odb scripts/gds_merge.py
 # Pointer-to-event latency
 # ============================================================================
 
-# The bench's latency run with a probe on the issue register and the event
-# port; LATENCY_LIMIT below 8 shows the check failing. The latency, four-state
-# and elastic buffer runs take the RTL of SIM_RTL_DIR and the bench of
-# BENCH_DIR, which can name another copy of the sources.
+# The bench's latency run with a probe on the deskew buffer reads, the issue
+# register and the event port. LATENCY_LIMIT is held against the worst record
+# without contention, counted from the cycle its word leaves the buffer. The
+# latency, four-state and elastic buffer runs take the RTL of SIM_RTL_DIR and
+# the bench of BENCH_DIR, which can name another copy of the sources.
 LATENCY_LIMIT ?= 8
 SIM_RTL_DIR   ?= $(RTL_DIR)
 SIM_RTL       := $(patsubst $(RTL_DIR)/%,$(SIM_RTL_DIR)/%,$(RTL))
@@ -589,7 +590,7 @@ $(BUILD)/latency/simulation: $(BUILD)/latency/inputs.sha
 latency: $(BUILD)/latency/simulation
 	$(BUILD)/latency/simulation +test=latency +limit=$(LATENCY_LIMIT) +period_ns=1.25 \
 	  > $(BUILD)/latency/latency.log 2>&1 || true
-	grep -E "^(PASS|FAIL) pointer_event_latency|^LATENCY" $(BUILD)/latency/latency.log
+	grep -E "^(PASS|FAIL) pointer_event_latency|^LATENCY|^BENCH" $(BUILD)/latency/latency.log
 	grep -q "^PASS pointer_event_latency" $(BUILD)/latency/latency.log
 
 # ============================================================================

@@ -24,13 +24,14 @@ floorplan_rejects_damage() {
   grep -q "FAIL macro_legal/u_tu12" build/ci/damaged.rpt
 }
 
-# A limit below the measured latency must fail the latency check
+# A limit one cycle below the measured latency must fail the latency check
+# on the figure, not on a missing one
 latency_rejects_low_limit() {
-  if make --no-print-directory latency LATENCY_LIMIT=7; then
-    echo "the latency check passed under a limit of 7 cycles"
+  if make --no-print-directory latency LATENCY_LIMIT=9; then
+    echo "the latency check passed under a limit of 9 cycles"
     return 1
   fi
-  grep -q "^FAIL pointer_event_latency" build/latency/latency.log
+  grep -q "^FAIL pointer_event_latency: .* limit 9$" build/latency/latency.log
 }
 
 # Skipping the core reset must leave control outputs unknown
