@@ -14,7 +14,8 @@ round read the change that the first full pass of the layout brought (a
 shared deskew pool for the offset-pointer burst, since dropped, and the fixed
 outline), and rows 17 and 18 are its findings that apply to the design as
 built. All faults are fixed except rows 11 and 17, the known limit of the
-specification's section 6.2, which stays open. The clock gating of release 1.1
+specification's section 6.2, and row 3, whose latency target stays missed
+(specification, section 4.3). The clock gating of release 1.1
 (specification, section 8.2) had the same review: rows 19 and 20 were found
 while the change was planned, and rows 21 to 23 by one more reading of the
 written plan against the statement of work alone. Row 24 came from the unit
@@ -67,15 +68,17 @@ each one.
        H2 word also waited for a second AU-4 context read, and two events of
        one word left one cycle apart.
      - blocker
-     - Latency counted from the word's issue register. AU-4 increment,
-       decrement and NDF are decided from per-AU-4 flops. The event queue takes
-       up to four pipeline records per cycle.
-     - fixed
+     - AU-4 increment, decrement and NDF are decided from per-AU-4 flops,
+       and the event queue takes up to four pipeline records per cycle. The
+       stall and the spread are gone, but the head and issue registers keep
+       a TU-12 record 10 cycles behind the buffer read without contention.
+     - open, missed by 2 cycles
      - Bench measurement of the pointer-to-event latency for a word in each of
        the four entry positions and for both bytes of a word. The latency
-       check (``make latency``) probes the issue register and the event port
-       during the bench's latency run. At RTL 28c8912 the worst of 1,440
-       records took 8 cycles (AU-4 records 5, TU-12 NDF records 8).
+       check (``make latency``) probes the deskew buffer reads, the issue
+       register and the event port during the bench's latency run. In run
+       ``latency_buffer_read`` the TU-12 records took 10 cycles from the
+       buffer read (1,008 records) and the AU-4 records 7 (9 records).
    * - 4
      - ``event_ready`` and ``demap_ready`` fed only a flop, so a record was
        sent twice or valid dropped every other cycle. At half rate the
@@ -300,8 +303,8 @@ each one.
      - fixed
      - Sign-off slack at every corner, gating checks included, and the
        gating report of the final stage in run ``release_1_1`` (worst
-       enable setup +214.8 ps at SS, hold +54.5 ps at FF); ``make latency``
-       (8 cycles) on the gated RTL.
+       enable setup +214.8 ps at SS, hold +54.5 ps at FF); the latency run
+       on the gated RTL (8 cycles from the issue register).
    * - 22
      - The gate adds a stage to every gated clock path. With the SLVT tree
        of release 1.0 at 269.5 ps and 38.5 ps of skew before routing, a gate

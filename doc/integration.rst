@@ -598,6 +598,12 @@ below are open, and those that a check fails are also listed in
    * - SRAM timing
      - rests on typical-only views, so every SRAM path is an estimate
      - specification, section 5.1
+   * - pointer byte to event record
+     - 10 core cycles from the deskew buffer read to ``event_valid`` for a
+       TU-12 record without contention (AU-4 7), against the
+       specification's 8. Switch timing that assumes 8 cycles must allow 2
+       more
+     - ``latency_buffer_read``, specification, section 4.3
 
 The clock trees use SLVT buffers (specification, section 8.1, record
 ``cts_buffer_vt``), and ``scan_en`` is held by case analysis in both modes

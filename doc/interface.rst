@@ -214,11 +214,22 @@ FIFO.
 4.5 Latency
 -----------
 
-The record of an AU-4 or TU-12 increment, decrement or new data flag is at
-``event_valid`` at most 8 core cycles after the cycle in which its word is in
-the deskew control's issue register (``u_deskew.issue.valid`` high, cycle 0).
-The bound holds when no other record is ahead of it and ``event_ready`` is
-high. A record that shares its cycle with another one leaves one cycle later.
+The latency of a pointer record is counted from cycle 0, the cycle in which
+the word that decided it leaves the deskew buffer, to the first cycle of its
+``event_valid``. Without contention (the word granted in its first cycle in
+the lane's head register, no other record ahead of it and ``event_ready``
+high) the figures are those in the table below.
+
+==========================================  ===========  =====================
+Record                                      Latency      Limit (specification)
+==========================================  ===========  =====================
+TU-12 increment, decrement, new data flag   10 cycles    8 cycles, missed
+AU-4 increment, decrement, new data flag    7 cycles     8 cycles
+==========================================  ===========  =====================
+
+A word that waits for the grant adds one cycle for each cycle of waiting, and
+a record that shares its cycle with another one leaves one cycle later
+(specification, section 4.3).
 
 4.6 Order
 ---------

@@ -446,33 +446,51 @@ for its index i in the frame. The largest offset is (19,439 * 21,070) >> 12 =
 -----------------------------
 
 The pointer-byte-to-event latency must be at most 8 core cycles (switch timing
-assumes it). It is counted from cycle 0, the cycle in which the word is in the
-deskew control's issue register, and holds when no other record is ahead and
-``event_ready`` is high. Every stage has about 12 to 15 simple gates.
+assumes it). It is counted from cycle 0, the cycle in which the pointer byte's
+word leaves the deskew buffer, to the first cycle in which its record is at
+``event_valid``. It applies without contention: the word is granted in its
+first cycle in the head register, no other record is ahead and
+``event_ready`` is high. A word leaves the buffer in the cycle in which
+``fetch`` selects it from the packing register or from the SRAM's read data
+for the head register. The core pipeline's stages are numbered from the
+issue register, and every stage has about 12 to 15 simple gates.
 
-=====  =========================================================================
-Cycle  Stage
-=====  =========================================================================
-0      issue register (``issue.valid``)
-1      position decode: row, column, AU-4, VC-4 column from the per-AU-4 pointer
-2      AU-4 decision from per-AU-4 flops (H1 bits, p, state, hold-off)
-3      AU-4 events and ``tu_bytes`` registered (``AU4_LATENCY`` = 3)
-4      TU-12 context read returns (read issued in cycle 3)
-5      TU-12 decision, V5 and justification bytes
-6      TU-12 events and VC-12 bytes registered, context write into the queue
-7      record in the event FIFO, offered to the output register
-8      ``event_valid`` and ``event_record`` at the port
-=====  =========================================================================
+=====  =====  ====================================================================
+Cycle  Stage  Work
+=====  =====  ====================================================================
+0             deskew buffer read (``fetch``), word on the head register's input
+1             head register, grant to the lane with the most words
+2      0      issue register (``issue.valid``)
+3      1      position decode: row, column, AU-4, VC-4 column from the pointer
+4      2      AU-4 decision from per-AU-4 flops (H1 bits, p, state, hold-off)
+5      3      AU-4 events and ``tu_bytes`` registered (``AU4_LATENCY`` = 3)
+6      4      TU-12 context read returns (read issued in stage 3)
+7      5      TU-12 decision, V5 and justification bytes
+8      6      TU-12 events and VC-12 bytes registered, context write queued
+9      7      record in the event FIFO, offered to the output register
+10     8      ``event_valid`` and ``event_record`` at the port
+=====  =====  ====================================================================
 
-An AU-4 record thus reaches the port in cycle 3 + 2 = 5 and a TU-12 record in
-cycle 3 + 3 + 2 = 8, which meets the limit with no cycle to spare.
+An AU-4 record thus reaches the port in cycle 2 + 3 + 2 = 7 and a TU-12 record
+in cycle 2 + 3 + 3 + 2 = 10. The TU-12 path misses the limit by the two
+cycles that the head and issue registers add ahead of the core pipeline, and
+the target stands as a miss in ``signoff/pending``.
 
-The latency check (``make latency``) measures this on the RTL. A probe takes
-the cycle in which each word is in the issue register and the first cycle in
-which each AU-4 or TU-12 increment, decrement or NDF record shows at an idle
-event port, matched by lane and stamp. Over the testbench's latency run at RTL
-28c8912 the worst of 1,440 records took 8 cycles (a TU-12 NDF record), and the
-AU-4 records took 5, as derived above. A limit of 7 cycles fails.
+The latency check (``make latency``) measures this on the RTL and fails above
+``LATENCY_LIMIT``, which is 8. A probe takes the cycle in which each word
+leaves the buffer, the cycle in which it is in the issue register and the
+first cycle in which each AU-4 or TU-12 increment, decrement or NDF record
+shows at an idle event port, matched by lane and stamp. The results of the
+testbench's latency run (run ``latency_buffer_read``) are given in the table
+below.
+
+==========  ==============================  ===================================
+Record      From the buffer read,           From the issue register,
+            without contention              every record at an idle port
+==========  ==============================  ===================================
+TU-12       10 cycles (1,008 records)       8 cycles worst (1,527 records)
+AU-4        7 cycles (9 records)            5 cycles worst (10 records)
+==========  ==============================  ===================================
 
 The AU-4 increment, decrement and NDF decisions use only per-AU-4 flops,
 never an SRAM read, so the AU-4 path has no stall in it. The candidate, AIS
@@ -641,13 +659,13 @@ the entry again before it writes. A write that lands between a V1 and its V2
 decides that V2 from the written V1 fields (port interface, section 7).
 
 Each word carries at most one byte per bank, so it adds at most one write to
-each queue. A V1 or V2 byte is seen by the stall logic from cycle 3, when it
-leaves the AU-4 interpreter, until it enters the queue in cycle 6. The words in
-cycles 0 to 2 (``AU4_LATENCY`` = 3) are not yet seen, and the stall is
+each queue. A V1 or V2 byte is seen by the stall logic from stage 3, when it
+leaves the AU-4 interpreter, until it enters the queue in stage 6. The words in
+stages 0 to 2 (``AU4_LATENCY`` = 3) are not yet seen, and the stall is
 registered, so one more word can be issued in the cycle in which it is
 computed. The TU-12 interpreter therefore holds word issue from the cycle after
 
-   occupancy + V1 and V2 bytes in cycles 3 to 6 + 1 >= 16 - 3 = 13
+   occupancy + V1 and V2 bytes in stages 3 to 6 + 1 >= 16 - 3 = 13
 
 With the sum at most 12, the writes that can still reach a queue are at most
 12 + 3 = 15, one entry short of the depth, so no context write can be dropped.

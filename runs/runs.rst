@@ -221,4 +221,8 @@ Run                        Bench         Result
 ``views_check_1_3``        ECO stage     the views read back in the static timer, within
                                          2.4 ps of the layout tool at every corner (record
                                          ``views_check``)
+``latency_buffer_read``    f1d91b0 on    pointer records without contention from the deskew
+                           e412ade RTL   buffer read: TU-12 10 cycles (1,008 records), AU-4
+                                         7 (9), against the limit of 8; 8 and 5 from the
+                                         issue register; a limit of 9 fails, 10 passes
 ========================== ============= ====================================================

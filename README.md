@@ -54,7 +54,9 @@ The table gives each target of the specification against its figure in run
 `release_1_2`, which is `make signoff` in one call from a clean clone of
 df409a6 (record `runs/release_1_2.rst`, figures in `runs/signoff.csv`).
 The coverage and mutant figures over the passing runs come from run
-`coverage_passing_1_2`, `make coverage-passing` on the same commit.
+`coverage_passing_1_2`, `make coverage-passing` on the same commit. The
+latency figure comes from run `latency_buffer_read`, `make latency` at
+f1d91b0.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
@@ -72,7 +74,7 @@ The coverage and mutant figures over the passing runs come from run
 | Skew per domain, SRAM pins included | at most 80 ps | core_clk 40.5 ps, other clocks 2.0 to 5.3 ps | `make clock_check` |
 | Gray pointer buses, per bit | spread at most 200 ps, at most 1.0 ns from source flop to first synchronizer | 8 buses pass, spread 4.7 to 16.3 ps, delay 138.5 to 147.8 ps | `make gray` |
 | Elastic buffer at +-100 ppm | at most 5 of 8 words on either side, no overflow or underflow | at most 2 of 8 words on either side on every lane, every read finds at least 1, no drop, no empty read | `make elastic` |
-| Pointer byte to event record | at most 8 core cycles | 8 cycles, worst of 1,537 records | `make latency` |
+| Pointer byte leaving the deskew buffer to its event record, without contention | at most 8 core cycles | **missed**: 10 cycles, TU-12 records (1,008); AU-4 records 7 (9); run `latency_buffer_read` (open, listed) | `make latency` |
 | SLVT share of cells | at most 32% | 2.00% of 83,174 cells | `make cell_check` |
 | Scan | every chain shifts on the final netlist | 16 of 16 chains, every clock gate open | `make scan SCAN_STAGE=final` |
 | Control outputs after reset | never unknown | known for 2,240 cycles after reset | `make xcheck` |
@@ -146,6 +148,10 @@ their figures, in `signoff/pending`.
   netlist the collision run took 3,413 to 3,434 s, and over 3,600 s from
   one start of a stopped run, so the configuration raises the command's
   time-outs fivefold (record `release_1_2`, section 1).
+- A TU-12 pointer record reaches the event port 10 core cycles after its
+  word leaves the deskew buffer without contention, against the
+  specification's 8 (section 4.3, run `latency_buffer_read`). The head and
+  issue registers ahead of the core pipeline add the two cycles.
 - The locked size limit is written as twice the planned 90,000 synthesized
   cells, while the sign-off command reads it as the planned count and allows
   1.5 times it. The design's 72,426 cells (run `release_1_2`) meet
