@@ -191,8 +191,10 @@ module latency_probe;
           issue_worst[kind] = from_issue;
         end
 
-        // Granted in its first cycle in the head register
-        if (word.issue_cycle == word.read_cycle + 2) begin
+        // Granted no later than its first cycle in the head register. A word
+        // that reaches the issue register sooner is kept, so a bypass of the
+        // head register still leaves the record measured.
+        if (word.issue_cycle <= word.read_cycle + 2) begin
           buffer_counts[kind][from_buffer]++;
           issue_counts[kind][from_issue]++;
           if (word.from_pack) begin
