@@ -38,8 +38,8 @@ event port        the first cycle of ``event_valid`` for an AU-4 or TU-12
 ================  ============================================================
 
 A record counts as without contention when its word was in the issue register
-exactly two cycles after the buffer read, so it was granted in its first head
-cycle. The limit is held against these records. The port-seen latency is
+at most two cycles after the buffer read, so it was granted no later than in
+its first head cycle. The limit is held against these records. The port-seen latency is
 ``core_time`` at the record's first ``event_valid`` less its stamp, taken for
 records whose word came from the lane that set the pace (the aligned lane
 with the least differential delay when the word was read).
@@ -49,7 +49,8 @@ with the least differential delay when the word was read).
 
 The run was ``make latency`` at f1d91b0, with the RTL and testbench of
 e412ade, built with two threads (``THREADS=2``). The bench printed
-``BENCH PASS``. The check's summary lines are shown below.
+``BENCH PASS``. The same command at 7f90422, whose probe also keeps a word
+issued sooner, gave the same log lines. The check's summary lines are shown below.
 
 .. code-block:: text
 
