@@ -396,6 +396,9 @@ module tu12_interpreter
     // register access path instead.
     assign pipe_address = {tu_bytes[bank].au4[5:1], tu_bytes[bank].tu12};
 
+    // A register read waits while the bank's write queue holds an entry.
+    // Otherwise each access takes a free cycle that the queue needs, and the
+    // longer hold lets the deep lanes overflow during a burst.
     always_comb begin
       read_request[bank] = tu_bytes[bank].valid;
       if (sweeping) begin
@@ -406,7 +409,7 @@ module tu12_interpreter
         idle_address = register_address;
         idle_write   = 1'b1;
         idle_enable  = 1'b1;
-      end else if (register_read_pending[bank]) begin
+      end else if (register_read_pending[bank] && !queue_valid[0]) begin
         idle_address = register_address;
         idle_write   = 1'b0;
         idle_enable  = 1'b1;
@@ -425,8 +428,8 @@ module tu12_interpreter
       end else begin
         bank_write_data = {8'd0, queue_data[0]};
       end
-      pop = !read_request[bank] && !sweeping && !register_write_pending[bank] && !register_read_pending[bank] && queue_valid[0];
-      register_read_issue[bank] = !read_request[bank] && !sweeping && register_read_pending[bank];
+      pop = !read_request[bank] && !sweeping && !register_write_pending[bank] && queue_valid[0];
+      register_read_issue[bank] = !read_request[bank] && !sweeping && register_read_pending[bank] && !queue_valid[0];
       register_write_done[bank] = !read_request[bank] && !sweeping && register_write_pending[bank];
       queue_empty[bank]         = !queue_valid[0];
       lookup_address[bank]      = read_request[bank] ? pipe_address : register_address;
