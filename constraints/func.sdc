@@ -240,7 +240,8 @@ set_false_path -hold -from [get_clocks core_clk] \
   -to [get_pins u_registers.u_to_mgmt.stage1*/D]
 
 # Answer data and sequence, core_clk to mgmt_clk, held while the answer is
-# high.
+# high in the mgmt synchronizer. They have no reset, so a core reset does
+# not change them under an answer that is still crossing.
 set_max_delay 1000 -ignore_clock_latency \
   -from [get_cells {u_registers.answer_rdata* u_registers.answer_sequence*}] \
   -to [get_clocks mgmt_clk]

@@ -305,7 +305,10 @@ through these steps:
 
 The host starts a new access only after ``reg_ack`` has fallen. Every access
 is acknowledged, including one to an unused address. ``reg_ack`` stays low
-while the domain that holds the addressed register is in reset.
+while the domain that holds the addressed register is in reset. The one
+exception is an answer that the core side raised before the core domain
+entered reset, which can still raise ``reg_ack`` at one of the first three
+``mgmt_clk`` edges of that reset (section 10.3).
 
 Every register lives on ``core_clk``, so each access crosses to the core and
 back. Accesses to the core memories wait for a cycle that the pipeline leaves
@@ -770,9 +773,17 @@ the synchronized core-idle level shows.
 ----------------------------------------
 
 A register access that is pending or in progress when the core domain enters
-reset is acknowledged after the core reset ends. The mgmt side holds the
-request until an acknowledge with its own sequence bit returns, so the core
-side performs the access again after the reset whenever that acknowledge had
-not yet crossed. A write can therefore be applied before the reset and lost
-with it, or applied to the reset state after it. A read returns a value from
-before or after the reset.
+reset is acknowledged once, in one of two ways.
+
+* If the core side raised its answer before it entered reset, and the mgmt
+  side samples that answer, ``reg_ack`` rises at one of the first three
+  ``mgmt_clk`` edges after the core domain enters reset. A read returns the
+  value from before the reset. The access is not performed again.
+* Otherwise the answer is lost with the reset, and ``reg_ack`` rises after
+  the core reset ends. The mgmt side holds the request until an acknowledge
+  with its own sequence bit returns, and the core side performs the access
+  again once it has been out of reset for 12 ``core_clk`` cycles.
+
+A write can therefore be applied before the reset and lost with it, or
+applied to the reset state after it. A read returns a value from before or
+after the reset.

@@ -143,6 +143,7 @@ module register_port #(
   } bus_state_t;
 
   bus_state_t  bus_state;
+  logic [3:0]  bus_settle;
   logic        bus_pending;
   logic        bus_unowned;
   logic [1:0]  bus_wait;
@@ -164,41 +165,49 @@ module register_port #(
     end
   end
 
+  // No request is taken in the first 12 cycles after a core reset. By then
+  // an answer raised before the reset has left the mgmt synchronizer, and a
+  // request that it acknowledged has been seen to fall, so the answer fields
+  // never change while the mgmt side can still take them.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      bus_state       <= BUS_IDLE;
-      bus_pending     <= 1'b0;
-      bus_unowned     <= 1'b0;
-      bus_wait        <= '0;
-      rbus_write      <= 1'b0;
-      rbus_addr       <= '0;
-      rbus_wdata      <= '0;
-      answer          <= 1'b0;
-      answer_sequence <= 1'b0;
-      answer_rdata    <= '0;
-      core_idle       <= 1'b0;
+      bus_settle <= '0;
+    end else if (bus_settle != 4'd12) begin
+      bus_settle <= bus_settle + 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      bus_state   <= BUS_IDLE;
+      bus_pending <= 1'b0;
+      bus_unowned <= 1'b0;
+      bus_wait    <= '0;
+      rbus_write  <= 1'b0;
+      rbus_addr   <= '0;
+      rbus_wdata  <= '0;
+      answer      <= 1'b0;
+      core_idle   <= 1'b0;
     end else begin
       core_idle <= (bus_state == BUS_IDLE) && !request_seen;
       case (bus_state)
         BUS_IDLE: begin
-          if (request_seen) begin
-            bus_state       <= BUS_ACCESS;
-            bus_pending     <= 1'b1;
-            bus_unowned     <= !owned(request_addr);
-            bus_wait        <= '0;
-            rbus_write      <= request_write;
-            rbus_addr       <= request_addr;
-            rbus_wdata      <= request_wdata;
-            answer_sequence <= request_sequence;
+          if (request_seen && (bus_settle == 4'd12)) begin
+            bus_state   <= BUS_ACCESS;
+            bus_pending <= 1'b1;
+            bus_unowned <= !owned(request_addr);
+            bus_wait    <= '0;
+            rbus_write  <= request_write;
+            rbus_addr   <= request_addr;
+            rbus_wdata  <= request_wdata;
           end
         end
         BUS_ACCESS: begin
           bus_wait <= bus_wait + 2'd1;
           if (any_ack) begin
-            bus_state    <= BUS_ANSWER;
-            bus_pending  <= 1'b0;
-            answer       <= 1'b1;
-            answer_rdata <= any_rdata;
+            bus_state   <= BUS_ANSWER;
+            bus_pending <= 1'b0;
+            answer      <= 1'b1;
           end
         end
         default: begin
@@ -208,6 +217,19 @@ module register_port #(
           end
         end
       endcase
+    end
+  end
+
+  // The answer's sequence bit and data are kept out of the core reset. An
+  // answer raised just before the reset is still in the mgmt synchronizer
+  // when the reset drops the level, and the mgmt side takes these fields
+  // with it.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && (bus_state == BUS_IDLE) && request_seen && (bus_settle == 4'd12)) begin
+      answer_sequence <= request_sequence;
+    end
+    if (core_rst_n && (bus_state == BUS_ACCESS) && any_ack) begin
+      answer_rdata <= any_rdata;
     end
   end
 

@@ -116,7 +116,7 @@ reason = "request fields held on mgmt_clk from before the request level rises un
 scheme = "qualified"
 from   = ["u_registers.answer_rdata", "u_registers.answer_sequence"]
 to     = ["u_registers.reg_rdata", "u_registers.reg_ack", "u_registers.host_state", "u_registers.request"]
-reason = "answer data and sequence bit held on core_clk while the answer level is high, used on mgmt_clk only once the synchronized answer is seen"
+reason = "answer data and sequence bit held on core_clk while the synchronized answer is high, used on mgmt_clk only once it is seen; they have no reset, and after a core reset no request is taken for 12 cycles, by which time an answer from before the reset has left the synchronizer"
 
 # ============================================================================
 # Coverage
