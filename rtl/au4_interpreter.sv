@@ -212,6 +212,7 @@ module au4_interpreter
   logic [AU4_COUNT-1:0]      phase_known;
   logic [AU4_COUNT-1:0][1:0] next_phase;
   logic [AU4_COUNT-1:0]      next_known;
+  logic [AU4_COUNT-1:0]      next_taken;
   logic [AU4_COUNT-1:0]      v1_armed;
   logic [AU4_COUNT-1:0][7:0] b3_sum;
   logic [AU4_COUNT-1:0][7:0] b3_previous;
@@ -1295,11 +1296,14 @@ module au4_interpreter
     end
 
     // Multiframe phase. Here the pipeline port comes last, as a J1 or an
-    // entry into NORMAL outranks a side write.
+    // entry into NORMAL outranks a side write. Once the H4 of the current
+    // VC-4 has set the next phase, a register write leaves it for the next
+    // J1.
     always_ff @(posedge row_clk) begin
       if (!rst_n) begin
         phase_known[a] <= 1'b0;
         next_known[a]  <= 1'b0;
+        next_taken[a]  <= 1'b0;
       end else begin
         if (side_match && side_phase_write) begin
           phase_known[a] <= side_known;
@@ -1312,8 +1316,17 @@ module au4_interpreter
         if (update_match && (update_h4[BYTE_LANE] || update_enter_normal[BYTE_LANE])) begin
           next_known[a] <= update_h4[BYTE_LANE];
         end
-        if (side_match && side_phase_write) begin
+        if (side_match && side_phase_write && (side_engine || !next_taken[a])) begin
           next_known[a] <= side_known;
+        end
+
+        if (update_match && update_h4[BYTE_LANE]) begin
+          next_taken[a] <= 1'b1;
+        end else if (update_match && (update_j1[BYTE_LANE] || update_enter_normal[BYTE_LANE])) begin
+          next_taken[a] <= 1'b0;
+        end
+        if (side_match && side_phase_write && side_engine) begin
+          next_taken[a] <= 1'b0;
         end
       end
     end
@@ -1334,7 +1347,7 @@ module au4_interpreter
         if (update_match && update_h4[BYTE_LANE]) begin
           next_phase[a] <= update_byte[BYTE_LANE][1:0];
         end
-        if (side_match && side_phase_write) begin
+        if (side_match && side_phase_write && (side_engine || !next_taken[a])) begin
           next_phase[a] <= side_phase;
         end
       end
