@@ -257,7 +257,9 @@ justification stuff excluded. H4 bits [1:0] give the TU multiframe phase of the
 next VC-4 (0 to 3 for V1 to V4). The phase is known once one H4 has been
 received after the AU-4 entered NORMAL, and it applies from the next J1. An NDF
 or a new pointer accepted while the AU-4 is already in NORMAL keeps the phase
-known. An H4 that is not the previous one plus 1 is taken as it is.
+known. After a break in the lane's words, the phase is not known until the
+next H4, as after entering NORMAL. An H4 that is not the previous one plus 1
+is taken as it is.
 
 3.5 TU-12 pointer and V5
 ------------------------

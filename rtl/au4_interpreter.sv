@@ -10,6 +10,7 @@ module au4_interpreter
   input  logic                rst_n,
   input  logic                scan_en,
   input  issue_word_t         issue,
+  input  logic          [3:0] lane_restart,
   output tu_byte_t      [1:0] tu_bytes,
   output logic         [31:0] tu_stamp,
   output logic          [1:0] event_valid,
@@ -256,6 +257,7 @@ module au4_interpreter
   end
 
   logic        s1_valid;
+  logic        s1_restart;
   logic [4:0]  s1_pair;
   logic [15:0] s1_data;
   logic [31:0] s1_stamp;
@@ -282,9 +284,11 @@ module au4_interpreter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
+      s1_valid   <= 1'b0;
+      s1_restart <= 1'b0;
     end else begin
-      s1_valid <= issue.valid;
+      s1_valid   <= issue.valid;
+      s1_restart <= |lane_restart;
     end
   end
 
@@ -357,11 +361,16 @@ module au4_interpreter
   logic [1:0]      s2_next_known;
   logic [1:0][7:0] s2_b3_sum;
 
+  logic       s2_restart;
+  logic [3:0] update_restart;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
+      s2_valid   <= 1'b0;
+      s2_restart <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      s2_valid   <= s1_valid;
+      s2_restart <= s1_restart;
     end
   end
 
@@ -476,11 +485,17 @@ module au4_interpreter
   logic [1:0][7:0] update_b3_sum;
   logic [1:0][7:0] update_byte;
 
+  // A lane's first word after a break carries its restart to this stage, so
+  // every older word of the lane has updated its AU-4s before they restart
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      update_valid <= 1'b0;
+      update_valid   <= 1'b0;
+      update_restart <= '0;
     end else begin
       update_valid <= s2_valid;
+      for (int l = 0; l < 4; l++) begin
+        update_restart[l] <= s2_restart && (s2_pair[4:3] == l[1:0]);
+      end
     end
   end
 
@@ -1198,6 +1213,7 @@ module au4_interpreter
     // that relation, and without them the proof against release 1.0 gives
     // no answer.
     assign row_enable = !rst_n
+                     || update_restart[a / AU4_PER_LANE]
                      || (side_write && (side_index == 6'(a)))
                      || (service_done && (fetch_index == 6'(a)))
                      || (update_match && (update_h1[BYTE_LANE]
@@ -1328,6 +1344,12 @@ module au4_interpreter
         if (side_match && side_phase_write && side_engine) begin
           next_taken[a] <= 1'b0;
         end
+
+        if (update_restart[a / AU4_PER_LANE]) begin
+          phase_known[a] <= 1'b0;
+          next_known[a]  <= 1'b0;
+          next_taken[a]  <= 1'b0;
+        end
       end
     end
 
@@ -1369,7 +1391,7 @@ module au4_interpreter
             v1_armed[a] <= 1'b0;
           end
         end
-        if (side_match && side_state_write) begin
+        if ((side_match && side_state_write) || update_restart[a / AU4_PER_LANE]) begin
           v1_armed[a] <= 1'b0;
         end
       end
@@ -1395,7 +1417,7 @@ module au4_interpreter
         end else if (update_match && update_new_data[BYTE_LANE]) begin
           b3_stage[a] <= 2'd0;
         end
-        if (side_match && side_clear_b3) begin
+        if ((side_match && side_clear_b3) || update_restart[a / AU4_PER_LANE]) begin
           b3_stage[a] <= 2'd0;
         end
       end

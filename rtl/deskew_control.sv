@@ -23,6 +23,7 @@ module deskew_control
   output logic [3:0]       overflow_event,
   output logic [3:0]       lock_lost_event,
   output logic [3:0]       lock_restored_event,
+  output logic [3:0]       lane_restart,
   input  logic             rbus_req,
   input  logic             rbus_write,
   input  logic [15:0]      rbus_addr,
@@ -118,6 +119,7 @@ module deskew_control
   logic [3:0]              ready;
   logic [3:0]              grant;
   logic [3:0]              head_valid;
+  logic [3:0]              head_restart;
   logic [3:0][15:0]        head_data;
   logic [3:0][3:0]         head_row;
   logic [3:0][11:0]        head_column;
@@ -223,6 +225,7 @@ module deskew_control
     logic        start;
     logic        write_word;
     logic        write_drop;
+    logic        session_first;
     logic        entry_done;
     logic [9:0]  write_pointer;
     logic [63:0] pack;
@@ -322,6 +325,7 @@ module deskew_control
     always_ff @(posedge clk) begin
       if (lane_clear) begin
         writing                <= 1'b0;
+        session_first          <= 1'b0;
         frame_start_unreleased <= 1'b0;
         frame_start_unfetched  <= 1'b0;
         classify_pending[lane] <= 1'b0;
@@ -330,6 +334,13 @@ module deskew_control
           writing <= 1'b1;
         end else if (!lane_ok || write_drop) begin
           writing <= 1'b0;
+        end
+
+        // A session starts after every break in the lane's words
+        if (start) begin
+          session_first <= 1'b1;
+        end else if (fetch) begin
+          session_first <= 1'b0;
         end
 
         if (frame_start_write) begin
@@ -748,7 +759,8 @@ module deskew_control
     );
 
     always_ff @(posedge head_clk) begin
-      head_data[lane] <= fetch_data;
+      head_data[lane]    <= fetch_data;
+      head_restart[lane] <= session_first;
       if (frame_start_hit) begin
         head_row[lane]    <= '0;
         head_column[lane] <= '0;
@@ -853,6 +865,7 @@ module deskew_control
 
   logic        issue_valid;
   logic [1:0]  issue_lane;
+  logic        issue_restart;
   logic [15:0] issue_data;
   logic [3:0]  issue_row;
   logic [11:0] issue_column;
@@ -877,11 +890,12 @@ module deskew_control
   always_ff @(posedge issue_clk) begin
     for (int l = 0; l < 4; l++) begin
       if (grant[l]) begin
-        issue_lane   <= l[1:0];
-        issue_data   <= head_data[l];
-        issue_row    <= head_row[l];
-        issue_column <= head_column[l];
-        issue_stamp  <= head_stamp[l];
+        issue_lane    <= l[1:0];
+        issue_restart <= head_restart[l];
+        issue_data    <= head_data[l];
+        issue_row     <= head_row[l];
+        issue_column  <= head_column[l];
+        issue_stamp   <= head_stamp[l];
       end
     end
   end
@@ -893,6 +907,13 @@ module deskew_control
     issue.row    = issue_row;
     issue.column = issue_column;
     issue.stamp  = issue_stamp;
+  end
+
+  // The word in the issue register is the first of its lane after a break
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_restart[l] = issue_valid && issue_restart && (issue_lane == l[1:0]);
+    end
   end
 
   // ==========================================================================

@@ -125,6 +125,7 @@ module ptr_analyzer
   logic [3:0]        deskew_overflow;
   logic [3:0]        lock_lost;
   logic [3:0]        lock_restored;
+  logic [3:0]        lane_restart;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
@@ -221,6 +222,7 @@ module ptr_analyzer
     .overflow_event      (deskew_overflow),
     .lock_lost_event     (lock_lost),
     .lock_restored_event (lock_restored),
+    .lane_restart        (lane_restart),
     .rbus_req            (rbus_req),
     .rbus_write          (rbus_write),
     .rbus_addr           (rbus_addr),
@@ -247,6 +249,7 @@ module ptr_analyzer
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
     .issue           (issue),
+    .lane_restart    (lane_restart),
     .tu_bytes        (tu_bytes),
     .tu_stamp        (tu_stamp),
     .event_valid     (au4_event_valid),
