@@ -28,9 +28,10 @@ module tu12_interpreter
   // Context word
   // ==========================================================================
 
-  // Bits [38:31] of the bank word keep what a register write put there until
+  // Bits [38:32] of the bank word keep what a register write put there until
   // the pipeline next writes the entry, which clears them.
   typedef struct packed {
+    logic       first_v5;
     logic [1:0] v1_class;
     logic [1:0] v1_value;
     logic [2:0] run_count;
@@ -42,7 +43,8 @@ module tu12_interpreter
     logic [7:0] pointer;
   } context_t;
 
-  localparam int CONTEXT_BITS = 31;
+  localparam int CONTEXT_BITS = 32;
+  localparam int SPARE_BITS   = 39 - CONTEXT_BITS;
   localparam int BANK_WORDS   = 2048;
 
   localparam logic [1:0] V1_INVALID     = 2'd0;
@@ -63,6 +65,7 @@ module tu12_interpreter
   localparam logic [7:0] POINTER_MAX = 8'd139;
 
   localparam context_t RESET_CONTEXT = '{
+    first_v5:  1'b0,
     v1_class:  V1_INVALID,
     v1_value:  2'd0,
     run_count: 3'd0,
@@ -171,8 +174,8 @@ module tu12_interpreter
   logic          register_write_ready;
   logic [1:0]    writer_conflict;
   logic [1:0]    queue_empty;
-  logic [1:0][7:0] read_spare;
-  logic [7:0]    register_spare;
+  logic [1:0][SPARE_BITS-1:0] read_spare;
+  logic [SPARE_BITS-1:0] register_spare;
   logic [38:0]   register_word;
   logic [38:0]   returned_word;
   logic [38:0]   written_word;
@@ -206,6 +209,7 @@ module tu12_interpreter
   logic [1:0][5:0]  stage4_tu12;
   logic [1:0][5:0]  stage4_position;
   logic [1:0][1:0]  stage4_phase;
+  logic [1:0][3:0]  stage4_since_v2;
   logic [1:0][7:0]  stage4_data;
   logic [1:0]       stage4_hit;
   logic [1:0][QUEUE_DEPTH-1:0] stage4_select;
@@ -220,6 +224,7 @@ module tu12_interpreter
   logic [1:0]       stage5_v3;
   logic [1:0]       stage5_lone_v2;
   logic [1:0]       stage5_stuff;
+  logic [1:0][3:0]  stage5_since_v2;
   logic [1:0][5:0]  stage5_au4;
   logic [1:0][5:0]  stage5_tu12;
   logic [1:0][7:0]  stage5_offset;
@@ -247,6 +252,7 @@ module tu12_interpreter
   logic [1:0]       stage6_enter_ais;
   logic [1:0]       stage6_eighth;
   logic [1:0]       stage6_continues;
+  logic [1:0]       stage6_v5_passed;
   context_t [1:0]   stage6_next;
   logic [1:0]       push;
 
@@ -343,7 +349,7 @@ module tu12_interpreter
       );
     end
 
-    // The push term passes through the 31-bit change compare of stage 6, so
+    // The push term passes through the 32-bit change compare of stage 6, so
     // this enable settles later than the others of the unit.
     logic queue_enable;
     logic queue_clk;
@@ -422,11 +428,11 @@ module tu12_interpreter
       bank_write      = !read_request[bank] && idle_write;
       bank_enable     = read_request[bank] || idle_enable;
       if (sweeping) begin
-        bank_write_data = {8'd0, RESET_CONTEXT};
+        bank_write_data = {{SPARE_BITS{1'b0}}, RESET_CONTEXT};
       end else if (register_write_pending[bank]) begin
         bank_write_data = register_word;
       end else begin
-        bank_write_data = {8'd0, queue_data[0]};
+        bank_write_data = {{SPARE_BITS{1'b0}}, queue_data[0]};
       end
       pop = !read_request[bank] && !sweeping && !register_write_pending[bank] && queue_valid[0];
       register_read_issue[bank] = !read_request[bank] && !sweeping && register_read_pending[bank] && !queue_valid[0];
@@ -486,6 +492,7 @@ module tu12_interpreter
       stage4_tu12[bank]     <= tu_bytes[bank].tu12;
       stage4_position[bank] <= tu_bytes[bank].position;
       stage4_phase[bank]    <= tu_bytes[bank].phase;
+      stage4_since_v2[bank] <= tu_bytes[bank].since_v2;
       stage4_data[bank]     <= tu_bytes[bank].data;
       stage4_hit[bank]      <= |match;
       stage4_select[bank]   <= newest;
@@ -508,7 +515,7 @@ module tu12_interpreter
         queued_context = queued_context | (queue_data[slot] & {CONTEXT_BITS{stage4_select[bank][slot]}});
       end
       read_context = stage4_hit[bank] ? queued_context : context_t'(bank_read_data[CONTEXT_BITS-1:0]);
-      read_spare[bank] = stage4_hit[bank] ? 8'd0 : bank_read_data[38:CONTEXT_BITS];
+      read_spare[bank] = stage4_hit[bank] ? '0 : bank_read_data[38:CONTEXT_BITS];
     end
 
     // VC-12 offset of a byte is base(phase) + position; V3 lands on 34
@@ -548,6 +555,7 @@ module tu12_interpreter
       stage5_after_v2[bank]   <= stage4_phase[bank] == 2'd1;
       stage5_payload[bank]    <= !position_zero && !lone_v2;
       stage5_stuff[bank]      <= (stage4_position[bank] == 6'd1) && (stage4_phase[bank] == 2'd2);
+      stage5_since_v2[bank]   <= stage4_since_v2[bank];
       stage5_offset[bank]     <= offset_base + {2'b00, stage4_position[bank]};
       stage5_in_range[bank]   <= stage4_data[bank] <= POINTER_MAX;
       stage5_all_ones[bank]   <= &stage4_data[bank];
@@ -602,6 +610,8 @@ module tu12_interpreter
     logic        payload;
     logic        v5_match;
     logic        first_v5;
+    logic [1:0]  v5_phase;
+    logic        v5_passed;
     logic [6:0]  difference;
 
     always_comb begin
@@ -677,7 +687,20 @@ module tu12_interpreter
              && ((stage5_payload[bank] && !(stage5_stuff[bank] && (context_now.pending == JUSTIFY_INCREMENT)))
               || (stage5_v3[bank] && (context_now.pending == JUSTIFY_DECREMENT)));
       v5_match   = stage5_offset[bank] == pointer_in_force;
-      first_v5   = (context_now.holdoff == 2'd0) && (context_now.pending == JUSTIFY_NONE);
+      first_v5   = context_now.first_v5;
+
+      // Multiframe phase of the V5 at the stored pointer, and whether a VC-4
+      // of that phase has passed since the last V2 multiframe
+      if (context_now.pointer < 8'd35) begin
+        v5_phase = 2'd1;
+      end else if (context_now.pointer < 8'd70) begin
+        v5_phase = 2'd2;
+      end else if (context_now.pointer < 8'd105) begin
+        v5_phase = 2'd3;
+      end else begin
+        v5_phase = 2'd0;
+      end
+      v5_passed = stage5_since_v2[bank][v5_phase];
       difference = {1'b0, stage5_tu12[bank]} - {1'b0, stage5_au4[bank]};
     end
 
@@ -743,6 +766,7 @@ module tu12_interpreter
       stage6_enter_ais[bank]  <= enter_ais;
       stage6_eighth[bank]     <= eighth_invalid;
       stage6_continues[bank]  <= (ais_indication && ais_run) || (invalid_pointer && invalid_run) || (candidate_valid && candidate_run);
+      stage6_v5_passed[bank]  <= v5_passed;
     end
 
     // ------------------------------------------------------------------------
@@ -771,6 +795,9 @@ module tu12_interpreter
         next_context.v1_value = stage6_data[bank][1:0];
       end else if (stage6_lone_v2[bank]) begin
         next_context.pending = JUSTIFY_NONE;
+        if (stage6_v5_passed[bank]) begin
+          next_context.first_v5 = 1'b0;
+        end
       end else begin
         next_context.pointer = stage6_pointer[bank];
         if (stage6_increment[bank]) begin
@@ -784,6 +811,13 @@ module tu12_interpreter
           next_context.holdoff = 2'd0;
         end else if (old_context.holdoff != 2'd3) begin
           next_context.holdoff = old_context.holdoff + 2'd1;
+        end
+        // The first V5 after a change is not checked. It is known to have
+        // passed only at a later V2, because the V5 writes no context.
+        if (stage6_ndf[bank] || stage6_third[bank]) begin
+          next_context.first_v5 = 1'b1;
+        end else if (stage6_v5_passed[bank]) begin
+          next_context.first_v5 = 1'b0;
         end
         if (adjusted) begin
           next_context.state = old_context.state;
