@@ -216,6 +216,7 @@ module au4_interpreter
   logic [AU4_COUNT-1:0]      next_taken;
   logic [AU4_COUNT-1:0]      v1_armed;
   logic [AU4_COUNT-1:0][3:0] since_v2;
+  logic [AU4_COUNT-1:0][3:0] cut_phases;
   logic [AU4_COUNT-1:0][7:0] b3_sum;
   logic [AU4_COUNT-1:0][7:0] b3_previous;
   logic [AU4_COUNT-1:0][1:0] b3_stage;
@@ -278,6 +279,7 @@ module au4_interpreter
   logic [1:0]      s1_phase_known;
   logic [1:0]      s1_v1_armed;
   logic [1:0][3:0] s1_since_v2;
+  logic [1:0][3:0] s1_cut_phases;
   logic [1:0][7:0] s1_b3_previous;
   logic [1:0][1:0] s1_b3_stage;
   logic [1:0][1:0] s1_next_phase;
@@ -323,6 +325,7 @@ module au4_interpreter
       s1_phase_known[b]       <= phase_known[index];
       s1_v1_armed[b]          <= v1_armed[index];
       s1_since_v2[b]          <= since_v2[index];
+      s1_cut_phases[b]        <= cut_phases[index];
       s1_b3_previous[b]       <= b3_previous[index];
       s1_b3_stage[b]          <= b3_stage[index];
       s1_next_phase[b]        <= next_phase[index];
@@ -359,6 +362,7 @@ module au4_interpreter
   logic [1:0]      s2_phase_known;
   logic [1:0]      s2_v1_armed;
   logic [1:0][3:0] s2_since_v2;
+  logic [1:0][3:0] s2_cut_phases;
   logic [1:0][7:0] s2_b3_previous;
   logic [1:0][1:0] s2_b3_stage;
   logic [1:0][1:0] s2_next_phase;
@@ -443,6 +447,7 @@ module au4_interpreter
       s2_phase_known[b] <= s1_phase_known[b];
       s2_v1_armed[b]    <= s1_v1_armed[b];
       s2_since_v2[b]    <= s1_since_v2[b];
+      s2_cut_phases[b]  <= s1_cut_phases[b];
       s2_b3_previous[b] <= s1_b3_previous[b];
       s2_b3_stage[b]    <= s1_b3_stage[b];
       s2_next_phase[b]  <= s1_next_phase[b];
@@ -487,6 +492,7 @@ module au4_interpreter
   logic [1:0][1:0] update_phase;
   logic [1:0]      update_phase_known;
   logic [1:0][3:0] update_since_v2;
+  logic [1:0][3:0] update_cut_phases;
   logic [1:0][1:0] update_next_phase;
   logic [1:0]      update_next_known;
   logic [1:0][7:0] update_b3_sum;
@@ -605,6 +611,7 @@ module au4_interpreter
       tu_bytes[b].position <= lone_v2 ? POSITION_LONE_V2 : {s2_vc4_row[b], tu_column_group};
       tu_bytes[b].phase    <= s2_phase[b];
       tu_bytes[b].since_v2 <= s2_since_v2[b];
+      tu_bytes[b].cut      <= s2_cut_phases[b][s2_phase[b]];
       tu_bytes[b].data     <= s2_byte[b];
 
       if (increment) begin
@@ -670,6 +677,7 @@ module au4_interpreter
       update_phase[b]       <= s2_phase[b];
       update_phase_known[b] <= s2_phase_known[b];
       update_since_v2[b]    <= s2_since_v2[b];
+      update_cut_phases[b]  <= s2_cut_phases[b];
       update_next_phase[b] <= s2_next_phase[b];
       update_next_known[b] <= s2_next_known[b];
       update_b3_sum[b]     <= s2_b3_sum[b];
@@ -1419,6 +1427,19 @@ module au4_interpreter
         end else begin
           since_v2[a] <= update_since_v2[BYTE_LANE] | (4'b0001 << update_phase[BYTE_LANE]);
         end
+      end
+    end
+
+    // Phases of which no whole VC-4 has passed since a break in the lane.
+    // A V5 in a VC-4 of such a phase closes a VC-12 cut by the break, so its
+    // BIP-2 is not checked.
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        cut_phases[a] <= '0;
+      end else if (update_restart[a / AU4_PER_LANE]) begin
+        cut_phases[a] <= 4'b1111;
+      end else if (update_match && update_j1[BYTE_LANE] && update_phase_known[BYTE_LANE]) begin
+        cut_phases[a] <= update_cut_phases[BYTE_LANE] & ~(4'b0001 << update_phase[BYTE_LANE]);
       end
     end
 

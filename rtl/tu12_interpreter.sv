@@ -210,6 +210,7 @@ module tu12_interpreter
   logic [1:0][5:0]  stage4_position;
   logic [1:0][1:0]  stage4_phase;
   logic [1:0][3:0]  stage4_since_v2;
+  logic [1:0]       stage4_cut;
   logic [1:0][7:0]  stage4_data;
   logic [1:0]       stage4_hit;
   logic [1:0][QUEUE_DEPTH-1:0] stage4_select;
@@ -225,6 +226,7 @@ module tu12_interpreter
   logic [1:0]       stage5_lone_v2;
   logic [1:0]       stage5_stuff;
   logic [1:0][3:0]  stage5_since_v2;
+  logic [1:0]       stage5_cut;
   logic [1:0][5:0]  stage5_au4;
   logic [1:0][5:0]  stage5_tu12;
   logic [1:0][7:0]  stage5_offset;
@@ -493,6 +495,7 @@ module tu12_interpreter
       stage4_position[bank] <= tu_bytes[bank].position;
       stage4_phase[bank]    <= tu_bytes[bank].phase;
       stage4_since_v2[bank] <= tu_bytes[bank].since_v2;
+      stage4_cut[bank]      <= tu_bytes[bank].cut;
       stage4_data[bank]     <= tu_bytes[bank].data;
       stage4_hit[bank]      <= |match;
       stage4_select[bank]   <= newest;
@@ -556,6 +559,7 @@ module tu12_interpreter
       stage5_payload[bank]    <= !position_zero && !lone_v2;
       stage5_stuff[bank]      <= (stage4_position[bank] == 6'd1) && (stage4_phase[bank] == 2'd2);
       stage5_since_v2[bank]   <= stage4_since_v2[bank];
+      stage5_cut[bank]        <= stage4_cut[bank];
       stage5_offset[bank]     <= offset_base + {2'b00, stage4_position[bank]};
       stage5_in_range[bank]   <= stage4_data[bank] <= POINTER_MAX;
       stage5_all_ones[bank]   <= &stage4_data[bank];
@@ -717,7 +721,7 @@ module tu12_interpreter
 
     always_ff @(posedge clk) begin
       vc_v5[bank]         <= v5_match;
-      vc_unchecked[bank]  <= v5_match && first_v5;
+      vc_unchecked[bank]  <= v5_match && (first_v5 || stage5_cut[bank]);
       vc_tu12[bank]       <= {stage5_au4[bank] - {5'd0, difference[6]}, difference[5:0]};
       vc_data[bank]       <= stage5_data[bank];
       event_code[bank]    <= next_event;
