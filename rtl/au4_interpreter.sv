@@ -10,6 +10,7 @@ module au4_interpreter
   input  logic                rst_n,
   input  logic                scan_en,
   input  issue_word_t         issue,
+  input  logic          [3:0] lane_restart,
   output tu_byte_t      [1:0] tu_bytes,
   output logic         [31:0] tu_stamp,
   output logic          [1:0] event_valid,
@@ -212,7 +213,10 @@ module au4_interpreter
   logic [AU4_COUNT-1:0]      phase_known;
   logic [AU4_COUNT-1:0][1:0] next_phase;
   logic [AU4_COUNT-1:0]      next_known;
+  logic [AU4_COUNT-1:0]      next_taken;
   logic [AU4_COUNT-1:0]      v1_armed;
+  logic [AU4_COUNT-1:0][3:0] since_v2;
+  logic [AU4_COUNT-1:0][3:0] cut_phases;
   logic [AU4_COUNT-1:0][7:0] b3_sum;
   logic [AU4_COUNT-1:0][7:0] b3_previous;
   logic [AU4_COUNT-1:0][1:0] b3_stage;
@@ -255,6 +259,7 @@ module au4_interpreter
   end
 
   logic        s1_valid;
+  logic        s1_restart;
   logic [4:0]  s1_pair;
   logic [15:0] s1_data;
   logic [31:0] s1_stamp;
@@ -273,6 +278,8 @@ module au4_interpreter
   logic [1:0][1:0] s1_phase;
   logic [1:0]      s1_phase_known;
   logic [1:0]      s1_v1_armed;
+  logic [1:0][3:0] s1_since_v2;
+  logic [1:0][3:0] s1_cut_phases;
   logic [1:0][7:0] s1_b3_previous;
   logic [1:0][1:0] s1_b3_stage;
   logic [1:0][1:0] s1_next_phase;
@@ -281,9 +288,11 @@ module au4_interpreter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
+      s1_valid   <= 1'b0;
+      s1_restart <= 1'b0;
     end else begin
-      s1_valid <= issue.valid;
+      s1_valid   <= issue.valid;
+      s1_restart <= |lane_restart;
     end
   end
 
@@ -315,6 +324,8 @@ module au4_interpreter
       s1_phase[b]             <= phase[index];
       s1_phase_known[b]       <= phase_known[index];
       s1_v1_armed[b]          <= v1_armed[index];
+      s1_since_v2[b]          <= since_v2[index];
+      s1_cut_phases[b]        <= cut_phases[index];
       s1_b3_previous[b]       <= b3_previous[index];
       s1_b3_stage[b]          <= b3_stage[index];
       s1_next_phase[b]        <= next_phase[index];
@@ -350,17 +361,24 @@ module au4_interpreter
   logic [1:0][1:0] s2_phase;
   logic [1:0]      s2_phase_known;
   logic [1:0]      s2_v1_armed;
+  logic [1:0][3:0] s2_since_v2;
+  logic [1:0][3:0] s2_cut_phases;
   logic [1:0][7:0] s2_b3_previous;
   logic [1:0][1:0] s2_b3_stage;
   logic [1:0][1:0] s2_next_phase;
   logic [1:0]      s2_next_known;
   logic [1:0][7:0] s2_b3_sum;
 
+  logic       s2_restart;
+  logic [3:0] update_restart;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
+      s2_valid   <= 1'b0;
+      s2_restart <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      s2_valid   <= s1_valid;
+      s2_restart <= s1_restart;
     end
   end
 
@@ -428,6 +446,8 @@ module au4_interpreter
       s2_phase[b]       <= s1_phase[b];
       s2_phase_known[b] <= s1_phase_known[b];
       s2_v1_armed[b]    <= s1_v1_armed[b];
+      s2_since_v2[b]    <= s1_since_v2[b];
+      s2_cut_phases[b]  <= s1_cut_phases[b];
       s2_b3_previous[b] <= s1_b3_previous[b];
       s2_b3_stage[b]    <= s1_b3_stage[b];
       s2_next_phase[b]  <= s1_next_phase[b];
@@ -470,16 +490,25 @@ module au4_interpreter
   logic [1:0]      update_h4;
   logic [1:0][1:0] update_b3_stage;
   logic [1:0][1:0] update_phase;
+  logic [1:0]      update_phase_known;
+  logic [1:0][3:0] update_since_v2;
+  logic [1:0][3:0] update_cut_phases;
   logic [1:0][1:0] update_next_phase;
   logic [1:0]      update_next_known;
   logic [1:0][7:0] update_b3_sum;
   logic [1:0][7:0] update_byte;
 
+  // A lane's first word after a break carries its restart to this stage, so
+  // every older word of the lane has updated its AU-4s before they restart
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      update_valid <= 1'b0;
+      update_valid   <= 1'b0;
+      update_restart <= '0;
     end else begin
       update_valid <= s2_valid;
+      for (int l = 0; l < 4; l++) begin
+        update_restart[l] <= s2_restart && (s2_pair[4:3] == l[1:0]);
+      end
     end
   end
 
@@ -581,6 +610,8 @@ module au4_interpreter
       tu_bytes[b].tu12     <= tu_number;
       tu_bytes[b].position <= lone_v2 ? POSITION_LONE_V2 : {s2_vc4_row[b], tu_column_group};
       tu_bytes[b].phase    <= s2_phase[b];
+      tu_bytes[b].since_v2 <= s2_since_v2[b];
+      tu_bytes[b].cut      <= s2_cut_phases[b][s2_phase[b]];
       tu_bytes[b].data     <= s2_byte[b];
 
       if (increment) begin
@@ -643,7 +674,10 @@ module au4_interpreter
       update_anomaly[b]    <= anomaly;
       update_hold[b]       <= hold_next;
       update_byte[b]       <= s2_byte[b];
-      update_phase[b]      <= s2_phase[b];
+      update_phase[b]       <= s2_phase[b];
+      update_phase_known[b] <= s2_phase_known[b];
+      update_since_v2[b]    <= s2_since_v2[b];
+      update_cut_phases[b]  <= s2_cut_phases[b];
       update_next_phase[b] <= s2_next_phase[b];
       update_next_known[b] <= s2_next_known[b];
       update_b3_sum[b]     <= s2_b3_sum[b];
@@ -1197,6 +1231,7 @@ module au4_interpreter
     // that relation, and without them the proof against release 1.0 gives
     // no answer.
     assign row_enable = !rst_n
+                     || update_restart[a / AU4_PER_LANE]
                      || (side_write && (side_index == 6'(a)))
                      || (service_done && (fetch_index == 6'(a)))
                      || (update_match && (update_h1[BYTE_LANE]
@@ -1295,11 +1330,14 @@ module au4_interpreter
     end
 
     // Multiframe phase. Here the pipeline port comes last, as a J1 or an
-    // entry into NORMAL outranks a side write.
+    // entry into NORMAL outranks a side write. Once the H4 of the current
+    // VC-4 has set the next phase, a register write leaves it for the next
+    // J1.
     always_ff @(posedge row_clk) begin
       if (!rst_n) begin
         phase_known[a] <= 1'b0;
         next_known[a]  <= 1'b0;
+        next_taken[a]  <= 1'b0;
       end else begin
         if (side_match && side_phase_write) begin
           phase_known[a] <= side_known;
@@ -1312,8 +1350,23 @@ module au4_interpreter
         if (update_match && (update_h4[BYTE_LANE] || update_enter_normal[BYTE_LANE])) begin
           next_known[a] <= update_h4[BYTE_LANE];
         end
-        if (side_match && side_phase_write) begin
+        if (side_match && side_phase_write && (side_engine || !next_taken[a])) begin
           next_known[a] <= side_known;
+        end
+
+        if (update_match && update_h4[BYTE_LANE]) begin
+          next_taken[a] <= 1'b1;
+        end else if (update_match && (update_j1[BYTE_LANE] || update_enter_normal[BYTE_LANE])) begin
+          next_taken[a] <= 1'b0;
+        end
+        if (side_match && side_phase_write && side_engine) begin
+          next_taken[a] <= 1'b0;
+        end
+
+        if (update_restart[a / AU4_PER_LANE]) begin
+          phase_known[a] <= 1'b0;
+          next_known[a]  <= 1'b0;
+          next_taken[a]  <= 1'b0;
         end
       end
     end
@@ -1334,7 +1387,7 @@ module au4_interpreter
         if (update_match && update_h4[BYTE_LANE]) begin
           next_phase[a] <= update_byte[BYTE_LANE][1:0];
         end
-        if (side_match && side_phase_write) begin
+        if (side_match && side_phase_write && (side_engine || !next_taken[a])) begin
           next_phase[a] <= side_phase;
         end
       end
@@ -1356,9 +1409,37 @@ module au4_interpreter
             v1_armed[a] <= 1'b0;
           end
         end
-        if (side_match && side_state_write) begin
+        if ((side_match && side_state_write) || update_restart[a / AU4_PER_LANE]) begin
           v1_armed[a] <= 1'b0;
         end
+      end
+    end
+
+    // Phases of the VC-4s taken since the last V2 multiframe, the V2
+    // multiframe included. A TU-12 learns from it at its next V2 whether the
+    // V5 that it still waits for has passed.
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        since_v2[a] <= '0;
+      end else if (update_match && update_j1[BYTE_LANE] && update_phase_known[BYTE_LANE]) begin
+        if (update_phase[BYTE_LANE] == 2'd1) begin
+          since_v2[a] <= 4'b0010;
+        end else begin
+          since_v2[a] <= update_since_v2[BYTE_LANE] | (4'b0001 << update_phase[BYTE_LANE]);
+        end
+      end
+    end
+
+    // Phases of which no whole VC-4 has passed since a break in the lane.
+    // A V5 in a VC-4 of such a phase closes a VC-12 cut by the break, so its
+    // BIP-2 is not checked.
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        cut_phases[a] <= '0;
+      end else if (update_restart[a / AU4_PER_LANE]) begin
+        cut_phases[a] <= 4'b1111;
+      end else if (update_match && update_j1[BYTE_LANE] && update_phase_known[BYTE_LANE]) begin
+        cut_phases[a] <= update_cut_phases[BYTE_LANE] & ~(4'b0001 << update_phase[BYTE_LANE]);
       end
     end
 
@@ -1382,7 +1463,7 @@ module au4_interpreter
         end else if (update_match && update_new_data[BYTE_LANE]) begin
           b3_stage[a] <= 2'd0;
         end
-        if (side_match && side_clear_b3) begin
+        if ((side_match && side_clear_b3) || update_restart[a / AU4_PER_LANE]) begin
           b3_stage[a] <= 2'd0;
         end
       end
