@@ -568,16 +568,16 @@ either outcome.
    * - Register read of a TU-12 context entry while a write of it waits in the
        write queue
      - The read returns the queued word (read bypass on address match), which
-       is the newest value of the entry. Bits [38:31] of a queued word read 0.
+       is the newest value of the entry. Bits [38:32] of a queued word read 0.
    * - Register read of a TU-12 context entry while a V1 or V2 decision of
        the TU-12 is between its context read and the write queue
      - The read returns the entry as it stands before that decision. The order
        is free.
    * - Pipeline write of a TU-12 context entry after a register write
      - The pipeline writes the entry at every V1 or V2 of the TU-12 that
-       changes any of the 31 bits of its own state, the hold-off count and
-       the V1 fields included. That write clears bits [38:31], so bits
-       [38:31] written by the port read back as written only until then, and
+       changes any of the 32 bits of its own state, the hold-off count and
+       the V1 fields included. That write clears bits [38:32], so bits
+       [38:32] written by the port read back as written only until then, and
        as 0 from then on.
    * - Register write to a BIP-2 accumulator word between the pipeline's read
        and write of it

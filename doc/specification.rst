@@ -79,9 +79,9 @@ layout and the sign-off runs since then use it unchanged. A later change to
 the RTL needs a reason from a report, a review finding or a failing run, and
 is recorded with the run that shows it. Release 1.1 changes the RTL once
 more, for clock gating (section 8.2), on the power report of run
-``release_1_0``. Release 1.3 changes it for exact TU-12 context writes, as
-an ECO on the layout of release 1.2 (section 12), and leaves ``rtl/`` as
-released in 1.2. The coverage check runs on every landing
+``release_1_0``. Release 1.4 changes it for exact TU-12 context writes
+(section 5.3) and for five faults seen at the ports (record
+``repairs_1_4``), and the block is laid out again. The coverage check runs on every landing
 from the freeze on, but gives no figure while the run with offset pointers
 fails at the known limit of section 6.2, because the sign-off command
 measures line and branch coverage only when every bench run passes.
@@ -296,14 +296,15 @@ bit 2 (against ``data[6]``) the XOR of bits 6, 4, 2 and 0. The error count is
 the number of the two bits that differ.
 
 Each parity starts with one whole block. The first B1 and B2 after the framer
-goes in frame are not checked. A B3 is checked only when the whole VC-4 that
-it covers was summed in NORMAL, so the first B3 after the AU-4 enters NORMAL
-or accepts an NDF or a new pointer is not checked. The BIP-2 of the first V5
-after a TU-12 enters NORMAL or accepts an NDF or a new pointer is not checked,
-nor that of any later V5 before the TU-12's next V2 that carries a pointer.
-The REI of these V5s is counted. After a jump of the multiframe phase, later
-V5s are checked against what was summed. No parity or REI is counted for an
-AU-4 or TU-12 outside NORMAL.
+goes in frame are not checked. A B3 is checked only when the whole VC-4 that it
+covers was summed in NORMAL, so the first B3 after the AU-4 enters NORMAL or
+accepts an NDF or a new pointer, or after a break in its lane's words, is not
+checked. The BIP-2 of the first V5 after a TU-12 enters NORMAL or accepts an
+NDF or a new pointer is not checked, also when V2s come before it, and neither
+is that of the first V5 of each TU-12 after a break in its lane's words. The
+REI of these V5s is counted. After a jump of the multiframe phase, later V5s
+are checked against what was summed. No parity or REI is counted for an AU-4 or
+TU-12 outside NORMAL.
 
 3.6 Pointer interpretation
 --------------------------
@@ -1448,117 +1449,3 @@ are listed below.
    * - static IR drop, per rail
      - at most 2%
      - static IR analysis of the routed database
-
-12 Release 1.3
-==============
-
-12.1 Change
------------
-
-In release 1.2 a register write to a TU-12 context keeps bits [30:27] of the
-entry (the two NDF class bits and pointer bits 9 and 8 of the V1 byte last
-received) and ignores the written ones. A saved word that is written back is
-therefore not restored in those bits, and a read-back differs from the
-written word even while the pipeline leaves the TU-12 alone. The chip
-integration notes list this among the known misses of release 1.2 (section
-10).
-
-Release 1.3 makes the write exact in all 39 bits. In ``tu12_interpreter``,
-bits [30:27] of ``register_word`` become a select on ``rbus_addr[0]`` between
-``rbus_wdata`` and the word just read, as bits [26:0] are already. A half-0
-write then takes bits [31:0] from the port, and a half-1 write still leaves
-them as read (section 5.3). Nothing else in the access changes. It still
-waits for an empty write queue and for no V1 or V2 byte of the TU-12 between
-its context read and its queue entry (``writer_conflict``), and it still
-reads the entry again after a push hit. A write that lands between a V1 and
-its V2 now decides that V2 from the written V1 fields, so the V2's record
-can change or not be sent (port interface, sections 6.4 and 7).
-
-No flip-flop is added and the scan chains keep their order. The outline,
-macros, pins, power grid, clock trees, modes, constraints and port budgets
-are those of release 1.2.
-
-12.2 Build
-----------
-
-Release 1.3 is made as an ECO on the routed layout of release 1.2 (commit
-df409a6, run ``release_1_2``). The sources of that release stay frozen:
-``rtl/``, ``tb/``, ``constraints/``, ``flow/`` and ``design.json``. A change
-in ``rtl/`` itself would change the synthesis stamp, so a clean build would
-synthesize and lay out the block again, and the ECO would no longer start
-from the released layout (design review, row 26).
-
-The inputs of release 1.3 are given below.
-
-=================================  ==============================================
-Input                              Release 1.3
-=================================  ==============================================
-RTL, testbench and model           a copy of the frozen ``rtl/`` and ``tb/``
-                                   with the patches of ``eco/`` applied without
-                                   fuzz (``make eco-sources``)
-reference netlist                  the patched copy synthesized as the frozen
-                                   RTL was (``make eco-synth``)
-base layout                        the final database of a clean build of the
-                                   frozen sources
-ECO stage                          ``context_write``, written as
-                                   ``build/layout/context_write.odb``, ``.def``
-                                   and ``.gds``
-hand-off views                     written from ``context_write`` under the
-                                   file names of release 1.2
-sign-off configuration             ``signoff/ptr_analyzer_eco.toml``
-=================================  ==============================================
-
-The base layout must be that of run ``release_1_2``. A clean build of the
-frozen sources gives the same synthesized netlist and final DEF byte for
-byte, and ``make base-check`` holds both to hashes of the files of that run.
-
-The ECO stage (``make eco-layout``, ``eco/context_write.tcl``) is a script on
-the base database. For each bit of ``register_word[30:27]`` it puts one
-AND-OR cell (AO22x1, RVT) in front of the flop, which selects the word just
-read while ``rbus_addr[0]`` is high and the port data while it is low. The
-inputs are taken from the nets of the port registers that already run in
-that area, in both polarities, so no inverter is added. The new cells are
-placed in filler space beside their flops with every other cell locked, the
-fillers that they cover are removed, and only the 14 nets whose connections
-change are routed again. The release 1.2 layout holds no spare cell, so the
-change adds cells in all layers. A metal-only form would have needed four
-spare two-way selects within a few microns of the flops.
-
-12.3 Sign-off
--------------
-
-Release 1.3 is judged by its own sign-off configuration, which takes the
-limits and common settings of release 1.2. It names the patched copy as the
-design, the synthesis of the patched RTL as the netlist that the layout is
-proved against, and the DEF and GDS of the ECO stage as the layout.
-``make signoff`` passes the ECO stage to the views, the GDS and the
-project's own checks. The configuration of release 1.2 cannot serve, because
-its netlist differs from the patched RTL at ``register_word[30:27]`` and its
-other checks would judge the layout of release 1.2 (design review, row 27).
-
-A frozen-layout check compares the ECO stage with the final DEF of release
-1.2. No cell of release 1.2 may move or go (fillers are not judged), and the
-clock trees, ports, pins, pin order and outline must be unchanged. Goals of
-the configuration bound the change at four cells added, none removed, moved
-or resized, and at most 16 nets rerouted (the 14 that change and up to two
-neighbours that the router may rewire).
-
-The unit proofs against release 1.0 (section 8.2) stay on the frozen RTL.
-One more proof compares the patched TU-12 interpreter with the frozen one
-(``make equiv-eco-unit``). It passes only when the compare points that
-differ are the next states of ``register_word[30:27]`` and no others.
-
-The testbench follows section 7 of the port interface. The collisions run
-must take the record of a V2 as free from the first write between its V1 and
-the V2 (design review, row 25). A half-0 write whose bits [30:27] differ from
-the entry must read back exactly, with the lane disabled and while the AU-4
-suspends TU-12 interpretation. A half-1 write alone, on both banks, with port
-bits [30:27] not zero and different from the entry, must leave half 0
-unchanged. The last check fails an ECO that wires ``register_word[30:27]``
-straight to the port data, which the other checks of the plan would pass
-(design review, row 29). In traffic, one TU-12 of each bank is written between
-its V1 and its V2, and its V2 must give the record, or no record, that the
-model predicts from the written fields. The bench runs on the RTL of the
-patched copy and on both netlists.
-
-The figures of release 1.3 are given with its release run.
