@@ -2201,34 +2201,98 @@ module ptr_analyzer_tb;
   // Run: all-TU-12 burst with three early lanes
   // ==========================================================================
 
+  int burst_peak [LANES];
+
+  task automatic take_burst_peaks();
+    logic [31:0] value;
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      reg_read_word(16'h0014 + 16'(lane), value);
+      if (int'(value[25:16]) > burst_peak[lane]) burst_peak[lane] = int'(value[25:16]);
+    end
+  endtask
+
+  // Host traffic through the burst: reads of random TU-12 context words, both
+  // halves, each raised once the previous one is acknowledged, and
+  // LANE_OCCUPANCY after every 50. Every occupancy read restarts the peaks,
+  // so the run keeps the largest of them.
+  bit burst_reads_stop;
+  int burst_reads_done;
+
+  task automatic burst_reads();
+    logic [31:0] value;
+    burst_reads_done = 0;
+    while (!burst_reads_stop) begin
+      reg_read_word(tu12_context_address($urandom_range(0, TU12_COUNT - 1), $urandom_range(0, 1)), value);
+      burst_reads_done++;
+      if (burst_reads_done % 50 == 0) take_burst_peaks();
+    end
+  endtask
+
   task automatic run_burst(input int style);
     logic [31:0] value;
     real         acquired_ns;
     int          peak;
     real         skew_ns;
+    int          reads;
+    int          overflows;
+    int          errors_before;
+    string       label;
 
-    // Probe runs outside the bench change the lead of lanes 0 to 2
-    skew_ns = 5950.0;
+    // Lanes 0 to 2 lead by 930 words with equal pointers and by 925 with
+    // offset ones. Probe runs outside the bench change the lead, and can
+    // leave out the host traffic.
+    skew_ns = style == 1 ? 5982.0 : 5950.0;
     void'($value$plusargs("burst_skew_ns=%f", skew_ns));
+    reads = 1;
+    void'($value$plusargs("burst_reads=%d", reads));
+    label = reads != 0 ? "burst with context reads" : "burst";
     allow_event_loss = 1'b1;
     plan_pointers(style);
     bring_up(0.0, 0.0, 0.0, skew_ns);
     enable_spread_channels(8);
     for (int lane = 0; lane < n_lanes; lane++) reg_read_word(16'h0014 + 16'(lane), value);
+    foreach (burst_peak[lane]) burst_peak[lane] = 0;
     acquire(4'hF);
     acquired_ns = $realtime;
+    errors_before = errors;
+    burst_reads_stop = 1'b0;
+    burst_reads_done = 0;
+    if (reads != 0) begin
+      fork
+        burst_reads();
+      join_none
+    end
     wait_frames(4);
+    burst_reads_stop = 1'b1;
+    wait (!reg_busy);
+    take_burst_peaks();
     peak = 0;
     for (int lane = 0; lane < n_lanes; lane++) begin
-      reg_read_word(16'h0014 + 16'(lane), value);
-      $display("FIGURE deskew_depth_peak_lane%0d %0d", lane, value[25:16]);
-      if (int'(value[25:16]) > peak) peak = int'(value[25:16]);
+      $display("FIGURE deskew_depth_peak_lane%0d %0d", lane, burst_peak[lane]);
+      if (burst_peak[lane] > peak) peak = burst_peak[lane];
     end
     $display("FIGURE deskew_depth_peak %0d", peak);
     for (int lane = 0; lane < n_lanes; lane++) begin
       reg_read_word(16'h0010 + 16'(lane), value);
       note($sformatf("lane %0d status 0x%08h, differential delay %0d words", lane, value, value[25:16]));
     end
+
+    // Specification 6.1: a deep lane needs at most 1,020 words
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      overflows = line_events_count(int'(EV_DESKEW_OVERFLOW), lane, acquired_ns);
+      if (overflows > 0) begin
+        fail($sformatf("%s: %0d EV_DESKEW_OVERFLOW records on lane %0d, first at %0.1f ns",
+                       label, overflows, lane, first_line_event(int'(EV_DESKEW_OVERFLOW), lane, acquired_ns)));
+      end
+      if (burst_peak[lane] > 1020) begin
+        fail($sformatf("%s: lane %0d peaked at %0d words, above 1,020", label, lane, burst_peak[lane]));
+      end
+    end
+    if (errors == errors_before) begin
+      note($sformatf("%s: %0d reads, peaks %0d, %0d, %0d and %0d words, no deskew overflow",
+                     label, burst_reads_done, burst_peak[0], burst_peak[1], burst_peak[2], burst_peak[3]));
+    end
+
     if (line_events_any(-1, acquired_ns, $realtime) != 0) begin
       fail("line events during the burst (deskew overflow or realignment)");
       report_line_events(acquired_ns);
