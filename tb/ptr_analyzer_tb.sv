@@ -317,6 +317,10 @@ module ptr_analyzer_tb;
     end
   end
 
+  real reg_ack_rise_ns = -1.0;
+
+  always @(posedge reg_ack) reg_ack_rise_ns = $realtime;
+
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     wait (!reg_busy);
@@ -1360,6 +1364,58 @@ module ptr_analyzer_tb;
     reg_expect(16'h0001, 32'h0000_000F, 32'hFFFF_FFFF);
   endtask
 
+  // Reads of ID with the lines idle, each with core_rst_n falling some core
+  // cycles after reg_req rises and low for 10 cycles. Each delay is run twice
+  // in a row, so that both values of the request sequence bit meet it. The
+  // core domain is in reset from the second core edge after the pin falls to
+  // the second after it rises, and reg_ack must not rise in that time.
+  task automatic core_reset_read_case();
+    logic [31:0] value;
+    bit          aborted;
+    real         enter_ns;
+    real         leave_ns;
+    real         rise_ns;
+    int          in_flight;
+    int          errors_before;
+    errors_before = errors;
+    in_flight     = 0;
+    for (int delay = 5; delay <= 14; delay++) begin
+      repeat (2) begin
+        reg_ack_rise_ns = -1.0;
+        post_access(1'b0, 16'h0000, 32'h0);
+        wait (reg_req === 1'b1);
+        repeat (delay) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (2) @(posedge core_clk);
+        enter_ns = $realtime;
+        if (reg_ack_rise_ns < 0.0) in_flight++;
+        repeat (8) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        rise_ns    = $realtime;
+        repeat (2) @(posedge core_clk);
+        leave_ns = $realtime;
+        finish_access(value, aborted);
+        if (reg_ack_rise_ns >= enter_ns && reg_ack_rise_ns <= leave_ns) begin
+          fail($sformatf("read across core reset, delay %0d: reg_ack rose at %0.1f ns, core in reset from %0.1f to %0.1f ns",
+                         delay, reg_ack_rise_ns, enter_ns, leave_ns));
+        end
+        if (value !== 32'h5054_5201) begin
+          fail($sformatf("read across core reset, delay %0d: ID read 0x%08h, acknowledged at %0.1f ns, core in reset from %0.1f to %0.1f ns",
+                         delay, value, reg_ack_rise_ns, enter_ns, leave_ns));
+        end
+      end
+    end
+    model_core_reset();
+    core_zero_ns = rise_ns + 2.5 * core_period_ns;
+    clear_stamps();
+    if (in_flight == 0) fail("read across core reset: no read was in flight when the core entered reset");
+    if (errors == errors_before) begin
+      note($sformatf("read across core reset: 20 ID reads exact, %0d in flight at the reset, none acknowledged in it", in_flight));
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     bit          aborted;
@@ -1389,6 +1445,8 @@ module ptr_analyzer_tb;
     note($sformatf("TU-12 reset context reads 0x%08h in half 0", value));
     reg_read_word(tu12_context_address(100, 1), high);
     register_map_case(value, high);
+    core_reset_read_case();
+    reg_write_word(16'h0002, 32'h5A5A_0F0F);
 
     // Traffic up to TU-12 acquisition
     since_ns = $realtime;
