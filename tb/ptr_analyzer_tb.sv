@@ -1243,6 +1243,65 @@ module ptr_analyzer_tb;
     count_window(id, reg_request_ns - LATENCY_MAX_NS, reg_ack_ns, low, high);
   endtask
 
+  // B3, BIP-2 and REI counts of the AU-4s given against the model, with one
+  // error line for each count that any of them misses. The justification
+  // counts of AU4_COUNTERS2 are only taken out of the model.
+  task automatic au4_counts_case(input bit au4s [AU4_COUNT], input string label, input bit report);
+    string       names [3] = '{"B3 errors", "BIP-2 errors", "REI count"};
+    int          ids [3];
+    int          seen [3];
+    int          low [3];
+    int          high [3];
+    int          missed [3];
+    int          total [3];
+    string       first [3];
+    int          count;
+    logic [31:0] value;
+    missed = '{0, 0, 0};
+    total  = '{0, 0, 0};
+    count  = 0;
+    for (int a = 0; a < n_au4; a++) begin
+      if (!au4s[a]) continue;
+      count++;
+      ids = '{CNT_B3 + a, CNT_BIP2 + a, CNT_REI + a};
+      reg_read_word(16'h0300 + 16'(a), value);
+      seen[0] = int'(value[15:0]);
+      seen[1] = int'(value[31:16]);
+      count_window(ids[0], reg_request_ns - LATENCY_MAX_NS, reg_ack_ns, low[0], high[0]);
+      count_window(ids[1], reg_request_ns - LATENCY_MAX_NS, reg_ack_ns, low[1], high[1]);
+      reg_read_word(16'h0340 + 16'(a), value);
+      seen[2] = int'(value[15:0]);
+      count_window(ids[2], reg_request_ns - LATENCY_MAX_NS, reg_ack_ns, low[2], high[2]);
+      check_counter_field(value, CNT_INC + a, 16, 8, "", 1'b0);
+      check_counter_field(value, CNT_DEC + a, 24, 8, "", 1'b0);
+      for (int k = 0; k < 3; k++) begin
+        if (high[k] > 65535) high[k] = 65535;
+        if (low[k] > 65535) low[k] = 65535;
+        if (seen[k] < low[k] || seen[k] > high[k]) begin
+          if (missed[k] == 0) first[k] = $sformatf("AU-4 %0d read %0d, expected %0d to %0d", a, seen[k], low[k], high[k]);
+          missed[k]++;
+          total[k] += seen[k];
+        end
+      end
+    end
+    if (!report) return;
+    for (int k = 0; k < 3; k++) begin
+      if (missed[k] > 0) begin
+        fail($sformatf("%s: %s of %0d of %0d AU-4s off the model, %0d counted on them; first %s",
+                       label, names[k], missed[k], count, total[k], first[k]));
+      end
+    end
+    if (missed[0] + missed[1] + missed[2] == 0) note($sformatf("%s: B3, BIP-2 and REI counts of %0d AU-4s as the model's", label, count));
+  endtask
+
+  // Counts of every AU-4 of the lanes given, long after each lane's break.
+  // No error is sent, so the model counts none.
+  task automatic break_counts_case(input logic [3:0] lanes_mask, input string cause);
+    bit au4s [AU4_COUNT];
+    foreach (au4s[a]) au4s[a] = lanes_mask[a / AU4_PER_LANE];
+    au4_counts_case(au4s, $sformatf("break B3 and REI, %s", cause), 1'b1);
+  endtask
+
   // Lane reset or lock loss: the event is immediate and nothing is counted
   // from a wrong frame position
   task automatic check_lane_failure(input int lane, input real fall_ns);
@@ -1473,6 +1532,7 @@ module ptr_analyzer_tb;
       @(negedge rx_clk[lane]);
       fall_ns = $realtime;
       loose_after_ns[lane] = fall_ns - 30.0;
+      rx_lane_break(lane);
       rx_rst_n[lane] = 1'b0;
       repeat (6) @(posedge rx_clk[lane]);
       @(negedge rx_clk[lane]);
@@ -1493,6 +1553,8 @@ module ptr_analyzer_tb;
       wait_line_event(int'(EV_DESKEW_ALIGNED), lane, lane_reset_ns[lane], 5.0 * FRAME_NS, seen_ns);
     end
     for (int lane = 0; lane < n_lanes; lane++) check_failure_events(lane, lane_reset_ns[lane]);
+    wait_frames(2);
+    break_counts_case(4'hF, "rx reset");
 
     // core reset alone in traffic: everything on core_clk starts again
     @(negedge core_clk);
@@ -2157,6 +2219,7 @@ module ptr_analyzer_tb;
       lock_loss_case(1);
     join
     range_case();
+    break_counts_case(4'b0110, "lock loss");
   endtask
 
   // Lane 3, the last lane, stops for 650 words. Lane 0 would then hold more
@@ -2248,6 +2311,7 @@ module ptr_analyzer_tb;
     @(posedge rx_clk[lane]);
     fall_ns = $realtime + lane_period_ns[lane];
     loose_after_ns[lane] = fall_ns - 30.0;
+    rx_lane_break(lane);
     lock_hold[lane] = 10;
     check_lane_failure(lane, fall_ns);
     wait_line_event(int'(EV_LOCK_RESTORED), lane, fall_ns, 1000.0, seen_ns);

@@ -1118,6 +1118,25 @@ package ptr_model_pkg;
     for (int j = 0; j < n_tu12_au4; j++) tu12_rx[a * TU12_PER_AU4 + j].v1_seen = 1'b0;
   endfunction
 
+  // A break in a lane's words (lock loss, OOF, lane disable, rx reset, a word
+  // dropped by a full deskew buffer). The AU-4s and TU-12s keep their
+  // pointers and states. The multiframe phase is unknown until the next H4,
+  // the first B3 after the break is not checked, and neither is the BIP-2 of
+  // a VC-12 that the break cut. Taken at the next frame the model processes,
+  // which for a clean line counts as the design does.
+  function automatic void rx_lane_break(int lane);
+    for (int s = 0; s < n_au4_lane; s++) begin
+      int a;
+      a = lane * AU4_PER_LANE + s;
+      au4_rx[a].phase_known = 1'b0;
+      au4_rx[a].next_known  = 1'b0;
+      au4_rx[a].b3_started  = 1'b0;
+      au4_rx[a].b3_valid    = 1'b0;
+      au4_rx[a].last_v      = -1;
+      for (int j = 0; j < n_tu12_au4; j++) tu12_resync(a * TU12_PER_AU4 + j);
+    end
+  endfunction
+
   // ==========================================================================
   // Receiver: frame
   // ==========================================================================
