@@ -2489,6 +2489,71 @@ module ptr_analyzer_tb;
         au4_latency[16] - au4_latency[17] > 2.0 * core_period_ns + 0.1) begin
       fail("the two records of one word left more than one cycle apart");
     end
+    phase_cases(1);
+  endtask
+
+  // ==========================================================================
+  // Multiframe phase cases of the latency run
+  // ==========================================================================
+
+  // Every AU-4 is NORMAL and steady. AU-4 a_jump runs the first V5 case,
+  // and then its counts are held to the model.
+  task automatic phase_cases(input int a_jump);
+    bit au4s [AU4_COUNT];
+    foreach (au4s[a]) au4s[a] = 1'b1;
+    au4_counts_case(au4s, "", 1'b0);
+    first_v5_case(a_jump);
+    foreach (au4s[a]) au4s[a] = 1'b0;
+    au4s[a_jump] = 1'b1;
+    au4_counts_case(au4s, "first V5", 1'b1);
+  endtask
+
+  // Every TU-12 of the AU-4 takes an NDF to pointer 35, which puts its V5 at
+  // (ph 2, b 1), and sends both BIP-2 bits inverted in that V5. The H4s jump
+  // so that the multiframe of the NDF is followed by two more V1 and V2
+  // multiframes before phase 2. The V5 is still the first after the NDF and
+  // is not checked.
+  task automatic first_v5_case(input int a);
+    int lane;
+    int t;
+    int taken;
+    int tally [TU12_PER_AU4];
+    int phases [7] = '{0, 1, 0, 1, 0, 1, 2};
+    lane = a / AU4_PER_LANE;
+
+    // No VC-4 of phase 0 may start before the planned ones
+    do wait_lane_frame(lane); while (!((au4_tx[a].number & 3) inside {1, 2}));
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      t = a * TU12_PER_AU4 + j;
+      tally[j] = event_tally[t * 64 + int'(EV_TU12_NEW_DATA)];
+      tu12_tx[t].bip_flip_moved = 2'b11;
+      tu12_command(t, ACT_NEW_DATA, 35, 1);
+    end
+    foreach (phases[i]) au4_phase_plan[a].push_back(phases[i]);
+    while (au4_phase_plan[a].size() > 0) wait_lane_frame(lane);
+
+    // The model takes the V5 with its frame, the design one frame and the
+    // deskew and pipeline delay later
+    for (int frame = 0; frame < 2; frame++) begin
+      taken = 0;
+      for (int j = 0; j < n_tu12_au4; j++) taken += int'(tu12_rx[a * TU12_PER_AU4 + j].bip_valid);
+      if (taken == n_tu12_au4) break;
+      wait_lane_frame(lane);
+    end
+    wait_lane_frame(lane);
+    #(6000.0 + LATENCY_MAX_NS);
+
+    taken = 0;
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      t = a * TU12_PER_AU4 + j;
+      if (event_tally[t * 64 + int'(EV_TU12_NEW_DATA)] == tally[j] + 1 && tu12_tx[t].bip_flip == 2'b00 &&
+          tu12_tx[t].bip_flip_moved == 2'b00 && tu12_rx[t].bip_valid) taken++;
+    end
+    if (taken != n_tu12_au4) begin
+      fail($sformatf("first V5: %0d of the 63 TU-12s of AU-4 %0d took the NDF and sent its V5", taken, a));
+    end else begin
+      note($sformatf("first V5: 63 TU-12s of AU-4 %0d took the NDF, then H4 phases 0, 1, 0, 1, 2 before their V5", a));
+    end
   endtask
 
   // An AU-4 takes a new data flag with its own pointer in the VC-4 of

@@ -205,6 +205,7 @@ package ptr_model_pkg;
     logic [7:0]  b3_flip;
     logic [7:0]  b3_flip_moved;
     logic [7:0]  b3_flip_armed;
+    bit          phase_armed;
   } au4_tx_t;
 
   typedef struct {
@@ -218,6 +219,7 @@ package ptr_model_pkg;
     logic [15:0] word;
     logic [1:0]  bip_acc;
     logic [1:0]  bip_flip;
+    logic [1:0]  bip_flip_moved;
     bit          rei;
     int          rei_repeat;
     bit          quiet;
@@ -233,6 +235,10 @@ package ptr_model_pkg;
   int tu12_command_action [TU12_COUNT];
   int tu12_command_value  [TU12_COUNT];
   int tu12_command_count  [TU12_COUNT];
+
+  // Multiframe phases of the next VC-4s of an AU-4, in place of counting on.
+  // Each is announced by the H4 before it.
+  int au4_phase_plan [int][$];
 
   // Per lane line state
   logic [7:0]  tx_b1_acc   [LANES];
@@ -334,7 +340,11 @@ package ptr_model_pkg;
       case (phase)
         0: return tu12_tx[t].word[15:8];
         1: begin
-          if (tu12_tx[t].new_data) tu12_tx[t].pointer = tu12_tx[t].pending_pointer;
+          if (tu12_tx[t].new_data) begin
+            tu12_tx[t].pointer         = tu12_tx[t].pending_pointer;
+            tu12_tx[t].bip_flip       ^= tu12_tx[t].bip_flip_moved;
+            tu12_tx[t].bip_flip_moved  = 2'b00;
+          end
           return tu12_tx[t].word[7:0];
         end
         2: begin
@@ -432,7 +442,9 @@ package ptr_model_pkg;
     logic [7:0] value;
     if (au4_tx[a].last_v >= 0 && v <= uint_t'(au4_tx[a].last_v)) begin
       if (au4_tx[a].force_number >= 0) au4_tx[a].number = au4_tx[a].force_number;
+      else if (au4_tx[a].phase_armed) au4_tx[a].number = au4_phase_plan[a].pop_front();
       else au4_tx[a].number = au4_tx[a].number + 1;
+      au4_tx[a].phase_armed   = 1'b0;
       au4_tx[a].force_number  = -1;
       au4_tx[a].b3_last       = au4_tx[a].b3_acc;
       au4_tx[a].b3_acc        = 8'h00;
@@ -453,7 +465,11 @@ package ptr_model_pkg;
             au4_tx[a].b3_flip = 8'h00;
           end
           2:       value = 8'h02;
-          5:       value = 8'hFC | 8'(au4_tx[a].number + 1) & 8'h03;
+          5: begin
+            au4_tx[a].phase_armed = au4_phase_plan[a].size() > 0;
+            if (au4_tx[a].phase_armed) value = 8'hFC | 8'(au4_phase_plan[a][0]) & 8'h03;
+            else value = 8'hFC | 8'(au4_tx[a].number + 1) & 8'h03;
+          end
           default: value = 8'h00;
         endcase
       end
@@ -1258,6 +1274,8 @@ package ptr_model_pkg;
       au4_tx[a].b3_flip      = 8'h00;
       au4_tx[a].b3_flip_moved = 8'h00;
       au4_tx[a].b3_flip_armed = 8'h00;
+      au4_tx[a].phase_armed  = 1'b0;
+      au4_phase_plan[a].delete();
       au4_command_count[a]   = 0;
     end
     for (int t = 0; t < n_tu12; t++) begin
@@ -1271,6 +1289,7 @@ package ptr_model_pkg;
       tu12_tx[t].word            = INVALID_WORD;
       tu12_tx[t].bip_acc         = 2'b00;
       tu12_tx[t].bip_flip        = 2'b00;
+      tu12_tx[t].bip_flip_moved  = 2'b00;
       tu12_tx[t].rei             = 1'b0;
       tu12_tx[t].rei_repeat      = 0;
       tu12_tx[t].quiet           = 1'b0;
