@@ -2489,23 +2489,32 @@ module ptr_analyzer_tb;
         au4_latency[16] - au4_latency[17] > 2.0 * core_period_ns + 0.1) begin
       fail("the two records of one word left more than one cycle apart");
     end
-    phase_cases(1);
+    phase_cases(1, AU4_PER_LANE * 2);
   endtask
 
   // ==========================================================================
   // Multiframe phase cases of the latency run
   // ==========================================================================
 
-  // Every AU-4 is NORMAL and steady. AU-4 a_jump runs the first V5 case,
-  // and then its counts are held to the model.
-  task automatic phase_cases(input int a_jump);
+  // Every AU-4 is NORMAL and steady. AU-4 a_jump runs the first V5 case while
+  // the others but a_left take the AU4_STATE save and restore, and then the
+  // counts of all but a_left are held to the model.
+  bit first_v5_done;
+
+  task automatic phase_cases(input int a_jump, input int a_left);
     bit au4s [AU4_COUNT];
     foreach (au4s[a]) au4s[a] = 1'b1;
     au4_counts_case(au4s, "", 1'b0);
-    first_v5_case(a_jump);
+    first_v5_done = 1'b0;
+    fork
+      first_v5_case(a_jump);
+      phase_restore_case(150000.0, a_jump, a_left);
+    join
     foreach (au4s[a]) au4s[a] = 1'b0;
     au4s[a_jump] = 1'b1;
     au4_counts_case(au4s, "first V5", 1'b1);
+    foreach (au4s[a]) au4s[a] = a != a_jump && a != a_left;
+    au4_counts_case(au4s, "phase restore", 1'b1);
   endtask
 
   // Every TU-12 of the AU-4 takes an NDF to pointer 35, which puts its V5 at
@@ -2553,6 +2562,70 @@ module ptr_analyzer_tb;
       fail($sformatf("first V5: %0d of the 63 TU-12s of AU-4 %0d took the NDF and sent its V5", taken, a));
     end else begin
       note($sformatf("first V5: 63 TU-12s of AU-4 %0d took the NDF, then H4 phases 0, 1, 0, 1, 2 before their V5", a));
+    end
+    first_v5_done = 1'b1;
+  endtask
+
+  // AU4_STATE of each AU-4 read and written back unchanged, one AU-4 after
+  // the other, for the given time, and then read alone until the first V5
+  // case ends. Writes land at every point of the VC-4, many of them between
+  // an H4 and the next J1. With H4 counting on, the phase read back must
+  // step by one from VC-4 to VC-4 and never stay for two.
+  task automatic phase_restore_case(input real duration_ns, input int skip_one, input int skip_two);
+    logic [31:0] value;
+    int          last_phase [AU4_COUNT];
+    real         changed_ns [AU4_COUNT];
+    bit          wrong [AU4_COUNT];
+    real         start_ns;
+    int          writes;
+    int          steps;
+    int          phase;
+    int          count;
+    int          missed;
+    string       text;
+    foreach (last_phase[a]) last_phase[a] = -1;
+    foreach (wrong[a]) wrong[a] = 1'b0;
+    writes   = 0;
+    steps    = 0;
+    missed   = 0;
+    start_ns = $realtime;
+    while (!first_v5_done) begin
+      for (int a = 0; a < n_au4; a++) begin
+        if (a == skip_one || a == skip_two) continue;
+        reg_read_word(16'h0200 + 16'(a), value);
+        phase = int'(value[13:12]);
+        text  = "";
+        if (value[11:10] != PTR_NORMAL || value[14] !== 1'b1) begin
+          text = $sformatf("reads 0x%08h, expected NORMAL with its phase known", value);
+        end else if (last_phase[a] < 0) begin
+          changed_ns[a] = reg_ack_ns;
+        end else if (phase != last_phase[a]) begin
+          if (phase != ((last_phase[a] + 1) & 3)) text = $sformatf("phase went from %0d to %0d (0x%08h)", last_phase[a], phase, value);
+          changed_ns[a] = reg_ack_ns;
+          steps++;
+        end else if (reg_ack_ns - changed_ns[a] > FRAME_NS + 5000.0) begin
+          text = $sformatf("phase %0d held for %0.1f us (0x%08h)", phase, (reg_ack_ns - changed_ns[a]) / 1000.0, value);
+          changed_ns[a] = reg_ack_ns;
+        end
+        if (text != "" && !wrong[a]) begin
+          wrong[a] = 1'b1;
+          missed++;
+          if (missed <= 4) fail($sformatf("phase restore: AU4_STATE %0d %s, %0.1f us after the first write", a, text,
+                                          ($realtime - start_ns) / 1000.0));
+        end
+        last_phase[a] = phase;
+        if ($realtime - start_ns < duration_ns) begin
+          reg_write_word(16'h0200 + 16'(a), value);
+          writes++;
+        end
+      end
+    end
+    count = n_au4 - 2;
+    if (missed > 4) fail($sformatf("phase restore: AU4_STATE phase wrong on %0d of %0d AU-4s", missed, count));
+    if (writes == 0 || steps == 0) fail("phase restore: no AU4_STATE written back or no phase step read");
+    if (missed == 0) begin
+      note($sformatf("phase restore: %0d AU4_STATE words of %0d AU-4s written back over %0.0f us, %0d phase steps read, each by one",
+                     writes, count, duration_ns / 1000.0, steps));
     end
   endtask
 
