@@ -2213,10 +2213,11 @@ module ptr_analyzer_tb;
     note($sformatf("demap: %0d blocks lost and counted", demap_lost));
     if (demap_lost == 0) fail("the held demap output lost no block");
 
-    // Lane 1, ahead of the last lane, loses lock beside lane 2
+    // Lane 1, ahead of the last lane, loses lock for one word beside lane 2,
+    // which loses it for ten
     fork
-      lock_loss_case(2);
-      lock_loss_case(1);
+      lock_loss_case(2, 10);
+      lock_loss_case(1, 1);
     join
     range_case();
     break_counts_case(4'b0110, "lock loss");
@@ -2297,8 +2298,8 @@ module ptr_analyzer_tb;
     end
   endtask
 
-  // A lane loses lock for ten words in mid-frame
-  task automatic lock_loss_case(input int lane);
+  // A lane loses lock for some words in mid-frame
+  task automatic lock_loss_case(input int lane, input int words);
     real fall_ns;
     real seen_ns;
     for (int n = 0; n < n_b2 + n_b2; n++) clear_counter(16'h0100 + 16'(8 * lane + n), CNT_LANE + 8 * lane + n);
@@ -2312,7 +2313,7 @@ module ptr_analyzer_tb;
     fall_ns = $realtime + lane_period_ns[lane];
     loose_after_ns[lane] = fall_ns - 30.0;
     rx_lane_break(lane);
-    lock_hold[lane] = 10;
+    lock_hold[lane] = words;
     check_lane_failure(lane, fall_ns);
     wait_line_event(int'(EV_LOCK_RESTORED), lane, fall_ns, 1000.0, seen_ns);
     wait_line_event(int'(EV_DESKEW_ALIGNED), lane, fall_ns, 4.0 * FRAME_NS, seen_ns);
