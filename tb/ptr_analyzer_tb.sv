@@ -317,6 +317,10 @@ module ptr_analyzer_tb;
     end
   end
 
+  real reg_ack_rise_ns = -1.0;
+
+  always @(posedge reg_ack) reg_ack_rise_ns = $realtime;
+
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     wait (!reg_busy);
@@ -1239,6 +1243,65 @@ module ptr_analyzer_tb;
     count_window(id, reg_request_ns - LATENCY_MAX_NS, reg_ack_ns, low, high);
   endtask
 
+  // B3, BIP-2 and REI counts of the AU-4s given against the model, with one
+  // error line for each count that any of them misses. The justification
+  // counts of AU4_COUNTERS2 are only taken out of the model.
+  task automatic au4_counts_case(input bit au4s [AU4_COUNT], input string label, input bit report);
+    string       names [3] = '{"B3 errors", "BIP-2 errors", "REI count"};
+    int          ids [3];
+    int          seen [3];
+    int          low [3];
+    int          high [3];
+    int          missed [3];
+    int          total [3];
+    string       first [3];
+    int          count;
+    logic [31:0] value;
+    missed = '{0, 0, 0};
+    total  = '{0, 0, 0};
+    count  = 0;
+    for (int a = 0; a < n_au4; a++) begin
+      if (!au4s[a]) continue;
+      count++;
+      ids = '{CNT_B3 + a, CNT_BIP2 + a, CNT_REI + a};
+      reg_read_word(16'h0300 + 16'(a), value);
+      seen[0] = int'(value[15:0]);
+      seen[1] = int'(value[31:16]);
+      count_window(ids[0], reg_request_ns - LATENCY_MAX_NS, reg_ack_ns, low[0], high[0]);
+      count_window(ids[1], reg_request_ns - LATENCY_MAX_NS, reg_ack_ns, low[1], high[1]);
+      reg_read_word(16'h0340 + 16'(a), value);
+      seen[2] = int'(value[15:0]);
+      count_window(ids[2], reg_request_ns - LATENCY_MAX_NS, reg_ack_ns, low[2], high[2]);
+      check_counter_field(value, CNT_INC + a, 16, 8, "", 1'b0);
+      check_counter_field(value, CNT_DEC + a, 24, 8, "", 1'b0);
+      for (int k = 0; k < 3; k++) begin
+        if (high[k] > 65535) high[k] = 65535;
+        if (low[k] > 65535) low[k] = 65535;
+        if (seen[k] < low[k] || seen[k] > high[k]) begin
+          if (missed[k] == 0) first[k] = $sformatf("AU-4 %0d read %0d, expected %0d to %0d", a, seen[k], low[k], high[k]);
+          missed[k]++;
+          total[k] += seen[k];
+        end
+      end
+    end
+    if (!report) return;
+    for (int k = 0; k < 3; k++) begin
+      if (missed[k] > 0) begin
+        fail($sformatf("%s: %s of %0d of %0d AU-4s off the model, %0d counted on them; first %s",
+                       label, names[k], missed[k], count, total[k], first[k]));
+      end
+    end
+    if (missed[0] + missed[1] + missed[2] == 0) note($sformatf("%s: B3, BIP-2 and REI counts of %0d AU-4s as the model's", label, count));
+  endtask
+
+  // Counts of every AU-4 of the lanes given, long after each lane's break.
+  // No error is sent, so the model counts none.
+  task automatic break_counts_case(input logic [3:0] lanes_mask, input string cause);
+    bit au4s [AU4_COUNT];
+    foreach (au4s[a]) au4s[a] = lanes_mask[a / AU4_PER_LANE];
+    au4_counts_case(au4s, $sformatf("break B3 and REI, %s", cause), 1'b1);
+  endtask
+
   // Lane reset or lock loss: the event is immediate and nothing is counted
   // from a wrong frame position
   task automatic check_lane_failure(input int lane, input real fall_ns);
@@ -1360,6 +1423,58 @@ module ptr_analyzer_tb;
     reg_expect(16'h0001, 32'h0000_000F, 32'hFFFF_FFFF);
   endtask
 
+  // Reads of ID with the lines idle, each with core_rst_n falling some core
+  // cycles after reg_req rises and low for 10 cycles. Each delay is run twice
+  // in a row, so that both values of the request sequence bit meet it. The
+  // core domain is in reset from the second core edge after the pin falls to
+  // the second after it rises, and reg_ack must not rise in that time.
+  task automatic core_reset_read_case();
+    logic [31:0] value;
+    bit          aborted;
+    real         enter_ns;
+    real         leave_ns;
+    real         rise_ns;
+    int          in_flight;
+    int          errors_before;
+    errors_before = errors;
+    in_flight     = 0;
+    for (int delay = 5; delay <= 14; delay++) begin
+      repeat (2) begin
+        reg_ack_rise_ns = -1.0;
+        post_access(1'b0, 16'h0000, 32'h0);
+        wait (reg_req === 1'b1);
+        repeat (delay) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (2) @(posedge core_clk);
+        enter_ns = $realtime;
+        if (reg_ack_rise_ns < 0.0) in_flight++;
+        repeat (8) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        rise_ns    = $realtime;
+        repeat (2) @(posedge core_clk);
+        leave_ns = $realtime;
+        finish_access(value, aborted);
+        if (reg_ack_rise_ns >= enter_ns && reg_ack_rise_ns <= leave_ns) begin
+          fail($sformatf("read across core reset, delay %0d: reg_ack rose at %0.1f ns, core in reset from %0.1f to %0.1f ns",
+                         delay, reg_ack_rise_ns, enter_ns, leave_ns));
+        end
+        if (value !== 32'h5054_5201) begin
+          fail($sformatf("read across core reset, delay %0d: ID read 0x%08h, acknowledged at %0.1f ns, core in reset from %0.1f to %0.1f ns",
+                         delay, value, reg_ack_rise_ns, enter_ns, leave_ns));
+        end
+      end
+    end
+    model_core_reset();
+    core_zero_ns = rise_ns + 2.5 * core_period_ns;
+    clear_stamps();
+    if (in_flight == 0) fail("read across core reset: no read was in flight when the core entered reset");
+    if (errors == errors_before) begin
+      note($sformatf("read across core reset: 20 ID reads exact, %0d in flight at the reset, none acknowledged in it", in_flight));
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     bit          aborted;
@@ -1389,6 +1504,8 @@ module ptr_analyzer_tb;
     note($sformatf("TU-12 reset context reads 0x%08h in half 0", value));
     reg_read_word(tu12_context_address(100, 1), high);
     register_map_case(value, high);
+    core_reset_read_case();
+    reg_write_word(16'h0002, 32'h5A5A_0F0F);
 
     // Traffic up to TU-12 acquisition
     since_ns = $realtime;
@@ -1415,6 +1532,7 @@ module ptr_analyzer_tb;
       @(negedge rx_clk[lane]);
       fall_ns = $realtime;
       loose_after_ns[lane] = fall_ns - 30.0;
+      rx_lane_break(lane);
       rx_rst_n[lane] = 1'b0;
       repeat (6) @(posedge rx_clk[lane]);
       @(negedge rx_clk[lane]);
@@ -1435,6 +1553,8 @@ module ptr_analyzer_tb;
       wait_line_event(int'(EV_DESKEW_ALIGNED), lane, lane_reset_ns[lane], 5.0 * FRAME_NS, seen_ns);
     end
     for (int lane = 0; lane < n_lanes; lane++) check_failure_events(lane, lane_reset_ns[lane]);
+    wait_frames(2);
+    break_counts_case(4'hF, "rx reset");
 
     // core reset alone in traffic: everything on core_clk starts again
     @(negedge core_clk);
@@ -2093,12 +2213,14 @@ module ptr_analyzer_tb;
     note($sformatf("demap: %0d blocks lost and counted", demap_lost));
     if (demap_lost == 0) fail("the held demap output lost no block");
 
-    // Lane 1, ahead of the last lane, loses lock beside lane 2
+    // Lane 1, ahead of the last lane, loses lock for one word beside lane 2,
+    // which loses it for ten
     fork
-      lock_loss_case(2);
-      lock_loss_case(1);
+      lock_loss_case(2, 10);
+      lock_loss_case(1, 1);
     join
     range_case();
+    break_counts_case(4'b0110, "lock loss");
   endtask
 
   // Lane 3, the last lane, stops for 650 words. Lane 0 would then hold more
@@ -2176,8 +2298,8 @@ module ptr_analyzer_tb;
     end
   endtask
 
-  // A lane loses lock for ten words in mid-frame
-  task automatic lock_loss_case(input int lane);
+  // A lane loses lock for some words in mid-frame
+  task automatic lock_loss_case(input int lane, input int words);
     real fall_ns;
     real seen_ns;
     for (int n = 0; n < n_b2 + n_b2; n++) clear_counter(16'h0100 + 16'(8 * lane + n), CNT_LANE + 8 * lane + n);
@@ -2190,7 +2312,8 @@ module ptr_analyzer_tb;
     @(posedge rx_clk[lane]);
     fall_ns = $realtime + lane_period_ns[lane];
     loose_after_ns[lane] = fall_ns - 30.0;
-    lock_hold[lane] = 10;
+    rx_lane_break(lane);
+    lock_hold[lane] = words;
     check_lane_failure(lane, fall_ns);
     wait_line_event(int'(EV_LOCK_RESTORED), lane, fall_ns, 1000.0, seen_ns);
     wait_line_event(int'(EV_DESKEW_ALIGNED), lane, fall_ns, 4.0 * FRAME_NS, seen_ns);
@@ -2201,34 +2324,98 @@ module ptr_analyzer_tb;
   // Run: all-TU-12 burst with three early lanes
   // ==========================================================================
 
+  int burst_peak [LANES];
+
+  task automatic take_burst_peaks();
+    logic [31:0] value;
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      reg_read_word(16'h0014 + 16'(lane), value);
+      if (int'(value[25:16]) > burst_peak[lane]) burst_peak[lane] = int'(value[25:16]);
+    end
+  endtask
+
+  // Host traffic through the burst: reads of random TU-12 context words, both
+  // halves, each raised once the previous one is acknowledged, and
+  // LANE_OCCUPANCY after every 50. Every occupancy read restarts the peaks,
+  // so the run keeps the largest of them.
+  bit burst_reads_stop;
+  int burst_reads_done;
+
+  task automatic burst_reads();
+    logic [31:0] value;
+    burst_reads_done = 0;
+    while (!burst_reads_stop) begin
+      reg_read_word(tu12_context_address($urandom_range(0, TU12_COUNT - 1), $urandom_range(0, 1)), value);
+      burst_reads_done++;
+      if (burst_reads_done % 50 == 0) take_burst_peaks();
+    end
+  endtask
+
   task automatic run_burst(input int style);
     logic [31:0] value;
     real         acquired_ns;
     int          peak;
     real         skew_ns;
+    int          reads;
+    int          overflows;
+    int          errors_before;
+    string       label;
 
-    // Probe runs outside the bench change the lead of lanes 0 to 2
-    skew_ns = 5950.0;
+    // Lanes 0 to 2 lead by 930 words with equal pointers and by 925 with
+    // offset ones. Probe runs outside the bench change the lead, and can
+    // leave out the host traffic.
+    skew_ns = style == 1 ? 5982.0 : 5950.0;
     void'($value$plusargs("burst_skew_ns=%f", skew_ns));
+    reads = 1;
+    void'($value$plusargs("burst_reads=%d", reads));
+    label = reads != 0 ? "burst with context reads" : "burst";
     allow_event_loss = 1'b1;
     plan_pointers(style);
     bring_up(0.0, 0.0, 0.0, skew_ns);
     enable_spread_channels(8);
     for (int lane = 0; lane < n_lanes; lane++) reg_read_word(16'h0014 + 16'(lane), value);
+    foreach (burst_peak[lane]) burst_peak[lane] = 0;
     acquire(4'hF);
     acquired_ns = $realtime;
+    errors_before = errors;
+    burst_reads_stop = 1'b0;
+    burst_reads_done = 0;
+    if (reads != 0) begin
+      fork
+        burst_reads();
+      join_none
+    end
     wait_frames(4);
+    burst_reads_stop = 1'b1;
+    wait (!reg_busy);
+    take_burst_peaks();
     peak = 0;
     for (int lane = 0; lane < n_lanes; lane++) begin
-      reg_read_word(16'h0014 + 16'(lane), value);
-      $display("FIGURE deskew_depth_peak_lane%0d %0d", lane, value[25:16]);
-      if (int'(value[25:16]) > peak) peak = int'(value[25:16]);
+      $display("FIGURE deskew_depth_peak_lane%0d %0d", lane, burst_peak[lane]);
+      if (burst_peak[lane] > peak) peak = burst_peak[lane];
     end
     $display("FIGURE deskew_depth_peak %0d", peak);
     for (int lane = 0; lane < n_lanes; lane++) begin
       reg_read_word(16'h0010 + 16'(lane), value);
       note($sformatf("lane %0d status 0x%08h, differential delay %0d words", lane, value, value[25:16]));
     end
+
+    // Specification 6.1: a deep lane needs at most 1,020 words
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      overflows = line_events_count(int'(EV_DESKEW_OVERFLOW), lane, acquired_ns);
+      if (overflows > 0) begin
+        fail($sformatf("%s: %0d EV_DESKEW_OVERFLOW records on lane %0d, first at %0.1f ns",
+                       label, overflows, lane, first_line_event(int'(EV_DESKEW_OVERFLOW), lane, acquired_ns)));
+      end
+      if (burst_peak[lane] > 1020) begin
+        fail($sformatf("%s: lane %0d peaked at %0d words, above 1,020", label, lane, burst_peak[lane]));
+      end
+    end
+    if (errors == errors_before) begin
+      note($sformatf("%s: %0d reads, peaks %0d, %0d, %0d and %0d words, no deskew overflow",
+                     label, burst_reads_done, burst_peak[0], burst_peak[1], burst_peak[2], burst_peak[3]));
+    end
+
     if (line_events_any(-1, acquired_ns, $realtime) != 0) begin
       fail("line events during the burst (deskew overflow or realignment)");
       report_line_events(acquired_ns);
@@ -2302,6 +2489,144 @@ module ptr_analyzer_tb;
     if (au4_latency[17] - au4_latency[16] > 2.0 * core_period_ns + 0.1 ||
         au4_latency[16] - au4_latency[17] > 2.0 * core_period_ns + 0.1) begin
       fail("the two records of one word left more than one cycle apart");
+    end
+    phase_cases(1, AU4_PER_LANE * 2);
+  endtask
+
+  // ==========================================================================
+  // Multiframe phase cases of the latency run
+  // ==========================================================================
+
+  // Every AU-4 is NORMAL and steady. AU-4 a_jump runs the first V5 case while
+  // the others but a_left take the AU4_STATE save and restore, and then the
+  // counts of all but a_left are held to the model.
+  bit first_v5_done;
+
+  task automatic phase_cases(input int a_jump, input int a_left);
+    bit au4s [AU4_COUNT];
+    foreach (au4s[a]) au4s[a] = 1'b1;
+    au4_counts_case(au4s, "", 1'b0);
+    first_v5_done = 1'b0;
+    fork
+      first_v5_case(a_jump);
+      phase_restore_case(150000.0, a_jump, a_left);
+    join
+    foreach (au4s[a]) au4s[a] = 1'b0;
+    au4s[a_jump] = 1'b1;
+    au4_counts_case(au4s, "first V5", 1'b1);
+    foreach (au4s[a]) au4s[a] = a != a_jump && a != a_left;
+    au4_counts_case(au4s, "phase restore", 1'b1);
+  endtask
+
+  // Every TU-12 of the AU-4 takes an NDF to pointer 35, which puts its V5 at
+  // (ph 2, b 1), and sends both BIP-2 bits inverted in that V5. The H4s jump
+  // so that the multiframe of the NDF is followed by two more V1 and V2
+  // multiframes before phase 2. The V5 is still the first after the NDF and
+  // is not checked.
+  task automatic first_v5_case(input int a);
+    int lane;
+    int t;
+    int taken;
+    int tally [TU12_PER_AU4];
+    int phases [7] = '{0, 1, 0, 1, 0, 1, 2};
+    lane = a / AU4_PER_LANE;
+
+    // No VC-4 of phase 0 may start before the planned ones
+    do wait_lane_frame(lane); while (!((au4_tx[a].number & 3) inside {1, 2}));
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      t = a * TU12_PER_AU4 + j;
+      tally[j] = event_tally[t * 64 + int'(EV_TU12_NEW_DATA)];
+      tu12_tx[t].bip_flip_moved = 2'b11;
+      tu12_command(t, ACT_NEW_DATA, 35, 1);
+    end
+    foreach (phases[i]) au4_phase_plan[a].push_back(phases[i]);
+    while (au4_phase_plan[a].size() > 0) wait_lane_frame(lane);
+
+    // The model takes the V5 with its frame, the design one frame and the
+    // deskew and pipeline delay later
+    for (int frame = 0; frame < 2; frame++) begin
+      taken = 0;
+      for (int j = 0; j < n_tu12_au4; j++) taken += int'(tu12_rx[a * TU12_PER_AU4 + j].bip_valid);
+      if (taken == n_tu12_au4) break;
+      wait_lane_frame(lane);
+    end
+    wait_lane_frame(lane);
+    #(6000.0 + LATENCY_MAX_NS);
+
+    taken = 0;
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      t = a * TU12_PER_AU4 + j;
+      if (event_tally[t * 64 + int'(EV_TU12_NEW_DATA)] == tally[j] + 1 && tu12_tx[t].bip_flip == 2'b00 &&
+          tu12_tx[t].bip_flip_moved == 2'b00 && tu12_rx[t].bip_valid) taken++;
+    end
+    if (taken != n_tu12_au4) begin
+      fail($sformatf("first V5: %0d of the 63 TU-12s of AU-4 %0d took the NDF and sent its V5", taken, a));
+    end else begin
+      note($sformatf("first V5: 63 TU-12s of AU-4 %0d took the NDF, then H4 phases 0, 1, 0, 1, 2 before their V5", a));
+    end
+    first_v5_done = 1'b1;
+  endtask
+
+  // AU4_STATE of each AU-4 read and written back unchanged, one AU-4 after
+  // the other, for the given time, and then read alone until the first V5
+  // case ends. Writes land at every point of the VC-4, many of them between
+  // an H4 and the next J1. With H4 counting on, the phase read back must
+  // step by one from VC-4 to VC-4 and never stay for two.
+  task automatic phase_restore_case(input real duration_ns, input int skip_one, input int skip_two);
+    logic [31:0] value;
+    int          last_phase [AU4_COUNT];
+    real         changed_ns [AU4_COUNT];
+    bit          wrong [AU4_COUNT];
+    real         start_ns;
+    int          writes;
+    int          steps;
+    int          phase;
+    int          count;
+    int          missed;
+    string       text;
+    foreach (last_phase[a]) last_phase[a] = -1;
+    foreach (wrong[a]) wrong[a] = 1'b0;
+    writes   = 0;
+    steps    = 0;
+    missed   = 0;
+    start_ns = $realtime;
+    while (!first_v5_done) begin
+      for (int a = 0; a < n_au4; a++) begin
+        if (a == skip_one || a == skip_two) continue;
+        reg_read_word(16'h0200 + 16'(a), value);
+        phase = int'(value[13:12]);
+        text  = "";
+        if (value[11:10] != PTR_NORMAL || value[14] !== 1'b1) begin
+          text = $sformatf("reads 0x%08h, expected NORMAL with its phase known", value);
+        end else if (last_phase[a] < 0) begin
+          changed_ns[a] = reg_ack_ns;
+        end else if (phase != last_phase[a]) begin
+          if (phase != ((last_phase[a] + 1) & 3)) text = $sformatf("phase went from %0d to %0d (0x%08h)", last_phase[a], phase, value);
+          changed_ns[a] = reg_ack_ns;
+          steps++;
+        end else if (reg_ack_ns - changed_ns[a] > FRAME_NS + 5000.0) begin
+          text = $sformatf("phase %0d held for %0.1f us (0x%08h)", phase, (reg_ack_ns - changed_ns[a]) / 1000.0, value);
+          changed_ns[a] = reg_ack_ns;
+        end
+        if (text != "" && !wrong[a]) begin
+          wrong[a] = 1'b1;
+          missed++;
+          if (missed <= 4) fail($sformatf("phase restore: AU4_STATE %0d %s, %0.1f us after the first write", a, text,
+                                          ($realtime - start_ns) / 1000.0));
+        end
+        last_phase[a] = phase;
+        if ($realtime - start_ns < duration_ns) begin
+          reg_write_word(16'h0200 + 16'(a), value);
+          writes++;
+        end
+      end
+    end
+    count = n_au4 - 2;
+    if (missed > 4) fail($sformatf("phase restore: AU4_STATE phase wrong on %0d of %0d AU-4s", missed, count));
+    if (writes == 0 || steps == 0) fail("phase restore: no AU4_STATE written back or no phase step read");
+    if (missed == 0) begin
+      note($sformatf("phase restore: %0d AU4_STATE words of %0d AU-4s written back over %0.0f us, %0d phase steps read, each by one",
+                     writes, count, duration_ns / 1000.0, steps));
     end
   endtask
 
