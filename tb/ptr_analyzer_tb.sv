@@ -321,6 +321,27 @@ module ptr_analyzer_tb;
 
   always @(posedge reg_ack) reg_ack_rise_ns = $realtime;
 
+  // Recent mgmt_clk edges, for the acknowledge of an answer that was
+  // already crossing when the core entered reset
+  real mgmt_edge_ns[$];
+
+  always @(posedge mgmt_clk) begin
+    mgmt_edge_ns.push_back($realtime);
+    if (mgmt_edge_ns.size() > 256) void'(mgmt_edge_ns.pop_front());
+  end
+
+  function automatic real third_mgmt_edge_after(input real since_ns);
+    int seen;
+    seen = 0;
+    foreach (mgmt_edge_ns[n]) begin
+      if (mgmt_edge_ns[n] > since_ns) begin
+        seen++;
+        if (seen == 3) return mgmt_edge_ns[n];
+      end
+    end
+    return -1.0;
+  endfunction
+
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
     wait (!reg_busy);
@@ -1427,17 +1448,22 @@ module ptr_analyzer_tb;
   // cycles after reg_req rises and low for 10 cycles. Each delay is run twice
   // in a row, so that both values of the request sequence bit meet it. The
   // core domain is in reset from the second core edge after the pin falls to
-  // the second after it rises, and reg_ack must not rise in that time.
+  // the second after it rises. In that time reg_ack may rise only for an
+  // answer that was already crossing, at one of the first three mgmt_clk
+  // edges of the reset (port interface, sections 6.1 and 10.3).
   task automatic core_reset_read_case();
     logic [31:0] value;
     bit          aborted;
     real         enter_ns;
     real         leave_ns;
     real         rise_ns;
+    real         late_ns;
     int          in_flight;
+    int          crossing;
     int          errors_before;
     errors_before = errors;
     in_flight     = 0;
+    crossing      = 0;
     for (int delay = 5; delay <= 14; delay++) begin
       repeat (2) begin
         reg_ack_rise_ns = -1.0;
@@ -1456,9 +1482,17 @@ module ptr_analyzer_tb;
         repeat (2) @(posedge core_clk);
         leave_ns = $realtime;
         finish_access(value, aborted);
-        if (reg_ack_rise_ns >= enter_ns && reg_ack_rise_ns <= leave_ns) begin
-          fail($sformatf("read across core reset, delay %0d: reg_ack rose at %0.1f ns, core in reset from %0.1f to %0.1f ns",
-                         delay, reg_ack_rise_ns, enter_ns, leave_ns));
+        late_ns = third_mgmt_edge_after(enter_ns);
+        if (late_ns < 0.0) begin
+          fail($sformatf("read across core reset, delay %0d: no third mgmt_clk edge recorded after %0.1f ns",
+                         delay, enter_ns));
+        end else if (reg_ack_rise_ns >= enter_ns && reg_ack_rise_ns <= leave_ns) begin
+          if (reg_ack_rise_ns > late_ns) begin
+            fail($sformatf("read across core reset, delay %0d: reg_ack rose at %0.1f ns, after the third mgmt_clk edge (%0.1f ns) of a core reset from %0.1f to %0.1f ns",
+                           delay, reg_ack_rise_ns, late_ns, enter_ns, leave_ns));
+          end else begin
+            crossing++;
+          end
         end
         if (value !== 32'h5054_5201) begin
           fail($sformatf("read across core reset, delay %0d: ID read 0x%08h, acknowledged at %0.1f ns, core in reset from %0.1f to %0.1f ns",
@@ -1471,7 +1505,8 @@ module ptr_analyzer_tb;
     clear_stamps();
     if (in_flight == 0) fail("read across core reset: no read was in flight when the core entered reset");
     if (errors == errors_before) begin
-      note($sformatf("read across core reset: 20 ID reads exact, %0d in flight at the reset, none acknowledged in it", in_flight));
+      note($sformatf("read across core reset: 20 ID reads exact, %0d in flight at the reset, %0d acknowledged in its first three mgmt_clk edges",
+                     in_flight, crossing));
     end
   endtask
 
