@@ -355,12 +355,14 @@ each one.
 3 Release 1.3
 =============
 
-Release 1.3 makes a register write to a TU-12 context exact in all 39 bits,
-as an ECO on the layout of release 1.2 (specification, section 12). Its plan
-was checked with failing cases against the frozen release and its sign-off,
-and the findings are listed in the table below, numbered on from section 2.
-Each fix is part of that plan and is closed by the test or run in the last
-column.
+Release 1.3 made a register write to a TU-12 context exact in all 39 bits,
+planned as an ECO on the layout of release 1.2. Its plan was checked with
+failing cases against the frozen release and its sign-off, and the findings
+are listed in the table below, numbered on from section 2. The ECO ran at
+commit 5ad39b0 (``eco/``) and was not released. Release 1.4 takes the change
+into the RTL and the bench and lays the block out again, so rows 26 and 27,
+which bear only on the ECO's build and sign-off, no longer apply to the
+design, and rows 25, 28 and 29 are closed by the runs of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +388,10 @@ column.
        can change or not be sent. The bench takes the records of that
        TU-12 as free from its first write in that window.
      - fixed
-     - The collisions run on the patched copy, before and after the bench
-       patch (runs ``bench_eco`` and ``bench_eco_on_1_2``, and both
-       netlists in run ``trial_1_3``).
+     - The collisions run before and after the bench change (runs
+       ``bench_eco_on_1_2`` and ``bench_eco``), and on the RTL of release
+       1.4 and both its netlists (runs ``bench_merged2`` and
+       ``release_1_4``).
    * - 26
      - A change made in ``rtl/`` itself changes the synthesis stamp. A
        clean make then synthesizes and lays out the block again, the base is
@@ -398,11 +401,10 @@ column.
      - ``rtl/``, ``tb/``, ``constraints/``, ``flow/`` and ``design.json``
        stay frozen as at df409a6. The RTL and bench changes are patches in
        ``eco/``, applied to a copy.
-     - fixed
-     - The sign-off lock on those files. A ``make final`` from a clean clone
-       that matches run ``release_1_2`` in cells, wire length and slack
-       (``make base-check``: byte for byte, runs ``eco_context_write`` and
-       ``trial_1_3``).
+     - fixed in the ECO at 5ad39b0; does not apply to release 1.4
+     - The sign-off lock on those files and ``make base-check`` at 5ad39b0
+       (runs ``eco_context_write`` and ``trial_1_3``). Release 1.4 changes
+       ``rtl/`` and is laid out again.
    * - 27
      - With the configuration of release 1.2, the reference netlist
        (``files.synth``) is that of release 1.2 and the stage judged is
@@ -415,22 +417,25 @@ column.
        stage as the layout, a frozen-layout table from the final database
        of release 1.2 and goals of its own. ``make signoff`` passes the ECO
        stage to the views, the GDS and the project's own checks.
-     - fixed
-     - The report of the release run, which must name the ECO stage's
-       netlist and DEF. The frozen-layout check (both in run ``trial_1_3``).
+     - fixed in the ECO at 5ad39b0; does not apply to release 1.4
+     - The frozen-layout check of the ECO configuration (run
+       ``trial_1_3``). Release 1.4 is judged by the block's own
+       configuration on its own layout.
    * - 28
      - The unit proofs against release 1.0 read the current
        ``tu12_interpreter``, which differs at ``register_word[30:27]``
        after the change, so the ``release_units`` step of ``make signoff``
        fails.
      - serious
-     - Those proofs stay on the frozen RTL. One more proof compares the
-       patched unit with the frozen one and lists the compare points that
-       differ.
+     - Those proofs take the RTL of release 1.2 (df409a6), the last whose
+       function is that of release 1.0, so they judge the clock gating and
+       not the function changed since. In the ECO one more proof compared
+       the patched unit with the frozen one.
      - fixed
-     - ``make equiv-release-units``. The new unit proof (``make
-       equiv-eco-unit``), whose differing points must be
-       ``register_word[30:27]`` alone (run ``equiv_eco_unit``).
+     - ``make equiv-release-units`` on the RTL of release 1.2 (run
+       ``release_1_4``). The ECO's unit proof, whose differing points had to
+       be ``register_word[30:27]`` alone, ran at 5ad39b0 (run
+       ``equiv_eco_unit``).
    * - 29
      - A wrong ECO that wires ``register_word[30:27]`` straight to the port
        data passes every planned check, because the bench's half-1 writes
@@ -442,4 +447,5 @@ column.
        must read back unchanged.
      - fixed
      - The new check on the RTL and both netlists (runs ``bench_eco`` and
-       ``trial_1_3``).
+       ``trial_1_3``, and ``bench_merged2`` and ``release_1_4`` on release
+       1.4).

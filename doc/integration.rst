@@ -26,11 +26,11 @@ Release 1.2 changes no port, pin, budget or outline either. It widens the
 AU-4 row enables (specification, section 8.2), holds the port buffers in
 timing repair and adds the typical-corner views (section 11).
 
-Release 1.3 makes a register write to a TU-12 context exact in all 39 bits
-(section 12). It is made as an ECO on the routed layout of release 1.2
-(specification, section 12), so the outline, pins, macros, power grid, clock
-trees, scan chains and port budgets stay as they are. The figures below are
-those of release 1.2 until the release run of release 1.3 gives its own.
+Release 1.4 makes a register write to a TU-12 context exact in all 39 bits
+and repairs five faults seen at the ports (section 12). The block is laid
+out again from the same floorplan, pin plan, power grid and clock plan, so
+the outline, pins, port budgets and scan chains' clocks stay as they are,
+and the placement, clock trees and figures are those of its own layout.
 
 Every figure below names the run or build that measured it.
 ``release_1_2`` is ``make signoff`` in one call from a clean clone of
@@ -588,10 +588,11 @@ below are open, and those that a check fails are also listed in
      - 755 s of simulation against the aim of 40 s (661 s alone, run
        ``bench_tb``; 160 s before the clock gates, run ``release_1_0``)
      - ``release_1_2``, ``bench_speed``, ``sim_profile_gates``
-   * - TU-12 context write
-     - keeps the received V1 bits [30:27] of the entry in release 1.2.
-       Release 1.3 writes all 39 bits (section 12)
-     - port interface, section 6.4
+   * - first V5 after the AU-4 returns from AIS or LOP
+     - the TU-12s keep the partial BIP-2 sums from before the AU-4 left
+       NORMAL. The RTL, as read, leaves those V5s checked, so BIP-2 errors
+       can be counted that were not sent. No bench run drives the case
+     - ``repairs_1_4``, section 4
    * - V5 RDI
      - not reported
      - README
@@ -682,15 +683,8 @@ The three SPEF files hold the same values, because ASAP7 has one set of
 extraction rules. The timing models are of mode func only, and each carries a
 comment that its SRAM timing rests on typical-only macro views and is an
 estimate. Their generator leaves out the path exceptions that end inside the block, so a
-model may be tighter than the block itself. The models were read back in the
-static timer only on the detailed routing stage of run ``final_flow``, where
+model may be tighter than the block itself. On the detailed routing stage of run ``final_flow``
 the clock-to-output of ``event_valid`` was 502.8 ps slow and 292.1 ps fast.
-
-Release 1.3 writes the same files from its ECO stage, ``context_write``
-(specification, section 12). ``make views`` and ``make gds`` take that stage
-by default, and take ``final`` with ``RELEASE=1.2``. Every view keeps its
-file name in ``build/views/``. The GDS is ``build/layout/context_write.gds``
-in place of ``build/layout/final.gds``.
 
 ``make views-check`` reads the views back in the static timer, one corner at
 a time. It times the netlist with each corner's SPEF under the func SDC and
@@ -718,18 +712,12 @@ driving cell, read only while the models are written, and are not views.
 The layouts of the SRAM macros are not among the views, because the kit does
 not provide them.
 
-12 Register software in release 1.3
-===================================
+12 Register software since release 1.2
+======================================
 
-Release 1.3 changes only what software sees of a TU-12 context write. A
-word written while the pipeline leaves the TU-12 alone (its lane disabled,
-or its AU-4 suspending TU-12 interpretation) reads back exactly in all 39
-bits. A saved word written back therefore restores the entry whole, the V1
-fields in bits [30:27] included. Release 1.2 kept the entry's bits [30:27]
-and ignored the written ones, so a read-back could differ there (port
-interface, section 6.4).
-
-The changes are given below, against release 1.2.
+Release 1.4 changes what software sees in the cases below. No port,
+register address or timing changes, and the outcomes are those of the port
+interface.
 
 .. list-table::
    :header-rows: 1
@@ -737,24 +725,39 @@ The changes are given below, against release 1.2.
 
    * - Case
      - Release 1.2
-     - Release 1.3
-   * - half-0 write, pipeline leaves the TU-12 alone
+     - Release 1.4
+   * - half-0 write of a TU-12 context, pipeline leaving the TU-12 alone
      - bits [30:27] keep the entry's value
-     - every bit of [31:0] is written
-   * - half-1 write
-     - bits [31:0] stay as read
-     - bits [31:0] stay as read
-   * - write that comes after the pipeline's update of the entry
-     - replaces the update apart from bits [30:27]
-     - its half replaces the update, so a half-0 write replaces it whole
+     - every bit of [31:0] is written, so a saved word written back restores
+       the entry whole (port interface, section 6.4)
    * - half-0 write between a V1 and its V2
      - the V2 is decided from the received V1, and its record is sent in
        either order
      - the V2 is decided from the written V1 fields, so its record can
-       change or not be sent
-
-The outcome with traffic is the row of the port interface (section 7) for a
-register write to a TU-12 context while a V1 or V2 byte of the TU-12 is
-processed. A write at any other time meets no V2 with its V1 fields, because
-the next V1 replaces them first. No port, register address, field or timing
-changes.
+       change or not be sent (port interface, section 7)
+   * - bit 31 of a TU-12 context word
+     - a spare bit of the port, cleared by the pipeline's next write
+     - pipeline state (the first V5 after a change is pending), written by
+       a half-0 write like bits [30:0]
+   * - ``AU4_STATE`` read and written back after the H4 of the current VC-4
+     - the next VC-4 takes the written phase again, and its TU-12 bytes are
+       taken at the wrong places
+     - the phase that the H4 announced applies from the next J1, so a save
+       and restore changes nothing
+   * - TU-12 context read during an all-TU-12 burst
+     - takes a free cycle ahead of the write queue, and back-to-back reads
+       can overflow the deep lanes
+     - waits while its bank's write queue holds an entry, so a read can wait
+       longer in a burst
+   * - read in flight when the core enters reset
+     - can be acknowledged with 0
+     - returns a value from before or after the reset. An answer that was
+       already crossing is acknowledged at one of the first three
+       ``mgmt_clk`` edges of the reset (port interface, section 10.3)
+   * - B3, BIP-2 and REI after a break in a lane's words
+     - counted over the cut VC-4 and VC-12s, and from bytes that are not V5
+     - the first B3 and the first V5 of each TU-12 after the break are not
+       checked, and the phase is unknown until the next H4
+   * - first V5 after a TU-12 NDF or new pointer, with V2 decisions before it
+     - its BIP-2 is checked
+     - its BIP-2 is not checked, and its REI is counted

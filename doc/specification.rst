@@ -820,9 +820,10 @@ queue could fill, and a lane that would overflow is realigned alone with
 written and fails, and is listed as a known miss.
 
 The largest lead at which the same burst passes was measured by probe runs
-outside the bench (``make burst_probe``, record ``burst_offset_probe``). The
+outside the bench (``make burst_probe``, record ``burst_offset_probe``), with
+the host reading TU-12 context words back to back through the burst. The
 burst passes with lanes 0 to 2 up to 5,252 ns (816 words) ahead of lane 3,
-where every lane peaks at 1,020 words, and fails from 5,256 ns. This is the
+where every lane peaks at 1,020 words, and fails from 5,258 ns. This is the
 block's limit for this case, against the 6 us that section 6.1 covers for
 equal pointers. The growth above the lead is 204 words rather than 168. The
 lane with the least free space is served first, so the shallow lane waits

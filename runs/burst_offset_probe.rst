@@ -134,7 +134,45 @@ catches up, and lane 3 stops at 912 words.
 Above the limit the overflowing lanes are realigned alone, their demap blocks
 break and the run fails with up to 31 errors.
 
-4. Not checked
+4. Repeat with register reads
+=============================
+
+The probe was run again on the repaired RTL and bench of 0edae5b, whose
+``burst_offset`` run reads TU-12 context words back to back through the
+burst (record ``repairs_1_4``), four runs at a time:
+
+.. code-block:: text
+
+   make burst_probe BURST_DELAYS="4800 5000 5100 5200 5252 5400" BURST_RESOLUTION=4
+
+The limit is unchanged. The peaks of each lane below are those of the runs
+without reads at the same offsets, within one word.
+
+======  =========================  =========
+Offset  Peaks, lanes 0 to 3        Verdict
+(ns)    (words)                    (errors)
+======  =========================  =========
+4,800   964, 964, 964, 964         PASS
+5,000   989, 989, 989, 990         PASS
+5,100   1,001, 1,002, 1,002, 1,002 PASS
+5,200   1,013, 1,013, 1,014, 1,015 PASS
+5,252   1,020, 1,020, 1,020, 1,020 PASS
+5,258   1,021, 1,021, 1,021, 1,022 FAIL (9)
+5,264   1,022, 1,022, 1,023, 1,023 FAIL (9)
+5,282   1,023, 1,023, 1,023, 1,023 FAIL (15)
+5,400   1,023, 1,023, 1,023, 1,023 FAIL (27)
+======  =========================  =========
+
+.. code-block:: text
+
+   largest passing delay: 5252 ns (816.8 words), smallest failing above it 5258 ns (817.7 words)
+   PASS burst_probe 14 runs, largest passing delay 5252 ns
+
+The probe was not run with the reads on the RTL before the repair of the
+register read's precedence. The bench reads only, so context writes through
+the burst were not tried.
+
+5. Not checked
 ==============
 
 All four lanes ran at the bench's rx period of 6.429 ns, with no rate
