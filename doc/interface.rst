@@ -597,7 +597,12 @@ either outcome.
        Each field ends with the value of one of the two, never a mix of bits.
        A pointer value above 782 leaves the pointer as it was. The write also
        makes the TU-12s of the AU-4 wait for a V1 multiframe before their next
-       V2 decision, as after any change of state.
+       V2 decision, as after any change of state. The phase field sets the
+       phase of the VC-4 in which the write is applied, and the phase that an
+       H4 has already announced for the next VC-4 stands. A word read in one
+       VC-4 and written back in the next therefore gives that VC-4 the phase
+       of the one before, so a save and restore changes nothing only when no
+       J1 of the AU-4 falls between the read and the write.
    * - Register access to ``AU4_STATE`` or ``AU4_CONTEXT`` while the AU-4
        context engine serves AU-4s
      - The access is taken in a cycle in which the engine starts no service
