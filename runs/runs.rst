@@ -225,4 +225,14 @@ Run                        Bench         Result
                            e412ade RTL   buffer read: TU-12 10 cycles (1,008 records), AU-4
                                          7 (9), against the limit of 8; 8 and 5 from the
                                          issue register; a limit of 9 fails, 10 passes
+``tb_final_on_e412ade``     da1cb84 on    the checks of the five faults on the release 1.3
+                           e412ade RTL   RTL: resets, ready, burst and latency fail on
+                                         them, as they should (record ``repairs_1_4``)
+``bench_merged2``          0edae5b       the repaired RTL: six runs pass, ``burst_offset``
+                                         fails as listed (12 errors), 825 s of simulation
+                                         at seven jobs (record ``repairs_1_4``)
+``burst_offset_probe``     0edae5b       with context reads back to back through the
+                                         burst: passes up to 5,252 ns of lead and fails
+                                         from 5,258 ns (record ``burst_offset_probe``,
+                                         section 4)
 ========================== ============= ====================================================
