@@ -1339,8 +1339,9 @@ and the gated netlist is proved equal to the gated RTL. The proofs against
 release 1.0 below take the RTL of release 1.2 (df409a6), the last whose
 function is that of release 1.0, since the exact context write and the
 repairs of release 1.4 change the function of the TU-12 and AU-4
-interpreters and of the register port. They judge the clock gating, which
-release 1.4 keeps, and not the current RTL. A proof of the gated
+interpreters and of the register port. They judge the clock gating of release 1.2, whose 474 gates release 1.4
+keeps, with the AU-4 row enables widened by the lane restart, and not the
+current RTL. A proof of the gated
 RTL against the RTL of release 1.0, with the gates read as enables,
 ``scan_en`` at 0 and all six resets held for four cycles (``make
 equiv-release``), ends without an answer when its 900 s run out (run

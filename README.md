@@ -183,7 +183,7 @@ timed only inside the layout flow (specification, section 2.2, record
 | `doc/integration.rst` | the block as chip integration sees it: outline, pins, grid, clocks, budgets, resets, scan, power, views |
 | `runs/runs.rst` | the table of implementation runs, with a record of each run that decided something |
 | `tools/README.rst` | the tools of the flow, their versions and the tool that runs each step |
-| `eco/` | release 1.3: the RTL and bench patches, the ECO stage and its picture, the hashes of the release 1.2 base |
+| `eco/` | the release 1.3 ECO on the layout of release 1.2: RTL and bench patches, the ECO stage, its picture and sign-off configuration, and the hashes of its base; they run at commit 5ad39b0 and are outside the build and CI |
 
 ## Building
 
@@ -207,25 +207,16 @@ sign-off command `signoff`, which judges every result. The build folder
 | `make sim_profile` | one 250 us window of the workload run on the current RTL, on that of release 1.0 and on a copy of the current RTL with the gates read as enables, with the wall time of each (record `sim_profile_gates`) |
 | `make scan` | scan shift through every chain, on the stitched netlist or on any later stage (`SCAN_STAGE=final`), after a run of the clock gate cell model alone |
 | `make equiv` | equivalence of the stitched netlist with the RTL |
-| `make equiv-release` | the proof of the current RTL against the RTL of release 1.0, with the clock gates read as enables |
-| `make equiv-release-units` | the same proof unit by unit for the seven gated units, after a check that the top and the other files are as in release 1.0 but for `scan_en` |
+| `make equiv-release` | the proof of the gated RTL of release 1.2 against the RTL of release 1.0, with the clock gates read as enables |
+| `make equiv-release-units` | the same proof unit by unit for the seven gated units, after a check that the top and the other files of release 1.2 are as in release 1.0 but for `scan_en` |
 | `make shift_power` | a vectorless estimate of shift mode power on the final stage |
 | `make coverage-passing` | the sign-off command's coverage and mutants checks over the bench runs that pass, from a copy of the sign-off configuration without the known-limit run; lower bounds, outside CI (record `coverage_passing`) |
-| `make base-check` | the synthesized netlist and final DEF of this build held to those of run `release_1_2` (release 1.3's base) |
-| `make eco-sources eco-synth` | the copy of `rtl/` and `tb/` with the patches of `eco/` applied, and its synthesis, the reference of release 1.3's equivalence checks |
-| `make eco-layout eco-picture` | the ECO stage `context_write` on the final database, and a picture of the changed area (record `eco_context_write`) |
-| `make equiv-eco-unit` | the patched TU-12 interpreter against the frozen one; passes only when the compare points that differ are `register_word[30:27]` alone |
 | `make views-check` | the hand-off views read back in the static timer, corner by corner, against the layout tool's slack |
 | `make ci` | the landing checks (the test command, run by `.ci/run`) |
-| `make signoff` | every stage to GDS and the views, the whole sign-off run, and the own checks with their failing cases; it runs outside CI. It builds release 1.3 (the frozen base, its check, the ECO and the ECO configuration); `make signoff RELEASE=1.2` builds and signs off the frozen design alone |
+| `make signoff` | every stage to GDS and the views, the whole sign-off run, and the own checks with their failing cases; it runs outside CI |
 
-With `RELEASE=1.3`, the default, the GDS, the views, the clock, Gray bus,
-cell and scan checks take the ECO stage, and the latency, elastic buffer and
-four-state runs take the patched copy of the sources.
-
-`make ci` applies the patches of `eco/` (and shows a damaged patch refused),
-runs the sign-off command's lock, design, bench and coverage checks on the
-release 1.3 configuration, the flow
+`make ci` runs the sign-off command's lock, design, bench and coverage
+checks, the flow
 through placement with its own checks (unconstrained endpoints, constraints
 that match nothing, macro legality, supplies), the equivalence check, the
 early sign-off on the placed DEF, and the floorplan and scan check with its
