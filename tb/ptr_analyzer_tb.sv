@@ -2437,15 +2437,25 @@ module ptr_analyzer_tb;
   // H2 of AU-4 s is word 6504 + s / 2, so AU-4s 0, 2, 4 and 6 put it in
   // entry positions 0 to 3 in the upper byte, and 9, 11, 13 and 15 in the
   // lower byte of positions 0 to 3. AU-4s 0 and 1 of lane 1 share a word.
+  // With +latency_pace the lanes run at the nominal rate and the AU-4s of
+  // lane 0 move to lane 3, which comes up last and so sets the pace.
   task automatic run_latency();
     real         acquired_ns;
     real         low;
     real         high;
+    int          first;
+
+    // Lane of the justified AU-4s
+    first = 0;
+    if ($test$plusargs("latency_pace")) begin
+      foreach (lane_period_ns[lane]) lane_period_ns[lane] = NOMINAL_WORD_NS;
+      first = 3 * AU4_PER_LANE;
+    end
 
     // Pointers in VC-4 rows 2 to 5, and justifications across the wrap
     plan_pointers(3);
-    au4_plan_pointer[0] = AU4_RANGE - 1;
-    au4_plan_pointer[9] = 0;
+    au4_plan_pointer[first] = AU4_RANGE - 1;
+    au4_plan_pointer[first + 9] = 0;
     bring_up(0.0, 1000.0, 2000.0, 3000.0);
 
     // Lane 2 AU-4 9 is acquired by three normal pointers instead, and takes
@@ -2462,9 +2472,9 @@ module ptr_analyzer_tb;
     latency_max_ns = 0.0;
     foreach (au4_latency[a]) au4_latency[a] = -1.0;
     latency_probe = 1'b1;
-    for (int s = 0; s < 8; s += 2) au4_command(s, ACT_INCREMENT, 0, 1);
+    for (int s = 0; s < 8; s += 2) au4_command(first + s, ACT_INCREMENT, 0, 1);
     wait_frames(1);
-    for (int s = 9; s < 16; s += 2) au4_command(s, ACT_DECREMENT, 0, 1);
+    for (int s = 9; s < 16; s += 2) au4_command(first + s, ACT_DECREMENT, 0, 1);
     au4_command(16, ACT_INCREMENT, 0, 1);
     au4_command(17, ACT_DECREMENT, 0, 1);
     wait_frames(2);
@@ -2474,14 +2484,14 @@ module ptr_analyzer_tb;
     high = 0.0;
     for (int s = 0; s < n_au4_lane; s++) begin
       if ((s % 2 == 1 && s < 9) || (s % 2 == 0 && s >= 8)) continue;
-      if (au4_latency[s] < 0.0) begin
-        fail($sformatf("no latency measured for AU-4 %0d", s));
+      if (au4_latency[first + s] < 0.0) begin
+        fail($sformatf("no latency measured for AU-4 %0d", first + s));
         continue;
       end
       note($sformatf("AU-4 %0d (%s byte, entry position %0d): pin to event_valid %0.2f ns",
-                     s, s % 2 == 0 ? "upper" : "lower", (s / 2) % 4, au4_latency[s]));
-      if (au4_latency[s] < low) low = au4_latency[s];
-      if (au4_latency[s] > high) high = au4_latency[s];
+                     first + s, s % 2 == 0 ? "upper" : "lower", (s / 2) % 4, au4_latency[first + s]));
+      if (au4_latency[first + s] < low) low = au4_latency[first + s];
+      if (au4_latency[first + s] > high) high = au4_latency[first + s];
     end
     note($sformatf("lane 1 AU-4 0 and 1 (one word): %0.2f and %0.2f ns", au4_latency[16], au4_latency[17]));
     $display("FIGURE event_latency_spread_ns %0.2f", high - low);
