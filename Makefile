@@ -590,7 +590,10 @@ $(LAYOUT)/$(GDS_STAGE).gds: $(LAYOUT)/$(GDS_STAGE).odb scripts/gds_merge.py
 # without contention, counted from the cycle its word leaves the buffer. The
 # latency, four-state and elastic buffer runs take the RTL of SIM_RTL_DIR and
 # the bench of BENCH_DIR, which can name another copy of the sources.
-LATENCY_LIMIT ?= 8
+# LATENCY_PLUSARGS adds options to the run, such as +latency_pace for records
+# on the lane that sets the pace at the nominal line rate.
+LATENCY_LIMIT    ?= 8
+LATENCY_PLUSARGS ?=
 SIM_RTL_DIR   ?= $(RTL_DIR)
 SIM_RTL       := $(patsubst $(RTL_DIR)/%,$(SIM_RTL_DIR)/%,$(RTL))
 BENCH_DIR     ?= tb
@@ -607,9 +610,9 @@ $(BUILD)/latency/simulation: $(BUILD)/latency/inputs.sha
 	  tests/latency/latency_probe.sv) > $(BUILD)/latency/build.log 2>&1
 
 latency: $(BUILD)/latency/simulation
-	$(BUILD)/latency/simulation +test=latency +limit=$(LATENCY_LIMIT) +period_ns=1.25 \
+	$(BUILD)/latency/simulation +test=latency +limit=$(LATENCY_LIMIT) $(LATENCY_PLUSARGS) +period_ns=1.25 \
 	  > $(BUILD)/latency/latency.log 2>&1 || true
-	grep -E "^(PASS|FAIL) pointer_event_latency|^LATENCY|^BENCH" $(BUILD)/latency/latency.log
+	grep -E "^(PASS|FAIL) pointer_event_latency|^LATENCY|^FIGURE|^BENCH" $(BUILD)/latency/latency.log
 	grep -q "^PASS pointer_event_latency" $(BUILD)/latency/latency.log
 
 # ============================================================================

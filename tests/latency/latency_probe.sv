@@ -138,7 +138,8 @@ module latency_probe;
   int issue_counts      [2][int];
   int stamp_counts      [2][int];
   int stamp_read_counts [2][int];
-  int pace_records      [4];
+  int pace_read_counts  [2][int];
+  int pace_records      [2][4];
   int issue_worst       [2];
   int issue_records     [2];
   int contended;
@@ -156,7 +157,7 @@ module latency_probe;
     from_sram_records = 0;
     issue_worst       = '{0, 0};
     issue_records     = '{0, 0};
-    pace_records      = '{0, 0, 0, 0};
+    pace_records      = '{'{0, 0, 0, 0}, '{0, 0, 0, 0}};
   end
 
   always @(posedge bench.dut.core_clk) begin
@@ -209,7 +210,8 @@ module latency_probe;
         if (word.pace) begin
           stamp_counts[kind][from_stamp]++;
           stamp_read_counts[kind][int'(word.read_time - int'(record.stamp))]++;
-          pace_records[record.lane]++;
+          pace_read_counts[kind][from_buffer]++;
+          pace_records[kind][record.lane]++;
         end
       end
     end
@@ -277,6 +279,7 @@ module latency_probe;
       print_counts("issue", kind, issue_counts[kind]);
       print_counts("stamp_pace", kind, stamp_counts[kind]);
       print_counts("stamp_read_pace", kind, stamp_read_counts[kind]);
+      print_counts("read_port_pace", kind, pace_read_counts[kind]);
     end
 
     for (int kind = 0; kind < 2; kind++) begin
@@ -287,10 +290,30 @@ module latency_probe;
     end
     $display("LATENCY uncontended words read from the packing register: %0d, from the SRAM: %0d",
              from_pack_records, from_sram_records);
-    $display("LATENCY pace lane records by lane: %0d %0d %0d %0d",
-             pace_records[0], pace_records[1], pace_records[2], pace_records[3]);
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("LATENCY %s pace lane records by lane: %0d %0d %0d %0d", kind_name(kind),
+               pace_records[kind][0], pace_records[kind][1], pace_records[kind][2], pace_records[kind][3]);
+    end
     $display("LATENCY left out: %0d records granted after their first head cycle, %0d without a buffer read",
              contended, unmatched);
+
+    // Stamp to port on the pace lane
+    for (int kind = 0; kind < 2; kind++) begin
+      string name;
+      name = (kind == AU4) ? "au4" : "tu12";
+      $display("FIGURE port_latency_%s_records %0d", name, total(stamp_counts[kind]));
+      if (stamp_counts[kind].size() > 0) begin
+        $display("FIGURE port_latency_%s_worst_cycles %0d", name, highest(stamp_counts[kind]));
+      end
+      foreach (stamp_counts[kind][figure]) begin
+        $display("FIGURE port_latency_%s_records_at_%0d %0d", name, figure, stamp_counts[kind][figure]);
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (pace_records[kind][lane] > 0) begin
+          $display("FIGURE port_latency_%s_records_lane%0d %0d", name, lane, pace_records[kind][lane]);
+        end
+      end
+    end
 
     // Both record kinds must give both judged figures. The stamp figure
     // needs a pointer event on the pace lane, which a run may not have.
