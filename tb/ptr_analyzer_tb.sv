@@ -2472,6 +2472,11 @@ module ptr_analyzer_tb;
     latency_max_ns = 0.0;
     foreach (au4_latency[a]) au4_latency[a] = -1.0;
     latency_probe = 1'b1;
+
+    // Lane 3 builds its frames 3 us after lane 0. Its justifications wait
+    // for its next frame start, since one frame sooner they would fall in
+    // the hold-off after the acquiring NDF and be taken as invalid.
+    if (first > 0) wait_lane_frame(3);
     for (int s = 0; s < 8; s += 2) au4_command(first + s, ACT_INCREMENT, 0, 1);
     wait_frames(1);
     for (int s = 9; s < 16; s += 2) au4_command(first + s, ACT_DECREMENT, 0, 1);
