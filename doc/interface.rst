@@ -249,10 +249,14 @@ a record that shares its cycle with another one leaves one cycle later
 
 Measured at the ports, from the time in a record's stamp field (section 4.4)
 to the cycle in which the record is at ``event_valid``, such a record takes at
-most {AU4_PORT_LATENCY} core cycles for an AU-4 and {TU12_PORT_LATENCY} core
-cycles for a TU-12. These figures hold for the lane that sets the pace (the
-aligned lane whose frame start is latest) at the nominal line rate, with no
-other record ahead and ``event_ready`` high.
+most 18 core cycles for an AU-4 and 21 core cycles for a TU-12. These figures
+hold for the lane that sets the pace (the aligned lane whose frame start is
+latest) at the nominal line rate, with no other record ahead and
+``event_ready`` high. They add to the figures above the 7 or 8 cycles in which
+the word waits in the deskew buffer for the next word of its lane, and 3
+cycles in the head register, because the aligned lanes release the same
+position together and the lane that sets the pace, holding the fewest words,
+is granted last.
 
 4.6 Order
 ---------
