@@ -225,4 +225,8 @@ Run                        Bench         Result
                            e412ade RTL   buffer read: TU-12 10 cycles (1,008 records), AU-4
                                          7 (9), against the limit of 8; 8 and 5 from the
                                          issue register; a limit of 9 fails, 10 passes
+``latency_ports``          5a659b0       stamp to port on the pacing lane at the nominal
+                                         rate (``+latency_pace``): AU-4 at most 18 cycles
+                                         (7 records), TU-12 at most 21 (246); the bench
+                                         fails 4 AU4_STATE write-back checks at that rate
 ========================== ============= ====================================================
