@@ -235,4 +235,9 @@ Run                        Bench         Result
                                          burst: passes up to 5,252 ns of lead and fails
                                          from 5,258 ns (record ``burst_offset_probe``,
                                          section 4)
+``latency_ports``          5a659b0       stamp to port on the pacing lane at the nominal
+                                         rate (``+latency_pace``): AU-4 at most 18 cycles
+                                         (7 records), TU-12 at most 21 (246); the bench
+                                         fails 4 AU4_STATE write-back checks at that rate,
+                                         on two reads before a J1 written back after it
 ========================== ============= ====================================================
