@@ -98,8 +98,23 @@ the option sets the nominal period but leaves the justifications on lane 0
 failed the same case on AU-4 62 alone (3 errors) and gave the same TU-12
 figure, 21 cycles worst over 183 records. The failure therefore follows the
 nominal line rate, at which the register writes keep one position against
-the frame, and not the moved justifications. Its cause was not found. The
-pointer records timed above all came before the first error.
+the frame, and not the moved justifications. The pointer records timed
+above all came before the first error.
+
+The cause was then traced with temporary prints on AU-4s 6 and 62 (not
+committed), in the same build and run. For each, the bench read
+``AU4_STATE`` 15 to 19 ns before a J1 of the AU-4 (phase 1), the J1 moved
+the phase to 2, and the write of the word read was applied 24 to 28 ns
+after the J1, which set the new VC-4's phase back to 1 (AU-4 6: read at
+1343029.6 ns, J1 at 1343048.3 ns, write applied at 1343072.1 ns). That VC-4
+was taken with the wrong phase, so its BIP-2 and REI counts went wrong,
+and the phase stayed 1 for about one frame more. The write sets the phase
+of the VC-4 in which it is applied (port interface, section 7), so the
+design behaves as specified, and the check's model, which expects no
+effect from a save and restore, does not allow for a J1 between the read
+and the write. These were the only two such orderings in the run, and the
+11 writes per AU-4 that landed between an H4 and the next J1 left the
+announced next phase in place.
 
 The figures hold for one seed, lanes brought up 0, 1, 2 and 3 us apart and
 words read from the SRAM. No record of the lane that sets the pace was read
