@@ -156,6 +156,11 @@ BURST_DELAYS="4800 5000 5100 5200 5252 5400" BURST_RESOLUTION=4`` at
 * The phase restore runs where no demap channel is enabled, writes back only
   unchanged words, and leaves AU-4 1 and lane 2 AU-4 0 out. Which writes land
   between an H4 and the next J1 follows from their density, not from timing.
+  Its model expects no effect from a save and restore, also when a J1 of the
+  AU-4 falls between the read and the write, where the write sets the older
+  phase as specified. At the bench's rates no write falls so, but at the
+  nominal rate (``+latency_pace``, record ``latency_ports``) two do, and the
+  check fails on them.
 * The read across a core reset uses ID alone, whose value is the same before
   and after the reset, one reset length and one clock phase. No write and no
   memory register cross a reset in it.
