@@ -32,7 +32,9 @@ out again from the same floorplan, pin plan, power grid and clock plan, so
 the outline, pins, port budgets and scan chains' clocks stay as they are,
 and the placement, clock trees and figures are those of its own layout.
 
-Every figure below names the run or build that measured it.
+Every figure below names the run or build that measured it. Sections 2 to
+9 still give the figures of run ``release_1_2`` where they name it; those
+of release 1.4 are in record ``release_1_4``.
 ``release_1_2`` is ``make signoff`` in one call from a clean clone of
 release 1.2 (commit df409a6). "Release build" names the database of that
 run. ``release_1_1_run2`` is the same call at release 1.1 (commit 4aaf967)
@@ -545,8 +547,9 @@ before tape-out.
 10 Known misses
 ===============
 
-The whole sign-off run of release 1.2 passes every check but the four that
-the one bench run at the specification's known limit keeps open. The items
+The whole sign-off run of release 1.4 (``release_1_4``) passes every check
+but the four that the one bench run at the specification's known limit
+keeps open. The items
 below are open, and those that a check fails are also listed in
 ``signoff/pending``.
 
@@ -559,8 +562,8 @@ below are open, and those that a check fails are also listed in
      - Source
    * - sign-off verdict
      - SIGNOFF OPEN: 24 checks pass; bench, coverage, mutants and gatesim
-       are open on the listed run
-     - ``release_1_2``
+       are open on the listed run. Setup +102.6 ps, hold +13.0 ps, 66.8 mW
+     - ``release_1_4``
    * - bench run ``burst_offset`` (even and odd AU-4 pointers 21 apart,
        lanes 0 to 2 5,950 ns ahead)
      - fails at a known limit of the specification (section 6.2). The deep

@@ -80,6 +80,7 @@ Run                  Stage reached core_clk  core_clk  Bounded   Hold WNS       
 ``release_1_2``      final (ECO)   +115.7    0.0       met       +37.2 / +12.5   0        0     14,870    2.0 %
 ``eco_context_wr…``  context_write +109.7    0.0       +27.9     +38.1 / +13.0   n/a      0     14,871    2.0 %
 ``trial_1_3``        context_write +115.7    0.0       met       +37.2 / +12.7   n/a      0     14,871    2.0 %
+``release_1_4``      final (ECO)   +102.6    0.0       met       n/m / +13.0     0        0     15,444    2.1 %
 ==================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 ``cts_buffer_vt`` gives the SLVT tree of the committed flow; the LVT tree built
@@ -143,6 +144,12 @@ dac55b1, without ``--record``: SIGNOFF FAIL on the record check alone, which
 needs a recorded run, with the frozen check and the goals of the ECO passed,
 the listed bench run at the known limit open, and the sign-off command's
 slack figures (record ``trial_1_3``).
+
+``release_1_4`` is ``make signoff`` in one call from a clean clone of
+db7195e, the repaired RTL laid out again: SIGNOFF OPEN, 24 checks passed,
+only the listed bench run at the known limit open, own checks 21 passed and
+0 failed with ``latency`` and ``release_equiv`` open as listed (record
+``release_1_4``; n/m: not measured).
 
 ``scan_en_case`` is ``ir_macro_grid`` judged with mode func holding scan_en
 at 0; its setup figure is the sign-off command's worst at SS, and the

@@ -9,30 +9,19 @@ and counters. It is one flat block in the ASAP7 kit with a core clock of
 800 MHz and ten SRAM macros. Release 1.1 puts 17,383 of its 24,889
 flip-flops behind 474 integrated clock gates (specification, section 8.2).
 
-The current release is 1.2, commit df409a6, judged in one whole run from a
-clean clone (run `release_1_2`): `SIGNOFF OPEN`, with every check passed
+The current release is 1.4, commit db7195e, judged in one whole run from a
+clean clone (run `release_1_4`): `SIGNOFF OPEN`, with every check passed
 but those that the one bench run at a known limit of the specification
 (section 6.2) keeps open, as listed in `signoff/pending`. The block is
-**not signed off**. Power on the workload run is 66.6 mW, against 90.1 mW in
-release 1.0. Release 1.2 proves each gated unit equal to release 1.0,
-measures the bench's coverage and mutants over the runs that pass, and adds
-typical-corner views. The figures below are those of run `release_1_2`.
+**not signed off**. Release 1.4 makes TU-12 context writes exact in all 39
+bits and repairs five faults seen at the ports (record `repairs_1_4`), and
+the block is laid out again. The pointer-to-record latency, counted from the
+deskew buffer read since this release, misses its target (10 cycles against
+8). The figures below are those of run `release_1_4` unless a row names
+another run. The commits after db7195e change records, documents, and the
+latency probe with an opt-in bench option whose default runs are unchanged.
 
-Release 1.3 makes a register write to a TU-12 context exact in all 39 bits
-(port interface, sections 6.4 and 7). It is built as an ECO on the frozen
-layout of release 1.2: `rtl/`, `tb/`, `constraints/`, `flow/` and
-`design.json` stay as in df409a6, the RTL and bench changes are patches in
-`eco/` that make applies to a copy, and a scripted stage adds four cells to
-the released database (specification, section 12). From this commit on,
-`make signoff` builds and signs off release 1.3 with its own configuration,
-`signoff/ptr_analyzer_eco.toml`. Its release run has not been made yet, so
-release 1.2 stays current. A whole `make signoff` of release 1.3 without
-`--record` (run `trial_1_3`, clean clone of dac55b1) failed only the record
-check, which needs a recorded run, with the frozen-layout check and the
-ECO's goals passed and the figures of release 1.2 held: setup +115.7 ps,
-hold +12.7 ps, 66.6 mW.
-
-![Routed layout of run release_1_2: deskew buffers south, TU-12 banks east, demap buffer south-east](runs/release_1_2_layout.png)
+![Routed layout of run release_1_4: deskew buffers south, TU-12 banks east, demap buffer south-east](runs/release_1_4_layout.png)
 
 ## Releases
 
@@ -46,65 +35,57 @@ the listed known-limit run open, or `SIGNOFF PASS`.
 | not released | 0ff16f4 | `release_1_1` | SIGNOFF FAIL on rtl; the rest as in 1.0 | 474 clock gates; the rtl check could not read nine arrays written on separate gated clocks |
 | 1.1 | 4aaf967 | `release_1_1_run2` | SIGNOFF OPEN, only the listed `burst_offset` run open | 474 clock gates, the nine arrays declared as packed vectors (ddb20f5); power 66.7 mW against 90.1 mW |
 | 1.2 | df409a6 | `release_1_2` | SIGNOFF OPEN, only the listed `burst_offset` run open | AU-4 row enables that close the unit proofs against release 1.0; new bench checks, with coverage and mutants over the passing runs (`coverage_passing_1_2`); port buffers held in repair; typical-corner views; gate-level time-outs five times the default; power 66.6 mW |
-| 1.3 | not released | no release run yet (trial `trial_1_3`: SIGNOFF FAIL on the record check alone) | | functional ECO of 1.2: TU-12 context writes exact in all 39 bits; four AO22 cells in filler space of the release 1.2 layout, 14 nets rerouted (run `eco_context_write`); its own sign-off configuration with a frozen-layout check |
+| not released | 5ad39b0 | trial `trial_1_3` only: SIGNOFF FAIL on the record check alone | | release 1.3, a functional ECO of 1.2 with exact TU-12 context writes (four AO22 cells, run `eco_context_write`); deferred, and its change taken into 1.4; `eco/` keeps its scripts, which run at 5ad39b0 |
+| 1.4 | db7195e | `release_1_4` | SIGNOFF OPEN, only the listed `burst_offset` run open | exact TU-12 context writes and five repairs (register reads behind the write queue, AU4_STATE restore after the H4, reads across a core reset, state restart after a lane break, the first V5 after a change), laid out again; latency counted from the deskew buffer read (missed); power 66.8 mW |
 
 ## Targets
 
 The table gives each target of the specification against its figure in run
-`release_1_2`, which is `make signoff` in one call from a clean clone of
-df409a6 (record `runs/release_1_2.rst`, figures in `runs/signoff.csv`).
-The coverage and mutant figures over the passing runs come from run
-`coverage_passing_1_2`, `make coverage-passing` on the same commit. The
-latency figure comes from run `latency_buffer_read`, `make latency` at
-f1d91b0.
+`release_1_4`, which is `make signoff` in one call from a clean clone of
+db7195e (record `runs/release_1_4.rst`, figures in `runs/signoff.csv`).
+Rows that name another run give that run's figure. The coverage and mutant
+figures over the passing runs come from run `coverage_passing_1_4`, `make
+coverage-passing` on the same commit.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV, clock gate enables included | no negative slack | 36 of 36 items; worst setup +115.7 ps (func SS), worst hold +12.5 ps (func FF); gate enables +230.2 ps setup (func SS), +50.2 ps hold (func FF) | slack |
+| Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV, clock gate enables included | no negative slack | 36 of 36 items; worst setup +102.6 ps (func SS), worst hold +13.0 ps (func FF) | slack |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 items | electrical |
-| Routing | no violation, open or short, signals on M1 to M7 | 6 of 6 items, 607 mm of wire; the kit has no antenna rules | routing |
+| Routing | no violation, open or short, signals on M1 to M7 | 6 of 6 items, 636 mm of wire; the kit has no antenna rules | routing |
 | DRC and LVS of the GDS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3 items, LVS 7 of 7 | drc, lvs |
-| Static IR drop per rail | at most 2% | VDD 1.05% (7.32 mV), VSS 0.88% (6.16 mV) | ir |
-| Power, workload run | at most 81.0 mW (the project's goal, 10% below release 1.0) | 66.6 mW (TT, mode func), from 90.1 mW in release 1.0 (run `release_1_0`) | power, goals |
-| Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings 12 of 12 (739 crossings), equiv 6 of 6, rtl 7 of 7 (6 of 75,618 compare points on random cycles) | crossings, equiv, rtl |
-| Size | 180,000 cells (locked limit) | 72,426 cells after synthesis, 83,174 placed | size |
-| Outline | die at most 52,813 um2, 1.3 times as tall as wide | 52,812.5 um2, 1.300, utilization 48.8% | goals, `make check-floorplan` |
+| Static IR drop per rail | at most 2% | VDD 1.04%, VSS 0.88% | ir |
+| Power, workload run | at most 81.0 mW (the project's goal, 10% below release 1.0) | 66.8 mW (TT, mode func), from 90.1 mW in release 1.0 (run `release_1_0`) | power, goals |
+| Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings 12 of 12, equiv 6 of 6, rtl 7 of 7 | crossings, equiv, rtl |
+| Size | 180,000 cells (locked limit) | 75,539 cells after synthesis, 87,582 placed | size |
+| Outline | die at most 52,813 um2, 1.3 times as tall as wide | 52,812.5 um2, 1.300, utilization 49.7% | goals, `make check-floorplan` |
 | Throughput, workload run at +-100 ppm | at least 621.9 line words per us | 622.08 | goals |
-| Insertion delay per domain (SS, OCV), every flip-flop behind the gates counted | at most 350 ps | core_clk 263.6 ps with the SRAM clock pins, other clocks 63.7 to 100.0 ps | `make clock_check` |
-| Skew per domain, SRAM pins included | at most 80 ps | core_clk 40.5 ps, other clocks 2.0 to 5.3 ps | `make clock_check` |
-| Gray pointer buses, per bit | spread at most 200 ps, at most 1.0 ns from source flop to first synchronizer | 8 buses pass, spread 4.7 to 16.3 ps, delay 138.5 to 147.8 ps | `make gray` |
+| Insertion delay per domain (SS, OCV), every flip-flop behind the gates counted | at most 350 ps | core_clk 268.5 ps with the SRAM clock pins, other clocks 67.5 to 93.4 ps | `make clock_check` |
+| Skew per domain, SRAM pins included | at most 80 ps | core_clk 36.7 ps, other clocks up to 3.5 ps | `make clock_check` |
+| Gray pointer buses, per bit | spread at most 200 ps, at most 1.0 ns from source flop to first synchronizer | 8 buses pass | `make gray` |
 | Elastic buffer at +-100 ppm | at most 5 of 8 words on either side, no overflow or underflow | at most 2 of 8 words on either side on every lane, every read finds at least 1, no drop, no empty read | `make elastic` |
-| Pointer byte leaving the deskew buffer to its event record, without contention | at most 8 core cycles | **missed**: 10 cycles, TU-12 records (1,008); AU-4 records 7 (9); run `latency_buffer_read` (open, listed) | `make latency` |
-| SLVT share of cells | at most 32% | 2.00% of 83,174 cells | `make cell_check` |
+| Pointer byte leaving the deskew buffer to its event record, without contention | at most 8 core cycles | **missed**: 10 cycles over 1,080 TU-12 records, AU-4 records 7 (open, listed) | `make latency` |
+| SLVT share of cells | at most 32% | 2.13% of 87,582 cells | `make cell_check` |
 | Scan | every chain shifts on the final netlist | 16 of 16 chains, every clock gate open | `make scan SCAN_STAGE=final` |
 | Control outputs after reset | never unknown | known for 2,240 cycles after reset | `make xcheck` |
 | Bench on RTL and both netlists | every run passes | 6 of 7 runs; `burst_offset` fails at the known limit (open, listed) | bench, gatesim |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no sign-off figure while `burst_offset` fails (open, listed); over the six passing runs, lower bounds of the whole bench's: lines 98.785%, branches 97.421%, 27 of 30 and 18 of 20 mutants caught, five survivors listed with their arguments (run `coverage_passing_1_2` at df409a6) | coverage, mutants, `make coverage-passing` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no sign-off figure while `burst_offset` fails (open, listed); over the six passing runs (run `coverage_passing_1_4`): coverage 4 of 4 items passed; mutants **missed**: 24 of 30 caught in the `all` draw, with three new survivors in the repaired logic that need better tests | coverage, mutants, `make coverage-passing` |
 | Equivalence with release 1.0 | the gated RTL proved equal to the RTL of release 1.0 | whole design: no answer within 900 s (open, listed); unit by unit: all seven gated units proved, and the top differs only by the `scan_en` connections | `make equiv-release`, `make equiv-release-units` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, and bench, coverage, mutants and gatesim are open on the listed run | `make signoff` |
 
 Each own check is also run once on a bad input (a limit below its figure, a
 damaged layout or netlist, a missing reset, a clock gate model that ignores
 its test enable) and fails, in `make signoff` or in CI, as the record shows.
-The whole call of run `release_1_2` took 2 h 58 min on this machine, with
-`make coverage-passing` beside it at the lowest priority, and ended
-`20 passed, 0 failed`, with `release_equiv` open as listed; the unit proofs
-(`release_units`) and their failing cases (`units_bad`, `wiring_bad`) ran in
-it. Run `coverage_passing_1_2` took 102 min 45 s on twelve jobs. The
-commits after df409a6 change only records and documents. CI (`.ci/run` with
-an empty HOME) at 0f3281b took 23 min 4 s and ended `13 passed, 0 failed`,
-with the bench and coverage open as listed. With release 1.3 it applies the
-patches of `eco/` and runs the bench on the ECO configuration: at 4eec73d
-it took 26 min 23 s and ended `15 passed, 0 failed`, the bench and coverage
-open as listed (the commits after it change only records and documents). A
-first run beside the trial run, at a load of 20 to 25 on 15 cores, took
-48 min and failed its equivalence step, whose proof ran out of its 600 s.
+The whole call of run `release_1_4` took 3 h 32 min and ended `21 passed,
+0 failed`, with `latency` and `release_equiv` open as listed. CI (`.ci/run`
+with an empty HOME) at 851d49d took 26 min 36 s and ended `12 passed,
+0 failed`, with the bench, coverage and latency open as listed; the commits
+after it change only records and documents.
 
-Release 1.1 had setup +110.9 ps, hold +12.8 ps, 258.7 ps of core_clk
-insertion with 40.6 ps of skew, and 66.7 mW (run `release_1_1_run2`).
-Release 1.0 had setup +129.0 ps, hold +11.8 ps, 254.0 ps of core_clk
-insertion with 41.5 ps of skew, and 90.1 mW (run `release_1_0`). Every
-target of release 1.1 is held in release 1.2.
+Release 1.2 had setup +115.7 ps, hold +12.5 ps, 263.6 ps of core_clk
+insertion with 40.5 ps of skew, and 66.6 mW (run `release_1_2`). Release
+1.0 had setup +129.0 ps, hold +11.8 ps and 90.1 mW (run `release_1_0`).
+Every target of release 1.2 is held in release 1.4; the latency target is
+counted from the deskew buffer read since release 1.4, and misses.
 
 ## Open items
 
@@ -156,9 +137,12 @@ their figures, in `signoff/pending`.
   cells, while the sign-off command reads it as the planned count and allows
   1.5 times it. The design's 72,426 cells (run `release_1_2`) meet
   either reading.
-- In release 1.2 a register write to a TU-12 context keeps the received V1
-  bits [30:27] of the entry. Release 1.3 writes all 39 bits, and is not
-  released yet. V5 RDI is not reported.
+- V5 RDI is not reported.
+- After an AU-4 returns from AIS or LOP its TU-12s keep partial BIP-2 sums,
+  and the RTL, as read, checks their first V5s; no bench run drives that case
+  (record `repairs_1_4`, section 4).
+- Three mutants survive in the repaired logic over the passing runs (run
+  `coverage_passing_1_4`), so the `all` draw misses its bar (24 of 30).
 - SRAM timing rests on typical-only views and is an estimate, in the sign-off
   timing and in the hand-off Liberty models. SRAM power rests on the stated
   2 and 3 mW per macro.
