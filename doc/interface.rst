@@ -794,7 +794,7 @@ the synchronized core-idle level shows.
      - First read
    * - ``ID``, ``CONTROL``, ``SCRATCH``, ``LANE_STATUS``,
        ``LANE_OCCUPANCY``, lane counters, ``EVENT_LOST``
-     - none
+     - 12 cycles (no request is taken before)
      - the reset values of section 6.2
    * - ``AU4_STATE``, ``AU4_CONTEXT``
      - 64 cycles (AU-4 context cleared)
