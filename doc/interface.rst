@@ -548,11 +548,11 @@ either outcome.
 
    * - Requests
      - Outcome
-   * - Register write to a TU-12 context while a V1 or V2 byte of the TU-12
-       is processed
+   * - Register write to a TU-12 context while a V byte (V1 to V4) of the
+       TU-12 is processed
      - The register write reads the 39-bit word, replaces the addressed half
        and writes the whole word to the bank once that bank's write queue is
-       empty and no V1 or V2 byte of the TU-12 is between its context read
+       empty and no V byte of the TU-12 is between its context read
        and its queue entry. If the pipeline writes the entry at or after the
        register read, the access reads it again before it writes. The
        register write and the pipeline's update therefore take effect one
@@ -573,16 +573,16 @@ either outcome.
        write queue
      - The read returns the queued word (read bypass on address match), which
        is the newest value of the entry. Bits [38:32] of a queued word read 0.
-   * - Register read of a TU-12 context entry while a V1 or V2 decision of
-       the TU-12 is between its context read and the write queue
-     - The read returns the entry as it stands before that decision. The order
-       is free.
+   * - Register read of a TU-12 context entry while a V byte of the TU-12
+       is between its context read and the write queue
+     - The read returns the entry as it stands before that byte's update. The
+       order is free.
    * - Pipeline write of a TU-12 context entry after a register write
-     - The pipeline writes the entry at every V1 or V2 of the TU-12 that
-       changes any of the 32 bits of its own state, the hold-off count and
-       the V1 fields included. That write clears bits [38:32], so bits
-       [38:32] written by the port read back as written only until then, and
-       as 0 from then on.
+     - The pipeline writes the entry at every V byte of the TU-12 that
+       changes any of the 32 bits of its own state, the hold-off count, the
+       V1 fields and the first-V5 mark included. That write clears bits
+       [38:32], so bits [38:32] written by the port read back as written only
+       until then, and as 0 from then on.
    * - Register write to a BIP-2 accumulator word between the pipeline's read
        and write of it
      - The register write covers one half of the word (16 TU-12s). The

@@ -301,10 +301,14 @@ covers was summed in NORMAL, so the first B3 after the AU-4 enters NORMAL or
 accepts an NDF or a new pointer, or after a break in its lane's words, is not
 checked. The BIP-2 of the first V5 after a TU-12 enters NORMAL or accepts an
 NDF or a new pointer is not checked, also when V2s come before it, and neither
-is that of the first V5 of each TU-12 after a break in its lane's words. The
-REI of these V5s is counted. After a jump of the multiframe phase, later V5s
-are checked against what was summed. No parity or REI is counted for an AU-4 or
-TU-12 outside NORMAL.
+is that of the first V5 of each TU-12 after a break in its lane's words, nor
+is that of the first V5 of each TU-12 after its AU-4 returns to NORMAL or its
+phase becomes unknown. The last case includes every NDF or new pointer that
+the AU-4 accepts, in NORMAL too, and every ``AU4_STATE`` write. The REI of
+these V5s is counted. Every later V5 is
+checked against what was summed since the V5 before it, also after a repeat
+or jump of the multiframe phase and after a justification that moves the V5.
+No parity or REI is counted for an AU-4 or TU-12 outside NORMAL.
 
 3.6 Pointer interpretation
 --------------------------
@@ -654,12 +658,15 @@ justification bytes), so it lives in the context and is read per byte.
 5.3 Write queue
 ---------------
 
-Context writes come only from V1 and V2 bytes, and only when the TU-12's
-context changes. They wait in a queue per bank of 16 entries and drain in
+Context writes come only from V bytes (V1 to V4, the first byte of each
+TU-12 in a VC-4), and only when the TU-12's context changes. V3 and V4 bytes
+write only to end the first-V5 mark, which a V byte clears when the V5 at the
+pointer in force lay in the previous VC-4 (section 3.5). A V3 that carries
+the V5 after a decrement clears it itself. They wait in a queue per bank of 16 entries and drain in
 cycles without a read of that bank. Reads bypass the queue on an address
 match. A register write does not enter the queue. It reads the entry first
-and is written to the bank once the queue of that bank is empty and no V1 or
-V2 byte of its TU-12 is in flight (``writer_conflict``). The written word
+and is written to the bank once the queue of that bank is empty and no V
+byte of its TU-12 is in flight (``writer_conflict``). The written word
 takes the addressed half from the port and the other half from the entry as
 read. A half-0 write therefore sets every bit of [31:0], the received V1
 fields (bits [30:27]) included, and a half-1 write leaves [31:0] as read. If
@@ -668,13 +675,13 @@ the entry again before it writes. A write that lands between a V1 and its V2
 decides that V2 from the written V1 fields (port interface, section 7).
 
 Each word carries at most one byte per bank, so it adds at most one write to
-each queue. A V1 or V2 byte is seen by the stall logic from stage 3, when it
+each queue. A V byte is seen by the stall logic from stage 3, when it
 leaves the AU-4 interpreter, until it enters the queue in stage 6. The words in
 stages 0 to 2 (``AU4_LATENCY`` = 3) are not yet seen, and the stall is
 registered, so one more word can be issued in the cycle in which it is
 computed. The TU-12 interpreter therefore holds word issue from the cycle after
 
-   occupancy + V1 and V2 bytes in stages 3 to 6 + 1 >= 16 - 3 = 13
+   occupancy + V bytes in stages 3 to 6 + 1 >= 16 - 3 = 13
 
 With the sum at most 12, the writes that can still reach a queue are at most
 12 + 3 = 15, one entry short of the depth, so no context write can be dropped.
