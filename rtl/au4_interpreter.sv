@@ -215,7 +215,6 @@ module au4_interpreter
   logic [AU4_COUNT-1:0]      next_known;
   logic [AU4_COUNT-1:0]      next_taken;
   logic [AU4_COUNT-1:0]      v1_armed;
-  logic [AU4_COUNT-1:0][3:0] since_v2;
   logic [AU4_COUNT-1:0][3:0] cut_phases;
   logic [AU4_COUNT-1:0][7:0] b3_sum;
   logic [AU4_COUNT-1:0][7:0] b3_previous;
@@ -278,7 +277,6 @@ module au4_interpreter
   logic [1:0][1:0] s1_phase;
   logic [1:0]      s1_phase_known;
   logic [1:0]      s1_v1_armed;
-  logic [1:0][3:0] s1_since_v2;
   logic [1:0][3:0] s1_cut_phases;
   logic [1:0][7:0] s1_b3_previous;
   logic [1:0][1:0] s1_b3_stage;
@@ -324,7 +322,6 @@ module au4_interpreter
       s1_phase[b]             <= phase[index];
       s1_phase_known[b]       <= phase_known[index];
       s1_v1_armed[b]          <= v1_armed[index];
-      s1_since_v2[b]          <= since_v2[index];
       s1_cut_phases[b]        <= cut_phases[index];
       s1_b3_previous[b]       <= b3_previous[index];
       s1_b3_stage[b]          <= b3_stage[index];
@@ -361,7 +358,6 @@ module au4_interpreter
   logic [1:0][1:0] s2_phase;
   logic [1:0]      s2_phase_known;
   logic [1:0]      s2_v1_armed;
-  logic [1:0][3:0] s2_since_v2;
   logic [1:0][3:0] s2_cut_phases;
   logic [1:0][7:0] s2_b3_previous;
   logic [1:0][1:0] s2_b3_stage;
@@ -446,7 +442,6 @@ module au4_interpreter
       s2_phase[b]       <= s1_phase[b];
       s2_phase_known[b] <= s1_phase_known[b];
       s2_v1_armed[b]    <= s1_v1_armed[b];
-      s2_since_v2[b]    <= s1_since_v2[b];
       s2_cut_phases[b]  <= s1_cut_phases[b];
       s2_b3_previous[b] <= s1_b3_previous[b];
       s2_b3_stage[b]    <= s1_b3_stage[b];
@@ -491,7 +486,6 @@ module au4_interpreter
   logic [1:0][1:0] update_b3_stage;
   logic [1:0][1:0] update_phase;
   logic [1:0]      update_phase_known;
-  logic [1:0][3:0] update_since_v2;
   logic [1:0][3:0] update_cut_phases;
   logic [1:0][1:0] update_next_phase;
   logic [1:0]      update_next_known;
@@ -610,7 +604,6 @@ module au4_interpreter
       tu_bytes[b].tu12     <= tu_number;
       tu_bytes[b].position <= lone_v2 ? POSITION_LONE_V2 : {s2_vc4_row[b], tu_column_group};
       tu_bytes[b].phase    <= s2_phase[b];
-      tu_bytes[b].since_v2 <= s2_since_v2[b];
       tu_bytes[b].cut      <= s2_cut_phases[b][s2_phase[b]];
       tu_bytes[b].data     <= s2_byte[b];
 
@@ -676,7 +669,6 @@ module au4_interpreter
       update_byte[b]       <= s2_byte[b];
       update_phase[b]       <= s2_phase[b];
       update_phase_known[b] <= s2_phase_known[b];
-      update_since_v2[b]    <= s2_since_v2[b];
       update_cut_phases[b]  <= s2_cut_phases[b];
       update_next_phase[b] <= s2_next_phase[b];
       update_next_known[b] <= s2_next_known[b];
@@ -1411,21 +1403,6 @@ module au4_interpreter
         end
         if ((side_match && side_state_write) || update_restart[a / AU4_PER_LANE]) begin
           v1_armed[a] <= 1'b0;
-        end
-      end
-    end
-
-    // Phases of the VC-4s taken since the last V2 multiframe, the V2
-    // multiframe included. A TU-12 learns from it at its next V2 whether the
-    // V5 that it still waits for has passed.
-    always_ff @(posedge row_clk) begin
-      if (!rst_n) begin
-        since_v2[a] <= '0;
-      end else if (update_match && update_j1[BYTE_LANE] && update_phase_known[BYTE_LANE]) begin
-        if (update_phase[BYTE_LANE] == 2'd1) begin
-          since_v2[a] <= 4'b0010;
-        end else begin
-          since_v2[a] <= update_since_v2[BYTE_LANE] | (4'b0001 << update_phase[BYTE_LANE]);
         end
       end
     end

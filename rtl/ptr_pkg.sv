@@ -44,7 +44,6 @@ package ptr_pkg;
     logic [5:0]  tu12;
     logic [5:0]  position;
     logic [1:0]  phase;
-    logic [3:0]  since_v2;
     logic        cut;
     logic [7:0]  data;
   } tu_byte_t;
