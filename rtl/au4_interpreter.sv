@@ -215,6 +215,8 @@ module au4_interpreter
   logic [AU4_COUNT-1:0]      next_known;
   logic [AU4_COUNT-1:0]      next_taken;
   logic [AU4_COUNT-1:0]      v1_armed;
+  logic [AU4_COUNT-1:0][1:0] previous_phase;
+  logic [AU4_COUNT-1:0]      previous_known;
   logic [AU4_COUNT-1:0][3:0] cut_phases;
   logic [AU4_COUNT-1:0][7:0] b3_sum;
   logic [AU4_COUNT-1:0][7:0] b3_previous;
@@ -277,6 +279,8 @@ module au4_interpreter
   logic [1:0][1:0] s1_phase;
   logic [1:0]      s1_phase_known;
   logic [1:0]      s1_v1_armed;
+  logic [1:0][1:0] s1_previous_phase;
+  logic [1:0]      s1_previous_known;
   logic [1:0][3:0] s1_cut_phases;
   logic [1:0][7:0] s1_b3_previous;
   logic [1:0][1:0] s1_b3_stage;
@@ -322,6 +326,8 @@ module au4_interpreter
       s1_phase[b]             <= phase[index];
       s1_phase_known[b]       <= phase_known[index];
       s1_v1_armed[b]          <= v1_armed[index];
+      s1_previous_phase[b]    <= previous_phase[index];
+      s1_previous_known[b]    <= previous_known[index];
       s1_cut_phases[b]        <= cut_phases[index];
       s1_b3_previous[b]       <= b3_previous[index];
       s1_b3_stage[b]          <= b3_stage[index];
@@ -358,6 +364,8 @@ module au4_interpreter
   logic [1:0][1:0] s2_phase;
   logic [1:0]      s2_phase_known;
   logic [1:0]      s2_v1_armed;
+  logic [1:0][1:0] s2_previous_phase;
+  logic [1:0]      s2_previous_known;
   logic [1:0][3:0] s2_cut_phases;
   logic [1:0][7:0] s2_b3_previous;
   logic [1:0][1:0] s2_b3_stage;
@@ -442,6 +450,8 @@ module au4_interpreter
       s2_phase[b]       <= s1_phase[b];
       s2_phase_known[b] <= s1_phase_known[b];
       s2_v1_armed[b]    <= s1_v1_armed[b];
+      s2_previous_phase[b] <= s1_previous_phase[b];
+      s2_previous_known[b] <= s1_previous_known[b];
       s2_cut_phases[b]  <= s1_cut_phases[b];
       s2_b3_previous[b] <= s1_b3_previous[b];
       s2_b3_stage[b]    <= s1_b3_stage[b];
@@ -604,6 +614,8 @@ module au4_interpreter
       tu_bytes[b].tu12     <= tu_number;
       tu_bytes[b].position <= lone_v2 ? POSITION_LONE_V2 : {s2_vc4_row[b], tu_column_group};
       tu_bytes[b].phase    <= s2_phase[b];
+      tu_bytes[b].previous_phase <= s2_previous_phase[b];
+      tu_bytes[b].previous_known <= s2_previous_known[b];
       tu_bytes[b].cut      <= s2_cut_phases[b][s2_phase[b]];
       tu_bytes[b].data     <= s2_byte[b];
 
@@ -1404,6 +1416,21 @@ module au4_interpreter
         if ((side_match && side_state_write) || update_restart[a / AU4_PER_LANE]) begin
           v1_armed[a] <= 1'b0;
         end
+      end
+    end
+
+    // Phase of the VC-4 that ended at the last J1, and whether its TU-12
+    // bytes were taken. At its next V byte a TU-12 that still waits for its
+    // first V5 learns from it whether that V5 went by.
+    always_ff @(posedge row_clk) begin
+      if (!rst_n) begin
+        previous_phase[a] <= '0;
+        previous_known[a] <= 1'b0;
+      end else if (update_restart[a / AU4_PER_LANE]) begin
+        previous_known[a] <= 1'b0;
+      end else if (update_match && update_j1[BYTE_LANE]) begin
+        previous_phase[a] <= update_phase[BYTE_LANE];
+        previous_known[a] <= update_phase_known[BYTE_LANE];
       end
     end
 

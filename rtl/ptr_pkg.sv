@@ -44,6 +44,8 @@ package ptr_pkg;
     logic [5:0]  tu12;
     logic [5:0]  position;
     logic [1:0]  phase;
+    logic [1:0]  previous_phase;
+    logic        previous_known;
     logic        cut;
     logic [7:0]  data;
   } tu_byte_t;

@@ -84,13 +84,9 @@ module tu12_interpreter
   // Hold is registered and a word is issued only after a cycle with hold low.
   // Hold rises when occupancy, the writers in stages 3 to 6 and the word that
   // may still be issued reach HOLD_LEVEL, because the AU4_LATENCY words not
-  // yet visible can each add a write. A first V5 is counted as a writer only
-  // in stage 6, so the bytes in stages 3 to 5 can add V5_STAGES writes more.
-  // The queue has V5_STAGES slots for them rather than a lower hold level,
-  // which would hold the offset-pointer burst longer.
-  localparam int V5_STAGES   = 3;
-  localparam int QUEUE_DEPTH = 19;
-  localparam int HOLD_LEVEL  = QUEUE_DEPTH - AU4_LATENCY - V5_STAGES;
+  // yet visible can each add a write.
+  localparam int QUEUE_DEPTH = 16;
+  localparam int HOLD_LEVEL  = QUEUE_DEPTH - AU4_LATENCY;
 
   // ==========================================================================
   // Helpers
@@ -213,6 +209,8 @@ module tu12_interpreter
   logic [1:0][5:0]  stage4_tu12;
   logic [1:0][5:0]  stage4_position;
   logic [1:0][1:0]  stage4_phase;
+  logic [1:0][1:0]  stage4_previous_phase;
+  logic [1:0]       stage4_previous_known;
   logic [1:0]       stage4_cut;
   logic [1:0][7:0]  stage4_data;
   logic [1:0]       stage4_hit;
@@ -228,6 +226,8 @@ module tu12_interpreter
   logic [1:0]       stage5_v3;
   logic [1:0]       stage5_lone_v2;
   logic [1:0]       stage5_stuff;
+  logic [1:0][1:0]  stage5_previous_phase;
+  logic [1:0]       stage5_previous_known;
   logic [1:0]       stage5_cut;
   logic [1:0][5:0]  stage5_au4;
   logic [1:0][5:0]  stage5_tu12;
@@ -237,10 +237,10 @@ module tu12_interpreter
   logic [1:0]       stage5_in_range;
   logic [1:0]       stage5_all_ones;
   context_t [1:0]   stage5_context;
-  logic [1:0]       stage5_may_write;
 
   logic [1:0]       stage6_valid;
   logic [1:0]       stage6_v1;
+  logic [1:0]       stage6_v2;
   logic [1:0]       stage6_lone_v2;
   logic [1:0][10:0] stage6_address;
   context_t [1:0]   stage6_context;
@@ -257,8 +257,8 @@ module tu12_interpreter
   logic [1:0]       stage6_enter_ais;
   logic [1:0]       stage6_eighth;
   logic [1:0]       stage6_continues;
+  logic [1:0]       stage6_v5_passed;
   logic [1:0]       stage6_v5;
-  logic [1:0]       stage6_writer;
   context_t [1:0]   stage6_next;
   logic [1:0]       push;
 
@@ -446,7 +446,7 @@ module tu12_interpreter
       queue_empty[bank]         = !queue_valid[0];
       lookup_address[bank]      = read_request[bank] ? pipe_address : register_address;
       stage3_writer[bank]       = read_request[bank]
-                                && (((tu_bytes[bank].position == 6'd0) && !tu_bytes[bank].phase[1])
+                                && ((tu_bytes[bank].position == 6'd0)
                                  || (tu_bytes[bank].position == POSITION_LONE_V2));
     end
 
@@ -498,6 +498,8 @@ module tu12_interpreter
       stage4_tu12[bank]     <= tu_bytes[bank].tu12;
       stage4_position[bank] <= tu_bytes[bank].position;
       stage4_phase[bank]    <= tu_bytes[bank].phase;
+      stage4_previous_phase[bank] <= tu_bytes[bank].previous_phase;
+      stage4_previous_known[bank] <= tu_bytes[bank].previous_known;
       stage4_cut[bank]      <= tu_bytes[bank].cut;
       stage4_data[bank]     <= tu_bytes[bank].data;
       stage4_hit[bank]      <= |match;
@@ -561,6 +563,8 @@ module tu12_interpreter
       stage5_after_v2[bank]   <= stage4_phase[bank] == 2'd1;
       stage5_payload[bank]    <= !position_zero && !lone_v2;
       stage5_stuff[bank]      <= (stage4_position[bank] == 6'd1) && (stage4_phase[bank] == 2'd2);
+      stage5_previous_phase[bank] <= stage4_previous_phase[bank];
+      stage5_previous_known[bank] <= stage4_previous_known[bank];
       stage5_cut[bank]        <= stage4_cut[bank];
       stage5_offset[bank]     <= offset_base + {2'b00, stage4_position[bank]};
       stage5_in_range[bank]   <= stage4_data[bank] <= POINTER_MAX;
@@ -616,6 +620,9 @@ module tu12_interpreter
     logic        payload;
     logic        v5_match;
     logic        first_v5;
+    logic [7:0]  pointer_before;
+    logic [1:0]  v5_phase;
+    logic        v5_passed;
     logic [6:0]  difference;
 
     always_comb begin
@@ -692,6 +699,28 @@ module tu12_interpreter
               || (stage5_v3[bank] && (context_now.pending == JUSTIFY_DECREMENT)));
       v5_match   = stage5_offset[bank] == pointer_in_force;
       first_v5   = context_now.first_v5;
+
+      // Pointer in force in the previous VC-4, which differs from the
+      // stored one only after a justification decided at its V2, and the
+      // phase of the V5 at that pointer. A V byte learns from them whether
+      // the V5 went by in the previous VC-4.
+      if ((stage5_previous_phase[bank] == 2'd1) && (context_now.pending == JUSTIFY_INCREMENT)) begin
+        pointer_before = pointer_down;
+      end else if ((stage5_previous_phase[bank] == 2'd1) && (context_now.pending == JUSTIFY_DECREMENT)) begin
+        pointer_before = pointer_up;
+      end else begin
+        pointer_before = context_now.pointer;
+      end
+      if (pointer_before < 8'd35) begin
+        v5_phase = 2'd1;
+      end else if (pointer_before < 8'd70) begin
+        v5_phase = 2'd2;
+      end else if (pointer_before < 8'd105) begin
+        v5_phase = 2'd3;
+      end else begin
+        v5_phase = 2'd0;
+      end
+      v5_passed = stage5_previous_known[bank] && (stage5_previous_phase[bank] == v5_phase);
       difference = {1'b0, stage5_tu12[bank]} - {1'b0, stage5_au4[bank]};
     end
 
@@ -743,6 +772,7 @@ module tu12_interpreter
       stage6_address[bank]    <= {stage5_au4[bank][5:1], stage5_tu12[bank]};
       stage6_context[bank]    <= context_now;
       stage6_v1[bank]         <= stage5_v1[bank];
+      stage6_v2[bank]         <= stage5_v2[bank];
       stage6_lone_v2[bank]    <= stage5_lone_v2[bank];
       stage6_data[bank]       <= stage5_data[bank];
       stage6_v1_class[bank]   <= stage5_v1_class[bank];
@@ -757,19 +787,13 @@ module tu12_interpreter
       stage6_enter_ais[bank]  <= enter_ais;
       stage6_eighth[bank]     <= eighth_invalid;
       stage6_continues[bank]  <= (ais_indication && ais_run) || (invalid_pointer && invalid_run) || (candidate_valid && candidate_run);
+      stage6_v5_passed[bank]  <= v5_passed;
+      stage6_v5[bank]         <= v5_match && payload;
     end
 
     // ------------------------------------------------------------------------
     // Stage 6: next context, written only on change
     // ------------------------------------------------------------------------
-
-    // The VC-12 byte registers run level with stage 6. A V5 of a TU-12 that
-    // still waits for its first V5 writes the entry back with the mark
-    // cleared. The next byte of that TU-12 comes 63 bytes of its AU-4 later,
-    // at least 504 words of its lane, so it finds the write in the queue or
-    // the bank.
-    assign stage6_v5[bank]     = vc_valid[bank] && vc_v5[bank];
-    assign stage6_writer[bank] = stage6_valid[bank] || (stage6_v5[bank] && stage6_context[bank].first_v5);
 
     context_t   old_context;
     context_t   next_context;
@@ -788,14 +812,19 @@ module tu12_interpreter
         run_next = old_context.run_count + 3'd1;
       end
 
+      // Every V byte ends the first-V5 mark once the V5 went by in the
+      // previous VC-4. A V3 that carries data after a decrement can be the
+      // V5 itself.
+      if (stage6_v5_passed[bank] || stage6_v5[bank]) begin
+        next_context.first_v5 = 1'b0;
+      end
+
       if (stage6_v1[bank]) begin
         next_context.v1_class = stage6_v1_class[bank];
         next_context.v1_value = stage6_data[bank][1:0];
       end else if (stage6_lone_v2[bank]) begin
         next_context.pending = JUSTIFY_NONE;
-      end else if (stage6_v5[bank]) begin
-        next_context.first_v5 = 1'b0;
-      end else begin
+      end else if (stage6_v2[bank]) begin
         next_context.pointer = stage6_pointer[bank];
         if (stage6_increment[bank]) begin
           next_context.pending = JUSTIFY_INCREMENT;
@@ -839,7 +868,7 @@ module tu12_interpreter
         end
       end
       stage6_next[bank] = next_context;
-      push[bank] = stage6_writer[bank] && (next_context != old_context);
+      push[bank] = stage6_valid[bank] && (next_context != old_context);
     end
 
     // ------------------------------------------------------------------------
@@ -850,19 +879,17 @@ module tu12_interpreter
       visible_writers[bank] = {2'b00, stage3_writer[bank]}
                             + {2'b00, stage4_valid[bank] && stage4_writer[bank]}
                             + {2'b00, stage5_writer[bank]}
-                            + {2'b00, stage6_writer[bank]};
+                            + {2'b00, stage6_valid[bank]};
       queue_pressure[bank]  = ({2'b00, queue_count[bank]} + {4'd0, visible_writers[bank]} + {6'd0, !hold}) >= 7'(HOLD_LEVEL);
     end
 
-    // A byte of the same TU-12 that has read the old context and may still
-    // push its update. Any byte in stages 3 and 4 can be a first V5, and in
-    // stage 5 any byte of a TU-12 that still waits for it.
+    // A writer byte of the same TU-12 that has read the old context and not
+    // yet pushed its update
     always_comb begin
-      stage5_may_write[bank] = stage5_writer[bank] || (stage5_valid[bank] && stage5_context[bank].first_v5);
-      writer_conflict[bank] = (read_request[bank] && (lookup_address[bank] == register_address))
-                           || (stage4_valid[bank] && ({stage4_au4[bank][5:1], stage4_tu12[bank]} == register_address))
-                           || (stage5_may_write[bank] && ({stage5_au4[bank][5:1], stage5_tu12[bank]} == register_address))
-                           || (stage6_writer[bank] && (stage6_address[bank] == register_address));
+      writer_conflict[bank] = (stage3_writer[bank] && (lookup_address[bank] == register_address))
+                           || (stage4_valid[bank] && stage4_writer[bank] && ({stage4_au4[bank][5:1], stage4_tu12[bank]} == register_address))
+                           || (stage5_writer[bank] && ({stage5_au4[bank][5:1], stage5_tu12[bank]} == register_address))
+                           || (stage6_valid[bank] && (stage6_address[bank] == register_address));
       register_read_return[bank] = stage5_read[bank];
     end
 
