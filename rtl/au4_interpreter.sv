@@ -1435,15 +1435,15 @@ module au4_interpreter
     end
 
     // Phases of which no whole VC-4 has passed since the TU-12 bytes of the
-    // AU-4 were last cut off, by a break in the lane, an entry into NORMAL by
-    // an NDF, a state change of the context engine or an AU4_STATE write. A
-    // V5 in a VC-4 of such a phase closes a VC-12 that was not summed whole,
-    // so its BIP-2 is not checked. The set outranks the J1 update.
+    // AU-4 were last cut off, by a break in the lane, an NDF, a state change
+    // of the context engine or an AU4_STATE write. A V5 in a VC-4 of such a
+    // phase closes a VC-12 that was not summed whole, so its BIP-2 is not
+    // checked. The set outranks the J1 update.
     always_ff @(posedge row_clk) begin
       if (!rst_n) begin
         cut_phases[a] <= '0;
       end else if (update_restart[a / AU4_PER_LANE]
-                   || (update_match && update_enter_normal[BYTE_LANE])
+                   || (update_match && update_new_data[BYTE_LANE])
                    || (side_match && side_state_write)) begin
         cut_phases[a] <= 4'b1111;
       end else if (update_match && update_j1[BYTE_LANE] && update_phase_known[BYTE_LANE]) begin
