@@ -215,7 +215,8 @@ module au4_interpreter
   logic [AU4_COUNT-1:0]      next_known;
   logic [AU4_COUNT-1:0]      next_taken;
   logic [AU4_COUNT-1:0]      v1_armed;
-  logic [AU4_COUNT-1:0][3:0] since_v2;
+  logic [AU4_COUNT-1:0][1:0] previous_phase;
+  logic [AU4_COUNT-1:0]      previous_known;
   logic [AU4_COUNT-1:0][3:0] cut_phases;
   logic [AU4_COUNT-1:0][7:0] b3_sum;
   logic [AU4_COUNT-1:0][7:0] b3_previous;
@@ -278,7 +279,8 @@ module au4_interpreter
   logic [1:0][1:0] s1_phase;
   logic [1:0]      s1_phase_known;
   logic [1:0]      s1_v1_armed;
-  logic [1:0][3:0] s1_since_v2;
+  logic [1:0][1:0] s1_previous_phase;
+  logic [1:0]      s1_previous_known;
   logic [1:0][3:0] s1_cut_phases;
   logic [1:0][7:0] s1_b3_previous;
   logic [1:0][1:0] s1_b3_stage;
@@ -324,7 +326,8 @@ module au4_interpreter
       s1_phase[b]             <= phase[index];
       s1_phase_known[b]       <= phase_known[index];
       s1_v1_armed[b]          <= v1_armed[index];
-      s1_since_v2[b]          <= since_v2[index];
+      s1_previous_phase[b]    <= previous_phase[index];
+      s1_previous_known[b]    <= previous_known[index];
       s1_cut_phases[b]        <= cut_phases[index];
       s1_b3_previous[b]       <= b3_previous[index];
       s1_b3_stage[b]          <= b3_stage[index];
@@ -361,7 +364,8 @@ module au4_interpreter
   logic [1:0][1:0] s2_phase;
   logic [1:0]      s2_phase_known;
   logic [1:0]      s2_v1_armed;
-  logic [1:0][3:0] s2_since_v2;
+  logic [1:0][1:0] s2_previous_phase;
+  logic [1:0]      s2_previous_known;
   logic [1:0][3:0] s2_cut_phases;
   logic [1:0][7:0] s2_b3_previous;
   logic [1:0][1:0] s2_b3_stage;
@@ -446,7 +450,8 @@ module au4_interpreter
       s2_phase[b]       <= s1_phase[b];
       s2_phase_known[b] <= s1_phase_known[b];
       s2_v1_armed[b]    <= s1_v1_armed[b];
-      s2_since_v2[b]    <= s1_since_v2[b];
+      s2_previous_phase[b] <= s1_previous_phase[b];
+      s2_previous_known[b] <= s1_previous_known[b];
       s2_cut_phases[b]  <= s1_cut_phases[b];
       s2_b3_previous[b] <= s1_b3_previous[b];
       s2_b3_stage[b]    <= s1_b3_stage[b];
@@ -491,7 +496,6 @@ module au4_interpreter
   logic [1:0][1:0] update_b3_stage;
   logic [1:0][1:0] update_phase;
   logic [1:0]      update_phase_known;
-  logic [1:0][3:0] update_since_v2;
   logic [1:0][3:0] update_cut_phases;
   logic [1:0][1:0] update_next_phase;
   logic [1:0]      update_next_known;
@@ -610,7 +614,8 @@ module au4_interpreter
       tu_bytes[b].tu12     <= tu_number;
       tu_bytes[b].position <= lone_v2 ? POSITION_LONE_V2 : {s2_vc4_row[b], tu_column_group};
       tu_bytes[b].phase    <= s2_phase[b];
-      tu_bytes[b].since_v2 <= s2_since_v2[b];
+      tu_bytes[b].previous_phase <= s2_previous_phase[b];
+      tu_bytes[b].previous_known <= s2_previous_known[b];
       tu_bytes[b].cut      <= s2_cut_phases[b][s2_phase[b]];
       tu_bytes[b].data     <= s2_byte[b];
 
@@ -676,7 +681,6 @@ module au4_interpreter
       update_byte[b]       <= s2_byte[b];
       update_phase[b]       <= s2_phase[b];
       update_phase_known[b] <= s2_phase_known[b];
-      update_since_v2[b]    <= s2_since_v2[b];
       update_cut_phases[b]  <= s2_cut_phases[b];
       update_next_phase[b] <= s2_next_phase[b];
       update_next_known[b] <= s2_next_known[b];
@@ -1415,28 +1419,32 @@ module au4_interpreter
       end
     end
 
-    // Phases of the VC-4s taken since the last V2 multiframe, the V2
-    // multiframe included. A TU-12 learns from it at its next V2 whether the
-    // V5 that it still waits for has passed.
+    // Phase of the VC-4 that ended at the last J1, and whether its TU-12
+    // bytes were taken. At its next V byte a TU-12 that still waits for its
+    // first V5 learns from it whether that V5 went by.
     always_ff @(posedge row_clk) begin
       if (!rst_n) begin
-        since_v2[a] <= '0;
-      end else if (update_match && update_j1[BYTE_LANE] && update_phase_known[BYTE_LANE]) begin
-        if (update_phase[BYTE_LANE] == 2'd1) begin
-          since_v2[a] <= 4'b0010;
-        end else begin
-          since_v2[a] <= update_since_v2[BYTE_LANE] | (4'b0001 << update_phase[BYTE_LANE]);
-        end
+        previous_phase[a] <= '0;
+        previous_known[a] <= 1'b0;
+      end else if (update_restart[a / AU4_PER_LANE]) begin
+        previous_known[a] <= 1'b0;
+      end else if (update_match && update_j1[BYTE_LANE]) begin
+        previous_phase[a] <= update_phase[BYTE_LANE];
+        previous_known[a] <= update_phase_known[BYTE_LANE];
       end
     end
 
-    // Phases of which no whole VC-4 has passed since a break in the lane.
-    // A V5 in a VC-4 of such a phase closes a VC-12 cut by the break, so its
-    // BIP-2 is not checked.
+    // Phases of which no whole VC-4 has passed since the TU-12 bytes of the
+    // AU-4 were last cut off, by a break in the lane, an NDF, a state change
+    // of the context engine or an AU4_STATE write. A V5 in a VC-4 of such a
+    // phase closes a VC-12 that was not summed whole, so its BIP-2 is not
+    // checked. The set outranks the J1 update.
     always_ff @(posedge row_clk) begin
       if (!rst_n) begin
         cut_phases[a] <= '0;
-      end else if (update_restart[a / AU4_PER_LANE]) begin
+      end else if (update_restart[a / AU4_PER_LANE]
+                   || (update_match && update_new_data[BYTE_LANE])
+                   || (side_match && side_state_write)) begin
         cut_phases[a] <= 4'b1111;
       end else if (update_match && update_j1[BYTE_LANE] && update_phase_known[BYTE_LANE]) begin
         cut_phases[a] <= update_cut_phases[BYTE_LANE] & ~(4'b0001 << update_phase[BYTE_LANE]);

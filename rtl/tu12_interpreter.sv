@@ -209,7 +209,8 @@ module tu12_interpreter
   logic [1:0][5:0]  stage4_tu12;
   logic [1:0][5:0]  stage4_position;
   logic [1:0][1:0]  stage4_phase;
-  logic [1:0][3:0]  stage4_since_v2;
+  logic [1:0][1:0]  stage4_previous_phase;
+  logic [1:0]       stage4_previous_known;
   logic [1:0]       stage4_cut;
   logic [1:0][7:0]  stage4_data;
   logic [1:0]       stage4_hit;
@@ -225,7 +226,8 @@ module tu12_interpreter
   logic [1:0]       stage5_v3;
   logic [1:0]       stage5_lone_v2;
   logic [1:0]       stage5_stuff;
-  logic [1:0][3:0]  stage5_since_v2;
+  logic [1:0][1:0]  stage5_previous_phase;
+  logic [1:0]       stage5_previous_known;
   logic [1:0]       stage5_cut;
   logic [1:0][5:0]  stage5_au4;
   logic [1:0][5:0]  stage5_tu12;
@@ -238,6 +240,7 @@ module tu12_interpreter
 
   logic [1:0]       stage6_valid;
   logic [1:0]       stage6_v1;
+  logic [1:0]       stage6_v2;
   logic [1:0]       stage6_lone_v2;
   logic [1:0][10:0] stage6_address;
   context_t [1:0]   stage6_context;
@@ -255,6 +258,7 @@ module tu12_interpreter
   logic [1:0]       stage6_eighth;
   logic [1:0]       stage6_continues;
   logic [1:0]       stage6_v5_passed;
+  logic [1:0]       stage6_v5;
   context_t [1:0]   stage6_next;
   logic [1:0]       push;
 
@@ -442,7 +446,7 @@ module tu12_interpreter
       queue_empty[bank]         = !queue_valid[0];
       lookup_address[bank]      = read_request[bank] ? pipe_address : register_address;
       stage3_writer[bank]       = read_request[bank]
-                                && (((tu_bytes[bank].position == 6'd0) && !tu_bytes[bank].phase[1])
+                                && ((tu_bytes[bank].position == 6'd0)
                                  || (tu_bytes[bank].position == POSITION_LONE_V2));
     end
 
@@ -494,7 +498,8 @@ module tu12_interpreter
       stage4_tu12[bank]     <= tu_bytes[bank].tu12;
       stage4_position[bank] <= tu_bytes[bank].position;
       stage4_phase[bank]    <= tu_bytes[bank].phase;
-      stage4_since_v2[bank] <= tu_bytes[bank].since_v2;
+      stage4_previous_phase[bank] <= tu_bytes[bank].previous_phase;
+      stage4_previous_known[bank] <= tu_bytes[bank].previous_known;
       stage4_cut[bank]      <= tu_bytes[bank].cut;
       stage4_data[bank]     <= tu_bytes[bank].data;
       stage4_hit[bank]      <= |match;
@@ -558,7 +563,8 @@ module tu12_interpreter
       stage5_after_v2[bank]   <= stage4_phase[bank] == 2'd1;
       stage5_payload[bank]    <= !position_zero && !lone_v2;
       stage5_stuff[bank]      <= (stage4_position[bank] == 6'd1) && (stage4_phase[bank] == 2'd2);
-      stage5_since_v2[bank]   <= stage4_since_v2[bank];
+      stage5_previous_phase[bank] <= stage4_previous_phase[bank];
+      stage5_previous_known[bank] <= stage4_previous_known[bank];
       stage5_cut[bank]        <= stage4_cut[bank];
       stage5_offset[bank]     <= offset_base + {2'b00, stage4_position[bank]};
       stage5_in_range[bank]   <= stage4_data[bank] <= POINTER_MAX;
@@ -614,6 +620,7 @@ module tu12_interpreter
     logic        payload;
     logic        v5_match;
     logic        first_v5;
+    logic [7:0]  pointer_before;
     logic [1:0]  v5_phase;
     logic        v5_passed;
     logic [6:0]  difference;
@@ -693,18 +700,27 @@ module tu12_interpreter
       v5_match   = stage5_offset[bank] == pointer_in_force;
       first_v5   = context_now.first_v5;
 
-      // Multiframe phase of the V5 at the stored pointer, and whether a VC-4
-      // of that phase has passed since the last V2 multiframe
-      if (context_now.pointer < 8'd35) begin
+      // Pointer in force in the previous VC-4, which differs from the
+      // stored one only after a justification decided at its V2, and the
+      // phase of the V5 at that pointer. A V byte learns from them whether
+      // the V5 went by in the previous VC-4.
+      if ((stage5_previous_phase[bank] == 2'd1) && (context_now.pending == JUSTIFY_INCREMENT)) begin
+        pointer_before = pointer_down;
+      end else if ((stage5_previous_phase[bank] == 2'd1) && (context_now.pending == JUSTIFY_DECREMENT)) begin
+        pointer_before = pointer_up;
+      end else begin
+        pointer_before = context_now.pointer;
+      end
+      if (pointer_before < 8'd35) begin
         v5_phase = 2'd1;
-      end else if (context_now.pointer < 8'd70) begin
+      end else if (pointer_before < 8'd70) begin
         v5_phase = 2'd2;
-      end else if (context_now.pointer < 8'd105) begin
+      end else if (pointer_before < 8'd105) begin
         v5_phase = 2'd3;
       end else begin
         v5_phase = 2'd0;
       end
-      v5_passed = stage5_since_v2[bank][v5_phase];
+      v5_passed = stage5_previous_known[bank] && (stage5_previous_phase[bank] == v5_phase);
       difference = {1'b0, stage5_tu12[bank]} - {1'b0, stage5_au4[bank]};
     end
 
@@ -756,6 +772,7 @@ module tu12_interpreter
       stage6_address[bank]    <= {stage5_au4[bank][5:1], stage5_tu12[bank]};
       stage6_context[bank]    <= context_now;
       stage6_v1[bank]         <= stage5_v1[bank];
+      stage6_v2[bank]         <= stage5_v2[bank];
       stage6_lone_v2[bank]    <= stage5_lone_v2[bank];
       stage6_data[bank]       <= stage5_data[bank];
       stage6_v1_class[bank]   <= stage5_v1_class[bank];
@@ -771,6 +788,7 @@ module tu12_interpreter
       stage6_eighth[bank]     <= eighth_invalid;
       stage6_continues[bank]  <= (ais_indication && ais_run) || (invalid_pointer && invalid_run) || (candidate_valid && candidate_run);
       stage6_v5_passed[bank]  <= v5_passed;
+      stage6_v5[bank]         <= v5_match && payload;
     end
 
     // ------------------------------------------------------------------------
@@ -794,15 +812,19 @@ module tu12_interpreter
         run_next = old_context.run_count + 3'd1;
       end
 
+      // Every V byte ends the first-V5 mark once the V5 went by in the
+      // previous VC-4. A V3 that carries data after a decrement can be the
+      // V5 itself.
+      if (stage6_v5_passed[bank] || stage6_v5[bank]) begin
+        next_context.first_v5 = 1'b0;
+      end
+
       if (stage6_v1[bank]) begin
         next_context.v1_class = stage6_v1_class[bank];
         next_context.v1_value = stage6_data[bank][1:0];
       end else if (stage6_lone_v2[bank]) begin
         next_context.pending = JUSTIFY_NONE;
-        if (stage6_v5_passed[bank]) begin
-          next_context.first_v5 = 1'b0;
-        end
-      end else begin
+      end else if (stage6_v2[bank]) begin
         next_context.pointer = stage6_pointer[bank];
         if (stage6_increment[bank]) begin
           next_context.pending = JUSTIFY_INCREMENT;
@@ -816,12 +838,9 @@ module tu12_interpreter
         end else if (old_context.holdoff != 2'd3) begin
           next_context.holdoff = old_context.holdoff + 2'd1;
         end
-        // The first V5 after a change is not checked. It is known to have
-        // passed only at a later V2, because the V5 writes no context.
+        // The first V5 after a change is not checked
         if (stage6_ndf[bank] || stage6_third[bank]) begin
           next_context.first_v5 = 1'b1;
-        end else if (stage6_v5_passed[bank]) begin
-          next_context.first_v5 = 1'b0;
         end
         if (adjusted) begin
           next_context.state = old_context.state;
