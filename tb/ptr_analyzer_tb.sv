@@ -575,6 +575,18 @@ module ptr_analyzer_tb;
     end
   endfunction
 
+  // An overflow record of a lane that has already left alignment full marks
+  // a dropped word. The model restarts the lane at the frame start that
+  // follows the drain of its 1,024 words at 1,944 per 10,000 cycles.
+  int overflows_unaligned [LANES];
+
+  function automatic void follow_deskew_drop(seen_event_t e);
+    if (e.code == int'(EV_DESKEW_ALIGNED)) overflows_unaligned[e.lane] = 0;
+    if (e.code != int'(EV_DESKEW_OVERFLOW)) return;
+    overflows_unaligned[e.lane]++;
+    if (overflows_unaligned[e.lane] > 1) rx_deskew_drop(e.lane, e.time_ns, 1024.0 * 10000.0 / 1944.0 * core_period_ns);
+  endfunction
+
   function automatic void take_event(logic [63:0] record);
     seen_event_t e;
     e.code    = int'(record[63:58]);
@@ -589,6 +601,7 @@ module ptr_analyzer_tb;
     if (e.code >= 1 && e.code <= 9) begin
       if (e.au4 != 0 || e.tu12 != 63 || e.info != 0) fail($sformatf("lane event fields %s", event_text(e)));
       line_log.push_back(e);
+      follow_deskew_drop(e);
     end else if (e.code == int'(EV_RECORDS_LOST)) begin
       if (e.lane != 0 || e.au4 != 0 || e.tu12 != 63) fail($sformatf("records-lost fields %s", event_text(e)));
       records_lost_reported += e.info;

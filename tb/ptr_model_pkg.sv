@@ -1153,6 +1153,16 @@ package ptr_model_pkg;
     end
   endfunction
 
+  // A lane whose full deskew buffer dropped a word is drained and starts a
+  // new session at its first frame start after the drain. That frame start
+  // restarts the lane as a break does. The drop is known from its record,
+  // which reaches the port well within the drain.
+  real session_after_ns [LANES];
+
+  function automatic void rx_deskew_drop(int lane, real drop_ns, real drain_ns);
+    if (drop_ns + drain_ns < session_after_ns[lane]) session_after_ns[lane] = drop_ns + drain_ns;
+  endfunction
+
   // ==========================================================================
   // Receiver: frame
   // ==========================================================================
@@ -1160,6 +1170,7 @@ package ptr_model_pkg;
   function automatic void rx_reset_lane(int lane);
     rx_enabled[lane]    = 1'b0;
     rx_line_valid[lane] = 1'b0;
+    session_after_ns[lane] = 1.0e18;
     for (int s = 0; s < n_au4_lane; s++) begin
       int a;
       a = lane * AU4_PER_LANE + s;
@@ -1215,6 +1226,10 @@ package ptr_model_pkg;
   function automatic void rx_process_frame(int lane, real start_ns, real word_ns);
     int frame;
     frame = tx_frame_number[lane] - 1;
+    if (start_ns >= session_after_ns[lane]) begin
+      session_after_ns[lane] = 1.0e18;
+      rx_lane_break(lane);
+    end
     rx_frame[lane]    = frame;
     rx_word_ns[lane]  = word_ns;
     rx_start_ns[lane] = start_ns;
