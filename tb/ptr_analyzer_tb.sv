@@ -1834,6 +1834,62 @@ module ptr_analyzer_tb;
     end
     check_missing_events($realtime - 20000.0);
     check_missing_blocks($realtime - 20000.0);
+    ais_return_phase_case(15, 31);
+  endtask
+
+  // Both AU-4s return from the AIS above by a new pointer (54 and 59), which
+  // the context engine takes after the H4 of their last VC-4 before the AIS
+  // and before any J1. No H4 has come since the entry, so the phase is not
+  // known in the first VC-4. AU-4 a_written gets AU4_STATE with phase 2 and
+  // the phase known between the entry and that VC-4's J1, and the VC-4
+  // takes it. The H4 of that VC-4 then gives both AU-4s phase 0.
+  task automatic ais_return_phase_case(input int a_written, input int a_plain);
+    int          key_written;
+    int          key_plain;
+    int          base;
+    real         entry_ns;
+    logic [31:0] word;
+    logic [31:0] value;
+    key_written = (KEY_AU4 + a_written) * 64 + int'(EV_AU4_NEW_POINTER);
+    key_plain   = (KEY_AU4 + a_plain) * 64 + int'(EV_AU4_NEW_POINTER);
+    base = record_count.exists(key_written) ? record_count[key_written] : 0;
+    entry_ns = $realtime;
+    while ((record_count.exists(key_written) ? record_count[key_written] : 0) == base &&
+           $realtime - entry_ns < 4.0 * FRAME_NS) #(100.0);
+    if ($realtime - entry_ns >= 4.0 * FRAME_NS) begin
+      fail($sformatf("AIS return: no NEW_POINTER record of AU-4 %0d", a_written));
+      return;
+    end
+    entry_ns = $realtime;
+    word = {17'd0, 1'b1, 2'd2, PTR_NORMAL, 10'(au4_rx[a_written].ptr.pointer)};
+    reg_write_word(16'h0200 + 16'(a_written), word);
+    au4_state_write(a_written, PTR_NORMAL, au4_rx[a_written].ptr.pointer);
+    note($sformatf("AIS return: AU4_STATE %0d written 0x%08h %0.1f ns after its NEW_POINTER record",
+                   a_written, word, reg_ack_ns - entry_ns));
+
+    // In the first VC-4 after the entry
+    #(entry_ns + 40000.0 - $realtime);
+    if (!record_count.exists(key_plain)) fail($sformatf("AIS return: no NEW_POINTER record of AU-4 %0d", a_plain));
+    reg_read_word(16'h0200 + 16'(a_written), value);
+    if (value[14:10] !== {1'b1, 2'd2, PTR_NORMAL}) begin
+      fail($sformatf("AIS return: AU4_STATE %0d reads 0x%08h in the first VC-4, expected phase 2 known", a_written, value));
+    end
+    reg_read_word(16'h0200 + 16'(a_plain), value);
+    if (value[14] !== 1'b0 || value[11:10] !== PTR_NORMAL) begin
+      fail($sformatf("AIS return: AU4_STATE %0d reads 0x%08h in the first VC-4, expected NORMAL with the phase unknown", a_plain, value));
+    end
+
+    // In the second
+    #(entry_ns + 150000.0 - $realtime);
+    reg_read_word(16'h0200 + 16'(a_written), value);
+    if (value[14:10] !== {1'b1, 2'd0, PTR_NORMAL}) begin
+      fail($sformatf("AIS return: AU4_STATE %0d reads 0x%08h in the second VC-4, expected phase 0 known", a_written, value));
+    end
+    reg_read_word(16'h0200 + 16'(a_plain), value);
+    if (value[14:10] !== {1'b1, 2'd0, PTR_NORMAL}) begin
+      fail($sformatf("AIS return: AU4_STATE %0d reads 0x%08h in the second VC-4, expected phase 0 known", a_plain, value));
+    end
+    check_au4_states(4'hF);
   endtask
 
   task automatic hold_au4(input int a);
