@@ -2317,6 +2317,10 @@ module ptr_analyzer_tb;
     note($sformatf("demap: %0d blocks lost and counted", demap_lost));
     if (demap_lost == 0) fail("the held demap output lost no block");
 
+    fork
+      boundary_v5_case(AU4_PER_LANE * 3 + 5);
+    join_none
+
     // Lane 1, ahead of the last lane, loses lock for one word beside lane 2,
     // which loses it for ten
     fork
@@ -2325,6 +2329,7 @@ module ptr_analyzer_tb;
     join
     range_case();
     break_counts_case(4'b0110, "lock loss");
+    wait (boundary_v5_done);
   endtask
 
   // Lane 3, the last lane, stops for 650 words. Lane 0 would then hold more
@@ -2422,6 +2427,61 @@ module ptr_analyzer_tb;
     wait_line_event(int'(EV_LOCK_RESTORED), lane, fall_ns, 1000.0, seen_ns);
     wait_line_event(int'(EV_DESKEW_ALIGNED), lane, fall_ns, 4.0 * FRAME_NS, seen_ns);
     check_failure_events(lane, fall_ns);
+  endtask
+
+  // Every TU-12 of the AU-4 takes an NDF, to pointer 104 for even j and 105
+  // for odd j, which puts its V5 last in phase 3 or first in phase 0. The
+  // H4s then jump from phase 3 back to 1, so the lone V2 after the jump
+  // follows a V5 at 104 and none at 105. Both BIP-2 bits are inverted in the
+  // first two V5s of each TU-12 after the NDF. The first is not checked and
+  // the second is, so the model counts 2 errors on each TU-12.
+  bit boundary_v5_done;
+
+  task automatic boundary_v5_case(input int a);
+    int lane;
+    int t;
+    int left;
+    int frames;
+    int flipped [TU12_PER_AU4];
+    int phases [10] = '{0, 1, 2, 3, 1, 2, 3, 0, 1, 0};
+    bit au4s [AU4_COUNT];
+    boundary_v5_done = 1'b0;
+    lane = a / AU4_PER_LANE;
+    foreach (au4s[b]) au4s[b] = b == a;
+    au4_counts_case(au4s, "", 1'b0);
+
+    // No VC-4 of phase 0 may start before the planned ones
+    do wait_lane_frame(lane); while (!((au4_tx[a].number & 3) inside {1, 2}));
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      t = a * TU12_PER_AU4 + j;
+      flipped[j] = 0;
+      tu12_tx[t].bip_flip_moved = 2'b11;
+      tu12_command(t, ACT_NEW_DATA, 104 + j % 2, 1);
+    end
+    foreach (phases[i]) au4_phase_plan[a].push_back(phases[i]);
+
+    // A flip that is gone from the transmitter went out in the frame just built
+    frames = 0;
+    do begin
+      wait_lane_frame(lane);
+      frames++;
+      left = 0;
+      for (int j = 0; j < n_tu12_au4; j++) begin
+        t = a * TU12_PER_AU4 + j;
+        if (tu12_tx[t].bip_flip == 2'b00 && tu12_tx[t].bip_flip_moved == 2'b00 && flipped[j] < 2) begin
+          flipped[j]++;
+          if (flipped[j] < 2) tu12_tx[t].bip_flip = 2'b11;
+        end
+        if (flipped[j] < 2) left++;
+      end
+    end while (left > 0 && frames < 14);
+    wait_lane_frame(lane);
+    #(6000.0 + LATENCY_MAX_NS);
+
+    if (left > 0) fail($sformatf("V5 at 104 and 105: %0d TU-12s of AU-4 %0d sent fewer than two V5s after the NDF", left, a));
+    au4_counts_case(au4s, "V5 at 104 and 105", 1'b1);
+    note($sformatf("V5 at 104 and 105: 63 TU-12s of AU-4 %0d took the NDF, H4 phases 0, 1, 2, 3, 1, 2, 3, 0, 1, 0", a));
+    boundary_v5_done = 1'b1;
   endtask
 
   // ==========================================================================
