@@ -2330,6 +2330,7 @@ module ptr_analyzer_tb;
     range_case();
     break_counts_case(4'b0110, "lock loss");
     wait (boundary_v5_done);
+    break_v5_case();
   endtask
 
   // Lane 3, the last lane, stops for 650 words. Lane 0 would then hold more
@@ -2482,6 +2483,49 @@ module ptr_analyzer_tb;
     au4_counts_case(au4s, "V5 at 104 and 105", 1'b1);
     note($sformatf("V5 at 104 and 105: 63 TU-12s of AU-4 %0d took the NDF, H4 phases 0, 1, 2, 3, 1, 2, 3, 0, 1, 0", a));
     boundary_v5_done = 1'b1;
+  endtask
+
+  // All four lanes are disabled for a moment after their H2s, so every AU-4
+  // restarts at the next frame start. Each TU-12 inverts both BIP-2 bits
+  // until the model has taken its first V5 after the break, which closes a
+  // cut VC-12 and is not checked. The TU-12s settled long before, so only
+  // the phases cut by the break leave those V5s unchecked.
+  task automatic break_v5_case();
+    int  left;
+    bit  au4s [AU4_COUNT];
+    real break_ns;
+    foreach (au4s[a]) au4s[a] = 1'b1;
+    au4_counts_case(au4s, "", 1'b0);
+
+    // Break
+    wait_lane_frame(3);
+    #(60000.0);
+    break_ns = $realtime;
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      if (loose_after_ns[lane] > break_ns - 30.0) loose_after_ns[lane] = break_ns - 30.0;
+      rx_lane_break(lane);
+    end
+    reg_write_word(16'h0001, 32'h0000_0000);
+    reg_write_word(16'h0001, 32'h0000_000F);
+    for (int t = 0; t < n_tu12; t++) tu12_tx[t].bip_flip = 2'b11;
+
+    // A flip is renewed until the model has taken a V5
+    do begin
+      @(frame_tick);
+      left = 0;
+      for (int t = 0; t < n_tu12; t++) begin
+        if (tu12_rx[t].bip_valid) continue;
+        left++;
+        if (tu12_tx[t].bip_flip == 2'b00) tu12_tx[t].bip_flip = 2'b11;
+      end
+    end while (left > 0 && $realtime - break_ns < 8.0 * FRAME_NS);
+    wait_frames(1);
+    #(6000.0 + LATENCY_MAX_NS);
+
+    if (left > 0) fail($sformatf("break first V5: %0d TU-12s took no V5 within eight frames of the break", left));
+    au4_counts_case(au4s, "break first V5", 1'b1);
+    note($sformatf("break first V5: lanes restarted at %0.1f us, first V5 of 4032 TU-12s sent with BIP-2 inverted",
+                   break_ns / 1000.0));
   endtask
 
   // ==========================================================================
