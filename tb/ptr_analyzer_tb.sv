@@ -1700,6 +1700,9 @@ module ptr_analyzer_tb;
       run_au4_rounds();
     join_none
     settle(4, acquired_ns);
+    fork
+      ais_return_phase_case(15, 31);
+    join_none
     untouched_state_case(a_held, 27);
     exact_context_case(tu12_context_address(a_held * TU12_PER_AU4 + 7, 0),
                        $sformatf("AU-4 %0d in LOP", a_held));
@@ -1822,6 +1825,8 @@ module ptr_analyzer_tb;
     end
     if (event_tally[(KEY_AU4 + 6) * 64 + int'(EV_AU4_DECREMENT)] != 1) fail("AU-4 6: no decrement on its invalid pointer");
 
+    wait (ais_return_done);
+
     // All 64 AU-4s enter AIS in one frame. AIS fills the TU-12 bytes from its
     // first frame on, so it starts after the last TU-12 pointer case.
     foreach (au4_ais_records[a]) au4_ais_records[a] = 0;
@@ -1834,15 +1839,17 @@ module ptr_analyzer_tb;
     end
     check_missing_events($realtime - 20000.0);
     check_missing_blocks($realtime - 20000.0);
-    ais_return_phase_case(15, 31);
   endtask
 
-  // Both AU-4s return from the AIS above by a new pointer (54 and 59), which
-  // the context engine takes after the H4 of their last VC-4 before the AIS
-  // and before any J1. No H4 has come since the entry, so the phase is not
-  // known in the first VC-4. AU-4 a_written gets AU4_STATE with phase 2 and
-  // the phase known between the entry and that VC-4's J1, and the VC-4
-  // takes it. The H4 of that VC-4 then gives both AU-4s phase 0.
+  // Both AU-4s take three frames of AIS and return by a new pointer (54 and
+  // 59), which the context engine takes about 9 us before their first J1.
+  // No H4 has come since the entry, so the phase is not known in the first
+  // VC-4, whatever the H4s before the AIS announced. AU-4 a_written gets
+  // AU4_STATE with phase 2 and the phase known between the entry and that
+  // J1, and the VC-4 takes it. The H4 of that VC-4 then gives both AU-4s
+  // phase 0.
+  bit ais_return_done;
+
   task automatic ais_return_phase_case(input int a_written, input int a_plain);
     int          key_written;
     int          key_plain;
@@ -1850,21 +1857,25 @@ module ptr_analyzer_tb;
     real         entry_ns;
     logic [31:0] word;
     logic [31:0] value;
+    ais_return_done = 1'b0;
     key_written = (KEY_AU4 + a_written) * 64 + int'(EV_AU4_NEW_POINTER);
     key_plain   = (KEY_AU4 + a_plain) * 64 + int'(EV_AU4_NEW_POINTER);
     base = record_count.exists(key_written) ? record_count[key_written] : 0;
+    au4_command(a_written, ACT_AIS, 0, 3);
+    au4_command(a_plain, ACT_AIS, 0, 3);
     entry_ns = $realtime;
     while ((record_count.exists(key_written) ? record_count[key_written] : 0) == base &&
-           $realtime - entry_ns < 4.0 * FRAME_NS) #(100.0);
-    if ($realtime - entry_ns >= 4.0 * FRAME_NS) begin
+           $realtime - entry_ns < 8.0 * FRAME_NS) #(100.0);
+    if ($realtime - entry_ns >= 8.0 * FRAME_NS) begin
       fail($sformatf("AIS return: no NEW_POINTER record of AU-4 %0d", a_written));
+      ais_return_done = 1'b1;
       return;
     end
     entry_ns = $realtime;
     word = {17'd0, 1'b1, 2'd2, PTR_NORMAL, 10'(au4_rx[a_written].ptr.pointer)};
     reg_write_word(16'h0200 + 16'(a_written), word);
     au4_state_write(a_written, PTR_NORMAL, au4_rx[a_written].ptr.pointer);
-    note($sformatf("AIS return: AU4_STATE %0d written 0x%08h %0.1f ns after its NEW_POINTER record",
+    note($sformatf("AIS return: AU4_STATE %0d written 0x%08h, acknowledged %0.1f ns after its NEW_POINTER record",
                    a_written, word, reg_ack_ns - entry_ns));
 
     // In the first VC-4 after the entry
@@ -1889,7 +1900,7 @@ module ptr_analyzer_tb;
     if (value[14:10] !== {1'b1, 2'd0, PTR_NORMAL}) begin
       fail($sformatf("AIS return: AU4_STATE %0d reads 0x%08h in the second VC-4, expected phase 0 known", a_plain, value));
     end
-    check_au4_states(4'hF);
+    ais_return_done = 1'b1;
   endtask
 
   task automatic hold_au4(input int a);
