@@ -575,6 +575,18 @@ module ptr_analyzer_tb;
     end
   endfunction
 
+  // An overflow record of a lane that has already left alignment full marks
+  // a dropped word. The model restarts the lane at the frame start that
+  // follows the drain of its 1,024 words at 1,944 per 10,000 cycles.
+  int overflows_unaligned [LANES];
+
+  function automatic void follow_deskew_drop(seen_event_t e);
+    if (e.code == int'(EV_DESKEW_ALIGNED)) overflows_unaligned[e.lane] = 0;
+    if (e.code != int'(EV_DESKEW_OVERFLOW)) return;
+    overflows_unaligned[e.lane]++;
+    if (overflows_unaligned[e.lane] > 1) rx_deskew_drop(e.lane, e.time_ns, 1024.0 * 10000.0 / 1944.0 * core_period_ns);
+  endfunction
+
   function automatic void take_event(logic [63:0] record);
     seen_event_t e;
     e.code    = int'(record[63:58]);
@@ -589,6 +601,7 @@ module ptr_analyzer_tb;
     if (e.code >= 1 && e.code <= 9) begin
       if (e.au4 != 0 || e.tu12 != 63 || e.info != 0) fail($sformatf("lane event fields %s", event_text(e)));
       line_log.push_back(e);
+      follow_deskew_drop(e);
     end else if (e.code == int'(EV_RECORDS_LOST)) begin
       if (e.lane != 0 || e.au4 != 0 || e.tu12 != 63) fail($sformatf("records-lost fields %s", event_text(e)));
       records_lost_reported += e.info;
@@ -1687,6 +1700,9 @@ module ptr_analyzer_tb;
       run_au4_rounds();
     join_none
     settle(4, acquired_ns);
+    fork
+      ais_return_phase_case(15, 31);
+    join_none
     untouched_state_case(a_held, 27);
     exact_context_case(tu12_context_address(a_held * TU12_PER_AU4 + 7, 0),
                        $sformatf("AU-4 %0d in LOP", a_held));
@@ -1809,6 +1825,8 @@ module ptr_analyzer_tb;
     end
     if (event_tally[(KEY_AU4 + 6) * 64 + int'(EV_AU4_DECREMENT)] != 1) fail("AU-4 6: no decrement on its invalid pointer");
 
+    wait (ais_return_done);
+
     // All 64 AU-4s enter AIS in one frame. AIS fills the TU-12 bytes from its
     // first frame on, so it starts after the last TU-12 pointer case.
     foreach (au4_ais_records[a]) au4_ais_records[a] = 0;
@@ -1821,6 +1839,68 @@ module ptr_analyzer_tb;
     end
     check_missing_events($realtime - 20000.0);
     check_missing_blocks($realtime - 20000.0);
+  endtask
+
+  // Both AU-4s take three frames of AIS and return by a new pointer (54 and
+  // 59), which the context engine takes about 9 us before their first J1.
+  // No H4 has come since the entry, so the phase is not known in the first
+  // VC-4, whatever the H4s before the AIS announced. AU-4 a_written gets
+  // AU4_STATE with phase 2 and the phase known between the entry and that
+  // J1, and the VC-4 takes it. The H4 of that VC-4 then gives both AU-4s
+  // phase 0.
+  bit ais_return_done;
+
+  task automatic ais_return_phase_case(input int a_written, input int a_plain);
+    int          key_written;
+    int          key_plain;
+    int          base;
+    real         entry_ns;
+    logic [31:0] word;
+    logic [31:0] value;
+    ais_return_done = 1'b0;
+    key_written = (KEY_AU4 + a_written) * 64 + int'(EV_AU4_NEW_POINTER);
+    key_plain   = (KEY_AU4 + a_plain) * 64 + int'(EV_AU4_NEW_POINTER);
+    base = record_count.exists(key_written) ? record_count[key_written] : 0;
+    au4_command(a_written, ACT_AIS, 0, 3);
+    au4_command(a_plain, ACT_AIS, 0, 3);
+    entry_ns = $realtime;
+    while ((record_count.exists(key_written) ? record_count[key_written] : 0) == base &&
+           $realtime - entry_ns < 8.0 * FRAME_NS) #(100.0);
+    if ($realtime - entry_ns >= 8.0 * FRAME_NS) begin
+      fail($sformatf("AIS return: no NEW_POINTER record of AU-4 %0d", a_written));
+      ais_return_done = 1'b1;
+      return;
+    end
+    entry_ns = $realtime;
+    word = {17'd0, 1'b1, 2'd2, PTR_NORMAL, 10'(au4_rx[a_written].ptr.pointer)};
+    reg_write_word(16'h0200 + 16'(a_written), word);
+    au4_state_write(a_written, PTR_NORMAL, au4_rx[a_written].ptr.pointer);
+    note($sformatf("AIS return: AU4_STATE %0d written 0x%08h, acknowledged %0.1f ns after its NEW_POINTER record",
+                   a_written, word, reg_ack_ns - entry_ns));
+
+    // In the first VC-4 after the entry
+    #(entry_ns + 40000.0 - $realtime);
+    if (!record_count.exists(key_plain)) fail($sformatf("AIS return: no NEW_POINTER record of AU-4 %0d", a_plain));
+    reg_read_word(16'h0200 + 16'(a_written), value);
+    if (value[14:10] !== {1'b1, 2'd2, PTR_NORMAL}) begin
+      fail($sformatf("AIS return: AU4_STATE %0d reads 0x%08h in the first VC-4, expected phase 2 known", a_written, value));
+    end
+    reg_read_word(16'h0200 + 16'(a_plain), value);
+    if (value[14] !== 1'b0 || value[11:10] !== PTR_NORMAL) begin
+      fail($sformatf("AIS return: AU4_STATE %0d reads 0x%08h in the first VC-4, expected NORMAL with the phase unknown", a_plain, value));
+    end
+
+    // In the second
+    #(entry_ns + 150000.0 - $realtime);
+    reg_read_word(16'h0200 + 16'(a_written), value);
+    if (value[14:10] !== {1'b1, 2'd0, PTR_NORMAL}) begin
+      fail($sformatf("AIS return: AU4_STATE %0d reads 0x%08h in the second VC-4, expected phase 0 known", a_written, value));
+    end
+    reg_read_word(16'h0200 + 16'(a_plain), value);
+    if (value[14:10] !== {1'b1, 2'd0, PTR_NORMAL}) begin
+      fail($sformatf("AIS return: AU4_STATE %0d reads 0x%08h in the second VC-4, expected phase 0 known", a_plain, value));
+    end
+    ais_return_done = 1'b1;
   endtask
 
   task automatic hold_au4(input int a);
@@ -2248,6 +2328,10 @@ module ptr_analyzer_tb;
     note($sformatf("demap: %0d blocks lost and counted", demap_lost));
     if (demap_lost == 0) fail("the held demap output lost no block");
 
+    fork
+      boundary_v5_case(AU4_PER_LANE * 3 + 5);
+    join_none
+
     // Lane 1, ahead of the last lane, loses lock for one word beside lane 2,
     // which loses it for ten
     fork
@@ -2256,6 +2340,8 @@ module ptr_analyzer_tb;
     join
     range_case();
     break_counts_case(4'b0110, "lock loss");
+    wait (boundary_v5_done);
+    break_v5_case();
   endtask
 
   // Lane 3, the last lane, stops for 650 words. Lane 0 would then hold more
@@ -2353,6 +2439,104 @@ module ptr_analyzer_tb;
     wait_line_event(int'(EV_LOCK_RESTORED), lane, fall_ns, 1000.0, seen_ns);
     wait_line_event(int'(EV_DESKEW_ALIGNED), lane, fall_ns, 4.0 * FRAME_NS, seen_ns);
     check_failure_events(lane, fall_ns);
+  endtask
+
+  // Every TU-12 of the AU-4 takes an NDF, to pointer 104 for even j and 105
+  // for odd j, which puts its V5 last in phase 3 or first in phase 0. The
+  // H4s then jump from phase 3 back to 1, so the lone V2 after the jump
+  // follows a V5 at 104 and none at 105. Both BIP-2 bits are inverted in the
+  // first two V5s of each TU-12 after the NDF. The first is not checked and
+  // the second is, so the model counts 2 errors on each TU-12.
+  bit boundary_v5_done;
+
+  task automatic boundary_v5_case(input int a);
+    int lane;
+    int t;
+    int left;
+    int frames;
+    int flipped [TU12_PER_AU4];
+    int phases [10] = '{0, 1, 2, 3, 1, 2, 3, 0, 1, 0};
+    bit au4s [AU4_COUNT];
+    boundary_v5_done = 1'b0;
+    lane = a / AU4_PER_LANE;
+    foreach (au4s[b]) au4s[b] = b == a;
+    au4_counts_case(au4s, "", 1'b0);
+
+    // No VC-4 of phase 0 may start before the planned ones
+    do wait_lane_frame(lane); while (!((au4_tx[a].number & 3) inside {1, 2}));
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      t = a * TU12_PER_AU4 + j;
+      flipped[j] = 0;
+      tu12_tx[t].bip_flip_moved = 2'b11;
+      tu12_command(t, ACT_NEW_DATA, 104 + j % 2, 1);
+    end
+    foreach (phases[i]) au4_phase_plan[a].push_back(phases[i]);
+
+    // A flip that is gone from the transmitter went out in the frame just built
+    frames = 0;
+    do begin
+      wait_lane_frame(lane);
+      frames++;
+      left = 0;
+      for (int j = 0; j < n_tu12_au4; j++) begin
+        t = a * TU12_PER_AU4 + j;
+        if (tu12_tx[t].bip_flip == 2'b00 && tu12_tx[t].bip_flip_moved == 2'b00 && flipped[j] < 2) begin
+          flipped[j]++;
+          if (flipped[j] < 2) tu12_tx[t].bip_flip = 2'b11;
+        end
+        if (flipped[j] < 2) left++;
+      end
+    end while (left > 0 && frames < 14);
+    wait_lane_frame(lane);
+    #(6000.0 + LATENCY_MAX_NS);
+
+    if (left > 0) fail($sformatf("V5 at 104 and 105: %0d TU-12s of AU-4 %0d sent fewer than two V5s after the NDF", left, a));
+    au4_counts_case(au4s, "V5 at 104 and 105", 1'b1);
+    note($sformatf("V5 at 104 and 105: 63 TU-12s of AU-4 %0d took the NDF, H4 phases 0, 1, 2, 3, 1, 2, 3, 0, 1, 0", a));
+    boundary_v5_done = 1'b1;
+  endtask
+
+  // All four lanes are disabled for a moment after their H2s, so every AU-4
+  // restarts at the next frame start. Each TU-12 inverts both BIP-2 bits
+  // until the model has taken its first V5 after the break, which closes a
+  // cut VC-12 and is not checked. The TU-12s settled long before, so only
+  // the phases cut by the break leave those V5s unchecked.
+  task automatic break_v5_case();
+    int  left;
+    bit  au4s [AU4_COUNT];
+    real break_ns;
+    foreach (au4s[a]) au4s[a] = 1'b1;
+    au4_counts_case(au4s, "", 1'b0);
+
+    // Break
+    wait_lane_frame(3);
+    #(60000.0);
+    break_ns = $realtime;
+    for (int lane = 0; lane < n_lanes; lane++) begin
+      if (loose_after_ns[lane] > break_ns - 30.0) loose_after_ns[lane] = break_ns - 30.0;
+      rx_lane_break(lane);
+    end
+    reg_write_word(16'h0001, 32'h0000_0000);
+    reg_write_word(16'h0001, 32'h0000_000F);
+    for (int t = 0; t < n_tu12; t++) tu12_tx[t].bip_flip = 2'b11;
+
+    // A flip is renewed until the model has taken a V5
+    do begin
+      @(frame_tick);
+      left = 0;
+      for (int t = 0; t < n_tu12; t++) begin
+        if (tu12_rx[t].bip_valid) continue;
+        left++;
+        if (tu12_tx[t].bip_flip == 2'b00) tu12_tx[t].bip_flip = 2'b11;
+      end
+    end while (left > 0 && $realtime - break_ns < 8.0 * FRAME_NS);
+    wait_frames(1);
+    #(6000.0 + LATENCY_MAX_NS);
+
+    if (left > 0) fail($sformatf("break first V5: %0d TU-12s took no V5 within eight frames of the break", left));
+    au4_counts_case(au4s, "break first V5", 1'b1);
+    note($sformatf("break first V5: lanes restarted at %0.1f us, first V5 of 4032 TU-12s sent with BIP-2 inverted",
+                   break_ns / 1000.0));
   endtask
 
   // ==========================================================================
