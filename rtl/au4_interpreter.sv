@@ -218,6 +218,7 @@ module au4_interpreter
   logic [AU4_COUNT-1:0][1:0] previous_phase;
   logic [AU4_COUNT-1:0]      previous_known;
   logic [AU4_COUNT-1:0][3:0] cut_phases;
+  logic [AU4_COUNT-1:0]      cut_fresh;
   logic [AU4_COUNT-1:0][7:0] b3_sum;
   logic [AU4_COUNT-1:0][7:0] b3_previous;
   logic [AU4_COUNT-1:0][1:0] b3_stage;
@@ -1438,16 +1439,22 @@ module au4_interpreter
     // AU-4 were last cut off, by a break in the lane, an NDF, a state change
     // of the context engine or an AU4_STATE write. A V5 in a VC-4 of such a
     // phase closes a VC-12 that was not summed whole, so its BIP-2 is not
-    // checked. The set outranks the J1 update.
+    // checked. The VC-4 in which the cut falls is not whole either, so the
+    // J1 that ends it clears no phase. The cut outranks the J1 update.
     always_ff @(posedge row_clk) begin
       if (!rst_n) begin
         cut_phases[a] <= '0;
+        cut_fresh[a]  <= 1'b0;
       end else if (update_restart[a / AU4_PER_LANE]
                    || (update_match && update_new_data[BYTE_LANE])
                    || (side_match && side_state_write)) begin
         cut_phases[a] <= 4'b1111;
-      end else if (update_match && update_j1[BYTE_LANE] && update_phase_known[BYTE_LANE]) begin
-        cut_phases[a] <= update_cut_phases[BYTE_LANE] & ~(4'b0001 << update_phase[BYTE_LANE]);
+        cut_fresh[a]  <= 1'b1;
+      end else if (update_match && update_j1[BYTE_LANE]) begin
+        cut_fresh[a] <= 1'b0;
+        if (update_phase_known[BYTE_LANE] && !cut_fresh[a]) begin
+          cut_phases[a] <= update_cut_phases[BYTE_LANE] & ~(4'b0001 << update_phase[BYTE_LANE]);
+        end
       end
     end
 
