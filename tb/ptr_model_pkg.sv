@@ -1036,6 +1036,9 @@ package ptr_model_pkg;
     au4_rx[a].next_known  = 1'b0;
     au4_rx[a].b3_started  = 1'b0;
     au4_rx[a].b3_valid    = 1'b0;
+
+    // The VC-12s are cut until the AU-4 returns, so no first V5 is checked
+    for (int j = 0; j < n_tu12_au4; j++) tu12_rx[a * TU12_PER_AU4 + j].bip_valid = 1'b0;
   endfunction
 
   function automatic void au4_rx_pointer(int a, int lane, logic [7:0] h2, real time_ns);
