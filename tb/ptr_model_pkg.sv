@@ -912,6 +912,18 @@ package ptr_model_pkg;
     if (tu12_channel[t] >= 0 && time_ns < loose_after_ns[lane]) demap_byte(int'(t), value, time_ns);
   endfunction
 
+  // A justification decided at a V2 whose next VC-4 is not of phase 2 moves
+  // the pointer at that VC-4's V byte, and no V3 or stuff byte is taken
+  function automatic void tu12_rx_skip_justification(uint_t t);
+    if (tu12_rx[t].ptr.state != PTR_NORMAL) tu12_rx[t].justify = ACT_NONE;
+    case (tu12_rx[t].justify)
+      ACT_INCREMENT: tu12_rx[t].ptr.pointer = wrap(tu12_rx[t].ptr.pointer + 1, TU12_RANGE);
+      ACT_DECREMENT: tu12_rx[t].ptr.pointer = wrap(tu12_rx[t].ptr.pointer - 1, TU12_RANGE);
+      default: ;
+    endcase
+    tu12_rx[t].justify = ACT_NONE;
+  endfunction
+
   function automatic int tu12_code(int outcome);
     case (outcome)
       OUT_INCREMENT:   return int'(EV_TU12_INCREMENT);
@@ -928,6 +940,7 @@ package ptr_model_pkg;
     int           outcome;
     int           info;
     interpreter_t next;
+    if (position == 0 && phase != 2) tu12_rx_skip_justification(t);
     if (position == 0) begin
       case (phase)
         0: begin
@@ -972,6 +985,7 @@ package ptr_model_pkg;
         2: begin
           if (tu12_rx[t].ptr.state == PTR_NORMAL && tu12_rx[t].justify == ACT_DECREMENT) begin
             tu12_rx[t].ptr.pointer = wrap(tu12_rx[t].ptr.pointer - 1, TU12_RANGE);
+            tu12_rx[t].justify     = ACT_NONE;
             tu12_rx_data(t, lane, sub_mod(34, uint_t'(tu12_rx[t].ptr.pointer), VC12_BYTES), value, time_ns);
           end
         end
@@ -982,6 +996,7 @@ package ptr_model_pkg;
     if (tu12_rx[t].ptr.state != PTR_NORMAL) return;
     if (phase == 2 && position == 1 && tu12_rx[t].justify == ACT_INCREMENT) begin
       tu12_rx[t].ptr.pointer = wrap(tu12_rx[t].ptr.pointer + 1, TU12_RANGE);
+      tu12_rx[t].justify     = ACT_NONE;
       return;
     end
     tu12_rx_data(t, lane, sub_mod(tu12_offset[phase][position], uint_t'(tu12_rx[t].ptr.pointer), VC12_BYTES),
