@@ -1123,6 +1123,7 @@ module ptr_analyzer_tb;
       fail("line events after acquisition");
       report_line_events(acquired_ns);
     end
+    return_case(2, 3);
   endtask
 
   // ==========================================================================
@@ -2541,6 +2542,7 @@ module ptr_analyzer_tb;
       fail("the two records of one word left more than one cycle apart");
     end
     phase_cases(1, AU4_PER_LANE * 2);
+    v5_cases(1, AU4_PER_LANE + 4);
   endtask
 
   // ==========================================================================
@@ -2702,6 +2704,170 @@ module ptr_analyzer_tb;
     end
     if (event_tally[t * 64 + int'(EV_TU12_NEW_DATA)] != 1) fail($sformatf("TU-12 %0d took a new data flag after its AU-4 changed", t));
     renewal_done = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Unchecked V5 cases of the latency run
+  // ==========================================================================
+
+  // AU-4 a_repeat has its TU-12s at pointer 35 and takes a repeated phase 2,
+  // and AU-4 a_skip, on another lane, a decrement in a multiframe without
+  // phase 2. The counts of each are held to the model at its end.
+  task automatic v5_cases(input int a_repeat, input int a_skip);
+    bit au4s [AU4_COUNT];
+    foreach (au4s[a]) au4s[a] = 1'b1;
+    au4_counts_case(au4s, "", 1'b0);
+    fork
+      repeated_phase_case(a_repeat);
+      skipped_v3_case(a_skip);
+    join
+  endtask
+
+  // Waits for a VC-4 of phase 3 and plans the phases after the V1 multiframe
+  // that follows it
+  task automatic plan_after_phase_three(input int a, input int phases [$]);
+    do wait_lane_frame(a / AU4_PER_LANE); while ((au4_tx[a].number & 3) != 3);
+    if (au4_tx[a].last_v < 5 * VC4_COLUMNS) au4_phase_plan[a].push_back(0);
+    foreach (phases[i]) au4_phase_plan[a].push_back(phases[i]);
+  endtask
+
+  // At one V2 every TU-12 takes an NDF from pointer 35 to a V5 in the ph-2
+  // VC-4 that follows, whose H4 announces phase 2 again. Both that V5 and the
+  // next one, a VC-4 later and before any V2, carry two BIP-2 errors, and
+  // only the second is counted.
+  task automatic repeated_phase_case(input int a);
+    int lane;
+    int t;
+    int waiting;
+    bit armed [TU12_PER_AU4];
+    bit au4s [AU4_COUNT];
+    lane = a / AU4_PER_LANE;
+    plan_after_phase_three(a, '{1, 2, 2});
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      t = a * TU12_PER_AU4 + j;
+      armed[j] = 1'b0;
+      tu12_tx[t].bip_flip_moved = 2'b11;
+      tu12_command(t, ACT_NEW_DATA, 36 + j % 34, 1);
+    end
+
+    // The second V5 is armed once the first has gone
+    for (int frame = 0; frame < 8; frame++) begin
+      wait_lane_frame(lane);
+      waiting = 0;
+      for (int j = 0; j < n_tu12_au4; j++) begin
+        t = a * TU12_PER_AU4 + j;
+        if (!armed[j] && tu12_tx[t].bip_flip_moved == 2'b00 && tu12_tx[t].bip_flip == 2'b00) begin
+          tu12_tx[t].bip_flip = 2'b11;
+          armed[j] = 1'b1;
+        end else if (!armed[j] || tu12_tx[t].bip_flip != 2'b00) begin
+          waiting++;
+        end
+      end
+      if (waiting == 0) break;
+    end
+    if (waiting > 0) fail($sformatf("repeated phase: %0d TU-12s of AU-4 %0d sent no second V5", waiting, a));
+    wait_lane_frame(lane);
+    #(6000.0 + LATENCY_MAX_NS);
+    foreach (au4s[b]) au4s[b] = b == a;
+    au4_counts_case(au4s, "repeated phase 2, second V5 after the NDF", 1'b1);
+  endtask
+
+  // The multiframe alternates phases 0 and 1. Every TU-12 takes an NDF to
+  // pointer 35, whose V5 never comes, and after the hold-off a decrement to
+  // 34. With no phase 2 the new pointer applies from the next VC-4, and its
+  // first V5 is the last byte of the next ph-1 VC-4, after a V2. That V5
+  // carries two BIP-2 errors and is not counted.
+  task automatic skipped_v3_case(input int a);
+    int lane;
+    int t;
+    int waiting;
+    int step [TU12_PER_AU4];
+    bit au4s [AU4_COUNT];
+    lane = a / AU4_PER_LANE;
+    plan_after_phase_three(a, '{1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1});
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      t = a * TU12_PER_AU4 + j;
+      step[j] = 0;
+      tu12_command(t, ACT_NEW_DATA, 35, 1);
+    end
+
+    // The transmitter takes the decrement by hand, since it moves its
+    // pointer only at a V3
+    for (int frame = 0; frame < 16; frame++) begin
+      wait_lane_frame(lane);
+      waiting = 0;
+      for (int j = 0; j < n_tu12_au4; j++) begin
+        t = a * TU12_PER_AU4 + j;
+        case (step[j])
+          0: if (tu12_rx[t].ptr.pointer == 35 && tu12_rx[t].ptr.since_change == 3) begin
+            tu12_command(t, ACT_WORD, int'(pointer_word(4'b0110, 35) ^ {6'b0, D_MASK}), 1);
+            step[j] = 1;
+          end
+          1: if (tu12_rx[t].v2_code == int'(EV_TU12_DECREMENT)) begin
+            tu12_command(t, ACT_WORD, int'(pointer_word(4'b0110, 34)), 1);
+            step[j] = 2;
+          end
+          2: if (tu12_rx[t].ptr.pointer == 34) begin
+            tu12_tx[t].pointer  = 34;
+            tu12_tx[t].bip_flip = 2'b11;
+            step[j] = 3;
+          end
+          3: if (tu12_tx[t].bip_flip == 2'b00) step[j] = 4;
+          default: ;
+        endcase
+        if (step[j] < 4) waiting++;
+      end
+      if (waiting == 0) break;
+    end
+    if (waiting > 0) fail($sformatf("skipped V3: %0d TU-12s of AU-4 %0d sent no V5 at pointer 34", waiting, a));
+    wait_lane_frame(lane);
+    #(6000.0 + LATENCY_MAX_NS);
+    foreach (au4s[b]) au4s[b] = b == a;
+    au4_counts_case(au4s, "decrement without phase 2, first V5 after the NDF", 1'b1);
+  endtask
+
+  // The AU-4s of lane_lop take nine invalid pointers and those of lane_ais
+  // four frames of AIS, so that both lanes are out of NORMAL together. The
+  // counts are read then, and after the return no BIP-2 error is sent.
+  task automatic return_case(input int lane_ais, input int lane_lop);
+    bit au4s [AU4_COUNT];
+    int count;
+    int waiting;
+    count = 0;
+    foreach (au4s[a]) begin
+      au4s[a] = a / AU4_PER_LANE == lane_ais || a / AU4_PER_LANE == lane_lop;
+      if (au4s[a]) count++;
+    end
+    // NDF bits 0000, since INVALID_WORD reads as a justification of some pointers
+    for (int s = 0; s < n_au4_lane; s++) au4_command(lane_lop * AU4_PER_LANE + s, ACT_WORD, int'(16'h03FF), 9);
+    wait_frames(5);
+    for (int s = 0; s < n_au4_lane; s++) au4_command(lane_ais * AU4_PER_LANE + s, ACT_AIS, 0, 4);
+
+    // Read while all are out
+    for (int frame = 0; frame < 8; frame++) begin
+      wait_frames(1);
+      waiting = 0;
+      foreach (au4s[a]) if (au4s[a] && au4_rx[a].ptr.state == PTR_NORMAL) waiting++;
+      if (waiting == 0) break;
+    end
+    if (waiting > 0) fail($sformatf("return: %0d of %0d AU-4s never left NORMAL", waiting, count));
+    wait_frames(1);
+    au4_counts_case(au4s, "", 1'b0);
+
+    // The first V5 of every TU-12 after the return
+    for (int frame = 0; frame < 12; frame++) begin
+      wait_frames(1);
+      waiting = 0;
+      foreach (au4s[a]) begin
+        if (!au4s[a]) continue;
+        for (int j = 0; j < n_tu12_au4; j++) waiting += int'(!tu12_rx[a * TU12_PER_AU4 + j].bip_valid);
+      end
+      if (waiting == 0) break;
+    end
+    if (waiting > 0) fail($sformatf("return: %0d TU-12s took no V5 after their AU-4 returned", waiting));
+    wait_frames(1);
+    #(6000.0 + LATENCY_MAX_NS);
+    au4_counts_case(au4s, "return from AIS and LOP, first V5s", 1'b1);
   endtask
 
   // ==========================================================================
