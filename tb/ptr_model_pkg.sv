@@ -1148,8 +1148,12 @@ package ptr_model_pkg;
     au4_rx[a].justify             = ACT_NONE;
     if (state != PTR_NORMAL) au4_leave_normal(a);
 
-    // The first V2 after the write is lone
-    for (int j = 0; j < n_tu12_au4; j++) tu12_rx[a * TU12_PER_AU4 + j].v1_seen = 1'b0;
+    // The first V2 after the write is lone, and the first V5 is not checked
+    // even when the AU-4 stays in NORMAL
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      tu12_rx[a * TU12_PER_AU4 + j].v1_seen   = 1'b0;
+      tu12_rx[a * TU12_PER_AU4 + j].bip_valid = 1'b0;
+    end
   endfunction
 
   // A break in a lane's words (lock loss, OOF, lane disable, rx reset, a word
