@@ -2257,6 +2257,7 @@ module ptr_analyzer_tb;
     join
     range_case();
     break_counts_case(4'b0110, "lock loss");
+    change_v5_cases(0, 3 * AU4_PER_LANE + 5);
   endtask
 
   // Lane 3, the last lane, stops for 650 words. Lane 0 would then hold more
@@ -2868,6 +2869,141 @@ module ptr_analyzer_tb;
     wait_frames(1);
     #(6000.0 + LATENCY_MAX_NS);
     au4_counts_case(au4s, "return from AIS and LOP, first V5s", 1'b1);
+  endtask
+
+  // ==========================================================================
+  // First V5 after a change in NORMAL
+  // ==========================================================================
+
+  // One AU-4 of lane_write has its AU4_STATE written back unchanged and AU-4
+  // a_ndf takes a new data flag for its own pointer. Both stay in NORMAL, and
+  // in each the first V5 of every TU-12 after the change and the second carry
+  // two BIP-2 errors. Only the second is counted.
+  task automatic change_v5_cases(input int lane_write, input int a_ndf);
+    bit au4s [AU4_COUNT];
+    foreach (au4s[a]) au4s[a] = a / AU4_PER_LANE == lane_write || a == a_ndf;
+    au4_counts_case(au4s, "", 1'b0);
+    fork
+      state_write_v5_case(lane_write);
+      ndf_v5_case(a_ndf);
+    join
+  endtask
+
+  // Arms the second V5 of each TU-12 of the AU-4 once its first errored V5
+  // has gone, and holds the counts to the model after the last
+  task automatic second_v5_case(input int a, input string label);
+    int lane;
+    int t;
+    int waiting;
+    bit armed [TU12_PER_AU4];
+    bit au4s [AU4_COUNT];
+    lane = a / AU4_PER_LANE;
+    foreach (armed[j]) armed[j] = 1'b0;
+    for (int frame = 0; frame < 12; frame++) begin
+      wait_lane_frame(lane);
+      waiting = 0;
+      for (int j = 0; j < n_tu12_au4; j++) begin
+        t = a * TU12_PER_AU4 + j;
+        if (tu12_tx[t].bip_flip != 2'b00 || tu12_tx[t].bip_flip_moved != 2'b00) begin
+          waiting++;
+        end else if (!armed[j]) begin
+          tu12_tx[t].bip_flip = 2'b11;
+          armed[j] = 1'b1;
+          waiting++;
+        end
+      end
+      if (waiting == 0) break;
+    end
+    if (waiting > 0) fail($sformatf("%s: %0d TU-12s of AU-4 %0d sent no second errored V5", label, waiting, a));
+    wait_lane_frame(lane);
+    #(6000.0 + LATENCY_MAX_NS);
+    foreach (au4s[b]) au4s[b] = b == a;
+    au4_counts_case(au4s, label, 1'b1);
+  endtask
+
+  // The write is made 1.5 us before a frame end of the lane, and every V5 of
+  // the AU-4 in that frame lies at least the longest pipeline delay and 2 us
+  // before its end, so the design sees them all ahead of the write and the
+  // model takes the write before the next frame. V5 places repeat every
+  // multiframe. The AU-4's J1 falls in the first rows of the next frame, so
+  // that the read and the write fall in one VC-4 and the phase stands.
+  task automatic state_write_v5_case(input int lane);
+    string       label;
+    logic [31:0] value;
+    int          a;
+    int          t;
+    int          chosen;
+    int          frame_now;
+    int          last_word;
+    int          chosen_word;
+    real         end_ns;
+    real         write_ns;
+    real         best_ns;
+    int          candidates;
+    label = "AU4_STATE written back in NORMAL, first and second V5 after it";
+    wait_lane_frame(lane);
+    frame_now = tx_frame_number[lane] - 1;
+    chosen     = -1;
+    candidates = 0;
+    best_ns    = 0.0;
+    for (int ahead = 0; ahead < 4 && chosen < 0; ahead++) begin
+      end_ns = frame_start_ns[lane][frame_now] + real'((ahead + 1) * WORDS_PER_FRAME) * lane_period_ns[lane];
+      if (end_ns - 1500.0 < $realtime + 1000.0) continue;
+      for (int s = 0; s < n_au4_lane && chosen < 0; s++) begin
+        a = lane * AU4_PER_LANE + s;
+        if (au4_rx[a].ptr.state != PTR_NORMAL || !au4_rx[a].phase_known || au4_rx[a].ptr.pointer < 522) continue;
+        if (ahead == 0) candidates++;
+        last_word = 0;
+        for (int j = 0; j < n_tu12_au4; j++) begin
+          t = a * TU12_PER_AU4 + j;
+          if (tu12_v5_frame[t] < 0 || frame_now - tu12_v5_frame[t] >= 4) last_word = WORDS_PER_FRAME;
+          else if ((frame_now + ahead - tu12_v5_frame[t]) % 4 == 0 && tu12_v5_word[t] > last_word) last_word = tu12_v5_word[t];
+        end
+        if (real'(WORDS_PER_FRAME - last_word) * lane_period_ns[lane] > best_ns) best_ns = real'(WORDS_PER_FRAME - last_word) * lane_period_ns[lane];
+        if (real'(WORDS_PER_FRAME - last_word) * lane_period_ns[lane] > LATENCY_MAX_NS + 2000.0) begin
+          chosen      = a;
+          chosen_word = last_word;
+          write_ns    = end_ns - 1500.0;
+        end
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("%s: no AU-4 of lane %0d leaves room for the write before a frame end (%0d in NORMAL with J1 late, most room %0.1f us)",
+                     label, lane, candidates, best_ns / 1000.0));
+      return;
+    end
+    a = chosen;
+
+    #(write_ns - $realtime);
+    reg_read_word(16'h0200 + 16'(a), value);
+    if (int'(value[9:0]) != au4_rx[a].ptr.pointer || value[11:10] != PTR_NORMAL || value[14] !== 1'b1) begin
+      fail($sformatf("%s: AU4_STATE %0d reads 0x%08h, expected pointer %0d in NORMAL, phase known",
+                     label, a, value, au4_rx[a].ptr.pointer));
+    end
+    reg_write_word(16'h0200 + 16'(a), value);
+    if ($realtime > end_ns - 4.0 * lane_period_ns[lane]) fail($sformatf("%s: write to AU-4 %0d acknowledged after the frame end", label, a));
+    au4_state_write(a, PTR_NORMAL, int'(value[9:0]));
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      t = a * TU12_PER_AU4 + j;
+      if (tu12_tx[t].bip_flip != 2'b00) fail($sformatf("%s: TU-12 %0d had an errored V5 pending", label, t));
+      tu12_tx[t].bip_flip = 2'b11;
+    end
+    note($sformatf("%s: AU-4 %0d written %0.1f us before a frame end, its last V5 %0.1f us before it", label, a,
+                   (end_ns - $realtime) / 1000.0, real'(WORDS_PER_FRAME - chosen_word) * lane_period_ns[lane] / 1000.0));
+    second_v5_case(a, label);
+  endtask
+
+  // The transmitter inverts the BIP-2 of the first V5 of each TU-12 that it
+  // sends after the pointer bytes of the new data flag
+  task automatic ndf_v5_case(input int a);
+    int tally;
+    tally = event_tally[(KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_DATA)];
+    for (int j = 0; j < n_tu12_au4; j++) tu12_tx[a * TU12_PER_AU4 + j].bip_flip_moved = 2'b11;
+    au4_command(a, ACT_NEW_DATA, au4_tx[a].pointer, 1);
+    second_v5_case(a, "AU-4 NDF in NORMAL, first and second V5 after it");
+    if (event_tally[(KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_DATA)] != tally + 1) begin
+      fail($sformatf("AU-4 %0d: no NEW_DATA for its own pointer in NORMAL", a));
+    end
   endtask
 
   // ==========================================================================

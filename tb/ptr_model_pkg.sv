@@ -396,6 +396,15 @@ package ptr_model_pkg;
       au4_tx[a].b3_flip_armed = au4_tx[a].b3_flip_moved;
       au4_tx[a].b3_flip_moved = 8'h00;
     end
+
+    // BIP-2 bits to invert in the first V5 of each TU-12 after a new data flag
+    if (au4_tx[a].live && action == ACT_NEW_DATA) begin
+      for (int j = 0; j < n_tu12_au4; j++) begin
+        tu12_tx[a * TU12_PER_AU4 + j].bip_flip      ^= tu12_tx[a * TU12_PER_AU4 + j].bip_flip_moved;
+        tu12_tx[a * TU12_PER_AU4 + j].bip_flip_moved = 2'b00;
+      end
+    end
+
     case (action)
       ACT_INCREMENT: begin
         au4_tx[a].word    = pointer_word(4'b0110, au4_tx[a].pointer) ^ {6'b0, I_MASK};
@@ -881,6 +890,10 @@ package ptr_model_pkg;
   int          seen_v5         [LANES];
   int          seen_vc12_bytes [LANES];
 
+  // Frame and word of the last V5 of each TU-12
+  int          tu12_v5_frame   [TU12_COUNT] = '{default: -1};
+  int          tu12_v5_word    [TU12_COUNT];
+
   // ==========================================================================
   // Receiver: TU-12
   // ==========================================================================
@@ -904,6 +917,8 @@ package ptr_model_pkg;
       if (value[5]) count_add(CNT_REI + int'(a), time_ns, 1, 0);
       tu12_rx[t].bip_acc   = bip2_of(value);
       tu12_rx[t].bip_valid = 1'b1;
+      tu12_v5_frame[t]     = rx_frame[lane];
+      tu12_v5_word[t]      = rx_word_index;
       seen_v5[lane]++;
     end else begin
       tu12_rx[t].bip_acc ^= bip2_of(value);
