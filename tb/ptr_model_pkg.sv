@@ -396,6 +396,15 @@ package ptr_model_pkg;
       au4_tx[a].b3_flip_armed = au4_tx[a].b3_flip_moved;
       au4_tx[a].b3_flip_moved = 8'h00;
     end
+
+    // BIP-2 bits to invert in the first V5 of each TU-12 after a new data flag
+    if (au4_tx[a].live && action == ACT_NEW_DATA) begin
+      for (int j = 0; j < n_tu12_au4; j++) begin
+        tu12_tx[a * TU12_PER_AU4 + j].bip_flip      ^= tu12_tx[a * TU12_PER_AU4 + j].bip_flip_moved;
+        tu12_tx[a * TU12_PER_AU4 + j].bip_flip_moved = 2'b00;
+      end
+    end
+
     case (action)
       ACT_INCREMENT: begin
         au4_tx[a].word    = pointer_word(4'b0110, au4_tx[a].pointer) ^ {6'b0, I_MASK};
@@ -881,6 +890,10 @@ package ptr_model_pkg;
   int          seen_v5         [LANES];
   int          seen_vc12_bytes [LANES];
 
+  // Frame and word of the last V5 of each TU-12
+  int          tu12_v5_frame   [TU12_COUNT] = '{default: -1};
+  int          tu12_v5_word    [TU12_COUNT];
+
   // ==========================================================================
   // Receiver: TU-12
   // ==========================================================================
@@ -904,12 +917,26 @@ package ptr_model_pkg;
       if (value[5]) count_add(CNT_REI + int'(a), time_ns, 1, 0);
       tu12_rx[t].bip_acc   = bip2_of(value);
       tu12_rx[t].bip_valid = 1'b1;
+      tu12_v5_frame[t]     = rx_frame[lane];
+      tu12_v5_word[t]      = rx_word_index;
       seen_v5[lane]++;
     end else begin
       tu12_rx[t].bip_acc ^= bip2_of(value);
     end
     seen_vc12_bytes[lane]++;
     if (tu12_channel[t] >= 0 && time_ns < loose_after_ns[lane]) demap_byte(int'(t), value, time_ns);
+  endfunction
+
+  // A justification decided at a V2 whose next VC-4 is not of phase 2 moves
+  // the pointer at that VC-4's V byte, and no V3 or stuff byte is taken
+  function automatic void tu12_rx_skip_justification(uint_t t);
+    if (tu12_rx[t].ptr.state != PTR_NORMAL) tu12_rx[t].justify = ACT_NONE;
+    case (tu12_rx[t].justify)
+      ACT_INCREMENT: tu12_rx[t].ptr.pointer = wrap(tu12_rx[t].ptr.pointer + 1, TU12_RANGE);
+      ACT_DECREMENT: tu12_rx[t].ptr.pointer = wrap(tu12_rx[t].ptr.pointer - 1, TU12_RANGE);
+      default: ;
+    endcase
+    tu12_rx[t].justify = ACT_NONE;
   endfunction
 
   function automatic int tu12_code(int outcome);
@@ -928,6 +955,7 @@ package ptr_model_pkg;
     int           outcome;
     int           info;
     interpreter_t next;
+    if (position == 0 && phase != 2) tu12_rx_skip_justification(t);
     if (position == 0) begin
       case (phase)
         0: begin
@@ -972,6 +1000,7 @@ package ptr_model_pkg;
         2: begin
           if (tu12_rx[t].ptr.state == PTR_NORMAL && tu12_rx[t].justify == ACT_DECREMENT) begin
             tu12_rx[t].ptr.pointer = wrap(tu12_rx[t].ptr.pointer - 1, TU12_RANGE);
+            tu12_rx[t].justify     = ACT_NONE;
             tu12_rx_data(t, lane, sub_mod(34, uint_t'(tu12_rx[t].ptr.pointer), VC12_BYTES), value, time_ns);
           end
         end
@@ -982,6 +1011,7 @@ package ptr_model_pkg;
     if (tu12_rx[t].ptr.state != PTR_NORMAL) return;
     if (phase == 2 && position == 1 && tu12_rx[t].justify == ACT_INCREMENT) begin
       tu12_rx[t].ptr.pointer = wrap(tu12_rx[t].ptr.pointer + 1, TU12_RANGE);
+      tu12_rx[t].justify     = ACT_NONE;
       return;
     end
     tu12_rx_data(t, lane, sub_mod(tu12_offset[phase][position], uint_t'(tu12_rx[t].ptr.pointer), VC12_BYTES),
@@ -1036,6 +1066,9 @@ package ptr_model_pkg;
     au4_rx[a].next_known  = 1'b0;
     au4_rx[a].b3_started  = 1'b0;
     au4_rx[a].b3_valid    = 1'b0;
+
+    // The VC-12s are cut until the AU-4 returns, so no first V5 is checked
+    for (int j = 0; j < n_tu12_au4; j++) tu12_rx[a * TU12_PER_AU4 + j].bip_valid = 1'b0;
   endfunction
 
   function automatic void au4_rx_pointer(int a, int lane, logic [7:0] h2, real time_ns);
@@ -1130,8 +1163,12 @@ package ptr_model_pkg;
     au4_rx[a].justify             = ACT_NONE;
     if (state != PTR_NORMAL) au4_leave_normal(a);
 
-    // The first V2 after the write is lone
-    for (int j = 0; j < n_tu12_au4; j++) tu12_rx[a * TU12_PER_AU4 + j].v1_seen = 1'b0;
+    // The first V2 after the write is lone, and the first V5 is not checked
+    // even when the AU-4 stays in NORMAL
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      tu12_rx[a * TU12_PER_AU4 + j].v1_seen   = 1'b0;
+      tu12_rx[a * TU12_PER_AU4 + j].bip_valid = 1'b0;
+    end
   endfunction
 
   // A break in a lane's words (lock loss, OOF, lane disable, rx reset, a word
