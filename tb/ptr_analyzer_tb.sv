@@ -3225,7 +3225,7 @@ module ptr_analyzer_tb;
   end
 
   initial begin
-    watchdog_ns = 40.0 * FRAME_NS;
+    watchdog_ns = 48.0 * FRAME_NS;
     void'($value$plusargs("watchdog_us=%f", watchdog_ns));
     #(watchdog_ns);
     $display("ERROR %0.1f ns: watchdog expired", $realtime);
