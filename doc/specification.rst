@@ -300,15 +300,22 @@ goes in frame are not checked. A B3 is checked only when the whole VC-4 that it
 covers was summed in NORMAL, so the first B3 after the AU-4 enters NORMAL or
 accepts an NDF or a new pointer, or after a break in its lane's words, is not
 checked. The BIP-2 of the first V5 after a TU-12 enters NORMAL or accepts an
-NDF or a new pointer is not checked, also when V2s come before it, and neither
-is that of the first V5 of each TU-12 after a break in its lane's words, nor
-is that of the first V5 of each TU-12 after its AU-4 returns to NORMAL or its
-phase becomes unknown. The last case includes every NDF or new pointer that
-the AU-4 accepts, in NORMAL too, and every ``AU4_STATE`` write. The REI of
-these V5s is counted. Every later V5 is
-checked against what was summed since the V5 before it, also after a repeat
-or jump of the multiframe phase and after a justification that moves the V5.
-No parity or REI is counted for an AU-4 or TU-12 outside NORMAL.
+NDF or a new pointer is not checked, also when V2s come before it.
+
+A cut of an AU-4's TU-12 bytes is a break in its lane's words, its return to
+NORMAL, an NDF or a new pointer that it accepts (in NORMAL too), and an
+``AU4_STATE`` write. After a cut, the BIP-2 of a V5 of the AU-4 is not checked
+while no whole VC-4 of that V5's multiframe phase has passed since the cut.
+The VC-4 in which the cut falls is not whole. After a break or a return to
+NORMAL the phase is unknown until the next H4, so exactly the first V5 of each
+TU-12 goes unchecked. When the phase stays known, a TU-12 whose V5 lies after
+the cut in the VC-4 of the cut has that V5 and its next one unchecked, and one
+whose V5 lies before the cut has its next V5 unchecked.
+
+The REI of every V5 that is not checked is counted. Every other V5 is checked
+against what was summed since the V5 before it, also after a repeat or jump of
+the multiframe phase and after a justification that moves the V5. No parity
+or REI is counted for an AU-4 or TU-12 outside NORMAL.
 
 3.6 Pointer interpretation
 --------------------------
