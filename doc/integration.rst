@@ -591,11 +591,6 @@ below are open, and those that a check fails are also listed in
      - 755 s of simulation against the aim of 40 s (661 s alone, run
        ``bench_tb``; 160 s before the clock gates, run ``release_1_0``)
      - ``release_1_2``, ``bench_speed``, ``sim_profile_gates``
-   * - first V5 after the AU-4 returns from AIS or LOP
-     - the TU-12s keep the partial BIP-2 sums from before the AU-4 left
-       NORMAL. The RTL, as read, leaves those V5s checked, so BIP-2 errors
-       can be counted that were not sent. No bench run drives the case
-     - ``repairs_1_4``, section 4
    * - V5 RDI
      - not reported
      - README
@@ -718,7 +713,7 @@ not provide them.
 12 Register software since release 1.2
 ======================================
 
-Release 1.4 changes what software sees in the cases below. No port,
+Releases 1.4 and 1.5 change what software sees in the cases below. No port,
 register address or timing changes, and the outcomes are those of the port
 interface.
 
@@ -728,7 +723,7 @@ interface.
 
    * - Case
      - Release 1.2
-     - Release 1.4
+     - Release 1.5
    * - half-0 write of a TU-12 context, pipeline leaving the TU-12 alone
      - bits [30:27] keep the entry's value
      - every bit of [31:0] is written, so a saved word written back restores
@@ -763,4 +758,12 @@ interface.
        checked, and the phase is unknown until the next H4
    * - first V5 after a TU-12 NDF or new pointer, with V2 decisions before it
      - its BIP-2 is checked
-     - its BIP-2 is not checked, and its REI is counted
+     - its BIP-2 is not checked, and its REI is counted. Every later V5 is
+       checked, also after a repeat or jump of the H4 phase and after a
+       justification that moves the V5
+   * - V5 after a cut of the AU-4 (return from AIS or LOP, an NDF or a new
+       pointer, an ``AU4_STATE`` write)
+     - checked against a sum that the cut broke, so BIP-2 errors can be
+       counted that were not sent
+     - not checked while no whole VC-4 of its phase has passed since the cut
+       (specification, section 3.5), and its REI is counted
