@@ -854,6 +854,8 @@ package ptr_model_pkg;
     bit           b3_valid;
     bit           b3_slack;
     int           last_v;
+    logic [3:0]   cut_phases;
+    bit           cut_open;
   } au4_rx_t;
 
   typedef struct {
@@ -899,20 +901,26 @@ package ptr_model_pkg;
   // ==========================================================================
 
   function automatic void tu12_resync(int t);
-    tu12_rx[t].v1_seen   = 1'b0;
-    tu12_rx[t].bip_valid = 1'b0;
-    tu12_rx[t].justify   = ACT_NONE;
+    tu12_rx[t].v1_seen = 1'b0;
+    tu12_rx[t].justify = ACT_NONE;
+  endfunction
+
+  // A cut of the AU-4's TU-12 bytes. Every phase stays cut until a whole
+  // VC-4 of that phase has passed, and the VC-4 in which the cut falls
+  // is not whole.
+  function automatic void au4_cut(int a);
+    au4_rx[a].cut_phases = 4'hF;
+    au4_rx[a].cut_open   = 1'b1;
   endfunction
 
   function automatic void tu12_rx_data(uint_t t, int lane, uint_t index, logic [7:0] value, real time_ns);
     uint_t a;
     a = t / TU12_PER_AU4;
     if (index == 0) begin
-      if (tu12_rx[t].bip_valid) begin
+      if (tu12_rx[t].bip_valid && !au4_rx[a].cut_phases[au4_rx[a].phase]) begin
         logic [1:0] diff;
         diff = tu12_rx[t].bip_acc ^ value[7:6];
         if (diff != 2'b00) count_add(CNT_BIP2 + int'(a), time_ns, int'(diff[1]) + int'(diff[0]), 0);
-      end else begin
       end
       if (value[5]) count_add(CNT_REI + int'(a), time_ns, 1, 0);
       tu12_rx[t].bip_acc   = bip2_of(value);
@@ -1066,9 +1074,6 @@ package ptr_model_pkg;
     au4_rx[a].next_known  = 1'b0;
     au4_rx[a].b3_started  = 1'b0;
     au4_rx[a].b3_valid    = 1'b0;
-
-    // The VC-12s are cut until the AU-4 returns, so no first V5 is checked
-    for (int j = 0; j < n_tu12_au4; j++) tu12_rx[a * TU12_PER_AU4 + j].bip_valid = 1'b0;
   endfunction
 
   function automatic void au4_rx_pointer(int a, int lane, logic [7:0] h2, real time_ns);
@@ -1101,6 +1106,7 @@ package ptr_model_pkg;
           au4_leave_normal(a);
         end
         au4_rx[a].last_v = -1;
+        au4_cut(a);
         for (int j = 0; j < n_tu12_au4; j++) tu12_resync(a * TU12_PER_AU4 + j);
       end
       default: au4_leave_normal(a);
@@ -1109,6 +1115,8 @@ package ptr_model_pkg;
 
   function automatic void vc4_rx_byte(uint_t a, int lane, uint_t v, logic [7:0] value, real time_ns);
     if (v == 0 || (au4_rx[a].last_v >= 0 && v < uint_t'(au4_rx[a].last_v))) begin
+      if (au4_rx[a].phase_known && !au4_rx[a].cut_open) au4_rx[a].cut_phases[au4_rx[a].phase] = 1'b0;
+      au4_rx[a].cut_open = 1'b0;
       if (au4_rx[a].next_known) begin
         au4_rx[a].phase       = au4_rx[a].next_phase;
         au4_rx[a].phase_known = 1'b1;
@@ -1162,20 +1170,16 @@ package ptr_model_pkg;
     au4_rx[a].ptr.candidate_count = 0;
     au4_rx[a].justify             = ACT_NONE;
     if (state != PTR_NORMAL) au4_leave_normal(a);
+    au4_cut(a);
 
-    // The first V2 after the write is lone, and the first V5 is not checked
-    // even when the AU-4 stays in NORMAL
-    for (int j = 0; j < n_tu12_au4; j++) begin
-      tu12_rx[a * TU12_PER_AU4 + j].v1_seen   = 1'b0;
-      tu12_rx[a * TU12_PER_AU4 + j].bip_valid = 1'b0;
-    end
+    // The first V2 after the write is lone
+    for (int j = 0; j < n_tu12_au4; j++) tu12_rx[a * TU12_PER_AU4 + j].v1_seen = 1'b0;
   endfunction
 
   // A break in a lane's words (lock loss, OOF, lane disable, rx reset, a word
   // dropped by a full deskew buffer). The AU-4s and TU-12s keep their
   // pointers and states. The multiframe phase is unknown until the next H4,
-  // the first B3 after the break is not checked, and neither is the BIP-2 of
-  // a VC-12 that the break cut. Taken at the next frame the model processes,
+  // and the first B3 after the break is not checked. Taken at the next frame the model processes,
   // which for a clean line counts as the design does.
   function automatic void rx_lane_break(int lane);
     for (int s = 0; s < n_au4_lane; s++) begin
@@ -1186,6 +1190,7 @@ package ptr_model_pkg;
       au4_rx[a].b3_started  = 1'b0;
       au4_rx[a].b3_valid    = 1'b0;
       au4_rx[a].last_v      = -1;
+      au4_cut(a);
       for (int j = 0; j < n_tu12_au4; j++) tu12_resync(a * TU12_PER_AU4 + j);
     end
   endfunction
@@ -1215,6 +1220,7 @@ package ptr_model_pkg;
       au4_rx[a].justify = ACT_NONE;
       au4_rx[a].last_v  = -1;
       au4_leave_normal(a);
+      au4_cut(a);
       for (int j = 0; j < n_tu12_au4; j++) begin
         int t;
         t = a * TU12_PER_AU4 + j;
