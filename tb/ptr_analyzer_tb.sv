@@ -2343,7 +2343,7 @@ module ptr_analyzer_tb;
     break_counts_case(4'b0110, "lock loss");
     wait (boundary_v5_done);
     break_v5_case();
-    change_v5_cases(0, 3 * AU4_PER_LANE + 5);
+    change_v5_cases(0, 3 * AU4_PER_LANE + 9);
   endtask
 
   // Lane 3, the last lane, stops for 650 words. Lane 0 would then hold more
@@ -2506,6 +2506,7 @@ module ptr_analyzer_tb;
   task automatic break_v5_case();
     int  left;
     bit  au4s [AU4_COUNT];
+    int  break_frame [LANES];
     real break_ns;
     foreach (au4s[a]) au4s[a] = 1'b1;
     au4_counts_case(au4s, "", 1'b0);
@@ -2517,6 +2518,7 @@ module ptr_analyzer_tb;
     for (int lane = 0; lane < n_lanes; lane++) begin
       if (loose_after_ns[lane] > break_ns - 30.0) loose_after_ns[lane] = break_ns - 30.0;
       rx_lane_break(lane);
+      break_frame[lane] = rx_frame[lane];
     end
     reg_write_word(16'h0001, 32'h0000_0000);
     reg_write_word(16'h0001, 32'h0000_000F);
@@ -2527,7 +2529,7 @@ module ptr_analyzer_tb;
       @(frame_tick);
       left = 0;
       for (int t = 0; t < n_tu12; t++) begin
-        if (tu12_rx[t].bip_valid) continue;
+        if (tu12_v5_frame[t] > break_frame[t / TU12_PER_AU4 / AU4_PER_LANE]) continue;
         left++;
         if (tu12_tx[t].bip_flip == 2'b00) tu12_tx[t].bip_flip = 2'b11;
       end
@@ -3016,6 +3018,7 @@ module ptr_analyzer_tb;
   // counts are read then, and after the return no BIP-2 error is sent.
   task automatic return_case(input int lane_ais, input int lane_lop);
     bit au4s [AU4_COUNT];
+    int out_frame [LANES];
     int count;
     int waiting;
     count = 0;
@@ -3038,6 +3041,7 @@ module ptr_analyzer_tb;
     if (waiting > 0) fail($sformatf("return: %0d of %0d AU-4s never left NORMAL", waiting, count));
     wait_frames(1);
     au4_counts_case(au4s, "", 1'b0);
+    foreach (out_frame[lane]) out_frame[lane] = rx_frame[lane];
 
     // The first V5 of every TU-12 after the return
     for (int frame = 0; frame < 12; frame++) begin
@@ -3045,7 +3049,9 @@ module ptr_analyzer_tb;
       waiting = 0;
       foreach (au4s[a]) begin
         if (!au4s[a]) continue;
-        for (int j = 0; j < n_tu12_au4; j++) waiting += int'(!tu12_rx[a * TU12_PER_AU4 + j].bip_valid);
+        for (int j = 0; j < n_tu12_au4; j++) begin
+          waiting += int'(tu12_v5_frame[a * TU12_PER_AU4 + j] <= out_frame[a / AU4_PER_LANE]);
+        end
       end
       if (waiting == 0) break;
     end
@@ -3062,7 +3068,9 @@ module ptr_analyzer_tb;
   // One AU-4 of lane_write has its AU4_STATE written back unchanged and AU-4
   // a_ndf takes a new data flag for its own pointer. Both stay in NORMAL, and
   // in each the first V5 of every TU-12 after the change and the second carry
-  // two BIP-2 errors. Only the second is counted.
+  // two BIP-2 errors. The first is never counted. The second is counted
+  // unless the TU-12's first V5 lay after the change in the VC-4 of the
+  // change, since no whole VC-4 of its phase has passed by then.
   task automatic change_v5_cases(input int lane_write, input int a_ndf);
     bit au4s [AU4_COUNT];
     foreach (au4s[a]) au4s[a] = a / AU4_PER_LANE == lane_write || a == a_ndf;
@@ -3178,14 +3186,18 @@ module ptr_analyzer_tb;
   endtask
 
   // The transmitter inverts the BIP-2 of the first V5 of each TU-12 that it
-  // sends after the pointer bytes of the new data flag
+  // sends after the pointer bytes of the new data flag. The flag falls in
+  // mid VC-4, so the TU-12s whose V5 follows it in that VC-4 have both errored
+  // V5s unchecked. The lanes are loose since the break case, so the record is
+  // taken from all records seen rather than from the matched ones.
   task automatic ndf_v5_case(input int a);
-    int tally;
-    tally = event_tally[(KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_DATA)];
+    int records;
+    records = record_count[(KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_DATA)];
     for (int j = 0; j < n_tu12_au4; j++) tu12_tx[a * TU12_PER_AU4 + j].bip_flip_moved = 2'b11;
     au4_command(a, ACT_NEW_DATA, au4_tx[a].pointer, 1);
     second_v5_case(a, "AU-4 NDF in NORMAL, first and second V5 after it");
-    if (event_tally[(KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_DATA)] != tally + 1) begin
+    if (record_count[(KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_DATA)] != records + 1 ||
+        record_info[KEY_AU4 + a] != au4_rx[a].ptr.pointer) begin
       fail($sformatf("AU-4 %0d: no NEW_DATA for its own pointer in NORMAL", a));
     end
   endtask
