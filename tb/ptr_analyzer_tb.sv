@@ -3118,7 +3118,10 @@ module ptr_analyzer_tb;
   // before its end, so the design sees them all ahead of the write and the
   // model takes the write before the next frame. V5 places repeat every
   // multiframe. The AU-4's J1 falls in the first rows of the next frame, so
-  // that the read and the write fall in one VC-4 and the phase stands.
+  // that the read and the write fall in one VC-4 and the phase stands. The
+  // V5s of the next frame ahead of that J1 lie in the VC-4 of the write,
+  // after it, and the model leaves them and the next V5 of their TU-12s
+  // unchecked.
   task automatic state_write_v5_case(input int lane);
     string       label;
     logic [31:0] value;
