@@ -195,7 +195,7 @@ $(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/shift.sha | $(LAYOUT)/$(VIEW_STAGE).odb
 	STAGE_INPUT=$(LAYOUT)/$(VIEW_STAGE).odb VIEW_OUTPUT=$(VIEWS) \
 	  $(call run_pnr,flow/shift_view.tcl,$(VIEWS)/shift.log)
 
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/timing.sha | $(LAYOUT)/$(VIEW_STAGE).odb
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/timing.sha $(VIEWS)/$(TOP)_func.sdc | $(LAYOUT)/$(VIEW_STAGE).odb
 	STAGE_INPUT=$(LAYOUT)/$(VIEW_STAGE).odb VIEW_OUTPUT=$(VIEWS) VIEW_CORNER=$* \
 	  $(call run_pnr,flow/timing_view.tcl,$(VIEWS)/timing_$*.log)
 
@@ -234,21 +234,21 @@ route_pictures: | $(LAYOUT)/$(ROUTE_STAGE).odb
 # a session fails the check as well. The folder is read as it stands and
 # nothing is built.
 #
-# VIEWS_TOLERANCE_PS is 5 ps, about twice the largest difference on the
-# views of release 1.2 (2.4 ps, slow hold). That difference comes from the
-# layout session, which picks the reference pin of its port budgets at one
-# corner, while the handed-off SDC names the pin picked over both closing
-# corners. views-check-broken passes only when the check fails over
-# tolerance on the slow netlist setup figure of a copy of the folder whose
-# slow SPEF has the capacitances of net VIEWS_BROKEN_NET scaled up. That
-# input port starts the worst setup path of release 1.2 at the slow corner,
-# and it is driven ideally, so only a large factor moves its slack.
+# VIEWS_TOLERANCE_PS is 1 ps, five times the largest difference on the
+# views of release 1.5 (0.2 ps). The timing views are made from the
+# handed-off SDC, so the layout session and the timer take the same
+# reference pins for the port budgets. views-check-broken passes only when
+# the check fails over tolerance on the slow netlist setup figure of a copy
+# of the folder whose slow SPEF has the capacitances of net VIEWS_BROKEN_NET
+# scaled up. That input port starts the worst setup path of releases 1.2
+# and 1.5 at the slow corner, and it is driven ideally, so only a large
+# factor moves its slack.
 .PHONY: views-check views-check-broken
 
 VIEWS_DIR          ?= $(VIEWS)
 VIEWS_CHECK        ?= $(BUILD)/views_check
 VIEWS_CORNERS      ?= slow typical fast
-VIEWS_TOLERANCE_PS ?= 5
+VIEWS_TOLERANCE_PS ?= 1
 VIEWS_THREADS      ?= 1
 VIEWS_BROKEN       := $(BUILD)/views_check_broken
 VIEWS_BROKEN_NET   ?= event_ready

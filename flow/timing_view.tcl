@@ -36,14 +36,18 @@ read_db $::env(STAGE_INPUT)
 
 # The model counts an input's driving cell into every arc of that input, the
 # clock ports included, so the SDC is read from a copy without the
-# set_driving_cell line, made here at run time.
-set file [open $sdc_func]
+# set_driving_cell lines, made here at run time. The copy is taken from the
+# handed-off func SDC, whose port budgets name the reference pins picked with
+# both closing corners loaded. A session of one corner would pick its own,
+# and its slack would differ from that of the handed-off views.
+set handed_off $output/${top}_func.sdc
+set file [open $handed_off]
 set lines [split [read $file] \n]
 close $file
 
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
-  error "no set_driving_cell line in $sdc_func"
+  error "no set_driving_cell line in $handed_off"
 }
 
 set sdc_func $output/func_$corner.sdc
