@@ -350,30 +350,42 @@ def check_chains(design):
             net = pin_net.get((driver[0], "CLK" if driver[1] == "GCLK" else "A"))
         return None
 
+    # The next scan input or the chain's scan_out pin behind a net, searched
+    # through every buffer that the net drives, nearest first. Repair can
+    # put the scan connection behind one of several buffers of a Q net.
+    def next_link(net, port):
+        queue = [net]
+        seen = set()
+        while queue:
+            current = queue.pop(0)
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            pins = design["nets"].get(current, [])
+            for instance, pin in pins:
+                if instance != "PIN" and pin == "SI":
+                    return instance, current
+            if ("PIN", port) in pins:
+                return None, current
+            for instance, pin in pins:
+                if pin == "A" and re.match(r"(BUF|HB)", masters.get(instance, "")):
+                    queue.append(pin_net.get((instance, "Y")))
+        return None, None
+
     chains = {}
     for index in range(16):
+        port = f"scan_out[{index}]"
         net = pin_net.get(("PIN", f"scan_in[{index}]"))
         flops = []
         guard = 0
         while net and guard < 100000:
             guard += 1
-            follow = None
-            for instance, pin in design["nets"].get(net, []):
-                if instance != "PIN" and pin == "SI":
-                    follow = (instance, pin)
-                    break
-            for instance, pin in design["nets"].get(net, []):
-                if follow is None and pin == "A" and re.match(r"(BUF|HB)", masters.get(instance, "")):
-                    follow = (instance, pin)
-            if follow is None:
+            instance, net = next_link(net, port)
+            if instance is None:
                 break
-            instance, pin = follow
-            if pin == "SI":
-                flops.append(instance)
-                net = pin_net.get((instance, "QN")) or pin_net.get((instance, "Q"))
-            else:
-                net = pin_net.get((instance, "Y"))
-        ends_at_port = net is not None and ("PIN", f"scan_out[{index}]") in design["nets"].get(net, [])
+            flops.append(instance)
+            net = pin_net.get((instance, "QN")) or pin_net.get((instance, "Q"))
+        ends_at_port = net is not None and ("PIN", port) in design["nets"].get(net, [])
         clocks = {clock_of(flop) for flop in flops}
         last = flops[-1] if flops else ""
         chains[index] = (flops, clocks, ends_at_port, last)

@@ -9,19 +9,22 @@ config=signoff/ptr_analyzer.toml
 step_logs=build/ci
 source scripts/steps.sh
 
-# A damaged copy of the placed design must fail the floorplan check
+# A damaged copy of the placed design (a macro turned, a scan pin moved off
+# its edge, one scan input cut from its chain) must fail the floorplan check
 floorplan_rejects_damage() {
   local placed=build/layout/detail_place.def
   local damaged=build/ci/damaged.def
   sed -e '/u_tu12\.g_bank\\\[1\\\]\.u_bank\.u_macro fakeram7_2048x39/s/ N ;/ S ;/' \
       -e '/^    - scan_out\[0\] /,/;/s/FIXED ( [0-9]* \([0-9]*\) )/FIXED ( 100000 \1 )/' \
+      -e '0,/ ( [^ ]* SI )/s/ ( [^ ]* SI )//' \
       "$placed" > "$damaged"
   if make --no-print-directory check-floorplan PLACED_DEF="$damaged" \
       FLOORPLAN_REPORT=build/ci/damaged.rpt > /dev/null; then
     echo "the damaged layout passed"
     return 1
   fi
-  grep -q "FAIL macro_legal/u_tu12" build/ci/damaged.rpt
+  grep -q "FAIL macro_legal/u_tu12" build/ci/damaged.rpt &&
+    grep -q "FAIL chains_cover_flops" build/ci/damaged.rpt
 }
 
 # A limit one cycle below the measured latency must fail the latency check
