@@ -13,9 +13,10 @@ west edges, and its supplies on M9 straps. The ports, registers and outcomes
 are specified in doc/interface.rst, and the derivation of the sizes below in
 doc/specification.rst.
 
-The block is **not signed off**. Its whole sign-off run ends
+The block is **not signed off**. The whole sign-off run of release 1.4 ends
 ``SIGNOFF OPEN`` on one bench run at a known limit of the specification, and
-section 10 lists what is still open.
+section 10 lists what is still open. Run ``release_1_5`` ends
+«SIGNOFF:verdict».
 
 Release 1.1 adds 474 integrated clock gates inside the block (specification,
 section 8.2). They change no port, pin, budget or outline. They change the
@@ -32,15 +33,20 @@ out again from the same floorplan, pin plan, power grid and clock plan, so
 the outline, pins, port budgets and scan chains' clocks stay as they are,
 and the placement, clock trees and figures are those of its own layout.
 
-Every figure below names the run or build that measured it. Sections 2 to
-9 still give the figures of run ``release_1_2`` where they name it; those
-of release 1.4 are in record ``release_1_4``.
-``release_1_2`` is ``make signoff`` in one call from a clean clone of
-release 1.2 (commit df409a6). "Release build" names the database of that
-run. ``release_1_1_run2`` is the same call at release 1.1 (commit 4aaf967)
-and ``release_1_0`` at release 1.0 (commit e72e721),
-without clock gates, and ``signoff_full`` is the first whole sign-off run, on
-the layout of run ``final_flow``, before the grid change.
+Release 1.5 repairs the choice of the V5s whose BIP-2 is not checked after
+a change (specification, section 3.5) and makes every V byte a context
+writer (specification, section 5.3). It changes no port, pin, budget or
+outline. The block was laid out again by the same flow, and the figures below
+are those of its own layout.
+
+Every figure below names the run or build that measured it.
+``release_1_5`` is ``make signoff`` in one call from a clean clone of
+release 1.5 (commit 73160a2). "Release build" names the database of that
+run. ``release_1_2`` is the same call at release 1.2 (commit df409a6),
+``release_1_1_run2`` at release 1.1 (commit 4aaf967) and ``release_1_0`` at
+release 1.0 (commit e72e721), without clock gates. ``signoff_full`` is the
+first whole sign-off run, on the layout of run ``final_flow``, before the
+grid change. The figures of release 1.4 are in record ``release_1_4``.
 
 2 Outline and pins
 ==================
