@@ -64,12 +64,12 @@ outside the rows. The sizes are given below.
 Figure                      Value                   Source
 ==========================  ======================  =====================
 die (block outline)         202.068 x 261.360 um    release build
-die area                    52,812.5 um2            ``signoff_full``
+die area                    52,812.5 um2            release build
 core                        197.748 x 257.040 um    release build
 core area                   50,829.1 um2            release build
 core offset from die edge   2.16 um                 ``flow/floorplan.tcl``
-starting utilization        48.4%                   release build
-cells, SLVT share           83,174, 2.00%           release build
+starting utilization        49.4%                   release build
+cells, SLVT share           88,298, 1.95%           release build
 ==========================  ======================  =====================
 
 The abstract view uses the die as its outline, with its origin at the lower
@@ -214,8 +214,8 @@ top. The latest, earliest and skew columns are the late arrivals at the slow
 corner (SS, 0.63 V, 100 C, 5% OCV) over every register and SRAM clock pin,
 from the final clock report of the release build
 (``build/layout/final.clock.rpt``, ``make clock_check``). In ``core_clk``
-they include the 17,383 flip-flops behind the 474 clock gates. The gates' own
-clock pins (142.4 to 205.4 ps) see an earlier clock by design and are not
+they include the 17,995 flip-flops behind the 474 clock gates. The gates' own
+clock pins (135.2 to 201.7 ps) see an earlier clock by design and are not
 counted. The shortest column is the smallest rising network latency over
 both corners, from the clock latency section of the final timing report of
 the same build (``build/layout/final.timing.rpt``).
@@ -224,13 +224,13 @@ the same build (``build/layout/final.timing.rpt``).
 Clock           Sinks   Earliest    Latest      Skew       SRAM pins    Shortest, both
                         (ps)        (ps)        (ps)       (ps)         corners (ps)
 ==============  ======  ==========  ==========  =========  ===========  ==============
-``core_clk``    24,097  223.1       263.6       40.5       228.0 to     124.4
-                                                           242.8
-``mgmt_clk``    92      98.0        100.0       2.0        none         57.6
-``rx_clk0``     178     84.5        88.4        3.9        none         44.4
-``rx_clk1``     178     87.3        92.6        5.3        none         45.6
-``rx_clk2``     178     61.7        63.7        2.0        none         32.5
-``rx_clk3``     178     68.3        70.4        2.1        none         35.6
+``core_clk``    24,795  217.9       262.3       44.4       231.9 to     121.5
+                                                           247.3
+``mgmt_clk``    92      107.9       116.9       9.0        none         58.5
+``rx_clk0``     178     85.2        89.1        3.9        none         44.2
+``rx_clk1``     178     88.4        90.6        2.2        none         46.1
+``rx_clk2``     178     71.3        73.2        1.9        none         37.3
+``rx_clk3``     178     85.0        90.6        5.6        none         43.9
 ==============  ======  ==========  ==========  =========  ===========  ==============
 
 Release 1.1 had 258.7 ps of ``core_clk`` insertion and 40.6 ps of skew,
@@ -239,7 +239,7 @@ the free ones, and the tree now clusters each gate's flip-flops under one
 leaf and drives the upper levels with BUFx16f (specification, section 8.1).
 
 The line inputs are timed against the ``rx_clkN`` edge at the pin, because the
-SerDes forwards each clock with its data. The rx insertion (at most 92.6 ps
+SerDes forwards each clock with its data. The rx insertion (at most 90.6 ps
 above) therefore adds to their setup time and counts against their hold
 margin. All other port budgets count from the mean clock arrival at the port
 registers (section 5), which the timing models of section 11 carry.
