@@ -344,21 +344,27 @@ the functional mode.
 --------------
 
 The slack of the release build, on the sign-off command's own extraction,
-is given below (run ``release_1_2``, release 1.1's in brackets).
+is given below (run ``release_1_5``, release 1.2's in brackets from run
+``release_1_2``).
 
 =================================  =============================================
 Figure                             Value
 =================================  =============================================
-setup, func, SS / TT / FF          +115.7 / +222.0 / +273.5 ps
-                                   (+110.9 / +214.5 / +263.1 ps)
-hold, func, SS / TT / FF           +37.2 / +22.0 / +12.5 ps
-                                   (+36.8 / +21.9 / +12.8 ps)
-setup, shift, SS / TT / FF         +488.4 / +656.6 / +749.9 ps
-                                   (+469.4 / +642.0 / +736.2 ps)
-worst setup path                   ``event_ready`` to ``u_events.event_record[0]``
-                                   (func SS)
-clock gate enables                 setup +230.2 ps (func SS), hold +50.2 ps
-                                   (func FF)
+setup, func, SS / TT / FF          «SIGNOFF:setup_func_ss» /
+                                   «SIGNOFF:setup_func_tt» /
+                                   «SIGNOFF:setup_func_ff»
+                                   (+115.7 / +222.0 / +273.5 ps)
+hold, func, SS / TT / FF           «SIGNOFF:hold_func_ss» /
+                                   «SIGNOFF:hold_func_tt» /
+                                   «SIGNOFF:hold_func_ff»
+                                   (+37.2 / +22.0 / +12.5 ps)
+setup, shift, SS / TT / FF         «SIGNOFF:setup_shift_ss» /
+                                   «SIGNOFF:setup_shift_tt» /
+                                   «SIGNOFF:setup_shift_ff»
+                                   (+488.4 / +656.6 / +749.9 ps)
+worst setup path                   «SIGNOFF:worst_setup_path» (func SS)
+clock gate enables                 setup «SIGNOFF:gate_enable_setup» (func SS),
+                                   hold «SIGNOFF:gate_enable_hold» (func FF)
 =================================  =============================================
 
 6 Resets
@@ -401,8 +407,8 @@ so no lockup latch is needed, and the flops behind one clock gate stay
 together in a chain. Each ``scan_out`` pin is driven by its own BUFx2 beside
 the pin. ``scan_en`` is also the test enable of the 474 clock gates, so every
 gate is open while ``scan_en`` is 1 and the chip must change ``scan_en`` only
-with the clocks stopped. It drives 25,363 pins through two buffer trees from
-its pin: one of five levels to the 24,559 loads in ``core_clk``, the gates
+with the clocks stopped. It drives 26,061 pins through two buffer trees from
+its pin: one of five levels to the 25,257 loads in ``core_clk``, the gates
 included, and one of three levels to the 804 loads of the other clocks
 (``build/layout/scan_stitch.log`` of the release build). The chains of the release build are given below
 (``build/layout/scan_stitch.chains.rpt``).
@@ -411,17 +417,16 @@ included, and one of three levels to the 804 loads of the other clocks
 Chains     Clock           Scan in                Scan out                 Flops
                                                                            each
 =========  ==============  =====================  =======================  ========
-0 to 10    ``core_clk``    ``scan_in[10:0]``      ``scan_out[10:0]``       2,189 or
-                                                                           2,190
+0 to 10    ``core_clk``    ``scan_in[10:0]``      ``scan_out[10:0]``       2,253
 11         ``mgmt_clk``    ``scan_in[11]``        ``scan_out[11]``         92
 12 to 15   ``rx_clk0..3``  ``scan_in[15:12]``     ``scan_out[15:12]``      178
 =========  ==============  =====================  =======================  ========
 
-The 16 chains hold 24,889 flops. A load of the longest chain takes 2,190
-shift cycles, 21.9 us at 100 MHz. ``make scan SCAN_STAGE=final`` passes all
+The 16 chains hold 25,587 flops. A load of the longest chain takes 2,253
+shift cycles, 22.53 us at 100 MHz. ``make scan SCAN_STAGE=final`` passes all
 16 chains on the final netlist of the release build, and the electrical
-check passes 13 of 13 items with the port buffers in (record
-``ir_macro_grid``, section 5).
+check of run ``release_1_5`` passes «SIGNOFF:electrical_items» items with
+the port buffers in.
 
 8 Power and static drop
 =======================
@@ -438,23 +443,18 @@ macros count in it by their Liberty power alone. The stated 2 and 3 mW per
 macro, which the functional figure adds at 800 MHz, would add about 2.8 mW
 at the shift rate. An idle block has not been analysed.
 
-=========================  ==============  ===================================
-Mode                       Power           Source
-=========================  ==============  ===================================
-func, workload run         66.6 mW, of it  ``release_1_2``
-                           49.2 mW SRAMs
-                           and 5.0 mW
+=========================  ==================================  =============================
+Mode                       Power                               Source
+=========================  ==================================  =============================
+func, workload run         «SIGNOFF:func_power», of it         ``release_1_5``
+                           «SIGNOFF:func_power_sram» SRAMs
+                           and «SIGNOFF:func_power_clock»
                            clock
-func, workload run,        90.1 mW, of it  ``release_1_0``
-no clock gates             49.2 mW SRAMs
-                           and 12.3 mW
-                           clock
-shift, estimate            16.1 mW, of it  ``make shift_power``, release
-                           6.1 mW flops,   build
-                           2.2 mW clock
-                           and 4.6 mW
-                           macros
-=========================  ==============  ===================================
+func, workload run,        90.1 mW, of it 49.2 mW SRAMs and    ``release_1_0``
+no clock gates             12.3 mW clock
+shift, estimate            16.8 mW, of it 6.3 mW flops,        ``make shift_power``, release
+                           2.5 mW clock and 4.6 mW macros      build
+=========================  ==================================  =============================
 
 The static drop limit is 2% per rail, counted from the M9 pins. The figures
 are given below. The SRAM power in both rests on the 2 mW and 3 mW per macro
@@ -462,17 +462,17 @@ of the specification (section 7.5) and on typical-only SRAM models, so the
 drop figures are estimates.
 
 =======  ==============================  ==========================  ======
-Rail     ``signoff_full`` (old grid)     ``release_1_2``             Limit
+Rail     ``signoff_full`` (old grid)     ``release_1_5``             Limit
 =======  ==============================  ==========================  ======
-VDD      2.83% (19.8 mV), fail, at the   1.05% (7.32 mV), at the      2%
-         AU-4 context                    AU-4 context
-VSS      2.18% (15.2 mV), fail, at the   0.88% (6.16 mV), at BIP-2    2%
-         AU-4 context                    regfile 1
+VDD      2.83% (19.8 mV), fail, at the   «SIGNOFF:drop_vdd», at       2%
+         AU-4 context                    «SIGNOFF:drop_vdd_where»
+VSS      2.18% (15.2 mV), fail, at the   «SIGNOFF:drop_vss», at       2%
+         AU-4 context                    «SIGNOFF:drop_vss_where»
 =======  ==============================  ==========================  ======
 
-The drop of release 1.2 is within a hundredth of a millivolt of release 1.0's,
-because the SRAMs' stated power, which the gates do not change, dominates
-it.
+The drop of release 1.2 (run ``release_1_2``, 1.05% on VDD and 0.88% on VSS)
+was within a hundredth of a millivolt of release 1.0's, because the SRAMs'
+stated power, which the gates do not change, dominates it.
 
 Current density is not judged by the sign-off command and has
 not been checked.
