@@ -620,8 +620,8 @@ The clock trees use SLVT buffers (specification, section 8.1, record
 The views are built from the final stage of a layout build and are not
 committed. ``make gds`` writes the GDS and ``make views`` the rest, each from
 the database of ``VIEW_STAGE`` and ``GDS_STAGE`` (both ``final``). The files of
-the release build, written by ``make signoff`` in run ``release_1_2``
-(commit df409a6), are given below.
+the release build, written by ``make signoff`` in run ``release_1_5``
+(commit 73160a2), are given below.
 
 .. list-table::
    :header-rows: 1
@@ -683,8 +683,10 @@ the release build, written by ``make signoff`` in run ``release_1_2``
      - ``make views``
      - release build
 
-The three SPEF files hold the same values, because ASAP7 has one set of
-extraction rules. The timing models are of mode func only, and each carries a
+The three SPEF files come from the same extraction rules, because ASAP7 has
+one set, and each corner is extracted in a session of its own. In the release
+build they differ in a few hundred of about four million lines, in node
+numbers and small coupling capacitances. The timing models are of mode func only, and each carries a
 comment that its SRAM timing rests on typical-only macro views and is an
 estimate. Their generator leaves out the path exceptions that end inside the block, so a
 model may be tighter than the block itself. On the detailed routing stage of run ``final_flow``
@@ -694,18 +696,42 @@ the clock-to-output of ``event_valid`` was 502.8 ps slow and 292.1 ps fast.
 a time. It times the netlist with each corner's SPEF under the func SDC and
 compares the worst setup and hold slack with the layout tool's own figures,
 then times the Liberty model in a wrapper with the same ports and compares
-its port paths with the netlist's. Differences above 5 ps fail. On the
-views of the release 1.2 build every difference was within 2.4 ps (slow
-hold), which comes from the reference pin of the port budgets, chosen at one
-corner in the layout tool and over both closing corners in the SDC.
+its port paths with the netlist's. Differences above 5 ps fail. The
+figures of the release build are given below.
+
+=======  =====================  ===========  ==============  ==========
+Corner   Figure                 Timer (ps)   Against (ps)    Difference
+=======  =====================  ===========  ==============  ==========
+slow     netlist setup          109.9        115.7 layout    -5.8, fail
+slow     netlist hold           37.4         37.3 layout     +0.1
+slow     model port setup       109.9        109.9 netlist   0.0
+slow     model port hold        37.3         37.4 netlist    -0.1
+typical  netlist setup          215.1        220.3 layout    -5.2, fail
+typical  netlist hold           18.6         18.6 layout     0.0
+typical  model port setup       214.9        215.1 netlist   -0.2
+typical  model port hold        18.6         18.6 netlist    0.0
+fast     netlist setup          270.8        277.3 layout    -6.5, fail
+fast     netlist hold           9.4          8.1 layout      +1.3
+fast     model port setup       270.7        270.8 netlist   -0.1
+fast     model port hold        9.4          9.4 netlist     0.0
+=======  =====================  ===========  ==============  ==========
+
+The check therefore fails on these views. At every corner the netlist's worst
+setup path is ``event_ready`` to ``u_events.event_record[63]``, and the
+models agree with the netlist within 0.2 ps. The cause of the setup
+difference has not been found. On the views of the release 1.2 build every
+difference was within 2.4 ps (slow hold), which came from the reference pin
+of the port budgets, chosen at one corner in the layout tool and over both
+closing corners in the SDC.
 
 The models do not hold the 1,000 ps bound on the reset inputs
 (``set_max_delay -ignore_clock_latency`` in the SDC), because their setup
-arcs subtract the internal clock latency. Port by port at the slow corner,
-the model's reset slack was optimistic against the netlist's by 189.2 ps on
-``core_rst_n``, 77.4 ps on ``mgmt_rst_n`` and 42 to 53 ps on
-``rx_rst0_n`` to ``rx_rst3_n`` (views of the release 1.2 build). The other
-588 port and check pairs agreed within 0.7 ps. A top level must bound the
+arcs subtract the internal clock latency. Port by port at the slow corner, on
+the views of the release 1.2 build, the model's reset slack was optimistic
+against the netlist's by 189.2 ps on ``core_rst_n``, 77.4 ps on
+``mgmt_rst_n`` and 42 to 53 ps on ``rx_rst0_n`` to ``rx_rst3_n``, and the
+other 588 port and check pairs agreed within 0.7 ps. This comparison has not
+been repeated on the views of release 1.5. A top level must bound the
 reset inputs itself. The models have no arcs for ``scan_en`` and no shift
 mode.
 
