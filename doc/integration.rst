@@ -13,9 +13,10 @@ west edges, and its supplies on M9 straps. The ports, registers and outcomes
 are specified in doc/interface.rst, and the derivation of the sizes below in
 doc/specification.rst.
 
-The block is **not signed off**. Its whole sign-off run ends
+The block is **not signed off**. The whole sign-off run of release 1.4 ends
 ``SIGNOFF OPEN`` on one bench run at a known limit of the specification, and
-section 10 lists what is still open.
+section 10 lists what is still open. Run ``release_1_5`` ends
+«SIGNOFF:verdict».
 
 Release 1.1 adds 474 integrated clock gates inside the block (specification,
 section 8.2). They change no port, pin, budget or outline. They change the
@@ -32,15 +33,20 @@ out again from the same floorplan, pin plan, power grid and clock plan, so
 the outline, pins, port budgets and scan chains' clocks stay as they are,
 and the placement, clock trees and figures are those of its own layout.
 
-Every figure below names the run or build that measured it. Sections 2 to
-9 still give the figures of run ``release_1_2`` where they name it; those
-of release 1.4 are in record ``release_1_4``.
-``release_1_2`` is ``make signoff`` in one call from a clean clone of
-release 1.2 (commit df409a6). "Release build" names the database of that
-run. ``release_1_1_run2`` is the same call at release 1.1 (commit 4aaf967)
-and ``release_1_0`` at release 1.0 (commit e72e721),
-without clock gates, and ``signoff_full`` is the first whole sign-off run, on
-the layout of run ``final_flow``, before the grid change.
+Release 1.5 repairs the choice of the V5s whose BIP-2 is not checked after
+a change (specification, section 3.5) and makes every V byte a context
+writer (specification, section 5.3). It changes no port, pin, budget or
+outline. The block was laid out again by the same flow, and the figures below
+are those of its own layout.
+
+Every figure below names the run or build that measured it.
+``release_1_5`` is ``make signoff`` in one call from a clean clone of
+release 1.5 (commit 73160a2). "Release build" names the database of that
+run. ``release_1_2`` is the same call at release 1.2 (commit df409a6),
+``release_1_1_run2`` at release 1.1 (commit 4aaf967) and ``release_1_0`` at
+release 1.0 (commit e72e721), without clock gates. ``signoff_full`` is the
+first whole sign-off run, on the layout of run ``final_flow``, before the
+grid change. The figures of release 1.4 are in record ``release_1_4``.
 
 2 Outline and pins
 ==================
@@ -58,12 +64,12 @@ outside the rows. The sizes are given below.
 Figure                      Value                   Source
 ==========================  ======================  =====================
 die (block outline)         202.068 x 261.360 um    release build
-die area                    52,812.5 um2            ``signoff_full``
+die area                    52,812.5 um2            release build
 core                        197.748 x 257.040 um    release build
 core area                   50,829.1 um2            release build
 core offset from die edge   2.16 um                 ``flow/floorplan.tcl``
-starting utilization        48.4%                   release build
-cells, SLVT share           83,174, 2.00%           release build
+starting utilization        49.4%                   release build
+cells, SLVT share           88,298, 1.95%           release build
 ==========================  ======================  =====================
 
 The abstract view uses the die as its outline, with its origin at the lower
@@ -208,8 +214,8 @@ top. The latest, earliest and skew columns are the late arrivals at the slow
 corner (SS, 0.63 V, 100 C, 5% OCV) over every register and SRAM clock pin,
 from the final clock report of the release build
 (``build/layout/final.clock.rpt``, ``make clock_check``). In ``core_clk``
-they include the 17,383 flip-flops behind the 474 clock gates. The gates' own
-clock pins (142.4 to 205.4 ps) see an earlier clock by design and are not
+they include the 17,995 flip-flops behind the 474 clock gates. The gates' own
+clock pins (135.2 to 201.7 ps) see an earlier clock by design and are not
 counted. The shortest column is the smallest rising network latency over
 both corners, from the clock latency section of the final timing report of
 the same build (``build/layout/final.timing.rpt``).
@@ -218,13 +224,13 @@ the same build (``build/layout/final.timing.rpt``).
 Clock           Sinks   Earliest    Latest      Skew       SRAM pins    Shortest, both
                         (ps)        (ps)        (ps)       (ps)         corners (ps)
 ==============  ======  ==========  ==========  =========  ===========  ==============
-``core_clk``    24,097  223.1       263.6       40.5       228.0 to     124.4
-                                                           242.8
-``mgmt_clk``    92      98.0        100.0       2.0        none         57.6
-``rx_clk0``     178     84.5        88.4        3.9        none         44.4
-``rx_clk1``     178     87.3        92.6        5.3        none         45.6
-``rx_clk2``     178     61.7        63.7        2.0        none         32.5
-``rx_clk3``     178     68.3        70.4        2.1        none         35.6
+``core_clk``    24,795  217.9       262.3       44.4       231.9 to     121.5
+                                                           247.3
+``mgmt_clk``    92      107.9       116.9       9.0        none         58.5
+``rx_clk0``     178     85.2        89.1        3.9        none         44.2
+``rx_clk1``     178     88.4        90.6        2.2        none         46.1
+``rx_clk2``     178     71.3        73.2        1.9        none         37.3
+``rx_clk3``     178     85.0        90.6        5.6        none         43.9
 ==============  ======  ==========  ==========  =========  ===========  ==============
 
 Release 1.1 had 258.7 ps of ``core_clk`` insertion and 40.6 ps of skew,
@@ -233,7 +239,7 @@ the free ones, and the tree now clusters each gate's flip-flops under one
 leaf and drives the upper levels with BUFx16f (specification, section 8.1).
 
 The line inputs are timed against the ``rx_clkN`` edge at the pin, because the
-SerDes forwards each clock with its data. The rx insertion (at most 92.6 ps
+SerDes forwards each clock with its data. The rx insertion (at most 90.6 ps
 above) therefore adds to their setup time and counts against their hold
 margin. All other port budgets count from the mean clock arrival at the port
 registers (section 5), which the timing models of section 11 carry.
@@ -338,21 +344,27 @@ the functional mode.
 --------------
 
 The slack of the release build, on the sign-off command's own extraction,
-is given below (run ``release_1_2``, release 1.1's in brackets).
+is given below (run ``release_1_5``, release 1.2's in brackets from run
+``release_1_2``).
 
 =================================  =============================================
 Figure                             Value
 =================================  =============================================
-setup, func, SS / TT / FF          +115.7 / +222.0 / +273.5 ps
-                                   (+110.9 / +214.5 / +263.1 ps)
-hold, func, SS / TT / FF           +37.2 / +22.0 / +12.5 ps
-                                   (+36.8 / +21.9 / +12.8 ps)
-setup, shift, SS / TT / FF         +488.4 / +656.6 / +749.9 ps
-                                   (+469.4 / +642.0 / +736.2 ps)
-worst setup path                   ``event_ready`` to ``u_events.event_record[0]``
-                                   (func SS)
-clock gate enables                 setup +230.2 ps (func SS), hold +50.2 ps
-                                   (func FF)
+setup, func, SS / TT / FF          «SIGNOFF:setup_func_ss» /
+                                   «SIGNOFF:setup_func_tt» /
+                                   «SIGNOFF:setup_func_ff»
+                                   (+115.7 / +222.0 / +273.5 ps)
+hold, func, SS / TT / FF           «SIGNOFF:hold_func_ss» /
+                                   «SIGNOFF:hold_func_tt» /
+                                   «SIGNOFF:hold_func_ff»
+                                   (+37.2 / +22.0 / +12.5 ps)
+setup, shift, SS / TT / FF         «SIGNOFF:setup_shift_ss» /
+                                   «SIGNOFF:setup_shift_tt» /
+                                   «SIGNOFF:setup_shift_ff»
+                                   (+488.4 / +656.6 / +749.9 ps)
+worst setup path                   «SIGNOFF:worst_setup_path» (func SS)
+clock gate enables                 setup «SIGNOFF:gate_enable_setup» (func SS),
+                                   hold «SIGNOFF:gate_enable_hold» (func FF)
 =================================  =============================================
 
 6 Resets
@@ -395,8 +407,8 @@ so no lockup latch is needed, and the flops behind one clock gate stay
 together in a chain. Each ``scan_out`` pin is driven by its own BUFx2 beside
 the pin. ``scan_en`` is also the test enable of the 474 clock gates, so every
 gate is open while ``scan_en`` is 1 and the chip must change ``scan_en`` only
-with the clocks stopped. It drives 25,363 pins through two buffer trees from
-its pin: one of five levels to the 24,559 loads in ``core_clk``, the gates
+with the clocks stopped. It drives 26,061 pins through two buffer trees from
+its pin: one of five levels to the 25,257 loads in ``core_clk``, the gates
 included, and one of three levels to the 804 loads of the other clocks
 (``build/layout/scan_stitch.log`` of the release build). The chains of the release build are given below
 (``build/layout/scan_stitch.chains.rpt``).
@@ -405,17 +417,16 @@ included, and one of three levels to the 804 loads of the other clocks
 Chains     Clock           Scan in                Scan out                 Flops
                                                                            each
 =========  ==============  =====================  =======================  ========
-0 to 10    ``core_clk``    ``scan_in[10:0]``      ``scan_out[10:0]``       2,189 or
-                                                                           2,190
+0 to 10    ``core_clk``    ``scan_in[10:0]``      ``scan_out[10:0]``       2,253
 11         ``mgmt_clk``    ``scan_in[11]``        ``scan_out[11]``         92
 12 to 15   ``rx_clk0..3``  ``scan_in[15:12]``     ``scan_out[15:12]``      178
 =========  ==============  =====================  =======================  ========
 
-The 16 chains hold 24,889 flops. A load of the longest chain takes 2,190
-shift cycles, 21.9 us at 100 MHz. ``make scan SCAN_STAGE=final`` passes all
+The 16 chains hold 25,587 flops. A load of the longest chain takes 2,253
+shift cycles, 22.53 us at 100 MHz. ``make scan SCAN_STAGE=final`` passes all
 16 chains on the final netlist of the release build, and the electrical
-check passes 13 of 13 items with the port buffers in (record
-``ir_macro_grid``, section 5).
+check of run ``release_1_5`` passes «SIGNOFF:electrical_items» items with
+the port buffers in.
 
 8 Power and static drop
 =======================
@@ -432,23 +443,18 @@ macros count in it by their Liberty power alone. The stated 2 and 3 mW per
 macro, which the functional figure adds at 800 MHz, would add about 2.8 mW
 at the shift rate. An idle block has not been analysed.
 
-=========================  ==============  ===================================
-Mode                       Power           Source
-=========================  ==============  ===================================
-func, workload run         66.6 mW, of it  ``release_1_2``
-                           49.2 mW SRAMs
-                           and 5.0 mW
+=========================  ==================================  =============================
+Mode                       Power                               Source
+=========================  ==================================  =============================
+func, workload run         «SIGNOFF:func_power», of it         ``release_1_5``
+                           «SIGNOFF:func_power_sram» SRAMs
+                           and «SIGNOFF:func_power_clock»
                            clock
-func, workload run,        90.1 mW, of it  ``release_1_0``
-no clock gates             49.2 mW SRAMs
-                           and 12.3 mW
-                           clock
-shift, estimate            16.1 mW, of it  ``make shift_power``, release
-                           6.1 mW flops,   build
-                           2.2 mW clock
-                           and 4.6 mW
-                           macros
-=========================  ==============  ===================================
+func, workload run,        90.1 mW, of it 49.2 mW SRAMs and    ``release_1_0``
+no clock gates             12.3 mW clock
+shift, estimate            16.8 mW, of it 6.3 mW flops,        ``make shift_power``, release
+                           2.5 mW clock and 4.6 mW macros      build
+=========================  ==================================  =============================
 
 The static drop limit is 2% per rail, counted from the M9 pins. The figures
 are given below. The SRAM power in both rests on the 2 mW and 3 mW per macro
@@ -456,17 +462,17 @@ of the specification (section 7.5) and on typical-only SRAM models, so the
 drop figures are estimates.
 
 =======  ==============================  ==========================  ======
-Rail     ``signoff_full`` (old grid)     ``release_1_2``             Limit
+Rail     ``signoff_full`` (old grid)     ``release_1_5``             Limit
 =======  ==============================  ==========================  ======
-VDD      2.83% (19.8 mV), fail, at the   1.05% (7.32 mV), at the      2%
-         AU-4 context                    AU-4 context
-VSS      2.18% (15.2 mV), fail, at the   0.88% (6.16 mV), at BIP-2    2%
-         AU-4 context                    regfile 1
+VDD      2.83% (19.8 mV), fail, at the   «SIGNOFF:drop_vdd», at       2%
+         AU-4 context                    «SIGNOFF:drop_vdd_where»
+VSS      2.18% (15.2 mV), fail, at the   «SIGNOFF:drop_vss», at       2%
+         AU-4 context                    «SIGNOFF:drop_vss_where»
 =======  ==============================  ==========================  ======
 
-The drop of release 1.2 is within a hundredth of a millivolt of release 1.0's,
-because the SRAMs' stated power, which the gates do not change, dominates
-it.
+The drop of release 1.2 (run ``release_1_2``, 1.05% on VDD and 0.88% on VSS)
+was within a hundredth of a millivolt of release 1.0's, because the SRAMs'
+stated power, which the gates do not change, dominates it.
 
 Current density is not judged by the sign-off command and has
 not been checked.
@@ -614,8 +620,8 @@ The clock trees use SLVT buffers (specification, section 8.1, record
 The views are built from the final stage of a layout build and are not
 committed. ``make gds`` writes the GDS and ``make views`` the rest, each from
 the database of ``VIEW_STAGE`` and ``GDS_STAGE`` (both ``final``). The files of
-the release build, written by ``make signoff`` in run ``release_1_2``
-(commit df409a6), are given below.
+the release build, written by ``make signoff`` in run ``release_1_5``
+(commit 73160a2), are given below.
 
 .. list-table::
    :header-rows: 1
@@ -677,8 +683,10 @@ the release build, written by ``make signoff`` in run ``release_1_2``
      - ``make views``
      - release build
 
-The three SPEF files hold the same values, because ASAP7 has one set of
-extraction rules. The timing models are of mode func only, and each carries a
+The three SPEF files come from the same extraction rules, because ASAP7 has
+one set, and each corner is extracted in a session of its own. In the release
+build they differ in a few hundred of about four million lines, in node
+numbers and small coupling capacitances. The timing models are of mode func only, and each carries a
 comment that its SRAM timing rests on typical-only macro views and is an
 estimate. Their generator leaves out the path exceptions that end inside the block, so a
 model may be tighter than the block itself. On the detailed routing stage of run ``final_flow``
@@ -688,18 +696,42 @@ the clock-to-output of ``event_valid`` was 502.8 ps slow and 292.1 ps fast.
 a time. It times the netlist with each corner's SPEF under the func SDC and
 compares the worst setup and hold slack with the layout tool's own figures,
 then times the Liberty model in a wrapper with the same ports and compares
-its port paths with the netlist's. Differences above 5 ps fail. On the
-views of the release 1.2 build every difference was within 2.4 ps (slow
-hold), which comes from the reference pin of the port budgets, chosen at one
-corner in the layout tool and over both closing corners in the SDC.
+its port paths with the netlist's. Differences above 5 ps fail. The
+figures of the release build are given below.
+
+=======  =====================  ===========  ==============  ==========
+Corner   Figure                 Timer (ps)   Against (ps)    Difference
+=======  =====================  ===========  ==============  ==========
+slow     netlist setup          109.9        115.7 layout    -5.8, fail
+slow     netlist hold           37.4         37.3 layout     +0.1
+slow     model port setup       109.9        109.9 netlist   0.0
+slow     model port hold        37.3         37.4 netlist    -0.1
+typical  netlist setup          215.1        220.3 layout    -5.2, fail
+typical  netlist hold           18.6         18.6 layout     0.0
+typical  model port setup       214.9        215.1 netlist   -0.2
+typical  model port hold        18.6         18.6 netlist    0.0
+fast     netlist setup          270.8        277.3 layout    -6.5, fail
+fast     netlist hold           9.4          8.1 layout      +1.3
+fast     model port setup       270.7        270.8 netlist   -0.1
+fast     model port hold        9.4          9.4 netlist     0.0
+=======  =====================  ===========  ==============  ==========
+
+The check therefore fails on these views. At every corner the netlist's worst
+setup path is ``event_ready`` to ``u_events.event_record[63]``, and the
+models agree with the netlist within 0.2 ps. The cause of the setup
+difference has not been found. On the views of the release 1.2 build every
+difference was within 2.4 ps (slow hold), which came from the reference pin
+of the port budgets, chosen at one corner in the layout tool and over both
+closing corners in the SDC.
 
 The models do not hold the 1,000 ps bound on the reset inputs
 (``set_max_delay -ignore_clock_latency`` in the SDC), because their setup
-arcs subtract the internal clock latency. Port by port at the slow corner,
-the model's reset slack was optimistic against the netlist's by 189.2 ps on
-``core_rst_n``, 77.4 ps on ``mgmt_rst_n`` and 42 to 53 ps on
-``rx_rst0_n`` to ``rx_rst3_n`` (views of the release 1.2 build). The other
-588 port and check pairs agreed within 0.7 ps. A top level must bound the
+arcs subtract the internal clock latency. Port by port at the slow corner, on
+the views of the release 1.2 build, the model's reset slack was optimistic
+against the netlist's by 189.2 ps on ``core_rst_n``, 77.4 ps on
+``mgmt_rst_n`` and 42 to 53 ps on ``rx_rst0_n`` to ``rx_rst3_n``, and the
+other 588 port and check pairs agreed within 0.7 ps. This comparison has not
+been repeated on the views of release 1.5. A top level must bound the
 reset inputs itself. The models have no arcs for ``scan_en`` and no shift
 mode.
 
