@@ -40,9 +40,11 @@ outline. The block was laid out again by the same flow, and the figures below
 are those of its own layout.
 
 Every figure below names the run or build that measured it.
-``release_1_5`` is ``make signoff`` in one call from a clean clone of
-release 1.5 (commit 73160a2). "Release build" names the database of that
-run. ``release_1_2`` is the same call at release 1.2 (commit df409a6),
+``release_1_5`` is ``make signoff`` in one call from a clean clone of commit
+73160a2. "Release build" names the database of that run. Release 1.5 is that
+commit with the repairs of two own checks (5341b3a), which change no input of
+the layout, and run ``checks_1_5`` repeats those two checks and the timing
+views on the release build at 5341b3a. ``release_1_2`` is the same call at release 1.2 (commit df409a6),
 ``release_1_1_run2`` at release 1.1 (commit 4aaf967) and ``release_1_0`` at
 release 1.0 (commit e72e721), without clock gates. ``signoff_full`` is the
 first whole sign-off run, on the layout of run ``final_flow``, before the
@@ -621,7 +623,9 @@ The views are built from the final stage of a layout build and are not
 committed. ``make gds`` writes the GDS and ``make views`` the rest, each from
 the database of ``VIEW_STAGE`` and ``GDS_STAGE`` (both ``final``). The files of
 the release build, written by ``make signoff`` in run ``release_1_5``
-(commit 73160a2), are given below.
+(commit 73160a2), are given below. Its timing models and SPEF files were
+written again from the same layout at commit 5341b3a (run ``checks_1_5``),
+whose timing views read the handed-off func SDC.
 
 .. list-table::
    :header-rows: 1
@@ -696,33 +700,34 @@ the clock-to-output of ``event_valid`` was 502.8 ps slow and 292.1 ps fast.
 a time. It times the netlist with each corner's SPEF under the func SDC and
 compares the worst setup and hold slack with the layout tool's own figures,
 then times the Liberty model in a wrapper with the same ports and compares
-its port paths with the netlist's. Differences above 5 ps fail. The
-figures of the release build are given below.
+its port paths with the netlist's. Differences above 1 ps fail. The timing
+views are written from the handed-off func SDC, so both sides take the same
+reference pins for the port budgets. The figures of the release build's
+views, written from its layout at commit 5341b3a (run ``checks_1_5``), are
+given below.
 
 =======  =====================  ===========  ==============  ==========
 Corner   Figure                 Timer (ps)   Against (ps)    Difference
 =======  =====================  ===========  ==============  ==========
-slow     netlist setup          109.9        115.7 layout    -5.8, fail
+slow     netlist setup          109.9        110.0 layout    -0.1
 slow     netlist hold           37.4         37.3 layout     +0.1
 slow     model port setup       109.9        109.9 netlist   0.0
 slow     model port hold        37.3         37.4 netlist    -0.1
-typical  netlist setup          215.1        220.3 layout    -5.2, fail
+typical  netlist setup          215.1        214.9 layout    +0.2
 typical  netlist hold           18.6         18.6 layout     0.0
 typical  model port setup       214.9        215.1 netlist   -0.2
 typical  model port hold        18.6         18.6 netlist    0.0
-fast     netlist setup          270.8        277.3 layout    -6.5, fail
-fast     netlist hold           9.4          8.1 layout      +1.3
+fast     netlist setup          270.8        270.6 layout    +0.2
+fast     netlist hold           9.4          9.4 layout      0.0
 fast     model port setup       270.7        270.8 netlist   -0.1
 fast     model port hold        9.4          9.4 netlist     0.0
 =======  =====================  ===========  ==============  ==========
 
-The check therefore fails on these views. At every corner the netlist's worst
-setup path is ``event_ready`` to ``u_events.event_record[63]``, and the
-models agree with the netlist within 0.2 ps. The cause of the setup
-difference has not been found. On the views of the release 1.2 build every
-difference was within 2.4 ps (slow hold), which came from the reference pin
-of the port budgets, chosen at one corner in the layout tool and over both
-closing corners in the SDC.
+At every corner the netlist's worst setup path is ``event_ready`` to
+``u_events.event_record[63]``. In run ``release_1_5`` (commit 73160a2) the
+timing views still sourced ``constraints/func.sdc`` with one corner loaded,
+which picked other reference pins, and the check failed there with the
+layout tool 5.2 to 6.5 ps above the netlist in setup.
 
 The models do not hold the 1,000 ps bound on the reset inputs
 (``set_max_delay -ignore_clock_latency`` in the SDC), because their setup
@@ -736,8 +741,8 @@ reset inputs itself. The models have no arcs for ``scan_en`` and no shift
 mode.
 
 The views folder also holds ``func_slow.sdc``, ``func_typical.sdc`` and
-``func_fast.sdc``. They are copies of ``constraints/func.sdc`` without its
-driving cell, read only while the models are written, and are not views.
+``func_fast.sdc``. They are copies of the handed-off func SDC without its
+driving cells, read only while the models are written, and are not views.
 
 The layouts of the SRAM macros are not among the views, because the kit does
 not provide them.
