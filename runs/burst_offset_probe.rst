@@ -172,7 +172,23 @@ The probe was not run with the reads on the RTL before the repair of the
 register read's precedence. The bench reads only, so context writes through
 the burst were not tried.
 
-5. Not checked
+5. Release 1.5
+==============
+
+The probe was run again, with the same command, on the RTL and bench of
+release 1.5 at 73160a2, in which every V byte is a context writer and the
+bench's model restarts a lane that drops a word. The peaks and verdicts of
+every offset above are unchanged, and the failing runs give 9, 15 and 27
+errors as before. The limit stands.
+
+.. code-block:: text
+
+   5252   816.8   1020   1020   1020   1020    816/816/816/0  BENCH PASS                -
+   5258   817.7   1021   1021   1021   1022    817/817/817/0  BENCH FAIL (9 errors)     EV_DESKEW_OVERFLOW 4 (lanes 0,1,2,3), EV_DESKEW_ALIGNED 4 (lanes 0,1,2,3)
+   largest passing delay: 5252 ns (816.8 words), smallest failing above it 5258 ns (817.7 words)
+   PASS burst_probe 14 runs, largest passing delay 5252 ns
+
+6. Not checked
 ==============
 
 All four lanes ran at the bench's rx period of 6.429 ns, with no rate
