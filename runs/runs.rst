@@ -247,4 +247,18 @@ Run                        Bench         Result
                                          (7 records), TU-12 at most 21 (246); the bench
                                          fails 4 AU4_STATE write-back checks at that rate,
                                          on two reads before a J1 written back after it
+``bench_on_697dd4c``       73160a2 bench the first-V5 checks on the release 1.4 RTL: latency,
+                           on 697dd4c    workload and ready fail on them, as they should
+                                         (record ``repairs_1_5``)
+``bench_1_5``              bc5c113 on    the repaired RTL: six runs pass, ``burst_offset``
+                           5bac8e3 RTL   fails by the known limit alone (7 errors), 1,406 s
+                                         of simulation at seven jobs (record
+                                         ``repairs_1_5``)
+``burst_offset_probe_1_5`` 73160a2       the limit unchanged: passes up to 5,252 ns of
+                                         lead and fails from 5,258 ns (record
+                                         ``burst_offset_probe``, section 5)
+``checks_1_5``             5341b3a on    the floorplan check reads all 16 chains and the
+                           the release   views check passes within 0.2 ps at a tolerance
+                           1.5 build     of 1 ps; both fail on bad inputs (record
+                                         ``checks_1_5``)
 ========================== ============= ====================================================
