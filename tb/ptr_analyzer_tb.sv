@@ -1800,7 +1800,10 @@ module ptr_analyzer_tb;
     note($sformatf("TU-12 %0d context took %0d values while its new pointer was written", t_queue, words.size()));
     if (words.size() < 2) fail($sformatf("TU-12 %0d context never changed", t_queue));
 
-    while (!(tu12_cases_done && au4_rounds_done)) @(frame_tick);
+    fork
+      entry_phase_case(AU4_PER_LANE * 3 + 14);
+    join_none
+    while (!(tu12_cases_done && au4_rounds_done && entry_phase_done)) @(frame_tick);
     check_au4_states(4'hF);
     reg_read_word(16'h0354, value);
     check_counter_field(value, CNT_INC + 20, 16, 8, "AU-4 20 increments", 1'b1);
@@ -1902,6 +1905,122 @@ module ptr_analyzer_tb;
       fail($sformatf("AIS return: AU4_STATE %0d reads 0x%08h in the second VC-4, expected phase 0 known", a_plain, value));
     end
     ais_return_done = 1'b1;
+  endtask
+
+  // At pointer 87 the H4 of each VC-4 is the first payload byte of a frame,
+  // ahead of the H2, and the J1 follows in row 4. The AU-4 receives 140 in
+  // three frames. In the third, after that frame's H4, AU4_STATE sets LOP
+  // and the AU4_CONTEXT word read just before is written back, so the
+  // engine takes the third 140 as an entry into NORMAL from LOP. AU4_STATE
+  // is then written, phase unknown, with phase bits that neither the H4 nor
+  // the LOP write gave, before the first J1 at 140. No H4 has come since the
+  // entry, so that VC-4 keeps the written phase bits.
+  bit entry_phase_done;
+
+  function automatic real slot_line_ns(int lane, int frame, int s, int row, int k);
+    return frame_start_ns[lane][frame] + real'(row * WORDS_PER_ROW + (16 * k + s) / 2) * lane_period_ns[lane];
+  endfunction
+
+  task automatic entry_phase_case(input int a);
+    string        label;
+    int           lane;
+    int           slot;
+    int           frame;
+    int           key;
+    int           base;
+    int           announced;
+    int           lop_phase;
+    int           written_phase;
+    real          h4_ns;
+    real          h2_ns;
+    real          j1_ns;
+    logic [31:0]  saved;
+    logic [31:0]  value;
+    logic [31:0]  expected;
+    interpreter_t runs;
+    bit           au4s [AU4_COUNT];
+    label = "entry phase";
+    entry_phase_done = 1'b0;
+    lane = a / AU4_PER_LANE;
+    slot = a % AU4_PER_LANE;
+    key  = (KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_POINTER);
+    foreach (au4s[i]) au4s[i] = (i == a);
+    au4_counts_case(au4s, "", 1'b0);
+
+    // New data flag to 87, then two frames of 140. Below pointer 435 the H4
+    // of the current VC-4 comes before the J1 at 87, so no VC-4 lacks one.
+    if (au4_rx[a].ptr.pointer >= 435) begin
+      fail($sformatf("%s: AU-4 %0d at pointer %0d would lose an H4 to the new data flag", label, a, au4_rx[a].ptr.pointer));
+      entry_phase_done = 1'b1;
+      return;
+    end
+    au4_command(a, ACT_NEW_DATA, 87, 1);
+    wait_lane_frame(lane);
+    au4_command(a, ACT_WORD, int'(pointer_word(4'b0110, 140)), 2);
+    repeat (2) wait_lane_frame(lane);
+    if (au4_rx[a].ptr.state != PTR_NORMAL || au4_rx[a].ptr.pointer != 87 || !au4_rx[a].phase_known ||
+        au4_rx[a].ptr.candidate != 140 || au4_rx[a].ptr.candidate_count != 2) begin
+      fail($sformatf("%s: AU-4 %0d not in NORMAL at 87 with its phase known and two candidates of 140", label, a));
+      entry_phase_done = 1'b1;
+      return;
+    end
+
+    // The model takes the next frame in LOP with the restored run
+    announced     = (au4_rx[a].phase + 1) & 3;
+    lop_phase     = (announced + 1) & 3;
+    written_phase = (announced + 2) & 3;
+    runs = au4_rx[a].ptr;
+    au4_state_write(a, PTR_LOP, 87);
+    au4_rx[a].ptr.candidate       = runs.candidate;
+    au4_rx[a].ptr.candidate_count = runs.candidate_count;
+    au4_command(a, ACT_MOVE, 140, 1);
+    wait_lane_frame(lane);
+    frame = tx_frame_number[lane] - 1;
+    h4_ns = slot_line_ns(lane, frame, slot, 0, 9);
+    h2_ns = slot_line_ns(lane, frame, slot, 3, 3);
+    j1_ns = slot_line_ns(lane, frame, slot, 4, 9 + 3 * 140 - 261);
+
+    // LOP after the H4 has passed the pipeline
+    #(h4_ns + LATENCY_MAX_NS - $realtime);
+    base = record_count.exists(key) ? record_count[key] : 0;
+    reg_read_word(16'h0240 + 16'(a), saved);
+    reg_write_word(16'h0200 + 16'(a), {17'd0, 1'b0, 2'(lop_phase), PTR_LOP, 10'd87});
+    reg_write_word(16'h0240 + 16'(a), saved);
+    if ($realtime > h2_ns) begin
+      fail($sformatf("%s: LOP write to AU-4 %0d acknowledged %0.1f us after its H2", label, a, ($realtime - h2_ns) / 1000.0));
+    end
+
+    // Phase written between the entry and the first J1
+    while ((record_count.exists(key) ? record_count[key] : 0) == base && $realtime < j1_ns) #(100.0);
+    if ((record_count.exists(key) ? record_count[key] : 0) == base) begin
+      fail($sformatf("%s: no NEW_POINTER record of AU-4 %0d before its J1", label, a));
+      entry_phase_done = 1'b1;
+      return;
+    end
+    reg_write_word(16'h0200 + 16'(a), {17'd0, 1'b0, 2'(written_phase), PTR_NORMAL, 10'd140});
+    au4_state_write(a, PTR_NORMAL, 140);
+    if ($realtime > j1_ns) begin
+      fail($sformatf("%s: phase write to AU-4 %0d acknowledged %0.1f us after its J1", label, a, ($realtime - j1_ns) / 1000.0));
+    end
+
+    // In the first VC-4 at 140
+    #(j1_ns + LATENCY_MAX_NS - $realtime);
+    reg_read_word(16'h0200 + 16'(a), value);
+    expected = {17'd0, au4_rx[a].phase_known, 2'(written_phase), au4_rx[a].ptr.state, 10'(au4_rx[a].ptr.pointer)};
+    if (value !== expected) begin
+      fail($sformatf("%s: AU4_STATE %0d reads 0x%08h after the J1, expected 0x%08h (H4 announced phase %0d, LOP written with %0d)",
+                     label, a, value, expected, announced, lop_phase));
+    end else begin
+      note($sformatf("%s: AU-4 %0d entered NORMAL %0.1f us after the H4 that announced phase %0d, and its first VC-4 took the written phase %0d",
+                     label, a, (h2_ns - h4_ns) / 1000.0, announced, written_phase));
+    end
+
+    // The model takes the next frame whole, so the states agree once the
+    // design has passed that frame's J1 as well
+    wait_lane_frame(lane);
+    #(slot_line_ns(lane, frame + 1, slot, 4, 9 + 3 * 140 - 261) + LATENCY_MAX_NS - $realtime);
+    au4_counts_case(au4s, label, 1'b1);
+    entry_phase_done = 1'b1;
   endtask
 
   task automatic hold_au4(input int a);
