@@ -185,11 +185,25 @@ from 1,820,779 to 4,413,007, the longest run, so the bench's watchdog is now
   the VC-4, H4 included, with them.
 * No run drives every TU-12 changing at once to pointers 0 to 2 or 105 to
   107, the case of section 3.
-* The release 1.4 mutant of the engine's clear of ``next_taken`` is still
-  not decided by the bench. Probing shows that a J1 in AIS clears the flag
-  before the engine's NEW_POINTER, so an AIS return cannot carry it. Two
-  candidates in NORMAL, an ``AU4_STATE`` write to AIS after the H4 and a
-  third candidate might, and were not tried.
+* The engine's clear of ``next_taken``, whose release 1.4 mutant survived,
+  is decided by a check added after run ``release_1_5`` (8ecf165, collisions
+  run, 0.25 ms more bench time). An AU-4 in NORMAL takes an H4, is written
+  to LOP before its H2 with its AU-4 context kept, and the engine returns it
+  to NORMAL at a third new pointer before the next J1. An ``AU4_STATE``
+  write then sets a phase that the H4 did not announce, and the first VC-4
+  must take it (port interface, section 6.3). The check passes on the
+  release RTL and failed on a copy with the clear removed, outside the
+  repository:
+
+  .. code-block:: text
+
+     ERROR 3324029.0 ns: entry phase: AU4_STATE 62 reads 0x0000008c after the J1, expected 0x0000108c (H4 announced phase 3, LOP written with 0)
+
+  The gate-level runs of ``release_1_5`` did not include it.
+* An NDF in NORMAL can shorten a VC-4 so that it carries no H4. The RTL then
+  repeats the last H4's phase at the next J1, while the bench's model and
+  sender count on by one. Specification 3.4 does not say which is right, and
+  the checks start from pointers that avoid the case.
 * In the AU-4 NDF case the lanes are loose after the break case, so its
   NEW_DATA record is held to the model's pointer but not to its time stamp.
 * The mutant draw over the passing runs (``make coverage-passing``) was not
