@@ -555,9 +555,7 @@ before tape-out.
 10 Known misses
 ===============
 
-The whole sign-off run of release 1.4 (``release_1_4``) passes every check
-but the four that the one bench run at the specification's known limit
-keeps open. The items
+The whole sign-off run of release 1.5 (``release_1_5``) «SIGNOFF:known_misses_intro». The items
 below are open, and those that a check fails are also listed in
 ``signoff/pending``.
 
@@ -569,36 +567,44 @@ below are open, and those that a check fails are also listed in
      - State
      - Source
    * - sign-off verdict
-     - SIGNOFF OPEN: 24 checks pass; bench, coverage, mutants and gatesim
-       are open on the listed run. Setup +102.6 ps, hold +13.0 ps, 66.8 mW
-     - ``release_1_4``
+     - «SIGNOFF:verdict_known». Setup «SIGNOFF:setup», hold «SIGNOFF:hold»,
+       «SIGNOFF:power»
+     - ``release_1_5``
    * - bench run ``burst_offset`` (even and odd AU-4 pointers 21 apart,
        lanes 0 to 2 5,950 ns ahead)
-     - fails at a known limit of the specification (section 6.2). The deep
-       lanes fill, overflow and are realigned. The same burst passes up to a
-       lead of 5,252 ns (816 words)
-     - ``release_1_2``, ``burst_offset_probe``
+     - fails at a known limit of the specification (section 6.2), with the
+       overflow and its line events alone. The deep lanes fill, overflow and
+       are realigned. The same burst, with context reads, passes up to a
+       lead of 5,252 ns (816 words) and fails from 5,258 ns
+     - ``release_1_5``, ``burst_offset_probe``
    * - gate-level runs
-     - ``burst_offset`` fails on both netlists as it does on the RTL, and
-       the six other runs pass from all four starts
-     - ``release_1_2``
+     - «SIGNOFF:gatesim_known»
+     - ``release_1_5``
    * - coverage and mutants
      - give no sign-off figure while ``burst_offset`` fails. Over the six
-       passing runs, as lower bounds: lines 98.785%, branches 97.421%, 27 of
-       30 and 18 of 20 mutants caught, five survivors listed with their
-       arguments
-     - ``release_1_2``, ``coverage_passing_1_2``
+       passing runs of release 1.4, as lower bounds: coverage 4 of 4 items,
+       24 of 30 mutants caught in the ``all`` draw, against 26. Not run on
+       release 1.5, whose checks decide the three survivors in the repaired
+       logic, one of them by a check added after run ``release_1_5``
+       (``repairs_1_5``, section 5)
+     - ``coverage_passing_1_4``
    * - equivalence with release 1.0
      - the proof of the gated RTL against release 1.0's, gates read as
        enables, ends without an answer for the whole design. Unit by unit,
        all seven gated units are proved since the AU-4 row enables name
        every flag that writes a row (ea7b650), and the top differs from
-       release 1.0 only by the ``scan_en`` connections
-     - ``release_1_2``, ``equiv_units_1_2``
+       release 1.0 only by the ``scan_en`` connections. Both take the RTL of
+       release 1.2, the last whose function is that of release 1.0
+     - ``release_1_5``, ``equiv_units_1_2``
    * - bench time
-     - 755 s of simulation against the aim of 40 s (661 s alone, run
-       ``bench_tb``; 160 s before the clock gates, run ``release_1_0``)
-     - ``release_1_2``, ``bench_speed``, ``sim_profile_gates``
+     - «SIGNOFF:bench_time» of simulation against the aim of 40 s (160 s
+       before the clock gates, run ``release_1_0``)
+     - ``release_1_5``, ``bench_speed``, ``sim_profile_gates``
+   * - second V5 after a cut that keeps the phase known
+     - after an NDF or a new pointer of an AU-4 in NORMAL, or an
+       ``AU4_STATE`` write, a TU-12 whose V5 lies after the cut in the VC-4
+       of the cut has that V5 and its next one unchecked
+     - specification, section 3.5
    * - V5 RDI
      - not reported
      - README
@@ -610,7 +616,7 @@ below are open, and those that a check fails are also listed in
        TU-12 record without contention (AU-4 7), against the
        specification's 8. Switch timing that assumes 8 cycles must allow 2
        more
-     - ``latency_buffer_read``, specification, section 4.3
+     - ``release_1_5``, ``latency_buffer_read``, specification, section 4.3
 
 The clock trees use SLVT buffers (specification, section 8.1, record
 ``cts_buffer_vt``), and ``scan_en`` is held by case analysis in both modes

@@ -257,6 +257,10 @@ Run                        Bench         Result
 ``burst_offset_probe_1_5`` 73160a2       the limit unchanged: passes up to 5,252 ns of
                                          lead and fails from 5,258 ns (record
                                          ``burst_offset_probe``, section 5)
+``next_taken_check``       8ecf165       an AU4_STATE write between an engine entry from LOP
+                                         and its first J1, after an H4: passes, and fails
+                                         on a copy without the engine's ``next_taken``
+                                         clear (record ``repairs_1_5``, section 5)
 ``checks_1_5``             5341b3a on    the floorplan check reads all 16 chains and the
                            the release   views check passes within 0.2 ps at a tolerance
                            1.5 build     of 1 ps; both fail on bad inputs (record

@@ -6,22 +6,22 @@ descrambles them, aligns them to one frame slot, interprets the pointers of
 their 64 AU-4s and 4,032 TU-12s with B1, B2, B3 and V5 BIP-2 checks, copies up
 to 32 selected VC-12s to the pattern analyzer and reports 64-bit event records
 and counters. It is one flat block in the ASAP7 kit with a core clock of
-800 MHz and ten SRAM macros. Release 1.1 puts 17,383 of its 24,889
-flip-flops behind 474 integrated clock gates (specification, section 8.2).
+800 MHz and ten SRAM macros. It puts 17,995 of its 25,587 flip-flops behind
+474 integrated clock gates (specification, section 8.2).
 
-The current release is 1.4, commit db7195e, judged in one whole run from a
-clean clone (run `release_1_4`): `SIGNOFF OPEN`, with every check passed
-but those that the one bench run at a known limit of the specification
-(section 6.2) keeps open, as listed in `signoff/pending`. The block is
-**not signed off**. Release 1.4 makes TU-12 context writes exact in all 39
-bits and repairs five faults seen at the ports (record `repairs_1_4`), and
-the block is laid out again. The pointer-to-record latency, counted from the
-deskew buffer read since this release, misses its target (10 cycles against
-8). The figures below are those of run `release_1_4` unless a row names
-another run. The commits after db7195e change records, documents, and the
-latency probe with an opt-in bench option whose default runs are unchanged.
+The current release is 1.5, commit 5341b3a. Its whole sign-off run from a
+clean clone of 73160a2 (run `release_1_5`) ends «SIGNOFF:verdict_short».
+The block is **not signed off**. Release 1.5 repairs which V5 BIP-2 checks
+are left out after a change (specification, section 3.5, record
+`repairs_1_5`), and the block is laid out again. Two own checks failed in
+that run on faults of their own, not of the layout: the floorplan check's
+scan chain tracer and the timing views' port budget references. Commit
+5341b3a repairs both, changes no input of synthesis or layout, and run
+`checks_1_5` passes both on the release build (record `checks_1_5`). The
+pointer-to-record latency misses its target (10 cycles against 8). The
+figures below are those of run `release_1_5` unless a row names another run.
 
-![Routed layout of run release_1_4: deskew buffers south, TU-12 banks east, demap buffer south-east](runs/release_1_4_layout.png)
+![Routed layout of run release_1_5: deskew buffers south, TU-12 banks east, demap buffer south-east](runs/release_1_5_layout.png)
 
 ## Releases
 
@@ -37,55 +37,55 @@ the listed known-limit run open, or `SIGNOFF PASS`.
 | 1.2 | df409a6 | `release_1_2` | SIGNOFF OPEN, only the listed `burst_offset` run open | AU-4 row enables that close the unit proofs against release 1.0; new bench checks, with coverage and mutants over the passing runs (`coverage_passing_1_2`); port buffers held in repair; typical-corner views; gate-level time-outs five times the default; power 66.6 mW |
 | not released | 5ad39b0 | trial `trial_1_3` only: SIGNOFF FAIL on the record check alone | | release 1.3, a functional ECO of 1.2 with exact TU-12 context writes (four AO22 cells, run `eco_context_write`); deferred, and its change taken into 1.4; `eco/` keeps its scripts, which run at 5ad39b0 |
 | 1.4 | db7195e | `release_1_4` | SIGNOFF OPEN, only the listed `burst_offset` run open | exact TU-12 context writes and five repairs (register reads behind the write queue, AU4_STATE restore after the H4, reads across a core reset, state restart after a lane break, the first V5 after a change), laid out again; latency counted from the deskew buffer read (missed); power 66.8 mW |
+| 1.5 | 5341b3a | `release_1_5` at 73160a2, own checks `checks_1_5` | «SIGNOFF:verdict_row» | which V5s go unchecked: the first-V5 mark ends at the V byte after the V5, and every cut of an AU-4 (return to NORMAL, NDF, new pointer, AU4_STATE write) leaves its V5s unchecked until a whole VC-4 of their phase has passed; V3 and V4 bytes are context writers; the bench's model follows a lane restart; timing views from the handed-off SDC; laid out again; power «SIGNOFF:power» |
 
 ## Targets
 
 The table gives each target of the specification against its figure in run
-`release_1_4`, which is `make signoff` in one call from a clean clone of
-db7195e (record `runs/release_1_4.rst`, figures in `runs/signoff.csv`).
-Rows that name another run give that run's figure. The coverage and mutant
-figures over the passing runs come from run `coverage_passing_1_4`, `make
-coverage-passing` on the same commit.
+`release_1_5`, which is `make signoff` in one call from a clean clone of
+73160a2 (record `runs/release_1_5.rst`, figures in `runs/signoff.csv`).
+Rows that name another run give that run's figure.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV, clock gate enables included | no negative slack | 36 of 36 items; worst setup +102.6 ps (func SS), worst hold +13.0 ps (func FF) | slack |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 items | electrical |
-| Routing | no violation, open or short, signals on M1 to M7 | 6 of 6 items, 636 mm of wire; the kit has no antenna rules | routing |
-| DRC and LVS of the GDS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3 items, LVS 7 of 7 | drc, lvs |
-| Static IR drop per rail | at most 2% | VDD 1.04%, VSS 0.88% | ir |
-| Power, workload run | at most 81.0 mW (the project's goal, 10% below release 1.0) | 66.8 mW (TT, mode func), from 90.1 mW in release 1.0 (run `release_1_0`) | power, goals |
-| Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings 12 of 12, equiv 6 of 6, rtl 7 of 7 | crossings, equiv, rtl |
-| Size | 180,000 cells (locked limit) | 75,539 cells after synthesis, 87,582 placed | size |
+| Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV, clock gate enables included | no negative slack | «SIGNOFF:slack_items» items; worst setup «SIGNOFF:setup» (func SS), worst hold «SIGNOFF:hold» (func FF) | slack |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | «SIGNOFF:electrical_items» items | electrical |
+| Routing | no violation, open or short, signals on M1 to M7 | «SIGNOFF:routing_items» items, «SIGNOFF:wire» of wire; the kit has no antenna rules | routing |
+| DRC and LVS of the GDS | no marker beyond a stock block's, every pin on its net | DRC «SIGNOFF:drc_items» items, LVS «SIGNOFF:lvs_items» | drc, lvs |
+| Static IR drop per rail | at most 2% | VDD «SIGNOFF:drop_vdd», VSS «SIGNOFF:drop_vss» | ir |
+| Power, workload run | at most 81.0 mW (the project's goal, 10% below release 1.0) | «SIGNOFF:power» (TT, mode func), from 90.1 mW in release 1.0 (run `release_1_0`) | power, goals |
+| Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings «SIGNOFF:crossings_items», equiv «SIGNOFF:equiv_items», rtl «SIGNOFF:rtl_items» | crossings, equiv, rtl |
+| Size | 180,000 cells (locked limit) | «SIGNOFF:synth_cells» cells after synthesis, 88,298 placed | size |
 | Outline | die at most 52,813 um2, 1.3 times as tall as wide | 52,812.5 um2, 1.300, utilization 49.7% | goals, `make check-floorplan` |
-| Throughput, workload run at +-100 ppm | at least 621.9 line words per us | 622.08 | goals |
-| Insertion delay per domain (SS, OCV), every flip-flop behind the gates counted | at most 350 ps | core_clk 268.5 ps with the SRAM clock pins, other clocks 67.5 to 93.4 ps | `make clock_check` |
-| Skew per domain, SRAM pins included | at most 80 ps | core_clk 36.7 ps, other clocks up to 3.5 ps | `make clock_check` |
+| Throughput, workload run at +-100 ppm | at least 621.9 line words per us | «SIGNOFF:throughput» | goals |
+| Insertion delay per domain (SS, OCV), every flip-flop behind the gates counted | at most 350 ps | core_clk 262.3 ps with the SRAM clock pins, other clocks 73.2 to 116.9 ps | `make clock_check` |
+| Skew per domain, SRAM pins included | at most 80 ps | core_clk 44.4 ps, other clocks up to 9.0 ps | `make clock_check` |
 | Gray pointer buses, per bit | spread at most 200 ps, at most 1.0 ns from source flop to first synchronizer | 8 buses pass | `make gray` |
-| Elastic buffer at +-100 ppm | at most 5 of 8 words on either side, no overflow or underflow | at most 2 of 8 words on either side on every lane, every read finds at least 1, no drop, no empty read | `make elastic` |
-| Pointer byte leaving the deskew buffer to its event record, without contention | at most 8 core cycles | **missed**: 10 cycles over 1,080 TU-12 records, AU-4 records 7 (open, listed) | `make latency` |
-| SLVT share of cells | at most 32% | 2.13% of 87,582 cells | `make cell_check` |
+| Elastic buffer at +-100 ppm | at most 5 of 8 words on either side, no overflow or underflow | «OWN:elastic» | `make elastic` |
+| Pointer byte leaving the deskew buffer to its event record, without contention | at most 8 core cycles | **missed**: 10 cycles over 1,134 TU-12 records, AU-4 records 7 (open, listed) | `make latency` |
+| SLVT share of cells | at most 32% | 1.95% of 88,298 cells | `make cell_check` |
 | Scan | every chain shifts on the final netlist | 16 of 16 chains, every clock gate open | `make scan SCAN_STAGE=final` |
 | Control outputs after reset | never unknown | known for 2,240 cycles after reset | `make xcheck` |
-| Bench on RTL and both netlists | every run passes | 6 of 7 runs; `burst_offset` fails at the known limit (open, listed) | bench, gatesim |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no sign-off figure while `burst_offset` fails (open, listed); over the six passing runs (run `coverage_passing_1_4`): coverage 4 of 4 items passed; mutants **missed**: 24 of 30 caught in the `all` draw, with three new survivors in the repaired logic that need better tests | coverage, mutants, `make coverage-passing` |
+| Bench on RTL and both netlists | every run passes | «SIGNOFF:bench_row» | bench, gatesim |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no sign-off figure while `burst_offset` fails (open, listed); `make coverage-passing` was not run on release 1.5, and its last figures are those of release 1.4 (run `coverage_passing_1_4`: coverage 4 of 4 items, mutants 24 of 30 in the `all` draw, missed) | coverage, mutants, `make coverage-passing` |
 | Equivalence with release 1.0 | the gated RTL proved equal to the RTL of release 1.0 | whole design: no answer within 900 s (open, listed); unit by unit: all seven gated units proved, and the top differs only by the `scan_en` connections | `make equiv-release`, `make equiv-release-units` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, and bench, coverage, mutants and gatesim are open on the listed run | `make signoff` |
+| Sign-off | SIGNOFF PASS | «SIGNOFF:verdict_table» | `make signoff` |
 
 Each own check is also run once on a bad input (a limit below its figure, a
 damaged layout or netlist, a missing reset, a clock gate model that ignores
 its test enable) and fails, in `make signoff` or in CI, as the record shows.
-The whole call of run `release_1_4` took 3 h 32 min and ended `21 passed,
-0 failed`, with `latency` and `release_equiv` open as listed. CI (`.ci/run`
-with an empty HOME) at 851d49d took 26 min 36 s and ended `12 passed,
-0 failed`, with the bench, coverage and latency open as listed; the commits
-after it change only records and documents.
+The whole call of run `release_1_5` took «SIGNOFF:whole_time» and ended
+«OWN:summary». The own floorplan and views checks failed there on faults of
+their own, repaired at 5341b3a and passed on the release build in run
+`checks_1_5`. CI (`.ci/run` with an empty HOME) at 5341b3a took 38 min 54 s,
+beside the sign-off run, and ended `12 passed, 0 failed`, with the bench,
+coverage and latency open as listed.
 
-Release 1.2 had setup +115.7 ps, hold +12.5 ps, 263.6 ps of core_clk
-insertion with 40.5 ps of skew, and 66.6 mW (run `release_1_2`). Release
-1.0 had setup +129.0 ps, hold +11.8 ps and 90.1 mW (run `release_1_0`).
-Every target of release 1.2 is held in release 1.4; the latency target is
-counted from the deskew buffer read since release 1.4, and misses.
+Release 1.4 had setup +102.6 ps, hold +13.0 ps, 268.5 ps of core_clk
+insertion with 36.7 ps of skew, and 66.8 mW (run `release_1_4`). Release
+1.2 had setup +115.7 ps, hold +12.5 ps and 66.6 mW (run `release_1_2`), and
+release 1.0 setup +129.0 ps, hold +11.8 ps and 90.1 mW (run `release_1_0`).
+«SIGNOFF:held_sentence»
 
 ## Open items
 
@@ -95,59 +95,64 @@ their figures, in `signoff/pending`.
 - The bench run `burst_offset` fails by a known limit of the specification
   (section 6.2): with even and odd AU-4 pointers 21 apart, every TU-12
   changing and lanes 0 to 2 5,950 ns ahead, the deep lanes fill and overflow.
-  No design within the memory list meets it, and the specification lists
-  each one tried. The same burst passes up to a lead of 5,252 ns (816 words)
-  and fails from 5,256 ns (record `burst_offset_probe`).
+  It fails with 7 errors, the overflow and its line events alone. No design
+  within the memory list meets it, and the specification lists each one
+  tried. The same burst, with TU-12 context reads back to back, passes up to
+  a lead of 5,252 ns (816 words) and fails from 5,258 ns, on release 1.5 as
+  on release 1.4 (record `burst_offset_probe`).
 - Because of that run, the gate-level check is open on both netlists (the
   other six runs pass), and coverage and mutants give no sign-off figure.
-  `make coverage-passing` runs both checks over the six passing runs, from a
-  copy of the sign-off configuration that leaves that run out; its figures
-  are lower bounds of the whole bench's (records `coverage_passing` and
-  `release_1_2`). Five mutants survive there, each listed with the argument
-  that bounds it; one of them (lane 3's prefetch) is a weakness of the
-  bench, which does not measure when words reach the issue register. 23
-  points stay uncovered over the six passing runs (one of them is reached by `burst_offset`), each with its
-  cause.
+  `make coverage-passing` runs both checks over the six passing runs; its
+  figures are lower bounds of the whole bench's. It was not run on release
+  1.5. On release 1.4 (run `coverage_passing_1_4`) coverage passed and the
+  `all` draw missed its bar with 24 of 30, with three survivors in the
+  repaired logic: a `cut_phases` bit, the phase table of the first V5 and
+  the context engine's clear of `next_taken`. Release 1.5 adds checks that
+  caught copies of the design with the first two faults (a `cut_phases` bit
+  stuck at 0, the 105 threshold moved to 104 or 107), run outside the
+  repository. A check added after run `release_1_5` (8ecf165) decides the
+  third and failed on a copy without that clear. The mutant figures of
+  release 1.5 are not known (record `repairs_1_5`, section 5).
+- An NDF in NORMAL can shorten a VC-4 so that it carries no H4. The design
+  then repeats the last H4's phase at the next J1, and the bench's model
+  counts on by one. Specification 3.4 does not decide it, and no check
+  drives it.
 - The proof of the gated RTL against the RTL of release 1.0, with the clock
-  gates read as enables, ends without an answer for the whole design (run
-  `release_1_2`, 900 s). Unit by unit, all seven gated units are proved
+  gates read as enables, ends without an answer for the whole design
+  («OWN:release_equiv»). Unit by unit, all seven gated units are proved
   since the AU-4 row enables name every flag that writes a row (ea7b650,
-  record `equiv_release`, section 5; run `release_1_2`), and the top differs from release 1.0
-  only by the `scan_en` connections. The unit proofs cover the design by
-  that argument, not by one proof. The gated netlist is proved equal to the
-  gated RTL.
-- The bench's seven runs take 755 s of simulation against the aim of
-  40 s (run `release_1_2`, with other work at the lowest priority beside
-  it; 661 s alone, run `bench_tb`), against release 1.0's 160 s (run
-  `release_1_0`), because each gated clock is a clock of its own in the
-  simulator. In the sign-off command's simulator 78% of the added time goes
-  to the triggers of the 474 gated clocks, and gated flip-flops written as
-  enables would save about 57% (record `sim_profile_gates`). A TU-12
-  justification is accepted only four multiframes after acquisition, so the
-  collisions run needs about 29 frames (record `bench_speed`). The
-  gate-level runs of the sign-off command slowed in step: on the final
-  netlist the collision run took 3,413 to 3,434 s, and over 3,600 s from
-  one start of a stopped run, so the configuration raises the command's
-  time-outs fivefold (record `release_1_2`, section 1).
+  record `equiv_release`, section 5), and the top differs from release 1.0
+  only by the `scan_en` connections («OWN:release_units»). The unit proofs
+  cover the design by that argument, not by one proof, and they take the
+  RTL of release 1.2, the last whose function is that of release 1.0. The
+  gated netlist is proved equal to the gated RTL.
+- The bench's seven runs take «SIGNOFF:bench_time» of simulation against the
+  aim of 40 s (run `release_1_5`), against 891 s in release 1.4 and 160 s in
+  release 1.0 (run `release_1_0`). The checks of release 1.5 add 7.6 ms of
+  bench time, and each gated clock is a clock of its own in the simulator,
+  where 78% of the time added since release 1.0 went to the triggers of the
+  474 gated clocks (record `sim_profile_gates`). The gate-level runs took
+  «SIGNOFF:gatesim_time», within the command's time-outs, which the
+  configuration raises fivefold (record `release_1_2`, section 1).
 - A TU-12 pointer record reaches the event port 10 core cycles after its
   word leaves the deskew buffer without contention, against the
   specification's 8 (section 4.3, run `latency_buffer_read`). The head and
   issue registers ahead of the core pipeline add the two cycles.
 - The locked size limit is written as twice the planned 90,000 synthesized
   cells, while the sign-off command reads it as the planned count and allows
-  1.5 times it. The design's 72,426 cells (run `release_1_2`) meet
-  either reading.
+  1.5 times it. The design's «SIGNOFF:synth_cells» cells (run `release_1_5`)
+  meet either reading.
 - V5 RDI is not reported.
-- After an AU-4 returns from AIS or LOP its TU-12s keep partial BIP-2 sums,
-  and the RTL, as read, checks their first V5s; no bench run drives that case
-  (record `repairs_1_4`, section 4).
-- Three mutants survive in the repaired logic over the passing runs (run
-  `coverage_passing_1_4`), so the `all` draw misses its bar (24 of 30).
+- After a cut that keeps an AU-4's phase known (an NDF or a new pointer in
+  NORMAL, an `AU4_STATE` write), a TU-12 whose V5 lies after the cut in the
+  VC-4 of the cut has that V5 and its next one unchecked (specification,
+  section 3.5). Checking the next one would need the cut's place in the
+  VC-4 for every AU-4.
 - SRAM timing rests on typical-only views and is an estimate, in the sign-off
   timing and in the hand-off Liberty models. SRAM power rests on the stated
   2 and 3 mW per macro.
-- Shift mode power is a vectorless estimate (16.1 mW at TT in run
-  `release_1_2`, the macros' stated power aside), not a sign-off
+- Shift mode power is a vectorless estimate («OWN:shift_power» at TT in run
+  `release_1_5`, the macros' stated power aside), not a sign-off
   figure (doc/integration.rst, section 8).
 
 Two choices that differ from the plan are settled with their figures: the
