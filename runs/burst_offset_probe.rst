@@ -148,20 +148,20 @@ burst (record ``repairs_1_4``), four runs at a time:
 The limit is unchanged. The peaks of each lane below are those of the runs
 without reads at the same offsets, within one word.
 
-======  =========================  =========
-Offset  Peaks, lanes 0 to 3        Verdict
-(ns)    (words)                    (errors)
-======  =========================  =========
-4,800   964, 964, 964, 964         PASS
-5,000   989, 989, 989, 990         PASS
-5,100   1,001, 1,002, 1,002, 1,002 PASS
-5,200   1,013, 1,013, 1,014, 1,015 PASS
-5,252   1,020, 1,020, 1,020, 1,020 PASS
-5,258   1,021, 1,021, 1,021, 1,022 FAIL (9)
-5,264   1,022, 1,022, 1,023, 1,023 FAIL (9)
-5,282   1,023, 1,023, 1,023, 1,023 FAIL (15)
-5,400   1,023, 1,023, 1,023, 1,023 FAIL (27)
-======  =========================  =========
+======  ==========================  =========
+Offset  Peaks, lanes 0 to 3         Verdict
+(ns)    (words)                     (errors)
+======  ==========================  =========
+4,800   964, 964, 964, 964          PASS
+5,000   989, 989, 989, 990          PASS
+5,100   1,001, 1,002, 1,002, 1,002  PASS
+5,200   1,013, 1,013, 1,014, 1,015  PASS
+5,252   1,020, 1,020, 1,020, 1,020  PASS
+5,258   1,021, 1,021, 1,021, 1,022  FAIL (9)
+5,264   1,022, 1,022, 1,023, 1,023  FAIL (9)
+5,282   1,023, 1,023, 1,023, 1,023  FAIL (15)
+5,400   1,023, 1,023, 1,023, 1,023  FAIL (27)
+======  ==========================  =========
 
 .. code-block:: text
 

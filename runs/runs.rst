@@ -81,6 +81,7 @@ Run                  Stage reached core_clk  core_clk  Bounded   Hold WNS       
 ``eco_context_wr…``  context_write +109.7    0.0       +27.9     +38.1 / +13.0   n/a      0     14,871    2.0 %
 ``trial_1_3``        context_write +115.7    0.0       met       +37.2 / +12.7   n/a      0     14,871    2.0 %
 ``release_1_4``      final (ECO)   +102.6    0.0       met       n/m / +13.0     0        0     15,444    2.1 %
+``release_1_5``      final (ECO)   +80.4     0.0       met       +37.6 / +11.8   0        0     15,519    1.9 %
 ==================== ============= ========= ========= ========= =============== ======== ===== ========= =====
 
 ``cts_buffer_vt`` gives the SLVT tree of the committed flow; the LVT tree built
@@ -150,6 +151,13 @@ db7195e, the repaired RTL laid out again: SIGNOFF OPEN, 24 checks passed,
 only the listed bench run at the known limit open, own checks 21 passed and
 0 failed with ``latency`` and ``release_equiv`` open as listed (record
 ``release_1_4``; n/m: not measured).
+
+``release_1_5`` is ``make signoff`` in one call from a clean clone of
+73160a2, the V5 repairs laid out again: SIGNOFF OPEN, 23 checks passed (lock
+not applicable in the clone), only the listed bench run at the known limit
+open, own checks 19 passed and 2 failed (floorplan and views_check, repaired
+at 5341b3a, record ``checks_1_5``) with ``latency`` and ``release_equiv``
+open as listed (record ``release_1_5``).
 
 ``scan_en_case`` is ``ir_macro_grid`` judged with mode func holding scan_en
 at 0; its setup figure is the sign-off command's worst at SS, and the
@@ -232,7 +240,7 @@ Run                        Bench         Result
                            e412ade RTL   buffer read: TU-12 10 cycles (1,008 records), AU-4
                                          7 (9), against the limit of 8; 8 and 5 from the
                                          issue register; a limit of 9 fails, 10 passes
-``tb_final_on_e412ade``     da1cb84 on    the checks of the five faults on the release 1.3
+``tb_final_on_e412ade``    da1cb84 on    the checks of the five faults on the release 1.3
                            e412ade RTL   RTL: resets, ready, burst and latency fail on
                                          them, as they should (record ``repairs_1_4``)
 ``bench_merged2``          0edae5b       the repaired RTL: six runs pass, ``burst_offset``
