@@ -13,10 +13,9 @@ west edges, and its supplies on M9 straps. The ports, registers and outcomes
 are specified in doc/interface.rst, and the derivation of the sizes below in
 doc/specification.rst.
 
-The block is **not signed off**. The whole sign-off run of release 1.4 ends
-``SIGNOFF OPEN`` on one bench run at a known limit of the specification, and
-section 10 lists what is still open. Run ``release_1_5`` ends
-«SIGNOFF:verdict».
+The block is **not signed off**. Its whole sign-off run (``release_1_5``)
+ends ``SIGNOFF OPEN`` on one bench run at a known limit of the
+specification, and section 10 lists what is still open.
 
 Release 1.1 adds 474 integrated clock gates inside the block (specification,
 section 8.2). They change no port, pin, budget or outline. They change the
@@ -352,21 +351,16 @@ is given below (run ``release_1_5``, release 1.2's in brackets from run
 =================================  =============================================
 Figure                             Value
 =================================  =============================================
-setup, func, SS / TT / FF          «SIGNOFF:setup_func_ss» /
-                                   «SIGNOFF:setup_func_tt» /
-                                   «SIGNOFF:setup_func_ff»
+setup, func, SS / TT / FF          +80.4 / +197.2 / +259.8 ps
                                    (+115.7 / +222.0 / +273.5 ps)
-hold, func, SS / TT / FF           «SIGNOFF:hold_func_ss» /
-                                   «SIGNOFF:hold_func_tt» /
-                                   «SIGNOFF:hold_func_ff»
+hold, func, SS / TT / FF           +37.6 / +21.8 / +11.8 ps
                                    (+37.2 / +22.0 / +12.5 ps)
-setup, shift, SS / TT / FF         «SIGNOFF:setup_shift_ss» /
-                                   «SIGNOFF:setup_shift_tt» /
-                                   «SIGNOFF:setup_shift_ff»
+setup, shift, SS / TT / FF         +469.9 / +643.9 / +740.2 ps
                                    (+488.4 / +656.6 / +749.9 ps)
-worst setup path                   «SIGNOFF:worst_setup_path» (func SS)
-clock gate enables                 setup «SIGNOFF:gate_enable_setup» (func SS),
-                                   hold «SIGNOFF:gate_enable_hold» (func FF)
+worst setup path                   ``event_ready`` to
+                                   ``u_events.event_record[63]`` (func SS)
+clock gate enables                 setup +231.3 ps (func SS), hold +59.8 ps
+                                   (func FF)
 =================================  =============================================
 
 6 Resets
@@ -427,7 +421,7 @@ Chains     Clock           Scan in                Scan out                 Flops
 The 16 chains hold 25,587 flops. A load of the longest chain takes 2,253
 shift cycles, 22.53 us at 100 MHz. ``make scan SCAN_STAGE=final`` passes all
 16 chains on the final netlist of the release build, and the electrical
-check of run ``release_1_5`` passes «SIGNOFF:electrical_items» items with
+check of run ``release_1_5`` passes 13 of 13 items with
 the port buffers in.
 
 8 Power and static drop
@@ -448,10 +442,8 @@ at the shift rate. An idle block has not been analysed.
 =========================  ==================================  =============================
 Mode                       Power                               Source
 =========================  ==================================  =============================
-func, workload run         «SIGNOFF:func_power», of it         ``release_1_5``
-                           «SIGNOFF:func_power_sram» SRAMs
-                           and «SIGNOFF:func_power_clock»
-                           clock
+func, workload run         67.9 mW, of it 49.2 mW SRAMs and    ``release_1_5``
+                           5.0 mW clock
 func, workload run,        90.1 mW, of it 49.2 mW SRAMs and    ``release_1_0``
 no clock gates             12.3 mW clock
 shift, estimate            16.8 mW, of it 6.3 mW flops,        ``make shift_power``, release
@@ -466,10 +458,10 @@ drop figures are estimates.
 =======  ==============================  ==========================  ======
 Rail     ``signoff_full`` (old grid)     ``release_1_5``             Limit
 =======  ==============================  ==========================  ======
-VDD      2.83% (19.8 mV), fail, at the   «SIGNOFF:drop_vdd», at       2%
-         AU-4 context                    «SIGNOFF:drop_vdd_where»
-VSS      2.18% (15.2 mV), fail, at the   «SIGNOFF:drop_vss», at       2%
-         AU-4 context                    «SIGNOFF:drop_vss_where»
+VDD      2.83% (19.8 mV), fail, at the   1.05% (7.32 mV), at the     2%
+         AU-4 context                    AU-4 context
+VSS      2.18% (15.2 mV), fail, at the   0.88% (6.17 mV), at BIP-2   2%
+         AU-4 context                    regfile 1
 =======  ==============================  ==========================  ======
 
 The drop of release 1.2 (run ``release_1_2``, 1.05% on VDD and 0.88% on VSS)
@@ -555,7 +547,7 @@ before tape-out.
 10 Known misses
 ===============
 
-The whole sign-off run of release 1.5 (``release_1_5``) «SIGNOFF:known_misses_intro». The items
+The whole sign-off run of release 1.5 (``release_1_5``) passes every check but the four that the one bench run at the specification's known limit keeps open. The items
 below are open, and those that a check fails are also listed in
 ``signoff/pending``.
 
@@ -567,8 +559,8 @@ below are open, and those that a check fails are also listed in
      - State
      - Source
    * - sign-off verdict
-     - «SIGNOFF:verdict_known». Setup «SIGNOFF:setup», hold «SIGNOFF:hold»,
-       «SIGNOFF:power»
+     - SIGNOFF OPEN: 23 checks pass (lock passed in the working tree); bench, coverage, mutants and gatesim are open on the listed run. Setup +80.4 ps, hold +11.8 ps,
+       67.9 mW
      - ``release_1_5``
    * - bench run ``burst_offset`` (even and odd AU-4 pointers 21 apart,
        lanes 0 to 2 5,950 ns ahead)
@@ -578,7 +570,7 @@ below are open, and those that a check fails are also listed in
        lead of 5,252 ns (816 words) and fails from 5,258 ns
      - ``release_1_5``, ``burst_offset_probe``
    * - gate-level runs
-     - «SIGNOFF:gatesim_known»
+     - ``burst_offset`` fails on both netlists as it does on the RTL, with 7 errors, and the six other runs pass from all four starts
      - ``release_1_5``
    * - coverage and mutants
      - give no sign-off figure while ``burst_offset`` fails. Over the six
@@ -597,7 +589,7 @@ below are open, and those that a check fails are also listed in
        release 1.2, the last whose function is that of release 1.0
      - ``release_1_5``, ``equiv_units_1_2``
    * - bench time
-     - «SIGNOFF:bench_time» of simulation against the aim of 40 s (160 s
+     - 779 s of simulation against the aim of 40 s (160 s
        before the clock gates, run ``release_1_0``)
      - ``release_1_5``, ``bench_speed``, ``sim_profile_gates``
    * - second V5 after a cut that keeps the phase known

@@ -10,7 +10,7 @@ and counters. It is one flat block in the ASAP7 kit with a core clock of
 474 integrated clock gates (specification, section 8.2).
 
 The current release is 1.5, commit 5341b3a. Its whole sign-off run from a
-clean clone of 73160a2 (run `release_1_5`) ends «SIGNOFF:verdict_short».
+clean clone of 73160a2 (run `release_1_5`) ends `SIGNOFF OPEN` with 23 checks passed and only bench, coverage, mutants and gatesim open on the one bench run at a known limit of the specification (section 6.2), as listed in `signoff/pending`; the lock check has no lock folder beside a clean clone and passed in the working tree (run `lock_1_5`).
 The block is **not signed off**. Release 1.5 repairs which V5 BIP-2 checks
 are left out after a change (specification, section 3.5, record
 `repairs_1_5`), and the block is laid out again. Two own checks failed in
@@ -37,7 +37,7 @@ the listed known-limit run open, or `SIGNOFF PASS`.
 | 1.2 | df409a6 | `release_1_2` | SIGNOFF OPEN, only the listed `burst_offset` run open | AU-4 row enables that close the unit proofs against release 1.0; new bench checks, with coverage and mutants over the passing runs (`coverage_passing_1_2`); port buffers held in repair; typical-corner views; gate-level time-outs five times the default; power 66.6 mW |
 | not released | 5ad39b0 | trial `trial_1_3` only: SIGNOFF FAIL on the record check alone | | release 1.3, a functional ECO of 1.2 with exact TU-12 context writes (four AO22 cells, run `eco_context_write`); deferred, and its change taken into 1.4; `eco/` keeps its scripts, which run at 5ad39b0 |
 | 1.4 | db7195e | `release_1_4` | SIGNOFF OPEN, only the listed `burst_offset` run open | exact TU-12 context writes and five repairs (register reads behind the write queue, AU4_STATE restore after the H4, reads across a core reset, state restart after a lane break, the first V5 after a change), laid out again; latency counted from the deskew buffer read (missed); power 66.8 mW |
-| 1.5 | 5341b3a | `release_1_5` at 73160a2, own checks `checks_1_5` | «SIGNOFF:verdict_row» | which V5s go unchecked: the first-V5 mark ends at the V byte after the V5, and every cut of an AU-4 (return to NORMAL, NDF, new pointer, AU4_STATE write) leaves its V5s unchecked until a whole VC-4 of their phase has passed; V3 and V4 bytes are context writers; the bench's model follows a lane restart; timing views from the handed-off SDC; laid out again; power «SIGNOFF:power» |
+| 1.5 | 5341b3a | `release_1_5` at 73160a2, own checks `checks_1_5` | SIGNOFF OPEN, only the listed `burst_offset` run open | which V5s go unchecked: the first-V5 mark ends at the V byte after the V5, and every cut of an AU-4 (return to NORMAL, NDF, new pointer, AU4_STATE write) leaves its V5s unchecked until a whole VC-4 of their phase has passed; V3 and V4 bytes are context writers; the bench's model follows a lane restart; timing views from the handed-off SDC; laid out again; power 67.9 mW |
 
 ## Targets
 
@@ -48,34 +48,34 @@ Rows that name another run give that run's figure.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV, clock gate enables included | no negative slack | «SIGNOFF:slack_items» items; worst setup «SIGNOFF:setup» (func SS), worst hold «SIGNOFF:hold» (func FF) | slack |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | «SIGNOFF:electrical_items» items | electrical |
-| Routing | no violation, open or short, signals on M1 to M7 | «SIGNOFF:routing_items» items, «SIGNOFF:wire» of wire; the kit has no antenna rules | routing |
-| DRC and LVS of the GDS | no marker beyond a stock block's, every pin on its net | DRC «SIGNOFF:drc_items» items, LVS «SIGNOFF:lvs_items» | drc, lvs |
-| Static IR drop per rail | at most 2% | VDD «SIGNOFF:drop_vdd», VSS «SIGNOFF:drop_vss» | ir |
-| Power, workload run | at most 81.0 mW (the project's goal, 10% below release 1.0) | «SIGNOFF:power» (TT, mode func), from 90.1 mW in release 1.0 (run `release_1_0`) | power, goals |
-| Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings «SIGNOFF:crossings_items», equiv «SIGNOFF:equiv_items», rtl «SIGNOFF:rtl_items» | crossings, equiv, rtl |
-| Size | 180,000 cells (locked limit) | «SIGNOFF:synth_cells» cells after synthesis, 88,298 placed | size |
+| Setup and hold, modes func and shift, SS, TT and FF, extracted, 5% OCV, clock gate enables included | no negative slack | 36 of 36 items; worst setup +80.4 ps (func SS), worst hold +11.8 ps (func FF) | slack |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits | 13 of 13 items | electrical |
+| Routing | no violation, open or short, signals on M1 to M7 | 6 of 6 items, 663 mm of wire; the kit has no antenna rules | routing |
+| DRC and LVS of the GDS | no marker beyond a stock block's, every pin on its net | DRC 3 of 3 items, LVS 7 of 7 | drc, lvs |
+| Static IR drop per rail | at most 2% | VDD 1.05%, VSS 0.88% | ir |
+| Power, workload run | at most 81.0 mW (the project's goal, 10% below release 1.0) | 67.9 mW (TT, mode func), from 90.1 mW in release 1.0 (run `release_1_0`) | power, goals |
+| Crossings, equivalence, RTL match | every crossing listed, netlist equal to RTL | crossings 12 of 12, equiv 6 of 6, rtl 7 of 7 | crossings, equiv, rtl |
+| Size | 180,000 cells (locked limit) | 75,763 cells after synthesis, 88,298 placed | size |
 | Outline | die at most 52,813 um2, 1.3 times as tall as wide | 52,812.5 um2, 1.300, utilization 49.7% | goals, `make check-floorplan` |
-| Throughput, workload run at +-100 ppm | at least 621.9 line words per us | «SIGNOFF:throughput» | goals |
+| Throughput, workload run at +-100 ppm | at least 621.9 line words per us | 622.08 | goals |
 | Insertion delay per domain (SS, OCV), every flip-flop behind the gates counted | at most 350 ps | core_clk 262.3 ps with the SRAM clock pins, other clocks 73.2 to 116.9 ps | `make clock_check` |
 | Skew per domain, SRAM pins included | at most 80 ps | core_clk 44.4 ps, other clocks up to 9.0 ps | `make clock_check` |
 | Gray pointer buses, per bit | spread at most 200 ps, at most 1.0 ns from source flop to first synchronizer | 8 buses pass | `make gray` |
-| Elastic buffer at +-100 ppm | at most 5 of 8 words on either side, no overflow or underflow | «OWN:elastic» | `make elastic` |
+| Elastic buffer at +-100 ppm | at most 5 of 8 words on either side, no overflow or underflow | at most 2 of 8 words on either side on every lane, every read finds at least 1, no drop, no empty read | `make elastic` |
 | Pointer byte leaving the deskew buffer to its event record, without contention | at most 8 core cycles | **missed**: 10 cycles over 1,134 TU-12 records, AU-4 records 7 (open, listed) | `make latency` |
 | SLVT share of cells | at most 32% | 1.95% of 88,298 cells | `make cell_check` |
 | Scan | every chain shifts on the final netlist | 16 of 16 chains, every clock gate open | `make scan SCAN_STAGE=final` |
 | Control outputs after reset | never unknown | known for 2,240 cycles after reset | `make xcheck` |
-| Bench on RTL and both netlists | every run passes | «SIGNOFF:bench_row» | bench, gatesim |
+| Bench on RTL and both netlists | every run passes | 6 of 7 runs on the RTL and on both netlists from all four starts; `burst_offset` fails at the known limit, with 7 errors (open, listed) | bench, gatesim |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no sign-off figure while `burst_offset` fails (open, listed); `make coverage-passing` was not run on release 1.5, and its last figures are those of release 1.4 (run `coverage_passing_1_4`: coverage 4 of 4 items, mutants 24 of 30 in the `all` draw, missed) | coverage, mutants, `make coverage-passing` |
 | Equivalence with release 1.0 | the gated RTL proved equal to the RTL of release 1.0 | whole design: no answer within 900 s (open, listed); unit by unit: all seven gated units proved, and the top differs only by the `scan_en` connections | `make equiv-release`, `make equiv-release-units` |
-| Sign-off | SIGNOFF PASS | «SIGNOFF:verdict_table» | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, and bench, coverage, mutants and gatesim are open on the listed run; lock passed in the working tree | `make signoff` |
 
 Each own check is also run once on a bad input (a limit below its figure, a
 damaged layout or netlist, a missing reset, a clock gate model that ignores
 its test enable) and fails, in `make signoff` or in CI, as the record shows.
-The whole call of run `release_1_5` took «SIGNOFF:whole_time» and ended
-«OWN:summary». The own floorplan and views checks failed there on faults of
+The whole call of run `release_1_5` took 3 h 37 min and ended
+`19 passed, 2 failed`, with `latency` and `release_equiv` open as listed. The own floorplan and views checks failed there on faults of
 their own, repaired at 5341b3a and passed on the release build in run
 `checks_1_5`. CI (`.ci/run` with an empty HOME) at 5341b3a took 38 min 54 s,
 beside the sign-off run, and ended `12 passed, 0 failed`, with the bench,
@@ -85,7 +85,13 @@ Release 1.4 had setup +102.6 ps, hold +13.0 ps, 268.5 ps of core_clk
 insertion with 36.7 ps of skew, and 66.8 mW (run `release_1_4`). Release
 1.2 had setup +115.7 ps, hold +12.5 ps and 66.6 mW (run `release_1_2`), and
 release 1.0 setup +129.0 ps, hold +11.8 ps and 90.1 mW (run `release_1_0`).
-«SIGNOFF:held_sentence»
+Release 1.5 holds every target of release 1.4. Setup lost 22.2 ps on a new
+layout and stays positive. Power is 1.1 mW above release 1.4's. Against
+release 1.2, whose power by group is recorded, the rise is in the sequential
+(10.7 against 10.1 mW) and combinational (2.9 against 2.3 mW) shares. The
+workload run on which it is measured now lasts 4.14 ms instead of 1.76 ms
+and takes AU-4s through AIS and LOP, and the rise was not split between
+that and the design.
 
 ## Open items
 
@@ -119,20 +125,20 @@ their figures, in `signoff/pending`.
   drives it.
 - The proof of the gated RTL against the RTL of release 1.0, with the clock
   gates read as enables, ends without an answer for the whole design
-  («OWN:release_equiv»). Unit by unit, all seven gated units are proved
+  (run `release_1_5`: INCONCLUSIVE when its 900 s ran out). Unit by unit, all seven gated units are proved
   since the AU-4 row enables name every flag that writes a row (ea7b650,
   record `equiv_release`, section 5), and the top differs from release 1.0
-  only by the `scan_en` connections («OWN:release_units»). The unit proofs
+  only by the `scan_en` connections (run `release_1_5`, 292 s). The unit proofs
   cover the design by that argument, not by one proof, and they take the
   RTL of release 1.2, the last whose function is that of release 1.0. The
   gated netlist is proved equal to the gated RTL.
-- The bench's seven runs take «SIGNOFF:bench_time» of simulation against the
+- The bench's seven runs take 779 s of simulation against the
   aim of 40 s (run `release_1_5`), against 891 s in release 1.4 and 160 s in
   release 1.0 (run `release_1_0`). The checks of release 1.5 add 7.6 ms of
   bench time, and each gated clock is a clock of its own in the simulator,
   where 78% of the time added since release 1.0 went to the triggers of the
   474 gated clocks (record `sim_profile_gates`). The gate-level runs took
-  «SIGNOFF:gatesim_time», within the command's time-outs, which the
+  10,529 s on 13 jobs, within the command's time-outs, which the
   configuration raises fivefold (record `release_1_2`, section 1).
 - A TU-12 pointer record reaches the event port 10 core cycles after its
   word leaves the deskew buffer without contention, against the
@@ -140,7 +146,7 @@ their figures, in `signoff/pending`.
   issue registers ahead of the core pipeline add the two cycles.
 - The locked size limit is written as twice the planned 90,000 synthesized
   cells, while the sign-off command reads it as the planned count and allows
-  1.5 times it. The design's «SIGNOFF:synth_cells» cells (run `release_1_5`)
+  1.5 times it. The design's 75,763 cells (run `release_1_5`)
   meet either reading.
 - V5 RDI is not reported.
 - After a cut that keeps an AU-4's phase known (an NDF or a new pointer in
@@ -151,7 +157,7 @@ their figures, in `signoff/pending`.
 - SRAM timing rests on typical-only views and is an estimate, in the sign-off
   timing and in the hand-off Liberty models. SRAM power rests on the stated
   2 and 3 mW per macro.
-- Shift mode power is a vectorless estimate («OWN:shift_power» at TT in run
+- Shift mode power is a vectorless estimate (16.8 mW at TT in run
   `release_1_5`, the macros' stated power aside), not a sign-off
   figure (doc/integration.rst, section 8).
 
