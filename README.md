@@ -77,9 +77,11 @@ its test enable) and fails, in `make signoff` or in CI, as the record shows.
 The whole call of run `release_1_5` took 3 h 37 min and ended
 `19 passed, 2 failed`, with `latency` and `release_equiv` open as listed. The own floorplan and views checks failed there on faults of
 their own, repaired at 5341b3a and passed on the release build in run
-`checks_1_5`. CI (`.ci/run` with an empty HOME) at 5341b3a took 38 min 54 s,
-beside the sign-off run, and ended `12 passed, 0 failed`, with the bench,
-coverage and latency open as listed.
+`checks_1_5`. CI (`.ci/run` with an empty HOME) ended `12 passed,
+0 failed`, with the bench, coverage and latency open as listed, at 5341b3a
+(38 min 54 s) and at 7db5eb8 (21 min 46 s), which adds the check of
+record `repairs_1_5`, section 5, both beside the sign-off run. The commits
+after 7db5eb8 change records and documents.
 
 Release 1.4 had setup +102.6 ps, hold +13.0 ps, 268.5 ps of core_clk
 insertion with 36.7 ps of skew, and 66.8 mW (run `release_1_4`). Release
