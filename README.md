@@ -10,16 +10,20 @@ and counters. It is one flat block in the ASAP7 kit with a core clock of
 474 integrated clock gates (specification, section 8.2).
 
 The current release is 1.5, commit 5341b3a. Its whole sign-off run from a
-clean clone of 73160a2 (run `release_1_5`) ends `SIGNOFF OPEN` with 23 checks passed and only bench, coverage, mutants and gatesim open on the one bench run at a known limit of the specification (section 6.2), as listed in `signoff/pending`; the lock check has no lock folder beside a clean clone and passed in the working tree (run `lock_1_5`).
-The block is **not signed off**. Release 1.5 repairs which V5 BIP-2 checks
-are left out after a change (specification, section 3.5, record
-`repairs_1_5`), and the block is laid out again. Two own checks failed in
-that run on faults of their own, not of the layout: the floorplan check's
-scan chain tracer and the timing views' port budget references. Commit
-5341b3a repairs both, changes no input of synthesis or layout, and run
-`checks_1_5` passes both on the release build (record `checks_1_5`). The
-pointer-to-record latency misses its target (10 cycles against 8). The
-figures below are those of run `release_1_5` unless a row names another run.
+clean clone of 73160a2 (run `release_1_5`) ends `SIGNOFF OPEN` with 23
+checks passed, and only bench, coverage, mutants and gatesim open on the one
+bench run at a known limit of the specification (section 6.2), as listed in
+`signoff/pending`. The lock check finds no lock folder beside a clean clone,
+and it passed in the working tree at 8c0b5a5 (run `lock_1_5`). The block is
+**not signed off**. Release 1.5 repairs which V5 BIP-2 checks are left out
+after a change (specification, section 3.5, record `repairs_1_5`), and the
+block is laid out again. Two own checks failed in that run on faults of
+their own, not of the layout: the floorplan check's scan chain tracer and
+the port budget references of the timing views. Commit 5341b3a repairs both
+and changes no input of synthesis or layout, and run `checks_1_5` passes
+both on the release build (record `checks_1_5`). The pointer-to-record
+latency misses its target (10 cycles against 8). The figures below are
+those of run `release_1_5` unless a row names another run.
 
 ![Routed layout of run release_1_5: deskew buffers south, TU-12 banks east, demap buffer south-east](runs/release_1_5_layout.png)
 
@@ -74,10 +78,10 @@ Rows that name another run give that run's figure.
 Each own check is also run once on a bad input (a limit below its figure, a
 damaged layout or netlist, a missing reset, a clock gate model that ignores
 its test enable) and fails, in `make signoff` or in CI, as the record shows.
-The whole call of run `release_1_5` took 3 h 37 min and ended
-`19 passed, 2 failed`, with `latency` and `release_equiv` open as listed. The own floorplan and views checks failed there on faults of
-their own, repaired at 5341b3a and passed on the release build in run
-`checks_1_5`. CI (`.ci/run` with an empty HOME) ended `12 passed,
+The whole call of run `release_1_5` took 3 h 37 min and ended `19 passed,
+2 failed`, with `latency` and `release_equiv` open as listed. The own
+floorplan and views checks failed there on faults of their own, repaired at
+5341b3a and passed on the release build in run `checks_1_5`. CI (`.ci/run` with an empty HOME) ended `12 passed,
 0 failed`, with the bench, coverage and latency open as listed, at 5341b3a
 (38 min 54 s) and at 7db5eb8 (21 min 46 s), which adds the check of
 record `repairs_1_5`, section 5, both beside the sign-off run. The commits
