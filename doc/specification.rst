@@ -259,7 +259,10 @@ justification stuff excluded. H4 bits [1:0] give the TU multiframe phase of the
 next VC-4 (0 to 3 for V1 to V4). The phase is known once one H4 has been
 received after the AU-4 entered NORMAL, and it applies from the next J1. An NDF
 or a new pointer accepted while the AU-4 is already in NORMAL keeps the phase
-known. After a break in the lane's words, the phase is not known until the
+known. When such an NDF or new pointer ends a VC-4 before its H4, the next
+VC-4 takes again the phase of the VC-4 that it ends: the phase that the last
+H4 announced, or the one of an ``AU4_STATE`` write applied in the VC-4 that
+it ends. After a break in the lane's words, the phase is not known until the
 next H4, as after entering NORMAL. An H4 that is not the previous one plus 1
 is taken as it is.
 

@@ -125,10 +125,12 @@ their figures, in `signoff/pending`.
   repository. A check added after run `release_1_5` (8ecf165) decides the
   third and failed on a copy without that clear. The mutant figures of
   release 1.5 are not known (record `repairs_1_5`, section 5).
-- An NDF in NORMAL can shorten a VC-4 so that it carries no H4. The design
-  then repeats the last H4's phase at the next J1, and the bench's model
-  counts on by one. Specification 3.4 does not decide it, and no check
-  drives it.
+- No bench run drives these cases of the specification: a VC-4 that an NDF
+  or a new pointer in NORMAL ends before its H4 (section 3.4), a return to
+  NORMAL by an NDF or by an `AU4_STATE` write, an AU-4 new pointer in
+  NORMAL, a forward jump of the multiframe phase with errors, a TU-12
+  increment that moves the V5, the onset of AU-AIS, and every TU-12 changing
+  to pointers 0 to 2 at once. The list is not known to be complete.
 - The proof of the gated RTL against the RTL of release 1.0, with the clock
   gates read as enables, ends without an answer for the whole design
   (run `release_1_5`: INCONCLUSIVE when its 900 s ran out). Unit by unit, all seven gated units are proved
