@@ -1117,12 +1117,12 @@ package ptr_model_pkg;
     if (v == 0 || (au4_rx[a].last_v >= 0 && v < uint_t'(au4_rx[a].last_v))) begin
       if (au4_rx[a].phase_known && !au4_rx[a].cut_open) au4_rx[a].cut_phases[au4_rx[a].phase] = 1'b0;
       au4_rx[a].cut_open = 1'b0;
+      // A VC-4 that an NDF or a new pointer in NORMAL ended before its H4
+      // leaves the phase as it was (specification, 3.4)
       if (au4_rx[a].next_known) begin
         au4_rx[a].phase       = au4_rx[a].next_phase;
         au4_rx[a].phase_known = 1'b1;
         au4_rx[a].next_known  = 1'b0;
-      end else if (au4_rx[a].phase_known) begin
-        au4_rx[a].phase = (au4_rx[a].phase + 1) & 3;
       end
       au4_rx[a].b3_expect  = au4_rx[a].b3_acc;
       au4_rx[a].b3_valid   = au4_rx[a].b3_started && v == 0;
