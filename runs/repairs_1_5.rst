@@ -200,10 +200,15 @@ from 1,820,779 to 4,413,007, the longest run, so the bench's watchdog is now
      ERROR 3324029.0 ns: entry phase: AU4_STATE 62 reads 0x0000008c after the J1, expected 0x0000108c (H4 announced phase 3, LOP written with 0)
 
   The gate-level runs of ``release_1_5`` did not include it.
-* An NDF in NORMAL can shorten a VC-4 so that it carries no H4. The RTL then
-  repeats the last H4's phase at the next J1, while the bench's model and
-  sender count on by one. Specification 3.4 does not say which is right, and
-  the checks start from pointers that avoid the case.
+* An NDF in NORMAL can shorten a VC-4 so that it carries no H4.
+  Specification 3.4 gives the next VC-4 the phase of the VC-4 that the cut
+  ends, as the RTL does, and the bench's model keeps that phase since
+  b0479de. The bench's sender counts on by one, and the checks start from
+  pointers that avoid the case, so no run drives it. Run
+  ``bench_phase_repeat`` (``signoff run --only bench -j 8`` at b0479de, 778 s
+  of simulation) gave the logs of run ``release_1_5`` on every run but
+  collisions, and on collisions those of CI at 7db5eb8; burst_offset fails
+  with the same 7 errors.
 * In the AU-4 NDF case the lanes are loose after the break case, so its
   NEW_DATA record is held to the model's pointer but not to its time stamp.
 * The mutant draw over the passing runs (``make coverage-passing``) was not

@@ -273,4 +273,9 @@ Run                        Bench         Result
                            the release   views check passes within 0.2 ps at a tolerance
                            1.5 build     of 1 ps; both fail on bad inputs (record
                                          ``checks_1_5``)
+``bench_phase_repeat``     b0479de       the model keeps the phase after a VC-4 ended
+                                         before its H4 (specification 3.4): the seven runs
+                                         give the logs of earlier runs, burst_offset fails
+                                         by the known limit alone (7 errors), 778 s of
+                                         simulation (record ``repairs_1_5``, section 5)
 ========================== ============= ====================================================
