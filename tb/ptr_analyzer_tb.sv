@@ -2848,7 +2848,7 @@ module ptr_analyzer_tb;
       fail("the two records of one word left more than one cycle apart");
     end
     phase_cases(1, AU4_PER_LANE * 2);
-    v5_cases(1, AU4_PER_LANE + 4);
+    v5_cases(1, AU4_PER_LANE + 4, AU4_PER_LANE * 2 + 6, AU4_PER_LANE * 2 + 13);
   endtask
 
   // ==========================================================================
@@ -3018,14 +3018,18 @@ module ptr_analyzer_tb;
 
   // AU-4 a_repeat has its TU-12s at pointer 35 and takes a repeated phase 2,
   // and AU-4 a_skip, on another lane, a decrement in a multiframe without
-  // phase 2. The counts of each are held to the model at its end.
-  task automatic v5_cases(input int a_repeat, input int a_skip);
+  // phase 2. AU-4s a_even and a_odd, one in each BIP-2 bank, take a
+  // decrement whose V3 carries the V5. The counts of each are held to the
+  // model at its end.
+  task automatic v5_cases(input int a_repeat, input int a_skip, input int a_even, input int a_odd);
     bit au4s [AU4_COUNT];
     foreach (au4s[a]) au4s[a] = 1'b1;
     au4_counts_case(au4s, "", 1'b0);
     fork
       repeated_phase_case(a_repeat);
       skipped_v3_case(a_skip);
+      decrement_v3_case(a_even);
+      decrement_v3_case(a_odd);
     join
   endtask
 
@@ -3130,6 +3134,63 @@ module ptr_analyzer_tb;
     #(6000.0 + LATENCY_MAX_NS);
     foreach (au4s[b]) au4s[b] = b == a;
     au4_counts_case(au4s, "decrement without phase 2, first V5 after the NDF", 1'b1);
+  endtask
+
+  // The multiframe alternates phases 0 and 1 from the NDF to pointer 35 to
+  // the end of the hold-off, so the V5 at 35 never comes. The decrement to 34
+  // is then sent in a multiframe with phase 2, and its V3 carries the first
+  // V5 after the NDF, which is not counted. The next V5, the last byte of the
+  // next ph-1 VC-4, is counted. Both carry two BIP-2 errors.
+  task automatic decrement_v3_case(input int a);
+    int lane;
+    int t;
+    int waiting;
+    int early;
+    int misplaced;
+    int step [TU12_PER_AU4];
+    bit au4s [AU4_COUNT];
+    lane = a / AU4_PER_LANE;
+    plan_after_phase_three(a, '{1, 0, 1, 0, 1, 0, 1, 0, 1, 2});
+    for (int j = 0; j < n_tu12_au4; j++) begin
+      t = a * TU12_PER_AU4 + j;
+      step[j] = 0;
+      tu12_tx[t].bip_flip_moved = 2'b11;
+      tu12_command(t, ACT_NEW_DATA, 35, 1);
+    end
+
+    // The decrement goes out in the multiframe after the hold-off
+    early     = 0;
+    misplaced = 0;
+    for (int frame = 0; frame < 20; frame++) begin
+      wait_lane_frame(lane);
+      waiting = 0;
+      for (int j = 0; j < n_tu12_au4; j++) begin
+        t = a * TU12_PER_AU4 + j;
+        case (step[j])
+          0: if (tu12_rx[t].ptr.pointer == 35 && tu12_rx[t].ptr.since_change == 3) begin
+            if (tu12_rx[t].bip_valid) early++;
+            tu12_command(t, ACT_DECREMENT, 0, 1);
+            step[j] = 1;
+          end
+          1: if (tu12_rx[t].ptr.pointer == 34) begin
+            if (!(au4_rx[a].phase_known && au4_rx[a].phase == 2 && tu12_rx[t].bip_valid && tu12_tx[t].bip_flip == 2'b00)) misplaced++;
+            tu12_tx[t].bip_flip = 2'b11;
+            step[j] = 2;
+          end
+          2: if (tu12_tx[t].bip_flip == 2'b00) step[j] = 3;
+          default: ;
+        endcase
+        if (step[j] < 3) waiting++;
+      end
+      if (waiting == 0) break;
+    end
+    if (early > 0) fail($sformatf("decrement in V3: %0d TU-12s of AU-4 %0d took a V5 before the decrement", early, a));
+    if (misplaced > 0) fail($sformatf("decrement in V3: %0d TU-12s of AU-4 %0d took their first V5 elsewhere than in V3", misplaced, a));
+    if (waiting > 0) fail($sformatf("decrement in V3: %0d TU-12s of AU-4 %0d sent no second V5 at pointer 34", waiting, a));
+    wait_lane_frame(lane);
+    #(6000.0 + LATENCY_MAX_NS);
+    foreach (au4s[b]) au4s[b] = b == a;
+    au4_counts_case(au4s, $sformatf("decrement carrying the V5 in V3 on AU-4 %0d, second V5 after the NDF", a), 1'b1);
   endtask
 
   // The AU-4s of lane_lop take nine invalid pointers and those of lane_ais
