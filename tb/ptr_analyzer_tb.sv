@@ -1674,6 +1674,7 @@ module ptr_analyzer_tb;
     int          rei_total;
     int          a_held;
     int          frame;
+    bit          au4s [AU4_COUNT];
 
     // Lane 3 AU-4 11 takes invalid pointers in LOP to the end of the run,
     // far more than 15 in a row
@@ -1800,10 +1801,7 @@ module ptr_analyzer_tb;
     note($sformatf("TU-12 %0d context took %0d values while its new pointer was written", t_queue, words.size()));
     if (words.size() < 2) fail($sformatf("TU-12 %0d context never changed", t_queue));
 
-    fork
-      entry_phase_case(AU4_PER_LANE * 3 + 14);
-    join_none
-    while (!(tu12_cases_done && au4_rounds_done && entry_phase_done)) @(frame_tick);
+    while (!(tu12_cases_done && au4_rounds_done)) @(frame_tick);
     check_au4_states(4'hF);
     reg_read_word(16'h0354, value);
     check_counter_field(value, CNT_INC + 20, 16, 8, "AU-4 20 increments", 1'b1);
@@ -1843,6 +1841,22 @@ module ptr_analyzer_tb;
     end
     check_missing_events($realtime - 20000.0);
     check_missing_blocks($realtime - 20000.0);
+
+    // Entry into NORMAL after an announced phase, on every AU-4. The model
+    // takes the frame of the LOP write in LOP from its start, while the
+    // design sends VC-12 bytes up to the write, so the demap channels are
+    // disabled first.
+    wait_frames(1);
+    check_missing_blocks($realtime - 20000.0);
+    for (int c = 0; c < n_channels; c++) begin
+      if (!channel_enabled[c]) continue;
+      reg_write_word(16'h0400 + 16'(c), 32'(channel_tu12[c]));
+      set_channel(c, 1'b0, channel_tu12[c]);
+    end
+    foreach (au4s[a]) au4s[a] = 1'b1;
+    entry_phase_case(au4s);
+    check_au4_states(4'hF);
+    check_missing_events($realtime - 20000.0);
   endtask
 
   // Both AU-4s take three frames of AIS and return by a new pointer (54 and
@@ -1907,120 +1921,179 @@ module ptr_analyzer_tb;
     ais_return_done = 1'b1;
   endtask
 
+  function automatic real slot_line_ns(int lane, int frame, int s, int row, int k);
+    return frame_start_ns[lane][frame] + real'(row * WORDS_PER_ROW + (16 * k + s) / 2) * lane_period_ns[lane];
+  endfunction
+
+  // Waits for the next frame start of every lane
+  task automatic wait_every_lane();
+    int target [LANES];
+    foreach (target[lane]) target[lane] = tx_frame_number[lane] + 1;
+    foreach (target[lane]) while (tx_frame_number[lane] < target[lane]) @(frame_tick);
+  endtask
+
   // At pointer 87 the H4 of each VC-4 is the first payload byte of a frame,
-  // ahead of the H2, and the J1 follows in row 4. The AU-4 receives 140 in
+  // ahead of the H2, and the J1 follows in row 4. Each AU-4 receives 140 in
   // three frames. In the third, after that frame's H4, AU4_STATE sets LOP
   // and the AU4_CONTEXT word read just before is written back, so the
   // engine takes the third 140 as an entry into NORMAL from LOP. AU4_STATE
   // is then written, phase unknown, with phase bits that neither the H4 nor
   // the LOP write gave, before the first J1 at 140. No H4 has come since the
-  // entry, so that VC-4 keeps the written phase bits.
-  bit entry_phase_done;
-
-  function automatic real slot_line_ns(int lane, int frame, int s, int row, int k);
-    return frame_start_ns[lane][frame] + real'(row * WORDS_PER_ROW + (16 * k + s) / 2) * lane_period_ns[lane];
-  endfunction
-
-  task automatic entry_phase_case(input int a);
+  // entry, so that VC-4 keeps the written phase bits. The AU-4s given run
+  // the case in the same frames, with their register accesses in the order
+  // of their H4s.
+  task automatic entry_phase_case(input bit au4s_in [AU4_COUNT]);
     string        label;
+    bit           au4s [AU4_COUNT];
+    int           order [$];
     int           lane;
     int           slot;
     int           frame;
     int           key;
-    int           base;
-    int           announced;
-    int           lop_phase;
-    int           written_phase;
-    real          h4_ns;
-    real          h2_ns;
-    real          j1_ns;
+    int           count;
+    int           late;
+    int           missing;
+    int           wrong;
+    int           base [AU4_COUNT];
+    int           announced [AU4_COUNT];
+    int           lop_phase [AU4_COUNT];
+    int           written_phase [AU4_COUNT];
+    real          h4_ns [AU4_COUNT];
+    real          h2_ns [AU4_COUNT];
+    real          j1_ns [AU4_COUNT];
+    real          last_ns;
     logic [31:0]  saved;
     logic [31:0]  value;
-    logic [31:0]  expected;
+    logic [31:0]  expected [AU4_COUNT];
+    bit           written [AU4_COUNT];
     interpreter_t runs;
-    bit           au4s [AU4_COUNT];
     label = "entry phase";
-    entry_phase_done = 1'b0;
-    lane = a / AU4_PER_LANE;
-    slot = a % AU4_PER_LANE;
-    key  = (KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_POINTER);
-    foreach (au4s[i]) au4s[i] = (i == a);
+    au4s  = au4s_in;
+    foreach (written[a]) written[a] = 1'b0;
     au4_counts_case(au4s, "", 1'b0);
 
-    // New data flag to 87, then two frames of 140. Below pointer 435 the H4
-    // of the current VC-4 comes before the J1 at 87, so no VC-4 lacks one.
-    if (au4_rx[a].ptr.pointer >= 435) begin
-      fail($sformatf("%s: AU-4 %0d at pointer %0d would lose an H4 to the new data flag", label, a, au4_rx[a].ptr.pointer));
-      entry_phase_done = 1'b1;
-      return;
-    end
-    au4_command(a, ACT_NEW_DATA, 87, 1);
-    wait_lane_frame(lane);
-    au4_command(a, ACT_WORD, int'(pointer_word(4'b0110, 140)), 2);
-    repeat (2) wait_lane_frame(lane);
-    if (au4_rx[a].ptr.state != PTR_NORMAL || au4_rx[a].ptr.pointer != 87 || !au4_rx[a].phase_known ||
-        au4_rx[a].ptr.candidate != 140 || au4_rx[a].ptr.candidate_count != 2) begin
-      fail($sformatf("%s: AU-4 %0d not in NORMAL at 87 with its phase known and two candidates of 140", label, a));
-      entry_phase_done = 1'b1;
-      return;
+    // New data flag to 87, then two frames of 140. From pointer 435 up the
+    // flag ends a VC-4 before its H4, and the next VC-4 repeats its phase.
+    foreach (au4s[a]) if (au4s[a]) au4_command(a, ACT_NEW_DATA, 87, 1);
+    wait_every_lane();
+    foreach (au4s[a]) if (au4s[a]) au4_command(a, ACT_WORD, int'(pointer_word(4'b0110, 140)), 2);
+    repeat (2) wait_every_lane();
+    foreach (au4s[a]) begin
+      if (!au4s[a]) continue;
+      if (au4_rx[a].ptr.state != PTR_NORMAL || au4_rx[a].ptr.pointer != 87 || !au4_rx[a].phase_known ||
+          au4_rx[a].ptr.candidate != 140 || au4_rx[a].ptr.candidate_count != 2) begin
+        fail($sformatf("%s: AU-4 %0d not in NORMAL at 87 with its phase known and two candidates of 140", label, a));
+        au4s[a] = 1'b0;
+      end
     end
 
     // The model takes the next frame in LOP with the restored run
-    announced     = (au4_rx[a].phase + 1) & 3;
-    lop_phase     = (announced + 1) & 3;
-    written_phase = (announced + 2) & 3;
-    runs = au4_rx[a].ptr;
-    au4_state_write(a, PTR_LOP, 87);
-    au4_rx[a].ptr.candidate       = runs.candidate;
-    au4_rx[a].ptr.candidate_count = runs.candidate_count;
-    au4_command(a, ACT_MOVE, 140, 1);
-    wait_lane_frame(lane);
-    frame = tx_frame_number[lane] - 1;
-    h4_ns = slot_line_ns(lane, frame, slot, 0, 9);
-    h2_ns = slot_line_ns(lane, frame, slot, 3, 3);
-    j1_ns = slot_line_ns(lane, frame, slot, 4, 9 + 3 * 140 - 261);
+    foreach (au4s[a]) begin
+      if (!au4s[a]) continue;
+      announced[a]     = (au4_rx[a].phase + 1) & 3;
+      lop_phase[a]     = (announced[a] + 1) & 3;
+      written_phase[a] = (announced[a] + 2) & 3;
+      runs = au4_rx[a].ptr;
+      au4_state_write(a, PTR_LOP, 87);
+      au4_rx[a].ptr.candidate       = runs.candidate;
+      au4_rx[a].ptr.candidate_count = runs.candidate_count;
+      au4_command(a, ACT_MOVE, 140, 1);
+    end
+    wait_every_lane();
+    foreach (au4s[a]) begin
+      int place;
+      if (!au4s[a]) continue;
+      lane  = a / AU4_PER_LANE;
+      slot  = a % AU4_PER_LANE;
+      frame = tx_frame_number[lane] - 1;
+      h4_ns[a] = slot_line_ns(lane, frame, slot, 0, 9);
+      h2_ns[a] = slot_line_ns(lane, frame, slot, 3, 3);
+      j1_ns[a] = slot_line_ns(lane, frame, slot, 4, 9 + 3 * 140 - 261);
+      place = 0;
+      while (place < order.size() && h4_ns[order[place]] <= h4_ns[a]) place++;
+      order.insert(place, a);
+    end
 
     // LOP after the H4 has passed the pipeline
-    #(h4_ns + LATENCY_MAX_NS - $realtime);
-    base = record_count.exists(key) ? record_count[key] : 0;
-    reg_read_word(16'h0240 + 16'(a), saved);
-    reg_write_word(16'h0200 + 16'(a), {17'd0, 1'b0, 2'(lop_phase), PTR_LOP, 10'd87});
-    reg_write_word(16'h0240 + 16'(a), saved);
-    if ($realtime > h2_ns) begin
-      fail($sformatf("%s: LOP write to AU-4 %0d acknowledged %0.1f us after its H2", label, a, ($realtime - h2_ns) / 1000.0));
+    late = 0;
+    foreach (order[i]) begin
+      int a;
+      a   = order[i];
+      key = (KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_POINTER);
+      if (h4_ns[a] + LATENCY_MAX_NS > $realtime) #(h4_ns[a] + LATENCY_MAX_NS - $realtime);
+      base[a] = record_count.exists(key) ? record_count[key] : 0;
+      reg_read_word(16'h0240 + 16'(a), saved);
+      reg_write_word(16'h0200 + 16'(a), {17'd0, 1'b0, 2'(lop_phase[a]), PTR_LOP, 10'd87});
+      reg_write_word(16'h0240 + 16'(a), saved);
+      if ($realtime > h2_ns[a]) begin
+        if (late == 0) fail($sformatf("%s: LOP write to AU-4 %0d acknowledged %0.1f us after its H2", label, a, ($realtime - h2_ns[a]) / 1000.0));
+        late++;
+      end
     end
+    note($sformatf("%s: LOP written to %0d AU-4s, the last %0.1f us after its H4", label, order.size(),
+                   ($realtime - h4_ns[order[order.size() - 1]]) / 1000.0));
 
     // Phase written between the entry and the first J1
-    while ((record_count.exists(key) ? record_count[key] : 0) == base && $realtime < j1_ns) #(100.0);
-    if ((record_count.exists(key) ? record_count[key] : 0) == base) begin
-      fail($sformatf("%s: no NEW_POINTER record of AU-4 %0d before its J1", label, a));
-      entry_phase_done = 1'b1;
-      return;
+    missing = 0;
+    foreach (order[i]) begin
+      int a;
+      a   = order[i];
+      key = (KEY_AU4 + a) * 64 + int'(EV_AU4_NEW_POINTER);
+      while ((record_count.exists(key) ? record_count[key] : 0) == base[a] && $realtime < j1_ns[a]) #(100.0);
+      if ((record_count.exists(key) ? record_count[key] : 0) == base[a]) begin
+        if (missing == 0) fail($sformatf("%s: no NEW_POINTER record of AU-4 %0d before its J1", label, a));
+        missing++;
+        continue;
+      end
+      reg_write_word(16'h0200 + 16'(a), {17'd0, 1'b0, 2'(written_phase[a]), PTR_NORMAL, 10'd140});
+      au4_state_write(a, PTR_NORMAL, 140);
+      written[a]  = 1'b1;
+      expected[a] = {17'd0, au4_rx[a].phase_known, 2'(written_phase[a]), au4_rx[a].ptr.state, 10'(au4_rx[a].ptr.pointer)};
+      if ($realtime > j1_ns[a]) begin
+        if (late == 0) fail($sformatf("%s: phase write to AU-4 %0d acknowledged %0.1f us after its J1", label, a, ($realtime - j1_ns[a]) / 1000.0));
+        late++;
+      end
     end
-    reg_write_word(16'h0200 + 16'(a), {17'd0, 1'b0, 2'(written_phase), PTR_NORMAL, 10'd140});
-    au4_state_write(a, PTR_NORMAL, 140);
-    if ($realtime > j1_ns) begin
-      fail($sformatf("%s: phase write to AU-4 %0d acknowledged %0.1f us after its J1", label, a, ($realtime - j1_ns) / 1000.0));
-    end
+    if (late > 1) fail($sformatf("%s: %0d register writes acknowledged too late", label, late));
+    if (missing > 1) fail($sformatf("%s: %0d AU-4s sent no NEW_POINTER record before their J1", label, missing));
 
     // In the first VC-4 at 140
-    #(j1_ns + LATENCY_MAX_NS - $realtime);
-    reg_read_word(16'h0200 + 16'(a), value);
-    expected = {17'd0, au4_rx[a].phase_known, 2'(written_phase), au4_rx[a].ptr.state, 10'(au4_rx[a].ptr.pointer)};
-    if (value !== expected) begin
-      fail($sformatf("%s: AU4_STATE %0d reads 0x%08h after the J1, expected 0x%08h (H4 announced phase %0d, LOP written with %0d)",
-                     label, a, value, expected, announced, lop_phase));
-    end else begin
-      note($sformatf("%s: AU-4 %0d entered NORMAL %0.1f us after the H4 that announced phase %0d, and its first VC-4 took the written phase %0d",
-                     label, a, (h2_ns - h4_ns) / 1000.0, announced, written_phase));
+    wrong = 0;
+    count = 0;
+    foreach (order[i]) begin
+      int a;
+      a = order[i];
+      if (!written[a]) continue;
+      if (j1_ns[a] + LATENCY_MAX_NS > $realtime) #(j1_ns[a] + LATENCY_MAX_NS - $realtime);
+      reg_read_word(16'h0200 + 16'(a), value);
+      count++;
+      if (value !== expected[a]) begin
+        if (wrong < 4) begin
+          fail($sformatf("%s: AU4_STATE %0d reads 0x%08h after the J1, expected 0x%08h (H4 announced phase %0d, LOP written with %0d)",
+                         label, a, value, expected[a], announced[a], lop_phase[a]));
+        end
+        wrong++;
+      end
+    end
+    if (wrong > 4) fail($sformatf("%s: AU4_STATE wrong after the J1 on %0d of %0d AU-4s", label, wrong, count));
+    if (wrong == 0) begin
+      note($sformatf("%s: %0d AU-4s entered NORMAL %0.1f us after the H4 that announced their next phase, and each first VC-4 took its written phase",
+                     label, count, (h2_ns[order[0]] - h4_ns[order[0]]) / 1000.0));
     end
 
     // The model takes the next frame whole, so the states agree once the
     // design has passed that frame's J1 as well
-    wait_lane_frame(lane);
-    #(slot_line_ns(lane, frame + 1, slot, 4, 9 + 3 * 140 - 261) + LATENCY_MAX_NS - $realtime);
+    wait_every_lane();
+    last_ns = 0.0;
+    foreach (order[i]) begin
+      lane = order[i] / AU4_PER_LANE;
+      frame = tx_frame_number[lane] - 1;
+      if (slot_line_ns(lane, frame, order[i] % AU4_PER_LANE, 4, 9 + 3 * 140 - 261) > last_ns) begin
+        last_ns = slot_line_ns(lane, frame, order[i] % AU4_PER_LANE, 4, 9 + 3 * 140 - 261);
+      end
+    end
+    #(last_ns + LATENCY_MAX_NS - $realtime);
     au4_counts_case(au4s, label, 1'b1);
-    entry_phase_done = 1'b1;
   endtask
 
   task automatic hold_au4(input int a);
