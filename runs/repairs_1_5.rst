@@ -199,12 +199,17 @@ from 1,820,779 to 4,413,007, the longest run, so the bench's watchdog is now
 
      ERROR 3324029.0 ns: entry phase: AU4_STATE 62 reads 0x0000008c after the J1, expected 0x0000108c (H4 announced phase 3, LOP written with 0)
 
-  The gate-level runs of ``release_1_5`` did not include it.
+  The gate-level runs of ``release_1_5`` did not include it. A mutant of
+  the clear in another AU-4's row survived the draw of run
+  ``coverage_passing_1_5``, and since 03af542 the check runs on all 64
+  AU-4s (record ``coverage_passing_1_5``, section 4).
 * An NDF in NORMAL can shorten a VC-4 so that it carries no H4.
   Specification 3.4 gives the next VC-4 the phase of the VC-4 that the cut
   ends, as the RTL does, and the bench's model keeps that phase since
-  b0479de. The bench's sender counts on by one, and the checks start from
-  pointers that avoid the case, so no run drives it. Run
+  b0479de. The bench's sender counts on by one, and at b0479de the checks
+  started from pointers that avoid the case, so no run drove it. Since
+  03af542 the collisions run drives it without deciding it (record
+  ``coverage_passing_1_5``, section 5). Run
   ``bench_phase_repeat`` (``signoff run --only bench -j 8`` at b0479de, 778 s
   of simulation) gave the logs of run ``release_1_5`` on every run but
   collisions, and on collisions those of CI at 7db5eb8; burst_offset fails
@@ -212,4 +217,5 @@ from 1,820,779 to 4,413,007, the longest run, so the bench's watchdog is now
 * In the AU-4 NDF case the lanes are loose after the break case, so its
   NEW_DATA record is held to the model's pointer but not to its time stamp.
 * The mutant draw over the passing runs (``make coverage-passing``) was not
-  run on release 1.5.
+  run on release 1.5 itself. It was run after it, on the RTL of release 1.5
+  with the bench of d9b9780 (record ``coverage_passing_1_5``).

@@ -278,4 +278,12 @@ Run                        Bench         Result
                                          give the logs of earlier runs, burst_offset fails
                                          by the known limit alone (7 errors), 778 s of
                                          simulation (record ``repairs_1_5``, section 5)
+``coverage_passing_1_5``   d9b9780       coverage 4 of 4 items; mutants 25 of 30 in the
+                           (RTL of       ``all`` draw, one short of 26, with survivors in
+                           5341b3a)      AU-4 10's ``next_taken`` clear and the odd bank's
+                                         V3 V5 clear (record ``coverage_passing_1_5``)
+``bench_every_copy``       03af542       both checks widened to every copy: six runs pass,
+                                         burst_offset fails by the known limit alone, 760 s
+                                         of simulation; each new check fails on its bad copy
+                                         (record ``coverage_passing_1_5``, section 4)
 ========================== ============= ====================================================

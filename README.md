@@ -125,12 +125,15 @@ their figures, in `signoff/pending`.
   repository. A check added after run `release_1_5` (8ecf165) decides the
   third and failed on a copy without that clear. The mutant figures of
   release 1.5 are not known (record `repairs_1_5`, section 5).
-- No bench run drives these cases of the specification: a VC-4 that an NDF
+- No bench run checks these cases of the specification: a VC-4 that an NDF
   or a new pointer in NORMAL ends before its H4 (section 3.4), a return to
   NORMAL by an NDF or by an `AU4_STATE` write, an AU-4 new pointer in
   NORMAL, a forward jump of the multiframe phase with errors, a TU-12
   increment that moves the V5, the onset of AU-AIS, and every TU-12 changing
-  to pointers 0 to 2 at once. The list is not known to be complete.
+  to pointers 0 to 2 at once. The first is driven by the collisions run on
+  the AU-4s above pointer 435, but no count there depends on the phase in
+  question, and a model that counts the phase on passes it too (record
+  `coverage_passing_1_5`, section 5). The list is not known to be complete.
 - The proof of the gated RTL against the RTL of release 1.0, with the clock
   gates read as enables, ends without an answer for the whole design
   (run `release_1_5`: INCONCLUSIVE when its 900 s ran out). Unit by unit, all seven gated units are proved
