@@ -574,12 +574,11 @@ below are open, and those that a check fails are also listed in
      - ``release_1_5``
    * - coverage and mutants
      - give no sign-off figure while ``burst_offset`` fails. Over the six
-       passing runs of release 1.4, as lower bounds: coverage 4 of 4 items,
-       24 of 30 mutants caught in the ``all`` draw, against 26. Not run on
-       release 1.5, whose checks decide the three survivors in the repaired
-       logic, one of them by a check added after run ``release_1_5``
-       (``repairs_1_5``, section 5)
-     - ``coverage_passing_1_4``
+       passing runs, as lower bounds, on the RTL of release 1.5 with the
+       bench at 03af542: coverage 4 of 4 items (lines 98.91%, branches
+       97.65%), 27 of 30 mutants caught in the ``all`` draw against 26, and
+       18 of 20 in the ``control`` draw against 14
+     - ``coverage_every_copy``
    * - equivalence with release 1.0
      - the proof of the gated RTL against release 1.0's, gates read as
        enables, ends without an answer for the whole design. Unit by unit,

@@ -118,7 +118,28 @@ collisions  3,201,767   3,665,175
 latency     3,711,603   3,912,439
 ==========  ==========  ==========
 
-5. Not checked
+5. Second draw
+==============
+
+Run ``coverage_every_copy`` is ``make coverage-passing PASSING_JOBS=7``, in a
+build folder of its own, at 03af542, with the widened checks, over the same
+six runs. It drew the same mutants, caught both survivors (22 by the collisions
+run, 24 by the latency run) and passed both draws. It took 5,697 s.
+
+.. code-block:: text
+
+   PASS  coverage     4 of 4 items passed, 285 s
+     lines 98.91 % (at least 90), 2450 of 2477 covered
+     branches 97.646 % (at least 90), 871 of 892 covered
+   PASS  mutants      2 of 2 items passed, 5694 s
+     all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 2 set aside)
+     control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+The survivors left are 8, 12, 14, 97 and 101. These figures are lower
+bounds over the passing runs, not sign-off figures, since the sign-off
+command gives none while ``burst_offset`` fails.
+
+6. Not checked
 ==============
 
 * The entry-phase case runs with the demap channels off, so no demapped

@@ -209,7 +209,7 @@ from 1,820,779 to 4,413,007, the longest run, so the bench's watchdog is now
   b0479de. The bench's sender counts on by one, and at b0479de the checks
   started from pointers that avoid the case, so no run drove it. Since
   03af542 the collisions run drives it without deciding it (record
-  ``coverage_passing_1_5``, section 5). Run
+  ``coverage_passing_1_5``, section 6). Run
   ``bench_phase_repeat`` (``signoff run --only bench -j 8`` at b0479de, 778 s
   of simulation) gave the logs of run ``release_1_5`` on every run but
   collisions, and on collisions those of CI at 7db5eb8; burst_offset fails

@@ -286,4 +286,8 @@ Run                        Bench         Result
                                          burst_offset fails by the known limit alone, 760 s
                                          of simulation; each new check fails on its bad copy
                                          (record ``coverage_passing_1_5``, section 4)
+``coverage_every_copy``    03af542       the same draw with the widened checks: coverage 4 of
+                                         4 items, mutants 27 of 30 in ``all`` and 18 of 20 in
+                                         ``control``, both draws pass (record
+                                         ``coverage_passing_1_5``, section 5)
 ========================== ============= ====================================================

@@ -71,7 +71,7 @@ Rows that name another run give that run's figure.
 | Scan | every chain shifts on the final netlist | 16 of 16 chains, every clock gate open | `make scan SCAN_STAGE=final` |
 | Control outputs after reset | never unknown | known for 2,240 cycles after reset | `make xcheck` |
 | Bench on RTL and both netlists | every run passes | 6 of 7 runs on the RTL and on both netlists from all four starts; `burst_offset` fails at the known limit, with 7 errors (open, listed) | bench, gatesim |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no sign-off figure while `burst_offset` fails (open, listed); `make coverage-passing` was not run on release 1.5, and its last figures are those of release 1.4 (run `coverage_passing_1_4`: coverage 4 of 4 items, mutants 24 of 30 in the `all` draw, missed) | coverage, mutants, `make coverage-passing` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | no sign-off figure while `burst_offset` fails (open, listed); over the six passing runs, on the RTL of release 1.5 with the bench at 03af542 (run `coverage_every_copy`): coverage 4 of 4 items (lines 98.91%, branches 97.65%), mutants 27 of 30 and 18 of 20 caught, both draws pass | coverage, mutants, `make coverage-passing` |
 | Equivalence with release 1.0 | the gated RTL proved equal to the RTL of release 1.0 | whole design: no answer within 900 s (open, listed); unit by unit: all seven gated units proved, and the top differs only by the `scan_en` connections | `make equiv-release`, `make equiv-release-units` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, and bench, coverage, mutants and gatesim are open on the listed run; lock passed in the working tree | `make signoff` |
 
@@ -113,18 +113,18 @@ their figures, in `signoff/pending`.
   a lead of 5,252 ns (816 words) and fails from 5,258 ns, on release 1.5 as
   on release 1.4 (record `burst_offset_probe`).
 - Because of that run, the gate-level check is open on both netlists (the
-  other six runs pass), and coverage and mutants give no sign-off figure.
+  other six runs pass, in run `release_1_5`, whose bench lacks the checks
+  of 8ecf165 and 03af542), and coverage and mutants give no sign-off figure.
   `make coverage-passing` runs both checks over the six passing runs; its
-  figures are lower bounds of the whole bench's. It was not run on release
-  1.5. On release 1.4 (run `coverage_passing_1_4`) coverage passed and the
-  `all` draw missed its bar with 24 of 30, with three survivors in the
-  repaired logic: a `cut_phases` bit, the phase table of the first V5 and
-  the context engine's clear of `next_taken`. Release 1.5 adds checks that
-  caught copies of the design with the first two faults (a `cut_phases` bit
-  stuck at 0, the 105 threshold moved to 104 or 107), run outside the
-  repository. A check added after run `release_1_5` (8ecf165) decides the
-  third and failed on a copy without that clear. The mutant figures of
-  release 1.5 are not known (record `repairs_1_5`, section 5).
+  figures are lower bounds of the whole bench's. On the RTL of release 1.5
+  with the bench at d9b9780 (run `coverage_passing_1_5`) the `all` draw
+  missed its bar with 25 of 30. Two survivors lay in logic that the RTL
+  repeats for each AU-4 or each bank, where the checks drove one copy: the
+  context engine's clear of `next_taken` and the first-V5 clear by a V3
+  that carries the V5. The checks now drive every copy, and the same draw
+  on the bench at 03af542 (run `coverage_every_copy`) caught 27 of 30 and
+  18 of 20, so both draws pass over the passing runs (record
+  `coverage_passing_1_5`).
 - No bench run checks these cases of the specification: a VC-4 that an NDF
   or a new pointer in NORMAL ends before its H4 (section 3.4), a return to
   NORMAL by an NDF or by an `AU4_STATE` write, an AU-4 new pointer in
@@ -133,7 +133,7 @@ their figures, in `signoff/pending`.
   to pointers 0 to 2 at once. The first is driven by the collisions run on
   the AU-4s above pointer 435, but no count there depends on the phase in
   question, and a model that counts the phase on passes it too (record
-  `coverage_passing_1_5`, section 5). The list is not known to be complete.
+  `coverage_passing_1_5`, section 6). The list is not known to be complete.
 - The proof of the gated RTL against the RTL of release 1.0, with the clock
   gates read as enables, ends without an answer for the whole design
   (run `release_1_5`: INCONCLUSIVE when its 900 s ran out). Unit by unit, all seven gated units are proved
